@@ -1,0 +1,247 @@
+MUTARE-DFE specification
+========================
+
+MUTARE-DFE is the adaptive QAM equalizer of a four-channel DVB-C receiver. It
+takes symbol-spaced samples from timing recovery, equalizes each cable channel
+with a transpose-form decision-feedback equalizer, derotates the carrier,
+slices 16- to 256-QAM and hands decisions to the FEC. One equalizer is shared
+by the four channels in turns of at most 128 symbols, and each channel's state
+is exchanged through a context store between turns. The algorithm follows
+*Equalizer Design in a DVB-C Receiver* (Electronic Engineering Application,
+2008), sections 1 to 3: symbol spacing, transpose form, constant-modulus
+acquisition and the sign-data coefficient update.
+
+The block is the single level ``mutare_dfe``, with the clocks ``eq_clk``
+(137.5 MHz) and ``hclk`` (50 MHz, asynchronous), the modes ``func`` and
+``shift``, and six ``RM_IHPSG13_2P_256x32_c2_bm_bist`` SRAMs. The sizing
+parameter ``FF_TAPS`` (12, 16 or 20) sets the number of feedforward taps per
+channel. Figures below are for ``FF_TAPS = 16`` unless they name the parameter.
+
+Algorithm
+---------
+
+This section defines every result bit-exactly, one channel at a time and one
+symbol at a time. The state of a channel moves only when one of its own
+symbols is issued, so the decisions of a channel depend on nothing but its own
+samples and configuration. Turn length, swaps, hold and backpressure change
+when a result appears, never its value.
+
+Notation
+~~~~~~~~
+
+All quantities are two's complement integers. ``n`` counts the issued symbols
+of one channel from 0. A complex value ``v`` has the parts ``v.r`` and ``v.i``.
+
+``rnd(v, s)``
+   rounds ``v / 2^s`` to the nearest integer, ties away from zero:
+   ``(v + 2^(s-1)) >> s`` for ``v >= 0`` and ``-((-v + 2^(s-1)) >> s)`` for
+   ``v < 0``. ``rnd(v, 0) = v``. Each part of a complex value is rounded on
+   its own.
+
+``satN(v)``
+   clips ``v`` to ``[-2^(N-1), 2^(N-1) - 1]``, each part on its own.
+
+``sgn(v)``
+   is +1 for ``v >= 0`` and -1 for ``v < 0``. Only the sign bit is stored.
+
+``top12(c)``
+   is ``c >> 6`` (arithmetic), the upper 12 bits of an 18-bit coefficient.
+
+Formats
+~~~~~~~
+
+=====================  =======  ==============================================
+quantity               bits     scale
+=====================  =======  ==============================================
+sample ``x``           10 I/Q   input as received
+FF coefficient ``c``   18 I/Q   1.0 is 2^16
+FB coefficient ``b``   18 I/Q   see the feedback product
+partial sums ``P, Q``  18 I/Q   a unit FF gain gives ``64 x``
+sine, cosine           12       ``round(2047 cos)``, ``round(2047 sin)``
+phase ``phi``          24       unsigned, 2^24 per turn of the carrier
+frequency ``f``        24       signed, phase units per symbol
+decided point ``q``    5 I/Q    odd, -15 to 15
+scaled error ``eps``   14 I/Q   added to coefficients
+MSE ``mse``            20       unsigned
+=====================  =======  ==============================================
+
+Feedforward filter
+~~~~~~~~~~~~~~~~~~
+
+The feedforward taps are ``k = 0 .. FF_TAPS-1``. For symbol ``n`` with sample
+``x[n]`` every tap forms a rounded product and adds it into its neighbour's
+partial sum of the previous symbol::
+
+   p_k      = top12(c_k) * x[n]                  (complex, exact)
+   P_k[n]   = sat18(P_{k+1}[n-1] + rnd(p_k, 4))  with P_FF_TAPS = 0
+   y[n]     = P_0[n]
+
+``c_k`` is the coefficient as it stands when symbol ``n`` is issued, before
+the update that the same issue applies (see Adaptation).
+
+Derotator
+~~~~~~~~~
+
+The index ``t = phi[n] >> 14`` (10 bits) selects ``C = round(2047 cos(2 pi t
+/ 1024))`` and ``S = round(2047 sin(2 pi t / 1024))``, with ``round`` to
+nearest and ties away from zero::
+
+   yd.r = sat18(rnd(y.r * C + y.i * S, 11))
+   yd.i = sat18(rnd(y.i * C - y.r * S, 11))
+
+Feedback filter and slicer input
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The feedback taps are ``k = 1 .. 24`` and multiply the decided point ``q[n-1]``
+of the previous symbol. For symbol ``n``::
+
+   g_k        = 4 * top12(b_k) * q[n-1]             (complex, exact)
+   Q_k[n-1]   = sat18(Q_{k+1}[n-2] + g_k)           with Q_25 = 0
+   z[n]       = sat18(yd[n] - Q_1[n-1])
+
+``q[-1]`` is 0 and every ``Q`` starts at 0.
+
+Slicer
+~~~~~~
+
+The modulation sets the grid step ``D = 2^s`` and the largest level ``L``:
+
+==========  ===  ==  ===================================================
+modulation  s    L   points
+==========  ===  ==  ===================================================
+16-QAM      13   3   square
+32-QAM      12   5   square less the four points with both parts at 5
+64-QAM      12   7   square
+128-QAM     11   11  square less the points with both parts 9 or more
+256-QAM     11   15  square
+==========  ===  ==  ===================================================
+
+Each part is sliced alone, ``u = 2 * floor(z / 2D) + 1``, clipped to
+``[-L, L]``. For 32-QAM, when both parts of ``u`` are 5 in magnitude the part
+whose ``z`` has the smaller magnitude (the imaginary part on a tie) is moved
+one level inwards to 3. For 128-QAM, when both parts are 9 or more in
+magnitude, that part is clipped to 7 in magnitude. The result is ``q[n]``, the
+decided point ``a[n] = D * q[n]``, and the decision indices are
+``dec_i = (q.r + L) / 2`` and ``dec_q = (q.i + L) / 2``.
+
+Errors
+~~~~~~
+
+::
+
+   e_dd  = sat18(z - a)
+   zs    = z >> 6                                   (arithmetic, 12 bits)
+   pw    = zs.r^2 + zs.i^2
+   w     = (pw - R) >> 6                            (arithmetic)
+   e_cma = sat18(rnd(zs * w, 10))                   (w real)
+
+``R`` is the channel's CMA radius register. The error ``e[n]`` is ``e_dd`` in
+decision-directed mode and ``e_cma`` in CMA mode. The scaled errors are::
+
+   eps_ff[n] = sat14(rnd(-(e[n] * (C + jS)), 11 + mu_ff))
+   eps_fb[n] = sat14(rnd(e[n], mu_fb))                 decision-directed
+   eps_fb[n] = 0                                      CMA
+
+where ``C`` and ``S`` are those that derotated symbol ``n``, ``mu_ff`` is the
+feedforward step of the symbol's mode and ``mu_fb`` the feedback step.
+
+Adaptation
+~~~~~~~~~~
+
+The issue of symbol ``n`` applies one update to every coefficient, after the
+coefficient has been read for the product of that issue::
+
+   c_k += eps_ff[n - 4] * conj(sgn(x[n - 4 - k]))       k = 0 .. FF_TAPS-1
+   b_k += eps_fb[n - 3] * conj(sgn(q[n - 3 - k]))       k = 1 .. 24
+
+with ``sgn`` taken of each part, so that for ``s = sgn(v)`` the term is
+``(eps.r s.r + eps.i s.i) + j (eps.i s.r - eps.r s.i)``, and each part of the
+result saturates to 18 bits. A scaled error, sample or decision of a negative
+symbol index is 0.
+
+The delays of 4 and 3 symbols are the pipeline's: ``eps_ff[n]`` exists about
+12 cycles after symbol ``n`` issues, and reaches the farthest lane in time for
+the fourth issue after it. Symbol ``m`` saw ``b_k`` multiply ``q[m-k]``, so
+the update with ``eps_fb[m]`` takes the sign of that decision.
+
+Phase loop
+~~~~~~~~~~
+
+In decision-directed mode the phase detector is ``pd[n] = z.i * q.r - z.r *
+q.i``; in CMA mode it is 0. The loop advances once per issued symbol::
+
+   phi[n+1] = (phi[n] + f[n] + rnd(pd[n-1], kp)) mod 2^24
+   f[n+1]   = sat24(f[n] + rnd(pd[n-1], ki))
+
+``pd[-1] = 0``. ``kp`` and ``ki`` are register fields.
+
+MSE, mode and lock
+~~~~~~~~~~~~~~~~~~
+
+The MSE is a leaky mean of the decision-directed error power, whatever the
+mode, normalized to the grid step::
+
+   es    = sat8(e_dd >> (s - 4))                    (arithmetic)
+   pe    = es.r^2 + es.i^2
+   mse_n = min(2^20 - 1, mse_{n-1} - (mse_{n-1} >> 5) + pe)
+
+``mse_{-1} = 2^20 - 1``. Symbol ``n`` is decision-directed when the channel's
+mode is forced DD, or when it is automatic and either symbol ``n-1`` was
+decision-directed or ``mse_{n-1}[19:4] < dd_threshold``. Forced CMA is never
+decision-directed. The lock flag of symbol ``n`` is ``mse_{n-1}[19:4] <
+lock_threshold``.
+
+Reset record
+~~~~~~~~~~~~
+
+A channel starts from the reset record: ``c_{FF_TAPS/2} = 2^16``, every other
+coefficient, partial sum, scaled error, stored sign, phase and frequency 0,
+CMA mode, and ``mse = 2^20 - 1``.
+
+Rates and turns
+---------------
+
+One symbol issues every 4 cycles, 34.375 Msym/s at 137.5 MHz. The turn
+controller serves the enabled channels in rotation. A turn starts with the
+incoming channel's first issue slot and ends after 128 issues or 512 cycles,
+whichever comes first, so every turn that is not cut short by memory test is
+512 cycles long. The swap that follows is 44 cycles. The next turn's first
+issue slot therefore starts 556 cycles after this turn's first, and with every
+buffer backlogged the block sustains 137.5 MHz x 128 / 556 = 31.65 Msym/s.
+
+Inside a turn, an issue slot that finds the channel's buffer empty, or an
+output FIFO that cannot take every decision in flight, sets hold. Hold freezes
+the whole pipeline in place and is released when both conditions clear. A
+rotation of four channels takes at most 2,224 cycles, in which a channel at
+6.952 Msym/s receives 112.4 samples, so no buffer holds more than 128 samples
+at any mix of rates up to 6.952 Msym/s.
+
+When the next enabled channel is the current one, no swap takes place, the
+lane state stays in place and the next turn starts at once.
+
+Context swap
+------------
+
+The lane and loop state of the running channel sits in registers (the active
+state). Beside every active register stands a staging register. The staging
+registers form a shift register of 64-bit words, the record chain, whose head
+is fed by the context SRAMs' read ports and whose tail feeds their write ports.
+
+During a turn the chain shifts once per cycle for one record length. Each
+shift writes the outgoing record (of the channel that ran before) word by word
+into the SRAMs and loads the incoming record (of the channel that runs next)
+word by word from them. The record of a channel that has not run since reset
+or memory test is loaded as the reset record. When the incoming channel is the
+one whose record is being written (two channels enabled), the chain feeds its
+tail back to its head, the words are still written, and nothing is read, so
+the two ports of a context SRAM never address the same word.
+
+The swap gap lets the outgoing channel's issued symbols finish (their
+decisions, errors and updates), then exchanges active and staging state in one
+cycle per lane, carried down the lanes with the same register per hop as the
+sample. The pending scaled errors, the pending phase-detector value and the
+last decision are part of the record, so that the incoming channel resumes
+exactly where its last turn stopped.
+
+[The cycle-by-cycle schedule of the gap and of the chain, the record layout and
+the staging size are completed with the RTL.]
