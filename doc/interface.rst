@@ -1,97 +1,616 @@
 MUTARE-DFE interface
 ====================
 
+The block takes symbol-spaced samples of four channels on ``eq_clk``, returns
+one decision per issued symbol to the FEC on the same clock, and is configured
+and observed through an AHB-Lite slave on ``hclk``. The chip's memory-test
+controller reaches the six SRAMs through a port of its own. The two clocks are
+asynchronous. Everything below is seen at the ports, and the specification's
+algorithm defines the value of every decision.
+
 Ports
 -----
 
 Every functional input is sampled on the rising edge of its clock, and every
-output is driven from a register. Budgets are those of the specification
-(inputs and outputs relative to the clock at the port).
+output is driven from a register. The port budgets are those of the
+specification.
 
-=================  ===  =====  =======  ==============================================
-port               dir  width  clock    function
-=================  ===  =====  =======  ==============================================
-``eq_clk``         in   1      --       equalizer clock, 137.5 MHz
-``eq_rst_n``       in   1      eq_clk   reset, asserted asynchronously, released synchronously
-``hclk``           in   1      --       AHB clock, 50 MHz
-``hresetn``        in   1      hclk     reset, asserted asynchronously, released synchronously
-``smp_valid``      in   1      eq_clk   a sample is present
-``smp_chan``       in   2      eq_clk   channel tag
-``smp_i``          in   10     eq_clk   in-phase sample
-``smp_q``          in   10     eq_clk   quadrature sample
-``dec_valid``      out  1      eq_clk   a decision is present
-``dec_ready``      in   1      eq_clk   the FEC takes it
-``dec_chan``       out  2      eq_clk   channel tag
-``dec_i``          out  4      eq_clk   in-phase decision index
-``dec_q``          out  4      eq_clk   quadrature decision index
-``dec_lock``       out  1      eq_clk   lock flag of the channel at that symbol
-``hsel``           in   1      hclk     AHB-Lite slave select
-``haddr``          in   12     hclk     byte address
-``htrans``         in   2      hclk     transfer type
-``hwrite``         in   1      hclk     write
-``hsize``          in   3      hclk     transfer size, only word (2) is supported
-``hwdata``         in   32     hclk     write data
-``hready``         in   1      hclk     previous transfer complete
-``hreadyout``      out  1      hclk     transfer complete
-``hresp``          out  1      hclk     ERROR when high
-``hrdata``         out  32     hclk     read data
-``bist_en``        in   1      eq_clk   memory test owns the six SRAMs
-``bist_sel``       in   3      eq_clk   SRAM whose read data returns (0-3 sample, 4-5 context)
-``bist_a_addr``    in   8      eq_clk   port A address to all six SRAMs
-``bist_a_din``     in   32     eq_clk   port A write data
-``bist_a_bm``      in   32     eq_clk   port A bit mask
-``bist_a_men``     in   1      eq_clk   port A enable
-``bist_a_wen``     in   1      eq_clk   port A write
-``bist_a_ren``     in   1      eq_clk   port A read
-``bist_a_dout``    out  32     eq_clk   port A read data of the selected SRAM
-``bist_b_*``       --   --     eq_clk   port B, as port A
-``scan_en``        in   1      --       scan shift enable
-``test_mode``      in   1      --       clock gates open, SRAMs idle
-``scan_in``        in   6      --       scan chain inputs
-``scan_out``       out  6      --       scan chain outputs
-=================  ===  =====  =======  ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 7 10 59
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``eq_clk``
+     - in
+     - 1
+     -
+     - equalizer clock, 137.5 MHz
+   * - ``eq_rst_n``
+     - in
+     - 1
+     - eq_clk
+     - equalizer reset, asserted asynchronously, released synchronously
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - AHB clock, 50 MHz
+   * - ``hresetn``
+     - in
+     - 1
+     - hclk
+     - AHB reset, asserted asynchronously, released synchronously
+   * - ``smp_valid``
+     - in
+     - 1
+     - eq_clk
+     - a sample is present
+   * - ``smp_chan``
+     - in
+     - 2
+     - eq_clk
+     - channel tag of the sample
+   * - ``smp_i``, ``smp_q``
+     - in
+     - 10 each
+     - eq_clk
+     - in-phase and quadrature sample, two's complement
+   * - ``dec_valid``
+     - out
+     - 1
+     - eq_clk
+     - a decision is present
+   * - ``dec_ready``
+     - in
+     - 1
+     - eq_clk
+     - the FEC takes the decision
+   * - ``dec_chan``
+     - out
+     - 2
+     - eq_clk
+     - channel tag of the decision
+   * - ``dec_i``, ``dec_q``
+     - out
+     - 4 each
+     - eq_clk
+     - in-phase and quadrature decision index
+   * - ``dec_lock``
+     - out
+     - 1
+     - eq_clk
+     - lock flag of the channel at that symbol
+   * - ``hsel``
+     - in
+     - 1
+     - hclk
+     - slave select
+   * - ``haddr``
+     - in
+     - 12
+     - hclk
+     - byte address
+   * - ``htrans``
+     - in
+     - 2
+     - hclk
+     - transfer type
+   * - ``hwrite``
+     - in
+     - 1
+     - hclk
+     - write
+   * - ``hsize``
+     - in
+     - 3
+     - hclk
+     - transfer size, only word (2) is supported
+   * - ``hwdata``
+     - in
+     - 32
+     - hclk
+     - write data
+   * - ``hready``
+     - in
+     - 1
+     - hclk
+     - the previous transfer on the bus is complete
+   * - ``hreadyout``
+     - out
+     - 1
+     - hclk
+     - this slave's transfer is complete
+   * - ``hresp``
+     - out
+     - 1
+     - hclk
+     - ERROR when high
+   * - ``hrdata``
+     - out
+     - 32
+     - hclk
+     - read data
+   * - ``bist_en``
+     - in
+     - 1
+     - eq_clk
+     - the memory test owns the six SRAMs
+   * - ``bist_sel``
+     - in
+     - 3
+     - eq_clk
+     - SRAM whose read data returns (0 to 3 sample buffers, 4 and 5 context store)
+   * - ``bist_a_addr``
+     - in
+     - 8
+     - eq_clk
+     - port A address, to all six SRAMs
+   * - ``bist_a_din``
+     - in
+     - 32
+     - eq_clk
+     - port A write data
+   * - ``bist_a_bm``
+     - in
+     - 32
+     - eq_clk
+     - port A bit mask
+   * - ``bist_a_men``, ``bist_a_wen``, ``bist_a_ren``
+     - in
+     - 1 each
+     - eq_clk
+     - port A enable, write and read
+   * - ``bist_a_dout``
+     - out
+     - 32
+     - eq_clk
+     - port A read data of the selected SRAM
+   * - ``bist_b_*``
+     - as A
+     - as A
+     - eq_clk
+     - port B, the same set as port A
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - every clock gate open, every SRAM idle
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 6 each
+     -
+     - scan chains
 
 Samples
-~~~~~~~
+-------
 
 A sample with ``smp_valid`` high is written to the buffer of channel
-``smp_chan``. There is no backpressure. A sample for a disabled channel is
-dropped without any flag. A sample that finds its buffer full (256 samples) is
-dropped and sets the channel's sticky overflow bit. Samples are dropped without
-a flag while ``eq_rst_n`` is low and while memory test owns the SRAMs.
+``smp_chan``. There is no backpressure. Each channel's buffer holds 256
+samples. The port registers the sample, so a sample presented in cycle t is
+written in cycle t+1 and can be issued from cycle t+3 at the earliest.
+
+A sample is dropped in these cases:
+
+* its channel is disabled in the active configuration (no flag),
+* its buffer holds 256 samples (the channel's sticky overflow bit is set),
+* ``eq_rst_n`` is low (no flag),
+* the memory test owns the SRAMs (no flag, see Memory test).
+
+Whether a buffer is full is judged on its count at the start of the cycle, so
+a sample that arrives at a full buffer is dropped even when an issue read
+frees an entry in the same cycle. Samples left in the buffer of a channel
+that is disabled stay there and are issued in that channel's first turn after
+it is enabled again.
 
 Decisions
-~~~~~~~~~
+---------
 
 A decision moves when ``dec_valid`` and ``dec_ready`` are both high on a
 rising edge of ``eq_clk``. While ``dec_valid`` is high and ``dec_ready`` low,
-every ``dec_*`` output is stable. Decisions of one channel leave in symbol
-order. The output FIFO holds 8 decisions, and the equalizer issues a symbol
-only while the FIFO can take every decision in flight, so no decision is ever
-dropped.
+every ``dec_*`` output is stable. Decisions leave in the order in which their
+symbols were issued, so the decisions of one channel leave in symbol order.
+``dec_i`` and ``dec_q`` are the indices ``(q + L) / 2`` of the specification's
+slicer, and ``dec_lock`` is the lock flag of that symbol.
+
+The output FIFO holds 8 decisions. A symbol is issued only while the FIFO can
+take the decisions of every symbol in flight and its own, so ``dec_ready`` may
+stay low for any time and no decision is dropped. While the FIFO cannot take
+another symbol, the equalizer holds and samples collect in the buffers.
 
 Registers
 ---------
 
-The registers are 32 bits wide at word addresses. Only word transfers
-(``hsize = 2``) are defined. Reads of unused addresses return 0 and writes to
-them are ignored, both with an OKAY response.
+The registers are 32 bits wide at word addresses. ``haddr[1:0]`` is ignored.
+Fields not listed are reserved, read 0 and ignore writes. Reads of unused
+addresses (every address not in the table, up to 0xFFC) return 0 and writes
+to them are ignored, both with OKAY.
 
-=======  =============  ====  ============================================================
-address  name           type  fields
-=======  =============  ====  ============================================================
-0x000    ``ID``         RO    0x4D44_0100
-0x004    ``STEP``       RW    [3:0] mu_ff in CMA, [7:4] mu_ff in DD, [11:8] mu_fb,
-                              [16:12] kp, [21:17] ki
-0x008    ``THRESH``     RW    [15:0] dd_threshold, [31:16] lock_threshold
-0x00C    ``STATUS``     RO/W1C [3:0] lock, [7:4] overflow (write 1 to clear), [11:8] DD
-                              mode, [16] equalizer domain in reset
-0x010    ``CH0_CTRL``   RW    [0] enable, [3:1] modulation (0 16, 1 32, 2 64, 3 128,
-                              4 256-QAM), [5:4] mode (0 automatic, 1 CMA, 2 DD)
-0x014    ``CH0_RADIUS`` RW    [21:0] CMA radius R
-0x018    ``CH0_MSE``    RO    [15:0] mse[19:4]
-0x020    ``CH1_*``      --    as channel 0, and 0x030, 0x040 for channels 2 and 3
-=======  =============  ====  ============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 9 14 8 14 55
 
-[Reset values, the configuration handshake, the resets of each domain alone,
-memory test and every case where requests meet are completed with the RTL.]
+   * - address
+     - name
+     - type
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4D44_0100
+     - [31:0] identification
+   * - 0x004
+     - ``STEP``
+     - RW
+     - see defaults
+     - [3:0] ``mu_ff_cma``, [7:4] ``mu_ff_dd``, [11:8] ``mu_fb``,
+       [16:12] ``kp``, [21:17] ``ki``
+   * - 0x008
+     - ``THRESH``
+     - RW
+     - see defaults
+     - [15:0] ``dd_threshold``, [31:16] ``lock_threshold``
+   * - 0x00C
+     - ``STATUS``
+     - RO, W1C
+     - 0x0000_0000
+     - [3:0] lock of channels 3 to 0, [7:4] overflow (write 1 to clear),
+       [11:8] DD mode
+   * - 0x010
+     - ``CH0_CTRL``
+     - RW
+     - 0x0000_0009
+     - [0] ``enable``, [3:1] ``modulation`` (0 16, 1 32, 2 64, 3 128,
+       4 256-QAM), [5:4] ``mode`` (0 automatic, 1 CMA, 2 DD)
+   * - 0x014
+     - ``CH0_RADIUS``
+     - RW
+     - see defaults
+     - [21:0] CMA radius ``R``
+   * - 0x018
+     - ``CH0_MSE``
+     - RO
+     - 0x0000_FFFF
+     - [15:0] ``mse[19:4]``
+   * - 0x020 to 0x028
+     - ``CH1_*``
+     - as CH0
+     - as CH0
+     - channel 1
+   * - 0x030 to 0x038
+     - ``CH2_*``
+     - as CH0
+     - as CH0
+     - channel 2
+   * - 0x040 to 0x048
+     - ``CH3_*``
+     - as CH0
+     - as CH0
+     - channel 3
+
+Bit c of each ``STATUS`` field belongs to channel c. RW fields read back what
+was written. A ``modulation`` of 5 to 7 acts as 256-QAM and a ``mode`` of 3
+acts as automatic. ``STEP`` and ``THRESH`` apply to every channel.
+
+The reset values of ``CHc_CTRL`` enable every channel in automatic mode at
+256-QAM, and the defaults below are those of the workload, so the block
+equalizes the workload without a register write. The step and threshold
+defaults are provisional until the reference model's workload run confirms
+them. They are given here only, and the register file takes them from this
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - field
+     - default
+     - note
+   * - ``mu_ff_cma``
+     - 8
+     - feedforward step in CMA mode, 2^-8
+   * - ``mu_ff_dd``
+     - 7
+     - feedforward step in DD mode
+   * - ``mu_fb``
+     - 7
+     - feedback step
+   * - ``kp``
+     - 3
+     - phase gain
+   * - ``ki``
+     - 10
+     - frequency gain
+   * - ``dd_threshold``
+     - 0x0060
+     - CMA to DD switch when ``mse[19:4]`` is below it
+   * - ``lock_threshold``
+     - 0x0040
+     - lock when ``mse[19:4]`` is below it
+   * - ``R``
+     - 0x3_B4CD
+     - 256-QAM radius, E|a|^4 / E|a|^2 in the units of ``pw``
+
+With these values ``STEP`` resets to 0x0014_3778 and ``THRESH`` to
+0x0040_0060.
+
+The status fields follow each channel's latest issued symbol. The lock bit
+equals that symbol's ``dec_lock``, the DD bit is 1 when the symbol was
+decision-directed, and ``CHc_MSE`` holds ``mse[19:4]`` after it. A channel
+that has not issued a symbol since reset or memory test shows the reset
+values.
+
+AHB-Lite transfers
+------------------
+
+A transfer is accepted when ``hsel``, ``hready`` and ``htrans[1]`` are high
+at a rising edge of ``hclk`` (the address phase). NONSEQ and SEQ transfers are
+treated alike. The data phase is the next cycle. Every response is decided
+in the address phase, so ``hreadyout`` and ``hresp`` come from registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - address phase
+     - result
+   * - ``hsel`` low, or ``hready`` low
+     - nothing is sampled, a data phase already under way completes
+   * - ``htrans`` IDLE or BUSY
+     - zero-wait OKAY, no effect
+   * - ``hsize`` other than word (2)
+     - two-cycle ERROR, no effect, ``hrdata`` 0
+   * - status access while the equalizer domain is in reset
+     - two-cycle ERROR, no effect, ``hrdata`` 0
+   * - any other word transfer
+     - zero-wait OKAY
+
+A status access is a read of ``STATUS`` or ``CHc_MSE``, or any write to
+``STATUS``. The write data is not known in the address phase, so a write to
+``STATUS`` gets ERROR even when it clears no overflow bit. Configuration reads
+and writes, ``ID`` and unused addresses always get OKAY, also while the
+equalizer domain is in reset.
+
+An ERROR response drives ``hreadyout`` low and ``hresp`` high in the first
+cycle, then both high in the second. The next address phase is sampled at the
+end of the second cycle, as after any other transfer. ``hrdata`` is 0 except
+in the data phase of an OKAY read.
+
+A write updates the register file at the end of its data phase. A read in the
+address phase that follows a write to the same register returns the written
+value, because the write data is forwarded to the read.
+
+The equalizer domain counts as in reset for an address phase sampled at any
+``hclk`` edge after ``eq_rst_n`` falls, and until the third ``hclk`` edge
+after ``eq_rst_n`` rises. From the fourth edge on, status accesses get OKAY.
+The release crosses a synchronizer, which accounts for the three edges.
+
+Configuration transfer
+----------------------
+
+The register file sits on ``hclk``. A write updates it at once, and the whole
+register set is then sent to the equalizer domain by one handshake, with the
+sent copy held stable until the equalizer side has captured it. The equalizer
+side keeps the captured set as its pending configuration. A write made while
+a handshake is in flight is sent by the following handshake, together with
+every other write made in the meantime. A write reaches the pending
+configuration within 16 ``hclk`` cycles of its data phase, whether or not a
+handshake was in flight.
+
+The equalizer serves one channel at a time in turns, with a swap between two
+turns (see the specification, Rates and turns). At every turn boundary it
+takes the pending configuration as a whole into its active configuration, and
+each channel uses the new set from the first of its own turns that starts
+after the take. The boundary is also a take when no swap takes place (one
+channel enabled, or none). Turns follow each other at most 556 cycles apart
+whatever the traffic, because a turn whose buffer is empty lasts its full 512
+cycles, so a written value is taken within 16 ``hclk`` cycles plus 556
+``eq_clk`` cycles.
+
+The channel of the turn after a boundary has already been chosen when the
+take happens, because its record is read ahead during the turn before. A
+change of ``enable`` therefore applies to the choice of the turn after next,
+and a channel that was chosen before it was disabled still runs that turn.
+Enables take effect on the sample port at the take itself.
+
+The next channel is the first enabled channel after the current one in the
+order 0, 1, 2, 3, 0, with the current channel considered last. When no channel
+is enabled, the current channel is chosen again. After ``eq_rst_n`` or memory
+test, the first turn goes to the lowest-numbered enabled channel, or to
+channel 0 when none is enabled.
+
+A write of 1 to an overflow bit of ``STATUS`` is carried by the same
+handshake. The equalizer clears the bit when the handshake arrives, not at a
+turn boundary. Clear requests made while a handshake is in flight collect and
+go with the next one. A write to ``STATUS`` also resends the configuration,
+which changes nothing.
+
+Status transfer
+---------------
+
+The equalizer domain sends per-channel ``mse[19:4]``, lock, DD mode and the
+overflow bits to ``hclk`` in a second handshake that repeats without pause.
+Each handshake carries one snapshot, captured in the ``hclk`` domain in a
+single cycle, so one read never mixes two snapshots. Every status value read
+over AHB was current in the equalizer domain at some time within the 32
+``hclk`` cycles before the read's address phase. A channel's MSE, lock and DD
+mode change only during its own turns, so they can be older than that
+relative to the channel's input, but never relative to its last symbol.
+
+After a write of 1 clears an overflow bit, the bit reads 0 at the latest 48
+``hclk`` cycles after the write's data phase, unless a new overflow sets it
+again.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released synchronously by the
+chip's reset controller, and the block has no reset synchronizer. A transfer
+in the first cycle after a reset ends is accepted: a sample presented in the
+first ``eq_clk`` cycle after ``eq_rst_n`` rises is written, and an address
+phase at the first ``hclk`` edge after ``hresetn`` rises is served. No port
+accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 37 38
+
+   * - while asserted and after
+     - ``eq_rst_n`` alone
+     - ``hresetn`` alone
+   * - sample port
+     - samples dropped without flag, every buffer emptied, overflow bits
+       cleared
+     - unaffected
+   * - decision port
+     - ``dec_valid`` low, the output FIFO emptied, its decisions lost
+     - unaffected
+   * - symbols in flight
+     - discarded, no decision
+     - unaffected
+   * - channel state
+     - every channel restarts from the reset record
+     - unaffected
+   * - AHB port
+     - configuration accesses OKAY, status accesses ERROR (see AHB-Lite
+       transfers)
+     - no transfer is sampled, ``hreadyout`` high, ``hresp`` low,
+       ``hrdata`` 0
+   * - register file
+     - kept
+     - returns to the reset values
+   * - active configuration
+     - returns to the reset values of the register file
+     - kept, and the equalizer runs on with it
+   * - after release
+     - the whole register file is sent and taken at the next turn boundary
+     - nothing is sent until the next write, which sends the whole set
+   * - status seen on AHB
+     - reset values until the first snapshot after release
+     - reset values until the first snapshot, at most 32 ``hclk`` cycles
+   * - memory test port
+     - ignored, BIST_EN low at the SRAMs
+     - unaffected
+
+After ``eq_rst_n`` alone the equalizer runs with the reset configuration until
+the resent set is taken, at the latest 20 ``hclk`` cycles plus 556 ``eq_clk``
+cycles after both resets have ended. Decisions of that interval follow the
+reset configuration. When both domains were in reset, the register file's
+reset values are sent once both resets have ended.
+
+After ``hresetn`` alone, the next write sends the whole register set, so the
+reset values of every field that was not written again become active at the
+following turn boundary. A handshake in flight when ``hresetn`` is asserted
+is either captured whole by the equalizer side or abandoned. The equalizer
+side never takes part of a set, and a reset of either domain leaves both
+sides of every handshake cleared, whatever the number of earlier writes.
+
+Memory test
+-----------
+
+The memory test owns all six SRAMs while ``bist_en`` is high. Port A and
+port B requests are registered once at the port and go to all six SRAMs
+alike. Read data of the SRAM chosen by ``bist_sel`` returns through the pin
+register at the SRAM and one output register, so a read presented in cycle t
+shows on ``bist_a_dout`` or ``bist_b_dout`` in cycle t+4. ``bist_sel`` must be
+stable from the read's cycle until its data shows, and values 6 and 7 return
+0. ``bist_en`` must stay high for at least 4 cycles and then low for at least
+4 cycles.
+
+The SRAM macro allows no access in the cycle before or after its BIST_EN
+changes, and timing does not check this, so the block sequences the hand-over
+itself. Cycle e is the first with ``bist_en`` high at the port and cycle x the
+first with it low again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - cycle
+     - at the port and at the SRAMs
+   * - e
+     - samples presented from here on are dropped without setting overflow
+   * - e+2
+     - hold is set, no new symbol issues and every functional MEN is low
+   * - e+3
+     - BIST_EN is high at the SRAMs, the test's MEN still low
+   * - e+4
+     - the test's requests presented from cycle e+3 on reach the SRAMs
+   * - x
+     - requests presented from here on are ignored, the last one (from x-1)
+       reaches the SRAMs
+   * - x+1
+     - the test's MEN is low
+   * - x+2
+     - BIST_EN is low at the SRAMs, every functional MEN still low, every
+       buffer emptied, every channel set to restart from the reset record,
+       samples presented from here on are accepted
+   * - x+3
+     - functional accesses resume
+
+Symbols in flight at entry are discarded and give no decision, and a swap
+under way is abandoned. Decisions already in the output FIFO still leave.
+After exit the first turn goes to the lowest-numbered enabled channel, and
+every channel starts from the reset record, so every channel acquires again
+(CMA, then DD) and shows the reset status values until its first symbol.
+Overflow bits are kept. The AHB port works as usual during the test, and a
+configuration written during it is taken at the first turn boundary after
+exit.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - requests
+     - outcome
+   * - sample write and issue read of one buffer
+     - A sample written in cycle t can be issued from cycle t+2 at the
+       earliest. A write and a read in one cycle change the count by 0, a
+       write alone by +1, a read alone by -1. The read is made only when the
+       count is at least 1 and the write only when it is below 256, so the two
+       ports never address the same word in one cycle.
+   * - sample drop and overflow clear in one cycle
+     - the overflow bit stays set
+   * - swap read-ahead and write-behind
+     - They never address the same word in one cycle. When the incoming
+       channel is the one whose record is being written (two channels
+       enabled), the record recirculates inside the block, its words are still
+       written and nothing is read. With one channel enabled there is no swap.
+   * - AHB write and the configuration take
+     - The take sees either the whole old or the whole new set, never a mix.
+   * - AHB write and a handshake in flight
+     - The register file changes at once, the write is sent by the following
+       handshake.
+   * - status snapshot and AHB read
+     - The read returns one whole snapshot, the old or the new.
+   * - decision push and FEC backpressure
+     - No decision is dropped. Issue stops while the FIFO cannot take every
+       decision in flight plus one. A push and a pop in one cycle both happen.
+   * - memory test and traffic
+     - Samples dropped without overflow, issue stopped, symbols in flight and
+       a swap under way discarded, decisions in the FIFO still leave, AHB
+       unaffected. See Memory test.
+   * - ``eq_rst_n`` and traffic
+     - Samples dropped, symbols in flight and the FIFO's decisions lost,
+       status accesses ERROR, configuration accesses OKAY. See Resets.
+   * - ``hresetn`` and traffic
+     - The equalizer runs on unchanged, AHB transfers are not sampled, a
+       handshake in flight is captured whole or abandoned. See Resets.
+   * - ``eq_rst_n`` and memory test
+     - The test is abandoned, BIST_EN falls with the reset. With ``bist_en``
+       high at release, entry starts as if it had risen in the first cycle
+       after.
+   * - ``eq_rst_n`` and a status read in its data phase
+     - The response decided in the address phase stands.
