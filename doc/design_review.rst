@@ -1,0 +1,130 @@
+MUTARE-DFE design review
+========================
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it and recomputing its budgets. Each finding
+below has a failing case, and the plan was corrected for every finding with a
+fix. The last column names the testbench run or flow run that covers the
+finding and says whether it has been run. None has run yet, because the RTL
+and the testbench are not complete.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - critical
+     - At full demand a channel gets about 112 samples per rotation and can
+       issue 128, so its buffer empties in every turn. With hold as the whole
+       enable of every SRAM port, the sample write port turns off, the next
+       sample is lost (there is no backpressure) and the buffer never refills.
+       The swap's own context ports and lane registers also stop, so no swap
+       can run.
+     - Hold is one input of each port's last enable gate. Sample writes are
+       never held, the issue read is the request and not hold, and the swap
+       enable is ORed with not hold at the lane gates and context ports.
+     - Workload run from reset with a check that every sample accepted at a
+       non-full buffer is issued exactly once, and a swap run comparing every
+       record word with the model. Not yet run.
+   * - R2
+     - critical
+     - With turns of exactly 128 symbols that wait on an empty buffer, the
+       slowest channel sets the rotation. Three channels at 6.952 Msym/s and
+       one at 6.875 give a rotation of 18.62 us, in which a fast channel gets
+       129.4 samples for 128 served, and its buffer overflows after 2.6 ms
+       (0.11 ms with the slow channel at 5.0 Msym/s). A silent channel with a
+       1,024-cycle timeout stretches the rotation to 2,736 cycles and drops
+       samples after 0.22 ms.
+     - A turn ends after 128 symbols or 512 cycles from its first issue,
+       whichever comes first. A rotation then lasts at most 2,224 cycles, in
+       which a channel at 6.952 Msym/s receives 112.4 samples.
+     - Runs with three channels at 6.952 and one at 5.0 Msym/s, and with one
+       channel silent, each checking that no overflow bit is set. Not yet
+       run.
+   * - R3
+     - major
+     - 137.5 MHz x 128 / 557 = 31.598 Msym/s is below the required 31.6, so a
+       full turn must repeat within 556 cycles and the swap has no spare
+       cycle. The plan let the swap grow with the sizing parameter (51 record
+       words at 20 taps against 47 at 16) and defined the 44 cycles in two
+       ways.
+     - One definition: the next turn's first issue is at most 556 cycles
+       after this turn's first issue, at every value of the sizing parameter.
+       The specification gives the gap schedule and derives the staging depth
+       and path width from it.
+     - Capacity run with every buffer backlogged, printing
+       ``FIGURE throughput_msym_s`` (at least 31.6) over enough turns that
+       start-up costs under 0.16 %, and an assertion that no issue gap after
+       a full turn exceeds 44 cycles. Not yet run.
+   * - R4
+     - major
+     - The outgoing sign history left first, while the outgoing channel's
+       last errors still need it 13 to 23 cycles into the gap, so its last
+       updates took the incoming channel's signs. With one channel enabled
+       the read-ahead fetched the record saved a turn earlier, with partial
+       sums 128 symbols old. A fetch could hit the word that the write-behind
+       was writing, which the macro does not arbitrate.
+     - Every item leaves after its last use and arrives before its first use,
+       and the outgoing signs leave with the coefficients. No swap when the
+       next channel is the current one. A record's read-ahead never overlaps
+       its own write-behind, and two enabled channels recirculate the record.
+     - One-channel and two-channel runs against the model, coefficients
+       checked at every turn boundary, with an assertion that the two ports
+       of a context SRAM never address the same word in one cycle. Not yet
+       run.
+   * - R5
+     - major
+     - ``hresetn`` is released synchronously and a write is sampled at the
+       next ``hclk`` edge. With an internal reset synchronizer the slave was
+       still in reset for one more cycle with ``hreadyout`` high, so the write
+       completed OKAY and was lost. A toggle handshake cleared on one side
+       only left the sides at different parity, so after ``hresetn`` alone
+       the equalizer applied the reset values at the next turn and four
+       locked channels lost lock.
+     - Both resets are released synchronously by the chip and timed as
+       inputs, with no synchronizer. Each domain's reset state crosses to the
+       other and clears both sides of every handshake. After ``eq_rst_n`` the
+       whole configuration is sent and taken again, and an access that needs
+       logic in reset gets ERROR.
+     - Each reset alone in mid-traffic, after an odd and after an even number
+       of configuration writes, with an access in the first cycle after the
+       reset ends. Not yet run.
+   * - R6
+     - major
+     - The macro allows no access in the cycle before or after BIST_EN
+       changes, and its Liberty has no arc on BIST_EN, so timing cannot catch
+       a violation. With hold the only register between ``bist_en`` and MEN,
+       a sample write or issue read fell on a forbidden cycle. After the test
+       the SRAMs held test data as channel state, and an all-zero pattern
+       left every coefficient at zero, so the CMA error stayed 0 and no tap
+       ever moved.
+     - ``bist_port`` sequences the hand-over. Entry sets hold, stops sample
+       writes and lowers every MEN before BIST_EN rises a cycle later. At
+       exit BIST_EN falls first and MEN stays low one more cycle. Afterwards
+       every buffer is empty and every channel restarts from the reset record.
+     - Memory-test run with samples streaming, an assertion at every SRAM
+       that MEN and BIST_MEN are low in the cycles around each BIST_EN edge,
+       and a check that every channel locks again afterwards. Not yet run.
+   * - R7
+     - major
+     - The locked limits allow 64,000 cells and the size check 1.5 times
+       that, twice the planned 32,000.
+     - Not changed. The ceiling is twice the estimate on purpose, because
+       synthesis settings alone move the count by half. The 32,000 cells are
+       held by the project's own cell-count figure and by the sizing
+       parameter, set to the value whose first synthesis comes nearest.
+     - First synthesis, logic cells against 32,000 at the chosen sizing
+       parameter. Not yet run.
+   * - R8
+     - minor
+     - At the slow corner A_DIN and A_BM need 1.03 to 1.20 ns of hold and the
+       address 0.85 ns, more than the plan assumed.
+     - Every macro input is hold-buffered, and the area estimate allows for
+       it.
+     - Placed and routed hold at the slow and fast corners, with the
+       hold-buffer count in the run record. Not yet run.
