@@ -216,8 +216,19 @@ rotation of four channels takes at most 2,224 cycles, in which a channel at
 6.952 Msym/s receives 112.4 samples, so no buffer holds more than 128 samples
 at any mix of rates up to 6.952 Msym/s.
 
-When the next enabled channel is the current one, no swap takes place, the
-lane state stays in place and the next turn starts at once.
+The channel of the next turn is chosen in cycle 16 of the current turn, when
+the record chain starts to shift. It is the first enabled channel after the
+current one in the order 0, 1, 2, 3, 0, with the current channel considered
+last, and the current channel again when none is enabled. After reset or
+memory test the first turn goes to the lowest-numbered enabled channel. When
+the next channel is the current one, no swap takes place, the lane state
+stays in place and the next turn starts at once.
+
+Every turn boundary takes the pending configuration into the active one, also
+when no swap takes place, and the incoming channel runs its turn with it.
+Because the next channel is chosen before the boundary, a change of a channel
+enable applies to the choice of the turn after next. The interface
+specification, Configuration transfer, gives the port view.
 
 Context swap
 ------------
@@ -243,5 +254,74 @@ sample. The pending scaled errors, the pending phase-detector value and the
 last decision are part of the record, so that the incoming channel resumes
 exactly where its last turn stopped.
 
-[The cycle-by-cycle schedule of the gap and of the chain, the record layout and
-the staging size are completed with the RTL.]
+Swap gap
+~~~~~~~~
+
+The last issue slot of a turn occupies the four cycles from its I, and gap
+cycle 0 is the cycle after it. Hold and the swap enable are both high for the
+whole gap, so the outgoing channel's symbols drain while nothing new issues.
+The frame of the gap is fixed:
+
+=========  ==================================================================
+gap cycle  event
+=========  ==================================================================
+4          last decision of the outgoing turn pushed
+6          its last error ``e`` registered
+10         pending configuration taken (``cfg_take``)
+12         exchange strobe leaves turn control (``xchg``)
+13         centre units exchange (error unit, phase loop, MSE, slicer)
+13 + j     feedforward lane j and feedback lane j exchange
+44         first sample of the incoming channel in feedforward lane 0
+=========  ==================================================================
+
+Nothing of the outgoing channel may be in flight in a unit at its exchange
+cycle, and nothing of the incoming channel may start in it before then. The
+farthest lane (feedback lane 5) exchanges in gap cycle 18, 22 cycles after
+the outgoing channel's last issue.
+
+[The gap schedule item by item (last issue, last error, last update,
+exchange, refill) is entered here from the array design, with the record
+layout word by word.]
+
+Record size and staging
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The record of one channel holds, at ``FF_TAPS`` feedforward taps:
+
+==========================  ===================  =====  =====  =====
+item                        bits                 12     16     20
+==========================  ===================  =====  =====  =====
+FF coefficients             36 FF_TAPS           432    576    720
+FB coefficients             36 x 24              864    864    864
+FF partial sums             36 (FF_TAPS - 1)     396    540    684
+FB partial sums             36 x 23              828    828    828
+sign history                2 (FF_TAPS + 23)     70     78     86
+scaled error queues         28 x 7               196    196    196
+phase loop                  72                   72     72     72
+MSE and mode                21                   21     21     21
+last decision               10                   10     10     10
+total                       74 FF_TAPS + 2,001   2,889  3,185  3,481
+64-bit words                                     46     50     55
+==========================  ===================  =====  =====  =====
+
+The lane items follow the lane design and are exact once the record layout
+above is entered. The centre items are fixed.
+
+The two context SRAMs side by side pass one 64-bit word per cycle each way,
+so a record needs at least 46 cycles to leave and as many to arrive. That is
+more than the 44-cycle gap, and much less is usable in the gap: the outgoing
+state of the farthest lane is final only 22 cycles after the last issue, and
+the incoming state is needed from the exchange on. A swap through the ports
+inside the gap is therefore impossible at every value of the sizing
+parameter, and the staging holds a whole record.
+
+The record moves in three steps. The incoming record is read into the
+staging during the turn before its own, in turn cycles 16 to 16 + W - 1
+(W words). In the gap every unit exchanges its active state with its staging
+state in one cycle. The outgoing record, now in the staging, is written back
+during the next turn while the following channel's record is read in, in the
+same W cycles. So the staging is one register beside every state register
+(W words), the exchange path is as wide as the record and local to each unit,
+and the port path is 64 bits each way for W cycles per turn. At 55 words the
+chain ends in turn cycle 70, far inside the 512-cycle turn, and the gap length
+does not depend on the sizing parameter.
