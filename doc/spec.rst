@@ -227,8 +227,107 @@ stays in place and the next turn starts at once.
 Every turn boundary takes the pending configuration into the active one, also
 when no swap takes place, and the incoming channel runs its turn with it.
 Because the next channel is chosen before the boundary, a change of a channel
-enable applies to the choice of the turn after next. The interface
-specification, Configuration transfer, gives the port view.
+enable applies to the choice of the turn after next. The port view is in
+*MUTARE-DFE interface*, section Configuration transfer.
+
+Symbol timing
+-------------
+
+Cycles are counted from I, the cycle in which the sample ``x[n]`` of the
+issued symbol sits in feedforward lane 0, and only cycles in which the
+pipeline advances are counted. The next symbol of the same turn has
+``I' = I + 4``.
+
+=============  ==============================================================
+cycle          event
+=============  ==============================================================
+I - 2          turn control requests the channel's next sample (only with
+               the buffer not empty and room in the output FIFO)
+I - 1          the SRAM has sampled the read, its data is registered
+I              ``x[n]`` in lane 0, which processes tap 0
+I + j + s      FF lane j processes tap 4j + s with ``x[n]`` (s = 0 to 3)
+I + 3          ``y[n] = P_0[n]`` in lane 0's output register, ``q[n-1]`` in
+               the decision register, the derotator registers its products
+               with C and S of ``phi[n]`` at the end of the cycle
+I + 3 + j + s  FB lane j processes tap 4j + 1 + s with ``q[n-1]``
+I + 4          FB lane 0 first multiply stage
+I + 5          ``yd[n]`` in the derotator output, ``g_1`` in FB lane 0,
+               ``fb_sum = sat18(Q_2[n-2] + g_1)``, ``z[n]`` registered at
+               the end of the cycle
+I + 6          ``z[n]`` sliced, ``q[n]`` registered at the end of the cycle
+I + 8          decision pushed to the output FIFO, ``pd[n]`` registered
+I + 10         ``e[n]`` registered (CMA or DD)
+I + 11         ``eps_fb[n]`` and ``mse_n`` registered
+I + 12         ``eps_ff[n]`` registered
+I + 15         ``eps_fb[n]`` enters FB lane 0 with the decision of symbol
+               n + 3
+I + 16         ``eps_ff[n]`` enters FF lane 0 with the sample of symbol n + 4
+=============  ==============================================================
+
+Every lane hop carries one register for the sample, the decision and the
+scaled error alike, so lane j sees all three j cycles after lane 0. The
+multiply-add of a lane has three stages: partial products and reduction,
+final add and rounding, and the saturating add into the neighbour's partial
+sum. The neighbour consumes that sum one symbol later, so the skew of one
+cycle per hop costs nothing.
+
+The mode and lock flag of symbol n + 1 follow from ``mse_n`` before the error
+select of symbol n + 1 in cycle I + 14. The phase loop forms ``phi[n+1]`` from
+``pd[n-1]``, available in cycle I + 4, in time for the table lookup of symbol
+n + 1. The read data is registered at the SRAM pins with no logic in between,
+because the SRAM's access time leaves no room for more (see Sizes and
+margins).
+
+Fixed loops
+-----------
+
+The decision loop runs from ``q[n]`` to ``q[n+1]`` and is closed within one
+issue interval of four cycles. Its four registers are the decision register
+(loaded at the end of I + 6), the two multiply stages of FB lane 0 (loaded at
+the end of I + 7 and I + 8) and the slicer input register ``z[n+1]`` (end of
+I + 9, which is I' + 5). The add of ``Q_2``, the subtraction from ``yd`` and the slicing are
+combinational. No register can be added, so FB lane 0 and the slicer are
+placed side by side at the centre of the band.
+
+The error loop runs from ``e[n]`` to the last coefficient update that uses
+it and must close within 16 cycles. The last feedforward update with
+``eps_ff[n]`` is at tap ``FF_TAPS - 1`` in cycle I + 18 + NFF (NFF lanes), and
+the last feedback update with ``eps_fb[n]`` is at tap 24 in cycle I + 23.
+
+=========  ========  ==================  ==================
+FF_TAPS    NFF       last FF update      last FB update
+=========  ========  ==================  ==================
+12         3         e + 11              e + 13
+16         4         e + 12              e + 13
+20         5         e + 13              e + 13
+=========  ========  ==================  ==================
+
+Counted from the cycle in which ``e[n]`` is registered, the loop closes in at
+most 13 cycles, 3 inside the limit at every value of the sizing parameter.
+The delays of 4 and 3 symbols in the algorithm follow from this schedule.
+
+Hold
+----
+
+Hold is one register in turn control. It is set while the current channel's
+buffer is empty at an issue slot, while the output FIFO cannot take every
+decision in flight plus one, during the swap gap and while memory test owns
+the SRAMs.
+
+The buffered hold net reaches every lane clock gate and the last enable gate
+of every SRAM port in the same cycle. At each gate hold is one input and never
+the whole enable: every pipeline and state register advances on
+``advance = ~hold | swap_run`` and its own local enable, so the swap runs
+while hold is high. The sample write ports are never held, and the issue read
+of a sample buffer is ``rd_req & ~hold``. The sample, error and hold nets carry
+no timing exception.
+
+The net is a buffer tree from the centre, and its farthest sinks are the lane
+clock gates at both ends of the band, about 1,550 um away. It has the whole
+cycle less the clock gate's enable setup.
+
+[Hold fan-out in clock gates and flops behind them, and the net's slack at
+the slow corner, are entered here from the first placed run.]
 
 Context swap
 ------------
@@ -325,3 +424,144 @@ same W cycles. So the staging is one register beside every state register
 and the port path is 64 bits each way for W cycles per turn. At 55 words the
 chain ends in turn cycle 70, far inside the 512-cycle turn, and the gap length
 does not depend on the sizing parameter.
+
+Clocks and resets
+-----------------
+
+``eq_clk`` (137.5 MHz) clocks everything but the AHB slave and the ``hclk``
+side of the crossings, which run on ``hclk`` (50 MHz). The two clocks are
+asynchronous in the functional mode. In scan shift both ports carry the
+tester's 25 MHz clock, and the ``hclk`` flops lead one of the six chains and
+join the ``eq_clk`` flops through a lockup latch. Both clocks enter at the
+east end. ``eq_clk`` is distributed over the whole band, and ``hclk`` crosses
+the block to the AHB slave at the west end, where its insertion delay counts
+against the AHB port budgets. Every register group of the equalizer sits
+behind a ``clock_gate`` whose enable includes the advance term, and
+``test_mode`` holds every gate open.
+
+Configuration crosses from ``hclk`` to ``eq_clk`` by a handshake that sends
+the whole register set, held stable until captured, into a pending
+configuration that turn control takes at the next turn boundary. Status
+crosses back by a second handshake that repeats without pause. Every
+synchronizer is a ``sync_2ff``.
+
+Both resets are asserted asynchronously and released synchronously to their
+own clock by the chip's reset controller, so the block times the release as
+an input and has no reset synchronizer. Control registers and valid bits are
+reset. Registers that hold channel state are not, because every channel's
+first turn after a reset loads its record from the reset record through the
+staging before its first issue.
+
+Each domain's reset state crosses to the other through a ``sync_2ff`` and
+clears both sides of every handshake, so a reset of one domain leaves no
+handshake half done. After ``eq_rst_n`` alone every buffer, the output FIFO
+and the pipeline are empty, every channel restarts from the reset record, and
+the whole configuration is sent again and taken at the first turn boundary
+after it arrives. After ``hresetn`` alone the register file holds its reset
+values, nothing is sent, and the equalizer runs on with its active
+configuration until the next write sends the whole set. An access that needs
+logic in reset gets ERROR. The port view, with every bound, is in *MUTARE-DFE
+interface*, section Resets.
+
+Memory test
+-----------
+
+The chip's memory-test controller owns all six SRAMs while ``bist_en`` is
+high. The SRAM allows no access in the cycle before or after its BIST_EN
+changes, and its timing model has no arc on BIST_EN, so static timing cannot
+find a violation and ``bist_port`` sequences the hand-over instead. At entry
+hold rises, sample writes stop and every functional MEN goes low, and BIST_EN
+follows a cycle later. At exit BIST_EN falls first and every MEN stays low for
+one more cycle.
+
+While the test owns the SRAMs, samples are dropped without setting overflow,
+symbols in flight and a swap under way are discarded, and decisions already
+in the output FIFO still leave. The SRAMs then hold test data, and a zero
+pattern taken as channel state would leave every coefficient at zero, with a
+CMA error of 0 and no tap ever moving. Exit therefore empties every buffer
+with a one-cycle flush and restarts every channel from the reset record
+(``bist_restart``, then ``restart``). The cycle-by-cycle view at the ports is
+in *MUTARE-DFE interface*, section Memory test.
+
+Floorplan
+---------
+
+The outline is a rectangle of 4:1 with the long axis east to west, sized from
+the first synthesis so that the cells and the six SRAMs fill 53% of the core,
+and frozen at RTL freeze. Samples enter at the north and decisions leave at
+the south, so the array runs along the long axis with the centre units in the
+middle, where both fixed loops close.
+
+==========================  =====================================================
+region                      contents
+==========================  =====================================================
+north row                   the four sample SRAMs, unflipped with pins facing
+                            south, channel 0 at the west, sample pins in the
+                            middle gap
+west end                    ``ahb_regs``, ``config_sync``, AHB pins
+west half of the band       feedforward lanes, lane NFF-1 at the west end and
+                            lane 0 at the centre
+centre                      derotator, phase loop, slicer, error unit, MSE,
+                            turn control with the hold register, output FIFO
+east half of the band       feedback lanes, lane 0 at the centre and lane 5 at
+                            the east end
+south row                   the two context SRAMs side by side below the centre,
+                            flipped so their pins face north, decision pins
+                            beside them, memory-test pins on the rest of the
+                            south edge
+east end                    clock and scan entry
+==========================  =====================================================
+
+Channels between SRAMs are at least 40 um wide and every SRAM sits on the
+core edge. The power grid is Metal1 rails, Metal5 straps that also cross the
+SRAMs' Metal4 supply pins, and TopMetal1 straps, which are the block's supply
+pins. Signals use Metal1 to Metal5, and TopMetal2 is left to the chip.
+
+[Outline, core size and cell area are entered here from the first synthesis
+at the kept sizing parameter.]
+
+Sizes and margins
+-----------------
+
+==============================  ==========================================  ==================
+quantity                        derivation                                  value
+==============================  ==========================================  ==================
+peak issue rate                 137.5 MHz / 4                               34.375 Msym/s
+sustained rate                  137.5 MHz x 128 / 556                       31.65 Msym/s
+demand                          4 x 6.952 Msym/s                            27.81 Msym/s
+throughput margin               31.65 / 27.81                               13.8 %
+one more gap cycle              137.5 MHz x 128 / 557                       31.598 Msym/s
+rotation                        4 x 556 cycles                              2,224 cycles, 16.2 us
+buffer occupancy at full rate   16.2 us x 6.952 Msym/s                      112.4 of 256
+record, FF_TAPS 12, 16, 20      see Record size and staging                 2,889, 3,185,
+                                                                            3,481 bits
+record words                    bits / 64, rounded up                       46, 50, 55
+chain shift per turn            W of 512 cycles                             46 to 55 cycles
+decision loop                   q, two FB stages, z                         4 of 4 registers
+error loop                      ``e[n]`` to the last update                 13 of 16 cycles
+SRAM read path                  7.27 - 0.22 - 5.5 - 0.28 (5% OCV)           1.27 ns
+north row width                 4 x 702.83 + 3 x 40 um                      2,931 um
+==============================  ==========================================  ==================
+
+The SRAM read path leaves 1.27 ns at the slow corner for the wire from the
+SRAM's data pins to the pin register, the clock skew between them and the
+register's setup, so the data is registered at the pins. The access time of
+5.5 ns comes from the SRAM's timing model and is an estimate until the
+extracted run confirms it.
+
+The north row sets a floor on the outline. A 4:1 core no wider than the row,
+2,931 x 733 um, holds 1.14 mm2 at 53%, of which the six SRAMs take 0.58 mm2,
+so below about 560,000 um2 of synthesized cells the utilization and the
+aspect ratio can no longer both be met with the row on one edge.
+
+Every SRAM input that logic drives needs hold delay. At the slow corner the
+data and mask inputs need 1.03 to 1.20 ns of hold and the address 0.85 ns,
+and a slow-corner delay cell (``sg13g2_dlygate4sd3_1``) gives about 0.55 to
+0.65 ns, so each driven input takes about two delay cells. About 270 inputs
+are driven by the functional ports (inputs tied to a constant need none) and
+150 memory-test nets are shared by all six SRAMs, which gives an estimate of
+850 delay cells, or up to 2,300 if the memory-test nets are fixed at every
+SRAM.
+
+[Hold-buffer count and hold slack at the slow and fast corners are entered
+here from the first routed run.]
