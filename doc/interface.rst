@@ -343,11 +343,11 @@ table.
 With these values ``STEP`` resets to 0x0014_3778 and ``THRESH`` to
 0x0040_0060.
 
-The status fields follow each channel's latest issued symbol. The lock bit
-equals that symbol's ``dec_lock``, the DD bit is 1 when the symbol was
-decision-directed, and ``CHc_MSE`` holds ``mse[19:4]`` after it. A channel
-that has not issued a symbol since reset or memory test shows the reset
-values.
+The status fields follow each channel's latest issued symbol n. ``CHc_MSE``
+holds ``mse_n[19:4]``, the DD bit is 1 when symbol n was decision-directed,
+and the lock bit is 1 when ``mse_n[19:4]`` is below ``lock_threshold``, which
+is the lock flag that the channel's next symbol will carry. A channel that has
+not issued a symbol since reset or memory test shows the reset values.
 
 AHB-Lite transfers
 ------------------
