@@ -390,8 +390,8 @@ address phase that follows a write to the same register returns the written
 value, because the write data is forwarded to the read.
 
 The equalizer domain counts as in reset for an address phase sampled at any
-``hclk`` edge after ``eq_rst_n`` falls, and until the third ``hclk`` edge
-after ``eq_rst_n`` rises. From the fourth edge on, status accesses get OKAY.
+``hclk`` edge after ``eq_rst_n`` falls, up to and including the third
+``hclk`` edge after ``eq_rst_n`` rises. From the fourth edge on, status accesses get OKAY.
 The release crosses a synchronizer, which accounts for the three edges.
 
 Configuration transfer
@@ -407,7 +407,7 @@ configuration within 16 ``hclk`` cycles of its data phase, whether or not a
 handshake was in flight.
 
 The equalizer serves one channel at a time in turns, with a swap between two
-turns (see the specification, Rates and turns). At every turn boundary it
+turns (see *MUTARE-DFE specification*, section Rates and turns). At every turn boundary it
 takes the pending configuration as a whole into its active configuration, and
 each channel uses the new set from the first of its own turns that starts
 after the take. The boundary is also a take when no swap takes place (one
