@@ -1,0 +1,159 @@
+module mse_monitor (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               test_en,
+  input  logic               advance,
+  input  logic               restart,
+  input  logic               xchg,
+  input  logic [20:0]        state_d,
+  output logic [20:0]        state_q,
+  input  logic [1:0]         cur_chan,
+  input  logic [2:0]         modulation,
+  input  logic [1:0]         mode,
+  input  logic [15:0]        dd_thr,
+  input  logic [15:0]        lock_thr,
+  input  logic               e_dd_valid,
+  input  logic signed [17:0] e_dd_re,
+  input  logic signed [17:0] e_dd_im,
+  output logic               mode_dd,
+  output logic               lock,
+  output logic [63:0]        status_mse,
+  output logic [3:0]         status_lock,
+  output logic [3:0]         status_dd
+);
+
+  // valid_k marks a symbol in cycle I+k
+  logic valid_9;
+  logic valid_10;
+  logic valid_11;
+
+  logic clk_valid;
+  logic clk_scaled;
+  logic clk_power;
+  logic clk_state;
+  logic clk_status;
+
+  logic signed [7:0]  scaled_re;
+  logic signed [7:0]  scaled_im;
+  logic [15:0]        square_re;
+  logic [15:0]        square_im;
+  logic [15:0]        power;
+  logic               last_dd;
+  logic [19:0]        mse;
+  logic [20:0]        mse_sum;
+
+  function automatic logic signed [7:0] scale(input logic signed [17:0] value, input logic [2:0] select);
+    logic signed [10:0] shifted;
+    case (select)
+      3'd0: shifted = 11'(value >>> 9);
+      3'd1: shifted = 11'(value >>> 8);
+      3'd2: shifted = 11'(value >>> 8);
+      default: shifted = 11'(value >>> 7);
+    endcase
+    if (shifted[10:7] == {4{shifted[10]}}) begin
+      return shifted[7:0];
+    end
+    return {shifted[10], {7{~shifted[10]}}};
+  endfunction
+
+  clock_gate u_gate_valid (
+    .clk     (clk),
+    .en      (advance | restart),
+    .test_en (test_en),
+    .gclk    (clk_valid)
+  );
+
+  clock_gate u_gate_scaled (
+    .clk     (clk),
+    .en      (advance & e_dd_valid),
+    .test_en (test_en),
+    .gclk    (clk_scaled)
+  );
+
+  clock_gate u_gate_power (
+    .clk     (clk),
+    .en      (advance & valid_9),
+    .test_en (test_en),
+    .gclk    (clk_power)
+  );
+
+  clock_gate u_gate_state (
+    .clk     (clk),
+    .en      (xchg | (advance & valid_10)),
+    .test_en (test_en),
+    .gclk    (clk_state)
+  );
+
+  clock_gate u_gate_status (
+    .clk     (clk),
+    .en      (restart | (advance & valid_11)),
+    .test_en (test_en),
+    .gclk    (clk_status)
+  );
+
+  always_ff @(posedge clk_valid or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_9 <= 1'b0;
+      valid_10 <= 1'b0;
+      valid_11 <= 1'b0;
+    end else if (restart) begin
+      valid_9 <= 1'b0;
+      valid_10 <= 1'b0;
+      valid_11 <= 1'b0;
+    end else begin
+      valid_9 <= e_dd_valid;
+      valid_10 <= valid_9;
+      valid_11 <= valid_10;
+    end
+  end
+
+  // error scaled to the grid step
+  always_ff @(posedge clk_scaled) begin
+    scaled_re <= scale(e_dd_re, modulation);
+    scaled_im <= scale(e_dd_im, modulation);
+  end
+
+  assign square_re = scaled_re * scaled_re;
+  assign square_im = scaled_im * scaled_im;
+
+  always_ff @(posedge clk_power) begin
+    power <= square_re + square_im;
+  end
+
+  // leaky mean and mode of the last symbol, part of the channel state
+  assign mse_sum = {1'b0, mse} - {6'd0, mse[19:5]} + {5'd0, power};
+
+  always_ff @(posedge clk_state) begin
+    if (xchg) begin
+      mse <= state_d[19:0];
+      last_dd <= state_d[20];
+    end else begin
+      mse <= mse_sum[20] ? 20'hFFFFF : mse_sum[19:0];
+      last_dd <= mode_dd;
+    end
+  end
+
+  assign state_q = {last_dd, mse};
+
+  // mode and lock of the next symbol
+  assign mode_dd = (mode == 2'd2) | ((mode == 2'd0) & (last_dd | (mse[19:4] < dd_thr)));
+  assign lock = mse[19:4] < lock_thr;
+
+  // status per channel
+  always_ff @(posedge clk_status or negedge rst_n) begin
+    if (!rst_n) begin
+      status_mse <= {4{16'hFFFF}};
+      status_lock <= 4'd0;
+      status_dd <= 4'd0;
+    end else if (restart) begin
+      status_mse <= {4{16'hFFFF}};
+      status_lock <= 4'd0;
+      status_dd <= 4'd0;
+    end else begin
+      status_mse[cur_chan * 16 +: 16] <= mse[19:4];
+      status_lock[cur_chan] <= lock;
+      status_dd[cur_chan] <= last_dd;
+    end
+  end
+
+endmodule
