@@ -136,7 +136,8 @@ module mse_monitor (
   assign state_q = {last_dd, mse};
 
   // mode and lock of the next symbol
-  assign mode_dd = (mode == 2'd2) | ((mode == 2'd0) & (last_dd | (mse[19:4] < dd_thr)));
+  // the unused mode code 3 acts as automatic
+  assign mode_dd = (mode == 2'd2) | ((mode != 2'd1) & (last_dd | (mse[19:4] < dd_thr)));
   assign lock = mse[19:4] < lock_thr;
 
   // status per channel
