@@ -1,41 +1,20 @@
-"""Reference functions of the centre units, following the Algorithm section of the specification."""
+"""Centre units as functions, composed from the reference model's arithmetic and tables."""
 
-import math
+import pathlib
+import sys
 
-RADIUS_MAX = (1 << 22) - 1
-MSE_MAX = (1 << 20) - 1
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3] / "model"))
 
-# modulation code: grid step exponent s and largest level L
-GRID = {0: (13, 3), 1: (12, 5), 2: (12, 7), 3: (11, 11), 4: (11, 15)}
-
-
-def rnd(value, shift):
-    if shift == 0:
-        return value
-    half = 1 << (shift - 1)
-    if value >= 0:
-        return (value + half) >> shift
-    return -((-value + half) >> shift)
-
-
-def sat(value, bits):
-    low = -(1 << (bits - 1))
-    high = (1 << (bits - 1)) - 1
-    return max(low, min(high, value))
-
-
-def round_away(value):
-    magnitude = math.floor(abs(value) + 0.5)
-    return magnitude if value >= 0 else -magnitude
+from mutare_model import COS_TABLE, GRID, MSE_MAX, SIN_TABLE, rnd, round_away, sat  # noqa: E402,F401
+import mutare_model  # noqa: E402
 
 
 def sincos(index):
-    angle = 2 * math.pi * index / 1024
-    return round_away(2047 * math.cos(angle)), round_away(2047 * math.sin(angle))
+    return COS_TABLE[index], SIN_TABLE[index]
 
 
 def grid(modulation):
-    return GRID.get(modulation, GRID[4])
+    return GRID[modulation]
 
 
 def derotate(y, cosine, sine):
@@ -48,25 +27,7 @@ def slicer_input(yd, fb):
 
 
 def slice_point(z, modulation):
-    step, largest = grid(modulation)
-
-    def part(value):
-        level = 2 * (value >> (step + 1)) + 1
-        return max(-largest, min(largest, level))
-
-    qr, qi = part(z[0]), part(z[1])
-    smaller_re = abs(z[0]) < abs(z[1])
-    if modulation == 1 and abs(qr) == 5 and abs(qi) == 5:
-        if smaller_re:
-            qr = 3 if qr > 0 else -3
-        else:
-            qi = 3 if qi > 0 else -3
-    if modulation == 3 and abs(qr) >= 9 and abs(qi) >= 9:
-        if smaller_re:
-            qr = 7 if qr > 0 else -7
-        else:
-            qi = 7 if qi > 0 else -7
-    return qr, qi
+    return mutare_model.slice_point(z[0], z[1], modulation)
 
 
 def decision_index(q, modulation):
@@ -114,9 +75,9 @@ def mse_step(mse, e_dd, modulation):
 def mode_of_symbol(mode, last_dd, mse, dd_threshold):
     if mode == 2:
         return True
-    if mode == 0:
-        return last_dd or (mse >> 4) < dd_threshold
-    return False
+    if mode == 1:
+        return False
+    return last_dd or (mse >> 4) < dd_threshold
 
 
 class Config:

@@ -117,6 +117,11 @@ def main():
     print(f"{'PASS' if same else 'FAIL'} sincos_table.sv matches its generator")
     results.append(same)
 
+    # reference functions against the model
+    check = subprocess.run([sys.executable, str(HERE / "check_model.py")], capture_output=True, text=True)
+    print(check.stdout.strip().splitlines()[-1] if check.stdout.strip() else check.stderr.strip())
+    results.append(check.returncode == 0)
+
     subprocess.run([sys.executable, str(HERE / "gen_vectors.py"), "--out", str(vectors), "--seed", str(args.seed)]
                    + args.benches, check=True)
 
