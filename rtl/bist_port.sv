@@ -131,7 +131,6 @@ module bist_port (
   end
 
   logic [2:0]  sel_q;
-  logic        out_clk;
   logic [31:0] a_selected;
   logic [31:0] b_selected;
 
@@ -155,18 +154,11 @@ module bist_port (
     end
   end
 
-  clock_gate u_out_gate (
-    .clk(clk),
-    .en(entered | entered_late | entered_later),
-    .test_en(test_mode),
-    .gclk(out_clk)
-  );
-
-  always_ff @(posedge out_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_a_dout <= 32'd0;
       bist_b_dout <= 32'd0;
-    end else begin
+    end else if (entered | entered_late | entered_later) begin
       bist_a_dout <= a_selected;
       bist_b_dout <= b_selected;
     end

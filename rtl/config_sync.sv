@@ -187,7 +187,6 @@ module config_sync (
   logic [CFG_W-1:0] active_cfg;
   logic [CFG_W-1:0] normalized_cfg;
   logic             pending_clk;
-  logic             active_clk;
   logic             take;
 
   assign capture_cfg = cfg_req_eq & ~cfg_ack & h_alive;
@@ -237,17 +236,11 @@ module config_sync (
     pending_cfg <= normalized_cfg;
   end
 
-  clock_gate u_active_gate (
-    .clk(eq_clk),
-    .en(take),
-    .test_en(test_mode),
-    .gclk(active_clk)
-  );
-
-  always_ff @(posedge active_clk or negedge eq_rst_n) begin
+  // a plain enable, so that the reset value is loaded even while no clock passes a gate
+  always_ff @(posedge eq_clk or negedge eq_rst_n) begin
     if (!eq_rst_n) begin
       active_cfg <= CFG_RESET;
-    end else begin
+    end else if (take) begin
       active_cfg <= pending_cfg;
     end
   end
