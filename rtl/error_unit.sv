@@ -30,8 +30,8 @@ module error_unit (
   output logic signed [17:0] e_dd_im,
   output logic               pd_valid,
   output logic signed [23:0] pd,
-  output logic signed [17:0] e_re,
-  output logic signed [17:0] e_im,
+  output logic signed [18:0] e_re,
+  output logic signed [18:0] e_im,
   output logic signed [13:0] eps_ff_re,
   output logic signed [13:0] eps_ff_im,
   output logic signed [13:0] eps_fb_re,
@@ -40,25 +40,26 @@ module error_unit (
   output logic [10:0]        push_data
 );
 
-  // valid_k marks a symbol in cycle I+k, slot_k the issue slot in cycle I+k; a register loaded
-  // with a symbol holds it for the four cycles until the next issue, so mode_8 serves to I+11
+  // valid_k marks a symbol in cycle I+k, slot_k the issue slot in cycle I+k. A register loaded
+  // for a symbol keeps its value for the four cycles until the next symbol loads it.
   logic valid_7;
   logic valid_9;
   logic valid_10;
   logic valid_11;
   logic valid_12;
+  logic valid_13;
   logic slot_0;
   logic slot_1;
   logic slot_2;
 
   logic clk_valid;
   logic clk_push;
-  logic clk_6;
+  logic clk_squares;
   logic clk_7;
-  logic clk_8;
-  logic clk_9;
-  logic clk_10;
-  logic clk_11;
+  logic clk_operands;
+  logic clk_products;
+  logic clk_rotated;
+  logic clk_rounded;
   logic clk_ff_queue;
   logic clk_fb_queue;
   logic clk_ff_out;
@@ -71,40 +72,37 @@ module error_unit (
   logic signed [17:0] square_im_high;
   logic signed [17:0] square_im_low;
   logic signed [24:0] excess;
-  logic signed [18:0] w;
-  logic signed [24:0] cma_re_high;
-  logic signed [24:0] cma_re_low;
-  logic signed [24:0] cma_im_high;
-  logic signed [24:0] cma_im_low;
-  logic signed [30:0] cma_re;
-  logic signed [30:0] cma_im;
 
   logic signed [18:0] grid_re;
   logic signed [18:0] grid_im;
-  logic signed [21:0] cross_im_re;
-  logic signed [21:0] cross_re_im;
+  logic signed [20:0] cross_im_re_high;
+  logic signed [20:0] cross_im_re_low;
+  logic signed [20:0] cross_re_im_high;
+  logic signed [20:0] cross_re_im_low;
   logic signed [23:0] pd_raw;
+  logic               mode_8;
+  logic               mode_11;
 
-  logic mode_8;
-  logic mode_11;
+  // two multipliers shared by the CMA error and the back-rotation
+  logic signed [11:0] factor_re;
+  logic signed [11:0] factor_im;
+  logic signed [24:0] product_re_high;
+  logic signed [24:0] product_re_low;
+  logic signed [24:0] product_im_high;
+  logic signed [24:0] product_im_low;
+  logic signed [30:0] sum_re;
+  logic signed [30:0] sum_im;
+  logic signed [17:0] e_cma_re;
+  logic signed [17:0] e_cma_im;
 
-  logic signed [30:0] fb_rounded_re;
-  logic signed [30:0] fb_rounded_im;
+  logic signed [17:0] fb_rounded_re;
+  logic signed [17:0] fb_rounded_im;
   logic [27:0]        eps_fb_next;
 
-  logic signed [23:0] re_cosine_high;
-  logic signed [23:0] re_cosine_low;
-  logic signed [23:0] re_sine_high;
-  logic signed [23:0] re_sine_low;
-  logic signed [23:0] im_cosine_high;
-  logic signed [23:0] im_cosine_low;
-  logic signed [23:0] im_sine_high;
-  logic signed [23:0] im_sine_low;
-  logic signed [30:0] rotated_re;
-  logic signed [30:0] rotated_im;
+  logic signed [30:0] rotated;
   logic [4:0]         ff_shift;
-  logic signed [30:0] ff_rounded_re;
-  logic signed [30:0] ff_rounded_im;
+  logic signed [19:0] ff_rounded;
+  logic signed [13:0] eps_ff_first;
   logic [27:0]        eps_ff_next;
 
   logic [111:0] ff_queue;
@@ -118,31 +116,35 @@ module error_unit (
   logic [2:0]   ff_write;
   logic [1:0]   fb_write;
 
-  // rnd(value, shift), ties away from zero
-  function automatic logic signed [30:0] round_shift(input logic signed [30:0] value, input logic [4:0] shift);
-    logic [30:0]        below;
+  // rnd(value, shift) ties away from zero; sticky adds bits already shifted out below value
+  function automatic logic signed [20:0] round_shift(
+    input logic signed [20:0] value,
+    input logic [4:0]         shift,
+    input logic               sticky
+  );
+    logic [20:0]        below;
     logic               half;
     logic               rest;
-    logic signed [30:0] truncated;
-    below = (31'd1 << shift) - 31'd1;
+    logic signed [20:0] truncated;
+    below = (21'd1 << shift) - 21'd1;
     half = |(value & (below ^ (below >> 1)));
-    rest = |(value & (below >> 1));
+    rest = sticky | (|(value & (below >> 1)));
     truncated = value >>> shift;
-    return truncated + {30'd0, half & (~value[30] | rest)};
+    return truncated + {20'd0, half & (~value[20] | rest)};
   endfunction
 
-  function automatic logic signed [17:0] saturate_18(input logic signed [30:0] value);
-    if (value[30:17] == {14{value[30]}}) begin
+  function automatic logic signed [17:0] saturate_18(input logic signed [20:0] value);
+    if (value[20:17] == {4{value[20]}}) begin
       return value[17:0];
     end
-    return {value[30], {17{~value[30]}}};
+    return {value[20], {17{~value[20]}}};
   endfunction
 
-  function automatic logic signed [13:0] saturate_14(input logic signed [30:0] value);
-    if (value[30:13] == {18{value[30]}}) begin
+  function automatic logic signed [13:0] saturate_14(input logic signed [20:0] value);
+    if (value[20:13] == {8{value[20]}}) begin
       return value[13:0];
     end
-    return {value[30], {13{~value[30]}}};
+    return {value[20], {13{~value[20]}}};
   endfunction
 
   // clock gates
@@ -160,11 +162,11 @@ module error_unit (
     .gclk    (clk_push)
   );
 
-  clock_gate u_gate_6 (
+  clock_gate u_gate_squares (
     .clk     (clk),
     .en      (advance & z_valid),
     .test_en (test_en),
-    .gclk    (clk_6)
+    .gclk    (clk_squares)
   );
 
   clock_gate u_gate_7 (
@@ -174,32 +176,32 @@ module error_unit (
     .gclk    (clk_7)
   );
 
-  clock_gate u_gate_8 (
+  clock_gate u_gate_operands (
     .clk     (clk),
-    .en      (advance & e_dd_valid),
+    .en      (advance & (valid_7 | valid_9 | valid_10)),
     .test_en (test_en),
-    .gclk    (clk_8)
+    .gclk    (clk_operands)
   );
 
-  clock_gate u_gate_9 (
+  clock_gate u_gate_products (
     .clk     (clk),
-    .en      (advance & valid_9),
+    .en      (advance & ((e_dd_valid & ~mode_8) | valid_10 | valid_11)),
     .test_en (test_en),
-    .gclk    (clk_9)
+    .gclk    (clk_products)
   );
 
-  clock_gate u_gate_10 (
+  clock_gate u_gate_rotated (
     .clk     (clk),
-    .en      (advance & valid_10),
+    .en      (advance & (valid_10 | valid_11 | valid_12)),
     .test_en (test_en),
-    .gclk    (clk_10)
+    .gclk    (clk_rotated)
   );
 
-  clock_gate u_gate_11 (
+  clock_gate u_gate_rounded (
     .clk     (clk),
-    .en      (advance & valid_11),
+    .en      (advance & valid_12),
     .test_en (test_en),
-    .gclk    (clk_11)
+    .gclk    (clk_rounded)
   );
 
   clock_gate u_gate_ff_queue (
@@ -232,7 +234,7 @@ module error_unit (
 
   // symbol and slot valid pipeline, queue occupancy
   assign ff_pop = advance & issue;
-  assign ff_push = advance & valid_12;
+  assign ff_push = advance & valid_13;
   assign fb_pop = advance & slot_2;
   assign fb_push = advance & valid_10;
 
@@ -244,6 +246,7 @@ module error_unit (
       valid_10 <= 1'b0;
       valid_11 <= 1'b0;
       valid_12 <= 1'b0;
+      valid_13 <= 1'b0;
       slot_0 <= 1'b0;
       slot_1 <= 1'b0;
       slot_2 <= 1'b0;
@@ -256,6 +259,7 @@ module error_unit (
       valid_10 <= 1'b0;
       valid_11 <= 1'b0;
       valid_12 <= 1'b0;
+      valid_13 <= 1'b0;
       slot_0 <= 1'b0;
       slot_1 <= 1'b0;
       slot_2 <= 1'b0;
@@ -271,6 +275,7 @@ module error_unit (
       valid_10 <= valid_9;
       valid_11 <= valid_10;
       valid_12 <= valid_11;
+      valid_13 <= valid_12;
       slot_0 <= issue;
       slot_1 <= slot_0;
       slot_2 <= slot_1;
@@ -294,14 +299,14 @@ module error_unit (
   assign zs_re = z_re[17:6];
   assign zs_im = z_im[17:6];
 
-  always_ff @(posedge clk_6) begin
+  always_ff @(posedge clk_squares) begin
     square_re_high <= zs_re * $signed(zs_re[11:6]);
     square_re_low <= zs_re * $signed({1'b0, zs_re[5:0]});
     square_im_high <= zs_im * $signed(zs_im[11:6]);
     square_im_low <= zs_im * $signed({1'b0, zs_im[5:0]});
   end
 
-  // cycle I+7: decision error, phase detector products, power less radius
+  // cycle I+7: decision error, phase detector products with q split at bit 2, power less radius
   always_comb begin
     case (modulation)
       3'd0: begin
@@ -319,70 +324,81 @@ module error_unit (
     endcase
   end
 
+  assign excess = ((square_re_high + square_im_high) <<< 6) + square_re_low + square_im_low - $signed({3'd0, radius});
+
   always_ff @(posedge clk_7) begin
-    e_dd_re <= saturate_18(31'(z_re) - 31'(grid_re));
-    e_dd_im <= saturate_18(31'(z_im) - 31'(grid_im));
-    cross_im_re <= z_im * q_re;
-    cross_re_im <= z_re * q_im;
-    excess <= ((square_re_high + square_im_high) <<< 6) + square_re_low + square_im_low - $signed({3'd0, radius});
+    e_dd_re <= saturate_18(21'(z_re) - 21'(grid_re));
+    e_dd_im <= saturate_18(21'(z_im) - 21'(grid_im));
+    cross_im_re_high <= z_im * $signed(q_re[4:2]);
+    cross_im_re_low <= z_im * $signed({1'b0, q_re[1:0]});
+    cross_re_im_high <= z_re * $signed(q_im[4:2]);
+    cross_re_im_low <= z_re * $signed({1'b0, q_im[1:0]});
     mode_8 <= mode_dd;
     push_data <= {cur_chan, lock, dec_q, dec_i};
   end
 
-  // cycle I+8: phase detector out, CMA products
-  assign pd_raw = cross_im_re - cross_re_im;
+  // cycle I+8: phase detector out
+  assign pd_raw = ((cross_im_re_high - cross_re_im_high) <<< 2) + cross_im_re_low - cross_re_im_low;
   assign pd = mode_8 ? pd_raw : 24'sd0;
-  assign w = excess[24:6];
 
-  always_ff @(posedge clk_8) begin
-    cma_re_high <= w * $signed(zs_re[11:6]);
-    cma_re_low <= w * $signed({1'b0, zs_re[5:0]});
-    cma_im_high <= w * $signed(zs_im[11:6]);
-    cma_im_low <= w * $signed({1'b0, zs_im[5:0]});
-  end
-
-  // cycle I+9: error select
-  assign cma_re = (cma_re_high <<< 6) + cma_re_low;
-  assign cma_im = (cma_im_high <<< 6) + cma_im_low;
-
-  always_ff @(posedge clk_9) begin
-    if (mode_8) begin
-      e_re <= e_dd_re;
-      e_im <= e_dd_im;
+  // multiplier operands: w and z >> 6 for I+8, e and C, S for I+10, e and S, C for I+11
+  always_ff @(posedge clk_operands) begin
+    if (valid_7) begin
+      e_re <= excess[24:6];
+      e_im <= excess[24:6];
+      factor_re <= zs_re;
+      factor_im <= zs_im;
+    end else if (valid_9) begin
+      e_re <= mode_8 ? 19'(e_dd_re) : 19'(e_cma_re);
+      e_im <= mode_8 ? 19'(e_dd_im) : 19'(e_cma_im);
+      factor_re <= back_cosine;
+      factor_im <= back_sine;
     end else begin
-      e_re <= saturate_18(round_shift(cma_re, 5'd10));
-      e_im <= saturate_18(round_shift(cma_im, 5'd10));
+      factor_re <= back_sine;
+      factor_im <= back_cosine;
     end
   end
 
-  // cycle I+10: feedback step, back-rotation products
-  assign fb_rounded_re = round_shift(31'(e_re), {1'b0, mu_fb});
-  assign fb_rounded_im = round_shift(31'(e_im), {1'b0, mu_fb});
-  assign eps_fb_next = mode_8 ? {saturate_14(fb_rounded_im), saturate_14(fb_rounded_re)} : 28'd0;
-
-  always_ff @(posedge clk_10) begin
-    re_cosine_high <= e_re * $signed(back_cosine[11:6]);
-    re_cosine_low <= e_re * $signed({1'b0, back_cosine[5:0]});
-    re_sine_high <= e_re * $signed(back_sine[11:6]);
-    re_sine_low <= e_re * $signed({1'b0, back_sine[5:0]});
-    im_cosine_high <= e_im * $signed(back_cosine[11:6]);
-    im_cosine_low <= e_im * $signed({1'b0, back_cosine[5:0]});
-    im_sine_high <= e_im * $signed(back_sine[11:6]);
-    im_sine_low <= e_im * $signed({1'b0, back_sine[5:0]});
-    mode_11 <= mode_8;
+  // partial products, the factor split in halves of six bits
+  always_ff @(posedge clk_products) begin
+    product_re_high <= e_re * $signed(factor_re[11:6]);
+    product_re_low <= e_re * $signed({1'b0, factor_re[5:0]});
+    product_im_high <= e_im * $signed(factor_im[11:6]);
+    product_im_low <= e_im * $signed({1'b0, factor_im[5:0]});
   end
 
-  // cycle I+11: -(e (C + jS))
-  always_ff @(posedge clk_11) begin
-    rotated_re <= ((im_sine_high - re_cosine_high) <<< 6) + im_sine_low - re_cosine_low;
-    rotated_im <= -((re_sine_high + im_cosine_high) <<< 6) - re_sine_low - im_cosine_low;
+  assign sum_re = (product_re_high <<< 6) + product_re_low;
+  assign sum_im = (product_im_high <<< 6) + product_im_low;
+
+  // cycle I+9: CMA error, rnd(zs * w, 10)
+  assign e_cma_re = saturate_18(sum_re[30:10] + {20'd0, sum_re[9] & (~sum_re[30] | (|sum_re[8:0]))});
+  assign e_cma_im = saturate_18(sum_im[30:10] + {20'd0, sum_im[9] & (~sum_im[30] | (|sum_im[8:0]))});
+
+  // cycle I+10: feedback step
+  assign fb_rounded_re = 18'(round_shift(21'(e_re), {1'b0, mu_fb}, 1'b0));
+  assign fb_rounded_im = 18'(round_shift(21'(e_im), {1'b0, mu_fb}, 1'b0));
+  assign eps_fb_next = mode_8 ? {saturate_14(21'(fb_rounded_im)), saturate_14(21'(fb_rounded_re))} : 28'd0;
+
+  // cycles I+11 and I+12: -(e (C + jS)), the real part first
+  always_ff @(posedge clk_rotated) begin
+    if (valid_10) begin
+      mode_11 <= mode_8;
+    end else if (valid_11) begin
+      rotated <= sum_im - sum_re;
+    end else begin
+      rotated <= -(sum_re + sum_im);
+    end
   end
 
-  // cycle I+12: feedforward step
-  assign ff_shift = 5'd11 + {1'b0, mode_11 ? mu_ff_dd : mu_ff_cma};
-  assign ff_rounded_re = round_shift(rotated_re, ff_shift);
-  assign ff_rounded_im = round_shift(rotated_im, ff_shift);
-  assign eps_ff_next = {saturate_14(ff_rounded_im), saturate_14(ff_rounded_re)};
+  // cycles I+12 and I+13: feedforward step, rnd(rotated, 11 + mu_ff)
+  assign ff_shift = 5'd1 + {1'b0, mode_11 ? mu_ff_dd : mu_ff_cma};
+  assign ff_rounded = 20'(round_shift(rotated[30:10], ff_shift, |rotated[9:0]));
+
+  always_ff @(posedge clk_rounded) begin
+    eps_ff_first <= saturate_14(21'(ff_rounded));
+  end
+
+  assign eps_ff_next = {saturate_14(21'(ff_rounded)), eps_ff_first};
 
   // error queues, oldest entry lowest; full at every exchange
   assign ff_write = ff_count - {2'd0, ff_pop};
