@@ -148,16 +148,17 @@ module error_unit (
   endfunction
 
   // clock gates
+  // reset opens the gate, so that a reset held from power-up also acts through a clock edge
   clock_gate u_gate_valid (
     .clk     (clk),
-    .en      (advance | restart | xchg),
+    .en      (advance | restart | xchg | ~rst_n),
     .test_en (test_en),
     .gclk    (clk_valid)
   );
 
   clock_gate u_gate_push (
     .clk     (clk),
-    .en      ((advance & valid_7) | push | restart),
+    .en      ((advance & valid_7) | push | restart | ~rst_n),
     .test_en (test_en),
     .gclk    (clk_push)
   );

@@ -56,9 +56,10 @@ module mse_monitor (
     return {shifted[10], {7{~shifted[10]}}};
   endfunction
 
+  // reset opens the gate, so that a reset held from power-up also acts through a clock edge
   clock_gate u_gate_valid (
     .clk     (clk),
-    .en      (advance | restart),
+    .en      (advance | restart | ~rst_n),
     .test_en (test_en),
     .gclk    (clk_valid)
   );
@@ -86,7 +87,7 @@ module mse_monitor (
 
   clock_gate u_gate_status (
     .clk     (clk),
-    .en      (restart | (advance & valid_11)),
+    .en      (restart | (advance & valid_11) | ~rst_n),
     .test_en (test_en),
     .gclk    (clk_status)
   );

@@ -99,9 +99,10 @@ module slicer (
     endcase
   end
 
+  // reset opens the gate, so that a reset held from power-up also acts through a clock edge
   clock_gate u_gate_valid (
     .clk     (clk),
-    .en      (advance | restart),
+    .en      (advance | restart | ~rst_n),
     .test_en (test_en),
     .gclk    (clk_valid)
   );

@@ -75,12 +75,15 @@ def run_verilator(bench, vectors, work, jobs):
     build = work / f"verilator_{bench}"
     if build.exists():
         shutil.rmtree(build)
-    code, text = run(["verilator", "--binary", "--timing", "--assert", "-j", str(jobs), "-Wno-fatal", "-Wno-lint",
+    code, text = run(["verilator", "--binary", "--timing", "--assert", "--x-assign", "unique", "--x-initial", "unique",
+                      "-j", str(jobs), "-Wno-fatal", "-Wno-lint",
                       "-Wno-style", "--top-module", f"tb_{bench}", "-Mdir", str(build), "-o", "sim"]
                      + [str(f) for f in sources(bench)], work / f"{bench}.verilator_build.log")
     if code != 0:
         return code, text
-    return run([str(build / "sim"), f"+vectors={vectors}"], work / f"{bench}.verilator.log")
+    # registers start from random values, as after power-up
+    return run([str(build / "sim"), f"+vectors={vectors}", "+verilator+rand+reset+2", "+verilator+seed+5"],
+               work / f"{bench}.verilator.log")
 
 
 def judge(name, code, text, vectors, expect_pass=True):

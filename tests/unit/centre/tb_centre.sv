@@ -5,7 +5,7 @@ module tb_centre;
   localparam int OUT_BITS = 299 + 1 + 4 * 18 + 2 * 5 + 1 + 11 + 2 * 19 + 4 * 14 + 10 + 64 + 2 * 4;
 
   logic clk = 1'b1;
-  logic rst_n = 1'b1;
+  logic rst_n = 1'b0;
   logic advance;
   logic restart;
   logic xchg;
@@ -219,7 +219,7 @@ module tb_centre;
     $readmemh({folder, "/expect.hex"}, expected);
     $readmemh({folder, "/mask.hex"}, mask);
     errors = 0;
-    // reset falls after time zero so that every simulator sees its edge
+    // reset is held from time zero, without an edge
     #1;
     for (int cycle = 0; cycle < header[0]; cycle++) begin
       {rst_n, advance, restart, xchg, state_d, cur_chan, modulation, mode, radius, mu_ff_cma, mu_ff_dd, mu_fb, kp, ki, dd_thr, lock_thr, issue, y_valid, y_re, y_im, fb_re, fb_im} = stim[cycle];

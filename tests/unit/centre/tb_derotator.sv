@@ -5,7 +5,7 @@ module tb_derotator;
   localparam int OUT_BITS = 1 + 2 * 18 + 2 * 12;
 
   logic clk = 1'b1;
-  logic rst_n = 1'b1;
+  logic rst_n = 1'b0;
   logic advance;
   logic restart;
   logic y_valid;
@@ -59,7 +59,7 @@ module tb_derotator;
     $readmemh({folder, "/expect.hex"}, expected);
     $readmemh({folder, "/mask.hex"}, mask);
     errors = 0;
-    // reset falls after time zero so that every simulator sees its edge
+    // reset is held from time zero, without an edge
     #1;
     for (int cycle = 0; cycle < header[0]; cycle++) begin
       {rst_n, advance, restart, y_valid, y_re, y_im, cosine, sine} = stim[cycle];

@@ -5,7 +5,7 @@ module tb_error_unit;
   localparam int OUT_BITS = 196 + 1 + 2 * 18 + 1 + 24 + 2 * 19 + 4 * 14 + 1 + 11;
 
   logic clk = 1'b1;
-  logic rst_n = 1'b1;
+  logic rst_n = 1'b0;
   logic advance;
   logic restart;
   logic xchg;
@@ -107,7 +107,7 @@ module tb_error_unit;
     $readmemh({folder, "/expect.hex"}, expected);
     $readmemh({folder, "/mask.hex"}, mask);
     errors = 0;
-    // reset falls after time zero so that every simulator sees its edge
+    // reset is held from time zero, without an edge
     #1;
     for (int cycle = 0; cycle < header[0]; cycle++) begin
       {rst_n, advance, restart, xchg, state_d, cur_chan, modulation, radius, mu_ff_cma, mu_ff_dd, mu_fb, issue, z_valid, z_re, z_im, q_re, q_im, dec_i, dec_q, mode_dd, lock, back_cosine, back_sine} = stim[cycle];

@@ -5,7 +5,7 @@ module tb_mse_monitor;
   localparam int OUT_BITS = 21 + 2 + 64 + 2 * 4;
 
   logic clk = 1'b1;
-  logic rst_n = 1'b1;
+  logic rst_n = 1'b0;
   logic advance;
   logic restart;
   logic xchg;
@@ -71,7 +71,7 @@ module tb_mse_monitor;
     $readmemh({folder, "/expect.hex"}, expected);
     $readmemh({folder, "/mask.hex"}, mask);
     errors = 0;
-    // reset falls after time zero so that every simulator sees its edge
+    // reset is held from time zero, without an edge
     #1;
     for (int cycle = 0; cycle < header[0]; cycle++) begin
       {rst_n, advance, restart, xchg, state_d, cur_chan, modulation, mode, dd_thr, lock_thr, e_dd_valid, e_dd_re, e_dd_im} = stim[cycle];

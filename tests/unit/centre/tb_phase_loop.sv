@@ -53,7 +53,7 @@ module tb_phase_loop;
     $readmemh({folder, "/expect.hex"}, expected);
     $readmemh({folder, "/mask.hex"}, mask);
     errors = 0;
-    // reset falls after time zero so that every simulator sees its edge
+    // reset is held from time zero, without an edge
     #1;
     for (int cycle = 0; cycle < header[0]; cycle++) begin
       {advance, xchg, state_d, kp, ki, step, pd_valid, pd} = stim[cycle];

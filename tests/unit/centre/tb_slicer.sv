@@ -5,7 +5,7 @@ module tb_slicer;
   localparam int OUT_BITS = 10 + 1 + 2 * 18 + 1 + 2 * 5 + 2 * 4;
 
   logic clk = 1'b1;
-  logic rst_n = 1'b1;
+  logic rst_n = 1'b0;
   logic advance;
   logic restart;
   logic xchg;
@@ -73,7 +73,7 @@ module tb_slicer;
     $readmemh({folder, "/expect.hex"}, expected);
     $readmemh({folder, "/mask.hex"}, mask);
     errors = 0;
-    // reset falls after time zero so that every simulator sees its edge
+    // reset is held from time zero, without an edge
     #1;
     for (int cycle = 0; cycle < header[0]; cycle++) begin
       {rst_n, advance, restart, xchg, state_d, modulation, yd_valid, yd_re, yd_im, fb_re, fb_im} = stim[cycle];
