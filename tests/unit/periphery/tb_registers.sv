@@ -273,6 +273,38 @@ module tb_registers;
     end
   endtask
 
+  // back-to-back writes, each address phase in the data phase of the one before
+  task automatic write_burst(input int count);
+    logic [11:0] addr [$];
+    logic [31:0] data [$];
+    for (int n = 0; n < count; n++) begin
+      addr.push_back(random_config_address());
+      data.push_back($urandom);
+    end
+    for (int n = 0; n <= count; n++) begin
+      if (n < count) begin
+        hsel = 1'b1;
+        htrans = (n == 0) ? 2'b10 : 2'b11;
+        haddr = addr[n];
+        hwrite = 1'b1;
+        hsize = 3'd2;
+      end else begin
+        hsel = 1'b0;
+        htrans = 2'b00;
+      end
+      if (n > 0) begin
+        hwdata = data[n - 1];
+      end
+      @(posedge hclk);
+      if (n > 0) begin
+        if (!hreadyout || hresp) fail("burst write not OKAY");
+        model_write(addr[n - 1], data[n - 1]);
+        sets.push_back(model_active());
+      end
+      #1;
+    end
+  endtask
+
   task automatic idle(input int cycles);
     repeat (cycles) @(posedge hclk);
     #1;
@@ -412,7 +444,21 @@ module tb_registers;
   localparam logic [CFG_W-1:0] CFG_RESET = {16'h0040, 16'h0060, 5'd10, 5'd3, 4'd7, 4'd7, 4'd8,
                                             {4{22'h03_B4CD}}, {4{2'd0}}, {4{3'd4}}, 4'hF};
 
+  logic awaiting_resend = 1'b0;
+
+  always @(negedge eq_rst_n) begin
+    awaiting_resend = 1'b1;
+  end
+
   always @(posedge eq_clk) begin
+    if (eq_rst_n && awaiting_resend) begin
+      if (actual_active() != CFG_RESET) begin
+        fail("active configuration left the reset values before the resent set arrived");
+      end
+      if (u_config_sync.capture_cfg) begin
+        awaiting_resend = 1'b0;
+      end
+    end
     if (eq_rst_n) begin
       logic known;
       known = (actual_active() == CFG_RESET);
@@ -522,6 +568,16 @@ module tb_registers;
     if (hrdata != 32'h1234_5678 || hresp || !hreadyout) fail("write not forwarded to the following read");
     idle(1);
 
+    // write bursts reach the equalizer whole, whatever the phase of the handshake
+    for (int n = 0; n < 12; n++) begin
+      write_burst($urandom_range(1, 6));
+      idle($urandom_range(0, 9));
+      if (n % 3 == 2) begin
+        idle(16);
+        if (u_config_sync.pending_cfg != model_active()) fail("burst not pending 16 cycles after its last data phase");
+      end
+    end
+
     // sizes other than word, idle and busy transfers
     $display("%t %s", $realtime, "sizes other than word");
     value = model_read(ADDR_STEP);
@@ -585,6 +641,27 @@ module tb_registers;
     idle(32);
     transfer(1'b0, ADDR_STATUS, 32'd0);
     if (last_read[7:4] != 4'b1010) fail("new overflow after a clear not shown");
+    // a clear forwarded to a read in the next address phase
+    @(posedge eq_clk);
+    overflow_event = 4'b0100;
+    @(posedge eq_clk);
+    overflow_event = 4'b0000;
+    idle(32);
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = ADDR_STATUS;
+    hwrite = 1'b1;
+    @(posedge hclk);
+    #1;
+    hwrite = 1'b0;
+    hwdata = 32'h0000_0040;
+    @(posedge hclk);
+    #1;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    @(negedge hclk);
+    if (hrdata[7:4] != 4'b1010 || hresp) fail($sformatf("clear not forwarded to the next read: %b", hrdata[7:4]));
+    idle(1);
     write_ok(ADDR_STATUS, 32'h0000_00F0);
     idle(48);
     transfer(1'b0, ADDR_STATUS, 32'd0);
@@ -622,6 +699,20 @@ module tb_registers;
       expect_active("after eq_rst_n and the resend");
       status_check(trial);
     end
+
+    // eq_rst_n alone with no write during or after it: the register file is resent,
+    // and frequent takes before it arrives keep the reset values
+    several_writes(3);
+    idle(20);
+    take_period = 5;
+    @(posedge eq_clk);
+    assert_eq();
+    idle(5);
+    release_eq();
+    idle(16);
+    wait_take();
+    expect_active("after eq_rst_n with no write");
+    take_period = 60;
 
     // the ERROR window after eq_rst_n: address phases at edges 1 to 3 refused, from 4 on served
     $display("%t %s", $realtime, "the ERROR window");
