@@ -516,8 +516,8 @@ module mutare_dfe #(
   logic signed [17:0] e_dd_im;
   logic               pd_valid;
   logic signed [23:0] pd;
-  logic signed [17:0] e_re;
-  logic signed [17:0] e_im;
+  logic signed [18:0] e_re;
+  logic signed [18:0] e_im;
   logic               push;
   logic [10:0]        push_data;
 
