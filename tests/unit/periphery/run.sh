@@ -9,6 +9,15 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$out"
 cd "$root"
 
+# the simulator command of the tool settings, unless the caller passes one
+if [ -z "${SIMULATE:-}" ]; then
+  SIMULATE=$(printf 'include tools/tools.mk\nshow:\n\t@echo $(SIMULATE)\n' | make -s -f - show THREADS=2 PROJECT_DIR="$root")
+fi
+if [ -z "$SIMULATE" ]; then
+  echo "FAIL no simulator command"
+  exit 1
+fi
+
 # kit models: the gating cell and the two-port SRAM in its functional view
 models=(
   "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
@@ -36,11 +45,11 @@ for bench in "${benches[@]}"; do
     files+=("rtl/$unit.sv")
   done
 
-  poppy sim -D FUNCTIONAL "${files[@]}" "${models[@]}" --top "$bench" > "$out/$bench.poppy.log" 2>&1
-  if [ $? -eq 0 ] && grep -q "^PASS $bench" "$out/$bench.poppy.log"; then
+  $SIMULATE -D FUNCTIONAL "${files[@]}" "${models[@]}" --top "$bench" > "$out/$bench.sim.log" 2>&1
+  if [ $? -eq 0 ] && grep -q "^PASS $bench" "$out/$bench.sim.log"; then
     echo "PASS $bench simulator"
   else
-    echo "FAIL $bench simulator, see $out/$bench.poppy.log"
+    echo "FAIL $bench simulator, see $out/$bench.sim.log"
     failed=1
   fi
 
