@@ -318,8 +318,8 @@ module config_sync (
     end
   end
 
-  // A cleared overflow bit ignores the snapshots that may predate the clear: those
-  // captured before its handshake completes and the first one after it.
+  // a cleared overflow bit ignores the snapshots that may predate the clear, those
+  // captured before its handshake completes and the first one after it
   for (genvar c = 0; c < 4; c++) begin : gen_clear
     assign clear_blocks[c] = (clear_state[c] != CLEAR_IDLE) | overflow_clear_req[c];
 
