@@ -14,6 +14,7 @@ module error_unit (
   input  logic [3:0]         mu_ff_dd,
   input  logic [3:0]         mu_fb,
   input  logic               issue,
+  input  logic               y_valid,
   input  logic               z_valid,
   input  logic signed [17:0] z_re,
   input  logic signed [17:0] z_im,
@@ -30,8 +31,8 @@ module error_unit (
   output logic signed [17:0] e_dd_im,
   output logic               pd_valid,
   output logic signed [23:0] pd,
-  output logic signed [18:0] e_re,
-  output logic signed [18:0] e_im,
+  output logic signed [17:0] e_re,
+  output logic signed [17:0] e_im,
   output logic signed [13:0] eps_ff_re,
   output logic signed [13:0] eps_ff_im,
   output logic signed [13:0] eps_fb_re,
@@ -53,6 +54,7 @@ module error_unit (
   logic slot_2;
 
   logic clk_valid;
+  logic clk_config;
   logic clk_push;
   logic clk_squares;
   logic clk_7;
@@ -81,9 +83,20 @@ module error_unit (
   logic signed [20:0] cross_re_im_low;
   logic signed [23:0] pd_raw;
   logic               mode_8;
-  logic               mode_11;
+
+  // configuration of the symbol, taken in cycle I+3 and I+7 and for the last step in I+11
+  logic [2:0]         symbol_modulation;
+  logic [21:0]        symbol_radius;
+  logic [3:0]         symbol_mu_ff_cma;
+  logic [3:0]         symbol_mu_ff_dd;
+  logic [3:0]         symbol_mu_fb;
+  logic [3:0]         mu_fb_8;
+  logic [3:0]         mu_ff_8;
+  logic [3:0]         mu_ff_11;
 
   // two multipliers shared by the CMA error and the back-rotation
+  logic signed [18:0] operand_re;
+  logic signed [18:0] operand_im;
   logic signed [11:0] factor_re;
   logic signed [11:0] factor_im;
   logic signed [24:0] product_re_high;
@@ -154,6 +167,13 @@ module error_unit (
     .en      (advance | restart | xchg | ~rst_n),
     .test_en (test_en),
     .gclk    (clk_valid)
+  );
+
+  clock_gate u_gate_config (
+    .clk     (clk),
+    .en      (advance & y_valid),
+    .test_en (test_en),
+    .gclk    (clk_config)
   );
 
   clock_gate u_gate_push (
@@ -296,6 +316,15 @@ module error_unit (
     end
   end
 
+  // configuration of the symbol, taken before a turn boundary without a swap can change it
+  always_ff @(posedge clk_config) begin
+    symbol_modulation <= modulation;
+    symbol_radius <= radius;
+    symbol_mu_ff_cma <= mu_ff_cma;
+    symbol_mu_ff_dd <= mu_ff_dd;
+    symbol_mu_fb <= mu_fb;
+  end
+
   // cycle I+6: squares of z >> 6, halves of six bits
   assign zs_re = z_re[17:6];
   assign zs_im = z_im[17:6];
@@ -309,7 +338,7 @@ module error_unit (
 
   // cycle I+7: decision error, phase detector products with q split at bit 2, power less radius
   always_comb begin
-    case (modulation)
+    case (symbol_modulation)
       3'd0: begin
         grid_re = 19'(q_re) <<< 13;
         grid_im = 19'(q_im) <<< 13;
@@ -325,7 +354,7 @@ module error_unit (
     endcase
   end
 
-  assign excess = ((square_re_high + square_im_high) <<< 6) + square_re_low + square_im_low - $signed({3'd0, radius});
+  assign excess = ((square_re_high + square_im_high) <<< 6) + square_re_low + square_im_low - $signed({3'd0, symbol_radius});
 
   always_ff @(posedge clk_7) begin
     e_dd_re <= saturate_18(21'(z_re) - 21'(grid_re));
@@ -335,6 +364,8 @@ module error_unit (
     cross_re_im_high <= z_re * $signed(q_im[4:2]);
     cross_re_im_low <= z_re * $signed({1'b0, q_im[1:0]});
     mode_8 <= mode_dd;
+    mu_fb_8 <= symbol_mu_fb;
+    mu_ff_8 <= mode_dd ? symbol_mu_ff_dd : symbol_mu_ff_cma;
     push_data <= {cur_chan, lock, dec_q, dec_i};
   end
 
@@ -342,16 +373,17 @@ module error_unit (
   assign pd_raw = ((cross_im_re_high - cross_re_im_high) <<< 2) + cross_im_re_low - cross_re_im_low;
   assign pd = mode_8 ? pd_raw : 24'sd0;
 
-  // multiplier operands: w and z >> 6 for I+8, e and C, S for I+10, e and S, C for I+11
+  // multiplier operands: w and z >> 6 for I+8, e and C, S for I+10, e and S, C for I+11;
+  // the operand register holds e in cycles I+10 and I+11
   always_ff @(posedge clk_operands) begin
     if (valid_7) begin
-      e_re <= excess[24:6];
-      e_im <= excess[24:6];
+      operand_re <= excess[24:6];
+      operand_im <= excess[24:6];
       factor_re <= zs_re;
       factor_im <= zs_im;
     end else if (valid_9) begin
-      e_re <= mode_8 ? 19'(e_dd_re) : 19'(e_cma_re);
-      e_im <= mode_8 ? 19'(e_dd_im) : 19'(e_cma_im);
+      operand_re <= mode_8 ? 19'(e_dd_re) : 19'(e_cma_re);
+      operand_im <= mode_8 ? 19'(e_dd_im) : 19'(e_cma_im);
       factor_re <= back_cosine;
       factor_im <= back_sine;
     end else begin
@@ -362,11 +394,14 @@ module error_unit (
 
   // partial products, the factor split in halves of six bits
   always_ff @(posedge clk_products) begin
-    product_re_high <= e_re * $signed(factor_re[11:6]);
-    product_re_low <= e_re * $signed({1'b0, factor_re[5:0]});
-    product_im_high <= e_im * $signed(factor_im[11:6]);
-    product_im_low <= e_im * $signed({1'b0, factor_im[5:0]});
+    product_re_high <= operand_re * $signed(factor_re[11:6]);
+    product_re_low <= operand_re * $signed({1'b0, factor_re[5:0]});
+    product_im_high <= operand_im * $signed(factor_im[11:6]);
+    product_im_low <= operand_im * $signed({1'b0, factor_im[5:0]});
   end
+
+  assign e_re = operand_re[17:0];
+  assign e_im = operand_im[17:0];
 
   assign sum_re = (product_re_high <<< 6) + product_re_low;
   assign sum_im = (product_im_high <<< 6) + product_im_low;
@@ -376,14 +411,14 @@ module error_unit (
   assign e_cma_im = saturate_18(sum_im[30:10] + {20'd0, sum_im[9] & (~sum_im[30] | (|sum_im[8:0]))});
 
   // cycle I+10: feedback step
-  assign fb_rounded_re = 18'(round_shift(21'(e_re), {1'b0, mu_fb}, 1'b0));
-  assign fb_rounded_im = 18'(round_shift(21'(e_im), {1'b0, mu_fb}, 1'b0));
+  assign fb_rounded_re = 18'(round_shift(21'(operand_re), {1'b0, mu_fb_8}, 1'b0));
+  assign fb_rounded_im = 18'(round_shift(21'(operand_im), {1'b0, mu_fb_8}, 1'b0));
   assign eps_fb_next = mode_8 ? {saturate_14(21'(fb_rounded_im)), saturate_14(21'(fb_rounded_re))} : 28'd0;
 
   // cycles I+11 and I+12: -(e (C + jS)), the real part first
   always_ff @(posedge clk_rotated) begin
     if (valid_10) begin
-      mode_11 <= mode_8;
+      mu_ff_11 <= mu_ff_8;
     end else if (valid_11) begin
       rotated <= sum_im - sum_re;
     end else begin
@@ -392,7 +427,7 @@ module error_unit (
   end
 
   // cycles I+12 and I+13: feedforward step, rnd(rotated, 11 + mu_ff)
-  assign ff_shift = 5'd1 + {1'b0, mode_11 ? mu_ff_dd : mu_ff_cma};
+  assign ff_shift = 5'd1 + {1'b0, mu_ff_11};
   assign ff_rounded = 20'(round_shift(rotated[30:10], ff_shift, |rotated[9:0]));
 
   always_ff @(posedge clk_rounded) begin

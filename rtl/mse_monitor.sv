@@ -12,6 +12,7 @@ module mse_monitor (
   input  logic [1:0]         mode,
   input  logic [15:0]        dd_thr,
   input  logic [15:0]        lock_thr,
+  input  logic               y_valid,
   input  logic               e_dd_valid,
   input  logic signed [17:0] e_dd_re,
   input  logic signed [17:0] e_dd_im,
@@ -23,11 +24,17 @@ module mse_monitor (
 );
 
   // valid_k marks a symbol in cycle I+k
+  logic valid_4;
+  logic valid_5;
+  logic valid_6;
+  logic valid_7;
   logic valid_9;
   logic valid_10;
   logic valid_11;
 
   logic clk_valid;
+  logic clk_config;
+  logic clk_decided;
   logic clk_scaled;
   logic clk_power;
   logic clk_state;
@@ -39,6 +46,12 @@ module mse_monitor (
   logic [15:0]        square_im;
   logic [15:0]        power;
   logic               last_dd;
+  logic [1:0]         symbol_mode;
+  logic [15:0]        symbol_dd_thr;
+  logic [15:0]        symbol_lock_thr;
+  logic [2:0]         symbol_modulation;
+  logic [2:0]         scale_modulation;
+  logic               decided_dd;
   logic [19:0]        mse;
   logic [20:0]        mse_sum;
 
@@ -62,6 +75,20 @@ module mse_monitor (
     .en      (advance | restart | ~rst_n),
     .test_en (test_en),
     .gclk    (clk_valid)
+  );
+
+  clock_gate u_gate_config (
+    .clk     (clk),
+    .en      (advance & y_valid),
+    .test_en (test_en),
+    .gclk    (clk_config)
+  );
+
+  clock_gate u_gate_decided (
+    .clk     (clk),
+    .en      (advance & valid_7),
+    .test_en (test_en),
+    .gclk    (clk_decided)
   );
 
   clock_gate u_gate_scaled (
@@ -94,24 +121,49 @@ module mse_monitor (
 
   always_ff @(posedge clk_valid or negedge rst_n) begin
     if (!rst_n) begin
+      valid_4 <= 1'b0;
+      valid_5 <= 1'b0;
+      valid_6 <= 1'b0;
+      valid_7 <= 1'b0;
       valid_9 <= 1'b0;
       valid_10 <= 1'b0;
       valid_11 <= 1'b0;
     end else if (restart) begin
+      valid_4 <= 1'b0;
+      valid_5 <= 1'b0;
+      valid_6 <= 1'b0;
+      valid_7 <= 1'b0;
       valid_9 <= 1'b0;
       valid_10 <= 1'b0;
       valid_11 <= 1'b0;
     end else begin
+      valid_4 <= y_valid;
+      valid_5 <= valid_4;
+      valid_6 <= valid_5;
+      valid_7 <= valid_6;
       valid_9 <= e_dd_valid;
       valid_10 <= valid_9;
       valid_11 <= valid_10;
     end
   end
 
+  // configuration of the symbol, taken before a turn boundary without a swap can change it
+  always_ff @(posedge clk_config) begin
+    symbol_mode <= mode;
+    symbol_dd_thr <= dd_thr;
+    symbol_lock_thr <= lock_thr;
+    symbol_modulation <= modulation;
+  end
+
+  always_ff @(posedge clk_decided) begin
+    decided_dd <= mode_dd;
+    scale_modulation <= symbol_modulation;
+  end
+
   // error scaled to the grid step
   always_ff @(posedge clk_scaled) begin
-    scaled_re <= scale(e_dd_re, modulation);
-    scaled_im <= scale(e_dd_im, modulation);
+    scaled_re <= scale(e_dd_re, scale_modulation);
+    scaled_im <= scale(e_dd_im, scale_modulation);
   end
 
   assign square_re = scaled_re * scaled_re;
@@ -130,16 +182,15 @@ module mse_monitor (
       last_dd <= state_d[20];
     end else begin
       mse <= mse_sum[20] ? 20'hFFFFF : mse_sum[19:0];
-      last_dd <= mode_dd;
+      last_dd <= decided_dd;
     end
   end
 
   assign state_q = {last_dd, mse};
 
-  // mode and lock of the next symbol
-  // the unused mode code 3 acts as automatic
-  assign mode_dd = (mode == 2'd2) | ((mode != 2'd1) & (last_dd | (mse[19:4] < dd_thr)));
-  assign lock = mse[19:4] < lock_thr;
+  // mode and lock of the symbol in cycles I+4 to I+7; the unused mode code 3 acts as automatic
+  assign mode_dd = (symbol_mode == 2'd2) | ((symbol_mode != 2'd1) & (last_dd | (mse[19:4] < symbol_dd_thr)));
+  assign lock = mse[19:4] < symbol_lock_thr;
 
   // status per channel
   always_ff @(posedge clk_status or negedge rst_n) begin
@@ -153,7 +204,7 @@ module mse_monitor (
       status_dd <= 4'd0;
     end else begin
       status_mse[cur_chan * 16 +: 16] <= mse[19:4];
-      status_lock[cur_chan] <= lock;
+      status_lock[cur_chan] <= mse[19:4] < lock_thr;
       status_dd[cur_chan] <= last_dd;
     end
   end

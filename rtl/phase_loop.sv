@@ -7,14 +7,19 @@ module phase_loop (
   output logic [71:0]        state_q,
   input  logic [4:0]         kp,
   input  logic [4:0]         ki,
+  input  logic               y_valid,
   input  logic               step,
   input  logic               pd_valid,
   input  logic signed [23:0] pd,
   output logic [9:0]         phase
 );
 
+  logic clk_config;
   logic clk_pd;
   logic clk_step;
+
+  logic [4:0]         symbol_kp;
+  logic [4:0]         symbol_ki;
 
   logic signed [23:0] pd_pending;
   logic signed [23:0] f;
@@ -37,6 +42,13 @@ module phase_loop (
     return truncated + {23'd0, half & (~value[23] | rest)};
   endfunction
 
+  clock_gate u_gate_config (
+    .clk     (clk),
+    .en      (advance & y_valid),
+    .test_en (test_en),
+    .gclk    (clk_config)
+  );
+
   clock_gate u_gate_pd (
     .clk     (clk),
     .en      (xchg | (advance & pd_valid)),
@@ -51,6 +63,12 @@ module phase_loop (
     .gclk    (clk_step)
   );
 
+  // gains of the symbol, taken before a turn boundary without a swap can change them
+  always_ff @(posedge clk_config) begin
+    symbol_kp <= kp;
+    symbol_ki <= ki;
+  end
+
   always_ff @(posedge clk_pd) begin
     if (xchg) begin
       pd_pending <= state_d[71:48];
@@ -60,8 +78,8 @@ module phase_loop (
   end
 
   // loop filter, one step per symbol
-  assign proportional = round_shift(pd_pending, kp);
-  assign integral = round_shift(pd_pending, ki);
+  assign proportional = round_shift(pd_pending, symbol_kp);
+  assign integral = round_shift(pd_pending, symbol_ki);
   assign f_sum = f + integral;
 
   always_ff @(posedge clk_step) begin

@@ -8,6 +8,7 @@ module slicer (
   input  logic [9:0]         state_d,
   output logic [9:0]         state_q,
   input  logic [2:0]         modulation,
+  input  logic               y_valid,
   input  logic               yd_valid,
   input  logic signed [17:0] yd_re,
   input  logic signed [17:0] yd_im,
@@ -24,8 +25,11 @@ module slicer (
 );
 
   logic clk_valid;
+  logic clk_config;
   logic clk_z;
   logic clk_q;
+
+  logic [2:0]        symbol_modulation;
 
   logic signed [3:0] level_high;
   logic signed [3:0] level_low;
@@ -75,7 +79,7 @@ module slicer (
 
   // grid per modulation, levels (L-1)/2 and -(L+1)/2
   always_comb begin
-    case (modulation)
+    case (symbol_modulation)
       3'd0: begin
         level_high = 4'sd1;
         level_low = -4'sd2;
@@ -107,6 +111,13 @@ module slicer (
     .gclk    (clk_valid)
   );
 
+  clock_gate u_gate_config (
+    .clk     (clk),
+    .en      (advance & y_valid),
+    .test_en (test_en),
+    .gclk    (clk_config)
+  );
+
   clock_gate u_gate_z (
     .clk     (clk),
     .en      (advance & yd_valid),
@@ -134,6 +145,11 @@ module slicer (
     end
   end
 
+  // modulation of the symbol, taken before a turn boundary without a swap can change it
+  always_ff @(posedge clk_config) begin
+    symbol_modulation <= modulation;
+  end
+
   // slicer input
   always_ff @(posedge clk_z) begin
     z_re <= saturate(yd_re - fb_re);
@@ -141,8 +157,8 @@ module slicer (
   end
 
   // per part decision
-  assign level_re = level(z_re, modulation, level_high, level_low);
-  assign level_im = level(z_im, modulation, level_high, level_low);
+  assign level_re = level(z_re, symbol_modulation, level_high, level_low);
+  assign level_im = level(z_im, symbol_modulation, level_high, level_low);
 
   // cross constellations move the part of smaller magnitude, the imaginary one on a tie
   assign magnitude_sum = z_re + z_im;
@@ -160,8 +176,8 @@ module slicer (
   assign outer_im = (level_im >= 4'sd4) | (level_im <= -4'sd5);
   assign edge_re = (level_re == level_high) | (level_re == level_low);
   assign edge_im = (level_im == level_high) | (level_im == level_low);
-  assign cross_32 = (modulation == 3'd1) & edge_re & edge_im;
-  assign cross_128 = (modulation == 3'd3) & outer_re & outer_im;
+  assign cross_32 = (symbol_modulation == 3'd1) & edge_re & edge_im;
+  assign cross_128 = (symbol_modulation == 3'd3) & outer_re & outer_im;
 
   always_comb begin
     sliced_re = level_re;

@@ -215,10 +215,10 @@ def build_slicer(folder, seed):
     rng = random.Random(seed)
     plan = Plan(rng, ALL_CHANNELS, random_config, turns=70, max_turn=12)
     inputs = [("rst_n", 1), ("advance", 1), ("restart", 1), ("xchg", 1), ("state_d", 10), ("modulation", 3),
-              ("yd_valid", 1), ("yd_re", 18), ("yd_im", 18), ("fb_re", 18), ("fb_im", 18)]
+              ("y_valid", 1), ("yd_valid", 1), ("yd_re", 18), ("yd_im", 18), ("fb_re", 18), ("fb_im", 18)]
     outputs = [("state_q", 10), ("z_valid", 1), ("z_re", 18), ("z_im", 18), ("q_valid", 1), ("q_re", 5),
                ("q_im", 5), ("dec_i", 4), ("dec_q", 4)]
-    bench = Bench(plan, inputs, outputs, seed, controls={"yd_valid"})
+    bench = Bench(plan, inputs, outputs, seed, controls={"y_valid", "yd_valid"})
     bench.every_cycle = {"z_valid": 0, "q_valid": 0}
 
     def stimulus(symbol, state):
@@ -236,6 +236,7 @@ def build_slicer(folder, seed):
     for symbol in plan.symbols:
         yd, fb = symbol.stim
         out = symbol.out
+        bench.symbol_input(symbol, [3], "y_valid", 1)
         bench.symbol_input(symbol, [5], "yd_valid", 1)
         for name, value in (("yd_re", yd[0]), ("yd_im", yd[1]), ("fb_re", fb[0]), ("fb_im", fb[1])):
             bench.symbol_input(symbol, [5], name, value)
@@ -245,8 +246,8 @@ def build_slicer(folder, seed):
         bench.symbol_expect(symbol, [7], "q_valid", 1)
         bench.symbol_expect(symbol, range(7, 11), "q_re", out["q"][0])
         bench.symbol_expect(symbol, range(7, 11), "q_im", out["q"][1])
-        bench.symbol_expect(symbol, range(7, 11), "dec_i", out["dec"][0])
-        bench.symbol_expect(symbol, range(7, 11), "dec_q", out["dec"][1])
+        bench.symbol_expect(symbol, [7], "dec_i", out["dec"][0])
+        bench.symbol_expect(symbol, [7], "dec_q", out["dec"][1])
     return bench.write(folder)
 
 
@@ -322,12 +323,12 @@ def build_error_unit(folder, seed):
     plan = Plan(rng, ALL_CHANNELS, random_config, turns=70, max_turn=12)
     inputs = [("rst_n", 1), ("advance", 1), ("restart", 1), ("xchg", 1), ("state_d", 196), ("cur_chan", 2),
               ("modulation", 3), ("radius", 22), ("mu_ff_cma", 4), ("mu_ff_dd", 4), ("mu_fb", 4), ("issue", 1),
-              ("z_valid", 1), ("z_re", 18), ("z_im", 18), ("q_re", 5), ("q_im", 5), ("dec_i", 4), ("dec_q", 4),
+              ("y_valid", 1), ("z_valid", 1), ("z_re", 18), ("z_im", 18), ("q_re", 5), ("q_im", 5), ("dec_i", 4), ("dec_q", 4),
               ("mode_dd", 1), ("lock", 1), ("back_cosine", 12), ("back_sine", 12)]
     outputs = [("state_q", 196), ("e_dd_valid", 1), ("e_dd_re", 18), ("e_dd_im", 18), ("pd_valid", 1),
-               ("pd", 24), ("e_re", 19), ("e_im", 19), ("eps_ff_re", 14), ("eps_ff_im", 14), ("eps_fb_re", 14),
+               ("pd", 24), ("e_re", 18), ("e_im", 18), ("eps_ff_re", 14), ("eps_ff_im", 14), ("eps_fb_re", 14),
                ("eps_fb_im", 14), ("push", 1), ("push_data", 11)]
-    bench = Bench(plan, inputs, outputs, seed, controls={"issue", "z_valid"})
+    bench = Bench(plan, inputs, outputs, seed, controls={"issue", "y_valid", "z_valid"})
     bench.every_cycle = {"e_dd_valid": 0, "pd_valid": 0, "push": 0}
     exchange_states = run_model(plan, lambda symbol, state: error_stimulus(rng, symbol), error_step, ErrorState)
     fix_restart_exchanges(plan, exchange_states, ErrorState())
@@ -336,6 +337,7 @@ def build_error_unit(folder, seed):
     for symbol in plan.symbols:
         stim, out = symbol.stim, symbol.out
         bench.symbol_input(symbol, [-1], "issue", 1)
+        bench.symbol_input(symbol, [3], "y_valid", 1)
         bench.symbol_input(symbol, [6], "z_valid", 1)
         bench.symbol_input(symbol, range(6, 10), "z_re", stim["z"][0])
         bench.symbol_input(symbol, range(6, 10), "z_im", stim["z"][1])
@@ -405,15 +407,16 @@ def phase_stimulus(rng):
 def build_phase_loop(folder, seed):
     rng = random.Random(seed)
     plan = Plan(rng, ALL_CHANNELS, random_config, turns=70, max_turn=12)
-    inputs = [("advance", 1), ("xchg", 1), ("state_d", 72), ("kp", 5), ("ki", 5), ("step", 1), ("pd_valid", 1),
-              ("pd", 24)]
+    inputs = [("advance", 1), ("xchg", 1), ("state_d", 72), ("kp", 5), ("ki", 5), ("y_valid", 1), ("step", 1),
+              ("pd_valid", 1), ("pd", 24)]
     outputs = [("state_q", 72), ("phase", 10)]
-    bench = Bench(plan, inputs, outputs, seed, controls={"step", "pd_valid"})
+    bench = Bench(plan, inputs, outputs, seed, controls={"y_valid", "step", "pd_valid"})
     exchange_states = run_model(plan, lambda symbol, state: phase_stimulus(rng), phase_step, PhaseState)
     fix_restart_exchanges(plan, exchange_states, PhaseState())
     apply_exchanges(bench, plan, exchange_states, PhaseState.pack)
     apply_config(bench, plan, ["kp", "ki"])
     for symbol in plan.symbols:
+        bench.symbol_input(symbol, [3], "y_valid", 1)
         bench.symbol_input(symbol, [5], "step", 1)
         bench.symbol_input(symbol, [8], "pd_valid", 1)
         bench.symbol_input(symbol, [8], "pd", symbol.stim)
@@ -493,24 +496,27 @@ def build_mse_monitor(folder, seed):
     rng = random.Random(seed)
     plan = Plan(rng, ALL_CHANNELS, mse_config, turns=90, max_turn=16)
     inputs = [("rst_n", 1), ("advance", 1), ("restart", 1), ("xchg", 1), ("state_d", 21), ("cur_chan", 2),
-              ("modulation", 3), ("mode", 2), ("dd_thr", 16), ("lock_thr", 16), ("e_dd_valid", 1),
-              ("e_dd_re", 18), ("e_dd_im", 18)]
+              ("modulation", 3), ("mode", 2), ("dd_thr", 16), ("lock_thr", 16), ("y_valid", 1),
+              ("e_dd_valid", 1), ("e_dd_re", 18), ("e_dd_im", 18)]
     outputs = [("state_q", 21), ("mode_dd", 1), ("lock", 1), ("status_mse", 64), ("status_lock", 4),
                ("status_dd", 4)]
-    bench = Bench(plan, inputs, outputs, seed, controls={"e_dd_valid"})
+    bench = Bench(plan, inputs, outputs, seed, controls={"y_valid", "e_dd_valid"})
     exchange_states = run_model(plan, lambda symbol, state: mse_stimulus(rng, symbol), mse_step, MseState)
     fix_restart_exchanges(plan, exchange_states, MseState())
     apply_exchanges(bench, plan, exchange_states, MseState.pack)
     apply_config(bench, plan, ["cur_chan", "modulation", "mode", "dd_thr", "lock_thr"])
     for symbol in plan.symbols:
         out = symbol.out
+        bench.symbol_input(symbol, [3], "y_valid", 1)
         bench.symbol_input(symbol, [8], "e_dd_valid", 1)
         bench.symbol_input(symbol, range(8, 12), "e_dd_re", symbol.stim[0])
         bench.symbol_input(symbol, range(8, 12), "e_dd_im", symbol.stim[1])
-        bench.symbol_expect(symbol, range(7, 11), "mode_dd", int(out["mode_dd"]))
-        bench.symbol_expect(symbol, range(7, 11), "lock", int(out["lock"]))
+        bench.symbol_expect(symbol, [7], "mode_dd", int(out["mode_dd"]))
+        bench.symbol_expect(symbol, [7], "lock", int(out["lock"]))
         bench.symbol_expect(symbol, range(11, 15), "state_q", out["after"].pack())
-    status_expectations(bench, plan, lambda s: (s.out["after"].mse >> 4, s.out["lock_next"], s.out["mode_dd"]))
+    status_expectations(bench, plan, lambda s: (s.out["after"].mse >> 4,
+                                                (s.out["after"].mse >> 4) < plan.cfg[s.I + 11].lock_thr,
+                                                s.out["mode_dd"]))
     return bench.write(folder)
 
 
@@ -569,7 +575,7 @@ def build_centre(folder, seed):
               ("kp", 5), ("ki", 5), ("dd_thr", 16), ("lock_thr", 16), ("issue", 1), ("y_valid", 1), ("y_re", 18),
               ("y_im", 18), ("fb_re", 18), ("fb_im", 18)]
     outputs = [("state_q", 299), ("yd_valid", 1), ("yd_re", 18), ("yd_im", 18), ("z_re", 18), ("z_im", 18),
-               ("q_re", 5), ("q_im", 5), ("push", 1), ("push_data", 11), ("e_re", 19), ("e_im", 19),
+               ("q_re", 5), ("q_im", 5), ("push", 1), ("push_data", 11), ("e_re", 18), ("e_im", 18),
                ("eps_ff_re", 14), ("eps_ff_im", 14), ("eps_fb_re", 14), ("eps_fb_im", 14), ("phase", 10),
                ("status_mse", 64), ("status_lock", 4), ("status_dd", 4)]
     bench = Bench(plan, inputs, outputs, seed, controls={"issue", "y_valid"})
@@ -610,7 +616,8 @@ def build_centre(folder, seed):
         bench.symbol_expect(symbol, range(0, 4), "eps_ff_im", out["eps_ff_slot"][1])
         bench.symbol_expect(symbol, range(3, 7), "eps_fb_re", out["eps_fb_slot"][0])
         bench.symbol_expect(symbol, range(3, 7), "eps_fb_im", out["eps_fb_slot"][1])
-    status_expectations(bench, plan, lambda s: (s.out["mse"] >> 4, s.out["lock_next"], s.out["mode_dd"]))
+    status_expectations(bench, plan, lambda s: (s.out["mse"] >> 4, (s.out["mse"] >> 4) < plan.cfg[s.I + 11].lock_thr,
+                                                s.out["mode_dd"]))
     modes = [s.out["mode_dd"] for s in plan.symbols]
     locks = [s.out["lock"] for s in plan.symbols]
     print(f"centre: {len(plan.symbols)} symbols, {sum(modes)} decision-directed, {sum(locks)} locked")

@@ -2,7 +2,7 @@ module tb_centre;
 
   localparam int MAX_CYCLES = 32768;
   localparam int STIM_BITS = 4 + 299 + 2 + 3 + 2 + 22 + 3 * 4 + 2 * 5 + 2 * 16 + 2 + 4 * 18;
-  localparam int OUT_BITS = 299 + 1 + 4 * 18 + 2 * 5 + 1 + 11 + 2 * 19 + 4 * 14 + 10 + 64 + 2 * 4;
+  localparam int OUT_BITS = 299 + 1 + 4 * 18 + 2 * 5 + 1 + 11 + 2 * 18 + 4 * 14 + 10 + 64 + 2 * 4;
 
   logic clk = 1'b1;
   logic rst_n = 1'b0;
@@ -52,8 +52,8 @@ module tb_centre;
   logic signed [17:0] e_dd_im;
   logic pd_valid;
   logic signed [23:0] pd;
-  logic signed [18:0] e_re;
-  logic signed [18:0] e_im;
+  logic signed [17:0] e_re;
+  logic signed [17:0] e_im;
   logic signed [13:0] eps_ff_re;
   logic signed [13:0] eps_ff_im;
   logic signed [13:0] eps_fb_re;
@@ -107,6 +107,7 @@ module tb_centre;
     .state_d    (state_d[9:0]),
     .state_q    (state_q[9:0]),
     .modulation (modulation),
+    .y_valid    (y_valid),
     .yd_valid   (yd_valid),
     .yd_re      (yd_re),
     .yd_im      (yd_im),
@@ -138,6 +139,7 @@ module tb_centre;
     .mu_ff_dd    (mu_ff_dd),
     .mu_fb       (mu_fb),
     .issue       (issue),
+    .y_valid     (y_valid),
     .z_valid     (z_valid),
     .z_re        (z_re),
     .z_im        (z_im),
@@ -173,6 +175,7 @@ module tb_centre;
     .state_q  (state_q[102:31]),
     .kp       (kp),
     .ki       (ki),
+    .y_valid  (y_valid),
     .step     (yd_valid),
     .pd_valid (pd_valid),
     .pd       (pd),
@@ -193,6 +196,7 @@ module tb_centre;
     .mode        (mode),
     .dd_thr      (dd_thr),
     .lock_thr    (lock_thr),
+    .y_valid     (y_valid),
     .e_dd_valid  (e_dd_valid),
     .e_dd_re     (e_dd_re),
     .e_dd_im     (e_dd_im),

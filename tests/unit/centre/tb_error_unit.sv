@@ -1,8 +1,8 @@
 module tb_error_unit;
 
   localparam int MAX_CYCLES = 32768;
-  localparam int STIM_BITS = 4 + 196 + 2 + 3 + 22 + 3 * 4 + 2 + 2 * 18 + 2 * 5 + 2 * 4 + 2 + 2 * 12;
-  localparam int OUT_BITS = 196 + 1 + 2 * 18 + 1 + 24 + 2 * 19 + 4 * 14 + 1 + 11;
+  localparam int STIM_BITS = 4 + 196 + 2 + 3 + 22 + 3 * 4 + 3 + 2 * 18 + 2 * 5 + 2 * 4 + 2 + 2 * 12;
+  localparam int OUT_BITS = 196 + 1 + 2 * 18 + 1 + 24 + 2 * 18 + 4 * 14 + 1 + 11;
 
   logic clk = 1'b1;
   logic rst_n = 1'b0;
@@ -18,6 +18,7 @@ module tb_error_unit;
   logic [3:0] mu_ff_dd;
   logic [3:0] mu_fb;
   logic issue;
+  logic y_valid;
   logic z_valid;
   logic signed [17:0] z_re;
   logic signed [17:0] z_im;
@@ -34,8 +35,8 @@ module tb_error_unit;
   logic signed [17:0] e_dd_im;
   logic pd_valid;
   logic signed [23:0] pd;
-  logic signed [18:0] e_re;
-  logic signed [18:0] e_im;
+  logic signed [17:0] e_re;
+  logic signed [17:0] e_im;
   logic signed [13:0] eps_ff_re;
   logic signed [13:0] eps_ff_im;
   logic signed [13:0] eps_fb_re;
@@ -65,6 +66,7 @@ module tb_error_unit;
     .mu_ff_dd    (mu_ff_dd),
     .mu_fb       (mu_fb),
     .issue       (issue),
+    .y_valid     (y_valid),
     .z_valid     (z_valid),
     .z_re        (z_re),
     .z_im        (z_im),
@@ -110,7 +112,7 @@ module tb_error_unit;
     // reset is held from time zero, without an edge
     #1;
     for (int cycle = 0; cycle < header[0]; cycle++) begin
-      {rst_n, advance, restart, xchg, state_d, cur_chan, modulation, radius, mu_ff_cma, mu_ff_dd, mu_fb, issue, z_valid, z_re, z_im, q_re, q_im, dec_i, dec_q, mode_dd, lock, back_cosine, back_sine} = stim[cycle];
+      {rst_n, advance, restart, xchg, state_d, cur_chan, modulation, radius, mu_ff_cma, mu_ff_dd, mu_fb, issue, y_valid, z_valid, z_re, z_im, q_re, q_im, dec_i, dec_q, mode_dd, lock, back_cosine, back_sine} = stim[cycle];
       @(negedge clk);
       actual = {state_q, e_dd_valid, e_dd_re, e_dd_im, pd_valid, pd, e_re, e_im, eps_ff_re, eps_ff_im, eps_fb_re, eps_fb_im, push, push_data};
       if (((actual ^ expected[cycle]) & mask[cycle]) !== '0) begin

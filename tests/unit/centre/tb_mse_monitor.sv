@@ -1,7 +1,7 @@
 module tb_mse_monitor;
 
   localparam int MAX_CYCLES = 32768;
-  localparam int STIM_BITS = 4 + 21 + 2 + 3 + 2 + 2 * 16 + 1 + 2 * 18;
+  localparam int STIM_BITS = 4 + 21 + 2 + 3 + 2 + 2 * 16 + 2 + 2 * 18;
   localparam int OUT_BITS = 21 + 2 + 64 + 2 * 4;
 
   logic clk = 1'b1;
@@ -16,6 +16,7 @@ module tb_mse_monitor;
   logic [1:0] mode;
   logic [15:0] dd_thr;
   logic [15:0] lock_thr;
+  logic y_valid;
   logic e_dd_valid;
   logic signed [17:0] e_dd_re;
   logic signed [17:0] e_dd_im;
@@ -45,6 +46,7 @@ module tb_mse_monitor;
     .mode        (mode),
     .dd_thr      (dd_thr),
     .lock_thr    (lock_thr),
+    .y_valid     (y_valid),
     .e_dd_valid  (e_dd_valid),
     .e_dd_re     (e_dd_re),
     .e_dd_im     (e_dd_im),
@@ -74,7 +76,7 @@ module tb_mse_monitor;
     // reset is held from time zero, without an edge
     #1;
     for (int cycle = 0; cycle < header[0]; cycle++) begin
-      {rst_n, advance, restart, xchg, state_d, cur_chan, modulation, mode, dd_thr, lock_thr, e_dd_valid, e_dd_re, e_dd_im} = stim[cycle];
+      {rst_n, advance, restart, xchg, state_d, cur_chan, modulation, mode, dd_thr, lock_thr, y_valid, e_dd_valid, e_dd_re, e_dd_im} = stim[cycle];
       @(negedge clk);
       actual = {state_q, mode_dd, lock, status_mse, status_lock, status_dd};
       if (((actual ^ expected[cycle]) & mask[cycle]) !== '0) begin

@@ -1,7 +1,7 @@
 module tb_phase_loop;
 
   localparam int MAX_CYCLES = 32768;
-  localparam int STIM_BITS = 2 + 72 + 2 * 5 + 2 + 24;
+  localparam int STIM_BITS = 2 + 72 + 2 * 5 + 3 + 24;
   localparam int OUT_BITS = 72 + 10;
 
   logic clk = 1'b1;
@@ -11,6 +11,7 @@ module tb_phase_loop;
   logic [71:0] state_q;
   logic [4:0] kp;
   logic [4:0] ki;
+  logic y_valid;
   logic step;
   logic pd_valid;
   logic signed [23:0] pd;
@@ -31,6 +32,7 @@ module tb_phase_loop;
     .state_q  (state_q),
     .kp       (kp),
     .ki       (ki),
+    .y_valid  (y_valid),
     .step     (step),
     .pd_valid (pd_valid),
     .pd       (pd),
@@ -56,7 +58,7 @@ module tb_phase_loop;
     // reset is held from time zero, without an edge
     #1;
     for (int cycle = 0; cycle < header[0]; cycle++) begin
-      {advance, xchg, state_d, kp, ki, step, pd_valid, pd} = stim[cycle];
+      {advance, xchg, state_d, kp, ki, y_valid, step, pd_valid, pd} = stim[cycle];
       @(negedge clk);
       actual = {state_q, phase};
       if (((actual ^ expected[cycle]) & mask[cycle]) !== '0) begin

@@ -1,7 +1,7 @@
 module tb_slicer;
 
   localparam int MAX_CYCLES = 32768;
-  localparam int STIM_BITS = 4 + 10 + 3 + 1 + 4 * 18;
+  localparam int STIM_BITS = 4 + 10 + 3 + 2 + 4 * 18;
   localparam int OUT_BITS = 10 + 1 + 2 * 18 + 1 + 2 * 5 + 2 * 4;
 
   logic clk = 1'b1;
@@ -12,6 +12,7 @@ module tb_slicer;
   logic [9:0] state_d;
   logic [9:0] state_q;
   logic [2:0] modulation;
+  logic y_valid;
   logic yd_valid;
   logic signed [17:0] yd_re;
   logic signed [17:0] yd_im;
@@ -42,6 +43,7 @@ module tb_slicer;
     .state_d    (state_d),
     .state_q    (state_q),
     .modulation (modulation),
+    .y_valid    (y_valid),
     .yd_valid   (yd_valid),
     .yd_re      (yd_re),
     .yd_im      (yd_im),
@@ -76,7 +78,7 @@ module tb_slicer;
     // reset is held from time zero, without an edge
     #1;
     for (int cycle = 0; cycle < header[0]; cycle++) begin
-      {rst_n, advance, restart, xchg, state_d, modulation, yd_valid, yd_re, yd_im, fb_re, fb_im} = stim[cycle];
+      {rst_n, advance, restart, xchg, state_d, modulation, y_valid, yd_valid, yd_re, yd_im, fb_re, fb_im} = stim[cycle];
       @(negedge clk);
       actual = {state_q, z_valid, z_re, z_im, q_valid, q_re, q_im, dec_i, dec_q};
       if (((actual ^ expected[cycle]) & mask[cycle]) !== '0) begin

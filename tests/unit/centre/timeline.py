@@ -35,6 +35,8 @@ class Plan:
         count = {chan: 0 for chan in channels}
         configs = {chan: make_config(rng, chan) for chan in channels}
         turn_config = configs[channels[0]]
+        # (first cycle in which the centre sees it, channel, configuration)
+        self.switches = []
         restart_turn = rng.randrange(turns // 3, 2 * turns // 3) if restart else None
         current = None
         last_issue = None
@@ -51,10 +53,16 @@ class Plan:
                 exchange = Exchange(gap + XCHG_CENTRE, current, chan)
                 exchange.config = turn_config
                 self.exchanges.append(exchange)
+                self.switches.append((exchange.cycle + 1, chan, turn_config))
                 first = gap + SWAP_CYCLES
                 current = chan
             else:
+                # a turn boundary without a swap takes a new configuration from the first symbol's I on
                 first = last_issue + 4
+                if rng.random() < 0.4:
+                    configs[chan] = make_config(rng, chan)
+                    turn_config = configs[chan]
+                    self.switches.append((first, chan, turn_config))
             length = rng.randint(1, max_turn)
             issued = []
             for k in range(length):
@@ -91,13 +99,12 @@ class Plan:
         self.cfg = []
         owner = self.exchanges[0].incoming
         config = self.exchanges[0].config
-        exchanges = {x.cycle: x for x in self.exchanges}
+        switches = {cycle: (chan, cfg) for cycle, chan, cfg in self.switches}
         for a in range(self.length):
+            if a in switches:
+                owner, config = switches[a]
             self.cfg_owner.append(owner)
             self.cfg.append(config)
-            if a in exchanges:
-                owner = exchanges[a].incoming
-                config = exchanges[a].config
 
     def alive(self, symbol, cycle):
         """An event of the symbol at this cycle happens (it was not cancelled by the restart)."""
