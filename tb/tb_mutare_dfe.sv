@@ -1,0 +1,1572 @@
+`timescale 1ns/1ps
+
+module tb_mutare_dfe;
+
+  localparam int DEPTH = 4096;
+  localparam int WRITE_DEPTH = 64;
+  localparam int ERROR_LIMIT = 20;
+  localparam int TURN_LOG = 256;
+
+  // register map and reset values
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_STEP = 12'h004;
+  localparam logic [11:0] ADDR_THRESH = 12'h008;
+  localparam logic [11:0] ADDR_STATUS = 12'h00C;
+  localparam logic [31:0] RESET_ID = 32'h4D44_0100;
+  localparam logic [31:0] RESET_STEP = 32'h0014_3778;
+  localparam logic [31:0] RESET_THRESH = 32'h0040_0060;
+  localparam logic [31:0] RESET_CTRL = 32'h0000_0009;
+  localparam logic [31:0] RESET_RADIUS = 32'h0003_B4CD;
+  localparam logic [31:0] RESET_MSE = 32'h0000_FFFF;
+
+  // turn timing of the specification
+  localparam int TURN_SYMBOLS = 128;
+  localparam int SLOT_CYCLES = 4;
+  localparam int SWAP_CYCLES = 44;
+  localparam int TURN_PERIOD = 556;
+  localparam int ROTATION = 4 * TURN_PERIOD;
+
+  // decisions issued but not yet taken by the FEC (FIFO and in flight), and the port register
+  localparam int DECISION_SLACK = 8 + 1;
+  localparam int BUFFER_BOUND = 128;
+
+  // stream and sink modes
+  localparam int FEED_OFF = 0;
+  localparam int FEED_RATE = 1;
+  localparam int FEED_BACKLOG = 2;
+  localparam int FATE_ACCEPTED = 0;
+  localparam int FATE_DROPPED = 1;
+  localparam int FATE_UNKNOWN = 2;
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_BURSTY = 2;
+  localparam int READY_LOW = 3;
+
+  localparam real DEFAULT_RATE = 6.952;
+
+  logic eq_clk;
+  logic eq_rst_n;
+  logic hclk;
+  logic hresetn;
+  logic smp_valid;
+  logic [1:0] smp_chan;
+  logic [9:0] smp_i;
+  logic [9:0] smp_q;
+  logic dec_valid;
+  logic dec_ready;
+  logic [1:0] dec_chan;
+  logic [3:0] dec_i;
+  logic [3:0] dec_q;
+  logic dec_lock;
+  logic hsel;
+  logic [11:0] haddr;
+  logic [1:0] htrans;
+  logic hwrite;
+  logic [2:0] hsize;
+  logic [31:0] hwdata;
+  logic hready;
+  logic hreadyout;
+  logic hresp;
+  logic [31:0] hrdata;
+  logic bist_en;
+  logic [2:0] bist_sel;
+  logic [7:0] bist_a_addr;
+  logic [31:0] bist_a_din;
+  logic [31:0] bist_a_bm;
+  logic bist_a_men;
+  logic bist_a_wen;
+  logic bist_a_ren;
+  logic [31:0] bist_a_dout;
+  logic [7:0] bist_b_addr;
+  logic [31:0] bist_b_din;
+  logic [31:0] bist_b_bm;
+  logic bist_b_men;
+  logic bist_b_wen;
+  logic bist_b_ren;
+  logic [31:0] bist_b_dout;
+  logic scan_en;
+  logic test_mode;
+  logic [5:0] scan_in;
+  logic [5:0] scan_out;
+
+  mutare_dfe dut (
+    .eq_clk(eq_clk),
+    .eq_rst_n(eq_rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .smp_valid(smp_valid),
+    .smp_chan(smp_chan),
+    .smp_i(smp_i),
+    .smp_q(smp_q),
+    .dec_valid(dec_valid),
+    .dec_ready(dec_ready),
+    .dec_chan(dec_chan),
+    .dec_i(dec_i),
+    .dec_q(dec_q),
+    .dec_lock(dec_lock),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .hrdata(hrdata),
+    .bist_en(bist_en),
+    .bist_sel(bist_sel),
+    .bist_a_addr(bist_a_addr),
+    .bist_a_din(bist_a_din),
+    .bist_a_bm(bist_a_bm),
+    .bist_a_men(bist_a_men),
+    .bist_a_wen(bist_a_wen),
+    .bist_a_ren(bist_a_ren),
+    .bist_a_dout(bist_a_dout),
+    .bist_b_addr(bist_b_addr),
+    .bist_b_din(bist_b_din),
+    .bist_b_bm(bist_b_bm),
+    .bist_b_men(bist_b_men),
+    .bist_b_wen(bist_b_wen),
+    .bist_b_ren(bist_b_ren),
+    .bist_b_dout(bist_b_dout),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // single slave on the bus
+  assign hready = hreadyout;
+
+  // a variable bound keeps the simulator from unrolling the channel loops
+  int channels = 4;
+
+  // clocks
+  real eq_period = 7.27;
+  longint eq_cycle = 0;
+  longint h_cycle = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", eq_period))
+      eq_period = 7.27;
+    eq_clk = 1'b0;
+    forever #(eq_period / 2.0) eq_clk = ~eq_clk;
+  end
+
+  // hclk starts at an offset that never lines up with an eq_clk edge
+  initial begin
+    hclk = 1'b0;
+    #3.137;
+    forever #10.0 hclk = ~hclk;
+  end
+
+  always @(posedge eq_clk)
+    eq_cycle <= eq_cycle + 1;
+
+  always @(posedge hclk)
+    h_cycle <= h_cycle + 1;
+
+  // failures
+  int error_count = 0;
+  string test_name = "workload";
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("BENCH FAIL [%s] %0.1f ns: %s", test_name, $realtime, message);
+    if (error_count >= ERROR_LIMIT) begin
+      $display("BENCH FAIL [%s] stopped after %0d failures", test_name, error_count);
+      $finish;
+    end
+  endfunction
+
+  real watchdog_ns = 1.0e6;
+
+  initial begin
+    forever begin
+      #1000.0;
+      if ($realtime > watchdog_ns) begin
+        $display("BENCH FAIL [%s] watchdog expired at %0.1f ns", test_name, $realtime);
+        $finish;
+      end
+    end
+  end
+
+  // vectors
+  string case_dir = "tests/cases/";
+  string case_name = "";
+  logic [19:0] sample_store [4 * DEPTH];
+  logic [8:0] decision_store [4 * DEPTH];
+  logic [47:0] write_store [WRITE_DEPTH];
+  logic [15:0] length_store [4];
+  int case_length [4];
+
+  task automatic load_case(input string name);
+    for (int c = 0; c < channels; c++)
+      length_store[c] = 16'hFFFF;
+    write_store[0] = {16'hFFFF, 32'h0};
+    $readmemh({case_dir, name, "_len.hex"}, length_store);
+    $readmemh({case_dir, name, "_cfg.hex"}, write_store);
+    for (int c = 0; c < channels; c++) begin
+      if ($isunknown(length_store[c]) || length_store[c] > DEPTH) begin
+        fail($sformatf("case %s: channel %0d length %h unreadable or above %0d", name, c, length_store[c], DEPTH));
+        case_length[c] = 0;
+      end else begin
+        case_length[c] = length_store[c];
+      end
+      if (case_length[c] > 0) begin
+        $readmemh($sformatf("%s%s_ch%0d_smp.hex", case_dir, name, c), sample_store, c * DEPTH);
+        $readmemh($sformatf("%s%s_ch%0d_dec.hex", case_dir, name, c), decision_store, c * DEPTH);
+        if ($isunknown(sample_store[c * DEPTH + case_length[c] - 1]) || $isunknown(decision_store[c * DEPTH + case_length[c] - 1]))
+          fail($sformatf("case %s: channel %0d vectors shorter than %0d", name, c, case_length[c]));
+      end
+    end
+    case_name = name;
+    $display("case %s: lengths %0d %0d %0d %0d", name, case_length[0], case_length[1], case_length[2], case_length[3]);
+  endtask
+
+  // sample streams
+  int feed_mode [4];
+  int unsigned feed_step [4];
+  int unsigned feed_phase [4];
+  int feed_due [4];
+  int feed_next [4];
+  int feed_stop [4];
+  int feed_fate [4];
+  int backlog_limit = 240;
+  int round_robin = 0;
+
+  // epoch bookkeeping, restarted by reset and memory test
+  int accepted [4];
+  int offered [4];
+  int received [4];
+  int compare_limit [4];
+  int max_backlog [4];
+  logic [8:0] last_decision [4];
+  longint last_decision_cycle [4];
+  longint last_sample_cycle [4];
+  int mismatch_count = 0;
+
+  // cycles scheduled ahead by the test
+  longint drop_from_cycle = -1;
+  longint drop_until_cycle = -1;
+  bit reset_window = 1'b1;
+  longint release_cycle = 0;
+  longint restart_cycle = -1;
+  longint force_cycle [2] = '{-1, -1};
+  int force_chan [2] = '{0, 0};
+
+  // sink
+  int ready_mode = READY_ALWAYS;
+  int ready_percent = 100;
+  int burst_left = 0;
+  bit burst_high = 1'b1;
+  bit monitor_on = 1'b0;
+  bit stall_seen = 1'b0;
+  logic [10:0] stall_word;
+  longint stall_cycles = 0;
+
+  // turn tracking at the decision port
+  int turn_count = 0;
+  int turn_chan = -1;
+  longint turn_start [TURN_LOG];
+  int turn_size [TURN_LOG];
+  int turn_owner [TURN_LOG];
+  int turn_inner_gap [TURN_LOG];
+  int turn_swap_gap [TURN_LOG];
+
+  function automatic void set_rate(int c, real msym);
+    real fraction;
+    fraction = msym * eq_period / 1000.0;
+    if (fraction >= 1.0)
+      fraction = 0.999;
+    feed_step[c] = int'(longint'(fraction * 4294967296.0));
+  endfunction
+
+  function automatic int sample_fate(int c);
+    if (reset_window && eq_cycle < release_cycle)
+      return FATE_DROPPED;
+    if (eq_cycle >= drop_from_cycle && eq_cycle <= drop_until_cycle && drop_from_cycle >= 0)
+      return FATE_DROPPED;
+    return feed_fate[c];
+  endfunction
+
+  function automatic void begin_epoch();
+    for (int c = 0; c < channels; c++) begin
+      accepted[c] = 0;
+      offered[c] = 0;
+      received[c] = 0;
+      feed_next[c] = 0;
+      feed_due[c] = 0;
+      max_backlog[c] = 0;
+      last_decision[c] = 9'h0;
+      last_decision_cycle[c] = eq_cycle;
+      last_sample_cycle[c] = eq_cycle;
+    end
+    turn_count = 0;
+    turn_chan = -1;
+  endfunction
+
+  function automatic bit stream_ready(int c);
+    if (feed_next[c] >= feed_stop[c])
+      return 1'b0;
+    if (feed_mode[c] == FEED_RATE)
+      return feed_due[c] > 0;
+    if (feed_mode[c] == FEED_BACKLOG)
+      return accepted[c] - received[c] < backlog_limit;
+    return 1'b0;
+  endfunction
+
+  function automatic void send_sample(int c);
+    logic [19:0] word;
+    int fate;
+    word = sample_store[c * DEPTH + feed_next[c]];
+    smp_valid = 1'b1;
+    smp_chan = 2'(c);
+    smp_i = word[9:0];
+    smp_q = word[19:10];
+    fate = sample_fate(c);
+    feed_next[c]++;
+    offered[c]++;
+    if (fate != FATE_DROPPED)
+      accepted[c]++;
+    last_sample_cycle[c] = eq_cycle;
+  endfunction
+
+  function automatic void drive_samples();
+    int chosen;
+    logic [32:0] sum;
+    chosen = -1;
+    for (int c = 0; c < channels; c++) begin
+      if (feed_mode[c] == FEED_RATE && feed_next[c] + feed_due[c] < feed_stop[c]) begin
+        sum = {1'b0, feed_phase[c]} + {1'b0, feed_step[c]};
+        feed_phase[c] = sum[31:0];
+        if (sum[32])
+          feed_due[c]++;
+      end
+    end
+    for (int f = 0; f < 2; f++)
+      if (eq_cycle == force_cycle[f] && feed_next[force_chan[f]] < feed_stop[force_chan[f]])
+        chosen = force_chan[f];
+    // backlogged streams fill in channel order, paced ones take turns
+    for (int k = 0; k < 4 && chosen < 0; k++) begin
+      int c;
+      c = feed_mode[k] == FEED_BACKLOG ? k : (round_robin + k) % 4;
+      if (stream_ready(c))
+        chosen = c;
+    end
+    smp_valid = 1'b0;
+    smp_chan = 2'd0;
+    smp_i = 10'd0;
+    smp_q = 10'd0;
+    if (chosen >= 0) begin
+      send_sample(chosen);
+      if (feed_due[chosen] > 0)
+        feed_due[chosen]--;
+      round_robin = (chosen + 1) % 4;
+    end
+  endfunction
+
+  function automatic bit next_ready();
+    case (ready_mode)
+      READY_RANDOM: return $urandom_range(99) < ready_percent;
+      READY_BURSTY: begin
+        if (burst_left == 0) begin
+          burst_high = !burst_high;
+          burst_left = burst_high ? $urandom_range(64, 1) : $urandom_range(48, 1);
+        end
+        burst_left--;
+        return burst_high && $urandom_range(99) < ready_percent;
+      end
+      READY_LOW: return 1'b0;
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  function automatic void track_turn(int c, longint cycle);
+    int gap;
+    gap = turn_chan >= 0 ? int'(cycle - last_decision_cycle[turn_chan]) : 0;
+    if (c != turn_chan) begin
+      if (turn_count < TURN_LOG) begin
+        turn_start[turn_count] = cycle;
+        turn_owner[turn_count] = c;
+        turn_size[turn_count] = 0;
+        turn_inner_gap[turn_count] = 0;
+        turn_swap_gap[turn_count] = gap;
+      end
+      turn_count++;
+      turn_chan = c;
+    end else if (turn_count <= TURN_LOG && gap > turn_inner_gap[turn_count - 1]) begin
+      turn_inner_gap[turn_count - 1] = gap;
+    end
+    if (turn_count <= TURN_LOG)
+      turn_size[turn_count - 1]++;
+  endfunction
+
+  function automatic int worst_inner_gap(int first, int last);
+    int worst;
+    worst = 0;
+    for (int t = first; t <= last && t < turn_count && t < TURN_LOG; t++)
+      if (turn_inner_gap[t] > worst)
+        worst = turn_inner_gap[t];
+    return worst;
+  endfunction
+
+  function automatic int worst_swap_gap(int first, int last);
+    int worst;
+    worst = 0;
+    for (int t = first; t <= last && t < turn_count && t < TURN_LOG; t++)
+      if (turn_swap_gap[t] > worst)
+        worst = turn_swap_gap[t];
+    return worst;
+  endfunction
+
+  function automatic void take_decision(int c, logic [8:0] word);
+    int index;
+    longint cycle;
+    index = received[c];
+    cycle = eq_cycle + 1;
+    if (index >= accepted[c] && feed_fate[c] != FATE_UNKNOWN) begin
+      fail($sformatf("channel %0d: decision %0d (%03h) without an accepted sample (%0d accepted)", c, index, word, accepted[c]));
+    end else if (index < compare_limit[c] && index < case_length[c]) begin
+      if (word !== decision_store[c * DEPTH + index]) begin
+        mismatch_count++;
+        fail($sformatf("channel %0d: decision %0d expected lock %b q %0d i %0d (%03h), got lock %b q %0d i %0d (%03h)",
+                       c, index, decision_store[c * DEPTH + index][8], decision_store[c * DEPTH + index][7:4],
+                       decision_store[c * DEPTH + index][3:0], decision_store[c * DEPTH + index], word[8], word[7:4],
+                       word[3:0], word));
+      end
+    end
+    track_turn(c, cycle);
+    received[c]++;
+    last_decision[c] = word;
+    last_decision_cycle[c] = cycle;
+  endfunction
+
+  function automatic void watch_decisions();
+    bit ready;
+    logic [10:0] word;
+    if (!eq_rst_n) begin
+      stall_seen = 1'b0;
+      if (monitor_on && dec_valid !== 1'b0)
+        fail($sformatf("dec_valid is %b while eq_rst_n is low", dec_valid));
+      dec_ready = next_ready();
+      return;
+    end
+    word = {dec_chan, dec_lock, dec_q, dec_i};
+    if (monitor_on && $isunknown(dec_valid))
+      fail("dec_valid unknown");
+    if (monitor_on && dec_valid === 1'b1 && $isunknown(word))
+      fail($sformatf("decision outputs unknown (%b)", word));
+    if (stall_seen && (dec_valid !== 1'b1 || word !== stall_word))
+      fail($sformatf("decision changed while stalled: valid %b word %03h, was %03h", dec_valid, word, stall_word));
+    ready = next_ready();
+    dec_ready = ready;
+    if (monitor_on && dec_valid === 1'b1 && ready)
+      take_decision(int'(dec_chan), word[8:0]);
+    stall_seen = monitor_on && dec_valid === 1'b1 && !ready;
+    stall_word = word;
+    if (stall_seen)
+      stall_cycles++;
+  endfunction
+
+  function automatic void watch_backlog();
+    for (int c = 0; c < channels; c++)
+      if (accepted[c] - received[c] > max_backlog[c])
+        max_backlog[c] = accepted[c] - received[c];
+  endfunction
+
+  always @(negedge eq_clk) begin
+    if (eq_cycle == restart_cycle)
+      begin_epoch();
+    drive_samples();
+    watch_decisions();
+    watch_backlog();
+  end
+
+  // AHB-Lite master
+  bit ahb_busy = 1'b0;
+  bit ahb_monitor_on = 1'b0;
+  int ahb_errors_seen = 0;
+
+  always @(posedge hclk) begin
+    if (ahb_monitor_on && !hresetn) begin
+      if (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'h0)
+        fail($sformatf("during hresetn: hreadyout %b hresp %b hrdata %h", hreadyout, hresp, hrdata));
+    end else if (ahb_monitor_on && !ahb_busy) begin
+      if (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'h0)
+        fail($sformatf("idle bus: hreadyout %b hresp %b hrdata %h", hreadyout, hresp, hrdata));
+    end
+  end
+
+  task automatic ahb_idle();
+    hsel = 1'b0;
+    haddr = 12'h0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    hwdata = 32'h0;
+  endtask
+
+  // one server runs every transfer, so that the transfer is not repeated at each call site
+  bit ahb_pending = 1'b0;
+  bit ahb_request_write;
+  logic [11:0] ahb_request_addr;
+  logic [31:0] ahb_request_data;
+  logic [2:0] ahb_request_size;
+  bit ahb_request_error;
+  bit ahb_request_aligned;
+  logic [31:0] ahb_result;
+
+  initial begin
+    forever begin
+      bit error;
+      wait (ahb_pending);
+      if (!ahb_request_aligned)
+        @(negedge hclk);
+      if (hreadyout !== 1'b1)
+        fail($sformatf("hreadyout %b before the address phase of %h", hreadyout, ahb_request_addr));
+      ahb_busy = 1'b1;
+      hsel = 1'b1;
+      haddr = ahb_request_addr;
+      htrans = 2'b10;
+      hwrite = ahb_request_write;
+      hsize = ahb_request_size;
+      @(negedge hclk);
+      hsel = 1'b0;
+      haddr = 12'h0;
+      htrans = 2'b00;
+      hwrite = 1'b0;
+      hsize = 3'd2;
+      hwdata = ahb_request_write ? ahb_request_data : 32'h0;
+      ahb_result = hrdata;
+      error = 1'b0;
+      if (hreadyout === 1'b1 && hresp === 1'b0) begin
+        if (ahb_request_write && hrdata !== 32'h0)
+          fail($sformatf("hrdata %h in the data phase of a write to %h", hrdata, ahb_request_addr));
+      end else if (hreadyout === 1'b0 && hresp === 1'b1) begin
+        error = 1'b1;
+        if (hrdata !== 32'h0)
+          fail($sformatf("hrdata %h in the first ERROR cycle at %h", hrdata, ahb_request_addr));
+        @(negedge hclk);
+        if (hreadyout !== 1'b1 || hresp !== 1'b1)
+          fail($sformatf("second ERROR cycle at %h: hreadyout %b hresp %b", ahb_request_addr, hreadyout, hresp));
+        if (hrdata !== 32'h0)
+          fail($sformatf("hrdata %h in the second ERROR cycle at %h", hrdata, ahb_request_addr));
+        ahb_result = 32'h0;
+        ahb_errors_seen++;
+      end else begin
+        fail($sformatf("%s %h: response hreadyout %b hresp %b, neither OKAY nor ERROR", ahb_request_write ? "write" : "read",
+                       ahb_request_addr, hreadyout, hresp));
+      end
+      if (error != ahb_request_error)
+        fail($sformatf("%s %h: %s response, expected %s", ahb_request_write ? "write" : "read", ahb_request_addr,
+                       error ? "ERROR" : "OKAY", ahb_request_error ? "ERROR" : "OKAY"));
+      @(negedge hclk);
+      hwdata = 32'h0;
+      ahb_busy = 1'b0;
+      ahb_pending = 1'b0;
+    end
+  end
+
+  // the caller may already stand at the falling edge before the address phase
+  task automatic ahb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input logic [2:0] size,
+                              input bit expect_error, output logic [31:0] rdata, input bit aligned = 1'b0);
+    ahb_request_write = write;
+    ahb_request_addr = addr;
+    ahb_request_data = wdata;
+    ahb_request_size = size;
+    ahb_request_error = expect_error;
+    ahb_request_aligned = aligned;
+    ahb_pending = 1'b1;
+    wait (!ahb_pending);
+    rdata = ahb_result;
+  endtask
+
+  task automatic ahb_write(input logic [11:0] addr, input logic [31:0] data, input bit expect_error = 1'b0);
+    logic [31:0] unused;
+    ahb_transfer(1'b1, addr, data, 3'd2, expect_error, unused);
+  endtask
+
+  task automatic ahb_read(input logic [11:0] addr, output logic [31:0] data, input bit expect_error = 1'b0);
+    ahb_transfer(1'b0, addr, 32'h0, 3'd2, expect_error, data);
+  endtask
+
+  task automatic ahb_expect(input logic [11:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    ahb_read(addr, data);
+    if (data !== expected)
+      fail($sformatf("%s: read %h at %h, expected %h", what, data, addr, expected));
+  endtask
+
+  // configuration
+  logic [31:0] shadow_step;
+  logic [31:0] shadow_thresh;
+  logic [31:0] shadow_ctrl [4];
+  logic [31:0] shadow_radius [4];
+
+  function automatic logic [11:0] ctrl_addr(int c);
+    return 12'h010 + 12'(c * 16);
+  endfunction
+
+  function automatic logic [11:0] radius_addr(int c);
+    return 12'h014 + 12'(c * 16);
+  endfunction
+
+  function automatic logic [11:0] mse_addr(int c);
+    return 12'h018 + 12'(c * 16);
+  endfunction
+
+  function automatic void shadow_reset();
+    shadow_step = RESET_STEP;
+    shadow_thresh = RESET_THRESH;
+    for (int c = 0; c < channels; c++) begin
+      shadow_ctrl[c] = RESET_CTRL;
+      shadow_radius[c] = RESET_RADIUS;
+    end
+  endfunction
+
+  function automatic void shadow_write(logic [11:0] addr, logic [31:0] data);
+    if (addr == ADDR_STEP)
+      shadow_step = data & 32'h003F_FFFF;
+    if (addr == ADDR_THRESH)
+      shadow_thresh = data;
+    for (int c = 0; c < channels; c++) begin
+      if (addr == ctrl_addr(c))
+        shadow_ctrl[c] = data & 32'h3F;
+      if (addr == radius_addr(c))
+        shadow_radius[c] = data & 32'h003F_FFFF;
+    end
+  endfunction
+
+  task automatic check_config_readback(input string what);
+    ahb_expect(ADDR_ID, RESET_ID, what);
+    ahb_expect(ADDR_STEP, shadow_step, what);
+    ahb_expect(ADDR_THRESH, shadow_thresh, what);
+    for (int c = 0; c < channels; c++) begin
+      ahb_expect(ctrl_addr(c), shadow_ctrl[c], what);
+      ahb_expect(radius_addr(c), shadow_radius[c], what);
+    end
+  endtask
+
+  // the case's writes, with the enables of channels outside the mask cleared
+  task automatic write_case_config(input logic [3:0] mask);
+    int k;
+    k = 0;
+    while (k < WRITE_DEPTH && write_store[k][47:32] != 16'hFFFF) begin
+      logic [11:0] addr;
+      logic [31:0] data;
+      addr = write_store[k][43:32];
+      data = write_store[k][31:0];
+      for (int c = 0; c < channels; c++)
+        if (addr == ctrl_addr(c) && !mask[c])
+          data[0] = 1'b0;
+      ahb_write(addr, data);
+      shadow_write(addr, data);
+      k++;
+    end
+    if (k == WRITE_DEPTH)
+      fail($sformatf("case %s: no end marker in the register writes", case_name));
+    for (int c = 0; c < channels; c++) begin
+      if (!mask[c] && shadow_ctrl[c][0]) begin
+        ahb_write(ctrl_addr(c), shadow_ctrl[c] & ~32'h1);
+        shadow_write(ctrl_addr(c), shadow_ctrl[c] & ~32'h1);
+      end
+    end
+  endtask
+
+  function automatic bit case_is_default();
+    for (int k = 0; k < WRITE_DEPTH && write_store[k][47:32] != 16'hFFFF; k++) begin
+      logic [11:0] addr;
+      logic [31:0] data;
+      addr = write_store[k][43:32];
+      data = write_store[k][31:0];
+      if (addr == ADDR_STEP && data != RESET_STEP)
+        return 1'b0;
+      if (addr == ADDR_THRESH && data != RESET_THRESH)
+        return 1'b0;
+      for (int c = 0; c < channels; c++) begin
+        if (addr == ctrl_addr(c) && data != RESET_CTRL)
+          return 1'b0;
+        if (addr == radius_addr(c) && data != RESET_RADIUS)
+          return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // resets
+  task automatic eq_clocks(input int count);
+    for (int k = 0; k < count; k++)
+      @(posedge eq_clk);
+  endtask
+
+  task automatic h_clocks(input int count);
+    for (int k = 0; k < count; k++)
+      @(posedge hclk);
+  endtask
+
+  task automatic assert_eq_reset();
+    #1.713;
+    reset_window = 1'b1;
+    release_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+    eq_rst_n = 1'b0;
+  endtask
+
+  // released at a falling edge so that the next rising edge is the first out of reset
+  longint release_h_cycle = 0;
+
+  task automatic release_eq_reset(input bit first_sample);
+    @(negedge eq_clk);
+    release_cycle = eq_cycle + 1;
+    restart_cycle = eq_cycle + 1;
+    if (first_sample) begin
+      force_cycle[0] = eq_cycle + 1;
+      force_chan[0] = 0;
+    end
+    @(negedge eq_clk);
+    eq_rst_n = 1'b1;
+    release_h_cycle = h_cycle;
+    @(posedge eq_clk);
+    reset_window = 1'b0;
+  endtask
+
+  // stand at the falling hclk edge before the given rising edge after the eq_rst_n release
+  task automatic wait_h_edge_after_release(input int edge_number);
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge hclk);
+      waited++;
+    end while (h_cycle < release_h_cycle + edge_number - 1 && waited < 64);
+    if (h_cycle != release_h_cycle + edge_number - 1)
+      fail($sformatf("hclk edge %0d after the release already passed", edge_number));
+  endtask
+
+  task automatic assert_h_reset();
+    #2.291;
+    hresetn = 1'b0;
+  endtask
+
+  task automatic release_h_reset();
+    @(negedge hclk);
+    hresetn = 1'b1;
+  endtask
+
+  task automatic stop_streams();
+    for (int c = 0; c < channels; c++) begin
+      feed_mode[c] = FEED_OFF;
+      feed_stop[c] = 0;
+      feed_due[c] = 0;
+      feed_fate[c] = FATE_ACCEPTED;
+      compare_limit[c] = DEPTH;
+      feed_phase[c] = 32'(c) << 30;
+      set_rate(c, DEFAULT_RATE);
+    end
+  endtask
+
+  // both domains from reset, the case's configuration written while the equalizer is still in reset
+  task automatic start_case_step(input string name, input logic [3:0] mask);
+    stop_streams();
+    monitor_on = 1'b1;
+    ahb_monitor_on = 1'b1;
+    assert_eq_reset();
+    assert_h_reset();
+    h_clocks(4);
+    load_case(name);
+    release_h_reset();
+    shadow_reset();
+    check_config_readback("register reset value");
+    write_case_config(mask);
+    check_config_readback("configuration read back");
+    release_eq_reset(1'b0);
+    h_clocks(4);
+    ahb_expect(ADDR_STATUS, 32'h0, "STATUS after reset");
+    for (int c = 0; c < channels; c++)
+      ahb_expect(mse_addr(c), RESET_MSE, "CHc_MSE after reset");
+    // the resent set is taken within 20 hclk and one turn
+    h_clocks(20);
+    eq_clocks(TURN_PERIOD + 16);
+    @(negedge eq_clk);
+    restart_cycle = eq_cycle + 1;
+    @(negedge eq_clk);
+  endtask
+
+  task automatic stream(input int c, input int mode, input real msym, input int count);
+    if (count > case_length[c])
+      fail($sformatf("channel %0d: %0d samples asked, case %s has %0d", c, count, case_name, case_length[c]));
+    set_rate(c, msym);
+    feed_stop[c] = count > case_length[c] ? case_length[c] : count;
+    feed_mode[c] = mode;
+  endtask
+
+  function automatic bit streams_done();
+    for (int c = 0; c < channels; c++)
+      if (feed_mode[c] != FEED_OFF && feed_next[c] < feed_stop[c])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit decisions_done();
+    for (int c = 0; c < channels; c++)
+      if (feed_fate[c] == FATE_ACCEPTED && received[c] < accepted[c])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // every stream finished and every accepted sample decided, then a quiet interval for stray decisions
+  task automatic wait_drained_step(input int limit_cycles);
+    int waited;
+    waited = 0;
+    while (!streams_done() && waited < 8 * DEPTH * 32) begin
+      @(posedge eq_clk);
+      waited++;
+    end
+    waited = 0;
+    while (!decisions_done() && waited < limit_cycles) begin
+      @(posedge eq_clk);
+      waited++;
+    end
+    if (!streams_done() || !decisions_done()) begin
+      for (int c = 0; c < channels; c++)
+        if ((received[c] != accepted[c] && feed_fate[c] == FATE_ACCEPTED) || feed_next[c] < feed_stop[c])
+          fail($sformatf("channel %0d: %0d decisions for %0d accepted samples, %0d of %0d sent, %0d cycles after the streams",
+                         c, received[c], accepted[c], feed_next[c], feed_stop[c], limit_cycles));
+    end
+    eq_clocks(TURN_PERIOD);
+  endtask
+
+  task automatic wait_symbols(input int c, input int count, input int limit_cycles);
+    int waited;
+    waited = 0;
+    while (received[c] < count && waited < limit_cycles) begin
+      @(posedge eq_clk);
+      waited++;
+    end
+    if (waited >= limit_cycles)
+      fail($sformatf("channel %0d: %0d decisions after %0d cycles, waited for %0d", c, received[c], limit_cycles, count));
+  endtask
+
+  task automatic check_counts(input logic [3:0] mask);
+    for (int c = 0; c < channels; c++) begin
+      if (feed_fate[c] == FATE_UNKNOWN)
+        continue;
+      if (received[c] != accepted[c])
+        fail($sformatf("channel %0d: %0d decisions for %0d accepted samples", c, received[c], accepted[c]));
+      if (!mask[c] && received[c] != 0)
+        fail($sformatf("channel %0d: %0d decisions on a channel that should have none", c, received[c]));
+    end
+  endtask
+
+  task automatic check_backlog(input logic [3:0] mask);
+    for (int c = 0; c < channels; c++)
+      if (mask[c] && max_backlog[c] > BUFFER_BOUND + DECISION_SLACK)
+        fail($sformatf("channel %0d: %0d samples waited for their decision, more than %0d", c, max_backlog[c],
+                       BUFFER_BOUND + DECISION_SLACK));
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    ahb_read(ADDR_STATUS, status);
+  endtask
+
+  task automatic check_overflow_step(input logic [3:0] expected, input string what);
+    logic [31:0] status;
+    read_status(status);
+    if (status[7:4] !== expected)
+      fail($sformatf("%s: STATUS overflow %b, expected %b", what, status[7:4], expected));
+  endtask
+
+  // lock at the port, in STATUS and in CHc_MSE
+  task automatic check_locked_step(input logic [3:0] mask, input string what);
+    logic [31:0] status;
+    logic [31:0] mse;
+    h_clocks(40);
+    read_status(status);
+    for (int c = 0; c < channels; c++) begin
+      if (!mask[c])
+        continue;
+      if (received[c] == 0 || last_decision[c][8] !== 1'b1)
+        fail($sformatf("%s: channel %0d not locked at its last decision %0d (%03h)", what, c, received[c] - 1, last_decision[c]));
+      if (status[c] !== 1'b1)
+        fail($sformatf("%s: STATUS lock of channel %0d is %b (STATUS %h)", what, c, status[c], status));
+      ahb_read(mse_addr(c), mse);
+      if (mse[31:16] !== 16'h0 || mse[15:0] >= shadow_thresh[31:16])
+        fail($sformatf("%s: CH%0d_MSE %h not below lock threshold %h", what, c, mse, shadow_thresh[31:16]));
+    end
+  endtask
+
+  task automatic summary(input logic [3:0] mask);
+    for (int c = 0; c < channels; c++)
+      if (mask[c] || received[c] != 0)
+        $display("  channel %0d: %0d sent, %0d accepted, %0d decided, last %03h, most waiting %0d", c, offered[c], accepted[c],
+                 received[c], last_decision[c], max_backlog[c]);
+  endtask
+
+  // memory test
+  task automatic bist_quiet();
+    bist_sel = 3'd0;
+    bist_a_addr = 8'h0;
+    bist_a_din = 32'h0;
+    bist_a_bm = 32'h0;
+    bist_a_men = 1'b0;
+    bist_a_wen = 1'b0;
+    bist_a_ren = 1'b0;
+    bist_b_addr = 8'h0;
+    bist_b_din = 32'h0;
+    bist_b_bm = 32'h0;
+    bist_b_men = 1'b0;
+    bist_b_wen = 1'b0;
+    bist_b_ren = 1'b0;
+  endtask
+
+  function automatic logic [31:0] pattern(int pass, int addr);
+    logic [7:0] a;
+    a = 8'(addr);
+    case (pass)
+      0: return {a, ~a, a ^ 8'h5A, a ^ 8'hC3};
+      1: return ~{a ^ 8'h96, a, ~a, a ^ 8'h3C};
+      default: return {4{a[0] ? 8'hAA : 8'h55}};
+    endcase
+  endfunction
+
+  function automatic void bist_port_write(bit port_b, int addr, logic [31:0] data, logic [31:0] mask);
+    if (port_b) begin
+      bist_b_men = 1'b1;
+      bist_b_wen = 1'b1;
+      bist_b_ren = 1'b0;
+      bist_b_addr = 8'(addr);
+      bist_b_din = data;
+      bist_b_bm = mask;
+    end else begin
+      bist_a_men = 1'b1;
+      bist_a_wen = 1'b1;
+      bist_a_ren = 1'b0;
+      bist_a_addr = 8'(addr);
+      bist_a_din = data;
+      bist_a_bm = mask;
+    end
+  endfunction
+
+  function automatic void bist_port_read(bit port_b, int addr);
+    if (port_b) begin
+      bist_b_men = 1'b1;
+      bist_b_wen = 1'b0;
+      bist_b_ren = 1'b1;
+      bist_b_addr = 8'(addr);
+    end else begin
+      bist_a_men = 1'b1;
+      bist_a_wen = 1'b0;
+      bist_a_ren = 1'b1;
+      bist_a_addr = 8'(addr);
+    end
+  endfunction
+
+  function automatic void bist_port_off();
+    bist_a_men = 1'b0;
+    bist_a_wen = 1'b0;
+    bist_a_ren = 1'b0;
+    bist_b_men = 1'b0;
+    bist_b_wen = 1'b0;
+    bist_b_ren = 1'b0;
+  endfunction
+
+  logic [31:0] bist_image [256];
+  int bist_reads = 0;
+
+  // a read presented in cycle t shows in cycle t+4
+  task automatic bist_read_all(input bit port_b, input int sel);
+    logic [31:0] expected [4];
+    bit pending [4];
+    for (int k = 0; k < 4; k++)
+      pending[k] = 1'b0;
+    for (int a = 0; a < 256 + 4; a++) begin
+      @(negedge eq_clk);
+      if (pending[a % 4]) begin
+        logic [31:0] got;
+        got = port_b ? bist_b_dout : bist_a_dout;
+        if (got !== expected[a % 4])
+          fail($sformatf("memory test: SRAM %0d port %s address %0d read %h, expected %h", sel, port_b ? "B" : "A", a - 4, got,
+                         expected[a % 4]));
+        bist_reads++;
+      end
+      bist_sel = 3'(sel);
+      if (a < 256) begin
+        bist_port_read(port_b, a);
+        expected[a % 4] = sel < 6 ? bist_image[a] : 32'h0;
+        pending[a % 4] = 1'b1;
+      end else begin
+        bist_port_off();
+        pending[a % 4] = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic bist_write_all(input bit port_b, input int pass, input logic [31:0] mask);
+    for (int a = 0; a < 256; a++) begin
+      @(negedge eq_clk);
+      bist_port_write(port_b, a, pattern(pass, a), mask);
+      bist_image[a] = (bist_image[a] & ~mask) | (pattern(pass, a) & mask);
+    end
+    @(negedge eq_clk);
+    bist_port_off();
+  endtask
+
+  task automatic memory_test();
+    bist_write_all(1'b0, 0, 32'hFFFF_FFFF);
+    for (int s = 0; s < 8; s++)
+      bist_read_all(1'b1, s);
+    bist_write_all(1'b1, 1, 32'hFFFF_FFFF);
+    for (int s = 0; s < 6; s++)
+      bist_read_all(1'b0, s);
+    bist_write_all(1'b0, 2, 32'h0F0F_00FF);
+    bist_read_all(1'b1, 5);
+    bist_read_all(1'b0, 0);
+  endtask
+
+  // the longer steps run in a process of their own, so that each exists once in the compiled bench
+  localparam int STEP_START = 0;
+  localparam int STEP_DRAIN = 1;
+  localparam int STEP_LOCKED = 2;
+  localparam int STEP_OVERFLOW = 3;
+
+  bit step_pending = 1'b0;
+  int step_kind;
+  string step_name;
+  logic [3:0] step_mask;
+  int step_count;
+
+  initial begin
+    forever begin
+      wait (step_pending);
+      case (step_kind)
+        STEP_START: start_case_step(step_name, step_mask);
+        STEP_DRAIN: wait_drained_step(step_count);
+        STEP_LOCKED: check_locked_step(step_mask, step_name);
+        default: check_overflow_step(step_mask, step_name);
+      endcase
+      step_pending = 1'b0;
+    end
+  end
+
+  task automatic run_step(input int kind, input string name, input logic [3:0] mask, input int count);
+    step_kind = kind;
+    step_name = name;
+    step_mask = mask;
+    step_count = count;
+    step_pending = 1'b1;
+    wait (!step_pending);
+  endtask
+
+  task automatic start_case(input string name, input logic [3:0] mask);
+    run_step(STEP_START, name, mask, 0);
+  endtask
+
+  task automatic wait_drained(input int limit_cycles);
+    run_step(STEP_DRAIN, "", 4'h0, limit_cycles);
+  endtask
+
+  task automatic check_locked(input logic [3:0] mask, input string what);
+    run_step(STEP_LOCKED, what, mask, 0);
+  endtask
+
+  task automatic check_overflow(input logic [3:0] expected, input string what);
+    run_step(STEP_OVERFLOW, what, expected, 0);
+  endtask
+
+  // capacity figures
+  real throughput = 0.0;
+
+  task automatic measure_capacity(input int first, input int turns);
+    longint cycles;
+    int symbols;
+    int last;
+    int inner;
+    int swap;
+    last = first + turns;
+    if (turn_count <= last || last >= TURN_LOG) begin
+      fail($sformatf("capacity: only %0d turns seen, %0d needed", turn_count, last + 1));
+      return;
+    end
+    symbols = 0;
+    for (int t = first; t < last; t++) begin
+      symbols += turn_size[t];
+      if (turn_size[t] != TURN_SYMBOLS)
+        fail($sformatf("capacity: turn %0d of channel %0d has %0d symbols", t, turn_owner[t], turn_size[t]));
+      if (turn_start[t + 1] - turn_start[t] > TURN_PERIOD)
+        fail($sformatf("capacity: turn %0d of channel %0d starts %0d cycles after the one before, more than %0d", t + 1,
+                       turn_owner[t + 1], turn_start[t + 1] - turn_start[t], TURN_PERIOD));
+      if (turn_owner[t + 1] != (turn_owner[t] + 1) % 4)
+        fail($sformatf("capacity: turn %0d went to channel %0d after channel %0d", t + 1, turn_owner[t + 1], turn_owner[t]));
+    end
+    // the swap follows the last issue slot, so turns are at most 4 + 44 cycles apart at the decision port
+    inner = worst_inner_gap(first, last - 1);
+    swap = worst_swap_gap(first + 1, last);
+    if (inner != SLOT_CYCLES)
+      fail($sformatf("capacity: decisions of one turn up to %0d cycles apart, expected %0d", inner, SLOT_CYCLES));
+    if (swap > SLOT_CYCLES + SWAP_CYCLES)
+      fail($sformatf("capacity: %0d cycles between the turns, more than %0d", swap, SLOT_CYCLES + SWAP_CYCLES));
+    cycles = turn_start[last] - turn_start[first];
+    throughput = real'(symbols) * 1000.0 / (real'(cycles) * eq_period);
+    $display("  turns %0d to %0d: %0d symbols over %0d cycles, %0.2f cycles per turn", first, last - 1, symbols, cycles,
+             real'(cycles) / real'(turns));
+    $display("  largest gap inside a turn %0d cycles, between turns %0d cycles (bound %0d)", inner, swap,
+             SLOT_CYCLES + SWAP_CYCLES);
+  endtask
+
+  function automatic logic [3:0] case_mask();
+    logic [3:0] mask;
+    for (int c = 0; c < channels; c++)
+      mask[c] = case_length[c] > 0;
+    return mask;
+  endfunction
+
+  // runs
+  task automatic run_workload();
+    watchdog_ns = 600000.0;
+    start_case("workload", 4'hF);
+    $display("FIGURE workload_start_ns %0.0f", $realtime);
+    for (int c = 0; c < channels; c++)
+      stream(c, FEED_RATE, DEFAULT_RATE, 2500);
+    wait_drained(ROTATION);
+    $display("FIGURE workload_end_ns %0.0f", $realtime);
+    for (int c = 0; c < channels; c++)
+      if (last_decision_cycle[c] - last_sample_cycle[c] > ROTATION + 64)
+        fail($sformatf("channel %0d: last decision %0d cycles after the last sample", c,
+                       last_decision_cycle[c] - last_sample_cycle[c]));
+    check_counts(4'hF);
+    check_backlog(4'hF);
+    check_overflow(4'h0, "workload");
+    check_locked(4'hF, "workload");
+    summary(4'hF);
+  endtask
+
+  task automatic run_capacity();
+    watchdog_ns = 500000.0;
+    start_case("workload", 4'hF);
+    backlog_limit = 240;
+    for (int c = 0; c < channels; c++)
+      stream(c, FEED_BACKLOG, 0.0, 2500);
+    wait_drained(2 * ROTATION);
+    check_counts(4'hF);
+    check_overflow(4'h0, "capacity");
+    // the first turns are partial until every buffer has filled once
+    measure_capacity(8, 64);
+    $display("FIGURE throughput_msym_s %0.3f", throughput);
+    if (throughput < 31.6)
+      fail($sformatf("capacity: %0.3f Msym/s sustained, below 31.6", throughput));
+    summary(4'hF);
+  endtask
+
+  task automatic run_r2_slow();
+    watchdog_ns = 400000.0;
+    start_case("workload", 4'hF);
+    for (int c = 0; c < 3; c++)
+      stream(c, FEED_RATE, DEFAULT_RATE, 1200);
+    stream(3, FEED_RATE, 5.0, 1200 * 5000 / 6952);
+    wait_drained(ROTATION);
+    check_counts(4'hF);
+    check_backlog(4'hF);
+    check_overflow(4'h0, "three channels at 6.952 and one at 5.0 Msym/s");
+    summary(4'hF);
+  endtask
+
+  task automatic run_r2_silent();
+    watchdog_ns = 400000.0;
+    start_case("workload", 4'hF);
+    for (int c = 0; c < 3; c++)
+      stream(c, FEED_RATE, DEFAULT_RATE, 1200);
+    wait_drained(ROTATION);
+    check_counts(4'h7);
+    check_backlog(4'h7);
+    check_overflow(4'h0, "one silent channel");
+    summary(4'hF);
+  endtask
+
+  task automatic run_r4();
+    int gap;
+    watchdog_ns = 400000.0;
+    $display("one channel enabled, backlogged");
+    start_case("workload", 4'h1);
+    backlog_limit = 200;
+    stream(0, FEED_BACKLOG, 0.0, 1000);
+    wait_drained(ROTATION);
+    check_counts(4'h1);
+    // with no swap the next turn starts at once
+    gap = worst_inner_gap(0, 0);
+    if (turn_count != 1 || gap != SLOT_CYCLES)
+      fail($sformatf("one channel: %0d runs of decisions, up to %0d cycles apart", turn_count, gap));
+    summary(4'h1);
+    $display("one channel enabled at 6.952 Msym/s");
+    start_case("workload", 4'h8);
+    stream(3, FEED_RATE, DEFAULT_RATE, 400);
+    wait_drained(ROTATION);
+    check_counts(4'h8);
+    summary(4'h8);
+    $display("two channels enabled, backlogged");
+    start_case("workload", 4'h6);
+    stream(1, FEED_BACKLOG, 0.0, 1000);
+    stream(2, FEED_BACKLOG, 0.0, 1000);
+    wait_drained(ROTATION);
+    check_counts(4'h6);
+    // the first turn meets a filling buffer and the last two run out of samples
+    gap = worst_swap_gap(2, turn_count - 3);
+    if (gap > SLOT_CYCLES + SWAP_CYCLES)
+      fail($sformatf("two channels: %0d cycles between turns, more than %0d", gap, SLOT_CYCLES + SWAP_CYCLES));
+    gap = worst_inner_gap(1, turn_count - 3);
+    if (gap != SLOT_CYCLES)
+      fail($sformatf("two channels: decisions of one turn up to %0d cycles apart", gap));
+    for (int t = 1; t < turn_count - 2 && t < TURN_LOG; t++)
+      if (turn_size[t] != TURN_SYMBOLS)
+        fail($sformatf("two channels: turn %0d of channel %0d has %0d symbols", t, turn_owner[t], turn_size[t]));
+    check_overflow(4'h0, "one and two channels");
+    summary(4'h6);
+  endtask
+
+  task automatic run_backpressure();
+    watchdog_ns = 500000.0;
+    start_case("workload", 4'hF);
+    ready_mode = READY_BURSTY;
+    ready_percent = 80;
+    for (int c = 0; c < channels; c++)
+      stream(c, FEED_RATE, 5.0, 700);
+    wait_symbols(0, 250, 4 * ROTATION);
+    // a long stall fills the FIFO and holds the equalizer
+    ready_mode = READY_LOW;
+    eq_clocks(1500);
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    wait_symbols(0, 450, 4 * ROTATION);
+    ready_mode = READY_BURSTY;
+    wait_drained(2 * ROTATION);
+    ready_mode = READY_ALWAYS;
+    check_counts(4'hF);
+    check_overflow(4'h0, "backpressure");
+    $display("  dec_valid high with dec_ready low in %0d cycles", stall_cycles);
+    if (stall_cycles < 1500)
+      fail($sformatf("backpressure: only %0d stalled cycles", stall_cycles));
+    summary(4'hF);
+  endtask
+
+  task automatic flood(input int c, input int count);
+    feed_fate[c] = FATE_UNKNOWN;
+    feed_next[c] = 0;
+    set_rate(c, 1000.0 / eq_period / 2.0);
+    feed_stop[c] = count;
+    feed_mode[c] = FEED_RATE;
+  endtask
+
+  task automatic run_overflow();
+    logic [31:0] status;
+    int waited;
+    watchdog_ns = 400000.0;
+    start_case("workload", 4'hF);
+    for (int c = 0; c < channels; c++)
+      if (c != 2)
+        stream(c, FEED_RATE, DEFAULT_RATE, 800);
+    // channel 2 gets a sample every other cycle; its first 256 always fit
+    compare_limit[2] = 256;
+    flood(2, 700);
+    wait_symbols(0, 200, 4 * ROTATION);
+    if (feed_next[2] < feed_stop[2])
+      fail("overflow: flood not finished");
+    h_clocks(40);
+    check_overflow(4'b0100, "after the flood of channel 2");
+    eq_clocks(ROTATION);
+    check_overflow(4'b0100, "overflow bit sticky");
+    ahb_write(ADDR_STATUS, 32'h0000_00B0);
+    h_clocks(48);
+    check_overflow(4'b0100, "after writing 1 to the other overflow bits");
+    ahb_write(ADDR_STATUS, 32'hFFFF_FF4F);
+    h_clocks(48);
+    check_overflow(4'b0000, "after writing 1 to the overflow bit of channel 2");
+    wait_drained(2 * ROTATION);
+    check_counts(4'hB);
+    if (received[2] < 256 || received[2] >= offered[2])
+      fail($sformatf("channel 2: %0d decisions for %0d samples sent in the flood", received[2], offered[2]));
+    check_overflow(4'b0000, "overflow run end");
+    summary(4'hF);
+    // eq_rst_n alone clears a set overflow bit
+    $display("second flood, then eq_rst_n alone");
+    received[2] = 0;
+    accepted[2] = 0;
+    compare_limit[2] = 0;
+    flood(2, 700);
+    waited = 0;
+    while (feed_next[2] < feed_stop[2] && waited < 4096) begin
+      @(posedge eq_clk);
+      waited++;
+    end
+    h_clocks(40);
+    check_overflow(4'b0100, "second flood");
+    stop_streams();
+    assert_eq_reset();
+    eq_clocks(4);
+    release_eq_reset(1'b0);
+    h_clocks(8);
+    read_status(status);
+    if (status !== 32'h0)
+      fail($sformatf("STATUS %h after eq_rst_n alone, expected 0", status));
+    h_clocks(64);
+    check_overflow(4'b0000, "after eq_rst_n alone");
+  endtask
+
+  task automatic run_modulations();
+    string names [4];
+    names = '{"mod16", "mod32", "mod64", "mod128"};
+    watchdog_ns = 1500000.0;
+    foreach (names[k]) begin
+      logic [3:0] mask;
+      load_case(names[k]);
+      mask = case_mask();
+      start_case(names[k], mask);
+      for (int c = 0; c < channels; c++)
+        if (mask[c])
+          stream(c, FEED_RATE, DEFAULT_RATE, case_length[c]);
+      wait_drained(ROTATION);
+      check_counts(mask);
+      check_overflow(4'h0, names[k]);
+      summary(mask);
+    end
+  endtask
+
+  task automatic run_mode();
+    logic [31:0] status;
+    logic [3:0] mask;
+    watchdog_ns = 1500000.0;
+    $display("forced CMA, then DD by register");
+    load_case("cma_forced");
+    mask = case_mask();
+    start_case("cma_forced", mask);
+    for (int c = 0; c < channels; c++)
+      if (mask[c])
+        stream(c, FEED_RATE, DEFAULT_RATE, case_length[c]);
+    for (int c = 0; c < channels; c++)
+      if (mask[c])
+        wait_symbols(c, case_length[c] / 2, 8 * ROTATION);
+    h_clocks(40);
+    read_status(status);
+    if ((status[11:8] & mask) !== 4'h0)
+      fail($sformatf("forced CMA: STATUS DD %b", status[11:8]));
+    // decisions after the write may follow either mode until the take
+    for (int c = 0; c < channels; c++) begin
+      compare_limit[c] = received[c];
+      if (mask[c]) begin
+        shadow_write(ctrl_addr(c), (shadow_ctrl[c] & ~32'h30) | 32'h20);
+        ahb_write(ctrl_addr(c), shadow_ctrl[c]);
+      end
+    end
+    wait_drained(ROTATION);
+    check_counts(mask);
+    h_clocks(40);
+    read_status(status);
+    if ((status[11:8] & mask) !== mask)
+      fail($sformatf("forced DD by register: STATUS DD %b", status[11:8]));
+    check_locked(mask, "forced DD by register");
+    summary(mask);
+    $display("forced DD from the start");
+    load_case("dd_forced");
+    mask = case_mask();
+    start_case("dd_forced", mask);
+    for (int c = 0; c < channels; c++)
+      if (mask[c])
+        stream(c, FEED_RATE, DEFAULT_RATE, case_length[c]);
+    wait_drained(ROTATION);
+    check_counts(mask);
+    h_clocks(40);
+    read_status(status);
+    if ((status[11:8] & mask) !== mask)
+      fail($sformatf("forced DD: STATUS DD %b", status[11:8]));
+    summary(mask);
+  endtask
+
+  task automatic run_r5_eq();
+    logic [31:0] data;
+    watchdog_ns = 1500000.0;
+    start_case("workload", 4'hF);
+    if (!case_is_default())
+      fail("workload case: register writes differ from the reset values");
+    for (int n = 1; n <= 2; n++) begin
+      for (int c = 0; c < channels; c++)
+        stream(c, FEED_RATE, DEFAULT_RATE, 2500);
+      wait_symbols(0, 300, 4 * ROTATION);
+      for (int k = 0; k < n; k++)
+        ahb_write(ADDR_THRESH, shadow_thresh);
+      $display("eq_rst_n alone after %0d configuration writes", n);
+      summary(4'hF);
+      // a status read sampled at the first hclk edge after eq_rst_n falls
+      @(negedge hclk);
+      fork
+        assert_eq_reset();
+      join_none
+      ahb_transfer(1'b0, ADDR_STATUS, 32'h0, 3'd2, 1'b1, data, 1'b1);
+      ahb_read(mse_addr(1), data, 1'b1);
+      ahb_write(ADDR_STATUS, 32'h0, 1'b1);
+      ahb_expect(ADDR_THRESH, shadow_thresh, "configuration read in eq reset");
+      ahb_write(ADDR_THRESH, shadow_thresh);
+      ahb_expect(ADDR_ID, RESET_ID, "ID in eq reset");
+      eq_clocks(8);
+      // status accesses get ERROR up to the third hclk edge after the release and OKAY from the fourth
+      release_eq_reset(1'b1);
+      wait_h_edge_after_release(n == 1 ? 3 : 4);
+      ahb_transfer(1'b0, ADDR_STATUS, 32'h0, 3'd2, n == 1, data, 1'b1);
+      wait_symbols(0, 1, ROTATION);
+    end
+    wait_drained(ROTATION);
+    check_counts(4'hF);
+    check_overflow(4'h0, "eq_rst_n alone");
+    check_locked(4'hF, "relock after eq_rst_n alone");
+    summary(4'hF);
+  endtask
+
+  task automatic run_r5_ahb();
+    logic [31:0] data;
+    watchdog_ns = 1500000.0;
+    start_case("workload", 4'h7);
+    if (!case_is_default())
+      fail("workload case: register writes differ from the reset values");
+    for (int c = 0; c < 3; c++)
+      stream(c, FEED_RATE, DEFAULT_RATE, 2500);
+    for (int n = 1; n <= 2; n++) begin
+      wait_symbols(0, 1000 + 500 * n, 2000 * 20);
+      $display("hresetn alone after %0d configuration writes", n);
+      check_locked(4'h7, "before hresetn");
+      ahb_write(ctrl_addr(3), shadow_ctrl[3]);
+      if (n == 2)
+        ahb_write(ADDR_THRESH, shadow_thresh);
+      @(negedge hclk);
+      assert_h_reset();
+      // a transfer offered during reset is not sampled
+      @(negedge hclk);
+      hsel = 1'b1;
+      haddr = ADDR_THRESH;
+      htrans = 2'b10;
+      hwrite = 1'b1;
+      @(negedge hclk);
+      hwdata = 32'h1234_5678;
+      @(negedge hclk);
+      ahb_idle();
+      h_clocks(4);
+      // the first access follows the release at once
+      @(negedge hclk);
+      hresetn = 1'b1;
+      ahb_transfer(1'b0, ctrl_addr(3), 32'h0, 3'd2, 1'b0, data, 1'b1);
+      if (data !== RESET_CTRL)
+        fail($sformatf("CH3_CTRL %h after hresetn, expected the reset value %h", data, RESET_CTRL));
+      shadow_reset();
+      check_config_readback("register file after hresetn");
+      // the active configuration keeps channel 3 disabled until the next write
+      feed_fate[3] = FATE_DROPPED;
+      feed_next[3] = 0;
+      stream(3, FEED_RATE, DEFAULT_RATE, 100);
+      eq_clocks(ROTATION);
+      ahb_write(ctrl_addr(3), RESET_CTRL & ~32'h1);
+      shadow_write(ctrl_addr(3), RESET_CTRL & ~32'h1);
+      h_clocks(20);
+      eq_clocks(TURN_PERIOD);
+      feed_mode[3] = FEED_OFF;
+      if (received[3] != 0)
+        fail($sformatf("channel 3 gave %0d decisions after hresetn alone", received[3]));
+      ahb_transfer(1'b0, ADDR_STATUS, 32'h0, 3'd0, 1'b1, data);
+      ahb_transfer(1'b1, ADDR_THRESH, 32'h0, 3'd1, 1'b1, data);
+      ahb_expect(ADDR_THRESH, shadow_thresh, "THRESH after a halfword write");
+      ahb_expect(12'h100, 32'h0, "unused address");
+      ahb_write(12'h100, 32'hFFFF_FFFF);
+      ahb_expect(12'h100, 32'h0, "unused address after a write");
+    end
+    wait_drained(ROTATION);
+    check_counts(4'h7);
+    check_overflow(4'h0, "hresetn alone");
+    check_locked(4'h7, "after hresetn alone");
+    summary(4'hF);
+  endtask
+
+  task automatic run_r6();
+    longint entry;
+    longint leave;
+    int decided;
+    int during;
+    watchdog_ns = 1500000.0;
+    start_case("workload", 4'hF);
+    for (int c = 0; c < channels; c++)
+      stream(c, FEED_RATE, DEFAULT_RATE, 2500);
+    wait_symbols(0, 300, 4 * ROTATION);
+    summary(4'hF);
+    // entry: samples from cycle e on are dropped
+    @(negedge eq_clk);
+    drop_from_cycle = eq_cycle + 1;
+    drop_until_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+    @(negedge eq_clk);
+    entry = eq_cycle;
+    bist_en = 1'b1;
+    // channel 1 is flooded during the test; the dropped samples must not set overflow
+    set_rate(1, 1000.0 / eq_period / 2.0);
+    eq_clocks(4);
+    decided = received[0] + received[1] + received[2] + received[3];
+    memory_test();
+    during = received[0] + received[1] + received[2] + received[3] - decided;
+    if (during > 8)
+      fail($sformatf("memory test: %0d decisions during the test, more than the output FIFO holds", during));
+    // exit: samples of cycles x and x+1 are dropped, from x+2 on they start the fresh stream
+    @(negedge eq_clk);
+    leave = eq_cycle;
+    drop_until_cycle = eq_cycle + 1;
+    force_cycle[0] = eq_cycle + 1;
+    force_chan[0] = 0;
+    restart_cycle = eq_cycle + 2;
+    force_cycle[1] = eq_cycle + 2;
+    force_chan[1] = 0;
+    bist_port_off();
+    bist_en = 1'b0;
+    set_rate(1, DEFAULT_RATE);
+    $display("  memory test from cycle %0d to %0d, %0d reads checked", entry, leave, bist_reads);
+    wait_drained(ROTATION);
+    check_counts(4'hF);
+    check_overflow(4'h0, "memory test");
+    check_locked(4'hF, "relock after the memory test");
+    summary(4'hF);
+  endtask
+
+  // the resets start high so that their first assertion is an edge
+  initial begin
+    eq_rst_n = 1'b1;
+    hresetn = 1'b1;
+    smp_valid = 1'b0;
+    smp_chan = 2'd0;
+    smp_i = 10'd0;
+    smp_q = 10'd0;
+    dec_ready = 1'b1;
+    bist_en = 1'b0;
+    bist_quiet();
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 6'd0;
+    ahb_idle();
+    stop_streams();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_dir));
+    $display("run %s, eq_clk period %0.3f ns", test_name, eq_period);
+    case (test_name)
+      "workload": run_workload();
+      "capacity": run_capacity();
+      "r2_slow": run_r2_slow();
+      "r2_silent": run_r2_silent();
+      "r4": run_r4();
+      "r5_eq": run_r5_eq();
+      "r5_ahb": run_r5_ahb();
+      "r6": run_r6();
+      "backpressure": run_backpressure();
+      "overflow": run_overflow();
+      "modulations": run_modulations();
+      "mode": run_mode();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("FIGURE cycles %0d", eq_cycle);
+    $display("%s: %0d eq_clk cycles, %0d mismatches, %0d failures", test_name, eq_cycle, mismatch_count, error_count);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL [%s] %0d failures", test_name, error_count);
+    $finish;
+  end
+
+endmodule
