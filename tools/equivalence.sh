@@ -1,0 +1,42 @@
+#!/bin/bash
+# usage: equivalence.sh NETLIST WORK_FOLDER
+# the rtl files, top, clocks, libraries, macros and stages folder come from the environment
+set -euo pipefail
+
+netlist=$(realpath "$1")
+work=$(realpath -m "$2")
+mkdir -p "$work/in"
+cd "$work"
+
+# eqcheck refuses links and inputs in its working folder
+cp "$netlist" in/netlist.v
+# macros stay boxes, declared by their simulation models
+boxes=$(for macro in $EQUIV_MACROS; do printf -- '--blackbox %s ' "$macro"; done)
+gatesyn ref --top "$DESIGN_NAME" --lib "$EQUIV_CELL_LIB" $boxes \
+    --threads "$THREADS" -o in/reference.v --findings in/findings.txt $RTL_FILES $EQUIV_MACRO_MODELS
+rm -rf in/stages
+cp -r "$EQUIV_STAGES" in/stages
+
+clocks=$(echo $EQUIV_CLOCKS | sed 's/ /, /g')
+constants=$(for pair in $EQUIV_CONSTANTS; do printf '%s: %s, ' "${pair%=*}" "${pair#*=}"; done | sed 's/, $//')
+cat > job.yaml <<JOB
+input_paths:
+  - ['in/reference.v', 'in/reference.v.boxes']
+  - ['in/netlist.v', 'in/reference.v.boxes']
+verilog_design1_top: '$DESIGN_NAME'
+verilog_design2_top: '$DESIGN_NAME'
+liberty_files: ['$EQUIV_CELL_LIB']
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: [$clocks]
+control_rule: off
+constants: {$constants}
+hints: ['in/stages']
+budget_wall_s: $EQUIV_BUDGET_S
+threads: $THREADS
+report_json: report.json
+log_file: eqcheck.log
+JOB
+
+eqcheck --config job.yaml
