@@ -1,0 +1,154 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+THREADS ?= 8
+FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+export PROJECT_DIR THREADS FLOW_BUILD FLOW_HOME PDK_ROOT PLATFORM_DIR
+
+include flow/config.mk
+
+PYTHON ?= python3
+design = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+RTL_FILES ?= $(call design,d["files"])
+
+.PHONY: all test bench model-test synth counts floorplan place-gp place cts route final placed-def \
+        equiv-placed early check-floorplan triage signoff-ci ci clean-flow versions
+
+all: place-gp
+
+# tests
+test: model-test bench
+
+model-test:
+	$(PYTHON) -m pytest -q model tests
+
+BENCH_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_stdcell.v sg13g2_udp.v) $(SRAM_DIR)/verilog/$(SRAM).v
+bench:
+	$(PYTHON) scripts/run_bench.py --design design.json --simulator "$(SIMULATE)" --library $(BENCH_MODELS) \
+	    --log-dir $(PROJECT_DIR)/build/bench
+
+# synthesis
+SYNTH_DIR = $(FLOW_BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
+SYNTH_ENV = SYNTH_THREADS=$(THREADS) DESIGN_NAME=$(DESIGN_NAME) RTL_FILES="$(RTL_FILES)" \
+    SYNTH_CELL_LIB=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    SYNTH_MACRO_LIBS=$(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib \
+    SYNTH_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SYNTH_CELL_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    SYNTH_MACRO_LEFS=$(SRAM_DIR)/lef/$(SRAM).lef SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_RESETS="$(SYNTH_RESETS)" \
+    SDC_HELPER_DIR=/opt/signoff SYNTH_SDC=$(PROJECT_DIR)/constraints/func.sdc
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_ENV) $(SYNTH_RUN) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	$(PYTHON) scripts/cell_count.py $@ --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib | tee $(SYNTH_DIR)/cells.txt
+
+# cell counts of the sizing parameter, for counting only
+COUNT_TAPS = 12 16 20
+counts: $(foreach taps,$(COUNT_TAPS),$(FLOW_BUILD)/count_ff$(taps)/cells.txt)
+	@for taps in $(COUNT_TAPS); do echo "FF_TAPS $$taps"; cat $(FLOW_BUILD)/count_ff$$taps/cells.txt; done
+
+$(FLOW_BUILD)/count_ff%/cells.txt: $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+	mkdir -p $(@D)
+	$(SYNTH_ENV) $(SYNTH_RUN) $(@D) FF_TAPS=$* > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	$(PYTHON) scripts/cell_count.py $(@D)/$(DESIGN_NAME).v --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib > $@
+
+# floorplan plan from the first synthesis
+FLOORPLAN_DIR = $(FLOW_BUILD)/floorplan
+$(FLOORPLAN_DIR)/floorplan.json: $(SYNTH_NETLIST) flow/floorplan.py flow/config.mk
+	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_NETLIST) --top $(DESIGN_NAME) \
+	    --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    --macro-lef $(SRAM_DIR)/lef/$(SRAM).lef --macro $(SRAM) \
+	    --utilization $(FLOORPLAN_UTILIZATION) --aspect $(FLOORPLAN_ASPECT) \
+	    --channel $(FLOORPLAN_CHANNEL) --margin $(FLOORPLAN_MARGIN) --out $(FLOORPLAN_DIR)
+
+# layout stages; the flow takes the netlist as it is, so a new one clears every stage
+ORFS_WORK = $(FLOW_BUILD)/orfs
+RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+    WORK_HOME=$(ORFS_WORK) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+$(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
+	rm -rf $(ORFS_WORK)
+	mkdir -p $(RESULTS)
+	cp $< $@
+
+$(RESULTS)/1_2_yosys.sdc: constraints/func.sdc
+	mkdir -p $(RESULTS)
+	cp $< $@
+
+FLOW_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(FLOORPLAN_DIR)/floorplan.json
+
+floorplan: $(FLOW_INPUTS)
+	$(ORFS) $(RESULTS)/2_floorplan.odb
+
+place-gp: $(FLOW_INPUTS)
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+
+place: $(FLOW_INPUTS)
+	$(ORFS) $(RESULTS)/3_place.odb
+
+cts: $(FLOW_INPUTS)
+	$(ORFS) $(RESULTS)/4_cts.odb
+
+route: $(FLOW_INPUTS)
+	$(ORFS) $(RESULTS)/5_route.odb
+
+final: $(FLOW_INPUTS)
+	$(ORFS) $(RESULTS)/6_final.odb
+
+clean-flow:
+	rm -rf $(ORFS_WORK)
+
+# placed layout as DEF and netlist
+PLACED_DEF = $(FLOW_BUILD)/placed/$(DESIGN_NAME).def
+PLACED_NETLIST = $(FLOW_BUILD)/placed/$(DESIGN_NAME).v
+placed-def: $(PLACED_DEF)
+
+$(PLACED_DEF): $(RESULTS)/3_place.odb flow/write_layout.tcl
+	mkdir -p $(@D)
+	LAYOUT_DB=$< LAYOUT_DEF=$@ LAYOUT_NETLIST=$(PLACED_NETLIST) $(PLACE_ROUTE_RUN) flow/write_layout.tcl > $(@D)/write.log 2>&1 \
+	    || (tail -20 $(@D)/write.log; exit 1)
+
+$(RESULTS)/3_place.odb:
+	$(MAKE) place
+
+# equivalence of the placed netlist with the rtl
+equiv-placed: $(PLACED_DEF)
+	DESIGN_NAME=$(DESIGN_NAME) RTL_FILES="$(addprefix $(PROJECT_DIR)/,$(RTL_FILES))" \
+	    EQUIV_CELL_LIB=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    EQUIV_MACROS=$(SRAM) EQUIV_MACRO_MODELS=$(SRAM_DIR)/verilog/$(SRAM).v \
+	    EQUIV_STAGES=$(SYNTH_DIR)/stages EQUIV_CLOCKS="eq_clk hclk" EQUIV_CONSTANTS="scan_en=0" \
+	    EQUIV_BUDGET_S=1800 $(EQUIVALENCE_RUN) $(PLACED_NETLIST) $(FLOW_BUILD)/equiv
+
+# constraints and taps on the placed layout
+early: $(PLACED_DEF)
+	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --early $(PLACED_DEF)
+
+# floorplan and scan targets on the placed layout
+check-floorplan: $(PLACED_DEF)
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --plan $(FLOORPLAN_DIR)/floorplan.json \
+	    --utilization $(FLOORPLAN_UTILIZATION) --aspect $(FLOORPLAN_ASPECT) --channel $(FLOORPLAN_CHANNEL) \
+	    --macro-lef $(SRAM_DIR)/lef/$(SRAM).lef --macro $(SRAM) \
+	    --min-layer $(MIN_ROUTING_LAYER) --max-layer $(MAX_ROUTING_LAYER) \
+	    --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+# timing triage after placement
+TRIAGE_DIR = $(FLOW_BUILD)/triage
+triage: $(RESULTS)/3_place.odb
+	mkdir -p $(TRIAGE_DIR)
+	LAYOUT_DB=$< SDC=$(PROJECT_DIR)/constraints/func.sdc REPORT=$(TRIAGE_DIR)/paths.txt PATH_COUNT=2000 \
+	    LIBERTY="$(SLOW_LIB_FILES)" $(PLACE_ROUTE_RUN) flow/report_paths.tcl > $(TRIAGE_DIR)/report.log 2>&1 \
+	    || (tail -20 $(TRIAGE_DIR)/report.log; exit 1)
+	grep -E "^(worst slack|tns)" $(TRIAGE_DIR)/report.log
+	$(PYTHON) scripts/triage_paths.py $(TRIAGE_DIR)/paths.txt | tee $(TRIAGE_DIR)/triage.txt
+
+signoff-ci:
+	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --only lock,design,bench
+
+ci: test signoff-ci place equiv-placed early check-floorplan
+
+versions:
+	@$(TOOL_VERSIONS)

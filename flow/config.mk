@@ -1,0 +1,55 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+THREADS ?= 8
+include $(PROJECT_DIR)/tools/tools.mk
+
+# design
+export DESIGN_NAME = mutare_dfe
+export DESIGN_NICKNAME = mutare_dfe
+export PLATFORM = ihp-sg13g2
+export OPENROAD_EXE = $(PLACE_ROUTE_EXE)
+export NUM_CORES = $(THREADS)
+
+# synthesis: scan flops come in after the floorplan, clock gates only from their wrapper
+SYNTH_DONT_USE = sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* \
+    sg13g2_antennanp sg13g2_fill* sg13g2_decap*
+SYNTH_RESETS = eq_rst_n hresetn
+
+# netlist and constraints from synthesis; the hooks read the SDC under FLOW_SDC
+export VERILOG_FILES = $(FLOW_BUILD)/synth/$(DESIGN_NAME).v
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/$(DESIGN_NAME).v
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# corners, SRAM views in both
+SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# floorplan: outline, macros and pin regions come from flow/floorplan.py
+FLOORPLAN_UTILIZATION = 0.53
+FLOORPLAN_ASPECT = 4
+FLOORPLAN_CHANNEL = 40
+FLOORPLAN_MARGIN = 10
+-include $(FLOW_BUILD)/floorplan/floorplan.mk
+export MACRO_PLACEMENT_TCL = $(FLOW_BUILD)/floorplan/macros.tcl
+export IO_CONSTRAINTS = $(FLOW_BUILD)/floorplan/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_flops.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+
+# routing layers: Metal5 is the top signal layer, TopMetal2 is the chip's
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/check_placed.tcl
+
+# repair
+export TNS_END_PERCENT = 100
+export HOLD_SLACK_MARGIN = 0.1
