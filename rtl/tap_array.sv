@@ -47,11 +47,18 @@ module tap_array #(
   logic advance;
   assign advance = ~hold | swap_run;
 
+  // scaled errors enter the lanes as {er - ei, er + ei}
+  logic [29:0] ff_eps_head;
+  logic [29:0] fb_eps_head;
+
+  assign ff_eps_head = {15'({eps_ff_re[13], eps_ff_re} - {eps_ff_im[13], eps_ff_im}), 15'({eps_ff_re[13], eps_ff_re} + {eps_ff_im[13], eps_ff_im})};
+  assign fb_eps_head = {15'({eps_fb_re[13], eps_fb_re} - {eps_fb_im[13], eps_fb_im}), 15'({eps_fb_re[13], eps_fb_re} + {eps_fb_im[13], eps_fb_im})};
+
   // lane chains, index 0 at the centre
   logic        ff_valid [FF_LANES];
   logic [1:0]  ff_slot [FF_LANES];
   logic [19:0] ff_x [FF_LANES];
-  logic [27:0] ff_eps [FF_LANES];
+  logic [29:0] ff_eps [FF_LANES];
   logic [1:0]  ff_sign [FF_LANES];
   logic [35:0] ff_sum [FF_LANES];
   logic [35:0] ff_sum_next [FF_LANES];
@@ -61,7 +68,7 @@ module tap_array #(
   logic        fb_valid [FB_LANES];
   logic [1:0]  fb_slot [FB_LANES];
   logic [9:0]  fb_x [FB_LANES];
-  logic [27:0] fb_eps [FB_LANES];
+  logic [29:0] fb_eps [FB_LANES];
   logic [1:0]  fb_sign [FB_LANES];
   logic [35:0] fb_sum [FB_LANES];
   logic [35:0] fb_sum_next [FB_LANES];
@@ -109,7 +116,7 @@ module tap_array #(
     logic [1:0]  up_slot;
     logic        up_xchg;
     logic [19:0] x_in;
-    logic [27:0] eps_in;
+    logic [29:0] eps_in;
     logic [1:0]  sign_in;
     logic [35:0] sum_in;
 
@@ -118,7 +125,7 @@ module tap_array #(
       assign up_slot = issue_slot;
       assign up_xchg = xchg;
       assign x_in = rd_data;
-      assign eps_in = {eps_ff_im, eps_ff_re};
+      assign eps_in = ff_eps_head;
       assign sign_in = ff_history[2];
     end else begin : gen_hop
       assign up_valid = ff_valid[j-1];
@@ -173,7 +180,7 @@ module tap_array #(
     logic [1:0]  up_slot;
     logic        up_xchg;
     logic [9:0]  x_in;
-    logic [27:0] eps_in;
+    logic [29:0] eps_in;
     logic [1:0]  sign_in;
     logic [35:0] sum_in;
 
@@ -182,7 +189,7 @@ module tap_array #(
       assign up_slot = fb_start_slot[1];
       assign up_xchg = xchg;
       assign x_in = {q_im, q_re};
-      assign eps_in = {eps_fb_im, eps_fb_re};
+      assign eps_in = fb_eps_head;
       assign sign_in = fb_history[1];
     end else begin : gen_hop
       assign up_valid = fb_valid[j-1];

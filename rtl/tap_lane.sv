@@ -14,14 +14,14 @@ module tap_lane #(
   input  logic [1:0]               up_slot,
   input  logic                     up_xchg,
   input  logic [2*SAMPLE_BITS-1:0] x_in,
-  input  logic [27:0]              eps_in,
+  input  logic [29:0]              eps_in,
   input  logic [1:0]               sign_in,
   input  logic [35:0]              sum_in,
   output logic                     valid,
   output logic [1:0]               slot,
   output logic                     xchg,
   output logic [2*SAMPLE_BITS-1:0] x_out,
-  output logic [27:0]              eps_out,
+  output logic [29:0]              eps_out,
   output logic [1:0]               sign_out,
   output logic [35:0]              sum_out,
   output logic [35:0]              sum_next,
@@ -33,7 +33,7 @@ module tap_lane #(
 
   localparam int DIGITS = (SAMPLE_BITS + 1) / 2;
   localparam int ROW_BITS = SAMPLE_BITS + 13;
-  localparam int ROWS = 2 * DIGITS + (FEEDBACK ? 1 : 2);
+  localparam int ROWS = 2 * DIGITS + 2;
 
   function automatic int rows_after(input int levels);
     int count;
@@ -65,12 +65,23 @@ module tap_lane #(
     booth[2] = bits[2];
   endfunction
 
+  // a row is 13 bits with its sign bit inverted; the constant row takes back 2^12 of each
   function automatic logic [ROW_BITS-1:0] booth_row(input logic [11:0] multiplicand, input logic [2:0] digit, input int shift);
-    logic [ROW_BITS-1:0] extended;
-    logic [ROW_BITS-1:0] magnitude;
-    extended = {{(ROW_BITS - 12){multiplicand[11]}}, multiplicand};
-    magnitude = digit[0] ? extended : (digit[1] ? extended << 1 : '0);
-    return (magnitude ^ {ROW_BITS{digit[2]}}) << shift;
+    logic [12:0] magnitude;
+    logic [12:0] row;
+    magnitude = digit[0] ? {multiplicand[11], multiplicand} : (digit[1] ? {multiplicand, 1'b0} : 13'd0);
+    row = magnitude ^ {13{digit[2]}};
+    return ROW_BITS'({~row[12], row[11:0]}) << shift;
+  endfunction
+
+  // rounding offset of rnd(p, 4) for positive p, the sign adds the rest
+  function automatic logic [ROW_BITS-1:0] constant_row();
+    logic [ROW_BITS-1:0] value;
+    value = FEEDBACK ? '0 : ROW_BITS'(7);
+    for (int k = 0; k < DIGITS; k++) begin
+      value = value - (ROW_BITS'(2) << (12 + 2 * k));
+    end
+    return value;
   endfunction
 
   function automatic logic [17:0] saturate(input logic [19:0] value);
@@ -127,7 +138,7 @@ module tap_lane #(
 
   // sample, error and sign of the upstream slot 0
   logic [2*SAMPLE_BITS-1:0] x_lane;
-  logic [27:0]              eps_lane;
+  logic [29:0]              eps_lane;
   logic [1:0]               sign_lane;
   logic                     hop_load;
 
@@ -226,11 +237,7 @@ module tap_lane #(
 
     assign correction[ROW_BITS-1:2*DIGITS] = '0;
     assign products[2*DIGITS] = correction;
-
-    // rounding offset of rnd(p, 4) for positive p, the sign adds the rest
-    if (!FEEDBACK) begin : gen_offset
-      assign products[2*DIGITS+1] = ROW_BITS'(7);
-    end
+    assign products[2*DIGITS+1] = constant_row();
 
     for (genvar l = 0; l < LEVELS; l++) begin : gen_level
       localparam int INPUTS = rows_after(l);
@@ -268,18 +275,20 @@ module tap_lane #(
     assign row_carry[part] = gen_level[LEVELS-1].rows[1];
   end
 
-  // coefficient update term eps conj(sgn), first half
-  logic signed [13:0] eps_re;
-  logic signed [13:0] eps_im;
-  logic [1:0]         sign_tap;
-  logic signed [15:0] term_re;
-  logic signed [15:0] term_im;
+  // coefficient update eps conj(sgn), first half: each part is +-(er + ei) or +-(er - ei)
+  logic [14:0] eps_sum;
+  logic [14:0] eps_difference;
+  logic [1:0]  sign_tap;
+  logic        same_sign;
+  logic [15:0] term_re;
+  logic [15:0] term_im;
 
-  assign eps_re = eps_lane[13:0];
-  assign eps_im = eps_lane[27:14];
+  assign eps_sum = eps_lane[14:0];
+  assign eps_difference = eps_lane[29:15];
   assign sign_tap = window[slot];
-  assign term_re = (sign_tap[0] ? -16'(eps_re) : 16'(eps_re)) + (sign_tap[1] ? -16'(eps_im) : 16'(eps_im));
-  assign term_im = (sign_tap[0] ? -16'(eps_im) : 16'(eps_im)) + (sign_tap[1] ? 16'(eps_re) : -16'(eps_re));
+  assign same_sign = sign_tap[0] == sign_tap[1];
+  assign term_re = {sign_tap[0], (same_sign ? eps_sum : eps_difference) ^ {15{sign_tap[0]}}};
+  assign term_im = {~sign_tap[1], (same_sign ? eps_difference : eps_sum) ^ {15{~sign_tap[1]}}};
 
   logic [ROW_BITS-1:0] stage_sum [2];
   logic [ROW_BITS-1:0] stage_carry [2];
@@ -303,8 +312,9 @@ module tap_lane #(
     update_im <= term_im;
   end
 
-  // stage 2: carry-propagate add and rounding
+  // stage 2: carry-propagate add; the rounding carry of a positive product waits for stage 3
   logic [18:0] result [2];
+  logic [1:0]  carry;
 
   for (genvar part = 0; part < 2; part++) begin : gen_round
     logic [ROW_BITS-1:0] total;
@@ -313,8 +323,10 @@ module tap_lane #(
 
     if (FEEDBACK) begin : gen_exact
       assign result[part] = {total[16:0], 2'b00};
+      assign carry[part] = 1'b0;
     end else begin : gen_rounded
-      assign result[part] = total[ROW_BITS-1:4] + {18'd0, ~total[ROW_BITS-1] & (&total[3:0])};
+      assign result[part] = total[ROW_BITS-1:4];
+      assign carry[part] = ~total[ROW_BITS-1] & (&total[3:0]);
     end
   end
 
@@ -327,8 +339,11 @@ module tap_lane #(
     .gclk    (clk_stage_2)
   );
 
+  logic [1:0] rounding;
+
   always_ff @(posedge clk_stage_2) begin
     product <= {result[1], result[0]};
+    rounding <= carry;
   end
 
   // the last tap of the lane adds the neighbour's sum of the previous symbol
@@ -357,8 +372,8 @@ module tap_lane #(
   logic [17:0] sum_im;
 
   assign previous = slot_2 == 2'd3 ? neighbour : partial[slot_2 + 2'd1];
-  assign sum_re = saturate({{2{previous[17]}}, previous[17:0]} + {product[18], product[18:0]});
-  assign sum_im = saturate({{2{previous[35]}}, previous[35:18]} + {product[37], product[37:19]});
+  assign sum_re = saturate({{2{previous[17]}}, previous[17:0]} + {product[18], product[18:0]} + {19'd0, rounding[0]});
+  assign sum_im = saturate({{2{previous[35]}}, previous[35:18]} + {product[37], product[37:19]} + {19'd0, rounding[1]});
 
   // coefficient update, second half
   logic [35:0] updating;
@@ -366,8 +381,8 @@ module tap_lane #(
   logic [17:0] updated_im;
 
   assign updating = coefficient[slot_1];
-  assign updated_re = saturate({{2{updating[17]}}, updating[17:0]} + {{4{update_re[15]}}, update_re});
-  assign updated_im = saturate({{2{updating[35]}}, updating[35:18]} + {{4{update_im[15]}}, update_im});
+  assign updated_re = saturate({{2{updating[17]}}, updating[17:0]} + {{5{update_re[14]}}, update_re[14:0]} + {19'd0, update_re[15]});
+  assign updated_im = saturate({{2{updating[35]}}, updating[35:18]} + {{5{update_im[14]}}, update_im[14:0]} + {19'd0, update_im[15]});
 
   for (genvar s = 0; s < 4; s++) begin : gen_tap
     logic [35:0] coefficient_register;

@@ -17,14 +17,14 @@ module lane_check #(
   logic [1:0]               up_slot;
   logic                     up_xchg;
   logic [2*SAMPLE_BITS-1:0] x_in;
-  logic [27:0]              eps_in;
+  logic [29:0]              eps_in;
   logic [1:0]               sign_in;
   logic [35:0]              sum_in;
   logic                     valid;
   logic [1:0]               slot;
   logic                     xchg;
   logic [2*SAMPLE_BITS-1:0] x_out;
-  logic [27:0]              eps_out;
+  logic [29:0]              eps_out;
   logic [1:0]               sign_out;
   logic [35:0]              sum_out;
   logic [35:0]              sum_next;
@@ -182,7 +182,7 @@ module lane_check #(
   logic       exchange_armed;
   logic [295:0] exchange_state;
   logic [2*SAMPLE_BITS-1:0] head_x;
-  logic [27:0]              head_eps;
+  logic [29:0]              head_eps;
   logic [1:0]               head_sign;
   logic                     head_pending;
 
@@ -294,11 +294,11 @@ module lane_check #(
         up_slot = 2'd0;
         if (HEAD) begin
           head_x = {SAMPLE_BITS'(xi), SAMPLE_BITS'(xr)};
-          head_eps = {14'(ei), 14'(er)};
+          head_eps = {15'(er - ei), 15'(er + ei)};
           head_sign = sign;
           head_pending = 1'b1;
         end else begin
-          eps_in = {14'(ei), 14'(er)};
+          eps_in = {15'(er - ei), 15'(er + ei)};
           sign_in = sign;
         end
         if (!(FEEDBACK && HEAD)) begin
