@@ -100,6 +100,22 @@ def judge(name, code, text, vectors, expect_pass=True):
     return False
 
 
+def run_corrupted(bench, vectors, work):
+    """Runs the bench on its vectors with one checked bit of the expectation inverted."""
+    bad = work / "vectors_corrupted" / bench
+    if bad.exists():
+        shutil.rmtree(bad)
+    shutil.copytree(vectors, bad)
+    expect = (bad / "expect.hex").read_text().split()
+    mask = (bad / "mask.hex").read_text().split()
+    line = max(range(len(mask)), key=lambda k: bin(int(mask[k], 16)).count("1"))
+    lowest = int(mask[line], 16) & -int(mask[line], 16)
+    expect[line] = format(int(expect[line], 16) ^ lowest, "x")
+    (bad / "expect.hex").write_text("\n".join(expect) + "\n")
+    code, text = run_poppy(bench, bad, work / "corrupted")
+    return code, text, bad
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--seed", type=int, default=1)
@@ -138,17 +154,7 @@ def main():
 
     # a corrupted expectation must be caught
     bench = args.benches[-1]
-    bad = work / "vectors_corrupted" / bench
-    if bad.exists():
-        shutil.rmtree(bad)
-    shutil.copytree(vectors / bench, bad)
-    expect = (bad / "expect.hex").read_text().split()
-    mask = (bad / "mask.hex").read_text().split()
-    line = max(range(len(mask)), key=lambda k: bin(int(mask[k], 16)).count("1"))
-    lowest = int(mask[line], 16) & -int(mask[line], 16)
-    expect[line] = format(int(expect[line], 16) ^ lowest, "x")
-    (bad / "expect.hex").write_text("\n".join(expect) + "\n")
-    code, text = run_poppy(bench, bad, work / "corrupted")
+    code, text, bad = run_corrupted(bench, vectors / bench, work)
     results.append(judge(f"{bench} fails on a corrupted expectation", code, text, bad, expect_pass=False))
 
     passed = sum(results)
