@@ -59,8 +59,7 @@ module mse_monitor (
     logic signed [10:0] shifted;
     case (select)
       3'd0: shifted = 11'(value >>> 9);
-      3'd1: shifted = 11'(value >>> 8);
-      3'd2: shifted = 11'(value >>> 8);
+      3'd1, 3'd2: shifted = 11'(value >>> 8);
       default: shifted = 11'(value >>> 7);
     endcase
     if (shifted[10:7] == {4{shifted[10]}}) begin

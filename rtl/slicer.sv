@@ -29,21 +29,21 @@ module slicer (
   logic clk_z;
   logic clk_q;
 
-  logic [2:0]        symbol_modulation;
+  logic [2:0]         symbol_modulation;
 
-  logic signed [3:0] level_high;
-  logic signed [3:0] level_low;
-  logic signed [3:0] level_re;
-  logic signed [3:0] level_im;
-  logic signed [3:0] sliced_re;
-  logic signed [3:0] sliced_im;
-  logic              cross_32;
-  logic              cross_128;
-  logic              outer_re;
-  logic              edge_re;
-  logic              edge_im;
-  logic              outer_im;
-  logic              move_re;
+  logic signed [3:0]  level_high;
+  logic signed [3:0]  level_low;
+  logic signed [3:0]  level_re;
+  logic signed [3:0]  level_im;
+  logic signed [3:0]  sliced_re;
+  logic signed [3:0]  sliced_im;
+  logic               cross_32;
+  logic               cross_128;
+  logic               edge_re;
+  logic               edge_im;
+  logic               outer_re;
+  logic               outer_im;
+  logic               move_re;
   logic signed [18:0] magnitude_sum;
   logic signed [18:0] magnitude_difference;
 
@@ -57,8 +57,7 @@ module slicer (
     logic signed [5:0] coarse;
     case (select)
       3'd0: coarse = 6'(value >>> 14);
-      3'd1: coarse = 6'(value >>> 13);
-      3'd2: coarse = 6'(value >>> 13);
+      3'd1, 3'd2: coarse = 6'(value >>> 13);
       default: coarse = 6'(value >>> 12);
     endcase
     if (coarse > 6'(highest)) begin
