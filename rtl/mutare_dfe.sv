@@ -516,15 +516,13 @@ module mutare_dfe #(
   logic signed [17:0] e_dd_im;
   logic               pd_valid;
   logic signed [23:0] pd;
-  logic signed [18:0] e_re;
-  logic signed [18:0] e_im;
   logic               push;
   logic [10:0]        push_data;
 
-  // the decided point and error are consumed through the feedback lanes and error queues
+  // the decided point and error reach the lanes through the feedback sum and the error queues
   logic unused_centre;
 
-  assign unused_centre = ^{q_valid, e_re, e_im};
+  assign unused_centre = q_valid;
 
   sincos_table u_sincos_table (
     .clk     (eq_clk),
@@ -563,6 +561,7 @@ module mutare_dfe #(
     .state_d    (slicer_state_d),
     .state_q    (slicer_state_q),
     .modulation (cur_modulation),
+    .y_valid    (y_valid),
     .yd_valid   (yd_valid),
     .yd_re      (yd_re),
     .yd_im      (yd_im),
@@ -594,6 +593,7 @@ module mutare_dfe #(
     .mu_ff_dd    (cur_mu_ff_dd),
     .mu_fb       (cur_mu_fb),
     .issue       (symbol_issue),
+    .y_valid     (y_valid),
     .z_valid     (z_valid),
     .z_re        (z_re),
     .z_im        (z_im),
@@ -610,8 +610,8 @@ module mutare_dfe #(
     .e_dd_im     (e_dd_im),
     .pd_valid    (pd_valid),
     .pd          (pd),
-    .e_re        (e_re),
-    .e_im        (e_im),
+    .e_re        (),
+    .e_im        (),
     .eps_ff_re   (eps_ff_re),
     .eps_ff_im   (eps_ff_im),
     .eps_fb_re   (eps_fb_re),
@@ -629,6 +629,7 @@ module mutare_dfe #(
     .state_q  (loop_state_q),
     .kp       (cur_kp),
     .ki       (cur_ki),
+    .y_valid  (y_valid),
     .step     (yd_valid),
     .pd_valid (pd_valid),
     .pd       (pd),
@@ -649,6 +650,7 @@ module mutare_dfe #(
     .mode        (cur_mode),
     .dd_thr      (cur_dd_thr),
     .lock_thr    (cur_lock_thr),
+    .y_valid     (y_valid),
     .e_dd_valid  (e_dd_valid),
     .e_dd_re     (e_dd_re),
     .e_dd_im     (e_dd_im),
