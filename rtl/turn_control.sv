@@ -95,9 +95,11 @@ module turn_control (
   logic        write_pending;
   logic        boot_gap;
   logic        rollover;
-  logic        drain;
+  logic        go;
+  logic [4:0]  quiet;
   logic [3:0]  record_valid;
   logic        hold_next;
+  logic        go_next;
 
   logic       advance;
   logic       boundary;
@@ -108,10 +110,11 @@ module turn_control (
   logic       ready;
   logic [3:0] in_flight_count;
   logic       follows;
+  logic       park;
 
   assign advance = ~hold | swap_run;
   assign boundary = ~issue_valid | (issue_slot == 2'd3);
-  assign rd_req = (state == TURN) & boundary & ~hold & (ending == 2'd0) & ~bist_hold;
+  assign rd_req = (state == TURN) & boundary & go & ~hold & (ending == 2'd0) & ~bist_hold;
   assign rd_chan = cur_chan;
 
   always_comb begin
@@ -124,7 +127,10 @@ module turn_control (
   // every decision of a symbol in flight must still fit the output FIFO
   assign room = (5'(fifo_count) + 5'(in_flight_count) + 5'd1) <= 5'd8;
   assign ready = not_empty[cur_chan] & room;
-  assign decision = (state == TURN) & (ending == 2'd0) & ((advance & issue_valid & (issue_slot == 2'd2)) | (hold & boundary));
+  assign decision = (state == TURN) & (ending == 2'd0) & ((advance & issue_valid & (issue_slot == 2'd2)) | (boundary & ~go));
+
+  // a full FIFO freezes at once; an empty buffer first lets the symbols in flight leave
+  assign park = ~room | (~not_empty[cur_chan] & quiet[4]);
   assign over = (issues == 8'(TURN_SYMBOLS)) | (count > 10'(LAST_DECISION));
   assign swap_next = next_chan != cur_chan;
   assign follows = write_pending & (next_chan == prev_chan);
@@ -133,23 +139,35 @@ module turn_control (
   logic opportunity;
   assign opportunity = (state == TURN) & boundary & (ending == 2'd0) & ~bist_hold;
 
-  // hold register, the only source of hold
+  // hold register, the only source of hold, and the read permission of the next boundary
   always_comb begin
     hold_next = hold;
+    go_next = go & ~rd_req;
     if (bist_restart || bist_hold) begin
       hold_next = 1'b1;
+      go_next = 1'b0;
     end else begin
       case (state)
-        IDLE, BOOT: hold_next = 1'b1;
-        GAP: hold_next = count == 10'(FIRST_DECISION) ? ~ready : 1'b1;
+        IDLE, BOOT: begin
+          hold_next = 1'b1;
+          go_next = 1'b0;
+        end
+        GAP: begin
+          hold_next = count == 10'(FIRST_DECISION) ? park : 1'b1;
+          go_next = (count == 10'(FIRST_DECISION)) & ready;
+        end
         TURN: begin
           if (decision) begin
-            hold_next = over & (swap_next | ~ready) ? 1'b0 : ~ready;
+            hold_next = over & swap_next ? 1'b0 : park;
+            go_next = over & swap_next ? 1'b0 : ready;
           end else if (ending == 2'd2) begin
             hold_next = 1'b1;
           end
         end
-        default: hold_next = 1'b1;
+        default: begin
+          hold_next = 1'b1;
+          go_next = 1'b0;
+        end
       endcase
     end
   end
@@ -157,8 +175,10 @@ module turn_control (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold <= 1'b1;
+      go <= 1'b0;
     end else begin
       hold <= hold_next;
+      go <= go_next;
     end
   end
 
@@ -180,7 +200,7 @@ module turn_control (
       write_pending <= 1'b0;
       boot_gap <= 1'b0;
       rollover <= 1'b0;
-      drain <= 1'b0;
+      quiet <= 5'd16;
       record_valid <= '0;
       cfg_take <= 1'b0;
       xchg <= 1'b0;
@@ -201,7 +221,7 @@ module turn_control (
       cur_chan <= 2'd3;
       write_pending <= 1'b0;
       rollover <= 1'b0;
-      drain <= 1'b0;
+      quiet <= 5'd16;
       record_valid <= '0;
       cfg_take <= 1'b0;
       xchg <= 1'b0;
@@ -228,6 +248,11 @@ module turn_control (
           issue_slot <= issue_slot + 2'd1;
         end
         in_flight <= {in_flight[9:0], rd_req};
+        if (rd_req) begin
+          quiet <= 5'd0;
+        end else if (!quiet[4]) begin
+          quiet <= quiet + 5'd1;
+        end
       end
 
       case (state)
@@ -260,8 +285,8 @@ module turn_control (
         GAP: begin
           count <= count + 10'd1;
           cfg_take <= count == 10'(TAKE_CYCLE - 1);
-          xchg <= (count == 10'(XCHG_CYCLE - 1)) & ~drain;
-          if (count == 10'(LOAD_CYCLE) && !drain) begin
+          xchg <= count == 10'(XCHG_CYCLE - 1);
+          if (count == 10'(LOAD_CYCLE)) begin
             cur_chan <= next_chan;
             prev_chan <= cur_chan;
             write_pending <= ~boot_gap;
@@ -273,7 +298,6 @@ module turn_control (
             issues <= '0;
             boot_gap <= 1'b0;
             rollover <= 1'b0;
-            drain <= 1'b0;
           end
         end
 
@@ -304,11 +328,10 @@ module turn_control (
             write_pending <= 1'b0;
           end
 
-          // without a swap the next turn starts at once, or after a drain when no sample waits
+          // without a swap the next turn starts at once
           if (decision && over) begin
-            if (swap_next || !ready) begin
+            if (swap_next) begin
               ending <= 2'd1;
-              drain <= ~swap_next;
             end else begin
               count <= '0;
               issues <= '0;
