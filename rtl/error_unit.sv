@@ -31,8 +31,8 @@ module error_unit (
   output logic signed [17:0] e_dd_im,
   output logic               pd_valid,
   output logic signed [23:0] pd,
-  output logic signed [17:0] e_re,
-  output logic signed [17:0] e_im,
+  output logic signed [18:0] e_re,
+  output logic signed [18:0] e_im,
   output logic signed [13:0] eps_ff_re,
   output logic signed [13:0] eps_ff_im,
   output logic signed [13:0] eps_fb_re,
@@ -400,8 +400,8 @@ module error_unit (
     product_im_low <= operand_im * $signed({1'b0, factor_im[5:0]});
   end
 
-  assign e_re = operand_re[17:0];
-  assign e_im = operand_im[17:0];
+  assign e_re = operand_re;
+  assign e_im = operand_im;
 
   assign sum_re = (product_re_high <<< 6) + product_re_low;
   assign sum_im = (product_im_high <<< 6) + product_im_low;

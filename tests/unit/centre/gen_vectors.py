@@ -326,7 +326,7 @@ def build_error_unit(folder, seed):
               ("y_valid", 1), ("z_valid", 1), ("z_re", 18), ("z_im", 18), ("q_re", 5), ("q_im", 5), ("dec_i", 4), ("dec_q", 4),
               ("mode_dd", 1), ("lock", 1), ("back_cosine", 12), ("back_sine", 12)]
     outputs = [("state_q", 196), ("e_dd_valid", 1), ("e_dd_re", 18), ("e_dd_im", 18), ("pd_valid", 1),
-               ("pd", 24), ("e_re", 18), ("e_im", 18), ("eps_ff_re", 14), ("eps_ff_im", 14), ("eps_fb_re", 14),
+               ("pd", 24), ("e_re", 19), ("e_im", 19), ("eps_ff_re", 14), ("eps_ff_im", 14), ("eps_fb_re", 14),
                ("eps_fb_im", 14), ("push", 1), ("push_data", 11)]
     bench = Bench(plan, inputs, outputs, seed, controls={"issue", "y_valid", "z_valid"})
     bench.every_cycle = {"e_dd_valid": 0, "pd_valid": 0, "push": 0}
@@ -575,7 +575,7 @@ def build_centre(folder, seed):
               ("kp", 5), ("ki", 5), ("dd_thr", 16), ("lock_thr", 16), ("issue", 1), ("y_valid", 1), ("y_re", 18),
               ("y_im", 18), ("fb_re", 18), ("fb_im", 18)]
     outputs = [("state_q", 299), ("yd_valid", 1), ("yd_re", 18), ("yd_im", 18), ("z_re", 18), ("z_im", 18),
-               ("q_re", 5), ("q_im", 5), ("push", 1), ("push_data", 11), ("e_re", 18), ("e_im", 18),
+               ("q_re", 5), ("q_im", 5), ("push", 1), ("push_data", 11), ("e_re", 19), ("e_im", 19),
                ("eps_ff_re", 14), ("eps_ff_im", 14), ("eps_fb_re", 14), ("eps_fb_im", 14), ("phase", 10),
                ("status_mse", 64), ("status_lock", 4), ("status_dd", 4)]
     bench = Bench(plan, inputs, outputs, seed, controls={"issue", "y_valid"})

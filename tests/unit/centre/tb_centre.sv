@@ -2,7 +2,7 @@ module tb_centre;
 
   localparam int MAX_CYCLES = 32768;
   localparam int STIM_BITS = 4 + 299 + 2 + 3 + 2 + 22 + 3 * 4 + 2 * 5 + 2 * 16 + 2 + 4 * 18;
-  localparam int OUT_BITS = 299 + 1 + 4 * 18 + 2 * 5 + 1 + 11 + 2 * 18 + 4 * 14 + 10 + 64 + 2 * 4;
+  localparam int OUT_BITS = 299 + 1 + 4 * 18 + 2 * 5 + 1 + 11 + 2 * 19 + 4 * 14 + 10 + 64 + 2 * 4;
 
   logic clk = 1'b1;
   logic rst_n = 1'b0;
@@ -52,8 +52,8 @@ module tb_centre;
   logic signed [17:0] e_dd_im;
   logic pd_valid;
   logic signed [23:0] pd;
-  logic signed [17:0] e_re;
-  logic signed [17:0] e_im;
+  logic signed [18:0] e_re;
+  logic signed [18:0] e_im;
   logic signed [13:0] eps_ff_re;
   logic signed [13:0] eps_ff_im;
   logic signed [13:0] eps_fb_re;

@@ -2,7 +2,7 @@ module tb_error_unit;
 
   localparam int MAX_CYCLES = 32768;
   localparam int STIM_BITS = 4 + 196 + 2 + 3 + 22 + 3 * 4 + 3 + 2 * 18 + 2 * 5 + 2 * 4 + 2 + 2 * 12;
-  localparam int OUT_BITS = 196 + 1 + 2 * 18 + 1 + 24 + 2 * 18 + 4 * 14 + 1 + 11;
+  localparam int OUT_BITS = 196 + 1 + 2 * 18 + 1 + 24 + 2 * 19 + 4 * 14 + 1 + 11;
 
   logic clk = 1'b1;
   logic rst_n = 1'b0;
@@ -35,8 +35,8 @@ module tb_error_unit;
   logic signed [17:0] e_dd_im;
   logic pd_valid;
   logic signed [23:0] pd;
-  logic signed [17:0] e_re;
-  logic signed [17:0] e_im;
+  logic signed [18:0] e_re;
+  logic signed [18:0] e_im;
   logic signed [13:0] eps_ff_re;
   logic signed [13:0] eps_ff_im;
   logic signed [13:0] eps_fb_re;
