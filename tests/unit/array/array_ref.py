@@ -14,7 +14,8 @@ import sys
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from mutare_model import Channel, Config, FB_TAPS, rnd, sat, top12  # noqa: E402
+import mutare_model  # noqa: E402
+from mutare_model import Config, FB_TAPS, rnd, sat, top12  # noqa: E402
 
 FB_LANES = 6
 MSE_RESET = (1 << 20) - 1
@@ -198,11 +199,15 @@ def check_against_model(ff_taps, symbols, seed):
     """The transpose recurrence above must follow the model's channel step by step."""
     rng = random.Random(seed)
     config = Config(modulation=4, mode=2, mu_ff_dd=2, mu_fb=3, kp=6, ki=12)
-    model = Channel(config, ff_taps)
+    model_class = getattr(mutare_model, "Equalizer", None) or getattr(mutare_model, "Channel")
+    model = model_class(config, ff_taps)
     ours = ArrayChannel(ff_taps)
     for n in range(symbols):
         x = (rng.randrange(-512, 512), rng.randrange(-512, 512))
-        model.step(*x)
+        try:
+            model.step(x)
+        except TypeError:
+            model.step(*x)
         ours.step(x, (model.last_re, model.last_im), model.eps_ff[-1], model.eps_fb[-1])
         for k in range(ff_taps):
             if (model.c_re[k], model.c_im[k]) != ours.c[k]:
