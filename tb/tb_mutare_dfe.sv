@@ -1146,7 +1146,8 @@ module tb_mutare_dfe;
     backlog_limit = 240;
     for (int c = 0; c < channels; c++)
       stream(c, FEED_BACKLOG, 0.0, 2500);
-    wait_drained(2 * ROTATION);
+    // each buffer still holds up to 240 samples when the streams end
+    wait_drained(4 * ROTATION);
     check_counts(4'hF);
     check_overflow(4'h0, "capacity");
     // the first turns are partial until every buffer has filled once
