@@ -164,10 +164,6 @@ module turn_control (
             hold_next = 1'b1;
           end
         end
-        default: begin
-          hold_next = 1'b1;
-          go_next = 1'b0;
-        end
       endcase
     end
   end
@@ -350,8 +346,6 @@ module turn_control (
             ending <= 2'd0;
           end
         end
-
-        default: state <= IDLE;
       endcase
     end
   end
