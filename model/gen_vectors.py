@@ -34,11 +34,29 @@ CASES = [
         (MOD_256, MODE_AUTO, 2, 103, 2500),
         (MOD_256, MODE_AUTO, 3, 104, 2500),
     ]),
-    ("modulation", [
-        (MOD_16, MODE_AUTO, 0, 201, 600),
-        (MOD_32, MODE_AUTO, 1, 202, 600),
-        (MOD_64, MODE_AUTO, 2, 203, 600),
-        (MOD_128, MODE_AUTO, 3, 204, 600),
+    ("mod16", [
+        (MOD_16, MODE_AUTO, 0, 211, 600),
+        (MOD_16, MODE_AUTO, 1, 212, 600),
+        (MOD_16, MODE_AUTO, 2, 213, 600),
+        (MOD_16, MODE_AUTO, 3, 214, 600),
+    ]),
+    ("mod32", [
+        (MOD_32, MODE_AUTO, 0, 221, 600),
+        (MOD_32, MODE_AUTO, 1, 222, 600),
+        (MOD_32, MODE_AUTO, 2, 223, 600),
+        (MOD_32, MODE_AUTO, 3, 224, 600),
+    ]),
+    ("mod64", [
+        (MOD_64, MODE_AUTO, 0, 231, 600),
+        (MOD_64, MODE_AUTO, 1, 232, 600),
+        (MOD_64, MODE_AUTO, 2, 233, 600),
+        (MOD_64, MODE_AUTO, 3, 234, 600),
+    ]),
+    ("mod128", [
+        (MOD_128, MODE_AUTO, 0, 241, 600),
+        (MOD_128, MODE_AUTO, 1, 242, 600),
+        (MOD_128, MODE_AUTO, 2, 243, 600),
+        (MOD_128, MODE_AUTO, 3, 244, 600),
     ]),
     ("dd_forced", [
         (MOD_256, MODE_DD, 0, 301, 400),
