@@ -119,8 +119,9 @@ modulation  s    L   points
 Each part is sliced alone, ``u = 2 * floor(z / 2D) + 1``, clipped to
 ``[-L, L]``. For 32-QAM, when both parts of ``u`` are 5 in magnitude the part
 whose ``z`` has the smaller magnitude (the imaginary part on a tie) is moved
-one level inwards to 3. For 128-QAM, when both parts are 9 or more in
-magnitude, that part is clipped to 7 in magnitude. The result is ``q[n]``, the
+one level inwards to 3. For 128-QAM, when both parts of ``u`` are 9 or more
+in magnitude, the part whose ``z`` has the smaller magnitude (the imaginary
+part on a tie) is clipped to 7 in magnitude. The result is ``q[n]``, the
 decided point ``a[n] = D * q[n]``, and the decision indices are
 ``dec_i = (q.r + L) / 2`` and ``dec_q = (q.i + L) / 2``.
 
@@ -135,8 +136,11 @@ Errors
    w     = (pw - R) >> 6                            (arithmetic)
    e_cma = sat18(rnd(zs * w, 10))                   (w real)
 
-``R`` is the channel's CMA radius register. The error ``e[n]`` is ``e_dd`` in
-decision-directed mode and ``e_cma`` in CMA mode. The scaled errors are::
+``R`` is the channel's CMA radius register. It is normally set to ``E|a|^4 /
+E|a|^2`` of the constellation in the units of ``zs``, which gives 216,269,
+107,315, 237,568, 112,740 and 242,893 for 16-, 32-, 64-, 128- and 256-QAM.
+The error ``e[n]`` is ``e_dd`` in decision-directed mode and ``e_cma`` in CMA
+mode. The scaled errors are::
 
    eps_ff[n] = sat14(rnd(-(e[n] * (C + jS)), 11 + mu_ff))
    eps_fb[n] = sat14(rnd(e[n], mu_fb))                 decision-directed
@@ -195,8 +199,9 @@ Reset record
 ~~~~~~~~~~~~
 
 A channel starts from the reset record: ``c_{FF_TAPS/2} = 2^16``, every other
-coefficient, partial sum, scaled error, stored sign, phase and frequency 0,
-CMA mode, and ``mse = 2^20 - 1``.
+coefficient, partial sum, scaled error, phase-detector value, phase, frequency
+and the last decision 0, every stored sign bit 0 (a sign of +1), CMA mode, and
+``mse = 2^20 - 1``.
 
 Rates and turns
 ---------------
