@@ -74,7 +74,7 @@ module tap_lane #(
     return ROW_BITS'({~row[12], row[11:0]}) << shift;
   endfunction
 
-  // rounding offset of rnd(p, 4) for positive p, the sign adds the rest
+  // offset 7 of rnd(p, 4), 8 for a positive p once the sign is known
   function automatic logic [ROW_BITS-1:0] constant_row();
     logic [ROW_BITS-1:0] value;
     value = FEEDBACK ? '0 : ROW_BITS'(7);

@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Vectors for the tap array harness.
-
-Both filters run on synthetic samples, decisions and scaled errors, so that
-the harness can check every partial sum, coefficient and record word of the
-array without the centre units.
-"""
+"""Vectors for the tap array harness: both filters on synthetic decisions and scaled errors."""
 
 import argparse
 import os

@@ -1,6 +1,3 @@
-// Stand-in for the centre units: decisions and scaled errors come from tables
-// indexed by channel and symbol, with the timing and record slices of the
-// real units.
 module centre_stub #(
   parameter int TABLE = 4096
 ) (
@@ -31,6 +28,7 @@ module centre_stub #(
   output logic [15:0]  symbol
 );
 
+  // decisions and scaled errors come from tables, by channel and symbol
   logic [9:0]  q_table [4][TABLE];
   logic [27:0] eps_ff_table [4][TABLE];
   logic [27:0] eps_fb_table [4][TABLE];
