@@ -153,10 +153,13 @@ def run_channel(name, entry, c, ff_taps):
     _, level = GRID[modulation]
     decisions = []
     locks = []
-    for x in samples:
+    first_dd = None
+    for n, x in enumerate(samples):
         di, dq, lock = equalizer.step(x)
         decisions.append((di, dq, lock))
         locks.append(lock)
+        if first_dd is None and equalizer.mode_dd:
+            first_dd = n
 
     locked = lock_symbol(locks)
     delay = ff_taps // 2
@@ -169,7 +172,7 @@ def run_channel(name, entry, c, ff_taps):
                 errors += 1
     summary = dict(
         channel=c, modulation=modulation, mode=mode, profile=profile, seed=seed,
-        symbols=count, lock=locked, errors=errors, mse=equalizer.mse >> 4, clipped=clipped,
+        symbols=count, dd=first_dd, lock=locked, errors=errors, mse=equalizer.mse >> 4, clipped=clipped,
     )
     return samples, decisions, summary
 
@@ -228,10 +231,11 @@ def format_summary(results, ff_taps):
                 ser = f"{s['errors']}/{s['symbols'] - max(s['lock'], ff_taps // 2)}"
             rows.append((
                 name, str(s["channel"]), MODULATION_NAMES[s["modulation"]], MODE_NAMES[s["mode"]],
-                profile_name(s["profile"]), str(s["seed"]), str(s["symbols"]), lock, ser,
+                profile_name(s["profile"]), str(s["seed"]), str(s["symbols"]),
+                "none" if s["dd"] is None else str(s["dd"]), lock, ser,
                 str(s["mse"]), str(s["clipped"]),
             ))
-    header = ("case", "ch", "modulation", "mode", "profile", "seed", "symbols",
+    header = ("case", "ch", "modulation", "mode", "profile", "seed", "symbols", "DD from",
               "locked from", "errors after lock", "mse[19:4]", "clipped")
     widths = [max(len(r[i]) for r in rows + [header]) for i in range(len(header))]
     rule = "  ".join("=" * w for w in widths)
