@@ -84,9 +84,10 @@ module tap_array #(
   logic [1:0] fb_start_slot [2];
   logic       clk_control;
 
+  // the gate also opens in reset, so that a reset held from power-up clears the valid bits
   clock_gate u_gate_control (
     .clk     (clk),
-    .en      (advance | restart),
+    .en      (advance | restart | ~rst_n),
     .test_en (test_en),
     .gclk    (clk_control)
   );
