@@ -78,7 +78,7 @@ def cma_radius(modulation):
     pts = points(modulation)
     second = sum(qr * qr + qi * qi for qr, qi in pts)
     fourth = sum((qr * qr + qi * qi) ** 2 for qr, qi in pts)
-    return round_away(fourth * unit * unit / second)
+    return (2 * fourth * unit * unit + second) // (2 * second)
 
 
 def slice_part(v, shift, level):
