@@ -202,11 +202,12 @@ def test_saved_state_is_a_copy():
     assert [equalizer.step(x) for x in samples[100:]] == tail
 
 
-def test_workload_locks():
+@pytest.mark.parametrize("ff_taps", [12, 16, 20])
+def test_workload_locks(ff_taps):
     name, channels = gen_vectors.CASES[0]
     assert name == "workload"
     for c, entry in enumerate(channels):
-        _, decisions, summary = gen_vectors.run_channel(name, entry, c, 16)
+        _, decisions, summary = gen_vectors.run_channel(name, entry, c, ff_taps)
         assert summary["lock"] is not None and summary["lock"] < 2500
         assert summary["errors"] == 0
         assert all(lock for _, _, lock in decisions[summary["lock"]:])
