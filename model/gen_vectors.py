@@ -272,9 +272,13 @@ def write_note(out, ff_taps, table):
         "",
         "A disabled channel has length 0 and a single zero word in its sample and",
         "decision files. Decision ``n`` of a channel belongs to sample ``n`` of the",
-        "same channel. The profiles are the workload channels of the model lock",
-        "record. The table gives the symbol from which the lock flag stays high and",
-        "the decision errors against the transmitted symbols from then on.",
+        "same channel. Profiles 0 to 3 are the workload channels of the model lock",
+        "record. The stress case writes 0 to every ``STEP`` field and feeds",
+        "full-scale random samples (noise) or a clean channel turning by 0.01 turn",
+        "per symbol (spin), so that every saturation in the algorithm is reached.",
+        "The table gives the first decision-directed symbol, the symbol from which",
+        "the lock flag stays high, and the decision errors against the transmitted",
+        "symbols from then on.",
         "",
     ]
     lines += table
