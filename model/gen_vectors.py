@@ -275,7 +275,7 @@ def write_note(out, ff_taps, table):
         "same channel. Profiles 0 to 3 are the workload channels of the model lock",
         "record. The stress case writes 0 to every ``STEP`` field and feeds",
         "full-scale random samples (noise) or a clean channel turning by 0.01 turn",
-        "per symbol (spin), so that every saturation in the algorithm is reached.",
+        "per symbol (spin), so that every reachable saturation of the algorithm is met.",
         "The table gives the first decision-directed symbol, the symbol from which",
         "the lock flag stays high, and the decision errors against the transmitted",
         "symbols from then on.",
