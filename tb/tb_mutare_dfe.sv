@@ -556,11 +556,11 @@ module tb_mutare_dfe;
         ahb_result = 32'h0;
         ahb_errors_seen++;
       end else begin
-        fail($sformatf("%s %h: response hreadyout %b hresp %b, neither OKAY nor ERROR", ahb_request_write ? "write" : "read",
+        fail($sformatf("%0s %h: response hreadyout %b hresp %b, neither OKAY nor ERROR", ahb_request_write ? "write" : "read",
                        ahb_request_addr, hreadyout, hresp));
       end
       if (error != ahb_request_error)
-        fail($sformatf("%s %h: %s response, expected %s", ahb_request_write ? "write" : "read", ahb_request_addr,
+        fail($sformatf("%0s %h: %0s response, expected %0s", ahb_request_write ? "write" : "read", ahb_request_addr,
                        error ? "ERROR" : "OKAY", ahb_request_error ? "ERROR" : "OKAY"));
       @(negedge hclk);
       hwdata = 32'h0;
@@ -675,26 +675,6 @@ module tb_mutare_dfe;
     end
   endtask
 
-  function automatic bit case_is_default();
-    for (int k = 0; k < WRITE_DEPTH && write_store[k][47:32] != 16'hFFFF; k++) begin
-      logic [11:0] addr;
-      logic [31:0] data;
-      addr = write_store[k][43:32];
-      data = write_store[k][31:0];
-      if (addr == ADDR_STEP && data != RESET_STEP)
-        return 1'b0;
-      if (addr == ADDR_THRESH && data != RESET_THRESH)
-        return 1'b0;
-      for (int c = 0; c < channels; c++) begin
-        if (addr == ctrl_addr(c) && data != RESET_CTRL)
-          return 1'b0;
-        if (addr == radius_addr(c) && data != RESET_RADIUS)
-          return 1'b0;
-      end
-    end
-    return 1'b1;
-  endfunction
-
   // resets
   task automatic eq_clocks(input int count);
     for (int k = 0; k < count; k++)
@@ -716,13 +696,13 @@ module tb_mutare_dfe;
   // released at a falling edge so that the next rising edge is the first out of reset
   longint release_h_cycle = 0;
 
-  task automatic release_eq_reset(input bit first_sample);
+  task automatic release_eq_reset(input int first_chan);
     @(negedge eq_clk);
     release_cycle = eq_cycle + 1;
     restart_cycle = eq_cycle + 1;
-    if (first_sample) begin
+    if (first_chan >= 0) begin
       force_cycle[0] = eq_cycle + 1;
-      force_chan[0] = 0;
+      force_chan[0] = first_chan;
     end
     @(negedge eq_clk);
     eq_rst_n = 1'b1;
@@ -779,7 +759,7 @@ module tb_mutare_dfe;
     check_config_readback("register reset value");
     write_case_config(mask);
     check_config_readback("configuration read back");
-    release_eq_reset(1'b0);
+    release_eq_reset(-1);
     h_clocks(4);
     ahb_expect(ADDR_STATUS, 32'h0, "STATUS after reset");
     for (int c = 0; c < channels; c++)
@@ -856,6 +836,26 @@ module tb_mutare_dfe;
       if (!mask[c] && received[c] != 0)
         fail($sformatf("channel %0d: %0d decisions on a channel that should have none", c, received[c]));
     end
+  endtask
+
+  // until the last decision of every channel in the mask carries lock
+  task automatic wait_locked(input logic [3:0] mask);
+    bit locked;
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge eq_clk);
+      waited++;
+      locked = 1'b1;
+      for (int c = 0; c < channels; c++)
+        if (mask[c] && (received[c] == 0 || !last_decision[c][8]))
+          locked = 1'b0;
+    end while (!locked && !streams_done() && waited < 64 * DEPTH);
+    if (!locked)
+      fail($sformatf("channels %b not all locked after their streams ended", mask));
+    for (int c = 0; c < channels; c++)
+      if (mask[c])
+        $display("  channel %0d locked by decision %0d", c, received[c] - 1);
   endtask
 
   task automatic check_backlog(input logic [3:0] mask);
@@ -1184,31 +1184,39 @@ module tb_mutare_dfe;
   endtask
 
   task automatic run_r4();
+    logic [3:0] mask;
     int gap;
     watchdog_ns = 400000.0;
     $display("one channel enabled, backlogged");
-    start_case("workload", 4'h1);
+    start_case("one_channel", 4'hF);
+    mask = case_mask();
     backlog_limit = 200;
-    stream(0, FEED_BACKLOG, 0.0, 1000);
+    for (int c = 0; c < channels; c++)
+      if (mask[c])
+        stream(c, FEED_BACKLOG, 0.0, case_length[c]);
     wait_drained(ROTATION);
-    check_counts(4'h1);
+    check_counts(mask);
     // with no swap the next turn starts at once
     gap = worst_inner_gap(0, 0);
     if (turn_count != 1 || gap != SLOT_CYCLES)
       fail($sformatf("one channel: %0d runs of decisions, up to %0d cycles apart", turn_count, gap));
-    summary(4'h1);
+    summary(mask);
     $display("one channel enabled at 6.952 Msym/s");
-    start_case("workload", 4'h8);
-    stream(3, FEED_RATE, DEFAULT_RATE, 400);
+    start_case("one_channel", 4'hF);
+    for (int c = 0; c < channels; c++)
+      if (mask[c])
+        stream(c, FEED_RATE, DEFAULT_RATE, 300);
     wait_drained(ROTATION);
-    check_counts(4'h8);
-    summary(4'h8);
+    check_counts(mask);
+    summary(mask);
     $display("two channels enabled, backlogged");
-    start_case("workload", 4'h6);
-    stream(1, FEED_BACKLOG, 0.0, 1000);
-    stream(2, FEED_BACKLOG, 0.0, 1000);
+    start_case("two_channel", 4'hF);
+    mask = case_mask();
+    for (int c = 0; c < channels; c++)
+      if (mask[c])
+        stream(c, FEED_BACKLOG, 0.0, case_length[c]);
     wait_drained(ROTATION);
-    check_counts(4'h6);
+    check_counts(mask);
     // the first turn meets a filling buffer and the last two run out of samples
     gap = worst_swap_gap(2, turn_count - 3);
     if (gap > SLOT_CYCLES + SWAP_CYCLES)
@@ -1220,7 +1228,7 @@ module tb_mutare_dfe;
       if (turn_size[t] != TURN_SYMBOLS)
         fail($sformatf("two channels: turn %0d of channel %0d has %0d symbols", t, turn_owner[t], turn_size[t]));
     check_overflow(4'h0, "one and two channels");
-    summary(4'h6);
+    summary(mask);
   endtask
 
   task automatic run_backpressure();
@@ -1302,7 +1310,7 @@ module tb_mutare_dfe;
     stop_streams();
     assert_eq_reset();
     eq_clocks(4);
-    release_eq_reset(1'b0);
+    release_eq_reset(-1);
     h_clocks(8);
     read_status(status);
     if (status !== 32'h0)
@@ -1312,14 +1320,13 @@ module tb_mutare_dfe;
   endtask
 
   task automatic run_modulations();
-    string names [4];
-    names = '{"mod16", "mod32", "mod64", "mod128"};
-    watchdog_ns = 1500000.0;
-    foreach (names[k]) begin
+    string names [5];
+    names = '{"mod16", "mod32", "mod64", "mod128", "stress"};
+    watchdog_ns = 1000000.0;
+    for (int k = 0; k < 5; k++) begin
       logic [3:0] mask;
-      load_case(names[k]);
+      start_case(names[k], 4'hF);
       mask = case_mask();
-      start_case(names[k], mask);
       for (int c = 0; c < channels; c++)
         if (mask[c])
           stream(c, FEED_RATE, DEFAULT_RATE, case_length[c]);
@@ -1333,17 +1340,18 @@ module tb_mutare_dfe;
   task automatic run_mode();
     logic [31:0] status;
     logic [3:0] mask;
-    watchdog_ns = 1500000.0;
+    logic [3:0] locked;
+    int most;
+    watchdog_ns = 1000000.0;
     $display("forced CMA, then DD by register");
-    load_case("cma_forced");
+    start_case("cma_forced", 4'hF);
     mask = case_mask();
-    start_case("cma_forced", mask);
     for (int c = 0; c < channels; c++)
       if (mask[c])
         stream(c, FEED_RATE, DEFAULT_RATE, case_length[c]);
     for (int c = 0; c < channels; c++)
       if (mask[c])
-        wait_symbols(c, case_length[c] / 2, 8 * ROTATION);
+        wait_symbols(c, case_length[c] * 5 / 8, 8 * ROTATION);
     h_clocks(40);
     read_status(status);
     if ((status[11:8] & mask) !== 4'h0)
@@ -1351,23 +1359,26 @@ module tb_mutare_dfe;
     // decisions after the write may follow either mode until the take
     for (int c = 0; c < channels; c++) begin
       compare_limit[c] = received[c];
+      locked[c] = mask[c] && last_decision[c][8];
       if (mask[c]) begin
         shadow_write(ctrl_addr(c), (shadow_ctrl[c] & ~32'h30) | 32'h20);
         ahb_write(ctrl_addr(c), shadow_ctrl[c]);
       end
     end
+    $display("  switched to DD after decisions %0d %0d %0d %0d, locked %b", received[0], received[1], received[2],
+             received[3], locked);
     wait_drained(ROTATION);
     check_counts(mask);
     h_clocks(40);
     read_status(status);
     if ((status[11:8] & mask) !== mask)
       fail($sformatf("forced DD by register: STATUS DD %b", status[11:8]));
-    check_locked(mask, "forced DD by register");
+    check_locked(locked, "locked in CMA, then forced DD by register");
     summary(mask);
+
     $display("forced DD from the start");
-    load_case("dd_forced");
+    start_case("dd_forced", 4'hF);
     mask = case_mask();
-    start_case("dd_forced", mask);
     for (int c = 0; c < channels; c++)
       if (mask[c])
         stream(c, FEED_RATE, DEFAULT_RATE, case_length[c]);
@@ -1378,18 +1389,44 @@ module tb_mutare_dfe;
     if ((status[11:8] & mask) !== mask)
       fail($sformatf("forced DD: STATUS DD %b", status[11:8]));
     summary(mask);
+
+    // the automatic switch comes from the MSE; every channel of the case is DD from symbol 168 on at the earliest
+    $display("automatic CMA to DD");
+    start_case("short", 4'hF);
+    mask = case_mask();
+    for (int c = 0; c < channels; c++)
+      if (mask[c])
+        stream(c, FEED_RATE, DEFAULT_RATE, case_length[c]);
+    for (int c = 0; c < channels; c++)
+      if (mask[c])
+        wait_symbols(c, 1, 2 * ROTATION);
+    most = 0;
+    for (int c = 0; c < channels; c++)
+      if (received[c] > most)
+        most = received[c];
+    read_status(status);
+    if (most + 8 + 32 > 168)
+      fail($sformatf("automatic: %0d decisions before every channel had one, CMA phase not observed", most));
+    else if ((status[11:8] & mask) !== 4'h0)
+      fail($sformatf("automatic: STATUS DD %b within the first %0d symbols", status[11:8], most + 8));
+    wait_drained(ROTATION);
+    check_counts(mask);
+    h_clocks(40);
+    read_status(status);
+    if ((status[11:8] & mask) !== mask)
+      fail($sformatf("automatic: STATUS DD %b at the end", status[11:8]));
+    check_locked(mask, "automatic");
+    summary(mask);
   endtask
 
   task automatic run_r5_eq();
     logic [31:0] data;
-    watchdog_ns = 1500000.0;
-    start_case("workload", 4'hF);
-    if (!case_is_default())
-      fail("workload case: register writes differ from the reset values");
+    watchdog_ns = 1000000.0;
+    start_case("short", 4'hF);
     for (int n = 1; n <= 2; n++) begin
       for (int c = 0; c < channels; c++)
-        stream(c, FEED_RATE, DEFAULT_RATE, 2500);
-      wait_symbols(0, 300, 4 * ROTATION);
+        stream(c, FEED_RATE, DEFAULT_RATE, case_length[c]);
+      wait_symbols(0, 100 + 50 * n, 4 * ROTATION);
       for (int k = 0; k < n; k++)
         ahb_write(ADDR_THRESH, shadow_thresh);
       $display("eq_rst_n alone after %0d configuration writes", n);
@@ -1406,11 +1443,16 @@ module tb_mutare_dfe;
       ahb_write(ADDR_THRESH, shadow_thresh);
       ahb_expect(ADDR_ID, RESET_ID, "ID in eq reset");
       eq_clocks(8);
+      // channel 0 runs the first turn on the reset configuration, so its stream waits for the take
+      feed_mode[0] = FEED_OFF;
+      release_eq_reset(1);
       // status accesses get ERROR up to the third hclk edge after the release and OKAY from the fourth
-      release_eq_reset(1'b1);
       wait_h_edge_after_release(n == 1 ? 3 : 4);
       ahb_transfer(1'b0, ADDR_STATUS, 32'h0, 3'd2, n == 1, data, 1'b1);
-      wait_symbols(0, 1, ROTATION);
+      h_clocks(20);
+      eq_clocks(TURN_PERIOD + 16);
+      feed_mode[0] = FEED_RATE;
+      wait_symbols(1, 1, ROTATION);
     end
     wait_drained(ROTATION);
     check_counts(4'hF);
@@ -1419,16 +1461,33 @@ module tb_mutare_dfe;
     summary(4'hF);
   endtask
 
+  // the writes land inside one turn, so that no take sees a partly written set
+  task automatic resend_config(input logic [3:0] mask);
+    int seen;
+    int waited;
+    longint begun;
+    seen = turn_count;
+    waited = 0;
+    while (turn_count == seen && waited < 2 * ROTATION) begin
+      @(posedge eq_clk);
+      waited++;
+    end
+    begun = eq_cycle;
+    write_case_config(mask);
+    h_clocks(16);
+    if (turn_count != seen + 1 || eq_cycle - begun > TURN_PERIOD / 2)
+      fail($sformatf("configuration writes took %0d cycles and saw %0d turn changes", eq_cycle - begun, turn_count - seen));
+  endtask
+
   task automatic run_r5_ahb();
     logic [31:0] data;
-    watchdog_ns = 1500000.0;
+    watchdog_ns = 1000000.0;
     start_case("workload", 4'h7);
-    if (!case_is_default())
-      fail("workload case: register writes differ from the reset values");
     for (int c = 0; c < 3; c++)
       stream(c, FEED_RATE, DEFAULT_RATE, 2500);
+    wait_locked(4'h7);
     for (int n = 1; n <= 2; n++) begin
-      wait_symbols(0, 1000 + 500 * n, 2000 * 20);
+      wait_symbols(0, received[0] + 100, 4 * ROTATION);
       $display("hresetn alone after %0d configuration writes", n);
       check_locked(4'h7, "before hresetn");
       ahb_write(ctrl_addr(3), shadow_ctrl[3]);
@@ -1460,9 +1519,10 @@ module tb_mutare_dfe;
       feed_next[3] = 0;
       stream(3, FEED_RATE, DEFAULT_RATE, 100);
       eq_clocks(ROTATION);
-      ahb_write(ctrl_addr(3), RESET_CTRL & ~32'h1);
-      shadow_write(ctrl_addr(3), RESET_CTRL & ~32'h1);
-      h_clocks(20);
+      if (received[3] != 0)
+        fail($sformatf("channel 3 gave %0d decisions after hresetn alone", received[3]));
+      resend_config(4'h7);
+      check_config_readback("configuration sent again");
       eq_clocks(TURN_PERIOD);
       feed_mode[3] = FEED_OFF;
       if (received[3] != 0)
@@ -1486,11 +1546,11 @@ module tb_mutare_dfe;
     longint leave;
     int decided;
     int during;
-    watchdog_ns = 1500000.0;
-    start_case("workload", 4'hF);
+    watchdog_ns = 1000000.0;
+    start_case("short", 4'hF);
     for (int c = 0; c < channels; c++)
-      stream(c, FEED_RATE, DEFAULT_RATE, 2500);
-    wait_symbols(0, 300, 4 * ROTATION);
+      stream(c, FEED_RATE, DEFAULT_RATE, case_length[c]);
+    wait_symbols(0, 150, 4 * ROTATION);
     summary(4'hF);
     // entry: samples from cycle e on are dropped
     @(negedge eq_clk);
@@ -1501,6 +1561,7 @@ module tb_mutare_dfe;
     bist_en = 1'b1;
     // channel 1 is flooded during the test; the dropped samples must not set overflow
     set_rate(1, 1000.0 / eq_period / 2.0);
+    feed_stop[1] = case_length[1];
     eq_clocks(4);
     decided = received[0] + received[1] + received[2] + received[3];
     memory_test();
@@ -1520,6 +1581,7 @@ module tb_mutare_dfe;
     bist_en = 1'b0;
     set_rate(1, DEFAULT_RATE);
     $display("  memory test from cycle %0d to %0d, %0d reads checked", entry, leave, bist_reads);
+    eq_clocks(4);
     wait_drained(ROTATION);
     check_counts(4'hF);
     check_overflow(4'h0, "memory test");
