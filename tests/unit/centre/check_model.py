@@ -51,7 +51,7 @@ def trial(rng, index):
                              mu_ff_cma=config.mu_ff_cma, mu_ff_dd=config.mu_ff_dd, mu_fb=config.mu_fb,
                              kp=config.kp, ki=config.ki, dd_thr=config.dd_threshold,
                              lock_thr=config.lock_threshold)
-    channel = model.Channel(config)
+    channel = (getattr(model, "Equalizer", None) or model.Channel)(config)
     mine = ref.ChannelState()
     dd_count = 0
     for n, sample in enumerate(samples):

@@ -63,10 +63,14 @@ class Plan:
                     configs[chan] = make_config(rng, chan)
                     turn_config = configs[chan]
                     self.switches.append((first, chan, turn_config))
+                first += self.bubble(rng)
             length = rng.randint(1, max_turn)
             issued = []
+            issue = first
             for k in range(length):
-                symbol = Symbol(chan, count[chan], first + 4 * k)
+                if k > 0:
+                    issue += 4 + self.bubble(rng)
+                symbol = Symbol(chan, count[chan], issue)
                 symbol.config = turn_config
                 count[chan] += 1
                 issued.append(symbol)
@@ -105,6 +109,11 @@ class Plan:
                 owner, config = switches[a]
             self.cfg_owner.append(owner)
             self.cfg.append(config)
+
+    @staticmethod
+    def bubble(rng):
+        """Cycles without an issue after a slot, as when the channel's buffer runs empty."""
+        return rng.choice([1, 2, 3, 4, 7, 13]) if rng.random() < 0.1 else 0
 
     def alive(self, symbol, cycle):
         """An event of the symbol at this cycle happens (it was not cancelled by the restart)."""
