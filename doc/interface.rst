@@ -303,10 +303,8 @@ acts as automatic. ``STEP`` and ``THRESH`` apply to every channel.
 
 The reset values of ``CHc_CTRL`` enable every channel in automatic mode at
 256-QAM, and the defaults below are those of the workload, so the block
-equalizes the workload without a register write. The step and threshold
-defaults are provisional until the reference model's workload run confirms
-them. They are given here only, and the register file takes them from this
-table.
+equalizes the workload without a register write. They are the values with
+which the reference model locks the four channels of the workload.
 
 .. list-table::
    :header-rows: 1
@@ -316,32 +314,32 @@ table.
      - default
      - note
    * - ``mu_ff_cma``
-     - 8
-     - feedforward step in CMA mode, 2^-8
+     - 5
+     - feedforward step in CMA mode, 2^-5
    * - ``mu_ff_dd``
-     - 7
+     - 6
      - feedforward step in DD mode
    * - ``mu_fb``
-     - 7
+     - 10
      - feedback step
    * - ``kp``
-     - 3
+     - 4
      - phase gain
    * - ``ki``
-     - 10
+     - 13
      - frequency gain
    * - ``dd_threshold``
-     - 0x0060
+     - 0x015E
      - CMA to DD switch when ``mse[19:4]`` is below it
    * - ``lock_threshold``
-     - 0x0040
+     - 0x0050
      - lock when ``mse[19:4]`` is below it
    * - ``R``
      - 0x3_B4CD
      - 256-QAM radius, E|a|^4 / E|a|^2 in the units of ``pw``
 
-With these values ``STEP`` resets to 0x0014_3778 and ``THRESH`` to
-0x0040_0060.
+With these values ``STEP`` resets to 0x001A_4A65 and ``THRESH`` to
+0x0050_015E.
 
 The status fields follow each channel's latest issued symbol n. ``CHc_MSE``
 holds ``mse_n[19:4]``, the DD bit is 1 when symbol n was decision-directed,

@@ -133,13 +133,13 @@ module ahb_regs (
       cfg_modulation <= {4{3'd4}};
       cfg_mode <= {4{2'd0}};
       cfg_radius <= {4{RADIUS_DEFAULT}};
-      cfg_mu_ff_cma <= 4'd8;
-      cfg_mu_ff_dd <= 4'd7;
-      cfg_mu_fb <= 4'd7;
-      cfg_kp <= 5'd3;
-      cfg_ki <= 5'd10;
-      cfg_dd_thr <= 16'h0060;
-      cfg_lock_thr <= 16'h0040;
+      cfg_mu_ff_cma <= 4'd5;
+      cfg_mu_ff_dd <= 4'd6;
+      cfg_mu_fb <= 4'd10;
+      cfg_kp <= 5'd4;
+      cfg_ki <= 5'd13;
+      cfg_dd_thr <= 16'h015E;
+      cfg_lock_thr <= 16'h0050;
     end else begin
       cfg_enable <= enable_next;
       cfg_modulation <= modulation_next;

@@ -47,7 +47,7 @@ module config_sync (
   localparam int CFG_W = 166;
   localparam int STATUS_W = 76;
 
-  localparam logic [CFG_W-1:0] CFG_RESET = {16'h0040, 16'h0060, 5'd10, 5'd3, 4'd7, 4'd7, 4'd8,
+  localparam logic [CFG_W-1:0] CFG_RESET = {16'h0050, 16'h015E, 5'd13, 5'd4, 4'd10, 4'd6, 4'd5,
                                             {4{22'h03_B4CD}}, {4{2'd0}}, {4{3'd4}}, 4'hF};
 
   localparam logic [1:0] CLEAR_IDLE = 2'd0;

@@ -159,8 +159,8 @@ module tb_registers;
   logic [3:0][31:0] model_radius;
 
   task automatic model_reset();
-    model_step = 32'h0014_3778;
-    model_thresh = 32'h0040_0060;
+    model_step = 32'h001A_4A65;
+    model_thresh = 32'h0050_015E;
     model_ctrl = {4{32'h0000_0009}};
     model_radius = {4{32'h0003_B4CD}};
   endtask
@@ -441,7 +441,7 @@ module tb_registers;
   logic [CFG_W-1:0] sets [$];
 
 
-  localparam logic [CFG_W-1:0] CFG_RESET = {16'h0040, 16'h0060, 5'd10, 5'd3, 4'd7, 4'd7, 4'd8,
+  localparam logic [CFG_W-1:0] CFG_RESET = {16'h0050, 16'h015E, 5'd13, 5'd4, 4'd10, 4'd6, 4'd5,
                                             {4{22'h03_B4CD}}, {4{2'd0}}, {4{3'd4}}, 4'hF};
 
   logic awaiting_resend = 1'b0;
