@@ -13,8 +13,8 @@ module tb_mutare_dfe;
   localparam logic [11:0] ADDR_THRESH = 12'h008;
   localparam logic [11:0] ADDR_STATUS = 12'h00C;
   localparam logic [31:0] RESET_ID = 32'h4D44_0100;
-  localparam logic [31:0] RESET_STEP = 32'h0014_3778;
-  localparam logic [31:0] RESET_THRESH = 32'h0040_0060;
+  localparam logic [31:0] RESET_STEP = 32'h001A_4A65;
+  localparam logic [31:0] RESET_THRESH = 32'h0050_015E;
   localparam logic [31:0] RESET_CTRL = 32'h0000_0009;
   localparam logic [31:0] RESET_RADIUS = 32'h0003_B4CD;
   localparam logic [31:0] RESET_MSE = 32'h0000_FFFF;
@@ -136,8 +136,10 @@ module tb_mutare_dfe;
     .scan_out(scan_out)
   );
 
-  // single slave on the bus
-  assign hready = hreadyout;
+  // single slave on the bus; hready_low stands for another slave holding the bus
+  bit hready_low = 1'b0;
+
+  assign hready = hreadyout && !hready_low;
 
   // a variable bound keeps the simulator from unrolling the channel loops
   int channels = 4;
@@ -516,6 +518,8 @@ module tb_mutare_dfe;
   logic [2:0] ahb_request_size;
   bit ahb_request_error;
   bit ahb_request_aligned;
+  logic [1:0] ahb_request_trans;
+  bit ahb_request_follow;
   logic [31:0] ahb_result;
 
   initial begin
@@ -529,13 +533,14 @@ module tb_mutare_dfe;
       ahb_busy = 1'b1;
       hsel = 1'b1;
       haddr = ahb_request_addr;
-      htrans = 2'b10;
+      htrans = ahb_request_trans;
       hwrite = ahb_request_write;
       hsize = ahb_request_size;
       @(negedge hclk);
-      hsel = 1'b0;
-      haddr = 12'h0;
-      htrans = 2'b00;
+      // a following read of the same register takes its address phase in the write's data phase
+      hsel = ahb_request_follow;
+      haddr = ahb_request_follow ? ahb_request_addr : 12'h0;
+      htrans = ahb_request_follow ? 2'b10 : 2'b00;
       hwrite = 1'b0;
       hsize = 3'd2;
       hwdata = ahb_request_write ? ahb_request_data : 32'h0;
@@ -562,6 +567,14 @@ module tb_mutare_dfe;
       if (error != ahb_request_error)
         fail($sformatf("%0s %h: %0s response, expected %0s", ahb_request_write ? "write" : "read", ahb_request_addr,
                        error ? "ERROR" : "OKAY", ahb_request_error ? "ERROR" : "OKAY"));
+      if (ahb_request_follow) begin
+        @(negedge hclk);
+        ahb_idle();
+        hwdata = ahb_request_data;
+        if (hreadyout !== 1'b1 || hresp !== 1'b0)
+          fail($sformatf("read %h after a write: hreadyout %b hresp %b", ahb_request_addr, hreadyout, hresp));
+        ahb_result = hrdata;
+      end
       @(negedge hclk);
       hwdata = 32'h0;
       ahb_busy = 1'b0;
@@ -571,7 +584,10 @@ module tb_mutare_dfe;
 
   // the caller may already stand at the falling edge before the address phase
   task automatic ahb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input logic [2:0] size,
-                              input bit expect_error, output logic [31:0] rdata, input bit aligned = 1'b0);
+                              input bit expect_error, output logic [31:0] rdata, input bit aligned = 1'b0,
+                              input logic [1:0] trans = 2'b10, input bit follow = 1'b0);
+    ahb_request_trans = trans;
+    ahb_request_follow = follow;
     ahb_request_write = write;
     ahb_request_addr = addr;
     ahb_request_data = wdata;
@@ -1159,8 +1175,20 @@ module tb_mutare_dfe;
   endtask
 
   task automatic run_r2_slow();
+    logic [31:0] alias_ctrl [4];
     watchdog_ns = 400000.0;
     start_case("workload", 4'hF);
+    // modulation codes 5 to 7 act as 256-QAM and mode 3 as automatic
+    alias_ctrl = '{32'h3F, 32'h0B, 32'h0D, 32'h39};
+    for (int c = 0; c < channels; c++) begin
+      if (shadow_ctrl[c] != RESET_CTRL)
+        fail($sformatf("workload case: CH%0d_CTRL %h is not 256-QAM automatic", c, shadow_ctrl[c]));
+      ahb_write(ctrl_addr(c), alias_ctrl[c]);
+      shadow_write(ctrl_addr(c), alias_ctrl[c]);
+    end
+    check_config_readback("aliased modulation and mode");
+    h_clocks(20);
+    eq_clocks(TURN_PERIOD + 16);
     for (int c = 0; c < 3; c++)
       stream(c, FEED_RATE, DEFAULT_RATE, 1200);
     stream(3, FEED_RATE, 5.0, 1200 * 5000 / 6952);
@@ -1461,26 +1489,36 @@ module tb_mutare_dfe;
     summary(4'hF);
   endtask
 
-  // the writes land inside one turn, so that no take sees a partly written set
-  task automatic resend_config(input logic [3:0] mask);
+  // a new turn has just shown its first decision
+  task automatic wait_turn_change();
     int seen;
     int waited;
-    longint begun;
     seen = turn_count;
     waited = 0;
     while (turn_count == seen && waited < 2 * ROTATION) begin
       @(posedge eq_clk);
       waited++;
     end
+    if (turn_count == seen)
+      fail("no turn change seen at the decision port");
+  endtask
+
+  // the writes land inside one turn, so that no take sees a partly written set
+  task automatic resend_config(input logic [3:0] mask);
+    int seen;
+    longint begun;
+    wait_turn_change();
+    seen = turn_count;
     begun = eq_cycle;
     write_case_config(mask);
     h_clocks(16);
-    if (turn_count != seen + 1 || eq_cycle - begun > TURN_PERIOD / 2)
+    if (turn_count != seen || eq_cycle - begun > TURN_PERIOD / 2)
       fail($sformatf("configuration writes took %0d cycles and saw %0d turn changes", eq_cycle - begun, turn_count - seen));
   endtask
 
   task automatic run_r5_ahb();
     logic [31:0] data;
+    longint begun;
     watchdog_ns = 1000000.0;
     start_case("workload", 4'h7);
     for (int c = 0; c < 3; c++)
@@ -1506,27 +1544,72 @@ module tb_mutare_dfe;
       @(negedge hclk);
       ahb_idle();
       h_clocks(4);
-      // the first access follows the release at once
-      @(negedge hclk);
-      hresetn = 1'b1;
-      ahb_transfer(1'b0, ctrl_addr(3), 32'h0, 3'd2, 1'b0, data, 1'b1);
-      if (data !== RESET_CTRL)
-        fail($sformatf("CH3_CTRL %h after hresetn, expected the reset value %h", data, RESET_CTRL));
-      shadow_reset();
-      check_config_readback("register file after hresetn");
-      // the active configuration keeps channel 3 disabled until the next write
-      feed_fate[3] = FATE_DROPPED;
-      feed_next[3] = 0;
-      stream(3, FEED_RATE, DEFAULT_RATE, 100);
-      eq_clocks(ROTATION);
-      if (received[3] != 0)
-        fail($sformatf("channel 3 gave %0d decisions after hresetn alone", received[3]));
-      resend_config(4'h7);
+      if (n == 1) begin
+        // the first access follows the release at once; the active configuration keeps channel 3 disabled
+        @(negedge hclk);
+        hresetn = 1'b1;
+        ahb_transfer(1'b0, ctrl_addr(3), 32'h0, 3'd2, 1'b0, data, 1'b1);
+        if (data !== RESET_CTRL)
+          fail($sformatf("CH3_CTRL %h after hresetn, expected the reset value %h", data, RESET_CTRL));
+        shadow_reset();
+        check_config_readback("register file after hresetn");
+        feed_fate[3] = FATE_DROPPED;
+        feed_next[3] = 0;
+        stream(3, FEED_RATE, DEFAULT_RATE, 100);
+        eq_clocks(ROTATION);
+        if (received[3] != 0)
+          fail($sformatf("channel 3 gave %0d decisions after hresetn alone", received[3]));
+        resend_config(4'h7);
+      end else begin
+        // a write as the first access; it sends the whole set, so the rest follows inside the same turn
+        wait_turn_change();
+        begun = eq_cycle;
+        @(negedge hclk);
+        hresetn = 1'b1;
+        shadow_reset();
+        shadow_write(ctrl_addr(3), RESET_CTRL & ~32'h1);
+        ahb_transfer(1'b1, ctrl_addr(3), shadow_ctrl[3], 3'd2, 1'b0, data, 1'b1);
+        write_case_config(4'h7);
+        h_clocks(16);
+        if (eq_cycle - begun > TURN_PERIOD / 2)
+          fail($sformatf("configuration writes after hresetn took %0d cycles", eq_cycle - begun));
+        feed_fate[3] = FATE_DROPPED;
+        feed_next[3] = 0;
+        stream(3, FEED_RATE, DEFAULT_RATE, 100);
+      end
       check_config_readback("configuration sent again");
       eq_clocks(TURN_PERIOD);
       feed_mode[3] = FEED_OFF;
       if (received[3] != 0)
         fail($sformatf("channel 3 gave %0d decisions after hresetn alone", received[3]));
+      // transfers that must have no effect
+      ahb_transfer(1'b1, ADDR_THRESH, 32'h1111_1111, 3'd2, 1'b0, data, 1'b0, 2'b00);
+      ahb_transfer(1'b1, ADDR_THRESH, 32'h2222_2222, 3'd2, 1'b0, data, 1'b0, 2'b01);
+      ahb_transfer(1'b0, ADDR_THRESH, 32'h0, 3'd2, 1'b0, data, 1'b0, 2'b00);
+      if (data !== 32'h0)
+        fail($sformatf("hrdata %h after an IDLE transfer", data));
+      @(negedge hclk);
+      hready_low = 1'b1;
+      hsel = 1'b1;
+      haddr = ADDR_THRESH;
+      htrans = 2'b10;
+      hwrite = 1'b1;
+      @(negedge hclk);
+      hwdata = 32'h3333_3333;
+      @(negedge hclk);
+      ahb_idle();
+      hready_low = 1'b0;
+      ahb_expect(ADDR_THRESH, shadow_thresh, "THRESH after IDLE, BUSY and hready low");
+      ahb_transfer(1'b0, ADDR_THRESH, 32'h0, 3'd2, 1'b0, data, 1'b0, 2'b11);
+      if (data !== shadow_thresh)
+        fail($sformatf("SEQ read of THRESH %h, expected %h", data, shadow_thresh));
+      // a read right behind a write to the same register returns the written value
+      ahb_transfer(1'b1, radius_addr(3), 32'h0012_3456, 3'd2, 1'b0, data, 1'b0, 2'b10, 1'b1);
+      if (data !== 32'h0012_3456)
+        fail($sformatf("CH3_RADIUS read behind its write %h, expected 00123456", data));
+      ahb_transfer(1'b1, radius_addr(3), shadow_radius[3], 3'd2, 1'b0, data, 1'b0, 2'b10, 1'b1);
+      if (data !== shadow_radius[3])
+        fail($sformatf("CH3_RADIUS read behind its write %h, expected %h", data, shadow_radius[3]));
       ahb_transfer(1'b0, ADDR_STATUS, 32'h0, 3'd0, 1'b1, data);
       ahb_transfer(1'b1, ADDR_THRESH, 32'h0, 3'd1, 1'b1, data);
       ahb_expect(ADDR_THRESH, shadow_thresh, "THRESH after a halfword write");
