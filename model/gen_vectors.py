@@ -288,7 +288,7 @@ def write_note(out, ff_taps, table):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="tests/cases")
-    parser.add_argument("--ff-taps", type=int, default=16, choices=(12, 16, 20))
+    parser.add_argument("--ff-taps", type=int, default=12, choices=(12, 16, 20))
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)

@@ -1,5 +1,5 @@
 module mutare_dfe #(
-  parameter int FF_TAPS = 16
+  parameter int FF_TAPS = 12
 ) (
   input  logic        eq_clk,
   input  logic        eq_rst_n,
