@@ -413,10 +413,12 @@ module array_tb #(
 
   // filter outputs against the reference
   always @(posedge clk) begin
-    if (restart) begin
+    if (!rst_n) begin
+      fb_valid <= '0;
+    end else if (restart) begin
       checked_y -= $countones(fb_valid[1:0]);
       fb_valid <= '0;
-    end else if (rst_n && advance) begin
+    end else if (advance) begin
       if (fb_valid[1]) begin
         logic [35:0] want;
         want = expected_fb[phase][fb_chan[1]][fb_symbol[1]];

@@ -75,8 +75,10 @@ def verilator_build(top, files, taps, jobs):
     build = BUILD / ("verilator_%s_%d" % (top, taps))
     if build.exists():
         shutil.rmtree(build)
+    # registers without reset start random, as in the gate-level runs
     command = ["verilator", "--binary", "--timing", "--assert", "-j", str(jobs), "-Wno-fatal", "-Wno-lint",
-               "-Wno-style", "--top-module", top, "-GFF_TAPS=%d" % taps, "-Mdir", str(build), "-o", "sim"]
+               "-Wno-style", "--x-initial", "unique", "--x-assign", "unique", "--top-module", top,
+               "-GFF_TAPS=%d" % taps, "-Mdir", str(build), "-o", "sim"]
     if top == "lane_tb":
         command.remove("-GFF_TAPS=%d" % taps)
     code, _ = run(command + files, BUILD / ("verilator_%s_%d.log" % (top, taps)))
@@ -89,7 +91,7 @@ def verilator_runs(names, jobs):
     if binary is None:
         results.append(("lane", "Verilator", False))
     else:
-        code, text = run([str(binary)], BUILD / "lane.verilator.log")
+        code, text = run([str(binary), "+verilator+rand+reset+2"], BUILD / "lane.verilator.log")
         results.append(("lane", "Verilator", passed(code, text, "LANE")))
     binaries = {}
     for name in names:
@@ -100,7 +102,8 @@ def verilator_runs(names, jobs):
         if binaries[taps] is None:
             results.append((name, "Verilator", False))
             continue
-        code, text = run([str(binaries[taps]), "+dir=%s" % out] + plusargs, BUILD / ("%s.verilator.log" % name))
+        code, text = run([str(binaries[taps]), "+verilator+rand+reset+2", "+dir=%s" % out] + plusargs,
+                         BUILD / ("%s.verilator.log" % name))
         results.append((name, "Verilator", passed(code, text, "ARRAY")))
     return results
 
