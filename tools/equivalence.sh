@@ -17,6 +17,14 @@ gatesyn ref --top "$DESIGN_NAME" --lib "$EQUIV_CELL_LIB" $boxes \
 rm -rf in/stages
 cp -r "$EQUIV_STAGES" in/stages
 
+# an x or an undriven net of the rtl may take any value in the netlist
+golden_x=free
+if grep -q -E '^(x|undriven|full_case|parallel_case) ' in/findings.txt; then
+    golden_x=dont_care
+    echo "equivalence: the rtl holds x or undriven nets, compared as don't care:"
+    grep -E '^(x|undriven|full_case|parallel_case) ' in/findings.txt | head -20
+fi
+
 clocks=$(echo $EQUIV_CLOCKS | sed 's/ /, /g')
 constants=$(for pair in $EQUIV_CONSTANTS; do printf '%s: %s, ' "${pair%=*}" "${pair#*=}"; done | sed 's/, $//')
 cat > job.yaml <<JOB
@@ -27,7 +35,7 @@ verilog_design1_top: '$DESIGN_NAME'
 verilog_design2_top: '$DESIGN_NAME'
 liberty_files: ['$EQUIV_CELL_LIB']
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: [$clocks]
 control_rule: off
