@@ -31,7 +31,8 @@ bench:
 # synthesis
 SYNTH_DIR = $(FLOW_BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
-SYNTH_ENV = SYNTH_THREADS=$(THREADS) DESIGN_NAME=$(DESIGN_NAME) RTL_FILES="$(RTL_FILES)" \
+SYNTH_RTL = $(addprefix $(SYNTH_DIR)/rtl/,$(RTL_FILES))
+SYNTH_ENV = SYNTH_THREADS=$(THREADS) DESIGN_NAME=$(DESIGN_NAME) RTL_FILES="$(SYNTH_RTL)" \
     SYNTH_CELL_LIB=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     SYNTH_MACRO_LIBS=$(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib \
     SYNTH_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SYNTH_CELL_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -40,8 +41,11 @@ SYNTH_ENV = SYNTH_THREADS=$(THREADS) DESIGN_NAME=$(DESIGN_NAME) RTL_FILES="$(RTL
 
 synth: $(SYNTH_NETLIST)
 
+# the sources are copied, so that equivalence compares the netlist with the text it came from
 $(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl
-	mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/rtl
+	mkdir -p $(SYNTH_DIR)/rtl
+	cp --parents $(RTL_FILES) $(SYNTH_DIR)/rtl
 	$(SYNTH_ENV) $(SYNTH_RUN) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	$(PYTHON) scripts/cell_count.py $@ --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib | tee $(SYNTH_DIR)/cells.txt
 
@@ -52,7 +56,7 @@ counts: $(foreach taps,$(COUNT_TAPS),$(FLOW_BUILD)/count_ff$(taps)/cells.txt)
 
 $(FLOW_BUILD)/count_ff%/cells.txt: $(RTL_FILES) constraints/func.sdc tools/synth.tcl
 	mkdir -p $(@D)
-	$(SYNTH_ENV) $(SYNTH_RUN) $(@D) FF_TAPS=$* > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	$(SYNTH_ENV) RTL_FILES="$(RTL_FILES)" $(SYNTH_RUN) $(@D) FF_TAPS=$* > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	$(PYTHON) scripts/cell_count.py $(@D)/$(DESIGN_NAME).v --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib > $@
 
 # floorplan plan from the first synthesis
@@ -117,7 +121,7 @@ $(RESULTS)/3_place.odb:
 
 # equivalence of the placed netlist with the rtl
 equiv-placed: $(PLACED_DEF)
-	DESIGN_NAME=$(DESIGN_NAME) RTL_FILES="$(addprefix $(PROJECT_DIR)/,$(RTL_FILES))" \
+	DESIGN_NAME=$(DESIGN_NAME) RTL_FILES="$(SYNTH_RTL)" \
 	    EQUIV_CELL_LIB=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	    EQUIV_MACROS=$(SRAM) EQUIV_MACRO_MODELS=$(SRAM_DIR)/verilog/$(SRAM).v \
 	    EQUIV_STAGES=$(SYNTH_DIR)/stages EQUIV_CLOCKS="eq_clk hclk" EQUIV_CONSTANTS="scan_en=0" \
