@@ -202,6 +202,7 @@ module tb_mutare_dfe;
   logic [47:0] write_store [WRITE_DEPTH];
   logic [15:0] length_store [4];
   int case_length [4];
+  int lock_from [4];
 
   task automatic load_case(input string name);
     for (int c = 0; c < channels; c++)
@@ -223,8 +224,15 @@ module tb_mutare_dfe;
           fail($sformatf("case %s: channel %0d vectors shorter than %0d", name, c, case_length[c]));
       end
     end
+    // the model's decision from which the lock flag stays high
+    for (int c = 0; c < channels; c++) begin
+      lock_from[c] = case_length[c];
+      while (lock_from[c] > 0 && decision_store[c * DEPTH + lock_from[c] - 1][8] === 1'b1)
+        lock_from[c]--;
+    end
     case_name = name;
-    $display("case %s: lengths %0d %0d %0d %0d", name, case_length[0], case_length[1], case_length[2], case_length[3]);
+    $display("case %s: lengths %0d %0d %0d %0d, locked from %0d %0d %0d %0d", name, case_length[0], case_length[1],
+             case_length[2], case_length[3], lock_from[0], lock_from[1], lock_from[2], lock_from[3]);
   endtask
 
   // sample streams
@@ -854,7 +862,7 @@ module tb_mutare_dfe;
     end
   endtask
 
-  // until the last decision of every channel in the mask carries lock
+  // until every channel in the mask is past the decision from which the model keeps it locked
   task automatic wait_locked(input logic [3:0] mask);
     bit locked;
     int waited;
@@ -864,14 +872,11 @@ module tb_mutare_dfe;
       waited++;
       locked = 1'b1;
       for (int c = 0; c < channels; c++)
-        if (mask[c] && (received[c] == 0 || !last_decision[c][8]))
+        if (mask[c] && (received[c] <= lock_from[c] || lock_from[c] >= case_length[c]))
           locked = 1'b0;
     end while (!locked && !streams_done() && waited < 64 * DEPTH);
     if (!locked)
-      fail($sformatf("channels %b not all locked after their streams ended", mask));
-    for (int c = 0; c < channels; c++)
-      if (mask[c])
-        $display("  channel %0d locked by decision %0d", c, received[c] - 1);
+      fail($sformatf("channels %b not all past their lock point when the streams ended", mask));
   endtask
 
   task automatic check_backlog(input logic [3:0] mask);
@@ -1387,7 +1392,7 @@ module tb_mutare_dfe;
     // decisions after the write may follow either mode until the take
     for (int c = 0; c < channels; c++) begin
       compare_limit[c] = received[c];
-      locked[c] = mask[c] && last_decision[c][8];
+      locked[c] = mask[c] && received[c] > lock_from[c];
       if (mask[c]) begin
         shadow_write(ctrl_addr(c), (shadow_ctrl[c] & ~32'h30) | 32'h20);
         ahb_write(ctrl_addr(c), shadow_ctrl[c]);
