@@ -136,7 +136,7 @@ module tb_mutare_dfe;
     .scan_out(scan_out)
   );
 
-  // single slave on the bus; hready_low stands for another slave holding the bus
+  // hready_low stands for another slave holding the bus
   bit hready_low = 1'b0;
 
   assign hready = hreadyout && !hready_low;
@@ -1305,7 +1305,7 @@ module tb_mutare_dfe;
     for (int c = 0; c < channels; c++)
       if (c != 2)
         stream(c, FEED_RATE, DEFAULT_RATE, 800);
-    // channel 2 gets a sample every other cycle; its first 256 always fit
+    // channel 2 gets a sample every other cycle, and its first 256 always fit
     compare_limit[2] = 256;
     flood(2, 700);
     wait_symbols(0, 200, 4 * ROTATION);
@@ -1423,7 +1423,7 @@ module tb_mutare_dfe;
       fail($sformatf("forced DD: STATUS DD %b", status[11:8]));
     summary(mask);
 
-    // the automatic switch comes from the MSE; every channel of the case is DD from symbol 168 on at the earliest
+    // the automatic switch follows the MSE, and no channel of the case is DD before symbol 168
     $display("automatic CMA to DD");
     start_case("short", 4'hF);
     mask = case_mask();
@@ -1550,7 +1550,7 @@ module tb_mutare_dfe;
       ahb_idle();
       h_clocks(4);
       if (n == 1) begin
-        // the first access follows the release at once; the active configuration keeps channel 3 disabled
+        // the first access follows the release at once, and the active configuration keeps channel 3 disabled
         @(negedge hclk);
         hresetn = 1'b1;
         ahb_transfer(1'b0, ctrl_addr(3), 32'h0, 3'd2, 1'b0, data, 1'b1);
@@ -1566,7 +1566,7 @@ module tb_mutare_dfe;
           fail($sformatf("channel 3 gave %0d decisions after hresetn alone", received[3]));
         resend_config(4'h7);
       end else begin
-        // a write as the first access; it sends the whole set, so the rest follows inside the same turn
+        // a write as the first access sends the whole set, so the rest follows inside the same turn
         wait_turn_change();
         begun = eq_cycle;
         @(negedge hclk);
