@@ -15,7 +15,10 @@ The block is the single level ``mutare_dfe``, with the clocks ``eq_clk``
 (137.5 MHz) and ``hclk`` (50 MHz, asynchronous), the modes ``func`` and
 ``shift``, and six ``RM_IHPSG13_2P_256x32_c2_bm_bist`` SRAMs. The sizing
 parameter ``FF_TAPS`` (12, 16 or 20) sets the number of feedforward taps per
-channel. Figures below are for ``FF_TAPS = 16`` unless they name the parameter.
+channel, one feedforward lane per four taps (``NFF = FF_TAPS / 4``). The block
+is built with ``FF_TAPS = 12``, the value whose first synthesis comes nearest
+32,000 cells, and figures below are for that value unless they name the
+parameter.
 
 Algorithm
 ---------
@@ -163,8 +166,8 @@ with ``sgn`` taken of each part, so that for ``s = sgn(v)`` the term is
 result saturates to 18 bits. A scaled error, sample or decision of a negative
 symbol index is 0.
 
-The delays of 4 and 3 symbols are the pipeline's: ``eps_ff[n]`` exists about
-12 cycles after symbol ``n`` issues, and reaches the farthest lane in time for
+The delays of 4 and 3 symbols are the pipeline's: ``eps_ff[n]`` is queued
+14 cycles after symbol ``n`` reaches the first lane, and leaves the queue with
 the fourth issue after it. Symbol ``m`` saw ``b_k`` multiply ``q[m-k]``, so
 the update with ``eps_fb[m]`` takes the sign of that decision.
 
@@ -207,33 +210,46 @@ Rates and turns
 ---------------
 
 One symbol issues every 4 cycles, 34.375 Msym/s at 137.5 MHz. The turn
-controller serves the enabled channels in rotation. A turn starts with the
-incoming channel's first issue slot and ends after 128 issues or 512 cycles,
-whichever comes first, so every turn that is not cut short by memory test is
-512 cycles long. The swap that follows is 44 cycles. The next turn's first
-issue slot therefore starts 556 cycles after this turn's first, and with every
-buffer backlogged the block sustains 137.5 MHz x 128 / 556 = 31.65 Msym/s.
+controller serves the enabled channels in rotation. Turn cycles are counted
+from the cycle in which the turn's first sample sits in feedforward lane 0
+(turn cycle 0). A turn ends after 128 issues or when its next slot would start
+after turn cycle 508, whichever comes first, so every turn that is not cut
+short by memory test ends by turn cycle 512. The swap that follows is 44
+cycles. The next turn's cycle 0 is therefore at most 556 cycles after this
+turn's, and with every buffer backlogged the block sustains 137.5 MHz x 128 /
+556 = 31.65 Msym/s.
 
-Inside a turn, an issue slot that finds the channel's buffer empty, or an
-output FIFO that cannot take every decision in flight, sets hold. Hold freezes
-the whole pipeline in place and is released when both conditions clear. A
-rotation of four channels takes at most 2,224 cycles, in which a channel at
-6.952 Msym/s receives 112.4 samples, so no buffer holds more than 128 samples
-at any mix of rates up to 6.952 Msym/s.
+Inside a turn, an issue slot that finds the channel's buffer empty issues
+nothing. The pipeline keeps advancing, so the symbols already issued are
+decided without waiting for the next sample, and hold rises only once no read
+has been made for 16 cycles. A slot that finds the output FIFO unable to take
+every decision in flight plus one sets hold at once. Empty slots and held
+cycles count against the turn's 512 cycles, so a rotation of four channels
+takes at most 2,224 cycles. A channel at 6.952 Msym/s receives 112.4 samples
+in that time, so no buffer holds more than 128 samples at any mix of rates up
+to 6.952 Msym/s.
 
-The channel of the next turn is chosen in cycle 16 of the current turn, when
-the record chain starts to shift. It is the first enabled channel after the
-current one in the order 0, 1, 2, 3, 0, with the current channel considered
-last, and the current channel again when none is enabled. After reset or
-memory test the first turn goes to the lowest-numbered enabled channel. When
-the next channel is the current one, no swap takes place, the lane state
-stays in place and the next turn starts at once.
+The channel of the next turn is chosen in turn cycle 0, and its record is
+read during the turn (see Context swap). It is the first enabled channel
+after the current one in the order 0, 1, 2, 3, 0, with the current channel
+considered last, and the current channel again when none is enabled. After
+reset or memory test no turn runs until a channel is enabled, and the first
+turn then goes to the lowest-numbered enabled channel. When the next channel
+is the current one, no swap takes place, the lane state stays in place and the
+next turn starts at once.
 
 Every turn boundary takes the pending configuration into the active one, also
-when no swap takes place, and the incoming channel runs its turn with it.
-Because the next channel is chosen before the boundary, a change of a channel
-enable applies to the choice of the turn after next. The port view is in
-*MUTARE-DFE interface*, section Configuration transfer.
+when no swap takes place. With a swap the take is in gap cycle 10, and turn
+control loads the incoming channel's fields at the end of gap cycle 13.
+Without a swap the take is two cycles before the new turn's cycle 0, in the
+cycle of its first read, and the fields are loaded one cycle later. While no
+turn runs, the take repeats every 16 cycles. Every centre unit registers each
+symbol's configuration in the symbol's cycle I + 3, so a symbol of the old
+turn still in flight at a boundary without a swap keeps its own, and every
+symbol sees one whole set. Because the next channel is chosen before the
+boundary, a change of a channel enable applies to the choice of the turn after
+next. The port view is in *MUTARE-DFE interface*, section Configuration
+transfer.
 
 Symbol timing
 -------------
@@ -246,42 +262,70 @@ pipeline advances are counted. The next symbol of the same turn has
 =============  ==============================================================
 cycle          event
 =============  ==============================================================
-I - 2          turn control requests the channel's next sample (only with
-               the buffer not empty and room in the output FIFO)
-I - 1          the SRAM has sampled the read, its data is registered
-I              ``x[n]`` in lane 0, which processes tap 0
+I - 3          turn control decides the slot and allows the read only with
+               the buffer not empty and room in the output FIFO
+I - 2          the read (``rd_req & ~hold``) pops the head sample, which
+               waits in its SRAM's pin register, and the SRAM reads the next
+               sample
+I - 1          ``rd_data`` presents the popped sample, issue slot 0, the
+               error unit takes ``eps_ff[n-4]`` from its queue for lane 0
+I              ``x[n]`` and ``eps_ff[n-4]`` in lane 0, which processes tap 0
 I + j + s      FF lane j processes tap 4j + s with ``x[n]`` (s = 0 to 3)
+               and writes the updated coefficient at the end of the next
+               cycle
 I + 3          ``y[n] = P_0[n]`` in lane 0's output register, ``q[n-1]`` in
-               the decision register, the derotator registers its products
-               with C and S of ``phi[n]`` at the end of the cycle
-I + 3 + j + s  FB lane j processes tap 4j + 1 + s with ``q[n-1]``
-I + 4          FB lane 0 first multiply stage
+               the decision register, C and S of ``phi[n]`` from the table,
+               the symbol's configuration registered in every centre unit,
+               the derotator's products registered at the end of the cycle
+I + 3 + j + s  FB lane j processes tap 4j + 1 + s with ``q[n-1]`` and
+               ``eps_fb[n-3]``
 I + 5          ``yd[n]`` in the derotator output, ``g_1`` in FB lane 0,
-               ``fb_sum = sat18(Q_2[n-2] + g_1)``, ``z[n]`` registered at
-               the end of the cycle
+               ``fb_sum = sat18(Q_2[n-2] + g_1)``, ``z[n]`` registered and
+               ``phi[n+1]`` stepped at the end of the cycle
 I + 6          ``z[n]`` sliced, ``q[n]`` registered at the end of the cycle
-I + 8          decision pushed to the output FIFO, ``pd[n]`` registered
-I + 10         ``e[n]`` registered (CMA or DD)
-I + 11         ``eps_fb[n]`` and ``mse_n`` registered
-I + 12         ``eps_ff[n]`` registered
-I + 15         ``eps_fb[n]`` enters FB lane 0 with the decision of symbol
-               n + 3
-I + 16         ``eps_ff[n]`` enters FF lane 0 with the sample of symbol n + 4
+I + 8          decision pushed to the output FIFO, ``pd[n]`` written to the
+               phase loop's pending register at the end of the cycle
+I + 10         ``e[n]`` in its register (CMA or DD), ``eps_fb[n]`` queued at
+               the end of the cycle
+I + 11         ``mse_n`` in its register, mode and lock flag of symbol n + 1
+               registered at the end of the cycle
+I + 12         real part of ``eps_ff[n]`` rounded
+I + 13         imaginary part rounded, ``eps_ff[n]`` queued at the end of
+               the cycle
+I + 15         ``eps_fb[n]`` at FB lane 0 with the decision of symbol n + 3
+I + 16         ``eps_ff[n]`` at FF lane 0 with the sample of symbol n + 4
 =============  ==============================================================
 
 Every lane hop carries one register for the sample, the decision and the
 scaled error alike, so lane j sees all three j cycles after lane 0. The
-multiply-add of a lane has three stages: partial products and reduction,
-final add and rounding, and the saturating add into the neighbour's partial
-sum. The neighbour consumes that sum one symbol later, so the skew of one
-cycle per hop costs nothing.
+multiply-add of a lane has three stages: radix-4 partial products reduced to
+two rows, the carry-propagate add, and the saturating add into the partial sum
+with the rounding carry. The coefficient update has its own cycle after the
+tap's first stage. Each part of its term is ``+-(er + ei)`` or
+``+-(er - ei)``, and these two sums are formed once at the head of each lane
+chain. The last tap of a lane adds the neighbour's partial sum, which the lane
+captures at its slot 2 because the neighbour overwrites it two cycles before
+the last tap's third stage. The neighbour's sum is that of the previous
+symbol, so the skew of one cycle per hop costs nothing.
 
-The mode and lock flag of symbol n + 1 follow from ``mse_n`` before the error
-select of symbol n + 1 in cycle I + 14. The phase loop forms ``phi[n+1]`` from
-``pd[n-1]``, available in cycle I + 4, in time for the table lookup of symbol
-n + 1. The read data is registered at the SRAM pins with no logic in between,
-because the SRAM's access time leaves no room for more (see Sizes and
-margins).
+Each sample buffer keeps its oldest sample read ahead in the register at its
+SRAM's read pins. The read in I - 2 pops that sample while the SRAM reads the
+next one, so the popped sample is still in the pin register in I - 1. There
+``rd_data`` selects it by the channel of the read, and lane 0 registers it at
+the end of the cycle, at the same edge at which the next sample replaces it.
+The cycle after a read is therefore never held. A buffer that was empty reads
+its first sample into the pin register on its own, whatever the hold, and
+shows not empty two cycles after the sample is written. The read data is
+registered at the SRAM pins with no logic in between, because the SRAM's
+access time leaves no room for more (see Sizes and margins).
+
+The error unit shares two multipliers between the CMA error and the
+back-rotation over a symbol's four cycles, which is why the real part of
+``eps_ff[n]`` is rounded a cycle before the imaginary part. The mode and lock
+flag of symbol n + 1 follow from ``mse_n`` in the cycle in which it appears.
+The phase loop steps ``phi[n+1]`` from ``pd[n-1]``, which was written to its
+pending register at the end of I + 4, and symbol n + 1 looks the phase up two
+cycles after its own I.
 
 Fixed loops
 -----------
@@ -290,42 +334,68 @@ The decision loop runs from ``q[n]`` to ``q[n+1]`` and is closed within one
 issue interval of four cycles. Its four registers are the decision register
 (loaded at the end of I + 6), the two multiply stages of FB lane 0 (loaded at
 the end of I + 7 and I + 8) and the slicer input register ``z[n+1]`` (end of
-I + 9, which is I' + 5). The add of ``Q_2``, the subtraction from ``yd`` and the slicing are
-combinational. No register can be added, so FB lane 0 and the slicer are
-placed side by side at the centre of the band.
+I + 9, which is I' + 5). The add of ``Q_2``, the subtraction from ``yd`` and
+the slicing are combinational. No register can be added, so FB lane 0 and the
+slicer are placed side by side at the centre of the band.
 
-The error loop runs from ``e[n]`` to the last coefficient update that uses
-it and must close within 16 cycles. The last feedforward update with
-``eps_ff[n]`` is at tap ``FF_TAPS - 1`` in cycle I + 18 + NFF (NFF lanes), and
-the last feedback update with ``eps_fb[n]`` is at tap 24 in cycle I + 23.
+The error loop runs from ``e[n]`` to the last coefficient update that uses it
+and must close within 16 cycles. The last feedforward update with
+``eps_ff[n]`` is at tap ``FF_TAPS - 1`` in lane NFF - 1, written at the end of
+cycle I + 19 + NFF. The last feedback update with ``eps_fb[n]`` is at tap 24
+in FB lane 5, written at the end of I + 24. The table counts clock edges from
+the one that registers ``e[n]`` (the end of I + 9) to the one that writes the
+coefficient.
 
 =========  ========  ==================  ==================
 FF_TAPS    NFF       last FF update      last FB update
 =========  ========  ==================  ==================
-12         3         e + 11              e + 13
-16         4         e + 12              e + 13
-20         5         e + 13              e + 13
+12         3         13                  15
+16         4         14                  15
+20         5         15                  15
 =========  ========  ==================  ==================
 
-Counted from the cycle in which ``e[n]`` is registered, the loop closes in at
-most 13 cycles, 3 inside the limit at every value of the sizing parameter.
-The delays of 4 and 3 symbols in the algorithm follow from this schedule.
+The loop closes in 15 cycles at every value of the sizing parameter, one
+inside the limit, and the farthest feedback lane sets it. The count holds for
+issues back to back. When a slot stays empty, the update waits for the issue
+that applies it, as the algorithm defines, and the pending scaled errors stay
+in the error unit's queues and travel with the record across a swap. The
+delays of 4 and 3 symbols in the algorithm follow from this schedule.
 
 Hold
 ----
 
-Hold is one register in turn control. It is set while the current channel's
-buffer is empty at an issue slot, while the output FIFO cannot take every
-decision in flight plus one, during the swap gap and while memory test owns
-the SRAMs.
+Hold is one register in turn control. It is set in these cases:
 
-The buffered hold net reaches every lane clock gate and the last enable gate
-of every SRAM port in the same cycle. At each gate hold is one input and never
-the whole enable: every pipeline and state register advances on
-``advance = ~hold | swap_run`` and its own local enable, so the swap runs
-while hold is high. The sample write ports are never held, and the issue read
-of a sample buffer is ``rd_req & ~hold``. The sample, error and hold nets carry
-no timing exception.
+* an issue slot finds the current channel's buffer empty and no read has been
+  made for 16 cycles. The last symbol read has then pushed its decision and
+  queued its scaled errors, so hold freezes a pipeline that is empty of
+  symbols, and the last decisions of a stream are not delayed. Hold rises in
+  cycle I + 16 of the last symbol read.
+* an issue slot finds that the output FIFO cannot take every decision in
+  flight plus one. Hold rises in the next cycle.
+* a swap runs, from gap cycle 0 to 41. In gap cycles 42 and 43 it follows the
+  read decision of the incoming channel's first slot.
+* memory test owns the SRAMs, and turn control waits after reset or memory
+  test for a channel to be enabled.
+
+The slot that finds a sample and room again clears hold, and its read follows
+in the next cycle. Every pipeline and state register advances on
+``advance = ~hold | swap_run`` and its own local enable. ``swap_run`` is a
+register in turn control, high from gap cycle 0 to 41, so the swap runs while
+hold is high.
+
+The buffered hold net reaches every clock gate of the lanes and of the centre
+units through ``advance``, and the issue read of the sample buffers, which is
+``rd_req & ~hold``. Sample writes never take hold, nor does the read-ahead of
+a buffer that receives its first sample. Hold does not enter the context
+SRAM enables or the staging clock gates. This departs from the architecture,
+which put hold into the last enable gate of every SRAM port. The record chain
+runs on turn cycles and never touches the active state, and the staging
+exchanges with the active state only while ``swap_run`` is high, when the
+lanes advance whatever the hold. Hold therefore has nothing to protect there,
+and the chain keeps a fixed schedule in turn cycles. Memory test stops the
+chain by its own signal. The sample, error and hold nets carry no timing
+exception.
 
 The net is a buffer tree from the centre, and its farthest sinks are the lane
 clock gates at both ends of the band, about 1,550 um away. It has the whole
@@ -340,52 +410,105 @@ Context swap
 The lane and loop state of the running channel sits in registers (the active
 state). Beside every active register stands a staging register. The staging
 registers form a shift register of 64-bit words, the record chain, whose head
-is fed by the context SRAMs' read ports and whose tail feeds their write ports.
+is fed by the read port (port B) of the two context SRAMs and whose tail feeds
+their write port (port A). The first context SRAM holds bits 31 to 0 of each
+word and the second bits 63 to 32, and channel c keeps its record at
+addresses 64c to 64c + W - 1 (W words).
 
-During a turn the chain shifts once per cycle for one record length. Each
-shift writes the outgoing record (of the channel that ran before) word by word
-into the SRAMs and loads the incoming record (of the channel that runs next)
-word by word from them. The record of a channel that has not run since reset
-or memory test is loaded as the reset record. When the incoming channel is the
-one whose record is being written (two channels enabled), the chain feeds its
-tail back to its head, the words are still written, and nothing is read, so
-the two ports of a context SRAM never address the same word.
-
-The swap gap lets the outgoing channel's issued symbols finish (their
-decisions, errors and updates), then exchanges active and staging state in one
-cycle per lane, carried down the lanes with the same register per hop as the
-sample. The pending scaled errors, the pending phase-detector value and the
-last decision are part of the record, so that the incoming channel resumes
-exactly where its last turn stopped.
+During a turn the chain writes the record of the channel that ran before and
+loads the record of the channel that runs next, one word per cycle. In the
+swap gap every unit exchanges its active state with its staging state in one
+cycle, carried down the lanes with the same register per hop as the sample.
+The pending scaled errors, the pending phase-detector value and the last
+decision are part of the record, so that the incoming channel resumes exactly
+where its last turn stopped.
 
 Swap gap
 ~~~~~~~~
 
 The last issue slot of a turn occupies the four cycles from its I, and gap
-cycle 0 is the cycle after it. Hold and the swap enable are both high for the
-whole gap, so the outgoing channel's symbols drain while nothing new issues.
-The frame of the gap is fixed:
+cycle 0 is the cycle after it. Hold and ``swap_run`` are both high from gap
+cycle 0 to 41, so the outgoing channel's symbols drain while nothing new
+issues. The gap runs as follows:
 
 =========  ==================================================================
 gap cycle  event
 =========  ==================================================================
-4          last decision of the outgoing turn pushed
-6          its last error ``e`` registered
+-3         the read decision after the last slot finds the turn over, and no
+           further read is made
+-1         ``y`` of the last symbol in lane 0, hold and ``swap_run`` rise at
+           the end of the cycle
+0 to 3     FF lane j writes its last coefficient in gap cycle j and its last
+           partial sum in j + 1
+3 to 9     FB lane j writes its last coefficient in gap cycle j + 3 and its
+           last partial sum in j + 4
+4          last decision pushed
+6          last ``e`` in its register, last ``eps_fb`` queued at the end of
+           the cycle
+7          last ``mse`` in its register
+9          last ``eps_ff`` queued at the end of the cycle
 10         pending configuration taken (``cfg_take``)
 12         exchange strobe leaves turn control (``xchg``)
-13         centre units exchange (error unit, phase loop, MSE, slicer)
-13 + j     feedforward lane j and feedback lane j exchange
-44         first sample of the incoming channel in feedforward lane 0
+13         centre units, FF lane 0, FB lane 0 and both sign histories
+           exchange, and ``cur_chan`` and the incoming channel's
+           configuration load at the end of the cycle
+13 + j     FF lane j and FB lane j exchange (FB lane 5 in gap cycle 18)
+41         read decision for the incoming channel's first slot, ``swap_run``
+           falls at the end of the cycle
+42         first read of the incoming channel (its I - 2)
+43         its issue slot 0 (I - 1), first read of the error queue
+44         its first sample in FF lane 0 (I), turn cycle 0
 =========  ==================================================================
 
 Nothing of the outgoing channel may be in flight in a unit at its exchange
 cycle, and nothing of the incoming channel may start in it before then. The
-farthest lane (feedback lane 5) exchanges in gap cycle 18, 22 cycles after
-the outgoing channel's last issue.
+margins are:
 
-[The gap schedule item by item (last issue, last error, last update,
-exchange, refill) is entered here from the array design, with the record
-layout word by word.]
+=========================================================  ======
+margin                                                     cycles
+=========================================================  ======
+FB lane 5, last partial sum to exchange                    9
+FF lane NFF - 1, last partial sum to exchange              12
+centre, last queue write to exchange                       4
+exchange to the incoming channel's first use, every lane   31
+exchange to the incoming channel's first use, centre       30
+=========================================================  ======
+
+The farthest lane (FB lane 5) exchanges 22 cycles after the outgoing channel's
+last issue, and none of these margins depends on the sizing parameter.
+
+Record chain
+~~~~~~~~~~~~
+
+The chain runs in the turn at fixed turn cycles, whatever the hold:
+
+==================  ==========================================================
+turn cycle          event
+==================  ==========================================================
+0                   next channel chosen
+1                   chain control latched (channel to write, channel to read,
+                    recirculation, reset record)
+13                  chain start
+14 to 13 + W        port B reads word k of the next record in turn cycle
+                    14 + k
+16 to 15 + W        the chain shifts once per cycle, word k of the outgoing
+                    record leaves the tail for port A and word k of the next
+                    record enters the head
+==================  ==========================================================
+
+At 46 words the chain is done in turn cycle 61, and at 55 words in turn cycle
+70, far inside the 512-cycle turn. It never shifts in the gap.
+
+When the next channel is the one whose record the chain is writing (two
+channels enabled, so the channel that left at the last swap returns next), the
+chain feeds its tail back to its head. The words are still written and port B
+reads nothing, so the staging holds the same record again at the next
+exchange and the two ports of a context SRAM never address the same word. The
+chain also recirculates when no swap follows, and then only writes back a
+record still pending. A channel that has not run since reset or memory test
+takes the reset record at the head instead of a read, and the first channel
+after reset or memory test receives it through the chain before its first
+gap.
 
 Record size and staging
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -399,36 +522,82 @@ FF coefficients             36 FF_TAPS           432    576    720
 FB coefficients             36 x 24              864    864    864
 FF partial sums             36 (FF_TAPS - 1)     396    540    684
 FB partial sums             36 x 23              828    828    828
-sign history                2 (FF_TAPS + 23)     70     78     86
+sign history                2 (FF_TAPS + 29)     82     90     98
 scaled error queues         28 x 7               196    196    196
 phase loop                  72                   72     72     72
 MSE and mode                21                   21     21     21
 last decision               10                   10     10     10
-total                       74 FF_TAPS + 2,001   2,889  3,185  3,481
-64-bit words                                     46     50     55
+total                       74 FF_TAPS + 2,013   2,901  3,197  3,493
+64-bit words W                                   46     50     55
+staging flops               64 W                 2,944  3,200  3,520
 ==========================  ===================  =====  =====  =====
 
-The lane items follow the lane design and are exact once the record layout
-above is entered. The centre items are fixed.
+``P_0`` and ``Q_1`` are rebuilt by every issue, so they are not stored. The
+sign history keeps the signs of ``x[n-1]`` to ``x[n-FF_TAPS-3]`` and of
+``q[n-2]`` to ``q[n-27]``, which the pending updates still need.
+
+At ``FF_TAPS = 12`` the record is laid out as below. Word w holds record bits
+64w to 64w + 63, word 0 is the chain's tail and word W - 1 its head, and n is
+the number of symbols the channel has issued. Each lane's partial sums are
+followed by the sign bits of its taps. The table was produced by
+``python3 tests/unit/array/array_ref.py --layout --taps 12``, which prints
+the layout for any value of the sizing parameter.
+
+========  ==============  =============================================
+words     record bits     item
+========  ==============  =============================================
+0 to 1    0 to 111        ``eps_ff`` queue, 4 x ``{im, re}``, oldest lowest
+1 to 3    112 to 195      ``eps_fb`` queue, 3 x ``{im, re}``, oldest lowest
+3 to 4    196 to 267      phase loop ``{pd_pending, f, phi}``
+4         268 to 288      ``{mode_dd, mse}``
+4         289 to 298      decision ``q[n-1]`` ``{im, re}``
+4         299 to 304      signs of ``x[n-1]``, ``x[n-2]``, ``x[n-3]``
+4 to 7    305 to 448      ``c_0`` to ``c_3``
+7 to 9    449 to 592      ``c_4`` to ``c_7``
+9 to 11   593 to 736      ``c_8`` to ``c_11``
+11 to 13  737 to 880      ``P_8`` to ``P_11``
+13        881 to 888      signs of ``x[n-12]`` to ``x[n-15]``
+13 to 16  889 to 1,032    ``P_4`` to ``P_7``
+16        1,033 to 1,040  signs of ``x[n-8]`` to ``x[n-11]``
+16 to 17  1,041 to 1,148  ``P_1`` to ``P_3``
+17 to 18  1,149 to 1,156  signs of ``x[n-4]`` to ``x[n-7]``
+18        1,157 to 1,160  signs of ``q[n-2]``, ``q[n-3]``
+18 to 20  1,161 to 1,304  ``b_1`` to ``b_4``
+20 to 22  1,305 to 1,448  ``b_5`` to ``b_8``
+22 to 24  1,449 to 1,592  ``b_9`` to ``b_12``
+24 to 27  1,593 to 1,736  ``b_13`` to ``b_16``
+27 to 29  1,737 to 1,880  ``b_17`` to ``b_20``
+29 to 31  1,881 to 2,024  ``b_21`` to ``b_24``
+31 to 33  2,025 to 2,168  ``Q_21`` to ``Q_24``
+33 to 34  2,169 to 2,176  signs of ``q[n-24]`` to ``q[n-27]``
+34 to 36  2,177 to 2,320  ``Q_17`` to ``Q_20``
+36        2,321 to 2,328  signs of ``q[n-20]`` to ``q[n-23]``
+36 to 38  2,329 to 2,472  ``Q_13`` to ``Q_16``
+38        2,473 to 2,480  signs of ``q[n-16]`` to ``q[n-19]``
+38 to 41  2,481 to 2,624  ``Q_9`` to ``Q_12``
+41        2,625 to 2,632  signs of ``q[n-12]`` to ``q[n-15]``
+41 to 43  2,633 to 2,776  ``Q_5`` to ``Q_8``
+43        2,777 to 2,784  signs of ``q[n-8]`` to ``q[n-11]``
+43 to 45  2,785 to 2,892  ``Q_2`` to ``Q_4``
+45        2,893 to 2,900  signs of ``q[n-4]`` to ``q[n-7]``
+========  ==============  =============================================
+
+The reset record sets only record bit 537, which is bit 16 of the real part
+of the centre tap ``c_6``, and the 20 MSE bits 268 to 287.
 
 The two context SRAMs side by side pass one 64-bit word per cycle each way,
 so a record needs at least 46 cycles to leave and as many to arrive. That is
-more than the 44-cycle gap, and much less is usable in the gap: the outgoing
-state of the farthest lane is final only 22 cycles after the last issue, and
-the incoming state is needed from the exchange on. A swap through the ports
-inside the gap is therefore impossible at every value of the sizing
-parameter, and the staging holds a whole record.
-
-The record moves in three steps. The incoming record is read into the
-staging during the turn before its own, in turn cycles 16 to 16 + W - 1
-(W words). In the gap every unit exchanges its active state with its staging
-state in one cycle. The outgoing record, now in the staging, is written back
-during the next turn while the following channel's record is read in, in the
-same W cycles. So the staging is one register beside every state register
-(W words), the exchange path is as wide as the record and local to each unit,
-and the port path is 64 bits each way for W cycles per turn. At 55 words the
-chain ends in turn cycle 70, far inside the 512-cycle turn, and the gap length
-does not depend on the sizing parameter.
+more than the 44-cycle gap, and much less of the gap is usable, because the
+outgoing state of the farthest lane is final only in gap cycle 9 and the
+incoming state is needed from the exchange on. A swap through the ports inside the gap
+is therefore impossible at every value of the sizing parameter, and the
+staging holds a whole record. The record moves in three steps. It is read
+into the staging during the turn before its own, exchanged with the active
+state in the gap, and written back from the staging during the next turn
+while the following channel's record is read in. The exchange path is as
+wide as the record and local to each unit, the port path is 64 bits each way
+for W cycles per turn, and the gap length does not depend on the sizing
+parameter.
 
 Clocks and resets
 -----------------
@@ -440,15 +609,23 @@ tester's 25 MHz clock, and the ``hclk`` flops lead one of the six chains and
 join the ``eq_clk`` flops through a lockup latch. Both clocks enter at the
 east end. ``eq_clk`` is distributed over the whole band, and ``hclk`` crosses
 the block to the AHB slave at the west end, where its insertion delay counts
-against the AHB port budgets. Every register group of the equalizer sits
-behind a ``clock_gate`` whose enable includes the advance term, and
-``test_mode`` holds every gate open.
+against the AHB port budgets. Every pipeline and state register group of the
+equalizer sits behind a ``clock_gate`` whose enable includes the advance
+term, and the staging registers sit behind gates of their own. ``test_mode``
+holds every gate open and forces MEN and BIST_EN of all six SRAMs low, so
+the SRAMs stay idle while the chains shift.
 
-Configuration crosses from ``hclk`` to ``eq_clk`` by a handshake that sends
-the whole register set, held stable until captured, into a pending
-configuration that turn control takes at the next turn boundary. Status
-crosses back by a second handshake that repeats without pause. Every
-synchronizer is a ``sync_2ff``.
+Configuration crosses from ``hclk`` to ``eq_clk`` by a four-phase request and
+acknowledge. A write to any configuration register or to ``STATUS`` marks the
+register set as changed. Once the previous handshake has completed, the
+``hclk`` side copies the whole register set and the overflow bits to clear
+into a holding register, which has no reset, and raises the request. The
+``eq_clk`` side stores the copy as the pending configuration, clears the
+named overflow bits in one pulse and acknowledges. A take moves the pending
+set into the active one only when a set has arrived since the last take.
+Status crosses back by a second four-phase handshake that repeats without
+pause, each time with a snapshot of every channel's MSE, lock and DD mode and
+the overflow bits. Every synchronizer is a ``sync_2ff``.
 
 Both resets are asserted asynchronously and released synchronously to their
 own clock by the chip's reset controller, so the block times the release as
@@ -458,15 +635,20 @@ first turn after a reset loads its record from the reset record through the
 staging before its first issue.
 
 Each domain's reset state crosses to the other through a ``sync_2ff`` and
-clears both sides of every handshake, so a reset of one domain leaves no
-handshake half done. After ``eq_rst_n`` alone every buffer, the output FIFO
-and the pipeline are empty, every channel restarts from the reset record, and
-the whole configuration is sent again and taken at the first turn boundary
-after it arrives. After ``hresetn`` alone the register file holds its reset
-values, nothing is sent, and the equalizer runs on with its active
-configuration until the next write sends the whole set. An access that needs
-logic in reset gets ERROR. The port view, with every bound, is in *MUTARE-DFE
-interface*, section Resets.
+clears that domain's half of both handshakes while the other is in reset, so
+a reset of one domain leaves no handshake half done. The ``hclk`` side sees
+the equalizer domain's release through a third flop, which sets the three
+``hclk`` edges in which status accesses are still refused. The ``eq_clk``
+side keeps a flag that ``eq_rst_n`` sets and the first captured set clears,
+and the ``hclk`` side sends the whole register set while the flag is up. So
+after ``eq_rst_n`` alone every buffer, the output FIFO and the pipeline are
+empty, every channel restarts from the reset record, and the whole
+configuration is sent again and taken at the first turn boundary after it
+arrives. A reset of ``hclk`` alone leaves the flag clear, so the register file
+holds its reset values, nothing is sent, and the equalizer runs on with its
+active configuration until the next write sends the whole set. An access that
+needs logic in reset gets ERROR. The port view, with every bound, is in
+*MUTARE-DFE interface*, section Resets.
 
 Memory test
 -----------
@@ -475,9 +657,11 @@ The chip's memory-test controller owns all six SRAMs while ``bist_en`` is
 high. The SRAM allows no access in the cycle before or after its BIST_EN
 changes, and its timing model has no arc on BIST_EN, so static timing cannot
 find a violation and ``bist_port`` sequences the hand-over instead. At entry
-hold rises, sample writes stop and every functional MEN goes low, and BIST_EN
-follows a cycle later. At exit BIST_EN falls first and every MEN stays low for
-one more cycle.
+sample writes stop first, a cycle ahead of the rest, so that a sample that
+arrives in the first cycle of the test is dropped without setting overflow.
+Issue and every functional MEN stop next, hold follows, and BIST_EN rises a
+cycle after the MENs fall. At exit BIST_EN falls first and every MEN stays low
+for one more cycle.
 
 While the test owns the SRAMs, samples are dropped without setting overflow,
 symbols in flight and a swap under way are discarded, and decisions already
@@ -485,8 +669,11 @@ in the output FIFO still leave. The SRAMs then hold test data, and a zero
 pattern taken as channel state would leave every coefficient at zero, with a
 CMA error of 0 and no tap ever moving. Exit therefore empties every buffer
 with a one-cycle flush and restarts every channel from the reset record
-(``bist_restart``, then ``restart``). The cycle-by-cycle view at the ports is
-in *MUTARE-DFE interface*, section Memory test.
+(``bist_restart``, then ``restart``). The context SRAMs' read data drives the
+chain's pin register and the memory-test pin register, which sits in
+``bist_port``, so ``bist_port`` is placed beside the context SRAMs. The
+cycle-by-cycle view at the ports is in *MUTARE-DFE interface*, section Memory
+test.
 
 Floorplan
 ---------
@@ -504,16 +691,16 @@ north row                   the four sample SRAMs, unflipped with pins facing
                             south, channel 0 at the west, sample pins in the
                             middle gap
 west end                    ``ahb_regs``, ``config_sync``, AHB pins
-west half of the band       feedforward lanes, lane NFF-1 at the west end and
+west half of the band       FF lanes, lane NFF - 1 (lane 2) at the west end and
                             lane 0 at the centre
 centre                      derotator, phase loop, slicer, error unit, MSE,
                             turn control with the hold register, output FIFO
-east half of the band       feedback lanes, lane 0 at the centre and lane 5 at
-                            the east end
+east half of the band       FB lanes, lane 0 at the centre and lane 5 at the
+                            east end
 south row                   the two context SRAMs side by side below the centre,
-                            flipped so their pins face north, decision pins
-                            beside them, memory-test pins on the rest of the
-                            south edge
+                            flipped so their pins face north, ``bist_port``
+                            beside them, decision pins beside them, memory-test
+                            pins on the rest of the south edge
 east end                    clock and scan entry
 ==========================  =====================================================
 
@@ -538,12 +725,17 @@ throughput margin               31.65 / 27.81                               13.8
 one more gap cycle              137.5 MHz x 128 / 557                       31.598 Msym/s
 rotation                        4 x 556 cycles                              2,224 cycles, 16.2 us
 buffer occupancy at full rate   16.2 us x 6.952 Msym/s                      112.4 of 256
-record, FF_TAPS 12, 16, 20      see Record size and staging                 2,889, 3,185,
-                                                                            3,481 bits
-record words                    bits / 64, rounded up                       46, 50, 55
-chain shift per turn            W of 512 cycles                             46 to 55 cycles
+record, FF_TAPS 12, 16, 20      74 FF_TAPS + 2,013                          2,901, 3,197,
+                                                                            3,493 bits
+record words W                  bits / 64, rounded up                       46, 50, 55
+staging                         64 W flops                                  2,944, 3,200,
+                                                                            3,520 flops
+record chain per turn           turn cycles 14 to 15 + W                    ends in cycle 61
+                                                                            of 512
 decision loop                   q, two FB stages, z                         4 of 4 registers
-error loop                      ``e[n]`` to the last update                 13 of 16 cycles
+error loop                      ``e[n]`` to the last update (FB lane 5)     15 of 16 cycles
+gap margin, outgoing            FB lane 5 to its exchange                   9 cycles
+gap margin, centre              last queue write to the exchange            4 cycles
 SRAM read path                  7.27 - 0.22 - 5.5 - 0.28 (5% OCV)           1.27 ns
 north row width                 4 x 702.83 + 3 x 40 um                      2,931 um
 ==============================  ==========================================  ==================
