@@ -34,7 +34,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=capacity", "+test=r2_slow", "+test=r2_silent", "+test=r4", "+test=r5_eq", "+test=r5_ahb", "+test=r6", "+test=backpressure", "+test=overflow", "+test=modulations", "+test=mode"]
   },
   "spec": "doc/spec.rst",
   "model": "model/mutare_model.py",
