@@ -183,7 +183,7 @@ specification.
      - in
      - 1
      -
-     - every clock gate open, every SRAM idle
+     - every clock gate open, MEN and BIST_EN of every SRAM low
    * - ``scan_in``, ``scan_out``
      - in, out
      - 6 each
@@ -196,7 +196,11 @@ Samples
 A sample with ``smp_valid`` high is written to the buffer of channel
 ``smp_chan``. There is no backpressure. Each channel's buffer holds 256
 samples. The port registers the sample, so a sample presented in cycle t is
-written in cycle t+1 and can be issued from cycle t+3 at the earliest.
+written at the end of cycle t+1. Each buffer keeps its oldest sample read
+ahead in the register at its SRAM's read pins, and an issue pops that sample
+while the SRAM reads the next one. A buffer that was empty reads a new sample
+ahead on its own, so the buffer shows not empty from cycle t+3 and the sample
+can be issued from cycle t+4 at the earliest.
 
 A sample is dropped in these cases:
 
@@ -224,7 +228,9 @@ slicer, and ``dec_lock`` is the lock flag of that symbol.
 The output FIFO holds 8 decisions. A symbol is issued only while the FIFO can
 take the decisions of every symbol in flight and its own, so ``dec_ready`` may
 stay low for any time and no decision is dropped. While the FIFO cannot take
-another symbol, the equalizer holds and samples collect in the buffers.
+another symbol, the equalizer holds and samples collect in the buffers. When
+a channel's buffer runs empty, the symbols already issued still give their
+decisions without waiting for the next sample.
 
 Registers
 ---------
@@ -396,23 +402,28 @@ Configuration transfer
 ----------------------
 
 The register file sits on ``hclk``. A write updates it at once, and the whole
-register set is then sent to the equalizer domain by one handshake, with the
-sent copy held stable until the equalizer side has captured it. The equalizer
-side keeps the captured set as its pending configuration. A write made while
-a handshake is in flight is sent by the following handshake, together with
-every other write made in the meantime. A write reaches the pending
-configuration within 16 ``hclk`` cycles of its data phase, whether or not a
-handshake was in flight.
+register set is then sent to the equalizer domain by one four-phase
+handshake of request and acknowledge. Every OKAY write to a configuration register or to
+``STATUS`` marks the set as changed. Once the previous handshake has
+completed, the ``hclk`` side copies the whole register set into a holding
+register, held stable until the equalizer side has captured it, and raises
+the request. The equalizer side keeps the captured set as its pending
+configuration and acknowledges. A write made while a handshake is in flight is
+sent by the following handshake, together with every other write made in the
+meantime. A write reaches the pending configuration within 16 ``hclk`` cycles
+of its data phase, whether or not a handshake was in flight.
 
 The equalizer serves one channel at a time in turns, with a swap between two
 turns (see *MUTARE-DFE specification*, section Rates and turns). At every turn boundary it
-takes the pending configuration as a whole into its active configuration, and
-each channel uses the new set from the first of its own turns that starts
+takes the pending configuration as a whole into its active configuration,
+and each channel uses the new set from the first of its own turns that starts
 after the take. The boundary is also a take when no swap takes place (one
-channel enabled, or none). Turns follow each other at most 556 cycles apart
-whatever the traffic, because a turn whose buffer is empty lasts its full 512
-cycles, so a written value is taken within 16 ``hclk`` cycles plus 556
-``eq_clk`` cycles.
+channel enabled, or none). A take with no set captured since the last take
+leaves the active configuration unchanged. Turns follow each other at most
+556 cycles apart whatever the traffic, because a turn whose buffer is empty
+lasts its full 512 cycles, and while no turn runs the take repeats every 16
+``eq_clk`` cycles. A written value is therefore taken within 16 ``hclk``
+cycles plus 556 ``eq_clk`` cycles.
 
 The channel of the turn after a boundary has already been chosen when the
 take happens, because its record is read ahead during the turn before. A
@@ -423,14 +434,15 @@ Enables take effect on the sample port at the take itself.
 The next channel is the first enabled channel after the current one in the
 order 0, 1, 2, 3, 0, with the current channel considered last. When no channel
 is enabled, the current channel is chosen again. After ``eq_rst_n`` or memory
-test, the first turn goes to the lowest-numbered enabled channel, or to
-channel 0 when none is enabled.
+test, no turn runs until a channel is enabled, and the first turn then goes
+to the lowest-numbered enabled channel.
 
 A write of 1 to an overflow bit of ``STATUS`` is carried by the same
-handshake. The equalizer clears the bit when the handshake arrives, not at a
-turn boundary. Clear requests made while a handshake is in flight collect and
-go with the next one. A write to ``STATUS`` also resends the configuration,
-which changes nothing.
+handshake, in the holding register beside the configuration. The equalizer
+clears the bit when the handshake arrives, not at a turn boundary. Clear
+requests made while a handshake is in flight collect and go with the next
+one. A write to ``STATUS`` also resends the configuration, which changes
+nothing.
 
 Status transfer
 ---------------
@@ -444,9 +456,12 @@ over AHB was current in the equalizer domain at some time within the 32
 mode change only during its own turns, so they can be older than that
 relative to the channel's input, but never relative to its last symbol.
 
-After a write of 1 clears an overflow bit, the bit reads 0 at the latest 48
-``hclk`` cycles after the write's data phase, unless a new overflow sets it
-again.
+After a write of 1 clears an overflow bit, the bit reads 0 from the next
+address phase on. Snapshots that may have been taken before the clear reached
+the equalizer are ignored for that bit, so it reads 1 again only after a new
+overflow. An overflow in the same ``eq_clk`` cycle as the arriving clear keeps
+the bit set in the equalizer domain, and it reads 1 again from a later
+snapshot.
 
 Resets
 ------
@@ -538,9 +553,10 @@ first with it low again.
    * - e
      - samples presented from here on are dropped without setting overflow
    * - e+2
-     - hold is set, no new symbol issues and every functional MEN is low
+     - no new symbol issues and every functional MEN is low
    * - e+3
-     - BIST_EN is high at the SRAMs, the test's MEN still low
+     - hold is set and the pipeline stops, BIST_EN is high at the SRAMs, the
+       test's MEN still low
    * - e+4
      - the test's requests presented from cycle e+3 on reach the SRAMs
    * - x
@@ -555,8 +571,9 @@ first with it low again.
    * - x+3
      - functional accesses resume
 
-Symbols in flight at entry are discarded and give no decision, and a swap
-under way is abandoned. Decisions already in the output FIFO still leave.
+Decisions that enter the output FIFO up to cycle e+3 still leave. The other
+symbols in flight at entry are discarded and give no decision, and a swap
+under way is abandoned.
 After exit the first turn goes to the lowest-numbered enabled channel, and
 every channel starts from the reset record, so every channel acquires again
 (CMA, then DD) and shows the reset status values until its first symbol.
@@ -574,11 +591,11 @@ Where requests meet
    * - requests
      - outcome
    * - sample write and issue read of one buffer
-     - A sample written in cycle t can be issued from cycle t+2 at the
-       earliest. A write and a read in one cycle change the count by 0, a
-       write alone by +1, a read alone by -1. The read is made only when the
-       count is at least 1 and the write only when it is below 256, so the two
-       ports never address the same word in one cycle.
+     - A sample written at the end of cycle t can be issued from cycle t+3 at
+       the earliest. A write and an issue in one cycle change the count by 0,
+       a write alone by +1, an issue alone by -1. The SRAM reads ahead only
+       samples written in an earlier cycle and writes only below 256, so its
+       two ports never address the same word in one cycle.
    * - sample drop and overflow clear in one cycle
      - the overflow bit stays set
    * - swap read-ahead and write-behind
