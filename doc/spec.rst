@@ -375,8 +375,9 @@ Hold is one register in turn control. It is set in these cases:
   flight plus one. Hold rises in the next cycle.
 * a swap runs, from gap cycle 0 to 41. In gap cycles 42 and 43 it follows the
   read decision of the incoming channel's first slot.
-* memory test owns the SRAMs, and turn control waits after reset or memory
-  test for a channel to be enabled.
+* memory test owns the SRAMs, and after reset or memory test until the first
+  swap gap, while turn control waits for an enabled channel and passes its
+  reset record through the chain.
 
 The slot that finds a sample and room again clears hold, and its read follows
 in the next cycle. Every pipeline and state register advances on
