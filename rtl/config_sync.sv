@@ -82,10 +82,21 @@ module config_sync (
 
   assign eq_in_reset = ~eq_alive;
 
+  // hresetn enters the equalizer side only as data, so that its release is not timed against eq_clk
+  logic h_running;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      h_running <= 1'b0;
+    end else begin
+      h_running <= 1'b1;
+    end
+  end
+
   sync_2ff u_h_state_sync (
     .clk(eq_clk),
-    .rst_n(hresetn),
-    .d(1'b1),
+    .rst_n(eq_rst_n),
+    .d(h_running),
     .q(h_alive)
   );
 
