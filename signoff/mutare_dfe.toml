@@ -22,3 +22,35 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and the chains are stitched after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.cfg_req", "u_config_sync.cfg_ack", "u_config_sync.need_cfg", "u_config_sync.status_req", "u_config_sync.status_ack"]
+reason = "request and acknowledge levels of the configuration and status handshakes, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.sent_cfg", "u_config_sync.sent_clear"]
+to = ["u_config_sync.pending_cfg", "u_config_sync.overflow_clear"]
+reason = "the configuration is held on the hclk side from the request until its acknowledge and taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.snapshot"]
+to = ["u_config_sync.status_mse_h", "u_config_sync.status_lock_h", "u_config_sync.status_dd_h", "u_config_sync.status_overflow_h"]
+reason = "the status snapshot is held on the eq_clk side from the request until its acknowledge and taken on the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_config_sync.u_h_state_sync.stage1", "u_config_sync.u_h_state_sync.stage2"]
+modes = ["func"]
+reason = "the AHB reset clears the eq_clk copy of its domain's reset state, which is released through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["eq_rst_n"]
+to = ["u_config_sync.u_eq_state_sync.stage1", "u_config_sync.u_eq_state_sync.stage2", "u_config_sync.eq_alive"]
+stages = 3
+modes = ["func"]
+reason = "the equalizer reset clears the hclk copy of its domain's reset state, which is released through three flops"
