@@ -25,8 +25,8 @@ reason = "flops become scan flops after the floorplan and the chains are stitche
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_sync.cfg_req", "u_config_sync.cfg_ack", "u_config_sync.need_cfg", "u_config_sync.status_req", "u_config_sync.status_ack"]
-reason = "request and acknowledge levels of the configuration and status handshakes, each through a two-flop synchronizer"
+from = ["u_config_sync.cfg_req", "u_config_sync.cfg_ack", "u_config_sync.need_cfg", "u_config_sync.status_req", "u_config_sync.status_ack", "u_config_sync.h_running"]
+reason = "request and acknowledge levels of the configuration and status handshakes, and the AHB domain's running state, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -39,13 +39,6 @@ scheme = "qualified"
 from = ["u_config_sync.snapshot"]
 to = ["u_config_sync.status_mse_h", "u_config_sync.status_lock_h", "u_config_sync.status_dd_h", "u_config_sync.status_overflow_h"]
 reason = "the status snapshot is held on the eq_clk side from the request until its acknowledge and taken on the synchronized request"
-
-[[crossing]]
-scheme = "reset"
-from = ["hresetn"]
-to = ["u_config_sync.u_h_state_sync.stage1", "u_config_sync.u_h_state_sync.stage2"]
-modes = ["func"]
-reason = "the AHB reset clears the eq_clk copy of its domain's reset state, which is released through two flops"
 
 [[crossing]]
 scheme = "reset"
