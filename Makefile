@@ -23,7 +23,8 @@ test: model-test bench
 model-test:
 	$(PYTHON) -m pytest -q model tests
 
-BENCH_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_stdcell.v sg13g2_udp.v) $(SRAM_DIR)/verilog/$(SRAM).v
+BENCH_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_stdcell.v sg13g2_udp.v) $(SRAM_DIR)/verilog/$(SRAM).v \
+    $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 bench:
 	$(PYTHON) scripts/run_bench.py --design design.json --simulator "$(SIMULATE)" --library $(BENCH_MODELS) \
 	    --log-dir $(PROJECT_DIR)/build/bench
