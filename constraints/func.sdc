@@ -8,14 +8,14 @@ create_clock -name hclk -period 20.0 [get_ports hclk]
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# the two clocks are asynchronous: every crossing is bounded to one eq_clk period
-# and passes through a synchronizer or a qualified handshake, so its hold check is void
+# the clocks are asynchronous and every crossing passes a synchronizer or a qualified
+# handshake, so it is bounded to one eq_clk period and has no hold check
 set_max_delay 7.27 -ignore_clock_latency -from [get_clocks eq_clk] -to [get_clocks hclk]
 set_max_delay 7.27 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks eq_clk]
 set_false_path -hold -from [get_clocks eq_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks eq_clk]
 
-# functional mode: scan shift off and clock gates under their enables
+# scan shift off and clock gates under their enables
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 

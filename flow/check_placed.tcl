@@ -47,7 +47,8 @@ foreach inst [$block getInsts] {
     lappend macros $inst
 }
 
-# every supply pin on its net, and each grid in one piece; cells reach the rails only once legalized
+# supply pins on their nets and each grid in one piece
+# cells reach the rails only once they are legalized, so the grid is checked alone
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {

@@ -10,12 +10,13 @@ export PLATFORM = ihp-sg13g2
 export OPENROAD_EXE = $(PLACE_ROUTE_EXE)
 export NUM_CORES = $(THREADS)
 
-# synthesis: scan flops come in after the floorplan, clock gates only from their wrapper
+# synthesis
+# scan flops come in after the floorplan, and clock gates only from their wrapper
 SYNTH_DONT_USE = sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* \
     sg13g2_antennanp sg13g2_fill* sg13g2_decap*
 SYNTH_RESETS = eq_rst_n hresetn
 
-# netlist and constraints from synthesis; the hooks read the SDC under FLOW_SDC
+# netlist and constraints from synthesis, the SDC also under a name that the hooks read
 export VERILOG_FILES = $(FLOW_BUILD)/synth/$(DESIGN_NAME).v
 export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/$(DESIGN_NAME).v
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
@@ -31,7 +32,7 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
 
-# floorplan: outline, macros and pin regions come from flow/floorplan.py
+# outline, macros and pin regions from flow/floorplan.py
 FLOORPLAN_UTILIZATION = 0.53
 FLOORPLAN_ASPECT = 4
 FLOORPLAN_CHANNEL = 40
@@ -42,7 +43,7 @@ export IO_CONSTRAINTS = $(FLOW_BUILD)/floorplan/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_flops.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
-# routing layers: Metal5 is the top signal layer, TopMetal2 is the chip's
+# Metal5 is the top signal layer and TopMetal2 belongs to the chip
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 

@@ -155,7 +155,7 @@ def main():
     core = (margin_x, margin_y, round(margin_x + core_width, 3), round(margin_y + core_height, 3))
     die = (0, 0, round(core[2] + margin_x, 3), round(core[3] + margin_y, 3))
 
-    # north row: sample SRAMs flush with the top and the side edges, pins facing south
+    # sample SRAMs in the north row, flush with the top and side edges, pins facing south
     north_y = snap(core[3] - macro_height, GRID)
     north_x = [
         core[0],
@@ -163,7 +163,7 @@ def main():
         snap_down(core[2] - 2 * macro_width - args.channel, SITE_WIDTH),
         snap_down(core[2] - macro_width, GRID),
     ]
-    # south pair: context SRAMs below the centre, flipped so the pins face north
+    # context SRAMs below the centre, flipped so the pins face north
     centre_x = (core[0] + core[2]) / 2
     south_x = [
         snap_down(centre_x - args.channel / 2 - macro_width, SITE_WIDTH),

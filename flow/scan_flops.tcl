@@ -1,4 +1,4 @@
-# every flop becomes its scan twin; the chains are stitched after global placement
+# every flop becomes its scan twin, and the chains are stitched after global placement
 set twins {
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
