@@ -5,7 +5,7 @@ file mkdir $out
 
 set_thread_count $env(SYNTH_THREADS)
 
-# libraries: the first Liberty sets the units, macros last
+# the first Liberty sets the units, and the macros come last
 read_liberty $env(SYNTH_CELL_LIB)
 read_liberty $env(SYNTH_MACRO_LIBS)
 read_lef $env(SYNTH_TECH_LEF)
