@@ -12,7 +12,7 @@ PYTHON ?= python3
 design = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
 RTL_FILES ?= $(call design,d["files"])
 
-.PHONY: all test bench model-test synth counts floorplan place-gp place cts route final placed-def \
+.PHONY: all test bench model-test synth counts floorplan place-gp place place-repair cts route final placed-def \
         equiv-placed early check-floorplan triage signoff-ci ci clean-flow versions
 
 all: place-gp
@@ -95,6 +95,10 @@ place-gp: $(FLOW_INPUTS)
 place: $(FLOW_INPUTS)
 	$(ORFS) $(RESULTS)/3_place.odb
 
+# timing repair right after placement, for triage; the clock tree starts from the placement itself
+place-repair: $(FLOW_INPUTS)
+	$(ORFS) $(RESULTS)/3_6_place_repair_timing.odb
+
 cts: $(FLOW_INPUTS)
 	$(ORFS) $(RESULTS)/4_cts.odb
 
@@ -120,6 +124,9 @@ $(PLACED_DEF): $(RESULTS)/3_place.odb flow/write_layout.tcl
 $(RESULTS)/3_place.odb:
 	$(MAKE) place
 
+$(RESULTS)/3_6_place_repair_timing.odb:
+	$(MAKE) place-repair
+
 # equivalence of the placed netlist with the rtl
 equiv-placed: $(PLACED_DEF)
 	DESIGN_NAME=$(DESIGN_NAME) RTL_FILES="$(SYNTH_RTL)" \
@@ -142,7 +149,8 @@ check-floorplan: $(PLACED_DEF)
 
 # timing triage after placement
 TRIAGE_DIR = $(FLOW_BUILD)/triage
-triage: $(RESULTS)/3_place.odb
+TRIAGE_DB ?= $(RESULTS)/3_place.odb
+triage: $(TRIAGE_DB)
 	mkdir -p $(TRIAGE_DIR)
 	LAYOUT_DB=$< SDC=$(PROJECT_DIR)/constraints/func.sdc REPORT=$(TRIAGE_DIR)/paths.txt PATH_COUNT=2000 \
 	    LIBERTY="$(SLOW_LIB_FILES)" $(PLACE_ROUTE_RUN) flow/report_paths.tcl > $(TRIAGE_DIR)/report.log 2>&1 \
