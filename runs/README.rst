@@ -17,6 +17,8 @@ first synthesis            5f749f8, a54e1ba  synthesis  --       --       --    
 first placement            5f749f8, a54e1ba  placement  -3.075   -73.23   -0.47  0.0985    --   1,852,007 (61%)
 centre region (discarded)  5f749f8 with a    placement  -4.539   -627.85  -0.59  0.0964    --   --
                            region, a54e1ba
+placement                  a89539e, e96b6c7  placement  -1.388   -419.25  -0.54  0.0988    --   1,833,386 (60%)
+placement, timing repair   a89539e, e96b6c7  placement  -0.018   -0.18    +0.10  0.0988    --   1,840,725 (60%)
 =========================  ================  =========  =======  =======  =====  ========  ===  =================
 
 Records
@@ -25,4 +27,5 @@ Records
 * `First synthesis <first_synthesis.rst>`_: cell counts at 12, 16 and 20
   feedforward taps.
 * `First placement <first_placement.rst>`_: the outline, the placement and
-  the worst paths by unit, and the discarded placement guide.
+  the worst paths by unit, the discarded placement guide, and timing repair
+  right after placement.

@@ -75,3 +75,29 @@ to ``operand_re``, -4.539 ns) and the derotator (-3.194 ns).
 The region was dropped. The distance between the slicer and feedback lane 0
 is watched after the clock tree and routing, where the decision loop has no
 register to spare.
+
+Timing repair after placement
+-----------------------------
+
+The hclk reset state now reaches the eq_clk side from a register (RTL
+e96b6c7), so the hresetn miss is gone. The eq_rst_n misses remained, at
+-1.388 ns and a total of -419.25 ns, because the placement repair had built
+the reset net as long chains of buffers. One round of timing repair right
+after placement (``make place-repair``, 11 s) inserted 1,123 buffers and 162
+hold buffers and resized 7,367 cells:
+
+==========================  ========  =========  ==========  ============
+placement                   WNS (ns)  TNS (ns)   hold (ns)   worst eq_clk
+==========================  ========  =========  ==========  ============
+without repair              -1.388    -419.25    -0.54       -1.028
+with repair                 -0.018    -0.18      +0.10       +0.163
+==========================  ========  =========  ==========  ============
+
+The worst eq_clk endpoint is in both cases the clock gate of the error
+unit's push (``u_error_unit.u_gate_push``), whose enable eq_rst_n reaches.
+The last misses are eq_rst_n recovery at ``u_config_sync.active_cfg`` and
+``u_decision_fifo.head`` (-0.018 ns). The worst register path of eq_clk
+starts in the feedforward lanes' partial-sum registers and ends in the
+derotator (+0.746 ns). Hold is at the slow corner only, before the clock
+tree. The flow's clock tree still starts from the placement without this
+repair.
