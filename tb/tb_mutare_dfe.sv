@@ -256,6 +256,8 @@ module tb_mutare_dfe;
   longint last_decision_cycle [4];
   longint last_sample_cycle [4];
   int mismatch_count = 0;
+  bit lock_unchecked = 1'b0;
+  bit lock_low = 1'b0;
 
   // cycles scheduled ahead by the test
   longint drop_from_cycle = -1;
@@ -439,7 +441,8 @@ module tb_mutare_dfe;
     if (index >= accepted[c] && feed_fate[c] != FATE_UNKNOWN) begin
       fail($sformatf("channel %0d: decision %0d (%03h) without an accepted sample (%0d accepted)", c, index, word, accepted[c]));
     end else if (index < compare_limit[c] && index < case_length[c]) begin
-      if (word !== decision_store[c * DEPTH + index]) begin
+      if (word[7:0] !== decision_store[c * DEPTH + index][7:0] || (word[8] !== decision_store[c * DEPTH + index][8] &&
+                                                                   !lock_unchecked)) begin
         mismatch_count++;
         fail($sformatf("channel %0d: decision %0d expected lock %b q %0d i %0d (%03h), got lock %b q %0d i %0d (%03h)",
                        c, index, decision_store[c * DEPTH + index][8], decision_store[c * DEPTH + index][7:4],
@@ -447,6 +450,8 @@ module tb_mutare_dfe;
                        word[3:0], word));
       end
     end
+    if (lock_low && word[8] !== 1'b0)
+      fail($sformatf("channel %0d: decision %0d locked with lock_threshold 0", c, index));
     track_turn(c, cycle);
     received[c]++;
     last_decision[c] = word;
@@ -623,6 +628,24 @@ module tb_mutare_dfe;
       fail($sformatf("%s: read %h at %h, expected %h", what, data, addr, expected));
   endtask
 
+  // a transfer meant for another slave, with hsel low in its address phase
+  task automatic ahb_other_slave(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input logic [2:0] size);
+    @(negedge hclk);
+    hsel = 1'b0;
+    haddr = addr;
+    htrans = 2'b10;
+    hwrite = write;
+    hsize = size;
+    for (int k = 0; k < 2; k++) begin
+      @(negedge hclk);
+      ahb_idle();
+      hwdata = write && k == 0 ? wdata : 32'h0;
+      if (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'h0)
+        fail($sformatf("%0s %h for another slave: hreadyout %b hresp %b hrdata %h", write ? "write" : "read", addr, hreadyout,
+                       hresp, hrdata));
+    end
+  endtask
+
   // configuration
   logic [31:0] shadow_step;
   logic [31:0] shadow_thresh;
@@ -671,6 +694,36 @@ module tb_mutare_dfe;
       ahb_expect(ctrl_addr(c), shadow_ctrl[c], what);
       ahb_expect(radius_addr(c), shadow_radius[c], what);
     end
+  endtask
+
+  // every RW bit written both ways and read back, reserved bits set, then the saved set restored
+  task automatic exercise_registers();
+    logic [31:0] saved [10];
+    logic [11:0] addr [10];
+    logic [31:0] value;
+    addr[0] = ADDR_STEP;
+    addr[1] = ADDR_THRESH;
+    saved[0] = shadow_step;
+    saved[1] = shadow_thresh;
+    for (int c = 0; c < channels; c++) begin
+      addr[2 + 2 * c] = ctrl_addr(c);
+      addr[3 + 2 * c] = radius_addr(c);
+      saved[2 + 2 * c] = shadow_ctrl[c];
+      saved[3 + 2 * c] = shadow_radius[c];
+    end
+    for (int p = 0; p < 2; p++) begin
+      for (int k = 0; k < 10; k++) begin
+        value = (p == 0 ? 32'hA5C3_5A3C : 32'h5A3C_A5C3) ^ {20'h0, addr[k]};
+        ahb_write(addr[k], value);
+        shadow_write(addr[k], value);
+      end
+      check_config_readback(p == 0 ? "register pattern" : "inverted register pattern");
+    end
+    for (int k = 0; k < 10; k++) begin
+      ahb_write(addr[k], saved[k]);
+      shadow_write(addr[k], saved[k]);
+    end
+    check_config_readback("registers restored");
   endtask
 
   // the case's writes, with the enables of channels outside the mask cleared
@@ -1262,6 +1315,19 @@ module tb_mutare_dfe;
         fail($sformatf("two channels: turn %0d of channel %0d has %0d symbols", t, turn_owner[t], turn_size[t]));
     check_overflow(4'h0, "one and two channels");
     summary(mask);
+    // brief memory tests at four phases of the issue slots, and after each the fresh stream from its first sample
+    $display("channel 3 alone, brief memory tests with its symbols in flight");
+    start_case("short", 4'h8);
+    stream(3, FEED_BACKLOG, 0.0, case_length[3]);
+    for (int k = 0; k < 4; k++) begin
+      wait_symbols(3, 40, 2 * ROTATION);
+      eq_clocks(k);
+      brief_memory_test(3, 6 + k);
+    end
+    wait_drained(ROTATION);
+    check_counts(4'h8);
+    check_overflow(4'h0, "channel 3 alone");
+    summary(4'h8);
   endtask
 
   task automatic run_backpressure();
@@ -1287,6 +1353,17 @@ module tb_mutare_dfe;
     if (stall_cycles < 1500)
       fail($sformatf("backpressure: only %0d stalled cycles", stall_cycles));
     summary(4'hF);
+    // a sample every sixth cycle and the FEC taking about as many decisions, so that hold falls between empty slots;
+    // the channel is decision-directed with a feedback step of 1, where each sign of the feedback update shows
+    $display("empty slots under backpressure");
+    start_case("stress", 4'h4);
+    ready_mode = READY_RANDOM;
+    ready_percent = 18;
+    stream(2, FEED_RATE, 1000.0 / eq_period / 6.0, case_length[2]);
+    wait_drained(2 * ROTATION);
+    ready_mode = READY_ALWAYS;
+    check_counts(4'h4);
+    summary(4'h4);
   endtask
 
   task automatic flood(input int c, input int count);
@@ -1350,6 +1427,38 @@ module tb_mutare_dfe;
       fail($sformatf("STATUS %h after eq_rst_n alone, expected 0", status));
     h_clocks(64);
     check_overflow(4'b0000, "after eq_rst_n alone");
+    // each channel overflows, is cleared, overflows again with no write in between, and is cleared again
+    for (int c = 0; c < channels; c++) begin
+      compare_limit[c] = 0;
+      feed_fate[c] = FATE_UNKNOWN;
+    end
+    for (int c = 0; c < channels; c++)
+      for (int k = 0; k < 2; k++)
+        overflow_and_clear(c, k);
+  endtask
+
+  task automatic overflow_and_clear(input int c, input int round);
+    logic [31:0] status;
+    logic [3:0] bit_c;
+    int waited;
+    bit_c = 4'b0001 << c;
+    flood(c, 600);
+    waited = 0;
+    while (feed_next[c] < feed_stop[c] && waited < 4096) begin
+      @(posedge eq_clk);
+      waited++;
+    end
+    feed_mode[c] = FEED_OFF;
+    h_clocks(40);
+    check_overflow(bit_c, $sformatf("channel %0d flooded, round %0d", c, round));
+    // the bit reads 0 from the address phase right after the clearing write, and stays 0 without a new overflow
+    ahb_transfer(1'b1, ADDR_STATUS, {24'h0, bit_c, 4'h0}, 3'd2, 1'b0, status, 1'b0, 2'b10, 1'b1);
+    if (status[7:4] !== 4'b0000)
+      fail($sformatf("channel %0d round %0d: STATUS overflow %b in the read right after the clear", c, round, status[7:4]));
+    for (int k = 0; k < 8; k++) begin
+      h_clocks(k * 3);
+      check_overflow(4'b0000, $sformatf("channel %0d round %0d, %0d reads after the clear", c, round, k + 1));
+    end
   endtask
 
   task automatic run_modulations();
@@ -1474,6 +1583,8 @@ module tb_mutare_dfe;
       ahb_write(ADDR_STATUS, 32'h0, 1'b1);
       ahb_expect(ADDR_THRESH, shadow_thresh, "configuration read in eq reset");
       ahb_write(ADDR_THRESH, shadow_thresh);
+      if (n == 1)
+        exercise_registers();
       ahb_expect(ADDR_ID, RESET_ID, "ID in eq reset");
       eq_clocks(8);
       // channel 0 runs the first turn on the reset configuration, so its stream waits for the take
@@ -1519,6 +1630,39 @@ module tb_mutare_dfe;
     h_clocks(16);
     if (turn_count != seen || eq_cycle - begun > TURN_PERIOD / 2)
       fail($sformatf("configuration writes took %0d cycles and saw %0d turn changes", eq_cycle - begun, turn_count - seen));
+  endtask
+
+  // lock_threshold 0 clears the lock flags from the first turns after the take, and the restored value sets them again
+  task automatic check_lock_threshold(input logic [3:0] mask);
+    logic [31:0] status;
+    logic [31:0] saved;
+    int counted;
+    saved = shadow_thresh;
+    lock_unchecked = 1'b1;
+    shadow_write(ADDR_THRESH, {16'h0, saved[15:0]});
+    ahb_write(ADDR_THRESH, shadow_thresh);
+    ahb_expect(ADDR_THRESH, shadow_thresh, "THRESH with lock_threshold 0");
+    h_clocks(16);
+    for (int k = 0; k < 4; k++)
+      wait_turn_change();
+    lock_low = 1'b1;
+    counted = received[0] + received[1] + received[2] + received[3];
+    for (int k = 0; k < 3; k++)
+      wait_turn_change();
+    h_clocks(40);
+    read_status(status);
+    if ((status[3:0] & mask) !== 4'h0)
+      fail($sformatf("STATUS lock %b with lock_threshold 0", status[3:0]));
+    lock_low = 1'b0;
+    if (received[0] + received[1] + received[2] + received[3] - counted < 3 * TURN_SYMBOLS / 2)
+      fail($sformatf("lock_threshold 0: only %0d decisions checked", received[0] + received[1] + received[2] + received[3] - counted));
+    shadow_write(ADDR_THRESH, saved);
+    ahb_write(ADDR_THRESH, shadow_thresh);
+    h_clocks(16);
+    for (int k = 0; k < 4; k++)
+      wait_turn_change();
+    lock_unchecked = 1'b0;
+    check_locked(mask, "lock_threshold restored");
   endtask
 
   task automatic run_r5_ahb();
@@ -1604,7 +1748,11 @@ module tb_mutare_dfe;
       @(negedge hclk);
       ahb_idle();
       hready_low = 1'b0;
-      ahb_expect(ADDR_THRESH, shadow_thresh, "THRESH after IDLE, BUSY and hready low");
+      ahb_other_slave(1'b1, ADDR_THRESH, 32'h4444_4444, 3'd2);
+      ahb_other_slave(1'b1, ADDR_STATUS, 32'h0000_00F0, 3'd2);
+      ahb_other_slave(1'b0, ADDR_STATUS, 32'h0, 3'd1);
+      ahb_other_slave(1'b0, ADDR_ID, 32'h0, 3'd2);
+      ahb_expect(ADDR_THRESH, shadow_thresh, "THRESH after IDLE, BUSY, hready low and hsel low");
       ahb_transfer(1'b0, ADDR_THRESH, 32'h0, 3'd2, 1'b0, data, 1'b0, 2'b11);
       if (data !== shadow_thresh)
         fail($sformatf("SEQ read of THRESH %h, expected %h", data, shadow_thresh));
@@ -1622,11 +1770,38 @@ module tb_mutare_dfe;
       ahb_write(12'h100, 32'hFFFF_FFFF);
       ahb_expect(12'h100, 32'h0, "unused address after a write");
     end
+    $display("  lock_threshold 0 from decisions %0d %0d %0d", received[0], received[1], received[2]);
+    check_lock_threshold(4'h7);
+    $display("  lock_threshold restored at decisions %0d %0d %0d", received[0], received[1], received[2]);
     wait_drained(ROTATION);
     check_counts(4'h7);
     check_overflow(4'h0, "hresetn alone");
     check_locked(4'h7, "after hresetn alone");
     summary(4'hF);
+  endtask
+
+  // bist_en high for a few cycles without an access; samples from x+2 on start the fresh streams
+  task automatic brief_memory_test(input int first_chan, input int high_cycles);
+    int decided;
+    @(negedge eq_clk);
+    drop_from_cycle = eq_cycle + 1;
+    drop_until_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+    decided = received[0] + received[1] + received[2] + received[3];
+    @(negedge eq_clk);
+    bist_en = 1'b1;
+    eq_clocks(high_cycles);
+    @(negedge eq_clk);
+    drop_until_cycle = eq_cycle + 1;
+    force_cycle[0] = eq_cycle + 1;
+    force_chan[0] = first_chan;
+    restart_cycle = eq_cycle + 2;
+    force_cycle[1] = eq_cycle + 2;
+    force_chan[1] = first_chan;
+    bist_en = 1'b0;
+    if (received[0] + received[1] + received[2] + received[3] - decided > 8)
+      fail($sformatf("memory test: %0d decisions after entry, more than the output FIFO holds",
+                     received[0] + received[1] + received[2] + received[3] - decided));
+    eq_clocks(4);
   endtask
 
   task automatic run_r6();
