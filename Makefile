@@ -12,7 +12,7 @@ PYTHON ?= python3
 design = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
 RTL_FILES ?= $(call design,d["files"])
 
-.PHONY: all test bench model-test synth counts floorplan place-gp place place-repair cts route final placed-def \
+.PHONY: all test bench model-test synth counts floorplan place-gp place cts route final placed-def \
         equiv-placed early check-floorplan triage signoff-ci ci clean-flow versions
 
 all: place-gp
@@ -95,10 +95,6 @@ place-gp: $(FLOW_INPUTS)
 place: $(FLOW_INPUTS)
 	$(ORFS) $(RESULTS)/3_place.odb
 
-# timing repair right after placement, for triage; the clock tree starts from the placement itself
-place-repair: $(FLOW_INPUTS)
-	$(ORFS) $(RESULTS)/3_6_place_repair_timing.odb
-
 cts: $(FLOW_INPUTS)
 	$(ORFS) $(RESULTS)/4_cts.odb
 
@@ -123,9 +119,6 @@ $(PLACED_DEF): $(RESULTS)/3_place.odb flow/write_layout.tcl
 
 $(RESULTS)/3_place.odb:
 	$(MAKE) place
-
-$(RESULTS)/3_6_place_repair_timing.odb:
-	$(MAKE) place-repair
 
 # equivalence of the placed netlist with the rtl
 equiv-placed: $(PLACED_DEF)

@@ -50,6 +50,8 @@ export MAX_ROUTING_LAYER = Metal5
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/check_placed.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/fanout_trees.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/repair_placed.tcl
 
 # repair
 export TNS_END_PERCENT = 100

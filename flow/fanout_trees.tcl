@@ -1,0 +1,122 @@
+# Buffer trees for the nets of the reset and scan enable ports, built ahead of repair_design.
+# Left to repair_design, such a net became one spine across the die with a repeater every
+# 140 um and its loads tapped off on the way, so that the far registers sat 31 buffers deep.
+# The tree here groups the loads by place, eight to a buffer, and repair_design then only
+# adds repeaters on its upper wires.
+set ::tree_fanout 8
+set ::tree_buffer sg13g2_buf_4
+
+proc tree_is_buffer {inst} {
+    string match sg13g2_buf_* [[$inst getMaster] getName]
+}
+
+proc tree_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# the net that the port's own buffer drives, or the port's net
+proc tree_root {port} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    set loads [tree_loads $net]
+    if {[llength $loads] == 1 && [tree_is_buffer [[lindex $loads 0] getInst]]} {
+        set inst [[lindex $loads 0] getInst]
+        return [[$inst findITerm X] getNet]
+    }
+    return $net
+}
+
+proc tree_buffers_below {net} {
+    set found {}
+    foreach iterm [tree_loads $net] {
+        set inst [$iterm getInst]
+        if {[tree_is_buffer $inst]} {
+            lappend found [$inst getName]
+            lappend found {*}[tree_buffers_below [[$inst findITerm X] getNet]]
+        }
+    }
+    return $found
+}
+
+proc tree_pin {iterm} {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    get_pins [string map {[ \\[ ] \\]} $name]
+}
+
+proc tree_centre {iterms} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] ix iy
+        set x [expr {$x + $ix}]
+        set y [expr {$y + $iy}]
+    }
+    set count [llength $iterms]
+    list [expr {$x / $count}] [expr {$y / $count}]
+}
+
+# groups of at most tree_fanout loads by halving the longer side, each half a whole number of groups
+proc tree_groups {iterms} {
+    set count [llength $iterms]
+    if {$count <= $::tree_fanout} {
+        return [list $iterms]
+    }
+    set placed {}
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend placed [list $x $y $iterm]
+        lappend xs $x
+        lappend ys $y
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set placed [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $placed]
+    set groups [expr {($count + $::tree_fanout - 1) / $::tree_fanout}]
+    set half [expr {($groups / 2) * $::tree_fanout}]
+    set first [lmap entry [lrange $placed 0 $half-1] { lindex $entry 2 }]
+    set second [lmap entry [lrange $placed $half end] { lindex $entry 2 }]
+    concat [tree_groups $first] [tree_groups $second]
+}
+
+proc build_fanout_tree {port} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+
+    # earlier buffers go, so that every load hangs on the root
+    set old [tree_buffers_below [tree_root $port]]
+    if {[llength $old]} {
+        remove_buffers {*}$old
+    }
+    set root [tree_root $port]
+    set loads [tree_loads $root]
+    set sinks [llength $loads]
+
+    set level 0
+    set buffers 0
+    while {[llength $loads] > $::tree_fanout} {
+        set inputs {}
+        foreach group [tree_groups $loads] {
+            lassign [tree_centre $group] x y
+            set pins [lmap iterm $group { tree_pin $iterm }]
+            set inst [insert_buffer -buffer_cell $::tree_buffer -load_pins $pins \
+                -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+                -buffer_name ${port}_tree -net_name ${port}_tree]
+            lappend inputs [[$block findInst [get_full_name $inst]] findITerm A]
+            incr buffers
+        }
+        set loads $inputs
+        incr level
+    }
+    puts "fanout tree: $port, $sinks loads, $buffers buffers in $level levels, [llength $old] earlier buffers removed"
+}
+
+foreach port {eq_rst_n hresetn} {
+    build_fanout_tree $port
+}
