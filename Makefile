@@ -158,3 +158,18 @@ ci: test signoff-ci place equiv-placed early check-floorplan
 
 versions:
 	@$(TOOL_VERSIONS)
+
+# own checks beside sign-off, at two simulator threads
+CHECK_THREADS ?= 2
+CHECK_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+.PHONY: check-xprop check-rules
+check-xprop check-rules: private THREADS = $(CHECK_THREADS)
+
+check-xprop: $(SYNTH_NETLIST)
+	$(PYTHON) scripts/check_xprop.py --simulator "$(SIMULATE)" --models $(BENCH_MODELS) --netlist $(SYNTH_NETLIST) \
+	    --log-dir $(PROJECT_DIR)/build/checks/xprop
+
+check-rules: $(SYNTH_NETLIST)
+	$(PYTHON) scripts/check_rules.py --netlist $(SYNTH_NETLIST) --liberty $(CHECK_LIBERTY)
+	$(PYTHON) scripts/check_error_loop.py --simulator "$(SIMULATE)" --models $(BENCH_MODELS) \
+	    --log $(PROJECT_DIR)/build/checks/error_loop.log
