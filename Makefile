@@ -162,8 +162,8 @@ versions:
 # own checks beside sign-off, at two simulator threads
 CHECK_THREADS ?= 2
 CHECK_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
-.PHONY: check-xprop check-rules
-check-xprop check-rules: private THREADS = $(CHECK_THREADS)
+.PHONY: check-xprop check-rules check-scan
+check-xprop check-rules check-scan: private THREADS = $(CHECK_THREADS)
 
 check-xprop: $(SYNTH_NETLIST)
 	$(PYTHON) scripts/check_xprop.py --simulator "$(SIMULATE)" --models $(BENCH_MODELS) --netlist $(SYNTH_NETLIST) \
@@ -173,3 +173,8 @@ check-rules: $(SYNTH_NETLIST)
 	$(PYTHON) scripts/check_rules.py --netlist $(SYNTH_NETLIST) --liberty $(CHECK_LIBERTY)
 	$(PYTHON) scripts/check_error_loop.py --simulator "$(SIMULATE)" --models $(BENCH_MODELS) \
 	    --log $(PROJECT_DIR)/build/checks/error_loop.log
+
+# the newest stitched netlist, placed or routed
+check-scan:
+	$(PYTHON) scripts/check_scan.py --netlist $(PLACED_NETLIST) $(RESULTS)/6_final.v --liberty $(CHECK_LIBERTY) \
+	    --simulator "$(SIMULATE)" --models $(BENCH_MODELS) --log $(PROJECT_DIR)/build/checks/scan.log
