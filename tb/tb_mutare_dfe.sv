@@ -1269,6 +1269,21 @@ module tb_mutare_dfe;
     summary(4'hF);
   endtask
 
+  task automatic check_full_turns(input string what, input int last);
+    int gap;
+    if (last < 4)
+      fail($sformatf("%s: only %0d turns seen", what, last + 1));
+    gap = worst_swap_gap(2, last);
+    if (gap > SLOT_CYCLES + SWAP_CYCLES)
+      fail($sformatf("%s: %0d cycles between turns, more than %0d", what, gap, SLOT_CYCLES + SWAP_CYCLES));
+    gap = worst_inner_gap(1, last);
+    if (gap != SLOT_CYCLES)
+      fail($sformatf("%s: decisions of one turn up to %0d cycles apart", what, gap));
+    for (int t = 1; t <= last && t < TURN_LOG; t++)
+      if (turn_size[t] != TURN_SYMBOLS)
+        fail($sformatf("%s: turn %0d of channel %0d has %0d symbols", what, t, turn_owner[t], turn_size[t]));
+  endtask
+
   task automatic run_r4();
     logic [3:0] mask;
     int gap;
@@ -1295,24 +1310,20 @@ module tb_mutare_dfe;
     wait_drained(ROTATION);
     check_counts(mask);
     summary(mask);
-    $display("two channels enabled, backlogged");
+    // a brief memory test with the recirculating chain, after which turns are again full and alternate
+    $display("two channels enabled, backlogged, with a brief memory test");
     start_case("two_channel", 4'hF);
     mask = case_mask();
     for (int c = 0; c < channels; c++)
       if (mask[c])
         stream(c, FEED_BACKLOG, 0.0, case_length[c]);
+    wait_symbols(1, 400, 4 * ROTATION);
+    check_full_turns("two channels before the memory test", turn_count - 2);
+    brief_memory_test(1, 6);
     wait_drained(ROTATION);
     check_counts(mask);
     // the first turn meets a filling buffer and the last two run out of samples
-    gap = worst_swap_gap(2, turn_count - 3);
-    if (gap > SLOT_CYCLES + SWAP_CYCLES)
-      fail($sformatf("two channels: %0d cycles between turns, more than %0d", gap, SLOT_CYCLES + SWAP_CYCLES));
-    gap = worst_inner_gap(1, turn_count - 3);
-    if (gap != SLOT_CYCLES)
-      fail($sformatf("two channels: decisions of one turn up to %0d cycles apart", gap));
-    for (int t = 1; t < turn_count - 2 && t < TURN_LOG; t++)
-      if (turn_size[t] != TURN_SYMBOLS)
-        fail($sformatf("two channels: turn %0d of channel %0d has %0d symbols", t, turn_owner[t], turn_size[t]));
+    check_full_turns("two channels after the memory test", turn_count - 3);
     check_overflow(4'h0, "one and two channels");
     summary(mask);
     // brief memory tests at four phases of the issue slots, and after each the fresh stream from its first sample
