@@ -12,8 +12,8 @@ BENCH = "tests/checks/scan_tb.sv"
 
 
 def trace_chain(netlist, chain):
-    """scan flops from scan_in to scan_out through SCD pins, lockup latches and buffers"""
-    flops = []
+    """scan flops and lockup latches from scan_in to scan_out, through SCD pins and buffers"""
+    elements = []
     inverted = False
     net = f"scan_out[{chain}]"
     while net != f"scan_in[{chain}]":
@@ -29,20 +29,57 @@ def trace_chain(netlist, chain):
             return None, f"is tied off by {instance}, so the chains are not stitched"
         inverted ^= cell.inverting(pin) or pin == "Q_N"
         if "SCD" in cell.pins:
-            if instance in flops:
+            if (instance, "flop") in elements:
                 return None, f"closes on itself at {instance}"
-            flops.append(instance)
+            elements.append((instance, "flop"))
             net = pins["SCD"][0]
         elif cell.sequential and "D" in cell.pins and not {"GATE", "GATE_N"} & cell.pins.keys():
             return None, f"a flop without scan, {instance}"
         elif cell.sequential and "D" in cell.pins:
+            elements.append((instance, "latch"))
             net = pins["D"][0]
         elif len(cell.inputs()) == 1 and not cell.sequential:
             net = pins[cell.inputs()[0]][0]
         else:
             return None, f"{instance} ({netlist.instances[instance][0]}) drives it"
-    flops.reverse()
-    return (flops, inverted), None
+    elements.reverse()
+    return (elements, inverted), None
+
+
+def clock_port(netlist, net):
+    """the clock port behind a clock net, through clock gates and buffers"""
+    while True:
+        driver = netlist.drivers.get(net)
+        if driver is None:
+            return None
+        instance, pin = driver
+        if instance == "port":
+            return net
+        cell = netlist.cell_of(instance)
+        if "GCLK" in cell.pins:
+            net = netlist.instances[instance][1]["CLK"][0]
+        elif len(cell.inputs()) == 1 and not cell.sequential:
+            net = netlist.instances[instance][1][cell.inputs()[0]][0]
+        else:
+            return None
+
+
+def lockup_problem(netlist, elements):
+    """a change of clock along a chain must pass a lockup latch"""
+    previous = None
+    latch = False
+    for instance, kind in elements:
+        if kind == "latch":
+            latch = True
+            continue
+        clock = clock_port(netlist, netlist.instances[instance][1]["CLK"][0])
+        if clock is None:
+            return f"{instance} has a clock from no port"
+        if previous and clock != previous[1] and not latch:
+            return f"goes from {previous[1]} at {previous[0]} to {clock} at {instance} without a lockup latch"
+        previous = (instance, clock)
+        latch = False
+    return None
 
 
 def check_structure(netlist, chains):
@@ -51,14 +88,19 @@ def check_structure(netlist, chains):
     chained = set()
     for chain in range(chains):
         traced, problem = trace_chain(netlist, chain)
+        if not problem:
+            problem = lockup_problem(netlist, traced[0])
         if problem:
             print(f"FAIL chain {chain}: scan_out[{chain}] {problem}")
             return None
-        flops, flips = traced
+        elements, flips = traced
+        flops = [instance for instance, kind in elements if kind == "flop"]
+        latches = len(elements) - len(flops)
         lengths.append(len(flops))
         inverted.append(flips)
         chained.update(flops)
-        print(f"chain {chain}: {len(flops)} flops from {flops[0]} to {flops[-1]}{', inverted' if flips else ''}")
+        print(f"chain {chain}: {len(flops)} flops from {flops[0]} to {flops[-1]}, {latches} lockup "
+              f"{'latch' if latches == 1 else 'latches'}{', inverted' if flips else ''}")
 
     scan_flops = [name for name, (cell, pins) in netlist.instances.items() if "SCD" in netlist.cells[cell].pins]
     missing = [name for name in scan_flops if name not in chained]

@@ -71,7 +71,8 @@ def check(tmp_path, text, chains=2):
 def test_two_chains_shift(tmp_path):
     code, output = check(tmp_path, NETLIST)
     assert code == 0, output
-    assert "chain 0: 4 flops" in output and "chain 1: 3 flops" in output, output
+    assert "chain 0: 4 flops from a to d, 1 lockup latch" in output, output
+    assert "chain 1: 3 flops from e to g, 0 lockup latches" in output, output
     assert "SCAN PASS" in output, output
 
 
@@ -82,12 +83,17 @@ def test_closed_clock_gate_fails(tmp_path):
 
 def test_inverting_chain_shifts(tmp_path):
     code, output = check(tmp_path, NETLIST.replace(".SCD(e_n)", ".SCD(e_q)"))
-    assert code == 0 and "3 flops from e to g, inverted" in output, output
+    assert code == 0 and "3 flops from e to g, 0 lockup latches, inverted" in output, output
 
 
 def test_closed_lockup_latch_fails(tmp_path):
     code, output = check(tmp_path, NETLIST.replace(".GATE_N(hclk)", ".GATE_N(1'b1)"))
     assert code != 0 and "SCAN FAIL" in output, output
+
+
+def test_missing_lockup_latch_fails(tmp_path):
+    code, output = check(tmp_path, NETLIST.replace(".SCD(lockup)", ".SCD(b_q)"))
+    assert code != 0 and "from hclk at b to eq_clk at c without a lockup latch" in output, output
 
 
 def test_flop_off_the_chain_fails(tmp_path):
