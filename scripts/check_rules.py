@@ -135,7 +135,11 @@ def main():
         print(f"FAIL no netlist {args.netlist}")
         sys.exit(1)
     start = time.time()
-    netlist = Netlist(args.netlist, read_liberty(args.liberty))
+    try:
+        netlist = Netlist(args.netlist, read_liberty(args.liberty))
+    except ValueError as error:
+        print(f"FAIL {error}")
+        sys.exit(1)
     print(f"{args.netlist}: {len(netlist.instances)} instances")
     passed = check_decision_loop(netlist)
     passed &= check_hold(netlist)

@@ -134,7 +134,11 @@ def main():
         sys.exit(1)
     netlist_path = max(found, key=lambda path: path.stat().st_mtime)
     start = time.time()
-    netlist = Netlist(netlist_path, read_liberty(args.liberty))
+    try:
+        netlist = Netlist(netlist_path, read_liberty(args.liberty))
+    except ValueError as error:
+        print(f"FAIL {error}")
+        sys.exit(1)
     print(f"{netlist_path}: {len(netlist.instances)} instances")
     structure = check_structure(netlist, args.chains)
     if structure is None:
