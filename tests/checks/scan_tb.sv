@@ -52,13 +52,13 @@ module scan_tb;
   // the tester's 25 MHz shift clock on both clock ports
   always #20 eq_clk = ~eq_clk;
 
-  int       chains;
-  int       length[6];
-  bit       invert[6];
-  bit       sent[6][$];
-  logic     received;
-  int       compared[6];
-  int       wrong[6];
+  int        chains;
+  int        length[6];
+  bit        invert[6];
+  bit        sent[6][$];
+  logic      received;
+  int        compared[6];
+  int        wrong[6];
   bit [15:0] sequence_state[6];
 
   function automatic bit next_bit(int chain);
