@@ -10,9 +10,31 @@ cd "$work"
 
 # eqcheck refuses links and inputs in its working folder
 cp "$netlist" in/netlist.v
+
+# outputs that layout rewired, such as the scan chains' ends, leave both sides
+removed=""
+for port in ${EQUIV_REMOVED_OUTPUTS:-}; do
+    removed="$removed --remove-port $port"
+    python3 - in/netlist.v "$port" <<'DROP'
+import re, sys
+path, port = sys.argv[1], sys.argv[2]
+text = open(path).read()
+header = re.search(r"\bmodule\s+\S+\s*\((.*?)\);", text, re.S)
+names = [name.strip() for name in header.group(1).split(",")]
+if port not in names:
+    sys.exit(f"equivalence: {port} is no port of the netlist")
+kept = ",\n    ".join(name for name in names if name != port)
+text = text[:header.start(1)] + kept + text[header.end(1):]
+text, count = re.subn(r"^(\s*)output(\s+(?:\[[^\]]*\]\s*)?%s\s*;)" % re.escape(port), r"\1wire\2", text, count=1, flags=re.M)
+if count != 1:
+    sys.exit(f"equivalence: no output declaration of {port}")
+open(path, "w").write(text)
+DROP
+done
+
 # macros stay boxes, declared by their simulation models
 boxes=$(for macro in $EQUIV_MACROS; do printf -- '--blackbox %s ' "$macro"; done)
-gatesyn ref --top "$DESIGN_NAME" --lib "$EQUIV_CELL_LIB" $boxes \
+gatesyn ref --top "$DESIGN_NAME" --lib "$EQUIV_CELL_LIB" $boxes $removed \
     --threads "$THREADS" -o in/reference.v --findings in/findings.txt $RTL_FILES $EQUIV_MACRO_MODELS
 rm -rf in/stages
 cp -r "$EQUIV_STAGES" in/stages
