@@ -80,7 +80,7 @@ $(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	mkdir -p $(RESULTS)
 	cp $< $@
 
-$(RESULTS)/1_2_yosys.sdc: constraints/func.sdc
+$(RESULTS)/1_2_yosys.sdc: constraints/flow.sdc constraints/func.sdc
 	mkdir -p $(RESULTS)
 	cp $< $@
 
@@ -125,7 +125,7 @@ equiv-placed: $(PLACED_DEF)
 	DESIGN_NAME=$(DESIGN_NAME) RTL_FILES="$(SYNTH_RTL)" \
 	    EQUIV_CELL_LIB=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	    EQUIV_MACROS=$(SRAM) EQUIV_MACRO_MODELS=$(SRAM_DIR)/verilog/$(SRAM).v \
-	    EQUIV_STAGES=$(SYNTH_DIR)/stages EQUIV_CLOCKS="eq_clk hclk" EQUIV_CONSTANTS="scan_en=0" \
+	    EQUIV_STAGES=$(SYNTH_DIR)/stages EQUIV_CLOCKS="eq_clk hclk" EQUIV_CONSTANTS="scan_en=0" EQUIV_REMOVED_OUTPUTS=scan_out \
 	    EQUIV_BUDGET_S=1800 $(EQUIVALENCE_RUN) $(PLACED_NETLIST) $(FLOW_BUILD)/equiv
 
 # constraints and taps on the placed layout
@@ -139,6 +139,7 @@ check-floorplan: $(PLACED_DEF)
 	    --macro-lef $(SRAM_DIR)/lef/$(SRAM).lef --macro $(SRAM) \
 	    --min-layer $(MIN_ROUTING_LAYER) --max-layer $(MAX_ROUTING_LAYER) \
 	    --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+	$(PYTHON) scripts/check_chains.py --def $(PLACED_DEF) --chains $(SCAN_CHAINS)
 
 # timing triage after placement
 TRIAGE_DIR = $(FLOW_BUILD)/triage

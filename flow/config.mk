@@ -19,8 +19,9 @@ SYNTH_RESETS = eq_rst_n hresetn
 # netlist and constraints from synthesis, the SDC also under a name that the hooks read
 export VERILOG_FILES = $(FLOW_BUILD)/synth/$(DESIGN_NAME).v
 export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/$(DESIGN_NAME).v
-export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
 export FLOW_SDC = $(SDC_FILE)
+export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
 
 # corners, SRAM views in both
 SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -47,8 +48,10 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-# placement
+# placement, with the scan chains stitched after the first global placement
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_chains.tcl
+export SCAN_CHAINS = 6
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/check_placed.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/fanout_trees.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/repair_placed.tcl

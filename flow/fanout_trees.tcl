@@ -31,16 +31,30 @@ proc tree_root {port} {
     return $net
 }
 
-proc tree_buffers_below {net} {
-    set found {}
+proc tree_is_inverter {inst} {
+    string match sg13g2_inv_* [[$inst getMaster] getName]
+}
+
+# loads of the net through buffers and inverters, with the cells between, and whether any load is inverted
+proc tree_cone {net inverted} {
+    set sinks {}
+    set cells {}
+    set odd 0
     foreach iterm [tree_loads $net] {
         set inst [$iterm getInst]
-        if {[tree_is_buffer $inst]} {
-            lappend found [$inst getName]
-            lappend found {*}[tree_buffers_below [[$inst findITerm X] getNet]]
+        if {[tree_is_buffer $inst] || [tree_is_inverter $inst]} {
+            set flip [expr {$inverted ^ [tree_is_inverter $inst]}]
+            set output [[$inst findITerm [expr {[tree_is_buffer $inst] ? "X" : "Y"}]] getNet]
+            lassign [tree_cone $output $flip] more_sinks more_cells more_odd
+            lappend sinks {*}$more_sinks
+            lappend cells $inst {*}$more_cells
+            set odd [expr {$odd || $more_odd}]
+        } else {
+            lappend sinks $iterm
+            set odd [expr {$odd || $inverted}]
         }
     }
-    return $found
+    list $sinks $cells $odd
 }
 
 proc tree_pin {iterm} {
@@ -89,13 +103,25 @@ proc build_fanout_tree {port} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
 
-    # earlier buffers go, so that every load hangs on the root
-    set old [tree_buffers_below [tree_root $port]]
-    if {[llength $old]} {
-        remove_buffers {*}$old
-    }
+    # earlier buffers and inverter pairs go, so that every load hangs on the root
     set root [tree_root $port]
-    set loads [tree_loads $root]
+    lassign [tree_cone $root 0] loads old odd
+    if {$odd} {
+        error "fanout tree: $port reaches some loads inverted"
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $root
+    }
+    foreach inst $old {
+        set nets [lmap iterm [$inst getITerms] { $iterm getNet }]
+        odb::dbInst_destroy $inst
+        foreach net $nets {
+            if {$net ne "NULL" && $net ne $root && ![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                odb::dbNet_destroy $net
+            }
+        }
+    }
     set sinks [llength $loads]
 
     set level 0
@@ -117,6 +143,6 @@ proc build_fanout_tree {port} {
     puts "fanout tree: $port, $sinks loads, $buffers buffers in $level levels, [llength $old] earlier buffers removed"
 }
 
-foreach port {eq_rst_n hresetn} {
+foreach port {eq_rst_n hresetn scan_en} {
     build_fanout_tree $port
 }

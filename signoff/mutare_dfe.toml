@@ -21,7 +21,12 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops become scan flops after the floorplan and the chains are stitched after global placement"
+reason = "flops become scan flops after the floorplan, and six chains from scan_in to scan_out are stitched by place after the first global placement, the hclk flops leading chain 0 through a lockup latch"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch of scan chain 0, open while hclk is low, between its last hclk flop and its first eq_clk flop"
 
 [[crossing]]
 scheme = "synchroniser"
