@@ -1608,12 +1608,27 @@ module tb_mutare_dfe;
       eq_clocks(TURN_PERIOD + 16);
       feed_mode[0] = FEED_RATE;
       wait_symbols(1, 1, ROTATION);
+      check_mse_moves(0, "after eq_rst_n alone");
     end
     wait_drained(ROTATION);
     check_counts(4'hF);
     check_overflow(4'h0, "eq_rst_n alone");
     check_locked(4'hF, "relock after eq_rst_n alone");
     summary(4'hF);
+  endtask
+
+  // CHc_MSE leaves its reset value and keeps following the channel's symbols
+  task automatic check_mse_moves(input int c, input string what);
+    logic [31:0] first;
+    logic [31:0] second;
+    wait_symbols(c, received[c] + 16, 2 * ROTATION);
+    h_clocks(40);
+    ahb_read(mse_addr(c), first);
+    wait_symbols(c, received[c] + 96, 4 * ROTATION);
+    h_clocks(40);
+    ahb_read(mse_addr(c), second);
+    if (first === RESET_MSE || second === first)
+      fail($sformatf("%s: CH%0d_MSE %h, then %h after 96 more decisions", what, c, first, second));
   endtask
 
   // a new turn has just shown its first decision
@@ -1742,6 +1757,7 @@ module tb_mutare_dfe;
       feed_mode[3] = FEED_OFF;
       if (received[3] != 0)
         fail($sformatf("channel 3 gave %0d decisions after hresetn alone", received[3]));
+      check_mse_moves(0, "after hresetn alone");
       // transfers that must have no effect
       ahb_transfer(1'b1, ADDR_THRESH, 32'h1111_1111, 3'd2, 1'b0, data, 1'b0, 2'b00);
       ahb_transfer(1'b1, ADDR_THRESH, 32'h2222_2222, 3'd2, 1'b0, data, 1'b0, 2'b01);
