@@ -10,7 +10,8 @@ KIT = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.re
 LIBERTY = pathlib.Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/ihp-sg13g2")) \
     / "lib/sg13g2_stdcell_slow_1p08V_125C.lib"
 
-# chain 0: two hclk flops, a lockup latch, two eq_clk flops (one behind a clock gate); chain 1: three flops, two inverters
+# chain 0: two hclk flops, a lockup latch, two eq_clk flops (one behind a clock gate); chain 1: three flops, two
+# inverters and the last flop behind a clock tree
 NETLIST = """
 module mutare_dfe(eq_clk, eq_rst_n, hclk, hresetn, scan_en, test_mode, scan_in, scan_out);
   input eq_clk;
@@ -21,7 +22,7 @@ module mutare_dfe(eq_clk, eq_rst_n, hclk, hresetn, scan_en, test_mode, scan_in, 
   input test_mode;
   input [5:0] scan_in;
   output [5:0] scan_out;
-  wire enable, gated, in_0, a_q, b_q, lockup, c_q, d_q, e_q, e_n, f_q, f_n, g_q, mixed, release_;
+  wire enable, gated, tree_1, tree_2, tree_3, in_0, a_q, b_q, lockup, c_q, d_q, e_q, e_n, f_q, f_n, g_q, mixed, release_;
   sg13g2_buf_2 enable_buffer (.A(scan_en), .X(enable));
   sg13g2_buf_1 in_buffer (.A(scan_in[0]), .X(in_0));
   sg13g2_slgcp_1 gate (.CLK(eq_clk), .GATE(1'b0), .SCE(test_mode), .GCLK(gated));
@@ -37,7 +38,10 @@ module mutare_dfe(eq_clk, eq_rst_n, hclk, hresetn, scan_en, test_mode, scan_in, 
   sg13g2_inv_1 e_inverter (.A(e_q), .Y(e_n));
   sg13g2_sdfrbpq_1 f (.CLK(eq_clk), .D(e_q), .RESET_B(eq_rst_n), .SCD(e_n), .SCE(enable), .Q(f_q));
   sg13g2_inv_1 f_inverter (.A(f_q), .Y(f_n));
-  sg13g2_sdfrbpq_1 g (.CLK(eq_clk), .D(f_q), .RESET_B(eq_rst_n), .SCD(f_n), .SCE(enable), .Q(g_q));
+  sg13g2_buf_8 root (.A(eq_clk), .X(tree_1));
+  sg13g2_buf_4 branch (.A(tree_1), .X(tree_2));
+  sg13g2_buf_1 leaf (.A(tree_2), .X(tree_3));
+  sg13g2_sdfrbpq_1 g (.CLK(tree_3), .D(f_q), .RESET_B(eq_rst_n), .SCD(f_n), .SCE(enable), .Q(g_q));
   assign scan_out[1] = g_q;
   sg13g2_tielo tie_2 (.L_LO(scan_out[2]));
   sg13g2_tielo tie_3 (.L_LO(scan_out[3]));
