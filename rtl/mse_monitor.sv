@@ -202,9 +202,14 @@ module mse_monitor (
       status_lock <= 4'd0;
       status_dd <= 4'd0;
     end else begin
-      status_mse[cur_chan * 16 +: 16] <= mse[19:4];
-      status_lock[cur_chan] <= mse[19:4] < lock_thr;
-      status_dd[cur_chan] <= last_dd;
+      // a loop with constant slices, because a variable part-select was read wrongly by one netlist reader
+      for (int c = 0; c < 4; c++) begin
+        if (cur_chan == c) begin
+          status_mse[c * 16 +: 16] <= mse[19:4];
+          status_lock[c] <= mse[19:4] < lock_thr;
+          status_dd[c] <= last_dd;
+        end
+      end
     end
   end
 

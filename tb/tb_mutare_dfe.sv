@@ -966,6 +966,9 @@ module tb_mutare_dfe;
       ahb_read(mse_addr(c), mse);
       if (mse[31:16] !== 16'h0 || mse[15:0] >= shadow_thresh[31:16])
         fail($sformatf("%s: CH%0d_MSE %h not below lock threshold %h", what, c, mse, shadow_thresh[31:16]));
+      // the vectors' channels carry noise, so a locked channel's MSE is never 0
+      if (mse[15:0] == 16'h0)
+        fail($sformatf("%s: CH%0d_MSE reads 0 on a noisy channel", what, c));
     end
   endtask
 
@@ -1266,7 +1269,19 @@ module tb_mutare_dfe;
     check_counts(4'h7);
     check_backlog(4'h7);
     check_overflow(4'h0, "one silent channel");
+    check_silent_status(3, "one silent channel");
     summary(4'hF);
+  endtask
+
+  // a channel that never issued shows the reset status while the others run
+  task automatic check_silent_status(input int silent, input string what);
+    logic [31:0] status;
+    logic [31:0] mse;
+    h_clocks(40);
+    read_status(status);
+    ahb_read(mse_addr(silent), mse);
+    if (mse !== RESET_MSE || status[silent] !== 1'b0 || status[8 + silent] !== 1'b0)
+      fail($sformatf("%s: CH%0d_MSE %h and STATUS %h, expected the reset status", what, silent, mse, status));
   endtask
 
   task automatic check_full_turns(input string what, input int last);
