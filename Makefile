@@ -153,7 +153,7 @@ triage: $(TRIAGE_DB)
 	$(PYTHON) scripts/triage_paths.py $(TRIAGE_DIR)/paths.txt | tee $(TRIAGE_DIR)/triage.txt
 
 signoff-ci:
-	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --only lock,design,bench
+	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --only lock,design,bench,coverage,mutants
 
 ci: test signoff-ci place equiv-placed early check-floorplan
 
