@@ -59,3 +59,13 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/repair_placed.tcl
 # repair
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 0.1
+
+# clock tree; Liberty's fanout limit of 8 binds the tree's leaves too, and without a bound
+# on skew the tree builder spends over 1 ns of it on data paths
+# The tree builder buffers the long wires from the clock ports itself. A buffer distance of
+# 200 um gave 28 to 35 levels and 2.7 ns of latency, against 10 to 11 levels and 2.1 ns without.
+export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SKEW = 0.25
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CTS_MAX_SKEW)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/repair_clocked.tcl

@@ -99,7 +99,7 @@ proc tree_groups {iterms} {
     concat [tree_groups $first] [tree_groups $second]
 }
 
-proc build_fanout_tree {port} {
+proc build_fanout_tree {port {direct {}}} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
 
@@ -124,9 +124,17 @@ proc build_fanout_tree {port} {
     }
     set sinks [llength $loads]
 
+    # loads named direct stay on the root, beside the port
+    set grouped {}
+    foreach iterm $loads {
+        if {$iterm ni $direct} {
+            lappend grouped $iterm
+        }
+    }
+    set loads $grouped
     set level 0
     set buffers 0
-    while {[llength $loads] > $::tree_fanout} {
+    while {[llength $loads] > $::tree_fanout - [llength $direct]} {
         set inputs {}
         foreach group [tree_groups $loads] {
             lassign [tree_centre $group] x y
@@ -143,6 +151,42 @@ proc build_fanout_tree {port} {
     puts "fanout tree: $port, $sinks loads, $buffers buffers in $level levels, [llength $old] earlier buffers removed"
 }
 
-foreach port {eq_rst_n hresetn scan_en} {
-    build_fanout_tree $port
+# the clock port behind a register's clock pin, through clock gates
+proc tree_clock_port {net} {
+    foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm GCLK] ne "NULL"} {
+            return [tree_clock_port [[[$iterm getInst] findITerm CLK] getNet]]
+        }
+    }
+    return ""
 }
+
+# hclk registers that eq_rst_n clears sit beside its pin and hang on the root of its tree. The
+# reset's bound of one eq_clk period counts from the mean eq_clk arrival, so across the die or
+# through the tree it would miss by up to 1.4 ns.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+lassign [tree_cone [tree_root eq_rst_n] 0] loads
+set pin_box [[lindex [[$block findBTerm eq_rst_n] getBPins] 0] getBBox]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set core [$block getCoreArea]
+set moved 0
+set crossing {}
+foreach iterm $loads {
+    set inst [$iterm getInst]
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [tree_clock_port [$clock getNet]] ne "hclk"} {
+        continue
+    }
+    $inst setLocation [expr {[$core xMax] - 20 * $units}] [expr {$pin_y + $moved * 4 * $units}]
+    lappend crossing $iterm
+    incr moved
+}
+puts "fanout tree: $moved hclk registers cleared by eq_rst_n moved beside its pin"
+
+build_fanout_tree eq_rst_n $crossing
+build_fanout_tree hresetn
+build_fanout_tree scan_en
