@@ -12,8 +12,8 @@ PYTHON ?= python3
 design = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
 RTL_FILES ?= $(call design,d["files"])
 
-.PHONY: all test bench model-test synth counts floorplan place-gp place cts route final placed-def \
-        equiv-placed early check-floorplan triage signoff-ci ci clean-flow versions
+.PHONY: all test bench model-test synth counts floorplan place-gp place cts grt route final layout placed-def \
+        equiv-placed early check-floorplan triage signoff-ci signoff ci clean-flow versions
 
 all: place-gp
 
@@ -98,14 +98,33 @@ place: $(FLOW_INPUTS)
 cts: $(FLOW_INPUTS)
 	$(ORFS) $(RESULTS)/4_cts.odb
 
+grt: $(FLOW_INPUTS)
+	$(ORFS) $(RESULTS)/5_1_grt.odb
+
 route: $(FLOW_INPUTS)
 	$(ORFS) $(RESULTS)/5_route.odb
 
 final: $(FLOW_INPUTS)
-	$(ORFS) $(RESULTS)/6_final.odb
+	$(ORFS) finish
 
 clean-flow:
 	rm -rf $(ORFS_WORK)
+
+# routed layout for sign-off: DEF, netlist and GDS
+FINAL_DIR = $(FLOW_BUILD)/final
+FINAL_FILES = $(addprefix $(FINAL_DIR)/$(DESIGN_NAME),.def .v .gds)
+layout: $(FINAL_FILES)
+
+$(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.gds &: $(FLOW_INPUTS)
+	$(ORFS) finish
+
+$(FINAL_DIR)/$(DESIGN_NAME).%: $(RESULTS)/6_final.%
+	mkdir -p $(@D)
+	cp $< $@
+
+# the whole level from synthesis to GDS, then every check
+signoff: $(FINAL_FILES)
+	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS)
 
 # placed layout as DEF and netlist
 PLACED_DEF = $(FLOW_BUILD)/placed/$(DESIGN_NAME).def

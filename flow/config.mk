@@ -8,7 +8,8 @@ export DESIGN_NAME = mutare_dfe
 export DESIGN_NICKNAME = mutare_dfe
 export PLATFORM = ihp-sg13g2
 export OPENROAD_EXE = $(PLACE_ROUTE_EXE)
-export NUM_CORES = $(THREADS)
+# the router's result follows the thread count, so it is pinned
+export NUM_CORES = 8
 
 # synthesis
 # scan flops come in after the floorplan, and clock gates only from their wrapper
@@ -47,6 +48,7 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 # Metal5 is the top signal layer and TopMetal2 belongs to the chip
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 
 # placement, with the scan chains stitched after the first global placement
 export PLACE_DENSITY = 0.60
@@ -69,3 +71,6 @@ export CTS_MAX_SKEW = 0.25
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CTS_MAX_SKEW)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/repair_clocked.tcl
+
+# fill without decap cells, which break Metal1 spacing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
