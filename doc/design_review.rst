@@ -5,9 +5,10 @@ The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it and recomputing its budgets. Each finding
 below has a failing case, and the plan was corrected for every finding with a
 fix. The last column names the testbench run or flow run that covers the
-finding and says whether it has run. On the RTL at ``FF_TAPS = 12`` the
-workload and capacity runs pass and the first synthesis has run. The other
-runs have not yet run.
+finding and says whether it has run. On the RTL at ``FF_TAPS = 12`` (commit
+51be6bb) every run of the testbench passes, in the simulator and in the
+sign-off command's Verilator build, and the first synthesis has run. The
+routed hold figures of R8 come from the routing run recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +32,10 @@ runs have not yet run.
        enable is ORed with not hold at the lane gates and context ports.
      - Workload run from reset with a check that every sample accepted at a
        non-full buffer is issued exactly once, and a swap run comparing every
-       record word with the model. The workload run passes on the RTL. The
-       swap run has not yet run.
+       record word with the model. The workload run passes on the RTL. Every
+       record word is compared with the model in the array's unit bench
+       (backlogged, mixed-rate, silent, one-channel, two-channel and
+       memory-test scenarios), which passes.
    * - R2
      - critical
      - With turns of exactly 128 symbols that wait on an empty buffer, the
@@ -46,8 +49,8 @@ runs have not yet run.
        whichever comes first. A rotation then lasts at most 2,224 cycles, in
        which a channel at 6.952 Msym/s receives 112.4 samples.
      - Runs with three channels at 6.952 and one at 5.0 Msym/s, and with one
-       channel silent, each checking that no overflow bit is set. Not yet
-       run.
+       channel silent, each checking that no overflow bit is set. Both runs
+       (``r2_slow``, ``r2_silent``) pass.
    * - R3
      - major
      - 137.5 MHz x 128 / 557 = 31.598 Msym/s is below the required 31.6, so a
@@ -78,8 +81,9 @@ runs have not yet run.
        its own write-behind, and two enabled channels recirculate the record.
      - One-channel and two-channel runs against the model, coefficients
        checked at every turn boundary, with an assertion that the two ports
-       of a context SRAM never address the same word in one cycle. Not yet
-       run.
+       of a context SRAM never address the same word in one cycle. The run
+       ``r4`` passes, and the assertions ``port_conflict`` and
+       ``read_behind_write`` hold in every run.
    * - R5
      - major
      - ``hresetn`` is released synchronously and a write is sampled at the
@@ -96,7 +100,7 @@ runs have not yet run.
        logic in reset gets ERROR.
      - Each reset alone in mid-traffic, after an odd and after an even number
        of configuration writes, with an access in the first cycle after the
-       reset ends. Not yet run.
+       reset ends. The runs ``r5_eq`` and ``r5_ahb`` pass.
    * - R6
      - major
      - The macro allows no access in the cycle before or after BIST_EN
@@ -112,7 +116,8 @@ runs have not yet run.
        every buffer is empty and every channel restarts from the reset record.
      - Memory-test run with samples streaming, an assertion at every SRAM
        that MEN and BIST_MEN are low in the cycles around each BIST_EN edge,
-       and a check that every channel locks again afterwards. Not yet run.
+       and a check that every channel locks again afterwards. The run ``r6``
+       passes.
    * - R7
      - major
      - The locked limits allow 64,000 cells and the size check 1.5 times
@@ -123,8 +128,9 @@ runs have not yet run.
        parameter, set to the value whose first synthesis comes nearest, which
        is 12.
      - First synthesis, logic cells against 32,000 at the chosen sizing
-       parameter. Run at ``FF_TAPS = 16`` with 70,710 cells, about twice the
-       specification's 32,000. The item stays open (see Cell count).
+       parameter. At ``FF_TAPS = 12`` the first synthesis gave 62,104 logic
+       cells (65,404 with buffers and ties), about twice the specification's
+       32,000. The item stays open (see Cell count).
    * - R8
      - minor
      - At the slow corner A_DIN and A_BM need 1.03 to 1.20 ns of hold and the
@@ -137,20 +143,17 @@ runs have not yet run.
 Cell count
 ----------
 
-The first synthesis ran at ``FF_TAPS = 16``. The sizing parameter was then
-set to 12, the value whose first synthesis comes nearest 32,000 cells.
+The first synthesis ran at ``FF_TAPS = 16`` and then at 12 and 20, with the
+parameter overridden in synthesis alone. The sizing parameter was set to 12,
+the value whose first synthesis comes nearest 32,000 cells.
 
-=============================  ==========
-figure                         value
-=============================  ==========
-cells                          70,710
-logic cells                    67,065
-registers                      11,757
-cell area                      1.126 mm2
-=============================  ==========
-
-[Cell counts at ``FF_TAPS = 12`` and 20 are entered here from their first
-synthesis.]
+=======  ======  ===========  =========  ===============
+FF_TAPS  cells   logic cells  registers  cell area (mm2)
+=======  ======  ===========  =========  ===============
+12       65,404  62,104       10,943     1.044
+16       70,474  67,048       11,757     1.125
+20       76,142  72,508       12,635     1.211
+=======  ======  ===========  =========  ===============
 
 The count is about twice the specification's 32,000, and this stays an open
 item. The lanes, the staging and the centre units all came out larger than
