@@ -12,7 +12,7 @@ PYTHON ?= python3
 design = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
 RTL_FILES ?= $(call design,d["files"])
 
-.PHONY: all test bench model-test synth counts floorplan place-gp place cts grt route final layout placed-def \
+.PHONY: all test bench model-test synth counts floorplan place-gp place cts grt route final layout picture placed-def \
         equiv-placed early check-floorplan triage signoff-ci signoff ci clean-flow versions
 
 all: place-gp
@@ -122,9 +122,19 @@ $(FINAL_DIR)/$(DESIGN_NAME).%: $(RESULTS)/6_final.%
 	mkdir -p $(@D)
 	cp $< $@
 
-# the whole level from synthesis to GDS, then every check
-signoff: $(FINAL_FILES)
-	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS)
+# picture of the routed block
+picture: $(FINAL_DIR)/$(DESIGN_NAME).def scripts/layout_picture.tcl
+	PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef" \
+	    PICTURE_DEF=$< PICTURE_PNG=$(PROJECT_DIR)/doc/layout.png PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash -threads $(THREADS) scripts/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+	    || (tail -20 $(FINAL_DIR)/picture.log; exit 1)
+
+# the whole level from synthesis to GDS, then the sign-off command and the project's own checks
+signoff: $(FINAL_FILES) $(PLACED_DEF)
+	status=0; \
+	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) || status=1; \
+	$(MAKE) -k check-xprop check-rules check-scan || status=1; \
+	exit $$status
 
 # placed layout as DEF and netlist
 PLACED_DEF = $(FLOW_BUILD)/placed/$(DESIGN_NAME).def

@@ -34,16 +34,25 @@ proc scan_clock_port {net} {
     error "scan chains: clock net [$net getName] has no driver"
 }
 
-# a first stage takes its D straight from a register of the other clock
-proc scan_first_stage {inst domains} {
+# a synchronizer's stage other than its last: its D comes straight from a register of the
+# other clock, or its Q feeds the D of one flop and nothing else
+proc scan_sync_stage {inst domains} {
     set net [[$inst findITerm D] getNet]
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] && [scan_is_flop [$iterm getInst]]} {
             set source [[$iterm getInst] getName]
-            return [expr {[dict get $domains $source] ne [dict get $domains [$inst getName]]}]
+            if {[dict get $domains $source] ne [dict get $domains [$inst getName]]} {
+                return 1
+            }
         }
     }
-    return 0
+    set loads {}
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
+            lappend loads $iterm
+        }
+    }
+    expr {[llength $loads] == 1 && [scan_is_flop [[lindex $loads 0] getInst]] && [[[lindex $loads 0] getMTerm] getName] eq "D"}
 }
 
 # serpentine order: columns from west to east, up and down in turn
@@ -59,10 +68,10 @@ proc scan_order {insts column_width units} {
     lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
 
-# no chain ends on a synchronizer's first stage, which would then feed more than its second
+# no chain or hclk part ends on a synchronizer's stage, which would then feed more than the next
 proc scan_clear_end {order domains} {
     set last [expr {[llength $order] - 1}]
-    while {[scan_first_stage [lindex $order $last] $domains]} {
+    while {[scan_sync_stage [lindex $order $last] $domains]} {
         incr last -1
     }
     if {$last == [llength $order] - 1} {

@@ -6,6 +6,10 @@ synth = "build/flow/synth/mutare_dfe.v"
 def = "build/flow/final/mutare_dfe.def"
 gds = "build/flow/final/mutare_dfe.gds"
 
+# the release set of rules, as the decks allow over 10,000 cells
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -22,6 +26,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan, and six chains from scan_in to scan_out are stitched by place after the first global placement, the hclk flops leading chain 0 through a lockup latch"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]"]
+reason = "the registers are whole words, so the byte address bits are ignored, and NONSEQ and SEQ transfers are taken alike"
 
 [[allow]]
 what = "latch"
