@@ -825,10 +825,11 @@ module tb_mutare_dfe;
   // both domains from reset, the case's configuration written while the equalizer is still in reset
   task automatic start_case_step(input string name, input logic [3:0] mask);
     stop_streams();
-    monitor_on = 1'b1;
-    ahb_monitor_on = 1'b1;
+    // outputs are judged only once reset has acted, since a netlist may start from any state
     assert_eq_reset();
+    monitor_on = 1'b1;
     assert_h_reset();
+    ahb_monitor_on = 1'b1;
     h_clocks(4);
     load_case(name);
     release_h_reset();
