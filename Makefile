@@ -125,7 +125,7 @@ $(FINAL_DIR)/$(DESIGN_NAME).%: $(RESULTS)/6_final.%
 # picture of the routed block
 picture: $(FINAL_DIR)/$(DESIGN_NAME).def scripts/layout_picture.tcl
 	PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef" \
-	    PICTURE_DEF=$< PICTURE_PNG=$(PROJECT_DIR)/doc/layout.png PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
+	    PICTURE_DEF=$< PICTURE_PNG=$(PROJECT_DIR)/doc/layout.png PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_splash -threads $(THREADS) scripts/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
 	    || (tail -20 $(FINAL_DIR)/picture.log; exit 1)
 

@@ -3,9 +3,12 @@ Runs
 
 Each row is one run of the flow at the slow corner (1.08 V, 125 C, 5% OCV)
 with the RTL and flow of the commits named. Slacks are in ns against the
-functional SDC, with ideal clocks and parasitics estimated from placement.
-WNS counts recovery checks, which set it in every run so far. Hold is not
-repaired before the clock tree. The record of each run that decided
+functional SDC. Up to placement the clocks are ideal and parasitics are
+estimated from placement; after the clock tree the clocks are propagated, and
+the stage named gives the parasitics. Hold is the worst of both corners, and
+is not repaired before the clock tree. Overflow is that of global placement
+up to placement, and of global routing after it. The sign-off rows give the
+command's own extraction and timing. The record of each run that decided
 something follows the table.
 
 =========================  ================  =========  =======  =======  =====  ========  ===  =================
@@ -19,6 +22,18 @@ centre region (discarded)  5f749f8 with a    placement  -4.539   -627.85  -0.59 
                            region, a54e1ba
 placement                  a89539e, e96b6c7  placement  -1.388   -419.25  -0.54  0.0988    --   1,833,386 (60%)
 placement, timing repair   a89539e, e96b6c7  placement  -0.018   -0.18    +0.10  0.0988    --   1,840,725 (60%)
+reset trees in the flow    b1815e3, e96b6c7  placement  +0.37    0.00     --     --        --   1,848,384 (61%)
+scan chains                252fe68, e96b6c7  placement  +0.42    0.00     --     --        --   1,861,974 (61%)
+tree, distance 200 um      c4038f3 with      CTS        -0.51    -215.75  +0.10  --        --   1,882,926 (62%)
+                           200 um, 757012b
+tree, skew bound           c4038f3, 757012b  CTS        +0.14    0.00     +0.10  --        --   1,882,926 (62%)
+stock layer adjustments    c4038f3 with      route      --       --       --     247       0    1,900,927 (62%)
+                           0.65, 0.5, 0.15,
+                           757012b
+final flow                 2120af2,          route      +0.45    0.00     +0.10  0          0    1,903,616 (62%)
+                           757012b
+sign-off, whole run        2120af2,          sign-off   +0.327   0.00     0.039  --        0    1,326,016 cells
+                           757012b
 =========================  ================  =========  =======  =======  =====  ========  ===  =================
 
 Records
@@ -29,3 +44,13 @@ Records
 * `First placement <first_placement.rst>`_: the outline, the placement and
   the worst paths by unit, the discarded placement guide, and timing repair
   right after placement.
+* `Timing repair after placement <placement_repair.rst>`_: the reset net's
+  spine of buffers, and trees built by place ahead of repair.
+* `Scan chains <scan_chains.rst>`_: six chains stitched by place, the lockup
+  latch, and the scan enable's tree.
+* `Clock tree <clock_tree.rst>`_: buffer distance and skew bound, and the two
+  misses that came with the tree.
+* `Routing <routing.rst>`_: layer adjustments against global routing
+  overflow, and the routed results.
+* `Sign-off <signoff.rst>`_: what the sign-off command found on the routed
+  block, and what is open.

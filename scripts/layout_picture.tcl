@@ -4,10 +4,16 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# cells and wires, without fill and the power grid's top straps
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Layers/TopMetal1" visible false
-gui::set_display_controls "Layers/TopVia1" visible false
-save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+# cells and signal wires, without fill and the supply nets
+gui::show {
+    gui::fit
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Shape Types/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Instances/Physical/Fill cell" visible false
+    save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+} false
