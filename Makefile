@@ -67,7 +67,8 @@ $(FLOORPLAN_DIR)/floorplan.json: $(SYNTH_NETLIST) flow/floorplan.py flow/config.
 	    --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	    --macro-lef $(SRAM_DIR)/lef/$(SRAM).lef --macro $(SRAM) \
 	    --utilization $(FLOORPLAN_UTILIZATION) --aspect $(FLOORPLAN_ASPECT) \
-	    --channel $(FLOORPLAN_CHANNEL) --margin $(FLOORPLAN_MARGIN) --out $(FLOORPLAN_DIR)
+	    --channel $(FLOORPLAN_CHANNEL) --margin $(FLOORPLAN_MARGIN) $(if $(FLOORPLAN_CORE),--core $(FLOORPLAN_CORE)) \
+	    --out $(FLOORPLAN_DIR)
 
 # layout stages; the flow takes the netlist as it is, so a new one clears every stage
 ORFS_WORK = $(FLOW_BUILD)/orfs

@@ -39,6 +39,8 @@ FLOORPLAN_UTILIZATION = 0.53
 FLOORPLAN_ASPECT = 4
 FLOORPLAN_CHANNEL = 40
 FLOORPLAN_MARGIN = 10
+# core outline frozen at RTL freeze, from 53% of the first synthesis of the frozen RTL
+FLOORPLAN_CORE = 3492.48 873.18
 -include $(FLOW_BUILD)/floorplan/floorplan.mk
 export MACRO_PLACEMENT_TCL = $(FLOW_BUILD)/floorplan/macros.tcl
 export IO_CONSTRAINTS = $(FLOW_BUILD)/floorplan/pins.tcl

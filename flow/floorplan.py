@@ -120,6 +120,7 @@ def main():
     parser.add_argument("--aspect", type=float, required=True)
     parser.add_argument("--channel", type=float, required=True)
     parser.add_argument("--margin", type=float, required=True)
+    parser.add_argument("--core", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -139,10 +140,14 @@ def main():
         sys.exit(f"floorplan: expected 4 sample and 2 context SRAMs, found {sample_rams} {context_rams}")
     macro_area = 6 * macro_width * macro_height
 
-    # outline from the target utilization
+    # outline from the target utilization, or as frozen
     core_area = (cell_area + macro_area) / args.utilization
     core_height = snap(math.sqrt(core_area / args.aspect), ROW_HEIGHT)
     core_width = snap(core_height * args.aspect, SITE_WIDTH)
+    if args.core:
+        core_width, core_height = args.core
+        if snap(core_width, SITE_WIDTH) != core_width or snap(core_height, ROW_HEIGHT) != core_height:
+            sys.exit(f"floorplan: frozen core {core_width} x {core_height} um is off the site and row grid")
     groups = port_groups(ports)
     sample_gap = len(groups["samples"]) * 2 * 0.48 + 2 * args.channel
     least_width = snap_up(4 * macro_width + 2 * args.channel + sample_gap, SITE_WIDTH)
