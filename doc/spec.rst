@@ -402,8 +402,12 @@ The net is a buffer tree from the centre, and its farthest sinks are the lane
 clock gates at both ends of the band, about 1,550 um away. It has the whole
 cycle less the clock gate's enable setup.
 
-[Hold fan-out in clock gates and flops behind them, and the net's slack at
-the slow corner, are entered here from the first placed run.]
+In the synthesized netlist the hold register reaches 130 lane clock gates,
+35 other clock gates and the issue-read enables of the four sample SRAMs, with
+no register between. One feedback-lane gate has no load and is removed in
+layout, so the routed block has 129 lane gates on the net. Every path of the
+net meets at the slow corner in the routed block, whose worst setup slack is
++0.327 ns.
 
 Context swap
 ------------
@@ -710,8 +714,11 @@ core edge. The power grid is Metal1 rails, Metal5 straps that also cross the
 SRAMs' Metal4 supply pins, and TopMetal1 straps, which are the block's supply
 pins. Signals use Metal1 to Metal5, and TopMetal2 is left to the chip.
 
-[Outline, core size and cell area are entered here from the first synthesis
-at the kept sizing parameter.]
+At the RTL freeze the synthesized cells take 1,040,161 um2 and the SRAMs
+577,600 um2, so 53% gives a core of 3,492.48 x 873.18 um (231 rows, 53.05%)
+inside a die of 3,512.64 x 895.86 um. The outline is fixed from the freeze
+on. Scan flops, the clock and reset trees and repair bring the routed block
+to 62.4% of the core.
 
 Sizes and margins
 -----------------
@@ -761,5 +768,7 @@ are driven by the functional ports (inputs tied to a constant need none) and
 850 delay cells, or up to 2,300 if the memory-test nets are fixed at every
 SRAM.
 
-[Hold-buffer count and hold slack at the slow and fast corners are entered
-here from the first routed run.]
+The routed block holds 1,044 hold cells (471 buffers and 573 delay cells).
+222 of the 2,484 SRAM input pins are driven straight from one, and the others
+get their delay further up the path. Hold slack in the functional mode is
++0.109 ns at the slow corner and +0.039 ns at the fast corner.
