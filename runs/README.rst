@@ -30,10 +30,13 @@ tree, skew bound           c4038f3, 757012b  CTS        +0.14    0.00     +0.10 
 stock layer adjustments    c4038f3 with      route      --       --       --     247       0    1,900,927 (62%)
                            0.65, 0.5, 0.15,
                            757012b
-final flow                 2120af2,          route      +0.45    0.00     +0.10  0          0    1,903,616 (62%)
+final flow                 2120af2,          route      +0.45    0.00     +0.10  0         0    1,903,616 (62%)
                            757012b
 sign-off, whole run        2120af2,          sign-off   +0.327   0.00     0.039  --        0    1,326,016 cells
                            757012b
+sign-off, second whole     2120af2,          sign-off   +0.327   0.00     0.039  --        0    1,326,016 cells
+run: SIGNOFF PASS          757012b, bench
+                           7ead447
 =========================  ================  =========  =======  =======  =====  ========  ===  =================
 
 Records

@@ -14,4 +14,5 @@ mutare_dfe,period_ns,7.27
 mutare_dfe,power_mw,59.4455
 mutare_dfe,setup_slack_ns,0.326673
 mutare_dfe,synth_cells,65094
+mutare_dfe,timed_endpoints,47150
 mutare_dfe,wire_length_um,5.11708e+06

@@ -68,14 +68,29 @@ layouts found these, each fixed in the flow or the configuration:
   shift mode times the two clocks together, and the scan flops' D inputs are
   still timed while they shift. The flow now repairs hold across the clocks.
 
-Open
-----
+Second whole run
+----------------
 
-gatesim fails only from the all-ones start, in every run on both netlists.
-At 0.0 ns the bench counts a decision of channel 3 (0x1ff, all ones) without
-an accepted sample; the rest of each run matches the model (workload: 52,592
-cycles, 0 mismatches). The random starts pass. The record check had no row to compare with. A run of the bench,
-size, placement, routing, power, slack, exceptions and sdc checks with
-``--record`` then wrote 16 of its figures to runs/signoff.csv, with the same
-values as the whole run. The count of timed endpoints, which the constrained
-check gives, was not recorded.
+The first whole run failed only gate simulation and the record. Every gate
+simulation run failed from the all-ones start alone, at 0.0 ns, where the
+testbench counted a decision of channel 3 (0x1ff) without an accepted sample:
+the bench judged the outputs before reset had acted. The bench now starts
+judging them once reset is asserted (commit 7ead447), and the two pending
+rows were removed. The record then lacked only the count of timed endpoints.
+
+The same layout (flow 2120af2, RTL 757012b) was run through the whole command
+again at f9bc2e5, with ``--record``, in 31 minutes on 8 cores:
+
+::
+
+    PASS  gatesim      24 of 24 items passed, 1485 s
+    PASS  drc          3 of 3 items passed, 1675 s
+    PASS  mutants      2 of 2 items passed, 1719 s
+    PASS  rtl          7 of 7 items passed, 1819 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS mutare_dfe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every figure equals that of the first run. The record was written by this run,
+so it was not compared; the next whole run compares against it. The run used
+the release rule set of the kit's DRC deck, which the decks allow over 10,000
+cells, so the extra rules and the density rules were not run.

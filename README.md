@@ -2,30 +2,41 @@
 
 MUTARE-DFE is the adaptive QAM equalizer of a four-channel DVB-C cable receiver, hardened in IHP SG13G2 at 137.5 MHz as one flat block with six two-port SRAMs. A single transpose-form decision-feedback equalizer (12 feedforward and 24 feedback complex taps per channel) serves the four channels in turns of 128 symbols, with constant-modulus acquisition, a carrier derotator and a 16- to 256-QAM slicer. It is configured through an AHB-Lite slave and hands its decisions to the FEC on a valid/ready stream.
 
-![Layout of mutare_dfe](doc/layout.png)
+![Routed layout of mutare_dfe: the four sample SRAMs on the north edge, the two context SRAMs on the south edge](doc/layout.png)
 
 ## Targets and results
 
-Figures are from the commits named; the runs behind them are recorded in runs/.
+The RTL is frozen at 757012b with the sizing parameter at 12 feedforward taps. The layout is that of flow 2120af2, and the figures are those of the whole sign-off run at f9bc2e5 on it, which ends in SIGNOFF PASS. The runs behind every figure are recorded in runs/.
 
-| target | limit | measured | commit |
-|---|---|---|---|
-| workload, four 256-QAM channels at 6.952 Msym/s, 2,500 symbols each | every channel locked, no overflow, decisions equal to the model | met: all four locked, no overflow, every decision equal to the model | 51be6bb |
-| sustained throughput, every buffer backlogged | at least 31.6 Msym/s | 31.667 Msym/s | 51be6bb |
-| testbench, coverage and mutants | bench passes, 90% lines and branches, mutants 26 of 30 and 14 of 20 | 12 of 12 runs pass; 99.8% lines, 98.8% branches; 28 of 30 and 16 of 20 | 51be6bb |
-| eq_clk at the slow corner (1.08 V, 125 C, 5% OCV) | 137.5 MHz (7.27 ns) | placed with scan flops and clock gates: WNS +0.42 ns | 252fe68 |
-| logic cells | about 32,000 | 62,104 at 12 feedforward taps (65,404 cells with buffers): missed, about twice | a54e1ba |
-| outline | 4:1 rectangle, 53% utilization | core 3,492.48 x 873.18 um at 53.2% from the first synthesis | 5f749f8 |
-| hold, slow and fast corners | no violation | not yet signed off | |
-| static IR drop | 3% per rail | not yet measured | |
-| DRC and LVS | clean, no waiver | not yet measured | |
+| target | limit | measured |
+|---|---|---|
+| workload, four 256-QAM channels at 6.952 Msym/s, 2,500 symbols each | every channel locked, no overflow, decisions equal to the model | met on the RTL and on the synthesized and routed netlists |
+| sustained throughput, every buffer backlogged | at least 31.6 Msym/s | 31.667 Msym/s |
+| eq_clk at the slow corner (1.08 V, 125 C, 5% OCV), extracted | 137.5 MHz (7.27 ns), setup 0.22 ns uncertainty | setup slack +0.327 ns |
+| hclk | 50 MHz (20 ns) | met in the same run |
+| hold, slow and fast corners, both modes | no violation, 0.05 ns uncertainty | +0.039 ns worst (functional mode, fast corner), 1,044 hold cells |
+| scan shift | 25 MHz, six chains | six chains of 1,824 flops, setup +16.0 ns and hold +0.083 ns; shift simulation passes |
+| static IR drop | 3% per rail | 0.05% |
+| DRC and LVS | clean, no waiver | clean (release rule set; SRAMs as the kit's black boxes) |
+| power on the workload | not specified | 59.4 mW |
+| testbench, coverage and mutants | bench passes, 90% of lines and branches, mutant bars | 12 of 12 runs; 99.8% of lines, 98.9% of branches; 28 of 30 and 16 of 20 mutants caught |
+| outline | 4:1 rectangle, 53% utilization at RTL freeze | core 3,492.48 x 873.18 um at 53.05%, die 3,512.64 x 895.86 um; 62.4% once routed |
+| logic cells | about 32,000 | 62,184, about twice: not met |
 
-The block is not signed off. What is open is listed in signoff/pending and below.
+The whole sign-off run at f9bc2e5 ends in SIGNOFF PASS. The block still misses the specification's cell count, which the sign-off command does not judge (its size check allows 1.5 times the locked 64,000 cells).
+
+## Sign-off
+
+Sign-off is the installed `signoff` command, configured in signoff/, which the project needs but does not contain. Only a run that ends in SIGNOFF PASS counts as signed off. A miss stands in signoff/pending with its figure until it is fixed; the list is empty now.
+
+The last whole run, at f9bc2e5 on the layout of flow 2120af2, passed all 29 checks that apply (`SIGNOFF PASS mutare_dfe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`). It wrote the recorded figures in runs/signoff.csv, so the record check was not compared in that run. The run before it failed only gate simulation, from the all-ones start, on a testbench fault that judged outputs before reset, and is recorded with it in runs/.
 
 ## Open
 
-- The cell count is about twice the specification's 32,000 at every value of the sizing parameter (62,104 logic cells at 12 taps, 67,048 at 16, 72,508 at 20), mostly in registers: the staging of a whole context record (2,944 flops) and the lanes' pipeline and state. The design review lists it under R7.
-- The routed block has not passed a full sign-off run yet.
+- The cell count is about twice the specification's 32,000 at every value of the sizing parameter (62,104 logic cells at 12 taps, 67,048 at 16 and 72,508 at 20 in the first synthesis), mostly in registers: the staging of a whole context record (2,944 flops) and the lanes' pipelines and state. The design review keeps it open under R7, and reducing it changes the architecture.
+- DRC ran with the kit's release rule set; the extra rules and the density rules were not run.
+- `make signoff` has run in parts, not yet end to end from a clean checkout.
+- The hand-off views other than the GDS, the routed netlist and the constraints (the block's LEF, its Liberty at the slow and fast corners and its SPEF) have no Makefile target yet.
 
 ## Build and test
 
@@ -33,10 +44,6 @@ The block is not signed off. What is open is listed in signoff/pending and below
 make test
 ```
 
-runs the reference model's tests, the unit benches and the self-checking testbench on the RTL against the model's vectors. `make ci` is what CI runs: the tests, the sign-off checks of the design, bench, coverage and mutants, the flow through placement, the equivalence of the placed netlist with the RTL, the early sign-off of the placed layout and the floorplan and scan target check. `make signoff` rebuilds the block from a clean checkout to GDS and runs the sign-off command. The Makefile also builds the hand-off views under build/.
-
-## Sign-off
-
-Sign-off is the installed `signoff` command, configured in signoff/, which the project needs but does not contain. Only a run that ends in SIGNOFF PASS counts as signed off. Until then each miss is listed in signoff/pending with its figure.
+runs the reference model's tests, the unit benches and the self-checking testbench on the RTL against the model's vectors. `make ci` is what CI runs: the tests, the sign-off checks of the design, bench, coverage and mutants, the flow through placement, the equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, the floorplan and scan target check, and the project's own checks (scan shift through every chain, the four-state check after reset and the fixed rules of the architecture). `make signoff` rebuilds the block from a clean checkout to GDS and runs the sign-off command and those checks.
 
 The specification, the interface and the design review are in doc/, and the run records in runs/. The tools used for each step, their versions and everything specific to them are in tools/.
