@@ -3,8 +3,10 @@
 
 import argparse
 import filecmp
+import os
 import pathlib
 import re
+import shlex
 import shutil
 import subprocess
 import sys
@@ -63,12 +65,24 @@ def run(command, log, cwd=None):
     return result.returncode, pathlib.Path(log).read_text()
 
 
-def run_poppy(bench, vectors, work):
+def simulator_command():
+    command = os.environ.get("SIMULATE", "")
+    if command:
+        return shlex.split(command)
+    makefile = "include tools/tools.mk\nshow:\n\t@echo $(SIMULATE)\n"
+    result = subprocess.run(["make", "-s", "-f", "-", "show", "THREADS=2", f"PROJECT_DIR={ROOT}"],
+                            input=makefile, capture_output=True, text=True, cwd=ROOT)
+    if result.returncode != 0 or not result.stdout.strip():
+        sys.exit("no simulator command in the tool settings")
+    return shlex.split(result.stdout.strip())
+
+
+def run_simulator(bench, vectors, work):
     work.mkdir(parents=True, exist_ok=True)
     filelist = work / f"{bench}.f"
     filelist.write_text("\n".join(str(f) for f in sources(bench)) + "\n")
-    return run(["poppy", "sim", "-f", str(filelist), "--top", f"tb_{bench}", f"+vectors={vectors}"],
-               work / f"{bench}.poppy.log")
+    return run(simulator_command() + ["-f", str(filelist), "--top", f"tb_{bench}", f"+vectors={vectors}"],
+               work / f"{bench}.simulator.log")
 
 
 def run_verilator(bench, vectors, work, jobs):
@@ -112,14 +126,14 @@ def run_corrupted(bench, vectors, work):
     lowest = int(mask[line], 16) & -int(mask[line], 16)
     expect[line] = format(int(expect[line], 16) ^ lowest, "x")
     (bad / "expect.hex").write_text("\n".join(expect) + "\n")
-    code, text = run_poppy(bench, bad, work / "corrupted")
+    code, text = run_simulator(bench, bad, work / "corrupted")
     return code, text, bad
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--simulator", choices=["poppy", "verilator", "both"], default="both")
+    parser.add_argument("--simulator", choices=["simulator", "verilator", "both"], default="both")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("benches", nargs="*", default=list(UNITS))
     args = parser.parse_args()
@@ -145,9 +159,9 @@ def main():
                    + args.benches, check=True)
 
     for bench in args.benches:
-        if args.simulator in ("poppy", "both"):
-            code, text = run_poppy(bench, vectors / bench, work)
-            results.append(judge(f"{bench} (poppy)", code, text, vectors / bench))
+        if args.simulator in ("simulator", "both"):
+            code, text = run_simulator(bench, vectors / bench, work)
+            results.append(judge(f"{bench} (simulator)", code, text, vectors / bench))
         if args.simulator in ("verilator", "both"):
             code, text = run_verilator(bench, vectors / bench, work, args.jobs)
             results.append(judge(f"{bench} (verilator)", code, text, vectors / bench))

@@ -39,7 +39,7 @@ def test_reference_equals_model():
 
 @pytest.mark.parametrize("bench", list(centre_run.UNITS))
 def test_bench(bench, vectors):
-    code, text = centre_run.run_poppy(bench, vectors / bench, WORK)
+    code, text = centre_run.run_simulator(bench, vectors / bench, WORK)
     assert code == 0 and "BENCH PASS" in text and "BENCH FAIL" not in text, text[-2000:]
 
 
