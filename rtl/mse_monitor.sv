@@ -8,6 +8,7 @@ module mse_monitor (
   input  logic [20:0]        state_d,
   output logic [20:0]        state_q,
   input  logic [1:0]         cur_chan,
+  input  logic [3:0]         chan_idle,
   input  logic [2:0]         modulation,
   input  logic [1:0]         mode,
   input  logic [15:0]        dd_thr,
@@ -113,7 +114,7 @@ module mse_monitor (
 
   clock_gate u_gate_status (
     .clk     (clk),
-    .en      (restart | (advance & valid_11) | ~rst_n),
+    .en      (restart | (advance & valid_11) | (|chan_idle) | ~rst_n),
     .test_en (test_en),
     .gclk    (clk_status)
   );
@@ -202,9 +203,14 @@ module mse_monitor (
       status_lock <= 4'd0;
       status_dd <= 4'd0;
     end else begin
-      // a loop with constant slices, because a variable part-select was read wrongly by one netlist reader
+      // a loop with constant slices, because a variable part-select was read wrongly by one netlist reader;
+      // a disabled channel shows the reset status
       for (int c = 0; c < 4; c++) begin
-        if (cur_chan == c) begin
+        if (chan_idle[c]) begin
+          status_mse[c * 16 +: 16] <= 16'hFFFF;
+          status_lock[c] <= 1'b0;
+          status_dd[c] <= 1'b0;
+        end else if (advance && valid_11 && cur_chan == c) begin
           status_mse[c * 16 +: 16] <= mse[19:4];
           status_lock[c] <= mse[19:4] < lock_thr;
           status_dd[c] <= last_dd;

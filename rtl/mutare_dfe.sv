@@ -646,6 +646,7 @@ module mutare_dfe #(
     .state_d     (mse_state_d),
     .state_q     (mse_state_q),
     .cur_chan    (cur_chan),
+    .chan_idle   (~act_enable),
     .modulation  (cur_modulation),
     .mode        (cur_mode),
     .dd_thr      (cur_dd_thr),

@@ -113,7 +113,7 @@ module sample_buffer (
     assign fetch[c] = ~bist_hold & more[c] & (~head_ready[c] | pop[c]);
     assign unfetched_next = unfetched[c] + {8'd0, write[c]} - {8'd0, fetch[c]};
 
-    // occupancy and pointers
+    // occupancy and pointers, a disabled channel's buffer kept empty
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         write_ptr[c] <= 8'd0;
@@ -123,7 +123,7 @@ module sample_buffer (
         more[c] <= 1'b0;
         head_ready[c] <= 1'b0;
         fetch_late[c] <= 1'b0;
-      end else if (flush) begin
+      end else if (flush | ~chan_enable[c]) begin
         write_ptr[c] <= 8'd0;
         fetch_ptr[c] <= 8'd0;
         count[c] <= 9'd0;

@@ -97,7 +97,9 @@ module turn_control (
   logic        rollover;
   logic        go;
   logic [4:0]  quiet;
-  logic [3:0]  record_valid;
+  logic [3:0]  fresh;
+  logic        stale;
+  logic        renew;
   logic        hold_next;
   logic        go_next;
 
@@ -111,6 +113,7 @@ module turn_control (
   logic [3:0] in_flight_count;
   logic       follows;
   logic       park;
+  logic       available;
 
   assign advance = ~hold | swap_run;
   assign boundary = ~issue_valid | (issue_slot == 2'd3);
@@ -126,13 +129,15 @@ module turn_control (
 
   // every decision of a symbol in flight must still fit the output FIFO
   assign room = (5'(fifo_count) + 5'(in_flight_count) + 5'd1) <= 5'd8;
-  assign ready = not_empty[cur_chan] & room;
+  // a channel disabled since its record was loaded issues nothing more
+  assign available = not_empty[cur_chan] & ~stale;
+  assign ready = available & room;
   assign decision = (state == TURN) & (ending == 2'd0) & ((advance & issue_valid & (issue_slot == 2'd2)) | (boundary & ~go));
 
   // a full FIFO freezes at once; an empty buffer first lets the symbols in flight leave
-  assign park = ~room | (~not_empty[cur_chan] & quiet[4]);
+  assign park = ~room | (~available & quiet[4]);
   assign over = (issues == 8'(TURN_SYMBOLS)) | (count > 10'(LAST_DECISION));
-  assign swap_next = next_chan != cur_chan;
+  assign swap_next = (next_chan != cur_chan) | renew;
   assign follows = write_pending & (next_chan == prev_chan);
 
   // an issue slot that reads or holds
@@ -197,7 +202,9 @@ module turn_control (
       boot_gap <= 1'b0;
       rollover <= 1'b0;
       quiet <= 5'd16;
-      record_valid <= '0;
+      fresh <= 4'hF;
+      stale <= 1'b0;
+      renew <= 1'b0;
       cfg_take <= 1'b0;
       xchg <= 1'b0;
       chain_start <= 1'b0;
@@ -218,7 +225,9 @@ module turn_control (
       write_pending <= 1'b0;
       rollover <= 1'b0;
       quiet <= 5'd16;
-      record_valid <= '0;
+      fresh <= 4'hF;
+      stale <= 1'b0;
+      renew <= 1'b0;
       cfg_take <= 1'b0;
       xchg <= 1'b0;
       chain_start <= 1'b0;
@@ -233,6 +242,10 @@ module turn_control (
       cfg_take <= 1'b0;
       xchg <= 1'b0;
       chain_start <= 1'b0;
+
+      // a channel seen disabled restarts from the reset record
+      fresh <= fresh | ~chan_enable;
+      stale <= stale | ~chan_enable[cur_chan];
 
       // issue slot and the symbols whose decisions are not yet counted by the FIFO
       if (advance) begin
@@ -258,6 +271,7 @@ module turn_control (
           if (|chan_enable) begin
             state <= BOOT;
             count <= '0;
+            fresh <= (fresh | ~chan_enable) & ~(4'd1 << next_after(2'd3, chan_enable));
             next_chan <= next_after(2'd3, chan_enable);
             chain_start <= 1'b1;
             chain_write <= 1'b0;
@@ -286,6 +300,7 @@ module turn_control (
             cur_chan <= next_chan;
             prev_chan <= cur_chan;
             write_pending <= ~boot_gap;
+            stale <= 1'b0;
           end
           if (count == 10'(FIRST_DECISION)) begin
             state <= TURN;
@@ -303,8 +318,10 @@ module turn_control (
             issues <= issues + 8'd1;
           end
 
+          // the only enabled channel swaps with itself when its state is stale
           if (count == 10'(CHOOSE_CYCLE)) begin
             next_chan <= next_after(cur_chan, chan_enable);
+            renew <= stale & chan_enable[cur_chan];
           end
 
           // the chain writes the last outgoing record and loads the next incoming one
@@ -312,14 +329,14 @@ module turn_control (
             chain_write <= write_pending;
             chain_prev <= prev_chan;
             chain_next <= next_chan;
-            chain_recirculate <= ~swap_next | follows;
-            chain_reset <= swap_next & ~follows & ~record_valid[next_chan];
+            chain_recirculate <= ~swap_next | (follows & ~fresh[next_chan]);
+            chain_reset <= swap_next & fresh[next_chan];
           end
 
           if (count == 10'(CHAIN_START - 1)) begin
             chain_start <= 1'b1;
-            if (write_pending) begin
-              record_valid[prev_chan] <= 1'b1;
+            if (chain_reset) begin
+              fresh <= (fresh | ~chan_enable) & ~(4'd1 << chain_next);
             end
             write_pending <= 1'b0;
           end

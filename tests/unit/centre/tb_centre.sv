@@ -192,6 +192,7 @@ module tb_centre;
     .state_d     (state_d[30:10]),
     .state_q     (state_q[30:10]),
     .cur_chan    (cur_chan),
+    .chan_idle   (4'd0),
     .modulation  (modulation),
     .mode        (mode),
     .dd_thr      (dd_thr),

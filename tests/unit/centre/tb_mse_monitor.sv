@@ -42,6 +42,7 @@ module tb_mse_monitor;
     .state_d     (state_d),
     .state_q     (state_q),
     .cur_chan    (cur_chan),
+    .chan_idle   (4'd0),
     .modulation  (modulation),
     .mode        (mode),
     .dd_thr      (dd_thr),

@@ -62,6 +62,7 @@ module tb_sample_buffer;
   int errors = 0;
   int accepted = 0;
   int issued = 0;
+  int discarded = 0;
 
   // reference: the samples each buffer holds, and the overflow each one should show
   logic [19:0] expected [4][$];
@@ -130,6 +131,11 @@ module tb_sample_buffer;
         if (not_empty[c] && expected[c].size() == 0) begin
           $error("channel %0d shows a sample it does not hold", c);
           errors++;
+        end
+      end
+      for (int c = 0; c < 4; c++) begin
+        if (!chan_enable[c]) begin
+          expected[c].delete();
         end
       end
       overflow_model = overflow_model & ~overflow_clear;
@@ -286,6 +292,23 @@ module tb_sample_buffer;
     drain(400);
     expect_equal(overflow, 4'b0000, "overflow after silent drops");
     expect_equal(accepted, issued, "samples issued after silent drops");
+
+    // disabling a channel empties its buffer, and it takes samples again once enabled
+    allow_issue = 1'b0;
+    traffic(200, 90, 4'b0100);
+    @(negedge clk);
+    discarded = expected[2].size();
+    expect_equal(not_empty[2], 1, "not_empty before the channel is disabled");
+    chan_enable = 4'b1011;
+    traffic(100, 60, 4'b0100);
+    expect_equal(not_empty[2], 0, "not_empty of a disabled channel");
+    expect_equal(overflow, 4'b0000, "overflow of a disabled channel");
+    chan_enable = 4'hF;
+    accepted -= discarded;
+    allow_issue = 1'b1;
+    traffic(300, 60, 4'b0100);
+    drain(400);
+    expect_equal(accepted, issued, "samples issued after a channel was disabled");
 
     // flush empties every buffer, and samples are accepted right after it
     allow_issue = 1'b0;
