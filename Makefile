@@ -13,7 +13,7 @@ design = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); 
 RTL_FILES ?= $(call design,d["files"])
 
 .PHONY: all test bench model-test synth counts floorplan place-gp place cts grt route final layout picture placed-def \
-        equiv-placed early check-floorplan triage signoff-ci signoff ci clean-flow versions
+        equiv-placed early check-floorplan triage signoff-ci signoff ci clean-flow versions views
 
 all: place-gp
 
@@ -122,6 +122,52 @@ $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.gds &: $(FLOW_INP
 $(FINAL_DIR)/$(DESIGN_NAME).%: $(RESULTS)/6_final.%
 	mkdir -p $(@D)
 	cp $< $@
+
+# hand-off views of the routed block
+VIEWS_DIR = $(FLOW_BUILD)/views
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEW_CORNERS = slow fast
+VIEW_LIBERTY_slow = $(SLOW_LIB_FILES)
+VIEW_LIBERTY_fast = $(FAST_LIB_FILES)
+VIEW_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.lef .gds .v) $(addprefix $(VIEWS_DIR)/,func.sdc shift.sdc) \
+    $(foreach corner,$(VIEW_CORNERS),$(addprefix $(VIEWS_DIR)/$(DESIGN_NAME)_$(corner),.lib .spef))
+views: $(VIEW_FILES)
+	LAYOUT_DEF=$(RESULTS)/6_final.def VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) DESIGN_NAME=$(DESIGN_NAME) \
+	    VIEW_CORNERS="$(VIEW_CORNERS)" $(PLACE_ROUTE_RUN) flow/check_views.tcl > $(VIEWS_WORK)/check.log 2>&1 \
+	    || (tail -20 $(VIEWS_WORK)/check.log; exit 1)
+	grep -E "^(lef|spef|lib|views)" $(VIEWS_WORK)/check.log
+
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(RESULTS)/6_final.odb flow/write_abstract.tcl
+	mkdir -p $(VIEWS_WORK)
+	LAYOUT_DB=$< ABSTRACT_LEF=$@ $(PLACE_ROUTE_RUN) flow/write_abstract.tcl > $(VIEWS_WORK)/abstract.log 2>&1 \
+	    || (tail -20 $(VIEWS_WORK)/abstract.log; rm -f $@; exit 1)
+
+# The GDS and netlist are copied by name beside the database of the same run, because
+# their own rules lead back to synthesis and would rerun the whole flow.
+$(VIEWS_DIR)/$(DESIGN_NAME).gds $(VIEWS_DIR)/$(DESIGN_NAME).v: $(VIEWS_DIR)/$(DESIGN_NAME).%: $(RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(RESULTS)/6_final.$* $@
+
+$(VIEWS_DIR)/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# write_timing_model adds the clock port's driving cell to every arc, so the models are
+# written from the functional constraints without set_driving_cell
+$(VIEWS_WORK)/func_model.sdc: constraints/func.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib: $(VIEW_LIBERTY_slow)
+$(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib: $(VIEW_LIBERTY_fast)
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(RESULTS)/6_final.odb $(VIEWS_WORK)/func_model.sdc \
+        flow/write_timing_views.tcl
+	mkdir -p $(VIEWS_WORK)
+	LAYOUT_DB=$< VIEW_CORNER=$* VIEW_LIBERTY="$(VIEW_LIBERTY_$*)" VIEW_SDC=$(VIEWS_WORK)/func_model.sdc \
+	    RCX_RULES=$(VIEW_RCX_RULES) VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$*.spef VIEW_MODEL=$(VIEWS_DIR)/$(DESIGN_NAME)_$*.lib \
+	    $(PLACE_ROUTE_RUN) flow/write_timing_views.tcl > $(VIEWS_WORK)/timing_$*.log 2>&1 \
+	    || (tail -20 $(VIEWS_WORK)/timing_$*.log; rm -f $(VIEWS_DIR)/$(DESIGN_NAME)_$*.lib $(VIEWS_DIR)/$(DESIGN_NAME)_$*.spef; exit 1)
 
 # picture of the routed block
 picture: $(FINAL_DIR)/$(DESIGN_NAME).def scripts/layout_picture.tcl
