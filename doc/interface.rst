@@ -211,9 +211,11 @@ A sample is dropped in these cases:
 
 Whether a buffer is full is judged on its count at the start of the cycle, so
 a sample that arrives at a full buffer is dropped even when an issue read
-frees an entry in the same cycle. Samples left in the buffer of a channel
-that is disabled stay there and are issued in that channel's first turn after
-it is enabled again.
+frees an entry in the same cycle. The buffer of a channel is emptied in the
+cycle after a take that finds the channel disabled, and stays empty while the
+channel is disabled. Samples left in it are discarded and give no decision,
+except one whose issue read falls in the cycle of that take (possible only at
+a boundary without a swap).
 
 Decisions
 ---------
@@ -351,7 +353,9 @@ The status fields follow each channel's latest issued symbol n. ``CHc_MSE``
 holds ``mse_n[19:4]``, the DD bit is 1 when symbol n was decision-directed,
 and the lock bit is 1 when ``mse_n[19:4]`` is below ``lock_threshold``, which
 is the lock flag that the channel's next symbol will carry. A channel that has
-not issued a symbol since reset or memory test shows the reset values.
+not issued a symbol since reset, memory test or its last restart shows the
+reset values, and so does a channel that is disabled in the active
+configuration.
 
 AHB-Lite transfers
 ------------------
@@ -427,9 +431,21 @@ cycles plus 556 ``eq_clk`` cycles.
 
 The channel of the turn after a boundary has already been chosen when the
 take happens, because its record is read ahead during the turn before. A
-change of ``enable`` therefore applies to the choice of the turn after next,
-and a channel that was chosen before it was disabled still runs that turn.
+change of ``enable`` therefore applies to the choice of the turn after next.
+A channel that was chosen before it was disabled still runs that turn, with
+an empty buffer, so it issues nothing and the turn lasts its 512 cycles.
 Enables take effect on the sample port at the take itself.
+
+A channel that a take finds disabled restarts when it is enabled again. Its
+samples are dropped without setting overflow and its buffer is emptied (see
+Samples), its status reads the reset values, and its first turn after a take
+that finds it enabled starts from the reset record, so it acquires again in
+CMA with the lock flag low. When it is the only enabled channel and its state
+is still in the lanes, the turn that follows that take issues nothing and ends
+with a swap that loads the reset record, and samples that arrive meanwhile
+wait in its buffer. A disable that is written and undone between two takes is
+not seen, so software keeps a channel disabled for at least 16 ``hclk`` plus
+556 ``eq_clk`` cycles.
 
 The next channel is the first enabled channel after the current one in the
 order 0, 1, 2, 3, 0, with the current channel considered last. When no channel
@@ -598,6 +614,10 @@ Where requests meet
        two ports never address the same word in one cycle.
    * - sample drop and overflow clear in one cycle
      - the overflow bit stays set
+   * - enable change and the next channel's read-ahead
+     - The next channel is chosen before the take, so the record in the
+       staging always belongs to the channel whose turn follows. A channel
+       disabled after it was chosen runs that turn without issuing.
    * - swap read-ahead and write-behind
      - They never address the same word in one cycle. When the incoming
        channel is the one whose record is being written (two channels

@@ -201,7 +201,9 @@ lock_threshold``.
 Reset record
 ~~~~~~~~~~~~
 
-A channel starts from the reset record: ``c_{FF_TAPS/2} = 2^16``, every other
+A channel starts from the reset record after reset, after memory test and
+when it is enabled again after a take found it disabled:
+``c_{FF_TAPS/2} = 2^16``, every other
 coefficient, partial sum, scaled error, phase-detector value, phase, frequency
 and the last decision 0, every stored sign bit 0 (a sign of +1), CMA mode, and
 ``mse = 2^20 - 1``.
@@ -211,8 +213,10 @@ Rates and turns
 
 One symbol issues every 4 cycles, 34.375 Msym/s at 137.5 MHz. The turn
 controller serves the enabled channels in rotation. Turn cycles are counted
-from the cycle in which the turn's first sample sits in feedforward lane 0
-(turn cycle 0). A turn ends after 128 issues or when its next slot would start
+from the cycle in which the sample of the turn's first issue slot would sit in
+feedforward lane 0 (turn cycle 0), whether or not that slot finds a sample, so
+the count starts right after the swap even for a channel whose buffer is
+empty. A turn ends after 128 issues or when its next slot would start
 after turn cycle 508, whichever comes first, so every turn that is not cut
 short by memory test ends by turn cycle 512. The swap that follows is 44
 cycles. The next turn's cycle 0 is therefore at most 556 cycles after this
@@ -237,6 +241,18 @@ reset or memory test no turn runs until a channel is enabled, and the first
 turn then goes to the lowest-numbered enabled channel. When the next channel
 is the current one, no swap takes place, the lane state stays in place and the
 next turn starts at once.
+
+Turn control marks a channel to start fresh in every cycle in which the
+active configuration disables it, and clears the mark when the chain loads
+the channel's reset record, so the record of a marked channel is never read.
+The running channel's state is stale from the cycle after the take that disables
+it until the next exchange, and no issue slot reads while it is. Its buffer is
+emptied and kept empty by the same enable, so a channel that was chosen before
+it was disabled runs its turn without issuing. When the only enabled channel
+is the current one and its state is stale (it was disabled and enabled again
+while no other channel ran), the choice in turn cycle 0 asks for a swap with
+itself, and the chain loads its reset record for that swap. A disabled
+channel's status is held at the reset values.
 
 Every turn boundary takes the pending configuration into the active one, also
 when no swap takes place. With a swap the take is in gap cycle 10, and turn
@@ -366,8 +382,8 @@ Hold
 
 Hold is one register in turn control. It is set in these cases:
 
-* an issue slot finds the current channel's buffer empty and no read has been
-  made for 16 cycles. The last symbol read has then pushed its decision and
+* an issue slot finds the current channel's buffer empty, or its state stale,
+  and no read has been made for 16 cycles. The last symbol read has then pushed its decision and
   queued its scaled errors, so hold freezes a pipeline that is empty of
   symbols, and the last decisions of a stream are not delayed. Hold rises in
   cycle I + 16 of the last symbol read.
@@ -510,8 +526,9 @@ chain feeds its tail back to its head. The words are still written and port B
 reads nothing, so the staging holds the same record again at the next
 exchange and the two ports of a context SRAM never address the same word. The
 chain also recirculates when no swap follows, and then only writes back a
-record still pending. A channel that has not run since reset or memory test
-takes the reset record at the head instead of a read, and the first channel
+record still pending. A channel marked to start fresh (it has not run since
+reset or memory test, or was disabled since its record was last loaded) takes
+the reset record at the head instead of a read, and the first channel
 after reset or memory test receives it through the chain before its first
 gap.
 
