@@ -21,6 +21,7 @@ module tb_mutare_dfe;
 
   // turn timing of the specification
   localparam int TURN_SYMBOLS = 128;
+  localparam int TURN_CYCLES = 512;
   localparam int SLOT_CYCLES = 4;
   localparam int SWAP_CYCLES = 44;
   localparam int TURN_PERIOD = 556;
@@ -258,6 +259,8 @@ module tb_mutare_dfe;
   int mismatch_count = 0;
   bit lock_unchecked = 1'b0;
   bit lock_low = 1'b0;
+  bit silenced [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  int silenced_decisions [4] = '{0, 0, 0, 0};
 
   // cycles scheduled ahead by the test
   longint drop_from_cycle = -1;
@@ -303,18 +306,22 @@ module tb_mutare_dfe;
     return feed_fate[c];
   endfunction
 
+  // a channel whose stream starts again from its first sample
+  function automatic void restart_channel(int c);
+    accepted[c] = 0;
+    offered[c] = 0;
+    received[c] = 0;
+    feed_next[c] = 0;
+    feed_due[c] = 0;
+    max_backlog[c] = 0;
+    last_decision[c] = 9'h0;
+    last_decision_cycle[c] = eq_cycle;
+    last_sample_cycle[c] = eq_cycle;
+  endfunction
+
   function automatic void begin_epoch();
-    for (int c = 0; c < channels; c++) begin
-      accepted[c] = 0;
-      offered[c] = 0;
-      received[c] = 0;
-      feed_next[c] = 0;
-      feed_due[c] = 0;
-      max_backlog[c] = 0;
-      last_decision[c] = 9'h0;
-      last_decision_cycle[c] = eq_cycle;
-      last_sample_cycle[c] = eq_cycle;
-    end
+    for (int c = 0; c < channels; c++)
+      restart_channel(c);
     turn_count = 0;
     turn_chan = -1;
   endfunction
@@ -332,7 +339,8 @@ module tb_mutare_dfe;
   function automatic void send_sample(int c);
     logic [19:0] word;
     int fate;
-    word = sample_store[c * DEPTH + feed_next[c]];
+    // past the end of its vectors a stream repeats them
+    word = sample_store[c * DEPTH + (case_length[c] > 0 ? feed_next[c] % case_length[c] : 0)];
     smp_valid = 1'b1;
     smp_chan = 2'(c);
     smp_i = word[9:0];
@@ -452,6 +460,11 @@ module tb_mutare_dfe;
     end
     if (lock_low && word[8] !== 1'b0)
       fail($sformatf("channel %0d: decision %0d locked with lock_threshold 0", c, index));
+    if (silenced[c]) begin
+      if (silenced_decisions[c] == 0)
+        fail($sformatf("channel %0d: decision %0d (%03h) from a sample that its disable discarded", c, index, word));
+      silenced_decisions[c]++;
+    end
     track_turn(c, cycle);
     received[c]++;
     last_decision[c] = word;
@@ -818,6 +831,8 @@ module tb_mutare_dfe;
       feed_fate[c] = FATE_ACCEPTED;
       compare_limit[c] = DEPTH;
       feed_phase[c] = 32'(c) << 30;
+      silenced[c] = 1'b0;
+      silenced_decisions[c] = 0;
       set_rate(c, DEFAULT_RATE);
     end
   endtask
@@ -856,6 +871,15 @@ module tb_mutare_dfe;
     set_rate(c, msym);
     feed_stop[c] = count > case_length[c] ? case_length[c] : count;
     feed_mode[c] = mode;
+  endtask
+
+  // decisions past the end of the vectors are counted, not compared
+  task automatic stream_repeated(input int c, input real msym, input int count);
+    if (case_length[c] == 0)
+      fail($sformatf("channel %0d: case %s has no samples to repeat", c, case_name));
+    set_rate(c, msym);
+    feed_stop[c] = count;
+    feed_mode[c] = FEED_RATE;
   endtask
 
   function automatic bit streams_done();
@@ -1052,25 +1076,25 @@ module tb_mutare_dfe;
   int bist_reads = 0;
 
   // a read presented in cycle t shows in cycle t+4
-  task automatic bist_read_all(input bit port_b, input int sel);
+  task automatic bist_read_all(input bit port_b, input int sel, input int first = 0, input int count = 256);
     logic [31:0] expected [4];
     bit pending [4];
     for (int k = 0; k < 4; k++)
       pending[k] = 1'b0;
-    for (int a = 0; a < 256 + 4; a++) begin
+    for (int a = 0; a < count + 4; a++) begin
       @(negedge eq_clk);
       if (pending[a % 4]) begin
         logic [31:0] got;
         got = port_b ? bist_b_dout : bist_a_dout;
         if (got !== expected[a % 4])
-          fail($sformatf("memory test: SRAM %0d port %s address %0d read %h, expected %h", sel, port_b ? "B" : "A", a - 4, got,
-                         expected[a % 4]));
+          fail($sformatf("memory test: SRAM %0d port %s address %0d read %h, expected %h", sel, port_b ? "B" : "A",
+                         first + a - 4, got, expected[a % 4]));
         bist_reads++;
       end
       bist_sel = 3'(sel);
-      if (a < 256) begin
-        bist_port_read(port_b, a);
-        expected[a % 4] = sel < 6 ? bist_image[a] : 32'h0;
+      if (a < count) begin
+        bist_port_read(port_b, first + a);
+        expected[a % 4] = sel < 6 ? bist_image[first + a] : 32'h0;
         pending[a % 4] = 1'b1;
       end else begin
         bist_port_off();
@@ -1272,6 +1296,8 @@ module tb_mutare_dfe;
     check_overflow(4'h0, "one silent channel");
     check_silent_status(3, "one silent channel");
     summary(4'hF);
+    run_silent_mid_traffic();
+    run_turn_boundary();
   endtask
 
   // a channel that never issued shows the reset status while the others run
@@ -1893,6 +1919,381 @@ module tb_mutare_dfe;
     check_overflow(4'h0, "memory test");
     check_locked(4'hF, "relock after the memory test");
     summary(4'hF);
+    run_bist_edges();
+    run_enable_boundary();
+    run_enable_join();
+    run_disable();
+    run_disable_alone();
+  endtask
+
+  // test writes marked by their cycle, above every record and above the samples written between the sessions
+  localparam int EDGE_FIRST = 240;
+  localparam int EDGE_ENTRY_WRITES = 8;
+  localparam int EDGE_EXIT_WRITES = 6;
+
+  function automatic logic [31:0] edge_word(int tag, int addr);
+    return {8'hE5, 8'(tag), 8'(addr) ^ 8'h5A, 8'(addr)};
+  endfunction
+
+  // writes in every cycle around both bist_en edges, of which only those from e+3 to x-1 may land
+  task automatic run_bist_edges();
+    longint entry;
+    longint leave;
+    int first_read;
+    entry = 0;
+    leave = 0;
+    $display("memory-test requests next to the bist_en edges");
+    watchdog_ns = $realtime + 300000.0;
+    start_case("short", 4'hF);
+
+    // background, in a session of its own
+    @(negedge eq_clk);
+    bist_en = 1'b1;
+    eq_clocks(4);
+    for (int a = EDGE_FIRST; a < EDGE_FIRST + EDGE_ENTRY_WRITES + EDGE_EXIT_WRITES; a++) begin
+      @(negedge eq_clk);
+      bist_port_write(1'b0, a, edge_word(0, a), 32'hFFFF_FFFF);
+      bist_image[a] = edge_word(0, a);
+    end
+    @(negedge eq_clk);
+    bist_port_off();
+    eq_clocks(2);
+    @(negedge eq_clk);
+    bist_en = 1'b0;
+    eq_clocks(8);
+
+    // entry with the streams running
+    for (int c = 0; c < channels; c++)
+      stream(c, FEED_RATE, DEFAULT_RATE, case_length[c]);
+    wait_symbols(0, 100, 4 * ROTATION);
+    for (int k = 0; k < EDGE_ENTRY_WRITES; k++) begin
+      @(negedge eq_clk);
+      if (k == 1) begin
+        drop_from_cycle = eq_cycle + 1;
+        drop_until_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+      end
+      if (k == 2) begin
+        entry = eq_cycle;
+        bist_en = 1'b1;
+      end
+      bist_port_write(1'b0, EDGE_FIRST + k, edge_word(16 + k, EDGE_FIRST + k), 32'hFFFF_FFFF);
+      bist_port_read(1'b1, 0);
+      if (k >= 5)
+        bist_image[EDGE_FIRST + k] = edge_word(16 + k, EDGE_FIRST + k);
+    end
+    @(negedge eq_clk);
+    bist_port_off();
+    eq_clocks(16);
+
+    // exit
+    for (int k = 0; k < EDGE_EXIT_WRITES; k++) begin
+      int a;
+      a = EDGE_FIRST + EDGE_ENTRY_WRITES + k;
+      @(negedge eq_clk);
+      if (k == 3) begin
+        leave = eq_cycle;
+        bist_en = 1'b0;
+      end
+      bist_port_write(1'b0, a, edge_word(32 + k, a), 32'hFFFF_FFFF);
+      bist_port_read(1'b1, 0);
+      if (k < 3)
+        bist_image[a] = edge_word(32 + k, a);
+    end
+    @(negedge eq_clk);
+    bist_port_off();
+    eq_clocks(4);
+    $display("  marked writes from cycle %0d to %0d and from %0d to %0d, bist_en high from %0d to %0d", entry - 2, entry + 5,
+             leave - 3, leave + 2, entry, leave - 1);
+
+    // read back in a later session, whose exit empties the buffers again
+    @(negedge eq_clk);
+    bist_en = 1'b1;
+    eq_clocks(4);
+    first_read = bist_reads;
+    for (int s = 0; s < 6; s++)
+      bist_read_all(1'b1, s, EDGE_FIRST, EDGE_ENTRY_WRITES + EDGE_EXIT_WRITES);
+    if (bist_reads - first_read != 6 * (EDGE_ENTRY_WRITES + EDGE_EXIT_WRITES))
+      fail($sformatf("memory-test edges: %0d reads checked", bist_reads - first_read));
+    @(negedge eq_clk);
+    drop_until_cycle = eq_cycle + 1;
+    force_cycle[0] = eq_cycle + 1;
+    force_chan[0] = 0;
+    restart_cycle = eq_cycle + 2;
+    force_cycle[1] = eq_cycle + 2;
+    force_chan[1] = 0;
+    bist_port_off();
+    bist_en = 1'b0;
+    eq_clocks(4);
+    wait_drained(ROTATION);
+    check_counts(4'hF);
+    check_overflow(4'h0, "memory-test edges");
+    check_locked(4'hF, "relock after the memory-test edges");
+    summary(4'hF);
+  endtask
+
+  task automatic wait_turn_of(input int c);
+    int tries;
+    tries = 0;
+    do begin
+      wait_turn_change();
+      tries++;
+    end while (turn_chan != c && tries < 8);
+    if (turn_chan != c)
+      fail($sformatf("no turn of channel %0d seen at the decision port", c));
+  endtask
+
+  task automatic write_enable(input int c, input bit enable);
+    shadow_write(ctrl_addr(c), (shadow_ctrl[c] & ~32'h1) | 32'(enable));
+    ahb_write(ctrl_addr(c), shadow_ctrl[c]);
+  endtask
+
+  // channel 1 was chosen before its disable is taken, so it runs one turn without issuing
+  task automatic run_enable_boundary();
+    int first;
+    longint begun;
+    $display("channel 1 disabled after it was chosen");
+    watchdog_ns = $realtime + 400000.0;
+    start_case("workload", 4'h7);
+    for (int c = 0; c < 3; c++)
+      stream(c, FEED_RATE, DEFAULT_RATE, 1000);
+    wait_symbols(0, 250, 4 * ROTATION);
+    wait_turn_of(0);
+    first = turn_count - 1;
+    begun = eq_cycle;
+    silenced[1] = 1'b1;
+    write_enable(1, 1'b0);
+    h_clocks(16);
+    if (turn_count != first + 1 || eq_cycle - begun > TURN_PERIOD / 2)
+      fail($sformatf("enable: the write took %0d cycles and saw %0d turn changes", eq_cycle - begun, turn_count - first - 1));
+    wait_turn_change();
+    feed_mode[1] = FEED_OFF;
+    feed_fate[1] = FATE_UNKNOWN;
+    $display("  %0d samples of channel 1 waiting at the take, next turn to channel %0d, %0d cycles after channel 0's last decision",
+             accepted[1] - received[1], turn_owner[first + 1], turn_swap_gap[first + 1]);
+    if (turn_owner[first + 1] != 2 || turn_swap_gap[first + 1] <= TURN_CYCLES)
+      fail($sformatf("enable: next turn to channel %0d, %0d cycles after channel 0's last decision, expected 2 after more than %0d",
+                     turn_owner[first + 1], turn_swap_gap[first + 1], TURN_CYCLES));
+    wait_drained(ROTATION);
+    check_counts(4'h5);
+    $display("  channel 1: %0d decisions after its disable", silenced_decisions[1]);
+    summary(4'h7);
+  endtask
+
+  // a second channel joins a running one and starts from the reset record
+  task automatic run_enable_join();
+    $display("channel 2 enabled beside channel 0");
+    watchdog_ns = $realtime + 300000.0;
+    start_case("workload", 4'h1);
+    stream(0, FEED_RATE, DEFAULT_RATE, 800);
+    wait_symbols(0, 200, 4 * ROTATION);
+    write_enable(2, 1'b1);
+    h_clocks(20);
+    eq_clocks(TURN_PERIOD + 16);
+    stream(2, FEED_RATE, DEFAULT_RATE, 500);
+    wait_drained(ROTATION);
+    check_counts(4'h5);
+    if (received[2] != 500)
+      fail($sformatf("enable: channel 2 gave %0d decisions for 500 samples", received[2]));
+    summary(4'h5);
+  endtask
+
+  // more samples than a buffer holds arrive while the channel is disabled, then its stream starts again from sample 0
+  task automatic restart_after_disable(input int c, input real msym, input int count, input string what);
+    int sent;
+    int waited;
+    sent = offered[c];
+    waited = 0;
+    while (offered[c] - sent < 300 && waited < 64 * 300) begin
+      @(posedge eq_clk);
+      waited++;
+    end
+    if (offered[c] - sent < 300)
+      fail($sformatf("%s: only %0d samples sent while channel %0d was disabled", what, offered[c] - sent, c));
+    check_overflow(4'h0, {what, ", samples while disabled"});
+    check_silent_status(c, {what, ", status while disabled"});
+    $display("  channel %0d disabled: %0d samples sent, status read", c, offered[c] - sent);
+    feed_mode[c] = FEED_OFF;
+    write_enable(c, 1'b1);
+    h_clocks(20);
+    eq_clocks(TURN_PERIOD + 16);
+    restart_channel(c);
+    $display("  channel %0d: %0d decisions after its disable", c, silenced_decisions[c]);
+    silenced[c] = 1'b0;
+    feed_fate[c] = FATE_ACCEPTED;
+    stream(c, FEED_RATE, msym, count);
+  endtask
+
+  task automatic run_disable();
+    int waiting;
+    $display("channel 1 disabled with samples waiting, then restarted");
+    watchdog_ns = $realtime + 400000.0;
+    start_case("workload", 4'hF);
+    for (int c = 0; c < channels; c++)
+      stream(c, FEED_RATE, DEFAULT_RATE, case_length[c]);
+    wait_symbols(1, lock_from[1] + 64, 8 * ROTATION);
+    check_locked(4'b0010, "channel 1 before its disable");
+    // the take at the end of channel 3's turn finds two turns of samples in channel 1's buffer
+    wait_turn_of(3);
+    silenced[1] = 1'b1;
+    write_enable(1, 1'b0);
+    wait_turn_change();
+    waiting = accepted[1] - received[1];
+    feed_fate[1] = FATE_DROPPED;
+    $display("  %0d samples of channel 1 waiting at the take", waiting);
+    if (waiting < 16)
+      fail($sformatf("disable: only %0d samples of channel 1 waiting at the take", waiting));
+    restart_after_disable(1, DEFAULT_RATE, 700, "channel 1 disabled");
+    wait_symbols(1, 700, 8 * ROTATION);
+    for (int c = 0; c < channels; c++)
+      if (c != 1)
+        feed_stop[c] = feed_next[c];
+    wait_drained(ROTATION);
+    check_counts(4'hF);
+    check_overflow(4'h0, "channel 1 disabled and restarted");
+    check_locked(4'hF, "channel 1 disabled and restarted");
+    summary(4'hF);
+  endtask
+
+  // no channel is left enabled, and a stalled FEC keeps samples waiting across the take
+  task automatic run_disable_alone();
+    real fast;
+    int waiting;
+    int held;
+    $display("channel 1 alone disabled with samples waiting, then restarted");
+    watchdog_ns = $realtime + 400000.0;
+    fast = 3.0 * DEFAULT_RATE;
+    start_case("workload", 4'b0010);
+    stream(1, FEED_RATE, fast, case_length[1]);
+    wait_symbols(1, lock_from[1] + 64, 8 * ROTATION);
+    check_locked(4'b0010, "channel 1 alone before its disable");
+    ready_mode = READY_LOW;
+    eq_clocks(400);
+    held = received[1];
+    waiting = accepted[1] - received[1];
+    write_enable(1, 1'b0);
+    h_clocks(20);
+    eq_clocks(TURN_PERIOD + 16);
+    feed_fate[1] = FATE_DROPPED;
+    if (waiting < DECISION_SLACK + 16)
+      fail($sformatf("disable alone: only %0d samples of channel 1 waiting at the take", waiting));
+    // only the decisions already in the output FIFO leave
+    ready_mode = READY_ALWAYS;
+    eq_clocks(64);
+    $display("  %0d samples of channel 1 waiting at the disable, %0d decisions after it", waiting, received[1] - held);
+    if (received[1] - held > 8)
+      fail($sformatf("disable alone: %0d decisions after the take, more than the output FIFO holds", received[1] - held));
+    silenced[1] = 1'b1;
+    restart_after_disable(1, fast, 700, "channel 1 alone disabled");
+    wait_drained(ROTATION);
+    check_counts(4'b0010);
+    check_overflow(4'h0, "channel 1 alone disabled and restarted");
+    check_locked(4'b0010, "channel 1 alone disabled and restarted");
+    summary(4'b0010);
+  endtask
+
+  // channel 2 stops with its buffer empty while the others stream 3,000 samples more
+  task automatic run_silent_mid_traffic();
+    int sent [4];
+    int first;
+    int last;
+    int worst;
+    int waited;
+    bit done;
+    $display("channel 2 silent in mid-traffic");
+    watchdog_ns = $realtime + 800000.0;
+    start_case("workload", 4'hF);
+    for (int c = 0; c < channels; c++)
+      if (c != 2)
+        stream_repeated(c, DEFAULT_RATE, 4000);
+    stream(2, FEED_RATE, DEFAULT_RATE, 400);
+    wait_symbols(2, 400, 8 * ROTATION);
+    first = turn_count;
+    for (int c = 0; c < channels; c++)
+      sent[c] = offered[c];
+    waited = 0;
+    do begin
+      @(posedge eq_clk);
+      waited++;
+      done = 1'b1;
+      for (int c = 0; c < channels; c++)
+        if (c != 2 && offered[c] - sent[c] < 3000)
+          done = 1'b0;
+    end while (!done && waited < 70000);
+    last = turn_count - 1;
+    if (!done || last >= TURN_LOG)
+      fail($sformatf("silent channel: %0d turns and %0d cycles for 3,000 samples", last - first + 1, waited));
+    // the rotation skips nothing but channel 2, and its empty turn ends on time
+    worst = 0;
+    for (int t = first; t <= last && t < TURN_LOG; t++) begin
+      int expected;
+      expected = (turn_owner[t - 1] + 1) % 4 == 2 ? 3 : (turn_owner[t - 1] + 1) % 4;
+      if (turn_owner[t] != expected)
+        fail($sformatf("silent channel: turn %0d went to channel %0d after channel %0d", t, turn_owner[t], turn_owner[t - 1]));
+      if (turn_swap_gap[t] > worst)
+        worst = turn_swap_gap[t];
+    end
+    if (worst > 2 * TURN_PERIOD + DECISION_SLACK)
+      fail($sformatf("silent channel: %0d cycles between turns, more than %0d", worst, 2 * TURN_PERIOD + DECISION_SLACK));
+    if (eq_cycle - turn_start[last] > 2 * TURN_PERIOD + DECISION_SLACK)
+      fail($sformatf("silent channel: no turn for %0d cycles", eq_cycle - turn_start[last]));
+    $display("  %0d turns while channel 2 was silent, up to %0d cycles apart", last - first + 1, worst);
+    stream(2, FEED_RATE, DEFAULT_RATE, 600);
+    wait_symbols(2, 600, 8 * ROTATION);
+    for (int c = 0; c < channels; c++)
+      if (c != 2)
+        feed_stop[c] = feed_next[c];
+    wait_drained(ROTATION);
+    check_counts(4'hF);
+    check_backlog(4'hF);
+    check_overflow(4'h0, "channel 2 silent in mid-traffic");
+    summary(4'hF);
+  endtask
+
+  function automatic string turn_sizes(int c);
+    string text;
+    text = "";
+    for (int t = 0; t < turn_count && t < TURN_LOG; t++)
+      if (turn_owner[t] == c)
+        text = {text, $sformatf(" %0d", turn_size[t])};
+    return text;
+  endfunction
+
+  // the same streams twice, the second time with other arrival phases and an FEC stall
+  task automatic run_turn_boundary();
+    string sizes [2][4];
+    int moved;
+    watchdog_ns = $realtime + 400000.0;
+    for (int pass = 0; pass < 2; pass++) begin
+      $display("turn boundaries, pass %0d", pass + 1);
+      start_case("workload", 4'hF);
+      if (pass == 1) begin
+        feed_phase[1] -= 3 * feed_step[1];
+        feed_phase[3] -= 7 * feed_step[3];
+      end
+      for (int c = 0; c < channels; c++)
+        stream(c, FEED_RATE, DEFAULT_RATE, 600);
+      if (pass == 1) begin
+        wait_symbols(0, 250, 4 * ROTATION);
+        ready_mode = READY_LOW;
+        eq_clocks(60);
+        ready_mode = READY_ALWAYS;
+      end
+      wait_drained(ROTATION);
+      check_counts(4'hF);
+      for (int c = 0; c < channels; c++) begin
+        if (accepted[c] != 600)
+          fail($sformatf("turn boundaries: channel %0d has %0d of 600 samples accepted", c, accepted[c]));
+        sizes[pass][c] = turn_sizes(c);
+        $display("  channel %0d turns:%s", c, sizes[pass][c]);
+      end
+    end
+    moved = 0;
+    for (int c = 0; c < channels; c++)
+      if (sizes[1][c] != sizes[0][c])
+        moved++;
+    $display("  turn sizes differ on %0d channels", moved);
+    if (moved == 0)
+      fail("turn boundaries: every turn of the second pass ended at the same symbol as in the first");
   endtask
 
   // the resets start high so that their first assertion is an edge
