@@ -142,6 +142,108 @@ routed hold figures of R8 come from the sign-off run of the routed block.
        every mode and corner of the sign-off run (+0.109 ns slow, +0.039 ns
        fast in the functional mode) with 1,044 hold cells.
 
+Second review of the plan
+-------------------------
+
+A second reading of the plan against the requirements gave five more cases,
+each worked through the plan by hand. Each was then tried on the design as
+built, with a directed testbench run, before anything was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - R9
+     - major
+     - A turn ends after 128 issues or 512 cycles, so the symbol at which it
+       ends follows sample arrival times and FEC stalls. If an update were
+       applied by cycle, the last symbols of a turn would be filtered without
+       the errors still in flight, and the same samples would give other
+       coefficients, and other decisions while acquiring, depending on where
+       the turns fall.
+     - None needed. The algorithm applies the update of symbol n with the
+       scaled errors of symbols n - 4 and n - 3, whatever the time between
+       the issues, and the pending scaled errors and phase-detector value
+       travel with the record, so a channel's results depend only on its
+       own samples.
+     - The run ``r2_silent`` feeds the workload's four channels 600 symbols
+       twice, with both resets between the passes and the second pass
+       shifted by 3 and 7 cycles on two channels and held by a 60-cycle FEC
+       stall. It fails unless the turn sizes differ between the passes, and
+       compares every decision and lock flag with the model in both. The
+       turn sizes differed on three channels and every decision matched.
+   * - R10
+     - major
+     - Channel 0 runs, channel 1 has been chosen and its record is read
+       ahead. If a disable of channel 1 taken at the boundary made turn
+       control choose channel 2 instead, channel 2 would run with channel
+       1's record and later write it back as its own.
+     - None needed. The next channel is chosen once, in turn cycle 0, and
+       that choice sets both the read-ahead and the next turn. An enable
+       change applies to the choice of the turn after next, and a channel
+       chosen before it was disabled runs that turn without issuing.
+     - The run ``r6`` disables channel 1 just after a turn of channel 0
+       shows at the decision port, and checks that channel 1 gives no
+       decision afterwards, that the next turn is channel 2's more than 512
+       cycles later (613 seen), and that channels 0 and 2 match the model
+       throughout. A second part enables channel 2 beside a running channel
+       0 and compares it with the model from its first sample. Both pass.
+   * - R11
+     - major
+     - A memory-test controller that raises ``bist_en`` with its MEN already
+       high, or makes its last access in the cycle before it lowers
+       ``bist_en``, would put an access next to a BIST_EN edge at the macro.
+     - None needed. ``bist_port`` raises BIST_EN at the macros three cycles
+       after ``bist_en`` and lowers it two cycles after, and passes the
+       test's requests, registered, only from cycle e+3 to x-1, so the cycles
+       next to both edges carry no access. The interface gives the first and
+       last usable cycles.
+     - The run ``r6`` holds the test's MEN high with a write marked by its
+       cycle in every cycle from e-2 to e+5 and from x-3 to x+2, then reads
+       all six SRAMs back in a later session. Only the writes from e+3 to
+       x-1 may land. The assertions ``bist_rise_quiet`` and
+       ``bist_fall_quiet`` at every SRAM flag any access next to a BIST_EN
+       edge. The run passes; with the test window opened one cycle early the
+       readback and ``bist_rise_quiet`` both fail.
+   * - R12
+     - major
+     - An enabled channel whose source goes silent with an empty buffer gets
+       a turn. If the 512 cycles counted from its first issue, the turn would
+       never end, hold would stay high and the other buffers would overflow
+       within 37 us.
+     - The design already counts the turn from its first issue slot after the
+       swap, whether or not that slot finds a sample. The specification said
+       the count starts at the turn's first sample and now says it starts at
+       the first slot.
+     - The run ``r2_silent`` stops channel 2 with an empty buffer while the
+       three others stream 3,000 more samples each, and fails on an overflow,
+       a backlog above the bound or a gap above 2 x 556 + 9 cycles between
+       turns (617 worst over 81 turns). Channel 2 then resumes and matches the
+       model. It passes.
+   * - R13
+     - major
+     - Channel 1 is disabled for a retune while its samples keep arriving,
+       and enabled later. The case expected its buffer to fill and set
+       overflow, which does not hold (a disabled channel's samples were
+       already dropped without a flag). But the samples left in the buffer
+       at the disable were issued after the enable, ahead of the new ones,
+       and the channel resumed its old coefficients, phase and mode.
+     - Fixed. A take that finds a channel disabled empties its buffer and
+       keeps it empty, its status reads the reset values, and its first turn
+       after it is enabled again loads the reset record. The only running
+       channel swaps with itself for that.
+     - The run ``r6`` disables a locked channel 1 with samples waiting,
+       alone and beside other channels, sends it more than 300 samples while
+       disabled, checks its overflow bit, STATUS and CH1_MSE, and after the
+       enable compares every decision and lock flag with the model from the
+       first sample. The sample buffer's unit bench checks the emptying. Both
+       fail on the RTL before the fix and pass after it.
+
 Cell count
 ----------
 
