@@ -94,3 +94,26 @@ Every figure equals that of the first run. The record was written by this run,
 so it was not compared; the next whole run compares against it. The run used
 the release rule set of the kit's DRC deck, which the decks allow over 10,000
 cells, so the extra rules and the density rules were not run.
+
+Whole run from a clean checkout
+-------------------------------
+
+``make signoff`` was run once in a fresh clone of c68f811 (RTL 757012b) with
+an empty build folder. It synthesized the block, ran the flow to the GDS, ran
+the sign-off command and then the project's own checks, in 33 minutes on 8
+cores. The clone had no copy of the locked limits beside it, so the lock
+check had nothing to compare. The record was compared with runs/signoff.csv
+and every figure lay within its 2%.
+
+::
+
+    PASS  gatesim      24 of 24 items passed, 1434 s
+    PASS  mutants      2 of 2 items passed, 1682 s
+    PASS  drc          3 of 3 items passed, 1711 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mutare_dfe: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    PASS rtl in 1 s (build/checks/xprop/rtl.log)
+    PASS netlist in 3 s (build/checks/xprop/netlist.log)
+    PASS rules on build/flow/synth/mutare_dfe.v in 4 s
+    PASS error loop in 1 s (build/checks/error_loop.log)
+    PASS scan shift on build/flow/orfs/results/ihp-sg13g2/mutare_dfe/base/6_final.v in 19 s
