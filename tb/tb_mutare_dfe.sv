@@ -1311,6 +1311,69 @@ module tb_mutare_dfe;
       fail($sformatf("%s: CH%0d_MSE %h and STATUS %h, expected the reset status", what, silent, mse, status));
   endtask
 
+  // status of a channel whose symbols are all decided, so that STATUS and CHc_MSE are static
+  task automatic read_quiet_status(input int c, input string what, output logic [31:0] status, output logic [31:0] mse);
+    bit model_lock;
+    read_status(status);
+    ahb_read(mse_addr(c), mse);
+    if (mse[31:16] !== 16'h0 || status[c] !== (mse[15:0] < shadow_thresh[31:16]))
+      fail($sformatf("%s: STATUS lock of channel %0d is %b with CH%0d_MSE %h and lock_threshold %h", what, c, status[c], c, mse,
+                     shadow_thresh[31:16]));
+    // the lock bit is also the flag that the channel's next decision carries
+    if (received[c] < case_length[c] && received[c] < compare_limit[c] && !lock_unchecked) begin
+      model_lock = decision_store[c * DEPTH + received[c]][8];
+      if (status[c] !== model_lock)
+        fail($sformatf("%s: STATUS lock of channel %0d is %b after decision %0d, the model's decision %0d carries lock %b", what,
+                       c, status[c], received[c] - 1, received[c], model_lock));
+    end
+  endtask
+
+  logic [31:0] kept_mse [4];
+  logic [1:0] kept_flags [4];
+
+  task automatic keep_status(input int c, input string what);
+    logic [31:0] status;
+    logic [31:0] mse;
+    eq_clocks(256);
+    read_quiet_status(c, what, status, mse);
+    if (mse === RESET_MSE)
+      fail($sformatf("%s: channel %0d silent after %0d decisions reads the reset CH%0d_MSE", what, c, received[c], c));
+    kept_mse[c] = mse;
+    kept_flags[c] = {status[8 + c], status[c]};
+  endtask
+
+  task automatic check_status_kept(input int c, input string what);
+    logic [31:0] status;
+    logic [31:0] mse;
+    read_status(status);
+    ahb_read(mse_addr(c), mse);
+    if (mse !== kept_mse[c] || {status[8 + c], status[c]} !== kept_flags[c])
+      fail($sformatf("%s: silent channel %0d reads CH%0d_MSE %h, DD %b, lock %b, and read %h, %b, %b when it went silent", what, c,
+                     c, mse, status[8 + c], status[c], kept_mse[c], kept_flags[c][1], kept_flags[c][0]));
+  endtask
+
+  // channel c stops after its last sample sent, and the others run several turns before it resumes
+  task automatic silence_beside_others(input int c, input int turns);
+    int resume;
+    int decided;
+    string what;
+    what = $sformatf("channel %0d silent beside the others", c);
+    resume = feed_stop[c];
+    feed_stop[c] = feed_next[c];
+    wait_symbols(c, accepted[c], 2 * ROTATION);
+    decided = received[c];
+    keep_status(c, what);
+    for (int k = 0; k < turns; k++) begin
+      wait_turn_change();
+      check_status_kept(c, $sformatf("%s, turn %0d", what, k + 1));
+    end
+    if (received[c] != decided)
+      fail($sformatf("%s: %0d decisions while silent", what, received[c] - decided));
+    $display("  channel %0d silent after %0d decisions for %0d turns of the others: CH%0d_MSE %h, DD %b, lock %b", c, decided,
+             turns, c, kept_mse[c], kept_flags[c][1], kept_flags[c][0]);
+    feed_stop[c] = resume;
+  endtask
+
   task automatic check_full_turns(input string what, input int last);
     int gap;
     if (last < 4)
@@ -1380,6 +1443,41 @@ module tb_mutare_dfe;
     wait_drained(ROTATION);
     check_counts(4'h8);
     check_overflow(4'h0, "channel 3 alone");
+    summary(4'h8);
+    run_paused_acquisition();
+  endtask
+
+  // channel 3 alone stops every 8 to 16 samples until it is locked, and its status is read at each stop
+  task automatic run_paused_acquisition();
+    logic [31:0] status;
+    logic [31:0] mse;
+    int pauses;
+    int between;
+    int stop;
+    $display("channel 3 alone, paused in bursts during acquisition");
+    watchdog_ns = $realtime + 300000.0;
+    start_case("short", 4'h8);
+    pauses = 0;
+    between = 0;
+    while (received[3] <= lock_from[3] && received[3] < case_length[3]) begin
+      stop = received[3] + 8 + (pauses * 5) % 9;
+      stream(3, FEED_BACKLOG, 0.0, stop < case_length[3] ? stop : case_length[3]);
+      wait_symbols(3, feed_stop[3], ROTATION);
+      eq_clocks(256);
+      read_quiet_status(3, $sformatf("channel 3 paused after decision %0d", received[3] - 1), status, mse);
+      pauses++;
+      // above lock_threshold only by bit 7
+      if (mse[15:0] >= 16'h0080 && mse[15:0] <= 16'h00CF)
+        between++;
+    end
+    $display("  %0d pauses up to decision %0d, %0d with CH3_MSE from 0080 to 00cf", pauses, received[3] - 1, between);
+    if (between == 0)
+      fail($sformatf("paused acquisition: none of %0d pauses saw CH3_MSE from 0080 to 00cf", pauses));
+    stream(3, FEED_BACKLOG, 0.0, case_length[3]);
+    wait_drained(ROTATION);
+    check_counts(4'h8);
+    check_overflow(4'h0, "channel 3 paused during acquisition");
+    check_locked(4'h8, "channel 3 paused during acquisition");
     summary(4'h8);
   endtask
 
@@ -2200,16 +2298,17 @@ module tb_mutare_dfe;
     int waited;
     bit done;
     $display("channel 2 silent in mid-traffic");
-    watchdog_ns = $realtime + 800000.0;
+    watchdog_ns = $realtime + 1000000.0;
     start_case("workload", 4'hF);
     for (int c = 0; c < channels; c++)
       if (c != 2)
-        stream_repeated(c, DEFAULT_RATE, 4000);
+        stream_repeated(c, DEFAULT_RATE, 6000);
     stream(2, FEED_RATE, DEFAULT_RATE, 400);
     wait_symbols(2, 400, 8 * ROTATION);
     first = turn_count;
     for (int c = 0; c < channels; c++)
       sent[c] = offered[c];
+    keep_status(2, "channel 2 silent in mid-traffic");
     waited = 0;
     do begin
       @(posedge eq_clk);
@@ -2237,11 +2336,16 @@ module tb_mutare_dfe;
     if (eq_cycle - turn_start[last] > 2 * TURN_PERIOD + DECISION_SLACK)
       fail($sformatf("silent channel: no turn for %0d cycles", eq_cycle - turn_start[last]));
     $display("  %0d turns while channel 2 was silent, up to %0d cycles apart", last - first + 1, worst);
-    stream(2, FEED_RATE, DEFAULT_RATE, 600);
+    check_status_kept(2, "channel 2 silent in mid-traffic");
+    $display("  channel 2 kept CH2_MSE %h, DD %b, lock %b", kept_mse[2], kept_flags[2][1], kept_flags[2][0]);
+    stream(2, FEED_RATE, DEFAULT_RATE, 1400);
     wait_symbols(2, 600, 8 * ROTATION);
+    // the other channels fall silent in turn
+    silence_beside_others(0, 6);
+    silence_beside_others(1, 6);
+    silence_beside_others(3, 6);
     for (int c = 0; c < channels; c++)
-      if (c != 2)
-        feed_stop[c] = feed_next[c];
+      feed_stop[c] = feed_next[c];
     wait_drained(ROTATION);
     check_counts(4'hF);
     check_backlog(4'hF);
