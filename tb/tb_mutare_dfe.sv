@@ -1445,6 +1445,7 @@ module tb_mutare_dfe;
     check_overflow(4'h0, "channel 3 alone");
     summary(4'h8);
     run_paused_acquisition();
+    run_join_after_first();
   endtask
 
   // channel 3 alone stops every 8 to 16 samples until it is locked, and its status is read at each stop
@@ -1479,6 +1480,39 @@ module tb_mutare_dfe;
     check_overflow(4'h0, "channel 3 paused during acquisition");
     check_locked(4'h8, "channel 3 paused during acquisition");
     summary(4'h8);
+  endtask
+
+  // channel 3 is the first channel after a restart, and after channel 1 joins it resumes its own record at every turn
+  task automatic run_join_after_first();
+    int returns;
+    $display("channel 3 alone from a memory test exit, then channel 1 enabled beside it");
+    watchdog_ns = $realtime + 200000.0;
+    start_case("short", 4'h8);
+
+    // every enable resets to 1, so channel 0 has the first turn after eq_rst_n and channel 3 only after a memory test
+    brief_memory_test(3, 6);
+    stream(3, FEED_RATE, DEFAULT_RATE, case_length[3]);
+    wait_symbols(3, 128, 4 * ROTATION);
+    write_enable(1, 1'b1);
+    h_clocks(20);
+    eq_clocks(TURN_PERIOD + 16);
+    stream(1, FEED_RATE, DEFAULT_RATE, case_length[1]);
+    wait_drained(ROTATION);
+    check_counts(4'hA);
+
+    // turns seen at the decision port
+    returns = 0;
+    for (int t = 1; t < turn_count && t < TURN_LOG; t++)
+      if (turn_owner[t] == 3 && turn_owner[t - 1] == 1)
+        returns++;
+    $display("  %0d decisions of channel 3 before channel 1's first, channel 3 back after channel 1 %0d times", turn_size[0],
+             returns);
+    if (turn_owner[0] != 3 || returns < 2)
+      fail($sformatf("channel 1 joins channel 3: first turn to channel %0d, channel 3 back %0d times, expected 3 and at least 2",
+                     turn_owner[0], returns));
+    check_overflow(4'h0, "channel 1 joins channel 3");
+    check_locked(4'hA, "channel 1 joins channel 3");
+    summary(4'hA);
   endtask
 
   task automatic run_backpressure();
