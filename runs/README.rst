@@ -37,6 +37,17 @@ sign-off, whole run        2120af2,          sign-off   +0.327   0.00     0.039 
 sign-off, second whole     2120af2,          sign-off   +0.327   0.00     0.039  --        0    1,326,016 cells
 run: SIGNOFF PASS          757012b, bench
                            7ead447
+make signoff, clean        2120af2,          sign-off   +0.327   0.00     0.039  --        0    1,326,016 cells
+checkout: SIGNOFF PASS     757012b, at
+                           c68f811
+restart of a disabled      2120af2,          route      +0.54    0.00     +0.06  0         0    1,909,180 (63%)
+channel                    8b504db
+make signoff, clean        2120af2,          sign-off   +0.263   0.00     0.065  --        0    1,331,579 cells
+checkout: record failed    8b504db, at
+                           1e4b625
+sign-off, whole run with   2120af2,          sign-off   +0.263   0.00     0.065  --        0    1,331,579 cells
+record: SIGNOFF PASS       8b504db, at
+                           270873a
 =========================  ================  =========  =======  =======  =====  ========  ===  =================
 
 Records
@@ -56,4 +67,7 @@ Records
 * `Routing <routing.rst>`_: layer adjustments against global routing
   overflow, and the routed results.
 * `Sign-off <signoff.rst>`_: what the sign-off command found on the routed
-  block, and what is open.
+  block, the runs from a clean checkout, the runs after the restart of a
+  disabled channel, and what is open.
+* `Hand-off views <views.rst>`_: the LEF, Liberty, SPEF and constraints that
+  ``make views`` writes, and what they leave out.

@@ -117,3 +117,62 @@ and every figure lay within its 2%.
     PASS rules on build/flow/synth/mutare_dfe.v in 4 s
     PASS error loop in 1 s (build/checks/error_loop.log)
     PASS scan shift on build/flow/orfs/results/ihp-sg13g2/mutare_dfe/base/6_final.v in 19 s
+
+Restart of a disabled channel
+-----------------------------
+
+The fix of design review finding R13 (a disabled channel's buffer is emptied,
+its status reads the reset values and it restarts from the reset record)
+changed turn control, the sample buffer and the MSE monitor at 8b504db. The
+outline stayed as frozen. Synthesis gave 62,274 logic cells (62,184 before),
+and the flow ran from synthesis to the GDS in 4.4 minutes.
+
+``make signoff`` then ran in a fresh clone of 1e4b625, with the testbench's
+new runs for the review cases, in 39 minutes on 8 cores. Every check passed
+but the record, which still held the figures of the layout before the change:
+
+::
+
+    PASS  gatesim      24 of 24 items passed, 1856 s
+    PASS  mutants      2 of 2 items passed, 2031 s
+    FAIL  record       18 of 19 items passed, 0 s
+            fail wire_length_um: 5.2277e+06, recorded as 5.1171e+06 (within 1.02e+05)
+    SIGNOFF FAIL mutare_dfe (not signed off): 28 passed; failed: record; not applicable: lock, frozen, rebuilt, levels, faults
+
+The wire length rose by 2.2%, just over the record's 2%. The project's own
+checks passed after it. The mutation check caught 26 of 30 and 16 of 20.
+Two survivors had a test written for them: the status lock compare with MSE
+bit 11 stuck at 0, and turn control keeping channel 3 marked for a reset
+record after it took the first turn. The other survivors are the ones
+answered before (a clock gate's test pin, ``restart`` without a reset, and
+the control mutants 91, 92, 94 and 99).
+
+The same layout, in the working checkout, was run through the whole command
+again at 270873a with ``--record``, in 32 minutes:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  gatesim      24 of 24 items passed, 1657 s
+    PASS  drc          3 of 3 items passed, 1837 s
+    PASS  mutants      2 of 2 items passed, 1916 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS mutare_dfe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The test for the turn control survivor caught it. The status lock survivor
+still survived, because synthesis builds one compare for each channel and
+the drawn one is channel 1's, while the new test paused only channel 3.
+
+=========================  ==============  ==============
+figure                     f9bc2e5         270873a
+=========================  ==============  ==============
+setup slack, slow          +0.327 ns       +0.263 ns
+hold slack, fast           +0.039 ns       +0.065 ns
+hold cells                 1,044           1,368
+logic cells                62,184          62,274
+cell area                  1,326,016 um2   1,331,579 um2
+wire length                5,117,083 um    5,227,689 um
+power on the workload      59.4 mW         59.7 mW
+static IR drop             0.05%           0.04%
+mutants caught             28/30, 16/20    27/30, 16/20
+=========================  ==============  ==============
