@@ -1444,42 +1444,66 @@ module tb_mutare_dfe;
     check_counts(4'h8);
     check_overflow(4'h0, "channel 3 alone");
     summary(4'h8);
-    run_paused_acquisition();
+    run_paused_acquisition(4'h8, "channel 3 alone");
+    run_paused_acquisition(4'hF, "every channel");
     run_join_after_first();
   endtask
 
-  // channel 3 alone stops every 8 to 16 samples until it is locked, and its status is read at each stop
-  task automatic run_paused_acquisition();
+  function automatic bit acquiring(input logic [3:0] mask);
+    for (int c = 0; c < channels; c++)
+      if (mask[c] && received[c] <= lock_from[c] && received[c] < case_length[c])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // the channels of the mask stop every 8 to 16 samples until each is locked, and their status is read at each stop
+  task automatic run_paused_acquisition(input logic [3:0] mask, input string who);
     logic [31:0] status;
     logic [31:0] mse;
     int pauses;
-    int between;
+    int between [4];
     int stop;
-    $display("channel 3 alone, paused in bursts during acquisition");
-    watchdog_ns = $realtime + 300000.0;
-    start_case("short", 4'h8);
+    $display("%s, paused in bursts during acquisition", who);
+    watchdog_ns = $realtime + 300000.0 * $countones(mask);
+    start_case("short", mask);
     pauses = 0;
-    between = 0;
-    while (received[3] <= lock_from[3] && received[3] < case_length[3]) begin
-      stop = received[3] + 8 + (pauses * 5) % 9;
-      stream(3, FEED_BACKLOG, 0.0, stop < case_length[3] ? stop : case_length[3]);
-      wait_symbols(3, feed_stop[3], ROTATION);
+    between = '{0, 0, 0, 0};
+    while (acquiring(mask)) begin
+      for (int c = 0; c < channels; c++) begin
+        if (!mask[c])
+          continue;
+        stop = received[c] + 8 + (pauses * 5) % 9;
+        stream(c, FEED_BACKLOG, 0.0, stop < case_length[c] ? stop : case_length[c]);
+      end
+      for (int c = 0; c < channels; c++)
+        if (mask[c])
+          wait_symbols(c, feed_stop[c], ROTATION);
       eq_clocks(256);
-      read_quiet_status(3, $sformatf("channel 3 paused after decision %0d", received[3] - 1), status, mse);
+      for (int c = 0; c < channels; c++) begin
+        if (!mask[c])
+          continue;
+        read_quiet_status(c, $sformatf("channel %0d paused after decision %0d", c, received[c] - 1), status, mse);
+        // above lock_threshold only by bit 7
+        if (mse[15:0] >= 16'h0080 && mse[15:0] <= 16'h00CF)
+          between[c]++;
+      end
       pauses++;
-      // above lock_threshold only by bit 7
-      if (mse[15:0] >= 16'h0080 && mse[15:0] <= 16'h00CF)
-        between++;
     end
-    $display("  %0d pauses up to decision %0d, %0d with CH3_MSE from 0080 to 00cf", pauses, received[3] - 1, between);
-    if (between == 0)
-      fail($sformatf("paused acquisition: none of %0d pauses saw CH3_MSE from 0080 to 00cf", pauses));
-    stream(3, FEED_BACKLOG, 0.0, case_length[3]);
-    wait_drained(ROTATION);
-    check_counts(4'h8);
-    check_overflow(4'h0, "channel 3 paused during acquisition");
-    check_locked(4'h8, "channel 3 paused during acquisition");
-    summary(4'h8);
+    for (int c = 0; c < channels; c++) begin
+      if (!mask[c])
+        continue;
+      $display("  %0d pauses up to decision %0d, %0d with CH%0d_MSE from 0080 to 00cf", pauses, received[c] - 1, between[c], c);
+      if (between[c] == 0)
+        fail($sformatf("paused acquisition: none of %0d pauses saw CH%0d_MSE from 0080 to 00cf", pauses, c));
+    end
+    for (int c = 0; c < channels; c++)
+      if (mask[c])
+        stream(c, FEED_BACKLOG, 0.0, case_length[c]);
+    wait_drained(ROTATION * $countones(mask));
+    check_counts(mask);
+    check_overflow(4'h0, {who, " paused during acquisition"});
+    check_locked(mask, {who, " paused during acquisition"});
+    summary(mask);
   endtask
 
   // channel 3 is the first channel after a restart, and after channel 1 joins it resumes its own record at every turn
