@@ -48,6 +48,9 @@ checkout: record failed    8b504db, at
 sign-off, whole run with   2120af2,          sign-off   +0.263   0.00     0.065  --        0    1,331,579 cells
 record: SIGNOFF PASS       8b504db, at
                            270873a
+sign-off, record           2120af2,          sign-off   +0.263   0.00     0.065  --        0    1,331,579 cells
+compared: SIGNOFF PASS     8b504db, at
+                           3d50e6a
 =========================  ================  =========  =======  =======  =====  ========  ===  =================
 
 Records

@@ -176,3 +176,25 @@ power on the workload      59.4 mW         59.7 mW
 static IR drop             0.05%           0.04%
 mutants caught             28/30, 16/20    27/30, 16/20
 =========================  ==============  ==============
+
+Whole run with the record compared
+----------------------------------
+
+After the testbench's check of the status lock was widened to every channel,
+the same layout was run through the whole command at 3d50e6a, in 32 minutes,
+with the record compared against the figures of the run at 270873a:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  gatesim      24 of 24 items passed, 1585 s
+    PASS  drc          3 of 3 items passed, 1684 s
+    PASS  mutants      2 of 2 items passed, 1798 s
+    PASS  lvs          10 of 10 items passed, 1894 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mutare_dfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The mutation check caught 28 of 30 and 16 of 20. The six survivors are those
+answered before: a clock gate's test pin stuck at 0 (14), ``restart`` without
+its reset (25), and the control mutants 91, 92, 94 and 99. Every other figure
+equals that of the run at 270873a.
