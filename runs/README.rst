@@ -51,6 +51,9 @@ record: SIGNOFF PASS       8b504db, at
 sign-off, record           2120af2,          sign-off   +0.263   0.00     0.065  --        0    1,331,579 cells
 compared: SIGNOFF PASS     8b504db, at
                            3d50e6a
+scan enable without its    2120af2 less the  route      +0.71    0.00     -0.02  0         0    1,910,530 (63%)
+exception (discarded)      exception,
+                           8b504db
 =========================  ================  =========  =======  =======  =====  ========  ===  =================
 
 Records
@@ -72,5 +75,8 @@ Records
 * `Sign-off <signoff.rst>`_: what the sign-off command found on the routed
   block, the runs from a clean checkout, the runs after the restart of a
   disabled channel, and what is open.
+* `Scan enable without its exception <scan_enable_exception.rst>`_: a flow
+  run without the four-cycle paths from the scan enable and test mode, and
+  why the exception was kept.
 * `Hand-off views <views.rst>`_: the LEF, Liberty, SPEF and constraints that
   ``make views`` writes, and what they leave out.

@@ -6,20 +6,20 @@ Hand-off views
 it never reruns the flow. It ran on the layout of flow 8b504db (RTL 8b504db)
 in 32 seconds on 4 cores.
 
-=====================  ======================================================
-view                   content
-=====================  ======================================================
-``mutare_dfe.lef``     abstract, 3,512.64 x 895.86 um, 360 pins (VDD and VSS
-                       on TopMetal1), Metal1 to TopMetal1 blocked over the
-                       block
-``mutare_dfe_slow.lib``  timing model at 1.08 V, 125 C
-``mutare_dfe_fast.lib``  timing model at 1.32 V, -40 C
-``mutare_dfe_*.spef``  extracted parasitics for each corner, 79,090 nets
-``func.sdc``,          the constraints as they stand in constraints/
+=========================  ==================================================
+view                       content
+=========================  ==================================================
+``mutare_dfe.lef``         abstract, 3,512.64 x 895.86 um, 360 pins (VDD and
+                           VSS on TopMetal1), Metal1 to TopMetal1 blocked
+                           over the block
+``mutare_dfe_slow.lib``    timing model at 1.08 V, 125 C
+``mutare_dfe_fast.lib``    timing model at 1.32 V, -40 C
+``mutare_dfe_*.spef``      extracted parasitics for each corner, 79,090 nets
+``func.sdc``,              the constraints as they stand in constraints/
 ``shift.sdc``
-``mutare_dfe.gds``,    the layout and routed netlist of the same run
+``mutare_dfe.gds``,        the layout and routed netlist of the same run
 ``mutare_dfe.v``
-=====================  ======================================================
+=========================  ==================================================
 
 Each model is written in a session of its own with only that corner loaded,
 because with both loaded the fast model would take the slow corner's
