@@ -242,7 +242,9 @@ built, with a directed testbench run, before anything was changed.
        disabled, checks its overflow bit, STATUS and CH1_MSE, and after the
        enable compares every decision and lock flag with the model from the
        first sample. The sample buffer's unit bench checks the emptying. Both
-       fail on the RTL before the fix and pass after it.
+       fail on the RTL before the fix and pass after it. A test of the
+       reference model holds a restarted channel to a fresh one on the same
+       samples.
 
 Cell count
 ----------

@@ -232,3 +232,24 @@ def test_vectors_match_generator(tmp_path):
     assert generated == committed
     for file_name in generated:
         assert (tmp_path / file_name).read_bytes() == (CASES / file_name).read_bytes(), file_name
+
+
+def test_restart_after_disable():
+    # a channel disabled between turns starts again from the reset record, whatever it ran before
+    config = config_from_registers(gen_vectors.step_register(), gen_vectors.thresh_register(), 0x09, cma_radius(MOD_256))
+    first, _, _ = workload_channel(1, MOD_256, 31).generate(400)
+    second, _, _ = workload_channel(1, MOD_256, 32).generate(400)
+    expected = run_alone(config, second, 12)
+
+    engine = Equalizer(config, 12)
+    for x in first:
+        engine.step(x)
+    assert engine.save() != Equalizer(config, 12).save()
+    engine.reset()
+    restarted = [engine.step(x) for x in second]
+    assert restarted == expected
+
+    resumed = Equalizer(config, 12)
+    for x in first:
+        resumed.step(x)
+    assert [resumed.step(x) for x in second] != expected
