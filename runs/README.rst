@@ -54,6 +54,8 @@ compared: SIGNOFF PASS     8b504db, at
 scan enable without its    2120af2 less the  route      +0.71    0.00     -0.02  0         0    1,910,530 (63%)
 exception (discarded)      exception,
                            8b504db
+drc with the extra rules   2120af2,          sign-off   --       --       --     --        --   time-out after
+                           8b504db                                                              180 minutes
 =========================  ================  =========  =======  =======  =====  ========  ===  =================
 
 Records

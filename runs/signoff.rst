@@ -198,3 +198,20 @@ The mutation check caught 28 of 30 and 16 of 20. The six survivors are those
 answered before: a clock gate's test pin stuck at 0 (14), ``restart`` without
 its reset (25), and the control mutants 91, 92, 94 and 99. Every other figure
 equals that of the run at 270873a.
+
+DRC with the extra rules
+------------------------
+
+The sign-off runs use the kit's release set of DRC rules, which the decks
+allow over 10,000 cells. The drc check alone was run once with the extra
+rules as well (``extra_rules = true`` in a copy of the configuration, not
+committed), on the layout of flow 2120af2 on RTL 8b504db, with 2 jobs:
+
+::
+
+    ERROR drc          2 of 3 items passed, 11242 s
+            error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
+
+The front-end, back-end and well rules passed with no marker. The deck that
+holds the extra rules ran on one core for the whole 180 minutes of the
+command's time-out and gave no result, so the extra rules remain unchecked.

@@ -34,7 +34,7 @@ The last whole run, at 3d50e6a on the layout of flow 2120af2 with RTL 8b504db, p
 ## Open
 
 - The cell count is about twice the specification's 32,000 at every value of the sizing parameter (62,104 logic cells at 12 taps, 67,048 at 16 and 72,508 at 20 in the first synthesis), mostly in registers: the staging of a whole context record (2,944 flops) and the lanes' pipelines and state. The design review keeps it open under R7, and reducing it changes the architecture.
-- DRC ran with the kit's release rule set in the sign-off runs, and the density rules were not run, since the block carries no metal fill.
+- DRC ran with the kit's release rule set in the sign-off runs, and the density rules were not run, since the block carries no metal fill. One run of the drc check with the extra rules passed the other rule sets, but the extra rules' deck had not finished when the command's 180-minute time-out ended it (runs/signoff.rst).
 - The hand-off Liberty models and SPEF come from the layout tool's own extraction and timing, and were not compared with the sign-off command's. The kit's extraction rules hold one model, so both SPEF files carry the same values (see runs/views.rst).
 - The flow's own constraints give the paths from `scan_en` and `test_mode` four `eq_clk` periods, because the tester changes them only between its 40 ns cycles. Sign-off times neither transition (both modes hold the two ports constant), and no testbench assertion covers that constraint. A layout without it met timing in sign-off but left one pin over the capacitance limit, so it was kept (runs/scan_enable_exception.rst).
 - Six mutants of the last sign-off run survive without a test, each answered in runs/signoff.rst and in the testbench's commits: a clock gate's test pin stuck at 0, `restart` without its reset, and the control mutants 91, 92, 94 and 99.
