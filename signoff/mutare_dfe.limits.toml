@@ -74,3 +74,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_throughput_msym_s"
 min = 31.6
+
+# outline fixed at rtl freeze: 4:1, 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3146834
