@@ -21,6 +21,11 @@ set_register_policy keep
 set_keep_registers
 
 set_reset_inputs $env(SYNTH_RESETS)
+
+# for counting by unit, cells are grouped into the modules after optimizing across them
+if {[info exists env(SYNTH_BY_UNIT)] && $env(SYNTH_BY_UNIT)} {
+    set_keep_hierarchy -all -across
+}
 set parameter_options {}
 foreach override $overrides {
     lappend parameter_options -parameter $override
@@ -33,6 +38,9 @@ write_netlist $out/$env(DESIGN_NAME).v
 
 report_design_area
 report_cell_usage -flat
+if {[info exists env(SYNTH_BY_UNIT)] && $env(SYNTH_BY_UNIT)} {
+    report_cell_usage
+}
 report_wns
 report_tns
 report_checks -path_count 5 -group_path_count 5
