@@ -12,7 +12,7 @@ PYTHON ?= python3
 design = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
 RTL_FILES ?= $(call design,d["files"])
 
-.PHONY: all test bench model-test synth counts floorplan place-gp place cts grt route final layout picture placed-def \
+.PHONY: all test bench model-test synth counts count-units floorplan place-gp place cts grt route final layout picture placed-def \
         equiv-placed early check-floorplan triage signoff-ci signoff ci clean-flow versions views
 
 all: place-gp
@@ -59,6 +59,19 @@ $(FLOW_BUILD)/count_ff%/cells.txt: $(RTL_FILES) constraints/func.sdc tools/synth
 	mkdir -p $(@D)
 	$(SYNTH_ENV) RTL_FILES="$(RTL_FILES)" $(SYNTH_RUN) $(@D) FF_TAPS=$* > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	$(PYTHON) scripts/cell_count.py $(@D)/$(DESIGN_NAME).v --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib > $@
+
+# cell counts by unit, from a synthesis that groups the cells into their modules after
+# optimizing across them, for counting only
+UNIT_COUNT_DIR = $(FLOW_BUILD)/count_units
+count-units: $(UNIT_COUNT_DIR)/units.txt
+	@cat $<
+
+$(UNIT_COUNT_DIR)/units.txt: $(RTL_FILES) constraints/func.sdc tools/synth.tcl scripts/unit_count.py scripts/cell_count.py
+	mkdir -p $(@D)
+	$(SYNTH_ENV) RTL_FILES="$(RTL_FILES)" SYNTH_BY_UNIT=1 $(SYNTH_RUN) $(@D) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	$(PYTHON) scripts/unit_count.py $(@D)/$(DESIGN_NAME).v --top $(DESIGN_NAME) \
+	    --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib > $@.new
+	mv $@.new $@
 
 # floorplan plan from the first synthesis
 FLOORPLAN_DIR = $(FLOW_BUILD)/floorplan
