@@ -1,12 +1,8 @@
 # functional constraints for the layout flow, with the scan enable and test mode left free, so
-# that the shift paths are timed at the functional clocks and get hold repair
+# that the shift paths and both ports' own paths are timed at the functional clocks and get
+# hold repair
 source $::env(FUNC_SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
-
-# scan_en and test_mode change only between tester cycles of 40 ns, so their paths get four
-# eq_clk periods for setup and keep the hold check of the launching edge
-set_multicycle_path -setup -end 4 -from [get_ports {scan_en test_mode}]
-set_multicycle_path -hold -end 3 -from [get_ports {scan_en test_mode}]
 
 # Hold at the SRAM pins read up to 0.16 ns worse after extraction than on global routes, so
 # the flow holds them with 0.1 ns more uncertainty than the registers.

@@ -15,7 +15,8 @@ set_max_delay 7.27 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks
 set_false_path -hold -from [get_clocks eq_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks eq_clk]
 
-# scan shift off and clock gates under their enables
+# scan shift off, and clock gates under their enables; test mode is static for a whole test
+# session (interface, Scan and test), so it is never timed as a transition
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 

@@ -4,8 +4,9 @@ create_clock -name hclk -period 40.0 [get_ports hclk]
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# chains shifting and every clock gate open
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is the tester's data input here, so shift and capture are both timed at the
+# tester clock. Test mode is static for a whole test session (interface, Scan and test) and
+# holds every clock gate open.
 set_case_analysis 1 [get_ports test_mode]
 
 # on-chip variation

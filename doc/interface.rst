@@ -597,6 +597,42 @@ Overflow bits are kept. The AHB port works as usual during the test, and a
 configuration written during it is taken at the first turn boundary after
 exit.
 
+Scan and test
+-------------
+
+In functional operation ``scan_en`` and ``test_mode`` are both low. A scan
+test session runs both clock ports on the tester's clock of 25 MHz (40 ns),
+in phase, and holds ``test_mode`` high for the whole session.
+
+``test_mode`` is a static pin of a test session. It may change only while
+``eq_clk`` and ``hclk`` are both stopped, at least one tester cycle from any
+edge of either, and functional operation after a session starts with both
+resets asserted. While it is high every clock gate is open and MEN and
+BIST_EN of all six SRAMs are low, so the SRAMs keep their contents and take
+no access. Timing never checks a transition of ``test_mode``.
+
+``scan_en`` is a data input of the tester. With it high every chain shifts
+one flop per tester cycle, and with it low every flop captures its
+functional input. It changes once per tester cycle and must be stable from
+10 ns before to 0 ns after the rising clock edge at the port, the budget of
+``scan_in``, so shift and capture cycles are both timed at the tester clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - chain
+     - content, from ``scan_in[n]`` to ``scan_out[n]``
+   * - 0
+     - the ``hclk`` flops, then a lockup latch open while ``hclk`` is low,
+       then ``eq_clk`` flops
+   * - 1 to 5
+     - ``eq_clk`` flops only
+
+The six chains are of equal length within one flop. A flop's value shows at
+``scan_out[n]`` after the rising edge that shifts it into the chain's last
+flop.
+
 Where requests meet
 -------------------
 
