@@ -63,6 +63,8 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/repair_placed.tcl
 # repair
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 0.1
+# wire estimates of each corner at the capacitance that sign-off extracts for it
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/layer_rc.tcl
 
 # clock tree; Liberty's fanout limit of 8 binds the tree's leaves too, and without a bound
 # on skew the tree builder spends over 1 ns of it on data paths

@@ -1,0 +1,28 @@
+# Sign-off extracts the slow corner at 1.12 times the kit's nominal wire capacitance and the fast
+# corner at 0.88 times, so the platform's wire values are scaled so for each corner. At nominal
+# values repair left a 1,562 um net at 280 fF, which sign-off read as 308.5 fF against 300.
+proc scaled_rc {command args} {
+    set index [lsearch -exact $args -capacitance]
+    if {$index >= 0} {
+        lset args $index+1 [expr {[lindex $args $index+1] * $::rc_scale}]
+    }
+    uplevel #0 [list $command -corner $::rc_corner {*}$args]
+}
+
+rename set_layer_rc nominal_set_layer_rc
+rename set_wire_rc nominal_set_wire_rc
+proc set_layer_rc {args} {
+    scaled_rc nominal_set_layer_rc {*}$args
+}
+proc set_wire_rc {args} {
+    scaled_rc nominal_set_wire_rc {*}$args
+}
+
+foreach {::rc_corner ::rc_scale} {slow 1.12 fast 0.88} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+rename set_layer_rc {}
+rename set_wire_rc {}
+rename nominal_set_layer_rc set_layer_rc
+rename nominal_set_wire_rc set_wire_rc
