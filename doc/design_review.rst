@@ -322,5 +322,8 @@ runs that cover them.
      - The context-store assertions (the two ports of an SRAM never on one
        word, a record's read never behind its own write, no exchange while
        the chain runs) and the swap runs. The workload run, which swaps at
-       every turn boundary, passes. The one-channel and two-channel runs
-       have not yet run.
+       every turn boundary, passes. So do the one-channel and two-channel
+       cases of run ``r4`` (one channel backlogged and at 6.952 Msym/s, two
+       channels with a brief memory test, channel 3 alone) and the channel
+       left alone in run ``r6``, which swaps with itself, every decision
+       compared with the model.

@@ -405,8 +405,11 @@ The buffered hold net reaches every clock gate of the lanes and of the centre
 units through ``advance``, and the issue read of the sample buffers, which is
 ``rd_req & ~hold``. Sample writes never take hold, nor does the read-ahead of
 a buffer that receives its first sample. Hold does not enter the context
-SRAM enables or the staging clock gates. This departs from the architecture,
-which put hold into the last enable gate of every SRAM port. The record chain
+SRAM enables or the staging clock gates. The architecture's rule, one
+register that reaches every lane and SRAM enable in the same cycle, is
+therefore met for the lanes and the issue reads of the sample buffers only.
+The sample buffers' write ports and both ports of the context SRAMs are not
+held (design review, change C1). The record chain
 runs on turn cycles and never touches the active state, and the staging
 exchanges with the active state only while ``swap_run`` is high, when the
 lanes advance whatever the hold. Hold therefore has nothing to protect there,
