@@ -13,7 +13,7 @@ design = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); 
 RTL_FILES ?= $(call design,d["files"])
 
 .PHONY: all test bench model-test synth counts count-units floorplan place-gp place cts grt route final layout picture placed-def \
-        equiv-placed early check-floorplan triage signoff-ci signoff ci clean-flow versions views
+        equiv-placed early check-floorplan triage signoff-ci signoff ci clean-flow versions views risky-nets
 
 all: place-gp
 
@@ -182,12 +182,29 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(RESULTS)
 	    $(PLACE_ROUTE_RUN) flow/write_timing_views.tcl > $(VIEWS_WORK)/timing_$*.log 2>&1 \
 	    || (tail -20 $(VIEWS_WORK)/timing_$*.log; rm -f $(VIEWS_DIR)/$(DESIGN_NAME)_$*.lib $(VIEWS_DIR)/$(DESIGN_NAME)_$*.spef; exit 1)
 
-# picture of the routed block
-picture: $(FINAL_DIR)/$(DESIGN_NAME).def scripts/layout_picture.tcl
-	PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef" \
+# pictures of the routed block, the second with the cells coloured by unit and their places in units.txt
+PICTURE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+picture: $(FINAL_DIR)/$(DESIGN_NAME).def scripts/layout_picture.tcl scripts/placement_picture.py
+	PICTURE_LEFS="$(PICTURE_LEFS)" \
 	    PICTURE_DEF=$< PICTURE_PNG=$(PROJECT_DIR)/doc/layout.png PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_splash -threads $(THREADS) scripts/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
 	    || (tail -20 $(FINAL_DIR)/picture.log; exit 1)
+	$(LAYOUT_PYTHON) scripts/placement_picture.py --def $< --lef $(PICTURE_LEFS) --png $(PROJECT_DIR)/doc/placement.png \
+	    --width 1000 --table $(FINAL_DIR)/units.txt > $(FINAL_DIR)/placement.log 2>&1 || (tail -20 $(FINAL_DIR)/placement.log; exit 1)
+	tail -1 $(FINAL_DIR)/placement.log
+
+# wire, extent, buffers and worst setup path of the nets that the architecture calls risky, on the
+# routed database extracted with the kit's rules at the slow corner's capacitance
+KIT_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+RISKY_DIR = $(FLOW_BUILD)/risky
+risky-nets: $(RESULTS)/6_final.odb flow/report_risky_nets.tcl constraints/func.sdc
+	mkdir -p $(RISKY_DIR)
+	LAYOUT_DB=$< LIBERTY="$(SLOW_LIB_FILES)" SDC=$(PROJECT_DIR)/constraints/func.sdc RCX_RULES=$(KIT_RCX_RULES) RC_SCALE=1.12 \
+	    RISKY_SPEF=$(RISKY_DIR)/slow.spef RISKY_REPORT=$(RISKY_DIR)/risky_nets.txt RISKY_PATHS=$(RISKY_DIR)/paths.txt \
+	    $(PLACE_ROUTE_RUN) flow/report_risky_nets.tcl > $(RISKY_DIR)/report.log 2>&1 \
+	    || (tail -20 $(RISKY_DIR)/report.log; rm -f $(RISKY_DIR)/risky_nets.txt; exit 1)
+	cat $(RISKY_DIR)/risky_nets.txt
 
 # the whole level from synthesis to GDS, then the sign-off command and the project's own checks
 signoff: $(FINAL_FILES) $(PLACED_DEF)
