@@ -130,7 +130,11 @@ routed hold figures of R8 come from the sign-off run of the routed block.
      - First synthesis, logic cells against 32,000 at the chosen sizing
        parameter. At ``FF_TAPS = 12`` the first synthesis gave 62,104 logic
        cells (65,404 with buffers and ties), about twice the specification's
-       32,000. The item stays open (see Cell count).
+       32,000. The specification's planned size was then corrected to about
+       62,000 logic cells, with a breakdown by unit from the synthesis of the
+       frozen RTL (``make count-units``, specification section Cell count).
+       No function was added or cut. The requirements' estimate stays unmet
+       (see Cell count).
    * - R8
      - minor
      - At the slow corner A_DIN and A_BM need 1.03 to 1.20 ns of hold and the
@@ -261,8 +265,9 @@ FF_TAPS  cells   logic cells  registers  cell area (mm2)
 20       76,142  72,508       12,635     1.211
 =======  ======  ===========  =========  ===============
 
-The count is about twice the specification's 32,000, and this stays an open
-item. The lanes, the staging and the centre units all came out larger than
+The count is about twice the requirements' 32,000, and this stays an open
+item. The specification now plans about 62,000 logic cells, with the
+frozen RTL's count by unit in its Cell count section. The lanes, the staging and the centre units all came out larger than
 the plan, which estimated 20,000 cells in the lanes and 8,000 in the rest.
 
 .. list-table::

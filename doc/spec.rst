@@ -351,8 +351,10 @@ issue interval of four cycles. Its four registers are the decision register
 (loaded at the end of I + 6), the two multiply stages of FB lane 0 (loaded at
 the end of I + 7 and I + 8) and the slicer input register ``z[n+1]`` (end of
 I + 9, which is I' + 5). The add of ``Q_2``, the subtraction from ``yd`` and
-the slicing are combinational. No register can be added, so FB lane 0 and the
-slicer are placed side by side at the centre of the band.
+the slicing are combinational. No register can be added, so the loop's wires
+should stay short. The placer puts the slicer at x 586 um and FB lane 0 at x
+1,846 um (see Floorplan), and the loop's two segments still keep +0.54 ns and
++1.44 ns of setup slack at the slow corner (``make risky-nets``).
 
 The error loop runs from ``e[n]`` to the last coefficient update that uses it
 and must close within 16 cycles. The last feedforward update with
@@ -417,9 +419,11 @@ and the chain keeps a fixed schedule in turn cycles. Memory test stops the
 chain by its own signal. The sample, error and hold nets carry no timing
 exception.
 
-The net is a buffer tree from the centre, and its farthest sinks are the lane
-clock gates at both ends of the band, about 1,550 um away. It has the whole
-cycle less the clock gate's enable setup.
+The net is a buffer tree from the hold register, which the placer puts with
+turn control at x 825 um, and its farthest sinks are the clock gates of FB
+lane 5, 2,991 um away. It has the whole cycle less the clock gate's enable
+setup, and its worst path keeps +1.54 ns at the slow corner (``make
+risky-nets``).
 
 In the synthesized netlist the hold register reaches 130 lane clock gates,
 35 other clock gates and the issue-read enables of the four sample SRAMs, with
@@ -706,28 +710,79 @@ Floorplan
 The outline is a rectangle of 4:1 with the long axis east to west, sized from
 the first synthesis so that the cells and the six SRAMs fill 53% of the core,
 and frozen at RTL freeze. Samples enter at the north and decisions leave at
-the south, so the array runs along the long axis with the centre units in the
-middle, where both fixed loops close.
+the south. The floorplan script fixes the SRAMs and the pin regions, and
+everything else is placed by the placer without guides or regions.
 
-==========================  =====================================================
-region                      contents
-==========================  =====================================================
-north row                   the four sample SRAMs, unflipped with pins facing
-                            south, channel 0 at the west, sample pins in the
-                            middle gap
-west end                    ``ahb_regs``, ``config_sync``, AHB pins
-west half of the band       FF lanes, lane NFF - 1 (lane 2) at the west end and
-                            lane 0 at the centre
-centre                      derotator, phase loop, slicer, error unit, MSE,
-                            turn control with the hold register, output FIFO
-east half of the band       FB lanes, lane 0 at the centre and lane 5 at the
-                            east end
-south row                   the two context SRAMs side by side below the centre,
-                            flipped so their pins face north, ``bist_port``
-                            beside them, decision pins beside them, memory-test
-                            pins on the rest of the south edge
-east end                    clock and scan entry
-==========================  =====================================================
+==========  =================================================================
+edge, row   fixed by the floorplan script
+==========  =================================================================
+north row   the four sample SRAMs, unflipped with pins facing south, channel
+            0 at the west, sample pins in the middle gap (x 1,476 to 2,037)
+south row   the two context SRAMs side by side below the centre (x 1,033 to
+            2,479), flipped so their pins face north, decision pins east of
+            them (x 2,499 to 2,699), memory-test pins on the rest of the edge
+west edge   AHB pins
+east edge   clock, reset and scan pins
+==========  =================================================================
+
+The placer arranges the band from west to east as the AHB slave, the centre
+units, the FF lanes from lane 0 to lane NFF - 1, and the FB lanes from lane 0
+to lane 5. The table gives each unit's cell centroid and the x range that
+holds the middle 80% of its cell area in the routed block of flow 733f1c4
+(``make picture``, which also draws doc/placement.png), in um from the die's
+south-west corner. The core's centre is at x 1,756.
+
+===============================================  ==========  ===============
+unit                                             centroid x  x range
+===============================================  ==========  ===============
+``ahb_regs``, ``config_sync``                    65, 188     21 to 266
+derotator, sine table                            297, 426    77 to 542
+slicer, MSE monitor, turn control with hold      524 to 604  278 to 863
+error unit, phase loop                           647, 692    404 to 974
+output FIFO                                      870         811 to 927
+FF lane 0                                        1,291       298 to 1,902
+FF lane 1                                        1,466       1,150 to 1,960
+FF lane 2                                        1,692       1,465 to 1,919
+FB lane 0                                        1,846       1,204 to 2,235
+FB lanes 1 to 5                                  2,351 to    2,262 to 3,479
+                                                 3,380
+context store and staging                        2,164       915 to 3,236
+``bist_port``                                    1,684       550 to 3,082
+sample buffers, pin registers and control        1,467       685 to 2,662
+===============================================  ==========  ===============
+
+The plan put the centre units in the middle of the band, FF lane 2 at the
+west end and FF lane 0 at the centre. The placer instead put the centre
+units in the west quarter, beside the AHB slave and the crossings, and the
+FF lanes east of them in the order of the data flow, lane 0 nearest. FF
+lane 0 and FB lane 0 stretch towards the centre units (the middle 80% of
+their cells spans 1.6 mm and 1.0 mm), and the decision loop's wires run
+about 1.2 mm. The output
+FIFO sits 1.6 mm west of the decision pins, so each decision output crosses
+that distance, which is what left one decision output at 308.5 fF before
+the flow's wires were estimated at the corners' capacitance (run record
+Scan enable and test mode timing).
+
+The nets that the architecture calls risky, from ``make risky-nets`` on the
+same layout, extracted with the kit's rules at the slow corner's capacitance:
+
+==============================  ==========  ==========  ===============
+nets                            wire (mm)   buffers     worst setup (ns)
+==============================  ==========  ==========  ===============
+sample broadcast to FF lanes    99          88          +3.76
+scaled error, FF side           28          26          +1.66
+scaled error, FB side           89          58          +1.74
+hold, whole cone                84          404         +1.54
+decision loop                   123         198         +0.54
+FF lane 0 output to derotator   99          396         +0.84
+==============================  ==========  ==========  ===============
+
+Every group keeps at least 0.5 ns at the slow corner, and the block's worst
+path, an SRAM read into a sample buffer's pin register (+0.436 ns in
+sign-off), lies elsewhere, so no placement guide was tried. A guide would have
+to move the centre units as a group, and an exclusive region for them at
+first placement lost 4.9 ns because it kept their unnamed logic and the
+repair buffers out (run record First placement).
 
 Channels between SRAMs are at least 40 um wide and every SRAM sits on the
 core edge. The power grid is Metal1 rails, Metal5 straps that also cross the
@@ -738,7 +793,7 @@ At the RTL freeze the synthesized cells take 1,040,161 um2 and the SRAMs
 577,600 um2, so 53% gives a core of 3,492.48 x 873.18 um (231 rows, 53.05%)
 inside a die of 3,512.64 x 895.86 um. The outline is fixed from the freeze
 on. Scan flops, the clock and reset trees and repair bring the routed block
-to 62.4% of the core.
+to 63% of the core.
 
 Sizes and margins
 -----------------
@@ -793,3 +848,42 @@ The routed block holds 1,368 hold cells (615 buffers and 753 delay cells).
 get their delay further up the path. Hold slack in the functional mode is
 +0.297 ns at the slow corner and +0.065 ns at the fast corner in the sign-off
 run at 270873a.
+
+Cell count
+~~~~~~~~~~
+
+The requirements estimate about 32,000 cells. At the smallest accepted
+sizing value, 12 feedforward taps, the frozen RTL synthesizes to 62,274
+logic cells (every cell but buffers and tie cells), so the planned size is
+corrected here to about 62,000 logic cells. No function was added or cut to
+move the count. The breakdown by unit comes from ``make count-units``, a
+synthesis that optimizes across the modules and then groups the cells into
+them, which gives 62,284 logic cells, within 10 of the flat synthesis.
+
+=============================  ===========  =========  =================
+unit                           logic cells  registers  cell area (um2)
+=============================  ===========  =========  =================
+FF lanes (3)                   12,225       1,607      188,474
+FB lanes (6)                   19,219       3,030      307,414
+tap array sums and broadcast   341          17         5,330
+context store and staging      9,088        3,017      206,341
+centre units                   17,022       1,586      226,570
+sample buffers                 1,035        433        27,675
+AHB slave and crossings        2,054        904        55,965
+memory test port               715          352        21,826
+top level                      585          0          4,723
+total                          62,284       10,946     1,044,316
+=============================  ===========  =========  =================
+
+The area includes the 3,324 buffers and tie cells of this synthesis. The
+lanes hold half of the logic, each FF lane about 4,100 cells and each FB
+lane about 3,200, and the centre units another 17,000, of which the error
+unit takes 7,300 and the derotator 4,600. The staging of a whole context
+record accounts for 2,944 of the context store's registers. The design
+review's Cell count section sets these against the plan's estimate.
+
+Layout swaps the 10,944 flops for scan flops and adds one lockup latch. The
+routed block of flow 733f1c4 holds 78,065 cells without fill: 66,889 logic
+cells, 5,833 buffers of repair and of the reset, scan enable and hold fanout
+trees, 2,090 clock tree buffers, 2,146 tie cells, 1,092 hold buffers and
+delay cells, and 15 antenna diodes.
