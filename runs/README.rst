@@ -56,6 +56,19 @@ exception (discarded)      exception,
                            8b504db
 drc with the extra rules   2120af2,          sign-off   --       --       --     --        --   time-out after
                            8b504db                                                              180 minutes
+scan enable free, nominal  32b6fab,          sign-off   +0.592   0.00     0.063  --        0    electrical: 1 pin
+wires (discarded)          8b504db                                                              over (308.5 fF)
+capacitance margin 10%     32b6fab with      route      +0.19    0.00     -0.02  0         0    1,897,354 (62%)
+(discarded)                margin, 8b504db
+the same, in sign-off      as above          sign-off   +0.119   --       0.031  --        --   electrical: 1 pin
+                                                                                                over (66.0 fF)
+margin and repair after    32b6fab with      route      +0.19    0.00     -0.04  0         0    1,897,423 (62%)
+global route (discarded)   both, 8b504db
+the same, in sign-off      as above          sign-off   +0.123   --       -.002  --        --   electrical: 1 pin
+                                                                                                over (67.9 fF)
+wires at the corners'      733f1c4,          route      +0.53    0.00     +0.07  0         0    1,910,879 (63%)
+capacitance                8b504db
+the same, in sign-off      as above          sign-off   +0.436   --       0.060  --        --   electrical pass
 =========================  ================  =========  =======  =======  =====  ========  ===  =================
 
 Records
@@ -77,8 +90,9 @@ Records
 * `Sign-off <signoff.rst>`_: what the sign-off command found on the routed
   block, the runs from a clean checkout, the runs after the restart of a
   disabled channel, and what is open.
-* `Scan enable without its exception <scan_enable_exception.rst>`_: a flow
-  run without the four-cycle paths from the scan enable and test mode, and
-  why the exception was kept.
+* `Scan enable and test mode timing <scan_enable_exception.rst>`_: the
+  shift mode timing ``scan_en`` at the tester clock, the flow without its
+  four-cycle paths, and the pin over its capacitance limit that this
+  uncovered, traced to the flow's wire estimates.
 * `Hand-off views <views.rst>`_: the LEF, Liberty, SPEF and constraints that
   ``make views`` writes, and what they leave out.
