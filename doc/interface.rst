@@ -613,8 +613,8 @@ no access. Timing never checks a transition of ``test_mode``.
 
 ``scan_en`` is a data input of the tester. With it high every chain shifts
 one flop per tester cycle, and with it low every flop captures its
-functional input. It changes once per tester cycle and must be stable from
-10 ns before to 0 ns after the rising clock edge at the port, the budget of
+functional input. It changes once per tester cycle, from 0 ns to 10 ns
+after the rising clock edge at the block's registers, the budget of
 ``scan_in``, so shift and capture cycles are both timed at the tester clock.
 
 .. list-table::

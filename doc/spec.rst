@@ -882,7 +882,7 @@ unit takes 7,300 and the derotator 4,600. The staging of a whole context
 record accounts for 2,944 of the context store's registers. The design
 review's Cell count section sets these against the plan's estimate.
 
-Layout swaps the 10,944 flops for scan flops and adds one lockup latch. The
+Layout swaps the 10,946 flops for scan flops and adds one lockup latch. The
 routed block of flow 733f1c4 holds 78,065 cells without fill: 66,889 logic
 cells, 5,833 buffers of repair and of the reset, scan enable and hold fanout
 trees, 2,090 clock tree buffers, 2,146 tie cells, 1,092 hold buffers and

@@ -12,8 +12,8 @@ Constraints
 -----------
 
 The shift mode now reads ``scan_en`` as a data input of the tester, with the
-budget of ``scan_in`` (10 ns before and 0 ns after the edge of the 40 ns
-clock) and no case analysis, so sign-off times shift and capture cycles alike
+budget of ``scan_in`` (changing from 0 ns to 10 ns after the edge of the
+40 ns clock) and no case analysis, so sign-off times shift and capture cycles alike
 at the tester clock. ``test_mode`` stays at 1 there and at 0 in ``func``. The
 interface now says that ``test_mode`` is a static pin of a test session,
 changed only while both clocks are stopped (*MUTARE-DFE interface*, section
