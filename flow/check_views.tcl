@@ -35,6 +35,42 @@ if {$supply_pins != 2} {
     error "$design.lef has $supply_pins supply pins on TopMetal1, not 2"
 }
 
+# antenna figures of every signal pin
+set gates 0
+set drivers 0
+set bare {}
+set pin ""
+foreach line [split $text \n] {
+    if {[regexp {^  PIN (\S+)$} $line -> pin]} {
+        set signal 0
+        set figures {}
+        continue
+    }
+    if {$pin eq ""} continue
+    regexp {^\s*DIRECTION (\S+) ;} $line -> direction
+    if {[regexp {^\s*USE SIGNAL ;} $line]} {
+        set signal 1
+    }
+    if {[regexp {^\s*(ANTENNAGATEAREA|ANTENNADIFFAREA) [0-9.]+ LAYER \S+ ;} $line -> figure]} {
+        lappend figures $figure
+    }
+    if {$line eq "  END $pin"} {
+        set needed [expr {$direction eq "INPUT" ? "ANTENNAGATEAREA" : "ANTENNADIFFAREA"}]
+        if {$signal && $needed ni $figures} {
+            lappend bare $pin
+        } elseif {$signal && $direction eq "INPUT"} {
+            incr gates
+        } elseif {$signal} {
+            incr drivers
+        }
+        set pin ""
+    }
+}
+puts "lef antenna: $gates inputs with gate area, $drivers outputs with diffusion area, [llength $bare] signal pins without"
+if {[llength $bare]} {
+    error "$design.lef gives no antenna figure for [join [lrange $bare 0 9] {, }]"
+}
+
 # parasitics
 foreach corner $corners {
     set spef [open $views/${design}_$corner.spef]
