@@ -21,6 +21,15 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# the committed hand-off abstract and models, held to the layout just built
+[[rebuilt]]
+committed = "views/mutare_dfe.lef"
+built = "build/flow/views/mutare_dfe.lef"
+
+[[rebuilt]]
+committed = "views/mutare_dfe_*.lib"
+built = "build/flow/views/mutare_dfe_*.lib"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
