@@ -158,10 +158,12 @@ module tb_mutare_dfe;
   end
 
   // hclk starts at an offset that never lines up with an eq_clk edge
+  localparam real HCLK_PERIOD = 20.0;
+
   initial begin
     hclk = 1'b0;
     #3.137;
-    forever #10.0 hclk = ~hclk;
+    forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
   end
 
   always @(posedge eq_clk)
@@ -1829,6 +1831,18 @@ module tb_mutare_dfe;
       fail($sformatf("%s: CH%0d_MSE %h, then %h after 96 more decisions", what, c, first, second));
   endtask
 
+  // The status handshake is four-phase, so it must not depend on the ratio of the clocks. With eq_clk at half
+  // the rate of hclk, an acknowledge that fell after one hclk cycle would pass between two eq_clk edges.
+  task automatic check_status_slow_eq_clk(input int c);
+    real saved;
+    saved = eq_period;
+    @(negedge eq_clk);
+    eq_period = 2.0 * HCLK_PERIOD;
+    check_mse_moves(c, "eq_clk at half the rate of hclk");
+    @(negedge eq_clk);
+    eq_period = saved;
+  endtask
+
   // a new turn has just shown its first decision
   task automatic wait_turn_change();
     int seen;
@@ -1998,6 +2012,8 @@ module tb_mutare_dfe;
     $display("  lock_threshold 0 from decisions %0d %0d %0d", received[0], received[1], received[2]);
     check_lock_threshold(4'h7);
     $display("  lock_threshold restored at decisions %0d %0d %0d", received[0], received[1], received[2]);
+    check_status_slow_eq_clk(0);
+    $display("  status of channel 0 read with eq_clk at %0.1f ns up to decision %0d", 2.0 * HCLK_PERIOD, received[0] - 1);
     wait_drained(ROTATION);
     check_counts(4'h7);
     check_overflow(4'h0, "hresetn alone");
