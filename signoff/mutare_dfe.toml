@@ -68,5 +68,5 @@ scheme = "reset"
 from = ["eq_rst_n"]
 to = ["u_config_sync.u_eq_state_sync.stage1", "u_config_sync.u_eq_state_sync.stage2", "u_config_sync.eq_alive"]
 stages = 3
-modes = ["func"]
-reason = "the equalizer reset clears the hclk copy of its domain's reset state, which is released through three flops"
+modes = ["func", "shift"]
+reason = "the equalizer reset clears the hclk copy of its domain's reset state, which is released through three flops, in functional operation and in the capture cycles of the shift mode"
