@@ -215,3 +215,59 @@ committed), on the layout of flow 2120af2 on RTL 8b504db, with 2 jobs:
 The front-end, back-end and well rules passed with no marker. The deck that
 holds the extra rules ran on one core for the whole 180 minutes of the
 command's time-out and gave no result, so the extra rules remain unchecked.
+
+Mutant survivors
+----------------
+
+Each survivor was reproduced by patching a scratch copy of the RTL outside
+the repository to the netlist mutation, since the mutation check runs no
+single mutant, and the bench run or own check named was run on it.
+
+* 92, the status acknowledge dropped one ``hclk`` cycle after a capture
+  while the request is still high: at the specified clocks ``eq_clk``
+  always sees the short acknowledge, and the transfer only runs faster.
+  Bench run ``r5_ahb`` now also runs the transfer with ``eq_clk`` at half
+  the rate of ``hclk`` (40 ns, outside the specified clocks, which the
+  four-phase handshake must not depend on). The pulse then falls between two
+  ``eq_clk`` edges and the status freezes: ``BENCH FAIL [r5_ahb] 414623.1
+  ns: eq_clk at half the rate of hclk: CH0_MSE 00000022, then 00000022 after
+  96 more decisions``. The mutation check at afda039 counts it caught.
+* 14, the test pin of the MSE monitor's power-register clock gate stuck at
+  0: with ``test_mode`` low, as in every functional run, nothing changes.
+  Raising ``test_mode`` during traffic shows it (CH0_MSE 02A1 on the RTL
+  and 0165 on the mutant after 40 cycles of it), but the interface defines
+  no result for that sequence, since every gated register of the running
+  channel loads on every edge then, so no bench check was written. The
+  scan shift simulation catches it: on a copy of the placed netlist with
+  only that gate's test pin tied low, chains 0 and 1 read X in all 1,905
+  compared bits (``SCAN FAIL``).
+* 91, the error unit's ``valid_12`` left out of the memory-test restart: a
+  symbol in cycle I+12 at the start of a test pushes one scaled error onto
+  the full feedforward queue in the first swap after it, which writes no
+  entry, and the exchange reloads the queue before any symbol issues. No
+  port sequence shows it. The error unit's assertion ``ff_overflow`` (a
+  push onto a full queue) catches it in bench run ``r4`` and in the error
+  unit's unit bench. The mutation check simulates without assertions.
+* 25, ``restart`` without its asynchronous reset: its next value
+  ``bist_restart`` is reset, so it clears at the first edge in reset, and
+  every register it acts on has its reset value as its restart value. A
+  1 ns ``eq_rst_n`` pulse in the one cycle where ``restart`` is high gave
+  the same 1,290 decisions on both. No port sequence shows it, and none of
+  the project's checks catches it.
+* 94, the error unit's squares register loading in every advancing cycle
+  instead of only in cycle I+6: the squares are read only in cycle I+7,
+  and both versions hold the same z's squares then. No port sequence shows
+  it, and none of the project's checks catches it. In one of three runs the
+  check set it aside and drew 110 in its place.
+* 99, bit 5 of turn control's issue counter cleared on the memory-test
+  restart: the counter is set to 0 in the last gap cycle before any turn
+  reads it. No port sequence shows it, and none of the project's checks
+  catches it.
+* 110 (drawn once, in place of 94), ``write_pending`` loaded in every gap
+  cycle but 13: it holds the same value at the end of every gap and is read
+  only in turn cycles 3 and 14. The whole bench and every array unit bench
+  pass on it.
+
+With the test for 92 the mutation check caught 28 of 30 and 17 of 20 in
+its own run (``--only bench,coverage,mutants``), with coverage of 99.81%
+of lines and 98.85% of branches.
