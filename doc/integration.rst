@@ -1,0 +1,555 @@
+MUTARE-DFE integration
+======================
+
+MUTARE-DFE is delivered as one hard block, ``mutare_dfe``, in IHP SG13G2. It
+is a flat macro with six two-port SRAMs, two clocks (``eq_clk`` and ``hclk``),
+two active-low resets, and the modes ``func`` and ``shift``. Its signal pins
+lie on the die edge on Metal2 and Metal3, and its supply pins are TopMetal1
+straps over the whole block. Signals are routed on Metal2 to Metal5, and
+TopMetal2 is left to the chip. The port behavior is defined in
+*MUTARE-DFE interface*.
+
+Coordinates are in um from the south-west corner of the die. Unless a figure
+names another source, layout figures come from the routed DEF of flow 733f1c4
+(``make layout``), and timing, clock, power and IR figures come from the
+sign-off run on the layout of flow 733f1c4.
+
+Outline
+-------
+
+The block is a 4:1 band with its long axis east to west. The core was sized
+at RTL freeze for 53% utilization and is fixed from then on.
+
+==========================  ==============================================
+item                        value
+==========================  ==============================================
+die                         3,512.64 x 895.86 um, origin (0, 0),
+                            3,146,834 um2
+core                        3,492.48 x 873.18 um, from (10.08, 11.34) to
+                            (3,502.56, 884.52), 3,049,564 um2
+aspect ratio of the core    4.00
+rows                        231 rows of 3.78 um, site width 0.48 um
+placed cells                78,065, 1,333,279 um2 without fill
+SRAMs                       6 x ``RM_IHPSG13_2P_256x32_c2_bm_bist``,
+                            702.83 x 136.97 um each, 577,600 um2
+utilization of the core     62.7% (cells and SRAMs)
+==========================  ==============================================
+
+The placed cells, areas and utilization come from the sign-off run on the
+layout of flow 733f1c4.
+
+The four sample SRAMs form the north row, unflipped, with their pins facing
+south. The two context SRAMs sit side by side on the south edge below the
+centre, flipped, with their pins facing north. Each SRAM touches the core
+edge, and the channels between them are at least 40 um wide.
+
+=====================================  ==========  ====================  ================  ===========
+instance                               content     x (um)                y (um)            orientation
+=====================================  ==========  ====================  ================  ===========
+``u_sample_buffer.u_ram[0].u_macro``   channel 0   10.08 to 712.91       747.55 to 884.52  N
+``u_sample_buffer.u_ram[1].u_macro``   channel 1   753.12 to 1,455.95    747.55 to 884.52  N
+``u_sample_buffer.u_ram[2].u_macro``   channel 2   2,056.80 to 2,759.63  747.55 to 884.52  N
+``u_sample_buffer.u_ram[3].u_macro``   channel 3   2,799.73 to 3,502.56  747.55 to 884.52  N
+``u_context_store.u_ram[0].u_macro``   bits 31:0   1,033.44 to 1,736.27  11.34 to 148.31   FS
+``u_context_store.u_ram[1].u_macro``   bits 63:32  1,776.48 to 2,479.31  11.34 to 148.31   FS
+=====================================  ==========  ====================  ================  ===========
+
+Pins
+----
+
+The block has 360 pins: 358 signal pins and the supply pins ``VDD`` and
+``VSS``. Every signal pin is a rectangle at the die edge, 0.20 um along the
+edge and 0.72 um deep, on Metal2 on the north and south edges and on Metal3
+on the east and west edges. No port meets logic without a buffer between.
+Samples enter at the north in the gap between the second and third sample
+SRAMs, and decisions leave at the south just east of the context SRAMs. The
+AHB pins are at the west end, and the clocks, resets and scan pins at the
+east end. The table gives the range of pin centres along the edge.
+
+=====================  ===  =====  ======  ======================
+port                   dir  edge   layer   pin centres (um)
+=====================  ===  =====  ======  ======================
+*samples*
+``smp_valid``          in   north  Metal2  x 1,476.30
+``smp_chan[1:0]``      in   north  Metal2  x 1,493.94 to 1,494.78
+``smp_i[9:0]``         in   north  Metal2  x 1,495.62 to 1,512.42
+``smp_q[9:0]``         in   north  Metal2  x 1,498.14 to 1,516.62
+*decisions*
+``dec_valid``          out  south  Metal2  x 2,509.50
+``dec_ready``          in   south  Metal2  x 2,508.66
+``dec_chan[1:0]``      out  south  Metal2  x 2,499.42 to 2,500.26
+``dec_i[3:0]``         out  south  Metal2  x 2,501.10 to 2,503.62
+``dec_q[3:0]``         out  south  Metal2  x 2,505.30 to 2,507.82
+``dec_lock``           out  south  Metal2  x 2,504.46
+*AHB*
+``hsel``               in   west   Metal3  y 578.40
+``haddr[11:2]``        in   west   Metal3  y 568.80 to 601.44
+``haddr[1:0]``         in   west   Metal3  y 3.36 to 4.32
+``htrans[1]``          in   west   Metal3  y 579.36
+``htrans[0]``          in   west   Metal3  y 2.40
+``hwrite``             in   west   Metal3  y 576.48
+``hsize[2:0]``         in   west   Metal3  y 581.28 to 583.20
+``hwdata[31:0]``       in   west   Metal3  y 337.44 to 534.24
+``hready``             in   west   Metal3  y 580.32
+``hreadyout``          out  west   Metal3  y 588.00
+``hresp``              out  west   Metal3  y 595.68
+``hrdata[31:0]``       out  west   Metal3  y 372.00 to 584.16
+*clocks and resets*
+``eq_clk``             in   east   Metal3  y 441.12
+``hclk``               in   east   Metal3  y 506.40
+``eq_rst_n``           in   east   Metal3  y 465.12
+``hresetn``            in   east   Metal3  y 547.68
+*scan and test*
+``scan_en``            in   east   Metal3  y 420.00
+``test_mode``          in   east   Metal3  y 415.20
+``scan_in[5:0]``       in   east   Metal3  y 14.88 to 249.12
+``scan_out[5:0]``      out  east   Metal3  y 584.16 to 600.48
+*memory test, port A*
+``bist_en``            in   south  Metal2  x 973.98
+``bist_sel[2:0]``      in   south  Metal2  x 979.02 to 983.22
+``bist_a_addr[7:0]``   in   south  Metal2  x 531.30 to 1,012.62
+``bist_a_din[31:0]``   in   south  Metal2  x 86.94 to 944.58
+``bist_a_bm[31:0]``    in   south  Metal2  x 86.10 to 942.06
+``bist_a_men``         in   south  Metal2  x 984.06
+``bist_a_wen``         in   south  Metal2  x 532.14
+``bist_a_ren``         in   south  Metal2  x 538.02
+``bist_a_dout[31:0]``  out  south  Metal2  x 984.90 to 1,010.94
+*memory test, port B*
+``bist_b_addr[7:0]``   in   south  Metal2  x 2,719.50 to 3,107.58
+``bist_b_din[31:0]``   in   south  Metal2  x 2,772.42 to 3,184.86
+``bist_b_bm[31:0]``    in   south  Metal2  x 2,775.78 to 3,185.70
+``bist_b_men``         in   south  Metal2  x 2,747.22
+``bist_b_wen``         in   south  Metal2  x 3,100.86
+``bist_b_ren``         in   south  Metal2  x 3,098.34
+``bist_b_dout[31:0]``  out  south  Metal2  x 2,720.34 to 2,746.38
+=====================  ===  =====  ======  ======================
+
+The buses are interleaved, so a range holds pins of other buses of the same
+group. ``haddr[1:0]`` and ``htrans[0]`` are not read by the block, and the
+pin placer put them at the south end of the west edge.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are the block's supply pins. Each is a set of vertical
+TopMetal1 straps, 5.0 um wide, that run the height of the core from y 10.71
+to 885.15. The straps of one net repeat every 75.6 um, and ``VDD`` and
+``VSS`` alternate at 37.8 um.
+
+=======  ======  ===========================  ======  =======
+net      straps  strap centres, x (um)        width   pitch
+=======  ======  ===========================  ======  =======
+``VSS``  47      23.68 to 3,501.28            5.0 um  75.6 um
+``VDD``  46      61.48 to 3,463.48            5.0 um  75.6 um
+=======  ======  ===========================  ======  =======
+
+The grid below the pins is built by the layout's power grid script:
+
+=============  ==========================================================
+layer          grid
+=============  ==========================================================
+TopMetal1      the pin straps above, connected down to Metal5 and to the
+               Metal1 rails
+Metal5         horizontal straps, 1.8 um wide, 30.24 um pitch per net,
+               ``VSS`` from y 13.23 and ``VDD`` from y 28.35, each placed
+               between two rails so that the rail vias pass beside it.
+               Over each SRAM they are 3.0 um wide at 15.12 um pitch per
+               net and cross the SRAM's Metal4 supply pins
+Metal1         rails, 0.44 um wide, on the row boundaries (3.78 um)
+=============  ==========================================================
+
+The hand-off LEF blocks Metal1 to TopMetal1 over the whole block, so the
+chip reaches the straps from TopMetal2 through TopVia2 and may route its
+supply mesh and signals across the block on TopMetal2 only. The chip should
+connect all 93 straps, because the block's IR drop figure assumes that each
+of them is fed (see Static IR drop).
+
+Clocks
+------
+
+``eq_clk`` and ``hclk`` enter at the east edge. ``eq_clk`` is distributed
+over the whole band, and ``hclk`` crosses the block to the AHB slave at the
+west end. The two clocks are asynchronous in ``func``. In ``shift`` both
+ports carry the tester's clock, in phase.
+
+=============  ==============================  ================
+clock          ``func``                        ``shift``
+=============  ==============================  ================
+``eq_clk``     7.27 ns (137.5 MHz)             40 ns (25 MHz)
+``hclk``       20.0 ns (50 MHz), asynchronous  40 ns (25 MHz)
+=============  ==============================  ================
+
+Both modes apply 0.22 ns of setup and 0.05 ns of hold uncertainty and a 5%
+early and late derate on cells and nets. Each clock port is driven by
+``sg13g2_buf_8`` in the constraints.
+
+The insertion delay is the clock arrival from the port to the clock pins of
+the flops and the lockup latch, with extracted parasitics, over 10,464
+``eq_clk`` pins and 483 ``hclk`` pins. The spread is the latest arrival less
+the earliest. The ``shift`` mode gives the same arrivals within 1 ps.
+
+==========  ======  ==========  ========  ========  ========
+clock       corner  mean (ns)   earliest  latest    spread
+==========  ======  ==========  ========  ========  ========
+``eq_clk``  slow    1.959       1.853     2.059     0.206
+``eq_clk``  fast    0.864       0.827     0.902     0.075
+``hclk``    slow    1.675       1.646     1.695     0.049
+``hclk``    fast    0.755       0.733     0.771     0.038
+==========  ======  ==========  ========  ========  ========
+
+The registers on port paths arrive within 0.081 ns (``eq_clk``) and 0.030 ns
+(``hclk``) of the mean at the slow corner, and within 0.032 ns and 0.022 ns
+at the fast corner. The worst clock pin slew at the typical corner is 64 ps.
+
+Port budgets
+------------
+
+The constraints give each port an external delay against one clock, a
+driving cell and a load. The inputs other than the clocks are driven by
+``sg13g2_buf_4``, the outputs carry 20 fF, and the same values hold in both
+modes. Delays are in ns.
+
+In ``func``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 18 18
+
+   * - ports
+     - clock
+     - input max / min
+     - output max / min
+   * - ``smp_valid``, ``smp_chan``, ``smp_i``, ``smp_q``
+     - ``eq_clk``
+     - 2.9 / 0.0
+     -
+   * - ``dec_ready``
+     - ``eq_clk``
+     - 3.3 / 0.0
+     -
+   * - ``dec_valid``, ``dec_chan``, ``dec_i``, ``dec_q``, ``dec_lock``
+     - ``eq_clk``
+     -
+     - 3.3 / 0.0
+   * - ``bist_en``, ``bist_sel`` and the ``bist_a_*`` and ``bist_b_*`` inputs
+     - ``eq_clk``
+     - 2.9 / 0.0
+     -
+   * - ``bist_a_dout``, ``bist_b_dout``
+     - ``eq_clk``
+     -
+     - 3.3 / 0.0
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``,
+       ``hready``
+     - ``hclk``
+     - 10.0 / 0.0
+     -
+   * - ``hreadyout``, ``hresp``, ``hrdata``
+     - ``hclk``
+     -
+     - 10.0 / 0.0
+   * - ``eq_rst_n``
+     - ``eq_clk``
+     - 2.9 / 0.0
+     -
+   * - ``hresetn``
+     - ``hclk``
+     - 10.0 / 0.0
+     -
+   * - ``scan_in``
+     - ``eq_clk``
+     - 2.9 / 0.0
+     -
+   * - ``scan_out``
+     - ``eq_clk``
+     -
+     - 3.3 / 0.0
+   * - ``scan_en``, ``test_mode``
+     - held at 0
+     -
+     -
+
+In ``shift`` all inputs have 10.0 / 0.0 and all outputs 10.0 / 0.0 against
+the 40 ns clock, the AHB ports and ``hresetn`` against ``hclk`` and all
+others against ``eq_clk``. ``test_mode`` is held at 1 and ``scan_en`` is
+timed as a data input.
+
+The budgets are placed at the mean clock arrival. Each delay counts from the
+clock edge as it reaches the block's registers, which is the edge at the
+block's clock pin plus the mean insertion delay of the table in Clocks, and
+not from the edge at the clock pin. A new ``smp_*`` value launched by an
+``eq_clk`` edge must therefore reach its pin at most 2.9 ns after that edge
+arrives at the block's registers, and not before it. An output is valid
+3.3 ns before the next such edge and holds until that edge.
+
+For the top, the block's registers behave as clock sinks with an insertion
+delay of about 1.96 ns at the slow corner and 0.86 ns at the fast corner. A
+top-level tree that balances its own registers to the block's registers
+keeps the budgets as written. A tree that balances its registers to the
+block's clock pin shifts each budget by the insertion delay. The inputs then
+gain that much setup time and lose that much hold margin, and the outputs
+lose setup time and gain hold margin. The hand-off Liberty models include
+the insertion delay in their arcs, so top-level timing with them accounts
+for it.
+
+The port paths meet these budgets in both modes at all three corners. The
+block's worst setup slack is +0.436 ns (``func``, slow) and its worst hold
+slack +0.060 ns (``func``, fast), and the worst output path keeps +1.09 ns of
+setup and +0.148 ns of hold.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released synchronously by the
+chip's reset controller, ``eq_rst_n`` to ``eq_clk`` and ``hresetn`` to
+``hclk``. The block has no reset synchronizer, so the release is timed as an
+input with the budgets above. Recovery keeps +0.927 ns at the slow corner and
+removal +0.108 ns at the fast corner. A transfer in the first cycle after a
+release is accepted.
+
+A reset of one domain alone is allowed. The full table, with every bound, is
+in *MUTARE-DFE interface*, section Resets.
+
+==========================  ==========================  ==========================
+while asserted and after    ``eq_rst_n`` alone          ``hresetn`` alone
+==========================  ==========================  ==========================
+samples, decisions          samples dropped, buffers    unaffected
+                            and output FIFO emptied,
+                            overflow bits cleared,
+                            symbols in flight lost,
+                            ``dec_valid`` low
+channel state               every channel restarts      unaffected
+                            from the reset record
+AHB port                    configuration accesses      no transfer sampled,
+                            OKAY, status accesses       ``hreadyout`` high
+                            ERROR
+register file               kept                        reset values
+active configuration        reset values, then the      kept, and the equalizer
+                            whole register file is      runs on with it until the
+                            sent again and taken at     next write sends the
+                            the next turn boundary      whole set
+memory test port            ignored, BIST_EN low        unaffected
+==========================  ==========================  ==========================
+
+After ``eq_rst_n`` alone the resent configuration is active at the latest 20
+``hclk`` cycles plus 556 ``eq_clk`` cycles after both resets have ended.
+Functional operation after a scan test session starts with both resets
+asserted.
+
+Power
+-----
+
+Power is taken on the sustained workload (the testbench's ``workload`` run:
+four 256-QAM channels at 6.952 Msym/s, 2,500 symbols each) at the typical
+corner (1.20 V, 25 C) in ``func``, with ``eq_clk`` at 7.27 ns and ``hclk`` at
+20 ns. The activity comes from simulating the routed netlist over the
+whole run (382.3 us) without cell delays, so glitches are not counted, and
+it annotates all 273,090 pins. Parasitics are extracted, and
+loads and drivers are those of the constraints.
+
+==============  ==========  ==========  ==========
+by group        power (mW)  by kind     power (mW)
+==============  ==========  ==========  ==========
+clock network   12.64       internal    42.23
+sequential      29.04       switching   18.99
+combinational   15.92       leakage     0.02
+SRAMs           3.64
+total           61.24       total       61.24
+==============  ==========  ==========  ==========
+
+The energy of the run is 23.4 uJ.
+
+Static IR drop
+--------------
+
+The specification allows a static drop of 3% per rail, and the block and the
+chip share it, because their drops add. The block's drop is taken at the
+power above (typical corner, 1.20 V) with each net fed as an ideal supply
+over all of its TopMetal1 pin straps.
+
+=======  ==========  ==========  ====================  ============================
+rail     block (%)   block (mV)  worst point (um)      left to the chip
+=======  ==========  ==========  ====================  ============================
+``VDD``  0.036       0.43        (1,756.78, 332.19)    2.964%, 35.57 mV
+``VSS``  0.044       0.53        (1,738.03, 351.87)    2.956%, 35.47 mV
+=======  ==========  ==========  ====================  ============================
+
+The chip's share counts to each point along each strap, since the block was
+analyzed with the whole length of its straps at the supply. Dynamic drop and
+current density were not judged.
+
+Corners and SRAM models
+-----------------------
+
+Sign-off times the block at the slow, typical and fast corners, and the
+hand-off models cover the slow and fast corners. The SRAMs use the kit's
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` Liberty models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - corner
+     - standard cells
+     - SRAM model
+   * - slow
+     - ``sg13g2_stdcell_slow_1p08V_125C``, 1.08 V, 125 C
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C``, 1.08 V, 125 C
+   * - fast
+     - ``sg13g2_stdcell_fast_1p32V_m40C``, 1.32 V, -40 C
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C``, 1.32 V, -55 C
+   * - typical
+     - ``sg13g2_stdcell_typ_1p20V_25C``, 1.20 V, 25 C
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C``, 1.20 V, 25 C
+
+Note that the kit has no fast SRAM model at -40 C, so the fast corner pairs
+the standard cells at -40 C with the SRAM at -55 C. The typical corner gives
+the power and the IR drop. The SRAMs are the kit's black boxes in DRC and
+LVS, so their insides were checked by neither.
+
+Memory test
+-----------
+
+The chip's memory-test controller owns all six SRAMs while ``bist_en`` is
+high. The port is on ``eq_clk``. Requests on port A and port B are registered
+once at the port and go to all six SRAMs alike, and ``bist_sel`` chooses the
+SRAM whose read data returns (0 to 3 sample buffers, 4 and 5 context store,
+6 and 7 return 0). The SRAM allows no access in the cycle before or after its
+BIST_EN changes, and its timing model has no arc on BIST_EN, so the block
+sequences the hand-over itself. Cycle e is the first with ``bist_en`` high at
+the port, and cycle x the first with it low again.
+
+=========  ================================================================
+cycle      at the port
+=========  ================================================================
+e          samples presented from here on are dropped without overflow
+e+3        first cycle in which a test request may be presented, and it
+           reaches the SRAMs in e+4
+x-1        last cycle in which a test request is taken, and it reaches the
+           SRAMs in x
+x          requests are ignored from here on
+x+2        samples are accepted again, and each channel is set to restart
+           from the reset record
+x+3        functional accesses resume
+=========  ================================================================
+
+A read presented in cycle t shows on ``bist_a_dout`` or ``bist_b_dout`` in
+cycle t+4, and ``bist_sel`` must be stable from t until then. ``bist_en``
+must stay high for at least 4 cycles and then low for at least 4 cycles.
+Decisions that enter the output FIFO up to cycle e+3 still leave. The cycle
+view is in *MUTARE-DFE interface*, section Memory test.
+
+Scan
+----
+
+The block has six scan chains from ``scan_in[n]`` to ``scan_out[n]``, with
+10,946 scan flops and one lockup latch. Chain 0 starts with the ``hclk``
+flops and joins its ``eq_clk`` flops through ``scan_lockup``
+(``sg13g2_dllrq_1``), which is open while ``hclk`` is low. The lengths below
+were counted along the scan inputs of the routed netlist of flow 733f1c4.
+
+=======  =======  ===================================================
+chain    flops    content
+=======  =======  ===================================================
+0        1,825    482 ``hclk`` flops, ``scan_lockup``, 1,343 ``eq_clk``
+                  flops
+1        1,825    ``eq_clk`` flops
+2 to 5   1,824    ``eq_clk`` flops, in each chain
+=======  =======  ===================================================
+
+A flop's value shows at ``scan_out[n]`` after the rising edge that shifts it
+into the chain's last flop. The tester runs both clock ports at 25 MHz
+(40 ns), in phase, and holds ``test_mode`` high for the whole session. The
+tester's rules are in *MUTARE-DFE interface*, section Scan and test:
+
+* ``test_mode`` is a static pin of a test session. It may change only while
+  both clocks are stopped, at least one tester cycle from any edge of
+  either. While it is high every clock gate is open and MEN and BIST_EN of
+  every SRAM are low. Its transitions are never timed.
+* ``scan_en`` is a data input of the tester and changes once per tester
+  cycle. High shifts each chain by one flop, and low captures the
+  functional inputs. ``shift`` times it with the budget of ``scan_in``, an
+  input delay of 10.0 ns max and 0.0 ns min against the tester clock at the
+  block's registers, so shift and capture cycles are both timed at the
+  tester clock.
+* In functional operation ``scan_en`` and ``test_mode`` are both low.
+
+The ``shift`` mode keeps +15.68 ns of setup at the slow corner and +0.060 ns
+of hold at the fast corner.
+
+Antenna data at the pins
+------------------------
+
+The hand-off LEF gives every signal pin its antenna figures under the oxide
+model ``OXIDE1``, summed from the kit's cell and SRAM LEFs over the cell pins
+on the pin's net inside the block. Inputs carry the gate area they reach
+(``ANTENNAGATEAREA``, 0 for the unread ``haddr[1:0]`` and ``htrans[0]``) on
+the pin's own layer, so the top counts those gates as soon as its wire
+reaches the pin. Outputs carry their driver's diffusion area
+(``ANTENNADIFFAREA``), and the six inputs that have an antenna diode inside
+the block also carry the diode's, on the highest layer of the net inside the
+block, so the top counts them only once that wiring is complete. No diode was
+added at the pins for the top's sake. The figures were not tried in a
+top-level antenna check.
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/flow/views`` from the
+routed database and the constraints, and does not rerun the flow. Its checks
+read the sign-off command's timing of the same layout. The LEF and the two
+models are also committed in views/, and the sign-off command's rebuilt check
+holds them to each new build. The run record Hand-off views gives the checks
+and their results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - view
+     - content
+   * - ``mutare_dfe.lef``
+     - abstract with the outline, the 358 signal pins with their antenna
+       figures, ``VDD`` and ``VSS`` on TopMetal1, and Metal1 to TopMetal1
+       blocked over the block
+   * - ``mutare_dfe_slow.lib``, ``mutare_dfe_fast.lib``
+     - timing models at the slow corner (maximum wire capacitance) and the
+       fast corner (minimum), each written with only its corner loaded, from
+       the ``func`` constraints without driving cells and without derates;
+       the arcs include the block's clock insertion delay where the top
+       propagates its clocks
+   * - ``mutare_dfe_slow.spef``, ``mutare_dfe_fast.spef``
+     - extracted parasitics of each corner, with the corner's capacitance
+       factor (1.12 and 0.88) as the SPEF's capacitance unit
+   * - ``func.sdc``, ``shift.sdc``
+     - the constraints of each mode in plain SDC, every port budget tied to
+       a register clock pin of the block
+   * - ``mutare_dfe.gds``, ``mutare_dfe.v``
+     - the layout and routed netlist of the same run
+
+The models were compared with the sign-off timing on four port arcs at each
+corner (sample input setup, eq_clk to ``dec_valid``, AHB input setup and
+``hrdata`` output) and agree within 58 ps at the slow corner and 23 ps at
+the fast one. Hold arcs and the other ports were not compared.
+
+Not checked
+-----------
+
+* DRC ran with the kit's release rule set. The extra rules were not checked,
+  because their deck did not finish within the sign-off command's time-out,
+  and the density rules were not run, because the block carries no metal
+  fill. The chip's fill and density check must cover the block's area.
+* The SRAMs are the kit's black boxes in DRC and LVS.
+* The hand-off models were compared with the sign-off timing on four setup
+  and clock-to-output arcs only. The hand-off netlist leaves out the six
+  antenna diodes that the SPEF names, so a reader warns when it takes the
+  two together.
+* The project's scan check simulates shifting only, with ``scan_en`` and
+  ``test_mode`` held high. A capture cycle and the tester's rules for both
+  ports were not simulated.
+* The block has about twice the 32,000 cells that the requirements
+  estimate, about 62,000 logic cells as the specification now plans them
+  (design review R7). This changes nothing at the ports.
+* Five mutants of the testbench's mutation check survive, none of them
+  visible at the ports in functional operation (run record Sign-off,
+  section Mutant survivors).
