@@ -69,6 +69,12 @@ the same, in sign-off      as above          sign-off   +0.123   --       -.002 
 wires at the corners'      733f1c4,          route      +0.53    0.00     +0.07  0         0    1,910,879 (63%)
 capacitance                8b504db
 the same, in sign-off      as above          sign-off   +0.436   --       0.060  --        --   electrical pass
+sign-off, whole run with   733f1c4,          sign-off   +0.436   0.00     0.060  --        0    1,333,279 cells
+record: crossings failed   8b504db, at
+                           afda039
+make signoff, clean        733f1c4,          sign-off   +0.436   0.00     0.060  --        0    1,333,279 cells
+checkout: SIGNOFF PASS     8b504db, at
+                           3c93552
 =========================  ================  =========  =======  =======  =====  ========  ===  =================
 
 Records
@@ -89,10 +95,15 @@ Records
   overflow, and the routed results.
 * `Sign-off <signoff.rst>`_: what the sign-off command found on the routed
   block, the runs from a clean checkout, the runs after the restart of a
-  disabled channel, and what is open.
+  disabled channel, the mutant survivors, the DRC runs with the extra rules,
+  the closing runs of release 1.0, and what is open.
 * `Scan enable and test mode timing <scan_enable_exception.rst>`_: the
   shift mode timing ``scan_en`` at the tester clock, the flow without its
   four-cycle paths, and the pin over its capacitance limit that this
   uncovered, traced to the flow's wire estimates.
+* `Floorplan evidence <floorplan_evidence.rst>`_: where the placer put the
+  units, the risky nets' wire and slack, and why no placement guide was
+  tried.
 * `Hand-off views <views.rst>`_: the LEF, Liberty, SPEF and constraints that
-  ``make views`` writes, and what they leave out.
+  ``make views`` writes, how they follow sign-off's extraction and timing,
+  their checks, and what they leave out.

@@ -271,3 +271,65 @@ single mutant, and the bench run or own check named was run on it.
 With the test for 92 the mutation check caught 28 of 30 and 17 of 20 in
 its own run (``--only bench,coverage,mutants``), with coverage of 99.81%
 of lines and 98.85% of branches.
+
+Closure of the scan enable exception and the hand-off views
+-----------------------------------------------------------
+
+The layout of flow 733f1c4 (shift mode timing ``scan_en``, no four-cycle
+paths in the flow, wire estimates at each corner's capacitance, RTL 8b504db)
+was run through the whole command at afda039 with ``--record``, in 32
+minutes. It failed one check:
+
+::
+
+    FAIL  crossings    7 of 8 items passed, 238 s
+            fail unlisted/shift: 3 crossings with no [[crossing]] entry: eq_rst_n (eq_clk) to u_config_sync.u_eq_state_sync.stage2 (hclk).
+    SIGNOFF FAIL mutare_dfe (not signed off): 29 passed; failed: crossings; not applicable: frozen, levels, faults, record
+
+With ``scan_en`` free in the shift mode, its capture cycles meet the
+equalizer reset's crossing into the ``hclk`` side, which was listed for the
+functional mode only. The entry now names both modes (6760ad2), and the
+crossings check alone passed on the same layout. The figures that the run
+wrote to runs/signoff.csv do not depend on that check.
+
+``make signoff`` from a clean checkout of 3c93552, with the lock copied,
+rebuilt the block from synthesis to GDS and the hand-off views in 39 minutes
+on 8 threads. The layout's DEF and netlist are byte for byte those of the
+working build, and the rebuilt LEF and models equal the committed ones.
+
+::
+
+    PASS  rebuilt      3 of 3 items passed, 2 s
+    PASS  crossings    8 of 8 items passed, 219 s
+    PASS  electrical   19 of 19 items passed, 330 s
+    PASS  slack        42 of 42 items passed, 356 s
+    PASS  drc          3 of 3 items passed, 1593 s
+    PASS  mutants      2 of 2 items passed, 1767 s
+    PASS  lvs          10 of 10 items passed, 1991 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mutare_dfe: 30 passed; not applicable: lock, frozen, levels, faults
+    PASS scan shift on .../6_final.v in 12 s
+    views pass
+    sdc func pass
+    sdc shift pass
+    model slow pass
+    model fast pass
+
+The lock check had nothing to compare, because the clean checkout lay in a
+folder with no lock beside it; the copied limits are those of the lock. The
+four-state, fixed-rule and error-loop checks passed as well.
+
+==========================  ================  ================
+figure                      record (afda039)  clean (3c93552)
+==========================  ================  ================
+setup, func slow            +0.436 ns         +0.436 ns
+hold, func fast             +0.060 ns         +0.060 ns
+setup, shift slow           +15.68 ns         +15.68 ns
+hold, shift fast            +0.060 ns         +0.060 ns
+power, typical              61.24 mW          61.24 mW
+IR drop, worst rail         0.044%            0.044%
+cell area                   1,333,279 um2     1,333,279 um2
+wire length                 5,246,291 um      5,246,291 um
+mutants                     28/30, 17/20      28/30, 17/20
+coverage, lines, branches   99.81%, 98.85%    99.81%, 98.85%
+==========================  ================  ================
