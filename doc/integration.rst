@@ -12,7 +12,8 @@ TopMetal2 is left to the chip. The port behavior is defined in
 Coordinates are in um from the south-west corner of the die. Unless a figure
 names another source, layout figures come from the routed DEF of flow 733f1c4
 (``make layout``), and timing, clock, power and IR figures come from the
-sign-off run on the layout of flow 733f1c4.
+sign-off run of ``make signoff`` from a clean checkout of 3c93552, which
+rebuilt that layout and ended in SIGNOFF PASS.
 
 Outline
 -------
@@ -35,8 +36,8 @@ SRAMs                       6 x ``RM_IHPSG13_2P_256x32_c2_bm_bist``,
 utilization of the core     62.7% (cells and SRAMs)
 ==========================  ==============================================
 
-The placed cells, areas and utilization come from the sign-off run on the
-layout of flow 733f1c4.
+The placed cells, areas and utilization come from the sign-off run at
+3c93552.
 
 The four sample SRAMs form the north row, unflipped, with their pins facing
 south. The two context SRAMs sit side by side on the south edge below the
