@@ -143,8 +143,8 @@ routed hold figures of R8 come from the sign-off run of the routed block.
        it.
      - Placed and routed hold at the slow and fast corners, with the
        hold-buffer count in the run record. The routed block passes hold in
-       every mode and corner of the sign-off run at 270873a (+0.297 ns slow,
-       +0.065 ns fast in the functional mode) with 1,368 hold cells.
+       every mode and corner of the sign-off run at 3c93552 (+0.234 ns slow,
+       +0.060 ns fast in the functional mode) with 1,092 hold cells.
 
 Second review of the plan
 -------------------------

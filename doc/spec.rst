@@ -430,7 +430,7 @@ In the synthesized netlist the hold register reaches 130 lane clock gates,
 no register between. One feedback-lane gate has no load and is removed in
 layout, so the routed block has 129 lane gates on the net. Every path of the
 net meets at the slow corner in the routed block, whose worst setup slack is
-+0.263 ns in the sign-off run at 270873a.
++0.436 ns in the sign-off run at 3c93552.
 
 Context swap
 ------------
@@ -843,11 +843,12 @@ are driven by the functional ports (inputs tied to a constant need none) and
 850 delay cells, or up to 2,300 if the memory-test nets are fixed at every
 SRAM.
 
-The routed block holds 1,368 hold cells (615 buffers and 753 delay cells).
-292 of the 2,484 SRAM input pins are driven straight from one, and the others
-get their delay further up the path. Hold slack in the functional mode is
-+0.297 ns at the slow corner and +0.065 ns at the fast corner in the sign-off
-run at 270873a.
+The routed block of flow 733f1c4 holds 1,092 hold cells (908 hold buffers
+and 184 delay cells, counted in its DEF). 349 of the 1,848 SRAM input pins
+on signal nets are driven straight from one, and the others get their delay
+further up the path. Hold slack in the functional mode is +0.234 ns at the
+slow corner and +0.060 ns at the fast corner in the sign-off run at
+3c93552.
 
 Cell count
 ~~~~~~~~~~
