@@ -536,10 +536,10 @@ the fast one. Hold arcs and the other ports were not compared.
 Not checked
 -----------
 
-* DRC ran with the kit's release rule set. The extra rules were not checked,
-  because their deck did not finish within the sign-off command's time-out,
-  and the density rules were not run, because the block carries no metal
-  fill. The chip's fill and density check must cover the block's area.
+* The sign-off runs check DRC with the kit's release rule set. The extra
+  rules passed in one drc-only run on the same layout (run record Sign-off).
+  The density rules were not run, because the block carries no metal fill,
+  so the chip's fill and density check must cover the block's area.
 * The SRAMs are the kit's black boxes in DRC and LVS.
 * The hand-off models were compared with the sign-off timing on four setup
   and clock-to-output arcs only. The hand-off netlist leaves out the six

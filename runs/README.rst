@@ -75,6 +75,11 @@ record: crossings failed   8b504db, at
 make signoff, clean        733f1c4,          sign-off   +0.436   0.00     0.060  --        0    1,333,279 cells
 checkout: SIGNOFF PASS     8b504db, at
                            3c93552
+release run of release     733f1c4,          sign-off   +0.436   0.00     0.060  --        0    1,333,279 cells
+1.0: SIGNOFF PASS          8b504db, at
+                           3c93552
+drc with the extra rules,  733f1c4,          sign-off   --       --       --     --        0    862 rules,
+patience 4: pass           8b504db                                                              128 minutes
 =========================  ================  =========  =======  =======  =====  ========  ===  =================
 
 Records

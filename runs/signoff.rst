@@ -333,3 +333,47 @@ wire length                 5,246,291 um      5,246,291 um
 mutants                     28/30, 17/20      28/30, 17/20
 coverage, lines, branches   99.81%, 98.85%    99.81%, 98.85%
 ==========================  ================  ================
+
+Release run
+-----------
+
+On the build of that clean checkout, from a checkout of 3c93552 beside the
+lock (a link to the same build folder), ``signoff run
+signoff/mutare_dfe.toml --release`` with its own output folder ran in 28
+minutes:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 2 s
+    PASS  mutants      2 of 2 items passed, 1458 s
+    PASS  drc          3 of 3 items passed, 1648 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mutare_dfe: 31 passed; not applicable: frozen, levels, faults
+
+Every figure but the simulation's wall time equals that of the clean run.
+The mutation check drew the same mutants (28 of 30 and 17 of 20, survivors
+14, 25, 91, 94 and 99), and signoff/pending is empty. This is the release
+run of release 1.0.
+
+DRC with the extra rules and a longer time-out
+----------------------------------------------
+
+The drc check alone was run once more with the extra rules, on the layout of
+flow 733f1c4, in a copy of the configuration with ``extra_rules = true`` and
+``patience = 4`` (not committed), with 4 jobs and its own output folder. It
+ran alongside the other runs of this work and finished in 128 minutes:
+
+::
+
+    PASS  drc          3 of 3 items passed, 7671 s
+            note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The deck ran 862 rules (590 in the release set), and every report is empty.
+The longest part, the first of six parts of the extra rules, took 7,273
+seconds on one core and ended with ``Number of DRC errors for maximum rule
+set: 0``. The GDS it read differs from the one of the clean run at 3c93552
+only in the dates of its library and cell records. The density rules were
+not run, since the block carries no metal fill.
