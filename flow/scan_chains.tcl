@@ -145,8 +145,9 @@ foreach inst [list $lockup $tie] {
 }
 global_connect
 
-# stitch
+# stitch, with the chain definition that test pattern tools read beside the database
 set stitched 0
+set definition [open $::env(RESULTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set members [lindex $chains $chain]
@@ -163,6 +164,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
         set previous [scan_q_net $inst]
         incr stitched
+        puts $definition "$chain [$inst getName]"
+        if {$inst eq $ahb_last} {
+            puts $definition "$chain [$lockup getName] lockup"
+        }
     }
 
     # the port's buffer now takes the chain's end, or the port leaves its tie
@@ -192,4 +197,5 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     puts "scan chains: chain $chain, [llength $members] flops from scan_in\[$chain\] to scan_out\[$chain\]"
 }
+close $definition
 puts "scan chains: $stitched flops in $chain_count chains, [llength $ahb_flops] hclk flops ahead of a lockup latch in chain 0"
