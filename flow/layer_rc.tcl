@@ -9,6 +9,27 @@ proc scaled_rc {command args} {
     uplevel #0 [list $command -corner $::rc_corner {*}$args]
 }
 
+# The platform gives every via a tenth of the resistance that the technology LEF gives and
+# sign-off extracts with, so the cuts take the LEF's values, read from the file since the
+# database holds whatever an earlier stage set.
+set tech_lef [open $::env(TECH_LEF)]
+set layer ""
+set type ""
+while {[gets $tech_lef line] >= 0} {
+    if {[regexp {^(VIA|VIARULE|SITE|MACRO)\M} $line]} {
+        set type ""
+    }
+    regexp {^LAYER (\S+)} $line -> layer
+    regexp {^\s*TYPE\s+(\S+)\s*;} $line -> type
+    if {$type eq "CUT" && [regexp {^\s*RESISTANCE\s+(\S+)\s*;} $line -> ohms]} {
+        set ::cut_ohms($layer) $ohms
+    }
+}
+close $tech_lef
+if {![array size ::cut_ohms]} {
+    error "no cut resistance in $::env(TECH_LEF)"
+}
+
 rename set_layer_rc nominal_set_layer_rc
 rename set_wire_rc nominal_set_wire_rc
 proc set_layer_rc {args} {
@@ -20,6 +41,9 @@ proc set_wire_rc {args} {
 
 foreach {::rc_corner ::rc_scale} {slow 1.12 fast 0.88} {
     source $::env(PLATFORM_DIR)/setRC.tcl
+    foreach cut [lsort [array names ::cut_ohms]] {
+        set_layer_rc -via $cut -resistance [expr {$::cut_ohms($cut) / 1000.0}]
+    }
 }
 
 rename set_layer_rc {}
