@@ -236,14 +236,14 @@ views-commit: views
 	mkdir -p views
 	cp $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.lef _slow.lib _fast.lib) views/
 
-# pictures of the routed block, the second with the cells coloured by unit and their places in units.txt
+# pictures of the routed block: signal wire density with the SRAMs, rows and pins and an enlarged corner,
+# then the cells coloured by unit with their places in units.txt
 PICTURE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-picture: $(FINAL_DIR)/$(DESIGN_NAME).def scripts/layout_picture.tcl scripts/placement_picture.py
-	PICTURE_LEFS="$(PICTURE_LEFS)" \
-	    PICTURE_DEF=$< PICTURE_PNG=$(PROJECT_DIR)/doc/layout.png PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_splash -threads $(THREADS) scripts/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
-	    || (tail -20 $(FINAL_DIR)/picture.log; exit 1)
+picture: $(FINAL_DIR)/$(DESIGN_NAME).def scripts/layout_picture.py scripts/placement_picture.py
+	$(LAYOUT_PYTHON) scripts/layout_picture.py --def $< --lef $(PICTURE_LEFS) --png $(PROJECT_DIR)/doc/layout.png \
+	    --width 2000 > $(FINAL_DIR)/picture.log 2>&1 || (tail -20 $(FINAL_DIR)/picture.log; exit 1)
+	cat $(FINAL_DIR)/picture.log
 	$(LAYOUT_PYTHON) scripts/placement_picture.py --def $< --lef $(PICTURE_LEFS) --png $(PROJECT_DIR)/doc/placement.png \
 	    --width 1000 --table $(FINAL_DIR)/units.txt > $(FINAL_DIR)/placement.log 2>&1 || (tail -20 $(FINAL_DIR)/placement.log; exit 1)
 	tail -1 $(FINAL_DIR)/placement.log
