@@ -516,22 +516,45 @@ and their results.
    * - ``mutare_dfe_slow.lib``, ``mutare_dfe_fast.lib``
      - timing models at the slow corner (maximum wire capacitance) and the
        fast corner (minimum), each written with only its corner loaded, from
-       the ``func`` constraints without driving cells and without derates;
-       the arcs include the block's clock insertion delay where the top
-       propagates its clocks
+       the ``func`` constraints without driving cells; the setup and hold
+       arcs include the constraints' 5% derate and the clock-to-output arcs
+       none, and the arcs include the block's clock insertion delay where the
+       top propagates its clocks
    * - ``mutare_dfe_slow.spef``, ``mutare_dfe_fast.spef``
      - extracted parasitics of each corner, with the corner's capacitance
        factor (1.12 and 0.88) as the SPEF's capacitance unit
    * - ``func.sdc``, ``shift.sdc``
      - the constraints of each mode in plain SDC, every port budget tied to
        a register clock pin of the block
-   * - ``mutare_dfe.gds``, ``mutare_dfe.v``
-     - the layout and routed netlist of the same run
+   * - ``mutare_dfe.gds``
+     - the layout of the same run
+   * - ``mutare_dfe.v``
+     - routed netlist with every instance of the layout (logic cells, SRAMs,
+       the 15 antenna diodes and the fill cells) and signal pins only, for
+       timing
+   * - ``mutare_dfe.cdl``
+     - the same instances as calls of the kit's cell and SRAM CDL
+       subcircuits, with ``VDD`` and ``VSS`` connected, for a chip-level LVS
 
-The models were compared with the sign-off timing on four port arcs at each
-corner (sample input setup, eq_clk to ``dec_valid``, AHB input setup and
-``hrdata`` output) and agree within 58 ps at the slow corner and 23 ps at
-the fast one. Hold arcs and the other ports were not compared.
+The Verilog netlist links with the kit's Liberty and the SRAM models of one
+corner alone, since the kit's Liberty has cells for the fill, decap and
+antenna cells (the fill and decap cells without pins), and it reads with
+either SPEF without a warning. It carries no supply pins, which the kit's
+Liberty does not define. The CDL netlist gives the supplies, with each
+SRAM's ``VDD!`` and ``VDDARRAY!`` on ``VDD`` and ``VSS!`` on ``VSS``. Decap
+cells of a later layout will appear in both files.
+
+Every setup, hold and clock-to-output arc of every port bit of each model
+was compared with a flat timing of the routed netlist on the same corner's
+SPEF, under the same clocks, drivers, loads and derates, and agrees within
+28 ps at the slow corner and 18 ps at the fast one, with two exceptions.
+``scan_in[2]`` and ``scan_in[3]`` reach their first buffer inside the block
+over 1.4 and 1.6 mm of wire and load the top with 0.24 and 0.35 pF. A top
+driver sees that capacitance lumped, so with an ``sg13g2_buf_4`` driver the
+models ask up to 94 ps more setup than the block needs and, at the slow
+corner, 71 ps less hold on ``scan_in[3]``. These arcs bind nothing in the
+functional mode, which never captures ``scan_in``, and the models cover that
+mode only.
 
 Not checked
 -----------
@@ -541,10 +564,9 @@ Not checked
   The density rules were not run, because the block carries no metal fill,
   so the chip's fill and density check must cover the block's area.
 * The SRAMs are the kit's black boxes in DRC and LVS.
-* The hand-off models were compared with the sign-off timing on four setup
-  and clock-to-output arcs only. The hand-off netlist leaves out the six
-  antenna diodes that the SPEF names, so a reader warns when it takes the
-  two together.
+* The hand-off models were compared with a flat timing on the views' own
+  SPEF, not with the sign-off command's timing arc by arc. The CDL netlist
+  was not run in an LVS.
 * The project's scan check simulates shifting only, with ``scan_en`` and
   ``test_mode`` held high. A capture cycle and the tester's rules for both
   ports were not simulated.

@@ -109,6 +109,7 @@ Records
 * `Floorplan evidence <floorplan_evidence.rst>`_: where the placer put the
   units, the risky nets' wire and slack, and why no placement guide was
   tried.
-* `Hand-off views <views.rst>`_: the LEF, Liberty, SPEF and constraints that
-  ``make views`` writes, how they follow sign-off's extraction and timing,
-  their checks, and what they leave out.
+* `Hand-off views <views.rst>`_: the LEF, Liberty, SPEF, constraints and
+  netlists that ``make views`` writes, how they follow sign-off's extraction
+  and timing, their checks (every model arc against a flat timing), and what
+  they leave out.

@@ -10,7 +10,8 @@ a message naming the command to run when that folder holds no timing. The
 changes below were made and measured on the layout of flow 32b6fab (RTL
 8b504db), in 72 seconds on 4 cores, against a sign-off run of the parasitics
 and slack checks on that layout (setup +0.592 ns, hold +0.063 ns). The views
-of the present layout, flow 733f1c4, are at the end.
+of the present layout, flow 733f1c4, follow them, with the complete netlists
+and the model check on every port arc.
 
 =========================  ==================================================
 view                       content
@@ -24,8 +25,9 @@ view                       content
 ``mutare_dfe_*.spef``      parasitics of each corner
 ``func.sdc``,              the constraints of each mode in plain SDC
 ``shift.sdc``
-``mutare_dfe.gds``,        the layout and routed netlist of the same run
-``mutare_dfe.v``
+``mutare_dfe.gds``         the layout of the same run
+``mutare_dfe.v``           routed netlist with every instance, for timing
+``mutare_dfe.cdl``         the same instances with their supplies, for LVS
 =========================  ==================================================
 
 The LEF and both models begin with a line that names ``make views`` and the
@@ -103,7 +105,9 @@ resistance.
 Models
 ------
 
-Each model is written in a session with only its corner's Liberty and SPEF,
+The check of this section was later replaced by the comparison of every port
+arc with a flat timing (Netlists and the model check on every arc). Each
+model is written in a session with only its corner's Liberty and SPEF,
 from the functional constraints without driving cells. ``flow/check_models.tcl``
 times each model under a wrapper with sign-off's clocks, drivers and loads
 and propagated clocks, and compares four port arcs with the same paths in
@@ -200,6 +204,199 @@ committed in views/ (``make views-commit``)::
 rebuilt check holds the committed ones to them, and runs ``make views``
 against the command's own timing after it.
 
+Netlists and the model check on every arc
+-----------------------------------------
+
+The figures of this section come from the release 1.0 layout (flow 733f1c4
+on RTL 8b504db), whose views ``make views`` of commit 800f9dc built into an
+empty views folder, with ``SIGNOFF_REPORTS`` naming the release sign-off run
+on that layout.
+
+The hand-off netlist was a copy of the flow's final netlist, which leaves out
+the physical-only cells. It held 78,056 instances, while the routed DEF holds
+192,215 components, and the 15 antenna diodes that both SPEF files connect
+were missing. A timing reader warned when it read the SPEF with it (48
+warnings in the layout tool's timer, 51 in OpenSTA 3.1.0), and an LVS of the
+block's netlist against its GDS could not have matched. ``flow/write_netlist.tcl``
+now writes two netlists in a session of its own on ``6_final.odb``:
+
+======================  ==========================  ==============================
+file                    instances                   form
+======================  ==========================  ==============================
+``mutare_dfe.v``        all 192,215: 78,050 logic   Verilog with signal pins only;
+                        cells, 6 SRAMs, 15 antenna  fill and decap cells are
+                        diodes, 114,144 fill cells  instances without connections
+``mutare_dfe.cdl``      the same 192,215            CDL calls of the kit's cell
+                                                    and SRAM subcircuits, with
+                                                    ``VDD`` and ``VSS`` connected
+                                                    and as pins of the block
+======================  ==========================  ==============================
+
+The layout has no decap cells yet, and the kit has no tap cells. Both
+writers take every instance of the database, and the name check below holds
+both files to the DEF, so a decap cell missing from either would fail it.
+
+The Verilog carries no supply pins, because the kit's Liberty gives none. A
+Verilog netlist written with its supplies made OpenSTA warn 384,436 times,
+once for each supply pin of each instance. The kit's slow and fast Liberty
+have cells for the fill, decap and antenna cells (the fill and decap cells
+without pins), so the Verilog links without an unresolved cell. Read with
+only one corner's Liberty (cells and SRAM) and that corner's views SPEF, it
+gave 0 warnings in the layout tool's timer and in OpenSTA 3.1.0 at both
+corners, with 0 unannotated drivers. The model check's flat session repeats
+this count on every run and fails on a warning.
+
+The CDL is meant for a chip-level LVS, which reads the kit's cell CDL for the
+transistors of the decap cells and diodes. In the SRAM calls the SRAM's
+``VDD!`` and ``VDDARRAY!`` go to ``VDD`` and ``VSS!`` to ``VSS``. KLayout
+0.30.8's SPICE reader read it with the kit's cell CDL and the SRAM's
+subcircuit header alone (the kit's SRAM CDL stops that reader on a pin count
+inside its own subcircuits): 360 pins, 192,215 subcircuit calls, 78,678 nets,
+``VDD`` on 192,221 subcircuit pins and ``VSS`` on 192,215. No LVS was run with
+it.
+
+``scripts/check_view_names.py`` now runs in ``make views``. It requires every
+net, instance, port and mapped name of each SPEF file, and the cell of each
+instance that a ``*CONN`` names, in the Verilog, and holds the Verilog's and
+the CDL's instances to the DEF's components::
+
+    names netlist: 192215 instances, 78676 nets, 358 ports; def: 192215 components
+    names cdl: 192215 instances
+    names mutare_dfe_slow.spef: 156747 mapped names, 78676 nets, 78071 instances, 358 ports; missing in the netlist: 0 nets, 0 instances, 0 ports, 0 other names
+    names mutare_dfe_fast.spef: 156747 mapped names, 78676 nets, 78071 instances, 358 ports; missing in the netlist: 0 nets, 0 instances, 0 ports, 0 other names
+    names pass
+
+The new netlist also passed against sign-off's own SPEF files of the release
+run (270,891 mapped names each, 0 missing). The release 1.0 netlist against
+those files fails::
+
+    names: the netlist has 78056 instances and the DEF declares 192215 components (192215 listed)
+    names: 114159 components of the DEF are not in the netlist: ANTENNA_1, ANTENNA_10, ANTENNA_11, ANTENNA_12, ANTENNA_13 and 114154 more
+    names: 15 instances of slow_1p08V_125C.spef are not in the netlist: ANTENNA_1, ANTENNA_10, ANTENNA_11, ANTENNA_12, ANTENNA_13 and 10 more
+    names: 114144 mapped names of slow_1p08V_125C.spef are not in the netlist: FILLER_0_0, FILLER_0_1003, FILLER_0_1011, FILLER_0_1019, FILLER_0_1027 and 114139 more
+
+The model check compared four arcs per corner with sign-off's timing.
+``flow/check_models.tcl`` now times each corner in two sessions. The flat
+session reads the hand-off netlist with only that corner's Liberty and the
+views' SPEF of that corner, and the model session reads the model under a
+wrapper with the corner's cell Liberty for the driving cells. Both take the
+clocks, case analysis, driving cells, loads and derates of the hand-off
+``func.sdc``, set every port at 0 from one clock at a time, without
+uncertainty, and make the two clocks asynchronous in place of the crossing
+exceptions. From each port they derive the setup arc (period less the worst
+setup slack), the hold arc (the worst hold slack negated) and the latest and
+earliest clock-to-output arrival, for every bit of every port and against
+each clock. Both sides must hold the same arcs, and each pair must agree
+within 20 ps and 3% of the flat arc. The table of every arc goes to
+``build/flow/views/work/arcs_slow.txt`` and ``arcs_fast.txt``.
+
+The writer puts the derates of the functional constraints into the setup and
+hold arcs and leaves them out of the clock-to-output arcs, which the wrapper
+derates as cell delays. Both ways were compared at the slow corner:
+
+======================  ==========  ================  ================  ==========  ==========
+derates                 arcs off    worst setup       worst hold        output max  output min
+======================  ==========  ================  ================  ==========  ==========
+on neither side         471 of 704  +0.2537 ns        +0.2241 ns        +0.0262 ns  +0.0203 ns
+                                    (``haddr[5]``)    (``hresetn``)
+on both sides           3 of 704    +0.0937 ns        -0.0711 ns        +0.0275 ns  +0.0193 ns
+                                    (``scan_in[3]``)  (``scan_in[3]``)
+======================  ==========  ================  ================  ==========  ==========
+
+The check keeps the derates on both sides. The three arcs still off belong to
+``scan_in[2]`` and ``scan_in[3]``, whose pins reach their first buffer over
+1.4 and 1.6 mm of wire (0.24 and 0.35 pF). A driver outside the block sees
+that capacitance lumped at the model's pin, where inside the block the wire's
+resistance shields part of it, so the driving cell in the wrapper is about
+0.15 ns slower than in the flat timing and the model's own arc makes up only
+part of it. ``scan_in`` is not captured in the functional mode, whose
+``scan_en`` is held at 0, so the Makefile waives these two ports. Their arcs
+are still compared and tabled, and the log lists them:
+
+======  ==============  ==========  ==========  ==========  ==========
+corner  arc             model       flat        difference  allowed
+======  ==============  ==========  ==========  ==========  ==========
+slow    scan_in[2] s.   -0.2462 ns  -0.2953 ns  +0.0491 ns  0.0289 ns
+slow    scan_in[3] s.   -0.5671 ns  -0.6608 ns  +0.0937 ns  0.0398 ns
+slow    scan_in[3] h.    1.0360 ns   1.1071 ns  -0.0711 ns  0.0532 ns
+fast    scan_in[2] s.   -0.1642 ns  -0.1903 ns  +0.0261 ns  0.0257 ns
+fast    scan_in[3] s.   -0.2657 ns  -0.3019 ns  +0.0362 ns  0.0291 ns
+======  ==============  ==========  ==========  ==========  ==========
+
+(s. setup, h. hold.) Every other arc agrees:
+
+=========================  ============================  ============================
+                           slow                          fast
+=========================  ============================  ============================
+arcs compared              704 (236 setup, 236 hold,     704
+                           116 of each output arc)
+worst setup difference     +0.0276 ns (``scan_in[1]``)   +0.0175 ns (``scan_in[1]``)
+worst hold difference      +0.0214 ns                    -0.0124 ns (``scan_in[1]``)
+                           (``bist_a_bm[13]``)
+worst output max           +0.0275 ns                    +0.0125 ns
+                           (``bist_a_dout[1]``)          (``bist_b_dout[17]``)
+worst output min           +0.0193 ns                    +0.0106 ns (``dec_q[0]``)
+                           (``bist_a_dout[3]``)
+=========================  ============================  ============================
+
+No port has an arc on one side only. ``haddr[0]``, ``haddr[1]`` and
+``htrans[0]`` (unread) and ``scan_en`` and ``test_mode`` (held at 0) have
+none on either side. ``eq_rst_n`` has setup and hold arcs against both
+clocks, since it also reaches ``hclk`` registers, and both pairs agree.
+
+The tolerance allows 21 to 101 ps on the setup arcs and 24 to 67 ps on the
+hold arcs at the slow corner, 20 to 49 ps and 27 to 42 ps at the fast
+corner, and 48 to 161 ps on the clock-to-output arcs. Hold binds at the fast
+corner, where the largest allowance (42 ps) is below the constraints' hold
+uncertainty of 50 ps and below the smallest hold slack that sign-off leaves
+on an input path (+0.060 ns at ``scan_in[5]``, and +0.094 ns at ``htrans[1]``
+among the functional inputs), and the largest difference found is 12 ps. The setup
+allowances stay below half the setup uncertainty of 0.22 ns and a quarter of
+the smallest setup slack from an input (+0.465 ns at the slow corner), and
+the output allowances below the outputs' smallest slacks (+1.095 ns setup,
++0.148 ns hold at the fast corner). A model error inside the tolerance
+therefore stays inside the margins that a top with the block's constraints
+keeps.
+
+``make views`` passed every check on 4 threads in 80 and 89 seconds in two
+runs into an empty views folder, and in 45 seconds when only the checks
+ran. The name check
+takes 17 seconds, and the model check about 2 seconds a corner (1.7 seconds
+for the flat session, which reads the netlist and SPEF). The LEF and both
+models came out equal byte for byte to those committed in views/::
+
+    flat slow: 192215 instances, 78676 nets, 0 warnings reading the netlist and SPEF
+    flat slow: 704 arcs
+    model slow: 704 arcs of 351 ports compared, no arc on either side for haddr[0], haddr[1], htrans[0], scan_en, test_mode
+    model slow: worst setup      +0.0276 ns at scan_in[1] (eq_clk, allowed 0.0285)
+    model slow: worst hold       +0.0214 ns at bist_a_bm[13] (eq_clk, allowed 0.0596)
+    model slow: worst output max +0.0275 ns at bist_a_dout[1] (eq_clk, allowed 0.1401)
+    model slow: worst output min +0.0193 ns at bist_a_dout[3] (eq_clk, allowed 0.1255)
+    model slow pass
+    model fast: worst setup      +0.0175 ns at scan_in[1] (eq_clk, allowed 0.0250)
+    model fast: worst hold       -0.0124 ns at scan_in[1] (eq_clk, allowed 0.0303)
+    model fast: worst output max +0.0125 ns at bist_b_dout[17] (eq_clk, allowed 0.0678)
+    model fast: worst output min +0.0106 ns at dec_q[0] (eq_clk, allowed 0.0622)
+    model fast pass
+
+The sign-off timing is now read only for the budgets' reference registers
+(the ``sdc`` lines of the check, unchanged at 1.9615 against 1.9588 ns for
+``eq_clk`` at the slow corner).
+
+=============================  =============================  =============================
+                               before                         now
+=============================  =============================  =============================
+hand-off netlist instances     78,056                         192,215 (Verilog and CDL)
+warnings reading it with SPEF  48 (layout tool), 51           0 and 0
+                               (OpenSTA)
+SPEF names not in the netlist  15 instances, 114,144 other    0
+model arcs compared            4 a corner, setup and          704 a corner, setup, hold and
+                               clock-to-output, against       both clock-to-output arcs,
+                               sign-off                       against the flat timing
+largest difference             58 ps slow, 23 ps fast         28 ps slow, 18 ps fast, the
+                                                              two waived ports aside
+=============================  =============================  =============================
+
 Checks seen failing
 -------------------
 
@@ -217,6 +414,22 @@ Checks seen failing
   gives no antenna figure for smp_i[0]``.
 * ``SIGNOFF_REPORTS`` naming a missing folder: ``views: no sign-off timing in
   ...``.
+* The release 1.0 netlist in the name check against sign-off's SPEF files:
+  the lines in Netlists and the model check on every arc.
+* The release 1.0 netlist in the model check's flat session: ``flat slow:
+  78056 instances, 78676 nets, 48 warnings reading the netlist and SPEF``,
+  and the session stops.
+* A copy of the slow model with the ``hold_rising`` tables of ``smp_i[0]``
+  raised by 0.1 ns: ``model slow off: smp_i[0] hold eq_clk: model 1.3396 ns,
+  flat 1.2184 ns, difference +0.1212, allowed 0.0566``.
+* A copy of the slow model without the ``hold_rising`` group of ``smp_i[0]``:
+  ``model slow off: smp_i[0] hold eq_clk: OFF, not in the model``.
+* The release 1.0 models before the waiver of ``scan_in[2]`` and
+  ``scan_in[3]``: three arcs off at the slow corner and two at the fast one,
+  as tabled above.
+
+The last four were run by hand with the environment of the Makefile's
+recipe, the model copies in a scratch folder.
 
 The earlier checks were seen to fail on a missing database, a missing fast
 Liberty, a corner without Liberty, the slow model copied over the fast one
@@ -225,19 +438,28 @@ and a LEF with one pin removed.
 Limits
 ------
 
-* The models carry no on-chip variation derate, which the top applies.
+* The setup and hold arcs of the models carry the 5% derate of the
+  functional constraints, and the clock-to-output arcs carry none, so the
+  top's own derate applies to them. A top that times with another derate
+  still gets 5% on the block's input checks.
 * The models are functional. ``scan_en`` and ``test_mode`` are held at 0 and
   have no arcs, nor have the unread inputs ``haddr[1:0]`` and ``htrans[0]``.
   The writer warns that it leaves out the clock-to-clock exceptions of the
-  constraints, which do not matter because every port is timed against one
-  clock.
+  constraints. Every port is timed against its own clock, except that
+  ``eq_rst_n`` also has setup and hold arcs against ``hclk``, which a top
+  without the block's crossing exceptions would time as a crossing.
+* ``scan_in[2]`` and ``scan_in[3]`` are waived in the model check. With the
+  hand-off driving cell their model arcs are up to 94 ps pessimistic on
+  setup and, at the slow corner, 71 ps optimistic on hold. Other drivers
+  were not tried.
 * The SPEF files carry the corner's factor as their capacitance unit
   (``*C_UNIT 1.12 PF``), as sign-off's do. A reader that accepts only a unit
   of 1 would take the nominal capacitance.
-* The hand-off netlist, copied from the flow's final netlist, leaves out the
-  six antenna diodes that the SPEF names on input nets, and OpenSTA warns 18
-  times when it reads the SPEF with it.
-* The model check trusts ``SIGNOFF_REPORTS`` to come from the same layout,
-  and compares four arcs. Hold arcs and the other ports were not compared.
+* The CDL netlist was read back by KLayout's SPICE reader but not run in an
+  LVS. Its internal names keep the writer's escapes (``slot_2\[0\]``).
+* The model check holds the models to a flat timing on the views' own SPEF,
+  so the extraction is compared with sign-off's only as in Parasitics. The
+  check reads sign-off's timing for the reference registers alone, and
+  trusts ``SIGNOFF_REPORTS`` to come from the same layout.
 * The antenna figures were not tried in a top-level antenna check, and the
   writer's partial areas and ratios were not checked.

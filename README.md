@@ -39,14 +39,14 @@ Sign-off is the installed `signoff` command, configured in signoff/, which the p
 
 - The requirements estimate about 32,000 cells, and the frozen RTL has 62,274 logic cells at the smallest accepted sizing value, mostly in the lanes (31,444), the centre units (17,022) and the context store with its staging (9,088). The specification now plans that size, and reducing it would change the architecture (design review R7).
 - The sign-off runs check DRC with the kit's release rule set, which the command uses above 10,000 cells. The extra rules passed in one drc-only run on the same layout with a longer time-out (128 minutes, runs/signoff.rst), outside the release run. The density rules were not run, since the block carries no metal fill, and the SRAMs are the kit's black boxes in DRC and LVS.
-- The hand-off models were compared with sign-off's timing on four setup and clock-to-output arcs at each corner (within 58 ps), not on hold arcs or other ports, and the hand-off netlist leaves out the six antenna diodes that the SPEF names (runs/views.rst).
+- The hand-off models agree with a flat timing of the routed netlist on every port arc at both corners within 28 ps, except the scan inputs `scan_in[2]` and `scan_in[3]`, whose 0.24 and 0.35 pF of wire a top driver sees lumped (up to 94 ps off, waived because the functional mode never captures them). The CDL netlist was not run in an LVS (runs/views.rst).
 - The placer puts the centre units in the west quarter rather than in the middle of the band, so the decision loop's wires run about 1.2 mm and the output FIFO sits 1.6 mm from the decision pins. Every path meets with at least +0.436 ns, and no placement guide was tried (specification, Floorplan).
 - Five mutants survive: four that no port sequence can show (25, 91, 94 and 99; 91 is caught by an error unit assertion) and a clock gate's test pin stuck at 0 (14), which the scan shift simulation catches (runs/signoff.rst, Mutant survivors). The test that catches mutant 92 runs `eq_clk` at 40 ns, outside the specified clocks.
 - The flow's wire estimates use the platform's via resistances, a tenth of those of the technology LEF that sign-off uses. The flow's setup slack stayed within 0.1 ns of sign-off's.
 
 ## Hand-off views
 
-`make views` writes what the top level reads into build/flow/views: the GDS and routed netlist of the last layout; the functional and shift constraints in plain SDC, each port budget tied to a register clock pin of the block; the LEF abstract with antenna figures on every signal pin (VDD and VSS on TopMetal1, Metal1 to TopMetal1 blocked over the block); and a Liberty model and a SPEF file for each of the slow (1.08 V, 125 C, maximum wire capacitance) and fast (1.32 V, -40 C, minimum) corners, extracted as sign-off extracts them and each written in a session with only its corner loaded. Its checks need sign-off's timing of the same layout (`SIGNOFF_REPORTS`, by default the command's own output folder): the constraints must read without the sign-off procedures and time the same worst port paths, and each model must match sign-off's timing on four port arcs within 20 ps and 3%. runs/views.rst has the figures, and doc/integration.rst what the top-level owner needs to know.
+`make views` writes what the top level reads into build/flow/views: the GDS of the last layout and its netlist with every instance, as Verilog without supplies for timing and as CDL with supplies for LVS; the functional and shift constraints in plain SDC, each port budget tied to a register clock pin of the block; the LEF abstract with antenna figures on every signal pin (VDD and VSS on TopMetal1, Metal1 to TopMetal1 blocked over the block); and a Liberty model and a SPEF file for each of the slow (1.08 V, 125 C, maximum wire capacitance) and fast (1.32 V, -40 C, minimum) corners, extracted as sign-off extracts them and each written in a session with only its corner loaded. Its checks need sign-off's timing of the same layout (`SIGNOFF_REPORTS`, by default the command's own output folder): every net and instance of both SPEF files must be in the netlist, whose instances must be the DEF's components; the constraints must read without the sign-off procedures and time the same worst port paths; and every setup, hold and clock-to-output arc of each model must match a flat timing of the routed netlist within 20 ps and 3%. runs/views.rst has the figures, and doc/integration.rst what the top-level owner needs to know.
 
 ## Build and test
 
