@@ -58,11 +58,17 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_chains.tcl
 export SCAN_CHAINS = 6
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/check_placed.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/fanout_trees.tcl
+export FANOUT_TREE_PORTS = eq_rst_n hresetn scan_en
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/repair_placed.tcl
 
 # repair
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 0.1
+# the global-route estimate read the slow setup slack up to 0.18 ns better than sign-off on the
+# same layout, so every setup repair works to a margin of 0.2 ns; the flow's own stages read the
+# second name, and the hooks the first, which no stage clears
+export SETUP_REPAIR_MARGIN = 0.2
+export SETUP_SLACK_MARGIN = $(SETUP_REPAIR_MARGIN)
 # wire estimates of each corner at the capacitance that sign-off extracts for it
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/layer_rc.tcl
 

@@ -187,6 +187,6 @@ foreach iterm $loads {
 }
 puts "fanout tree: $moved hclk registers cleared by eq_rst_n moved beside its pin"
 
-build_fanout_tree eq_rst_n $crossing
-build_fanout_tree hresetn
-build_fanout_tree scan_en
+foreach port $::env(FANOUT_TREE_PORTS) {
+    build_fanout_tree $port [expr {$port eq "eq_rst_n" ? $crossing : {}}]
+}
