@@ -60,6 +60,7 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/check_placed.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/fanout_trees.tcl
 export FANOUT_TREE_PORTS = eq_rst_n hresetn scan_en
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/repair_placed.tcl
+export CLOCK_PIN_BUFFER = sg13g2_buf_16
 
 # repair
 export TNS_END_PERCENT = 100

@@ -30,6 +30,37 @@ foreach port [all_inputs -no_clocks] {
 }
 puts "port buffers: $moved moved to their pins"
 
+# The tree builder puts its root buffer at the middle of the sinks, 0.7 to 0.9 mm from a clock
+# pin, which left the models' clock arcs 13 to 22 ps off a flat timing. Each clock pin gets a
+# buffer of its own beside it, and the tree grows from that buffer's output.
+set data_ports [lmap port [all_inputs -no_clocks] {get_full_name $port}]
+set clock_buffer [[ord::get_db] findMaster $::env(CLOCK_PIN_BUFFER)]
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $data_ports} {
+        continue
+    }
+    set bterm [$block findBTerm $name]
+    set pin_net [$bterm getNet]
+    set tree_net [odb::dbNet_create $block ${name}_pin]
+    foreach iterm [$pin_net getITerms] {
+        $iterm disconnect
+        $iterm connect $tree_net
+    }
+    set buffer [odb::dbInst_create $block $clock_buffer ${name}_pin_buffer]
+    [$buffer findITerm A] connect $pin_net
+    [$buffer findITerm X] connect $tree_net
+    lassign [$bterm getFirstPinLocation] - x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$clock_buffer getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$clock_buffer getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells ${name}_pin_buffer]
+    set_dont_touch [get_nets [$pin_net getName]]
+    puts "port buffers: $name drives [llength [$tree_net getITerms]] loads through ${name}_pin_buffer"
+}
+global_connect
+
 # setup repair on the legal placement, so that the clock tree starts from it
 set_dont_use $::env(DONT_USE_CELLS)
 
