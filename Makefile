@@ -155,9 +155,7 @@ VIEW_CORNER_ENV = VIEW_CORNERS="$(VIEW_CORNERS)" $(foreach corner,$(VIEW_CORNERS
 SIGNOFF_REPORTS ?= $(PROJECT_DIR)/build/signoff/$(DESIGN_NAME)
 VIEW_SIGNOFF_CORNER_slow = slow_1p08V_125C
 VIEW_SIGNOFF_CORNER_fast = fast_1p32V_m40C
-# scan_in[2] and scan_in[3] reach their first buffer over 1.4 and 1.6 mm of wire (0.24 and 0.35 pF), which a
-# driver outside sees lumped, and are not captured in the functional mode
-MODEL_CHECK_WAIVED = scan_in[2] scan_in[3]
+MODEL_CHECK_WAIVED =
 
 views: $(VIEW_FILES)
 	@test -d $(SIGNOFF_REPORTS)/timing/func || (echo "views: no sign-off timing in $(SIGNOFF_REPORTS); run" \
