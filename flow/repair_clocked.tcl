@@ -6,7 +6,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
 # setup first, then hold at both corners with a margin for the SRAM inputs
-repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
+repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 detailed_placement
