@@ -13,6 +13,7 @@ design = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); 
 RTL_FILES ?= $(call design,d["files"])
 
 .PHONY: all test bench model-test synth counts count-units floorplan place-gp place cts grt route final layout picture placed-def \
+        estimates supply-capacitance \
         equiv-placed early check-floorplan triage signoff-ci signoff ci clean-flow versions views risky-nets
 
 all: place-gp
@@ -275,6 +276,30 @@ risky-nets: $(RESULTS)/6_final.odb flow/report_risky_nets.tcl constraints/func.s
 	    $(PLACE_ROUTE_RUN) flow/report_risky_nets.tcl > $(RISKY_DIR)/report.log 2>&1 \
 	    || (tail -20 $(RISKY_DIR)/report.log; rm -f $(RISKY_DIR)/risky_nets.txt; exit 1)
 	cat $(RISKY_DIR)/risky_nets.txt
+
+# the flow's own estimate of a stage at both corners under the functional constraints
+ESTIMATE_DB ?= $(RESULTS)/5_1_grt.odb
+ESTIMATE ?= global_routing
+estimates: $(ESTIMATE_DB) flow/report_estimates.tcl flow/layer_rc.tcl
+	mkdir -p $(FLOW_BUILD)/estimates
+	LAYOUT_DB=$< SDC=$(PROJECT_DIR)/constraints/func.sdc ESTIMATE=$(ESTIMATE) TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	    $(PLACE_ROUTE_RUN) flow/report_estimates.tcl > $(FLOW_BUILD)/estimates/$(ESTIMATE).log 2>&1 \
+	    || (tail -20 $(FLOW_BUILD)/estimates/$(ESTIMATE).log; exit 1)
+	grep "^estimate" $(FLOW_BUILD)/estimates/$(ESTIMATE).log
+
+# decap and net capacitance between the supplies of the routed block, the decap cells' own from an
+# AC simulation of their transistor netlists
+SUPPLY_DIR = $(FLOW_BUILD)/supply
+TYPICAL_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+supply-capacitance: $(RESULTS)/6_final.odb flow/report_supply_capacitance.tcl scripts/decap_capacitance.py
+	mkdir -p $(SUPPLY_DIR)
+	$(PYTHON) scripts/decap_capacitance.py --cells $(DECAP_CELLS) > $(SUPPLY_DIR)/decap.txt
+	LAYOUT_DB=$< LIBERTY="$(TYPICAL_LIB_FILES)" RCX_RULES=$(KIT_RCX_RULES) SPEF=$(SUPPLY_DIR)/typical.spef \
+	    DECAP_FF="$$(sed 's/: / /; s/ fF.*//' $(SUPPLY_DIR)/decap.txt)" \
+	    $(PLACE_ROUTE_RUN) flow/report_supply_capacitance.tcl > $(SUPPLY_DIR)/report.log 2>&1 \
+	    || (tail -20 $(SUPPLY_DIR)/report.log; exit 1)
+	cat $(SUPPLY_DIR)/decap.txt
+	grep "^supply" $(SUPPLY_DIR)/report.log
 
 # the whole level from synthesis to GDS and the views that sign-off compares with views/, then
 # the sign-off command, the project's own checks and the views' checks against sign-off's timing
