@@ -336,7 +336,11 @@ check-rules: $(SYNTH_NETLIST)
 	$(PYTHON) scripts/check_error_loop.py --simulator "$(SIMULATE)" --models $(BENCH_MODELS) \
 	    --log $(PROJECT_DIR)/build/checks/error_loop.log
 
-# the newest stitched netlist, placed or routed
+# the newest stitched netlist, placed or routed; the capture's expected unload comes from the chain
+# definition of the stitching and the synthesis netlist, not from the netlist under test
 check-scan:
 	$(PYTHON) scripts/check_scan.py --netlist $(PLACED_NETLIST) $(RESULTS)/6_final.v --liberty $(CHECK_LIBERTY) \
 	    --simulator "$(SIMULATE)" --models $(BENCH_MODELS) --log $(PROJECT_DIR)/build/checks/scan.log
+	$(PYTHON) scripts/check_capture.py --netlist $(PLACED_NETLIST) $(RESULTS)/6_final.v --definition $(RESULTS)/scan_chains.txt \
+	    --reference $(SYNTH_NETLIST) --liberty $(CHECK_LIBERTY) --simulator "$(SIMULATE)" --models $(BENCH_MODELS) \
+	    --work $(PROJECT_DIR)/build/checks/capture
