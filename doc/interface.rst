@@ -633,6 +633,15 @@ The six chains are of equal length within one flop. A flop's value shows at
 ``scan_out[n]`` after the rising edge that shifts it into the chain's last
 flop.
 
+In a capture cycle every flop takes its functional input on the rising edge
+of its clock. The SRAMs take no access in test mode, so their read data is
+unknown to a pattern, and the 448 flops that load it (256 in the sample
+buffer, 64 in the context store and 128 in the memory-test port) capture an
+unknown value that a pattern must mask at unload. The layout flow writes
+the chain definition beside its database as ``scan_chains.txt``, one line per
+element in shift order from ``scan_in[n]`` (chain number and instance name,
+with the lockup latch marked ``lockup``).
+
 Where requests meet
 -------------------
 

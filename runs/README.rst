@@ -93,7 +93,8 @@ Records
 * `Timing repair after placement <placement_repair.rst>`_: the reset net's
   spine of buffers, and trees built by place ahead of repair.
 * `Scan chains <scan_chains.rst>`_: six chains stitched by place, the lockup
-  latch, and the scan enable's tree.
+  latch, the scan enable's tree, and the capture check against the synthesis
+  netlist.
 * `Clock tree <clock_tree.rst>`_: buffer distance and skew bound, and the two
   misses that came with the tree.
 * `Routing <routing.rst>`_: layer adjustments against global routing

@@ -15,7 +15,7 @@ The RTL was frozen at 757012b with the sizing parameter at 12 feedforward taps, 
 | eq_clk at the slow corner (1.08 V, 125 C, 5% OCV), extracted | 137.5 MHz (7.27 ns), setup 0.22 ns uncertainty | setup slack +0.436 ns |
 | hclk | 50 MHz (20 ns) | met in the same run |
 | hold, slow and fast corners, both modes | no violation, 0.05 ns uncertainty | +0.060 ns worst (fast corner); 1,092 hold buffers and delay cells in the routed DEF |
-| scan shift and capture | 25 MHz, six chains | six chains of 1,824 or 1,825 flops, setup +15.68 ns and hold +0.060 ns with `scan_en` timed as a tester input; shift simulation passes |
+| scan shift and capture | 25 MHz, six chains | six chains of 1,824 or 1,825 flops, setup +15.68 ns and hold +0.060 ns with `scan_en` timed as a tester input; shift simulation passes; a capture simulation of eight patterns on the same layout (`make check-scan` at dee2674, runs/scan_chains.rst) compares 83,984 of 87,568 unloaded bits, with the 448 flops behind SRAM read data masked, and passes |
 | static IR drop | 3% per rail | 0.044% (VSS), 0.036% (VDD) |
 | DRC and LVS | clean, no waiver | clean with the release rule set in the sign-off runs, and with the kit's extra rules as well in a drc-only run on the same layout (862 rules); SRAMs as the kit's black boxes; density not run |
 | power on the workload | not specified | 61.2 mW at the typical corner |
@@ -42,6 +42,7 @@ Sign-off is the installed `signoff` command, configured in signoff/, which the p
 - The hand-off models were compared with sign-off's timing on four setup and clock-to-output arcs at each corner (within 58 ps), not on hold arcs or other ports, and the hand-off netlist leaves out the six antenna diodes that the SPEF names (runs/views.rst).
 - The placer puts the centre units in the west quarter rather than in the middle of the band, so the decision loop's wires run about 1.2 mm and the output FIFO sits 1.6 mm from the decision pins. Every path meets with at least +0.436 ns, and no placement guide was tried (specification, Floorplan).
 - Five mutants survive: four that no port sequence can show (25, 91, 94 and 99; 91 is caught by an error unit assertion) and a clock gate's test pin stuck at 0 (14), which the scan shift simulation catches (runs/signoff.rst, Mutant survivors). The test that catches mutant 92 runs `eq_clk` at 40 ns, outside the specified clocks.
+- The scan capture check masks the 448 flops behind the SRAMs' read data in every pattern, so capture paths through the SRAMs are unchecked, and a swap of two flops shows only where the patterns tell them apart (11 of 300 random neighbour swaps did not, runs/scan_chains.rst).
 - The flow's wire estimates use the platform's via resistances, a tenth of those of the technology LEF that sign-off uses. The flow's setup slack stayed within 0.1 ns of sign-off's.
 
 ## Hand-off views
@@ -54,6 +55,6 @@ Sign-off is the installed `signoff` command, configured in signoff/, which the p
 make test
 ```
 
-runs the reference model's tests, the unit benches and the self-checking testbench on the RTL against the model's vectors. `make ci` is what CI runs: the tests, the sign-off checks of the design, bench, coverage and mutants, the flow through placement, the equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, the floorplan and scan target check, and the project's own checks (scan shift through every chain, the four-state check after reset and the fixed rules of the architecture). `make signoff` rebuilds the block from a clean checkout to GDS and the views, and runs the sign-off command, those checks and the views' checks. `make picture` draws doc/layout.png and doc/placement.png (the cells coloured by unit), `make risky-nets` reports the nets that the architecture calls risky, and `make count-units` counts cells by unit.
+runs the reference model's tests, the unit benches and the self-checking testbench on the RTL against the model's vectors. `make ci` is what CI runs: the tests, the sign-off checks of the design, bench, coverage and mutants, the flow through placement, the equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, the floorplan and scan target check, and the project's own checks (scan shift through every chain, a scan capture of eight patterns against an expected unload from the chain definition and the synthesis netlist, the four-state check after reset and the fixed rules of the architecture). `make signoff` rebuilds the block from a clean checkout to GDS and the views, and runs the sign-off command, those checks and the views' checks. `make picture` draws doc/layout.png and doc/placement.png (the cells coloured by unit), `make risky-nets` reports the nets that the architecture calls risky, and `make count-units` counts cells by unit.
 
 The specification, the interface, the design review and the integration notes are in doc/, and the run records in runs/. The tools used for each step, their versions and everything specific to them are in tools/.
