@@ -80,6 +80,15 @@ release run of release     733f1c4,          sign-off   +0.436   0.00     0.060 
                            3c93552
 drc with the extra rules,  733f1c4,          sign-off   --       --       --     --        0    862 rules,
 patience 4: pass           8b504db                                                              128 minutes
+LEF vias, decap before     4ca9de0,          sign-off   +0.587   --       0.090  --        0    electrical pass
+routing                    8b504db
+input buffers at pins,     94fda85 with the  sign-off   +0.625   --       0.065  --        --   electrical pass
+tree ports too (discarded) tree ports,
+                           8b504db
+input buffers at pins      94fda85 less the  sign-off   +0.161   --       0.059  --        --   electrical pass
+(discarded)                margin, 8b504db
+setup repair margin 0.2 ns 94fda85, 8b504db  sign-off   +0.422   --       0.084  --        --   electrical pass
+clock pin buffers          f56e1c5, 8b504db  sign-off   +0.356   --       0.065  --        0    electrical pass
 =========================  ================  =========  =======  =======  =====  ========  ===  =================
 
 Records
@@ -114,3 +123,12 @@ Records
   netlists that ``make views`` writes, how they follow sign-off's extraction
   and timing, their checks (every model arc against a flat timing), and what
   they leave out.
+* `Flow estimates and sign-off <flow_estimates.rst>`_: the flow's wire
+  estimates with the technology LEF's via resistances, against sign-off's
+  slack on the same layouts at both corners.
+* `Decoupling capacitance <decap.rst>`_: decap cells after routing checked
+  against the release rules and the kit's Metal1 table, decap placed ahead
+  of the router, and the capacitance between the supplies.
+* `Pin buffers and the release 1.0.1 layout <pin_buffers.rst>`_: input and
+  clock pin buffers beside their pins, the setup margin of repair, and the
+  layouts that led to release 1.0.1.

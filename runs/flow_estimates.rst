@@ -38,32 +38,34 @@ same layout. That part does not come from the vias, and it was not traced
 further: the global routes are shorter than the detailed ones, and the
 estimate has no coupling capacitance.
 
-New layout
-----------
+Release 1.0.1 layout
+--------------------
 
-The layout of flow 4ca9de0 (LEF vias in every stage's estimate, and decap
-cells ahead of detailed routing) compares so, with sign-off's figures from
-a run of its parasitics, slack and electrical checks on the routed layout.
+The layout of release 1.0.1 (flow f56e1c5: LEF vias in every stage's
+estimate, decap ahead of detailed routing, input and clock pin buffers, and
+setup repair to a 0.2 ns margin) compares so, with sign-off's figures from a
+run of its parasitics, slack and electrical checks on the routed layout.
 
 ==================  =======================  ==========  ==========
 corner, check       estimate at global       sign-off    difference
                     route, LEF vias
 ==================  =======================  ==========  ==========
-slow, setup         +0.766                   +0.587      +0.179
-slow, hold          +0.408                   +0.284      +0.124
-fast, setup         +2.788                   +2.791      -0.003
-fast, hold          +0.112                   +0.090      +0.022
+slow, setup         +0.375                   +0.356      +0.019
+slow, hold          +0.427                   +0.235      +0.192
+fast, setup         +2.573                   +2.704      -0.131
+fast, hold          +0.138                   +0.065      +0.073
 ==================  =======================  ==========  ==========
 
-The flow's final report, which extracts the routed layout at nominal
-capacitance, reads the worst setup slack as +0.53 ns on the release 1.0
-layout and +0.69 ns on the new one, about 0.1 ns above sign-off in both,
-which is the slow corner's 12% of extra capacitance that the final report
-does not apply.
+The worst slow setup path differs between the two: at global route it is
+the release of ``eq_rst_n`` into the configuration registers at the west
+end, and in sign-off an SRAM read. Across the five layouts built for this
+release the estimate read the slow setup slack between 0.20 ns worse and
+0.18 ns better than sign-off, so setup repair now works to a margin of
+0.2 ns at every stage (``SETUP_REPAIR_MARGIN``). Hold keeps the flow's
+margin of 0.1 ns, which left +0.065 ns in sign-off at the fast corner.
 
-With the LEF's vias in every stage, repair worked against slightly slower
-wires and the new layout closed with +0.587 ns of setup slack and +0.090 ns
-of hold slack in sign-off, against +0.436 and +0.060 ns before. The decap
-cells hold no signal pin, though the router now works around them. The whole
-sign-off runs of the new layout are in the record of the closing runs of
-release 1.0.1 (run record Sign-off).
+The flow's final report, which extracts the routed layout at nominal
+capacitance, read the worst setup slack as +0.53 ns on the release 1.0
+layout (sign-off +0.436 ns) and +0.49 ns on the release 1.0.1 layout
+(sign-off +0.356 ns). It does not apply the slow corner's 12% of extra
+capacitance.
