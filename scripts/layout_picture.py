@@ -485,7 +485,7 @@ def main():
     entry([DIE_FILL], "die outside the rows")
     entry(["#ffffff", "#ececec"], "cell rows, N and FS")
     entry([CELL_FILL], "standard cell")
-    entry([FILLER_FILL], "filler cell")
+    entry([FILLER_FILL], "fill or decap cell")
     entry(list(INSET_WIRES.values()), "Metal2, Metal3, Metal4, Metal5")
     y -= line // 3
     canvas.text("supply rails and straps are not drawn", legend_left, y, small_height)
