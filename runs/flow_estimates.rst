@@ -56,10 +56,10 @@ fast, setup         +2.573                   +2.704      -0.131
 fast, hold          +0.138                   +0.065      +0.073
 ==================  =======================  ==========  ==========
 
-The worst slow setup path is the release of ``eq_rst_n`` in both, which
-must arrive within one eq_clk period: at global route into its hclk
-synchronizer, and in sign-off into the configuration registers at the west
-end. Across the five layouts built for this
+The worst slow setup paths differ. At global route it is the release of
+``eq_rst_n`` into its hclk synchronizer, which must arrive within one eq_clk
+period. In sign-off it is an SRAM read into the sample buffer's pin
+registers, and the release of ``eq_rst_n`` keeps +0.711 ns there. Across the five layouts built for this
 release the estimate read the slow setup slack between 0.20 ns worse and
 0.18 ns better than sign-off, so setup repair now works to a margin of
 0.2 ns at every stage (``SETUP_REPAIR_MARGIN``). Hold keeps the flow's

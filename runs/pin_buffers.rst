@@ -43,13 +43,14 @@ Setup margin
 ------------
 
 The layout with the input buffers at their pins met with +0.161 ns, its
-worst path being the release of ``eq_rst_n`` through 16 buffers into the
-configuration registers at the west end, which must arrive within one
-eq_clk period. The flow's global-route estimate had read that path at
-+0.228 ns, and across these layouts the estimate read the slow setup slack
-between 0.20 ns worse and 0.18 ns better than sign-off (run record Flow
-estimates and sign-off). Setup repair now works to a margin of 0.2 ns at
-every stage.
+worst path running from an FB lane's partial sum into the slicer, inside
+the decision loop. The flow's global-route estimate had read its worst path
+(the release of ``eq_rst_n``) at +0.228 ns and this one better still, and
+across these layouts the estimate read the slow setup slack between 0.20 ns
+worse and 0.18 ns better than sign-off (run record Flow estimates and
+sign-off). Setup repair now works to a margin of 0.2 ns at every stage,
+and the next layout met with +0.422 ns, its worst path an SRAM read into
+the sample buffer.
 
 Layouts
 -------
