@@ -142,9 +142,10 @@ routed hold figures of R8 come from the sign-off run of the routed block.
      - Every macro input is hold-buffered, and the area estimate allows for
        it.
      - Placed and routed hold at the slow and fast corners, with the
-       hold-buffer count in the run record. The routed block passes hold in
-       every mode and corner of the sign-off run at 3c93552 (+0.234 ns slow,
-       +0.060 ns fast in the functional mode) with 1,092 hold cells.
+       hold-buffer count in the run record. The routed block of release
+       1.0.1 passes hold in every mode and corner of its sign-off run
+       (+0.235 ns slow, +0.065 ns fast in the functional mode) with 1,196
+       hold cells.
 
 Second review of the plan
 -------------------------

@@ -10,10 +10,10 @@ TopMetal2 is left to the chip. The port behavior is defined in
 *MUTARE-DFE interface*.
 
 Coordinates are in um from the south-west corner of the die. Unless a figure
-names another source, layout figures come from the routed DEF of flow 733f1c4
-(``make layout``), and timing, clock, power and IR figures come from the
-sign-off run of ``make signoff`` from a clean checkout of 3c93552, which
-rebuilt that layout and ended in SIGNOFF PASS.
+names another source, layout figures come from the routed DEF of release
+1.0.1, flow f56e1c5 (``make layout``), and timing, clock, power and IR
+figures come from the sign-off run of ``make signoff`` from a clean checkout
+of ca1d5d0, which rebuilt that layout and ended in SIGNOFF PASS.
 
 Outline
 -------
@@ -30,14 +30,15 @@ core                        3,492.48 x 873.18 um, from (10.08, 11.34) to
                             (3,502.56, 884.52), 3,049,564 um2
 aspect ratio of the core    4.00
 rows                        231 rows of 3.78 um, site width 0.48 um
-placed cells                78,065, 1,333,279 um2 without fill
+placed cells                80,991, 1,354,684 um2 without fill and
+                            decap
 SRAMs                       6 x ``RM_IHPSG13_2P_256x32_c2_bm_bist``,
                             702.83 x 136.97 um each, 577,600 um2
-utilization of the core     62.7% (cells and SRAMs)
+utilization of the core     63.4% (cells and SRAMs)
 ==========================  ==============================================
 
 The placed cells, areas and utilization come from the sign-off run at
-3c93552.
+ca1d5d0.
 
 The four sample SRAMs form the north row, unflipped, with their pins facing
 south. The two context SRAMs sit side by side on the south edge below the
@@ -62,6 +63,13 @@ The block has 360 pins: 358 signal pins and the supply pins ``VDD`` and
 ``VSS``. Every signal pin is a rectangle at the die edge, 0.20 um along the
 edge and 0.72 um deep, on Metal2 on the north and south edges and on Metal3
 on the east and west edges. No port meets logic without a buffer between.
+Each data input drives one buffer placed beside its pin, except
+``eq_rst_n``, ``hresetn`` and ``scan_en``, which drive the root of their
+fanout trees, also beside the pin. Each clock pin drives an
+``sg13g2_buf_16`` beside it (``eq_clk_pin_buffer``, ``hclk_pin_buffer``),
+from which the tree grows. An input pin therefore loads the chip with its
+buffer's input and less than 100 um of wire, and the models' arcs hold no
+lumped wire that a chip driver would see otherwise.
 Samples enter at the north in the gap between the second and third sample
 SRAMs, and decisions leave at the south just east of the context SRAMs. The
 AHB pins are at the west end, and the clocks, resets and scan pins at the
@@ -165,6 +173,30 @@ supply mesh and signals across the block on TopMetal2 only. The chip should
 connect all 93 straps, because the block's IR drop figure assumes that each
 of them is fed (see Static IR drop).
 
+Decoupling
+~~~~~~~~~~
+
+The free row space is filled with decap cells ahead of routing, and the
+gaps narrower than a decap cell with fill cells. The capacitance between
+``VDD`` and ``VSS`` on the block, at the typical corner:
+
+=============================================  =========
+part                                           C (pF)
+=============================================  =========
+70,993 ``sg13g2_decap_8`` (35.5 fF each)       2,517
+13,406 ``sg13g2_decap_4`` (17.9 fF each)       240
+signal wires, 81,619 nets                      835
+input pins of the cells and SRAMs              678
+=============================================  =========
+
+The decap cells' capacitance comes from an AC simulation of their
+transistor netlists (``make supply-capacitance``), and the nets' from the
+flow's extraction of the routed block. A net that holds its state in a
+cycle decouples with its wire and pins, and about 94 pF is charged per
+cycle on the workload, so the block carries about 4 nF between its rails
+in all. The SRAMs' own and the wells' capacitance are not counted. The
+chip's decoupling plan should count the block at 2.76 nF of added decap.
+
 Clocks
 ------
 
@@ -192,15 +224,16 @@ the earliest. The ``shift`` mode gives the same arrivals within 1 ps.
 ==========  ======  ==========  ========  ========  ========
 clock       corner  mean (ns)   earliest  latest    spread
 ==========  ======  ==========  ========  ========  ========
-``eq_clk``  slow    1.959       1.853     2.059     0.206
-``eq_clk``  fast    0.864       0.827     0.902     0.075
-``hclk``    slow    1.675       1.646     1.695     0.049
-``hclk``    fast    0.755       0.733     0.771     0.038
+``eq_clk``  slow    2.028       1.895     2.139     0.244
+``eq_clk``  fast    0.931       0.854     0.986     0.132
+``hclk``    slow    1.634       1.614     1.708     0.094
+``hclk``    fast    0.746       0.734     0.766     0.032
 ==========  ======  ==========  ========  ========  ========
 
-The registers on port paths arrive within 0.081 ns (``eq_clk``) and 0.030 ns
-(``hclk``) of the mean at the slow corner, and within 0.032 ns and 0.022 ns
-at the fast corner. The worst clock pin slew at the typical corner is 64 ps.
+The registers on port paths arrive within 0.072 ns (``eq_clk``) and 0.048 ns
+(``hclk``) of the mean at the slow corner, and within 0.045 ns and 0.014 ns
+at the fast corner. The worst clock pin slew at the typical corner is 62 ps.
+The arrivals include the buffer beside each clock pin.
 
 Port budgets
 ------------
@@ -284,7 +317,7 @@ arrives at the block's registers, and not before it. An output is valid
 3.3 ns before the next such edge and holds until that edge.
 
 For the top, the block's registers behave as clock sinks with an insertion
-delay of about 1.96 ns at the slow corner and 0.86 ns at the fast corner. A
+delay of about 2.03 ns at the slow corner and 0.93 ns at the fast corner. A
 top-level tree that balances its own registers to the block's registers
 keeps the budgets as written. A tree that balances its registers to the
 block's clock pin shifts each budget by the insertion delay. The inputs then
@@ -294,9 +327,9 @@ the insertion delay in their arcs, so top-level timing with them accounts
 for it.
 
 The port paths meet these budgets in both modes at all three corners. The
-block's worst setup slack is +0.436 ns (``func``, slow) and its worst hold
-slack +0.060 ns (``func``, fast), and the worst output path keeps +1.09 ns of
-setup and +0.148 ns of hold.
+block's worst setup slack is +0.356 ns (``func``, slow) and its worst hold
+slack +0.065 ns (``func``, fast), and the worst output path keeps +1.22 ns of
+setup and +0.146 ns of hold.
 
 Resets
 ------
@@ -304,8 +337,8 @@ Resets
 Both resets are asserted asynchronously and released synchronously by the
 chip's reset controller, ``eq_rst_n`` to ``eq_clk`` and ``hresetn`` to
 ``hclk``. The block has no reset synchronizer, so the release is timed as an
-input with the budgets above. Recovery keeps +0.927 ns at the slow corner and
-removal +0.108 ns at the fast corner. A transfer in the first cycle after a
+input with the budgets above. Recovery keeps +0.711 ns at the slow corner and
+removal +0.157 ns at the fast corner. A transfer in the first cycle after a
 release is accepted.
 
 A reset of one domain alone is allowed. The full table, with every bound, is
@@ -345,20 +378,21 @@ four 256-QAM channels at 6.952 Msym/s, 2,500 symbols each) at the typical
 corner (1.20 V, 25 C) in ``func``, with ``eq_clk`` at 7.27 ns and ``hclk`` at
 20 ns. The activity comes from simulating the routed netlist over the
 whole run (382.3 us) without cell delays, so glitches are not counted, and
-it annotates all 273,090 pins. Parasitics are extracted, and
+it annotates all 279,447 pins. Parasitics are extracted, and
 loads and drivers are those of the constraints.
 
 ==============  ==========  ==========  ==========
 by group        power (mW)  by kind     power (mW)
 ==============  ==========  ==========  ==========
-clock network   12.64       internal    42.23
-sequential      29.04       switching   18.99
-combinational   15.92       leakage     0.02
+clock network   12.39       internal    42.04
+sequential      28.98       switching   18.69
+combinational   15.81       leakage     0.08
 SRAMs           3.64
-total           61.24       total       61.24
+total           60.82       total       60.82
 ==============  ==========  ==========  ==========
 
-The energy of the run is 23.4 uJ.
+The energy of the run is 23.3 uJ. Leakage includes the decap cells' gate
+leakage.
 
 Static IR drop
 --------------
@@ -371,8 +405,8 @@ over all of its TopMetal1 pin straps.
 =======  ==========  ==========  ====================  ============================
 rail     block (%)   block (mV)  worst point (um)      left to the chip
 =======  ==========  ==========  ====================  ============================
-``VDD``  0.036       0.43        (1,756.78, 332.19)    2.964%, 35.57 mV
-``VSS``  0.044       0.53        (1,738.03, 351.87)    2.956%, 35.47 mV
+``VDD``  0.087       1.05        (2,986.33, 378.60)    2.913%, 34.95 mV
+``VSS``  0.036       0.44        (3,134.64, 245.70)    2.964%, 35.56 mV
 =======  ==========  ==========  ====================  ============================
 
 The chip's share counts to each point along each strap, since the block was
@@ -447,7 +481,7 @@ The block has six scan chains from ``scan_in[n]`` to ``scan_out[n]``, with
 10,946 scan flops and one lockup latch. Chain 0 starts with the ``hclk``
 flops and joins its ``eq_clk`` flops through ``scan_lockup``
 (``sg13g2_dllrq_1``), which is open while ``hclk`` is low. The lengths below
-were counted along the scan inputs of the routed netlist of flow 733f1c4.
+were counted along the scan inputs of the routed netlist of flow f56e1c5.
 
 =======  =======  ===================================================
 chain    flops    content
@@ -475,7 +509,7 @@ tester's rules are in *MUTARE-DFE interface*, section Scan and test:
   tester clock.
 * In functional operation ``scan_en`` and ``test_mode`` are both low.
 
-The ``shift`` mode keeps +15.68 ns of setup at the slow corner and +0.060 ns
+The ``shift`` mode keeps +16.09 ns of setup at the slow corner and +0.077 ns
 of hold at the fast corner.
 
 Antenna data at the pins
@@ -487,10 +521,9 @@ on the pin's net inside the block. Inputs carry the gate area they reach
 (``ANTENNAGATEAREA``, 0 for the unread ``haddr[1:0]`` and ``htrans[0]``) on
 the pin's own layer, so the top counts those gates as soon as its wire
 reaches the pin. Outputs carry their driver's diffusion area
-(``ANTENNADIFFAREA``), and the six inputs that have an antenna diode inside
-the block also carry the diode's, on the highest layer of the net inside the
-block, so the top counts them only once that wiring is complete. No diode was
-added at the pins for the top's sake. The figures were not tried in a
+(``ANTENNADIFFAREA``). The release 1.0.1 layout needs no antenna diode, so
+no input carries a diffusion area, and no diode was added at the pins for
+the top's sake. The figures were not tried in a
 top-level antenna check.
 
 Views
@@ -530,8 +563,8 @@ and their results.
      - the layout of the same run
    * - ``mutare_dfe.v``
      - routed netlist with every instance of the layout (logic cells, SRAMs,
-       the 15 antenna diodes and the fill cells) and signal pins only, for
-       timing
+       decap and fill cells, and any antenna diodes) and signal pins only,
+       for timing
    * - ``mutare_dfe.cdl``
      - the same instances as calls of the kit's cell and SRAM CDL
        subcircuits, with ``VDD`` and ``VSS`` connected, for a chip-level LVS
@@ -541,35 +574,32 @@ corner alone, since the kit's Liberty has cells for the fill, decap and
 antenna cells (the fill and decap cells without pins), and it reads with
 either SPEF without a warning. It carries no supply pins, which the kit's
 Liberty does not define. The CDL netlist gives the supplies, with each
-SRAM's ``VDD!`` and ``VDDARRAY!`` on ``VDD`` and ``VSS!`` on ``VSS``. Decap
-cells of a later layout will appear in both files.
+SRAM's ``VDD!`` and ``VDDARRAY!`` on ``VDD`` and ``VSS!`` on ``VSS``. For
+release 1.0.1 both hold 198,667 instances: 80,991 cells without fill and
+decap, 6 SRAMs, 84,399 decap cells and 33,271 fill cells.
 
 Every setup, hold and clock-to-output arc of every port bit of each model
 was compared with a flat timing of the routed netlist on the same corner's
 SPEF, under the same clocks, drivers, loads and derates, and agrees within
-28 ps at the slow corner and 18 ps at the fast one, with two exceptions.
-``scan_in[2]`` and ``scan_in[3]`` reach their first buffer inside the block
-over 1.4 and 1.6 mm of wire and load the top with 0.24 and 0.35 pF. A top
-driver sees that capacitance lumped, so with an ``sg13g2_buf_4`` driver the
-models ask up to 94 ps more setup than the block needs and, at the slow
-corner, 71 ps less hold on ``scan_in[3]``. These arcs bind nothing in the
-functional mode, which never captures ``scan_in``, and the models cover that
-mode only.
+6 ps at the slow corner and 3 ps at the fast one over 704 arcs a corner.
+The models cover the ``func`` mode only.
 
 Not checked
 -----------
 
 * The sign-off runs check DRC with the kit's release rule set. The extra
-  rules passed in one drc-only run on the same layout (run record Sign-off).
+  rules passed in one drc-only run on the release 1.0 layout and were not
+  run on the release 1.0.1 layout (run record Sign-off).
   The density rules were not run, because the block carries no metal fill,
   so the chip's fill and density check must cover the block's area.
 * The SRAMs are the kit's black boxes in DRC and LVS.
 * The hand-off models were compared with a flat timing on the views' own
   SPEF, not with the sign-off command's timing arc by arc. The CDL netlist
   was not run in an LVS.
-* The project's scan check simulates shifting only, with ``scan_en`` and
-  ``test_mode`` held high. A capture cycle and the tester's rules for both
-  ports were not simulated.
+* The project's scan checks simulate shifting and eight capture patterns
+  with ``test_mode`` high. The captures through the SRAMs' read data are
+  masked, and the simulation carries no delays, so capture timing rests on
+  sign-off's ``shift`` mode (run record Scan chains).
 * The block has about twice the 32,000 cells that the requirements
   estimate, about 62,000 logic cells as the specification now plans them
   (design review R7). This changes nothing at the ports.

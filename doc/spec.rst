@@ -430,7 +430,7 @@ In the synthesized netlist the hold register reaches 130 lane clock gates,
 no register between. One feedback-lane gate has no load and is removed in
 layout, so the routed block has 129 lane gates on the net. Every path of the
 net meets at the slow corner in the routed block, whose worst setup slack is
-+0.436 ns in the sign-off run at 3c93552.
++0.356 ns in the sign-off run of release 1.0.1 (+0.436 ns in release 1.0).
 
 Context swap
 ------------
@@ -843,12 +843,12 @@ are driven by the functional ports (inputs tied to a constant need none) and
 850 delay cells, or up to 2,300 if the memory-test nets are fixed at every
 SRAM.
 
-The routed block of flow 733f1c4 holds 1,092 hold cells (908 hold buffers
-and 184 delay cells, counted in its DEF). 349 of the 1,848 SRAM input pins
-on signal nets are driven straight from one, and the others get their delay
-further up the path. Hold slack in the functional mode is +0.234 ns at the
-slow corner and +0.060 ns at the fast corner in the sign-off run at
-3c93552.
+The routed block of release 1.0.1 (flow f56e1c5) holds 1,196 hold cells
+(1,155 hold buffers and 41 delay cells, counted in its DEF). Hold slack in
+the functional mode is +0.235 ns at the slow corner and +0.065 ns at the
+fast corner in its sign-off run. The release 1.0 layout (flow 733f1c4) held
+1,092, with 349 of the 1,848 SRAM input pins on signal nets driven straight
+from one and the others getting their delay further up the path.
 
 Cell count
 ~~~~~~~~~~
@@ -884,7 +884,10 @@ record accounts for 2,944 of the context store's registers. The design
 review's Cell count section sets these against the plan's estimate.
 
 Layout swaps the 10,946 flops for scan flops and adds one lockup latch. The
-routed block of flow 733f1c4 holds 78,065 cells without fill: 66,889 logic
-cells, 5,833 buffers of repair and of the reset, scan enable and hold fanout
-trees, 2,090 clock tree buffers, 2,146 tie cells, 1,092 hold buffers and
-delay cells, and 15 antenna diodes.
+routed block of release 1.0.1 (flow f56e1c5) holds 80,991 cells without
+fill and decap: 67,674 logic cells, 7,933 buffers of repair, of the pins and
+of the reset, scan enable and hold fanout trees, 2,037 clock tree buffers
+(two of them beside the clock pins), 2,151 tie cells and 1,196 hold buffers
+and delay cells. It needs no antenna diode. Release 1.0 held 78,065, with
+5,833 buffers and 15 antenna diodes.
+

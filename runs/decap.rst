@@ -71,8 +71,8 @@ input pins of the cells and SRAMs           678.4
 
 A net that holds its state in a cycle couples its wire and pins to one of
 the supplies and so adds to the decoupling. On the workload the switching
-power of 19.0 mW at 137.5 MHz and 1.2 V (release 1.0 sign-off run)
-corresponds to about 96 pF charged per cycle, so most of the 1.5 nF of net
+power of 18.7 mW at 137.5 MHz and 1.2 V (sign-off run of release 1.0.1)
+corresponds to about 94 pF charged per cycle, so most of the 1.5 nF of net
 capacitance serves as decoupling as well. The SRAMs' own capacitance and
 the wells' junction capacitance are not counted, since the kit's views give
 neither.

@@ -397,6 +397,40 @@ largest difference             58 ps slow, 23 ps fast         28 ps slow, 18 ps 
                                                               two waived ports aside
 =============================  =============================  =============================
 
+Release 1.0.1 layout
+--------------------
+
+The layout of flow f56e1c5 puts each input's first buffer at its pin and a
+buffer beside each clock pin (run record Pin buffers and the release 1.0.1
+layout), and carries 84,399 decap cells. ``make views`` on it, against the
+sign-off run of its parasitics and slack, passed with no waiver::
+
+    names netlist: 198667 instances, 81617 nets, 358 ports; def: 198667 components
+    names mutare_dfe_slow.spef: 162614 mapped names, 81617 nets, 80997 instances, 358 ports; missing in the netlist: 0 nets, 0 instances, 0 ports, 0 other names
+    flat slow: 198667 instances, 81617 nets, 0 warnings reading the netlist and SPEF
+    model slow: 704 arcs of 351 ports compared, no arc on either side for haddr[0], haddr[1], htrans[0], scan_en, test_mode
+    model slow: worst setup      +0.0060 ns at haddr[11] (hclk, allowed 0.1018)
+    model slow: worst hold       -0.0012 ns at dec_ready (eq_clk, allowed 0.0563)
+    model fast: worst setup      +0.0032 ns at haddr[8] (hclk, allowed 0.0453)
+    model fast: worst hold       +0.0006 ns at bist_b_men (eq_clk, allowed 0.0350)
+
+==================  ==============  ==============  ==============
+worst difference    release 1.0     inputs at pins  release 1.0.1
+(slow corner)       (waiver)        (no waiver)
+==================  ==============  ==============  ==============
+setup               +27.6 ps        -21.6 ps, off   +6.0 ps
+hold                +21.4 ps        +23.9 ps        -1.2 ps
+clock to output     +27.5 ps        +24.3 ps        +3.7 ps
+==================  ==============  ==============  ==============
+
+The middle column is the layout with the inputs' buffers at their pins and
+the clock pins still driving the tree's root 0.77 and 0.86 mm away. Its
+check failed on one arc, ``hwdata[19] setup hclk: model -0.0176 ns, flat
+0.0040 ns, difference -0.0216, allowed 0.0201``. Every hclk setup arc was
+off by 21 to 22 ps and every hold arc by 24 ps, and the eq_clk arcs by 13
+and 14 ps, one offset a clock, which pointed at the clock pins' wire. With a
+buffer beside each clock pin the offsets went away.
+
 Checks seen failing
 -------------------
 
@@ -448,10 +482,9 @@ Limits
   constraints. Every port is timed against its own clock, except that
   ``eq_rst_n`` also has setup and hold arcs against ``hclk``, which a top
   without the block's crossing exceptions would time as a crossing.
-* ``scan_in[2]`` and ``scan_in[3]`` are waived in the model check. With the
-  hand-off driving cell their model arcs are up to 94 ps pessimistic on
-  setup and, at the slow corner, 71 ps optimistic on hold. Other drivers
-  were not tried.
+* The waiver of ``scan_in[2]`` and ``scan_in[3]`` held for the release 1.0
+  layout only. The release 1.0.1 layout puts every input's first buffer at
+  its pin, and its check has no waiver (Release 1.0.1 layout, above).
 * The SPEF files carry the corner's factor as their capacitance unit
   (``*C_UNIT 1.12 PF``), as sign-off's do. A reader that accepts only a unit
   of 1 would take the nominal capacitance.
