@@ -89,6 +89,15 @@ input buffers at pins      94fda85 less the  sign-off   +0.161   --       0.059 
 (discarded)                margin, 8b504db
 setup repair margin 0.2 ns 94fda85, 8b504db  sign-off   +0.422   --       0.084  --        --   electrical pass
 clock pin buffers          f56e1c5, 8b504db  sign-off   +0.356   --       0.065  --        0    electrical pass
+sign-off, whole run with   f56e1c5,          sign-off   +0.356   0.00     0.065  --        0    1,354,684 cells
+record: SIGNOFF PASS       8b504db, at
+                           f56e1c5
+make signoff, clean        f56e1c5,          sign-off   +0.356   0.00     0.065  --        0    1,354,684 cells
+checkout: SIGNOFF PASS     8b504db, at
+                           ca1d5d0
+release run of release     f56e1c5,          sign-off   +0.356   0.00     0.065  --        0    1,354,684 cells
+1.0.1: SIGNOFF PASS        8b504db, at
+                           ca1d5d0
 =========================  ================  =========  =======  =======  =====  ========  ===  =================
 
 Records
@@ -111,7 +120,7 @@ Records
 * `Sign-off <signoff.rst>`_: what the sign-off command found on the routed
   block, the runs from a clean checkout, the runs after the restart of a
   disabled channel, the mutant survivors, the DRC runs with the extra rules,
-  the closing runs of release 1.0, and what is open.
+  the closing runs of releases 1.0 and 1.0.1, and what is open.
 * `Scan enable and test mode timing <scan_enable_exception.rst>`_: the
   shift mode timing ``scan_en`` at the tester clock, the flow without its
   four-cycle paths, and the pin over its capacitance limit that this

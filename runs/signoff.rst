@@ -263,7 +263,8 @@ single mutant, and the bench run or own check named was run on it.
   restart: the counter is set to 0 in the last gap cycle before any turn
   reads it. No port sequence shows it, and none of the project's checks
   catches it.
-* 110 (drawn once, in place of 94), ``write_pending`` loaded in every gap
+* 110 (drawn in place of 94 once during release 1.0, and in the record and
+  clean runs of release 1.0.1), ``write_pending`` loaded in every gap
   cycle but 13: it holds the same value at the end of every gap and is read
   only in turn cycles 3 and 14. The whole bench and every array unit bench
   pass on it.
@@ -377,3 +378,89 @@ seconds on one core and ended with ``Number of DRC errors for maximum rule
 set: 0``. The GDS it read differs from the one of the clean run at 3c93552
 only in the dates of its library and cell records. The density rules were
 not run, since the block carries no metal fill.
+
+Closing runs of release 1.0.1
+-----------------------------
+
+The layout of flow f56e1c5 (RTL 8b504db; LEF vias in the flow's estimates,
+decap ahead of the router, pin buffers, setup repair to a 0.2 ns margin) was
+run through the whole command with ``--record`` at f56e1c5, in 48 minutes on
+8 threads, and ended in SIGNOFF PASS with 30 checks. Its figures were
+written to runs/signoff.csv and committed at ca1d5d0:
+
+==========================  ================  ================
+figure                      release 1.0       release 1.0.1
+==========================  ================  ================
+setup, func slow            +0.436 ns         +0.356 ns
+hold, func fast             +0.060 ns         +0.065 ns
+setup, shift slow           +15.68 ns         +16.09 ns
+hold, shift fast            +0.060 ns         +0.077 ns
+power, typical              61.24 mW          60.82 mW
+IR drop, worst rail         0.044%            0.087% (VDD)
+cell area                   1,333,279 um2     1,354,684 um2
+placed cells                78,065            80,991
+wire length                 5,246,291 um      5,254,367 um
+timed endpoints             57,960            57,979
+mutants                     28/30, 17/20      28/30, 17/20
+coverage, lines, branches   99.81%, 98.85%    99.81%, 98.85%
+==========================  ================  ================
+
+Setup lost 80 ps: the worst path is still an SRAM read into the sample
+buffer's pin registers, now through a different SRAM and bit, on a layout
+that the pin buffers and the repair margin reshaped (run record Pin buffers
+and the release 1.0.1 layout). The cells added are the pin buffers and the
+margin's repair, and the 84,399 decap cells and the fill count in neither
+figure. The power fell by 0.4 mW with the clock tree (12.64 to 12.39 mW),
+and the leakage rose from 0.02 to 0.08 mW with the decap cells. The VDD
+drop's worst point moved to a cluster of eq_clk tree buffers at
+(2,986, 378) um.
+
+``make signoff`` from a clean checkout of ca1d5d0 beside the lock rebuilt
+the block from synthesis to GDS and the hand-off views in 60 minutes on 8
+threads. The routed DEF and netlist are byte for byte those of the working
+build, the rebuilt LEF and models equal the committed ones, and every
+figure but the simulation's wall time equals that of the record run:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 2 s
+    PASS  slack        42 of 42 items passed, 386 s
+    PASS  drc          3 of 3 items passed, 2079 s
+    PASS  lvs          10 of 10 items passed, 2247 s
+    PASS  mutants      2 of 2 items passed, 2324 s
+    PASS  routing      6 of 6 items passed, 3219 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mutare_dfe: 31 passed; not applicable: frozen, levels, faults
+    PASS scan shift on .../6_final.v in 15 s
+    PASS capture on .../6_final.v: 83984 of 87568 bits compared, 3584 masked, 8 patterns of seed 1, in 49 s
+    views pass
+    names pass
+    sdc func pass
+    sdc shift pass
+    model slow pass
+    model fast pass
+
+The four-state, fixed-rule and error-loop checks passed as well. The
+mutation check drew 110 in place of 94 in these runs, and the survivors are
+14, 25, 91, 99 and 110 (Mutant survivors).
+
+On that build, from the same checkout beside the lock, ``signoff run
+signoff/mutare_dfe.toml --release`` with its own output folder ran in 47
+minutes:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 3 s
+    PASS  lvs          10 of 10 items passed, 1681 s
+    PASS  drc          3 of 3 items passed, 2316 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  mutants      2 of 2 items passed, 2638 s
+    PASS  routing      6 of 6 items passed, 2827 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mutare_dfe: 31 passed; not applicable: frozen, levels, faults
+
+Every figure but the simulation's wall time equals that of the clean run,
+the mutation check drew the same mutants with the same survivors, and
+signoff/pending is empty. This is the release run of release 1.0.1.

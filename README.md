@@ -2,48 +2,58 @@
 
 MUTARE-DFE is the adaptive QAM equalizer of a four-channel DVB-C cable receiver, hardened in IHP SG13G2 at 137.5 MHz as one flat block with six two-port SRAMs. A single transpose-form decision-feedback equalizer (12 feedforward and 24 feedback complex taps per channel) serves the four channels in turns of 128 symbols, with constant-modulus acquisition, a carrier derotator and a 16- to 256-QAM slicer. It is configured through an AHB-Lite slave and hands its decisions to the FEC on a valid/ready stream.
 
-![Routed layout of mutare_dfe: the four sample SRAMs on the north edge, the two context SRAMs on the south edge](doc/layout.png)
+![Routed layout of mutare_dfe: signal wire density over the band, the four sample SRAMs on the north edge, the two context SRAMs on the south edge, pins by interface on each edge, and the south-west corner enlarged](doc/layout.png)
 
 ## Targets and results
 
-The RTL was frozen at 757012b with the sizing parameter at 12 feedforward taps, and changed once since, at 8b504db, for a design review finding (a disabled channel now restarts from the reset record, R13), with the outline kept. The layout is that of flow 733f1c4 on that RTL. Every figure below comes from `make signoff` run from a clean checkout of 3c93552, which ends in SIGNOFF PASS, unless the row names another source. The runs behind every figure are recorded in runs/.
+The RTL was frozen at 757012b with the sizing parameter at 12 feedforward taps, and changed once since, at 8b504db, for a design review finding (a disabled channel now restarts from the reset record, R13), with the outline and pins kept. The layout of release 1.0.1 is that of flow f56e1c5 on that RTL. Every figure below comes from `make signoff` run from a clean checkout of ca1d5d0, which ends in SIGNOFF PASS, unless the row names another source. The runs behind every figure are recorded in runs/.
 
 | target | limit | measured |
 |---|---|---|
 | workload, four 256-QAM channels at 6.952 Msym/s, 2,500 symbols each | every channel locked, no overflow, decisions equal to the model | met on the RTL and on the synthesized and routed netlists |
 | sustained throughput, every buffer backlogged | at least 31.6 Msym/s | 31.667 Msym/s |
-| eq_clk at the slow corner (1.08 V, 125 C, 5% OCV), extracted | 137.5 MHz (7.27 ns), setup 0.22 ns uncertainty | setup slack +0.436 ns |
+| eq_clk at the slow corner (1.08 V, 125 C, 5% OCV), extracted | 137.5 MHz (7.27 ns), setup 0.22 ns uncertainty | setup slack +0.356 ns (an SRAM read into the sample buffer) |
 | hclk | 50 MHz (20 ns) | met in the same run |
-| hold, slow and fast corners, both modes | no violation, 0.05 ns uncertainty | +0.060 ns worst (fast corner); 1,092 hold buffers and delay cells in the routed DEF |
-| scan shift and capture | 25 MHz, six chains | six chains of 1,824 or 1,825 flops, setup +15.68 ns and hold +0.060 ns with `scan_en` timed as a tester input; shift simulation passes; a capture simulation of eight patterns on the same layout (`make check-scan` at dee2674, runs/scan_chains.rst) compares 83,984 of 87,568 unloaded bits, with the 448 flops behind SRAM read data masked, and passes |
-| static IR drop | 3% per rail | 0.044% (VSS), 0.036% (VDD) |
-| DRC and LVS | clean, no waiver | clean with the release rule set in the sign-off runs, and with the kit's extra rules as well in a drc-only run on the same layout (862 rules); SRAMs as the kit's black boxes; density not run |
-| power on the workload | not specified | 61.2 mW at the typical corner |
+| hold, slow and fast corners, both modes | no violation, 0.05 ns uncertainty | +0.065 ns worst (fast corner); 1,196 hold buffers and delay cells in the routed DEF |
+| scan shift and capture | 25 MHz, six chains | six chains of 1,824 or 1,825 flops, setup +16.09 ns and hold +0.077 ns with `scan_en` timed as a tester input; the shift simulation and a capture simulation of eight patterns (83,984 of 87,568 unloaded bits compared, the 448 flops behind SRAM read data masked) pass on the routed netlist |
+| static IR drop | 3% per rail | 0.087% (VDD), 0.036% (VSS) |
+| DRC and LVS | clean, no waiver | clean with the release rule set, decap cells included; SRAMs as the kit's black boxes; density not run; the kit's extra rules passed on the release 1.0 layout only |
+| power on the workload | not specified | 60.8 mW at the typical corner |
+| decoupling | not specified | 84,399 decap cells in the free row space, 2,758 pF between VDD and VSS |
 | testbench, coverage and mutants | bench passes, 90% of lines and branches, mutant bars | 12 of 12 runs; 99.8% of lines, 98.9% of branches; 28 of 30 and 17 of 20 mutants caught |
-| outline | 4:1 rectangle, 53% utilization at RTL freeze | core 3,492.48 x 873.18 um at 53.05%, die 3,512.64 x 895.86 um (3,146,834 um2, the locked goal); 62.7% once routed |
+| outline | 4:1 rectangle, 53% utilization at RTL freeze | core 3,492.48 x 873.18 um at 53.05%, die 3,512.64 x 895.86 um (3,146,834 um2, the locked goal); 63.4% once routed |
 | logic cells | about 32,000 in the requirements | 62,274: missed. The specification's planned size was corrected to about 62,000 logic cells with a count by unit from the frozen RTL (Sizes and margins, Cell count), because the requirements' estimate is not reachable without changing the architecture |
 
 The block is signed off: the run from a clean checkout ends in SIGNOFF PASS with the record compared, and `signoff run --release` on the same build ends in SIGNOFF PASS. It still misses the requirements' cell count, which the sign-off command does not judge (its size check allows 1.5 times the locked 64,000 cells).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is tagged v1.0. Its design, flow, constraints, testbench and views are those of 3c93552, the commit of the sign-off runs above, and the later commits up to the tag change only documents and run records. The top-level owner receives the GDS, LEF, Liberty models at the slow and fast corners, routed netlist, SPEF and constraints of `make views`, and the integration notes in doc/integration.rst. The LEF and the two models are also committed in views/.
+A release is named by commits. The design commit holds the RTL, flow, constraints, testbench and committed views that build the layout, and the sign-off commit is the one whose clean checkout ran `make signoff`, after which `signoff run signoff/mutare_dfe.toml --release` ran on the same build. Later commits up to the next release change only documents, run records, the pictures and their legend. The tags v1.0 and v1.0.1 mark the last commit of each release in the repository where they were made, and a clone may not carry them.
+
+| release | design | sign-off runs | verdicts |
+|---|---|---|---|
+| 1.0 | 3c93552 (RTL 8b504db, flow 733f1c4) | 3c93552, documents up to 1da249f | make signoff: SIGNOFF PASS, 30 checks, record compared, own and views checks passed; --release: SIGNOFF PASS, 31 checks |
+| 1.0.1 | f56e1c5 (RTL 8b504db, flow f56e1c5), views at f5eecca, record at ca1d5d0 | ca1d5d0 | make signoff: SIGNOFF PASS, 31 checks (lock included), record compared, own and views checks passed; --release: SIGNOFF PASS, 31 checks |
+
+Release 1.0.1 corrects the hand-off of 1.0 without touching the RTL: the netlist now holds every instance of the layout and is checked against both SPEF files, the models are checked on every port arc at both corners, the flow estimates vias at the technology LEF's resistance, the free row space carries decap, every input and clock pin has its first buffer beside it, setup repair works to a 0.2 ns margin, a scan capture simulation joins the own checks, and the layout picture can be read. The top-level owner receives the GDS, LEF, Liberty models at the slow and fast corners, routed netlists (Verilog for timing, CDL for LVS), SPEF and constraints of `make views`, and the integration notes in doc/integration.rst. The LEF and the two models are also committed in views/.
 
 ## Sign-off
 
 Sign-off is the installed `signoff` command, configured in signoff/, which the project needs but does not contain. Only a run that ends in SIGNOFF PASS counts as signed off. A miss stands in signoff/pending with its figure until it is fixed; the list is empty now.
 
-`make signoff` from a clean checkout of 3c93552 rebuilt the block from synthesis to GDS and the hand-off views, and the command passed every check that applies, with the record compared against runs/signoff.csv and the committed views against the rebuilt ones. The project's own checks (scan shift, four-state after reset, the fixed rules, and the views' checks against sign-off's timing) passed in the same run. `signoff run signoff/mutare_dfe.toml --release` on that build then ended in SIGNOFF PASS. runs/signoff.rst keeps both runs and the earlier ones.
+`make signoff` from a clean checkout of ca1d5d0 rebuilt the block from synthesis to GDS and the hand-off views, and the command passed every check that applies, with the record compared against runs/signoff.csv (renewed by a whole run with --record on the same layout) and the committed views against the rebuilt ones. The project's own checks (scan shift and capture, four-state after reset, the fixed rules, and the views' checks) passed in the same run. `signoff run signoff/mutare_dfe.toml --release` on that build then ended in SIGNOFF PASS. runs/signoff.rst keeps these runs and the earlier ones.
 
 ## Open
 
 - The requirements estimate about 32,000 cells, and the frozen RTL has 62,274 logic cells at the smallest accepted sizing value, mostly in the lanes (31,444), the centre units (17,022) and the context store with its staging (9,088). The specification now plans that size, and reducing it would change the architecture (design review R7).
-- The sign-off runs check DRC with the kit's release rule set, which the command uses above 10,000 cells. The extra rules passed in one drc-only run on the same layout with a longer time-out (128 minutes, runs/signoff.rst), outside the release run. The density rules were not run, since the block carries no metal fill, and the SRAMs are the kit's black boxes in DRC and LVS.
-- The hand-off models agree with a flat timing of the routed netlist on every port arc at both corners within 28 ps, except the scan inputs `scan_in[2]` and `scan_in[3]`, whose 0.24 and 0.35 pF of wire a top driver sees lumped (up to 94 ps off, waived because the functional mode never captures them). The CDL netlist was not run in an LVS (runs/views.rst).
-- The placer puts the centre units in the west quarter rather than in the middle of the band, so the decision loop's wires run about 1.2 mm and the output FIFO sits 1.6 mm from the decision pins. Every path meets with at least +0.436 ns, and no placement guide was tried (specification, Floorplan).
-- Five mutants survive: four that no port sequence can show (25, 91, 94 and 99; 91 is caught by an error unit assertion) and a clock gate's test pin stuck at 0 (14), which the scan shift simulation catches (runs/signoff.rst, Mutant survivors). The test that catches mutant 92 runs `eq_clk` at 40 ns, outside the specified clocks.
+- The sign-off runs check DRC with the kit's release rule set, which the command uses above 10,000 cells. The extra rules passed in one drc-only run on the release 1.0 layout (128 minutes, runs/signoff.rst) and were not run on the release 1.0.1 layout, which adds decap cells and pin buffers. The density rules were not run, since the block carries no metal fill, and the SRAMs are the kit's black boxes in DRC and LVS.
+- The hand-off models agree with a flat timing of the routed netlist on every setup, hold and clock-to-output arc of every port bit within 6 ps at the slow corner and 3 ps at the fast one. The flat timing reads the views' own extraction, so an error shared by both would not show. The CDL netlist was not run in an LVS, since the kit's SRAM CDL stops the LVS reader (runs/views.rst).
+- Decap cells were excluded up to release 1.0 on the belief that they break Metal1 spacing. Placed after routing on the release 1.0 layout they broke no rule of the release set or of the kit's Metal1 table, so there is no marker to show, and they are now placed ahead of the router (runs/decap.rst).
+- The placer puts the centre units in the west quarter rather than in the middle of the band, so the decision loop's wires run about 1.2 mm and the output FIFO sits 1.6 mm from the decision pins. Every path meets with at least +0.356 ns, and no placement guide was tried (specification, Floorplan).
+- Five mutants survive in the sign-off runs of release 1.0.1: 14 (a clock gate's test pin stuck at 0, which the scan shift simulation catches), 25, 99 and 110 (no port sequence shows them; the check drew 110 in place of 94, which it set aside this time) and 91 (caught by an error unit assertion, which the mutation check runs without). runs/signoff.rst, Mutant survivors, gives each. The test that catches mutant 92 runs `eq_clk` at 40 ns, outside the specified clocks.
 - The scan capture check masks the 448 flops behind the SRAMs' read data in every pattern, so capture paths through the SRAMs are unchecked, and a swap of two flops shows only where the patterns tell them apart (11 of 300 random neighbour swaps did not, runs/scan_chains.rst).
-- The flow's wire estimates use the platform's via resistances, a tenth of those of the technology LEF that sign-off uses. The flow's setup slack stayed within 0.1 ns of sign-off's.
+- The flow's global-route estimate, now at the technology LEF's via resistances, read the slow setup slack between 0.20 ns worse and 0.18 ns better than sign-off on the layouts of this release; setup repair works to a 0.2 ns margin to cover it (runs/flow_estimates.rst).
+- The static IR drop on VDD rose from 0.036% to 0.087% (1.05 mV) with the release 1.0.1 layout, at a cluster of eq_clk tree buffers near x 2,986 um, y 378 um. It was not traced further, as it stays far below the 3% limit.
 
 ## Hand-off views
 
@@ -55,6 +65,6 @@ Sign-off is the installed `signoff` command, configured in signoff/, which the p
 make test
 ```
 
-runs the reference model's tests, the unit benches and the self-checking testbench on the RTL against the model's vectors. `make ci` is what CI runs: the tests, the sign-off checks of the design, bench, coverage and mutants, the flow through placement, the equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, the floorplan and scan target check, and the project's own checks (scan shift through every chain, a scan capture of eight patterns against an expected unload from the chain definition and the synthesis netlist, the four-state check after reset and the fixed rules of the architecture). `make signoff` rebuilds the block from a clean checkout to GDS and the views, and runs the sign-off command, those checks and the views' checks. `make picture` draws doc/layout.png and doc/placement.png (the cells coloured by unit), `make risky-nets` reports the nets that the architecture calls risky, and `make count-units` counts cells by unit.
+runs the reference model's tests, the unit benches and the self-checking testbench on the RTL against the model's vectors. `make ci` is what CI runs: the tests, the sign-off checks of the design, bench, coverage and mutants, the flow through placement, the equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, the floorplan and scan target check, and the project's own checks (scan shift through every chain, a scan capture of eight patterns against an expected unload from the chain definition and the synthesis netlist, the four-state check after reset and the fixed rules of the architecture). `make signoff` rebuilds the block from a clean checkout to GDS and the views, and runs the sign-off command, those checks and the views' checks. `make picture` draws doc/layout.png and doc/placement.png (the cells coloured by unit), `make risky-nets` reports the nets that the architecture calls risky, `make count-units` counts cells by unit, `make estimates` gives the flow's own slack estimate of a stage at both corners, and `make supply-capacitance` the decap and net capacitance between the supplies.
 
 The specification, the interface, the design review and the integration notes are in doc/, and the run records in runs/. The tools used for each step, their versions and everything specific to them are in tools/.
