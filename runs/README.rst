@@ -98,6 +98,8 @@ checkout: SIGNOFF PASS     8b504db, at
 release run of release     f56e1c5,          sign-off   +0.356   0.00     0.065  --        0    1,354,684 cells
 1.0.1: SIGNOFF PASS        8b504db, at
                            ca1d5d0
+drc with the extra rules,  f56e1c5,          sign-off   --       --       --     --        0    112 minutes
+patience 4: pass           8b504db
 =========================  ================  =========  =======  =======  =====  ========  ===  =================
 
 Records

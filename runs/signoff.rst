@@ -464,3 +464,27 @@ minutes:
 Every figure but the simulation's wall time equals that of the clean run,
 the mutation check drew the same mutants with the same survivors, and
 signoff/pending is empty. This is the release run of release 1.0.1.
+
+DRC with the extra rules on the release 1.0.1 layout
+----------------------------------------------------
+
+The drc check alone ran once more with the extra rules, in a copy of the
+configuration with ``extra_rules = true`` and ``patience = 4`` (not
+committed), with 4 jobs and its own output folder, on the working build of
+the layout of flow f56e1c5. That build's DEF and netlist equal those of the
+clean run at ca1d5d0 byte for byte. Its GDS has the same size and differs
+in 1,554 bytes, all within the first megabyte, where the library and cell
+records carry their dates. The run took 112 minutes beside the sign-off runs
+of the release:
+
+::
+
+    PASS  drc          3 of 3 items passed, 6684 s
+            note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The release decks ran 592 rules, and the six parts of the extra rules
+reported 292 rules, each with 0 errors. The longest part ran for 6,283
+seconds on one core and ended with ``Number of DRC errors for maximum rule
+set: 0``. Every report is empty, decap cells and pin buffers included. The
+density rules were not run.

@@ -17,7 +17,7 @@ The RTL was frozen at 757012b with the sizing parameter at 12 feedforward taps, 
 | hold, slow and fast corners, both modes | no violation, 0.05 ns uncertainty | +0.065 ns worst (fast corner); 1,196 hold buffers and delay cells in the routed DEF |
 | scan shift and capture | 25 MHz, six chains | six chains of 1,824 or 1,825 flops, setup +16.09 ns and hold +0.077 ns with `scan_en` timed as a tester input; the shift simulation and a capture simulation of eight patterns (83,984 of 87,568 unloaded bits compared, the 448 flops behind SRAM read data masked) pass on the routed netlist |
 | static IR drop | 3% per rail | 0.087% (VDD), 0.036% (VSS) |
-| DRC and LVS | clean, no waiver | clean with the release rule set, decap cells included; SRAMs as the kit's black boxes; density not run; the kit's extra rules passed on the release 1.0 layout only |
+| DRC and LVS | clean, no waiver | clean with the release rule set, decap cells included, and with the kit's extra rules as well in a drc-only run on the same layout; SRAMs as the kit's black boxes; density not run |
 | power on the workload | not specified | 60.8 mW at the typical corner |
 | decoupling | not specified | 84,399 decap cells in the free row space, 2,758 pF between VDD and VSS |
 | testbench, coverage and mutants | bench passes, 90% of lines and branches, mutant bars | 12 of 12 runs; 99.8% of lines, 98.9% of branches; 28 of 30 and 17 of 20 mutants caught |
@@ -46,7 +46,7 @@ Sign-off is the installed `signoff` command, configured in signoff/, which the p
 ## Open
 
 - The requirements estimate about 32,000 cells, and the frozen RTL has 62,274 logic cells at the smallest accepted sizing value, mostly in the lanes (31,444), the centre units (17,022) and the context store with its staging (9,088). The specification now plans that size, and reducing it would change the architecture (design review R7).
-- The sign-off runs check DRC with the kit's release rule set, which the command uses above 10,000 cells. The extra rules passed in one drc-only run on the release 1.0 layout (128 minutes, runs/signoff.rst) and were not run on the release 1.0.1 layout, which adds decap cells and pin buffers. The density rules were not run, since the block carries no metal fill, and the SRAMs are the kit's black boxes in DRC and LVS.
+- The sign-off runs check DRC with the kit's release rule set, which the command uses above 10,000 cells. The extra rules passed in one drc-only run on each release's layout (112 minutes for release 1.0.1, runs/signoff.rst), outside the release runs. The density rules were not run, since the block carries no metal fill, and the SRAMs are the kit's black boxes in DRC and LVS.
 - The hand-off models agree with a flat timing of the routed netlist on every setup, hold and clock-to-output arc of every port bit within 6 ps at the slow corner and 3 ps at the fast one. The flat timing reads the views' own extraction, so an error shared by both would not show. The CDL netlist was not run in an LVS, since the kit's SRAM CDL stops the LVS reader (runs/views.rst).
 - Decap cells were excluded up to release 1.0 on the belief that they break Metal1 spacing. Placed after routing on the release 1.0 layout they broke no rule of the release set or of the kit's Metal1 table, so there is no marker to show, and they are now placed ahead of the router (runs/decap.rst).
 - The placer puts the centre units in the west quarter rather than in the middle of the band, so the decision loop's wires run about 1.2 mm and the output FIFO sits 1.6 mm from the decision pins. Every path meets with at least +0.356 ns, and no placement guide was tried (specification, Floorplan).
