@@ -1,6 +1,6 @@
-# Decap cells placed after routing broke Metal1 spacing against the router's pin access
-# shapes, so the free row space is filled here, ahead of the router, which then keeps clear
-# of them. Gaps narrower than a decap cell take fill cells, since every gap must be filled.
+# Decap cells are placed here, ahead of the router, so that it routes around them. Decap cells
+# filled into the rows after routing broke no rule on this block either, Metal1 spacing included.
+# Gaps narrower than a decap cell take fill cells, since every gap must be filled.
 filler_placement -prefix ROWFILL_ [concat $::env(DECAP_CELLS) sg13g2_fill_2 sg13g2_fill_1]
 global_connect
 check_placement
