@@ -14,7 +14,7 @@ RTL_FILES ?= $(call design,d["files"])
 
 .PHONY: all test bench model-test synth counts count-units floorplan place-gp place cts grt route final layout picture placed-def \
         estimates supply-capacitance \
-        equiv-placed early check-floorplan triage signoff-ci signoff ci clean-flow versions views risky-nets
+        equiv-placed early check-floorplan triage signoff-ci signoff ci clean-flow versions views risky-nets power-groups
 
 all: place-gp
 
@@ -269,13 +269,32 @@ picture: $(FINAL_DIR)/$(DESIGN_NAME).def scripts/layout_picture.py scripts/place
 # routed database extracted with the kit's rules at the slow corner's capacitance
 KIT_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 RISKY_DIR = $(FLOW_BUILD)/risky
-risky-nets: $(RESULTS)/6_final.odb flow/report_risky_nets.tcl constraints/func.sdc
+DECISION_PIN_REACH_UM = 300
+risky-nets: $(RISKY_DIR)/risky_nets.txt
+	cat $<
+
+$(RISKY_DIR)/risky_nets.txt $(RISKY_DIR)/group_nets.tsv &: $(RESULTS)/6_final.odb flow/report_risky_nets.tcl constraints/func.sdc
 	mkdir -p $(RISKY_DIR)
 	LAYOUT_DB=$< LIBERTY="$(SLOW_LIB_FILES)" SDC=$(PROJECT_DIR)/constraints/func.sdc RCX_RULES=$(KIT_RCX_RULES) RC_SCALE=1.12 \
 	    RISKY_SPEF=$(RISKY_DIR)/slow.spef RISKY_REPORT=$(RISKY_DIR)/risky_nets.txt RISKY_PATHS=$(RISKY_DIR)/paths.txt \
+	    RISKY_NETS=$(RISKY_DIR)/group_nets.tsv PIN_REACH_UM=$(DECISION_PIN_REACH_UM) \
 	    $(PLACE_ROUTE_RUN) flow/report_risky_nets.tcl > $(RISKY_DIR)/report.log 2>&1 \
-	    || (tail -20 $(RISKY_DIR)/report.log; rm -f $(RISKY_DIR)/risky_nets.txt; exit 1)
-	cat $(RISKY_DIR)/risky_nets.txt
+	    || (tail -20 $(RISKY_DIR)/report.log; rm -f $(RISKY_DIR)/risky_nets.txt $(RISKY_DIR)/group_nets.tsv; exit 1)
+
+# capacitance, switched capacitance and switching power of the risky groups on the workload, and the
+# block's power by unit and kind, from the activity, parasitics, layout and power of a sign-off run
+SIGNOFF_RUN ?= $(PROJECT_DIR)/build/signoff/$(DESIGN_NAME)
+POWER_GROUPS_DIR = $(FLOW_BUILD)/power_groups
+POWER_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SIGNOFF_RUN)/power/macro0.lib
+power-groups: $(RISKY_DIR)/group_nets.tsv $(RESULTS)/6_final.def flow/report_group_capacitance.tcl scripts/power_groups.py
+	mkdir -p $(POWER_GROUPS_DIR)
+	LIBERTY="$(POWER_LIBERTY)" CELL_LEFS="$(PICTURE_LEFS)" LAYOUT_DEF=$(SIGNOFF_RUN)/layout/final.def \
+	    SPEF=$(SIGNOFF_RUN)/parasitics/typ_1p20V_25C.spef PORT_LOADS=$(SIGNOFF_RUN)/power/ports.sdc GROUP_NETS=$< \
+	    GROUP_CAPACITANCE=$(POWER_GROUPS_DIR)/capacitance.tsv $(PLACE_ROUTE_RUN) flow/report_group_capacitance.tcl \
+	    > $(POWER_GROUPS_DIR)/capacitance.log 2>&1 || (tail -20 $(POWER_GROUPS_DIR)/capacitance.log; exit 1)
+	$(PYTHON) scripts/power_groups.py --signoff $(SIGNOFF_RUN) --layout $(RESULTS)/6_final.def --nets $< \
+	    --capacitance $(POWER_GROUPS_DIR)/capacitance.tsv \
+	    --liberty $(firstword $(POWER_LIBERTY)) --report $(POWER_GROUPS_DIR)/power_groups.txt
 
 # the flow's own estimate of a stage at both corners under the functional constraints
 ESTIMATE_DB ?= $(RESULTS)/5_1_grt.odb

@@ -356,8 +356,9 @@ lappend segments decision "slicer to FB lane 0" {^u_slicer\.q_(re|im)\[} "[lane 
 lappend segments decision "FB lane 0 to slicer" "[lane fb 0](product|gen_tap\\\[1\\\]\\.partial_register)\\\[" {^u_slicer\.z_(re|im)\[}
 lappend segments output "FF lane 0 to derotator" "[lane ff 0]gen_tap\\\[0\\\]\\.partial_register\\\[" {^u_derotator\.}
 
-# a net that two segments share counts once in its group
+# a net or cell that two segments share counts once in its group
 set group_nets [dict create]
+set group_cells [dict create]
 array set worst {}
 foreach {group segment from_pattern to_pattern} $segments {
     set starts [instances $from_pattern]
@@ -377,6 +378,9 @@ foreach {group segment from_pattern to_pattern} $segments {
     foreach net $nets {
         dict set group_nets $group $net 1
     }
+    foreach inst $cells {
+        dict set group_cells $group $inst 1
+    }
     set worst($group) [expr {[info exists worst($group)] ? min($worst($group), $slack) : $slack}]
 }
 
@@ -393,6 +397,9 @@ lassign [fanout_cone $hold_register] nets cells sinks
 lassign [report_segment hold "whole cone" $nets $cells $hold_register $sinks [list -from $hold_cell]] length slack
 foreach net $nets {
     dict set group_nets hold $net 1
+}
+foreach inst $cells {
+    dict set group_cells hold $inst 1
 }
 set worst(hold) $slack
 
@@ -426,6 +433,149 @@ foreach sink [lsort [dict keys $sink_pins]] {
     puts $report [format "%-18s %5d %7.3f  %-11.0f %s" $sink [llength $pins] $slack {*}[dict get $farthest $sink]]
 }
 
+# Reach is the largest Manhattan distance from a source register's output pin to a data pin that
+# it reaches within the cycle. The error's lane registers are sources of their own hops, and the
+# span is the largest distance from the error unit's registers to any sink of the chain.
+proc pin_place {term} {
+    set box [$term getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc output_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return $iterm
+        }
+    }
+    error "risky nets: [plain_name $inst] drives no net"
+}
+
+proc manhattan {a b} {
+    lassign $a ax ay
+    lassign $b bx by
+    expr {double(abs($ax - $bx) + abs($ay - $by)) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+set reach_groups {}
+lappend reach_groups decision decision_cone {^u_slicer\.q_(re|im)\[} {}
+foreach side {ff fb} {
+    set hops {}
+    for {set j 1} {$j < [set ${side}_lanes]} {incr j} {
+        lappend hops "[lane $side $j]eps_lane\\\["
+    }
+    lappend reach_groups "error_[string toupper $side]" "error_[string toupper $side]_chain" \
+        "^u_error_unit\\.eps_${side}_(re|im)\\\[" $hops
+}
+lappend reach_groups hold hold {^u_turn_control\.hold\$} {}
+
+puts $report ""
+puts $report "farthest reach, Manhattan from a source register's output pin to the data pins it reaches in one cycle"
+puts $report [format "%-8s %-15s %7s %5s %8s %4s %4s %5s %5s %8s %8s %7s  %s" \
+    group net_list sources nets wire_um buf dly logic sinks reach_um span_um slack "farthest source -> sink"]
+array set reach {}
+foreach {group listed source_pattern hop_patterns} $reach_groups {
+    set sources [instances $source_pattern]
+    set origins [lmap inst $sources { pin_place [output_pin $inst] }]
+    foreach pattern $hop_patterns {
+        lappend sources {*}[instances $pattern]
+    }
+    array unset cone_nets
+    array unset cone_cells
+    array set cone_nets {}
+    array set cone_cells {}
+    set sink_count 0
+    set farthest {0.0 {}}
+    set span 0.0
+    foreach inst $sources {
+        lassign [fanout_cone $inst] nets cells sinks
+        if {[llength $sinks] == 0} {
+            error "risky nets: [plain_name $inst] reaches no data pin"
+        }
+        foreach net $nets {
+            set cone_nets($net) 1
+        }
+        foreach cell $cells {
+            set cone_cells($cell) 1
+        }
+        incr sink_count [llength $sinks]
+        set from [pin_place [output_pin $inst]]
+        foreach iterm $sinks {
+            set to [pin_place $iterm]
+            set distance [manhattan $from $to]
+            if {$distance > [lindex $farthest 0]} {
+                set farthest [list $distance "[plain_name $inst] -> [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"]
+            }
+            foreach origin $origins {
+                set span [expr {max($span, [manhattan $origin $to])}]
+            }
+        }
+    }
+    lassign [measure [array names cone_nets] [array names cone_cells]] length longest box counts
+    set slack [lindex [worst_path [list -from [lmap inst $sources { sta_cell $inst }]]] 0]
+    puts $report [format "%-8s %-15s %7d %5d %8.0f %4d %4d %5d %5d %8.0f %8.0f %7.3f  %s" \
+        $group $listed [llength $sources] [array size cone_nets] $length \
+        [dict get $counts buffer] [dict get $counts delay] [dict get $counts logic] $sink_count \
+        [lindex $farthest 0] $span $slack [lindex $farthest 1]]
+    set reach($group) [lindex $farthest 0]
+    if {$listed ne $group} {
+        foreach net [array names cone_nets] {
+            dict set group_nets $listed $net 1
+        }
+    }
+}
+
+# registers behind the decision outputs, through buffers and inverters only
+puts $report ""
+puts $report "decision outputs, Manhattan from the driving register's output pin to the port's pin"
+puts $report [format "%-12s %8s %4s %8s  %s" port distance buf wire_um register]
+set pin_distances {}
+foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+    if {![regexp {^dec_} [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
+        continue
+    }
+    set net [$bterm getNet]
+    set buffers 0
+    set length 0.0
+    while 1 {
+        set length [expr {$length + [net_length $net]}]
+        set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+        if {[llength $drivers] != 1} {
+            error "risky nets: [$net getName] has [llength $drivers] drivers"
+        }
+        set driver [lindex $drivers 0]
+        set inst [$driver getInst]
+        if {[is_sequential $inst]} {
+            break
+        }
+        if {[kind $inst] ne "buffer"} {
+            error "risky nets: [$bterm getName] is driven through [[$inst getMaster] getName] [plain_name $inst]"
+        }
+        incr buffers
+        set net [lindex [signal_nets $inst in] 0]
+    }
+    set distance [manhattan [pin_place $driver] [pin_place $bterm]]
+    lappend pin_distances $distance
+    puts $report [format "%-12s %8.0f %4d %8.0f  %s" [$bterm getName] $distance $buffers $length [plain_name $inst]]
+}
+if {[llength $pin_distances] == 0} {
+    error "risky nets: no dec_ output ports"
+}
+puts $report [format "decision outputs: %d ports, max %.0f um, mean %.0f um, %d over %.0f um" \
+    [llength $pin_distances] [tcl::mathfunc::max {*}$pin_distances] \
+    [expr {[tcl::mathop::+ {*}$pin_distances] / [llength $pin_distances]}] \
+    [llength [lmap distance $pin_distances { expr {$distance > $::env(PIN_REACH_UM) ? 1 : [continue]} }]] $::env(PIN_REACH_UM)]
+
+# net lists of the groups, for the power script
+set listing [open $::env(RISKY_NETS) w]
+puts $listing "# generated by flow/report_risky_nets.tcl from $::env(LAYOUT_DB)"
+puts $listing "group\tnet"
+foreach group [lsort [dict keys $group_nets]] {
+    foreach net [lsort [lmap net [dict keys [dict get $group_nets $group]] { $net getName }]] {
+        puts $listing "$group\t$net"
+    }
+}
+close $listing
+
 # the block as a whole, to tell the layout
 set block_length 0.0
 foreach net [$block getNets] {
@@ -434,16 +584,22 @@ foreach net [$block getNets] {
     }
 }
 puts $report ""
-foreach group [lsort [dict keys $group_nets]] {
+foreach group [lsort [array names worst]] {
     set length 0.0
     foreach net [dict keys [dict get $group_nets $group]] {
         set length [expr {$length + [net_length $net]}]
     }
-    puts $report [format "total %-8s %5d nets, wire %8.0f um, worst setup slack %7.3f ns" \
-        $group [dict size [dict get $group_nets $group]] $length $worst($group)]
+    set counts [dict create buffer 0 delay 0 logic 0]
+    foreach inst [dict keys [dict get $group_cells $group]] {
+        dict incr counts [kind $inst]
+    }
+    set reach_text [expr {[info exists reach($group)] ? [format "%5.0f um" $reach($group)] : "      --"}]
+    puts $report [format "total %-8s %5d nets, wire %8.0f um, %4d buffers, %3d delay cells, reach %s, worst setup slack %7.3f ns" \
+        $group [dict size [dict get $group_nets $group]] $length [dict get $counts buffer] [dict get $counts delay] \
+        $reach_text $worst($group)]
 }
 puts $report [format "block: routed wire %.0f um, worst setup slack %.3f ns" $block_length [sta::worst_slack -max]]
 close $report
 close $details
 file delete $::env(RISKY_PATHS).part
-puts "risky nets: report in $::env(RISKY_REPORT)"
+puts "risky nets: report in $::env(RISKY_REPORT), group nets in $::env(RISKY_NETS)"
