@@ -512,10 +512,14 @@ foreach {group listed source_pattern hop_patterns} $reach_groups {
     }
     lassign [measure [array names cone_nets] [array names cone_cells]] length longest box counts
     set slack [lindex [worst_path [list -from [lmap inst $sources { sta_cell $inst }]]] 0]
-    puts $report [format "%-8s %-15s %7d %5d %8.0f %4d %4d %5d %5d %8.0f %8.0f %7.3f  %s" \
+    set span_text [format "%8s" --]
+    if {[llength $hop_patterns]} {
+        set span_text [format "%8.0f" $span]
+    }
+    puts $report [format "%-8s %-15s %7d %5d %8.0f %4d %4d %5d %5d %8.0f %s %7.3f  %s" \
         $group $listed [llength $sources] [array size cone_nets] $length \
         [dict get $counts buffer] [dict get $counts delay] [dict get $counts logic] $sink_count \
-        [lindex $farthest 0] $span $slack [lindex $farthest 1]]
+        [lindex $farthest 0] $span_text $slack [lindex $farthest 1]]
     set reach($group) [lindex $farthest 0]
     if {$listed ne $group} {
         foreach net [array names cone_nets] {
@@ -593,7 +597,10 @@ foreach group [lsort [array names worst]] {
     foreach inst [dict keys [dict get $group_cells $group]] {
         dict incr counts [kind $inst]
     }
-    set reach_text [expr {[info exists reach($group)] ? [format "%5.0f um" $reach($group)] : "      --"}]
+    set reach_text [format "%8s" --]
+    if {[info exists reach($group)]} {
+        set reach_text [format "%5.0f um" $reach($group)]
+    }
     puts $report [format "total %-8s %5d nets, wire %8.0f um, %4d buffers, %3d delay cells, reach %s, worst setup slack %7.3f ns" \
         $group [dict size [dict get $group_nets $group]] $length [dict get $counts buffer] [dict get $counts delay] \
         $reach_text $worst($group)]
