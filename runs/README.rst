@@ -143,3 +143,8 @@ Records
 * `Pin buffers and the release 1.0.1 layout <pin_buffers.rst>`_: input and
   clock pin buffers beside their pins, the setup margin of repair, and the
   layouts that led to release 1.0.1.
+* `Baseline of release 1.0.1 <placement_baseline.rst>`_: the units' places,
+  the risky groups' wire, buffers, reach and slack, the decision outputs'
+  registers and their distance to the pins, the groups' switched
+  capacitance and the block's power by unit and kind, as measured for the
+  placement of release 1.1.
