@@ -528,7 +528,7 @@ foreach {group listed source_pattern hop_patterns} $reach_groups {
     }
 }
 
-# registers behind the decision outputs, through buffers and inverters only
+# registers behind the decision outputs, through buffers, inverters and delay cells only
 puts $report ""
 puts $report "decision outputs, Manhattan from the driving register's output pin to the port's pin"
 puts $report [format "%-12s %8s %4s %8s  %s" port distance buf wire_um register]
@@ -551,7 +551,7 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
         if {[is_sequential $inst]} {
             break
         }
-        if {[kind $inst] ne "buffer"} {
+        if {[kind $inst] eq "logic"} {
             error "risky nets: [$bterm getName] is driven through [[$inst getMaster] getName] [plain_name $inst]"
         }
         incr buffers
