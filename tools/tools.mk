@@ -6,6 +6,8 @@ SYNTH_RUN = $(SYNTH_EXE) $(PROJECT_DIR)/tools/synth.tcl
 PLACE_ROUTE_EXE := /usr/local/bin/laypnr
 PLACE_ROUTE_RUN = $(PLACE_ROUTE_EXE) -exit -no_splash -threads $(THREADS)
 export PNR_SEED := 1
+# estimates that forecast extraction from the kit's rules, for flow/layer_rc.tcl
+export ESTIMATE_RULES_TCL := $(PROJECT_DIR)/tools/estimate_rules.tcl
 
 # simulation
 SIMULATOR_EXE := poppy
