@@ -283,7 +283,7 @@ ESTIMATE ?= global_routing
 estimates: $(ESTIMATE_DB) flow/report_estimates.tcl flow/layer_rc.tcl
 	mkdir -p $(FLOW_BUILD)/estimates
 	LAYOUT_DB=$< SDC=$(PROJECT_DIR)/constraints/func.sdc ESTIMATE=$(ESTIMATE) TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
-	    $(PLACE_ROUTE_RUN) flow/report_estimates.tcl > $(FLOW_BUILD)/estimates/$(ESTIMATE).log 2>&1 \
+	    RCX_RULES=$(KIT_RCX_RULES) $(PLACE_ROUTE_RUN) flow/report_estimates.tcl > $(FLOW_BUILD)/estimates/$(ESTIMATE).log 2>&1 \
 	    || (tail -20 $(FLOW_BUILD)/estimates/$(ESTIMATE).log; exit 1)
 	grep "^estimate" $(FLOW_BUILD)/estimates/$(ESTIMATE).log
 

@@ -39,7 +39,8 @@ proc set_wire_rc {args} {
     scaled_rc nominal_set_wire_rc {*}$args
 }
 
-foreach {::rc_corner ::rc_scale} {slow 1.12 fast 0.88} {
+set corner_scales {slow 1.12 fast 0.88}
+foreach {::rc_corner ::rc_scale} $corner_scales {
     source $::env(PLATFORM_DIR)/setRC.tcl
     foreach cut [lsort [array names ::cut_ohms]] {
         set_layer_rc -via $cut -resistance [expr {$::cut_ohms($cut) / 1000.0}]
@@ -50,3 +51,27 @@ rename set_layer_rc {}
 rename set_wire_rc {}
 rename nominal_set_layer_rc set_layer_rc
 rename nominal_set_wire_rc set_wire_rc
+
+# With the values per layer, short nets read up to 2.5 times the capacitance that sign-off
+# extracts and clock trunks up to 1.9 times, and coupled long nets 15% less, so the estimates
+# forecast the extraction from the kit's rules, with which sign-off extracts. The forecast takes
+# one set of rules for every corner, so they are scaled to the slow corner, where setup is repaired.
+if {[info exists ::env(ESTIMATE_RULES_TCL)] && $::env(ESTIMATE_RULES_TCL) ne ""} {
+    set rules_scale [dict get $corner_scales slow]
+    set kit_rules [open $::env(RCX_RULES)]
+    set scaled_rules [file tempfile ::estimate_rules rules]
+    set table ""
+    while {[gets $kit_rules line] >= 0} {
+        regexp {^Metal \d+ (\S+)} $line -> table
+        lassign $line distance coupling fringe resistance
+        if {$table ne "RESOVER" && [llength $line] == 4 && [string is double -strict $distance]
+                && [string is double -strict $coupling] && [string is double -strict $fringe]} {
+            set line [format "%s %g %g %s" $distance [expr {$coupling * $rules_scale}] [expr {$fringe * $rules_scale}] $resistance]
+        }
+        puts $scaled_rules $line
+    }
+    close $kit_rules
+    close $scaled_rules
+    source $::env(ESTIMATE_RULES_TCL)
+    file delete $::estimate_rules
+}

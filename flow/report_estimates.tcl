@@ -15,7 +15,8 @@ estimate_parasitics -$::env(ESTIMATE)
 
 foreach corner {slow fast} {
     foreach side {max min} {
-        with_output_to_variable report {report_checks -path_delay $side -corner $corner -digits 4}
+        # sorted, so that the first slack is the worst of all path groups, not that of the first group
+        with_output_to_variable report {report_checks -path_delay $side -corner $corner -sort_by_slack -digits 4}
         if {![regexp {(-?[0-9.]+)\s+slack} $report -> slack]} {
             error "no $side path at the $corner corner"
         }
