@@ -137,6 +137,11 @@ Records
 * `Flow estimates and sign-off <flow_estimates.rst>`_: the flow's wire
   estimates with the technology LEF's via resistances, against sign-off's
   slack on the same layouts at both corners.
+* `Estimate against sign-off <estimate_spread.rst>`_: the global-route
+  estimate and sign-off path by path on five layouts, the estimate report's
+  first-group slack, the wire values that read clock trunks and short nets
+  heavy and coupled nets light, the forecast from the kit's rules that
+  replaced them, and the margins that the remaining spread needs.
 * `Decoupling capacitance <decap.rst>`_: decap cells after routing checked
   against the release rules and the kit's Metal1 table, decap placed ahead
   of the router, and the capacitance between the supplies.
