@@ -44,6 +44,7 @@ FLOORPLAN_CORE = 3492.48 873.18
 -include $(FLOW_BUILD)/floorplan/floorplan.mk
 export MACRO_PLACEMENT_TCL = $(FLOW_BUILD)/floorplan/macros.tcl
 export IO_CONSTRAINTS = $(FLOW_BUILD)/floorplan/pins.tcl
+export ANCHORS = $(FLOW_BUILD)/floorplan/anchors.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_flops.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
@@ -52,11 +53,13 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 
-# placement, with the scan chains stitched after the first global placement
+# placement: after the first global placement the units' registers are fixed in their bands, and after
+# the second they are released, placed once more from where they stand and stitched into scan chains
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_chains.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/place_anchors.tcl
+export ANCHOR_REFINE = 1
 export SCAN_CHAINS = 6
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/check_placed.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/release_anchors.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/fanout_trees.tcl
 export FANOUT_TREE_PORTS = eq_rst_n hresetn scan_en
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/repair_placed.tcl

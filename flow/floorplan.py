@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import collections
 import fnmatch
 import json
 import math
@@ -92,6 +93,116 @@ def find_macros(instances, master, pattern):
     return [name for _, name in found]
 
 
+# units of the named registers, first match wins
+UNITS = [
+    (r"u_tap_array\.gen_ff\[(\d+)\]\.", "ff{}"),
+    (r"u_tap_array\.gen_fb\[(\d+)\]\.", "fb{}"),
+    (r"u_(derotator|sincos_table|phase_loop)\.", "rotation"),
+    (r"u_(tap_array|error_unit|mse_monitor|turn_control)\.", "error"),
+    (r"u_slicer\.", "slicer"),
+    (r"u_decision_fifo\.", "fifo"),
+    (r"u_context_store\.", "context"),
+    (r"u_sample_buffer\.", "samples"),
+    (r"u_bist_port\.", "memory_test"),
+    (r"u_(ahb_regs|config_sync)\.", "ahb"),
+]
+LARGEST_NET = 24
+
+# registers that anchor each unit in its band, by the staging slices of the context store too: slices 0 to 5
+# hold the centre units' state, then come the FF coefficients, the FF sums, the FB coefficients and the FB sums
+CENTRE = ["rotation", "error", "slicer"]
+CENTRE_REGISTERS = {
+    "rotation": r"^u_(derotator|sincos_table|phase_loop)\.",
+    "error": r"^u_(error_unit|mse_monitor|turn_control)\.|^u_context_store\.gen_slice\[[0-5]\]\.",
+    "slicer": r"^u_slicer\.",
+}
+CENTRE_LABELS = {"rotation": "derotator", "error": "error unit", "slicer": "slicer"}
+AHB_REGISTERS = r"^u_(ahb_regs|config_sync)\."
+FIFO_REGISTERS = r"^u_decision_fifo\."
+HOLD_REGISTER = r"^u_turn_control\.hold\$"
+# the scaled errors leave the centre at the side of their lanes, and the lanes' own copies stay free to
+# sit between the lanes
+FF_ERRORS = r"^u_error_unit\.eps_ff_"
+FB_ERRORS = r"^u_error_unit\.eps_fb_"
+FREE_REGISTERS = r"^u_tap_array\.gen_f[fb]\[\d+\]\.u_lane\.eps_lane\["
+
+
+def lane_registers(side, lane, ff_lanes, fb_lanes):
+    first = {"ff": 6, "fb": 6 + 2 * ff_lanes}[side]
+    count = {"ff": ff_lanes, "fb": fb_lanes}[side]
+    slices = (first + lane, first + count + lane)
+    return r"^u_tap_array\.gen_%s\[%d\]\.|^u_context_store\.gen_slice\[(%d|%d)\]\." % (side, lane, *slices)
+
+
+def read_cells(path, top):
+    text = Path(path).read_text()
+    body = re.search(r"\bmodule\s+%s\b(.*?)\bendmodule\b" % re.escape(top), text, re.S).group(1)
+    statement = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*?)\);", re.M | re.S)
+    signal = re.compile(r"(\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?)")
+    pin = re.compile(r"\.\w+\s*\(")
+    cells = {}
+    for cell, name, connections in statement.findall(body):
+        if cell in ("module", "assign", "input", "output", "wire"):
+            continue
+        nets = [net.rstrip() for net in signal.findall(pin.sub(" ", connections))]
+        cells[name.lstrip("\\")] = (cell, nets)
+    return cells
+
+
+# named registers take their unit from the name, the other cells the majority unit of their neighbours
+def unit_areas(cells, areas, macro):
+    units = {}
+    for name, (cell, _) in cells.items():
+        if cell == macro:
+            continue
+        units[name] = next((label.format(*match.groups()) for pattern, label in UNITS
+                            for match in [re.match(pattern, name)] if match), None)
+    members = collections.defaultdict(list)
+    for name, (cell, nets) in cells.items():
+        if name in units:
+            for net in set(nets):
+                members[net].append(name)
+    neighbours = collections.defaultdict(list)
+    for names in members.values():
+        if len(names) <= LARGEST_NET:
+            for name in names:
+                neighbours[name].extend(other for other in names if other != name)
+    while True:
+        labels = {}
+        for name, unit in units.items():
+            if unit is None:
+                votes = collections.Counter(units[other] for other in neighbours[name] if units[other])
+                if votes:
+                    labels[name] = sorted(votes.items(), key=lambda item: (-item[1], item[0]))[0][0]
+        if not labels:
+            break
+        units.update(labels)
+    totals = collections.Counter()
+    for name, unit in units.items():
+        totals[unit or "other"] += areas[cells[name][0]]
+    return totals
+
+
+# west to east: AHB slave, FF lanes from the last to 0, centre units, FB lanes from 0, each as wide as its
+# share of the band's cells; the context store's cells go to the lanes in proportion to their own, and the
+# decision FIFO sits at its pins
+def bands(totals, x0, x1):
+    ff = sorted((unit for unit in totals if re.fullmatch(r"ff\d+", unit)), key=lambda unit: -int(unit[2:]))
+    fb = sorted((unit for unit in totals if re.fullmatch(r"fb\d+", unit)), key=lambda unit: int(unit[2:]))
+    lanes = sum(totals[unit] for unit in ff + fb)
+    shares = {unit: totals[unit] * (1 + totals["context"] / lanes) for unit in ff + fb}
+    shares["ahb"] = totals["ahb"]
+    shares.update({unit: totals[unit] for unit in CENTRE})
+    order = ["ahb", *ff, *CENTRE, *fb]
+    scale = (x1 - x0) / sum(shares[unit] for unit in order)
+    placed = {}
+    for unit in order:
+        width = shares[unit] * scale
+        placed[unit] = (x0, x0 + width)
+        x0 += width
+    return placed
+
+
 def port_groups(ports):
     groups = {name: [] for name, _ in PORT_GROUPS}
     for port in ports:
@@ -121,6 +232,7 @@ def main():
     parser.add_argument("--channel", type=float, required=True)
     parser.add_argument("--margin", type=float, required=True)
     parser.add_argument("--core", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--fifo-height", type=float, default=40.0, help="height of the decision FIFO's registers above the core's south edge, um")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -186,8 +298,8 @@ def main():
     pin_margin = args.channel / 2
     sample_region = (north_x[1] + macro_width + pin_margin, north_x[2] - pin_margin)
     south_pair_end = south_x[1] + macro_width
-    decision_region = (south_pair_end + pin_margin, south_pair_end + pin_margin + 200.0)
-    memory_test_regions = [(core[0] + pin_margin, south_x[0] - pin_margin), (decision_region[1] + pin_margin, core[2] - pin_margin)]
+    decision_region = (south_x[0] - pin_margin - 200.0, south_x[0] - pin_margin)
+    memory_test_regions = [(core[0] + pin_margin, decision_region[0] - pin_margin), (south_pair_end + pin_margin, core[2] - pin_margin)]
     with open(out / "pins.tcl", "w") as tcl:
         tcl.write(f"set_io_pin_constraint -pin_names {tcl_list(groups['samples'])} -region top:{sample_region[0]:.2f}-{sample_region[1]:.2f}\n")
         tcl.write(f"set_io_pin_constraint -pin_names {tcl_list(groups['decisions'])} -region bottom:{decision_region[0]:.2f}-{decision_region[1]:.2f}\n")
@@ -197,6 +309,41 @@ def main():
             tcl.write(f"set_io_pin_constraint -pin_names {tcl_list(ports_part)} -region bottom:{region[0]:.2f}-{region[1]:.2f}\n")
         tcl.write(f"set_io_pin_constraint -pin_names {tcl_list(groups['ahb'])} -region left:*\n")
         tcl.write(f"set_io_pin_constraint -pin_names {tcl_list(groups['clocks_resets_scan'])} -region right:*\n")
+
+    # unit bands, and the logic's rows between the SRAM rows
+    cells = read_cells(args.netlist, args.top)
+    totals = unit_areas(cells, areas, args.macro)
+    placed_bands = bands(totals, core[0], core[2])
+    ff_lanes = sum(1 for unit in placed_bands if unit.startswith("ff"))
+    fb_lanes = sum(1 for unit in placed_bands if unit.startswith("fb"))
+    anchors = []
+    for unit, (x0, x1) in placed_bands.items():
+        if unit in CENTRE:
+            anchors.append((CENTRE_LABELS[unit], x0, x1, CENTRE_REGISTERS[unit]))
+        elif unit == "ahb":
+            anchors.append(("AHB slave", x0, x1, AHB_REGISTERS))
+        else:
+            side, lane = unit[:2], int(unit[2:])
+            anchors.append((f"{side.upper()} lane {lane}", x0, x1, lane_registers(side, lane, ff_lanes, fb_lanes)))
+    fifo = (sum(decision_region) / 2, core[1] + args.fifo_height)
+    # hold stops every lane, so it sits halfway between the far ends of the lane bands
+    lane_ends = [x for unit, band in placed_bands.items() if unit[:2] in ("ff", "fb") for x in band]
+    middle_y = snap((south_y + macro_height + north_y) / 2, ROW_HEIGHT)
+    hold = ((min(lane_ends) + max(lane_ends)) / 2, middle_y)
+    centre_ends = [x for unit in CENTRE for x in placed_bands[unit]]
+    errors = {"FF errors": (min(centre_ends), FF_ERRORS), "FB errors": (max(centre_ends), FB_ERRORS)}
+    with open(out / "anchors.tcl", "w") as tcl:
+        tcl.write("set anchor_bands {\n")
+        for label, x0, x1, pattern in anchors:
+            tcl.write(f"    {{{{{label}}} {x0:.2f} {x1:.2f} {{{pattern}}}}}\n")
+        tcl.write("}\n")
+        tcl.write("set anchor_points {\n")
+        tcl.write(f"    {{{{decision FIFO}} {fifo[0]:.2f} {fifo[1]:.2f} {{{FIFO_REGISTERS}}}}}\n")
+        tcl.write(f"    {{{{hold}} {hold[0]:.2f} {hold[1]:.2f} {{{HOLD_REGISTER}}}}}\n")
+        for label, (x, pattern) in errors.items():
+            tcl.write(f"    {{{{{label}}} {x:.2f} {middle_y:.2f} {{{pattern}}}}}\n")
+        tcl.write("}\n")
+        tcl.write(f"set anchor_free {{{FREE_REGISTERS}}}\n")
 
     with open(out / "floorplan.mk", "w") as make:
         make.write(f"export DIE_AREA = {' '.join(str(v) for v in die)}\n")
@@ -216,6 +363,11 @@ def main():
             "ahb": ["left"],
             "clocks_resets_scan": ["right"],
         },
+        "unit_area_um2": {unit: round(area) for unit, area in sorted(totals.items())},
+        "bands": {unit: [round(x0, 1), round(x1, 1)] for unit, (x0, x1) in placed_bands.items()},
+        "anchors": {label: [round(x0, 1), round(x1, 1)] for label, x0, x1, _ in anchors},
+        "fifo_anchor": [round(fifo[0], 1), round(fifo[1], 1)],
+        "hold_anchor": [round(hold[0], 1), round(hold[1], 1)],
     }
     (out / "floorplan.json").write_text(json.dumps(figures, indent=2) + "\n")
     print(f"floorplan: cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_width} x {core_height} um, "

@@ -1,4 +1,4 @@
-# scan chains stitched by location, after the first global placement
+# scan chains stitched by location, after global placement
 set chain_count $::env(SCAN_CHAINS)
 set column_width 20.0
 set lockup_master sg13g2_dllrq_1
