@@ -68,10 +68,11 @@ export CLOCK_PIN_BUFFER = sg13g2_buf_16
 # repair
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 0.1
-# the global-route estimate read the slow setup slack up to 0.18 ns better than sign-off on the
-# same layout, so every setup repair works to a margin of 0.2 ns; the flow's own stages read the
-# second name, and the hooks the first, which no stage clears
-export SETUP_REPAIR_MARGIN = 0.2
+# with estimates from the kit's extraction rules, the global-route estimate read slow setup at most
+# 0.167 ns better than sign-off on the 200 worst paths of six layouts, so every setup repair works to
+# a margin of 0.17 ns; the flow's own stages read the second name, and the hooks the first, which no
+# stage clears
+export SETUP_REPAIR_MARGIN = 0.17
 export SETUP_SLACK_MARGIN = $(SETUP_REPAIR_MARGIN)
 # wire estimates of each corner at the capacitance that sign-off extracts for it
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/layer_rc.tcl
