@@ -325,7 +325,8 @@ def main():
         else:
             side, lane = unit[:2], int(unit[2:])
             anchors.append((f"{side.upper()} lane {lane}", x0, x1, lane_registers(side, lane, ff_lanes, fb_lanes)))
-    fifo = (sum(decision_region) / 2, core[1] + args.fifo_height)
+    # the decision FIFO between its pins and the first context SRAM, east of FF lane 0's cells
+    fifo = (decision_region[1], core[1] + args.fifo_height)
     # hold stops every lane, so it sits halfway between the far ends of the lane bands
     lane_ends = [x for unit, band in placed_bands.items() if unit[:2] in ("ff", "fb") for x in band]
     middle_y = snap((south_y + macro_height + north_y) / 2, ROW_HEIGHT)
