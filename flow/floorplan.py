@@ -233,6 +233,7 @@ def main():
     parser.add_argument("--margin", type=float, required=True)
     parser.add_argument("--core", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--fifo-height", type=float, default=40.0, help="height of the decision FIFO's registers above the core's south edge, um")
+    parser.add_argument("--fifo-width", type=float, default=140.0, help="width of the decision FIFO's block of registers, um")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -325,8 +326,8 @@ def main():
         else:
             side, lane = unit[:2], int(unit[2:])
             anchors.append((f"{side.upper()} lane {lane}", x0, x1, lane_registers(side, lane, ff_lanes, fb_lanes)))
-    # the decision FIFO between its pins and the first context SRAM, east of FF lane 0's cells
-    fifo = (decision_region[1], core[1] + args.fifo_height)
+    # the decision FIFO's block ends at the first context SRAM, above the east end of its pins
+    fifo = (south_x[0] - args.fifo_width / 2, core[1] + args.fifo_height)
     # hold stops every lane, so it sits halfway between the far ends of the lane bands
     lane_ends = [x for unit, band in placed_bands.items() if unit[:2] in ("ff", "fb") for x in band]
     middle_y = snap((south_y + macro_height + north_y) / 2, ROW_HEIGHT)

@@ -29,13 +29,13 @@ foreach inst [$block getInsts] {
     }
 }
 
-# a free place in a row near x, or none
-proc anchor_fit {row_y x width} {
+# a free place in a row within a number of steps of x, or none
+proc anchor_fit {row_y x width steps} {
     if {![dict exists $::anchor_rows $row_y]} {
         return {}
     }
     set step [expr {4 * $::site_width}]
-    for {set try 0} {$try < 400} {incr try} {
+    for {set try 0} {$try < $steps} {incr try} {
         set left [expr {$x + (($try % 2) ? -1 : 1) * (($try + 1) / 2) * $step}]
         set right [expr {$left + $width}]
         set inside {}
@@ -66,14 +66,14 @@ proc anchor_fit {row_y x width} {
 }
 
 # the nearest row from the planned one that has room, searching up and down
-proc anchor_place {inst x y} {
+proc anchor_place {inst x y {steps 400}} {
     set core [[ord::get_db_block] getCoreArea]
     set width [[$inst getMaster] getWidth]
     set x [expr {[$core xMin] + int(round(double($x - [$core xMin]) / $::site_width)) * $::site_width}]
     set row [expr {int(round(double($y - [$core yMin]) / $::row_height))}]
     for {set try 0} {$try < 60} {incr try} {
         set row_y [expr {[$core yMin] + ($row + (($try % 2) ? -1 : 1) * (($try + 1) / 2)) * $::row_height}]
-        set fit [anchor_fit $row_y $x $width]
+        set fit [anchor_fit $row_y $x $width $steps]
         if {[llength $fit]} {
             $inst setOrient [lindex $fit 1]
             $inst setLocation [lindex $fit 0] $row_y
@@ -119,15 +119,22 @@ foreach inst [$block getInsts] {
     }
 }
 
-# points first: a block of rows around each
+# points first: a block around each, twice as tall as wide, a gap of four sites between the cells
 foreach point $anchor_points {
     lassign $point label x y pattern
     if {![dict exists $point_members $label]} {
         error "anchors: no register matches $label ($pattern)"
     }
     set insts [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $point_members $label]]
+    set columns [expr {int(ceil(sqrt([llength $insts] / 2.0)))}]
+    set rows [expr {int(ceil(double([llength $insts]) / $columns))}]
+    set pitch [expr {[[[lindex $insts 0] getMaster] getWidth] + 4 * $::site_width}]
+    set left [expr {round($x * $units) - $columns * $pitch / 2}]
+    set bottom [expr {round($y * $units) - $rows * $row_height / 2}]
+    set index 0
     foreach inst $insts {
-        anchor_place $inst [expr {round($x * $units)}] [expr {round($y * $units)}]
+        anchor_place $inst [expr {$left + ($index % $columns) * $pitch}] [expr {$bottom + ($index / $columns) * $row_height}] 8
+        incr index
     }
     puts [format "anchors: %-14s %5d registers at %.0f %.0f um" $label [llength $insts] $x $y]
 }
