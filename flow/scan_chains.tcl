@@ -3,6 +3,7 @@ set chain_count $::env(SCAN_CHAINS)
 set column_width 20.0
 set lockup_master sg13g2_dllrq_1
 set tie_master sg13g2_tiehi
+set ::scan_port_master sg13g2_buf_1
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -145,11 +146,35 @@ foreach inst [list $lockup $tie] {
 }
 global_connect
 
+# The chains are stitched after the flow has buffered the ports, when the scan ports still had no
+# loads or a constant, so each gets a buffer of its own beside its pin here. An input port drives the
+# buffer, whose net is returned; an output port is driven by the buffer from the given net.
+proc scan_port_buffer {bterm {source ""}} {
+    set block [ord::get_db_block]
+    set name [string map {[ _ ] ""} [$bterm getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_port_master] ${name}_buffer]
+    set net [odb::dbNet_create $block ${name}_buffered]
+    if {$source eq ""} {
+        [$buffer findITerm A] connect [$bterm getNet]
+    } else {
+        $bterm disconnect
+        $bterm connect $net
+        [$buffer findITerm A] connect $source
+    }
+    [$buffer findITerm X] connect $net
+    lassign [$bterm getFirstPinLocation] - x y
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}] \
+        [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+
 # stitch, with the chain definition that test pattern tools read beside the database
 set stitched 0
 set definition [open $::env(RESULTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set previous [scan_port_buffer [$block findBTerm "scan_in\[$chain\]"]]
     set members [lindex $chains $chain]
     if {$chain == 0} {
         set members [concat $ahb_order $members]
@@ -170,7 +195,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
     }
 
-    # the port's buffer now takes the chain's end, or the port leaves its tie
+    # the port's buffer now takes the chain's end, or the port leaves its tie for a buffer
     set out_bterm [$block findBTerm "scan_out\[$chain\]"]
     set old_net [$out_bterm getNet]
     set buffer ""
@@ -185,8 +210,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         $input_iterm disconnect
         $input_iterm connect $previous
     } else {
-        $out_bterm disconnect
-        $out_bterm connect $previous
+        scan_port_buffer $out_bterm $previous
     }
 
     # a tie cell left without loads goes
