@@ -222,4 +222,5 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     puts "scan chains: chain $chain, [llength $members] flops from scan_in\[$chain\] to scan_out\[$chain\]"
 }
 close $definition
+global_connect
 puts "scan chains: $stitched flops in $chain_count chains, [llength $ahb_flops] hclk flops ahead of a lockup latch in chain 0"
