@@ -333,3 +333,71 @@ runs that cover them.
        channels with a brief memory test, channel 3 alone) and the channel
        left alone in run ``r6``, which swaps with itself, every decision
        compared with the model.
+
+Review of the release 1.1 plan
+------------------------------
+
+The plan for release 1.1, which places the units in the order of the data
+flow, was read against the requirements and the floorplan records before
+the work began. Each finding has a failing case, and the plan was corrected
+for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - D1
+     - critical
+     - The placer fences a region against every cell outside its group.
+       The inclusive centre region of the first placement took the worst
+       eq_clk path from +0.363 to -4.539 ns, and the 7,933 repair and tree
+       buffers, 2,037 clock buffers and 1,196 hold cells of release 1.0.1
+       join no group.
+     - Anchors instead of regions: registers of each unit are fixed at
+       places that the floorplan script derives from the units' synthesized
+       area, and every other cell stays free.
+     - Run record Data-flow placement: the method as planned (a1), with its
+       centroid table and worst paths against release 1.0.1, and the
+       changes that followed from those reports. On the release 1.1 layout
+       (56f73e0) the units' centroids run in the planned order and setup
+       meets with +0.578 ns.
+   * - D2
+     - major
+     - A 5% power goal is 3.04 mW, but sequential and clock power (41.4 mW)
+       follow the registers, and shorter decision and error wires save about
+       0.26 mW.
+     - No power goal. Power is reported at the typical corner on the
+       workload, simulated on the new routed netlist, with the switched
+       capacitance of the moved groups.
+     - ``make power-groups`` on the release sign-off run against the
+       baseline (run records Baseline of release 1.0.1 and Sign-off).
+   * - D3
+     - major
+     - Five layouts put the estimate's error at -0.20 to +0.18 ns, so a
+       margin measured again from three layouts comes back at 0.2 ns, and a
+       setup goal of +0.356 ns lies inside the run-to-run spread.
+     - The margins stay until the cause is found. The goals are setup at
+       least 0 with no risky group losing slack, and hold cells within 10%.
+     - Run record Estimate against sign-off: the spread traced path by path
+       at both corners to the estimate report and to the wire values per
+       layer, fixed by estimates from the kit's extraction rules, after
+       which the setup margin is 0.17 ns, and the clock crossings' hold,
+       which the flow now holds with 0.2 ns more uncertainty. On the
+       release 1.1 layout the estimate reads slow setup 0.185 ns worse and
+       fast hold 0.022 ns better than sign-off.
+   * - D4
+     - major
+     - Moving the context SRAMs east breaks the floorplan check (pair
+       astride the core's centre, decision pins within 300 um of it, sample
+       pins in the north row's middle gap) and narrows the FB band to about
+       600 um.
+     - The SRAMs stay. Only the decision pins move, to the pair's west end
+       (x 813 to 1,013 um), which the check allows.
+     - ``make check-floorplan`` on the release 1.1 layout passes, decision
+       pins beside the context SRAMs included.
+

@@ -83,11 +83,11 @@ patience 4: pass           8b504db                                              
 LEF vias, decap before     4ca9de0,          sign-off   +0.587   --       0.090  --        0    electrical pass
 routing                    8b504db
 input buffers at pins,     94fda85 with the  sign-off   +0.625   --       0.065  --        --   electrical pass
-tree ports too (discarded) tree ports,
-                           8b504db
+tree ports too             tree ports,
+(discarded)                8b504db
 input buffers at pins      94fda85 less the  sign-off   +0.161   --       0.059  --        --   electrical pass
 (discarded)                margin, 8b504db
-setup repair margin 0.2 ns 94fda85, 8b504db  sign-off   +0.422   --       0.084  --        --   electrical pass
+setup margin 0.2 ns        94fda85, 8b504db  sign-off   +0.422   --       0.084  --        --   electrical pass
 clock pin buffers          f56e1c5, 8b504db  sign-off   +0.356   --       0.065  --        0    electrical pass
 sign-off, whole run with   f56e1c5,          sign-off   +0.356   0.00     0.065  --        0    1,354,684 cells
 record: SIGNOFF PASS       8b504db, at
@@ -100,6 +100,23 @@ release run of release     f56e1c5,          sign-off   +0.356   0.00     0.065 
                            ca1d5d0
 drc with the extra rules,  f56e1c5,          sign-off   --       --       --     --        0    112 minutes
 patience 4: pass           8b504db
+anchors at points (a1)     dd355a9 method    sign-off   +0.358   --       0.077  --        --   electrical pass;
+                           as planned,                                                          order not met
+                           8b504db
+every register in its      as above, bands   sign-off   +0.099   --       0.072  --        --   electrical pass;
+band (a2, discarded)                                                                            6.25 m of wire
+AHB band, errors free      as above          sign-off   -0.397   --       0.086  --        --   electrical pass
+(a4, discarded)
+three centre bands, last   as above          sign-off   +0.451   --       0.085  --        --   electrical pass;
+placement from there (a5)                                                                       hold reach 2.28 mm
+estimates from the kit's   as above          sign-off   +0.692   --       0.047  --        --   electrical pass;
+rules, margin 0.17 (b1)                                                                         hold reach 2.33 mm
+points held through the    dd355a9,          sign-off   +0.527   --       0.075  --        --   electrical: 7
+last placement (b2)        8b504db                                                              unbuffered ports
+scan port buffers (r13)    1a699fc,          sign-off   +0.658   --       -.062  --        --   electrical pass;
+                           8b504db                                                              hold missed
+crossings' hold            56f73e0,          sign-off   +0.578   --       0.073  --        --   electrical pass
+uncertainty (r14)          8b504db
 =========================  ================  =========  =======  =======  =====  ========  ===  =================
 
 Records
@@ -148,6 +165,10 @@ Records
 * `Pin buffers and the release 1.0.1 layout <pin_buffers.rst>`_: input and
   clock pin buffers beside their pins, the setup margin of repair, and the
   layouts that led to release 1.0.1.
+* `Data-flow placement <dataflow_placement.rst>`_: the units' bands from
+  their synthesized area, registers as anchors instead of regions, the
+  layouts from the method as planned to the release 1.1 layout, and the
+  goals against the baseline.
 * `Baseline of release 1.0.1 <placement_baseline.rst>`_: the units' places,
   the risky groups' wire, buffers, reach and slack, the decision outputs'
   registers and their distance to the pins, the groups' switched

@@ -224,6 +224,52 @@ against up to 0.759 ns before. A setup repair margin of 0.17 ns covers
 that. The fast hold read at most 0.100 ns better at register and port
 ends, so the hold margin of 0.1 ns stays.
 
+Clock crossings
+---------------
+
+The layouts of release 1.1 (run record Data-flow placement) were repaired
+with these estimates and the 0.17 ns margin. On the layout of 1a699fc
+sign-off read the shift mode's fast hold at -0.062 ns on the crossing from
+``u_config_sync.snapshot[62]`` (eq_clk) to ``status_mse_h[62]`` (hclk),
+with 37 crossings short by 1.13 ns in all, where the flow's estimate at
+global route read +0.141 ns:
+
+=====================================  ===========  ===========
+part, ns                               estimate     sign-off
+=====================================  ===========  ===========
+launch clock, eq_clk at ``snapshot``   0.897        0.808
+capture clock, hclk at ``status_h``    1.005        1.104
+data path                              0.203        0.188
+slack                                  +0.141       -0.062
+=====================================  ===========  ===========
+
+Each tree's own paths share their error, which mostly cancels, but at a
+crossing the launch and capture come from the two trees, and the error
+there read 0.20 ns, twice the hold margin. The shift mode times the two
+clocks together, so the flow's constraints unset the crossings' hold
+exceptions and now also give them 0.25 ns of hold uncertainty, 0.2 ns
+more than sign-off (constraints/flow.sdc, 56f73e0). The functional mode
+has no hold check on the crossings.
+
+Release layout
+--------------
+
+On the release 1.1 layout (56f73e0), ``make estimates`` at global route
+against sign-off's parasitics, slack and electrical checks, worst of each
+check in the functional mode:
+
+============  ==========  ==========
+check         estimate    sign-off
+============  ==========  ==========
+slow setup    +0.393      +0.578
+slow hold     +0.324      +0.323
+fast setup    +2.518      +2.557
+fast hold     +0.095      +0.073
+============  ==========  ==========
+
+The estimate reads setup 0.185 ns worse than sign-off at the slow corner
+and hold 0.022 ns better at the fast corner.
+
 Not checked
 -----------
 
