@@ -76,8 +76,8 @@ $(UNIT_COUNT_DIR)/units.txt: $(RTL_FILES) constraints/func.sdc tools/synth.tcl s
 
 # floorplan plan from the first synthesis
 FLOORPLAN_DIR = $(FLOW_BUILD)/floorplan
-$(FLOORPLAN_DIR)/floorplan.json: $(SYNTH_NETLIST) flow/floorplan.py flow/config.mk
-	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_NETLIST) --top $(DESIGN_NAME) \
+$(FLOORPLAN_DIR)/floorplan.json: $(SYNTH_NETLIST) flow/floorplan.py flow/config.mk flow/pin_places.txt
+	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_NETLIST) --top $(DESIGN_NAME) --pin-places flow/pin_places.txt \
 	    --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	    --macro-lef $(SRAM_DIR)/lef/$(SRAM).lef --macro $(SRAM) \
 	    --utilization $(FLOORPLAN_UTILIZATION) --aspect $(FLOORPLAN_ASPECT) \
@@ -295,6 +295,10 @@ power-groups: $(RISKY_DIR)/group_nets.tsv $(RESULTS)/6_final.def flow/report_gro
 	$(PYTHON) scripts/power_groups.py --signoff $(SIGNOFF_RUN) --layout $(RESULTS)/6_final.def --nets $< \
 	    --capacitance $(POWER_GROUPS_DIR)/capacitance.tsv \
 	    --liberty $(firstword $(POWER_LIBERTY)) --report $(POWER_GROUPS_DIR)/power_groups.txt
+
+# the pins by interface as placed, and against an earlier layout's DEF given as PINS_BEFORE
+pin-table: $(FINAL_DIR)/$(DESIGN_NAME).def scripts/pin_table.py
+	$(PYTHON) scripts/pin_table.py --def $< $(if $(PINS_BEFORE),--before $(PINS_BEFORE))
 
 # the flow's own estimate of a stage at both corners under the functional constraints
 ESTIMATE_DB ?= $(RESULTS)/5_1_grt.odb

@@ -234,6 +234,7 @@ def main():
     parser.add_argument("--core", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--fifo-height", type=float, default=40.0, help="height of the decision FIFO's registers above the core's south edge, um")
     parser.add_argument("--fifo-width", type=float, default=140.0, help="width of the decision FIFO's block of registers, um")
+    parser.add_argument("--pin-places", help="pins to keep where an earlier release had them (scripts/pin_places.py)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -301,15 +302,35 @@ def main():
     south_pair_end = south_x[1] + macro_width
     decision_region = (south_x[0] - pin_margin - 200.0, south_x[0] - pin_margin)
     memory_test_regions = [(core[0] + pin_margin, decision_region[0] - pin_margin), (south_pair_end + pin_margin, core[2] - pin_margin)]
+    # Pins keep the places of an earlier release where one is given, except those that the decision
+    # pins now need; the others go into their regions.
+    kept = {}
+    if args.pin_places:
+        for line in Path(args.pin_places).read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                name, x, y, layer, width, height = line.split()
+                kept[name] = (float(x), float(y), layer, float(width), float(height))
+        decision_keepout = (decision_region[0] - pin_margin, decision_region[1] + pin_margin)
+        for name, (x, y, *_) in list(kept.items()):
+            if name in groups["decisions"] or (y < core[1] and decision_keepout[0] <= x <= decision_keepout[1]):
+                del kept[name]
+
+    def constrain(tcl, ports, region):
+        free = [port for port in ports if port not in kept]
+        if free:
+            tcl.write(f"set_io_pin_constraint -pin_names {tcl_list(free)} -region {region}\n")
+
     with open(out / "pins.tcl", "w") as tcl:
-        tcl.write(f"set_io_pin_constraint -pin_names {tcl_list(groups['samples'])} -region top:{sample_region[0]:.2f}-{sample_region[1]:.2f}\n")
-        tcl.write(f"set_io_pin_constraint -pin_names {tcl_list(groups['decisions'])} -region bottom:{decision_region[0]:.2f}-{decision_region[1]:.2f}\n")
+        for name, (x, y, layer, width, height) in sorted(kept.items()):
+            tcl.write(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} -pin_size {{{width:.3f} {height:.3f}}}\n")
+        constrain(tcl, groups["samples"], f"top:{sample_region[0]:.2f}-{sample_region[1]:.2f}")
+        constrain(tcl, groups["decisions"], f"bottom:{decision_region[0]:.2f}-{decision_region[1]:.2f}")
         west_half = [port for port in groups["memory_test"] if "_a_" in port or port.startswith(("bist_en", "bist_sel"))]
         east_half = [port for port in groups["memory_test"] if port not in west_half]
         for ports_part, region in zip((west_half, east_half), memory_test_regions):
-            tcl.write(f"set_io_pin_constraint -pin_names {tcl_list(ports_part)} -region bottom:{region[0]:.2f}-{region[1]:.2f}\n")
-        tcl.write(f"set_io_pin_constraint -pin_names {tcl_list(groups['ahb'])} -region left:*\n")
-        tcl.write(f"set_io_pin_constraint -pin_names {tcl_list(groups['clocks_resets_scan'])} -region right:*\n")
+            constrain(tcl, ports_part, f"bottom:{region[0]:.2f}-{region[1]:.2f}")
+        constrain(tcl, groups["ahb"], "left:*")
+        constrain(tcl, groups["clocks_resets_scan"], "right:*")
 
     # unit bands, and the logic's rows between the SRAM rows
     cells = read_cells(args.netlist, args.top)
@@ -365,6 +386,7 @@ def main():
             "ahb": ["left"],
             "clocks_resets_scan": ["right"],
         },
+        "pins_kept": len(kept),
         "unit_area_um2": {unit: round(area) for unit, area in sorted(totals.items())},
         "bands": {unit: [round(x0, 1), round(x1, 1)] for unit, (x0, x1) in placed_bands.items()},
         "anchors": {label: [round(x0, 1), round(x1, 1)] for label, x0, x1, _ in anchors},
