@@ -364,8 +364,8 @@ for each.
      - Run record Data-flow placement: the method as planned (a1), with its
        centroid table and worst paths against release 1.0.1, and the
        changes that followed from those reports. On the release 1.1 layout
-       (56f73e0) the units' centroids run in the planned order and setup
-       meets with +0.578 ns.
+       (0d0d9f7) the units' centroids run in the planned order and setup
+       meets with +0.438 ns.
    * - D2
      - major
      - A 5% power goal is 3.04 mW, but sequential and clock power (41.4 mW)

@@ -71,71 +71,112 @@ from which the tree grows. An input pin therefore loads the chip with its
 buffer's input and less than 100 um of wire, and the models' arcs hold no
 lumped wire that a chip driver would see otherwise.
 Samples enter at the north in the gap between the second and third sample
-SRAMs, and decisions leave at the south just east of the context SRAMs. The
+SRAMs, and decisions leave at the south just west of the context SRAMs. The
 AHB pins are at the west end, and the clocks, resets and scan pins at the
-east end. The table gives the range of pin centres along the edge.
+east end. The table gives the range of pin centres along the edge, from
+``make pin-table`` on the release 1.1 layout.
 
 =====================  ===  =====  ======  ======================
 port                   dir  edge   layer   pin centres (um)
 =====================  ===  =====  ======  ======================
 *samples*
 ``smp_valid``          in   north  Metal2  x 1,476.30
-``smp_chan[1:0]``      in   north  Metal2  x 1,493.94 to 1,494.78
-``smp_i[9:0]``         in   north  Metal2  x 1,495.62 to 1,512.42
-``smp_q[9:0]``         in   north  Metal2  x 1,498.14 to 1,516.62
+``smp_chan[1:0]``      in   north  Metal2  x 1,494.78 to 1,495.62
+``smp_i[9:0]``         in   north  Metal2  x 1,882.02 to 1,920.66
+``smp_q[9:0]``         in   north  Metal2  x 1,916.46 to 1,941.66
 *decisions*
-``dec_valid``          out  south  Metal2  x 2,509.50
-``dec_ready``          in   south  Metal2  x 2,508.66
-``dec_chan[1:0]``      out  south  Metal2  x 2,499.42 to 2,500.26
-``dec_i[3:0]``         out  south  Metal2  x 2,501.10 to 2,503.62
-``dec_q[3:0]``         out  south  Metal2  x 2,505.30 to 2,507.82
-``dec_lock``           out  south  Metal2  x 2,504.46
+``dec_valid``          out  south  Metal2  x 814.38
+``dec_ready``          in   south  Metal2  x 813.54
+``dec_chan[1:0]``      out  south  Metal2  x 870.66 to 895.02
+``dec_i[3:0]``         out  south  Metal2  x 837.90 to 921.90
+``dec_q[3:0]``         out  south  Metal2  x 815.22 to 868.14
+``dec_lock``           out  south  Metal2  x 816.90
 *AHB*
-``hsel``               in   west   Metal3  y 578.40
-``haddr[11:2]``        in   west   Metal3  y 568.80 to 601.44
+``hsel``               in   west   Metal3  y 399.84
+``haddr[11:2]``        in   west   Metal3  y 393.12 to 445.92
 ``haddr[1:0]``         in   west   Metal3  y 3.36 to 4.32
-``htrans[1]``          in   west   Metal3  y 579.36
+``htrans[1]``          in   west   Metal3  y 401.76
 ``htrans[0]``          in   west   Metal3  y 2.40
-``hwrite``             in   west   Metal3  y 576.48
-``hsize[2:0]``         in   west   Metal3  y 581.28 to 583.20
-``hwdata[31:0]``       in   west   Metal3  y 337.44 to 534.24
-``hready``             in   west   Metal3  y 580.32
-``hreadyout``          out  west   Metal3  y 588.00
-``hresp``              out  west   Metal3  y 595.68
-``hrdata[31:0]``       out  west   Metal3  y 372.00 to 584.16
+``hwrite``             in   west   Metal3  y 411.36
+``hsize[2:0]``         in   west   Metal3  y 412.32 to 414.24
+``hwdata[31:0]``       in   west   Metal3  y 142.56 to 491.04
+``hready``             in   west   Metal3  y 400.80
+``hreadyout``          out  west   Metal3  y 392.16
+``hresp``              out  west   Metal3  y 388.32
+``hrdata[31:0]``       out  west   Metal3  y 289.44 to 529.44
 *clocks and resets*
-``eq_clk``             in   east   Metal3  y 441.12
-``hclk``               in   east   Metal3  y 506.40
-``eq_rst_n``           in   east   Metal3  y 465.12
-``hresetn``            in   east   Metal3  y 547.68
+``eq_clk``             in   east   Metal3  y 427.68
+``hclk``               in   east   Metal3  y 387.36
+``eq_rst_n``           in   east   Metal3  y 492.00
+``hresetn``            in   east   Metal3  y 460.32
 *scan and test*
-``scan_en``            in   east   Metal3  y 420.00
-``test_mode``          in   east   Metal3  y 415.20
-``scan_in[5:0]``       in   east   Metal3  y 14.88 to 249.12
-``scan_out[5:0]``      out  east   Metal3  y 584.16 to 600.48
+``scan_en``            in   east   Metal3  y 409.44
+``test_mode``          in   east   Metal3  y 448.80
+``scan_in[5:0]``       in   east   Metal3  y 15.84 to 216.48
+``scan_out[5:0]``      out  east   Metal3  y 562.08 to 574.56
 *memory test, port A*
-``bist_en``            in   south  Metal2  x 973.98
-``bist_sel[2:0]``      in   south  Metal2  x 979.02 to 983.22
-``bist_a_addr[7:0]``   in   south  Metal2  x 531.30 to 1,012.62
-``bist_a_din[31:0]``   in   south  Metal2  x 86.94 to 944.58
-``bist_a_bm[31:0]``    in   south  Metal2  x 86.10 to 942.06
-``bist_a_men``         in   south  Metal2  x 984.06
-``bist_a_wen``         in   south  Metal2  x 532.14
-``bist_a_ren``         in   south  Metal2  x 538.02
-``bist_a_dout[31:0]``  out  south  Metal2  x 984.90 to 1,010.94
+``bist_en``            in   south  Metal2  x 758.10
+``bist_sel[2:0]``      in   south  Metal2  x 755.58 to 757.26
+``bist_a_addr[7:0]``   in   south  Metal2  x 623.70 to 793.38
+``bist_a_din[31:0]``   in   south  Metal2  x 164.22 to 779.10
+``bist_a_bm[31:0]``    in   south  Metal2  x 161.70 to 772.38
+``bist_a_men``         in   south  Metal2  x 758.94
+``bist_a_wen``         in   south  Metal2  x 632.10
+``bist_a_ren``         in   south  Metal2  x 626.22
+``bist_a_dout[31:0]``  out  south  Metal2  x 759.78 to 789.18
 *memory test, port B*
-``bist_b_addr[7:0]``   in   south  Metal2  x 2,719.50 to 3,107.58
-``bist_b_din[31:0]``   in   south  Metal2  x 2,772.42 to 3,184.86
-``bist_b_bm[31:0]``    in   south  Metal2  x 2,775.78 to 3,185.70
+``bist_b_addr[7:0]``   in   south  Metal2  x 2,719.50 to 3,116.82
+``bist_b_din[31:0]``   in   south  Metal2  x 2,775.78 to 3,414.18
+``bist_b_bm[31:0]``    in   south  Metal2  x 2,780.82 to 3,413.34
 ``bist_b_men``         in   south  Metal2  x 2,747.22
-``bist_b_wen``         in   south  Metal2  x 3,100.86
-``bist_b_ren``         in   south  Metal2  x 3,098.34
+``bist_b_wen``         in   south  Metal2  x 3,103.38
+``bist_b_ren``         in   south  Metal2  x 3,105.06
 ``bist_b_dout[31:0]``  out  south  Metal2  x 2,720.34 to 2,746.38
 =====================  ===  =====  ======  ======================
 
 The buses are interleaved, so a range holds pins of other buses of the same
 group. ``haddr[1:0]`` and ``htrans[0]`` are not read by the block, and the
 pin placer put them at the south end of the west edge.
+
+Changes in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The decision pins moved from the east end of the context SRAM pair to its
+west end, beside the decision FIFO, and the memory-test pins of port A that
+stood there moved west of x 793 um: ``bist_en``, ``bist_sel[2:0]``,
+``bist_a_men``, ``bist_a_addr[4:0]``, ``bist_a_din[31:25]``,
+``bist_a_bm[31:25]`` and ``bist_a_dout[31:0]``. These 69 pins keep their
+edge, layer and shape. Every other pin is where release 1.0.1 had it, to
+the nanometre, since the layout fixes it there from ``flow/pin_places.txt``.
+The table compares the moved pins' buses with release 1.0.1 (``make
+pin-table PINS_BEFORE=`` the release 1.0.1 DEF), and the LEF of
+``views/`` gives every pin's place.
+
+=====================  =====  ======================  ======================
+port                   edge   before (um)             now (um)
+=====================  =====  ======================  ======================
+*decisions*
+``dec_valid``          south  x 2,509.50              x 814.38
+``dec_ready``          south  x 2,508.66              x 813.54
+``dec_chan[1:0]``      south  x 2,499.42 to 2,500.26  x 870.66 to 895.02
+``dec_i[3:0]``         south  x 2,501.10 to 2,503.62  x 837.90 to 921.90
+``dec_q[3:0]``         south  x 2,505.30 to 2,507.82  x 815.22 to 868.14
+``dec_lock``           south  x 2,504.46              x 816.90
+*memory test, port A*
+``bist_en``            south  x 908.46                x 758.10
+``bist_sel[2:0]``      south  x 930.30 to 980.70      x 755.58 to 757.26
+``bist_a_addr[7:0]``   south  x 623.70 to 1,012.62    x 623.70 to 793.38
+``bist_a_din[31:0]``   south  x 164.22 to 915.18      x 164.22 to 779.10
+``bist_a_bm[31:0]``    south  x 161.70 to 917.70      x 161.70 to 772.38
+``bist_a_men``         south  x 981.54                x 758.94
+``bist_a_dout[31:0]``  south  x 982.38 to 1,008.42    x 759.78 to 789.18
+=====================  =====  ======================  ======================
+
+The pin table of release 1.0.1's integration notes did not match that
+release's layout for most pins outside the decision group (``hsel`` at y
+578.40 against 399.84 um in its DEF and LEF, ``smp_i`` at x 1,495.62 to
+1,512.42 against 1,882.02 to 1,920.66 um); its LEF was right. The table
+above is printed from the layout's DEF.
 
 Supply
 ------

@@ -711,7 +711,7 @@ The outline is a rectangle of 4:1 with the long axis east to west, sized from
 the first synthesis so that the cells and the six SRAMs fill 53% of the core,
 and frozen at RTL freeze. Samples enter at the north and decisions leave at
 the south. The floorplan script fixes the SRAMs and the pin regions, and
-everything else is placed by the placer without guides or regions.
+gives each unit a band of the core in the order of the data flow.
 
 ==========  =================================================================
 edge, row   fixed by the floorplan script
@@ -719,49 +719,71 @@ edge, row   fixed by the floorplan script
 north row   the four sample SRAMs, unflipped with pins facing south, channel
             0 at the west, sample pins in the middle gap (x 1,476 to 2,037)
 south row   the two context SRAMs side by side below the centre (x 1,033 to
-            2,479), flipped so their pins face north, decision pins east of
-            them (x 2,499 to 2,699), memory-test pins on the rest of the edge
+            2,479), flipped so their pins face north, decision pins west of
+            them (x 813 to 1,013), memory-test pins on the rest of the edge
+            (port A and the enables west of x 793, port B east of x 2,499)
 west edge   AHB pins
 east edge   clock, reset and scan pins
 ==========  =================================================================
 
-The placer arranges the band from west to east as the AHB slave, the centre
-units, the FF lanes from lane 0 to lane NFF - 1, and the FB lanes from lane 0
-to lane 5. The table gives each unit's cell centroid and the x range that
-holds the middle 80% of its cell area in the routed block of flow 733f1c4
-(``make picture``, which also draws doc/placement.png), in um from the die's
-south-west corner. The core's centre is at x 1,756.
+From west to east the band holds the AHB slave and crossings, FF lanes
+NFF - 1 to 0, the centre units and FB lanes 0 to 5. Each band is as wide as
+its units' synthesized cell area, with the context store's staging shared
+out over the lanes that it loads. The centre is split into the derotator
+with the sine table and phase loop, the error unit with the MSE monitor and
+turn control, and the slicer, so that FF lane 0's output reaches the
+derotator and the decision reaches FB lane 0 within a band's width.
+
+The units are guided by anchors, never by regions, because the placer
+closes a region to every cell outside its group, repair and tree buffers
+included (an inclusive region for the centre units lost 4.9 ns at first
+placement). After the first global placement each band's registers are
+moved into the band, keeping the arrangement that placement gave them, and
+fixed for the second. Four groups sit at a point: the decision FIFO's
+registers at the first context SRAM above the decision pins, the hold
+register halfway between the far ends of the lanes, and the FF and FB scaled
+errors at the west and east edge of the centre. The band registers are then
+released for a last incremental global placement, the point registers after
+it, and the scan chains are stitched on those places. Every other cell is
+free throughout.
+
+The pins keep the places that they had in release 1.0.1
+(``flow/pin_places.txt``), except the decision pins and the memory-test
+pins of port A that stood where the decision pins now are, which the pin
+placer puts in their regions.
+
+The table gives each unit's cell centroid and the x range that holds the
+middle 80% of its cell area in the routed block of release 1.1 (flow
+0d0d9f7, ``make picture``, which also draws doc/placement.png), in um from
+the die's south-west corner.
 
 ===============================================  ==========  ===============
 unit                                             centroid x  x range
 ===============================================  ==========  ===============
-``ahb_regs``, ``config_sync``                    65, 188     21 to 266
-derotator, sine table                            297, 426    77 to 542
-slicer, MSE monitor, turn control with hold      524 to 604  278 to 863
-error unit, phase loop                           647, 692    404 to 974
-output FIFO                                      870         811 to 927
-FF lane 0                                        1,291       298 to 1,902
-FF lane 1                                        1,466       1,150 to 1,960
-FF lane 2                                        1,692       1,465 to 1,919
-FB lane 0                                        1,846       1,204 to 2,235
-FB lanes 1 to 5                                  2,351 to    2,262 to 3,479
-                                                 3,380
-context store and staging                        2,164       915 to 3,236
-``bist_port``                                    1,684       550 to 3,082
-sample buffers, pin registers and control        1,467       685 to 2,662
+``ahb_regs``, ``config_sync``                    46, 154     20 to 237
+FF lane 2                                        331         202 to 460
+FF lane 1                                        618         507 to 742
+FF lane 0                                        938         782 to 1,111
+decision FIFO                                    963         906 to 1,005
+sine table, derotator                            1,183,      1,084 to 1,403
+                                                 1,269
+MSE monitor, turn control with hold, error unit  1,422 to    1,259 to 1,832
+                                                 1,613
+tap array head, phase loop, slicer               1,631 to    925 to 2,043
+                                                 1,781
+FB lane 0                                        2,105       1,982 to 2,219
+FB lanes 1 to 5                                  2,415 to    2,272 to 3,477
+                                                 3,387
+context store and staging                        2,013       494 to 3,254
+``bist_port``                                    1,780       670 to 3,069
+sample buffers, pin registers and control        1,554       531 to 2,615
 ===============================================  ==========  ===============
 
-The plan put the centre units in the middle of the band, FF lane 2 at the
-west end and FF lane 0 at the centre. The placer instead put the centre
-units in the west quarter, beside the AHB slave and the crossings, and the
-FF lanes east of them in the order of the data flow, lane 0 nearest. FF
-lane 0 and FB lane 0 stretch towards the centre units (the middle 80% of
-their cells spans 1.6 mm and 1.0 mm), and the decision loop's wires run
-about 1.2 mm. The output
-FIFO sits 1.6 mm west of the decision pins, so each decision output crosses
-that distance, which is what left one decision output at 308.5 fF before
-the flow's wires were estimated at the corners' capacitance (run record
-Scan enable and test mode timing).
+The decision FIFO's registers lie at most 169 um from the decision pins.
+The decision reaches its farthest sink in 653 um, hold 1,871 um, and the
+scaled errors span 1,411 um (FF) and 1,742 um (FB) over their lane hops,
+against 1,667, 2,994, 596 and 2,692 um at release 1.0.1, where the centre
+units sat in the west quarter (run record Data-flow placement).
 
 The nets that the architecture calls risky, from ``make risky-nets`` on the
 same layout, extracted with the kit's rules at the slow corner's capacitance:
@@ -769,20 +791,18 @@ same layout, extracted with the kit's rules at the slow corner's capacitance:
 ==============================  ==========  ==========  ===============
 nets                            wire (mm)   buffers     worst setup (ns)
 ==============================  ==========  ==========  ===============
-sample broadcast to FF lanes    99          88          +3.76
-scaled error, FF side           28          26          +1.66
-scaled error, FB side           89          58          +1.74
-hold, whole cone                84          404         +1.54
-decision loop                   123         198         +0.54
-FF lane 0 output to derotator   99          396         +0.84
+sample broadcast to FF lanes    113         110         +2.88
+scaled error, FF side           63          41          +1.23
+scaled error, FB side           66          12          +1.33
+hold, whole cone                74          397         +1.22
+decision loop                   63          127         +0.64
+FF lane 0 output to derotator   77          364         +0.70
 ==============================  ==========  ==========  ===============
 
-Every group keeps at least 0.5 ns at the slow corner, and the block's worst
-path, an SRAM read into a sample buffer's pin register (+0.436 ns in
-sign-off), lies elsewhere, so no placement guide was tried. A guide would have
-to move the centre units as a group, and an exclusive region for them at
-first placement lost 4.9 ns because it kept their unnamed logic and the
-repair buffers out (run record First placement).
+Every group keeps at least 0.64 ns at the slow corner. The block's worst
+setup path in sign-off lies elsewhere (+0.438 ns). Four groups have less
+slack than at release 1.0.1, on logic paths whose slack lies above the
+repair margin (run record Data-flow placement).
 
 Channels between SRAMs are at least 40 um wide and every SRAM sits on the
 core edge. The power grid is Metal1 rails, Metal5 straps that also cross the

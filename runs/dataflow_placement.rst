@@ -4,8 +4,9 @@ Data-flow placement
 Release 1.1 places the units in the order of the data flow, west to east:
 AHB slave and crossings, FF lanes 2 to 0, the centre units, FB lanes 0 to 5.
 The RTL (8b504db), the outline, the SRAM sites and the pin edges are those
-of release 1.0.1, whose figures come from the run record Baseline of
-release 1.0.1. Each layout below is a whole build of the flow at 8 threads,
+of release 1.0.1, and so are the pins' places but for the decision pins and
+the memory-test pins in their way. The baseline's figures come from the run
+record Baseline of release 1.0.1. Each layout below is a whole build of the flow at 8 threads,
 measured with ``make picture risky-nets`` and, where a slack column is
 given, with sign-off's parasitics, slack and electrical checks.
 
@@ -94,6 +95,8 @@ r13    scan ports buffered at stitching          yes    5.40  +0.678  +0.658 / -
        (1a699fc)
 r14    crossings held with 0.2 ns more hold      yes    5.38  +0.456  +0.578 / +0.073   1,273  1,882  1,715   1,488   736
        uncertainty in the flow (56f73e0)
+r15    pins kept at their release 1.0.1 places   yes    5.34  +0.445  +0.438 / +0.087   1,363  1,871  1,742   1,411   653
+       (0d0d9f7)
 =====  ========================================  =====  ====  ======  ================  =====  =====  ======  ======  =====
 
 a1 is the method as planned: the slicer's decision and z registers, FB lane
@@ -136,52 +139,60 @@ ns), which the flow's estimate had read at +0.14 ns; the flow now holds
 the crossings with 0.2 ns more uncertainty (run record Estimate against
 sign-off, Clock crossings).
 
+r14 still let the pin placer choose each pin's place within its region,
+as every layout before it had, and all but a few pins had moved along
+their edges against release 1.0.1. r15 fixes 289 of the 358 signal pins at
+their release 1.0.1 places (``flow/pin_places.txt``), and only the 13
+decision pins and the 56 memory-test pins of port A that stood where the
+decision pins now are go to the pin placer.
+
 Release layout
 --------------
 
-Release 1.1 is r14, the layout of 56f73e0 (views at 77ecf6a). Against the
+Release 1.1 is r15, the layout of 0d0d9f7 (views at 21d3b3c). Against the
 baseline, from ``make picture risky-nets`` on both layouts and sign-off's
 parasitics, slack and electrical checks:
 
 ==========================================  ===============  ===============
-figure                                      release 1.0.1    r14
+figure                                      release 1.0.1    r15
 ==========================================  ===============  ===============
-centroids west to east (x, um)              AHB 50, centre   AHB 44, FF lanes
-                                            411 to 754, FF   306, 624, 941,
-                                            lanes 1,308 to   centre 958 to
-                                            1,577, FB lanes  1,833, FB lanes
-                                            2,111 to 3,382   2,118 to 3,390
-FIFO registers to decision pins, max (um)   1,827            204
-decision reach (um)                         1,667            736
-FB error span (um)                          2,692            1,715
-FF error span (um)                          596              1,488
-hold reach (um)                             2,994            1,882
-decision group: wire (mm), buffers, slack   113.9, 196,      63.4, 130,
-                                            +0.987           +0.822
-FB error group                              90.9, 30,        67.0, 12,
-                                            +1.248           +1.342
-FF error group                              21.1, 20,        66.6, 42,
-                                            +1.498           +1.036
-hold group                                  88.1, 426,       80.7, 399,
-                                            +1.641           +1.587
-FF output group                             118.0, 488,      74.7, 370,
-                                            +0.937           +0.690
-sample group                                94.8, 75,        118.1, 150,
-                                            +2.610           +3.185
-routed wire (mm)                            5,280            5,382
-setup / hold in sign-off (ns)               +0.356 / +0.065  +0.578 / +0.073
-hold cells                                  1,196            1,273
+centroids west to east (x, um)              AHB 50, centre   AHB 46, FF lanes
+                                            411 to 754, FF   331, 618, 938,
+                                            lanes 1,308 to   centre 963 to
+                                            1,577, FB lanes  1,781, FB lanes
+                                            2,111 to 3,382   2,105 to 3,387
+FIFO registers to decision pins, max (um)   1,827            169
+decision reach (um)                         1,667            653
+FB error span (um)                          2,692            1,742
+FF error span (um)                          596              1,411
+hold reach (um)                             2,994            1,871
+decision group: wire (mm), buffers, slack   113.9, 196,      63.5, 127,
+                                            +0.987           +0.643
+FB error group                              90.9, 30,        66.3, 12,
+                                            +1.248           +1.327
+FF error group                              21.1, 20,        62.6, 41,
+                                            +1.498           +1.231
+hold group                                  88.1, 426,       73.8, 397,
+                                            +1.641           +1.221
+FF output group                             118.0, 488,      76.8, 364,
+                                            +0.937           +0.695
+sample group                                94.8, 75,        113.3, 110,
+                                            +2.610           +2.883
+routed wire (mm)                            5,280            5,345
+setup / hold in sign-off (ns)               +0.356 / +0.065  +0.438 / +0.087
+hold cells                                  1,196            1,363
 ==========================================  ===============  ===============
 
 Every unit's centroid lies in the planned order; the decision FIFO
-(x 958 um) sits 17 um east of FF lane 0's centroid (941 um), its
-registers at the decision pins. Every reach is under 2.2 mm, the setup
-slack rose by 0.22 ns and the hold cells stay within 10%. Four of the six
-risky groups have less slack than at release 1.0.1: the decision (FB lane
-0's products into the slicer's z), the FF error (the scaled error into FF
-lane 0's update), hold (into the FB error queue) and the FF output (FF
+(x 963 um) sits 25 um east of FF lane 0's centroid (938 um), its
+registers at the decision pins. Every reach is under 2.2 mm, and setup
+slack rose by 0.08 ns. Two goals are missed. Four of the six risky groups
+have less slack than at release 1.0.1: the decision (FB lane 0's products
+into the slicer's z), the FF error (the scaled error into FF lane 0's
+update), hold (into the sample buffer's counters) and the FF output (FF
 lane 0's partial sum into the derotator's products). Each of these worst
-paths is mostly logic.
+paths is mostly logic. The hold cells are 14% over release 1.0.1's 1,196,
+against a goal of 10%.
 
 The hold cells vary from 853 to 1,844 between these layouts while hold
 slack stays between +0.047 and +0.086 ns, mostly in hold cells that drive
@@ -191,7 +202,10 @@ works, and move by up to 0.45 ns between layouts that differ only in a few
 anchors (decision +0.675 ns in b2, +1.122 ns in b1). Across b2 to r14 the
 decision group read +0.624 to +0.822 ns, the FF error +1.031 to +1.129
 ns, the FF output +0.627 to +0.992 ns and the hold group +1.027 to +1.587
-ns, each below the baseline in every one of these five layouts.
+ns, each below the baseline in every one of these five layouts, and r15
+reads +0.643, +1.231, +0.695 and +1.221 ns. Since these groups' slack and the hold cells
+move by more between layouts of one method than the goals' bounds, no
+further layout was built to chase them.
 
 What was not run
 ----------------
