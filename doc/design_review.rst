@@ -374,8 +374,11 @@ for each.
      - No power goal. Power is reported at the typical corner on the
        workload, simulated on the new routed netlist, with the switched
        capacitance of the moved groups.
-     - ``make power-groups`` on the release sign-off run against the
-       baseline (run records Baseline of release 1.0.1 and Sign-off).
+     - ``make power-groups`` on the release 1.1 sign-off run against the
+       baseline (run records Baseline of release 1.0.1 and Data-flow
+       placement): 59.74 mW against 60.82 mW, of which the moved groups
+       switch 1.40 mW against 1.51 mW and the cells added in layout take
+       0.89 mW less.
    * - D3
      - major
      - Five layouts put the estimate's error at -0.20 to +0.18 ns, so a
@@ -388,8 +391,8 @@ for each.
        layer, fixed by estimates from the kit's extraction rules, after
        which the setup margin is 0.17 ns, and the clock crossings' hold,
        which the flow now holds with 0.2 ns more uncertainty. On the
-       release 1.1 layout the estimate reads slow setup 0.185 ns worse and
-       fast hold 0.022 ns better than sign-off.
+       release 1.1 layout the estimate reads slow setup 0.021 ns worse and
+       fast hold 0.009 ns better than sign-off.
    * - D4
      - major
      - Moving the context SRAMs east breaks the floorplan check (pair

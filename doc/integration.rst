@@ -11,9 +11,9 @@ TopMetal2 is left to the chip. The port behavior is defined in
 
 Coordinates are in um from the south-west corner of the die. Unless a figure
 names another source, layout figures come from the routed DEF of release
-1.0.1, flow f56e1c5 (``make layout``), and timing, clock, power and IR
-figures come from the sign-off run of ``make signoff`` from a clean checkout
-of ca1d5d0, which rebuilt that layout and ended in SIGNOFF PASS.
+1.1, flow 0d0d9f7 (``make layout``), and timing, clock, power and IR figures
+come from the sign-off run of ``make signoff`` from a clean checkout of
+e002fdd, which rebuilt that layout.
 
 Outline
 -------
@@ -30,15 +30,15 @@ core                        3,492.48 x 873.18 um, from (10.08, 11.34) to
                             (3,502.56, 884.52), 3,049,564 um2
 aspect ratio of the core    4.00
 rows                        231 rows of 3.78 um, site width 0.48 um
-placed cells                80,991, 1,354,684 um2 without fill and
+placed cells                77,479, 1,321,447 um2 without fill and
                             decap
 SRAMs                       6 x ``RM_IHPSG13_2P_256x32_c2_bm_bist``,
                             702.83 x 136.97 um each, 577,600 um2
-utilization of the core     63.4% (cells and SRAMs)
+utilization of the core     62.3% (cells and SRAMs)
 ==========================  ==============================================
 
 The placed cells, areas and utilization come from the sign-off run at
-ca1d5d0.
+e002fdd.
 
 The four sample SRAMs form the north row, unflipped, with their pins facing
 south. The two context SRAMs sit side by side on the south edge below the
@@ -224,19 +224,19 @@ gaps narrower than a decap cell with fill cells. The capacitance between
 =============================================  =========
 part                                           C (pF)
 =============================================  =========
-70,993 ``sg13g2_decap_8`` (35.5 fF each)       2,517
-13,406 ``sg13g2_decap_4`` (17.9 fF each)       240
-signal wires, 81,619 nets                      835
-input pins of the cells and SRAMs              678
+73,204 ``sg13g2_decap_8`` (35.5 fF each)       2,596
+13,883 ``sg13g2_decap_4`` (17.9 fF each)       249
+signal wires, 78,107 nets                      847
+input pins of the cells and SRAMs              657
 =============================================  =========
 
 The decap cells' capacitance comes from an AC simulation of their
 transistor netlists (``make supply-capacitance``), and the nets' from the
 flow's extraction of the routed block. A net that holds its state in a
-cycle decouples with its wire and pins, and about 94 pF is charged per
-cycle on the workload, so the block carries about 4 nF between its rails
+cycle decouples with its wire and pins, and about 91 pF is charged per
+cycle on the workload, so the block carries about 4.3 nF between its rails
 in all. The SRAMs' own and the wells' capacitance are not counted. The
-chip's decoupling plan should count the block at 2.76 nF of added decap.
+chip's decoupling plan should count the block at 2.84 nF of added decap.
 
 Clocks
 ------
@@ -258,23 +258,23 @@ early and late derate on cells and nets. Each clock port is driven by
 ``sg13g2_buf_8`` in the constraints.
 
 The insertion delay is the clock arrival from the port to the clock pins of
-the flops and the lockup latch, with extracted parasitics, over 10,464
-``eq_clk`` pins and 483 ``hclk`` pins. The spread is the latest arrival less
-the earliest. The ``shift`` mode gives the same arrivals within 1 ps.
+the flops and the lockup latch, with extracted parasitics, over 10,959
+clock pins in ``func``, from sign-off's clocks check. The spread is that of
+the registers on port paths (967 for ``eq_clk``, 309 for ``hclk``) about
+their mean. The ``shift`` mode gives the same mean arrivals within 1 ps.
 
-==========  ======  ==========  ========  ========  ========
-clock       corner  mean (ns)   earliest  latest    spread
-==========  ======  ==========  ========  ========  ========
-``eq_clk``  slow    2.028       1.895     2.139     0.244
-``eq_clk``  fast    0.931       0.854     0.986     0.132
-``hclk``    slow    1.634       1.614     1.708     0.094
-``hclk``    fast    0.746       0.734     0.766     0.032
-==========  ======  ==========  ========  ========  ========
+==========  ======  ==========  =====================
+clock       corner  mean (ns)   port registers within
+==========  ======  ==========  =====================
+``eq_clk``  slow    1.850       0.073 ns of the mean
+``eq_clk``  fast    0.825       0.044 ns
+``hclk``    slow    1.802       0.012 ns
+``hclk``    fast    0.850       0.012 ns
+==========  ======  ==========  =====================
 
-The registers on port paths arrive within 0.072 ns (``eq_clk``) and 0.048 ns
-(``hclk``) of the mean at the slow corner, and within 0.045 ns and 0.014 ns
-at the fast corner. The worst clock pin slew at the typical corner is 62 ps.
-The arrivals include the buffer beside each clock pin.
+Over all clock pins the arrivals spread by 0.161 ns at the slow corner. The
+worst clock pin slew at the typical corner is 74 ps. The arrivals include
+the buffer beside each clock pin.
 
 Port budgets
 ------------
@@ -358,7 +358,7 @@ arrives at the block's registers, and not before it. An output is valid
 3.3 ns before the next such edge and holds until that edge.
 
 For the top, the block's registers behave as clock sinks with an insertion
-delay of about 2.03 ns at the slow corner and 0.93 ns at the fast corner. A
+delay of about 1.85 ns at the slow corner and 0.83 ns at the fast corner. A
 top-level tree that balances its own registers to the block's registers
 keeps the budgets as written. A tree that balances its registers to the
 block's clock pin shifts each budget by the insertion delay. The inputs then
@@ -368,9 +368,9 @@ the insertion delay in their arcs, so top-level timing with them accounts
 for it.
 
 The port paths meet these budgets in both modes at all three corners. The
-block's worst setup slack is +0.356 ns (``func``, slow) and its worst hold
-slack +0.065 ns (``func``, fast), and the worst output path keeps +1.22 ns of
-setup and +0.146 ns of hold.
+block's worst setup slack is +0.438 ns (``func``, slow, the release of
+``eq_rst_n``) and its worst hold slack +0.087 ns (``func``, fast), and the
+worst output path keeps +1.10 ns of setup and +0.138 ns of hold.
 
 Resets
 ------
@@ -378,8 +378,8 @@ Resets
 Both resets are asserted asynchronously and released synchronously by the
 chip's reset controller, ``eq_rst_n`` to ``eq_clk`` and ``hresetn`` to
 ``hclk``. The block has no reset synchronizer, so the release is timed as an
-input with the budgets above. Recovery keeps +0.711 ns at the slow corner and
-removal +0.157 ns at the fast corner. A transfer in the first cycle after a
+input with the budgets above. Recovery keeps +0.644 ns at the slow corner and
+removal +0.104 ns at the fast corner. A transfer in the first cycle after a
 release is accepted.
 
 A reset of one domain alone is allowed. The full table, with every bound, is
@@ -419,20 +419,24 @@ four 256-QAM channels at 6.952 Msym/s, 2,500 symbols each) at the typical
 corner (1.20 V, 25 C) in ``func``, with ``eq_clk`` at 7.27 ns and ``hclk`` at
 20 ns. The activity comes from simulating the routed netlist over the
 whole run (382.3 us) without cell delays, so glitches are not counted, and
-it annotates all 279,447 pins. Parasitics are extracted, and
+it annotates all 271,716 pins. Parasitics are extracted, and
 loads and drivers are those of the constraints.
 
 ==============  ==========  ==========  ==========
 by group        power (mW)  by kind     power (mW)
 ==============  ==========  ==========  ==========
-clock network   12.39       internal    42.04
-sequential      28.98       switching   18.69
-combinational   15.81       leakage     0.08
+clock network   12.35       internal    41.68
+sequential      28.94       switching   17.98
+combinational   14.81       leakage     0.08
 SRAMs           3.64
-total           60.82       total       60.82
+total           59.74       total       59.74
 ==============  ==========  ==========  ==========
 
-The energy of the run is 23.3 uJ. Leakage includes the decap cells' gate
+The energy of the run is 22.8 uJ. Release 1.0.1 took 60.82 mW. Of the 1.08
+mW less, 0.89 mW come from the cells added in layout (2.96 against 3.84
+mW), and the decision nets' switching fell from 0.53 to 0.39 mW. The power by unit, and the switched
+capacitance of the nets that moved, are in the run record Data-flow
+placement. Leakage includes the decap cells' gate
 leakage.
 
 Static IR drop
@@ -446,8 +450,8 @@ over all of its TopMetal1 pin straps.
 =======  ==========  ==========  ====================  ============================
 rail     block (%)   block (mV)  worst point (um)      left to the chip
 =======  ==========  ==========  ====================  ============================
-``VDD``  0.087       1.05        (2,986.33, 378.60)    2.913%, 34.95 mV
-``VSS``  0.036       0.44        (3,134.64, 245.70)    2.964%, 35.56 mV
+``VDD``  0.067       0.81        (3,497.72, 197.01)    2.933%, 35.19 mV
+``VSS``  0.044       0.53        (1,723.42, 547.84)    2.956%, 35.47 mV
 =======  ==========  ==========  ====================  ============================
 
 The chip's share counts to each point along each strap, since the block was
@@ -522,7 +526,7 @@ The block has six scan chains from ``scan_in[n]`` to ``scan_out[n]``, with
 10,946 scan flops and one lockup latch. Chain 0 starts with the ``hclk``
 flops and joins its ``eq_clk`` flops through ``scan_lockup``
 (``sg13g2_dllrq_1``), which is open while ``hclk`` is low. The lengths below
-were counted along the scan inputs of the routed netlist of flow f56e1c5.
+were counted along the scan inputs of the routed netlist of flow 0d0d9f7.
 
 =======  =======  ===================================================
 chain    flops    content
@@ -550,7 +554,7 @@ tester's rules are in *MUTARE-DFE interface*, section Scan and test:
   tester clock.
 * In functional operation ``scan_en`` and ``test_mode`` are both low.
 
-The ``shift`` mode keeps +16.09 ns of setup at the slow corner and +0.077 ns
+The ``shift`` mode keeps +17.71 ns of setup at the slow corner and +0.087 ns
 of hold at the fast corner.
 
 Antenna data at the pins
@@ -562,7 +566,7 @@ on the pin's net inside the block. Inputs carry the gate area they reach
 (``ANTENNAGATEAREA``, 0 for the unread ``haddr[1:0]`` and ``htrans[0]``) on
 the pin's own layer, so the top counts those gates as soon as its wire
 reaches the pin. Outputs carry their driver's diffusion area
-(``ANTENNADIFFAREA``). The release 1.0.1 layout needs no antenna diode, so
+(``ANTENNADIFFAREA``). The release 1.1 layout needs no antenna diode, so
 no input carries a diffusion area, and no diode was added at the pins for
 the top's sake. The figures were not tried in a
 top-level antenna check.
@@ -616,13 +620,14 @@ antenna cells (the fill and decap cells without pins), and it reads with
 either SPEF without a warning. It carries no supply pins, which the kit's
 Liberty does not define. The CDL netlist gives the supplies, with each
 SRAM's ``VDD!`` and ``VDDARRAY!`` on ``VDD`` and ``VSS!`` on ``VSS``. For
-release 1.0.1 both hold 198,667 instances: 80,991 cells without fill and
-decap, 6 SRAMs, 84,399 decap cells and 33,271 fill cells.
+release 1.1 both hold 198,387 instances: 77,479 cells without fill and
+decap, 6 SRAMs, 87,087 decap cells and 33,815 fill cells.
 
 Every setup, hold and clock-to-output arc of every port bit of each model
 was compared with a flat timing of the routed netlist on the same corner's
 SPEF, under the same clocks, drivers, loads and derates, and agrees within
-6 ps at the slow corner and 3 ps at the fast one over 704 arcs a corner.
+6 ps at the slow corner and 3 ps at the fast one over 704 arcs a corner
+(release 1.1, the views' checks in ``make signoff`` at e002fdd).
 The models cover the ``func`` mode only.
 
 Not checked

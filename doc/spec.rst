@@ -419,18 +419,19 @@ and the chain keeps a fixed schedule in turn cycles. Memory test stops the
 chain by its own signal. The sample, error and hold nets carry no timing
 exception.
 
-The net is a buffer tree from the hold register, which the placer puts with
-turn control at x 825 um, and its farthest sinks are the clock gates of FB
-lane 5, 2,991 um away. It has the whole cycle less the clock gate's enable
-setup, and its worst path keeps +1.54 ns at the slow corner (``make
-risky-nets``).
+The net is a buffer tree from the hold register, which the floorplan fixes
+halfway between the far ends of the lanes (x 1,846 um), so that its
+farthest sink, a clock gate of FF lane 2, lies 1,871 um away (2,994 um to
+FB lane 5 at release 1.0.1, with the register at the west end). It has the
+whole cycle less the clock gate's enable setup, and its worst path keeps
++1.22 ns at the slow corner in release 1.1 (``make risky-nets``).
 
 In the synthesized netlist the hold register reaches 130 lane clock gates,
 35 other clock gates and the issue-read enables of the four sample SRAMs, with
 no register between. One feedback-lane gate has no load and is removed in
 layout, so the routed block has 129 lane gates on the net. Every path of the
 net meets at the slow corner in the routed block, whose worst setup slack is
-+0.356 ns in the sign-off run of release 1.0.1 (+0.436 ns in release 1.0).
++0.438 ns in the sign-off run of release 1.1 (+0.356 ns in release 1.0.1).
 
 Context swap
 ------------
@@ -813,7 +814,7 @@ At the RTL freeze the synthesized cells take 1,040,161 um2 and the SRAMs
 577,600 um2, so 53% gives a core of 3,492.48 x 873.18 um (231 rows, 53.05%)
 inside a die of 3,512.64 x 895.86 um. The outline is fixed from the freeze
 on. Scan flops, the clock and reset trees and repair bring the routed block
-to 63% of the core.
+to 62% of the core (release 1.1).
 
 Sizes and margins
 -----------------
@@ -863,11 +864,13 @@ are driven by the functional ports (inputs tied to a constant need none) and
 850 delay cells, or up to 2,300 if the memory-test nets are fixed at every
 SRAM.
 
-The routed block of release 1.0.1 (flow f56e1c5) holds 1,196 hold cells
-(1,155 hold buffers and 41 delay cells, counted in its DEF). Hold slack in
-the functional mode is +0.235 ns at the slow corner and +0.065 ns at the
-fast corner in its sign-off run. The release 1.0 layout (flow 733f1c4) held
-1,092, with 349 of the 1,848 SRAM input pins on signal nets driven straight
+The routed block of release 1.1 (flow 0d0d9f7) holds 1,363 hold cells
+(hold buffers and delay cells, counted in its DEF). Hold slack in the
+functional mode is +0.300 ns at the slow corner and +0.087 ns at the fast
+corner in its sign-off run. The flow holds the clock crossings with 0.2 ns
+more hold uncertainty than sign-off, for the shift mode's sake (run record
+Estimate against sign-off). Release 1.0.1 held 1,196 and release 1.0 (flow
+733f1c4) 1,092, with 349 of the 1,848 SRAM input pins on signal nets driven straight
 from one and the others getting their delay further up the path.
 
 Cell count
@@ -904,10 +907,12 @@ record accounts for 2,944 of the context store's registers. The design
 review's Cell count section sets these against the plan's estimate.
 
 Layout swaps the 10,946 flops for scan flops and adds one lockup latch. The
-routed block of release 1.0.1 (flow f56e1c5) holds 80,991 cells without
-fill and decap: 67,674 logic cells, 7,933 buffers of repair, of the pins and
-of the reset, scan enable and hold fanout trees, 2,037 clock tree buffers
-(two of them beside the clock pins), 2,151 tie cells and 1,196 hold buffers
-and delay cells. It needs no antenna diode. Release 1.0 held 78,065, with
-5,833 buffers and 15 antenna diodes.
+routed block of release 1.1 (flow 0d0d9f7) holds 77,479 cells without fill
+and decap, among them 2,087 clock tree buffers (two of them beside the
+clock pins), 2,166 tie cells and 1,363 hold buffers and delay cells, and
+needs no antenna diode. Release 1.0.1 held 80,991 cells: 67,674 logic
+cells, 7,933 buffers of repair, of the pins and of the reset, scan enable
+and hold fanout trees, 2,037 clock tree buffers, 2,151 tie cells and 1,196
+hold cells. Release 1.0 held 78,065, with 5,833 buffers and 15 antenna
+diodes.
 

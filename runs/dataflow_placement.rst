@@ -202,10 +202,53 @@ works, and move by up to 0.45 ns between layouts that differ only in a few
 anchors (decision +0.675 ns in b2, +1.122 ns in b1). Across b2 to r14 the
 decision group read +0.624 to +0.822 ns, the FF error +1.031 to +1.129
 ns, the FF output +0.627 to +0.992 ns and the hold group +1.027 to +1.587
-ns, each below the baseline in every one of these five layouts, and r15
-reads +0.643, +1.231, +0.695 and +1.221 ns. Since these groups' slack and the hold cells
+ns, each below the baseline in these five layouts but for r11's FF output,
+and r15 reads +0.643, +1.231, +0.695 and +1.221 ns. Since these groups' slack and the hold cells
 move by more between layouts of one method than the goals' bounds, no
 further layout was built to chase them.
+
+Power
+-----
+
+Sign-off simulates the workload on each layout's own routed netlist and
+computes power at the typical corner (1.20 V, 25 C) from that activity.
+``make power-groups`` reads the whole sign-off run of r15 (the record run
+on the layout of 0d0d9f7) as the baseline record read that of ca1d5d0.
+
+==============  =========  =========  ======
+kind, mW        1.0.1      r15        change
+==============  =========  =========  ======
+sequential      28.978     28.936     -0.042
+clock           12.386     12.350     -0.036
+combinational   11.912     11.792     -0.120
+repair          3.840      2.955      -0.885
+SRAM            3.640      3.641      +0.001
+physical        0.061      0.063      +0.002
+block           60.816     59.737     -1.079
+switching       18.694     17.978     -0.716
+==============  =========  =========  ======
+
+Each column gives release 1.0.1, then r15.
+
+==============  ===================  ===================  ===================
+group           wire pF              switched pF          switching mW
+==============  ===================  ===================  ===================
+decision        17.70 / 9.47         2.651 / 1.992        0.525 / 0.395
+error_FF        3.44 / 9.98          0.445 / 0.920        0.088 / 0.182
+error_FB        14.22 / 10.16        0.642 / 0.578        0.127 / 0.115
+hold            13.62 / 11.56        1.896 / 1.709        0.376 / 0.339
+output          18.17 / 11.83        1.543 / 1.221        0.306 / 0.242
+sample          17.06 / 19.58        0.459 / 0.663        0.091 / 0.131
+==============  ===================  ===================  ===================
+
+The moved groups switch 1.40 mW against 1.51 mW, 0.11 mW less: the
+decision loop and the FF output lost wire, and the FF errors and the
+sample broadcast gained it; the FF lanes now lie west of the centre, 0.5
+to 1.2 mm from the sample pins. Most of the block's 1.08 mW comes from the cells
+added in layout (12,918 against 16,514, 0.89 mW less), as the estimates now
+forecast sign-off's extraction and repair works to 0.17 ns instead of
+0.2 ns. Sequential and clock power stay within 0.1 mW, as the design
+review expected (D2).
 
 What was not run
 ----------------

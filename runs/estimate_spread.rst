@@ -254,21 +254,21 @@ has no hold check on the crossings.
 Release layout
 --------------
 
-On the release 1.1 layout (56f73e0), ``make estimates`` at global route
-against sign-off's parasitics, slack and electrical checks, worst of each
-check in the functional mode:
+On the release 1.1 layout (0d0d9f7), ``make estimates`` at global route
+against sign-off's record run on the same layout, worst of each check in
+the functional mode:
 
 ============  ==========  ==========
 check         estimate    sign-off
 ============  ==========  ==========
-slow setup    +0.393      +0.578
-slow hold     +0.324      +0.323
-fast setup    +2.518      +2.557
-fast hold     +0.095      +0.073
+slow setup    +0.417      +0.438
+slow hold     +0.281      +0.300
+fast setup    +2.429      +2.438
+fast hold     +0.096      +0.087
 ============  ==========  ==========
 
-The estimate reads setup 0.185 ns worse than sign-off at the slow corner
-and hold 0.022 ns better at the fast corner.
+The estimate reads setup 0.021 ns worse than sign-off at the slow corner
+and hold 0.009 ns better at the fast corner.
 
 Not checked
 -----------
