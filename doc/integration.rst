@@ -634,7 +634,7 @@ Not checked
 -----------
 
 * The sign-off runs check DRC with the kit's release rule set. The extra
-  rules passed in one drc-only run on the release 1.0.1 layout (run record
+  rules passed in one drc-only run on the release 1.1 layout (run record
   Sign-off).
   The density rules were not run, because the block carries no metal fill,
   so the chip's fill and density check must cover the block's area.

@@ -117,6 +117,19 @@ scan port buffers (r13)    1a699fc,          sign-off   +0.658   --       -.062 
                            8b504db                                                              hold missed
 crossings' hold            56f73e0,          sign-off   +0.578   --       0.073  --        --   electrical pass
 uncertainty (r14)          8b504db
+pins at release 1.0.1      0d0d9f7,          sign-off   +0.438   --       0.087  --        --   electrical pass
+places (r15)               8b504db
+sign-off, whole run with   0d0d9f7,          sign-off   +0.438   0.00     0.087  --        0    1,321,447 cells
+record: SIGNOFF PASS       8b504db, at
+                           21d3b3c
+make signoff, clean        0d0d9f7,          sign-off   +0.438   0.00     0.087  --        0    1,321,447 cells
+checkout: SIGNOFF PASS     8b504db, at
+                           e002fdd
+release run of release     0d0d9f7,          sign-off   +0.438   0.00     0.087  --        0    1,321,447 cells
+1.1: SIGNOFF PASS          8b504db, at
+                           e002fdd
+drc with the extra rules,  0d0d9f7,          sign-off   --       --       --     --        0    117 minutes
+patience 4: pass           8b504db
 =========================  ================  =========  =======  =======  =====  ========  ===  =================
 
 Records
@@ -139,7 +152,7 @@ Records
 * `Sign-off <signoff.rst>`_: what the sign-off command found on the routed
   block, the runs from a clean checkout, the runs after the restart of a
   disabled channel, the mutant survivors, the DRC runs with the extra rules,
-  the closing runs of releases 1.0 and 1.0.1, and what is open.
+  the closing runs of releases 1.0, 1.0.1 and 1.1, and what is open.
 * `Scan enable and test mode timing <scan_enable_exception.rst>`_: the
   shift mode timing ``scan_en`` at the tester clock, the flow without its
   four-cycle paths, and the pin over its capacitance limit that this

@@ -488,3 +488,112 @@ reported 292 rules, each with 0 errors. The longest part ran for 6,283
 seconds on one core and ended with ``Number of DRC errors for maximum rule
 set: 0``. Every report is empty, decap cells and pin buffers included. The
 density rules were not run.
+
+Closing runs of release 1.1
+---------------------------
+
+The layout of flow 0d0d9f7 (RTL 8b504db; units placed by anchors in the
+order of the data flow, pins at their release 1.0.1 places but for the
+decision pins, estimates from the kit's extraction rules, setup repair to
+0.17 ns, the clock crossings held with 0.2 ns more uncertainty) was run
+through the whole command with ``--record`` at 21d3b3c, its views
+committed, in 50 minutes on 8 threads, and ended in SIGNOFF PASS with 30
+checks. Its figures were written to runs/signoff.csv and committed at
+e002fdd:
+
+==========================  ================  ================
+figure                      release 1.0.1     release 1.1
+==========================  ================  ================
+setup, func slow            +0.356 ns         +0.438 ns
+hold, func fast             +0.065 ns         +0.087 ns
+setup, shift slow           +16.09 ns         +17.71 ns
+hold, shift fast            +0.077 ns         +0.087 ns
+power, typical              60.82 mW          59.74 mW
+IR drop, worst rail         0.087% (VDD)      0.067% (VDD)
+cell area                   1,354,684 um2     1,321,447 um2
+placed cells                80,991            77,479
+wire length                 5,254,367 um      5,319,248 um
+timed endpoints             57,979            57,963
+mutants                     28/30, 17/20      28/30, 17/20
+coverage, lines, branches   99.81%, 98.85%    99.81%, 98.85%
+==========================  ================  ================
+
+The worst setup path is now the release of ``eq_rst_n`` into FF lane 2's
+control clock gate, 3.2 mm west of the reset pin, where release 1.0.1's
+was an SRAM read into a sample buffer's pin register. The cells and area
+fell with the repair that the new estimates ask for (12,918 cells added in
+layout against 16,514). The wire grew by 65 mm, counted by the net's
+driver: the context store's staging slices, which now lie in every lane's
+band, drive 74 mm more, the centre units and crossings 80 mm more and the
+scan chains 36 mm more, while the nets of repair buffers lost 31 mm and
+those of the memory-test port 33 mm.
+
+``make signoff`` from a clean checkout of e002fdd beside the lock rebuilt
+the block from synthesis to GDS and the hand-off views in 59 minutes on 8
+threads. The routed DEF and netlist are byte for byte those of the working
+build, the rebuilt LEF and models equal the committed ones, and every
+figure equals that of the record run:
+
+::
+
+    PASS  rebuilt      3 of 3 items passed, 2 s
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  slack        42 of 42 items passed, 385 s
+    PASS  lvs          10 of 10 items passed, 1764 s
+    PASS  drc          3 of 3 items passed, 2113 s
+    PASS  mutants      2 of 2 items passed, 2443 s
+    PASS  routing      6 of 6 items passed, 3143 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mutare_dfe: 31 passed; not applicable: frozen, levels, faults
+    PASS scan shift on .../6_final.v in 17 s
+    PASS capture on .../6_final.v: 83984 of 87568 bits compared, 3584 masked, 8 patterns of seed 1, in 73 s
+    views pass
+    names pass
+    sdc func pass
+    sdc shift pass
+    model slow pass
+    model fast pass
+
+The four-state, fixed-rule and error-loop checks passed as well. The
+mutation check drew 94 again in these runs, as in release 1.0, and the
+survivors are 14, 25, 91, 94 and 99 (Mutant survivors).
+
+On that build, from the same checkout beside the lock, ``signoff run
+signoff/mutare_dfe.toml --release`` with its own output folder ran in 55
+minutes:
+
+::
+
+    PASS  rebuilt      3 of 3 items passed, 4 s
+    PASS  lock         3 of 3 items passed, 4 s
+    PASS  lvs          10 of 10 items passed, 1981 s
+    PASS  drc          3 of 3 items passed, 2201 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  mutants      2 of 2 items passed, 2671 s
+    PASS  routing      6 of 6 items passed, 3266 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mutare_dfe: 31 passed; not applicable: frozen, levels, faults
+
+Every figure equals that of the clean run, the mutation check drew the same
+mutants with the same survivors, and signoff/pending is empty. This is the
+release run of release 1.1.
+
+DRC with the extra rules on the release 1.1 layout
+--------------------------------------------------
+
+The drc check alone ran once more with the extra rules, in a copy of the
+configuration with ``extra_rules = true`` and ``patience = 4`` (not
+committed), with 4 jobs and its own output folder, on the working build of
+the layout of flow 0d0d9f7, whose DEF and netlist equal those of the clean
+run at e002fdd. The run took 117 minutes beside the closing runs:
+
+::
+
+    PASS  drc          3 of 3 items passed, 7030 s
+            note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Each of the six parts of the extra rules ended with ``Number of DRC errors
+for maximum rule set: 0``, and the release decks' reports are empty. The
+density rules were not run.
+
