@@ -14,7 +14,8 @@ RTL_FILES ?= $(call design,d["files"])
 
 .PHONY: all test bench model-test synth counts count-units floorplan place-gp place cts grt route final layout picture placed-def \
         estimates supply-capacitance \
-        equiv-placed early check-floorplan triage signoff-ci signoff ci clean-flow versions views risky-nets power-groups
+        equiv-placed early check-floorplan triage signoff-ci signoff ci clean-flow versions views risky-nets power-groups \
+        power-budget
 
 all: place-gp
 
@@ -295,6 +296,14 @@ power-groups: $(RISKY_DIR)/group_nets.tsv $(RESULTS)/6_final.def flow/report_gro
 	$(PYTHON) scripts/power_groups.py --signoff $(SIGNOFF_RUN) --layout $(RESULTS)/6_final.def --nets $< \
 	    --capacitance $(POWER_GROUPS_DIR)/capacitance.tsv \
 	    --liberty $(firstword $(POWER_LIBERTY)) --report $(POWER_GROUPS_DIR)/power_groups.txt
+
+# registers by clock gate, SRAM ports, clock tree and cells added in layout, from a sign-off run and its build
+POWER_BUDGET_DIR ?= $(PROJECT_DIR)/build/power_budget
+power-budget: $(FINAL_DIR)/$(DESIGN_NAME).v $(FINAL_DIR)/$(DESIGN_NAME).def $(SYNTH_NETLIST) scripts/power_budget.py
+	mkdir -p $(POWER_BUDGET_DIR)
+	$(PYTHON) scripts/power_budget.py --signoff $(SIGNOFF_RUN) --netlist $(FINAL_DIR)/$(DESIGN_NAME).v \
+	    --def $(FINAL_DIR)/$(DESIGN_NAME).def --synthesis $(SYNTH_NETLIST) --synthesis-cells $(SYNTH_DIR)/cells.txt \
+	    --liberty $(firstword $(POWER_LIBERTY)) --out $(POWER_BUDGET_DIR)
 
 # the pins by interface as placed, and against an earlier layout's DEF given as PINS_BEFORE
 pin-table: $(FINAL_DIR)/$(DESIGN_NAME).def scripts/pin_table.py
