@@ -402,77 +402,6 @@ def main():
             for buffer in path:
                 tree_cells.setdefault(buffer, set()).add("free-running")
 
-    # full register table
-    with (out / "registers.tsv").open("w") as handle:
-        writer = csv.writer(handle, delimiter="\t", lineterminator="\n")
-        writer.writerow(["register", "cell", "unit", "clock", "gate", "buffers", "clocked", "changed",
-                         "internal_uw", "switching_uw", "total_uw"])
-        for row in sorted(registers, key=lambda row: row["name"]):
-            writer.writerow([row["name"], row["cell"], row["unit"], row["clock"], row["gate"], row["depth"],
-                             f"{row['clocked']:.4f}", f"{row['changed']:.4f}", f"{row['internal'] * 1e6:.3f}",
-                             f"{row['switching'] * 1e6:.3f}", f"{row['total'] * 1e6:.3f}"])
-
-    # tree power by gate and position
-    def tree_power(cells):
-        return sum(power[cell]["total"] for cell in cells) * 1e3
-
-    below = collections.defaultdict(list)
-    position = {}
-    for buffer, users in tree_cells.items():
-        if "above gates" in users:
-            position[buffer] = "root to gates"
-        elif users <= {"free-running"}:
-            position[buffer] = "root to free-running registers and SRAMs"
-        elif len(users) == 1:
-            position[buffer] = "gate to registers"
-            below[next(iter(users))].append(buffer)
-        else:
-            fail(f"clock buffer {buffer} serves several gates: {sorted(users)[:3]}")
-
-    # registers by gate
-    lines = [f"registers and latches of the routed netlist, sign-off run {signoff}",
-             f"eq_clk {frequency['eq_clk'] / 1e6:.2f} MHz over {cycles['eq_clk']} cycles, "
-             f"hclk {frequency['hclk'] / 1e6:.2f} MHz over {cycles['hclk']} cycles",
-             "clocked: CLK transitions / (2 f); changed: Q transitions / f; power in mW at the typical corner",
-             "tree: clock gate and the buffers between it and its registers", ""]
-    by_gate = collections.defaultdict(list)
-    for row in registers:
-        by_gate[row["clock"], row["gate"]].append(row)
-    for clock in CLOCK_PORTS:
-        rows = []
-        for (root, gate), members in by_gate.items():
-            if root != clock:
-                continue
-            count = len(members)
-            tree = tree_power(below[gate] + ([gate] if gate in gates else []))
-            rows.append([gate if gate != "free-running" else "(free-running)",
-                         collections.Counter(row["unit"] for row in members).most_common(1)[0][0], count,
-                         sum(row["clocked"] for row in members) / count, sum(row["changed"] for row in members) / count,
-                         sum(row["total"] for row in members) * 1e3, tree,
-                         sum(row["total"] for row in members) * 1e3 + tree])
-        rows.sort(key=lambda row: -row[7])
-        totals = ["all", "", sum(row[2] for row in rows),
-                  sum(row[3] * row[2] for row in rows) / max(1, sum(row[2] for row in rows)),
-                  sum(row[4] * row[2] for row in rows) / max(1, sum(row[2] for row in rows)),
-                  sum(row[5] for row in rows), sum(row[6] for row in rows), sum(row[7] for row in rows)]
-        lines += table(f"{clock}: registers by clock gate", ["gate", "unit", "flops", "clocked", "changed",
-                                                             "flops_mw", "tree_mw", "total_mw"],
-                       rows + [totals], ["s", "s", "d", ".3f", ".3f", ".3f", ".3f", ".3f"])
-        units = collections.defaultdict(list)
-        for row in registers:
-            if row["clock"] == clock:
-                units[row["unit"], row["gate"] == "free-running"].append(row)
-        rows = []
-        for (unit, free), members in units.items():
-            count = len(members)
-            rows.append([unit, "free-running" if free else "gated", count,
-                         sum(row["clocked"] for row in members) / count, sum(row["changed"] for row in members) / count,
-                         sum(row["total"] for row in members) * 1e3])
-        rows.sort(key=lambda row: -row[5])
-        lines += table(f"{clock}: registers by unit", ["unit", "clock", "flops", "clocked", "changed", "flops_mw"],
-                       rows, ["s", "s", "d", ".3f", ".3f", ".3f"])
-    (out / "registers_by_gate.txt").write_text("\n".join(lines) + "\n")
-
     # energy per clock cycle and per output change of a register, fitted to sign-off's internal power
     fit_rows = [row for row in registers if row["cell"].startswith("sg13g2_sdfrbpq_1")]
     for row in registers:
@@ -501,6 +430,87 @@ def main():
         leaf_sinks[row["leaf"]] += 1
     for row in registers:
         row["leaf_power"] = power[row["leaf"]]["total"] / leaf_sinks[row["leaf"]] if row["leaf"] else 0.0
+
+    # full register table
+    with (out / "registers.tsv").open("w") as handle:
+        writer = csv.writer(handle, delimiter="\t", lineterminator="\n")
+        writer.writerow(["register", "cell", "unit", "clock", "gate", "buffers", "clocked", "changed",
+                         "internal_uw", "switching_uw", "total_uw", "clock_pin_uw"])
+        for row in sorted(registers, key=lambda row: row["name"]):
+            writer.writerow([row["name"], row["cell"], row["unit"], row["clock"], row["gate"], row["depth"],
+                             f"{row['clocked']:.4f}", f"{row['changed']:.4f}", f"{row['internal'] * 1e6:.3f}",
+                             f"{row['switching'] * 1e6:.3f}", f"{row['total'] * 1e6:.3f}",
+                             f"{row['clock_power'] * 1e6:.3f}"])
+
+    # tree power by gate and position
+    def tree_power(cells):
+        return sum(power[cell]["total"] for cell in cells) * 1e3
+
+    below = collections.defaultdict(list)
+    position = {}
+    for buffer, users in tree_cells.items():
+        if "above gates" in users:
+            position[buffer] = "root to gates"
+        elif users <= {"free-running"}:
+            position[buffer] = "root to free-running registers and SRAMs"
+        elif len(users) == 1:
+            position[buffer] = "gate to registers"
+            below[next(iter(users))].append(buffer)
+        else:
+            fail(f"clock buffer {buffer} serves several gates: {sorted(users)[:3]}")
+
+    # registers by gate
+    lines = [f"registers and latches of the routed netlist, sign-off run {signoff}",
+             f"eq_clk {frequency['eq_clk'] / 1e6:.2f} MHz over {cycles['eq_clk']} cycles, "
+             f"hclk {frequency['hclk'] / 1e6:.2f} MHz over {cycles['hclk']} cycles",
+             "clocked: CLK transitions / (2 f); changed: Q transitions / f; power in mW at the typical corner",
+             "clock_pin: the part of the registers' internal power that their clock alone costs (fit, free_running.txt)",
+             "tree: clock gate and the buffers between it and its registers, for free-running registers their share",
+             "of the last buffer", ""]
+    by_gate = collections.defaultdict(list)
+    for row in registers:
+        by_gate[row["clock"], row["gate"]].append(row)
+    for clock in CLOCK_PORTS:
+        rows = []
+        for (root, gate), members in by_gate.items():
+            if root != clock:
+                continue
+            count = len(members)
+            if gate in gates:
+                tree = tree_power(below[gate] + [gate])
+            else:
+                tree = sum(row["leaf_power"] for row in members) * 1e3
+            rows.append([gate if gate != "free-running" else "(free-running)",
+                         collections.Counter(row["unit"] for row in members).most_common(1)[0][0], count,
+                         sum(row["clocked"] for row in members) / count, sum(row["changed"] for row in members) / count,
+                         sum(row["total"] for row in members) * 1e3,
+                         sum(row["clock_power"] for row in members) * 1e3, tree,
+                         sum(row["total"] for row in members) * 1e3 + tree])
+        rows.sort(key=lambda row: -row[8])
+        totals = ["all", "", sum(row[2] for row in rows),
+                  sum(row[3] * row[2] for row in rows) / max(1, sum(row[2] for row in rows)),
+                  sum(row[4] * row[2] for row in rows) / max(1, sum(row[2] for row in rows)),
+                  sum(row[5] for row in rows), sum(row[6] for row in rows), sum(row[7] for row in rows),
+                  sum(row[8] for row in rows)]
+        lines += table(f"{clock}: registers by clock gate", ["gate", "unit", "flops", "clocked", "changed",
+                                                             "flops_mw", "clock_pin_mw", "tree_mw", "total_mw"],
+                       rows + [totals], ["s", "s", "d", ".3f", ".3f", ".3f", ".3f", ".3f", ".3f"])
+        units = collections.defaultdict(list)
+        for row in registers:
+            if row["clock"] == clock:
+                units[row["unit"], row["gate"] == "free-running"].append(row)
+        rows = []
+        for (unit, free), members in units.items():
+            count = len(members)
+            rows.append([unit, "free-running" if free else "gated", count,
+                         sum(row["clocked"] for row in members) / count, sum(row["changed"] for row in members) / count,
+                         sum(row["total"] for row in members) * 1e3,
+                         sum(row["clock_power"] for row in members) * 1e3])
+        rows.sort(key=lambda row: -row[5])
+        lines += table(f"{clock}: registers by unit", ["unit", "clock", "flops", "clocked", "changed", "flops_mw",
+                                                       "clock_pin_mw"],
+                       rows, ["s", "s", "d", ".3f", ".3f", ".3f", ".3f"])
+    (out / "registers_by_gate.txt").write_text("\n".join(lines) + "\n")
 
     # free-running registers by name
     candidates = []
