@@ -130,6 +130,9 @@ release run of release     0d0d9f7,          sign-off   +0.438   0.00     0.087 
                            e002fdd
 drc with the extra rules,  0d0d9f7,          sign-off   --       --       --     --        0    117 minutes
 patience 4: pass           8b504db
+power budget of release    0d0d9f7,          sign-off   +0.438   0.00     0.087  --        0    59.74 mW on the
+1.1 (measure only)         8b504db, at                                                          workload, 10% is
+                           e002fdd                                                              5.97 mW
 =========================  ================  =========  =======  =======  =====  ========  ===  =================
 
 Records
@@ -187,3 +190,9 @@ Records
   registers and their distance to the pins, the groups' switched
   capacitance and the block's power by unit and kind, as measured for the
   placement of release 1.1.
+* `Power budget of release 1.1 <power_budget.rst>`_: registers by clock
+  gate with the cycles in which they are clocked and change, the
+  free-running registers, SRAM port energy in active and idle cycles, the
+  clock tree above and below the gates, the cells added in layout by cause,
+  the candidates' writes in every mode from the RTL, and where the 10% of
+  release 1.2 is to come from.
