@@ -131,8 +131,8 @@ release run of release     0d0d9f7,          sign-off   +0.438   0.00     0.087 
 drc with the extra rules,  0d0d9f7,          sign-off   --       --       --     --        0    117 minutes
 patience 4: pass           8b504db
 power budget of release    0d0d9f7,          sign-off   +0.438   0.00     0.087  --        0    59.74 mW on the
-1.1 (measure only)         8b504db, at                                                          workload, 10% is
-                           e002fdd                                                              5.97 mW
+1.1 (measure only)         8b504db, at                                                          workload, goal
+                           e002fdd                                                              53.8 mW
 =========================  ================  =========  =======  =======  =====  ========  ===  =================
 
 Records

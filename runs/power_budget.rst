@@ -1,8 +1,9 @@
 Power budget of release 1.1
 ===========================
 
-Release 1.2 is to take 10% off the block's power on the workload, that is
-5.97 mW of the 59.74 mW that sign-off reports for release 1.1. This record
+Release 1.2 is to bring the block's power on the workload to at most
+53.8 mW, 5.94 mW below the 59.74 mW that sign-off reports for release 1.1
+(10% would be 5.97 mW). This record
 measures where that power goes before any RTL change. Every figure comes
 from the sign-off run of the clean ``make signoff`` at e002fdd (layout of
 flow 0d0d9f7, RTL 8b504db): its workload activity of every pin (52,592
@@ -401,11 +402,11 @@ saving mW      source                              basis
 0.63           SRAM idle clock edges               gate the macro clocks, or drive WEN and REN with MEN
 not estimated  clock tree changes                  6.13 mW below the gates, 3.29 above, 1.52 on the free branches
 not estimated  cells added in layout               2.96 mW, 2.39 of it setup repair buffers
-6.81 to 7.76   total with 4 segments               against 5.97 mW
+6.81 to 7.76   total with 4 segments               against 5.94 mW
 =============  ==================================  ===============================================================================
 
-The budget meets 10% with four segments and the lower ends of the other
-rows, with 0.84 mW to spare. Without the SRAM and ``hclk`` rows it falls
+The budget meets the 5.94 mW with four segments and the lower ends of the other
+rows, with 0.87 mW to spare. Without the SRAM and ``hclk`` rows it falls
 short (5.63 mW), so the segmented chain and the ``eq_clk`` enables carry
 it. Most of the held power of the ``eq_clk`` enables is in ``active_cfg``
 (1.23 mW), the sample pointers (1.04), the decision FIFO ring (0.55) and
