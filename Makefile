@@ -300,15 +300,20 @@ power-groups: $(RISKY_DIR)/group_nets.tsv $(RESULTS)/6_final.def flow/report_gro
 pin-table: $(FINAL_DIR)/$(DESIGN_NAME).def scripts/pin_table.py
 	$(PYTHON) scripts/pin_table.py --def $< $(if $(PINS_BEFORE),--before $(PINS_BEFORE))
 
-# the flow's own estimate of a stage at both corners under the functional constraints
+# the flow's own estimate of a stage at each corner in a session of its own, under the functional
+# constraints unless ESTIMATE_SDC names others, with every end's slack in a list beside the log
 ESTIMATE_DB ?= $(RESULTS)/5_1_grt.odb
 ESTIMATE ?= global_routing
+ESTIMATE_SDC ?= $(PROJECT_DIR)/constraints/func.sdc
 estimates: $(ESTIMATE_DB) flow/report_estimates.tcl flow/layer_rc.tcl
 	mkdir -p $(FLOW_BUILD)/estimates
-	LAYOUT_DB=$< SDC=$(PROJECT_DIR)/constraints/func.sdc ESTIMATE=$(ESTIMATE) TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
-	    RCX_RULES=$(KIT_RCX_RULES) $(PLACE_ROUTE_RUN) flow/report_estimates.tcl > $(FLOW_BUILD)/estimates/$(ESTIMATE).log 2>&1 \
-	    || (tail -20 $(FLOW_BUILD)/estimates/$(ESTIMATE).log; exit 1)
-	grep "^estimate" $(FLOW_BUILD)/estimates/$(ESTIMATE).log
+	for corner in slow fast; do \
+	    LAYOUT_DB=$< SDC=$(ESTIMATE_SDC) CORNER=$$corner ESTIMATE=$(ESTIMATE) TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	        RCX_RULES=$(KIT_RCX_RULES) ENDS=$(FLOW_BUILD)/estimates/$(ESTIMATE)_$$corner.tsv \
+	        $(PLACE_ROUTE_RUN) flow/report_estimates.tcl > $(FLOW_BUILD)/estimates/$(ESTIMATE)_$$corner.log 2>&1 \
+	        || { tail -20 $(FLOW_BUILD)/estimates/$(ESTIMATE)_$$corner.log; exit 1; }; \
+	    grep "^estimate" $(FLOW_BUILD)/estimates/$(ESTIMATE)_$$corner.log; \
+	done
 
 # decap and net capacitance between the supplies of the routed block, the decap cells' own from an
 # AC simulation of their transistor netlists

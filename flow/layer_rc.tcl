@@ -39,7 +39,15 @@ proc set_wire_rc {args} {
     scaled_rc nominal_set_wire_rc {*}$args
 }
 
-set corner_scales {slow 1.12 fast 0.88}
+set corner_scales {}
+foreach {rc_name rc_factor} {slow 1.12 fast 0.88} {
+    if {$rc_name in [lmap rc_scene [sta::scenes] { $rc_scene name }]} {
+        dict set corner_scales $rc_name $rc_factor
+    }
+}
+if {![dict size $corner_scales]} {
+    error "no slow or fast corner defined"
+}
 foreach {::rc_corner ::rc_scale} $corner_scales {
     source $::env(PLATFORM_DIR)/setRC.tcl
     foreach cut [lsort [array names ::cut_ohms]] {
@@ -55,9 +63,12 @@ rename nominal_set_wire_rc set_wire_rc
 # With the values per layer, short nets read up to 2.5 times the capacitance that sign-off
 # extracts and clock trunks up to 1.9 times, and coupled long nets 15% less, so the estimates
 # forecast the extraction from the kit's rules, with which sign-off extracts. The forecast takes
-# one set of rules for every corner, so they are scaled to the slow corner, where setup is repaired.
+# one set of rules for every corner, so a session with both corners scales them to the slow one,
+# where setup is repaired. There the fast corner reads 1.27 times the capacitance that sign-off
+# extracts for it, which put the eq_clk tree 0.09 ns and the hclk tree 0.07 ns late at the clock
+# crossings, so a session of the fast corner alone gets the rules scaled to it.
 if {[info exists ::env(ESTIMATE_RULES_TCL)] && $::env(ESTIMATE_RULES_TCL) ne ""} {
-    set rules_scale [dict get $corner_scales slow]
+    set rules_scale [dict get $corner_scales [lindex [dict keys $corner_scales] 0]]
     set kit_rules [open $::env(RCX_RULES)]
     set scaled_rules [file tempfile ::estimate_rules rules]
     set table ""
