@@ -130,6 +130,9 @@ release run of release     0d0d9f7,          sign-off   +0.438   0.00     0.087 
                            e002fdd
 drc with the extra rules,  0d0d9f7,          sign-off   --       --       --     --        0    117 minutes
 patience 4: pass           8b504db
+fast corner estimated      c1ef467 on the    estimate   +0.417   --       0.091  --        --   no new layout;
+alone (crossing trace)     0d0d9f7 layout,                                                      crossings within
+                           8b504db                                                              0.046 ns
 =========================  ================  =========  =======  =======  =====  ========  ===  =================
 
 Records
@@ -187,3 +190,8 @@ Records
   registers and their distance to the pins, the groups' switched
   capacitance and the block's power by unit and kind, as measured for the
   placement of release 1.1.
+* `Clock crossings, long nets, hot spot and hold cells <crossing_trace.rst>`_:
+  the fast corner's clock trees in the estimate against sign-off at the
+  crossings, the estimate of each corner in a session of its own, the long
+  nets that the estimate reads heavy, the densest routing tiles, and what
+  the hold cells of release 1.1 hold.

@@ -59,13 +59,13 @@ Sign-off is the installed `signoff` command, configured in signoff/, which the p
 ## Open
 
 - Four of the six risky net groups have less setup slack than at release 1.0.1: the decision loop (+0.643 against +0.987 ns), the FF errors (+1.231 against +1.498), hold (+1.221 against +1.641) and FF lane 0's output (+0.695 against +0.937). Their worst paths are logic paths whose slack lies above the 0.17 ns to which repair works. They moved by up to 0.45 ns between layouts of one method, and all four read below their baseline on five of the last six layouts of this release, the sixth reading the FF output at +0.992 ns (runs/dataflow_placement.rst).
-- The routed block holds 1,363 hold cells, 14% over release 1.0.1's 1,196 against a goal of 10%. Between the layouts of this release the count ran from 853 to 1,844 with hold slack between +0.047 and +0.086 ns; the flow's extra hold uncertainty on the clock crossings, which sign-off's shift mode needs, added 299 on the layout where it came in (runs/dataflow_placement.rst, runs/estimate_spread.rst).
+- The routed block holds 1,363 hold cells, 14% over release 1.0.1's 1,196 against a goal of 10%. Between the layouts of this release the count ran from 853 to 1,844 with hold slack between +0.047 and +0.086 ns; the flow's extra hold uncertainty on the clock crossings, which sign-off's shift mode needed on the layout where it came in, added 299 there (runs/dataflow_placement.rst, runs/estimate_spread.rst). On the release layout 571 hold cells sit on the crossings, 533 of them only for that uncertainty, 547 at SRAM pins, 189 behind input ports and 56 on scan paths (runs/crossing_trace.rst).
 - The requirements estimate about 32,000 cells, and the frozen RTL has 62,274 logic cells at the smallest accepted sizing value, mostly in the lanes (31,444), the centre units (17,022) and the context store with its staging (9,088). The specification now plans that size, and reducing it would change the architecture (design review R7).
 - The sign-off runs check DRC with the kit's release rule set, which the command uses above 10,000 cells. The extra rules passed in one drc-only run on each release's layout (117 minutes for release 1.1, runs/signoff.rst), outside the release runs. The density rules were not run, since the block carries no metal fill, and the SRAMs are the kit's black boxes in DRC and LVS.
 - The hand-off models agree with a flat timing of the routed netlist on every setup, hold and clock-to-output arc of every port bit within 6 ps at the slow corner and 3 ps at the fast one. The flat timing reads the views' own extraction, so an error shared by both would not show. The CDL netlist was not run in an LVS, since the kit's SRAM CDL stops the LVS reader (runs/views.rst).
 - Five mutants survive in the sign-off runs of release 1.1: 14 (a clock gate's test pin stuck at 0, which the scan shift simulation catches), 25, 94 and 99 (no port sequence shows them) and 91 (caught by an error unit assertion, which the mutation check runs without). The check drew 94 this time where release 1.0.1's runs drew 110. runs/signoff.rst, Mutant survivors, gives each. The test that catches mutant 92 runs `eq_clk` at 40 ns, outside the specified clocks.
 - The scan capture check masks the 448 flops behind the SRAMs' read data in every pattern, so capture paths through the SRAMs are unchecked, and a swap of two flops shows only where the patterns tell them apart (11 of 300 random neighbour swaps did not, runs/scan_chains.rst).
-- The flow's estimate now forecasts the kit's extraction and reads some long Metal5 data nets up to 0.77 ns pessimistic, on which repair spends cells; the cause was not traced further than their capacitance (runs/estimate_spread.rst). The fast corner is estimated with the slow corner's rules, 1.27 times heavy.
+- The flow's estimate now forecasts the kit's extraction and reads some long data nets up to 0.77 ns pessimistic, on which repair spends cells (runs/estimate_spread.rst). The forecast cannot know a net's neighbours, so long nets with little coupling read up to 1.4 times their extracted capacitance, and on the release layout the paths that read over 0.19 ns pessimistic carry at most 66 repair buffers (runs/crossing_trace.rst). `make estimates` times the fast corner with its own rules since c1ef467, while the flow's stages, hold repair included, still estimate it with the slow corner's, 1.27 times heavy.
 - The worst setup path of release 1.1 is the release of `eq_rst_n`, whose pin stays on the east edge, into FF lane 2's clock gate 3.2 mm away at the west end. It meets with +0.438 ns.
 
 ## Hand-off views
