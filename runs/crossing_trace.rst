@@ -64,15 +64,18 @@ data path                              0.3316      0.3224       0.3209
 slack                                  +0.346      +0.337       +0.313
 =====================================  ==========  ===========  ==========
 
-Sign-off read +0.313 ns on this end. The cause is the capacitance of the
-clock nets. The forecast from the kit's rules takes one set of rules for
-every corner of a session, and the flow's sessions hold both corners, so
-the rules are scaled to the slow corner (1.12) and the fast corner reads
-1.27 times the capacitance that sign-off extracts for it (0.88). The four
-trunk nets of the hclk capture path read 117 to 139 fF where sign-off
-extracted 89 to 106 fF, and the eq_clk pin and root nets 189 and 257 fF
-against 131 and 191 fF. The two trees
-differ in depth and wire, so their errors do not cancel.
+Sign-off read +0.313 ns on this end. Two more crossings, ``snapshot[38]`` to
+``status_mse_h[38]`` and ``snapshot[72]`` to ``status_overflow_h[0]``, reach
+the hclk tree through other leaves and read alike: launch 0.920, 0.849 and
+0.831 ns, capture 0.958, 0.886 and 0.892 ns in the three timings. The cause
+is the capacitance of the clock nets. The forecast from the kit's rules
+takes one set of rules for every corner of a session, and the flow's
+sessions hold both corners, so the rules are scaled to the slow corner
+(1.12) and the fast corner reads 1.27 times the capacitance that sign-off
+extracts for it (0.88). The four trunk nets of the hclk capture path read
+117 to 139 fF where sign-off extracted 89 to 106 fF, and the eq_clk pin and
+root nets 189 and 257 fF against 131 and 191 fF. The two trees differ in
+depth and wire, so their errors do not cancel.
 
 The other candidates were each ruled out on these reports:
 
@@ -164,11 +167,13 @@ fast hold     +0.096      +0.091      +0.087
 ============  ==========  ==========  ==========
 
 The flow's hold repair still runs in sessions with both corners, and so
-still reads the fast corner with the slow rules. Hold repair in a session
-of the fast corner alone would give it the fixed estimate, and is proposed
-for the next layout. The 0.2 ns of extra hold uncertainty on the crossings
-stays in ``constraints/flow.sdc``. The evidence to remove it would be a
-layout built without it, with hold repaired on the fast corner's own
+still reads the fast corner with the slow rules. For the next layout it is
+proposed that hold repair (``flow/repair_clocked.tcl`` and the repair after
+global routing) read the rules scaled to the fast corner for
+``repair_timing -hold`` alone and the slow ones again for setup, whose slack
+the hold cells must not spend. The 0.2 ns of extra hold uncertainty on the
+crossings stays in ``constraints/flow.sdc``. The evidence to remove it would
+be a layout built without it, with hold repaired on the fast corner's own
 estimate, on which sign-off's shift mode meets hold at the fast corner on
 every crossing with the flow's 0.1 ns margin to spare, and on which the
 estimate at global route reads each crossing within 0.1 ns of sign-off as
