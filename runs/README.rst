@@ -133,6 +133,9 @@ patience 4: pass           8b504db
 power budget of release    0d0d9f7,          sign-off   +0.438   0.00     0.087  --        0    59.74 mW on the
 1.1 (measure only)         8b504db, at                                                          workload, goal
                            e002fdd                                                              53.8 mW
+fast corner estimated      c1ef467 on the    estimate   +0.417   --       0.091  --        --   no new layout;
+alone (crossing trace)     0d0d9f7 layout,                                                      crossings within
+                           8b504db                                                              0.046 ns
 =========================  ================  =========  =======  =======  =====  ========  ===  =================
 
 Records
@@ -196,3 +199,8 @@ Records
   clock tree above and below the gates, the cells added in layout by cause,
   the candidates' writes in every mode from the RTL, and where the 10% of
   release 1.2 is to come from.
+* `Clock crossings, long nets, hot spot and hold cells <crossing_trace.rst>`_:
+  the fast corner's clock trees in the estimate against sign-off at the
+  crossings, the estimate of each corner in a session of its own, the long
+  nets that the estimate reads heavy, the densest routing tiles, and what
+  the hold cells of release 1.1 hold.
