@@ -1,7 +1,8 @@
 module context_store #(
   parameter int FF_TAPS = 16,
   parameter int FF_LANES = FF_TAPS / 4,
-  parameter int FB_LANES = 6
+  parameter int FB_LANES = 6,
+  parameter int SEGMENTS = 8
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -121,6 +122,27 @@ module context_store #(
   assign reading = chain_busy & (step < 7'(WORDS)) & ~chain_recirculate & ~chain_reset;
   assign shifting = chain_busy & (step >= 7'd2) & ~bist_hold;
 
+  // segments of consecutive words, each shifting only while the shift index is in its own words
+  function automatic int segment_first(input int segment);
+    return segment * WORDS / SEGMENTS;
+  endfunction
+
+  function automatic int segment_of(input int word);
+    int segment = 0;
+    for (int s = 1; s < SEGMENTS; s++) begin
+      if (word >= segment_first(s)) segment = s;
+    end
+    return segment;
+  endfunction
+
+  logic [SEGMENTS-1:0] in_range;
+  logic [SEGMENTS-1:0] window;
+
+  for (genvar s = 0; s < SEGMENTS; s++) begin : gen_window
+    assign in_range[s] = (shift_index >= 6'(segment_first(s))) & (shift_index < 6'(segment_first(s + 1)));
+    assign window[s] = shifting & in_range[s];
+  end
+
   // SRAM ports
   logic        a_men;
   logic [7:0]  a_addr;
@@ -130,10 +152,11 @@ module context_store #(
   logic [63:0] a_dout;
   logic [63:0] b_dout;
   logic [CHAIN_BITS-1:0] stage;
+  logic [63:0] tail;
 
   assign a_men = shifting & chain_write & ~bist_hold & ~test_en;
   assign a_addr = {chain_prev, shift_index};
-  assign a_din = stage[63:0];
+  assign a_din = tail;
   assign b_men = reading & ~bist_hold & ~test_en;
   assign b_addr = {chain_next, read_index};
 
@@ -194,14 +217,22 @@ module context_store #(
     read_data <= b_dout;
   end
 
-  // chain head: the next record, the reset record or the chain's own tail
+  // the shifting segment's tail goes to port A
+  always_comb begin
+    tail = stage[63:0];
+    for (int s = 1; s < SEGMENTS; s++) begin
+      if (in_range[s]) tail = stage[64*segment_first(s) +: 64];
+    end
+  end
+
+  // one head for every segment: the next record, the reset record or the segment's own tail
   logic [63:0]           head;
   logic [CHAIN_BITS-1:0] shifted;
   logic [CHAIN_BITS-1:0] capture;
 
   always_comb begin
     if (chain_recirculate) begin
-      head = stage[63:0];
+      head = tail;
     end else if (chain_reset) begin
       head = RESET_RECORD[64*shift_index +: 64];
     end else begin
@@ -209,7 +240,13 @@ module context_store #(
     end
   end
 
-  assign shifted = {head, stage[CHAIN_BITS-1:64]};
+  for (genvar w = 0; w < WORDS; w++) begin : gen_shift
+    if (w + 1 == segment_first(segment_of(w) + 1)) begin : gen_head
+      assign shifted[64*w +: 64] = head;
+    end else begin : gen_body
+      assign shifted[64*w +: 64] = stage[64*(w+1) +: 64];
+    end
+  end
 
   // active state in record order
   assign capture[OFFSET_ERROR +: ERROR_BITS] = error_state_q;
@@ -241,7 +278,7 @@ module context_store #(
     assign capture[CHAIN_BITS-1:RECORD_BITS] = '0;
   end
 
-  // staging registers, one clock gate per slice
+  // staging registers, one clock gate per slice and segment
   function automatic int slice_count();
     return 6 + 2 * FF_LANES + 2 * FB_LANES + (CHAIN_BITS > RECORD_BITS ? 1 : 0);
   endfunction
@@ -295,30 +332,46 @@ module context_store #(
     assign strobe[SLICES-1] = 1'b0;
   end
 
+  // A slice is cut at every segment boundary inside it, so that no flop is clocked outside its own
+  // segment's window and none needs a hold multiplexer. A short end of a long slice (down to one flop)
+  // keeps its own gate, since sharing one would clock the rest of the slice in the other window too.
+  function automatic int part_count(input int index);
+    return segment_of((slice_offset(index) + slice_length(index) - 1) / 64) - segment_of(slice_offset(index) / 64) + 1;
+  endfunction
+
+  function automatic int part_offset(input int index, input int part);
+    if (part == 0) return slice_offset(index);
+    if (part == part_count(index)) return slice_offset(index) + slice_length(index);
+    return 64 * segment_first(segment_of(slice_offset(index) / 64) + part);
+  endfunction
+
   for (genvar i = 0; i < SLICES; i++) begin : gen_slice
-    localparam int OFFSET = slice_offset(i);
-    localparam int LENGTH = slice_length(i);
+    for (genvar p = 0; p < part_count(i); p++) begin : gen_part
+      localparam int OFFSET = part_offset(i, p);
+      localparam int LENGTH = part_offset(i, p + 1) - OFFSET;
+      localparam int SEGMENT = segment_of(OFFSET / 64);
 
-    logic clk_slice;
+      logic clk_slice;
 
-    clock_gate u_gate_slice (
-      .clk     (clk),
-      .en      (shifting | strobe[i]),
-      .test_en (test_en),
-      .gclk    (clk_slice)
-    );
+      clock_gate u_gate_slice (
+        .clk     (clk),
+        .en      (window[SEGMENT] | strobe[i]),
+        .test_en (test_en),
+        .gclk    (clk_slice)
+      );
 
-    logic [LENGTH-1:0] slice;
+      logic [LENGTH-1:0] slice;
 
-    always_ff @(posedge clk_slice) begin
-      if (shifting) begin
-        slice <= shifted[OFFSET +: LENGTH];
-      end else begin
-        slice <= capture[OFFSET +: LENGTH];
+      always_ff @(posedge clk_slice) begin
+        if (shifting) begin
+          slice <= shifted[OFFSET +: LENGTH];
+        end else begin
+          slice <= capture[OFFSET +: LENGTH];
+        end
       end
-    end
 
-    assign stage[OFFSET +: LENGTH] = slice;
+      assign stage[OFFSET +: LENGTH] = slice;
+    end
   end
 
   // incoming state to the units
@@ -353,5 +406,6 @@ module context_store #(
   port_conflict : assert property (@(posedge clk) disable iff (!rst_n) (a_men && b_men) |-> a_addr != b_addr);
   read_behind_write : assert property (@(posedge clk) disable iff (!rst_n) (chain_busy && chain_write && b_men) |-> chain_next != chain_prev);
   exchange_outside_chain : assert property (@(posedge clk) disable iff (!rst_n) (|strobe) |-> !chain_busy);
+  one_segment_shifts : assert property (@(posedge clk) disable iff (!rst_n) shifting |-> $onehot(window));
 
 endmodule
