@@ -438,9 +438,9 @@ Context swap
 
 The lane and loop state of the running channel sits in registers (the active
 state). Beside every active register stands a staging register. The staging
-registers form a shift register of 64-bit words, the record chain, whose head
-is fed by the read port (port B) of the two context SRAMs and whose tail feeds
-their write port (port A). The first context SRAM holds bits 31 to 0 of each
+registers form a chain of 64-bit words, the record chain, in eight segments
+whose heads are fed by the read port (port B) of the two context SRAMs and
+whose tails feed their write port (port A). The first context SRAM holds bits 31 to 0 of each
 word and the second bits 63 to 32, and channel c keeps its record at
 addresses 64c to 64c + W - 1 (W words).
 
@@ -520,17 +520,48 @@ turn cycle          event
 13                  chain start
 14 to 13 + W        port B reads word k of the next record in turn cycle
                     14 + k
-16 to 15 + W        the chain shifts once per cycle, word k of the outgoing
-                    record leaves the tail for port A and word k of the next
-                    record enters the head
+16 to 15 + W        shift step k in turn cycle 16 + k: the segment that holds
+                    word k shifts once, word k of the outgoing record leaves
+                    its tail for port A and word k of the next record enters
+                    its head
 ==================  ==========================================================
 
 At 46 words the chain is done in turn cycle 61, and at 55 words in turn cycle
 70, far inside the 512-cycle turn. It never shifts in the gap.
 
+The W words are split into eight segments of consecutive words. Segment s
+holds words floor(s W / 8) to floor((s + 1) W / 8) - 1, and its lowest word is
+its tail and its highest word its head. A segment shifts only in the shift
+steps of its own words, one word towards its tail per step, and holds in every
+other cycle. In step k the segment's tail holds word k of the outgoing record,
+which a multiplexer of the eight tails passes to port A, and its head takes
+word k of the next record. At the end of its steps the segment holds exactly
+the next record's words of its range. The schedule is:
+
+=======  ========  ===========  ========  ===========  ========  ===========
+segment  words 12  turn cycles  words 16  turn cycles  words 20  turn cycles
+=======  ========  ===========  ========  ===========  ========  ===========
+0        0 to 4    16 to 20     0 to 5    16 to 21     0 to 5    16 to 21
+1        5 to 10   21 to 26     6 to 11   22 to 27     6 to 12   22 to 28
+2        11 to 16  27 to 32     12 to 17  28 to 33     13 to 19  29 to 35
+3        17 to 22  33 to 38     18 to 24  34 to 40     20 to 26  36 to 42
+4        23 to 27  39 to 43     25 to 30  41 to 46     27 to 33  43 to 49
+5        28 to 33  44 to 49     31 to 36  47 to 52     34 to 40  50 to 56
+6        34 to 39  50 to 55     37 to 42  53 to 58     41 to 47  57 to 63
+7        40 to 45  56 to 61     43 to 49  59 to 65     48 to 54  64 to 70
+=======  ========  ===========  ========  ===========  ========  ===========
+
+The columns give the words and turn cycles of each segment at ``FF_TAPS`` =
+12, 16 and 20. In turn cycle 16 + k port A therefore takes word k from the
+tail of the segment whose words include k, which is word floor(s W / 8) of the
+staging. One head multiplexer feeds all eight heads, since only the shifting
+segment is clocked. It selects the read word, the reset record's word k or,
+when the chain recirculates, the word going to port A, so that each segment
+turns back into itself.
+
 When the next channel is the one whose record the chain is writing (two
 channels enabled, so the channel that left at the last swap returns next), the
-chain feeds its tail back to its head. The words are still written and port B
+chain feeds the word going to port A back to the head of the shifting segment. The words are still written and port B
 reads nothing, so the staging holds the same record again at the next
 exchange and the two ports of a context SRAM never address the same word. The
 chain also recirculates when no swap follows, and then only writes back a
@@ -567,9 +598,9 @@ sign history keeps the signs of ``x[n-1]`` to ``x[n-FF_TAPS-3]`` and of
 ``q[n-2]`` to ``q[n-27]``, which the pending updates still need.
 
 At ``FF_TAPS = 12`` the record is laid out as below. Word w holds record bits
-64w to 64w + 63, word 0 is the chain's tail and word W - 1 its head, and n is
-the number of symbols the channel has issued. Each lane's partial sums are
-followed by the sign bits of its taps. The table was produced by
+64w to 64w + 63, word 0 is the tail of segment 0 and word W - 1 the head of
+segment 7, and n is the number of symbols the channel has issued. Each lane's
+partial sums are followed by the sign bits of its taps. The table was produced by
 ``python3 tests/unit/array/array_ref.py --layout --taps 12``, which prints
 the layout for any value of the sizing parameter.
 
@@ -628,6 +659,48 @@ while the following channel's record is read in. The exchange path is as
 wide as the record and local to each unit, the port path is 64 bits each way
 for W cycles per turn, and the gap length does not depend on the sizing
 parameter.
+
+The staging is clocked by slices, one for each group of the record that one
+exchange strobe loads (the centre units' fields, each sign history, each
+lane's coefficients, each lane's partial sums, and the padding above the
+record). A slice is cut at every segment boundary inside it, and each part has
+its own clock gate, which opens in its segment's shift steps, on its slice's
+exchange strobe and in test mode. A staging flop is therefore clocked in the 5
+to 7 shift steps of its segment and the exchange, where the unsegmented chain
+clocked every flop in all W shift steps. Over a turn the staging at
+``FF_TAPS = 12`` takes 19,968 flop clocks instead of 138,368, with 32 gates
+instead of 25 (34 at 16 taps, 36 at 20). Two of the parts at 12 taps are
+short, the 15 low bits of ``c_0`` in word 4 and the last sign bit of FB lane
+5's partial sums in word 34. Each keeps its own gate, because a shared gate
+would clock the other 129 or 151 flops of its slice in a second segment's
+steps and would need a hold multiplexer on each of them.
+
+The number of segments weighs the staging's clock and sequential power, 5.0
+mW at release 1.0.1 (3.48 mW sequential, 1.56 mW clock, both scaled here by
+the flop clocks, with each added gate counted as one clock pin clocked in
+every cycle), against the port A multiplexer and the head's loads. The cells
+are those of a first synthesis at ``FF_TAPS = 12`` of the RTL of commit
+aa87267 with only the number of segments changed (62,274 logic cells before
+the change):
+
+========  ===================  ============  ==================
+segments  staging power (mW)   logic cells   cell area (um2)
+========  ===================  ============  ==================
+1         5.04                 62,165        1,042,506
+2         2.58                 62,210        1,044,205
+4         1.36                 62,521        1,045,379
+6         0.96                 62,473        1,047,067
+8         0.77                 62,547        1,046,755
+12        0.59                 62,734        1,049,052
+16        0.51                 62,564        1,053,067
+23        0.46                 62,339        1,054,731
+========  ===================  ============  ==================
+
+The logic-cell count moves by up to 200 cells between such runs, while the
+area grows steadily with the segments. Eight segments save an estimated 4.3
+mW. Sixteen would save 0.26 mW more, but they double the tails that the port
+A multiplexer gathers and the heads that the head multiplexer drives, and
+these lie beside their lanes along the whole width of the block.
 
 Clocks and resets
 -----------------
@@ -836,6 +909,8 @@ staging                         64 W flops                                  2,94
                                                                             3,520 flops
 record chain per turn           turn cycles 14 to 15 + W                    ends in cycle 61
                                                                             of 512
+staging clocked per turn        one segment's shift steps and the exchange  6 or 7 of 556
+                                                                            cycles
 decision loop                   q, two FB stages, z                         4 of 4 registers
 error loop                      ``e[n]`` to the last update (FB lane 5)     15 of 16 cycles
 gap margin, outgoing            FB lane 5 to its exchange                   9 cycles
