@@ -28,10 +28,11 @@ SCENARIOS = {
     "taps20": (20, 3),
 }
 
-# each must make the bench fail: a window one word too long, and recirculation from word 0 as in the
-# unsegmented chain
+# each must make the bench fail: a window one word too long, a window that stays open in a stall,
+# and recirculation from word 0 as in the unsegmented chain
 MUTANTS = {
     "window": ("(shift_index < 6'(segment_first(s + 1)))", "(shift_index <= 6'(segment_first(s + 1)))"),
+    "stall": ("assign window[s] = shifting & in_range[s];", "assign window[s] = in_range[s];"),
     "recirculation": ("      head = tail;", "      head = stage[63:0];"),
 }
 
