@@ -981,6 +981,14 @@ unit takes 7,300 and the derotator 4,600. The staging of a whole context
 record accounts for 2,944 of the context store's registers. The design
 review's Cell count section sets these against the plan's estimate.
 
+The record chain in eight segments (RTL of commit aa87267) synthesizes to
+62,547 logic cells at 12 taps, 273 more than the frozen RTL (``make synth``),
+and ``make count-units`` on the same RTL gives the context store and staging
+9,323 logic cells, 235 more, with the same 3,017 registers. The difference
+comes from the port A multiplexer of the segment tails, the window decoding
+and the seven added clock gates. At 16 and 20 taps ``make counts`` gives
+68,068 and 72,724 logic cells.
+
 Layout swaps the 10,946 flops for scan flops and adds one lockup latch. The
 routed block of release 1.1 (flow 0d0d9f7) holds 77,479 cells without fill
 and decap, among them 2,087 clock tree buffers (two of them beside the
