@@ -14,7 +14,8 @@ RTL_FILES ?= $(call design,d["files"])
 
 .PHONY: all test bench model-test synth counts count-units floorplan place-gp place cts grt route final layout picture placed-def \
         estimates supply-capacitance \
-        equiv-placed early check-floorplan triage signoff-ci signoff ci clean-flow versions views risky-nets power-groups
+        equiv-placed early check-floorplan triage signoff-ci signoff ci clean-flow versions views risky-nets power-groups \
+        clock-tree-power
 
 all: place-gp
 
@@ -295,6 +296,25 @@ power-groups: $(RISKY_DIR)/group_nets.tsv $(RESULTS)/6_final.def flow/report_gro
 	$(PYTHON) scripts/power_groups.py --signoff $(SIGNOFF_RUN) --layout $(RESULTS)/6_final.def --nets $< \
 	    --capacitance $(POWER_GROUPS_DIR)/capacitance.tsv \
 	    --liberty $(firstword $(POWER_LIBERTY)) --report $(POWER_GROUPS_DIR)/power_groups.txt
+
+# clock tree by level, from each clock port through buffers and gates to the sinks: buffers, wire and
+# power, above and below the gates, the leaves' fanout and the gates' distance from their sinks. On a
+# sign-off run's layout and extraction the power is that run's; on a stage of the flow given as
+# CLOCK_TREE_DB it is estimated from the flow's wire values and the run's activity at the typical corner.
+CLOCK_TREE_DIR = $(FLOW_BUILD)/clock_tree
+CLOCK_TREE_DB ?=
+CLOCK_TREE_NAME = $(if $(CLOCK_TREE_DB),$(basename $(notdir $(CLOCK_TREE_DB))),signoff)
+clock-tree-power: flow/report_clock_tree.tcl scripts/clock_tree_power.py
+	mkdir -p $(CLOCK_TREE_DIR)
+	LIBERTY="$(POWER_LIBERTY)" CLOCK_PORTS="eq_clk hclk" ACTIVITY=$(SIGNOFF_RUN)/activity/activity.tcl \
+	    $(if $(CLOCK_TREE_DB),LAYOUT_DB=$(CLOCK_TREE_DB) RCX_RULES=$(KIT_RCX_RULES) TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef,\
+	    LAYOUT_DEF=$(SIGNOFF_RUN)/layout/final.def CELL_LEFS="$(PICTURE_LEFS)" SPEF=$(SIGNOFF_RUN)/parasitics/typ_1p20V_25C.spef) \
+	    TREE_TABLE=$(CLOCK_TREE_DIR)/$(CLOCK_TREE_NAME)_tree.tsv GATE_TABLE=$(CLOCK_TREE_DIR)/$(CLOCK_TREE_NAME)_gates.tsv \
+	    $(PLACE_ROUTE_RUN) flow/report_clock_tree.tcl > $(CLOCK_TREE_DIR)/$(CLOCK_TREE_NAME).log 2>&1 \
+	    || (tail -20 $(CLOCK_TREE_DIR)/$(CLOCK_TREE_NAME).log; exit 1)
+	$(PYTHON) scripts/clock_tree_power.py --tree $(CLOCK_TREE_DIR)/$(CLOCK_TREE_NAME)_tree.tsv \
+	    --gates $(CLOCK_TREE_DIR)/$(CLOCK_TREE_NAME)_gates.tsv $(if $(CLOCK_TREE_DB),,--power $(SIGNOFF_RUN)/power/instances.tsv) \
+	    --report $(CLOCK_TREE_DIR)/$(CLOCK_TREE_NAME).txt
 
 # the pins by interface as placed, and against an earlier layout's DEF given as PINS_BEFORE
 pin-table: $(FINAL_DIR)/$(DESIGN_NAME).def scripts/pin_table.py
