@@ -61,6 +61,7 @@ export ANCHOR_REFINE = 1
 export SCAN_CHAINS = 6
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/release_anchors.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/fanout_trees.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/share_ties.tcl
 export FANOUT_TREE_PORTS = eq_rst_n hresetn scan_en
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/repair_placed.tcl
 export CLOCK_PIN_BUFFER = sg13g2_buf_16
