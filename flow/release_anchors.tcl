@@ -27,4 +27,8 @@ release_anchors {}
 
 # scan chains follow the registers' last places
 source [file join [file dirname [info script]] scan_chains.tcl]
+
+# clock gates among their registers
+source [file join [file dirname [info script]] place_clock_gates.tcl]
+
 source [file join [file dirname [info script]] check_placed.tcl]
