@@ -84,7 +84,9 @@ export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/layer_rc.tcl
 # 200 um gave 28 to 35 levels and 2.7 ns of latency, against 10 to 11 levels and 2.1 ns without.
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW = 0.25
-export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CTS_MAX_SKEW)
+# eight registers within a few tens of microns need no more than sg13g2_buf_2 at a leaf
+export CTS_LEAF_BUFFER = sg13g2_buf_2
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CTS_MAX_SKEW) -sink_clustering_buffer $(CTS_LEAF_BUFFER)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/repair_clocked.tcl
 
