@@ -1,7 +1,9 @@
-# Tie cells shared by place ahead of legalization. Repair gives each flop without a reset, each
-# constant SRAM pin and each logic constant a tie of its own at first, and joins only some of them
-# later. Here each tie kind's loads are grouped afresh, up to Liberty's fanout limit of 8 within
-# tie_radius of the group's centroid, and each group gets one tie at its centroid.
+# Tie cells shared by place ahead of legalization. Repair gives each flop without a reset and each
+# logic constant a tie of its own at first, and joins only some of them later. Here each tie
+# kind's loads are grouped afresh, up to Liberty's fanout limit of 8 within tie_radius of the
+# group's centroid, and each group gets one tie at its centroid. SRAM pins keep their own ties,
+# since the router's timing repair gives each block pin a tie of its own again (RSZ-9912, 541
+# added on one layout where they were shared).
 set ::tie_fanout 8
 set ::tie_radius 40.0
 
@@ -55,6 +57,65 @@ proc tie_groups {points indices} {
     concat [tie_groups $points $first] [tie_groups $points $second]
 }
 
+proc tie_reach {points group} {
+    set xs [lmap index $group {lindex $points $index 0}]
+    set ys [lmap index $group {lindex $points $index 1}]
+    set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $group]}]
+    set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $group]}]
+    set reach 0.0
+    foreach x $xs y $ys {
+        set reach [expr {max($reach, hypot($x - $cx, $y - $cy))}]
+    }
+    list $cx $cy $reach
+}
+
+# halving leaves part-filled groups on both sides of a cut, so neighbours that fit together join
+proc tie_merge {points groups} {
+    set open {}
+    set full {}
+    foreach group $groups {
+        if {[llength $group] < $::tie_fanout} {
+            lappend open [list [llength $group] $group]
+        } else {
+            lappend full $group
+        }
+    }
+    set open [lmap entry [lsort -integer -index 0 $open] {lindex $entry 1}]
+    set merged {}
+    while {[llength $open]} {
+        set group [lindex $open 0]
+        set open [lrange $open 1 end]
+        lassign [tie_reach $points $group] cx cy
+        set best -1
+        set best_distance 0
+        set index 0
+        foreach other $open {
+            if {[llength $group] + [llength $other] <= $::tie_fanout} {
+                lassign [tie_reach $points $other] ox oy
+                set distance [expr {hypot($ox - $cx, $oy - $cy)}]
+                if {$distance <= 2 * $::tie_radius && ($best < 0 || $distance < $best_distance)
+                        && [lindex [tie_reach $points [concat $group $other]] 2] <= $::tie_radius} {
+                    set best $index
+                    set best_distance $distance
+                }
+            }
+            incr index
+        }
+        if {$best < 0} {
+            lappend merged $group
+        } else {
+            set joined [concat $group [lindex $open $best]]
+            set open [lreplace $open $best $best]
+            if {[llength $joined] < $::tie_fanout} {
+                lappend open $joined
+            } else {
+                lappend merged $joined
+            }
+        }
+    }
+    concat $full $merged
+}
+
 # a point clear of the macros and inside the core, for a cell of the given size
 proc tie_place {x y width height} {
     set core [[ord::get_db_block] getCoreArea]
@@ -89,27 +150,35 @@ proc share_ties {master_name port} {
         if {$net eq "NULL" || [llength [$net getBTerms]]} {
             continue
         }
-        lappend ties $inst
         set tie_kinds {}
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
+            if {[$iterm isInputSignal] && [tie_kind $iterm] ne "sram"} {
                 lappend points [tie_point $iterm]
                 lappend iterms $iterm
                 incr loads([tie_kind $iterm])
                 lappend tie_kinds [tie_kind $iterm]
             }
         }
+        if {[llength $tie_kinds] == 0} {
+            continue
+        }
+        lappend ties $inst
         set tie_kinds [lsort -unique $tie_kinds]
         incr kinds_before([expr {[llength $tie_kinds] == 1 ? $tie_kinds : "mixed"}])
     }
     set before [llength $ties]
 
-    # old ties and their nets go, then each group gets a new tie at its centroid
+    # loads leave their ties, and ties left without loads go
     foreach iterm $iterms {
         $iterm disconnect
     }
+    set kept 0
     foreach inst $ties {
         set net [[$inst findITerm $port] getNet]
+        if {[llength [$net getITerms]] > 1} {
+            incr kept
+            continue
+        }
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
     }
@@ -119,7 +188,7 @@ proc share_ties {master_name port} {
     for {set index 0} {$index < [llength $points]} {incr index} {
         lappend all $index
     }
-    foreach group [tie_groups $points $all] {
+    foreach group [tie_merge $points [tie_groups $points $all]] {
         set x 0.0
         set y 0.0
         set group_kinds {}
@@ -146,7 +215,8 @@ proc share_ties {master_name port} {
         incr count
     }
     puts "tie cells: $master_name, [llength $iterms] loads ([join [lmap {kind number} [array get loads] {concat $number $kind}] {, }]),\
-        $before ties before ([join [lmap {kind number} [array get kinds_before] {concat $number $kind}] {, }]), $count after ([join [lmap {kind number} [array get kinds] {concat $number $kind}] {, }])"
+        $before ties before ([join [lmap {kind number} [array get kinds_before] {concat $number $kind}] {, }]), $count after ([join [lmap {kind number} [array get kinds] {concat $number $kind}] {, }]),\
+        $kept kept for SRAM pins alone"
 }
 
 set ::tie_units [[ord::get_db_block] getDbUnitsPerMicron]
