@@ -95,6 +95,7 @@ proc wire_capacitance {net} {
 # rows: clock kind level gates name cell driver fanout wire_ff x_um y_um internal_w switching_w clock_internal_w,
 # and the gates' sink centroids
 set rows {}
+set cell_rows {}
 set sink_rows {}
 set centroids {}
 
@@ -119,17 +120,14 @@ proc walk {clock net driver level gates density duty} {
             } else {
                 set kind buffer
             }
-            set power {"" ""}
-            if {$::with_power} {
-                if {[activity_of [$inst getName]/[[$output getMTerm] getName]] eq "" && $density ne ""} {
-                    set_pin_density [sta_pin $output] $density $duty
-                }
-                set power [lrange [sta::instance_power [get_cells [string map {[ \\[ ] \\]} [$inst getName]]] $::corner] 0 1]
+            if {$::with_power && [activity_of [$inst getName]/[[$output getMTerm] getName]] eq "" && $density ne ""} {
+                lappend ::unannotated([list $density $duty]) [sta_pin $output]
             }
+            lappend ::cell_rows [list [llength $::rows] $inst]
             set out_net [$output getNet]
             set fanout [expr {[llength [$out_net getITerms]] - 1}]
             lappend ::rows [list $clock $kind $level $gates [$inst getName] [[$inst getMaster] getName] $driver $fanout \
-                [wire_capacitance $out_net] $x $y {*}$power ""]
+                [wire_capacitance $out_net] $x $y "" "" ""]
             set below_sinks [walk $clock $out_net [$inst getName] [expr {$level + 1}] $below $density $duty]
             if {$kind eq "gate" && [llength $below_sinks]} {
                 set sx 0.0
@@ -157,6 +155,19 @@ foreach clock $::env(CLOCK_PORTS) {
     lassign [activity_of $clock] density duty
     lappend rows [list $clock port 0 0 $clock "" "" [llength [$net getITerms]] [wire_capacitance $net] "" "" "" "" ""]
     walk $clock $net $clock 1 0 $density $duty
+}
+
+# activities are set once for each source, as every change makes the timer propagate them again
+if {$with_power} {
+    foreach {activity pins} [array get unannotated] {
+        set_power_activity -pins $pins -density [expr {[lindex $activity 0] * 1e-9}] -duty [lindex $activity 1]
+    }
+    foreach entry $cell_rows {
+        lassign $entry row inst
+        set power [sta::instance_power [get_cells [string map {[ \\[ ] \\]} [$inst getName]]] $corner]
+        lset rows $row 11 [lindex $power 0]
+        lset rows $row 12 [lindex $power 1]
+    }
 }
 
 # A sink's clock share is its internal power with every other pin held still, given once an
