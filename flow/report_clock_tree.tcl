@@ -1,5 +1,3 @@
-# every cell of each clock's tree from its port to the sinks, with its level, the gates above it,
-# its output net's wire capacitance and, with an activity file, its power at the corner of LIBERTY
 # sign-off's extraction of a routed layout, or the flow's estimate of a placed one, whose wire
 # values need the flow's corner names
 set extracted [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne ""}]

@@ -147,6 +147,9 @@ Records
   netlist.
 * `Clock tree <clock_tree.rst>`_: buffer distance and skew bound, and the two
   misses that came with the tree.
+* `Clock tree power <clock_tree_power.rst>`_: release 1.1's tree by level
+  with its power above and below the gates, smaller leaf buffers and gates
+  moved among their registers, and tie cells shared by place.
 * `Routing <routing.rst>`_: layer adjustments against global routing
   overflow, and the routed results.
 * `Sign-off <signoff.rst>`_: what the sign-off command found on the routed
