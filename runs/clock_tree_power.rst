@@ -56,8 +56,9 @@ leaves   12  16  36  46  72  181  283  901
 
 Of the 205 clock gates, 6 lie over 50 um from the centroid of their sinks, the
 farthest 228 um (``u_sample_buffer.gen_chan[0].u_b_pin_gate``, 32 sinks),
-and the median gate lies 7 um from it. Global placement already draws each
-gate among its registers by the gate's output net.
+and the median gate lies 7 um from it. They were not so placed: after the
+last global placement the median gate lay 130 um from that centroid, and the
+tree builder moved them in.
 
 Most of the power sits at the leaves: level 10, mostly leaves and their
 parents below the gates, holds 1,292 of the 2,087 buffers, 19.9 of the 40.9
@@ -114,8 +115,9 @@ more. A bound on the cluster diameter (40 um) nearly tripled the buffers and
 was dropped without a power estimate.
 
 After the last global placement the gates lay 130 um from their registers'
-centroid at the median and up to 1,058 um, and the tree builder drew them in
-itself. ``flow/place_clock_gates.tcl`` now moves each gate to that centroid
+centroid at the median and up to 1,058 um, and the tree builder moved them
+in itself, though with the smaller leaves it left half of them over 50 um
+away. ``flow/place_clock_gates.tcl`` now moves each gate to that centroid
 there, so that repair and legalization start from it. Together with the tie
 sharing below it took the tree to 10.20 mW, with 3 gates over 50 um from
 their centroid in the tree (median 9 um). The two were built in one run, so
@@ -123,9 +125,10 @@ their shares are not separated.
 
 Setup improved and hold cells fell with both changes. The slowest register
 clock slew at the slow corner rose from 115 to 147 ps; sign-off bounds it at
-150 ps at the typical corner, where release 1.1 read 70 ps. The eq_clk skew
-that the tree builder reports rose from 239 to 299 ps, which it takes as
-within its bound of 250 ps, since the gates' own branches are counted apart.
+150 ps at the typical corner, where release 1.1 read 74 ps. The eq_clk skew
+that the tree builder reports rose from 239 to 299 ps, which it reports as
+passing its bound of 250 ps (CTS-0912); sign-off's clock check passed on the
+routed layouts (below).
 Other settings (a shorter buffer list, a higher load ratio, a tree built
 without timing) were started but stopped on a fault in the hook below before
 they reached the tree, and were not run again.
