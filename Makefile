@@ -12,7 +12,7 @@ PYTHON ?= python3
 design = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
 RTL_FILES ?= $(call design,d["files"])
 
-.PHONY: all test bench model-test synth counts count-units floorplan place-gp place cts grt route final layout picture placed-def \
+.PHONY: all test bench directed model-test synth counts count-units floorplan place-gp place cts grt route final layout picture placed-def \
         estimates supply-capacitance \
         equiv-placed early check-floorplan triage signoff-ci signoff ci clean-flow versions views risky-nets power-groups
 
@@ -29,6 +29,11 @@ BENCH_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilo
 bench:
 	$(PYTHON) scripts/run_bench.py --design design.json --simulator "$(SIMULATE)" --library $(BENCH_MODELS) \
 	    --log-dir $(PROJECT_DIR)/build/bench
+
+# directed tests of the resets, the memory test and overflow, on the RTL or on DIRECTED_NETLIST with the cell models
+directed:
+	$(PYTHON) tests/directed/run_directed.py --simulator "$(SIMULATE)" --models $(BENCH_MODELS) \
+	    $(if $(DIRECTED_NETLIST),--netlist $(DIRECTED_NETLIST)) --log-dir $(PROJECT_DIR)/build/directed
 
 # synthesis
 SYNTH_DIR = $(FLOW_BUILD)/synth

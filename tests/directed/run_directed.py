@@ -1,0 +1,75 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import shlex
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+BENCH = Path(__file__).resolve().parent / "tb_directed.sv"
+TESTS = ["eq_reset", "h_reset", "memory", "stall_overflow"]
+
+
+def run_one(test, sources, args):
+    command = shlex.split(args.simulator) + sources + [str(BENCH)]
+    command += [word for model in args.models for word in ("-v", model)]
+    command += ["--top", "tb_directed", f"+test={test}", f"+cases={args.cases}"]
+    log = Path(args.log_dir) / f"{test}.log"
+    start = time.time()
+    try:
+        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                timeout=args.timeout)
+        output, code = result.stdout, result.returncode
+    except subprocess.TimeoutExpired as expired:
+        output, code = (expired.stdout or b"").decode() if isinstance(expired.stdout, bytes) else (expired.stdout or ""), -1
+        output += f"\ntimed out after {args.timeout} s\n"
+    log.write_text(" ".join(command) + "\n" + output)
+    lines = [line for line in output.splitlines() if line.strip()]
+    passed = code == 0 and bool(lines) and lines[-1].strip() == "DIRECTED PASS" \
+        and not any("DIRECTED FAIL" in line for line in lines)
+    return test, passed, time.time() - start, log, lines
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--simulator", required=True, help="command that compiles and runs the files it is given")
+    parser.add_argument("--models", nargs="*", default=[], help="kit cell and SRAM models")
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--rtl-root", default=".", help="folder that holds the design's files")
+    parser.add_argument("--netlist", help="a synthesized or routed netlist to run instead of the RTL")
+    parser.add_argument("--cases", default="tests/cases/")
+    parser.add_argument("--tests", nargs="*", default=TESTS)
+    parser.add_argument("--jobs", type=int, default=1)
+    parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--log-dir", default="build/directed")
+    args = parser.parse_args()
+
+    if args.netlist:
+        sources = [args.netlist]
+    else:
+        sources = [str(Path(args.rtl_root) / name) for name in json.loads(Path(args.design).read_text())["files"]]
+    unknown = [test for test in args.tests if test not in TESTS]
+    missing = [name for name in sources + args.models + [args.cases] if not Path(name).exists()]
+    if unknown or missing:
+        print(f"FAIL directed: unknown tests {' '.join(unknown)}, missing {' '.join(missing)}")
+        sys.exit(1)
+    Path(args.log_dir).mkdir(parents=True, exist_ok=True)
+
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = list(pool.map(lambda test: run_one(test, sources, args), args.tests))
+    failed = 0
+    for test, passed, seconds, log, lines in results:
+        print(f"{'PASS' if passed else 'FAIL'} {test} in {seconds:.0f} s ({log})")
+        shown = [line for line in lines if line.startswith("  ")]
+        if not passed:
+            shown += [line for line in lines if "FAIL" in line][:8] or lines[-8:]
+        print("\n".join(shown))
+        failed += not passed
+    print(f"{len(results) - failed} passed, {failed} failed")
+    sys.exit(1 if failed or not results else 0)
+
+
+if __name__ == "__main__":
+    main()

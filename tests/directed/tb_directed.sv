@@ -1,0 +1,878 @@
+`timescale 1ns/1ps
+
+module tb_directed;
+
+  localparam int DEPTH = 4096;
+  localparam int TURN_PERIOD = 556;
+  localparam int ROTATION = 4 * TURN_PERIOD;
+  localparam int ERROR_LIMIT = 20;
+  localparam real EQ_PERIOD = 7.27;
+  localparam real HCLK_PERIOD = 20.0;
+  localparam real RATE = 6.952;
+
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_STATUS = 12'h00C;
+  localparam logic [31:0] RESET_MSE = 32'h0000_FFFF;
+
+  // the overflow bit reads 1 again at most this many hclk cycles after its clear
+  localparam int REFILL_LIMIT = 32;
+
+  logic eq_clk;
+  logic eq_rst_n;
+  logic hclk;
+  logic hresetn;
+  logic smp_valid;
+  logic [1:0] smp_chan;
+  logic [9:0] smp_i;
+  logic [9:0] smp_q;
+  logic dec_valid;
+  logic dec_ready;
+  logic [1:0] dec_chan;
+  logic [3:0] dec_i;
+  logic [3:0] dec_q;
+  logic dec_lock;
+  logic hsel;
+  logic [11:0] haddr;
+  logic [1:0] htrans;
+  logic hwrite;
+  logic [2:0] hsize;
+  logic [31:0] hwdata;
+  logic hready;
+  logic hreadyout;
+  logic hresp;
+  logic [31:0] hrdata;
+  logic bist_en;
+  logic [2:0] bist_sel;
+  logic [7:0] bist_a_addr;
+  logic [31:0] bist_a_din;
+  logic [31:0] bist_a_bm;
+  logic bist_a_men;
+  logic bist_a_wen;
+  logic bist_a_ren;
+  logic [31:0] bist_a_dout;
+  logic [7:0] bist_b_addr;
+  logic [31:0] bist_b_din;
+  logic [31:0] bist_b_bm;
+  logic bist_b_men;
+  logic bist_b_wen;
+  logic bist_b_ren;
+  logic [31:0] bist_b_dout;
+  logic scan_en;
+  logic test_mode;
+  logic [5:0] scan_in;
+  logic [5:0] scan_out;
+
+  mutare_dfe dut (
+    .eq_clk(eq_clk),
+    .eq_rst_n(eq_rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .smp_valid(smp_valid),
+    .smp_chan(smp_chan),
+    .smp_i(smp_i),
+    .smp_q(smp_q),
+    .dec_valid(dec_valid),
+    .dec_ready(dec_ready),
+    .dec_chan(dec_chan),
+    .dec_i(dec_i),
+    .dec_q(dec_q),
+    .dec_lock(dec_lock),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .hrdata(hrdata),
+    .bist_en(bist_en),
+    .bist_sel(bist_sel),
+    .bist_a_addr(bist_a_addr),
+    .bist_a_din(bist_a_din),
+    .bist_a_bm(bist_a_bm),
+    .bist_a_men(bist_a_men),
+    .bist_a_wen(bist_a_wen),
+    .bist_a_ren(bist_a_ren),
+    .bist_a_dout(bist_a_dout),
+    .bist_b_addr(bist_b_addr),
+    .bist_b_din(bist_b_din),
+    .bist_b_bm(bist_b_bm),
+    .bist_b_men(bist_b_men),
+    .bist_b_wen(bist_b_wen),
+    .bist_b_ren(bist_b_ren),
+    .bist_b_dout(bist_b_dout),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  assign hready = hreadyout;
+
+  // clocks, hclk offset so that no edge meets an eq_clk edge
+  longint eq_cycle = 0;
+  longint h_cycle = 0;
+
+  initial begin
+    eq_clk = 1'b0;
+    forever #(EQ_PERIOD / 2.0) eq_clk = ~eq_clk;
+  end
+
+  initial begin
+    hclk = 1'b0;
+    #3.137;
+    forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
+  end
+
+  always @(posedge eq_clk)
+    eq_cycle <= eq_cycle + 1;
+
+  always @(posedge hclk)
+    h_cycle <= h_cycle + 1;
+
+  // failures
+  int error_count = 0;
+  string test_name = "";
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("DIRECTED FAIL [%s] %0.1f ns: %s", test_name, $realtime, message);
+    if (error_count >= ERROR_LIMIT) begin
+      $display("DIRECTED FAIL [%s] stopped after %0d failures", test_name, error_count);
+      $finish;
+    end
+  endfunction
+
+  real watchdog_ns = 4.0e6;
+
+  initial begin
+    forever begin
+      #1000.0;
+      if ($realtime > watchdog_ns) begin
+        $display("DIRECTED FAIL [%s] watchdog expired at %0.1f ns", test_name, $realtime);
+        $finish;
+      end
+    end
+  end
+
+  // vectors of one case
+  string case_dir = "tests/cases/";
+  logic [19:0] sample_store [4 * DEPTH];
+  logic [8:0] decision_store [4 * DEPTH];
+  logic [47:0] write_store [64];
+  logic [15:0] length_store [4];
+  int case_length [4];
+
+  task automatic load_case(input string name);
+    $readmemh({case_dir, name, "_len.hex"}, length_store);
+    $readmemh({case_dir, name, "_cfg.hex"}, write_store);
+    for (int c = 0; c < 4; c++) begin
+      case_length[c] = $isunknown(length_store[c]) ? 0 : int'(length_store[c]);
+      if (case_length[c] == 0 || case_length[c] > DEPTH)
+        fail($sformatf("case %s: channel %0d length %h unusable", name, c, length_store[c]));
+      $readmemh($sformatf("%s%s_ch%0d_smp.hex", case_dir, name, c), sample_store, c * DEPTH);
+      $readmemh($sformatf("%s%s_ch%0d_dec.hex", case_dir, name, c), decision_store, c * DEPTH);
+    end
+  endtask
+
+  // sample streams, one sample a cycle at most
+  bit feed_on [4];
+  bit flooding [4];
+  int unsigned feed_step [4];
+  int unsigned feed_phase [4];
+  int feed_next [4];
+  int feed_stop [4];
+  int round_robin = 0;
+
+  // decisions; a channel whose samples may have been dropped is counted, not compared
+  bit compared [4];
+  int accepted [4];
+  int received [4];
+  int checked [4];
+  logic [8:0] last_word [4];
+  bit stall = 1'b0;
+  int mismatches = 0;
+  int last_chan = -1;
+  int turn_changes = 0;
+
+  function automatic void set_rate(int c, real msym);
+    feed_step[c] = int'(longint'(msym * EQ_PERIOD / 1000.0 * 4294967296.0));
+  endfunction
+
+  function automatic void fresh_channel(int c);
+    feed_on[c] = 1'b0;
+    flooding[c] = 1'b0;
+    feed_next[c] = 0;
+    feed_phase[c] = 32'(c) << 30;
+    compared[c] = 1'b1;
+    accepted[c] = 0;
+    received[c] = 0;
+    checked[c] = 0;
+    last_word[c] = 9'h0;
+    set_rate(c, RATE);
+  endfunction
+
+  function automatic void drive_samples();
+    int chosen;
+    logic [32:0] sum;
+    logic [19:0] word;
+    chosen = -1;
+    smp_valid = 1'b0;
+    smp_chan = 2'd0;
+    smp_i = 10'd0;
+    smp_q = 10'd0;
+    for (int k = 0; k < 4; k++) begin
+      int c;
+      c = (round_robin + k) % 4;
+      if (!feed_on[c] || feed_next[c] >= feed_stop[c])
+        continue;
+      if (flooding[c]) begin
+        if (chosen < 0)
+          chosen = c;
+        continue;
+      end
+      sum = {1'b0, feed_phase[c]} + {1'b0, feed_step[c]};
+      feed_phase[c] = sum[31:0];
+      if (sum[32] && chosen < 0)
+        chosen = c;
+      else if (sum[32])
+        feed_phase[c] = feed_phase[c] - feed_step[c];
+    end
+    if (chosen >= 0) begin
+      word = sample_store[chosen * DEPTH + feed_next[chosen] % case_length[chosen]];
+      smp_valid = 1'b1;
+      smp_chan = 2'(chosen);
+      smp_i = word[9:0];
+      smp_q = word[19:10];
+      feed_next[chosen]++;
+      accepted[chosen]++;
+      round_robin = (chosen + 1) % 4;
+    end
+  endfunction
+
+  function automatic void take_decision(int c, logic [8:0] word);
+    if (compared[c]) begin
+      if (received[c] >= accepted[c])
+        fail($sformatf("channel %0d: decision %0d (%03h) without a sample", c, received[c], word));
+      else if (received[c] < case_length[c]) begin
+        if (word !== decision_store[c * DEPTH + received[c]]) begin
+          mismatches++;
+          fail($sformatf("channel %0d: decision %0d is %03h, the model's %03h", c, received[c], word,
+                         decision_store[c * DEPTH + received[c]]));
+        end
+        checked[c]++;
+      end
+    end
+    if (c != last_chan)
+      turn_changes++;
+    last_chan = c;
+    received[c]++;
+    last_word[c] = word;
+  endfunction
+
+  bit monitor_on = 1'b0;
+
+  always @(negedge eq_clk) begin
+    drive_samples();
+    dec_ready = !stall;
+    if (monitor_on && eq_rst_n === 1'b1 && $isunknown(dec_valid))
+      fail("dec_valid unknown");
+    if (monitor_on && eq_rst_n === 1'b1 && dec_valid === 1'b1 && dec_ready)
+      take_decision(int'(dec_chan), {dec_lock, dec_q, dec_i});
+  end
+
+  // AHB master, one transfer at a time from a falling edge
+  function automatic logic [11:0] ctrl_addr(int c);
+    return 12'h010 + 12'(16 * c);
+  endfunction
+
+  function automatic logic [11:0] mse_addr(int c);
+    return 12'h018 + 12'(16 * c);
+  endfunction
+
+  task automatic ahb_idle();
+    hsel = 1'b0;
+    haddr = 12'h0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    hwdata = 32'h0;
+  endtask
+
+  // the caller stands at the falling edge before the address phase; address_edge is that rising edge's count
+  task automatic ahb_at_edge(input bit write, input logic [11:0] addr, input logic [31:0] wdata, output logic [31:0] rdata,
+                             output bit error, output longint address_edge);
+    address_edge = h_cycle + 1;
+    hsel = 1'b1;
+    haddr = addr;
+    htrans = 2'b10;
+    hwrite = write;
+    hsize = 3'd2;
+    @(negedge hclk);
+    ahb_idle();
+    hwdata = wdata;
+    error = 1'b0;
+    rdata = hrdata;
+    if (hreadyout === 1'b0 && hresp === 1'b1) begin
+      error = 1'b1;
+      @(negedge hclk);
+      if (hreadyout !== 1'b1 || hresp !== 1'b1)
+        fail($sformatf("second ERROR cycle at %h: hreadyout %b hresp %b", addr, hreadyout, hresp));
+    end else if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
+      fail($sformatf("%h: hreadyout %b hresp %b", addr, hreadyout, hresp));
+    end
+    @(negedge hclk);
+    hwdata = 32'h0;
+  endtask
+
+  task automatic ahb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata, output logic [31:0] rdata,
+                              input bit expect_error = 1'b0);
+    bit error;
+    longint address_edge;
+    @(negedge hclk);
+    ahb_at_edge(write, addr, wdata, rdata, error, address_edge);
+    if (error != expect_error)
+      fail($sformatf("%0s %h: %0s, expected %0s", write ? "write" : "read", addr, error ? "ERROR" : "OKAY",
+                     expect_error ? "ERROR" : "OKAY"));
+  endtask
+
+  task automatic ahb_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    ahb_transfer(1'b1, addr, data, unused);
+  endtask
+
+  task automatic ahb_read(input logic [11:0] addr, output logic [31:0] data);
+    ahb_transfer(1'b0, addr, 32'h0, data);
+  endtask
+
+  // a write, then a read of the same register in its data phase; returns the data-phase edge of the write
+  task automatic ahb_write_then_read(input logic [11:0] addr, input logic [31:0] data, output logic [31:0] rdata,
+                                     output longint write_edge);
+    @(negedge hclk);
+    hsel = 1'b1;
+    haddr = addr;
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    hsize = 3'd2;
+    @(negedge hclk);
+    if (hreadyout !== 1'b1 || hresp !== 1'b0)
+      fail($sformatf("write %h: hreadyout %b hresp %b", addr, hreadyout, hresp));
+    hwrite = 1'b0;
+    hwdata = data;
+    write_edge = h_cycle + 1;
+    @(negedge hclk);
+    ahb_idle();
+    if (hreadyout !== 1'b1 || hresp !== 1'b0)
+      fail($sformatf("read %h after its write: hreadyout %b hresp %b", addr, hreadyout, hresp));
+    rdata = hrdata;
+    @(negedge hclk);
+  endtask
+
+  task automatic write_case_config();
+    int k;
+    k = 0;
+    while (k < 64 && write_store[k][47:32] != 16'hFFFF) begin
+      ahb_write(write_store[k][43:32], write_store[k][31:0]);
+      k++;
+    end
+  endtask
+
+  // waits
+  task automatic eq_clocks(input int count);
+    repeat (count) @(posedge eq_clk);
+  endtask
+
+  task automatic h_clocks(input int count);
+    repeat (count) @(posedge hclk);
+  endtask
+
+  task automatic wait_decisions(input int c, input int count, input int limit_cycles);
+    int waited;
+    waited = 0;
+    while (received[c] < count && waited < limit_cycles) begin
+      @(posedge eq_clk);
+      waited++;
+    end
+    if (received[c] < count)
+      fail($sformatf("channel %0d: %0d decisions after %0d cycles, waited for %0d", c, received[c], limit_cycles, count));
+  endtask
+
+  // a new turn has just shown its first decision
+  task automatic wait_turn_change();
+    int seen;
+    int waited;
+    seen = turn_changes;
+    waited = 0;
+    while (turn_changes == seen && waited < 2 * ROTATION) begin
+      @(posedge eq_clk);
+      waited++;
+    end
+    if (turn_changes == seen)
+      fail("no turn change seen at the decision port");
+  endtask
+
+  // every sample of the streams decided, and the last decision of each channel taken
+  task automatic wait_drained();
+    int waited;
+    bit done;
+    waited = 0;
+    do begin
+      @(posedge eq_clk);
+      waited++;
+      done = 1'b1;
+      for (int c = 0; c < 4; c++)
+        if (feed_on[c] && (feed_next[c] < feed_stop[c] || received[c] < accepted[c]))
+          done = 1'b0;
+    end while (!done && waited < 64 * DEPTH);
+    if (!done)
+      fail("streams not drained");
+    eq_clocks(TURN_PERIOD);
+  endtask
+
+  // a fresh epoch on every channel: streams from sample 0, decisions compared from decision 0
+  task automatic start_streams(input int count);
+    @(negedge eq_clk);
+    for (int c = 0; c < 4; c++) begin
+      fresh_channel(c);
+      feed_stop[c] = count < case_length[c] ? count : case_length[c];
+      feed_on[c] = 1'b1;
+    end
+  endtask
+
+  task automatic stop_streams();
+    @(negedge eq_clk);
+    for (int c = 0; c < 4; c++)
+      feed_on[c] = 1'b0;
+  endtask
+
+  // the decisions of every channel so far equal the model's and reached the given count
+  task automatic check_bit_exact(input int count, input string what);
+    for (int c = 0; c < 4; c++) begin
+      if (!compared[c])
+        continue;
+      if (checked[c] < count)
+        fail($sformatf("%s: channel %0d has %0d decisions compared, expected at least %0d", what, c, checked[c], count));
+    end
+    $display("  %s: %0d %0d %0d %0d decisions compared with the model", what, checked[0], checked[1], checked[2], checked[3]);
+  endtask
+
+  // resets
+  longint release_h_cycle = 0;
+
+  task automatic start_both();
+    eq_rst_n = 1'b0;
+    hresetn = 1'b0;
+    h_clocks(4);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    write_case_config();
+    @(negedge eq_clk);
+    eq_rst_n = 1'b1;
+    monitor_on = 1'b1;
+    // the configuration crosses and is taken at a turn boundary
+    h_clocks(20);
+    eq_clocks(TURN_PERIOD + 16);
+  endtask
+
+  // eq_rst_n alone, released at a falling eq_clk edge
+  task automatic pulse_eq_reset(input int low_cycles);
+    @(negedge eq_clk);
+    #1.713;
+    eq_rst_n = 1'b0;
+    for (int c = 0; c < 4; c++)
+      feed_on[c] = 1'b0;
+    eq_clocks(low_cycles);
+    @(negedge eq_clk);
+    eq_rst_n = 1'b1;
+    release_h_cycle = h_cycle;
+  endtask
+
+  // stand at the falling hclk edge before the given rising edge after the eq_rst_n release
+  task automatic wait_h_edge_after_release(input int edge_number);
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge hclk);
+      waited++;
+    end while (h_cycle < release_h_cycle + edge_number - 1 && waited < 64);
+    if (h_cycle != release_h_cycle + edge_number - 1)
+      fail($sformatf("hclk edge %0d after the release already passed", edge_number));
+  endtask
+
+  function automatic string register_name(int k);
+    return k == 0 ? "STATUS" : $sformatf("CH%0d_MSE", k - 1);
+  endfunction
+
+  function automatic logic [11:0] register_addr(int k);
+    return k == 0 ? ADDR_STATUS : mse_addr(k - 1);
+  endfunction
+
+  function automatic logic [31:0] register_reset(int k);
+    return k == 0 ? 32'h0 : RESET_MSE;
+  endfunction
+
+  // flood a channel until its buffer drops samples, so that its overflow bit is set
+  task automatic flood(input int c, input int count);
+    @(negedge eq_clk);
+    compared[c] = 1'b0;
+    flooding[c] = 1'b1;
+    feed_stop[c] = feed_next[c] + count;
+    feed_on[c] = 1'b1;
+    while (feed_next[c] < feed_stop[c])
+      @(posedge eq_clk);
+    @(negedge eq_clk);
+    flooding[c] = 1'b0;
+    feed_on[c] = 1'b0;
+  endtask
+
+  // STATUS with lock, DD and an overflow bit set, and every CHc_MSE below its reset value
+  task automatic check_live_status(input logic [3:0] flooded, input string what);
+    logic [31:0] status;
+    logic [31:0] mse;
+    h_clocks(40);
+    ahb_read(ADDR_STATUS, status);
+    if (status[7:4] !== flooded || (status[3:0] | flooded) !== 4'hF || (status[11:8] | flooded) !== 4'hF)
+      fail($sformatf("%s: STATUS %h, expected every channel locked and DD, overflow %b", what, status, flooded));
+    for (int c = 0; c < 4; c++) begin
+      ahb_read(mse_addr(c), mse);
+      if (mse[31:16] !== 16'h0 || (mse[15:0] >= 16'h0080 && !flooded[c]) || mse === RESET_MSE)
+        fail($sformatf("%s: CH%0d_MSE %h, expected below the lock threshold", what, c, mse));
+    end
+    $display("  %s: STATUS %h", what, status);
+  endtask
+
+  // P4: eq_rst_n alone in mid-traffic, each status register read at the first edge that answers, then a fresh epoch
+  task automatic run_eq_reset();
+    logic [31:0] data;
+    bit error;
+    longint edge_count;
+    load_case("mod16");
+    start_both();
+    for (int k = 0; k < 5; k++) begin
+      start_streams(600);
+      for (int c = 0; c < 4; c++)
+        wait_decisions(c, 300, 8 * ROTATION);
+      check_bit_exact(300, $sformatf("round %0d before eq_rst_n", k));
+      flood(k % 4, 400);
+      check_live_status(4'b0001 << (k % 4), $sformatf("round %0d before eq_rst_n", k));
+      for (int c = 0; c < 4; c++)
+        if (c != k % 4)
+          feed_on[c] = 1'b1;
+      eq_clocks(37 * k + 5);
+      pulse_eq_reset(8 + k);
+      // status accesses are refused up to the third hclk edge after the release
+      wait_h_edge_after_release(4);
+      ahb_at_edge(1'b0, register_addr(k), 32'h0, data, error, edge_count);
+      if (error || edge_count != release_h_cycle + 4)
+        fail($sformatf("%s after eq_rst_n: %0s at edge %0d after the release, expected OKAY at edge 4", register_name(k),
+                       error ? "ERROR" : "OKAY", edge_count - release_h_cycle));
+      if (data !== register_reset(k))
+        fail($sformatf("%s at the first edge that answers after eq_rst_n alone: %h, expected %h", register_name(k), data,
+                       register_reset(k)));
+      $display("  round %0d: %s %h at hclk edge %0d after the eq_rst_n release", k, register_name(k), data,
+               edge_count - release_h_cycle);
+      // every other status register also reads its reset value until the channels run again
+      for (int j = 0; j < 5; j++) begin
+        ahb_read(register_addr(j), data);
+        if (data !== register_reset(j))
+          fail($sformatf("%s after eq_rst_n alone: %h, expected %h", register_name(j), data, register_reset(j)));
+      end
+      h_clocks(20);
+      eq_clocks(TURN_PERIOD + 16);
+    end
+    start_streams(600);
+    wait_drained();
+    check_bit_exact(600, "after the last eq_rst_n");
+    check_live_status(4'h0, "end");
+  endtask
+
+  // P4: hresetn alone in mid-traffic; the equalizer runs on and its status shows again within 32 hclk cycles
+  task automatic run_h_reset();
+    logic [31:0] data;
+    bit error;
+    longint edge_count;
+    load_case("mod16");
+    start_both();
+    start_streams(case_length[0]);
+    for (int c = 0; c < 4; c++)
+      wait_decisions(c, 300, 8 * ROTATION);
+    flood(1, 400);
+    for (int k = 0; k < 5; k++) begin
+      check_live_status(4'b0010, $sformatf("round %0d before hresetn", k));
+      @(negedge hclk);
+      #2.291;
+      hresetn = 1'b0;
+      h_clocks(3 + k);
+      @(negedge hclk);
+      hresetn = 1'b1;
+      release_h_cycle = h_cycle;
+      ahb_at_edge(1'b0, register_addr(k), 32'h0, data, error, edge_count);
+      if (error || edge_count != release_h_cycle + 1)
+        fail($sformatf("%s after hresetn: %0s at edge %0d after the release, expected OKAY at edge 1", register_name(k),
+                       error ? "ERROR" : "OKAY", edge_count - release_h_cycle));
+      if (data !== register_reset(k))
+        fail($sformatf("%s at the first edge after hresetn alone: %h, expected %h", register_name(k), data,
+                       register_reset(k)));
+      $display("  round %0d: %s %h at hclk edge %0d after the hresetn release", k, register_name(k), data,
+               edge_count - release_h_cycle);
+      // the register file is back at its reset values, so the case's values are written again inside one turn
+      wait_turn_change();
+      write_case_config();
+    end
+    check_live_status(4'b0010, "after the last hresetn");
+    wait_drained();
+    compared[1] = 1'b0;
+    check_bit_exact(case_length[0], "hresetn alone");
+  endtask
+
+  // memory test
+  task automatic bist_quiet();
+    bist_sel = 3'd0;
+    bist_a_addr = 8'h0;
+    bist_a_din = 32'h0;
+    bist_a_bm = 32'h0;
+    bist_a_men = 1'b0;
+    bist_a_wen = 1'b0;
+    bist_a_ren = 1'b0;
+    bist_b_addr = 8'h0;
+    bist_b_din = 32'h0;
+    bist_b_bm = 32'h0;
+    bist_b_men = 1'b0;
+    bist_b_wen = 1'b0;
+    bist_b_ren = 1'b0;
+  endtask
+
+  function automatic logic [31:0] pattern(int pass, int addr);
+    logic [7:0] a;
+    a = 8'(addr);
+    case (pass)
+      0: return {a, ~a, a ^ 8'h5A, a ^ 8'hC3};
+      1: return ~{a ^ 8'h96, a, ~a, a ^ 8'h3C};
+      default: return {4{a[0] ? 8'hAA : 8'h55}};
+    endcase
+  endfunction
+
+  logic [31:0] image [256];
+  int bist_reads = 0;
+
+  task automatic bist_write_all(input bit port_b, input int pass, input logic [31:0] mask);
+    for (int a = 0; a < 256; a++) begin
+      @(negedge eq_clk);
+      if (port_b) begin
+        bist_b_men = 1'b1;
+        bist_b_wen = 1'b1;
+        bist_b_ren = 1'b0;
+        bist_b_addr = 8'(a);
+        bist_b_din = pattern(pass, a);
+        bist_b_bm = mask;
+      end else begin
+        bist_a_men = 1'b1;
+        bist_a_wen = 1'b1;
+        bist_a_ren = 1'b0;
+        bist_a_addr = 8'(a);
+        bist_a_din = pattern(pass, a);
+        bist_a_bm = mask;
+      end
+      image[a] = (image[a] & ~mask) | (pattern(pass, a) & mask);
+    end
+    @(negedge eq_clk);
+    bist_quiet();
+  endtask
+
+  // a read presented in cycle t shows in cycle t+4; selects 6 and 7 read 0
+  task automatic bist_read_all(input bit port_b, input int sel);
+    logic [31:0] expected [4];
+    bit pending [4];
+    for (int k = 0; k < 4; k++)
+      pending[k] = 1'b0;
+    for (int a = 0; a < 256 + 4; a++) begin
+      @(negedge eq_clk);
+      if (pending[a % 4]) begin
+        logic [31:0] got;
+        got = port_b ? bist_b_dout : bist_a_dout;
+        if (got !== expected[a % 4])
+          fail($sformatf("memory test: SRAM %0d port %s address %0d read %h, expected %h", sel, port_b ? "B" : "A", a - 4,
+                         got, expected[a % 4]));
+        bist_reads++;
+      end
+      bist_sel = 3'(sel);
+      bist_a_men = 1'b0;
+      bist_a_ren = 1'b0;
+      bist_b_men = 1'b0;
+      bist_b_ren = 1'b0;
+      if (a < 256) begin
+        if (port_b) begin
+          bist_b_men = 1'b1;
+          bist_b_wen = 1'b0;
+          bist_b_ren = 1'b1;
+          bist_b_addr = 8'(a);
+        end else begin
+          bist_a_men = 1'b1;
+          bist_a_wen = 1'b0;
+          bist_a_ren = 1'b1;
+          bist_a_addr = 8'(a);
+        end
+        expected[a % 4] = sel < 6 ? image[a] : 32'h0;
+        pending[a % 4] = 1'b1;
+      end else begin
+        pending[a % 4] = 1'b0;
+      end
+    end
+  endtask
+
+  // P4: memory test entry in mid-traffic, every SRAM written and read back through both ports, exit, and a fresh epoch
+  task automatic run_memory();
+    logic [31:0] data;
+    load_case("mod16");
+    start_both();
+    for (int round = 0; round < 2; round++) begin
+      start_streams(600);
+      for (int c = 0; c < 4; c++)
+        wait_decisions(c, 300, 8 * ROTATION);
+      check_bit_exact(300, $sformatf("round %0d before the memory test", round));
+      flood(2, 400);
+      check_live_status(4'b0100, $sformatf("round %0d before the memory test", round));
+      for (int c = 0; c < 4; c++)
+        if (c != 2)
+          feed_on[c] = 1'b1;
+      eq_clocks(3 * round + 11);
+      @(negedge eq_clk);
+      bist_en = 1'b1;
+      eq_clocks(4);
+      bist_write_all(1'b0, round, 32'hFFFF_FFFF);
+      for (int s = 0; s < 8; s++)
+        bist_read_all(1'b1, s);
+      bist_write_all(1'b1, round + 1, 32'hFFFF_FFFF);
+      for (int s = 0; s < 8; s++)
+        bist_read_all(1'b0, s);
+      bist_write_all(1'b0, 2, 32'h0F0F_00FF);
+      for (int s = 0; s < 6; s++)
+        bist_read_all(1'b1, s);
+      @(negedge eq_clk);
+      bist_quiet();
+      for (int c = 0; c < 4; c++)
+        feed_on[c] = 1'b0;
+      bist_en = 1'b0;
+      eq_clocks(8);
+      // every channel restarts from the reset record, the overflow bit is kept
+      h_clocks(40);
+      ahb_read(ADDR_STATUS, data);
+      if (data !== 32'h0000_0040)
+        fail($sformatf("round %0d: STATUS %h after the memory test, expected 00000040", round, data));
+      for (int c = 0; c < 4; c++) begin
+        ahb_read(mse_addr(c), data);
+        if (data !== RESET_MSE)
+          fail($sformatf("round %0d: CH%0d_MSE %h after the memory test, expected %h", round, c, data, RESET_MSE));
+      end
+      ahb_write(ADDR_STATUS, 32'h0000_0040);
+    end
+    $display("  %0d memory-test reads compared", bist_reads);
+    if (bist_reads != 2 * (16 * 256 + 6 * 256))
+      fail($sformatf("memory test: %0d reads compared", bist_reads));
+    start_streams(600);
+    wait_drained();
+    check_bit_exact(600, "after the memory test");
+    check_live_status(4'h0, "end");
+  endtask
+
+  // P3: a long FEC stall overflows the buffers; each clear is followed by further drops, and the bit reads 1 again
+  // within 32 hclk cycles of the clear
+  task automatic run_stall_overflow();
+    logic [31:0] status;
+    longint clear_edge;
+    longint seen_edge;
+    bit error;
+    int clears;
+    int latest;
+    load_case("mod16");
+    start_both();
+    start_streams(case_length[0]);
+    for (int c = 0; c < 4; c++)
+      feed_stop[c] = DEPTH;
+    for (int c = 0; c < 4; c++)
+      wait_decisions(c, 100, 8 * ROTATION);
+    check_bit_exact(100, "before the stall");
+    for (int c = 0; c < 4; c++)
+      compared[c] = 1'b0;
+    stall = 1'b1;
+    // a buffer of 256 samples, the output FIFO and the pipeline fill in about 270 sample periods of 20 cycles
+    eq_clocks(320 * 20);
+    h_clocks(40);
+    ahb_read(ADDR_STATUS, status);
+    if (status[7:4] !== 4'hF)
+      fail($sformatf("stall: STATUS %h, expected every overflow bit set", status));
+    clears = 0;
+    latest = 0;
+    for (int round = 0; round < 12; round++) begin
+      logic [3:0] cleared;
+      cleared = round < 8 ? 4'b0001 << (round % 4) : 4'hF;
+      ahb_write_then_read(ADDR_STATUS, {24'h0, cleared, 4'h0}, status, clear_edge);
+      if ((status[7:4] & cleared) !== 4'h0)
+        fail($sformatf("round %0d: STATUS %h in the address phase after clearing %b", round, status, cleared));
+      clears++;
+      // poll until the bit shows again
+      seen_edge = -1;
+      while (seen_edge < 0 && h_cycle - clear_edge < 4 * REFILL_LIMIT) begin
+        longint address_edge;
+        @(negedge hclk);
+        ahb_at_edge(1'b0, ADDR_STATUS, 32'h0, status, error, address_edge);
+        if (error)
+          fail($sformatf("round %0d: STATUS read refused", round));
+        if ((status[7:4] & cleared) === cleared)
+          seen_edge = address_edge;
+      end
+      if (seen_edge < 0 || seen_edge - clear_edge > REFILL_LIMIT)
+        fail($sformatf("round %0d: overflow %b cleared at hclk edge %0d, read 1 again %0s", round, cleared, clear_edge,
+                       seen_edge < 0 ? "never" : $sformatf("%0d edges later", seen_edge - clear_edge)));
+      else if (int'(seen_edge - clear_edge) > latest)
+        latest = int'(seen_edge - clear_edge);
+      h_clocks(round);
+    end
+    $display("  %0d clears under the stall, the bit set again at most %0d hclk edges after its clear", clears, latest);
+    stall = 1'b0;
+    stop_streams();
+    eq_clocks(2 * ROTATION);
+    ahb_write(ADDR_STATUS, 32'h0000_00F0);
+    h_clocks(REFILL_LIMIT + 8);
+    ahb_read(ADDR_STATUS, status);
+    if (status[7:4] !== 4'h0)
+      fail($sformatf("after the stall: STATUS %h, expected no overflow", status));
+  endtask
+
+  initial begin
+    eq_rst_n = 1'b1;
+    hresetn = 1'b1;
+    smp_valid = 1'b0;
+    smp_chan = 2'd0;
+    smp_i = 10'd0;
+    smp_q = 10'd0;
+    dec_ready = 1'b1;
+    bist_en = 1'b0;
+    bist_quiet();
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 6'd0;
+    ahb_idle();
+    for (int c = 0; c < 4; c++)
+      fresh_channel(c);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_dir));
+    $display("directed %s", test_name);
+    case (test_name)
+      "eq_reset": run_eq_reset();
+      "h_reset": run_h_reset();
+      "memory": run_memory();
+      "stall_overflow": run_stall_overflow();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("%s: %0d eq_clk cycles, %0d mismatches, %0d failures", test_name, eq_cycle, mismatches, error_count);
+    if (error_count == 0)
+      $display("DIRECTED PASS");
+    else
+      $display("DIRECTED FAIL [%s] %0d failures", test_name, error_count);
+    $finish;
+  end
+
+endmodule
