@@ -139,6 +139,7 @@ module context_store #(
 
   sram_2p_256x32 u_ram [1:0] (
     .clk         (clk),
+    .test_en     (test_en),
     .a_men       (a_men),
     .a_wen       (1'b1),
     .a_ren       (1'b0),

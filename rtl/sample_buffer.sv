@@ -187,6 +187,7 @@ module sample_buffer (
 
   sram_2p_256x32 u_ram [3:0] (
     .clk(clk),
+    .test_en(test_mode),
     .a_men(a_men),
     .a_wen(1'b1),
     .a_ren(1'b0),

@@ -1,5 +1,6 @@
 module sram_2p_256x32 (
   input  logic        clk,
+  input  logic        test_en,
 
   input  logic        a_men,
   input  logic        a_wen,
@@ -32,8 +33,26 @@ module sram_2p_256x32 (
   input  logic [31:0] bist_b_bm
 );
 
+  // each port is clocked only in cycles with an access, since the macro charges its clock pins in idle cycles too
+  logic a_clk;
+  logic b_clk;
+
+  clock_gate u_a_gate (
+    .clk(clk),
+    .en(a_men | bist_a_men),
+    .test_en(test_en),
+    .gclk(a_clk)
+  );
+
+  clock_gate u_b_gate (
+    .clk(clk),
+    .en(b_men | bist_b_men),
+    .test_en(test_en),
+    .gclk(b_clk)
+  );
+
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
-    .A_CLK(clk),
+    .A_CLK(a_clk),
     .A_MEN(a_men),
     .A_WEN(a_wen),
     .A_REN(a_ren),
@@ -42,7 +61,7 @@ module sram_2p_256x32 (
     .A_DLY(1'b1),
     .A_DOUT(a_dout),
     .A_BM(a_bm),
-    .A_BIST_CLK(clk),
+    .A_BIST_CLK(a_clk),
     .A_BIST_EN(bist_en),
     .A_BIST_MEN(bist_a_men),
     .A_BIST_WEN(bist_a_wen),
@@ -50,7 +69,7 @@ module sram_2p_256x32 (
     .A_BIST_ADDR(bist_a_addr),
     .A_BIST_DIN(bist_a_din),
     .A_BIST_BM(bist_a_bm),
-    .B_CLK(clk),
+    .B_CLK(b_clk),
     .B_MEN(b_men),
     .B_WEN(b_wen),
     .B_REN(b_ren),
@@ -59,7 +78,7 @@ module sram_2p_256x32 (
     .B_DLY(1'b1),
     .B_DOUT(b_dout),
     .B_BM(b_bm),
-    .B_BIST_CLK(clk),
+    .B_BIST_CLK(b_clk),
     .B_BIST_EN(bist_en),
     .B_BIST_MEN(bist_b_men),
     .B_BIST_WEN(bist_b_wen),
