@@ -644,6 +644,15 @@ module tb_directed;
     bist_b_ren = 1'b0;
   endtask
 
+  task automatic bist_quiet_requests();
+    bist_a_men = 1'b0;
+    bist_a_wen = 1'b0;
+    bist_a_ren = 1'b0;
+    bist_b_men = 1'b0;
+    bist_b_wen = 1'b0;
+    bist_b_ren = 1'b0;
+  endtask
+
   function automatic logic [31:0] pattern(int pass, int addr);
     logic [7:0] a;
     a = 8'(addr);
@@ -722,6 +731,39 @@ module tb_directed;
     end
   endtask
 
+  // reads presented in the last four cycles before x, whose data shows in x to x+3 after bist_en has fallen
+  task automatic bist_exit_reads(input bit port_b, input int sel);
+    logic [31:0] expected [4];
+    for (int a = 0; a < 8; a++) begin
+      @(negedge eq_clk);
+      if (a >= 4) begin
+        logic [31:0] got;
+        got = port_b ? bist_b_dout : bist_a_dout;
+        if (got !== expected[a % 4])
+          fail($sformatf("memory test: SRAM %0d port %s address %0d read at x%0d shows %h in x+%0d, expected %h", sel,
+                         port_b ? "B" : "A", 17 * a, a - 8, got, a - 4, expected[a % 4]));
+        bist_reads++;
+      end
+      bist_sel = 3'(sel);
+      bist_quiet_requests();
+      if (a < 4) begin
+        if (port_b) begin
+          bist_b_men = 1'b1;
+          bist_b_ren = 1'b1;
+          bist_b_addr = 8'(17 * a);
+        end else begin
+          bist_a_men = 1'b1;
+          bist_a_ren = 1'b1;
+          bist_a_addr = 8'(17 * a);
+        end
+        expected[a] = image[17 * a];
+      end
+      if (a == 4)
+        bist_en = 1'b0;
+    end
+    bist_quiet();
+  endtask
+
   // P4: memory test entry in mid-traffic, every SRAM written and read back through both ports, exit, and a fresh epoch
   task automatic run_memory();
     logic [31:0] data;
@@ -738,9 +780,10 @@ module tb_directed;
         if (c != 2)
           feed_on[c] = 1'b1;
       eq_clocks(3 * round + 11);
+      // cycle e, the first write in e+3
       @(negedge eq_clk);
       bist_en = 1'b1;
-      eq_clocks(4);
+      repeat (2) @(negedge eq_clk);
       bist_write_all(1'b0, round, 32'hFFFF_FFFF);
       for (int s = 0; s < 8; s++)
         bist_read_all(1'b1, s);
@@ -750,11 +793,10 @@ module tb_directed;
       bist_write_all(1'b0, 2, 32'h0F0F_00FF);
       for (int s = 0; s < 6; s++)
         bist_read_all(1'b1, s);
+      bist_exit_reads(round == 1, 4 + round);
       @(negedge eq_clk);
-      bist_quiet();
       for (int c = 0; c < 4; c++)
         feed_on[c] = 1'b0;
-      bist_en = 1'b0;
       eq_clocks(8);
       // every channel restarts from the reset record, the overflow bit is kept
       h_clocks(40);
@@ -769,7 +811,7 @@ module tb_directed;
       ahb_write(ADDR_STATUS, 32'h0000_0040);
     end
     $display("  %0d memory-test reads compared", bist_reads);
-    if (bist_reads != 2 * (16 * 256 + 6 * 256))
+    if (bist_reads != 2 * (16 * 256 + 6 * 256 + 4))
       fail($sformatf("memory test: %0d reads compared", bist_reads));
     start_streams(600);
     wait_drained();
