@@ -154,11 +154,21 @@ module bist_port (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // output registers, clocked only from entry to exit; reset opens the gate, as the reset may be held from power-up
+  logic dout_clk;
+
+  clock_gate u_dout_gate (
+    .clk(clk),
+    .en(entered | entered_late | entered_later | ~rst_n),
+    .test_en(test_mode),
+    .gclk(dout_clk)
+  );
+
+  always_ff @(posedge dout_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_a_dout <= 32'd0;
       bist_b_dout <= 32'd0;
-    end else if (entered | entered_late | entered_later) begin
+    end else begin
       bist_a_dout <= a_selected;
       bist_b_dout <= b_selected;
     end
