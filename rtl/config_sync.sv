@@ -247,11 +247,20 @@ module config_sync (
     pending_cfg <= normalized_cfg;
   end
 
-  // a plain enable, so that the reset value is loaded even while no clock passes a gate
-  always_ff @(posedge eq_clk or negedge eq_rst_n) begin
+  // reset opens the gate, so that a reset held from power-up also loads the reset values through a clock edge
+  logic active_clk;
+
+  clock_gate u_active_gate (
+    .clk(eq_clk),
+    .en(take | ~eq_rst_n),
+    .test_en(test_mode),
+    .gclk(active_clk)
+  );
+
+  always_ff @(posedge active_clk or negedge eq_rst_n) begin
     if (!eq_rst_n) begin
       active_cfg <= CFG_RESET;
-    end else if (take) begin
+    end else begin
       active_cfg <= pending_cfg;
     end
   end
