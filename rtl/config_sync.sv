@@ -322,7 +322,17 @@ module config_sync (
     end
   end
 
-  always_ff @(posedge hclk or negedge hresetn) begin
+  // the status copy is clocked only to capture or to clear
+  logic copy_clk;
+
+  clock_gate u_copy_gate (
+    .clk(hclk),
+    .en(capture_status | ~eq_alive | ~hresetn),
+    .test_en(test_mode),
+    .gclk(copy_clk)
+  );
+
+  always_ff @(posedge copy_clk or negedge hresetn) begin
     if (!hresetn) begin
       status_mse_h <= {4{16'hFFFF}};
       status_lock_h <= 4'd0;
@@ -331,7 +341,7 @@ module config_sync (
       status_mse_h <= {4{16'hFFFF}};
       status_lock_h <= 4'd0;
       status_dd_h <= 4'd0;
-    end else if (capture_status) begin
+    end else begin
       status_mse_h <= snapshot_mse;
       status_lock_h <= snapshot_lock;
       status_dd_h <= snapshot_dd;
