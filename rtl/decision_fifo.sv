@@ -1,6 +1,7 @@
 module decision_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic        push,
   input  logic [10:0] push_data,
   output logic [3:0]  count,
@@ -34,11 +35,18 @@ module decision_fifo (
   assign ring_read = head_from_ring;
   assign ring_write = push & ~head_from_push;
 
-  // ring
-  always_ff @(posedge clk) begin
-    if (ring_write) begin
-      ring[write_index] <= push_data;
-    end
+  // ring, clocked only for a write
+  logic ring_clk;
+
+  clock_gate u_ring_gate (
+    .clk(clk),
+    .en(ring_write),
+    .test_en(test_en),
+    .gclk(ring_clk)
+  );
+
+  always_ff @(posedge ring_clk) begin
+    ring[write_index] <= push_data;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -666,6 +666,7 @@ module mutare_dfe #(
   decision_fifo u_decision_fifo (
     .clk       (eq_clk),
     .rst_n     (eq_rst_n),
+    .test_en   (test_mode),
     .push      (push),
     .push_data (push_data),
     .count     (fifo_count),
