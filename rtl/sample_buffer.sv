@@ -113,8 +113,18 @@ module sample_buffer (
     assign fetch[c] = ~bist_hold & more[c] & (~head_ready[c] | pop[c]);
     assign unfetched_next = unfetched[c] + {8'd0, write[c]} - {8'd0, fetch[c]};
 
-    // occupancy and pointers, a disabled channel's buffer kept empty
-    always_ff @(posedge clk or negedge rst_n) begin
+    // occupancy and pointers, a disabled channel's buffer kept empty; reset opens the gate, as it may be held
+    // from power-up
+    logic state_clk;
+
+    clock_gate u_state_gate (
+      .clk(clk),
+      .en(write[c] | pop[c] | fetch[c] | fetch_late[c] | flush | ~chan_enable[c] | ~rst_n),
+      .test_en(test_mode),
+      .gclk(state_clk)
+    );
+
+    always_ff @(posedge state_clk or negedge rst_n) begin
       if (!rst_n) begin
         write_ptr[c] <= 8'd0;
         fetch_ptr[c] <= 8'd0;
