@@ -1,6 +1,7 @@
 module ahb_regs (
   input  logic             hclk,
   input  logic             hresetn,
+  input  logic             test_mode,
 
   input  logic             hsel,
   input  logic [11:0]      haddr,
@@ -127,31 +128,85 @@ module ahb_regs (
     assign radius_next[c] = write_radius[c] ? hwdata[21:0] : cfg_radius[c];
   end
 
-  always_ff @(posedge hclk or negedge hresetn) begin
+  // register groups clocked only by their writes; reset opens the gates, as it may be held from power-up
+  logic step_clk;
+  logic thresh_clk;
+  logic ctrl_clk;
+  logic [3:0] radius_clk;
+
+  clock_gate u_step_gate (
+    .clk(hclk),
+    .en(write_step | ~hresetn),
+    .test_en(test_mode),
+    .gclk(step_clk)
+  );
+
+  clock_gate u_thresh_gate (
+    .clk(hclk),
+    .en(write_thresh | ~hresetn),
+    .test_en(test_mode),
+    .gclk(thresh_clk)
+  );
+
+  clock_gate u_ctrl_gate (
+    .clk(hclk),
+    .en((|write_ctrl) | ~hresetn),
+    .test_en(test_mode),
+    .gclk(ctrl_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge hresetn) begin
     if (!hresetn) begin
-      cfg_enable <= 4'hF;
-      cfg_modulation <= {4{3'd4}};
-      cfg_mode <= {4{2'd0}};
-      cfg_radius <= {4{RADIUS_DEFAULT}};
       cfg_mu_ff_cma <= 4'd5;
       cfg_mu_ff_dd <= 4'd6;
       cfg_mu_fb <= 4'd10;
       cfg_kp <= 5'd4;
       cfg_ki <= 5'd13;
-      cfg_dd_thr <= 16'h015E;
-      cfg_lock_thr <= 16'h0050;
     end else begin
-      cfg_enable <= enable_next;
-      cfg_modulation <= modulation_next;
-      cfg_mode <= mode_next;
-      cfg_radius <= radius_next;
       cfg_mu_ff_cma <= mu_ff_cma_next;
       cfg_mu_ff_dd <= mu_ff_dd_next;
       cfg_mu_fb <= mu_fb_next;
       cfg_kp <= kp_next;
       cfg_ki <= ki_next;
+    end
+  end
+
+  always_ff @(posedge thresh_clk or negedge hresetn) begin
+    if (!hresetn) begin
+      cfg_dd_thr <= 16'h015E;
+      cfg_lock_thr <= 16'h0050;
+    end else begin
       cfg_dd_thr <= dd_thr_next;
       cfg_lock_thr <= lock_thr_next;
+    end
+  end
+
+  always_ff @(posedge ctrl_clk or negedge hresetn) begin
+    if (!hresetn) begin
+      cfg_enable <= 4'hF;
+      cfg_modulation <= {4{3'd4}};
+      cfg_mode <= {4{2'd0}};
+    end else begin
+      cfg_enable <= enable_next;
+      cfg_modulation <= modulation_next;
+      cfg_mode <= mode_next;
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : gen_radius
+    clock_gate u_radius_gate (
+      .clk(hclk),
+      .en(write_radius[c] | ~hresetn),
+      .test_en(test_mode),
+      .gclk(radius_clk[c])
+    );
+
+    always_ff @(posedge radius_clk[c] or negedge hresetn) begin
+      if (!hresetn) begin
+        cfg_radius[c] <= RADIUS_DEFAULT;
+      end else begin
+        cfg_radius[c] <= radius_next[c];
+      end
     end
   end
 

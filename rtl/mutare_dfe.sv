@@ -84,6 +84,7 @@ module mutare_dfe #(
   ahb_regs u_ahb_regs (
     .hclk            (hclk),
     .hresetn         (hresetn),
+    .test_mode       (test_mode),
     .hsel            (hsel),
     .haddr           (haddr),
     .htrans          (htrans),
