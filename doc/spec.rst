@@ -426,9 +426,11 @@ FB lane 5 at release 1.0.1, with the register at the west end). It has the
 whole cycle less the clock gate's enable setup, and its worst path keeps
 +1.22 ns at the slow corner in release 1.1 (``make risky-nets``).
 
-In the synthesized netlist the hold register reaches 130 lane clock gates,
-35 other clock gates and the issue-read enables of the four sample SRAMs, with
-no register between. One feedback-lane gate has no load and is removed in
+In the synthesized netlist of 0aa69c4 (``make synth``) the hold register
+reaches 130 lane clock gates, 43 other clock gates and the issue-read enables
+of the four sample SRAMs, with no register between. Release 1.1 had 35 other
+gates on the net; the eight added are the clock gates of the sample SRAMs'
+port B and of the sample buffers' pointers (see Clock gating). One feedback-lane gate has no load and is removed in
 layout, so the routed block has 129 lane gates on the net. Every path of the
 net meets at the slow corner in the routed block, whose worst setup slack is
 +0.438 ns in the sign-off run of release 1.1 (+0.356 ns in release 1.0.1).
@@ -679,6 +681,57 @@ holds its reset values, nothing is sent, and the equalizer runs on with its
 active configuration until the next write sends the whole set. An access that
 needs logic in reset gets ERROR. The port view, with every bound, is in
 *MUTARE-DFE interface*, section Resets.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every clock gate is a ``clock_gate``, the kit's latch-based gate, and
+``test_mode`` holds each one open. Beside the gates of the pipeline, state
+and staging registers, the groups below are clocked only in cycles in which
+they can load, because a register that holds its value on a free-running
+clock still spends the power of its clock pin. Each enable is the condition
+under which the group loaded before it was gated, so every load of every mode
+is kept, and an asynchronous reset stays asynchronous. A group with a reset
+also has the reset in its enable, so that a reset held from power-up acts
+through a clock edge as well.
+
+=========================================  =======  =====  ===================================
+group                                      clock    flops  enable
+=========================================  =======  =====  ===================================
+SRAM port A of each of six SRAMs           eq_clk   macro  the port's functional MEN or the
+                                                           memory test's MEN
+SRAM port B of each of six SRAMs           eq_clk   macro  as port A, with port B's enables
+pointers and counts of each sample buffer  eq_clk   37     a sample write, an issue read, a
+                                                           fetch or the cycle after it, the
+                                                           flush, the channel disabled, reset
+decision FIFO ring                         eq_clk   77     a write to the ring
+active configuration                       eq_clk   166    a take, reset
+memory-test read-back registers            eq_clk   64     cycles e+1 to x+2 of a memory
+                                                           test, reset
+``STEP``                                   hclk     17     a write to it, ``hresetn``
+``THRESH``                                 hclk     32     a write to it, ``hresetn``
+``CHc_CTRL``, the four together            hclk     24     a write to any of them, ``hresetn``
+``CHc_RADIUS``, each channel               hclk     22     a write to it, ``hresetn``
+status copies on ``hclk``                  hclk     72     a status capture, the equalizer
+                                                           domain in reset, ``hresetn``
+=========================================  =======  =====  ===================================
+
+The gate of an SRAM port drives both of its clock pins (``A_CLK`` and
+``A_BIST_CLK``, or ``B_CLK`` and ``B_BIST_CLK``), so the macro's own choice
+between them by BIST_EN never switches between two clocks. The
+hand-over in Memory test keeps every MEN low in the cycles around a change of
+BIST_EN, when the port's gate is therefore closed. The SRAM's read data stays
+on its outputs between accesses, so the pin registers see the same data as
+with a free-running clock.
+
+The issue read of the sample buffers carries hold, which therefore also
+reaches the gates of the sample SRAMs' port B and of the four buffers'
+pointers, in the same cycle as the read enables and with no register between.
+Some free-running registers remain, among them the memory-test select
+(``sel_q``, 3 flops) and the overflow bits with their clear states, which are
+too few to pay for a gate of their own, and the AHB read data, whose clock
+cost 0.095 mW while holding in the power measurement of release 1.1's
+workload.
 
 Memory test
 -----------
