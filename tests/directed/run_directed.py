@@ -9,11 +9,14 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 BENCH = Path(__file__).resolve().parent / "tb_directed.sv"
+# bound into the SRAM wrapper, which only the RTL has
+CLOCK_CHECK = Path(__file__).resolve().parent / "sram_clock_check.sv"
 TESTS = ["eq_reset", "h_reset", "memory", "stall_overflow"]
 
 
 def run_one(test, sources, args):
-    command = shlex.split(args.simulator) + sources + [str(BENCH)]
+    checks = [] if args.netlist or args.no_clock_check else [str(CLOCK_CHECK)]
+    command = shlex.split(args.simulator) + sources + [str(BENCH)] + checks
     command += [word for model in args.models for word in ("-v", model)]
     command += ["--top", "tb_directed", f"+test={test}", f"+cases={args.cases}"]
     log = Path(args.log_dir) / f"{test}.log"
@@ -27,8 +30,8 @@ def run_one(test, sources, args):
         output += f"\ntimed out after {args.timeout} s\n"
     log.write_text(" ".join(command) + "\n" + output)
     lines = [line for line in output.splitlines() if line.strip()]
-    passed = code == 0 and bool(lines) and lines[-1].strip() == "DIRECTED PASS" \
-        and not any("DIRECTED FAIL" in line for line in lines)
+    passed = code == 0 and any(line.strip() == "DIRECTED PASS" for line in lines) \
+        and not any("DIRECTED FAIL" in line or "SRAM clock check" in line and "clocked in" not in line for line in lines)
     return test, passed, time.time() - start, log, lines
 
 
@@ -39,6 +42,7 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--rtl-root", default=".", help="folder that holds the design's files")
     parser.add_argument("--netlist", help="a synthesized or routed netlist to run instead of the RTL")
+    parser.add_argument("--no-clock-check", action="store_true", help="leave the SRAM clock check out")
     parser.add_argument("--cases", default="tests/cases/")
     parser.add_argument("--tests", nargs="*", default=TESTS)
     parser.add_argument("--jobs", type=int, default=1)
