@@ -385,7 +385,7 @@ triage: $(TRIAGE_DB)
 signoff-ci:
 	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --only lock,design,bench,coverage,mutants
 
-ci: test signoff-ci place equiv-placed early check-floorplan check-scan check-xprop check-rules
+ci: test directed signoff-ci place equiv-placed early check-floorplan check-scan check-xprop check-rules
 
 versions:
 	@$(TOOL_VERSIONS)
