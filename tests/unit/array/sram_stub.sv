@@ -1,5 +1,6 @@
 module sram_2p_256x32 (
   input  logic        clk,
+  input  logic        test_en,
   input  logic        a_men,
   input  logic        a_wen,
   input  logic        a_ren,

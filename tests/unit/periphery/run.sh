@@ -27,7 +27,7 @@ models=(
 )
 
 declare -A units=(
-  [tb_decision_fifo]="decision_fifo"
+  [tb_decision_fifo]="decision_fifo clock_gate"
   [tb_sample_buffer]="sample_buffer sram_2p_256x32 clock_gate"
   [tb_memory_test]="bist_port sample_buffer sram_2p_256x32 clock_gate"
   [tb_registers]="ahb_regs config_sync sync_2ff clock_gate"

@@ -24,6 +24,7 @@ module tb_decision_fifo;
   decision_fifo dut (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_en   (1'b0),
     .push      (push),
     .push_data (push_data),
     .count     (count),

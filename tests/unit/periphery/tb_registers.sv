@@ -71,6 +71,7 @@ module tb_registers;
   ahb_regs u_ahb_regs (
     .hclk            (hclk),
     .hresetn         (hresetn),
+    .test_mode       (1'b0),
     .hsel            (hsel),
     .haddr           (haddr),
     .htrans          (htrans),
