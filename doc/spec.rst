@@ -689,9 +689,10 @@ Every clock gate is a ``clock_gate``, the kit's latch-based gate, and
 ``test_mode`` holds each one open. Beside the gates of the pipeline, state
 and staging registers, the groups below are clocked only in cycles in which
 they can load, because a register that holds its value on a free-running
-clock still spends the power of its clock pin. Each enable is the condition
-under which the group loaded before it was gated, so every load of every mode
-is kept, and an asynchronous reset stays asynchronous. A group with a reset
+clock still spends the power of its clock pin. Each enable is the group's
+former load enable, or for a group that had none, every condition under which
+its next value can differ, so every load of every mode is kept. An
+asynchronous reset stays asynchronous. A group with a reset
 also has the reset in its enable, so that a reset held from power-up acts
 through a clock edge as well.
 
@@ -730,8 +731,8 @@ pointers, in the same cycle as the read enables and with no register between.
 Some free-running registers remain, among them the memory-test select
 (``sel_q``, 3 flops) and the overflow bits with their clear states, which are
 too few to pay for a gate of their own, and the AHB read data, whose clock
-cost 0.095 mW while holding in the power measurement of release 1.1's
-workload.
+costs 0.095 mW while it holds on the workload (*Power budget of release
+1.1*, section Free-running registers).
 
 Memory test
 -----------
