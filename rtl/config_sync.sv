@@ -247,11 +247,20 @@ module config_sync (
     pending_cfg <= normalized_cfg;
   end
 
-  // a plain enable, so that the reset value is loaded even while no clock passes a gate
-  always_ff @(posedge eq_clk or negedge eq_rst_n) begin
+  // reset opens the gate, so that a reset held from power-up also loads the reset values through a clock edge
+  logic active_clk;
+
+  clock_gate u_active_gate (
+    .clk(eq_clk),
+    .en(take | ~eq_rst_n),
+    .test_en(test_mode),
+    .gclk(active_clk)
+  );
+
+  always_ff @(posedge active_clk or negedge eq_rst_n) begin
     if (!eq_rst_n) begin
       active_cfg <= CFG_RESET;
-    end else if (take) begin
+    end else begin
       active_cfg <= pending_cfg;
     end
   end
@@ -313,7 +322,17 @@ module config_sync (
     end
   end
 
-  always_ff @(posedge hclk or negedge hresetn) begin
+  // the status copy is clocked only to capture or to clear
+  logic copy_clk;
+
+  clock_gate u_copy_gate (
+    .clk(hclk),
+    .en(capture_status | ~eq_alive | ~hresetn),
+    .test_en(test_mode),
+    .gclk(copy_clk)
+  );
+
+  always_ff @(posedge copy_clk or negedge hresetn) begin
     if (!hresetn) begin
       status_mse_h <= {4{16'hFFFF}};
       status_lock_h <= 4'd0;
@@ -322,7 +341,7 @@ module config_sync (
       status_mse_h <= {4{16'hFFFF}};
       status_lock_h <= 4'd0;
       status_dd_h <= 4'd0;
-    end else if (capture_status) begin
+    end else begin
       status_mse_h <= snapshot_mse;
       status_lock_h <= snapshot_lock;
       status_dd_h <= snapshot_dd;

@@ -84,6 +84,7 @@ module mutare_dfe #(
   ahb_regs u_ahb_regs (
     .hclk            (hclk),
     .hresetn         (hresetn),
+    .test_mode       (test_mode),
     .hsel            (hsel),
     .haddr           (haddr),
     .htrans          (htrans),
@@ -666,6 +667,7 @@ module mutare_dfe #(
   decision_fifo u_decision_fifo (
     .clk       (eq_clk),
     .rst_n     (eq_rst_n),
+    .test_en   (test_mode),
     .push      (push),
     .push_data (push_data),
     .count     (fifo_count),
