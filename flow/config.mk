@@ -47,6 +47,9 @@ export IO_CONSTRAINTS = $(FLOW_BUILD)/floorplan/pins.tcl
 export ANCHORS = $(FLOW_BUILD)/floorplan/anchors.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_flops.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+# spare cells for metal-only changes, a grid of clusters fixed before global placement
+export SPARE_GRID = 13 4
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/spare_cells.tcl
 
 # Metal5 is the top signal layer and TopMetal2 belongs to the chip
 export MIN_ROUTING_LAYER = Metal2
