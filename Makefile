@@ -366,6 +366,20 @@ check-floorplan: $(PLACED_DEF)
 	    --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 	$(PYTHON) scripts/check_chains.py --def $(PLACED_DEF) --chains $(SCAN_CHAINS)
 
+# spare cells against the grid, the chain definition and their reach over the rows, on the routed
+# layout unless SPARES_DEF names another; the table of cluster places for the integration notes
+SPARES_DEF ?= $(FINAL_DIR)/$(DESIGN_NAME).def
+SPARES_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef
+SPARE_REACH_UM = 250
+.PHONY: check-spares spare-table
+check-spares: $(SPARES_DEF) scripts/check_spares.py
+	$(PYTHON) scripts/check_spares.py --def $(SPARES_DEF) --chains $(RESULTS)/scan_chains.txt --lef $(SPARES_LEFS) \
+	    --grid $(SPARE_GRID) --reach $(SPARE_REACH_UM)
+
+spare-table: $(SPARES_DEF) scripts/check_spares.py
+	@$(PYTHON) scripts/check_spares.py --def $(SPARES_DEF) --chains $(RESULTS)/scan_chains.txt --lef $(SPARES_LEFS) \
+	    --grid $(SPARE_GRID) --table
+
 # timing triage after placement
 TRIAGE_DIR = $(FLOW_BUILD)/triage
 TRIAGE_DB ?= $(RESULTS)/3_place.odb

@@ -1,0 +1,271 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+CLUSTER = {
+    "inv0": "sg13g2_inv_2",
+    "inv1": "sg13g2_inv_2",
+    "nand": "sg13g2_nand2_2",
+    "nor": "sg13g2_nor2_2",
+    "mux": "sg13g2_mux2_2",
+    "buf": "sg13g2_buf_4",
+    "flop": "sg13g2_dfrbp_1",
+    "tielo": "sg13g2_tielo",
+    "tiehi": "sg13g2_tiehi",
+}
+TIES = ("sg13g2_tielo", "sg13g2_tiehi")
+TIE_FANOUT = 8
+NAME = re.compile(r"spare_(\d+)_(\d+)_(\w+)$")
+
+
+def read_lef(paths):
+    """Size in um and signal pin directions of each macro."""
+    macros = {}
+    for path in paths:
+        macro = pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = {"size": None, "class": None, "pins": {}}
+                macros[words[1]] = macro
+            elif macro is None:
+                continue
+            elif words[0] == "CLASS" and pin is None:
+                macro["class"] = words[1].rstrip(";")
+            elif words[0] == "SIZE" and pin is None:
+                macro["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = words[1]
+                macro["pins"][pin] = {"direction": None, "use": "SIGNAL"}
+            elif pin is not None and words[0] == "DIRECTION":
+                macro["pins"][pin]["direction"] = words[1]
+            elif pin is not None and words[0] == "USE":
+                macro["pins"][pin]["use"] = words[1].rstrip(";")
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+    return macros
+
+
+def read_def(path):
+    """Units, rows, components and the connections of each net (routing left out)."""
+    units = None
+    rows = []
+    components = {}
+    nets = {}
+    section = None
+    statement = ""
+    net = None
+    routed = False
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                if words[0] == "UNITS":
+                    units = float(words[3])
+                elif words[0] == "ROW":
+                    rows.append((int(words[3]), int(words[4]), words[5], int(words[7]), int(words[9]),
+                                 int(words[11]), int(words[12])))
+                elif words[0] in ("COMPONENTS", "NETS") and len(words) > 1:
+                    section = words[0]
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+                continue
+            if section == "COMPONENTS":
+                statement += " " + line.strip()
+                if statement.rstrip().endswith(";"):
+                    match = re.match(r"\s*- (\S+) (\S+)(.*);", statement)
+                    if not match:
+                        sys.exit(f"check_spares: unread component: {statement.strip()[:120]}")
+                    name, master, rest = match.groups()
+                    place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+                    components[name.replace("\\", "")] = {
+                        "master": master,
+                        "status": place.group(1) if place else "UNPLACED",
+                        "x": int(place.group(2)) if place else None,
+                        "y": int(place.group(3)) if place else None,
+                        "orient": place.group(4) if place else None,
+                    }
+                    statement = ""
+            elif section == "NETS":
+                if words[0] == "-":
+                    net = words[1].replace("\\", "")
+                    nets[net] = []
+                    routed = False
+                if not routed:
+                    head = line.split("+", 1)[0]
+                    for owner, pin in re.findall(r"\( (\S+) (\S+) \)", head):
+                        nets[net].append((owner.replace("\\", ""), pin.replace("\\", "")))
+                    if "+" in line:
+                        routed = True
+    if units is None or not rows or not components or not nets:
+        sys.exit(f"check_spares: {path} lacks units, rows, components or nets")
+    return units, rows, components, nets
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--chains", required=True, help="chain definition written by the stitching")
+    parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
+    parser.add_argument("--grid", nargs=2, type=int, required=True, metavar=("COLUMNS", "ROWS"))
+    parser.add_argument("--reach", type=float, default=250.0, help="largest Manhattan distance to a cluster, um")
+    parser.add_argument("--span", type=float, default=60.0, help="largest side of a cluster's box, um")
+    parser.add_argument("--step", type=float, default=5.0, help="sample pitch along the rows, um")
+    parser.add_argument("--table", action="store_true", help="print the cluster table only")
+    args = parser.parse_args()
+
+    lef = read_lef(args.lef)
+    units, rows, components, nets = read_def(args.def_path)
+    pins_of = {}
+    for net, members in nets.items():
+        for owner, pin in members:
+            pins_of[(owner, pin)] = net
+
+    faults = 0
+
+    def check(passed, text):
+        nonlocal faults
+        print(f"{'ok  ' if passed else 'FAIL'} {text}")
+        faults += not passed
+
+    # clusters by name
+    spares = {}
+    for name, component in components.items():
+        match = NAME.match(name)
+        if match:
+            column, row, kind = int(match.group(1)), int(match.group(2)), match.group(3)
+            spares.setdefault((column, row), {})[kind] = name
+
+    # cluster places
+    clusters = {}
+    for key, members in sorted(spares.items()):
+        boxes = []
+        for kind, name in members.items():
+            component = components[name]
+            if component["x"] is None:
+                continue
+            width, height = lef[component["master"]]["size"]
+            x, y = component["x"] / units, component["y"] / units
+            boxes.append((x, y, x + width, y + height))
+        if boxes:
+            left, bottom = min(box[0] for box in boxes), min(box[1] for box in boxes)
+            right, top = max(box[2] for box in boxes), max(box[3] for box in boxes)
+            clusters[key] = ((left + right) / 2, (bottom + top) / 2, right - left, top - bottom)
+
+    if args.table:
+        rule = "=========  ======  ===  ==========  ==========  ===========  ====="
+        print(rule)
+        print("cluster    column  row  x (um)      y (um)      box (um)     cells")
+        print(rule)
+        for (column, row), (x, y, width, height) in sorted(clusters.items(), key=lambda item: (item[0][1], item[0][0])):
+            box = f"{width:.1f} x {height:.1f}"
+            print(f"{f'spare_{column}_{row}':<9}  {column:<6}  {row:<3}  {x:<10.2f}  {y:<10.2f}  {box:<11}  {len(spares[(column, row)])}")
+        print(rule)
+        return 0
+
+    # every cluster with every kind, fixed and compact
+    columns, grid_rows = args.grid
+    expected = {(column, row) for column in range(columns) for row in range(grid_rows)}
+    missing = sorted(expected - set(spares))
+    check(not missing, f"{len(expected) - len(missing)} of {len(expected)} clusters present"
+          + (f", missing {missing[:8]}" if missing else ""))
+    extra = sorted(set(spares) - expected)
+    check(not extra, f"no cluster outside the {columns} x {grid_rows} grid" + (f": {extra[:8]}" if extra else ""))
+    wrong = []
+    for key in sorted(expected & set(spares)):
+        for kind, master in CLUSTER.items():
+            name = spares[key].get(kind)
+            if name is None or components[name]["master"] != master:
+                wrong.append(f"spare_{key[0]}_{key[1]}_{kind}")
+        wrong.extend(name for kind, name in spares[key].items() if kind not in CLUSTER)
+    check(not wrong, f"every cluster holds {', '.join(f'{kind} ({master})' for kind, master in CLUSTER.items())}"
+          + (f"; wrong or missing: {wrong[:8]}" if wrong else ""))
+    names = [name for members in spares.values() for name in members.values()]
+    loose = [name for name in names if components[name]["status"] != "FIXED"]
+    check(bool(names) and not loose, f"{len(names)} spare cells, all FIXED" + (f"; not fixed: {loose[:8]}" if loose else ""))
+    spread = [key for key, cluster in clusters.items() if max(cluster[2], cluster[3]) > args.span]
+    check(not spread, f"every cluster within a box of {args.span:g} um" + (f"; spread: {spread[:8]}" if spread else ""))
+
+    # out of the scan chains
+    chained = set()
+    with open(args.chains) as stream:
+        for line in stream:
+            words = line.split()
+            if len(words) < 2 or not words[0].isdigit():
+                sys.exit(f"check_spares: unread line in {args.chains}: {line.strip()}")
+            chained.add(words[1].replace("\\", ""))
+    check(bool(chained), f"{len(chained)} cells in the chain definition")
+    in_chains = sorted(set(names) & chained)
+    check(not in_chains, "no spare in a scan chain" + (f": {in_chains[:8]}" if in_chains else ""))
+    scan_spares = [name for name in names if components[name]["master"].startswith("sg13g2_sdf")]
+    check(not scan_spares, "no spare is a scan flop" + (f": {scan_spares[:8]}" if scan_spares else ""))
+
+    # inputs tied, outputs open
+    untied = []
+    driven = []
+    tie_loads = {}
+    for name in names:
+        master = components[name]["master"]
+        for pin, facts in lef[master]["pins"].items():
+            if facts["use"] != "SIGNAL":
+                continue
+            net = pins_of.get((name, pin))
+            if facts["direction"] == "INPUT":
+                drivers = [owner for owner, _ in nets.get(net, []) if components.get(owner, {}).get("master") in TIES]
+                if len(drivers) != 1:
+                    untied.append(f"{name}/{pin}")
+            elif facts["direction"] == "OUTPUT" and master in TIES:
+                tie_loads[name] = len([member for member in nets.get(net, []) if member != (name, pin)])
+            elif facts["direction"] == "OUTPUT" and net is not None and len(nets[net]) > 1:
+                driven.append(f"{name}/{pin}")
+    check(not untied, "every spare input is held by a tie cell" + (f"; not: {untied[:8]}" if untied else ""))
+    check(not driven, "every spare output is open" + (f"; connected: {driven[:8]}" if driven else ""))
+    crowded = {name: count for name, count in tie_loads.items() if count > TIE_FANOUT or count == 0}
+    check(bool(tie_loads) and not crowded,
+          f"each spare tie cell drives 1 to {TIE_FANOUT} pins, {max(tie_loads.values(), default=0)} at most"
+          + (f"; not: {dict(list(crowded.items())[:8])}" if crowded else ""))
+
+    # every point of the cell rows within reach of a cluster, points inside macros left out
+    blocks = []
+    for name, component in components.items():
+        master = lef.get(component["master"])
+        if master is None:
+            sys.exit(f"check_spares: no LEF for {component['master']}")
+        if master["class"] == "BLOCK" and component["x"] is not None:
+            x, y = component["x"] / units, component["y"] / units
+            width, height = master["size"]
+            if component["orient"] in ("R90", "R270", "MXR90", "MYR90"):
+                width, height = height, width
+            blocks.append((x, y, x + width, y + height))
+    heights = sorted({row[1] for row in rows})
+    row_height = min((upper - lower for lower, upper in zip(heights, heights[1:])), default=0) / units
+    places = [(x, y) for x, y, _, _ in clusters.values()]
+    worst = (0.0, None)
+    samples = 0
+    for x0, y0, orient, count, _, step, _ in rows:
+        left, right = x0 / units, (x0 + count * step) / units
+        for y in (y0 / units, y0 / units + row_height):
+            for index in range(int((right - left) / args.step) + 2):
+                x = min(left + index * args.step, right)
+                if any(box[0] < x < box[2] and box[1] < y < box[3] for box in blocks):
+                    continue
+                samples += 1
+                distance = min((abs(x - px) + abs(y - py) for px, py in places), default=float("inf"))
+                if distance > worst[0]:
+                    worst = (distance, (x, y))
+    check(samples > 0 and places and worst[0] <= args.reach,
+          f"{samples} row points within {worst[0]:.1f} um of a cluster (limit {args.reach:g} um)"
+          + (f", worst at {worst[1][0]:.1f} {worst[1][1]:.1f} um" if worst[1] else ""))
+
+    print(f"spares: {len(spares)} clusters, {len(names)} cells; {'FAIL' if faults else 'pass'}")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
