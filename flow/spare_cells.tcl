@@ -14,8 +14,8 @@ set cluster_rows {
     {{inv0 sg13g2_inv_2} {inv1 sg13g2_inv_2} {nand sg13g2_nand2_2} {nor sg13g2_nor2_2} {buf sg13g2_buf_4} {tiehi sg13g2_tiehi}}
 }
 set ties {
-    tielo {L_LO {flop D flop CLK flop RESET_B mux A0 mux A1 mux S buf A inv0 A}}
-    tiehi {L_HI {inv1 A nand A nand B nor A nor B}}
+    tielo {L_LO low {flop D flop CLK flop RESET_B mux A0 mux A1 mux S buf A inv0 A}}
+    tiehi {L_HI high {inv1 A nand A nand B nor A nor B}}
 }
 
 # row segments by height, free of macros since the rows are cut around them
@@ -110,8 +110,8 @@ for {set column 0} {$column < $columns} {incr column} {
 
         # inputs tied, outputs open
         dict for {tie spec} $ties {
-            lassign $spec output loads
-            set net [odb::dbNet_create $block ${prefix}_$tie]
+            lassign $spec output level loads
+            set net [odb::dbNet_create $block ${prefix}_$level]
             [[dict get $cells $tie] findITerm $output] connect $net
             foreach {kind pin} $loads {
                 [[dict get $cells $kind] findITerm $pin] connect $net
