@@ -159,13 +159,13 @@ def main():
             clusters[key] = ((left + right) / 2, (bottom + top) / 2, right - left, top - bottom)
 
     if args.table:
-        rule = "=========  ======  ===  ==========  ==========  ===========  ====="
+        rule = "==========  ======  ===  =============  =============  ===========  ====="
         print(rule)
-        print("cluster    column  row  x (um)      y (um)      box (um)     cells")
+        print("cluster     column  row  centre x (um)  centre y (um)  box (um)     cells")
         print(rule)
         for (column, row), (x, y, width, height) in sorted(clusters.items(), key=lambda item: (item[0][1], item[0][0])):
             box = f"{width:.1f} x {height:.1f}"
-            print(f"{f'spare_{column}_{row}':<9}  {column:<6}  {row:<3}  {x:<10.2f}  {y:<10.2f}  {box:<11}  {len(spares[(column, row)])}")
+            print(f"{f'spare_{column}_{row}':<10}  {column:<6}  {row:<3}  {x:<13.2f}  {y:<13.2f}  {box:<11}  {len(spares[(column, row)])}")
         print(rule)
         return 0
 
