@@ -224,13 +224,12 @@ def main():
     report.check(supply_pins == {"TopMetal1"}, f"supply pins on {' '.join(sorted(l for l in supply_pins if l)) or 'nothing'}")
     report.check("TopMetal2" not in layout["special_layers"], "nothing on TopMetal2")
 
-    # scan
-    # the spare flops stay out of the chains
+    # scan, with the spare flops apart
     spare = [c["name"] for c in layout["components"] if re.match(r"sg13g2_df", c["master"]) and re.match(r"spare_\d+_\d+_flop$", c["name"])]
     plain = [c["name"] for c in layout["components"] if re.match(r"sg13g2_df", c["master"]) and c["name"] not in spare]
     scan = [c for c in layout["components"] if re.match(r"sg13g2_sdf", c["master"])]
-    report.check(not plain and scan, f"{len(scan)} scan flops, {len(plain)} plain flops {' '.join(plain[:3])}"
-                 + (f", {len(spare)} spare flops" if spare else ""))
+    report.check(not plain and scan, f"{len(scan)} scan flops, {len(plain)} plain flops"
+                 + (f" {' '.join(plain[:3])}" if plain else "") + (f", {len(spare)} spare flops" if spare else ""))
     missing = [port for port in SCAN_PORTS if port not in layout["pins"]]
     report.check(not missing, f"scan ports present {' '.join(missing)}")
 
