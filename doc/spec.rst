@@ -745,8 +745,10 @@ registers at the first context SRAM above the decision pins, the hold
 register halfway between the far ends of the lanes, and the FF and FB scaled
 errors at the west and east edge of the centre. The band registers are then
 released for a last incremental global placement, the point registers after
-it, and the scan chains are stitched on those places. Every other cell is
-free throughout.
+it, and the scan chains are stitched on those places. The spare cells of
+the metal-only changes are fixed in 52 clusters over the core before the
+first global placement (*MUTARE-DFE integration*, section Spare cells), and
+every other cell is free throughout.
 
 The pins keep the places that they had in release 1.0.1
 (``flow/pin_places.txt``), except the decision pins and the memory-test
