@@ -130,6 +130,8 @@ release run of release     0d0d9f7,          sign-off   +0.438   0.00     0.087 
                            e002fdd
 drc with the extra rules,  0d0d9f7,          sign-off   --       --       --     --        0    117 minutes
 patience 4: pass           8b504db
+spare cells, 52 clusters   08d1d42,          sign-off   +0.534   --       0.070  --        0    1,333,067 cells;
+                           8b504db                                                              lvs, drc pass
 =========================  ================  =========  =======  =======  =====  ========  ===  =================
 
 Records
@@ -187,3 +189,6 @@ Records
   registers and their distance to the pins, the groups' switched
   capacitance and the block's power by unit and kind, as measured for the
   placement of release 1.1.
+* `Spare cells <spare_cells.rst>`_: 52 clusters of spare cells fixed before
+  global placement, their checks, and the layout against release 1.1 in
+  sign-off's timing, LVS and DRC.
