@@ -63,7 +63,9 @@ electrical (13 checks, 47 minutes). The second passed lvs (10 of 10 items,
 with the SRAMs as the kit's black boxes as before. An early run on the
 placed DEF passed lock, exceptions, constrained and sdc, so the tied clock
 pins of the spare flops count as no unclocked register there either. The
-spares needed no entry in the sign-off configuration.
+spares needed no entry in the sign-off configuration. A third run passed
+equiv (the final netlist against synthesis, 6 of 6 items) and crossings
+(8 of 8 items), so the spare flops need no entry there either.
 
 ===============================  ============  ============
 figure                           release 1.1   spare cells
@@ -87,6 +89,7 @@ load, which is none.
 Not checked
 -----------
 
-The sign-off command's equiv, rtl, gatesim, power and IR checks were not
-run on this layout, nor a whole run. No metal-only change was tried on the
+The sign-off command's rtl, gatesim, power and IR checks were not run on
+this layout, nor a whole run, and the hand-off views were not rebuilt, so
+the committed views are still those of release 1.1. No metal-only change was tried on the
 spares, so their use rests on the steps in the integration notes.
