@@ -395,6 +395,7 @@ signoff-ci:
 	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --only lock,design,bench,coverage,mutants
 
 ci: test signoff-ci place equiv-placed early check-floorplan check-scan check-xprop check-rules
+	$(MAKE) check-spares SPARES_DEF=$(PLACED_DEF)
 
 versions:
 	@$(TOOL_VERSIONS)
