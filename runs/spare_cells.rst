@@ -65,7 +65,10 @@ placed DEF passed lock, exceptions, constrained and sdc, so the tied clock
 pins of the spare flops count as no unclocked register there either. The
 spares needed no entry in the sign-off configuration. A third run passed
 equiv (the final netlist against synthesis, 6 of 6 items) and crossings
-(8 of 8 items), so the spare flops need no entry there either.
+(8 of 8 items), so the spare flops need no entry there either, and a
+fourth passed rtl (7 of 7 items, 9 minutes), where 412 of 34,793 compare
+points rest on 20,000 random cycles (408 at release 1.1), the derotator's,
+error unit's and phase loop's product registers among them.
 
 ===============================  ============  ============
 figure                           release 1.1   spare cells
@@ -89,7 +92,7 @@ load, which is none.
 Not checked
 -----------
 
-The sign-off command's rtl, gatesim, power and IR checks were not run on
-this layout, nor a whole run, and the hand-off views were not rebuilt, so
+The sign-off command's gatesim, power and IR checks were not run on this
+layout, nor a whole run, and the hand-off views were not rebuilt, so
 the committed views are still those of release 1.1. No metal-only change was tried on the
 spares, so their use rests on the steps in the integration notes.
