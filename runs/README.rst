@@ -136,6 +136,8 @@ power budget of release    0d0d9f7,          sign-off   +0.438   0.00     0.087 
 fast corner estimated      c1ef467 on the    estimate   +0.417   --       0.091  --        --   no new layout;
 alone (crossing trace)     0d0d9f7 layout,                                                      crossings within
                            8b504db                                                              0.046 ns
+spare cells, 52 clusters   08d1d42,          sign-off   +0.534   --       0.070  --        0    1,333,067 cells;
+                           8b504db                                                              lvs, drc pass
 =========================  ================  =========  =======  =======  =====  ========  ===  =================
 
 Records
@@ -207,3 +209,6 @@ Records
   crossings, the estimate of each corner in a session of its own, the long
   nets that the estimate reads heavy, the densest routing tiles, and what
   the hold cells of release 1.1 hold.
+* `Spare cells <spare_cells.rst>`_: 52 clusters of spare cells fixed before
+  global placement, their checks, and the layout against release 1.1 in
+  sign-off's timing, LVS and DRC.
