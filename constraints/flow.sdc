@@ -12,9 +12,3 @@ set_clock_uncertainty -hold 0.15 [get_pins -of_objects [get_cells -filter "ref_n
 # still timed there, every crossing needs hold as a synchronous path. The flow repairs it so.
 unset_path_exceptions -hold -from [get_clocks eq_clk] -to [get_clocks hclk]
 unset_path_exceptions -hold -from [get_clocks hclk] -to [get_clocks eq_clk]
-
-# The two trees' latencies at the crossing registers read up to 0.20 ns further apart at the fast
-# corner in sign-off than in the flow's estimate, which left 37 crossings 0.06 ns short of hold in
-# the shift mode, so the flow holds the crossings with 0.2 ns more uncertainty.
-set_clock_uncertainty -hold 0.25 -from [get_clocks eq_clk] -to [get_clocks hclk]
-set_clock_uncertainty -hold 0.25 -from [get_clocks hclk] -to [get_clocks eq_clk]

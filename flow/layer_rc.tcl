@@ -67,8 +67,7 @@ rename nominal_set_wire_rc set_wire_rc
 # where setup is repaired. There the fast corner reads 1.27 times the capacitance that sign-off
 # extracts for it, which put the eq_clk tree 0.09 ns and the hclk tree 0.07 ns late at the clock
 # crossings, so a session of the fast corner alone gets the rules scaled to it.
-if {[info exists ::env(ESTIMATE_RULES_TCL)] && $::env(ESTIMATE_RULES_TCL) ne ""} {
-    set rules_scale [dict get $corner_scales [lindex [dict keys $corner_scales] 0]]
+proc load_estimate_rules {rules_scale} {
     set kit_rules [open $::env(RCX_RULES)]
     set scaled_rules [file tempfile ::estimate_rules rules]
     set table ""
@@ -83,6 +82,42 @@ if {[info exists ::env(ESTIMATE_RULES_TCL)] && $::env(ESTIMATE_RULES_TCL) ne ""}
     }
     close $kit_rules
     close $scaled_rules
-    source $::env(ESTIMATE_RULES_TCL)
+    uplevel #0 [list source $::env(ESTIMATE_RULES_TCL)]
     file delete $::estimate_rules
+}
+
+proc estimate_current_parasitics {} {
+    if {[grt::have_routes]} {
+        estimate_parasitics -global_routing
+    } else {
+        estimate_parasitics -placement
+    }
+}
+
+# Hold is repaired at the fast corner, so with both corners loaded hold repair reads the rules
+# scaled to the fast corner and setup repair those of the slow corner. With the slow rules at
+# both corners the crossings alone took 533 hold cells for 0.2 ns of extra uncertainty.
+proc split_repair_timing {args} {
+    if {"-setup" in $args || "-recover_power" in $args} {
+        return [uplevel 1 [list ::nominal_repair_timing {*}$args]]
+    }
+    if {"-hold" ni $args} {
+        uplevel 1 [list ::nominal_repair_timing -setup {*}$args]
+        lappend args -hold
+    }
+    load_estimate_rules [dict get $::corner_scales fast]
+    estimate_current_parasitics
+    catch {uplevel 1 [list ::nominal_repair_timing {*}$args]} result options
+    load_estimate_rules [dict get $::corner_scales slow]
+    estimate_current_parasitics
+    return -options $options $result
+}
+
+if {[info exists ::env(ESTIMATE_RULES_TCL)] && $::env(ESTIMATE_RULES_TCL) ne ""} {
+    load_estimate_rules [dict get $corner_scales [lindex [dict keys $corner_scales] 0]]
+    set ::corner_scales $corner_scales
+    if {[dict size $corner_scales] == 2 && [info commands ::nominal_repair_timing] eq ""} {
+        rename ::repair_timing ::nominal_repair_timing
+        rename ::split_repair_timing ::repair_timing
+    }
 }
