@@ -35,7 +35,8 @@ proc tree_is_inverter {inst} {
     string match sg13g2_inv_* [[$inst getMaster] getName]
 }
 
-# loads of the net through buffers and inverters, with the cells between, and whether any load is inverted
+# loads of the net through buffers and inverter pairs, with the cells between, and whether any load
+# is inverted; an inverter that drives inverted loads stays, and its input is a load
 proc tree_cone {net inverted} {
     set sinks {}
     set cells {}
@@ -46,6 +47,11 @@ proc tree_cone {net inverted} {
             set flip [expr {$inverted ^ [tree_is_inverter $inst]}]
             set output [[$inst findITerm [expr {[tree_is_buffer $inst] ? "X" : "Y"}]] getNet]
             lassign [tree_cone $output $flip] more_sinks more_cells more_odd
+            if {$more_odd && [tree_is_inverter $inst]} {
+                lappend sinks $iterm
+                set odd [expr {$odd || $inverted}]
+                continue
+            }
             lappend sinks {*}$more_sinks
             lappend cells $inst {*}$more_cells
             set odd [expr {$odd || $more_odd}]

@@ -137,13 +137,14 @@ proc share_ties {master_name port} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
 
-    # loads of every tie of this kind; a tie that also drives a port stays as it is
+    # loads of every tie of this kind; a tie that also drives a port stays as it is, and so do the
+    # spare cells' ties, which are kept from every change
     set ties {}
     set points {}
     set iterms {}
     array set loads {}
     foreach inst [$block getInsts] {
-        if {[$inst getMaster] ne $master} {
+        if {[$inst getMaster] ne $master || [$inst isDoNotTouch]} {
             continue
         }
         set net [[$inst findITerm $port] getNet]
