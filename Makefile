@@ -15,7 +15,7 @@ RTL_FILES ?= $(call design,d["files"])
 .PHONY: all test bench directed model-test synth counts count-units floorplan place-gp place cts grt route final layout picture placed-def \
         estimates supply-capacitance \
         equiv-placed early check-floorplan triage signoff-ci signoff ci clean-flow versions views risky-nets power-groups \
-        power-budget clock-tree-power
+        power-budget clock-tree-power estimate-check
 
 all: place-gp
 
@@ -347,6 +347,13 @@ estimates: $(ESTIMATE_DB) flow/report_estimates.tcl flow/layer_rc.tcl
 	        || { tail -20 $(FLOW_BUILD)/estimates/$(ESTIMATE)_$$corner.log; exit 1; }; \
 	    grep "^estimate" $(FLOW_BUILD)/estimates/$(ESTIMATE)_$$corner.log; \
 	done
+
+# the flow's fast hold estimate of the shift mode against sign-off's slack list of the same layout, at
+# the clock crossings and the worst ends; a crossing end more than 0.1 ns off fails
+estimate-check: $(ESTIMATE_DB) scripts/estimate_against_signoff.py
+	$(MAKE) estimates ESTIMATE_SDC=$(PROJECT_DIR)/constraints/shift.sdc
+	$(PYTHON) scripts/estimate_against_signoff.py --estimate $(FLOW_BUILD)/estimates/$(ESTIMATE)_fast.tsv \
+	    --signoff $(SIGNOFF_REPORTS)/timing/shift/$(VIEW_SIGNOFF_CORNER_fast)/sta.tsv
 
 # decap and net capacitance between the supplies of the routed block, the decap cells' own from an
 # AC simulation of their transistor netlists

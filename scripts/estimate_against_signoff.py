@@ -1,0 +1,118 @@
+#!/usr/bin/env python3
+
+import argparse
+import statistics
+import sys
+from pathlib import Path
+
+
+def fail(message):
+    sys.exit(f"estimate against sign-off: {message}")
+
+
+def read_lines(path):
+    path = Path(path)
+    if not path.is_file() or path.stat().st_size == 0:
+        fail(f"{path} is missing or empty")
+    return path.read_text().splitlines()
+
+
+def instance(pin):
+    return pin.rsplit("/", 1)[0] if "/" in pin else None
+
+
+# every end's worst slack of one side from the flow's estimate: side, slack, end pin, start
+def read_estimate(path, side):
+    slacks = {}
+    for number, line in enumerate(read_lines(path), 1):
+        fields = line.split("\t")
+        if len(fields) != 4 or fields[0] not in ("max", "min"):
+            fail(f"{path}:{number}: unparsed line")
+        try:
+            slack = float(fields[1])
+        except ValueError:
+            fail(f"{path}:{number}: unparsed slack")
+        if fields[0] == side:
+            slacks[fields[2]] = (slack, fields[3])
+    return slacks
+
+
+# sign-off's slack list of one mode and corner, with the clock of every register's clock pin
+def read_signoff(path, side, check):
+    slacks = {}
+    clocks = {}
+    for number, line in enumerate(read_lines(path), 1):
+        fields = line.split("\t")
+        if fields[0] == "sink":
+            if len(fields) != 4:
+                fail(f"{path}:{number}: unparsed sink line")
+            clocks[instance(fields[2])] = fields[1]
+        elif fields[0] == "slack":
+            if len(fields) != 7:
+                fail(f"{path}:{number}: unparsed slack line")
+            if fields[1] == side and fields[2] == check:
+                try:
+                    slack = float(fields[4])
+                except ValueError:
+                    fail(f"{path}:{number}: unparsed slack")
+                if fields[5] not in slacks or slack < slacks[fields[5]][0]:
+                    slacks[fields[5]] = (slack, fields[6])
+    if not slacks:
+        fail(f"{path} has no {side} {check} slack")
+    if not clocks:
+        fail(f"{path} has no register clock")
+    return slacks, clocks
+
+
+def summary(differences):
+    if not differences:
+        return "none"
+    return (f"{len(differences)} ends, {min(differences):+.3f} to {max(differences):+.3f} ns, "
+            f"median {statistics.median(differences):+.3f}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="the flow's estimate of every end against sign-off's slack")
+    parser.add_argument("--estimate", required=True, help="end list of make estimates at one corner")
+    parser.add_argument("--signoff", required=True, help="sign-off's sta.tsv of the same mode and corner")
+    parser.add_argument("--side", choices=["max", "min"], default="min")
+    parser.add_argument("--worst", type=int, default=200)
+    parser.add_argument("--crossing-limit", type=float, default=0.1,
+                        help="largest estimate error allowed at a clock crossing, ns")
+    args = parser.parse_args()
+
+    check = "setup" if args.side == "max" else "hold"
+    estimate = read_estimate(args.estimate, args.side)
+    signoff, clocks = read_signoff(args.signoff, args.side, check)
+
+    # ends of both, by sign-off's slack
+    ends = sorted((slack, pin, start) for pin, (slack, start) in signoff.items() if pin in estimate)
+    if len(ends) < args.worst:
+        fail(f"only {len(ends)} ends in both lists")
+    worst = [estimate[pin][0] - slack for slack, pin, _ in ends[:args.worst]]
+    print(f"{check}, {args.worst} worst ends of sign-off, estimate less sign-off: {summary(worst)}")
+    print(f"{check}, most optimistic estimate among them: {max(worst):+.3f} ns")
+
+    # register to register paths whose two clocks differ
+    crossings = []
+    for slack, pin, start in ends:
+        launch = clocks.get(instance(start))
+        capture = clocks.get(instance(pin))
+        if launch and capture and launch != capture:
+            crossings.append((launch, capture, estimate[pin][0] - slack, slack, pin))
+    if not crossings:
+        fail("no clock crossing among the ends")
+    for launch, capture in sorted({(c[0], c[1]) for c in crossings}):
+        differences = [c[2] for c in crossings if c[0] == launch and c[1] == capture]
+        lowest = min(c[3] for c in crossings if c[0] == launch and c[1] == capture)
+        print(f"{check}, crossings {launch} to {capture}: {summary(differences)}; sign-off's worst {lowest:+.3f} ns")
+    outside = [c for c in crossings if abs(c[2]) > args.crossing_limit]
+    for launch, capture, difference, slack, pin in outside[:10]:
+        print(f"outside {args.crossing_limit} ns: {pin} ({launch} to {capture}) estimate less sign-off {difference:+.3f}")
+    if outside:
+        fail(f"{len(outside)} crossing ends read more than {args.crossing_limit} ns from sign-off")
+    print(f"{check}: every crossing end within {args.crossing_limit} ns of sign-off")
+
+
+if __name__ == "__main__":
+    main()
