@@ -200,8 +200,9 @@ proc share_ties {master_name port} {
             lappend group_kinds [tie_kind [lindex $iterms $index]]
         }
         set size [llength $group]
+        # the net's name differs from its cell's, which sign-off's extraction could not tell apart
         set name ${master_name}_shared_$count
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_net]
         set tie [odb::dbInst_create $block $master $name]
         [$tie findITerm $port] connect $net
         foreach index $group {
