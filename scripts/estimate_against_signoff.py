@@ -79,6 +79,8 @@ def main():
     parser.add_argument("--worst", type=int, default=200)
     parser.add_argument("--crossing-limit", type=float, default=0.1,
                         help="largest estimate error allowed at a clock crossing, ns")
+    parser.add_argument("--no-crossings", action="store_true",
+                        help="only the worst ends, for a mode that does not time the crossings")
     args = parser.parse_args()
 
     check = "setup" if args.side == "max" else "hold"
@@ -92,6 +94,9 @@ def main():
     worst = [estimate[pin][0] - slack for slack, pin, _ in ends[:args.worst]]
     print(f"{check}, {args.worst} worst ends of sign-off, estimate less sign-off: {summary(worst)}")
     print(f"{check}, most optimistic estimate among them: {max(worst):+.3f} ns")
+
+    if args.no_crossings:
+        return
 
     # register to register paths whose two clocks differ
     crossings = []
