@@ -14,6 +14,8 @@ SEQUENTIAL = re.compile(r"sg13g2_(s?df|dl[hl])")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp")
 PASS_THROUGH = re.compile(r"sg13g2_(buf|inv|dlygate)")
 PHYSICAL = re.compile(r"sg13g2_(fill|decap|antenna)")
+# spare cells for metal-only changes, held still by their ties
+SPARE = re.compile(r"^spare_")
 TIE = re.compile(r"sg13g2_tie(hi|lo)")
 MACRO = "RM_IHPSG13"
 CLOCK_PORTS = ("eq_clk", "hclk")
@@ -25,7 +27,7 @@ REGISTER_BIT = re.compile(r"\[\d+\]|\$_\w+$")
 
 # register groups that the plan names, by instance name
 NAMED_GROUPS = [
-    ("record chain staging", r"^u_context_store\.gen_slice\[\d+\]\.slice\["),
+    ("record chain staging", r"^u_context_store\.gen_slice\[\d+\]\.(gen_part\[\d+\]\.)?slice(\[|\$)"),
     ("chain pin register", r"^u_context_store\.read_data\["),
     ("memory-test read-back", r"^u_bist_port\.bist_[ab]_dout\["),
     ("memory-test pin registers", r"^u_bist_port\.(context|sram)_"),
@@ -364,7 +366,7 @@ def main():
     registers = []
     tree_cells = {}
     for name, (cell, pins) in instances.items():
-        if not SEQUENTIAL.match(cell):
+        if not SEQUENTIAL.match(cell) or SPARE.match(name):
             continue
         clock_pin = "CLK" if "CLK" in pins else "GATE" if "GATE" in pins else "GATE_N"
         source, path = trace_clock(pins[clock_pin], drivers, instances, ports)
@@ -686,8 +688,12 @@ def main():
                     idle_energy += energy * probability / max(1e-12, 1 - active_share)
                 else:
                     active_energy += energy * probability / max(1e-12, active_share) if active_share else 0.0
-            active_power = edges * active_share * active_energy * 1e-12 * 1e3
-            idle_power = edges * (1 - active_share) * idle_energy * 1e-12 * 1e3
+            # A gated port clock rises only with MEN high, so its edges are counted as they come;
+            # sign-off weighs every edge by the condition's probability, which counts MEN twice there.
+            active_edges = min(edges, frequency["eq_clk"] * active_share)
+            active_power = active_edges * active_energy * 1e-12 * 1e3
+            idle_power = (edges - active_edges) * idle_energy * 1e-12 * 1e3
+            sram_total["independent"] += edges * (active_share * active_energy + (1 - active_share) * idle_energy) * 1e-9
             modelled += active_power + idle_power
             rows.append([name, clock_pin, active_share, active_energy, idle_energy, active_power, idle_power])
             sram_total["active"] += active_power
@@ -715,6 +721,8 @@ def main():
                       f"other pins {sram_total['pins']:.4f} mW, leakage {sram_total['leakage']:.4f} mW, "
                       f"model {sram_total['active'] + sram_total['idle'] + sram_total['pins'] + sram_total['leakage']:.4f}"
                       f" mW against sign-off's {sram_total['signoff']:.4f} mW")
+    sram_lines.append(f"clock edges weighed by MEN's probability, as sign-off reads them: {sram_total['independent']:.4f} mW "
+                      f"against {sram_total['active'] + sram_total['idle']:.4f} mW counted edge by edge")
     (out / "sram.txt").write_text("\n".join(sram_lines) + "\n")
 
     # cells added in layout
@@ -733,7 +741,8 @@ def main():
     routed_names = {re.sub(r"\\(.)", r"\1", name) for name in routed}
     if routed_names != {name for name, (cell, _) in instances.items() if not cell.startswith(MACRO)}:
         fail("the DEF's cells and the netlist's instances differ")
-    added = sorted(routed_names - synthesis_cells)
+    spares = {name for name in routed_names if SPARE.match(name)}
+    added = sorted(routed_names - synthesis_cells - spares)
     removed = sorted(synthesis_cells - routed_names)
     causes = collections.Counter()
     unattributed = collections.Counter()
@@ -787,6 +796,8 @@ def main():
              f"synthesis cells.txt: cells {counts.get('cells')}, logic_cells {counts.get('logic_cells')}, "
              f"buffers_and_ties {counts.get('buffers_and_ties')}, macros {counts.get('macros')}",
              f"routed cells less logic cells of synthesis: {len(routed) - counts.get('logic_cells', 0)}",
+             f"spare cells: {len(spares)}; routed cells less spares and logic cells of synthesis: "
+             f"{len(routed) - len(spares) - counts.get('logic_cells', 0)}",
              f"routed cells less every cell of synthesis: {len(routed) - len(synthesis_cells)}",
              f"routed cells whose name is not in synthesis: {len(added)}; synthesis cells gone in layout: {len(removed)}",
              ""]
@@ -882,8 +893,10 @@ def main():
                         f"their gates {staging['buffers']:.3f} mW"]
     (out / "candidates.txt").write_text("\n".join(candidate_lines) + "\n")
 
+    sram_model = sram_total["active"] + sram_total["idle"] + sram_total["pins"] + sram_total["leakage"]
     print(f"block {total:.3f} mW; registers {sum(row['total'] for row in registers) * 1e3:.3f} mW; "
-          f"SRAMs {sram_total['signoff']:.3f} mW; written to {out}")
+          f"SRAMs {sram_total['signoff']:.3f} mW in sign-off, {sram_model:.3f} mW counted edge by edge, "
+          f"block {total - sram_total['signoff'] + sram_model:.3f} mW so; written to {out}")
 
 
 if __name__ == "__main__":
