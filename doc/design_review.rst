@@ -404,3 +404,89 @@ for each.
      - ``make check-floorplan`` on the release 1.1 layout passes, decision
        pins beside the context SRAMs included.
 
+
+Review of the release 1.2 plan
+------------------------------
+
+The plan for release 1.2, which recovers power and area at their causes,
+was read against the requirements, the release 1.1 sign-off run and the
+run records before the work began. Each finding has a failing case, and the
+plan was corrected for each. The failing case of P2 rests on the layout of
+1a699fc; on the release 1.1 layout the trace found the capture clock late
+as well, and the cause that it found is given in the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - major
+     - The named candidates save about 0.4 mW of the 5.94 mW that the power
+       goal needs. The staging's 25 slice gates already open only while the
+       chain shifts or their unit exchanges, and a table by clock gate
+       leaves out about 600 free-running flops on ``eq_clk`` and 482 on
+       ``hclk``, worth at most about 3.1 mW.
+     - Every flop and SRAM port is measured from the release 1.1 workload
+       activity, and a budget by source is written before any RTL change.
+       The record chain is cut into eight segments that each shift only in
+       their own window, and the free-running groups that the measurement
+       ranks get clock gates. The logic-cell goal allows 1.5% more.
+     - Run record Power budget of release 1.1 (``make power-budget`` on the
+       sign-off run of e002fdd): a budget of 6.81 to 7.76 mW. On the release
+       1.2 sign-off run, ``make power-budget`` and ``make power-groups`` give
+       POWER_12 against 59.74 mW (run record Release 1.2).
+   * - P2
+     - critical
+     - On the crossing ``snapshot[62]`` to ``status_mse_h[62]`` (shift mode,
+       fast corner) the estimate read the ``eq_clk`` launch 0.089 ns late and
+       the ``hclk`` capture 0.099 ns early. A heavier or lighter wire
+       estimate does not explain a capture error of that sign, and taking
+       the 0.2 ns of extra hold uncertainty off without the cause would fail
+       sign-off's shift mode again, while keeping it keeps its hold cells.
+     - The cause was traced first (run record Clock crossings, long nets,
+       hot spot and hold cells): the flow's two-corner sessions estimate the
+       fast corner with rules scaled to the slow one, 1.27 times heavy, so
+       both trees read late on the release 1.1 layout. Each corner of
+       ``make estimates`` now has a session of its own, and hold repair
+       reads rules scaled to the fast corner. The extra uncertainty came off
+       once a layout built so (holdfast) read every crossing within 0.044 ns
+       of sign-off and met sign-off's hold in both modes.
+     - ``make estimate-check`` on the release 1.2 layout: every one of the
+       249 crossing ends within 0.018 ns of sign-off's shift-mode fast hold,
+       whose worst crossing slack is +0.131 ns; the 200 worst hold ends
+       within -0.031 to +0.071 ns, so the 0.1 ns hold margin stays. 942
+       hold cells against 1,363.
+   * - P3
+     - major
+     - The FEC holds ``dec_ready`` low, so no MSE, lock or DD bit changes,
+       and channel 2's full buffer drops a sample every 19.8 cycles while
+       software clears its overflow bit. With status sent only on change,
+       a clear's acknowledge and the changed snapshot meeting at one
+       ``hclk`` edge leave STATUS at 0 while samples are dropped.
+     - The status handshake stays as built, repeating without pause.
+     - Directed test ``stall_overflow`` (tests/directed): twelve clears under
+       a long FEC stall, the bit reading 1 again at most 24 ``hclk`` edges
+       after each clear. It passes on the RTL and on the routed netlist of
+       release 1.2, and fails on a handshake that pauses 512 cycles.
+   * - P4
+     - major
+     - The 76 ``hclk`` status flops are written on the workload only by the
+       status capture, but they also load their reset values while the
+       equalizer domain is in reset. An enable narrowed to the capture would
+       return the pre-reset bits to the first read after ``eq_rst_n`` alone,
+       and the locked bench reads only that read's response. The memory-test
+       read-back flops show no write on the workload either.
+     - Each register's writes are taken from its RTL enable in every mode,
+       the workload only ranks the candidates, and every reset and test
+       term stays in the new enable (specification, Clock gating).
+     - Directed tests ``eq_reset``, ``h_reset`` and ``memory``
+       (tests/directed): each reset alone in mid-traffic with STATUS and the
+       MSE registers read at the first ``hclk`` edge that answers, and memory
+       test entry, read-back of all six SRAMs and exit. They pass on the RTL
+       and on the routed netlist of release 1.2, and each fails on a mutated
+       enable (tests/directed/README.rst).

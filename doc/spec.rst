@@ -995,12 +995,14 @@ are driven by the functional ports (inputs tied to a constant need none) and
 850 delay cells, or up to 2,300 if the memory-test nets are fixed at every
 SRAM.
 
-The routed block of release 1.1 (flow 0d0d9f7) holds 1,363 hold cells
-(hold buffers and delay cells, counted in its DEF). Hold slack in the
-functional mode is +0.300 ns at the slow corner and +0.087 ns at the fast
-corner in its sign-off run. The flow holds the clock crossings with 0.2 ns
-more hold uncertainty than sign-off, for the shift mode's sake (run record
-Estimate against sign-off). Release 1.0.1 held 1,196 and release 1.0 (flow
+The routed block of release 1.2 (flow b31c8cf) holds 942 hold cells (hold
+buffers and delay cells, counted in its DEF), and its hold slack is +0.066
+ns at the fast corner in both modes in its sign-off run. The flow repairs
+hold with the estimate's rules scaled to the fast corner and holds the
+clock crossings with sign-off's uncertainty (run record Clock crossings,
+long nets, hot spot and hold cells). Release 1.1 (flow 0d0d9f7) held 1,363,
+with 0.2 ns more hold uncertainty on the crossings and the fast corner
+estimated with the slow corner's rules. Release 1.0.1 held 1,196 and release 1.0 (flow
 733f1c4) 1,092, with 349 of the 1,848 SRAM input pins on signal nets driven straight
 from one and the others getting their delay further up the path.
 
@@ -1045,13 +1047,52 @@ comes from the port A multiplexer of the segment tails, the window decoding
 and the seven added clock gates. At 16 and 20 taps ``make counts`` gives
 68,068 and 72,724 logic cells.
 
+The RTL of release 1.2, with the segmented chain and the clock gates of
+section Clock gating, synthesizes to 62,529 logic cells at 12 taps, 255
+(0.41%) more than the frozen RTL, since the new gates remove the hold
+multiplexers of the groups that had a load enable. ``make count-units``
+gives by unit:
+
+=============================  ===========  =========  =================
+unit                           logic cells  registers  cell area (um2)
+=============================  ===========  =========  =================
+FF lanes (3)                   12,387       1,607      188,697
+FB lanes (6)                   19,277       3,030      307,777
+tap array sums and broadcast   328          17         4,989
+context store and staging      9,423        3,017      210,534
+centre units                   17,098       1,586      228,616
+sample buffers                 1,069        433        28,270
+AHB slave and crossings        1,870        904        53,172
+memory test port               633          352        20,777
+top level                      445          0          4,741
+total                          62,530       10,946     1,047,572
+=============================  ===========  =========  =================
+
 Layout swaps the 10,946 flops for scan flops and adds one lockup latch. The
-routed block of release 1.1 (flow 0d0d9f7) holds 77,479 cells without fill
-and decap, among them 2,087 clock tree buffers (two of them beside the
-clock pins), 2,166 tie cells and 1,363 hold buffers and delay cells, and
-needs no antenna diode. Release 1.0.1 held 80,991 cells: 67,674 logic
+routed block of release 1.2 (flow b31c8cf) holds 79,486 cells without fill
+and decap, among them 468 spare cells, 2,994 clock tree buffers (two of them
+beside the clock pins), 2,024 tie cells besides the spares' own and 942
+hold buffers and delay cells, and needs no antenna diode. Release 1.1
+(flow 0d0d9f7) held 77,479 cells, among them 2,087 clock tree buffers,
+2,166 tie cells and 1,363 hold buffers and delay cells. Release 1.0.1 held 80,991 cells: 67,674 logic
 cells, 7,933 buffers of repair, of the pins and of the reset, scan enable
 and hold fanout trees, 2,037 clock tree buffers, 2,151 tie cells and 1,196
 hold cells. Release 1.0 held 78,065, with 5,833 buffers and 15 antenna
 diodes.
 
+
+Power
+~~~~~
+
+The requirements set no power limit. On the workload at the typical corner
+(1.20 V, 25 C), simulated on the routed netlist, release 1.2 (flow b31c8cf)
+takes 48.40 mW in sign-off's reading: 23.92 mW in registers and latches,
+8.90 mW in the clock tree and gates, 11.95 mW in logic from synthesis,
+3.23 mW in cells added in layout and 0.35 mW in the SRAMs. Sign-off weighs
+every SRAM clock edge by the probability of the macro's MEN condition,
+which counts MEN twice for a port clock that rises only with MEN high, so
+it reads the SRAMs low. Counted edge by edge (``make power-budget``) they
+take 3.01 mW and the block 51.07 mW. Release 1.1 took 59.74 mW, of which
+28.94 mW in registers, 12.35 mW in the clock tree and 3.64 mW in the SRAMs.
+The staging is clocked in 6.9 of the 556 cycles of a turn (run record
+Power and area of release 1.2).

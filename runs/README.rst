@@ -138,6 +138,16 @@ alone (crossing trace)     0d0d9f7 layout,                                      
                            8b504db                                                              0.046 ns
 spare cells, 52 clusters   08d1d42,          sign-off   +0.534   --       0.070  --        0    1,333,067 cells;
                            8b504db                                                              lvs, drc pass
+segmented chain on the     de2b272 (flow of  estimate   +0.297   --       0.100  --        --   78,763 cells, 1,149
+1.1 flow (w12)             8be60a7)                                                             hold cells
+placement's buffers not    keep0 branch on   layout     --       --       --     --        --   80,296 cells; not
+kept (keep0)               de2b272                                                              kept
+hold repair at the fast    holdfast branch   sign-off   +0.701   --       0.087  --        --   78,943 cells, 855
+corner's estimate          on de2b272                                                           hold cells
+(holdfast)
+release 1.2, whole run     b31c8cf,          sign-off   +0.253   0.00     0.066  --        0    1,335,930 cells;
+with record: SIGNOFF PASS  503f553, at                                                          48.40 mW
+                           50e89d7
 =========================  ================  =========  =======  =======  =====  ========  ===  =================
 
 Records
@@ -204,6 +214,10 @@ Records
   clock tree above and below the gates, the cells added in layout by cause,
   the candidates' writes in every mode from the RTL, and where the 10% of
   release 1.2 is to come from.
+* `Power and area of release 1.2 <release_1_2.rst>`_: the RTL changes with
+  their power, power by kind and unit against release 1.1 and the budget,
+  the SRAM clocks counted edge by edge, the clock tree, the cells added in
+  layout with the three attempts at their causes, and the hold cells.
 * `Clock crossings, long nets, hot spot and hold cells <crossing_trace.rst>`_:
   the fast corner's clock trees in the estimate against sign-off at the
   crossings, the estimate of each corner in a session of its own, the long

@@ -18,8 +18,9 @@ check                                     rules             markers
 sign-off command, ``--only drc``          release rule set  0 (front, back
                                           (front, back,     and wells
                                           wells decks)      reports empty)
-kit's DRC script, Metal1 table            M1.a, M1.b, M1.e, 0
-                                          M1.f, M1.g, M1.i
+kit's DRC script, Metal1 table            M1.a, M1.b,       0
+                                          M1.e, M1.f,
+                                          M1.g, M1.i
 ========================================  ================  ===============
 
 ::
