@@ -439,7 +439,9 @@ as well, and the cause that it found is given in the row.
      - Run record Power budget of release 1.1 (``make power-budget`` on the
        sign-off run of e002fdd): a budget of 6.81 to 7.76 mW. On the release
        1.2 sign-off run, ``make power-budget`` and ``make power-groups`` give
-       POWER_12 against 59.74 mW (run record Release 1.2).
+       48.40 mW in sign-off's reading and 51.07 mW with the SRAM clock edges
+       counted one by one, against 59.74 mW (run record Power and area of
+       release 1.2).
    * - P2
      - critical
      - On the crossing ``snapshot[62]`` to ``status_mse_h[62]`` (shift mode,
