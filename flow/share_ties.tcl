@@ -2,8 +2,8 @@
 # logic constant a tie of its own at first, and joins only some of them later. Here each tie
 # kind's loads are grouped afresh, up to Liberty's fanout limit of 8 within tie_radius of the
 # group's centroid, and each group gets one tie at its centroid. SRAM pins keep their own ties,
-# since the router's timing repair gives each block pin a tie of its own again (RSZ-9912, 541
-# added on one layout where they were shared).
+# since the router's timing repair gives each block pin a tie of its own again (541 added on
+# one layout where they were shared).
 set ::tie_fanout 8
 set ::tie_radius 40.0
 

@@ -140,7 +140,7 @@ Every IHP flop has a reset pin, so each flop without a reset has its
 ``RESET_B`` tied high. The flow's floorplan step gives every load a tie of its
 own (10,149 ``sg13g2_tiehi`` and 526 ``sg13g2_tielo`` on release 1.1), and the
 router's ``repair_design`` then removes those whose loads a neighbour serves
-(RSZ-9910, 8,504 removed), which left release 1.1 with these:
+(8,504 removed), which left release 1.1 with these:
 
 =====================================  ======  =====  ==========
 ties of                                loads   ties   this flow
@@ -162,7 +162,7 @@ centroid, joins part-filled neighbouring groups that still fit, and puts one
 tie at each group's centroid for legalization to place. On the first layout
 it shared the SRAM pins too (660 ties down to about 200), but the router's
 timing repair after detailed placement gave each SRAM pin a tie of its own
-again (RSZ-9912, "tie cells held too many pins or too much wire", 541 added),
+again (541 added; tools/README.rst gives the router's message),
 and that layout ended with 2,163 ties. The SRAM pins now keep their own ties.
 With 40 um the flops' and logic ties high stay 89 above the least count that
 the fanout limit allows (9,934 loads need 1,242).
