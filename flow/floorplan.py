@@ -302,18 +302,14 @@ def main():
     south_pair_end = south_x[1] + macro_width
     decision_region = (south_x[0] - pin_margin - 200.0, south_x[0] - pin_margin)
     memory_test_regions = [(core[0] + pin_margin, decision_region[0] - pin_margin), (south_pair_end + pin_margin, core[2] - pin_margin)]
-    # Pins keep the places of an earlier release where one is given, except those that the decision
-    # pins now need; the others go into their regions.
+    # Pins keep the places of the release given, so that the chip sees no pin move; a pin that it
+    # does not list goes into its interface's region.
     kept = {}
     if args.pin_places:
         for line in Path(args.pin_places).read_text().splitlines():
             if line.strip() and not line.startswith("#"):
                 name, x, y, layer, width, height = line.split()
                 kept[name] = (float(x), float(y), layer, float(width), float(height))
-        decision_keepout = (decision_region[0] - pin_margin, decision_region[1] + pin_margin)
-        for name, (x, y, *_) in list(kept.items()):
-            if name in groups["decisions"] or (y < core[1] and decision_keepout[0] <= x <= decision_keepout[1]):
-                del kept[name]
 
     def constrain(tcl, ports, region):
         free = [port for port in ports if port not in kept]

@@ -4,6 +4,14 @@
 # against every other cell, the repair and tree buffers too.
 source $::env(ANCHORS)
 
+# The flow skips its first global placement once every pin stands in its place, and the bands
+# below start from that placement, so it runs here then.
+if {[all_pins_placed]} {
+    global_placement -skip_io -density [place_density_with_lb_addon] \
+        -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+        {*}[env_var_or_empty GLOBAL_PLACEMENT_ARGS]
+}
+
 # hooks run inside a procedure, so what the procedures below share is global
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
