@@ -3,16 +3,16 @@ mutare_dfe,bench_cycles,52592
 mutare_dfe,bench_throughput_msym_s,31.667
 mutare_dfe,bench_workload_end_ns,381206
 mutare_dfe,bench_workload_start_ns,6936
-mutare_dfe,cell_area_um2,1.33593e+06
+mutare_dfe,cell_area_um2,1.32821e+06
 mutare_dfe,core_area_um2,3.04956e+06
 mutare_dfe,die_area_um2,3.14683e+06
 mutare_dfe,excepted_endpoints,514
 mutare_dfe,exceptions,7
-mutare_dfe,hold_slack_ns,0.066462
+mutare_dfe,hold_slack_ns,0.085196
 mutare_dfe,max_delays_ns,7.27
 mutare_dfe,period_ns,7.27
-mutare_dfe,power_mw,48.4016
-mutare_dfe,setup_slack_ns,0.252521
+mutare_dfe,power_mw,48.1332
+mutare_dfe,setup_slack_ns,0.433984
 mutare_dfe,synth_cells,65515
-mutare_dfe,timed_endpoints,57682
-mutare_dfe,wire_length_um,6.05371e+06
+mutare_dfe,timed_endpoints,57689
+mutare_dfe,wire_length_um,6.01867e+06
