@@ -439,7 +439,7 @@ as well, and the cause that it found is given in the row.
      - Run record Power budget of release 1.1 (``make power-budget`` on the
        sign-off run of e002fdd): a budget of 6.81 to 7.76 mW. On the release
        1.2 sign-off run, ``make power-budget`` and ``make power-groups`` give
-       48.40 mW in sign-off's reading and 51.07 mW with the SRAM clock edges
+       48.13 mW in sign-off's reading and 50.80 mW with the SRAM clock edges
        counted one by one, against 59.74 mW (run record Power and area of
        release 1.2).
    * - P2
@@ -459,9 +459,9 @@ as well, and the cause that it found is given in the row.
        once a layout built so (holdfast) read every crossing within 0.044 ns
        of sign-off and met sign-off's hold in both modes.
      - ``make estimate-check`` on the release 1.2 layout: every one of the
-       249 crossing ends within 0.018 ns of sign-off's shift-mode fast hold,
-       whose worst crossing slack is +0.131 ns; the 200 worst hold ends
-       within -0.031 to +0.071 ns, so the 0.1 ns hold margin stays. 942
+       249 crossing ends within 0.051 ns of sign-off's shift-mode fast hold,
+       whose worst crossing slack is +0.137 ns; the 200 worst hold ends
+       within -0.027 to +0.037 ns, so the 0.1 ns hold margin stays. 895
        hold cells against 1,363.
    * - P3
      - major

@@ -9,11 +9,14 @@ straps over the whole block. Signals are routed on Metal2 to Metal5, and
 TopMetal2 is left to the chip. The port behavior is defined in
 *MUTARE-DFE interface*.
 
-Coordinates are in um from the south-west corner of the die. Unless a figure
-names another source, layout figures come from the routed DEF of release
-1.1, flow 0d0d9f7 (``make layout``), and timing, clock, power and IR figures
-come from the sign-off run of ``make signoff`` from a clean checkout of
-e002fdd, which rebuilt that layout.
+Coordinates are in um from the south-west corner of the die. This is
+release 1.2. Unless a figure names another source, layout figures come from
+the routed DEF of flow b18f667 (``make layout``, RTL of 503f553), the views
+from ``make views`` on that layout as committed at 0f5f81d, and timing,
+clock, power and IR figures from the whole sign-off run with ``--record``
+on that layout and those views, committed at 737a4a3 (SIGNOFF PASS, 30
+checks). Figures of release 1.1 name its layout (flow 0d0d9f7) or its
+sign-off run from a clean checkout of e002fdd.
 
 Outline
 -------
@@ -30,15 +33,15 @@ core                        3,492.48 x 873.18 um, from (10.08, 11.34) to
                             (3,502.56, 884.52), 3,049,564 um2
 aspect ratio of the core    4.00
 rows                        231 rows of 3.78 um, site width 0.48 um
-placed cells                77,479, 1,321,447 um2 without fill and
-                            decap
+placed cells                79,337, 1,328,213 um2 without fill and
+                            decap, 468 spare cells among them
 SRAMs                       6 x ``RM_IHPSG13_2P_256x32_c2_bm_bist``,
                             702.83 x 136.97 um each, 577,600 um2
-utilization of the core     62.3% (cells and SRAMs)
+utilization of the core     62.5% (cells and SRAMs)
 ==========================  ==============================================
 
-The placed cells, areas and utilization come from the sign-off run at
-e002fdd.
+The placed cells, areas and utilization come from the sign-off run of
+737a4a3. Release 1.1 placed 77,479 cells of 1,321,447 um2 (62.3%).
 
 The four sample SRAMs form the north row, unflipped, with their pins facing
 south. The two context SRAMs sit side by side on the south edge below the
@@ -73,8 +76,10 @@ lumped wire that a chip driver would see otherwise.
 Samples enter at the north in the gap between the second and third sample
 SRAMs, and decisions leave at the south just west of the context SRAMs. The
 AHB pins are at the west end, and the clocks, resets and scan pins at the
-east end. The table gives the range of pin centres along the edge, from
-``make pin-table`` on the release 1.1 layout.
+east end. The table gives the range of pin centres along the edge.
+``make pin-table`` printed it from the release 1.1 layout, and the routed
+DEF of flow b18f667 places every pin at the same centre (see Changes in
+release 1.2).
 
 =====================  ===  =====  ======  ======================
 port                   dir  edge   layer   pin centres (um)
@@ -153,7 +158,7 @@ pin-table PINS_BEFORE=`` the release 1.0.1 DEF), and the LEF of
 ``views/`` gives every pin's place.
 
 =====================  =====  ======================  ======================
-port                   edge   before (um)             now (um)
+port                   edge   release 1.0.1 (um)      release 1.1 (um)
 =====================  =====  ======================  ======================
 *decisions*
 ``dec_valid``          south  x 2,509.50              x 814.38
@@ -175,8 +180,81 @@ port                   edge   before (um)             now (um)
 The pin table of release 1.0.1's integration notes did not match that
 release's layout for most pins outside the decision group (``hsel`` at y
 578.40 against 399.84 um in its DEF and LEF, ``smp_i`` at x 1,495.62 to
-1,512.42 against 1,882.02 to 1,920.66 um); its LEF was right. The table
-above is printed from the layout's DEF.
+1,512.42 against 1,882.02 to 1,920.66 um); its LEF was right. The pin
+table of release 1.1 was printed from its layout's DEF.
+
+Changes in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is the layout of flow b18f667, made from the RTL of 503f553
+(the record chain in eight segments and new clock gates, among them those
+on the SRAM port clocks), with shared tie cells, ``sg13g2_buf_2`` at the
+clock tree's leaves, hold repair at the fast corner's own estimate and 468
+spare cells in 52 clusters (see Spare cells). The die, the core, the SRAM
+places, the supply straps and the constraints are those of release 1.1.
+What changes for the chip is listed below.
+
+Pins. Every pin keeps the place, edge, layer and shape that release 1.1 gave
+it. The layout fixes all 360 pins from ``flow/pin_places.txt``, which holds
+the places of release 1.1's routed DEF, so the DEF marks every pin FIXED,
+where that of release 1.1 marked the 69 pins that it moved PLACED. The
+routed DEF of flow b18f667 equals that of the release 1.1 sign-off run at
+e002fdd on all 360 pins in layer, shape and place, and the pin shapes of
+the LEF of 0f5f81d equal those of release 1.1's LEF (21d3b3c) on all 360
+pins.
+
+Antenna figures. The antenna figures of the LEF of 0f5f81d differ from
+those of 21d3b3c on 232 pins (120 inputs and 112 outputs), mostly in the
+partial metal and cut areas of the block's own wire at the pin and the
+ratios derived from them. On 48 outputs the diffusion area moved to another
+layer or changed value (18 bits of ``bist_b_dout`` now carry 0.7068 um2
+against 0.7086 um2). Two inputs changed their gate area, ``eq_rst_n``
+(0.9061 um2 against 1.4508 um2) and ``bist_sel[0]`` (0.2132 um2 against
+0.1807 um2). No input carries a diffusion area, as in release 1.1.
+
+Models. The slow and fast models were rebuilt from the release 1.2 layout
+(``make views``, committed at 0f5f81d), and the views' checks found every
+arc within 3.6 ps at the slow corner and 2.7 ps at the fast corner of a flat
+timing of the routed netlist. ``hresetn`` gains setup and hold arcs on its
+falling edge. The arcs moved against release 1.1 (21d3b3c) as below, read
+at the first entry of each table (smallest transition and load). A positive
+change is a longer setup or hold requirement or a later output.
+
+===========================================  ================  ================
+arcs (change, ns)                            slow              fast
+===========================================  ================  ================
+``smp_*`` setup / hold                       -0.34 to +0.05 /  -0.19 to -0.06 /
+                                             -0.02 to +0.33    +0.08 to +0.19
+``dec_ready`` setup / hold                   -0.20 to -0.11 /  -0.06 to -0.04 /
+                                             +0.08 to +0.12    +0.09 to +0.10
+decision outputs                             +0.01 to +0.35    +0.03 to +0.13
+memory-test inputs setup / hold              -0.59 to +0.29 /  -0.28 to +0.10 /
+                                             -0.25 to +0.55    -0.08 to +0.27
+``bist_a_dout``                              -1.54 to -0.08    -0.45 to +0.04
+``bist_b_dout``                              -0.97 to +0.24    -0.25 to +0.14
+AHB inputs setup / hold                      -1.90 to +1.10 /  -0.52 to +0.45 /
+                                             -0.31 to +0.51    -0.18 to +0.09
+``hreadyout``, ``hresp``, ``hrdata``         -0.04 to +0.09    -0.10 to -0.06
+``eq_rst_n`` setup / hold                    -1.25 to -0.15 /  -0.46 to -0.26 /
+                                             -0.66 to +1.11    -0.23 to +0.40
+``hresetn`` setup / hold (rising)            +0.59 / -0.90     +0.32 / -0.51
+``scan_in`` setup / hold                     -0.13 to +0.68 /  -0.10 to +0.12 /
+                                             -0.60 to +0.10    -0.09 to +0.11
+``scan_out``                                 -0.55 to +0.36    -0.17 to +0.20
+===========================================  ================  ================
+
+A chip timed with the release 1.1 models must therefore be timed again with
+those of release 1.2. The input budgets of the constraints are unchanged.
+
+Clocks. The mean insertion delay of ``eq_clk`` rose by 0.079 ns at the slow
+corner (1.850 to 1.929 ns) and 0.094 ns at the fast corner, and that of
+``hclk`` fell by 0.007 ns (1.802 to 1.795 ns) and 0.077 ns, from the two
+sign-off runs (see Clocks). The worst clock pin slew at the typical corner
+rose from 74 to 115 ps.
+
+Power. The block takes 48.13 mW on the workload in sign-off's reading
+against 59.74 mW for release 1.1, or 50.80 mW with the SRAM clock edges
+counted one by one (see Power).
 
 Supply
 ------
@@ -221,22 +299,31 @@ The free row space is filled with decap cells ahead of routing, and the
 gaps narrower than a decap cell with fill cells. The capacitance between
 ``VDD`` and ``VSS`` on the block, at the typical corner:
 
-=============================================  =========
+=============================================  =================================
 part                                           C (pF)
-=============================================  =========
-73,204 ``sg13g2_decap_8`` (35.5 fF each)       2,596
-13,883 ``sg13g2_decap_4`` (17.9 fF each)       249
-signal wires, 78,107 nets                      847
-input pins of the cells and SRAMs              657
-=============================================  =========
+=============================================  =================================
+71,565 ``sg13g2_decap_8`` (35.5 fF each)       2,541
+14,832 ``sg13g2_decap_4`` (17.9 fF each)       265
+signal wires, 79,599 nets                      not measured again on release
+                                               1.2 (847 on release 1.1, 78,107
+                                               nets)
+input pins of the cells and SRAMs              not measured again on release
+                                               1.2 (657 on release 1.1)
+=============================================  =================================
 
-The decap cells' capacitance comes from an AC simulation of their
-transistor netlists (``make supply-capacitance``), and the nets' from the
-flow's extraction of the routed block. A net that holds its state in a
-cycle decouples with its wire and pins, and about 91 pF is charged per
-cycle on the workload, so the block carries about 4.3 nF between its rails
-in all. The SRAMs' own and the wells' capacitance are not counted. The
-chip's decoupling plan should count the block at 2.84 nF of added decap.
+The decap counts are those of the routed DEF of flow b18f667, and each
+cell's capacitance comes from an AC simulation of its transistor netlist
+(``make supply-capacitance``), so the decap cells add 2.81 nF, against 2.84
+nF in release 1.1. The wire and pin figures came from the flow's extraction
+of the release 1.1 layout, and ``make supply-capacitance`` was not run on
+release 1.2. The wires have grown since: sign-off's extraction at the
+typical corner reads 974 pF of wire on release 1.2 against 818 pF on
+release 1.1 (parasitics check of 737a4a3 and of e002fdd). A net that holds
+its state in a cycle decouples with its wire and pins, and about 87 pF is
+charged per cycle on the workload (91 pF in release 1.1), so with the wire
+and pin figures of release 1.1 the block carries about 4.2 nF between its
+rails. The SRAMs' own and the wells' capacitance are not counted. The
+chip's decoupling plan should count the block at 2.81 nF of added decap.
 
 Clocks
 ------
@@ -259,22 +346,30 @@ early and late derate on cells and nets. Each clock port is driven by
 
 The insertion delay is the clock arrival from the port to the clock pins of
 the flops and the lockup latch, with extracted parasitics, over 10,959
-clock pins in ``func``, from sign-off's clocks check. The spread is that of
-the registers on port paths (967 for ``eq_clk``, 309 for ``hclk``) about
-their mean. The ``shift`` mode gives the same mean arrivals within 1 ps.
+clock pins in ``func``, from sign-off's clocks check in the run of 737a4a3.
+The spread is that of the registers on port paths (889 for ``eq_clk``, 309
+for ``hclk``) about their mean. The ``shift`` mode gives the same mean
+arrivals within 1 ps.
 
-==========  ======  ==========  =====================
-clock       corner  mean (ns)   port registers within
-==========  ======  ==========  =====================
-``eq_clk``  slow    1.850       0.073 ns of the mean
-``eq_clk``  fast    0.825       0.044 ns
-``hclk``    slow    1.802       0.012 ns
-``hclk``    fast    0.850       0.012 ns
-==========  ======  ==========  =====================
+==========  ======  ==========  =====================  ===============
+clock       corner  mean (ns)   port registers within  release 1.1 mean
+==========  ======  ==========  =====================  ===============
+``eq_clk``  slow    1.929       0.116 ns of the mean   1.850 ns
+``eq_clk``  fast    0.919       0.043 ns               0.825 ns
+``hclk``    slow    1.795       0.131 ns               1.802 ns
+``hclk``    fast    0.773       0.054 ns               0.850 ns
+==========  ======  ==========  =====================  ===============
 
-Over all clock pins the arrivals spread by 0.161 ns at the slow corner. The
-worst clock pin slew at the typical corner is 74 ps. The arrivals include
-the buffer beside each clock pin.
+The arrivals at the clock pins of ``eq_clk`` spread by 0.176 ns at the slow
+corner (from 1.813 to 1.989 ns), and those of ``hclk`` by 0.195 ns (from
+1.731 to 1.926 ns). The worst clock pin slew at the typical corner is 115
+ps, against 74 ps in release 1.1. The tree's leaf buffers in the routed DEF
+of flow b18f667 are mostly ``sg13g2_buf_2`` (2,173 of 2,267), where those of
+release 1.1 were mostly ``sg13g2_buf_4`` and ``sg13g2_buf_8`` (1,400 of
+1,642). The arrivals include the buffer beside
+each clock pin. The release 1.1 means come from
+its sign-off run at e002fdd, where the registers on port paths of
+``eq_clk`` numbered 967.
 
 Port budgets
 ------------
@@ -358,7 +453,8 @@ arrives at the block's registers, and not before it. An output is valid
 3.3 ns before the next such edge and holds until that edge.
 
 For the top, the block's registers behave as clock sinks with an insertion
-delay of about 1.85 ns at the slow corner and 0.83 ns at the fast corner. A
+delay of about 1.93 ns for ``eq_clk`` and 1.80 ns for ``hclk`` at the slow
+corner, and 0.92 ns and 0.77 ns at the fast corner. A
 top-level tree that balances its own registers to the block's registers
 keeps the budgets as written. A tree that balances its registers to the
 block's clock pin shifts each budget by the insertion delay. The inputs then
@@ -367,10 +463,18 @@ lose setup time and gain hold margin. The hand-off Liberty models include
 the insertion delay in their arcs, so top-level timing with them accounts
 for it.
 
-The port paths meet these budgets in both modes at all three corners. The
-block's worst setup slack is +0.438 ns (``func``, slow, the release of
-``eq_rst_n``) and its worst hold slack +0.087 ns (``func``, fast), and the
-worst output path keeps +1.10 ns of setup and +0.138 ns of hold.
+The port paths meet these budgets in both modes at all three corners in
+the sign-off run of 737a4a3. The block's worst setup slack is +0.434 ns
+(``func``, slow, the read data of a sample SRAM into its port register in
+the sample buffer), on a path inside the block, and its worst hold slack
++0.085 ns (fast, both modes), on the input path from ``scan_in[5]`` to a
+scan flop of a feedback lane. The worst input path keeps +0.557 ns of setup
+(the release of ``eq_rst_n`` into the clock gate of the memory-test read
+data, ``func``, slow) and +0.085 ns of hold (``scan_in[5]``, fast), and the
+worst output path +1.33 ns of setup (``scan_out[1]``, slow) and +0.134 ns
+of hold (``hrdata[27]``, fast). Release 1.1 kept +0.438 ns of
+setup (the release of ``eq_rst_n``) and +0.087 ns of hold, and its worst
+output path +1.10 ns and +0.138 ns.
 
 Resets
 ------
@@ -378,9 +482,10 @@ Resets
 Both resets are asserted asynchronously and released synchronously by the
 chip's reset controller, ``eq_rst_n`` to ``eq_clk`` and ``hresetn`` to
 ``hclk``. The block has no reset synchronizer, so the release is timed as an
-input with the budgets above. Recovery keeps +0.644 ns at the slow corner and
-removal +0.104 ns at the fast corner. A transfer in the first cycle after a
-release is accepted.
+input with the budgets above. Recovery keeps +0.656 ns at the slow corner
+and removal +0.419 ns at the fast corner in ``func`` and +0.190 ns in
+``shift`` (sign-off run of 737a4a3, against +0.644 and +0.104 ns in release
+1.1). A transfer in the first cycle after a release is accepted.
 
 A reset of one domain alone is allowed. The full table, with every bound, is
 in *MUTARE-DFE interface*, section Resets.
@@ -419,40 +524,61 @@ four 256-QAM channels at 6.952 Msym/s, 2,500 symbols each) at the typical
 corner (1.20 V, 25 C) in ``func``, with ``eq_clk`` at 7.27 ns and ``hclk`` at
 20 ns. The activity comes from simulating the routed netlist over the
 whole run (382.3 us) without cell delays, so glitches are not counted, and
-it annotates all 271,716 pins. Parasitics are extracted, and
-loads and drivers are those of the constraints.
+it annotates all 275,106 pins. Parasitics are extracted, and loads and
+drivers are those of the constraints. The figures come from the sign-off
+run of 737a4a3, and those of release 1.1 from its run at e002fdd.
 
-==============  ==========  ==========  ==========
-by group        power (mW)  by kind     power (mW)
-==============  ==========  ==========  ==========
-clock network   12.35       internal    41.68
-sequential      28.94       switching   17.98
-combinational   14.81       leakage     0.08
-SRAMs           3.64
-total           59.74       total       59.74
-==============  ==========  ==========  ==========
+==============================  ==========  ==========  ==========  ==========
+by group                        1.2 (mW)    1.1 (mW)    by kind     1.2 (mW)
+==============================  ==========  ==========  ==========  ==========
+clock network                   8.91        12.35       internal    30.91
+sequential                      23.85       28.94       switching   17.15
+combinational                   15.03       14.81       leakage     0.08
+SRAMs, sign-off's reading       0.35        3.64
+total, sign-off's reading       48.13       59.74       total       48.13
+SRAMs, edge by edge             3.01        3.64
+total, edge by edge             50.80       59.74
+==============================  ==========  ==========  ==========  ==========
 
-The energy of the run is 22.8 uJ. Release 1.0.1 took 60.82 mW. Of the 1.08
-mW less, 0.89 mW come from the cells added in layout (2.96 against 3.84
-mW), and the decision nets' switching fell from 0.53 to 0.39 mW. The power by unit, and the switched
-capacitance of the nets that moved, are in the run record Data-flow
-placement. Leakage includes the decap cells' gate
-leakage.
+Sign-off weighs every clock edge of an SRAM by the probability of the
+condition in the SRAM's Liberty model, which holds MEN. In release 1.2 each
+SRAM port clock is gated by its own MEN and rises only with MEN high, so
+MEN is counted twice and the SRAMs read 0.35 mW, 2.66 mW low. Counted edge
+by edge from the same model and activity (``make power-budget`` on the same
+run), the six SRAMs take 3.01 mW and the block 50.80 mW, which is the
+figure for the chip's power budget. On release 1.1's run, with free-running
+SRAM clocks, both readings agree (3.64 mW). The energy of the run is 18.4
+uJ in sign-off's reading and 19.4 uJ edge by edge, against 22.8 uJ in
+release 1.1.
+
+Against release 1.1 the block takes 8.94 mW less when the SRAMs are
+counted edge by edge. The registers take 5.09 mW less and the clock tree
+3.44 mW less, through the segmented record chain and the new clock gates,
+and the SRAMs 0.63 mW less, since their port clocks no longer rise in idle
+cycles. The combinational cells take 0.22 mW more. Their split between the
+logic of synthesis and the cells added in layout, the power by unit and the
+changes behind these figures are in the run record Power and area of
+release 1.2. Leakage includes the decap cells' gate leakage.
 
 Static IR drop
 --------------
 
 The specification allows a static drop of 3% per rail, and the block and the
 chip share it, because their drops add. The block's drop is taken at the
-power above (typical corner, 1.20 V) with each net fed as an ideal supply
-over all of its TopMetal1 pin straps.
+power above (typical corner, 1.20 V, sign-off's reading) with each net fed
+as an ideal supply over all of its TopMetal1 pin straps, in the sign-off run
+of 737a4a3.
 
 =======  ==========  ==========  ====================  ============================
 rail     block (%)   block (mV)  worst point (um)      left to the chip
 =======  ==========  ==========  ====================  ============================
-``VDD``  0.067       0.81        (3,497.72, 197.01)    2.933%, 35.19 mV
-``VSS``  0.044       0.53        (1,723.42, 547.84)    2.956%, 35.47 mV
+``VDD``  0.0431      0.52        (320.98, 483.48)      2.9569%, 35.48 mV
+``VSS``  0.0379      0.46        (543.03, 419.31)      2.9621%, 35.54 mV
 =======  ==========  ==========  ====================  ============================
+
+Release 1.1 dropped 0.067% on ``VDD`` and 0.044% on ``VSS``. The drop
+was not analyzed with the SRAMs counted edge by edge, which adds 2.66 mW
+to the power that it was taken at.
 
 The chip's share counts to each point along each strap, since the block was
 analyzed with the whole length of its straps at the supply. Dynamic drop and
@@ -526,7 +652,8 @@ The block has six scan chains from ``scan_in[n]`` to ``scan_out[n]``, with
 10,946 scan flops and one lockup latch. Chain 0 starts with the ``hclk``
 flops and joins its ``eq_clk`` flops through ``scan_lockup``
 (``sg13g2_dllrq_1``), which is open while ``hclk`` is low. The lengths below
-were counted along the scan inputs of the routed netlist of flow 0d0d9f7.
+were counted along the scan inputs of the routed DEF of flow b18f667, and
+are those of release 1.1 (flow 0d0d9f7).
 
 =======  =======  ===================================================
 chain    flops    content
@@ -554,8 +681,9 @@ tester's rules are in *MUTARE-DFE interface*, section Scan and test:
   tester clock.
 * In functional operation ``scan_en`` and ``test_mode`` are both low.
 
-The ``shift`` mode keeps +17.71 ns of setup at the slow corner and +0.087 ns
-of hold at the fast corner.
+The ``shift`` mode keeps +18.30 ns of setup at the slow corner and +0.085 ns
+of hold at the fast corner in the sign-off run of 737a4a3 (+17.71 and
++0.087 ns in release 1.1).
 
 Spare cells
 -----------
@@ -573,7 +701,7 @@ grid and before global placement, so that the placer works around them.
 Where a centre falls on an SRAM, its cluster sits in the nearest free rows
 beside it: clusters 4_0, 5_0, 7_0 and 8_0 just above the context SRAMs,
 6_0 at the top of the channel between them, and 0_3 to 4_3 and 8_3 to 12_3 just below
-the sample SRAMs. In the routed layout of flow 08d1d42, every point of the
+the sample SRAMs. In the routed layout of release 1.2 (flow b18f667), every point of the
 cell rows outside the SRAMs lies within 244.0 um (Manhattan) of a
 cluster's centre, the farthest being the south-east corner of the core.
 
@@ -606,7 +734,7 @@ flops only, and the six chains keep their lengths of release 1.1. The spare
 cells are FIXED in the DEF and marked dont_touch, so that no repair or
 buffering moves, sizes or removes them, and their supply pins are on
 ``VDD`` and ``VSS``. They add 7,171 um2 of cells. Without the tie cells
-they are 364 logic cells, 0.58% of the 62,274 of synthesis.
+they are 364 logic cells, 0.58% of the 62,529 of synthesis.
 
 Using a spare
 ~~~~~~~~~~~~~
@@ -634,7 +762,9 @@ Cluster places
 ~~~~~~~~~~~~~~
 
 The table is generated by ``make spare-table`` from the routed DEF of flow
-08d1d42 (``make layout``), and is not edited by hand. The centre and the
+b18f667, release 1.2 (``make layout``), and is not edited by hand. The
+layout of flow 08d1d42, on which the spare cells were first built, gave the
+same table. The centre and the
 size are those of the box around the cluster's nine cells, in um from the
 die's south-west corner. ``make check-spares`` checks the clusters in the
 same DEF against the grid, the chain definition and the reach given above.
@@ -705,10 +835,13 @@ on the pin's net inside the block. Inputs carry the gate area they reach
 (``ANTENNAGATEAREA``, 0 for the unread ``haddr[1:0]`` and ``htrans[0]``) on
 the pin's own layer, so the top counts those gates as soon as its wire
 reaches the pin. Outputs carry their driver's diffusion area
-(``ANTENNADIFFAREA``). The release 1.1 layout needs no antenna diode, so
-no input carries a diffusion area, and no diode was added at the pins for
-the top's sake. The figures were not tried in a
-top-level antenna check.
+(``ANTENNADIFFAREA``). In the LEF of 0f5f81d, 242 inputs carry a gate
+area and 116 outputs a diffusion area, from the views' checks. The release
+1.2 layout needs no antenna diode (sign-off's antenna check of 737a4a3
+found no net over the rules, and the routed DEF holds no diode), so no
+input carries a diffusion area, and no diode was added at the pins for the
+top's sake. The figures of 232 pins changed from release 1.1 (see Changes
+in release 1.2). The figures were not tried in a top-level antenna check.
 
 Views
 -----
@@ -759,14 +892,19 @@ antenna cells (the fill and decap cells without pins), and it reads with
 either SPEF without a warning. It carries no supply pins, which the kit's
 Liberty does not define. The CDL netlist gives the supplies, with each
 SRAM's ``VDD!`` and ``VDDARRAY!`` on ``VDD`` and ``VSS!`` on ``VSS``. For
-release 1.1 both hold 198,387 instances: 77,479 cells without fill and
-decap, 6 SRAMs, 87,087 decap cells and 33,815 fill cells.
+release 1.2 both hold 202,067 instances, as the routed DEF of flow b18f667
+does: 79,337 cells without fill and decap (468 spare cells among them), 6
+SRAMs, 86,397 decap cells and 36,327 fill cells. Release 1.1 had 198,387
+instances, 77,479 of them cells, 87,087 decap and 33,815 fill cells.
 
 Every setup, hold and clock-to-output arc of every port bit of each model
 was compared with a flat timing of the routed netlist on the same corner's
 SPEF, under the same clocks, drivers, loads and derates, and agrees within
-6 ps at the slow corner and 3 ps at the fast one over 704 arcs a corner
-(release 1.1, the views' checks in ``make signoff`` at e002fdd).
+3.6 ps at the slow corner and 2.7 ps at the fast one over 704 arcs a corner
+(release 1.2, the views' checks of ``make views`` committed at 0f5f81d).
+Release 1.1 agreed within 6 ps and 3 ps. The sign-off run of 737a4a3
+found the committed LEF and models equal to those that ``make views`` built
+again (rebuilt check).
 The models cover the ``func`` mode only.
 
 Not checked
@@ -774,7 +912,7 @@ Not checked
 
 * The sign-off runs check DRC with the kit's release rule set. The extra
   rules passed in one drc-only run on the release 1.1 layout (run record
-  Sign-off).
+  Sign-off) and were not run on the release 1.2 layout.
   The density rules were not run, because the block carries no metal fill,
   so the chip's fill and density check must cover the block's area.
 * The SRAMs are the kit's black boxes in DRC and LVS.
@@ -786,11 +924,20 @@ Not checked
   masked, and the simulation carries no delays, so capture timing rests on
   sign-off's ``shift`` mode (run record Scan chains).
 * The block has about twice the 32,000 cells that the requirements
-  estimate, about 62,000 logic cells as the specification now plans them
-  (design review R7). This changes nothing at the ports.
+  estimate, 62,529 logic cells in the synthesis of release 1.2 against
+  about 62,000 as the specification now plans them (design review R7).
+  This changes nothing at the ports.
+* Sign-off's power and IR drop take the SRAMs at 0.35 mW, where counting
+  their clock edges one by one gives 3.01 mW (see Power). The IR drop was
+  not analyzed at the higher figure.
+* The wire and pin capacitance of the Decoupling section were not measured
+  again on release 1.2.
 * No metal-only change has been tried on the spare cells. Their ties,
   open outputs, places and reach are checked by ``make check-spares``, and
   their use rests on the steps in section Spare cells.
-* Five mutants of the testbench's mutation check survive, none of them
-  visible at the ports in functional operation (run record Sign-off,
-  section Mutant survivors).
+* Seven mutants of the testbench's mutation check survive in the sign-off
+  run of 737a4a3, against five in release 1.1. The five of release 1.1 are
+  not visible at the ports in functional operation (run record Sign-off,
+  section Mutant survivors). The two new ones, the port B clock enable of
+  the second context SRAM stuck at 1 and ``u_context_store.shifting`` stuck
+  at 1 in the staging's window, were not analyzed for these notes.

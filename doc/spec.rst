@@ -995,8 +995,8 @@ are driven by the functional ports (inputs tied to a constant need none) and
 850 delay cells, or up to 2,300 if the memory-test nets are fixed at every
 SRAM.
 
-The routed block of release 1.2 (flow b31c8cf) holds 942 hold cells (hold
-buffers and delay cells, counted in its DEF), and its hold slack is +0.066
+The routed block of release 1.2 (flow b18f667) holds 895 hold cells (hold
+buffers and delay cells, counted in its DEF), and its hold slack is +0.085
 ns at the fast corner in both modes in its sign-off run. The flow repairs
 hold with the estimate's rules scaled to the fast corner and holds the
 clock crossings with sign-off's uncertainty (run record Clock crossings,
@@ -1069,9 +1069,9 @@ total                          62,530       10,946     1,047,572
 =============================  ===========  =========  =================
 
 Layout swaps the 10,946 flops for scan flops and adds one lockup latch. The
-routed block of release 1.2 (flow b31c8cf) holds 79,486 cells without fill
-and decap, among them 468 spare cells, 2,994 clock tree buffers (two of them
-beside the clock pins), 2,024 tie cells besides the spares' own and 942
+routed block of release 1.2 (flow b18f667) holds 79,337 cells without fill
+and decap, among them 468 spare cells, 3,011 clock tree buffers (two of them
+beside the clock pins), 2,007 tie cells besides the spares' own and 895
 hold buffers and delay cells, and needs no antenna diode. Release 1.1
 (flow 0d0d9f7) held 77,479 cells, among them 2,087 clock tree buffers,
 2,166 tie cells and 1,363 hold buffers and delay cells. Release 1.0.1 held 80,991 cells: 67,674 logic
@@ -1085,14 +1085,14 @@ Power
 ~~~~~
 
 The requirements set no power limit. On the workload at the typical corner
-(1.20 V, 25 C), simulated on the routed netlist, release 1.2 (flow b31c8cf)
-takes 48.40 mW in sign-off's reading: 23.92 mW in registers and latches,
-8.90 mW in the clock tree and gates, 11.95 mW in logic from synthesis,
-3.23 mW in cells added in layout and 0.35 mW in the SRAMs. Sign-off weighs
+(1.20 V, 25 C), simulated on the routed netlist, release 1.2 (flow b18f667)
+takes 48.13 mW in sign-off's reading: 23.85 mW in registers and latches,
+8.91 mW in the clock tree and gates, 11.92 mW in logic from synthesis,
+3.05 mW in cells added in layout and 0.35 mW in the SRAMs. Sign-off weighs
 every SRAM clock edge by the probability of the macro's MEN condition,
 which counts MEN twice for a port clock that rises only with MEN high, so
 it reads the SRAMs low. Counted edge by edge (``make power-budget``) they
-take 3.01 mW and the block 51.07 mW. Release 1.1 took 59.74 mW, of which
+take 3.01 mW and the block 50.80 mW. Release 1.1 took 59.74 mW, of which
 28.94 mW in registers, 12.35 mW in the clock tree and 3.64 mW in the SRAMs.
 The staging is clocked in 6.9 of the 556 cycles of a turn (run record
 Power and area of release 1.2).

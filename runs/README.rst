@@ -140,14 +140,18 @@ spare cells, 52 clusters   08d1d42,          sign-off   +0.534   --       0.070 
                            8b504db                                                              lvs, drc pass
 segmented chain on the     de2b272 (flow of  estimate   +0.297   --       0.100  --        --   78,763 cells, 1,149
 1.1 flow (w12)             8be60a7)                                                             hold cells
-placement's buffers not    keep0 branch on   layout     --       --       --     --        --   80,296 cells; not
-kept (keep0)               de2b272                                                              kept
-hold repair at the fast    holdfast branch   sign-off   +0.701   --       0.087  --        --   78,943 cells, 855
-corner's estimate          on de2b272                                                           hold cells
+placement's buffers not    de2b272, GPL      layout     --       --       --     --        --   80,296 cells; not
+kept (keep0)               KEEP_OVERFLOW                                                        kept
+                           0
+hold repair at the fast    ea07c5b on        sign-off   +0.701   --       0.087  --        --   78,943 cells, 855
+corner's estimate          de2b272                                                              hold cells
 (holdfast)
-release 1.2, whole run     b31c8cf,          sign-off   +0.253   0.00     0.066  --        0    1,335,930 cells;
-with record: SIGNOFF PASS  503f553, at                                                          48.40 mW
-                           50e89d7
+first layout of release    b31c8cf,          sign-off   +0.253   0.00     0.066  --        0    48.40 mW; 42 pins
+1.2, whole run with        503f553, at                                                          off their 1.1
+record: SIGNOFF PASS       50e89d7                                                              places, discarded
+release 1.2, whole run     b18f667,          sign-off   +0.434   0.00     0.085  --        0    1,328,213 cells; 
+with record: SIGNOFF PASS  503f553, at                                                          48.13 mW
+                           0f5f81d
 =========================  ================  =========  =======  =======  =====  ========  ===  =================
 
 Records

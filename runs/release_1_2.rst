@@ -1,19 +1,40 @@
 Power and area of release 1.2
 =============================
 
-Release 1.2 takes the power of the workload from 59.74 mW to 48.40 mW in
-sign-off's reading, or to 51.07 mW with the SRAM clocks counted edge by edge
+Release 1.2 takes the power of the workload from 59.74 mW to 48.13 mW in
+sign-off's reading, or to 50.80 mW with the SRAM clocks counted edge by edge
 (below), against a goal of at most 53.8 mW. The RTL changes are the
 segmented record chain and clock gates on the groups that the power budget
 of release 1.1 found clocked without writes. The layout adds shared tie
 cells, clock gates placed among their registers, ``sg13g2_buf_2`` at the
 tree's leaves, hold repair at the fast corner's own estimate, spare cells
 and a fix to the reset's fanout tree. Every figure below comes from the
-whole sign-off run with ``--record`` on the layout of flow b31c8cf (RTL of
-503f553, views at 50e89d7), read with ``make power-budget``, ``make
-power-groups`` and ``make clock-tree-power`` at b432b75, unless a row names
+whole sign-off run with ``--record`` on the layout of flow b18f667 (RTL of
+503f553, views at 0f5f81d), read with ``make power-budget``, ``make
+power-groups`` and ``make clock-tree-power`` at b432b75 (the record commit
+is named in the README's Releases table), unless a row names
 another run. The release 1.1 figures come from its sign-off run at e002fdd
 through the same scripts.
+
+Pins
+----
+
+A first layout of this release (flow b31c8cf, views at 50e89d7) passed a
+whole sign-off run with ``--record`` (SIGNOFF PASS, 30 checks, committed
+at 25ecd82), but 42 of its pins were not at their release 1.1 places. The
+decision pins and 56 memory-test port A pins had moved in release 1.1, so
+``flow/pin_places.txt``, written from release 1.0.1's DEF, did not hold
+them, and the floorplan script left the decision group to the pin placer.
+On b31c8cf the placer put ``dec_i[3]``, ``dec_q[0]``, ``dec_lock``,
+``bist_en``, ``bist_sel``, ``bist_a_men`` and parts of ``bist_a_din``,
+``bist_a_bm`` and ``bist_a_dout`` 1 to 43 um from their release 1.1
+places. The place file is now written from release 1.1's routed DEF and the
+floorplan script keeps every pin listed in it (b18f667). With every pin
+placed the flow skips its first global placement, on which the units'
+bands start, so the anchor hook runs it itself. The 360 pins of the final
+DEF equal release 1.1's, and the LEF's pin geometry equals that of release
+1.1's views (21d3b3c). The figures below are those of the final layout;
+the first one's are named where they are quoted.
 
 RTL changes
 -----------
@@ -25,14 +46,14 @@ clocks or accesses without writes, and its commit names the report line.
 change                                      commit        1.1 flops mW    1.2 flops mW
                                                           (tree mW)       (tree mW)
 ==========================================  ============  ==============  =============
-record chain in eight segments              aa87267       3.434 (0.644)   1.374 (0.146)
+record chain in eight segments              aa87267       3.434 (0.644)   1.357 (0.144)
 SRAM port clocks gated by their MEN         138baec       SRAM idle       none
                                                           edges 0.626
-memory-test read-back registers             e5fe249       0.388 (0.159)   0.007 (0.003)
-active configuration                        f582fd0       0.983 (0.235)   0.007 (0.004)
+memory-test read-back registers             e5fe249       0.388 (0.159)   0.005 (0.003)
+active configuration                        f582fd0       0.983 (0.235)   0.008 (0.004)
 status copies on ``hclk``                   234ec87       0.145 (0.061)   0.028 (0.002)
 decision FIFO ring                          f64c84e       0.452 (0.093)   0.005 (0.002)
-sample buffer pointers and counts           cf7f32c       0.660 (0.241)   0.119 (0.000)
+sample buffer pointers and counts           cf7f32c       0.660 (0.241)   0.123 (0.000)
 AHB configuration registers                 0aa69c4       0.358 (0.128)   0.000 (0.005)
 ==========================================  ============  ==============  =============
 
@@ -48,13 +69,13 @@ Power by kind and unit
 ===============  ==========  ==========  ========
 kind             1.1 (mW)    1.2 (mW)    change
 ===============  ==========  ==========  ========
-sequential       28.94       23.92       -5.02
-clock            12.35       8.90        -3.45
-combinational    11.79       11.95       +0.16
-added in layout  2.96        3.23        +0.27
+sequential       28.94       23.85       -5.09
+clock            12.35       8.91        -3.44
+combinational    11.79       11.92       +0.13
+added in layout  2.96        3.05        +0.09
 SRAMs            3.64        0.35        -3.29
 fill and decap   0.06        0.06        0.00
-block            59.74       48.40       -11.34
+block            59.74       48.13       -11.61
 ===============  ==========  ==========  ========
 
 Sign-off reads the SRAMs at 0.35 mW. Its power analysis weighs every clock
@@ -63,8 +84,8 @@ which holds MEN, and a gated port clock now rises only in cycles with its
 MEN high. Counted edge by edge, as ``make power-budget`` now does, the six
 SRAMs take 3.01 mW (2.89 mW of active edges, none idle, 0.12 mW on their
 other pins). The same count gives 3.64 mW on release 1.1's run, where both
-readings agree, so the block takes 51.07 mW on the workload, and the
-sign-off figure of 48.40 mW is low by 2.67 mW.
+readings agree, so the block takes 50.80 mW on the workload, and the
+sign-off figure of 48.13 mW is low by 2.66 mW.
 
 Against the budget of release 1.1 (run record Power budget of release
 1.1), by source:
@@ -72,21 +93,21 @@ Against the budget of release 1.1 (run record Power budget of release
 =========================================  ===============  ===============
 source                                     budget (mW)      release 1.2 (mW)
 =========================================  ===============  ===============
-segmented record chain, 8 segments         3.44             2.06 flops, 0.50 their tree
-new enables, ``eq_clk``                    2.68 to 3.43     2.35 flops, 0.72 their tree
+segmented record chain, 8 segments         3.44             2.08 flops, 0.50 their tree
+new enables, ``eq_clk``                    2.68 to 3.43     2.34 flops, 0.72 their tree
 new enables, ``hclk``                      0.55 to 0.75     0.48 flops, 0.18 their tree
 SRAM idle clock edges                      0.63             0.63
 clock tree changes                         not estimated    see Clock tree
-cells added in layout                      not estimated    -0.27
+cells added in layout                      not estimated    -0.09
 =========================================  ===============  ===============
 
 The tree columns are the buffers between each group's gate and its flops,
 or the free-running group's share of its last clock buffer.
 
-By unit, the FF lanes take 14.78 mW, the FB lanes 20.04 mW, the error unit
-4.67 mW, the context store with its staging 3.18 mW (SRAMs read as above),
-the derotator 1.13 mW and the sample buffers 0.95 mW; the full table is in
-``build/flow/risky/power_groups.txt`` of ``make power-groups``.
+By unit, the FF lanes take 14.49 mW, the FB lanes 19.79 mW, the error unit
+4.64 mW, the context store with its staging 3.23 mW (SRAMs read as above),
+the derotator 1.10 mW and the sample buffers 1.09 mW; the full table is in
+``build/flow/power_groups/power_groups.txt`` of ``make power-groups``.
 
 Clock tree
 ----------
@@ -96,10 +117,10 @@ Clock tree
 ==============================  ==========  ==========
 figure                          1.1         1.2
 ==============================  ==========  ==========
-``eq_clk`` above the gates      5.70 mW     4.00 mW
-``eq_clk`` gates and below      6.13 mW     4.65 mW
-``hclk``                        0.52 mW     0.24 mW
-clock buffers                   2,087       2,994
+``eq_clk`` above the gates      5.70 mW     4.13 mW
+``eq_clk`` gates and below      6.13 mW     4.59 mW
+``hclk``                        0.52 mW     0.19 mW
+clock buffers                   2,087       3,011
 clock gates                     205         239
 gates over 50 um from sinks     6           14
 ==============================  ==========  ==========
@@ -108,29 +129,29 @@ The tree's leaves are ``sg13g2_buf_2`` (run record Clock tree power): small
 leaves cost less than fewer ``buf_4`` and ``buf_8`` leaves, so the buffer
 count rose while the tree's power fell. With the SRAM clocks and the
 free-running groups behind gates, the branches from the root to
-free-running registers and SRAMs fell from 1.52 to 0.30 mW.
+free-running registers and SRAMs fell from 1.52 to 0.52 mW.
 
 Cells added in layout
 ---------------------
 
 The goal is at least 20% fewer cells added in layout (routed cells less
 fill, decap, spares and the logic cells of synthesis) than release 1.1's
-15,205, that is at most 12,164. Release 1.2 adds 16,489 (79,486 routed
-cells, 468 spares, 62,529 logic cells of synthesis), 8% more, so the goal is
-missed. By cause, from ``make power-budget``, which counts the cells whose
-names are not in the synthesis netlist (18,752 in release 1.2, where the
+15,205, that is at most 12,164. Release 1.2 adds 16,340 (79,337 routed
+cells, 468 spares, 62,529 logic cells of synthesis), 7.5% more, so the goal
+is missed. By cause, from ``make power-budget``, which counts the cells whose
+names are not in the synthesis netlist (18,427 in release 1.2, where the
 synthesis's own buffers and ties are gone):
 
 =====================================  =======  =======
 cause                                  1.1      1.2
 =====================================  =======  =======
-setup repair buffers                   8,327    9,158
-clock tree buffers                     2,085    2,992
-tie cells                              2,166    2,024
-design repair buffers                  1,076    1,310
-fanout trees (scan enable, resets)     1,089    1,072
-setup repair remapped gates            749      925
-hold cells                             1,325    917
+setup repair buffers                   8,327    9,256
+clock tree buffers                     2,085    3,009
+tie cells                              2,166    2,007
+design repair buffers                  1,076    1,368
+fanout trees (scan enable, resets)     1,089    1,082
+setup repair remapped gates            749      481
+hold cells                             1,325    870
 port buffers and the rest              355      354
 =====================================  =======  =======
 
@@ -141,7 +162,7 @@ Three attempts were made at the causes, each built as a whole layout:
   limit, so 1,328 ties still drive the 9,880 ``RESET_B`` pins of flops
   without a reset and the SRAM pins keep one tie each (a shared SRAM tie was
   given back its own by the repair after detailed placement). 2,166 fell to
-  2,024.
+  2,007.
 * The buffers that timing-driven global placement keeps (about 9,400
   ``rebuffer`` cells that it inserts while the netlist has no tree and reads
   2.3 ns short of the clock) were dropped with ``GPL_KEEP_OVERFLOW = 0``
@@ -152,11 +173,11 @@ Three attempts were made at the causes, each built as a whole layout:
 * Hold repair at the fast corner's own estimate, with the crossings' extra
   uncertainty off (run record Clock crossings, long nets, hot spot and hold
   cells): hold cells fell from 1,149 to 855 on the chain RTL (holdfast) and
-  stand at 917 in the release.
+  stand at 870 in the release.
 
 What limits the count is the electrical repair that about 11,000 flops and
-their wires need at a fanout limit of eight: the scan enable tree (973),
-the reset ties (1,328) and the tree's 2,200 leaves alone take about 4,500
+their wires need at a fanout limit of eight: the scan enable tree, the
+reset ties (1,315) and the tree's 2,205 leaves alone take about 4,500
 cells, and the
 setup repair buffers stay the largest group. The clock tree's 900 extra
 leaves were kept for their 2.1 mW.
@@ -164,19 +185,20 @@ leaves were kept for their 2.1 mW.
 Hold cells
 ----------
 
-The release holds 942 hold cells (917 ``hold`` buffers and 25 delay cells
+The release holds 895 hold cells (870 ``hold`` buffers and 25 delay cells
 of setup repair) against 1,363, within both bounds of the goal (1,363, and
 1,196 with the crossings' extra uncertainty off at its cause). ``make
 estimate-check`` on the layout reads every one of the 249 crossing ends
-within 0.018 ns of sign-off's shift-mode fast hold, whose worst crossing
-slack is +0.131 ns, and the 200 worst hold ends of the functional mode
-within -0.031 to +0.071 ns, so the hold margin of 0.1 ns stays. The setup
-rules of the estimate did not change. Over the 200 worst setup ends the
-estimate reads -0.241 to +0.352 ns of sign-off; the optimistic end of that
-range is the segmented chain's shift select from ``u_context_store.step``
-into the staging's multiplexers, where sign-off meets with +0.253 ns and
-the estimate read +0.150 ns. That net class is not covered by the 0.17 ns
-setup margin and is listed in the README.
+within 0.051 ns of sign-off's shift-mode fast hold, whose worst crossing
+slack is +0.137 ns, and the 200 worst hold ends within -0.027 to +0.037 ns,
+so the hold margin of 0.1 ns stays. The setup rules of the estimate did not
+change. Over the 200 worst setup ends the estimate reads -0.320 to +0.289
+ns of sign-off; the optimistic end of that range is the segmented chain's
+shift select from ``u_context_store.step`` into the staging's multiplexers,
+where sign-off meets with +0.548 ns. That net class is not covered by the
+0.17 ns setup margin and is listed in the README. On the first layout
+(b31c8cf) the same select read +0.352 ns optimistic and was the worst setup
+path in sign-off, at +0.253 ns.
 
 Not checked
 -----------
