@@ -152,6 +152,12 @@ record: SIGNOFF PASS       50e89d7                                              
 release 1.2, whole run     b18f667,          sign-off   +0.434   0.00     0.085  --        0    1,328,213 cells; 
 with record: SIGNOFF PASS  503f553, at                                                          48.13 mW
                            0f5f81d
+make signoff, clean        b18f667,          sign-off   +0.434   0.00     0.085  --        0    1,328,213 cells;
+checkout: SIGNOFF PASS     503f553, at                                                          48.13 mW
+                           737a4a3
+release run of release     b18f667,          sign-off   +0.434   0.00     0.085  --        0    1,328,213 cells;
+1.2: SIGNOFF PASS          503f553, at                                                          48.13 mW
+                           737a4a3
 =========================  ================  =========  =======  =======  =====  ========  ===  =================
 
 Records

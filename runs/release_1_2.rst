@@ -11,8 +11,8 @@ tree's leaves, hold repair at the fast corner's own estimate, spare cells
 and a fix to the reset's fanout tree. Every figure below comes from the
 whole sign-off run with ``--record`` on the layout of flow b18f667 (RTL of
 503f553, views at 0f5f81d), read with ``make power-budget``, ``make
-power-groups`` and ``make clock-tree-power`` at b432b75 (the record commit
-is named in the README's Releases table), unless a row names
+power-groups`` and ``make clock-tree-power`` at b432b75, and committed at
+737a4a3, unless a row names
 another run. The release 1.1 figures come from its sign-off run at e002fdd
 through the same scripts.
 

@@ -597,3 +597,99 @@ Each of the six parts of the extra rules ended with ``Number of DRC errors
 for maximum rule set: 0``, and the release decks' reports are empty. The
 density rules were not run.
 
+
+Closing runs of release 1.2
+---------------------------
+
+The first layout of release 1.2 (flow b31c8cf, RTL 503f553: the record
+chain in eight segments, clock gates on the SRAM ports and the groups that
+the power budget found clocked without writes, shared tie cells,
+``sg13g2_buf_2`` leaves, hold repair at the fast corner's estimate without
+the crossings' extra uncertainty, spare cells) passed the whole command with
+``--record`` at 50e89d7 in 56 minutes, SIGNOFF PASS with 30 checks, and its
+record was committed at 25ecd82. Its 42 decision and memory-test pins stood
+up to 43 um from their release 1.1 places (run record Power and area of
+release 1.2, section Pins), so it was not released. The layout of flow
+b18f667, with every pin fixed at its release 1.1 place, then ran through
+the whole command with ``--record`` at 0f5f81d, its views committed, in 59
+minutes on 8 threads, and ended in SIGNOFF PASS with 30 checks. Its figures
+were written to runs/signoff.csv and committed at 737a4a3:
+
+==========================  ================  ================
+figure                      release 1.1       release 1.2
+==========================  ================  ================
+setup, func slow            +0.438 ns         +0.434 ns
+hold, func fast             +0.087 ns         +0.085 ns
+setup, shift slow           +17.71 ns         +18.30 ns
+hold, shift fast            +0.087 ns         +0.085 ns
+power, typical              59.74 mW          48.13 mW
+IR drop, worst rail         0.067% (VDD)      0.043% (VDD)
+cell area                   1,321,447 um2     1,328,213 um2
+placed cells                77,479            79,337
+wire length                 5,319,248 um      6,018,670 um
+timed endpoints             57,963            57,689
+mutants                     28/30, 17/20      27/30, 16/20
+coverage, lines, branches   99.81%, 98.85%    99.81%, 98.86%
+==========================  ================  ================
+
+The worst setup path is an SRAM read into sample buffer 3's pin register,
+as at release 1.0.1. The power is sign-off's reading, which weighs every
+SRAM clock edge by MEN's probability although the gated port clocks now rise
+only with MEN high; counted edge by edge the block takes 50.80 mW (run
+record Power and area of release 1.2). The placed cells include 468 spare
+cells. The mutation check drew the same mutants as on the first layout, and
+seven survive: 15, 25, 91, 94 and 99 of the kinds that survived release
+1.1, and 16 (an SRAM port gate's enable stuck at 1) and 103 (the chain's
+shift stuck at 1 in a window), which the directed SRAM clock check and the
+directed chain bench catch beside the locked bench.
+
+``make signoff`` in a clean checkout of 737a4a3 beside the lock ran in
+66 minutes on 8 threads. The checkout had built the block from
+synthesis to GDS and the hand-off views at 0f5f81d, which differs from
+737a4a3 only in runs/signoff.csv, and was then moved to 737a4a3, so make
+rebuilt nothing and ran the command and the project's checks. The routed
+DEF and netlist are byte for byte those of the working build, the rebuilt
+LEF and models equal the committed ones, and every figure equals that of the
+record run:
+
+::
+
+    PASS  rebuilt      3 of 3 items passed, 3 s
+    PASS  lock         3 of 3 items passed, 3 s
+    PASS  slack        42 of 42 items passed, 854 s
+    PASS  lvs          10 of 10 items passed, 2159 s
+    PASS  drc          3 of 3 items passed, 2559 s
+    PASS  mutants      2 of 2 items passed, 2886 s
+    PASS  routing      6 of 6 items passed, 3792 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mutare_dfe: 31 passed; not applicable: frozen, levels, faults
+    PASS scan shift on .../mutare_dfe.v in 20 s
+    PASS capture on .../mutare_dfe.v: 83984 of 87568 bits compared, 3584 masked, 8 patterns of seed 1, in 63 s
+    views pass
+    names pass
+    sdc func pass
+    sdc shift pass
+    model slow pass
+    model fast pass
+
+``signoff run signoff/mutare_dfe.toml --release`` on that build, from the
+same checkout, ended in SIGNOFF PASS with 31 checks in 62
+minutes:
+
+::
+
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  rebuilt      3 of 3 items passed, 5 s
+    PASS  slack        42 of 42 items passed, 844 s
+    PASS  lvs          10 of 10 items passed, 2313 s
+    PASS  drc          3 of 3 items passed, 2673 s
+    PASS  mutants      2 of 2 items passed, 2974 s
+    PASS  routing      6 of 6 items passed, 3688 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mutare_dfe: 31 passed; not applicable: frozen, levels, faults
+
+Every figure equals that of the clean run, the mutation check drew the same
+mutants with the same survivors, and signoff/pending is empty. This is the
+release run of release 1.2. CI's run (.ci/run) in a fresh clone of 80ba5b3,
+whose code equals the release's, with an empty HOME and ``CI=true``, exited
+0 in 27 minutes beside these runs.

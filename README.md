@@ -45,7 +45,7 @@ A release is named by commits. The design commit holds the RTL, flow, constraint
 | 1.0 | 3c93552 (RTL 8b504db, flow 733f1c4) | 3c93552, documents up to 1da249f | make signoff: SIGNOFF PASS, 30 checks, record compared, own and views checks passed; --release: SIGNOFF PASS, 31 checks |
 | 1.0.1 | f56e1c5 (RTL 8b504db, flow f56e1c5), views at f5eecca, record at ca1d5d0 | ca1d5d0 | make signoff: SIGNOFF PASS, 31 checks (lock included), record compared, own and views checks passed; --release: SIGNOFF PASS, 31 checks |
 | 1.1 | 0d0d9f7 (RTL 8b504db, flow 0d0d9f7), views at 21d3b3c, record at e002fdd | e002fdd | make signoff: SIGNOFF PASS, 31 checks (lock included), record compared, own and views checks passed; --release: SIGNOFF PASS, 31 checks |
-| 1.2 | b18f667 (RTL 503f553, flow b18f667), views at 0f5f81d, record at 737a4a3 | 737a4a3 | CLEAN_12; RELEASE_12 |
+| 1.2 | b18f667 (RTL 503f553, flow b18f667), views at 0f5f81d, record at 737a4a3 | 737a4a3 | make signoff: SIGNOFF PASS, 31 checks (lock included), record compared, own and views checks passed; --release: SIGNOFF PASS, 31 checks |
 
 Release 1.2 recovers power and area at their causes, with the outline, the pins, the SRAMs and the results kept. The record chain shifts in eight segments, each only in its own window of the chain's cycles, so the staging is clocked in 6.9 of the 556 cycles of a turn against 47.7. The SRAM port clocks, the memory-test read-back, the active configuration, the status copies on `hclk`, the decision FIFO ring, the sample pointers and the AHB configuration registers are clocked only in cycles in which they can load (specification, Clock gating). The clock tree has `sg13g2_buf_2` leaves and its gates among their registers, tie cells are shared by place, hold repair reads the estimate's rules scaled to the fast corner and the clock crossings lost their extra hold uncertainty, and 52 clusters of spare cells stand ready for a metal-only change (doc/integration.rst, Spare cells). The top-level owner receives the GDS, LEF, Liberty models at the slow and fast corners, routed netlists (Verilog for timing, CDL for LVS), SPEF and constraints of `make views`, and the integration notes in doc/integration.rst. The LEF and the two models are also committed in views/.
 
@@ -53,7 +53,7 @@ Release 1.2 recovers power and area at their causes, with the outline, the pins,
 
 Sign-off is the installed `signoff` command, configured in signoff/, which the project needs but does not contain. Only a run that ends in SIGNOFF PASS counts as signed off. A miss stands in signoff/pending with its figure until it is fixed; the list is empty now, since the command passes and the missed goal of release 1.2 is the project's own (Open below).
 
-SIGNOFF_TEXT
+`make signoff` in a clean checkout of 737a4a3 beside the lock ran the command on a build that the same checkout had made from synthesis to GDS and the hand-off views at 0f5f81d, which differs from 737a4a3 only in runs/signoff.csv. The command passed every check that applies, with the record compared against runs/signoff.csv (renewed by a whole run with --record on the same layout) and the committed views against the rebuilt ones, and the project's own checks (scan shift and capture, four-state after reset, the fixed rules, and the views' checks) passed in the same run, in 66 minutes. `signoff run signoff/mutare_dfe.toml --release` on that build then ended in SIGNOFF PASS in 62 minutes. The routed DEF, netlist and views of that build are byte for byte those of the working build. runs/signoff.rst keeps these runs and the earlier ones.
 
 ## Open
 
