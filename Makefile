@@ -31,10 +31,12 @@ bench:
 	$(PYTHON) scripts/run_bench.py --design design.json --simulator "$(SIMULATE)" --library $(BENCH_MODELS) \
 	    --log-dir $(PROJECT_DIR)/build/bench
 
-# directed tests of the resets, the memory test and overflow, on the RTL or on DIRECTED_NETLIST with the cell models
+# directed tests of the resets, the memory test and overflow, on the RTL or on DIRECTED_NETLIST with the cell models,
+# each with the SRAM clock check bound into the SRAM wrapper (RTL) or the kit's SRAM model (netlist)
 directed:
 	$(PYTHON) tests/directed/run_directed.py --simulator "$(SIMULATE)" --models $(BENCH_MODELS) \
-	    $(if $(DIRECTED_NETLIST),--netlist $(DIRECTED_NETLIST)) --log-dir $(PROJECT_DIR)/build/directed
+	    $(if $(DIRECTED_NETLIST),--netlist $(DIRECTED_NETLIST)) \
+	    --log-dir $(PROJECT_DIR)/build/directed$(if $(DIRECTED_NETLIST),_$(notdir $(patsubst %/,%,$(dir $(DIRECTED_NETLIST)))))
 
 # synthesis
 SYNTH_DIR = $(FLOW_BUILD)/synth
@@ -375,6 +377,7 @@ signoff: $(FINAL_FILES) $(PLACED_DEF) $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.l
 	status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) || status=1; \
 	$(MAKE) -k check-xprop check-rules check-scan views || status=1; \
+	$(MAKE) directed DIRECTED_NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v || status=1; \
 	exit $$status
 
 # placed layout as DEF and netlist
@@ -441,6 +444,7 @@ signoff-ci:
 
 ci: test directed signoff-ci place equiv-placed early check-floorplan check-scan check-xprop check-rules
 	$(MAKE) check-spares SPARES_DEF=$(PLACED_DEF)
+	$(MAKE) directed DIRECTED_NETLIST=$(PLACED_NETLIST)
 
 versions:
 	@$(TOOL_VERSIONS)

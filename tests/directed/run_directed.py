@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import re
 import shlex
 import subprocess
 import sys
@@ -9,13 +10,17 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 BENCH = Path(__file__).resolve().parent / "tb_directed.sv"
-# bound into the SRAM wrapper, which only the RTL has
+# bound into the SRAM wrapper, which only the RTL has, and into the kit's SRAM model in a netlist
 CLOCK_CHECK = Path(__file__).resolve().parent / "sram_clock_check.sv"
+MACRO_CLOCK_CHECK = Path(__file__).resolve().parent / "sram_macro_clock_check.sv"
 TESTS = ["eq_reset", "h_reset", "memory", "stall_overflow"]
+# the clock check reports once for each SRAM, and a run without six reports did not check
+SRAMS = 6
+CLOCK_REPORT = re.compile(r"SRAM clock check \S+: port A clocked in \d+, port B in \d+ of (\d+) cycles")
 
 
 def run_one(test, sources, args):
-    checks = [] if args.netlist or args.no_clock_check else [str(CLOCK_CHECK)]
+    checks = [] if args.no_clock_check else [str(MACRO_CLOCK_CHECK if args.netlist else CLOCK_CHECK)]
     command = shlex.split(args.simulator) + sources + [str(BENCH)] + checks
     command += [word for model in args.models for word in ("-v", model)]
     command += ["--top", "tb_directed", f"+test={test}", f"+cases={args.cases}"]
@@ -32,6 +37,13 @@ def run_one(test, sources, args):
     lines = [line for line in output.splitlines() if line.strip()]
     passed = code == 0 and any(line.strip() == "DIRECTED PASS" for line in lines) \
         and not any("DIRECTED FAIL" in line or "SRAM clock check" in line and "clocked in" not in line for line in lines)
+    if checks:
+        reports = [CLOCK_REPORT.search(line) for line in lines]
+        checked = [int(report.group(1)) for report in reports if report]
+        if len(checked) != SRAMS or min(checked) == 0:
+            lines.append(f"DIRECTED FAIL: the SRAM clock check reported {len(checked)} of {SRAMS} SRAMs, "
+                         f"checking {min(checked, default=0)} cycles at least")
+            passed = False
     return test, passed, time.time() - start, log, lines
 
 
@@ -66,9 +78,10 @@ def main():
     failed = 0
     for test, passed, seconds, log, lines in results:
         print(f"{'PASS' if passed else 'FAIL'} {test} in {seconds:.0f} s ({log})")
-        shown = [line for line in lines if line.startswith("  ")]
+        # the simulator's time and scope lines after each error are left to the log
+        shown = [line for line in lines if line.startswith("  ") and not line.lstrip().startswith("Time:")]
         if not passed:
-            shown += [line for line in lines if "FAIL" in line][:8] or lines[-8:]
+            shown += [line for line in lines if "FAIL" in line or "ERROR" in line][:8] or lines[-8:]
         print("\n".join(shown))
         failed += not passed
     print(f"{len(results) - failed} passed, {failed} failed")
