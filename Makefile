@@ -14,7 +14,7 @@ RTL_FILES ?= $(call design,d["files"])
 
 .PHONY: all test bench directed model-test synth counts count-units floorplan place-gp place cts grt route final layout picture placed-def \
         estimates supply-capacitance \
-        equiv-placed early check-floorplan triage signoff-ci signoff ci clean-flow versions views risky-nets power-groups \
+        equiv-placed early check-floorplan triage signoff-ci signoff ci clean-flow versions views risky-nets power-groups eco-trial \
         power-budget clock-tree-power estimate-check
 
 all: place-gp
@@ -427,6 +427,46 @@ check-spares: $(SPARES_DEF) scripts/check_spares.py
 spare-table: $(SPARES_DEF) scripts/check_spares.py
 	@$(PYTHON) scripts/check_spares.py --def $(SPARES_DEF) --chains $(RESULTS)/scan_chains.txt --lef $(SPARES_LEFS) \
 	    --grid $(SPARE_GRID) --table
+
+# A trial of a metal-only change with a spare cell (runs/eco_trial.rst). A copy of the layout stages
+# gets the change on the routed and filled database and its final stage and GDS are made again; the
+# sign-off command then checks the changed layout with its own configuration and output folder, its
+# frozen check against the routed DEF included. The change puts a spare buffer into one net, so the
+# function and the equivalence stay; the spare check fails on the changed DEF by design.
+ECO_DIR = $(FLOW_BUILD)/eco
+ECO_WORK = $(ECO_DIR)/orfs
+ECO_RESULTS = $(subst $(ORFS_WORK),$(ECO_WORK),$(RESULTS))
+ECO_SPARE ?= spare_0_1_buf
+ECO_SINK ?= u_ahb_regs.cfg_dd_thr\[0\]$$_DFFE_PN0P_
+ECO_SINK_PIN ?= D
+ECO_CHECKS ?= frozen,equiv,drc,lvs,antenna,routing,parasitics,electrical,corners,slack,clocks
+.PHONY: eco-trial eco-trial-signoff
+eco-trial: $(FINAL_FILES) flow/eco_spare_trial.tcl
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR)/final
+	cp -a $(ORFS_WORK) $(ECO_WORK)
+	rm -f $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_1_merged.gds
+	LAYOUT_DB=$(RESULTS)/6_1_fill.odb ECO_SPARE=$(ECO_SPARE) ECO_SINK='$(ECO_SINK)' ECO_SINK_PIN=$(ECO_SINK_PIN) \
+	    ECO_DB=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORT=$(ECO_DIR)/change.txt ECO_DRC=$(ECO_DIR)/route_drc.rpt \
+	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FASTROUTE_TCL=$(PROJECT_DIR)/flow/fastroute.tcl \
+	    $(PLACE_ROUTE_RUN) flow/eco_spare_trial.tcl > $(ECO_DIR)/change.log 2>&1 || (tail -20 $(ECO_DIR)/change.log; exit 1)
+	cat $(ECO_DIR)/change.txt
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(ECO_WORK) \
+	    do-6_report do-gds > $(ECO_DIR)/final.log 2>&1 || (tail -20 $(ECO_DIR)/final.log; exit 1)
+	for kind in def v gds; do cp $(ECO_RESULTS)/6_final.$$kind $(ECO_DIR)/final/$(DESIGN_NAME).$$kind; done
+
+# the release configuration with the changed layout's DEF and GDS in place of the routed ones, and the
+# routed DEF as the frozen start: the same cells in the same places, pins, outline, contacts and the
+# supply layers above Metal5 unchanged
+eco-trial-signoff:
+	sed -e 's|^def = "build/flow/final/|def = "build/flow/eco/final/|' -e 's|^gds = "build/flow/final/|gds = "build/flow/eco/final/|' \
+	    signoff/$(DESIGN_NAME).toml > $(ECO_DIR)/eco_trial.toml
+	test $$(grep -c '"build/flow/eco/final/' $(ECO_DIR)/eco_trial.toml) -eq 2
+	printf '%s\n' '' '[frozen]' 'start = "build/flow/final/$(DESIGN_NAME).def"' 'keep = ["base_layers", "pins", "outline"]' \
+	    'layers = ["Cont", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]' \
+	    'reason = "a trial of a metal-only change: one spare buffer wired into one net of the routed layout"' \
+	    >> $(ECO_DIR)/eco_trial.toml
+	signoff run $(ECO_DIR)/eco_trial.toml --only $(ECO_CHECKS) --out $(ECO_DIR)/signoff -j $(THREADS)
 
 # timing triage after placement
 TRIAGE_DIR = $(FLOW_BUILD)/triage
