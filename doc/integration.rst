@@ -756,7 +756,15 @@ cell is added, moved, resized or removed, and neither filling nor
 legalization runs again, so that the base layers stay those of this
 release. The sign-off command's frozen check with ``keep =
 ["base_layers"]`` against this release's layout shows that only metal
-changed.
+changed. ``make eco-trial`` (flow/eco_spare_trial.tcl) is these steps as a
+scripted stage: on a copy of the layout stages it wires the buffer of
+cluster 0_1 into the data input of ``u_ahb_regs.cfg_dd_thr[0]``, which
+keeps the function, and ``make eco-trial-signoff`` checks the result. On
+the release layout the changed block passed the frozen check (no cell
+added, removed, resized or moved, 3 nets rerouted, pins, outline, contacts
+and the TopMetal layers unchanged) and the other checks listed in run
+record Metal-only change with a spare cell, a trial. The trial is not part
+of the release.
 
 Cluster places
 ~~~~~~~~~~~~~~

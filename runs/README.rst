@@ -183,7 +183,8 @@ Records
 * `Sign-off <signoff.rst>`_: what the sign-off command found on the routed
   block, the runs from a clean checkout, the runs after the restart of a
   disabled channel, the mutant survivors, the DRC runs with the extra rules,
-  the closing runs of releases 1.0, 1.0.1 and 1.1, and what is open.
+  the closing runs of releases 1.0, 1.0.1, 1.1 and 1.2, release 1.2 run
+  again on a replaced machine, and what is open.
 * `Scan enable and test mode timing <scan_enable_exception.rst>`_: the
   shift mode timing ``scan_en`` at the tester clock, the flow without its
   four-cycle paths, and the pin over its capacitance limit that this
@@ -236,3 +237,7 @@ Records
 * `Spare cells <spare_cells.rst>`_: 52 clusters of spare cells fixed before
   global placement, their checks, and the layout against release 1.1 in
   sign-off's timing, LVS and DRC.
+* `Metal-only change with a spare cell, a trial <eco_trial.rst>`_: one spare
+  buffer wired into one net of the release layout by a scripted stage on
+  the routed database, and the sign-off command's frozen, equivalence, DRC,
+  LVS, routing and timing checks on the changed layout.

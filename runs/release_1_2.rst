@@ -200,11 +200,61 @@ where sign-off meets with +0.548 ns. That net class is not covered by the
 (b31c8cf) the same select read +0.352 ns optimistic and was the worst setup
 path in sign-off, at +0.253 ns.
 
+Risky net groups
+----------------
+
+``make risky-nets`` (flow/report_risky_nets.tcl and constraints/func.sdc
+unchanged since release 1.1) was run on the routed database of the clean
+``make signoff`` of 7c3249f on 2026-12-21, whose layout is that of the
+release (its sign-off run compared every figure of the record). It extracts
+with the kit's rules scaled to the slow corner and reads the block's worst
+setup at +0.470 ns, against sign-off's +0.434 ns. The release 1.0.1 and 1.1
+columns are those of run record Data-flow placement, from the same script:
+
+=================================  ============  ============  ============
+group: wire (mm), buffers, slack   1.0.1         1.1           1.2
+=================================  ============  ============  ============
+decision                           113.9, 196,   63.5, 127,    51.9, 140,
+                                   +0.987        +0.643        +0.718
+FB error                           90.9, 30,     66.3, 12,     68.8, 9,
+                                   +1.248        +1.327        +1.178
+FF error                           21.1, 20,     62.6, 41,     67.1, 46,
+                                   +1.498        +1.231        +0.899
+hold                               88.1, 426,    73.8, 397,    79.5, 437,
+                                   +1.641        +1.221        +1.151
+FF output                          118.0, 488,   76.8, 364,    81.9, 374,
+                                   +0.937        +0.695        +0.562
+sample                             94.8, 75,     113.3, 110,   75.9, 118,
+                                   +2.610        +2.883        +2.014
+decision reach (um)                1,667         653           692
+FB error span (um)                 2,692         1,742         1,706
+FF error span (um)                 596           1,411         1,404
+hold reach (um)                    2,994         1,871         1,846
+FIFO registers to decision pins    1,827         169           176
+=================================  ============  ============  ============
+
+The reaches and spans stay within 40 um of release 1.1's. Five of the six
+groups have less slack than at release 1.1 and all six less than at
+release 1.0.1, each still 0.39 ns or more above the 0.17 ns setup margin.
+The worst paths are FB lane 0's products into the slicer's z (decision),
+the scaled errors into lane 0's update (FF and FB error), ``hold`` into the
+error unit's FF queue (at release 1.1, into the sample buffer's counters),
+FF lane 0's partial sum into the derotator's products (FF output) and
+sample buffer 3's pin register into FF lane 0 (sample). Only the FF output path was read in full:
+its launch clock reaches the flop 0.20 ns after its capture clock (FF lane
+0's gated branch ends in ``sg13g2_buf_2`` leaves, 1.86 ns against the
+derotator's 1.67 ns), and the rest is a carry chain of 6.05 ns from clock
+to data. The other groups' losses were not traced.
+
 Not checked
 -----------
 
 The power of modes other than the workload (memory test, one channel,
 disabled channels) was not simulated. The SRAM power counted edge by edge
-rests on the macro's Liberty and on MEN's duty as the edge share; the
+rests on the macro's Liberty and on MEN's duty as the edge share. The
 directed SRAM clock check shows that a port clock rises only with an
-access on the RTL, and was not run on the routed netlist.
+access; it ran on the RTL for the release, and since d4c8f4c it also runs
+on the placed netlist in ``make ci`` and on the routed netlist in ``make
+signoff``. On the routed and placed netlists of the clean build of 7c3249f
+(the release layout) it passed all four directed tests with the same edge
+counts as the RTL on every port (tests/directed/README.rst).

@@ -693,3 +693,69 @@ mutants with the same survivors, and signoff/pending is empty. This is the
 release run of release 1.2. CI's run (.ci/run) in a fresh clone of 80ba5b3,
 whose code equals the release's, with an empty HOME and ``CI=true``, exited
 0 in 27 minutes beside these runs.
+
+Release 1.2 again on a replaced machine
+---------------------------------------
+
+The closing runs above ran on a machine that has since been replaced. The
+new one runs Debian 13.6 with the same
+versions of the synthesis, layout, simulation and equivalence tools (tools/)
+and sign-off command 1.6d, on 15 cores. On 2026-12-21 the release was run
+again from fresh clones of 7c3249f, whose design, views and record are those
+of 737a4a3:
+
+* CI's run (.ci/run) with an empty HOME and ``CI=true`` exited 0 in 17
+  minutes.
+* ``make signoff`` in a clean checkout beside the lock built the block from
+  synthesis to GDS and the views, and ended in SIGNOFF PASS with 31 checks,
+  record compared 19 of 19 and rebuilt 3 of 3 (the committed LEF and models
+  equal the rebuilt ones), in 53 minutes. The four-state, fixed rules and
+  error loop checks and the views' checks passed in the same run (every
+  model arc within 3.6 ps at the slow corner and 2.7 ps at the fast one;
+  the fast model's clock-to-output within 1.3 ps of a flat fast timing, so
+  it carries no slow-corner delay).
+* In that run the scan shift and capture checks read the placed netlist,
+  not the routed one: the check takes the newest stitched netlist, and a
+  placed netlist had been written into the build for the directed tests
+  while the command ran. The checks were run again on the routed netlist
+  after the run, with the placed netlist moved aside: scan shift passed,
+  and the capture compared 83,984 of 87,568 bits, all equal.
+* ``signoff run signoff/mutare_dfe.toml --release`` on that build ended in
+  SIGNOFF PASS with 31 checks in 52 minutes.
+
+::
+
+    PASS  rebuilt      3 of 3 items passed, 2 s
+    PASS  lock         3 of 3 items passed, 3 s
+    PASS  slack        42 of 42 items passed, 446 s
+    PASS  lvs          10 of 10 items passed, 1587 s
+    PASS  drc          3 of 3 items passed, 2212 s
+    PASS  mutants      2 of 2 items passed, 2521 s
+    PASS  routing      6 of 6 items passed, 3128 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mutare_dfe: 31 passed; not applicable: frozen, levels, faults
+
+Every figure of the release run equals the record's: setup +0.434 ns, power
+48.13 mW, 79,337 placed cells, cell area 1,328,213 um2, wire 6,018,674 um,
+IR drop 0.043%, coverage 99.81% and 98.86%, mutants 27 of 30 and 16 of 20
+with the same survivors. The layout flow now takes about 4 minutes from
+netlist to GDS on this machine.
+
+DRC with the extra rules on the release 1.2 layout
+--------------------------------------------------
+
+The drc check alone ran with the extra rules, in a copy of the
+configuration with ``extra_rules = true`` and ``patience = 4`` (not
+committed), with 4 jobs and its own output folder, on the clean build of
+7c3249f above while its ``make signoff`` and release runs went on. It took
+108 minutes:
+
+::
+
+    PASS  drc          3 of 3 items passed, 6499 s
+            note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Each of the six parts of the extra rules ended with ``Number of DRC errors
+for maximum rule set: 0``, and the release decks' reports are empty. The
+density rules were not run.

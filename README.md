@@ -17,7 +17,7 @@ The RTL was frozen at 757012b with the sizing parameter at 12 feedforward taps, 
 | hold, slow and fast corners, both modes | no violation, 0.05 ns uncertainty | +0.085 ns worst (fast corner); 895 hold buffers and delay cells in the routed DEF |
 | scan shift and capture | 25 MHz, six chains | six chains of 1,824 or 1,825 flops, setup +18.30 ns and hold +0.085 ns with `scan_en` timed as a tester input; the shift and capture simulations pass on the routed netlist in `make signoff` |
 | static IR drop | 3% per rail | 0.043% (VDD), 0.038% (VSS) |
-| DRC and LVS | clean, no waiver | clean with the release rule set, decap and spare cells included; SRAMs as the kit's black boxes; the extra rules and density not run on this layout |
+| DRC and LVS | clean, no waiver | clean with the release rule set, decap and spare cells included; SRAMs as the kit's black boxes; the kit's extra rules clean in a DRC-only run on the same layout (2026-12-21); density not run |
 | power on the workload | not specified | 48.13 mW at the typical corner in sign-off's reading, 50.80 mW with the SRAM clock edges counted one by one (see Open) |
 | decoupling | not specified | 86,397 decap cells in the free row space, about 2,806 pF between VDD and VSS at the per-cell values of `make supply-capacitance` |
 | testbench, coverage and mutants | bench passes, 90% of lines and branches, mutant bars | 12 of 12 runs; 99.8% of lines, 98.9% of branches; 27 of 30 and 16 of 20 mutants caught |
@@ -53,7 +53,7 @@ Release 1.2 recovers power and area at their causes, with the outline, the pins,
 
 Sign-off is the installed `signoff` command, configured in signoff/, which the project needs but does not contain. Only a run that ends in SIGNOFF PASS counts as signed off. A miss stands in signoff/pending with its figure until it is fixed; the list is empty now, since the command passes and the missed goal of release 1.2 is the project's own (Open below).
 
-`make signoff` in a clean checkout of 737a4a3 beside the lock ran the command on a build that the same checkout had made from synthesis to GDS and the hand-off views at 0f5f81d, which differs from 737a4a3 only in runs/signoff.csv. The command passed every check that applies, with the record compared against runs/signoff.csv (renewed by a whole run with --record on the same layout) and the committed views against the rebuilt ones, and the project's own checks (scan shift and capture, four-state after reset, the fixed rules, and the views' checks) passed in the same run, in 66 minutes. `signoff run signoff/mutare_dfe.toml --release` on that build then ended in SIGNOFF PASS in 62 minutes. The routed DEF, netlist and views of that build are byte for byte those of the working build. runs/signoff.rst keeps these runs and the earlier ones.
+`make signoff` in a clean checkout of 737a4a3 beside the lock ran the command on a build that the same checkout had made from synthesis to GDS and the hand-off views at 0f5f81d, which differs from 737a4a3 only in runs/signoff.csv. The command passed every check that applies, with the record compared against runs/signoff.csv (renewed by a whole run with --record on the same layout) and the committed views against the rebuilt ones, and the project's own checks (scan shift and capture, four-state after reset, the fixed rules, and the views' checks) passed in the same run, in 66 minutes. `signoff run signoff/mutare_dfe.toml --release` on that build then ended in SIGNOFF PASS in 62 minutes. The routed DEF, netlist and views of that build are byte for byte those of the working build. On 2026-12-21, on a replaced machine (Debian 13.6, the same tool versions), a clean `make signoff` of 7c3249f, whose design, views and record are those of 737a4a3, ended in SIGNOFF PASS with 31 checks and the record compared 19 of 19 in 53 minutes, `--release` on that build ended in SIGNOFF PASS in 52 minutes with every figure equal to the record's, and CI's run in a fresh clone exited 0 in 17 minutes. runs/signoff.rst keeps these runs and the earlier ones.
 
 ## Open
 
@@ -62,13 +62,14 @@ Sign-off is the installed `signoff` command, configured in signoff/, which the p
 - The flow's setup estimate reads the segmented chain's shift select (from `u_context_store.step` into the staging multiplexers) up to 0.29 ns better than sign-off, beyond the 0.17 ns setup margin. Sign-off meets there with +0.548 ns; on the first layout of this release the same select read 0.35 ns optimistic and was the worst setup path, at +0.253 ns.
 - The routed wire grew from 5,319 mm to 6,019 mm, almost all of it on nets driven by cells added in layout; it was not traced further.
 - The requirements estimate about 32,000 cells, and the RTL has 62,529 logic cells at the smallest accepted sizing value, mostly in the lanes (31,664), the centre units (17,098) and the context store with its staging (9,423). The specification plans that size, and reducing it would change the architecture (design review R7).
-- Four of the six risky net groups had less setup slack at release 1.1 than at release 1.0.1 (runs/dataflow_placement.rst); they were not measured again on release 1.2.
-- The sign-off runs check DRC with the kit's release rule set, which the command uses above 10,000 cells. The extra rules passed in a drc-only run on the release 1.1 layout (117 minutes) and were not run on release 1.2's. The density rules were not run, since the block carries no metal fill, and the SRAMs are the kit's black boxes in DRC and LVS.
+- Five of the six risky net groups have less setup slack on release 1.2 than on release 1.1, and all six less than on release 1.0.1: decision +0.718, FB error +1.178, FF error +0.899, hold +1.151, FF output +0.562 and sample +2.014 ns in `make risky-nets`, each at least 0.39 ns above the 0.17 ns setup margin (runs/release_1_2.rst, Risky net groups, measured on 2026-12-21 on the clean build of 7c3249f). Only the FF output path was read in full (its launch clock 0.20 ns after its capture clock, behind a 6.05 ns carry chain); the other losses were not traced.
+- The sign-off runs check DRC with the kit's release rule set, which the command uses above 10,000 cells. The extra rules passed in a DRC-only run on the release 1.2 layout (108 minutes on 2026-12-21, each of the six parts with 0 errors), as they did on release 1.1's, but are not part of the release run. The density rules were not run, since the block carries no metal fill, and the SRAMs are the kit's black boxes in DRC and LVS.
 - The hand-off models agree with a flat timing of the routed netlist on every setup, hold and clock-to-output arc of every port bit within 6.6 ps at the slow corner and 3.7 ps at the fast one. The flat timing reads the views' own extraction, so an error shared by both would not show. The CDL netlist was not run in an LVS, since the kit's SRAM CDL stops the LVS reader (runs/views.rst).
 - Seven mutants survive in the record run of release 1.2: 15 (a clock gate's test pin stuck at 0, which the scan shift simulation catches), 16 (an SRAM port gate's enable stuck at 1, which the directed SRAM clock check catches), 103 (the chain's shift stuck at 1 in a window, which the directed chain bench catches), 25, 94 and 99 (no port sequence shows them) and 91 (caught by an error unit assertion, which the mutation check runs without). The control draw caught 16 of 20 against 17 at release 1.1.
 - The scan capture check masks the 448 flops behind the SRAMs' read data in every pattern, so capture paths through the SRAMs are unchecked, and a swap of two flops shows only where the patterns tell them apart (runs/scan_chains.rst).
 - The flow's estimate reads some long data nets up to 0.77 ns pessimistic, because it cannot know a net's neighbours (runs/crossing_trace.rst). No change to the rules was made for them.
-- The spare cells have not been used in a metal-only change, and the power of modes other than the workload was not simulated.
+- The spare cells have been used only in a trial: one spare buffer wired into one net of the release layout by metal alone (`make eco-trial`, runs/eco_trial.rst). No change of function has been made with them, and the dense tiles south of sample buffer RAM 1 were not tried.
+- The power of modes other than the workload was not simulated.
 
 ## Hand-off views
 
@@ -80,6 +81,6 @@ Sign-off is the installed `signoff` command, configured in signoff/, which the p
 make test
 ```
 
-runs the reference model's tests, the unit benches and the self-checking testbench on the RTL against the model's vectors. `make ci` is what CI runs: the tests, the directed tests, the sign-off checks of the design, bench, coverage and mutants, the flow through placement, the equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, the floorplan and scan target check, and the project's own checks (scan shift through every chain, a scan capture of eight patterns against an expected unload from the chain definition and the synthesis netlist, the four-state check after reset, the fixed rules of the architecture and the spare cells in the placed DEF). `make signoff` rebuilds the block from a clean checkout to GDS and the views, and runs the sign-off command, those checks and the views' checks. `make picture` draws doc/layout.png and doc/placement.png (the cells coloured by unit), `make risky-nets` reports the nets that the architecture calls risky, `make power-groups` gives power by unit and kind and the risky groups' switched capacitance from a sign-off run, `make pin-table` prints the pins by interface, `make count-units` counts cells by unit, `make estimates` gives the flow's own slack estimate of a stage at both corners, and `make supply-capacitance` the decap and net capacitance between the supplies. `make check-spares` checks the spare cells of the metal-only changes in the routed DEF (their clusters, ties, open outputs, absence from the scan chains and reach over the rows), and `make spare-table` prints their places for the integration notes. `make directed` runs the directed tests beside the locked testbench (each reset alone, memory test of all six SRAMs, a long FEC stall with overflow clears, and the segmented chain against a reference), on the RTL or with `DIRECTED_NETLIST` on a netlist. From a sign-off run given as `SIGNOFF_RUN`, `make power-budget` lists every register with the cycles in which it is clocked and changes, the SRAM ports, the clock tree above and below the gates and the cells added in layout by cause, and `make clock-tree-power` gives the tree by level. `make estimate-check` compares the flow's fast hold estimate with sign-off's at the clock crossings and the worst ends.
+runs the reference model's tests, the unit benches and the self-checking testbench on the RTL against the model's vectors. `make ci` is what CI runs: the tests, the directed tests on the RTL and on the placed netlist, the sign-off checks of the design, bench, coverage and mutants, the flow through placement, the equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, the floorplan and scan target check, and the project's own checks (scan shift through every chain, a scan capture of eight patterns against an expected unload from the chain definition and the synthesis netlist, the four-state check after reset, the fixed rules of the architecture and the spare cells in the placed DEF). `make signoff` rebuilds the block from a clean checkout to GDS and the views, and runs the sign-off command, those checks, the views' checks and the directed tests on the routed netlist. `make picture` draws doc/layout.png and doc/placement.png (the cells coloured by unit), `make risky-nets` reports the nets that the architecture calls risky, `make power-groups` gives power by unit and kind and the risky groups' switched capacitance from a sign-off run, `make pin-table` prints the pins by interface, `make count-units` counts cells by unit, `make estimates` gives the flow's own slack estimate of a stage at both corners, and `make supply-capacitance` the decap and net capacitance between the supplies. `make check-spares` checks the spare cells of the metal-only changes in the routed DEF (their clusters, ties, open outputs, absence from the scan chains and reach over the rows), and `make spare-table` prints their places for the integration notes. `make directed` runs the directed tests beside the locked testbench (each reset alone, memory test of all six SRAMs, a long FEC stall with overflow clears, and the segmented chain against a reference), on the RTL or with `DIRECTED_NETLIST` on a netlist, each with a check that every SRAM port is clocked in exactly the cycles with an access. From a sign-off run given as `SIGNOFF_RUN`, `make power-budget` lists every register with the cycles in which it is clocked and changes, the SRAM ports, the clock tree above and below the gates and the cells added in layout by cause, and `make clock-tree-power` gives the tree by level. `make estimate-check` compares the flow's fast hold estimate with sign-off's at the clock crossings and the worst ends. `make eco-trial` wires a spare buffer into one net of the routed layout by metal alone in a copy of the layout stages, and `make eco-trial-signoff` runs the sign-off command on the changed layout, its frozen check against the routed DEF included.
 
 The specification, the interface, the design review and the integration notes are in doc/, and the run records in runs/. The tools used for each step, their versions and everything specific to them are in tools/.
