@@ -739,7 +739,10 @@ Every figure of the release run equals the record's: setup +0.434 ns, power
 48.13 mW, 79,337 placed cells, cell area 1,328,213 um2, wire 6,018,674 um,
 IR drop 0.043%, coverage 99.81% and 98.86%, mutants 27 of 30 and 16 of 20
 with the same survivors. The layout flow now takes about 4 minutes from
-netlist to GDS on this machine.
+netlist to GDS on this machine. After the directed tests were added to
+``make ci`` on the placed netlist (d4c8f4c), CI's run in a fresh clone of
+73166f6 with an empty HOME exited 0 in 18 minutes, the four directed tests
+passing on the RTL and on the placed netlist with the SRAM clock check.
 
 DRC with the extra rules on the release 1.2 layout
 --------------------------------------------------
