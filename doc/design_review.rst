@@ -492,3 +492,81 @@ as well, and the cause that it found is given in the row.
        test entry, read-back of all six SRAMs and exit. They pass on the RTL
        and on the routed netlist of release 1.2, and each fails on a mutated
        enable (tests/directed/README.rst).
+
+Review of the release 1.3 plan
+------------------------------
+
+The plan for release 1.3, which adds the sticky loss-of-lock flags ``LOSS``
+to ``STATUS`` by a metal-only change on release 1.2's spare cells, was read
+against the interface, the locked testbench, the release 1.2 netlist and its
+spare cells. Each finding has a failing case, and the plan was corrected for
+each. The last column names the test or run that covers the finding, and
+its results belong in the change's run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - critical
+     - The plan set ``LOSS`` on the equalizer reset, which fails the locked
+       testbench's overflow run. Channels 1 and 3 are locked when
+       ``eq_rst_n`` alone is asserted, so ``STATUS`` would read 0x0000_A000
+       eight ``hclk`` cycles after the release, where 0 is required.
+     - ``LOSS`` returns to 0 and stays 0 while the equalizer domain counts
+       as in reset, and the reset is no cause that sets it.
+     - The locked testbench, 12 of 12 runs on the patched RTL and on the
+       wired netlist. The directed test ``loss`` asserts ``eq_rst_n`` alone
+       with channels locked and reads ``LOSS`` at 0 during the reset and
+       after it.
+   * - E2
+     - major
+     - Taking the fall of lock from the next value of the status copy
+       (``eq_alive & snapshot_lock``, where ``snapshot`` is an ``eq_clk``
+       register) adds four crossings from ``eq_clk``.
+     - A previous-lock flop per channel on ``hclk`` holds the copy's lock
+       bit, so every input of the new logic is an ``hclk`` register.
+     - Sign-off's crossings check of ``mutare_dfe_eco1``, with release 1.2's
+       crossing entries unchanged.
+   * - E3
+     - major
+     - ``hrdata[15:12]`` are live registers, which also return bits 15:12
+       of ``dd_threshold``, ``R`` and ``CHc_MSE`` and four bits of ``kp``. So
+       neither an added read flop nor a qualifier in the data phase serves.
+       Such a qualifier would read 1 in IDLE cycles and in an ERROR
+       response.
+     - A spare multiplexer in front of the D input of each
+       ``hrdata[12+c]``, selected by an accepted ``STATUS`` read in the
+       address phase and fed with the next value of ``LOSS``.
+     - The directed test ``loss`` reads ``LOSS`` after a ``STATUS`` read
+       followed by IDLE cycles, and in the ERROR response during the
+       equalizer reset (``hrdata`` 0). The views' check finds the
+       ``hrdata`` arcs within tolerance of release 1.2's.
+   * - E4
+     - major
+     - The two western spare columns hold 24 two-input cells against about
+       25 needed, and column 1 lies up to 670 um from the AHB registers.
+     - With the previous-lock form the set term is one gate, which brings
+       the change to about 21 two-input cells and 8 flops in all. Column 2
+       is the named reserve, and the spares are mapped on the netlist before
+       the RTL is patched.
+     - The change's run record lists every spare used with its new wire
+       lengths, and the slack of every new path.
+   * - E5
+     - major
+     - A dip of lock shorter than one status handshake is missed. Snapshots
+       come every 109 to 164 ns, so a dip of 8 ``eq_clk`` cycles is missed
+       at 47 to 64% of phases. Recording every dip would need a sticky bit
+       on ``eq_clk`` carried in the snapshot, which the spare cells cannot
+       provide.
+     - The interface states that a loss is sure to be recorded only when
+       lock stays low for at least 164 ns (23 ``eq_clk`` cycles), and that
+       a shorter dip can be missed (*MUTARE-DFE interface*, section Loss of
+       lock).
+     - The directed test ``loss`` holds lock low for 23 ``eq_clk`` cycles
+       at several phases of the handshake and finds ``LOSS`` set each time.

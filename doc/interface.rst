@@ -272,7 +272,8 @@ to them are ignored, both with OKAY.
      - RO, W1C
      - 0x0000_0000
      - [3:0] lock of channels 3 to 0, [7:4] overflow (write 1 to clear),
-       [11:8] DD mode
+       [11:8] DD mode, [15:12] ``LOSS``, loss of lock (write 1 to clear,
+       from release 1.3)
    * - 0x010
      - ``CH0_CTRL``
      - RW
@@ -384,9 +385,9 @@ in the address phase, so ``hreadyout`` and ``hresp`` come from registers.
 
 A status access is a read of ``STATUS`` or ``CHc_MSE``, or any write to
 ``STATUS``. The write data is not known in the address phase, so a write to
-``STATUS`` gets ERROR even when it clears no overflow bit. Configuration reads
-and writes, ``ID`` and unused addresses always get OKAY, also while the
-equalizer domain is in reset.
+``STATUS`` gets ERROR even when it clears no overflow or ``LOSS`` bit.
+Configuration reads and writes, ``ID`` and unused addresses always get OKAY,
+also while the equalizer domain is in reset.
 
 An ERROR response drives ``hreadyout`` low and ``hresp`` high in the first
 cycle, then both high in the second. The next address phase is sampled at the
@@ -458,7 +459,8 @@ handshake, in the holding register beside the configuration. The equalizer
 clears the bit when the handshake arrives, not at a turn boundary. Clear
 requests made while a handshake is in flight collect and go with the next
 one. A write to ``STATUS`` also resends the configuration, which changes
-nothing.
+nothing. The ``LOSS`` bits are kept on the ``hclk`` side, and a write of 1
+clears them there without waiting for a handshake (see Loss of lock).
 
 Status transfer
 ---------------
@@ -466,9 +468,10 @@ Status transfer
 The equalizer domain sends per-channel ``mse[19:4]``, lock, DD mode and the
 overflow bits to ``hclk`` in a second handshake that repeats without pause.
 Each handshake carries one snapshot, captured in the ``hclk`` domain in a
-single cycle, so one read never mixes two snapshots. Every status value read
-over AHB was current in the equalizer domain at some time within the 32
-``hclk`` cycles before the read's address phase. A channel's MSE, lock and DD
+single cycle, so one read never mixes two snapshots. A snapshot is captured
+every 109 to 164 ns. Every status value read over AHB was current in the
+equalizer domain at some time within the 32 ``hclk`` cycles before the read's
+address phase. A channel's MSE, lock and DD
 mode change only during its own turns, so they can be older than that
 relative to the channel's input, but never relative to its last symbol.
 
@@ -478,6 +481,41 @@ the equalizer are ignored for that bit, so it reads 1 again only after a new
 overflow. An overflow in the same ``eq_clk`` cycle as the arriving clear keeps
 the bit set in the equalizer domain, and it reads 1 again from a later
 snapshot.
+
+Loss of lock
+------------
+
+From release 1.3, ``STATUS[15:12]`` holds a sticky loss-of-lock bit for each
+channel, ``LOSS``, with bit 12 + c for channel c. It records a fall from 1 to
+0 of the channel's lock bit in ``STATUS``, which happens after a symbol whose
+``mse_n[19:4]`` is not below ``lock_threshold``, after ``lock_threshold`` is
+lowered, and when the channel is disabled, restarts or goes through memory
+test. The bit is set at the ``hclk`` edge after the one at which the lock bit
+falls, provided the equalizer domain is out of reset, so the first read that
+returns the lock bit at 0 returns the ``LOSS`` bit at 1. It then stays 1
+until it is cleared or reset.
+
+A write to ``STATUS`` with bit 12 + c set clears ``LOSS`` bit c at the end of
+its data phase, and a read of ``STATUS`` in the next address phase already
+returns it cleared. Bits 15:12 written as 0 leave their ``LOSS`` bits
+unchanged. As with the overflow bits, such a write gets ERROR and has no
+effect while the equalizer domain is in reset. When a fall of lock and a
+clear meet at one ``hclk`` edge, the bit stays 1.
+
+The lock bits seen on ``hclk`` change only with a snapshot, so a fall is seen
+only if a snapshot is captured while the lock bit is low in the equalizer
+domain. A loss during which the lock bit stays low for at least 164 ns (23
+``eq_clk`` cycles, or six symbols issued back to back) is always recorded.
+Note that a shorter dip inside a turn can fall between two snapshots and then
+sets no ``LOSS`` bit. A channel's lock bit changes only during its own turns,
+so a loss that lasts to the end of the channel's turn is always recorded when
+another channel is enabled. The lock bit then stays low through the turns of
+the other channels (three with all four enabled).
+
+``LOSS`` is 0 after ``hresetn``. Like every other status bit it returns to 0
+and stays 0 while the equalizer domain counts as in reset. The equalizer
+reset is not a cause that sets it, so ``STATUS`` reads 0 after ``eq_rst_n``
+alone, as in release 1.2.
 
 Resets
 ------
@@ -526,6 +564,9 @@ accepts a transfer while the logic behind it is in reset.
    * - status seen on AHB
      - reset values until the first snapshot after release
      - reset values until the first snapshot, at most 32 ``hclk`` cycles
+   * - ``LOSS`` bits (from release 1.3)
+     - 0, and none set by the reset or its release
+     - 0
    * - memory test port
      - ignored, BIST_EN low at the SRAMs
      - unaffected
@@ -593,9 +634,10 @@ under way is abandoned.
 After exit the first turn goes to the lowest-numbered enabled channel, and
 every channel starts from the reset record, so every channel acquires again
 (CMA, then DD) and shows the reset status values until its first symbol.
-Overflow bits are kept. The AHB port works as usual during the test, and a
-configuration written during it is taken at the first turn boundary after
-exit.
+Overflow bits are kept. From release 1.3, the ``LOSS`` bit of every channel
+that was locked at entry is set. The AHB port works as usual during the test,
+and a configuration written during it is taken at the first turn boundary
+after exit.
 
 Scan and test
 -------------
@@ -642,6 +684,13 @@ the chain definition beside its database as ``scan_chains.txt``, one line per
 element in shift order from ``scan_in[n]`` (chain number and instance name,
 with the lockup latch marked ``lockup``).
 
+From release 1.3, the four ``LOSS`` bits and the four registers that detect
+a fall of lock are plain flops in no chain, reset by ``hresetn`` and clocked
+by ``hclk`` in shift and capture alike, so the chains keep their lengths.
+Their value is unknown to a pattern. It reaches ``hrdata[15:12]`` in a
+capture cycle with an accepted read of ``STATUS`` in its address phase, and
+a pattern must then mask those four bits at unload.
+
 Where requests meet
 -------------------
 
@@ -659,6 +708,8 @@ Where requests meet
        two ports never address the same word in one cycle.
    * - sample drop and overflow clear in one cycle
      - the overflow bit stays set
+   * - fall of lock and ``LOSS`` clear at one ``hclk`` edge
+     - the ``LOSS`` bit stays set (from release 1.3)
    * - enable change and the next channel's read-ahead
      - The next channel is chosen before the take, so the record in the
        staging always belongs to the channel whose turn follows. A channel

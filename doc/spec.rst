@@ -711,10 +711,11 @@ Clocks and resets
 side of the crossings, which run on ``hclk`` (50 MHz). The two clocks are
 asynchronous in the functional mode. In scan shift both ports carry the
 tester's 25 MHz clock, and the ``hclk`` flops lead one of the six chains and
-join the ``eq_clk`` flops through a lockup latch. Both clocks enter at the
-east end. ``eq_clk`` is distributed over the whole band, and ``hclk`` crosses
-the block to the AHB slave at the west end, where its insertion delay counts
-against the AHB port budgets. Every pipeline and state register group of the
+join the ``eq_clk`` flops through a lockup latch. From release 1.3, the
+eight flops of the loss-of-lock logic are in no chain (see Loss-of-lock
+flags). Both clocks enter at the east end. ``eq_clk`` is distributed over
+the whole band, and ``hclk`` crosses the block to the AHB slave at the west
+end, where its insertion delay counts against the AHB port budgets. Every pipeline and state register group of the
 equalizer sits behind a ``clock_gate`` whose enable includes the advance
 term, and the staging registers sit behind gates of their own. ``test_mode``
 holds every gate open and forces MEN and BIST_EN of all six SRAMs low, so
@@ -730,7 +731,9 @@ named overflow bits in one pulse and acknowledges. A take moves the pending
 set into the active one only when a set has arrived since the last take.
 Status crosses back by a second four-phase handshake that repeats without
 pause, each time with a snapshot of every channel's MSE, lock and DD mode and
-the overflow bits. Every synchronizer is a ``sync_2ff``.
+the overflow bits. Each of its four crossings takes two to three cycles of the
+receiving clock, so a snapshot reaches the ``hclk`` status copy every 109 to
+164 ns (see Sizes and margins). Every synchronizer is a ``sync_2ff``.
 
 Both resets are asserted asynchronously and released synchronously to their
 own clock by the chip's reset controller, so the block times the release as
@@ -805,7 +808,41 @@ Some free-running registers remain, among them the memory-test select
 (``sel_q``, 3 flops) and the overflow bits with their clear states, which are
 too few to pay for a gate of their own, and the AHB read data, whose clock
 costs 0.095 mW while it holds on the workload (*Power budget of release
-1.1*, section Free-running registers).
+1.1*, section Free-running registers). From release 1.3, the eight flops of
+the loss-of-lock logic also run on the free ``hclk``.
+
+Loss-of-lock flags
+~~~~~~~~~~~~~~~~~~
+
+From release 1.3, the AHB register unit keeps the sticky loss-of-lock flags
+``LOSS`` in ``STATUS[15:12]`` (port view in *MUTARE-DFE interface*, section
+Loss of lock). Beside the ``hclk`` status copy stand, per channel c, a
+previous-lock register, which takes the copy's lock bit at every ``hclk``
+edge, and the ``LOSS`` register. With ``lock[c]`` the copy's lock bit and
+``clear[c]`` bit 12 + c of a ``STATUS`` write in its data phase::
+
+   set[c]       = lock_previous[c] & ~lock[c]
+   loss_next[c] = 0                                 equalizer domain in reset
+   loss_next[c] = set[c] | (loss[c] & ~clear[c])    otherwise
+
+A fall of the copy's lock bit is therefore recorded one ``hclk`` edge after
+it, a set outweighs a clear at the same edge, and the equalizer reset
+returns the flag to 0 without setting it. The read data registers
+``hrdata[12]`` to ``hrdata[15]`` take ``loss_next`` through a multiplexer in
+front of their D inputs, selected by an accepted ``STATUS`` read in the
+address phase. A read of ``STATUS`` in the address phase after a clearing
+write therefore returns the cleared bit, as for the overflow bits, and the
+output registers and their clock-to-output timing stay those of release 1.2.
+Every input of the new logic is an ``hclk`` register or an AHB input, none
+of them an ``eq_clk`` register, so no clock-domain crossing is added.
+
+The eight new flops, 25 two-input cells, four inverters and six buffers are
+release 1.2's spare cells, wired by a change of Metal1 to Metal5 and Via1 to
+Via4 only. The flops are plain flops, in no scan chain, reset by ``hresetn``
+and clocked by two new ``hclk`` leaves, each a spare buffer on the branch
+that feeds the status copy's clock gate, so they run on an ungated clock. This is the
+change's one exception to full scan and to clock gating, because a spare flop
+has no scan input and no clock gate is spare.
 
 Memory test
 -----------
@@ -972,6 +1009,9 @@ error loop                      ``e[n]`` to the last update (FB lane 5)     15 o
 gap margin, outgoing            FB lane 5 to its exchange                   9 cycles
 gap margin, centre              last queue write to the exchange            4 cycles
 SRAM read path                  7.27 - 0.22 - 5.5 - 0.28 (5% OCV)           1.27 ns
+status snapshot interval        4 to 6 x 7.27 ns + 4 to 6 x 20 ns           109 to 164 ns
+shortest loss always recorded   164 ns / 7.27 ns, rounded up                23 ``eq_clk``
+                                                                            cycles
 north row width                 4 x 702.83 + 3 x 40 um                      2,931 um
 ==============================  ==========================================  ==================
 
@@ -1079,6 +1119,10 @@ cells, 7,933 buffers of repair, of the pins and of the reset, scan enable
 and hold fanout trees, 2,037 clock tree buffers, 2,151 tie cells and 1,196
 hold cells. Release 1.0 held 78,065, with 5,833 buffers and 15 antenna
 diodes.
+
+The metal-only change of release 1.3 adds, moves and removes no cell, so
+the routed block keeps release 1.2's cells. Eight spare flops and 35 other
+spare cells are wired into the loss-of-lock logic (see Loss-of-lock flags).
 
 
 Power
