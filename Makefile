@@ -378,6 +378,7 @@ signoff: $(FINAL_FILES) $(PLACED_DEF) $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.l
 	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) || status=1; \
 	$(MAKE) -k check-xprop check-rules check-scan views || status=1; \
 	$(MAKE) directed DIRECTED_NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v || status=1; \
+	$(MAKE) eco1-signoff || status=1; \
 	exit $$status
 
 # placed layout as DEF and netlist
@@ -427,6 +428,110 @@ check-spares: $(SPARES_DEF) scripts/check_spares.py
 spare-table: $(SPARES_DEF) scripts/check_spares.py
 	@$(PYTHON) scripts/check_spares.py --def $(SPARES_DEF) --chains $(RESULTS)/scan_chains.txt --lef $(SPARES_LEFS) \
 	    --grid $(SPARE_GRID) --table
+
+# Release 1.3, the metal-only change mutare_dfe_eco1 on the release 1.2 layout. Its RTL is a copy of
+# rtl/ with eco/rtl.patch applied, and a design description that names the copy serves the sign-off
+# command and the bench.
+ECO1_BUILD = build/eco1
+ECO1_SRC = $(ECO1_BUILD)/src
+ECO1_DESIGN = $(ECO1_SRC)/design.json
+ECO1_RTL_FILES = $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
+.PHONY: eco1-rtl
+eco1-rtl: $(ECO1_DESIGN)
+
+$(ECO1_DESIGN): design.json $(RTL_FILES) eco/rtl.patch
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp --parents $(RTL_FILES) $(ECO1_SRC)
+	patch -d $(ECO1_SRC) -p1 --forward --no-backup-if-mismatch < eco/rtl.patch
+	$(PYTHON) -c 'import json; d = json.load(open("design.json")); d["files"] = ["$(ECO1_SRC)/" + f for f in d["files"]]; print(json.dumps(d, indent=2))' > $@.new
+	mv $@.new $@
+
+# synthesis of the patched RTL: the reference of the equivalence check and of the capture check
+ECO1_SYNTH_DIR = $(ECO1_BUILD)/synth
+ECO1_SYNTH_NETLIST = $(ECO1_SYNTH_DIR)/$(DESIGN_NAME).v
+.PHONY: eco1-synth
+eco1-synth: $(ECO1_SYNTH_NETLIST)
+
+$(ECO1_SYNTH_NETLIST): $(ECO1_DESIGN) constraints/func.sdc tools/synth.tcl
+	mkdir -p $(@D)
+	$(SYNTH_ENV) RTL_FILES="$(abspath $(ECO1_RTL_FILES))" $(SYNTH_RUN) $(abspath $(@D)) > $(@D)/synth.log 2>&1 \
+	    || (tail -20 $(@D)/synth.log; exit 1)
+	$(PYTHON) scripts/cell_count.py $@ --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib | tee $(@D)/cells.txt
+
+# The change on the layout: a copy of the layout stages gets eco/loss_flags.map wired on release 1.2's
+# routed and filled database by eco/wire_spares.tcl, and the flow's final stage and GDS merge run on it.
+# ECO1_FAULT=moved_cell or unrouted_net makes the stage's guard fail, as make eco1-guard shows.
+ECO1_WORK = $(abspath $(ECO1_BUILD))/orfs
+ECO1_RESULTS = $(subst $(ORFS_WORK),$(ECO1_WORK),$(RESULTS))
+ECO1_FINAL = $(ECO1_BUILD)/final
+ECO1_FINAL_FILES = $(addprefix $(ECO1_FINAL)/$(DESIGN_NAME),.def .v .gds)
+ECO1_STAGE_ENV = LAYOUT_DB=$(RESULTS)/6_1_fill.odb ECO_MAP=eco/loss_flags.map ECO_DRC=$(ECO1_BUILD)/stage/route_drc.rpt \
+    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FASTROUTE_TCL=$(PROJECT_DIR)/flow/fastroute.tcl
+.PHONY: eco1-layout eco1-guard
+eco1-layout: $(ECO1_FINAL_FILES)
+
+$(ECO1_FINAL_FILES) &: $(RESULTS)/6_final.odb eco/wire_spares.tcl eco/loss_flags.map
+	rm -rf $(ECO1_WORK) $(ECO1_BUILD)/stage $(ECO1_FINAL)
+	mkdir -p $(ECO1_BUILD)/stage $(ECO1_FINAL)
+	cp -a $(ORFS_WORK) $(ECO1_WORK)
+	rm -f $(ECO1_RESULTS)/6_final.* $(ECO1_RESULTS)/6_1_merged.gds
+	$(ECO1_STAGE_ENV) ECO_DB=$(ECO1_RESULTS)/6_1_fill.odb ECO_REPORT=$(ECO1_BUILD)/stage/change.txt \
+	    $(PLACE_ROUTE_RUN) eco/wire_spares.tcl > $(ECO1_BUILD)/stage/change.log 2>&1 \
+	    || (tail -20 $(ECO1_BUILD)/stage/change.log; exit 1)
+	tail -2 $(ECO1_BUILD)/stage/change.txt
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(ECO1_WORK) \
+	    do-6_report do-gds > $(ECO1_BUILD)/stage/final.log 2>&1 || (tail -20 $(ECO1_BUILD)/stage/final.log; exit 1)
+	for kind in def v gds; do cp $(ECO1_RESULTS)/6_final.$$kind $(ECO1_FINAL)/$(DESIGN_NAME).$$kind; done
+
+# the stage's guard seen to fail on a moved cell and on an unrouted net; each run writes no database
+eco1-guard: $(RESULTS)/6_final.odb eco/wire_spares.tcl eco/loss_flags.map
+	mkdir -p $(ECO1_BUILD)/guard
+	for fault in moved_cell unrouted_net; do \
+	    if $(ECO1_STAGE_ENV) ECO_FAULT=$$fault ECO_DB=$(ECO1_BUILD)/guard/$$fault.odb ECO_REPORT=$(ECO1_BUILD)/guard/$$fault.txt \
+	        $(PLACE_ROUTE_RUN) eco/wire_spares.tcl > $(ECO1_BUILD)/guard/$$fault.log 2>&1; then \
+	        echo "eco1-guard: the stage passed with the fault $$fault"; exit 1; fi; \
+	    test ! -e $(ECO1_BUILD)/guard/$$fault.odb || { echo "eco1-guard: $$fault wrote a database"; exit 1; }; \
+	    echo "$$fault: $$(grep -m1 'wire spares:' $(ECO1_BUILD)/guard/$$fault.log)"; \
+	    grep -E "^(moved|unrouted):" $(ECO1_BUILD)/guard/$$fault.txt; \
+	done
+
+# views of the changed layout, built as the release's are from the copy of the layout stages; their
+# checks read the change's sign-off timing, and the abstract keeps release 1.2's pin shapes
+ECO1_VIEWS_DIR = $(abspath $(ECO1_BUILD))/views
+ECO1_VIEW_FILES = $(addprefix $(ECO1_VIEWS_DIR)/$(DESIGN_NAME),.lef _slow.lib _fast.lib)
+ECO1_SIGNOFF_REPORTS ?= $(PROJECT_DIR)/build/signoff/mutare_dfe_eco1
+ECO1_MAKE = $(MAKE) --no-print-directory ORFS_WORK=$(ECO1_WORK) VIEWS_DIR=$(ECO1_VIEWS_DIR)
+.PHONY: eco1-view-files eco1-views eco1-views-commit eco1-checks eco1-signoff
+eco1-view-files: $(ECO1_FINAL_FILES)
+	$(ECO1_MAKE) $(ECO1_VIEW_FILES)
+
+eco1-views: eco1-view-files
+	$(ECO1_MAKE) views SIGNOFF_REPORTS=$(ECO1_SIGNOFF_REPORTS)
+	$(PYTHON) scripts/compare_lef_pins.py --lef $(ECO1_VIEWS_DIR)/$(DESIGN_NAME).lef --reference views/$(DESIGN_NAME).lef
+
+eco1-views-commit: eco1-views
+	mkdir -p eco/views
+	cp $(ECO1_VIEW_FILES) eco/views/
+
+# the project's own checks on the change: its RTL copy and synthesis, the wired netlist with the eight
+# spare flops outside the chains, and their registers' state unknown to the capture's reference
+ECO1_UNSCANNED = $(foreach column,0 1,$(foreach row,0 1 2 3,spare_$(column)_$(row)_flop))
+ECO1_UNSCANNED_REGISTERS = u_ahb_regs.lock_previous* u_ahb_regs.loss*
+eco1-checks: $(ECO1_DESIGN) $(ECO1_SYNTH_NETLIST) $(ECO1_FINAL_FILES)
+	$(ECO1_MAKE) -k check-xprop check-rules check-scan CHECK_RTL_ROOT=$(ECO1_SRC) \
+	    CHECK_SYNTH_NETLIST=$(abspath $(ECO1_SYNTH_NETLIST)) CHECKS_DIR=$(abspath $(ECO1_BUILD))/checks \
+	    SCAN_NETLISTS=$(abspath $(ECO1_FINAL))/$(DESIGN_NAME).v SCAN_UNSCANNED="$(ECO1_UNSCANNED)" \
+	    CAPTURE_UNSCANNED="$(ECO1_UNSCANNED_REGISTERS)"
+
+# the sign-off command on the change, then its own checks, the views' checks and the directed tests on
+# the wired netlist
+eco1-signoff: $(ECO1_DESIGN) $(ECO1_SYNTH_NETLIST) $(ECO1_FINAL_FILES) eco1-view-files
+	status=0; \
+	signoff run signoff/mutare_dfe_eco1.toml -j $(THREADS) || status=1; \
+	$(MAKE) -k eco1-checks eco1-views || status=1; \
+	$(MAKE) eco1-directed DIRECTED_NETLIST=$(ECO1_FINAL)/$(DESIGN_NAME).v || status=1; \
+	exit $$status
 
 # A trial of a metal-only change with a spare cell (runs/eco_trial.rst). A copy of the layout stages
 # gets the change on the routed and filled database and its final stage and GDS are made again; the
@@ -489,26 +594,34 @@ ci: test directed signoff-ci place equiv-placed early check-floorplan check-scan
 versions:
 	@$(TOOL_VERSIONS)
 
-# own checks beside sign-off, at two simulator threads
+# own checks beside sign-off, at two simulator threads, on the release unless a change's target
+# names its RTL copy, synthesis, stitched netlist and unscanned flops
 CHECK_THREADS ?= 2
 CHECK_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+CHECK_RTL_ROOT ?= .
+CHECK_SYNTH_NETLIST ?= $(SYNTH_NETLIST)
+CHECKS_DIR ?= $(PROJECT_DIR)/build/checks
+SCAN_NETLISTS ?= $(PLACED_NETLIST) $(RESULTS)/6_final.v
+SCAN_UNSCANNED ?=
+CAPTURE_UNSCANNED ?=
 .PHONY: check-xprop check-rules check-scan
 check-xprop check-rules check-scan: private THREADS = $(CHECK_THREADS)
 
-check-xprop: $(SYNTH_NETLIST)
-	$(PYTHON) scripts/check_xprop.py --simulator "$(SIMULATE)" --models $(BENCH_MODELS) --netlist $(SYNTH_NETLIST) \
-	    --log-dir $(PROJECT_DIR)/build/checks/xprop
+check-xprop: $(CHECK_SYNTH_NETLIST)
+	$(PYTHON) scripts/check_xprop.py --simulator "$(SIMULATE)" --models $(BENCH_MODELS) --netlist $(CHECK_SYNTH_NETLIST) \
+	    --rtl-root $(CHECK_RTL_ROOT) --log-dir $(CHECKS_DIR)/xprop
 
-check-rules: $(SYNTH_NETLIST)
-	$(PYTHON) scripts/check_rules.py --netlist $(SYNTH_NETLIST) --liberty $(CHECK_LIBERTY)
+check-rules: $(CHECK_SYNTH_NETLIST)
+	$(PYTHON) scripts/check_rules.py --netlist $(CHECK_SYNTH_NETLIST) --liberty $(CHECK_LIBERTY)
 	$(PYTHON) scripts/check_error_loop.py --simulator "$(SIMULATE)" --models $(BENCH_MODELS) \
-	    --log $(PROJECT_DIR)/build/checks/error_loop.log
+	    --rtl-root $(CHECK_RTL_ROOT) --log $(CHECKS_DIR)/error_loop.log
 
 # the newest stitched netlist, placed or routed; the capture's expected unload comes from the chain
 # definition of the stitching and the synthesis netlist, not from the netlist under test
 check-scan:
-	$(PYTHON) scripts/check_scan.py --netlist $(PLACED_NETLIST) $(RESULTS)/6_final.v --liberty $(CHECK_LIBERTY) \
-	    --simulator "$(SIMULATE)" --models $(BENCH_MODELS) --log $(PROJECT_DIR)/build/checks/scan.log
-	$(PYTHON) scripts/check_capture.py --netlist $(PLACED_NETLIST) $(RESULTS)/6_final.v --definition $(RESULTS)/scan_chains.txt \
-	    --reference $(SYNTH_NETLIST) --liberty $(CHECK_LIBERTY) --simulator "$(SIMULATE)" --models $(BENCH_MODELS) \
-	    --work $(PROJECT_DIR)/build/checks/capture
+	$(PYTHON) scripts/check_scan.py --netlist $(SCAN_NETLISTS) --liberty $(CHECK_LIBERTY) \
+	    $(if $(SCAN_UNSCANNED),--unscanned $(SCAN_UNSCANNED)) \
+	    --simulator "$(SIMULATE)" --models $(BENCH_MODELS) --log $(CHECKS_DIR)/scan.log
+	$(PYTHON) scripts/check_capture.py --netlist $(SCAN_NETLISTS) --definition $(RESULTS)/scan_chains.txt \
+	    --reference $(CHECK_SYNTH_NETLIST) $(if $(CAPTURE_UNSCANNED),--unscanned $(CAPTURE_UNSCANNED)) \
+	    --liberty $(CHECK_LIBERTY) --simulator "$(SIMULATE)" --models $(BENCH_MODELS) --work $(CHECKS_DIR)/capture

@@ -461,6 +461,8 @@ def main():
     parser.add_argument("--patterns", type=int, default=8)
     parser.add_argument("--min-compared", type=float, default=0.95, help="share of the chain flops to compare at least")
     parser.add_argument("--stuck-scan-en", action="store_true", help="hold scan_en high through the capture cycle")
+    parser.add_argument("--unscanned", nargs="*", default=[],
+                        help="synthesis flops outside the chains, by name with * as a wildcard; their state is unknown")
     parser.add_argument("--work", default="build/checks/capture")
     args = parser.parse_args()
     if args.patterns < 1:
@@ -496,16 +498,26 @@ def main():
             raise CheckError(f"{len(defined) - len(set(defined))} flops on two chains or twice on one")
         scan_flops = {name for name, (cell, pins) in design.instances.items() if "SCD" in cells[cell].pins}
         reference = Reference(synthesis, behaviours)
+        unscanned = set()
+        for pattern in args.unscanned:
+            expression = re.compile(re.escape(pattern).replace(r"\*", ".*"))
+            matched = {name for name in reference.flops if expression.fullmatch(name)}
+            if not matched:
+                raise CheckError(f"the unscanned flops {pattern} match no flop of the synthesis netlist")
+            unscanned |= matched
+        if unscanned & set(defined):
+            raise CheckError(f"unscanned flops on a chain, such as {sorted(unscanned & set(defined))[0]}")
         for problem, names in (("not a scan flop of the netlist under test", set(defined) - scan_flops),
                                ("scan flops of the netlist under test on no chain", scan_flops - set(defined)),
                                ("not a flop of the synthesis netlist", set(defined) - reference.flops),
-                               ("synthesis flops on no chain", reference.flops - set(defined))):
+                               ("synthesis flops on no chain", reference.flops - set(defined) - unscanned)):
             if names:
                 raise CheckError(f"{len(names)} {problem}, such as {' '.join(sorted(names)[:3])}")
         for chain, name in lockups:
             if name not in design.instances or not behaviours[design.instances[name][0]].latch:
                 raise CheckError(f"lockup latch {name} of chain {chain} is not a latch of the netlist under test")
-        print(f"{len(defined)} chain flops, each a scan flop under test and a synthesis flop of the same name")
+        print(f"{len(defined)} chain flops, each a scan flop under test and a synthesis flop of the same name"
+              + (f"; {len(unscanned)} unscanned flops of unknown state" if unscanned else ""))
 
         # patterns: each unload shifts the next load in, and the last is followed by a tail
         # of shifts that shows each chain's length
@@ -527,7 +539,7 @@ def main():
         masked = Counter()
         changed = 0
         for capture in captures:
-            state = {}
+            state = dict.fromkeys(unscanned)
             for number, chain in enumerate(chains):
                 for position, name in enumerate(chain):
                     state[name] = vectors[capture - 1 - position][1] >> number & 1

@@ -82,7 +82,28 @@ def lockup_problem(netlist, elements):
     return None
 
 
-def check_structure(netlist, chains):
+def unscanned_problem(netlist, chained, listed):
+    """a flop outside the chains is a spare with open outputs or one of the listed flops"""
+    outside = []
+    for name, (cell, pins) in netlist.instances.items():
+        kind = netlist.cells[cell]
+        if name in chained or not kind.sequential or "D" not in kind.pins or {"GATE", "GATE_N"} & kind.pins.keys():
+            continue
+        outputs = [nets[0] for pin, nets in pins.items() if kind.pins.get(pin) == "output" and nets and nets[0]]
+        if any(netlist.loads.get(net) for net in outputs):
+            outside.append(name)
+    unlisted = [name for name in outside if name not in listed]
+    absent = [name for name in listed if name not in outside]
+    if unlisted:
+        return f"{len(unlisted)} flops with loads on no chain and not listed as unscanned, such as {' '.join(unlisted[:5])}"
+    if absent:
+        return f"{len(absent)} listed unscanned flops are not flops with loads outside the chains, such as {' '.join(absent[:5])}"
+    if listed:
+        print(f"{len(listed)} unscanned flops as listed: {' '.join(listed)}")
+    return None
+
+
+def check_structure(netlist, chains, unscanned=()):
     lengths = []
     inverted = []
     chained = set()
@@ -108,6 +129,11 @@ def check_structure(netlist, chains):
         print(f"FAIL {len(missing)} of {len(scan_flops)} scan flops on no chain, such as {' '.join(missing[:5])}")
         return None
 
+    problem = unscanned_problem(netlist, chained, list(unscanned))
+    if problem:
+        print(f"FAIL {problem}")
+        return None
+
     enables = {netlist.instances[name][1]["SCE"][0] for name in scan_flops}
     strays = [net for net in enables if netlist.fanin([net]) != {("port", "scan_en")}]
     if strays:
@@ -125,6 +151,7 @@ def main():
     parser.add_argument("--simulator", required=True, help="command that compiles and runs the files it is given")
     parser.add_argument("--models", nargs="*", default=[], help="kit cell and SRAM models")
     parser.add_argument("--chains", type=int, default=6)
+    parser.add_argument("--unscanned", nargs="*", default=[], help="flops that drive logic from outside the chains")
     parser.add_argument("--log", default="build/checks/scan.log")
     args = parser.parse_args()
 
@@ -140,7 +167,7 @@ def main():
         print(f"FAIL {error}")
         sys.exit(1)
     print(f"{netlist_path}: {len(netlist.instances)} instances")
-    structure = check_structure(netlist, args.chains)
+    structure = check_structure(netlist, args.chains, args.unscanned)
     if structure is None:
         print(f"FAIL scan on {netlist_path}")
         sys.exit(1)
