@@ -487,13 +487,15 @@ $(ECO1_FINAL_FILES) &: $(RESULTS)/6_final.odb eco/wire_spares.tcl eco/loss_flags
 # the stage's guard seen to fail on a moved cell and on an unrouted net; each run writes no database
 eco1-guard: $(RESULTS)/6_final.odb eco/wire_spares.tcl eco/loss_flags.map
 	mkdir -p $(ECO1_BUILD)/guard
-	for fault in moved_cell unrouted_net; do \
-	    if $(ECO1_STAGE_ENV) ECO_FAULT=$$fault ECO_DB=$(ECO1_BUILD)/guard/$$fault.odb ECO_REPORT=$(ECO1_BUILD)/guard/$$fault.txt \
-	        $(PLACE_ROUTE_RUN) eco/wire_spares.tcl > $(ECO1_BUILD)/guard/$$fault.log 2>&1; then \
-	        echo "eco1-guard: the stage passed with the fault $$fault"; exit 1; fi; \
-	    test ! -e $(ECO1_BUILD)/guard/$$fault.odb || { echo "eco1-guard: $$fault wrote a database"; exit 1; }; \
-	    echo "$$fault: $$(grep -m1 'wire spares:' $(ECO1_BUILD)/guard/$$fault.log)"; \
-	    grep -E "^(moved|unrouted):" $(ECO1_BUILD)/guard/$$fault.txt; \
+	for fault in moved_cell:moved unrouted_net:unrouted; do \
+	    name=$${fault%:*}; \
+	    if $(ECO1_STAGE_ENV) ECO_FAULT=$$name ECO_DB=$(ECO1_BUILD)/guard/$$name.odb ECO_REPORT=$(ECO1_BUILD)/guard/$$name.txt \
+	        $(PLACE_ROUTE_RUN) eco/wire_spares.tcl > $(ECO1_BUILD)/guard/$$name.log 2>&1; then \
+	        echo "eco1-guard: the stage passed with the fault $$name"; exit 1; fi; \
+	    test ! -e $(ECO1_BUILD)/guard/$$name.odb || { echo "eco1-guard: $$name wrote a database"; exit 1; }; \
+	    grep -E "^$${fault#*:}:" $(ECO1_BUILD)/guard/$$name.txt || { echo "eco1-guard: $$name failed for another cause"; \
+	        tail -3 $(ECO1_BUILD)/guard/$$name.log; exit 1; }; \
+	    echo "$$name: $$(grep -m1 'wire spares:' $(ECO1_BUILD)/guard/$$name.log)"; \
 	done
 
 # views of the changed layout, built as the release's are from the copy of the layout stages; their
@@ -524,12 +526,27 @@ eco1-checks: $(ECO1_DESIGN) $(ECO1_SYNTH_NETLIST) $(ECO1_FINAL_FILES)
 	    SCAN_NETLISTS=$(abspath $(ECO1_FINAL))/$(DESIGN_NAME).v SCAN_UNSCANNED="$(ECO1_UNSCANNED)" \
 	    CAPTURE_UNSCANNED="$(ECO1_UNSCANNED_REGISTERS)"
 
+# the directed tests of the change, on its RTL copy or on DIRECTED_NETLIST
+include eco/directed.mk
+
+# the spares in use, the others held to their rules, and the reach of the complete clusters
+.PHONY: eco1-spares
+eco1-spares: $(ECO1_FINAL_FILES) scripts/check_spares.py
+	$(PYTHON) scripts/check_spares.py --def $(ECO1_FINAL)/$(DESIGN_NAME).def --chains $(RESULTS)/scan_chains.txt \
+	    --lef $(SPARES_LEFS) --grid $(SPARE_GRID) --used
+
+# every net whose pins or wires differ from release 1.2's, each change of pins named in the map
+.PHONY: eco1-rerouted
+eco1-rerouted: $(ECO1_FINAL_FILES) scripts/rerouted_nets.py
+	$(PYTHON) scripts/rerouted_nets.py --before $(FINAL_DIR)/$(DESIGN_NAME).def --after $(ECO1_FINAL)/$(DESIGN_NAME).def \
+	    --map eco/loss_flags.map > $(ECO1_BUILD)/rerouted.txt; status=$$?; cat $(ECO1_BUILD)/rerouted.txt; exit $$status
+
 # the sign-off command on the change, then its own checks, the views' checks and the directed tests on
 # the wired netlist
 eco1-signoff: $(ECO1_DESIGN) $(ECO1_SYNTH_NETLIST) $(ECO1_FINAL_FILES) eco1-view-files
 	status=0; \
 	signoff run signoff/mutare_dfe_eco1.toml -j $(THREADS) || status=1; \
-	$(MAKE) -k eco1-checks eco1-views || status=1; \
+	$(MAKE) -k eco1-checks eco1-views eco1-spares eco1-rerouted || status=1; \
 	$(MAKE) eco1-directed DIRECTED_NETLIST=$(ECO1_FINAL)/$(DESIGN_NAME).v || status=1; \
 	exit $$status
 
@@ -587,7 +604,12 @@ triage: $(TRIAGE_DB)
 signoff-ci:
 	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --only lock,design,bench,coverage,mutants
 
-ci: test directed signoff-ci place equiv-placed early check-floorplan check-scan check-xprop check-rules
+# the change's lock, sources and locked bench on its patched RTL; the rest is left to make signoff
+.PHONY: signoff-ci-eco1
+signoff-ci-eco1: $(ECO1_DESIGN)
+	signoff run signoff/mutare_dfe_eco1.toml -j $(THREADS) --only lock,design,bench --out build/signoff/mutare_dfe_eco1_ci
+
+ci: test directed signoff-ci signoff-ci-eco1 eco1-directed place equiv-placed early check-floorplan check-scan check-xprop check-rules
 	$(MAKE) check-spares SPARES_DEF=$(PLACED_DEF)
 	$(MAKE) directed DIRECTED_NETLIST=$(PLACED_NETLIST)
 

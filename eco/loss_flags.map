@@ -1,9 +1,9 @@
 # Wiring of the loss-of-lock flags on the spare cells of release 1.2. Each line moves one pin of the
 # routed database onto a net: INSTANCE PIN NET. A net that does not exist is made, and =INSTANCE/PIN
 # names the net that pin is on before the change. Channel c uses cluster c of columns 0 and 1.
-# Column 0 holds the previous-lock flops, the set, the clear and the read multiplexers; column 1 the
-# LOSS flops and their next value. Channel 1 gives its set gate to column 1 and its combining gate
-# to column 2, since the read select takes a NOR of column 0.
+# Column 0 holds the previous-lock flops with their inverters, the set, the clear and the read
+# multiplexers; column 1 the LOSS flops and their next value. Channel 1 gives its set gate to
+# column 1 and its combining gate to column 2, since the read select takes a NOR of column 0.
 
 # shared: write to STATUS in the data phase, equalizer domain out of reset, accepted STATUS read
 spare_0_1_buf A net29646
@@ -29,7 +29,8 @@ spare_0_0_flop D u_config_sync.status_lock_h[0]
 spare_0_0_flop CLK eco1_hclk_0
 spare_0_0_flop RESET_B eco1_hresetn_0
 spare_0_0_flop Q u_ahb_regs.lock_previous[0]
-spare_0_0_flop Q_N eco1_lock_previous_n[0]
+spare_0_0_inv0 A u_ahb_regs.lock_previous[0]
+spare_0_0_inv0 Y eco1_lock_previous_n[0]
 spare_0_0_nor A eco1_lock_previous_n[0]
 spare_0_0_nor B u_config_sync.status_lock_h[0]
 spare_0_0_nor Y eco1_loss_set[0]
@@ -62,7 +63,8 @@ spare_0_1_flop D u_config_sync.status_lock_h[1]
 spare_0_1_flop CLK eco1_hclk_0
 spare_0_1_flop RESET_B eco1_hresetn_0
 spare_0_1_flop Q u_ahb_regs.lock_previous[1]
-spare_0_1_flop Q_N eco1_lock_previous_n[1]
+spare_0_1_inv0 A u_ahb_regs.lock_previous[1]
+spare_0_1_inv0 Y eco1_lock_previous_n[1]
 spare_1_1_nor A eco1_lock_previous_n[1]
 spare_1_1_nor B u_config_sync.status_lock_h[1]
 spare_1_1_nor Y eco1_loss_set[1]
@@ -95,7 +97,8 @@ spare_0_2_flop D u_config_sync.status_lock_h[2]
 spare_0_2_flop CLK eco1_hclk_0
 spare_0_2_flop RESET_B eco1_hresetn_0
 spare_0_2_flop Q u_ahb_regs.lock_previous[2]
-spare_0_2_flop Q_N eco1_lock_previous_n[2]
+spare_0_2_inv0 A u_ahb_regs.lock_previous[2]
+spare_0_2_inv0 Y eco1_lock_previous_n[2]
 spare_0_2_nor A eco1_lock_previous_n[2]
 spare_0_2_nor B u_config_sync.status_lock_h[2]
 spare_0_2_nor Y eco1_loss_set[2]
@@ -128,7 +131,8 @@ spare_0_3_flop D u_config_sync.status_lock_h[3]
 spare_0_3_flop CLK eco1_hclk_0
 spare_0_3_flop RESET_B eco1_hresetn_0
 spare_0_3_flop Q u_ahb_regs.lock_previous[3]
-spare_0_3_flop Q_N eco1_lock_previous_n[3]
+spare_0_3_inv0 A u_ahb_regs.lock_previous[3]
+spare_0_3_inv0 Y eco1_lock_previous_n[3]
 spare_0_3_nor A eco1_lock_previous_n[3]
 spare_0_3_nor B u_config_sync.status_lock_h[3]
 spare_0_3_nor Y eco1_loss_set[3]

@@ -142,7 +142,7 @@ foreach move $moves {
     puts $report "pin [$inst getName]/[[$iterm getMTerm] getName]: [expr {$old eq "NULL" ? "open" : [$old getName]}] -> $net_name"
 }
 
-# every touched net keeps one driver, and a new one has a load unless it only names a register
+# every touched net keeps one driver, and a new one has a load
 set problems 0
 dict for {name net} $touched {
     set count [drivers $net]
@@ -151,7 +151,7 @@ dict for {name net} $touched {
         puts $report "net $name: $count drivers"
         incr problems
     }
-    if {$name in $created && $pins < 2 && ![string match "u_*" $name]} {
+    if {$name in $created && $pins < 2} {
         puts $report "net $name: no load"
         incr problems
     }
@@ -174,7 +174,7 @@ detailed_route -output_drc $::env(ECO_DRC) -verbose 1
 
 # faults that the guard below must catch
 if {$fault eq "moved_cell"} {
-    set inst [$block findInst spare_4_1_inv1]
+    set inst [$block findInst _096495_]
     lassign [$inst getLocation] x y
     $inst setLocation [expr {$x + 480}] $y
 } elseif {$fault eq "unrouted_net"} {

@@ -118,6 +118,9 @@ def main():
     parser.add_argument("--span", type=float, default=60.0, help="largest side of a cluster's box, um")
     parser.add_argument("--step", type=float, default=5.0, help="sample pitch along the rows, um")
     parser.add_argument("--table", action="store_true", help="print the cluster table only")
+    parser.add_argument("--used", action="store_true",
+                        help="a change has wired some spares: list them, hold the others to the rules, and give the reach "
+                             "of the complete clusters without a limit")
     args = parser.parse_args()
 
     lef = read_lef(args.lef)
@@ -206,11 +209,32 @@ def main():
     scan_spares = [name for name in names if components[name]["master"].startswith("sg13g2_sdf")]
     check(not scan_spares, "no spare is a scan flop" + (f": {scan_spares[:8]}" if scan_spares else ""))
 
-    # inputs tied, outputs open
+    # cells that a change has wired: an input off its tie cell or an output with loads
+    used = set()
+    if args.used:
+        for name in names:
+            master = components[name]["master"]
+            if master in TIES:
+                continue
+            for pin, facts in lef[master]["pins"].items():
+                net = pins_of.get((name, pin))
+                if facts["use"] != "SIGNAL" or net is None:
+                    continue
+                tied = [owner for owner, _ in nets[net] if components.get(owner, {}).get("master") in TIES]
+                if (facts["direction"] == "INPUT" and not tied) or (facts["direction"] == "OUTPUT" and len(nets[net]) > 1):
+                    used.add(name)
+        partial = sorted({NAME.match(name).group(1, 2) for name in used}, key=lambda key: (int(key[0]), int(key[1])))
+        print(f"in use: {len(used)} cells of {len(partial)} clusters: "
+              + ", ".join(f"spare_{column}_{row} ({sum(1 for name in used if name.startswith(f'spare_{column}_{row}_'))})"
+                          for column, row in partial))
+        for name in sorted(used, key=lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]):
+            print(f"  {name} ({components[name]['master']})")
+
+    # inputs tied, outputs open, for every cell not in use
     untied = []
     driven = []
     tie_loads = {}
-    for name in names:
+    for name in (name for name in names if name not in used):
         master = components[name]["master"]
         for pin, facts in lef[master]["pins"].items():
             if facts["use"] != "SIGNAL":
@@ -226,9 +250,9 @@ def main():
                 driven.append(f"{name}/{pin}")
     check(not untied, "every spare input is held by a tie cell" + (f"; not: {untied[:8]}" if untied else ""))
     check(not driven, "every spare output is open" + (f"; connected: {driven[:8]}" if driven else ""))
-    crowded = {name: count for name, count in tie_loads.items() if count > TIE_FANOUT or count == 0}
+    crowded = {name: count for name, count in tie_loads.items() if count > TIE_FANOUT or (count == 0 and not args.used)}
     check(bool(tie_loads) and not crowded,
-          f"each spare tie cell drives 1 to {TIE_FANOUT} pins, {max(tie_loads.values(), default=0)} at most"
+          f"each spare tie cell drives {0 if args.used else 1} to {TIE_FANOUT} pins, {max(tie_loads.values(), default=0)} at most"
           + (f"; not: {dict(list(crowded.items())[:8])}" if crowded else ""))
 
     # every point of the cell rows within reach of a cluster, points inside macros left out
@@ -245,7 +269,8 @@ def main():
             blocks.append((x, y, x + width, y + height))
     heights = sorted({row[1] for row in rows})
     row_height = min((upper - lower for lower, upper in zip(heights, heights[1:])), default=0) / units
-    places = [(x, y) for x, y, _, _ in clusters.values()]
+    complete = {key for key in clusters if not any(name in used for name in spares[key].values())}
+    places = [(x, y) for key, (x, y, _, _) in clusters.items() if key in complete]
     worst = (0.0, None)
     samples = 0
     for x0, y0, orient, count, _, step, _ in rows:
@@ -259,9 +284,13 @@ def main():
                 distance = min((abs(x - px) + abs(y - py) for px, py in places), default=float("inf"))
                 if distance > worst[0]:
                     worst = (distance, (x, y))
-    check(samples > 0 and places and worst[0] <= args.reach,
-          f"{samples} row points within {worst[0]:.1f} um of a cluster (limit {args.reach:g} um)"
-          + (f", worst at {worst[1][0]:.1f} {worst[1][1]:.1f} um" if worst[1] else ""))
+    where = f", worst at {worst[1][0]:.1f} {worst[1][1]:.1f} um" if worst[1] else ""
+    if args.used:
+        check(samples > 0 and bool(places), f"{samples} row points within {worst[0]:.1f} um of one of the {len(complete)} "
+              f"complete clusters{where}")
+    else:
+        check(samples > 0 and places and worst[0] <= args.reach,
+              f"{samples} row points within {worst[0]:.1f} um of a cluster (limit {args.reach:g} um){where}")
 
     print(f"spares: {len(spares)} clusters, {len(names)} cells; {'FAIL' if faults else 'pass'}")
     return 1 if faults else 0
