@@ -541,6 +541,22 @@ eco1-rerouted: $(ECO1_FINAL_FILES) scripts/rerouted_nets.py
 	$(PYTHON) scripts/rerouted_nets.py --before $(FINAL_DIR)/$(DESIGN_NAME).def --after $(ECO1_FINAL)/$(DESIGN_NAME).def \
 	    --map eco/loss_flags.map > $(ECO1_BUILD)/rerouted.txt; status=$$?; cat $(ECO1_BUILD)/rerouted.txt; exit $$status
 
+# the changed layout drawn whole, and the change's wiring over the west end against release 1.2
+ECO1_PICTURE_DIR = $(ECO1_BUILD)/picture
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_FINAL_FILES) $(FINAL_DIR)/$(DESIGN_NAME).def eco/loss_flags.map scripts/layout_picture.py \
+        scripts/eco_picture.py
+	mkdir -p $(ECO1_PICTURE_DIR)
+	$(LAYOUT_PYTHON) scripts/layout_picture.py --def $(ECO1_FINAL)/$(DESIGN_NAME).def --lef $(PICTURE_LEFS) \
+	    --png $(PROJECT_DIR)/doc/layout.png --width 2000 > $(ECO1_PICTURE_DIR)/layout.log 2>&1 \
+	    || (tail -20 $(ECO1_PICTURE_DIR)/layout.log; exit 1)
+	cat $(ECO1_PICTURE_DIR)/layout.log
+	$(LAYOUT_PYTHON) scripts/eco_picture.py --def $(ECO1_FINAL)/$(DESIGN_NAME).def --reference $(FINAL_DIR)/$(DESIGN_NAME).def \
+	    --map eco/loss_flags.map --lef $(PICTURE_LEFS) --png $(PROJECT_DIR)/doc/eco_west.png --window 0 0 720 895.86 \
+	    --width 1400 --title "release 1.3 wiring on release 1.2, west end" > $(ECO1_PICTURE_DIR)/eco_west.log 2>&1 \
+	    || (tail -20 $(ECO1_PICTURE_DIR)/eco_west.log; exit 1)
+	cat $(ECO1_PICTURE_DIR)/eco_west.log
+
 # the sign-off command on the change, then its own checks, the views' checks and the directed tests on
 # the wired netlist
 eco1-signoff: $(ECO1_DESIGN) $(ECO1_SYNTH_NETLIST) $(ECO1_FINAL_FILES) eco1-view-files
