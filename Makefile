@@ -512,6 +512,13 @@ eco1-views: eco1-view-files
 	$(ECO1_MAKE) views SIGNOFF_REPORTS=$(ECO1_SIGNOFF_REPORTS)
 	$(PYTHON) scripts/compare_lef_pins.py --lef $(ECO1_VIEWS_DIR)/$(DESIGN_NAME).lef --reference views/$(DESIGN_NAME).lef
 
+# the arcs of the change's models against release 1.2's, at the first entry of each table
+.PHONY: eco1-models
+eco1-models: scripts/compare_models.py
+	for corner in $(VIEW_CORNERS); do echo "$$corner:"; \
+	    $(PYTHON) scripts/compare_models.py --model eco/views/$(DESIGN_NAME)_$$corner.lib \
+	        --reference views/$(DESIGN_NAME)_$$corner.lib || exit 1; done
+
 eco1-views-commit: eco1-views
 	mkdir -p eco/views
 	cp $(ECO1_VIEW_FILES) eco/views/
