@@ -142,6 +142,28 @@ foreach move $moves {
     puts $report "pin [$inst getName]/[[$iterm getMTerm] getName]: [expr {$old eq "NULL" ? "open" : [$old getName]}] -> $net_name"
 }
 
+# A tie net left with its tie cell alone is removed, since an extracted view carries no net without a
+# load and the views' check counts the nets of both; the tie cell keeps its place and an open output.
+set emptied {}
+dict for {name net} $touched {
+    if {[regexp {^spare_\d+_\d+_(low|high)$} $name] && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        lappend emptied $name
+    }
+}
+foreach name $emptied {
+    set net [dict get $touched $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} {
+        odb::dbWire_destroy $wire
+    }
+    set tie [lindex [$net getITerms] 0]
+    [$tie getInst] setDoNotTouch 0
+    $tie disconnect
+    odb::dbNet_destroy $net
+    dict unset touched $name
+    puts $report "net $name: removed, its tie cell has no load left"
+}
+
 # every touched net keeps one driver, and a new one has a load
 set problems 0
 dict for {name net} $touched {
@@ -236,7 +258,7 @@ dict for {name net} $touched {
     puts $report [format "net %-36s %2d pins  wire before %9s um  pin span %9s um  wire after %9s um" $name \
         [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}] [um $wire_before] [um $span] [um [wire_length $net]]]
 }
-puts $report "nets touched: [dict size $touched], made: [llength $created]"
+puts $report "nets touched: [expr {[dict size $touched] + [llength $emptied]}], made: [llength $created], removed: [llength $emptied]"
 puts $report "cells added: $added, removed or moved: $moved, resized: $resized, nets without wire: $unrouted, router violations: $violations"
 close $report
 if {$moved || $added || $resized || $unrouted || $violations} {

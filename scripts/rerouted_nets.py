@@ -91,9 +91,11 @@ def main():
         print(f"pins changed  {name}")
     for name in wires:
         print(f"rerouted      {name}{'  (in the map)' if name in mapped else '  (neighbour of a new wire)'}")
+    ties = re.compile(r"spare_\d+_\d+_(low|high)$")
     for name in removed:
-        print(f"removed       {name}")
-    strays = [name for name in pins + added if name not in mapped and not re.match(r"spare_\d+_\d+_(low|high)$", name)]
+        print(f"removed       {name}" + ("  (tie net left without a load)" if ties.match(name) else ""))
+    strays = [name for name in pins + added if name not in mapped and not ties.match(name)]
+    removed = [name for name in removed if not ties.match(name)]
     if removed or strays:
         print(f"FAIL {len(removed)} nets removed, {len(strays)} nets with other pins that the map does not name, "
               f"such as {' '.join((removed + strays)[:5])}")
