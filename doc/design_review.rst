@@ -523,7 +523,8 @@ its results belong in the change's run record.
      - The locked testbench, 12 of 12 runs on the patched RTL and on the
        wired netlist. The directed test ``loss`` asserts ``eq_rst_n`` alone
        with channels locked and reads ``LOSS`` at 0 during the reset and
-       after it.
+       after it. Both passed (run record Loss-of-lock flags of release
+       1.3).
    * - E2
      - major
      - Taking the fall of lock from the next value of the status copy
@@ -532,7 +533,7 @@ its results belong in the change's run record.
      - A previous-lock flop per channel on ``hclk`` holds the copy's lock
        bit, so every input of the new logic is an ``hclk`` register.
      - Sign-off's crossings check of ``mutare_dfe_eco1``, with release 1.2's
-       crossing entries unchanged.
+       crossing entries unchanged: passed, 8 of 8 items.
    * - E3
      - major
      - ``hrdata[15:12]`` are live registers, which also return bits 15:12
@@ -545,18 +546,20 @@ its results belong in the change's run record.
        address phase and fed with the next value of ``LOSS``.
      - The directed test ``loss`` reads ``LOSS`` after a ``STATUS`` read
        followed by IDLE cycles, and in the ERROR response during the
-       equalizer reset (``hrdata`` 0). The views' check finds the
-       ``hrdata`` arcs within tolerance of release 1.2's.
+       equalizer reset (``hrdata`` 0), and passed. The changed models pass
+       the views' check, and their ``hrdata`` clock-to-output arcs are
+       within 7 ps of release 1.2's (``make eco1-models``).
    * - E4
      - major
      - The two western spare columns hold 24 two-input cells against about
        25 needed, and column 1 lies up to 670 um from the AHB registers.
-     - With the previous-lock form the set term is one gate, which brings
-       the change to about 21 two-input cells and 8 flops in all. Column 2
-       is the named reserve, and the spares are mapped on the netlist before
-       the RTL is patched.
+     - With the previous-lock form the set term is one gate. Column 2 is
+       the named reserve, and the spares are mapped on the netlist before
+       the RTL is patched. The mapping needed 25 two-input cells, six per
+       channel and the shared read select, so one NOR of column 2 is used.
      - The change's run record lists every spare used with its new wire
-       lengths, and the slack of every new path.
+       lengths, and the slack of every new path (all positive, the least
+       +0.298 ns of hold at the fast corner).
    * - E5
      - major
      - A dip of lock shorter than one status handshake is missed. Snapshots
@@ -570,3 +573,5 @@ its results belong in the change's run record.
        lock).
      - The directed test ``loss`` holds lock low for 23 ``eq_clk`` cycles
        at several phases of the handshake and finds ``LOSS`` set each time.
+       It holds the dip at each of the 23 phases after the handshake's
+       acknowledge and passed; 21-cycle dips missed one phase.

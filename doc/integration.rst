@@ -10,7 +10,8 @@ TopMetal2 is left to the chip. The port behavior is defined in
 *MUTARE-DFE interface*.
 
 Coordinates are in um from the south-west corner of the die. This is
-release 1.2. Unless a figure names another source, layout figures come from
+release 1.3, a metal-only change of release 1.2, whose changes to the chip
+are listed in Changes in release 1.3. Unless a figure names another source, layout figures come from
 the routed DEF of flow b18f667 (``make layout``, RTL of 503f553), the views
 from ``make views`` on that layout as committed at 0f5f81d, and timing,
 clock, power and IR figures from the whole sign-off run with ``--record``
@@ -255,6 +256,68 @@ rose from 74 to 115 ps.
 Power. The block takes 48.13 mW on the workload in sign-off's reading
 against 59.74 mW for release 1.1, or 50.80 mW with the SRAM clock edges
 counted one by one (see Power).
+
+Changes in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is a metal-only change of release 1.2 that adds the sticky
+loss-of-lock flags ``LOSS`` in ``STATUS[15:12]`` (*MUTARE-DFE interface*,
+section Loss of lock). It keeps every cell of release 1.2 with its master,
+place and orientation, and wires 47 of its spare cells on Metal1 to Metal5
+and Via1 to Via4 (see Spare cells). The base layers, contacts, TopMetal1,
+TopMetal2, the pins and the outline are those of release 1.2, as the
+sign-off command's frozen check of the change shows against release 1.2's
+routed DEF of the same build. A chip that has taken release 1.2 takes
+release 1.3 as new metal masks from Metal1 to Metal5 and the vias between
+them. What changes for the chip is listed below.
+
+Pins. The LEF of release 1.3 (eco/views) has the pins, shapes, layers and
+antenna figures of release 1.2's LEF on all 360 pins (``make eco1-views``
+compares them). No antenna figure changed, since no net that reaches a pin
+was rewired: the change taps the AHB inputs behind their input buffers.
+
+Models. The slow and fast models were rebuilt from the changed layout and
+passed the views' checks. ``make eco1-models`` compares their arcs with
+release 1.2's at the first entry of each table. The AHB inputs that decode
+or clear the new flags need more setup, and the earliest ``hclk`` clock
+path is shorter, because the new flops hang on two new leaves one level
+below the status copy's gate branch:
+
+===========================================  ================  ================
+arcs (change, ns)                            slow              fast
+===========================================  ================  ================
+``haddr`` setup                              +0.72 to +1.76    +0.25 to +0.58
+``hsel``, ``hready``, ``htrans``, ``hsize``  +1.13 to +1.31    +0.40 to +0.42
+setup
+``hwrite`` setup                             +1.31             +0.42
+``hwdata`` setup / hold                      -0.11 to +2.22 /  -0.03 to +0.73 /
+                                             -0.46 to +0.03    -0.14 to +0.01
+``hresetn`` setup                            +0.01 to +0.44    +0.16
+``hclk`` minimum clock tree path             -0.33             -0.12
+``hclk`` minimum period                      +1.49             +0.50
+``hrdata``, ``hreadyout``, ``hresp``         +0.004 to +0.007  +0.002 to +0.003
+===========================================  ================  ================
+
+Every other arc is within 1 ps of release 1.2's, and the input budgets of
+the constraints are unchanged. The worst input, ``hwdata[15]`` into the
+clear of channel 3's flag, keeps 6.57 ns of slack within its 10 ns budget
+at the slow corner, and ``haddr`` into ``hrdata[15]`` keeps 2.86 ns
+(release 1.2: 4.61 ns).
+
+Timing inside the block. Setup and hold slack are those of release 1.2
+(+0.434 ns and +0.085 ns), since no ``eq_clk`` path changed. The new paths
+are all on ``hclk`` (run record Loss-of-lock flags of release 1.3).
+
+Scan. The eight new flops are plain flops in no chain, clocked by ``hclk``
+and reset by ``hresetn`` in every mode. The six chains keep their lengths
+and order. A capture pattern with an accepted ``STATUS`` read in its
+address phase loads unknown values into ``hrdata[15:12]``, which a pattern
+must mask at unload (*MUTARE-DFE interface*, section Scan and test).
+
+Power. The block takes 48.18 mW on the workload in sign-off's reading,
+against 48.13 mW for release 1.2, or 50.84 mW with the SRAM clock edges
+counted one by one (50.80 mW). The 47 spare cells in use take 0.037 mW,
+0.020 mW of it in the eight flops, which run on the free ``hclk``.
 
 Supply
 ------
@@ -766,6 +829,54 @@ and the TopMetal layers unchanged) and the other checks listed in run
 record Metal-only change with a spare cell, a trial. The trial is not part
 of the release.
 
+Spares in use from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 wires 47 spare cells of nine clusters into the loss-of-lock
+flags (``make eco1-layout``, map eco/loss_flags.map): every cluster of
+columns 0 and 1, and the NOR of cluster 2_1. Channel c takes cluster c of
+column 0 (previous-lock flop, its inverter, the set NOR, the clear NAND and
+the multiplexer in front of ``hrdata[12+c]``) and cluster c of column 1
+(the ``LOSS`` flop, the kept NAND and inverter, the combining NOR and the
+next-value multiplexer). Cluster 0_1's NOR is the shared read select, so
+channel 1's set NOR is cluster 1_1's and its combining NOR is cluster
+2_1's. Six buffers carry the shared write and alive nets, two new ``hclk``
+leaves and ``hresetn``. The new wires, from build/eco1/stage/change.txt of
+the release 1.3 layout, in um:
+
+==============================  =======  ==============================================
+nets                            wire     between
+==============================  =======  ==============================================
+``eco1_write_status``           632      column 0 buffer to the four clear NANDs
+``eco1_eq_alive``               644      column 1 buffer to the four next-value
+                                         multiplexers
+``eco1_status_read``            636      cluster 0_1's NOR to the four read
+                                         multiplexers
+``eco1_hclk_0``                 656      column 0 buffer to column 0's four flops
+``eco1_hclk_1``                 650      column 1 buffer to column 1's four flops
+``eco1_hresetn_0``              955      column 0 buffer to column 0's flops and to
+                                         the column 1 buffer
+``eco1_hresetn_1``              656      column 1 buffer to column 1's flops
+set, clear and next value of a  270 to   from column 0 to column 1 and back
+channel                         305
+channel 1's set and kept, its   273 to   to and from cluster 2_1's NOR
+combined value                  288
+``eco1_hrdata_next[12+c]``      208 to   read multiplexer to ``hrdata[12+c]``
+                                606
+existing nets that gained       4,522    in all, the most on ``net12134``
+loads                                    (``hwdata[15]``, +471) and ``net36876``
+                                         (the domain's alive state, +194)
+==============================  =======  ==============================================
+
+The remaining spares are the 43 complete clusters, those of columns 3 to
+12 and clusters 2_0, 2_2 and 2_3, and the cells that the change leaves in
+the clusters it uses: cluster 2_1 without its NOR, both the inverter
+``_inv1`` and the buffer of clusters 0_0 and 1_0, and ``_inv1`` of the
+other six clusters of columns 0 and 1. Every point of the cell rows lies
+within 887.0 um of a complete cluster, the farthest at x 10.1, y 336.4 um
+at the west end (``make eco1-spares``), so a later change at the AHB
+registers takes column 2, 540 to 670 um from them.
+
 Cluster places
 ~~~~~~~~~~~~~~
 
@@ -919,8 +1030,8 @@ Not checked
 -----------
 
 * The sign-off runs check DRC with the kit's release rule set. The extra
-  rules passed in one drc-only run on the release 1.1 layout (run record
-  Sign-off) and were not run on the release 1.2 layout.
+  rules passed in drc-only runs on the release 1.1 and 1.2 layouts (run
+  record Sign-off) and were not run on the release 1.3 layout.
   The density rules were not run, because the block carries no metal fill,
   so the chip's fill and density check must cover the block's area.
 * The SRAMs are the kit's black boxes in DRC and LVS.
@@ -940,9 +1051,12 @@ Not checked
   not analyzed at the higher figure.
 * The wire and pin capacitance of the Decoupling section were not measured
   again on release 1.2.
-* No metal-only change has been tried on the spare cells. Their ties,
-  open outputs, places and reach are checked by ``make check-spares``, and
-  their use rests on the steps in section Spare cells.
+* Release 1.3 is the first change of function made on the spare cells.
+  The directed test of its flags drives every set cause through the ports,
+  but holds lock low for its 23-cycle dips by forcing the lock bits of the
+  status snapshot, since no port sequence gives a dip of an exact length.
+  A refused clearing write during equalizer reset cannot be seen to have
+  no effect, because the flags are 0 throughout that reset.
 * Seven mutants of the testbench's mutation check survive in the sign-off
   run of 737a4a3, against five in release 1.1. The five of release 1.1 are
   not visible at the ports in functional operation (run record Sign-off,

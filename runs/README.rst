@@ -241,3 +241,9 @@ Records
   buffer wired into one net of the release layout by a scripted stage on
   the routed database, and the sign-off command's frozen, equivalence, DRC,
   LVS, routing and timing checks on the changed layout.
+* `Loss-of-lock flags of release 1.3, a metal-only change
+  <release_1_3.rst>`_: the nets found on release 1.2's routed netlist, the
+  47 spare cells wired with every net they take, the clocks and resets of
+  the new flops, the wires before and after, the stage and its guard seen
+  to fail, the rerouted nets with their causes, the slack of every new path
+  and the sign-off runs of ``mutare_dfe_eco1``.

@@ -6,7 +6,7 @@ MUTARE-DFE is the adaptive QAM equalizer of a four-channel DVB-C cable receiver,
 
 ## Targets and results
 
-The RTL was frozen at 757012b with the sizing parameter at 12 feedforward taps, changed at 8b504db for a design review finding (a disabled channel now restarts from the reset record, R13), and changed for release 1.2 to recover power: the record chain shifts in eight segments, and the groups that were clocked without writes have clock gates (merged at 503f553). The outline, the pins, the SRAMs and every result on the workload are unchanged. The layout of release 1.2 is that of flow b18f667 on that RTL. Every figure below comes from the whole sign-off run with `--record` on that layout, committed at 737a4a3, unless the row names another source. The runs behind every figure are recorded in runs/.
+The RTL was frozen at 757012b with the sizing parameter at 12 feedforward taps, changed at 8b504db for a design review finding (a disabled channel now restarts from the reset record, R13), and changed for release 1.2 to recover power: the record chain shifts in eight segments, and the groups that were clocked without writes have clock gates (merged at 503f553). The outline, the pins, the SRAMs and every result on the workload are unchanged. The layout of release 1.2 is that of flow b18f667 on that RTL. Release 1.3 is a metal-only change of that layout, which adds sticky loss-of-lock flags in `STATUS[15:12]` on 47 of its spare cells (eco/, below). Every figure below comes from the whole sign-off run of release 1.2 with `--record` on its layout, committed at 737a4a3, unless the row names another source; the release 1.3 figures come from the whole run of `mutare_dfe_eco1` with `--record` committed at 73cfcd4. The runs behind every figure are recorded in runs/.
 
 | target | limit | measured |
 |---|---|---|
@@ -36,6 +36,19 @@ The goals of release 1.2, against release 1.1 measured by the same scripts on th
 | spare cells, every point of the cell rows within 250 um | none | met: 52 clusters of nine cells, every row point within 244.0 um |
 | die area, outline, pins, SRAMs, locked bench, throughput, decisions on the workload | | unchanged: pins in their release 1.1 places in the LEF, 12 of 12 bench runs, 31.667 Msym/s |
 
+The targets of release 1.3, the change's own against release 1.2 (runs/release_1_3.rst):
+
+| target | 1.2 | 1.3 |
+|---|---|---|
+| SIGNOFF PASS of `mutare_dfe_eco1` and `mutare_dfe` in one clean `make signoff`, and `--release` PASS on both | `mutare_dfe` PASS | `mutare_dfe`: `--release` SIGNOFF PASS (31 checks) on a clean build; the clean `make signoff` of both and `--release` of `mutare_dfe_eco1` are in progress (runs/signoff.rst) |
+| frozen: cells added, removed, moved and resized 0; base layers, pins, pin order, outline and the layers outside Metal1 to Metal5 and Via1 to Via4 unchanged; every rerouted net named with its cause | | met: 0, 0, 0, 0 in the frozen check; 89 nets differ from release 1.2's, the 47 new ones, 3 tie nets left without a load and removed, 32 whose pins changed and 7 that the router moved beside the new wires, each named in the run record |
+| setup and hold at least 0 at both corners in both modes, `eq_clk` setup at least +0.384 ns, `haddr` to `hrdata` within the 10 ns input budget | +0.434 ns, +0.085 ns | met: +0.434 ns and +0.085 ns; `haddr` into `hrdata[15]` +2.861 ns inside its budget (release 1.2: +4.608 ns) |
+| locked bench 12 of 12 and the directed test of the flags, on the patched RTL and the wired routed netlist; decisions and 31.667 Msym/s unchanged | 12 of 12 | met: 12 of 12 on the patched RTL and, in the sign-off command's gate-level runs, on the wired netlist; the `loss` test and the four earlier directed tests on both; 31.667 Msym/s |
+| power on the workload in sign-off's reading at most 48.33 mW, with the edge-counted figure beside it | 48.13 mW (50.80 mW) | met: 48.18 mW in sign-off's reading, 50.84 mW with the SRAM clock edges counted one by one; the 47 spare cells in use take 0.037 mW |
+| six chains unchanged in length and order, the new flops listed as unscanned | | met: six chains of 1,824 or 1,825 flops as stitched for release 1.2; the eight spare flops listed in the scan and capture checks |
+| LEF pin shapes equal to release 1.2's, changed antenna figures listed, models within the views' check | | met: all 360 pins equal, no antenna figure changed; models rebuilt and within the check (views' checks on the working build; the clean run's in runs/signoff.rst) |
+| spares used named with each new wire's length, the remaining ones with the farthest row point from a complete cluster | | 47 cells of 9 clusters (doc/integration.rst, Spare cells); 43 complete clusters, the farthest row point 887.0 um from one |
+
 ## Releases
 
 A release is named by commits. The design commit holds the RTL, flow, constraints, testbench and committed views that build the layout, and the sign-off commit is the one whose clean checkout ran `make signoff`, after which `signoff run signoff/mutare_dfe.toml --release` ran on the same build. Later commits up to the next release change only documents, run records, the pictures and their legend. The tags v1.0, v1.0.1 and v1.1 mark the last commit of each release in the repository where they were made, and a clone may not carry them.
@@ -46,8 +59,11 @@ A release is named by commits. The design commit holds the RTL, flow, constraint
 | 1.0.1 | f56e1c5 (RTL 8b504db, flow f56e1c5), views at f5eecca, record at ca1d5d0 | ca1d5d0 | make signoff: SIGNOFF PASS, 31 checks (lock included), record compared, own and views checks passed; --release: SIGNOFF PASS, 31 checks |
 | 1.1 | 0d0d9f7 (RTL 8b504db, flow 0d0d9f7), views at 21d3b3c, record at e002fdd | e002fdd | make signoff: SIGNOFF PASS, 31 checks (lock included), record compared, own and views checks passed; --release: SIGNOFF PASS, 31 checks |
 | 1.2 | b18f667 (RTL 503f553, flow b18f667), views at 0f5f81d, record at 737a4a3 | 737a4a3 | make signoff: SIGNOFF PASS, 31 checks (lock included), record compared, own and views checks passed; --release: SIGNOFF PASS, 31 checks |
+| 1.3 | d4a3b93 (release 1.2's design with eco/ applied by make: the RTL patch, the wiring map and its stage), views at d4a3b93, record at 73cfcd4 | in progress | record run of `mutare_dfe_eco1`: SIGNOFF PASS, 31 checks; `--release` of `mutare_dfe`: SIGNOFF PASS, 31 checks |
 
 Release 1.2 recovers power and area at their causes, with the outline, the pins, the SRAMs and the results kept. The record chain shifts in eight segments, each only in its own window of the chain's cycles, so the staging is clocked in 6.9 of the 556 cycles of a turn against 47.7. The SRAM port clocks, the memory-test read-back, the active configuration, the status copies on `hclk`, the decision FIFO ring, the sample pointers and the AHB configuration registers are clocked only in cycles in which they can load (specification, Clock gating). The clock tree has `sg13g2_buf_2` leaves and its gates among their registers, tie cells are shared by place, hold repair reads the estimate's rules scaled to the fast corner and the clock crossings lost their extra hold uncertainty, and 52 clusters of spare cells stand ready for a metal-only change (doc/integration.rst, Spare cells). The top-level owner receives the GDS, LEF, Liberty models at the slow and fast corners, routed netlists (Verilog for timing, CDL for LVS), SPEF and constraints of `make views`, and the integration notes in doc/integration.rst. The LEF and the two models are also committed in views/.
+
+Release 1.3 adds a sticky loss-of-lock flag per channel, `LOSS` in `STATUS[15:12]` (doc/interface.rst, Loss of lock), as a metal-only change of release 1.2, which stays the frozen design: `make` still builds release 1.2's routed database from its unchanged RTL, constraints, flow and sign-off configuration, and `make signoff` signs it off before it applies the change. The change is eco/rtl.patch on a copy of the RTL, eco/loss_flags.map, which wires 47 spare cells (8 flops, 25 two-input cells, 8 inverters and 6 buffers of columns 0 and 1 and one NOR of column 2), and the stage eco/wire_spares.tcl, which applies it to release 1.2's routed and filled database with incremental routing and fails on any added, removed, moved or resized cell, unrouted net or router violation. signoff/mutare_dfe_eco1.toml signs the result off against release 1.2's routed DEF of the same build. The hand-off views of the changed layout are committed in eco/views; their LEF equals release 1.2's on every pin.
 
 ## Sign-off
 
@@ -63,12 +79,15 @@ Sign-off is the installed `signoff` command, configured in signoff/, which the p
 - The routed wire grew from 5,319 mm to 6,019 mm, almost all of it on nets driven by cells added in layout; it was not traced further.
 - The requirements estimate about 32,000 cells, and the RTL has 62,529 logic cells at the smallest accepted sizing value, mostly in the lanes (31,664), the centre units (17,098) and the context store with its staging (9,423). The specification plans that size, and reducing it would change the architecture (design review R7).
 - Five of the six risky net groups have less setup slack on release 1.2 than on release 1.1, and all six less than on release 1.0.1: decision +0.718, FB error +1.178, FF error +0.899, hold +1.151, FF output +0.562 and sample +2.014 ns in `make risky-nets`, each at least 0.39 ns above the 0.17 ns setup margin (runs/release_1_2.rst, Risky net groups, measured on 2026-12-21 on the clean build of 7c3249f). Only the FF output path was read in full (its launch clock 0.20 ns after its capture clock, behind a 6.05 ns carry chain); the other losses were not traced.
-- The sign-off runs check DRC with the kit's release rule set, which the command uses above 10,000 cells. The extra rules passed in a DRC-only run on the release 1.2 layout (108 minutes on 2026-12-21, each of the six parts with 0 errors), as they did on release 1.1's, but are not part of the release run. The density rules were not run, since the block carries no metal fill, and the SRAMs are the kit's black boxes in DRC and LVS.
+- The sign-off runs check DRC with the kit's release rule set, which the command uses above 10,000 cells. The extra rules passed in a DRC-only run on the release 1.2 layout (108 minutes on 2026-12-21, each of the six parts with 0 errors), as they did on release 1.1's, but are not part of the release run. They were not run on the release 1.3 layout. The density rules were not run, since the block carries no metal fill, and the SRAMs are the kit's black boxes in DRC and LVS.
 - The hand-off models agree with a flat timing of the routed netlist on every setup, hold and clock-to-output arc of every port bit within 3.6 ps at the slow corner and 2.7 ps at the fast one (views of release 1.2, in the clean `make signoff` runs of 737a4a3 and of 7c3249f). The flat timing reads the views' own extraction, so an error shared by both would not show. The CDL netlist was not run in an LVS, since the kit's SRAM CDL stops the LVS reader (runs/views.rst).
-- Seven mutants survive in the record run of release 1.2: 15 (a clock gate's test pin stuck at 0, which the scan shift simulation catches), 16 (an SRAM port gate's enable stuck at 1, which the directed SRAM clock check catches), 103 (the chain's shift stuck at 1 in a window, which the directed chain bench catches), 25, 94 and 99 (no port sequence shows them) and 91 (caught by an error unit assertion, which the mutation check runs without). The control draw caught 16 of 20 against 17 at release 1.1.
+- Seven mutants survive in the record run of release 1.2: 15 (a clock gate's test pin stuck at 0, which the scan shift simulation catches), 16 (an SRAM port gate's enable stuck at 1, which the directed SRAM clock check catches), 103 (the chain's shift stuck at 1 in a window, which the directed chain bench catches), 25, 94 and 99 (no port sequence shows them) and 91 (caught by an error unit assertion, which the mutation check runs without). The control draw caught 16 of 20 against 17 at release 1.1. The record run of release 1.3 (patched RTL) drew the same mutants and kept six of them, 15, 16, 25, 91, 99 and 103; 94 did not survive, and the control draw caught 17 of 20.
 - The scan capture check masks the 448 flops behind the SRAMs' read data in every pattern, so capture paths through the SRAMs are unchecked, and a swap of two flops shows only where the patterns tell them apart (runs/scan_chains.rst).
 - The flow's estimate reads some long data nets up to 0.77 ns pessimistic, because it cannot know a net's neighbours (runs/crossing_trace.rst). No change to the rules was made for them.
-- The spare cells have been used only in a trial: one spare buffer wired into one net of the release layout by metal alone (`make eco-trial`, runs/eco_trial.rst). No change of function has been made with them, and the dense tiles south of sample buffer RAM 1 were not tried.
+- Release 1.3 uses 47 spare cells of the nine western clusters, so the AHB registers now lie 540 to 670 um from the nearest complete cluster (column 2), and the farthest row point is 887.0 um from one (`make eco1-spares`). A later change at the west end takes column 2 or the inverters and buffers left in columns 0 and 1. The dense tiles south of sample buffer RAM 1 were not tried.
+- The directed test of the flags drives every set cause through the ports, but its 23-cycle dips force the lock bits of the status snapshot, since no port sequence holds lock low for an exact number of cycles; a refused clearing write during equalizer reset cannot be seen to have no effect, because the flags are 0 throughout that reset (runs/release_1_3.rst). The unpatched `make directed` expects release 1.2's `STATUS` after a memory test, so it fails `memory` on a release 1.3 netlist; `make eco1-directed` runs the patched copy.
+- The flags' logic cost the AHB inputs setup margin: `haddr` into `hrdata[15]` keeps +2.861 ns of the 10 ns input budget against +4.608 ns in release 1.2, `hwdata[15]` into channel 3's clear keeps +6.566 ns, and the models' AHB setup arcs grew by up to 2.22 ns (doc/integration.rst, Changes in release 1.3). The two new `hclk` leaves make the block's earliest `hclk` clock path 0.33 ns shorter at the slow corner, which a chip timed with release 1.2's models has to take into its hold analysis.
+- `make power-budget` takes the release's synthesis netlist as a prerequisite: given another `SYNTH_NETLIST`, it rebuilds the release layout from that netlist. The release 1.3 figure was taken with the script called directly. The `signoff` target's `$(PLACED_DEF)` prerequisite is empty, because the variable is set further down, and `check-scan` takes the newest of the placed and routed netlists by default; neither was changed.
 - The power of modes other than the workload was not simulated.
 
 ## Hand-off views
@@ -81,6 +100,8 @@ Sign-off is the installed `signoff` command, configured in signoff/, which the p
 make test
 ```
 
-runs the reference model's tests, the unit benches and the self-checking testbench on the RTL against the model's vectors. `make ci` is what CI runs: the tests, the directed tests on the RTL and on the placed netlist, the sign-off checks of the design, bench, coverage and mutants, the flow through placement, the equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, the floorplan and scan target check, and the project's own checks (scan shift through every chain, a scan capture of eight patterns against an expected unload from the chain definition and the synthesis netlist, the four-state check after reset, the fixed rules of the architecture and the spare cells in the placed DEF). `make signoff` rebuilds the block from a clean checkout to GDS and the views, and runs the sign-off command, those checks, the views' checks and the directed tests on the routed netlist. `make picture` draws doc/layout.png and doc/placement.png (the cells coloured by unit), `make risky-nets` reports the nets that the architecture calls risky, `make power-groups` gives power by unit and kind and the risky groups' switched capacitance from a sign-off run, `make pin-table` prints the pins by interface, `make count-units` counts cells by unit, `make estimates` gives the flow's own slack estimate of a stage at both corners, and `make supply-capacitance` the decap and net capacitance between the supplies. `make check-spares` checks the spare cells of the metal-only changes in the routed DEF (their clusters, ties, open outputs, absence from the scan chains and reach over the rows), and `make spare-table` prints their places for the integration notes. `make directed` runs the directed tests beside the locked testbench (each reset alone, memory test of all six SRAMs, a long FEC stall with overflow clears, and the segmented chain against a reference), on the RTL or with `DIRECTED_NETLIST` on a netlist, each with a check that every SRAM port is clocked in exactly the cycles with an access. From a sign-off run given as `SIGNOFF_RUN`, `make power-budget` lists every register with the cycles in which it is clocked and changes, the SRAM ports, the clock tree above and below the gates and the cells added in layout by cause, and `make clock-tree-power` gives the tree by level. `make estimate-check` compares the flow's fast hold estimate with sign-off's at the clock crossings and the worst ends. `make eco-trial` wires a spare buffer into one net of the routed layout by metal alone in a copy of the layout stages, and `make eco-trial-signoff` runs the sign-off command on the changed layout, its frozen check against the routed DEF included.
+runs the reference model's tests, the unit benches and the self-checking testbench on the RTL against the model's vectors. `make ci` is what CI runs: the tests, the directed tests on the RTL and on the placed netlist, the sign-off checks of the design, bench, coverage and mutants, the flow through placement, the equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, the floorplan and scan target check, and the project's own checks (scan shift through every chain, a scan capture of eight patterns against an expected unload from the chain definition and the synthesis netlist, the four-state check after reset, the fixed rules of the architecture and the spare cells in the placed DEF). `make signoff` rebuilds the block from a clean checkout to GDS and the views, and runs the sign-off command, those checks, the views' checks and the directed tests on the routed netlist. `make picture` draws doc/layout.png and doc/placement.png (the cells coloured by unit), `make risky-nets` reports the nets that the architecture calls risky, `make power-groups` gives power by unit and kind and the risky groups' switched capacitance from a sign-off run, `make pin-table` prints the pins by interface, `make count-units` counts cells by unit, `make estimates` gives the flow's own slack estimate of a stage at both corners, and `make supply-capacitance` the decap and net capacitance between the supplies. `make check-spares` checks the spare cells of the metal-only changes in the routed DEF (their clusters, ties, open outputs, absence from the scan chains and reach over the rows), and `make spare-table` prints their places for the integration notes. `make directed` runs the directed tests beside the locked testbench (each reset alone, memory test of all six SRAMs, a long FEC stall with overflow clears, and the segmented chain against a reference), on the RTL or with `DIRECTED_NETLIST` on a netlist, each with a check that every SRAM port is clocked in exactly the cycles with an access. From a sign-off run given as `SIGNOFF_RUN`, `make power-budget` lists every register with the cycles in which it is clocked and changes, the SRAM ports, the clock tree above and below the gates and the cells added in layout by cause, and `make clock-tree-power` gives the tree by level. `make estimate-check` compares the flow's fast hold estimate with sign-off's at the clock crossings and the worst ends. `make eco-trial` wires a spare buffer into one net of the routed layout by metal alone in a copy of the layout stages, and `make eco-trial-signoff` runs the sign-off command on the changed layout, its frozen check against the routed DEF included. The trial stage is kept as it was; release 1.3's stage replaces it for real changes.
+
+Release 1.3 has targets of its own, all built from release 1.2's database. `make eco1-rtl` applies eco/rtl.patch to a copy of the RTL with a design description that names it, and `make eco1-synth` synthesizes that copy. `make eco1-layout` wires eco/loss_flags.map on release 1.2's routed and filled database in a copy of the layout stages and makes the final database and GDS, and `make eco1-guard` plants a moved cell and an unrouted net after routing and fails unless the stage's guard catches each. `make eco1-view-files` and `make eco1-views` build and check the changed layout's views, and compare its LEF pins with release 1.2's; `make eco1-views-commit` copies them into eco/views. `make eco1-checks` runs the project's own checks on the change (scan shift and capture with the eight new flops listed as unscanned, four-state, the fixed rules and the error loop), `make eco1-directed` the directed tests with the `loss` test on the patched RTL or with `DIRECTED_NETLIST` on a netlist, `make eco1-directed-mutants` the `loss` test on 15 mutants of the change, `make eco1-spares` the spare cells in use and the others, `make eco1-rerouted` every net that differs from release 1.2's, `make eco1-models` the models' arcs against release 1.2's, and `make eco1-picture` the pictures. `make signoff` ends with `make eco1-signoff`, which runs the sign-off command on signoff/mutare_dfe_eco1.toml and these checks. `make ci` adds the command's lock, design and bench checks of `mutare_dfe_eco1` and the directed tests of the change on its RTL; the change's synthesis, layout, equivalence, timing and physical checks are left to `make signoff`.
 
 The specification, the interface, the design review and the integration notes are in doc/, and the run records in runs/. The tools used for each step, their versions and everything specific to them are in tools/.
