@@ -264,7 +264,10 @@ Release 1.3 is a metal-only change of release 1.2 that adds the sticky
 loss-of-lock flags ``LOSS`` in ``STATUS[15:12]`` (*MUTARE-DFE interface*,
 section Loss of lock). It keeps every cell of release 1.2 with its master,
 place and orientation, and wires 47 of its spare cells on Metal1 to Metal5
-and Via1 to Via4 (see Spare cells). The base layers, contacts, TopMetal1,
+and Via1 to Via4 (see Spare cells). The tie cells of clusters 0_1 to 0_3
+lose their output nets, since the change takes every pin they held. Release
+1.3 is not signed off: the sign-off command counts those three tie cells as
+removed against the change's goal of none, every other check passing. The base layers, contacts, TopMetal1,
 TopMetal2, the pins and the outline are those of release 1.2, as the
 sign-off command's frozen check of the change shows against release 1.2's
 routed DEF of the same build. A chip that has taken release 1.2 takes

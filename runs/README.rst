@@ -158,6 +158,17 @@ checkout: SIGNOFF PASS     503f553, at                                          
 release run of release     b18f667,          sign-off   +0.434   0.00     0.085  --        0    1,328,213 cells;
 1.2: SIGNOFF PASS          503f553, at                                                          48.13 mW
                            737a4a3
+1.3, first layout, whole   17fe4b3, views    sign-off   +0.434   0.00     0.085  --        0    1,328,213 cells;
+run with record: SIGNOFF   of eb1044c,                                                          48.18 mW; views'
+PASS                       record 73cfcd4                                                       check failed
+make signoff, clean,       d4a3b93           sign-off   +0.434   0.00     0.085  --        0    1,328,213 cells;
+mutare_dfe: SIGNOFF PASS                                                                        48.13 mW
+make signoff, clean,       d4a3b93           sign-off   +0.434   0.00     0.085  --        0    1,328,213 cells;
+mutare_dfe_eco1: FAIL,                                                                          48.18 mW; 3 cells
+goal cells removed                                                                              counted removed
+release runs of release    73cfcd4 (1.2),    sign-off   +0.434   0.00     0.085  --        0    as above
+1.3: mutare_dfe PASS,      d4a3b93 (1.3)
+mutare_dfe_eco1 FAIL
 =========================  ================  =========  =======  =======  =====  ========  ===  =================
 
 Records

@@ -438,7 +438,15 @@ used a clean build). The 47 spare cells in use take 0.037 mW in
 sign-off's reading, 0.020 mW of it in the eight flops. The coverage counts
 the patched RTL, and the mutation check drew its mutants from it.
 
-The clean runs of the release are in run record Sign-off, section Closing runs of release 1.3.
+That run was on the first layout. The final layout, whose stage removes
+the three tie nets left with their tie cell alone, passed every check of
+the command in the clean ``make signoff`` of d4a3b93 and in ``--release``
+but the change's goal of no removed cell: the frozen check counts the
+three unconnected tie cells as removed (3 against at most 0), while its
+base_layers item finds no change and both netlists hold all 202,067
+instances. Release 1.3 is therefore not signed off, and the item stands in
+signoff/pending (run record Sign-off, section Closing runs of release
+1.3).
 
 Not checked
 -----------
@@ -450,3 +458,8 @@ Not checked
   no effect, because LOSS is 0 throughout the reset.
 * The nets were chosen by random evaluation in a script that was not
   kept; the proofs of the equivalence and rtl checks stand for it.
+* The record rows of ``mutare_dfe_eco1`` come from the first layout and were
+  not renewed on the final one; the clean run compared the final layout's
+  figures with them (19 of 19 within the record's bounds).
+* No layout that keeps a load on every tie cell was built, so the goal of
+  no removed cell and the views' net count have not been met together.

@@ -762,3 +762,155 @@ committed), with 4 jobs and its own output folder, on the clean build of
 Each of the six parts of the extra rules ended with ``Number of DRC errors
 for maximum rule set: 0``, and the release decks' reports are empty. The
 density rules were not run.
+
+Closing runs of release 1.3
+---------------------------
+
+Release 1.3 is the metal-only change ``mutare_dfe_eco1`` on the release
+1.2 layout (run record Loss-of-lock flags of release 1.3). Its first
+layout passed the whole command with ``--record`` on the working build
+(SIGNOFF PASS, 31 checks, 50 minutes), and its figures were committed at
+73cfcd4. The views' check then failed on that layout, since three tie
+nets of the clusters in use kept their tie cell alone and the extracted
+views carry no such net (79,643 SPEF nets against 79,646 in the DEF). The
+stage now removes them (d4a3b93), and the views of that layout were
+committed in the same commit. The final layout differs from the recorded
+one in those three nets and in the router's result near them; the record
+was not renewed on it, and the clean run below compared its figures with
+the record of the first layout.
+
+``make signoff`` ran in a clean clone of d4a3b93 beside the lock, with an
+empty build folder, on 8 threads. It built release 1.2 from synthesis to
+GDS and its views, ran the command on ``mutare_dfe`` and the project's own
+checks, then built the change (the patched RTL, its synthesis, the stage
+on release 1.2's routed database, the final stage and GDS merge, the
+views) and ran the command on ``mutare_dfe_eco1`` and the change's own
+checks. The change's layout artifacts were made by ``make eco1-layout
+eco1-synth eco1-rtl eco1-view-files`` in the same clone while the first
+command ran, after the release 1.2 layout had been written, so that the
+release run of the change could start early; ``make signoff`` then found
+them up to date. The routed DEF of both layouts is byte for byte that of
+the working build, and the rebuilt views equal the committed ones.
+
+The release 1.2 part, in 51 minutes:
+
+::
+
+    PASS  rebuilt      3 of 3 items passed, 2 s
+    PASS  lock         3 of 3 items passed, 3 s
+    PASS  slack        42 of 42 items passed, 364 s
+    PASS  lvs          10 of 10 items passed, 1693 s
+    PASS  drc          3 of 3 items passed, 2352 s
+    PASS  mutants      2 of 2 items passed, 2906 s
+    PASS  routing      6 of 6 items passed, 3069 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mutare_dfe: 31 passed; not applicable: frozen, levels, faults
+    PASS scan shift on .../base/6_final.v in 17 s
+    PASS capture on .../base/6_final.v: 83984 of 87568 bits compared, 3584 masked, 8 patterns of seed 1, in 66 s
+    views pass
+    names pass
+    sdc func pass
+    sdc shift pass
+    model slow pass
+    model fast pass
+    4 passed, 0 failed
+
+The change's part, in about an hour for the command, with the change's own
+checks, its views' checks, the spare and rerouted-net reports and the
+directed tests on the wired netlist after it:
+
+::
+
+    PASS  lock         3 of 3 items passed, 4 s
+    PASS  rebuilt      3 of 3 items passed, 5 s
+    PASS  bench        16 of 16 items passed, 126 s
+    PASS  crossings    8 of 8 items passed, 356 s
+    PASS  equiv        6 of 6 items passed, 448 s
+    PASS  slack        42 of 42 items passed, 634 s
+    PASS  frozen       9 of 9 items passed, 1040 s
+    PASS  rtl          7 of 7 items passed, 1768 s
+    PASS  lvs          10 of 10 items passed, 2315 s
+    PASS  drc          3 of 3 items passed, 2755 s
+    PASS  gatesim      24 of 24 items passed, 2777 s
+    PASS  mutants      2 of 2 items passed, 2990 s
+    PASS  routing      6 of 6 items passed, 3543 s
+    FAIL  goals        8 of 9 items passed, 0 s
+            fail cells_removed: 3 (at most 0)
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL mutare_dfe_eco1 (not signed off): 31 passed; failed: goals; not applicable: levels, faults
+    PASS scan shift on .../eco1/final/mutare_dfe.v in 16 s
+    PASS capture on .../eco1/final/mutare_dfe.v: 83984 of 87568 bits compared, 3584 masked, 8 patterns of seed 1, in 55 s
+    views pass
+    names pass
+    sdc func pass
+    sdc shift pass
+    model slow pass
+    model fast pass
+    PASS lef pins: 360 pins of .../eco1/views/mutare_dfe.lef against views/mutare_dfe.lef, 0 with other shapes, 0 antenna figures changed
+    spares: 52 clusters, 468 cells; pass
+    PASS rerouted nets: 86 nets differ, every change of pins in the map
+    5 passed, 0 failed
+
+Every check of the command passed, the record of the first layout among
+them, but the change's own goal of no removed cell failed: the frozen
+check counts three cells as removed. They are the tie cells
+``spare_0_1_tielo`` to ``spare_0_3_tielo``, whose nets the stage removed
+(d4a3b93). Both netlists of the frozen check hold 202,067 instances, the
+final one lists the three with an empty port list, and its base_layers
+item reports 0 changes, so the cells are in place and only their output
+connection is gone. The first layout, which kept those nets with their tie
+cell alone, passed the same goal with 0 (record run) and failed the views'
+check instead. With no time left for a third layout and its runs, the item
+stands in signoff/pending with a reason that starts with ``tool:``, and
+the stage's guard stands in for it (every instance's master, place,
+orientation and state unchanged). A layout that keeps a load on every tie
+cell, by leaving one low-tied cell unused in each cluster it takes, would
+meet both. Release 1.3 is therefore not signed off: ``mutare_dfe_eco1``
+ends in SIGNOFF FAIL without the pending row, and in SIGNOFF OPEN with it.
+
+``signoff run signoff/mutare_dfe.toml --release`` ran on the clean build
+of a clone of 73cfcd4, whose release 1.2 design, layout and views equal
+those of d4a3b93 (its routed DEF and netlist are byte for byte those of
+the clean build above), beside the clean run, and ended in SIGNOFF PASS
+with 31 checks in 65 minutes, every figure equal to the record's:
+
+::
+
+    PASS  rebuilt      3 of 3 items passed, 2 s
+    PASS  lock         3 of 3 items passed, 3 s
+    PASS  slack        42 of 42 items passed, 637 s
+    PASS  lvs          10 of 10 items passed, 1914 s
+    PASS  drc          3 of 3 items passed, 2437 s
+    PASS  routing      6 of 6 items passed, 3879 s
+    PASS  mutants      2 of 2 items passed, 3894 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mutare_dfe: 31 passed; not applicable: frozen, levels, faults
+
+``signoff run signoff/mutare_dfe_eco1.toml --release`` ran on the clean
+build of d4a3b93 beside the clean run, from 15:50, and ended in SIGNOFF
+FAIL in 69 minutes on the same goal, every other check passing and every
+figure equal to the clean run's:
+
+::
+
+    PASS  rebuilt      3 of 3 items passed, 4 s
+    PASS  lock         3 of 3 items passed, 4 s
+    PASS  slack        42 of 42 items passed, 636 s
+    PASS  frozen       9 of 9 items passed, 884 s
+    PASS  lvs          10 of 10 items passed, 2370 s
+    PASS  drc          3 of 3 items passed, 3344 s
+    PASS  routing      6 of 6 items passed, 3958 s
+    PASS  mutants      2 of 2 items passed, 4139 s
+    FAIL  goals        8 of 9 items passed, 0 s
+            fail cells_removed: 3 (at most 0)
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL mutare_dfe_eco1 (not signed off): 31 passed; failed: goals; not applicable: levels, faults
+
+The signoff/pending row was written after these runs, so neither run read
+it.
+
+CI's run (.ci/run) in a fresh clone of 152140f with an empty HOME and
+``CI=true`` exited 0 in 21 minutes, and in a fresh clone of 58623c8, whose
+code equals d4a3b93's, in 31 minutes beside the runs above. Both included
+the command's lock, design and bench checks of ``mutare_dfe_eco1`` and the
+change's directed tests on its RTL.

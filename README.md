@@ -40,8 +40,8 @@ The targets of release 1.3, the change's own against release 1.2 (runs/release_1
 
 | target | 1.2 | 1.3 |
 |---|---|---|
-| SIGNOFF PASS of `mutare_dfe_eco1` and `mutare_dfe` in one clean `make signoff`, and `--release` PASS on both | `mutare_dfe` PASS | `mutare_dfe`: `--release` SIGNOFF PASS (31 checks) on a clean build; the clean `make signoff` of both and `--release` of `mutare_dfe_eco1` are in progress (runs/signoff.rst) |
-| frozen: cells added, removed, moved and resized 0; base layers, pins, pin order, outline and the layers outside Metal1 to Metal5 and Via1 to Via4 unchanged; every rerouted net named with its cause | | met: 0, 0, 0, 0 in the frozen check; 89 nets differ from release 1.2's, the 47 new ones, 3 tie nets left without a load and removed, 32 whose pins changed and 7 that the router moved beside the new wires, each named in the run record |
+| SIGNOFF PASS of `mutare_dfe_eco1` and `mutare_dfe` in one clean `make signoff`, and `--release` PASS on both | `mutare_dfe` PASS | missed: in one clean `make signoff` of d4a3b93, `mutare_dfe` SIGNOFF PASS (31 checks, record 19 of 19) and `mutare_dfe_eco1` SIGNOFF FAIL, 31 checks passed and the goal of no removed cell failed (3: the three tie cells whose nets the stage removes, counted as removed though in place); `--release`: `mutare_dfe` PASS, `mutare_dfe_eco1` FAIL on the same goal; the item stands in signoff/pending (Open) |
+| frozen: cells added, removed, moved and resized 0; base layers, pins, pin order, outline and the layers outside Metal1 to Metal5 and Via1 to Via4 unchanged; every rerouted net named with its cause | | missed on cells removed: 0 added, 3 removed (the unconnected tie cells above), 0 moved, 0 resized in the frozen check, with base layers, pins, pin order, outline, contacts and the TopMetal layers unchanged; the first layout of the change gave 0 removed; 89 nets differ from release 1.2's, the 47 new ones, 3 tie nets left without a load and removed, 32 whose pins changed and 7 that the router moved beside the new wires, each named in the run record |
 | setup and hold at least 0 at both corners in both modes, `eq_clk` setup at least +0.384 ns, `haddr` to `hrdata` within the 10 ns input budget | +0.434 ns, +0.085 ns | met: +0.434 ns and +0.085 ns; `haddr` into `hrdata[15]` +2.861 ns inside its budget (release 1.2: +4.608 ns) |
 | locked bench 12 of 12 and the directed test of the flags, on the patched RTL and the wired routed netlist; decisions and 31.667 Msym/s unchanged | 12 of 12 | met: 12 of 12 on the patched RTL and, in the sign-off command's gate-level runs, on the wired netlist; the `loss` test and the four earlier directed tests on both; 31.667 Msym/s |
 | power on the workload in sign-off's reading at most 48.33 mW, with the edge-counted figure beside it | 48.13 mW (50.80 mW) | met: 48.18 mW in sign-off's reading, 50.84 mW with the SRAM clock edges counted one by one; the 47 spare cells in use take 0.037 mW |
@@ -59,7 +59,7 @@ A release is named by commits. The design commit holds the RTL, flow, constraint
 | 1.0.1 | f56e1c5 (RTL 8b504db, flow f56e1c5), views at f5eecca, record at ca1d5d0 | ca1d5d0 | make signoff: SIGNOFF PASS, 31 checks (lock included), record compared, own and views checks passed; --release: SIGNOFF PASS, 31 checks |
 | 1.1 | 0d0d9f7 (RTL 8b504db, flow 0d0d9f7), views at 21d3b3c, record at e002fdd | e002fdd | make signoff: SIGNOFF PASS, 31 checks (lock included), record compared, own and views checks passed; --release: SIGNOFF PASS, 31 checks |
 | 1.2 | b18f667 (RTL 503f553, flow b18f667), views at 0f5f81d, record at 737a4a3 | 737a4a3 | make signoff: SIGNOFF PASS, 31 checks (lock included), record compared, own and views checks passed; --release: SIGNOFF PASS, 31 checks |
-| 1.3 | d4a3b93 (release 1.2's design with eco/ applied by make: the RTL patch, the wiring map and its stage), views at d4a3b93, record at 73cfcd4 | in progress | record run of `mutare_dfe_eco1`: SIGNOFF PASS, 31 checks; `--release` of `mutare_dfe`: SIGNOFF PASS, 31 checks |
+| 1.3 | d4a3b93 (release 1.2's design with eco/ applied by make: the RTL patch, the wiring map and its stage), views at d4a3b93, record at 73cfcd4 (first layout of the change) | d4a3b93 | not signed off: make signoff: `mutare_dfe` SIGNOFF PASS, 31 checks, own and views checks passed; `mutare_dfe_eco1` SIGNOFF FAIL on one goal (cells removed 3), own, views and directed checks passed; --release: `mutare_dfe` PASS (clean build of 73cfcd4), `mutare_dfe_eco1` FAIL on the same goal |
 
 Release 1.2 recovers power and area at their causes, with the outline, the pins, the SRAMs and the results kept. The record chain shifts in eight segments, each only in its own window of the chain's cycles, so the staging is clocked in 6.9 of the 556 cycles of a turn against 47.7. The SRAM port clocks, the memory-test read-back, the active configuration, the status copies on `hclk`, the decision FIFO ring, the sample pointers and the AHB configuration registers are clocked only in cycles in which they can load (specification, Clock gating). The clock tree has `sg13g2_buf_2` leaves and its gates among their registers, tie cells are shared by place, hold repair reads the estimate's rules scaled to the fast corner and the clock crossings lost their extra hold uncertainty, and 52 clusters of spare cells stand ready for a metal-only change (doc/integration.rst, Spare cells). The top-level owner receives the GDS, LEF, Liberty models at the slow and fast corners, routed netlists (Verilog for timing, CDL for LVS), SPEF and constraints of `make views`, and the integration notes in doc/integration.rst. The LEF and the two models are also committed in views/.
 
@@ -67,12 +67,15 @@ Release 1.3 adds a sticky loss-of-lock flag per channel, `LOSS` in `STATUS[15:12
 
 ## Sign-off
 
-Sign-off is the installed `signoff` command, configured in signoff/, which the project needs but does not contain. Only a run that ends in SIGNOFF PASS counts as signed off. A miss stands in signoff/pending with its figure until it is fixed; the list is empty now, since the command passes and the missed goal of release 1.2 is the project's own (Open below).
+Sign-off is the installed `signoff` command, configured in signoff/, which the project needs but does not contain. Only a run that ends in SIGNOFF PASS counts as signed off. A miss stands in signoff/pending with its figure until it is fixed; it holds one row, the release 1.3 goal of no removed cell (Open).
 
 `make signoff` in a clean checkout of 737a4a3 beside the lock ran the command on a build that the same checkout had made from synthesis to GDS and the hand-off views at 0f5f81d, which differs from 737a4a3 only in runs/signoff.csv. The command passed every check that applies, with the record compared against runs/signoff.csv (renewed by a whole run with --record on the same layout) and the committed views against the rebuilt ones, and the project's own checks (scan shift and capture, four-state after reset, the fixed rules, and the views' checks) passed in the same run, in 66 minutes. `signoff run signoff/mutare_dfe.toml --release` on that build then ended in SIGNOFF PASS in 62 minutes. The routed DEF, netlist and views of that build are byte for byte those of the working build. On 2026-12-21, on a replaced machine (Debian 13.6, the same tool versions), a clean `make signoff` of 7c3249f, whose design, views and record are those of 737a4a3, ended in SIGNOFF PASS with 31 checks and the record compared 19 of 19 in 53 minutes, `--release` on that build ended in SIGNOFF PASS in 52 minutes with every figure equal to the record's, and CI's run in a fresh clone exited 0 in 17 minutes. runs/signoff.rst keeps these runs and the earlier ones.
 
+Release 1.3 has two configurations, signoff/mutare_dfe.toml for release 1.2, unchanged, and signoff/mutare_dfe_eco1.toml for the change, which includes its own locked limits (equal to release 1.2's), freezes release 1.2's routed DEF of the same build, and holds the change's goals. `make signoff` in a fresh clone of d4a3b93 with an empty build folder built release 1.2 and ran the command on it (SIGNOFF PASS, 31 checks, record 19 of 19, 51 minutes) with the project's own checks, the views' checks and the directed tests passing, then built the change and ran the command on it: 31 checks passed, the record compared 19 of 19, and the goal of no removed cell failed (SIGNOFF FAIL, about an hour), while the change's own checks (scan shift and capture with the eight new flops listed, four-state, fixed rules, error loop), the views' checks with the LEF pins against release 1.2's, the spare and rerouted-net reports and the five directed tests on the wired netlist passed. `--release` gave SIGNOFF PASS for `mutare_dfe` (31 checks, 65 minutes, on the clean build of 73cfcd4, whose release 1.2 layout is byte for byte the same) and SIGNOFF FAIL for `mutare_dfe_eco1` on the same goal (69 minutes). CI's run in a fresh clone of 58623c8, whose code equals d4a3b93's, exited 0 in 31 minutes.
+
 ## Open
 
+- Release 1.3 is not signed off. Its stage removes the three tie nets that the change leaves with their tie cell alone, because the extracted views carry no net without a load and the views' check failed on the first layout, which kept them. The frozen check then counts the three unconnected tie cells as removed (3 against the change's goal of 0), though both netlists hold all 202,067 instances and the base layers are unchanged, so `mutare_dfe_eco1` ended in SIGNOFF FAIL in the clean `make signoff` and in `--release`, every other check passing. The item stands in signoff/pending, with the stage's guard standing in; the runs were made before the row was written. A layout that leaves one low-tied cell unused in each cluster it takes would keep a load on every tie cell and meet both checks. The record of `mutare_dfe_eco1` was renewed on the first layout, not on the final one.
 - The cells added in layout rose from 15,205 to 16,340 against a goal of at most 12,164. Tie sharing (2,166 to 2,007 ties), dropping the buffers that timing-driven placement keeps (repair then added more slew, load and fanout buffers, 80,296 cells against 78,763) and hold repair at the fast corner's estimate (hold cells 1,363 to 895) were each built and measured. The count is held up by the electrical repair that about 11,000 flops and their wires need at a fanout limit of eight (the scan enable tree, 1,315 reset ties and 2,205 tree leaves take about 4,500 cells) and by 9,256 setup repair buffers, and the tree's `sg13g2_buf_2` leaves add about 900 cells for 2.1 mW (runs/release_1_2.rst).
 - Sign-off's power analysis weighs every SRAM clock edge by the probability of the macro's MEN condition. Since the SRAM port clocks are gated by MEN, that counts MEN twice and reads the SRAMs at 0.35 mW where counting the edges one by one gives 3.01 mW, so the block takes 50.80 mW on the workload rather than 48.13 mW. `make power-budget` gives both readings, which agree on release 1.1 (3.64 mW). The power check has no bar, so the item is not in signoff/pending; the project's count stands in for the power goal.
 - The flow's setup estimate reads the segmented chain's shift select (from `u_context_store.step` into the staging multiplexers) up to 0.29 ns better than sign-off, beyond the 0.17 ns setup margin. Sign-off meets there with +0.548 ns; on the first layout of this release the same select read 0.35 ns optimistic and was the worst setup path, at +0.253 ns.
