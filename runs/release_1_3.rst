@@ -461,5 +461,16 @@ Not checked
 * The record rows of ``mutare_dfe_eco1`` come from the first layout and were
   not renewed on the final one; the clean run compared the final layout's
   figures with them (19 of 19 within the record's bounds).
-* No layout that keeps a load on every tie cell was built, so the goal of
-  no removed cell and the views' net count have not been met together.
+* No layout that keeps a load on every tie cell and passes every check was
+  found, so the goal of no removed cell and the views' net count have not
+  been met together. In a cluster of column 0 the flop, the multiplexer and
+  the first inverter are all in use, so its low tie keeps a load only if its
+  buffer stays unused. A trial map on the working build (not committed)
+  took the write and alive buffers from clusters 1_0 and 1_1 and drove all
+  eight flops from one leaf (``spare_1_2_buf``) and one reset buffer
+  (``spare_1_3_buf``). Its stage removed no net, and the frozen check gave
+  0 cells added, removed, moved and resized, with setup +0.434 ns and hold
+  +0.085 ns, but the clocks check failed: 305 ps of clock slew at
+  ``spare_0_3_flop/CLK`` against 150 ps at the typical corner, on all
+  eight flops. Two leaves, with a buffer of column 2 for one of the shared
+  nets, are the next attempt.
