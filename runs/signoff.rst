@@ -910,7 +910,8 @@ The signoff/pending row was written after these runs, so neither run read
 it.
 
 CI's run (.ci/run) in a fresh clone of 152140f with an empty HOME and
-``CI=true`` exited 0 in 21 minutes, and in a fresh clone of 58623c8, whose
-code equals d4a3b93's, in 31 minutes beside the runs above. Both included
+``CI=true`` exited 0 in 21 minutes, in a fresh clone of 58623c8, whose
+code equals d4a3b93's, in 31 minutes beside the runs above, and in a fresh
+clone of 02e7d97, with signoff/pending in place, in 22 minutes. Both included
 the command's lock, design and bench checks of ``mutare_dfe_eco1`` and the
 change's directed tests on its RTL.
