@@ -75,7 +75,7 @@ Release 1.3 has two configurations, signoff/mutare_dfe.toml for release 1.2, unc
 
 ## Open
 
-- Release 1.3 is not signed off. Its stage removes the three tie nets that the change leaves with their tie cell alone, because the extracted views carry no net without a load and the views' check failed on the first layout, which kept them. The frozen check then counts the three unconnected tie cells as removed (3 against the change's goal of 0), though both netlists hold all 202,067 instances and the base layers are unchanged, so `mutare_dfe_eco1` ended in SIGNOFF FAIL in the clean `make signoff` and in `--release`, every other check passing. The item stands in signoff/pending, with the stage's guard standing in; the runs were made before the row was written. A layout that leaves a low-tied cell unused in each cluster it takes keeps a load on every tie cell: a trial map that took every buffer from column 1 and clocked all eight flops from one new leaf gave 0 removed cells, but failed the clock slew limit at those flops (305 ps against 150 ps at the typical corner), so the next attempt needs two leaves and a buffer of column 2 (runs/release_1_3.rst). The record of `mutare_dfe_eco1` was renewed on the first layout, not on the final one.
+- Release 1.3 is not signed off, after three layouts of the change (below). Its stage removes the three tie nets that the change leaves with their tie cell alone, because the extracted views carry no net without a load and the views' check failed on the first layout, which kept them. The frozen check then counts the three unconnected tie cells as removed (3 against the change's goal of 0), though both netlists hold all 202,067 instances and the base layers are unchanged, so `mutare_dfe_eco1` ended in SIGNOFF FAIL in the clean `make signoff` and in `--release`, every other check passing. The item stands in signoff/pending, with the stage's guard standing in; the runs were made before the row was written. A layout that leaves a low-tied cell unused in each cluster it takes keeps a load on every tie cell: a trial map that took every buffer from column 1 and clocked all eight flops from one new leaf gave 0 removed cells, but failed the clock slew limit at those flops (305 ps against 150 ps at the typical corner), so the next attempt needs two leaves and a buffer of column 2 (runs/release_1_3.rst). The record of `mutare_dfe_eco1` was renewed on the first layout, not on the final one.
 - The cells added in layout rose from 15,205 to 16,340 against a goal of at most 12,164. Tie sharing (2,166 to 2,007 ties), dropping the buffers that timing-driven placement keeps (repair then added more slew, load and fanout buffers, 80,296 cells against 78,763) and hold repair at the fast corner's estimate (hold cells 1,363 to 895) were each built and measured. The count is held up by the electrical repair that about 11,000 flops and their wires need at a fanout limit of eight (the scan enable tree, 1,315 reset ties and 2,205 tree leaves take about 4,500 cells) and by 9,256 setup repair buffers, and the tree's `sg13g2_buf_2` leaves add about 900 cells for 2.1 mW (runs/release_1_2.rst).
 - Sign-off's power analysis weighs every SRAM clock edge by the probability of the macro's MEN condition. Since the SRAM port clocks are gated by MEN, that counts MEN twice and reads the SRAMs at 0.35 mW where counting the edges one by one gives 3.01 mW, so the block takes 50.80 mW on the workload rather than 48.13 mW. `make power-budget` gives both readings, which agree on release 1.1 (3.64 mW). The power check has no bar, so the item is not in signoff/pending; the project's count stands in for the power goal.
 - The flow's setup estimate reads the segmented chain's shift select (from `u_context_store.step` into the staging multiplexers) up to 0.29 ns better than sign-off, beyond the 0.17 ns setup margin. Sign-off meets there with +0.548 ns; on the first layout of this release the same select read 0.35 ns optimistic and was the worst setup path, at +0.253 ns.
