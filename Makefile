@@ -461,7 +461,7 @@ $(ECO1_SYNTH_NETLIST): $(ECO1_DESIGN) constraints/func.sdc tools/synth.tcl
 
 # The change on the layout: a copy of the layout stages gets eco/loss_flags.map wired on release 1.2's
 # routed and filled database by eco/wire_spares.tcl, and the flow's final stage and GDS merge run on it.
-# ECO1_FAULT=moved_cell or unrouted_net makes the stage's guard fail, as make eco1-guard shows.
+# ECO_FAULT=moved_cell, unrouted_net or removed_net makes the stage's guard fail, as make eco1-guard shows.
 ECO1_WORK = $(abspath $(ECO1_BUILD))/orfs
 ECO1_RESULTS = $(subst $(ORFS_WORK),$(ECO1_WORK),$(RESULTS))
 ECO1_FINAL = $(ECO1_BUILD)/final
@@ -484,10 +484,10 @@ $(ECO1_FINAL_FILES) &: $(RESULTS)/6_final.odb eco/wire_spares.tcl eco/loss_flags
 	    do-6_report do-gds > $(ECO1_BUILD)/stage/final.log 2>&1 || (tail -20 $(ECO1_BUILD)/stage/final.log; exit 1)
 	for kind in def v gds; do cp $(ECO1_RESULTS)/6_final.$$kind $(ECO1_FINAL)/$(DESIGN_NAME).$$kind; done
 
-# the stage's guard seen to fail on a moved cell and on an unrouted net; each run writes no database
+# the stage's guard seen to fail on a moved cell, an unrouted net and a removed net; each run writes no database
 eco1-guard: $(RESULTS)/6_final.odb eco/wire_spares.tcl eco/loss_flags.map
 	mkdir -p $(ECO1_BUILD)/guard
-	for fault in moved_cell:moved unrouted_net:unrouted; do \
+	for fault in moved_cell:moved unrouted_net:unrouted "removed_net:removed net"; do \
 	    name=$${fault%:*}; \
 	    if $(ECO1_STAGE_ENV) ECO_FAULT=$$name ECO_DB=$(ECO1_BUILD)/guard/$$name.odb ECO_REPORT=$(ECO1_BUILD)/guard/$$name.txt \
 	        $(PLACE_ROUTE_RUN) eco/wire_spares.tcl > $(ECO1_BUILD)/guard/$$name.log 2>&1; then \

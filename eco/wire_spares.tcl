@@ -1,8 +1,9 @@
 # Metal-only change on the routed and filled database: spare cell pins leave their tie nets and are
 # wired as eco/loss_flags.map lists, the touched nets lose their wires and are routed again by
 # incremental global routing and the detailed router. No cell is added, removed, moved or resized,
-# and neither fill nor legalization runs. The stage fails on any such change, on a net left without
-# wire, on a new net without exactly one driver and on a router violation.
+# no net is removed, and neither fill nor legalization runs. The stage fails on any such change, on a
+# removed net, on a net left without wire, on a new net without exactly one driver and on a router
+# violation.
 foreach name {LAYOUT_DB ECO_MAP ECO_DB ECO_REPORT ECO_DRC FASTROUTE_TCL} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "wire spares: $name is not set"
@@ -54,6 +55,14 @@ proc pin_span {net} {
         return 0
     }
     return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc net_names {block} {
+    set names {}
+    foreach net [$block getNets] {
+        lappend names [$net getName]
+    }
+    return $names
 }
 
 proc drivers {net} {
@@ -111,6 +120,7 @@ while {[gets $map line] >= 0} {
 close $map
 
 set before [cell_places $block]
+set nets_before [net_names $block]
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
@@ -142,26 +152,15 @@ foreach move $moves {
     puts $report "pin [$inst getName]/[[$iterm getMTerm] getName]: [expr {$old eq "NULL" ? "open" : [$old getName]}] -> $net_name"
 }
 
-# A tie net left with its tie cell alone is removed, since an extracted view carries no net without a
-# load and the views' check counts the nets of both; the tie cell keeps its place and an open output.
-set emptied {}
+# A tie net left with its tie cell alone is kept, as every net of release 1.2 is: it loses its wire
+# below with the other touched nets and, having no pin to reach, gets none back. Its tie cell keeps
+# its place and its output net.
+set kept_ties {}
 dict for {name net} $touched {
     if {[regexp {^spare_\d+_\d+_(low|high)$} $name] && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-        lappend emptied $name
+        lappend kept_ties $name
+        puts $report "net $name: kept with its tie cell alone, no load left"
     }
-}
-foreach name $emptied {
-    set net [dict get $touched $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL" && $wire ne ""} {
-        odb::dbWire_destroy $wire
-    }
-    set tie [lindex [$net getITerms] 0]
-    [$tie getInst] setDoNotTouch 0
-    $tie disconnect
-    odb::dbNet_destroy $net
-    dict unset touched $name
-    puts $report "net $name: removed, its tie cell has no load left"
 }
 
 # every touched net keeps one driver, and a new one has a load
@@ -201,6 +200,12 @@ if {$fault eq "moved_cell"} {
     $inst setLocation [expr {$x + 480}] $y
 } elseif {$fault eq "unrouted_net"} {
     odb::dbWire_destroy [[$block findNet eco1_status_read] getWire]
+} elseif {$fault eq "removed_net"} {
+    set net [$block findNet [lindex $kept_ties 0]]
+    set tie [lindex [$net getITerms] 0]
+    [$tie getInst] setDoNotTouch 0
+    $tie disconnect
+    odb::dbNet_destroy $net
 } elseif {$fault ne ""} {
     error "wire spares: unknown fault $fault"
 }
@@ -226,6 +231,14 @@ dict for {name place} $after {
     if {![dict exists $before $name]} {
         incr added
         puts $report "added: $name"
+    }
+}
+# no net of the database before the change is removed
+set removed_nets 0
+foreach name $nets_before {
+    if {[$block findNet $name] eq "NULL"} {
+        incr removed_nets
+        puts $report "removed net: $name"
     }
 }
 set unrouted 0
@@ -255,13 +268,18 @@ if {[file exists $::env(ECO_DRC)]} {
 
 dict for {name net} $touched {
     lassign [dict get $spans $name] wire_before span
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        puts $report [format "net %-36s removed  wire before %9s um" $name [um $wire_before]]
+        continue
+    }
     puts $report [format "net %-36s %2d pins  wire before %9s um  pin span %9s um  wire after %9s um" $name \
         [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}] [um $wire_before] [um $span] [um [wire_length $net]]]
 }
-puts $report "nets touched: [expr {[dict size $touched] + [llength $emptied]}], made: [llength $created], removed: [llength $emptied]"
-puts $report "cells added: $added, removed or moved: $moved, resized: $resized, nets without wire: $unrouted, router violations: $violations"
+puts $report "nets touched: [dict size $touched], made: [llength $created], tie nets left without load: [llength $kept_ties], removed: $removed_nets"
+puts $report "cells added: $added, removed or moved: $moved, resized: $resized, nets removed: $removed_nets, nets without wire: $unrouted, router violations: $violations"
 close $report
-if {$moved || $added || $resized || $unrouted || $violations} {
-    error "wire spares: $added cells added, $moved removed or moved, $resized resized, $unrouted nets unrouted, $violations router violations"
+if {$moved || $added || $resized || $removed_nets || $unrouted || $violations} {
+    error "wire spares: $added cells added, $moved removed or moved, $resized resized, $removed_nets nets removed, $unrouted nets unrouted, $violations router violations"
 }
 write_db $::env(ECO_DB)
