@@ -174,10 +174,28 @@ views: $(VIEW_FILES)
 	    || (tail -20 $(VIEWS_WORK)/check.log; exit 1)
 	grep -E "^(lef|spef|lib|views)" $(VIEWS_WORK)/check.log
 	$(PYTHON) scripts/check_view_names.py --top $(DESIGN_NAME) --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v \
-	    --cdl $(VIEWS_DIR)/$(DESIGN_NAME).cdl --def $(RESULTS)/6_final.def \
+	    --cdl $(VIEWS_DIR)/$(DESIGN_NAME).cdl --def $(RESULTS)/6_final.def --lef $(VIEW_CELL_LEFS) \
 	    --spef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
 	$(foreach mode,$(VIEW_MODES),$(call check_constraints,$(mode)))
 	$(foreach corner,$(VIEW_CORNERS),$(call check_model,$(corner)))
+
+# the name check seen to fail on two faulty copies of the slow SPEF: one loaded net deleted, and one
+# net that the DEF does not have; each run must fail with its own message
+VIEW_FAULTS_DIR = $(VIEWS_WORK)/faults
+.PHONY: views-check-faults
+views-check-faults: scripts/spef_fault.py scripts/check_view_names.py
+	mkdir -p $(VIEW_FAULTS_DIR)
+	for fault in "drop:loaded nets of the DEF are not in" "add views_fault_net:are not in the DEF"; do \
+	    option=$${fault%%:*}; name=$$(echo $$option | cut -d' ' -f1); \
+	    $(PYTHON) scripts/spef_fault.py --spef $(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef --out $(VIEW_FAULTS_DIR)/$$name.spef \
+	        --$$option || exit 1; \
+	    if $(PYTHON) scripts/check_view_names.py --top $(DESIGN_NAME) --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v \
+	        --def $(RESULTS)/6_final.def --lef $(VIEW_CELL_LEFS) --spef $(VIEW_FAULTS_DIR)/$$name.spef \
+	        > $(VIEW_FAULTS_DIR)/$$name.log 2>&1; then echo "views-check-faults: the check passed on $$name.spef"; exit 1; fi; \
+	    grep "$${fault#*:}" $(VIEW_FAULTS_DIR)/$$name.log || { echo "views-check-faults: $$name failed for another cause"; \
+	        tail -3 $(VIEW_FAULTS_DIR)/$$name.log; exit 1; }; \
+	    rm -f $(VIEW_FAULTS_DIR)/$$name.spef; \
+	done
 
 # each mode read as the project writes it, then as handed off, in sessions of their own
 define check_constraints
@@ -530,7 +548,7 @@ ECO1_UNSCANNED_REGISTERS = u_ahb_regs.lock_previous* u_ahb_regs.loss*
 eco1-checks: $(ECO1_DESIGN) $(ECO1_SYNTH_NETLIST) $(ECO1_FINAL_FILES)
 	$(ECO1_MAKE) -k check-xprop check-rules check-scan CHECK_RTL_ROOT=$(ECO1_SRC) \
 	    CHECK_SYNTH_NETLIST=$(abspath $(ECO1_SYNTH_NETLIST)) CHECKS_DIR=$(abspath $(ECO1_BUILD))/checks \
-	    SCAN_NETLISTS=$(abspath $(ECO1_FINAL))/$(DESIGN_NAME).v SCAN_UNSCANNED="$(ECO1_UNSCANNED)" \
+	    SCAN_NETLIST=$(abspath $(ECO1_FINAL))/$(DESIGN_NAME).v SCAN_UNSCANNED="$(ECO1_UNSCANNED)" \
 	    CAPTURE_UNSCANNED="$(ECO1_UNSCANNED_REGISTERS)"
 
 # the directed tests of the change, on its RTL copy or on DIRECTED_NETLIST

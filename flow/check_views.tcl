@@ -71,21 +71,8 @@ if {[llength $bare]} {
     error "$design.lef gives no antenna figure for [join [lrange $bare 0 9] {, }]"
 }
 
-# parasitics
-foreach corner $corners {
-    set spef [open $views/${design}_$corner.spef]
-    set spef_nets 0
-    while {[gets $spef line] >= 0} {
-        if {[string match {\*D_NET *} $line]} {
-            incr spef_nets
-        }
-    }
-    close $spef
-    puts "spef $corner: $spef_nets nets; def: $def_nets nets"
-    if {$spef_nets != $def_nets} {
-        error "${design}_$corner.spef has $spef_nets nets and the DEF $def_nets"
-    }
-}
+# parasitics: scripts/check_view_names.py compares the SPEF nets with the DEF's by name, since a net
+# with a driver and no load carries no parasitics and a count of nets cannot tell it from a lost one
 
 # models read back under a wrapper, one corner each
 set wrapper $::env(VIEWS_WORK)/model_wrapper.v

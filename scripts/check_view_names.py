@@ -57,6 +57,97 @@ def read_def(path):
     return declared, components
 
 
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+
+
+def read_lef_directions(paths):
+    """direction of every pin of every macro in the cell and SRAM abstracts"""
+    directions, macro, pin = {}, None, None
+    for path in paths:
+        with open(path) as lef:
+            for line in lef:
+                fields = line.split()
+                if not fields:
+                    continue
+                if fields[0] == "MACRO":
+                    macro, pin = fields[1], None
+                elif fields[0] == "PIN" and macro:
+                    pin = fields[1]
+                elif fields[0] == "DIRECTION" and macro and pin:
+                    directions[(macro, pin)] = fields[1]
+                elif fields[0] == "END" and len(fields) > 1 and fields[1] == macro:
+                    macro, pin = None, None
+    if not directions:
+        sys.exit(f"names: no pin direction in {' '.join(paths)}")
+    return directions
+
+
+def read_def_nets(path, directions):
+    """names of the DEF's nets, and those with a driver and no load: a cell output or inout, or an input
+    port, with no cell input, inout or output port on the net"""
+    masters, port_directions, nets, unloaded = {}, {}, set(), set()
+    declared_nets, section, net, text, reading = None, None, None, "", False
+
+    def close(net, text):
+        drivers = loads = 0
+        for owner, pin in CONNECTION.findall(text):
+            if owner == "PIN":
+                direction = port_directions.get(plain(pin))
+                if direction is None:
+                    sys.exit(f"names: net {net} of {path} names the port {pin}, which the DEF does not declare")
+                drivers += direction in ("INPUT", "INOUT")
+                loads += direction in ("OUTPUT", "INOUT")
+                continue
+            master = masters.get(plain(owner))
+            direction = directions.get((master, pin))
+            if direction is None:
+                sys.exit(f"names: net {net} of {path}: no direction for pin {pin} of {owner} ({master})")
+            drivers += direction in ("OUTPUT", "INOUT")
+            loads += direction in ("INPUT", "INOUT")
+        nets.add(net)
+        if drivers and not loads:
+            unloaded.add(net)
+
+    with open(path) as layout:
+        for line in layout:
+            if section is None:
+                for name in ("COMPONENTS", "PINS", "NETS"):
+                    if line.startswith(name + " "):
+                        section = name
+                        if name == "NETS":
+                            declared_nets = int(line.split()[1])
+                continue
+            if line.startswith("END "):
+                if section == "NETS":
+                    if net is not None:
+                        close(net, text)
+                    break
+                section = None
+                continue
+            fields = line.split()
+            if section == "COMPONENTS" and fields[:1] == ["-"]:
+                masters[plain(fields[1])] = fields[2]
+            elif section == "PINS" and fields[:1] == ["-"]:
+                if "DIRECTION" not in fields:
+                    sys.exit(f"names: port {fields[1]} of {path} has no direction")
+                port_directions[plain(fields[1])] = fields[fields.index("DIRECTION") + 1]
+            elif section == "NETS":
+                if fields[:1] == ["-"]:
+                    if net is not None:
+                        close(net, text)
+                    net, text, reading = plain(fields[1]), "", True
+                    line = line.split(None, 2)[2] if len(fields) > 2 else ""
+                if net is not None and reading:
+                    cut = min([index for index in (line.find("+"), line.find(";")) if index >= 0], default=-1)
+                    text += line if cut < 0 else line[:cut]
+                    reading = cut < 0
+    if declared_nets is None:
+        sys.exit(f"names: no NETS in {path}")
+    if len(nets) != declared_nets:
+        sys.exit(f"names: {path} declares {declared_nets} nets and lists {len(nets)}")
+    return nets, unloaded
+
+
 def read_cdl(path, top):
     instances, inside = set(), False
     with open(path) as netlist:
@@ -121,10 +212,12 @@ def main():
     parser.add_argument("--cdl")
     parser.add_argument("--spef", nargs="+", required=True)
     parser.add_argument("--top", required=True)
+    parser.add_argument("--lef", nargs="+", required=True, help="cell and SRAM abstracts, for pin directions")
     args = parser.parse_args()
 
     ports, nets, instances = read_verilog(args.netlist)
     declared, components = read_def(args.layout)
+    def_nets, unloaded = read_def_nets(args.layout, read_lef_directions(args.lef))
     failures = []
     print(f"names netlist: {len(instances)} instances, {len(nets)} nets, {len(ports)} ports; "
           f"def: {declared} components")
@@ -147,8 +240,21 @@ def main():
             failures.append(f"the CDL and the netlist differ in {len(subcircuits ^ instances.keys())} instances: "
                             f"{listed(subcircuits ^ instances.keys())}")
 
+    # A net with a driver and no load carries no parasitics, so an extracted view may leave it out;
+    # every other DEF net must be in each SPEF file by name, and every SPEF net in the DEF.
+    print(f"names def: {len(def_nets)} nets, {len(unloaded)} with a driver and no load"
+          + (f": {', '.join(sorted(unloaded))}" if unloaded else ""))
     for path in args.spef:
         mapped, spef_nets, spef_instances, spef_ports, cells = read_spef(path)
+        not_extracted = def_nets - spef_nets - unloaded
+        not_in_def = spef_nets - def_nets
+        print(f"names {Path(path).name}: {len(spef_nets)} nets; DEF nets missing: {len(not_extracted)}, "
+              f"unloaded DEF nets missing: {len(unloaded - spef_nets)}, nets not in the DEF: {len(not_in_def)}")
+        if not_extracted:
+            failures.append(f"{len(not_extracted)} loaded nets of the DEF are not in {Path(path).name}: "
+                            f"{listed(not_extracted)}")
+        if not_in_def:
+            failures.append(f"{len(not_in_def)} nets of {Path(path).name} are not in the DEF: {listed(not_in_def)}")
         known = nets | instances.keys()
         missing_nets = spef_nets - nets
         missing_instances = spef_instances - instances.keys()
