@@ -136,6 +136,9 @@ clean-flow:
 # routed layout for sign-off: DEF, netlist and GDS
 FINAL_DIR = $(FLOW_BUILD)/final
 FINAL_FILES = $(addprefix $(FINAL_DIR)/$(DESIGN_NAME),.def .v .gds)
+# set here, above every rule that names them, since make expands a rule's prerequisites as it reads it
+PLACED_DEF = $(FLOW_BUILD)/placed/$(DESIGN_NAME).def
+PLACED_NETLIST = $(FLOW_BUILD)/placed/$(DESIGN_NAME).v
 layout: $(FINAL_FILES)
 
 $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb &: $(FLOW_INPUTS)
@@ -324,10 +327,14 @@ power-groups: $(RISKY_DIR)/group_nets.tsv $(RESULTS)/6_final.def flow/report_gro
 
 # registers by clock gate, SRAM ports, clock tree and cells added in layout, from a sign-off run and its build
 POWER_BUDGET_DIR ?= $(PROJECT_DIR)/build/power_budget
-power-budget: $(FINAL_DIR)/$(DESIGN_NAME).v $(FINAL_DIR)/$(DESIGN_NAME).def $(SYNTH_NETLIST) scripts/power_budget.py
+# The layout and synthesis files are read, not made: they are no prerequisites, so that a SYNTH_NETLIST or
+# FINAL_DIR of another build (a change's synthesis) is taken as it stands and never rebuilds the release.
+POWER_BUDGET_INPUTS = $(FINAL_DIR)/$(DESIGN_NAME).v $(FINAL_DIR)/$(DESIGN_NAME).def $(SYNTH_NETLIST) $(dir $(SYNTH_NETLIST))cells.txt
+power-budget: scripts/power_budget.py
+	@for file in $(POWER_BUDGET_INPUTS); do test -e $$file || { echo "power-budget: no $$file; build it first"; exit 1; }; done
 	mkdir -p $(POWER_BUDGET_DIR)
 	$(PYTHON) scripts/power_budget.py --signoff $(SIGNOFF_RUN) --netlist $(FINAL_DIR)/$(DESIGN_NAME).v \
-	    --def $(FINAL_DIR)/$(DESIGN_NAME).def --synthesis $(SYNTH_NETLIST) --synthesis-cells $(SYNTH_DIR)/cells.txt \
+	    --def $(FINAL_DIR)/$(DESIGN_NAME).def --synthesis $(SYNTH_NETLIST) --synthesis-cells $(dir $(SYNTH_NETLIST))cells.txt \
 	    --liberty $(firstword $(POWER_LIBERTY)) --out $(POWER_BUDGET_DIR)
 
 # clock tree by level, from each clock port through buffers and gates to the sinks: buffers, wire and
@@ -394,14 +401,12 @@ supply-capacitance: $(RESULTS)/6_final.odb flow/report_supply_capacitance.tcl sc
 signoff: $(FINAL_FILES) $(PLACED_DEF) $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.lef _slow.lib _fast.lib)
 	status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) || status=1; \
-	$(MAKE) -k check-xprop check-rules check-scan views || status=1; \
+	$(MAKE) -k check-xprop check-rules check-scan views SCAN_STAGE=routed || status=1; \
 	$(MAKE) directed DIRECTED_NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v || status=1; \
 	$(MAKE) eco1-signoff || status=1; \
 	exit $$status
 
-# placed layout as DEF and netlist
-PLACED_DEF = $(FLOW_BUILD)/placed/$(DESIGN_NAME).def
-PLACED_NETLIST = $(FLOW_BUILD)/placed/$(DESIGN_NAME).v
+# placed layout as DEF and netlist (PLACED_DEF and PLACED_NETLIST are set beside FINAL_FILES)
 placed-def: $(PLACED_DEF)
 
 $(PLACED_DEF): $(RESULTS)/3_place.odb flow/write_layout.tcl
@@ -528,6 +533,7 @@ eco1-view-files: $(ECO1_FINAL_FILES)
 
 eco1-views: eco1-view-files
 	$(ECO1_MAKE) views SIGNOFF_REPORTS=$(ECO1_SIGNOFF_REPORTS)
+	$(ECO1_MAKE) views-check-faults
 	$(PYTHON) scripts/compare_lef_pins.py --lef $(ECO1_VIEWS_DIR)/$(DESIGN_NAME).lef --reference views/$(DESIGN_NAME).lef
 
 # the arcs of the change's models against release 1.2's, at the first entry of each table
@@ -650,6 +656,7 @@ signoff-ci:
 signoff-ci-eco1: $(ECO1_DESIGN)
 	signoff run signoff/mutare_dfe_eco1.toml -j $(THREADS) --only lock,design,bench --out build/signoff/mutare_dfe_eco1_ci
 
+ci: SCAN_STAGE = placed
 ci: test directed signoff-ci signoff-ci-eco1 eco1-directed place equiv-placed early check-floorplan check-scan check-xprop check-rules
 	$(MAKE) check-spares SPARES_DEF=$(PLACED_DEF)
 	$(MAKE) directed DIRECTED_NETLIST=$(PLACED_NETLIST)
@@ -664,7 +671,11 @@ CHECK_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DI
 CHECK_RTL_ROOT ?= .
 CHECK_SYNTH_NETLIST ?= $(SYNTH_NETLIST)
 CHECKS_DIR ?= $(PROJECT_DIR)/build/checks
-SCAN_NETLISTS ?= $(PLACED_NETLIST) $(RESULTS)/6_final.v
+# the stitched netlist of the stage asked for: placed (make ci) or routed (make signoff, the default)
+SCAN_STAGE ?= routed
+SCAN_NETLIST_placed = $(PLACED_NETLIST)
+SCAN_NETLIST_routed = $(RESULTS)/6_final.v
+SCAN_NETLIST ?= $(SCAN_NETLIST_$(SCAN_STAGE))
 SCAN_UNSCANNED ?=
 CAPTURE_UNSCANNED ?=
 .PHONY: check-xprop check-rules check-scan
@@ -679,12 +690,13 @@ check-rules: $(CHECK_SYNTH_NETLIST)
 	$(PYTHON) scripts/check_error_loop.py --simulator "$(SIMULATE)" --models $(BENCH_MODELS) \
 	    --rtl-root $(CHECK_RTL_ROOT) --log $(CHECKS_DIR)/error_loop.log
 
-# the newest stitched netlist, placed or routed; the capture's expected unload comes from the chain
+# the stitched netlist of SCAN_STAGE; the capture's expected unload comes from the chain
 # definition of the stitching and the synthesis netlist, not from the netlist under test
 check-scan:
-	$(PYTHON) scripts/check_scan.py --netlist $(SCAN_NETLISTS) --liberty $(CHECK_LIBERTY) \
+	@test -n "$(SCAN_NETLIST)" || { echo "check-scan: SCAN_STAGE is $(SCAN_STAGE), not placed or routed"; exit 1; }
+	$(PYTHON) scripts/check_scan.py --netlist $(SCAN_NETLIST) --liberty $(CHECK_LIBERTY) \
 	    $(if $(SCAN_UNSCANNED),--unscanned $(SCAN_UNSCANNED)) \
 	    --simulator "$(SIMULATE)" --models $(BENCH_MODELS) --log $(CHECKS_DIR)/scan.log
-	$(PYTHON) scripts/check_capture.py --netlist $(SCAN_NETLISTS) --definition $(RESULTS)/scan_chains.txt \
+	$(PYTHON) scripts/check_capture.py --netlist $(SCAN_NETLIST) --definition $(RESULTS)/scan_chains.txt \
 	    --reference $(CHECK_SYNTH_NETLIST) $(if $(CAPTURE_UNSCANNED),--unscanned $(CAPTURE_UNSCANNED)) \
 	    --liberty $(CHECK_LIBERTY) --simulator "$(SIMULATE)" --models $(BENCH_MODELS) --work $(CHECKS_DIR)/capture

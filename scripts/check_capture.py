@@ -451,7 +451,7 @@ def bus_values(netlist, rng):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", nargs="+", required=True, help="stitched netlists, the newest that exists is taken")
+    parser.add_argument("--netlist", required=True, help="stitched netlist of the stage under check")
     parser.add_argument("--definition", required=True, help="chain definition written at stitching")
     parser.add_argument("--reference", required=True, help="synthesis netlist, without scan")
     parser.add_argument("--liberty", nargs="+", required=True, help="cell and SRAM libraries")
@@ -470,10 +470,9 @@ def main():
 
     start = time.time()
     try:
-        found = [Path(name) for name in args.netlist if Path(name).exists()]
-        if not found:
-            raise CheckError(f"no stitched netlist yet, none of {' '.join(args.netlist)}")
-        netlist_path = max(found, key=lambda path: path.stat().st_mtime)
+        netlist_path = Path(args.netlist)
+        if not netlist_path.exists():
+            raise CheckError(f"no stitched netlist {netlist_path}")
         missing = [name for name in [args.definition, args.reference] + args.liberty + args.models if not Path(name).exists()]
         if missing:
             raise CheckError(f"missing {' '.join(missing)}")

@@ -146,7 +146,7 @@ def check_structure(netlist, chains, unscanned=()):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", nargs="+", required=True, help="stitched netlists, the newest that exists is taken")
+    parser.add_argument("--netlist", required=True, help="stitched netlist of the stage under check")
     parser.add_argument("--liberty", nargs="+", required=True, help="cell and SRAM libraries")
     parser.add_argument("--simulator", required=True, help="command that compiles and runs the files it is given")
     parser.add_argument("--models", nargs="*", default=[], help="kit cell and SRAM models")
@@ -155,11 +155,10 @@ def main():
     parser.add_argument("--log", default="build/checks/scan.log")
     args = parser.parse_args()
 
-    found = [Path(name) for name in args.netlist if Path(name).exists()]
-    if not found:
-        print(f"FAIL no stitched netlist yet, none of {' '.join(args.netlist)}")
+    netlist_path = Path(args.netlist)
+    if not netlist_path.exists():
+        print(f"FAIL no stitched netlist {netlist_path}")
         sys.exit(1)
-    netlist_path = max(found, key=lambda path: path.stat().st_mtime)
     start = time.time()
     try:
         netlist = Netlist(netlist_path, read_liberty(args.liberty))
