@@ -13,7 +13,7 @@ BENCH = Path(__file__).resolve().parent / "tb_directed.sv"
 # bound into the SRAM wrapper, which only the RTL has, and into the kit's SRAM model in a netlist
 CLOCK_CHECK = Path(__file__).resolve().parent / "sram_clock_check.sv"
 MACRO_CLOCK_CHECK = Path(__file__).resolve().parent / "sram_macro_clock_check.sv"
-TESTS = ["eq_reset", "h_reset", "memory", "stall_overflow"]
+TESTS = ["eq_reset", "h_reset", "memory", "stall_overflow", "loss"]
 # the clock check reports once for each SRAM, and a run without six reports did not check
 SRAMS = 6
 CLOCK_REPORT = re.compile(r"SRAM clock check \S+: port A clocked in \d+, port B in \d+ of (\d+) cycles")
@@ -23,7 +23,10 @@ def run_one(test, sources, args):
     checks = [] if args.no_clock_check else [str(MACRO_CLOCK_CHECK if args.netlist else CLOCK_CHECK)]
     command = shlex.split(args.simulator) + sources + [str(BENCH)] + checks
     command += [word for model in args.models for word in ("-v", model)]
-    command += ["--top", "tb_directed", f"+test={test}", f"+cases={args.cases}"]
+    command += ["--top", "tb_directed", "-G", f"EQ_PERIOD={args.eq_period}", f"+test={test}", f"+cases={args.cases}"]
+    # the netlist's names of the registers that the loss test forces and watches
+    if args.netlist:
+        command += ["+define+NETLIST"]
     log = Path(args.log_dir) / f"{test}.log"
     start = time.time()
     try:
@@ -37,6 +40,11 @@ def run_one(test, sources, args):
     lines = [line for line in output.splitlines() if line.strip()]
     passed = code == 0 and any(line.strip() == "DIRECTED PASS" for line in lines) \
         and not any("DIRECTED FAIL" in line or "SRAM clock check" in line and "clocked in" not in line for line in lines)
+    # the bench names the period it ran at, so that a period that did not reach it fails
+    header = f"directed {test}, eq_clk {args.eq_period:.3f} ns"
+    if not any(line.strip() == header for line in lines):
+        lines.append(f"DIRECTED FAIL: no line '{header}'")
+        passed = False
     if checks:
         reports = [CLOCK_REPORT.search(line) for line in lines]
         checked = [int(report.group(1)) for report in reports if report]
@@ -56,6 +64,7 @@ def main():
     parser.add_argument("--netlist", help="a synthesized or routed netlist to run instead of the RTL")
     parser.add_argument("--no-clock-check", action="store_true", help="leave the SRAM clock check out")
     parser.add_argument("--cases", default="tests/cases/")
+    parser.add_argument("--eq-period", type=float, default=7.27, help="eq_clk period in ns")
     parser.add_argument("--tests", nargs="*", default=TESTS)
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=3600)
@@ -77,7 +86,7 @@ def main():
         results = list(pool.map(lambda test: run_one(test, sources, args), args.tests))
     failed = 0
     for test, passed, seconds, log, lines in results:
-        print(f"{'PASS' if passed else 'FAIL'} {test} in {seconds:.0f} s ({log})")
+        print(f"{'PASS' if passed else 'FAIL'} {test} at {args.eq_period:g} ns in {seconds:.0f} s ({log})")
         # the simulator's time and scope lines after each error are left to the log
         shown = [line for line in lines if line.startswith("  ") and not line.lstrip().startswith("Time:")]
         if not passed:

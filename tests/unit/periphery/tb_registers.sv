@@ -394,10 +394,11 @@ module tb_registers;
     if (!status_recent(last_address_time, mask, value) || last_read[31:16] != 16'd0) begin
       fail($sformatf("MSE of channel %0d read %h, not current within 32 cycles", channel, last_read));
     end
+    // the sticky LOSS bits are left to the directed loss test
     transfer(1'b0, ADDR_STATUS, 32'd0);
     mask = {4'h0, 4'hF, 4'hF, 64'd0};
     value = {4'h0, last_read[11:8], last_read[3:0], 64'd0};
-    if (!status_recent(last_address_time, mask, value) || last_read[31:12] != 20'd0) begin
+    if (!status_recent(last_address_time, mask, value) || last_read[31:16] != 16'd0) begin
       fail($sformatf("STATUS read %h, not current within 32 cycles", last_read));
     end
   endtask
