@@ -12,7 +12,7 @@ PYTHON ?= python3
 design = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
 RTL_FILES ?= $(call design,d["files"])
 
-.PHONY: all test bench directed model-test synth counts count-units floorplan place-gp place cts grt route final layout picture placed-def \
+.PHONY: all test bench directed directed-mutants model-test synth counts count-units floorplan place-gp place cts grt route final layout picture placed-def \
         estimates supply-capacitance \
         equiv-placed early check-floorplan triage signoff-ci signoff ci clean-flow versions views risky-nets power-groups eco-trial \
         power-budget clock-tree-power estimate-check
@@ -31,12 +31,55 @@ bench:
 	$(PYTHON) scripts/run_bench.py --design design.json --simulator "$(SIMULATE)" --library $(BENCH_MODELS) \
 	    --log-dir $(PROJECT_DIR)/build/bench
 
-# directed tests of the resets, the memory test and overflow, on the RTL or on DIRECTED_NETLIST with the cell models,
-# each with the SRAM clock check bound into the SRAM wrapper (RTL) or the kit's SRAM model (netlist)
+# directed tests of the resets, the memory test, overflow and the loss-of-lock flags, on the RTL or on DIRECTED_NETLIST
+# with the cell models, each with the SRAM clock check bound into the SRAM wrapper (RTL) or the kit's SRAM model
+# (netlist). They run at the eq_clk period of each grade, 137.5 and 150 MHz, with a log folder for each.
+DIRECTED_PERIODS ?= 7.27 6.666
+DIRECTED_LOG = $(PROJECT_DIR)/build/directed$(if $(DIRECTED_NETLIST),_$(notdir $(patsubst %/,%,$(dir $(DIRECTED_NETLIST)))))
 directed:
-	$(PYTHON) tests/directed/run_directed.py --simulator "$(SIMULATE)" --models $(BENCH_MODELS) \
-	    $(if $(DIRECTED_NETLIST),--netlist $(DIRECTED_NETLIST)) \
-	    --log-dir $(PROJECT_DIR)/build/directed$(if $(DIRECTED_NETLIST),_$(notdir $(patsubst %/,%,$(dir $(DIRECTED_NETLIST)))))
+	status=0; \
+	for period in $(DIRECTED_PERIODS); do \
+	    $(PYTHON) tests/directed/run_directed.py --simulator "$(SIMULATE)" --models $(BENCH_MODELS) \
+	        $(if $(DIRECTED_NETLIST),--netlist $(DIRECTED_NETLIST)) --eq-period $$period \
+	        --log-dir $(DIRECTED_LOG)/$$period || status=1; \
+	done; \
+	exit $$status
+
+# The loss test on each deliberately broken copy of the flags in tests/directed/mutants, on the RTL at each period,
+# after the unbroken RTL has passed it. A mutant counts as found only when one of the test's checks failed, so a run
+# that did not compile finds nothing.
+DIRECTED_MUTANTS = $(basename $(notdir $(wildcard tests/directed/mutants/*.patch)))
+DIRECTED_MUTANT_BUILD = build/directed_mutants
+DIRECTED_LOSS_RUN = $(PYTHON) tests/directed/run_directed.py --simulator "$(SIMULATE)" --models $(BENCH_MODELS) \
+    --tests loss --no-clock-check
+directed-mutants:
+	@status=0; \
+	rm -rf $(DIRECTED_MUTANT_BUILD); \
+	mkdir -p $(DIRECTED_MUTANT_BUILD); \
+	for period in $(DIRECTED_PERIODS); do \
+	    $(DIRECTED_LOSS_RUN) --eq-period $$period --log-dir $(DIRECTED_MUTANT_BUILD)/unbroken/$$period \
+	        > $(DIRECTED_MUTANT_BUILD)/unbroken_$$period.txt 2>&1 \
+	        || { echo "the loss test fails at $$period ns without a mutant ($(DIRECTED_MUTANT_BUILD)/unbroken_$$period.txt)"; \
+	             exit 1; }; \
+	done; \
+	for mutant in $(DIRECTED_MUTANTS); do \
+	    source=$(DIRECTED_MUTANT_BUILD)/$$mutant; \
+	    mkdir -p $$source; \
+	    cp --parents $(RTL_FILES) $$source; \
+	    patch -s -d $$source -p1 --forward --no-backup-if-mismatch < tests/directed/mutants/$$mutant.patch || exit 1; \
+	    $(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; print(json.dumps(d, indent=2))' \
+	        $$source > $$source/design.json; \
+	    for period in $(DIRECTED_PERIODS); do \
+	        $(DIRECTED_LOSS_RUN) --design $$source/design.json --eq-period $$period --log-dir $$source/$$period \
+	            > $$source/$$period.txt 2>&1; \
+	        if grep -q '^DIRECTED FAIL \[loss\] [0-9.]* ns: ' $$source/$$period/loss.log; then \
+	            echo "found $$mutant at $$period ns: $$(grep -m1 '^DIRECTED FAIL' $$source/$$period/loss.log | cut -d: -f2-)"; \
+	        else \
+	            echo "NOT FOUND $$mutant at $$period ns ($$source/$$period.txt)"; status=1; \
+	        fi; \
+	    done; \
+	done; \
+	test -n "$(DIRECTED_MUTANTS)" && exit $$status
 
 # synthesis
 SYNTH_DIR = $(FLOW_BUILD)/synth
