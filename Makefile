@@ -103,7 +103,7 @@ $(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	mkdir -p $(RESULTS)
 	cp $< $@
 
-$(RESULTS)/1_2_yosys.sdc: constraints/flow.sdc constraints/func.sdc
+$(RESULTS)/1_2_yosys.sdc: constraints/flow.sdc constraints/func.sdc $(FUNC_SDC)
 	mkdir -p $(RESULTS)
 	cp $< $@
 
@@ -360,11 +360,11 @@ clock-tree-power: flow/report_clock_tree.tcl scripts/clock_tree_power.py
 pin-table: $(FINAL_DIR)/$(DESIGN_NAME).def scripts/pin_table.py
 	$(PYTHON) scripts/pin_table.py --def $< $(if $(PINS_BEFORE),--before $(PINS_BEFORE))
 
-# the flow's own estimate of a stage at each corner in a session of its own, under the functional
-# constraints unless ESTIMATE_SDC names others, with every end's slack in a list beside the log
+# the flow's own estimate of a stage at each corner in a session of its own, under the layout's
+# functional constraints unless ESTIMATE_SDC names others, with every end's slack in a list beside the log
 ESTIMATE_DB ?= $(RESULTS)/5_1_grt.odb
 ESTIMATE ?= global_routing
-ESTIMATE_SDC ?= $(PROJECT_DIR)/constraints/func.sdc
+ESTIMATE_SDC ?= $(FUNC_SDC)
 estimates: $(ESTIMATE_DB) flow/report_estimates.tcl flow/layer_rc.tcl
 	mkdir -p $(FLOW_BUILD)/estimates
 	for corner in slow fast; do \
@@ -642,7 +642,7 @@ TRIAGE_DIR = $(FLOW_BUILD)/triage
 TRIAGE_DB ?= $(RESULTS)/3_place.odb
 triage: $(TRIAGE_DB)
 	mkdir -p $(TRIAGE_DIR)
-	LAYOUT_DB=$< SDC=$(PROJECT_DIR)/constraints/func.sdc REPORT=$(TRIAGE_DIR)/paths.txt PATH_COUNT=2000 \
+	LAYOUT_DB=$< SDC=$(FUNC_SDC) REPORT=$(TRIAGE_DIR)/paths.txt PATH_COUNT=2000 \
 	    LIBERTY="$(SLOW_LIB_FILES)" $(PLACE_ROUTE_RUN) flow/report_paths.tcl > $(TRIAGE_DIR)/report.log 2>&1 \
 	    || (tail -20 $(TRIAGE_DIR)/report.log; exit 1)
 	grep -E "^(worst slack|tns)" $(TRIAGE_DIR)/report.log
@@ -650,6 +650,28 @@ triage: $(TRIAGE_DB)
 
 signoff-ci:
 	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --only lock,design,bench,coverage,mutants
+
+# The 150 MHz grade judges the same layout with its own limits. Its design description is design.json
+# with eq_clk at the grade's period, so that the locked bench runs and measures throughput there, and
+# with the grade's functional constraints.
+GRADE150_DESIGN = build/grade150/design.json
+GRADE150_PERIOD = 6.666
+.PHONY: design-150 signoff-ci-150 early-150
+design-150: $(GRADE150_DESIGN)
+
+$(GRADE150_DESIGN): design.json
+	mkdir -p $(@D)
+	$(PYTHON) -c 'import json; d = json.load(open("$<")); \
+	    [clock.update(period_ns=$(GRADE150_PERIOD), target_ns=$(GRADE150_PERIOD)) for clock in d["clocks"] if clock["port"] == "eq_clk"]; \
+	    d["flow"]["sdc"] = ["constraints/func_150.sdc"]; print(json.dumps(d, indent=2))' > $@.new
+	grep -q '"period_ns": $(GRADE150_PERIOD)' $@.new || { echo "design-150: no eq_clk in $<"; exit 1; }
+	mv $@.new $@
+
+signoff-ci-150: $(GRADE150_DESIGN)
+	signoff run signoff/$(DESIGN_NAME)_150.toml -j $(THREADS) --only lock,design,bench --out build/signoff/$(DESIGN_NAME)_150_ci
+
+early-150: $(PLACED_DEF) $(GRADE150_DESIGN)
+	signoff run signoff/$(DESIGN_NAME)_150.toml -j $(THREADS) --early $(PLACED_DEF) --out build/signoff/$(DESIGN_NAME)_150.early
 
 # the change's lock, sources and locked bench on its patched RTL; the rest is left to make signoff
 .PHONY: signoff-ci-eco1

@@ -1,5 +1,8 @@
-# eq_clk
-create_clock -name eq_clk -period 7.27 [get_ports eq_clk]
+# eq_clk, at 137.5 MHz unless a speed grade's file has set the period before sourcing this one
+if {![info exists eq_clk_period]} {
+    set eq_clk_period 7.27
+}
+create_clock -name eq_clk -period $eq_clk_period [get_ports eq_clk]
 
 # hclk
 create_clock -name hclk -period 20.0 [get_ports hclk]
@@ -10,8 +13,8 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # the clocks are asynchronous and every crossing passes a synchronizer or a qualified
 # handshake, so it is bounded to one eq_clk period and has no hold check
-set_max_delay 7.27 -ignore_clock_latency -from [get_clocks eq_clk] -to [get_clocks hclk]
-set_max_delay 7.27 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks eq_clk]
+set_max_delay $eq_clk_period -ignore_clock_latency -from [get_clocks eq_clk] -to [get_clocks hclk]
+set_max_delay $eq_clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks eq_clk]
 set_false_path -hold -from [get_clocks eq_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks eq_clk]
 

@@ -22,7 +22,9 @@ export VERILOG_FILES = $(FLOW_BUILD)/synth/$(DESIGN_NAME).v
 export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/$(DESIGN_NAME).v
 export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
 export FLOW_SDC = $(SDC_FILE)
-export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
+# One layout serves both speed grades, so it is timed and repaired at the faster one. Synthesis
+# keeps the 137.5 MHz constraints, since it must stay area-driven to fit the frozen outline.
+export FUNC_SDC = $(PROJECT_DIR)/constraints/func_150.sdc
 
 # corners, SRAM views in both
 SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
