@@ -6,28 +6,8 @@ foreach warning $sdc_warnings {
 }
 set failures [llength $sdc_warnings]
 
-# unconstrained endpoints, unclocked registers, inputs without delay; the spare flops have their
-# clock pins tied, so they alone may be unclocked
-with_output_to_variable setup_messages { set setup_clean [check_setup -verbose] }
-set setup_faults {}
-set section other
-foreach line [split $setup_messages \n] {
-    if {[string match {*unclocked register/latch pins*} $line]} {
-        set section unclocked
-    } elseif {[string match {Warning:*} $line]} {
-        set section other
-        lappend setup_faults $line
-    } elseif {[string trim $line] ne "" && !($section eq "unclocked" && [string match {spare_*_flop/CLK} [string trim $line]])} {
-        lappend setup_faults $line
-    }
-}
-if {!$setup_clean && [llength $setup_faults] == 0 && ![string match {*unclocked*} $setup_messages]} {
-    lappend setup_faults "check_setup failed without a message"
-}
-foreach line $setup_faults {
-    puts "check: $line"
-}
-if {[llength $setup_faults]} {
+# unconstrained endpoints, unclocked registers, inputs without delay
+if {![check_setup -verbose]} {
     puts "check: check_setup is not clean"
     incr failures
 }

@@ -379,6 +379,39 @@ class Reference:
         return captured, masked
 
 
+def tied_capture(netlist, behaviours, name):
+    """the value that a spare flop captures: its data input held by a tie, scan enable low, reset held off"""
+    cell, pins = netlist.instances[name]
+    if not behaviours[cell].ff:
+        raise CheckError(f"spare {name} ({cell}) is not a flop")
+    _, attributes = behaviours[cell].ff
+
+    def held(pin):
+        """0 or 1 from a tie cell or the scan enable, else unknown"""
+        nets = pins.get(pin)
+        if not nets or not nets[0]:
+            return None
+        if netlist.fanin([nets[0]]) == {("port", "scan_en")}:
+            return HELD_INPUTS["scan_en"]
+        driver = netlist.drivers.get(nets[0])
+        if driver and driver[0] != "port":
+            tie = netlist.cell_of(driver[0])
+            if not tie.inputs() and tie.functions.get(driver[1]) in BIT:
+                return BIT[tie.functions[driver[1]]]
+        return None
+
+    for kind in ("clear", "preset"):
+        if kind in attributes:
+            function = Function(attributes[kind])
+            if function([held(pin) for pin in function.pins]) != 0:
+                raise CheckError(f"spare {name}: its {kind} is not held off by a tie cell")
+    function = Function(attributes["next_state"])
+    value = function([held(pin) for pin in function.pins])
+    if value is None:
+        raise CheckError(f"spare {name}: its captured value is not held by a tie cell")
+    return value
+
+
 # simulation of the netlist under test
 def simulate(args, netlist_path, work, vectors, width, inputs):
     (work / "vectors.txt").write_text("".join(f"{enable}{word:0{width}b}\n" for enable, word in vectors))
@@ -463,6 +496,8 @@ def main():
     parser.add_argument("--stuck-scan-en", action="store_true", help="hold scan_en high through the capture cycle")
     parser.add_argument("--unscanned", nargs="*", default=[],
                         help="synthesis flops outside the chains, by name with * as a wildcard; their state is unknown")
+    parser.add_argument("--spares", default="spare_*_flop",
+                        help="chain flops added in layout, by name with * as a wildcard, which capture their tied data input")
     parser.add_argument("--work", default="build/checks/capture")
     args = parser.parse_args()
     if args.patterns < 1:
@@ -506,9 +541,12 @@ def main():
             unscanned |= matched
         if unscanned & set(defined):
             raise CheckError(f"unscanned flops on a chain, such as {sorted(unscanned & set(defined))[0]}")
+        spare_expression = re.compile(re.escape(args.spares).replace(r"\*", ".*"))
+        spares = {name: tied_capture(design, behaviours, name) for name in set(defined) - reference.flops
+                  if spare_expression.fullmatch(name) and name in scan_flops}
         for problem, names in (("not a scan flop of the netlist under test", set(defined) - scan_flops),
                                ("scan flops of the netlist under test on no chain", scan_flops - set(defined)),
-                               ("not a flop of the synthesis netlist", set(defined) - reference.flops),
+                               ("not a flop of the synthesis netlist", set(defined) - reference.flops - set(spares)),
                                ("synthesis flops on no chain", reference.flops - set(defined) - unscanned)):
             if names:
                 raise CheckError(f"{len(names)} {problem}, such as {' '.join(sorted(names)[:3])}")
@@ -516,6 +554,7 @@ def main():
             if name not in design.instances or not behaviours[design.instances[name][0]].latch:
                 raise CheckError(f"lockup latch {name} of chain {chain} is not a latch of the netlist under test")
         print(f"{len(defined)} chain flops, each a scan flop under test and a synthesis flop of the same name"
+              + (f" or one of {len(spares)} spare flops that capture their tied data input" if spares else "")
               + (f"; {len(unscanned)} unscanned flops of unknown state" if unscanned else ""))
 
         # patterns: each unload shifts the next load in, and the last is followed by a tail
@@ -543,6 +582,7 @@ def main():
                 for position, name in enumerate(chain):
                     state[name] = vectors[capture - 1 - position][1] >> number & 1
             values, reasons = reference.capture(state, inputs)
+            values.update(spares)
             expected.append(values)
             expected_outputs.append({port: [reference.values.get(bit) for bit in port_bits(synthesis, port)]
                                      for port in output_ports})

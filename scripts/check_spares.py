@@ -10,13 +10,20 @@ CLUSTER = {
     "nor": "sg13g2_nor2_2",
     "mux": "sg13g2_mux2_2",
     "buf": "sg13g2_buf_4",
-    "flop": "sg13g2_dfrbp_1",
+    "flop": "sg13g2_sdfrbp_1",
     "tielo": "sg13g2_tielo",
     "tiehi": "sg13g2_tiehi",
 }
 TIES = ("sg13g2_tielo", "sg13g2_tiehi")
 TIE_FANOUT = 8
 NAME = re.compile(r"spare_(\d+)_(\d+)_(\w+)$")
+# the flop's pins that the scan chain and its clock take, and the level that holds each other input
+FLOP_SCAN_PINS = ("SCD", "SCE", "CLK")
+FLOP_HELD = {"D": "sg13g2_tielo", "RESET_B": "sg13g2_tiehi"}
+CLOCK_GATE = "spare_clock_gate"
+# cells that pass a net on unchanged: clock tree, repair and hold buffers
+PASSING = ("sg13g2_buf", "sg13g2_dlygate")
+INVERTING = ("sg13g2_inv",)
 
 
 def read_lef(paths):
@@ -137,6 +144,54 @@ def main():
         print(f"{'ok  ' if passed else 'FAIL'} {text}")
         faults += not passed
 
+    def direction(owner, pin):
+        component = components.get(owner)
+        if component is None:
+            return None
+        return lef.get(component["master"], {"pins": {}})["pins"].get(pin, {}).get("direction")
+
+    def source(net):
+        """the port or cell pin that drives a net, back through buffers and pairs of inverters"""
+        inverted = False
+        for _ in range(64):
+            members = nets.get(net, [])
+            drivers = [(owner, pin) for owner, pin in members if direction(owner, pin) == "OUTPUT"]
+            if not drivers:
+                ports = [pin for owner, pin in members if owner == "PIN"]
+                return ("port", ports[0]) if ports and not inverted else None
+            owner, pin = drivers[0]
+            master = components[owner]["master"]
+            if master.startswith(INVERTING):
+                inverted = not inverted
+            elif not master.startswith(PASSING):
+                return None if inverted else drivers[0]
+            net = pins_of.get((owner, "A"))
+        return None
+
+    def ends(net):
+        """the pins and ports that a net reaches, on through buffers and inverters"""
+        found = []
+        for owner, pin in nets.get(net, []):
+            if owner == "PIN":
+                found.append(("port", pin))
+            elif direction(owner, pin) != "OUTPUT":
+                master = components[owner]["master"]
+                if master.startswith(PASSING + INVERTING):
+                    found.extend(ends(pins_of.get((owner, "Y" if master.startswith(INVERTING) else "X"))))
+                else:
+                    found.append((owner, pin))
+        return found
+
+    def chain_end(found):
+        """one load that continues a scan chain: a scan flop's SCD, a lockup latch or a scan output"""
+        if len(found) != 1:
+            return False
+        owner, pin = found[0]
+        if owner == "port":
+            return pin.startswith("scan_out[")
+        master = components[owner]["master"]
+        return (master.startswith("sg13g2_sdf") and pin == "SCD") or (master.startswith("sg13g2_dllrq") and pin == "D")
+
     # clusters by name
     spares = {}
     for name, component in components.items():
@@ -195,7 +250,7 @@ def main():
     spread = [key for key, cluster in clusters.items() if max(cluster[2], cluster[3]) > args.span]
     check(not spread, f"every cluster within a box of {args.span:g} um" + (f"; spread: {spread[:8]}" if spread else ""))
 
-    # out of the scan chains
+    # the flops in the scan chains, and no other spare
     chained = set()
     with open(args.chains) as stream:
         for line in stream:
@@ -204,12 +259,37 @@ def main():
                 sys.exit(f"check_spares: unread line in {args.chains}: {line.strip()}")
             chained.add(words[1].replace("\\", ""))
     check(bool(chained), f"{len(chained)} cells in the chain definition")
-    in_chains = sorted(set(names) & chained)
-    check(not in_chains, "no spare in a scan chain" + (f": {in_chains[:8]}" if in_chains else ""))
-    scan_spares = [name for name in names if components[name]["master"].startswith("sg13g2_sdf")]
-    check(not scan_spares, "no spare is a scan flop" + (f": {scan_spares[:8]}" if scan_spares else ""))
+    flops = [name for name in names if NAME.match(name).group(3) == "flop"]
+    unchained = sorted(set(flops) - chained)
+    check(bool(flops) and not unchained, f"{len(flops) - len(unchained)} of {len(flops)} spare flops in a scan chain"
+          + (f"; not: {unchained[:8]}" if unchained else ""))
+    others = sorted((set(names) - set(flops)) & chained)
+    check(not others, "no other spare in a scan chain" + (f": {others[:8]}" if others else ""))
 
-    # cells that a change has wired: an input off its tie cell or an output with loads
+    # each flop's chain: the scan enable from scan_en, its Q on to the next element alone
+    stray_enables = [name for name in flops if source(pins_of.get((name, "SCE"))) != ("port", "scan_en")]
+    check(not stray_enables, "every spare flop's scan enable comes from scan_en"
+          + (f"; not: {stray_enables[:8]}" if stray_enables else ""))
+    unlinked = [name for name in flops if not chain_end(ends(pins_of.get((name, "Q"))))
+                or source(pins_of.get((name, "SCD"))) in (None, ("port", "scan_en"))]
+    check(not unlinked, "every spare flop takes its scan data from the chain and drives only the next element"
+          + (f"; not: {unlinked[:8]}" if unlinked else ""))
+
+    # the flops' clock: one gate on eq_clk, open in memory test and scan test alone
+    gate = components.get(CLOCK_GATE)
+    if gate is None:
+        check(False, f"no {CLOCK_GATE}")
+    else:
+        check(gate["master"].startswith("sg13g2_slgcp")
+              and source(pins_of.get((CLOCK_GATE, "GATE"))) == ("port", "bist_en")
+              and source(pins_of.get((CLOCK_GATE, "SCE"))) == ("port", "test_mode")
+              and source(pins_of.get((CLOCK_GATE, "CLK"))) == ("port", "eq_clk"),
+              f"{CLOCK_GATE} ({gate['master']}) on eq_clk, its enable from bist_en and its test enable from test_mode")
+    unclocked = [name for name in flops if source(pins_of.get((name, "CLK"))) != (CLOCK_GATE, "GCLK")]
+    check(not unclocked, f"every spare flop clocked from {CLOCK_GATE}" + (f"; not: {unclocked[:8]}" if unclocked else ""))
+
+    # cells that a change has wired: an input off its tie cell or an output with loads, beside the
+    # flops' chain and clock
     used = set()
     if args.used:
         for name in names:
@@ -218,7 +298,11 @@ def main():
                 continue
             for pin, facts in lef[master]["pins"].items():
                 net = pins_of.get((name, pin))
-                if facts["use"] != "SIGNAL" or net is None:
+                if facts["use"] != "SIGNAL" or net is None or (name in flops and pin in FLOP_SCAN_PINS):
+                    continue
+                if name in flops and pin == "Q":
+                    if not chain_end(ends(net)):
+                        used.add(name)
                     continue
                 tied = [owner for owner, _ in nets[net] if components.get(owner, {}).get("master") in TIES]
                 if (facts["direction"] == "INPUT" and not tied) or (facts["direction"] == "OUTPUT" and len(nets[net]) > 1):
@@ -237,19 +321,20 @@ def main():
     for name in (name for name in names if name not in used):
         master = components[name]["master"]
         for pin, facts in lef[master]["pins"].items():
-            if facts["use"] != "SIGNAL":
+            if facts["use"] != "SIGNAL" or (name in flops and pin in FLOP_SCAN_PINS + ("Q",)):
                 continue
             net = pins_of.get((name, pin))
             if facts["direction"] == "INPUT":
                 drivers = [owner for owner, _ in nets.get(net, []) if components.get(owner, {}).get("master") in TIES]
-                if len(drivers) != 1:
+                if len(drivers) != 1 or (name in flops and components[drivers[0]]["master"] != FLOP_HELD.get(pin)):
                     untied.append(f"{name}/{pin}")
             elif facts["direction"] == "OUTPUT" and master in TIES:
                 tie_loads[name] = len([member for member in nets.get(net, []) if member != (name, pin)])
             elif facts["direction"] == "OUTPUT" and net is not None and len(nets[net]) > 1:
                 driven.append(f"{name}/{pin}")
-    check(not untied, "every spare input is held by a tie cell" + (f"; not: {untied[:8]}" if untied else ""))
-    check(not driven, "every spare output is open" + (f"; connected: {driven[:8]}" if driven else ""))
+    check(not untied, "every spare input is held by a tie cell, the flops' D low and RESET_B high, beside the chain and clock"
+          + (f"; not: {untied[:8]}" if untied else ""))
+    check(not driven, "every spare output is open, beside the flops' Q in the chain" + (f"; connected: {driven[:8]}" if driven else ""))
     crowded = {name: count for name, count in tie_loads.items() if count > TIE_FANOUT or (count == 0 and not args.used)}
     check(bool(tie_loads) and not crowded,
           f"each spare tie cell drives {0 if args.used else 1} to {TIE_FANOUT} pins, {max(tie_loads.values(), default=0)} at most"
