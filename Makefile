@@ -361,19 +361,34 @@ pin-table: $(FINAL_DIR)/$(DESIGN_NAME).def scripts/pin_table.py
 	$(PYTHON) scripts/pin_table.py --def $< $(if $(PINS_BEFORE),--before $(PINS_BEFORE))
 
 # the flow's own estimate of a stage at each corner in a session of its own, under the layout's
-# functional constraints unless ESTIMATE_SDC names others, with every end's slack in a list beside the log
+# functional constraints unless ESTIMATE_SDC names others, with every end's slack in a list beside the
+# log, and the whole path of each start and end given in ESTIMATE_PAIRS (a tab between them); a stage
+# before the clock tree needs ESTIMATE_CLOCKS=ideal
 ESTIMATE_DB ?= $(RESULTS)/5_1_grt.odb
 ESTIMATE ?= global_routing
 ESTIMATE_SDC ?= $(FUNC_SDC)
+ESTIMATE_CLOCKS ?= propagated
+ESTIMATE_PAIRS ?=
 estimates: $(ESTIMATE_DB) flow/report_estimates.tcl flow/layer_rc.tcl
 	mkdir -p $(FLOW_BUILD)/estimates
 	for corner in slow fast; do \
-	    LAYOUT_DB=$< SDC=$(ESTIMATE_SDC) CORNER=$$corner ESTIMATE=$(ESTIMATE) TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	    LAYOUT_DB=$< SDC=$(ESTIMATE_SDC) CORNER=$$corner ESTIMATE=$(ESTIMATE) ESTIMATE_CLOCKS=$(ESTIMATE_CLOCKS) \
+	        TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	        RCX_RULES=$(KIT_RCX_RULES) ENDS=$(FLOW_BUILD)/estimates/$(ESTIMATE)_$$corner.tsv \
+	        PATH_PAIRS=$(ESTIMATE_PAIRS) PATH_REPORT=$(FLOW_BUILD)/estimates/$(ESTIMATE)_$${corner}_paths.txt \
 	        $(PLACE_ROUTE_RUN) flow/report_estimates.tcl > $(FLOW_BUILD)/estimates/$(ESTIMATE)_$$corner.log 2>&1 \
 	        || { tail -20 $(FLOW_BUILD)/estimates/$(ESTIMATE)_$$corner.log; exit 1; }; \
 	    grep "^estimate" $(FLOW_BUILD)/estimates/$(ESTIMATE)_$$corner.log; \
 	done
+
+# the path classes that the 150 MHz grade is expected to lose, and every other group below
+# CLASS_BELOW ns, from the slow corner's list of the estimate; their worst paths are read by
+# make estimates ESTIMATE_PAIRS=$(FLOW_BUILD)/estimates/<stage>_pairs.tsv
+CLASS_BELOW = 0.604
+.PHONY: slack-classes
+slack-classes: scripts/slack_classes.py
+	$(PYTHON) scripts/slack_classes.py $(FLOW_BUILD)/estimates/$(ESTIMATE)_slow.tsv --below $(CLASS_BELOW) \
+	    --pairs $(FLOW_BUILD)/estimates/$(ESTIMATE)_pairs.tsv
 
 # the flow's fast hold estimate of the shift mode against sign-off's slack list of the same layout, at
 # the clock crossings and the worst ends; a crossing end more than 0.1 ns off fails

@@ -7,9 +7,15 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty -corner $corner $lib
 }
 read_db $::env(LAYOUT_DB)
-set ::clock_tree_built 1
+
+# Before the tree a propagated clock would be the delay of the unbuffered root nets, so a placed
+# stage is read with ideal clocks and port budgets from the clock edge, as its repair saw it.
+set tree_built [expr {$::env(ESTIMATE_CLOCKS) ne "ideal"}]
+set ::clock_tree_built $tree_built
 read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+if {$tree_built} {
+    set_propagated_clock [all_clocks]
+}
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -$::env(ESTIMATE)
 
@@ -33,4 +39,30 @@ if {[info exists ::env(ENDS)]} {
         }
     }
     close $ends
+}
+
+# the whole path of each start and end listed, a line each
+proc estimate_pin {name} {
+    set exact [string map {[ \\[ ] \\] * \\* ? \\?} $name]
+    set found [get_ports -quiet $exact]
+    if {[llength $found] == 0} {
+        set found [get_pins -quiet $exact]
+    }
+    if {[llength $found] != 1} {
+        error "no single pin or port $name"
+    }
+    return $found
+}
+if {[info exists ::env(PATH_PAIRS)] && $::env(PATH_PAIRS) ne ""} {
+    set pairs [open $::env(PATH_PAIRS)]
+    set paths [open $::env(PATH_REPORT) w]
+    while {[gets $pairs line] >= 0} {
+        lassign [split $line \t] start end
+        with_output_to_variable report {
+            report_checks -path_delay max -from [estimate_pin $start] -to [estimate_pin $end] -fields {fanout cap slew} -digits 3
+        }
+        puts $paths $report
+    }
+    close $paths
+    close $pairs
 }
