@@ -169,6 +169,11 @@ goal cells removed                                                              
 release runs of release    73cfcd4 (1.2),    sign-off   +0.434   0.00     0.085  --        0    as above
 1.3: mutare_dfe PASS,      d4a3b93 (1.3)
 mutare_dfe_eco1 FAIL
+first placement at 150     5abbd8b,          placement  -0.099   -0.10    --     0.0991    --   1,879,660 (62%)
+MHz, spare flops in the    bf8c0e7
+chains
+the same, clock tree and   5abbd8b,          CTS        -0.226   -1.51    0.085  --        --   1,929,449 (63%)
+its repair                 bf8c0e7
 =========================  ================  =========  =======  =======  =====  ========  ===  =================
 
 Records
@@ -258,3 +263,7 @@ Records
   the new flops, the wires before and after, the stage and its guard seen
   to fail, the rerouted nets with their causes, the slack of every new path
   and the sign-off runs of ``mutare_dfe_eco1``.
+* `First placement at 150 MHz <first_placement_150.rst>`_: release 1.2's RTL
+  with the loss-of-lock flags placed at 6.666 ns, the spare flops in the
+  chains and their clock gate, the slack of the path classes at risk and the
+  worst path of each.
