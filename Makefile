@@ -146,7 +146,7 @@ $(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	mkdir -p $(RESULTS)
 	cp $< $@
 
-$(RESULTS)/1_2_yosys.sdc: constraints/flow.sdc constraints/func.sdc
+$(RESULTS)/1_2_yosys.sdc: constraints/flow.sdc constraints/func.sdc $(FUNC_SDC)
 	mkdir -p $(RESULTS)
 	cp $< $@
 
@@ -403,20 +403,35 @@ clock-tree-power: flow/report_clock_tree.tcl scripts/clock_tree_power.py
 pin-table: $(FINAL_DIR)/$(DESIGN_NAME).def scripts/pin_table.py
 	$(PYTHON) scripts/pin_table.py --def $< $(if $(PINS_BEFORE),--before $(PINS_BEFORE))
 
-# the flow's own estimate of a stage at each corner in a session of its own, under the functional
-# constraints unless ESTIMATE_SDC names others, with every end's slack in a list beside the log
+# the flow's own estimate of a stage at each corner in a session of its own, under the layout's
+# functional constraints unless ESTIMATE_SDC names others, with every end's slack in a list beside the
+# log, and the whole path of each start and end given in ESTIMATE_PAIRS (a tab between them); a stage
+# before the clock tree needs ESTIMATE_CLOCKS=ideal
 ESTIMATE_DB ?= $(RESULTS)/5_1_grt.odb
 ESTIMATE ?= global_routing
-ESTIMATE_SDC ?= $(PROJECT_DIR)/constraints/func.sdc
+ESTIMATE_SDC ?= $(FUNC_SDC)
+ESTIMATE_CLOCKS ?= propagated
+ESTIMATE_PAIRS ?=
 estimates: $(ESTIMATE_DB) flow/report_estimates.tcl flow/layer_rc.tcl
 	mkdir -p $(FLOW_BUILD)/estimates
 	for corner in slow fast; do \
-	    LAYOUT_DB=$< SDC=$(ESTIMATE_SDC) CORNER=$$corner ESTIMATE=$(ESTIMATE) TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	    LAYOUT_DB=$< SDC=$(ESTIMATE_SDC) CORNER=$$corner ESTIMATE=$(ESTIMATE) ESTIMATE_CLOCKS=$(ESTIMATE_CLOCKS) \
+	        TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	        RCX_RULES=$(KIT_RCX_RULES) ENDS=$(FLOW_BUILD)/estimates/$(ESTIMATE)_$$corner.tsv \
+	        PATH_PAIRS=$(ESTIMATE_PAIRS) PATH_REPORT=$(FLOW_BUILD)/estimates/$(ESTIMATE)_$${corner}_paths.txt \
 	        $(PLACE_ROUTE_RUN) flow/report_estimates.tcl > $(FLOW_BUILD)/estimates/$(ESTIMATE)_$$corner.log 2>&1 \
 	        || { tail -20 $(FLOW_BUILD)/estimates/$(ESTIMATE)_$$corner.log; exit 1; }; \
 	    grep "^estimate" $(FLOW_BUILD)/estimates/$(ESTIMATE)_$$corner.log; \
 	done
+
+# the path classes that the 150 MHz grade is expected to lose, and every other group below
+# CLASS_BELOW ns, from the slow corner's list of the estimate; their worst paths are read by
+# make estimates ESTIMATE_PAIRS=$(FLOW_BUILD)/estimates/<stage>_pairs.tsv
+CLASS_BELOW = 0.604
+.PHONY: slack-classes
+slack-classes: scripts/slack_classes.py
+	$(PYTHON) scripts/slack_classes.py $(FLOW_BUILD)/estimates/$(ESTIMATE)_slow.tsv --below $(CLASS_BELOW) \
+	    --pairs $(FLOW_BUILD)/estimates/$(ESTIMATE)_pairs.tsv
 
 # the flow's fast hold estimate of the shift mode against sign-off's slack list of the same layout, at
 # the clock crossings and the worst ends; a crossing end more than 0.1 ns off fails
@@ -685,7 +700,7 @@ TRIAGE_DIR = $(FLOW_BUILD)/triage
 TRIAGE_DB ?= $(RESULTS)/3_place.odb
 triage: $(TRIAGE_DB)
 	mkdir -p $(TRIAGE_DIR)
-	LAYOUT_DB=$< SDC=$(PROJECT_DIR)/constraints/func.sdc REPORT=$(TRIAGE_DIR)/paths.txt PATH_COUNT=2000 \
+	LAYOUT_DB=$< SDC=$(FUNC_SDC) REPORT=$(TRIAGE_DIR)/paths.txt PATH_COUNT=2000 \
 	    LIBERTY="$(SLOW_LIB_FILES)" $(PLACE_ROUTE_RUN) flow/report_paths.tcl > $(TRIAGE_DIR)/report.log 2>&1 \
 	    || (tail -20 $(TRIAGE_DIR)/report.log; exit 1)
 	grep -E "^(worst slack|tns)" $(TRIAGE_DIR)/report.log
@@ -693,6 +708,28 @@ triage: $(TRIAGE_DB)
 
 signoff-ci:
 	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --only lock,design,bench,coverage,mutants
+
+# The 150 MHz grade judges the same layout with its own limits. Its design description is design.json
+# with eq_clk at the grade's period, so that the locked bench runs and measures throughput there, and
+# with the grade's functional constraints.
+GRADE150_DESIGN = build/grade150/design.json
+GRADE150_PERIOD = 6.666
+.PHONY: design-150 signoff-ci-150 early-150
+design-150: $(GRADE150_DESIGN)
+
+$(GRADE150_DESIGN): design.json
+	mkdir -p $(@D)
+	$(PYTHON) -c 'import json; d = json.load(open("$<")); \
+	    [clock.update(period_ns=$(GRADE150_PERIOD), target_ns=$(GRADE150_PERIOD)) for clock in d["clocks"] if clock["port"] == "eq_clk"]; \
+	    d["flow"]["sdc"] = ["constraints/func_150.sdc"]; print(json.dumps(d, indent=2))' > $@.new
+	grep -q '"period_ns": $(GRADE150_PERIOD)' $@.new || { echo "design-150: no eq_clk in $<"; exit 1; }
+	mv $@.new $@
+
+signoff-ci-150: $(GRADE150_DESIGN)
+	signoff run signoff/$(DESIGN_NAME)_150.toml -j $(THREADS) --only lock,design,bench --out build/signoff/$(DESIGN_NAME)_150_ci
+
+early-150: $(PLACED_DEF) $(GRADE150_DESIGN)
+	signoff run signoff/$(DESIGN_NAME)_150.toml -j $(THREADS) --early $(PLACED_DEF) --out build/signoff/$(DESIGN_NAME)_150.early
 
 # the change's lock, sources and locked bench on its patched RTL; the rest is left to make signoff
 .PHONY: signoff-ci-eco1
