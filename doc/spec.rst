@@ -13,7 +13,9 @@ acquisition and the sign-data coefficient update.
 
 The block is the single level ``mutare_dfe``, with the clocks ``eq_clk``
 (137.5 MHz) and ``hclk`` (50 MHz, asynchronous), the modes ``func`` and
-``shift``, and six ``RM_IHPSG13_2P_256x32_c2_bm_bist`` SRAMs. The sizing
+``shift``, and six ``RM_IHPSG13_2P_256x32_c2_bm_bist`` SRAMs. Release 1.4
+adds a grade with ``eq_clk`` at 150 MHz, and one layout is signed off at
+both grades (see Clocks and resets). The sizing
 parameter ``FF_TAPS`` (12, 16 or 20) sets the number of feedforward taps per
 channel, one feedforward lane per four taps (``NFF = FF_TAPS / 4``). The block
 is built with ``FF_TAPS = 12``, the value whose first synthesis comes nearest
@@ -232,6 +234,13 @@ cycles count against the turn's 512 cycles, so a rotation of four channels
 takes at most 2,224 cycles. A channel at 6.952 Msym/s receives 112.4 samples
 in that time, so no buffer holds more than 128 samples at any mix of rates up
 to 6.952 Msym/s.
+
+The 150 MHz grade of release 1.4 keeps every cycle count of the turn, the
+512-cycle window and the 44-cycle swap included. With ``eq_clk`` at 6.666 ns
+(150.02 MHz) the block sustains 150.02 MHz x 128 / 556 = 34.54 Msym/s, and a
+turn of 557 cycles would give 34.47 Msym/s, below the grade's goal of 34.5.
+A rotation of 2,224 cycles lasts 2,224 x 6.666 ns = 14.83 us, in which a
+channel at 6.952 Msym/s receives 14.83 us x 6.952 Msym/s = 103.1 samples.
 
 The channel of the next turn is chosen in turn cycle 0, and its record is
 read during the turn (see Context swap). It is the first enabled channel
@@ -711,9 +720,28 @@ Clocks and resets
 side of the crossings, which run on ``hclk`` (50 MHz). The two clocks are
 asynchronous in the functional mode. In scan shift both ports carry the
 tester's 25 MHz clock, and the ``hclk`` flops lead one of the six chains and
-join the ``eq_clk`` flops through a lockup latch. From release 1.3, the
-eight flops of the loss-of-lock logic are in no chain (see Loss-of-lock
-flags). Both clocks enter at the east end. ``eq_clk`` is distributed over
+join the ``eq_clk`` flops through a lockup latch. In release 1.3 the eight
+flops of the loss-of-lock logic are in no chain, and from release 1.4 they
+are scan flops like every other (see Loss-of-lock flags and Scan chains).
+
+From release 1.4 the same layout serves two grades, which differ only in the
+period of ``eq_clk`` in the functional mode. Every other figure of the
+constraints is the same at both grades: the uncertainty (0.22 ns setup,
+0.05 ns hold), the 5% derate, the corners and every port budget in
+nanoseconds. The clock crossings are bounded to one ``eq_clk`` period of
+the grade in ``func`` and carry no hold check there. In ``shift`` both ports
+carry one clock, so the crossings are timed as ordinary paths.
+
+===========  ==========  ====================  ====================  ======  =============================
+clock        port        func, 137.5 MHz       func, 150 MHz         shift   domain
+                         grade                 grade (release 1.4)
+===========  ==========  ====================  ====================  ======  =============================
+``eq_clk``   ``eq_clk``  7.27 ns               6.666 ns              40 ns   everything but the AHB slave
+``hclk``     ``hclk``    20 ns                 20 ns                 40 ns   ``ahb_regs``, the ``hclk``
+                                                                             side of ``config_sync``
+===========  ==========  ====================  ====================  ======  =============================
+
+Both clocks enter at the east end. ``eq_clk`` is distributed over
 the whole band, and ``hclk`` crosses the block to the AHB slave at the west
 end, where its insertion delay counts against the AHB port budgets. Every pipeline and state register group of the
 equalizer sits behind a ``clock_gate`` whose enable includes the advance
@@ -733,7 +761,8 @@ Status crosses back by a second four-phase handshake that repeats without
 pause, each time with a snapshot of every channel's MSE, lock and DD mode and
 the overflow bits. Each of its four crossings takes two to three cycles of the
 receiving clock, so a snapshot reaches the ``hclk`` status copy every 109 to
-164 ns (see Sizes and margins). Every synchronizer is a ``sync_2ff``.
+164 ns at 137.5 MHz and every 106.7 to 160.0 ns at 150 MHz (see Sizes and
+margins). Every synchronizer is a ``sync_2ff``.
 
 Both resets are asserted asynchronously and released synchronously to their
 own clock by the chip's reset controller, so the block times the release as
@@ -814,35 +843,98 @@ the loss-of-lock logic also run on the free ``hclk``.
 Loss-of-lock flags
 ~~~~~~~~~~~~~~~~~~
 
-From release 1.3, the AHB register unit keeps the sticky loss-of-lock flags
-``LOSS`` in ``STATUS[15:12]`` (port view in *MUTARE-DFE interface*, section
-Loss of lock). Beside the ``hclk`` status copy stand, per channel c, a
-previous-lock register, which takes the copy's lock bit at every ``hclk``
-edge, and the ``LOSS`` register. With ``lock[c]`` the copy's lock bit and
-``clear[c]`` bit 12 + c of a ``STATUS`` write in its data phase::
+The AHB register unit keeps the sticky loss-of-lock flags ``LOSS`` in
+``STATUS[15:12]`` (port view in *MUTARE-DFE interface*, section Loss of
+lock). Release 1.3 added them as a metal-only change on release 1.2's spare
+cells. From release 1.4 they are part of the RTL of ``ahb_regs``, with the
+same registers and the same read data, so that a chip built on release 1.4
+has the function of release 1.3. Beside the ``hclk`` status copy stand, per
+channel c, the previous-lock register ``lock_previous[c]``, which takes the
+copy's lock bit ``status_lock[c]`` at every ``hclk`` edge, and the flag
+``loss[c]``. With ``clear[c]`` bit 12 + c of a ``STATUS`` write in its data
+phase::
 
-   set[c]       = lock_previous[c] & ~lock[c]
+   set[c]       = lock_previous[c] & ~status_lock[c]
    loss_next[c] = 0                                 equalizer domain in reset
    loss_next[c] = set[c] | (loss[c] & ~clear[c])    otherwise
 
 A fall of the copy's lock bit is therefore recorded one ``hclk`` edge after
 it, a set outweighs a clear at the same edge, and the equalizer reset
-returns the flag to 0 without setting it. The read data registers
-``hrdata[12]`` to ``hrdata[15]`` take ``loss_next`` through a multiplexer in
-front of their D inputs, selected by an accepted ``STATUS`` read in the
-address phase. A read of ``STATUS`` in the address phase after a clearing
-write therefore returns the cleared bit, as for the overflow bits, and the
-output registers and their clock-to-output timing stay those of release 1.2.
-Every input of the new logic is an ``hclk`` register or an AHB input, none
-of them an ``eq_clk`` register, so no clock-domain crossing is added.
+returns the flag to 0 without setting it. The equalizer domain counts as in
+reset (``eq_in_reset``) from the fall of ``eq_rst_n`` to the third ``hclk``
+edge after its rise (see Clocks and resets). Every input of
+the logic is an ``hclk`` register or an AHB input, none of them an
+``eq_clk`` register, so the flags add no clock-domain crossing.
 
-The eight new flops, 25 two-input cells, four inverters and six buffers are
-release 1.2's spare cells, wired by a change of Metal1 to Metal5 and Via1 to
-Via4 only. The flops are plain flops, in no scan chain, reset by ``hresetn``
-and clocked by two new ``hclk`` leaves, each a spare buffer on the branch
-that feeds the status copy's clock gate, so they run on an ungated clock. This is the
-change's one exception to full scan and to clock gating, because a spare flop
-has no scan input and no clock gate is spare.
+A ``STATUS`` read returns ``loss_next`` in bits 15:12 of the read word,
+which the read data registers ``hrdata`` take in the address phase like
+every other status bit. A read of ``STATUS`` in the address phase after a
+clearing write therefore returns the cleared bit, as for the overflow bits.
+In release 1.3 the same read is made by a multiplexer in front of the D
+inputs of ``hrdata[12]`` to ``hrdata[15]``, selected by an accepted
+``STATUS`` read, so that the output registers and their clock-to-output
+timing stay those of release 1.2.
+
+A lock dip is seen on ``hclk`` only when a snapshot is captured during it.
+Snapshots come at most 164 ns apart at 137.5 MHz and 160.0 ns apart at
+150 MHz, so a loss is sure to be recorded when lock stays low for at least
+23 ``eq_clk`` cycles at 137.5 MHz and 25 at 150 MHz (see Sizes and
+margins). The directed test of the flags takes the clock period of the
+grade that it runs at.
+
+In release 1.3 the eight flops, 25 two-input cells, four inverters and six
+buffers are release 1.2's spare cells, wired by a change of Metal1 to
+Metal5 and Via1 to Via4 only. The flops are plain flops, in no scan chain,
+reset by ``hresetn`` and clocked by two new ``hclk`` leaves, each a spare
+buffer on the branch that feeds the status copy's clock gate, so they run
+on an ungated clock. This is the change's one exception to full scan and to
+clock gating, because a spare flop has no scan input and no clock gate is
+spare.
+
+From release 1.4 ``lock_previous`` and ``loss`` are ordinary ``hclk``
+registers of ``ahb_regs``, reset by ``hresetn``. Layout swaps them for scan
+flops, and they join the ``hclk`` part of chain 0. They stay on the free
+``hclk``, as the overflow bits do, because ``lock_previous`` loads in every
+cycle and their clock pins took 0.020 mW in release 1.3. The spare cells
+that release 1.3 used are spares again in the new layout.
+
+Scan chains
+~~~~~~~~~~~
+
+Layout swaps every flop for its scan twin after the floorplan and stitches
+six chains, ``scan_in[n]`` to ``scan_out[n]``, by location once the cells
+are placed. The ``hclk`` flops lead chain 0 and join its ``eq_clk``
+flops through one lockup latch, and the six chains are of equal length
+within one flop. Release 1.2 has 10,946 scan flops, in two chains of 1,825
+and four of 1,824.
+
+From release 1.4 the flop of each of the 52 spare clusters is a scan flop
+(``sg13g2_sdfrbp_1`` in place of ``sg13g2_dfrbp_1``) and is stitched into
+the chains with the others, so that a flop that a later metal-only change
+takes into use is already in full scan. Its data input stays tied low, so a
+capture loads a known 0 and needs no mask. Its reset input is tied high,
+because a flop held in reset does not shift. It takes its clock from a leaf
+of the ``eq_clk`` tree near its cluster and so joins the ``eq_clk`` part of
+a chain. A leaf behind a clock gate is preferred, since ``test_mode`` opens
+every gate in shift, while on free-running leaves the 52 clock pins would
+take about 52 x 0.044 pJ x 150 MHz = 0.34 mW (a scan flop's clock pin
+energy from run record Power budget of release 1.1). A change that
+takes a spare flop into use rewires its data input, and its clock or reset
+only where the new function needs another.
+
+===============================================  =======  ======
+flops of release 1.4                             clock    count
+===============================================  =======  ======
+flops of release 1.2                             both     10,946
+``lock_previous`` and ``loss``                   hclk     8
+spare cluster flops                              eq_clk   52
+total, before any register that timing adds      both     11,006
+===============================================  =======  ======
+
+11,006 flops make two chains of 1,835 and four of 1,834, and chain 0 then
+leads with 490 ``hclk`` flops. Each register that timing at 150 MHz adds
+(see Timing at 150 MHz) is stitched like any other, so the lengths stay
+equal within one flop.
 
 Memory test
 -----------
@@ -982,6 +1074,19 @@ inside a die of 3,512.64 x 895.86 um. The outline is fixed from the freeze
 on. Scan flops, the clock and reset trees and repair bring the routed block
 to 62% of the core (release 1.1).
 
+Release 1.4 keeps this floorplan: the outline and die area, the SRAM sites,
+the anchors in the order of the data flow, the pins at their release 1.1
+places, the power grid and the spare clusters. The floorplan check holds
+the synthesized cells and the SRAMs to at most 53.5% of the frozen core of
+3,049,564 um2, which leaves 0.535 x 3,049,564 - 577,600 = 1,053,917 um2
+for the synthesized cells. Release 1.2 synthesizes to 1,047,572 um2
+(53.29%), so release 1.4 has 6,345 um2 of room, about 380 cells at release
+1.2's 16.75 um2 of area per logic cell. Its goal is a synthesized cell area
+of at most 1,053,900 um2. Synthesis therefore stays area-driven, each new
+register is costed against the room (see Cell count), and timing at
+150 MHz is closed in placement, the clock tree and routing, whose added
+cells the check does not count.
+
 Sizes and margins
 -----------------
 
@@ -1015,6 +1120,36 @@ shortest loss always recorded   164 ns / 7.27 ns, rounded up                23 `
 north row width                 4 x 702.83 + 3 x 40 um                      2,931 um
 ==============================  ==========================================  ==================
 
+The 150 MHz grade of release 1.4 changes the figures that follow from the
+period of ``eq_clk``, and every cycle count above stays:
+
+==============================  ==========================================  ==================
+quantity at 150 MHz             derivation                                  value
+==============================  ==========================================  ==================
+``eq_clk``                      1 / 6.666 ns                                150.02 MHz
+period lost by every path       7.27 - 6.666 ns                             0.604 ns
+peak issue rate                 150.02 MHz / 4                              37.50 Msym/s
+sustained rate                  150.02 MHz x 128 / 556                      34.54 Msym/s
+throughput margin               34.54 / 27.81                               24.2 %
+one more gap cycle              150.02 MHz x 128 / 557                      34.47 Msym/s
+rotation                        2,224 x 6.666 ns                            14.83 us
+buffer occupancy at full rate   14.83 us x 6.952 Msym/s                     103.1 of 256
+SRAM read path                  6.666 - 0.22 - 5.5 - 0.28 (5% OCV)          0.67 ns
+SRAM read path, 0.3 ns skew     0.67 + 0.3                                  0.97 ns
+``eq_rst_n`` release            6.666 - 2.9 (input budget) - 0.22           3.55 ns (4.15 at
+                                                                            7.27 ns)
+status snapshot interval        4 to 6 x 6.666 ns + 4 to 6 x 20 ns          106.7 to 160.0 ns
+shortest loss always recorded   160.0 ns / 6.666 ns, rounded up             25 ``eq_clk``
+                                                                            cycles
+room for synthesized cells      0.535 x 3,049,564 - 577,600 - 1,047,572     6,345 um2
+==============================  ==========================================  ==================
+
+Note that 24 cycles at 6.666 ns last 159.984 ns, 0.012 ns short of the
+longest snapshot interval of 159.996 ns, so the bound at 150 MHz is 25
+cycles. The lock bit changes once per issued symbol, so with symbols issued
+back to back a loss is sure to be recorded when it lasts seven symbols at
+150 MHz, against six at 137.5 MHz.
+
 The SRAM read path leaves 1.27 ns at the slow corner for the wire from the
 SRAM's data pins to the pin register, the clock skew between them and the
 register's setup, so the data is registered at the pins. The access time of
@@ -1045,6 +1180,145 @@ with 0.2 ns more hold uncertainty on the crossings and the fast corner
 estimated with the slow corner's rules. Release 1.0.1 held 1,196 and release 1.0 (flow
 733f1c4) 1,092, with 349 of the 1,848 SRAM input pins on signal nets driven straight
 from one and the others getting their delay further up the path.
+
+Timing at 150 MHz
+~~~~~~~~~~~~~~~~~
+
+The 150 MHz grade of release 1.4 shortens the period of ``eq_clk`` by
+0.604 ns and keeps every other figure of the constraints. A path between
+two ``eq_clk`` registers therefore loses exactly 0.604 ns of setup slack,
+and so does a port path on ``eq_clk``, whose budget is given in
+nanoseconds, and a clock crossing, whose bound is one ``eq_clk`` period.
+Hold, the paths on ``hclk`` alone and the whole ``shift`` mode do not
+change. The sign-off run of release 1.2 at 7.27 ns, less 0.604 ns, shows
+the classes to expect:
+
+================================================  ==============  ==============  ======================================
+class                                             1.2 at 7.27 ns  at 6.666 ns     plan
+================================================  ==============  ==============  ======================================
+SRAM read into the pin register, sample buffer 3  +0.434          -0.170          SRAM clock pins about 0.3 ns early
+record chain's shift select                       +0.548          -0.056          select registered per segment
+FF lane 0 output into the derotator               +0.562          -0.042          launch clock corrected in the tree,
+                                                                                  carry chain shortened
+``eq_rst_n`` release, worst input path            +0.557          -0.047          reset tree with an insertion target,
+                                                                                  no register
+``eq_rst_n`` recovery                             +0.656          +0.052          as above
+decision loop (FB lane 0 into ``z``)              +0.718          +0.114          arithmetic restructured within the
+                                                                                  four registers below +0.10 ns
+FF error, hold, FB error, sample broadcast        +0.899, +1.151  +0.295, +0.547  read at the first placement
+                                                  +1.178, +2.014  +0.574, +1.410
+================================================  ==============  ==============  ======================================
+
+Every other end with less than 0.604 ns of slack at 7.27 ns is read by
+group at the first placement at 150 MHz of the release 1.2 RTL with the
+loss-of-lock flags, before any RTL change is made. Each RTL change for
+timing is named with the report that calls for it.
+
+Setup margin of the flow. Setup repair works to a margin of 0.17 ns,
+because the estimate read slow setup at most 0.167 ns better than sign-off
+on the 200 worst ends of six layouts. The margin covers an error of the
+estimate in nanoseconds, so it stays at 150 MHz. At release 1.2 the
+estimate read the record chain's shift select 0.289 ns optimistic, beyond
+the margin. At 150 MHz that select would fail sign-off by 0.056 ns while
+the estimate read it at +0.233 ns, and repair would leave it. The estimate
+is therefore compared with sign-off on the 200 worst ends at placement,
+after the clock tree and after routing, and its rules or the margin are set
+so that no end reads more than 0.10 ns optimistic, which leaves 0.07 ns of
+the margin for the spread between runs. The hold margin of 0.1 ns stays,
+since hold does not change with the period.
+
+SRAM read path. At 6.666 ns the read path leaves 0.67 ns for the wire from
+the SRAM's data pins to the pin register, the skew between them and the
+register's setup. On sample buffer 3 these took 1.27 - 0.434 = 0.84 ns at
+release 1.2, so the path would fail by 0.17 ns, and no logic can leave it
+because the read data is already registered at the pins. The clock tree
+therefore reaches the clock pins of each SRAM about 0.3 ns before the
+registers around it, with one named skew group per SRAM, and the read path
+gains the same time, to about +0.13 ns. The skew has these limits:
+
+* Every path into an SRAM input (address, data, mask and enables, from the
+  functional logic and from the memory-test port) gives up 0.3 ns of setup.
+  So does the enable of each SRAM port's clock gate, because the gate drives
+  the SRAM's clock pins and is reached as early. The enable of port B's gate
+  in the sample buffers carries hold, so the hold net keeps at least
+  1.151 - 0.604 - 0.3 = +0.25 ns at those ends. The skew is no larger than
+  the least slack of these paths at the first placement allows.
+* Hold at the SRAM inputs gains the skew. At the slow corner the address
+  then needs about 0.55 ns and the data and mask 0.73 to 0.90 ns, so the
+  hold cells in front of the SRAMs become fewer. They are reported by cause
+  against release 1.2's 895 hold cells.
+* The read data leaves the SRAM 0.3 ns earlier, which the pin registers'
+  hold gives up. The SRAM's timing model puts the read data at least
+  1.87 ns after the clock at the fast corner, which keeps their hold well
+  clear.
+* The skew is built by the clock tree and timed with propagated clocks, so
+  it needs no timing exception.
+
+Decision loop. The loop closes within one issue interval at both grades,
+four registers in four cycles (see Fixed loops), so 150 MHz changes only the
+time of each stage. Its worst path, from FB lane 0's product into the
+slicer input register ``z``, kept +0.718 ns at release 1.2 and keeps about
++0.11 ns at 6.666 ns. No register may be added, because the decision must
+reach the next symbol's feedback sum within four cycles. The slicer, the
+subtraction from the derotated output and FB lane 0 stay together at the
+centre, and if the first placement at 150 MHz reads the loop below
++0.10 ns its arithmetic is restructured within the four registers. Such a
+change must keep both saturations of the algorithm, that of ``Q_1`` and
+that of ``z``, so the add of ``Q_2`` and the subtraction from ``yd`` cannot
+simply be merged into one three-input sum.
+
+Reset release. ``eq_rst_n`` has an input budget of 2.9 ns at the mean
+clock arrival, so its release has 6.666 - 2.9 - 0.22 = 3.55 ns for the
+reset tree and the recovery time of the farthest flop, less the 5% derate,
+against 4.15 ns at 7.27 ns. Release 1.2 kept +0.557 ns on the worst such
+path (the release into the clock gate of the memory-test read data) and
++0.656 ns of recovery, so at 150 MHz these read about -0.05 and +0.05 ns.
+``eq_rst_n`` also resets the ``hclk`` flops that pass the equalizer
+domain's reset state to the AHB side, and those paths lose the same
+0.604 ns, since they are crossings bounded to one ``eq_clk`` period.
+``hresetn`` reaches ``hclk`` flops only and enters the equalizer side as
+data through a synchronizer, so its release stays timed at 20 ns with its
+10 ns budget and does not change. No register may be added on either
+release, because a transfer in the first cycle after a reset ends is
+accepted (*MUTARE-DFE interface*, section Resets) and the locked testbench
+tests it. The reset nets are instead built as planned trees with an
+insertion target, as the clock is.
+
+FF lane output. The path from FF lane 0's partial sum into the derotator's
+products kept +0.562 ns at release 1.2. Its launch clock, at the end of FF
+lane 0's gated branch, arrived 0.20 ns after the derotator's capture clock
+(1.86 against 1.67 ns), and the rest is a carry chain of 6.05 ns from clock
+to data. Correcting the launch clock in the tree brings the path to about
++0.16 ns at 6.666 ns, and the carry chain is shortened within the room for
+synthesized cells (see Cell count). A register that splits the chain would
+delay every centre unit from the derotator on by one cycle, the FB lanes
+with them, and would cost:
+
+========================================================  =================  =================
+figure                                                    as built           with the register
+========================================================  =================  =================
+``eps_ff[n]`` queued, read for lane 0 in I + 15           end of I + 13      end of I + 14
+spare cycles of the FF error queue                        1                  0
+turn control's in-flight window                           11 cycles          12 cycles
+symbols in flight at most                                 3                  3
+last queue write before hold after the last read          2 cycles           1 cycle
+gap cycles of the last push and the last ``eps_ff``       4, 9               5, 10
+gap margin, centre                                        4 cycles           3 cycles
+gap margin, FB lane 5                                     9 cycles           8 cycles
+decision loop, error loop                                 4 of 4, 15 of 16   4 of 4, 15 of 16
+added flops, at least (18-bit I and Q)                    none               36
+========================================================  =================  =================
+
+Symbol timing, the swap gap and turn control's counts are derived again in
+this specification, and those tables changed, before such a register is
+added.
+
+Record chain's select. The select of the shifting segment, decoded from
+``u_context_store.step``, reaches the staging multiplexers of all eight
+segments along the band and kept +0.548 ns at release 1.2. It is
+registered per segment next to the segment's multiplexers and decoded one
+step ahead, so that the chain keeps the turn cycles of section Record
+chain. That adds eight flops.
 
 Cell count
 ~~~~~~~~~~
@@ -1124,6 +1398,27 @@ The metal-only change of release 1.3 adds, moves and removes no cell, so
 the routed block keeps release 1.2's cells. Eight spare flops and 35 other
 spare cells are wired into the loss-of-lock logic (see Loss-of-lock flags).
 
+Release 1.4 has 6,345 um2 of room above release 1.2's synthesized cells
+(see Floorplan), and each register that it adds is costed against it at
+about 49 um2 a flop (``sg13g2_dfrbpq_1``, which synthesis maps before the
+scan swap):
+
+===========================================  ===========================  ==================
+change                                       cells                        area (um2, approx.)
+===========================================  ===========================  ==================
+loss-of-lock flags                           8 flops, about 21 two-input  700
+                                             cells and a few inverters
+record chain's select, per segment           8 flops and their decoding   400 and more
+register splitting the FF output path        36 flops or more             1,800 and more
+===========================================  ===========================  ==================
+
+The last is added only if timing calls for it and its cost (see Timing at
+150 MHz) is accepted.
+Together with the logic around them these come to 3,000 to 5,000 um2, so
+the room holds them only with synthesis kept area-driven. The scan swap of
+the 52 spare flops adds 52 x (68.95 - 52.62) = 849 um2 in layout, where the
+floorplan check does not count it.
+
 
 Power
 ~~~~~
@@ -1140,3 +1435,16 @@ take 3.01 mW and the block 50.80 mW. Release 1.1 took 59.74 mW, of which
 28.94 mW in registers, 12.35 mW in the clock tree and 3.64 mW in the SRAMs.
 The staging is clocked in 6.9 of the 556 cycles of a turn (run record
 Power and area of release 1.2).
+
+Release 1.4 sets its power goals at 150 MHz, on the same workload at the
+typical corner. Scaled with the clock, release 1.2's 50.80 mW counted edge
+by edge becomes 50.80 x 150.02 / 137.5 = 55.42 mW, and its 48.13 mW in
+sign-off's reading becomes 52.51 mW. The goal is at most 57.6 mW counted
+edge by edge, about 4% above the scaled figure, and it is set on that
+figure because sign-off reads the SRAMs 2.66 mW low. Sign-off's reading is
+bounded beside it at 54.6 mW (52.51 mW plus 4%). The scaling counts the ``hclk`` side, which
+stays at 50 MHz, as if it ran faster, and it leaves out the clock pins of
+the loss-of-lock flops (0.020 mW in release 1.3) and of the spare flops
+(see Scan chains). Both figures of release 1.4 come from ``make
+power-budget`` on its sign-off run at 150 MHz, and neither has been
+measured yet.
