@@ -28,7 +28,8 @@ specification.
      - in
      - 1
      -
-     - equalizer clock, 137.5 MHz
+     - equalizer clock, 137.5 MHz, or 150 MHz in the faster grade (see
+       Clocks)
    * - ``eq_rst_n``
      - in
      - 1
@@ -189,6 +190,36 @@ specification.
      - 6 each
      -
      - scan chains
+
+Clocks
+------
+
+From release 1.4 one layout is delivered in two grades, which differ only
+in the frequency of ``eq_clk`` in functional operation. Every port budget
+is given in nanoseconds and is the same at both grades, and so is every
+count of cycles below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - clock
+     - 137.5 MHz grade
+     - 150 MHz grade (release 1.4)
+     - scan test, both grades
+   * - ``eq_clk``
+     - 137.5 MHz (7.27 ns)
+     - 150 MHz (6.666 ns)
+     - 25 MHz (40 ns)
+   * - ``hclk``
+     - 50 MHz (20 ns)
+     - 50 MHz (20 ns)
+     - 25 MHz (40 ns), in phase with ``eq_clk``
+
+``eq_clk`` and ``hclk`` are asynchronous in functional operation. At
+150 MHz the block sustains 34.54 Msym/s with every buffer backlogged,
+against 31.65 Msym/s at 137.5 MHz. Where a time below follows from cycles
+of both clocks, it is given for each grade.
 
 Samples
 -------
@@ -468,8 +499,11 @@ Status transfer
 The equalizer domain sends per-channel ``mse[19:4]``, lock, DD mode and the
 overflow bits to ``hclk`` in a second handshake that repeats without pause.
 Each handshake carries one snapshot, captured in the ``hclk`` domain in a
-single cycle, so one read never mixes two snapshots. A snapshot is captured
-every 109 to 164 ns. Every status value read over AHB was current in the
+single cycle, so one read never mixes two snapshots. Each of the
+handshake's four crossings takes two to three cycles of its receiving
+clock, two crossings into each domain, so a snapshot is captured every 4 to
+6 ``eq_clk`` cycles plus 4 to 6 ``hclk`` cycles (see Loss of lock for the
+times at each grade). Every status value read over AHB was current in the
 equalizer domain at some time within the 32 ``hclk`` cycles before the read's
 address phase. A channel's MSE, lock and DD
 mode change only during its own turns, so they can be older than that
@@ -485,15 +519,16 @@ snapshot.
 Loss of lock
 ------------
 
-From release 1.3, ``STATUS[15:12]`` holds a sticky loss-of-lock bit for each
-channel, ``LOSS``, with bit 12 + c for channel c. It records a fall from 1 to
-0 of the channel's lock bit in ``STATUS``, which happens after a symbol whose
-``mse_n[19:4]`` is not below ``lock_threshold``, after ``lock_threshold`` is
-lowered, and when the channel is disabled, restarts or goes through memory
-test. The bit is set at the ``hclk`` edge after the one at which the lock bit
-falls, provided the equalizer domain is out of reset, so the first read that
-returns the lock bit at 0 returns the ``LOSS`` bit at 1. It then stays 1
-until it is cleared or reset.
+``STATUS[15:12]`` holds a sticky loss-of-lock bit for each channel,
+``LOSS``, with bit 12 + c for channel c. It is a register of the block from
+release 1.3 on, and behaves alike at both grades. It records a fall from 1
+to 0 of the channel's lock bit in ``STATUS``, which happens after a symbol
+whose ``mse_n[19:4]`` is not below ``lock_threshold``, after
+``lock_threshold`` is lowered, and when the channel is disabled, restarts or
+goes through memory test. The bit is set at the ``hclk`` edge after the one
+at which the lock bit falls, provided the equalizer domain is out of reset,
+so the first read that returns the lock bit at 0 returns the ``LOSS`` bit at
+1. It then stays 1 until it is cleared or reset.
 
 A write to ``STATUS`` with bit 12 + c set clears ``LOSS`` bit c at the end of
 its data phase, and a read of ``STATUS`` in the next address phase already
@@ -504,13 +539,35 @@ clear meet at one ``hclk`` edge, the bit stays 1.
 
 The lock bits seen on ``hclk`` change only with a snapshot, so a fall is seen
 only if a snapshot is captured while the lock bit is low in the equalizer
-domain. A loss during which the lock bit stays low for at least 164 ns (23
-``eq_clk`` cycles, or six symbols issued back to back) is always recorded.
-Note that a shorter dip inside a turn can fall between two snapshots and then
-sets no ``LOSS`` bit. A channel's lock bit changes only during its own turns,
-so a loss that lasts to the end of the channel's turn is always recorded when
-another channel is enabled. The lock bit then stays low through the turns of
-the other channels (three with all four enabled).
+domain. Snapshots follow each other after 4 to 6 ``eq_clk`` cycles plus 4 to
+6 ``hclk`` cycles (see Status transfer), so a loss is always recorded when
+the lock bit stays low for at least the longest interval, rounded up to
+whole ``eq_clk`` cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 22 24
+
+   * - grade
+     - snapshot interval
+     - loss always recorded
+     - symbols issued back to back
+   * - 137.5 MHz
+     - 4 to 6 x 7.27 ns + 4 to 6 x 20 ns, 109.1 to 163.6 ns
+     - 164 ns, 23 ``eq_clk`` cycles
+     - six (24 cycles)
+   * - 150 MHz
+     - 4 to 6 x 6.666 ns + 4 to 6 x 20 ns, 106.7 to 160.0 ns
+     - 160 ns, 25 ``eq_clk`` cycles
+     - seven (28 cycles)
+
+At 150 MHz 24 cycles last 159.98 ns, just short of the longest interval,
+and a dip of 23 cycles (153.3 ns) can be missed. Note that a shorter dip
+inside a turn can fall between two snapshots and then sets no ``LOSS`` bit.
+A channel's lock bit changes only during its own turns, so a loss that lasts
+to the end of the channel's turn is always recorded when another channel is
+enabled. The lock bit then stays low through the turns of the other channels
+(three with all four enabled).
 
 ``LOSS`` is 0 after ``hresetn``. Like every other status bit it returns to 0
 and stays 0 while the equalizer domain counts as in reset. The equalizer
@@ -684,12 +741,19 @@ the chain definition beside its database as ``scan_chains.txt``, one line per
 element in shift order from ``scan_in[n]`` (chain number and instance name,
 with the lockup latch marked ``lockup``).
 
-From release 1.3, the four ``LOSS`` bits and the four registers that detect
+In release 1.3 the four ``LOSS`` bits and the four registers that detect
 a fall of lock are plain flops in no chain, reset by ``hresetn`` and clocked
 by ``hclk`` in shift and capture alike, so the chains keep their lengths.
 Their value is unknown to a pattern. It reaches ``hrdata[15:12]`` in a
 capture cycle with an accepted read of ``STATUS`` in its address phase, and
 a pattern must then mask those four bits at unload.
+
+From release 1.4 these eight flops are scan flops among the ``hclk`` flops
+of chain 0, so a pattern loads them and ``hrdata[15:12]`` needs no mask. The
+chains also hold the flop of each of the 52 spare-cell clusters, on
+``eq_clk``, whose data input is tied low, so it captures 0. The chains stay
+six and equal within one flop, and their lengths are those of the chain
+definition of the release's layout.
 
 Where requests meet
 -------------------
