@@ -575,3 +575,83 @@ its results belong in the change's run record.
        at several phases of the handshake and finds ``LOSS`` set each time.
        It holds the dip at each of the 23 phases after the handshake's
        acknowledge and passed; 21-cycle dips missed one phase.
+
+Review of the release 1.4 plan
+------------------------------
+
+The plan for release 1.4, a grade of the same block with ``eq_clk`` at
+150 MHz (6.666 ns) signed off on one layout together with the 137.5 MHz
+grade, was read against the requirements and the project as built
+(releases 1.2 and 1.3) before the work began. The rates of the plan were
+recomputed and found right (34.54 Msym/s at 6.666 ns against the goal of
+34.5, 34.47 with one more gap cycle, 103.1 samples in a rotation). Each
+finding below has a failing case, and the plan was corrected for each.
+Release 1.4 is not built yet, so no run of the last column has been made,
+and its results belong in the release's run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - F1
+     - major
+     - The floorplan check in CI fails when the synthesized cells and the
+       SRAMs fill more than 53.5% of the frozen core (3,049,564 um2, SRAMs
+       577,600 um2), so synthesis may hold at most 1,053,917 um2 of cells.
+       Release 1.2 synthesizes to 1,047,572 um2 (53.29%), about 6,300 um2
+       or 380 cells below that bar. The plan allowed 65,655 logic cells
+       (about 52,000 um2 more, near 55.0%), moved synthesis to 6.666 ns,
+       which upsizes, and added registers (the loss-of-lock flags about
+       700 um2, a split of the FF output path and per-segment selects,
+       3,000 to 5,000 um2 together).
+     - The goal is a synthesized cell area of at most 1,053,900 um2.
+       Synthesis stays area-driven, each new register is costed against the
+       room (specification, sections Floorplan and Cell count), and timing at
+       6.666 ns is closed in layout, whose added cells the check does not
+       count.
+     - The floorplan check in CI (``make check-floorplan``) on every
+       landing, and the synthesized cell area in the run record against
+       release 1.2's 1,047,572 um2 and the bar of 1,053,900 um2. Not run
+       yet, since release 1.4 is not built.
+   * - F2
+     - major
+     - The status copy is refreshed every 4 to 6 ``eq_clk`` and 4 to 6
+       ``hclk`` cycles, 106.7 to 160.0 ns at 6.666 ns, so the shortest loss
+       that is sure to be recorded is 25 cycles (160 ns), not release 1.3's
+       23. A dip of 23 cycles lasts 153.3 ns, and release 1.3's sweep
+       already missed a dip of 21 cycles (152.7 ns) at one phase. The
+       directed test fixed its clock period at 7.27 ns, so it would never
+       run at 150 MHz.
+     - The interface states the bound of each grade, 164 ns or 23 cycles at
+       137.5 MHz and 160 ns or 25 cycles at 150 MHz (*MUTARE-DFE
+       interface*, section Loss of lock), and the directed tests take the
+       clock period.
+     - The flags' sweep at every phase of the status handshake, with dips
+       of 23 cycles at 7.27 ns and of 25 cycles at 6.666 ns, on the RTL and
+       on the routed netlist. Not run yet, since release 1.4 is not built.
+   * - F3
+     - minor
+     - Sign-off's power analysis reads the SRAMs at 0.35 mW where counting
+       their clock edges gives 3.01 mW. A goal of 54.6 mW on sign-off's
+       reading could be met while the block draws the edge-counted
+       50.80 mW x 150.02 / 137.5 = 55.42 mW or more.
+     - The goal is on the edge-counted figure, at most 57.6 mW (about 4%
+       above 55.42 mW), with sign-off's reading bounded beside it at
+       54.6 mW (48.13 mW scaled to 52.51 mW, plus 4%).
+     - ``make power-budget`` on the release 1.4 sign-off run at 150 MHz.
+       Not run yet, since release 1.4 is not built.
+
+Two points of the same reading needed no fix of the plan and were added to
+it. A register that splits the FF output path delays the centre by one
+cycle, which takes the FF error queue's only spare cycle and moves turn
+control's in-flight window and the swap gap's margins, so the
+specification derives those again before such a register is added
+(specification, section Timing at 150 MHz). The release of ``eq_rst_n``
+loses the same 0.604 ns as every ``eq_clk`` path and cannot take a
+register, because a transfer in the first cycle after a reset is accepted,
+so the reset nets are built as planned trees.
