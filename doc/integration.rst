@@ -17,7 +17,10 @@ from ``make views`` on that layout as committed at 0f5f81d, and timing,
 clock, power and IR figures from the whole sign-off run with ``--record``
 on that layout and those views, committed at 737a4a3 (SIGNOFF PASS, 30
 checks). Figures of release 1.1 name its layout (flow 0d0d9f7) or its
-sign-off run from a clean checkout of e002fdd.
+sign-off run from a clean checkout of e002fdd. Release 1.4, a 150 MHz grade
+of the same block on a new layout, is described in section Release 1.4
+ahead of its RTL and layout, and its measured figures will come from its
+own runs.
 
 Outline
 -------
@@ -1028,6 +1031,104 @@ Release 1.1 agreed within 6 ps and 3 ps. The sign-off run of 737a4a3
 found the committed LEF and models equal to those that ``make views`` built
 again (rebuilt check).
 The models cover the ``func`` mode only.
+
+Release 1.4
+-----------
+
+Release 1.4 is a faster grade of the same block on one new layout, which
+is signed off both with ``eq_clk`` at 137.5 MHz and at 150 MHz. A chip can
+take it at 137.5 MHz in place of release 1.3, or at 150 MHz. The outline
+and die area, the pins in their places, the SRAM sites, the supply pins,
+the scan ports and the function of release 1.3, ``LOSS`` included, stay as
+they are. This section is written before the release's RTL and layout
+exist. Every measured figure of the release (timing, clocks, models, power,
+IR drop, cell counts and chain lengths) will be given here from its own
+sign-off runs and views, and none has been measured yet.
+
+Grades
+~~~~~~
+
+The two grades differ only in the period of ``eq_clk`` in ``func``. The
+functional constraints of each grade set that period and bound the clock
+crossings to it, and every other line is the same: ``hclk`` at 20 ns, the
+0.22 ns setup and 0.05 ns hold uncertainty, the 5% derate, the drivers and
+loads, and every port budget in nanoseconds. The ``shift`` constraints are
+one set for both grades, with both clocks at 40 ns. The hand-off views will
+carry the functional constraints of each grade.
+
+==============================================  ==================  ==================
+figure                                          137.5 MHz grade     150 MHz grade
+==============================================  ==================  ==================
+``eq_clk`` in ``func``                          7.27 ns             6.666 ns
+bound on the clock crossings in ``func``        7.27 ns             6.666 ns
+``hclk`` in ``func``                            20 ns               20 ns
+both clocks in ``shift``                        40 ns               40 ns
+block's part of a sample input path             4.15 ns             3.55 ns
+block's part of a decision output path          3.75 ns             3.15 ns
+sustained rate, every buffer backlogged         31.65 Msym/s        34.54 Msym/s
+shortest loss of lock always recorded           164 ns, 23 cycles   160 ns, 25 cycles
+==============================================  ==================  ==================
+
+The block's part of a path is the period less the budget (2.9 ns for a
+sample, 3.3 ns for a decision) and the 0.22 ns uncertainty, counted from
+the clock at the block's registers as in Port budgets. The chip keeps its
+own part of every budget at both grades, and at 150 MHz the block's part of
+each ``eq_clk`` port path is 0.604 ns shorter. The ``hclk`` ports and the
+whole ``shift`` mode do not change.
+
+Changes against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Layout. Release 1.3 was a change of Metal1 to Metal5 and their vias on
+release 1.2's base layers. Release 1.4 is a new layout, so every layer of
+the block changes, and the chip takes its GDS, LEF, netlists and models
+whole. The pins keep the places, edges, layers and shapes of release 1.2,
+and the release compares its LEF pin shapes with release 1.2's. Their
+antenna figures will be given from the release's LEF.
+
+Models and clocks. The slow and fast models are rebuilt from the new
+layout, and a chip timed with the models of release 1.3 must be timed again
+with those of release 1.4. The arcs, and the earliest and latest clock
+paths of ``eq_clk`` and ``hclk``, will be given from the release's views
+with their change against release 1.3. The clock tree reaches the SRAMs'
+clock pins about 0.3 ns ahead of the other registers, and the reset nets
+become planned trees, so the earliest ``eq_clk`` clock path and the
+``eq_rst_n`` arcs are the ones expected to move most. The mean insertion
+delays that place the port budgets (see Clocks) will be given for the new
+layout.
+
+Loss of lock. ``LOSS`` is part of the RTL from release 1.4, with the
+registers and read data of release 1.3, and the port behaviour is that of
+*MUTARE-DFE interface*, section Loss of lock, at either grade. Its logic is
+synthesized and placed with the AHB registers, where release 1.3 wired it on
+spare cells of the two western columns. The AHB input arcs that grew with
+that wiring (see Changes in release 1.3) will therefore be given again from
+the release's models. The eight flops are scan flops in chain 0, so a
+capture no longer loads unknown values into ``hrdata[15:12]``, and they are
+clocked and reset as in release 1.3.
+
+Spare cells. The 52 clusters are placed by the same grid on the same
+floorplan, and each is complete again, because the function that release
+1.3 wired on them is in the RTL. The cluster table of Spare cells will be
+generated again from the release's layout. Each cluster's flop is now a
+scan flop (``sg13g2_sdfrbp_1``) stitched into a chain, with its data input
+tied low and its reset input tied high, and it takes its clock from the
+``eq_clk`` tree, so it shifts in scan and captures 0. A metal-only change
+that uses such a flop connects its data input, and its clock or reset only
+where the new function needs another, and leaves its scan connections, so
+the flop stays in full scan and the chains keep their lengths.
+
+Scan. The chains stay six, equal within one flop. With the eight flops of
+``LOSS`` and the 52 spare flops the block holds 11,006 flops before any
+register that timing at 150 MHz adds, which gives two chains of 1,835 and
+four of 1,834, with 490 ``hclk`` flops at the head of chain 0. The lengths
+of the release will be counted from its routed DEF.
+
+Power. The goals at 150 MHz on the workload are at most 57.6 mW with the
+SRAM clock edges counted one by one and at most 54.6 mW in sign-off's
+reading, about 4% above release 1.2's figures scaled to 150 MHz (55.42 and
+52.51 mW). The release's figures at both grades, and the static IR drop at
+the 150 MHz power, will be given from its sign-off runs.
 
 Not checked
 -----------
