@@ -1112,8 +1112,9 @@ floorplan, and each is complete again, because the function that release
 1.3 wired on them is in the RTL. The cluster table of Spare cells will be
 generated again from the release's layout. Each cluster's flop is now a
 scan flop (``sg13g2_sdfrbp_1``) stitched into a chain, with its data input
-tied low and its reset input tied high, and it takes its clock from the
-``eq_clk`` tree, so it shifts in scan and captures 0. A metal-only change
+tied low and its reset input tied high, and it takes its clock from
+``spare_clock_gate``, a clock gate on ``eq_clk`` that ``test_mode`` and
+``bist_en`` open, so it shifts in scan and captures 0. A metal-only change
 that uses such a flop connects its data input, and its clock or reset only
 where the new function needs another, and leaves its scan connections, so
 the flop stays in full scan and the chains keep their lengths.

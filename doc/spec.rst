@@ -913,12 +913,16 @@ From release 1.4 the flop of each of the 52 spare clusters is a scan flop
 the chains with the others, so that a flop that a later metal-only change
 takes into use is already in full scan. Its data input stays tied low, so a
 capture loads a known 0 and needs no mask. Its reset input is tied high,
-because a flop held in reset does not shift. It takes its clock from a leaf
-of the ``eq_clk`` tree near its cluster and so joins the ``eq_clk`` part of
-a chain. A leaf behind a clock gate is preferred, since ``test_mode`` opens
-every gate in shift, while on free-running leaves the 52 clock pins would
-take about 52 x 0.044 pJ x 150 MHz = 0.34 mW (a scan flop's clock pin
-energy from run record Power budget of release 1.1). A change that
+because a flop held in reset does not shift. The 52 flops take their clock
+from one clock gate of their own on ``eq_clk`` (``spare_clock_gate``), whose
+test input is ``test_mode`` and whose enable is ``bist_en``, so they join the
+``eq_clk`` part of the chains and are clocked in scan and in memory test
+only. On free-running leaves the 52 clock pins would take about
+52 x 0.044 pJ x 150 MHz = 0.34 mW (a scan flop's clock pin energy from run
+record Power budget of release 1.1). The enable is ``bist_en`` rather than
+a tie, because the timer takes a gate whose enable is held constant for a
+stopped clock in every mode and would leave the spare flops and their
+chain neighbours untimed. A change that
 takes a spare flop into use rewires its data input, and its clock or reset
 only where the new function needs another.
 
