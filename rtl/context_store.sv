@@ -93,34 +93,44 @@ module context_store #(
 
   // sequencer: reads in steps 0 to WORDS-1, shifts and writes two steps later
   logic [6:0] step;
+  logic [6:0] step_next;
+  logic       busy_next;
   logic [5:0] read_index;
   logic [5:0] shift_index;
   logic       reading;
   logic       shifting;
   logic       read_pending;
 
+  always_comb begin
+    busy_next = chain_busy;
+    step_next = step;
+    if (restart) begin
+      busy_next = 1'b0;
+      step_next = '0;
+    end else if (!bist_hold) begin
+      if (chain_start) begin
+        busy_next = 1'b1;
+        step_next = '0;
+      end else if (chain_busy) begin
+        busy_next = step != 7'(WORDS + 1);
+        step_next = step + 7'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chain_busy <= 1'b0;
       step <= '0;
-    end else if (restart) begin
-      chain_busy <= 1'b0;
-      step <= '0;
-    end else if (!bist_hold) begin
-      if (chain_start) begin
-        chain_busy <= 1'b1;
-        step <= '0;
-      end else if (chain_busy) begin
-        chain_busy <= step != 7'(WORDS + 1);
-        step <= step + 7'd1;
-      end
+    end else begin
+      chain_busy <= busy_next;
+      step <= step_next;
     end
   end
 
   assign read_index = step[5:0];
   assign shift_index = 6'(step - 7'd2);
   assign reading = chain_busy & (step < 7'(WORDS)) & ~chain_recirculate & ~chain_reset;
-  assign shifting = chain_busy & (step >= 7'd2) & ~bist_hold;
 
   // segments of consecutive words, each shifting only while the shift index is in its own words
   function automatic int segment_first(input int segment);
@@ -135,12 +145,38 @@ module context_store #(
     return segment;
   endfunction
 
-  logic [SEGMENTS-1:0] in_range;
+  function automatic logic [SEGMENTS-1:0] range_at(input logic [6:0] at_step);
+    logic [5:0] index;
+    logic [SEGMENTS-1:0] in_segment;
+    index = 6'(at_step - 7'd2);
+    for (int s = 0; s < SEGMENTS; s++) begin
+      in_segment[s] = (index >= 6'(segment_first(s))) & (index < 6'(segment_first(s + 1)));
+    end
+    return in_segment;
+  endfunction
+
+  // The selects are registers loaded from the next step, so that they hold in every cycle what the decode
+  // of step gives, and the decode no longer sits in front of the wires across the staging, which failed at
+  // 150 MHz. The shift steps take one register, since a copy for each segment kept synthesis from sharing
+  // the head's terms and cost about 3,400 um2. A stall still acts in its own cycle.
+  logic                shift_step;
+  logic [SEGMENTS-1:0] shift_range;
   logic [SEGMENTS-1:0] window;
 
+  assign shifting = shift_step & ~bist_hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_step <= 1'b0;
+      shift_range <= range_at('0);
+    end else begin
+      shift_step <= busy_next & (step_next >= 7'd2);
+      shift_range <= range_at(step_next);
+    end
+  end
+
   for (genvar s = 0; s < SEGMENTS; s++) begin : gen_window
-    assign in_range[s] = (shift_index >= 6'(segment_first(s))) & (shift_index < 6'(segment_first(s + 1)));
-    assign window[s] = shifting & in_range[s];
+    assign window[s] = shifting & shift_range[s];
   end
 
   // SRAM ports
@@ -222,7 +258,36 @@ module context_store #(
   always_comb begin
     tail = stage[63:0];
     for (int s = 1; s < SEGMENTS; s++) begin
-      if (in_range[s]) tail = stage[64*segment_first(s) +: 64];
+      if (shift_range[s]) tail = stage[64*segment_first(s) +: 64];
+    end
+  end
+
+  // reset record words with a bit set, each selected by a register decoded one step ahead
+  logic [WORDS-1:0] reset_word;
+  logic [63:0]      reset_head;
+
+  for (genvar w = 0; w < WORDS; w++) begin : gen_reset_word
+    if (RESET_RECORD[64*w +: 64] != '0) begin : gen_select
+      logic selected;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          selected <= 1'b0;
+        end else begin
+          selected <= 6'(step_next - 7'd2) == 6'(w);
+        end
+      end
+
+      assign reset_word[w] = selected;
+    end else begin : gen_clear
+      assign reset_word[w] = 1'b0;
+    end
+  end
+
+  always_comb begin
+    reset_head = '0;
+    for (int w = 0; w < WORDS; w++) begin
+      if (reset_word[w]) reset_head = reset_head | RESET_RECORD[64*w +: 64];
     end
   end
 
@@ -235,7 +300,7 @@ module context_store #(
     if (chain_recirculate) begin
       head = tail;
     end else if (chain_reset) begin
-      head = RESET_RECORD[64*shift_index +: 64];
+      head = reset_head;
     end else begin
       head = read_data;
     end
@@ -408,5 +473,8 @@ module context_store #(
   read_behind_write : assert property (@(posedge clk) disable iff (!rst_n) (chain_busy && chain_write && b_men) |-> chain_next != chain_prev);
   exchange_outside_chain : assert property (@(posedge clk) disable iff (!rst_n) (|strobe) |-> !chain_busy);
   one_segment_shifts : assert property (@(posedge clk) disable iff (!rst_n) shifting |-> $onehot(window));
+  selects_follow_step : assert property (@(posedge clk) disable iff (!rst_n)
+      shift_step == (chain_busy & (step >= 7'd2)) && shift_range == range_at(step)
+      && reset_head == RESET_RECORD[64*shift_index +: 64]);
 
 endmodule
