@@ -270,6 +270,17 @@ module chain_tb;
       if (dut.stage !== ref_stage) fail("staging differs from the reference");
       if (chain_busy !== ref_busy) fail($sformatf("chain_busy %b, expected %b", chain_busy, ref_busy));
 
+      // registered selects, against the decode of the step in the same cycle
+      if (dut.shift_step !== (ref_busy && ref_step >= 2))
+        fail($sformatf("select of the shift steps %b at step %0d, busy %b", dut.shift_step, ref_step, ref_busy));
+      for (int s = 0; s < SEGMENTS; s++) begin
+        if (dut.shift_range[s] !== (segment_of(ref_step - 2) == s))
+          fail($sformatf("select of segment %0d %b at step %0d", s, dut.shift_range[s], ref_step));
+      end
+      reset_words = reset_record();
+      if (dut.reset_head !== (ref_step >= 2 && ref_step - 2 < WORDS ? reset_words[64 * (ref_step - 2) +: 64] : 64'd0))
+        fail($sformatf("select of the reset record word: %h at step %0d", dut.reset_head, ref_step));
+
       // ports
       if (dut.b_men !== (ref_busy && ref_step < WORDS && !chain_recirculate && !chain_reset && !bist_hold && !test_en))
         fail($sformatf("port B enable %b at step %0d", dut.b_men, ref_step));
@@ -292,7 +303,6 @@ module chain_tb;
           ref_memory[chain_prev][ref_shift] = tail;
           ref_written[chain_prev][ref_shift] = 1'b1;
         end
-        reset_words = reset_record();
         if (chain_recirculate) head = tail;
         else if (chain_reset) head = reset_words[64 * ref_shift +: 64];
         else head = ref_memory[chain_next][ref_shift];

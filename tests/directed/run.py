@@ -29,11 +29,17 @@ SCENARIOS = {
 }
 
 # each must make the bench fail: a window one word too long, a window that stays open in a stall,
-# and recirculation from word 0 as in the unsegmented chain
+# recirculation from word 0 as in the unsegmented chain, and each registered select one cycle late,
+# which the select check itself must report
 MUTANTS = {
-    "window": ("(shift_index < 6'(segment_first(s + 1)))", "(shift_index <= 6'(segment_first(s + 1)))"),
-    "stall": ("assign window[s] = shifting & in_range[s];", "assign window[s] = in_range[s];"),
-    "recirculation": ("      head = tail;", "      head = stage[63:0];"),
+    "window": ("(index < 6'(segment_first(s + 1)))", "(index <= 6'(segment_first(s + 1)))", ""),
+    "stall": ("assign window[s] = shifting & shift_range[s];", "assign window[s] = shift_range[s];", ""),
+    "recirculation": ("      head = tail;", "      head = stage[63:0];", ""),
+    "late_range": ("shift_range <= range_at(step_next);", "shift_range <= range_at(step);", "select of segment"),
+    "late_shift": ("shift_step <= busy_next & (step_next >= 7'd2);", "shift_step <= chain_busy & (step >= 7'd2);",
+                   "select of the shift steps"),
+    "late_reset_word": ("selected <= 6'(step_next - 7'd2) == 6'(w);", "selected <= 6'(step - 7'd2) == 6'(w);",
+                        "select of the reset record word"),
 }
 
 
@@ -49,7 +55,7 @@ def passed(code, text):
 
 
 def mutant_source(name):
-    before, after = MUTANTS[name]
+    before, after, _ = MUTANTS[name]
     text = (ROOT / DUT).read_text()
     if text.count(before) != 1:
         return None
@@ -104,7 +110,7 @@ def main():
             caught = False
             if source is not None:
                 code, text = simulator_run(simulator, "taps12", source, "mutant_%s" % mutant)
-                caught = code != 0 and "CHAIN FAIL" in text
+                caught = code != 0 and "CHAIN FAIL" in text and MUTANTS[mutant][2] in text
             results.append(("mutant %s caught" % mutant, caught))
     for label, ok in results:
         print("%s %s" % ("PASS" if ok else "FAIL", label))

@@ -24,4 +24,4 @@ def test_record_chain():
                              "--mutants"], capture_output=True, text=True, cwd=ROOT)
     output = result.stdout + result.stderr
     assert result.returncode == 0, output
-    assert output.count("PASS") == 9 and "FAIL" not in output, output
+    assert output.count("PASS") == 12 and "FAIL" not in output, output
