@@ -9,7 +9,8 @@ LANE = r"u_tap_array\.gen_{side}\[{index}\]\.u_lane\."
 # path classes at risk at 150 MHz, by start and end
 CLASSES = [
     ("SRAM read into its pin register", r"^u_(sample_buffer|context_store)\.u_ram\[\d\]\.u_macro/[AB]_DOUT\[", r""),
-    ("context chain shift select", r"^u_context_store\.step\[", r""),
+    ("context chain shift select",
+     r"^u_context_store\.(step\[|shift_step\$|shift_range\[|gen_reset_word\[\d+\]\.gen_select\.selected\$)", r""),
     ("FF lane output into the derotator", "^" + LANE.format(side="ff", index=r"\d"), r"^u_derotator\."),
     ("reset release (recovery)", r"^(eq_rst_n|hresetn)$", r"/RESET_B$"),
     ("decision loop", r"^(u_slicer\.q_(re|im)\[|" + LANE.format(side="fb", index="0") + r"(product|stage_(sum|carry)|gen_tap\[1\]\.partial_register))",
