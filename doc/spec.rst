@@ -1316,9 +1316,17 @@ added.
 Record chain's select. The select of the shifting segment, decoded from
 ``u_context_store.step``, reaches the staging multiplexers of all eight
 segments along the band and kept +0.548 ns at release 1.2. It is
-registered per segment next to the segment's multiplexers and decoded one
-step ahead, so that the chain keeps the turn cycles of section Record
-chain. That adds eight flops.
+registered per segment and decoded one step ahead, so that the chain keeps
+the turn cycles of section Record chain. The registers are loaded with the
+decode of the sequencer's next step and hold in every cycle the value that
+the decode of ``step`` gives. Each segment has a range register
+(``shift_range``), which selects its tail for port A and opens its clock
+gates. One register (``shift_step``) marks the shift steps for all
+segments, because a copy per segment kept synthesis from sharing the head
+multiplexer's terms across the eight heads and cost about 3,400 um2 more.
+Each word of the reset record with a bit set has a register that selects it
+at the head. That is 11 flops at ``FF_TAPS = 12``. The stall of memory test
+(``bist_hold``) still acts in its own cycle.
 
 Cell count
 ~~~~~~~~~~
@@ -1408,7 +1416,7 @@ change                                       cells                        area (
 ===========================================  ===========================  ==================
 loss-of-lock flags                           8 flops, about 21 two-input  700
                                              cells and a few inverters
-record chain's select, per segment           8 flops and their decoding   400 and more
+record chain's select, registered            11 flops and their decoding  600 (by unit, as built)
 register splitting the FF output path        36 flops or more             1,800 and more
 ===========================================  ===========================  ==================
 

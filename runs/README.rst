@@ -174,6 +174,10 @@ MHz, spare flops in the    bf8c0e7
 chains
 the same, clock tree and   5abbd8b,          CTS        -0.226   -1.51    0.085  --        --   1,929,449 (63%)
 its repair                 bf8c0e7
+chain select registered,   5abbd8b,          placement  +0.233   0.00     --     0.0987    --   1,885,312 (62%)
+one step ahead             1f7ee9e
+the same, clock tree and   5abbd8b,          CTS        +0.197   0.00     0.095  --        --   1,907,413 (63%)
+its repair                 1f7ee9e
 =========================  ================  =========  =======  =======  =====  ========  ===  =================
 
 Records
@@ -266,4 +270,5 @@ Records
 * `First placement at 150 MHz <first_placement_150.rst>`_: release 1.2's RTL
   with the loss-of-lock flags placed at 6.666 ns, the spare flops in the
   chains and their clock gate, the slack of the path classes at risk and the
-  worst path of each.
+  worst path of each, and the record chain's select registered one step
+  ahead, with its area and the classes before and after.

@@ -236,3 +236,146 @@ were not made. The release 1.3 stage (``eco/``, ``make eco1-*``) was not
 run on this layout. Its map rewires the clock, reset and Q of spare flops
 that are now clocked and in the chains, so ``make signoff``, which runs it,
 is expected to fail there until the change retires from the main line.
+
+Shift select registered per segment
+-----------------------------------
+
+Before the change every end of the select class below +0.604 ns is a
+segment's head: 60 ends at placement and 351 after the tree, among them the
+two and the nineteen that failed. Bit 72 of ``gen_slice[8]`` part 0 is bit 25 of word 10, the
+head of segment 1 at the west end of the FF lanes. On the worst path the
+shift index decoded from ``step`` reaches the port A multiplexer of the
+tails at 2.69 ns, and the tail goes on through the head multiplexer, as it
+does on recirculation, and the head's buffered wires of 0.14 to 0.19 pF to
+the head of segment 1 at 6.14 ns. The other staging flops take only the
+shift steps at their data multiplexer, and the path from ``step`` to them
+kept +2.94 ns.
+
+RTL 1f7ee9e loads the selects one step ahead from the sequencer's next
+state, so that each holds in every cycle what its decode of ``step`` gave,
+and no decode is left between a register and the wires across the staging.
+The registers are:
+
+==============================  =====  ==========================================
+register                        flops  selects
+==============================  =====  ==========================================
+``shift_range[7:0]``            8      a segment's tail for port A and its clock
+                                       gates' window
+``shift_step``                  1      the shift steps, for every data
+                                       multiplexer of the staging and port A
+``gen_reset_word[w]``           2      reset record words 4 and 8 at the head
+==============================  =====  ==========================================
+
+The stall (``bist_hold``) is not known a cycle ahead inside the store, so it
+still acts in its own cycle on the registered shift steps. A first version
+had a shift-step register for each segment. It kept synthesis from sharing
+the head multiplexer's terms across the eight heads and cost more than the
+other ten registers together:
+
+==================================  ============  ==============  ==============
+figure                              RTL of r14    shift steps     as committed
+                                                  per segment
+==================================  ============  ==============  ==============
+registers                           10,954        10,972          10,965
+logic cells                         62,247        62,647          62,419
+synthesized cell area (um2)         1,043,522     1,048,205       1,046,231
+context store by unit (um2)         210,669       214,688         211,272
+context store by unit, logic cells  9,345         9,723           9,393
+==================================  ============  ==============  ==============
+
+By unit the change costs 603 um2, 55 um2 a flop. The flat synthesis grew by
+2,709 um2, since the units whose RTL is unchanged moved by 2,069 um2 in the
+by-unit count (FF lanes +655, FB lanes +541, centre units +947), the noise
+already seen between the syntheses with and without the flags. 7,669 um2 of
+the goal of 1,053,900 um2 remain. ``make check-floorplan`` passes with 0
+faults, synthesis and SRAMs at 53.25% of the core, and the chains now hold
+1,837 and five of 1,836 flops (11,017).
+
+The RTL of r14 was placed again with the same flow before the change and
+read exactly as above, -0.099 ns at placement and -0.226 ns after the
+tree. The slack by class, estimated as above, before and after the change:
+
+=================================  =========  =========  =========  =========
+class                              placement  placement  tree       tree
+                                   before     after      before     after
+=================================  =========  =========  =========  =========
+SRAM read into its pin register    +0.285     +0.233     +0.237     +0.283
+context chain shift select         -0.099     +0.728     -0.226     +0.452
+FF lane output into the derotator  +0.609     +0.381     +0.321     +0.345
+reset release (recovery)           +0.632     +0.413     +0.707     +0.318
+decision loop                      +0.707     +0.546     +0.615     +0.450
+FF error                           +0.774     +1.028     +0.892     +0.711
+hold net                           +1.508     +2.328     +0.267     +2.128
+FB error                           +0.922     +1.164     +0.847     +0.998
+sample broadcast                   +1.597     +1.499     +1.331     +1.386
+worst end                          -0.099     +0.233     -0.226     +0.197
+=================================  =========  =========  =========  =========
+
+The select class now starts at ``step`` and at the eleven registers
+(``make slack-classes`` reads both). It holds 568 ends at placement, none
+below +0.604 ns, and 579 after the tree, five below it. Its worst path
+after the tree starts at ``shift_range[5]`` with 1.953 ns of clock
+latency and 0.449 ns from clock to Q, reaches the port A multiplexer at
+4.73 ns and the head multiplexer at 6.23 ns, and arrives over a buffered
+wire of 0.29 pF at bit 8 of word 10 at 7.45 ns, against 1.758 ns of
+latency at the capture: +0.452 ns. The enables of the staging gates, whose
+worst read +0.199 ns from ``step`` after the tree before the change, read
++0.929 ns at worst, from ``bist_hold``. The path
+from ``step`` into the new registers keeps +1.264 ns at placement and
++1.101 ns after the tree. The tree added 739 hold buffers (752 before), and
+the worst hold is +0.095 ns at the fast corner (+0.085 ns before).
+
+The eleven registers were placed together at the centre, x 1,911 to 1,963
+um and y 393 to 533 um, beside the port A multiplexer, which is the largest
+load of each range register. They are not beside their segments, whose
+flops lie along the band (segment 1 from x 209 to 982 um, segment 5 from
+3,075 to 3,485 um), so the windows still cross the staging on wires, with
+no logic in front of them.
+
+Function was checked on the changed RTL and on this placement:
+
+==================================================  ==========================================
+run                                                 result
+==================================================  ==========================================
+locked bench, ``signoff/mutare_dfe.toml``           12 of 12 runs, 31.667 Msym/s
+locked bench, ``signoff/mutare_dfe_150.toml``       12 of 12 runs, 34.536 Msym/s
+``make directed``                                   5 of 5 at 7.27 ns and 5 of 5 at 6.666 ns
+``make directed`` on the placed netlist             5 of 5 at 7.27 ns and 5 of 5 at 6.666 ns
+``make test``                                       56 tests passed, the bench 12 of 12 in
+                                                    the simulator
+record chain bench, ``tests/directed/run.py``       3 sizes in the simulator and in Verilator,
+                                                    6 mutants found
+``make equiv-placed``                               equivalent, ``scan_en`` at 0
+``make check-scan SCAN_STAGE=placed``               shift and capture passed, 84,552 of
+                                                    88,136 bits compared
+early sign-off at 150 MHz on the placed DEF         lock, exceptions, sdc and constrained
+                                                    passed, 57,977 timed ends
+==================================================  ==========================================
+
+The locked bench ran as ``signoff run CONFIG -j 4 --only lock,design,bench``
+with an output folder of its own.
+
+The ports, the SRAM interface and every staging gate keep their cycles. The
+chain bench already compared port A and port B, the staging and every
+gate's enable with its reference in every cycle, and none of those checks
+was changed. It now also compares each registered select with the decode
+of its reference step in every cycle, and ``selects_follow_step`` asserts
+the same in the RTL, so it runs wherever the simulator runs the block (the
+Verilator build of the sign-off bench leaves assertions out). With
+``shift_range`` loaded from ``step`` instead of the next step, one cycle
+late, the chain bench failed with 9,588 errors, the first being::
+
+   FAIL 110: select of segment 0 0 at step 2
+
+and the directed memory test at 6.666 ns failed with 27 failures of
+``selects_follow_step`` (and wrong decisions from 5,093 ns on). The late
+``shift_step`` and the late reset record word failed the chain bench with
+the select check's own messages, and ``run.py --mutants`` keeps all three.
+
+Not checked: routing, sign-off's timing and the estimate's error on the
+select against sign-off, power and the views. The stall into the staging is
+now the weakest path there after the tree, ``bist_hold`` into five head
+ends at +0.304 ns. This placement also moved classes that the change does
+not touch: after the tree the reset release lost 0.389 ns and the decision
+loop 0.165 ns, within the spread that this record found between two
+placements.
