@@ -453,6 +453,19 @@ estimate-check: $(ESTIMATE_DB) scripts/estimate_against_signoff.py
 	$(PYTHON) scripts/estimate_against_signoff.py --estimate $(FLOW_BUILD)/estimates/$(ESTIMATE)_fast.tsv \
 	    --signoff $(SIGNOFF_REPORTS)/timing/shift/$(VIEW_SIGNOFF_CORNER_fast)/sta.tsv
 
+# the flow's slow setup estimate of a stage against sign-off's functional slack list of the routed layout,
+# end by end on sign-off's 200 worst setup ends; an end that the estimate reads more than
+# ESTIMATE_OPTIMISM ns better than sign-off fails
+ESTIMATE_OPTIMISM = 0.10
+ESTIMATE_STAGE = $(basename $(notdir $(ESTIMATE_DB)))
+.PHONY: estimate-check-setup
+estimate-check-setup: $(ESTIMATE_DB) scripts/estimate_against_signoff.py scripts/slack_classes.py
+	$(MAKE) estimates
+	$(PYTHON) scripts/estimate_against_signoff.py --side max --no-crossings --optimism-limit $(ESTIMATE_OPTIMISM) \
+	    --estimate $(FLOW_BUILD)/estimates/$(ESTIMATE)_slow.tsv \
+	    --signoff $(SIGNOFF_REPORTS)/timing/func/$(VIEW_SIGNOFF_CORNER_slow)/sta.tsv \
+	    --table $(FLOW_BUILD)/estimates/$(ESTIMATE_STAGE)_setup_against_signoff.tsv
+
 # decap and net capacitance between the supplies of the routed block, the decap cells' own from an
 # AC simulation of their transistor netlists
 SUPPLY_DIR = $(FLOW_BUILD)/supply

@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
 
 import argparse
+import re
 import statistics
 import sys
 from pathlib import Path
+
+from slack_classes import CLASSES
 
 
 def fail(message):
@@ -19,6 +22,13 @@ def read_lines(path):
 
 def instance(pin):
     return pin.rsplit("/", 1)[0] if "/" in pin else None
+
+
+def path_class(start, end):
+    for name, start_pattern, end_pattern in CLASSES:
+        if re.search(start_pattern, start) and re.search(end_pattern, end):
+            return name
+    return "other"
 
 
 # every end's worst slack of one side from the flow's estimate: side, slack, end pin, start
@@ -50,7 +60,8 @@ def read_signoff(path, side, check):
         elif fields[0] == "slack":
             if len(fields) != 7:
                 fail(f"{path}:{number}: unparsed slack line")
-            if fields[1] == side and fields[2] == check:
+            # output ports carry their check in the fourth field
+            if fields[1] == side and check in (fields[2], fields[2] == "output" and fields[3]):
                 try:
                     slack = float(fields[4])
                 except ValueError:
@@ -81,6 +92,9 @@ def main():
                         help="largest estimate error allowed at a clock crossing, ns")
     parser.add_argument("--no-crossings", action="store_true",
                         help="only the worst ends, for a mode that does not time the crossings")
+    parser.add_argument("--optimism-limit", type=float,
+                        help="largest amount by which the estimate may read a worst end better than sign-off, ns")
+    parser.add_argument("--table", help="file for the worst ends one by one, with their class")
     args = parser.parse_args()
 
     check = "setup" if args.side == "max" else "hold"
@@ -94,6 +108,34 @@ def main():
     worst = [estimate[pin][0] - slack for slack, pin, _ in ends[:args.worst]]
     print(f"{check}, {args.worst} worst ends of sign-off, estimate less sign-off: {summary(worst)}")
     print(f"{check}, most optimistic estimate among them: {max(worst):+.3f} ns")
+
+    rows = []
+    for rank, (slack, pin, start) in enumerate(ends[:args.worst], 1):
+        rows.append((rank, pin, start, path_class(start, pin), estimate[pin][0], slack, estimate[pin][0] - slack))
+    if args.table:
+        with open(args.table, "w") as table:
+            table.write("rank\tend\tstart\tclass\testimate\tsignoff\tdifference\n")
+            for rank, pin, start, name, guess, slack, difference in rows:
+                table.write(f"{rank}\t{pin}\t{start}\t{name}\t{guess:.4f}\t{slack:.4f}\t{difference:+.4f}\n")
+    for name in dict.fromkeys(row[3] for row in rows):
+        members = [row[6] for row in rows if row[3] == name]
+        print(f"{check}, {name}: {summary(members)}")
+    rank, pin, start, name, guess, slack, difference = max(rows, key=lambda row: row[6])
+    print(f"{check}, most optimistic end: {pin} <- {start} ({name}), estimate {guess:+.3f}, "
+          f"sign-off {slack:+.3f}, difference {difference:+.3f} ns")
+
+    if args.optimism_limit is not None:
+        optimistic = [row for row in rows if row[6] > args.optimism_limit]
+        for rank, pin, start, name, guess, slack, difference in optimistic[:10]:
+            print(f"optimistic by more than {args.optimism_limit} ns: {pin} ({name}) estimate less sign-off {difference:+.3f}")
+        if optimistic:
+            by_class = {}
+            for row in optimistic:
+                by_class[row[3]] = by_class.get(row[3], 0) + 1
+            names = ", ".join(f"{count} {name}" for name, count in by_class.items())
+            fail(f"{len(optimistic)} of the {args.worst} worst {check} ends read more than "
+                 f"{args.optimism_limit} ns better than sign-off ({names})")
+        print(f"{check}: no worst end reads more than {args.optimism_limit} ns better than sign-off")
 
     if args.no_crossings:
         return

@@ -45,15 +45,34 @@ def read_ends(path, side):
     return ends
 
 
+# sign-off's slack list of one mode and corner: every end's worst check of the side, output ports included
+def read_signoff(path, side):
+    worst = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split("\t")
+        if words[0] != "slack":
+            continue
+        if len(words) != 7:
+            sys.exit(f"slack_classes: {path}:{number}: unparsed slack line")
+        if words[1] == side:
+            slack = float(words[4])
+            if words[5] not in worst or slack < worst[words[5]][0]:
+                worst[words[5]] = (slack, words[5], words[6])
+    if not worst:
+        sys.exit(f"slack_classes: no {side} end in {path}")
+    return list(worst.values())
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("ends", help="every end's worst path, as make estimates lists them")
+    parser.add_argument("--signoff", action="store_true", help="the list is sign-off's sta.tsv of one mode and corner")
     parser.add_argument("--side", default="max", choices=("max", "min"))
     parser.add_argument("--below", type=float, default=0.604, help="other groups are listed below this slack, ns")
     parser.add_argument("--pairs", help="file for the start and end of each class's and group's worst path")
     args = parser.parse_args()
 
-    ends = read_ends(args.ends, args.side)
+    ends = read_signoff(args.ends, args.side) if args.signoff else read_ends(args.ends, args.side)
     classes = {name: [] for name, _, _ in CLASSES}
     others = defaultdict(list)
     for slack, end, start in ends:
