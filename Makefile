@@ -393,6 +393,15 @@ power-budget: scripts/power_budget.py
 	    --def $(FINAL_DIR)/$(DESIGN_NAME).def --synthesis $(SYNTH_NETLIST) --synthesis-cells $(dir $(SYNTH_NETLIST))cells.txt \
 	    --liberty $(firstword $(POWER_LIBERTY)) --out $(POWER_BUDGET_DIR)
 
+# routed cells, cell area and the cells added in layout by cause, with the hold cells by what they
+# hold, from the layout and synthesis alone, for a layout that has no whole sign-off run
+.PHONY: layout-cells
+layout-cells: scripts/layout_cells.py
+	@for file in $(POWER_BUDGET_INPUTS); do test -e $$file || { echo "layout-cells: no $$file; build it first"; exit 1; }; done
+	$(PYTHON) scripts/layout_cells.py --def $(FINAL_DIR)/$(DESIGN_NAME).def --netlist $(FINAL_DIR)/$(DESIGN_NAME).v \
+	    --synthesis $(SYNTH_NETLIST) --synthesis-cells $(dir $(SYNTH_NETLIST))cells.txt \
+	    --liberty $(TYPICAL_LIB_FILES) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
 # clock tree by level, from each clock port through buffers and gates to the sinks: buffers, wire and
 # power, above and below the gates, the leaves' fanout and the gates' distance from their sinks. On a
 # sign-off run's layout and extraction the power is that run's; on a stage of the flow given as
