@@ -178,6 +178,13 @@ chain select registered,   5abbd8b,          placement  +0.233   0.00     --    
 one step ahead             1f7ee9e
 the same, clock tree and   5abbd8b,          CTS        +0.197   0.00     0.095  --        --   1,907,413 (63%)
 its repair                 1f7ee9e
+first routed layout at     5abbd8b,          route      +0.292   0.00     0.096  0         0    1,925,886 (63%)
+150 MHz, estimate          1f7ee9e
+the same, sign-off timing  5abbd8b,          sign-off   +0.254   0.00     0.075  --        --   1,348,286 cells;
+at 150 MHz (--only)        1f7ee9e                                                              estimate-check
+                                                                                                fails
+the same, sign-off timing  5abbd8b,          sign-off   +0.858   0.00     0.075  --        --   1,348,286 cells
+at 137.5 MHz (--only)      1f7ee9e
 =========================  ================  =========  =======  =======  =====  ========  ===  =================
 
 Records
@@ -272,3 +279,8 @@ Records
   chains and their clock gate, the slack of the path classes at risk and the
   worst path of each, and the record chain's select registered one step
   ahead, with its area and the classes before and after.
+* `First layout at 150 MHz <layout_150.rst>`_: the routed layout of release
+  1.4's branch, its overflow, cells added in layout and hold cells by cause
+  against release 1.2, sign-off's timing at both grades with the slack of
+  every class, and the flow's setup estimate against sign-off on the worst
+  200 ends at placement, after the tree and after routing.
