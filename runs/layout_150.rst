@@ -238,6 +238,13 @@ net at its driver and reads the far end, behind the wire's resistance,
 setup repair margin of 0.17 ns covers the worst 200 ends (at most +0.129)
 but not these.
 
+The hold estimate keeps within its bar. ``make estimate-check`` on the
+global-routed database against sign-off's shift mode at the fast corner
+(150 MHz run) reads the 249 crossing ends within -0.037 to +0.040 ns
+(eq_clk to hclk -0.037 to -0.007, hclk to eq_clk +0.012 to +0.040) and the
+200 worst hold ends within -0.021 to +0.065 ns, so the hold margin of 0.1 ns
+stands.
+
 What failed and what was not run
 --------------------------------
 
@@ -253,6 +260,5 @@ Not run: the SRAM clocks clocked early by the tree (no skew groups are in
 the flow yet, so the SRAM read is the worst class), the whole sign-off of
 either grade and its other checks (DRC, LVS, power, the gate-level benches,
 equivalence, views), ``make check-spares``, ``make check-scan`` and ``make
-equiv-placed`` on this layout, the directed tests on the routed netlist,
-the hold estimate against sign-off (``make estimate-check``) and the views
-of the 150 MHz grade. Power was not measured.
+equiv-placed`` on this layout, the directed tests on the routed netlist and
+the views of the 150 MHz grade. Power was not measured.
