@@ -37,10 +37,9 @@ The flow's final report extracts the routed wires itself and reads the
 flow's constraints (``constraints/flow.sdc``), in which ``scan_en`` and
 ``test_mode`` are free. Under them the repairs after the tree and after
 global routing each stopped on ``scan_en`` into a scan enable pin at 6.666
-ns with its 2.9 ns input delay::
-
-   [INFO LPN-0116] The worst path runs from scan_en to u_ahb_regs.cfg_radius\[52\]$_DFF_PN0_/SCE, with slack -0.125.
-   [INFO LPN-0116] The worst path runs from scan_en to u_ahb_regs.cfg_radius\[52\]$_DFF_PN0_/SCE, with slack -0.149.
+ns with its 2.9 ns input delay. The worst path of both runs from
+``scan_en`` to the SCE pin of ``u_ahb_regs.cfg_radius[52]``, at -0.125 ns
+after the tree and -0.149 ns after global routing.
 
 Sign-off never times these paths at 150 MHz, since the functional mode holds
 ``scan_en`` at 0 and the shift mode runs at 25 MHz. Under the functional
