@@ -520,11 +520,13 @@ its results belong in the change's run record.
        eight ``hclk`` cycles after the release, where 0 is required.
      - ``LOSS`` returns to 0 and stays 0 while the equalizer domain counts
        as in reset, and the reset is no cause that sets it.
-     - The locked testbench, 12 of 12 runs on the patched RTL and on the
-       wired netlist. The directed test ``loss`` asserts ``eq_rst_n`` alone
-       with channels locked and reads ``LOSS`` at 0 during the reset and
-       after it. Both passed (run record Loss-of-lock flags of release
-       1.3).
+     - The locked testbench, 12 of 12 runs on the patched RTL and, in the
+       sign-off command's gate-level runs, on the wired netlist. The
+       directed test ``loss`` asserts ``eq_rst_n`` alone with channels
+       locked and reads ``LOSS`` at 0 during the reset and after it. Both
+       passed on the release 1.3.1 layout in the clean ``make signoff`` of
+       63f95dd, and the bench again in ``--release`` (run record Sign-off,
+       section Closing runs of release 1.3.1).
    * - E2
      - major
      - Taking the fall of lock from the next value of the status copy
@@ -533,7 +535,9 @@ its results belong in the change's run record.
      - A previous-lock flop per channel on ``hclk`` holds the copy's lock
        bit, so every input of the new logic is an ``hclk`` register.
      - Sign-off's crossings check of ``mutare_dfe_eco1``, with release 1.2's
-       crossing entries unchanged: passed, 8 of 8 items.
+       crossing entries unchanged: passed, 8 of 8 items, in the record run
+       at 73cfcd4 and in the clean ``make signoff`` of 63f95dd on the same
+       layout.
    * - E3
      - major
      - ``hrdata[15:12]`` are live registers, which also return bits 15:12
@@ -546,9 +550,11 @@ its results belong in the change's run record.
        address phase and fed with the next value of ``LOSS``.
      - The directed test ``loss`` reads ``LOSS`` after a ``STATUS`` read
        followed by IDLE cycles, and in the ERROR response during the
-       equalizer reset (``hrdata`` 0), and passed. The changed models pass
-       the views' check, and their ``hrdata`` clock-to-output arcs are
-       within 7 ps of release 1.2's (``make eco1-models``).
+       equalizer reset (``hrdata`` 0), and passed on the patched RTL and
+       on the release 1.3.1 netlist. The models of the release 1.3.1
+       layout pass the views' check (nets compared by name), and their
+       ``hrdata`` clock-to-output arcs are within 7 ps of release 1.2's
+       (``make eco1-models`` on the release 1.3.1 models).
    * - E4
      - major
      - The two western spare columns hold 24 two-input cells against about
@@ -559,7 +565,9 @@ its results belong in the change's run record.
        channel and the shared read select, so one NOR of column 2 is used.
      - The change's run record lists every spare used with its new wire
        lengths, and the slack of every new path (all positive, the least
-       +0.298 ns of hold at the fast corner).
+       +0.298 ns of hold at the fast corner). ``make eco1-spares`` passes
+       on the release 1.3.1 layout, with 43 complete clusters and the
+       farthest row point 887.0 um from one.
    * - E5
      - major
      - A dip of lock shorter than one status handshake is missed. Snapshots
@@ -574,4 +582,7 @@ its results belong in the change's run record.
      - The directed test ``loss`` holds lock low for 23 ``eq_clk`` cycles
        at several phases of the handshake and finds ``LOSS`` set each time.
        It holds the dip at each of the 23 phases after the handshake's
-       acknowledge and passed; 21-cycle dips missed one phase.
+       acknowledge and passed on the patched RTL and on the release 1.3.1
+       netlist; 21-cycle dips missed one phase. The dips force the lock
+       bits of the status snapshot, since no port sequence holds lock low
+       for an exact number of cycles.

@@ -264,10 +264,10 @@ Release 1.3 is a metal-only change of release 1.2 that adds the sticky
 loss-of-lock flags ``LOSS`` in ``STATUS[15:12]`` (*MUTARE-DFE interface*,
 section Loss of lock). It keeps every cell of release 1.2 with its master,
 place and orientation, and wires 47 of its spare cells on Metal1 to Metal5
-and Via1 to Via4 (see Spare cells). The tie cells of clusters 0_1 to 0_3
-lose their output nets, since the change takes every pin they held. Release
-1.3 is not signed off: the sign-off command counts those three tie cells as
-removed against the change's goal of none, every other check passing. The base layers, contacts, TopMetal1,
+and Via1 to Via4 (see Spare cells). The change takes every pin that the
+low tie cells of clusters 0_1 to 0_3 held, and release 1.3.1, the signed-off
+form of the change, keeps their output nets with the tie cell alone and no
+wire; the extracted views carry no such net. The base layers, contacts, TopMetal1,
 TopMetal2, the pins and the outline are those of release 1.2, as the
 sign-off command's frozen check of the change shows against release 1.2's
 routed DEF of the same build. A chip that has taken release 1.2 takes
@@ -811,7 +811,8 @@ that the change uses is disconnected from its tie net and connected to its
 functional net, and the output is connected to its loads. The tie net keeps
 its other pins. A flop that is used takes a leaf net of its clock's tree at
 CLK, and its reset at RESET_B, which adds a load to that leaf, so its hold
-must be timed again. The spare cells and tie nets that the change uses lose
+must be timed again. A tie net that loses every load is kept with its tie
+cell alone, so that no net of the layout is removed. The spare cells and tie nets that the change uses lose
 their dont_touch mark first (``unset_dont_touch``), because the database
 refuses to reconnect a pin of a dont_touch cell or net.
 

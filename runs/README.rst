@@ -169,6 +169,14 @@ goal cells removed                                                              
 release runs of release    73cfcd4 (1.2),    sign-off   +0.434   0.00     0.085  --        0    as above
 1.3: mutare_dfe PASS,      d4a3b93 (1.3)
 mutare_dfe_eco1 FAIL
+make signoff, clean,       63f95dd           sign-off   +0.434   0.00     0.085  --        0    1,328,213 cells;
+1.3.1, mutare_dfe:                                                                              48.13 mW
+SIGNOFF PASS
+make signoff, clean,       63f95dd           sign-off   +0.434   0.00     0.085  --        0    1,328,213 cells;
+1.3.1, mutare_dfe_eco1:                                                                         48.18 mW; 0 cells
+SIGNOFF PASS                                                                                    removed
+release runs of release    63f95dd           sign-off   +0.434   0.00     0.085  --        0    as above
+1.3.1: PASS on both
 =========================  ================  =========  =======  =======  =====  ========  ===  =================
 
 Records
@@ -194,8 +202,8 @@ Records
 * `Sign-off <signoff.rst>`_: what the sign-off command found on the routed
   block, the runs from a clean checkout, the runs after the restart of a
   disabled channel, the mutant survivors, the DRC runs with the extra rules,
-  the closing runs of releases 1.0, 1.0.1, 1.1 and 1.2, release 1.2 run
-  again on a replaced machine, and what is open.
+  the closing runs of releases 1.0, 1.0.1, 1.1, 1.2, 1.3 and 1.3.1, release
+  1.2 run again on a replaced machine, and what is open.
 * `Scan enable and test mode timing <scan_enable_exception.rst>`_: the
   shift mode timing ``scan_en`` at the tester clock, the flow without its
   four-cycle paths, and the pin over its capacitance limit that this

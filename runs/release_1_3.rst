@@ -276,11 +276,12 @@ net                                   pins  before     pin span   after
 
 The tie nets of the clusters in use lost their moved pins and were routed
 again to the pins they keep (up to 20 um each). Three of them,
-``spare_0_1_low`` to ``spare_0_3_low``, kept no pin but their tie cell, and
-the stage removes them, since an extracted view carries no net without a
-load and the views' check counts the nets of both: a first layout of the
-change left them, and the check failed on 79,643 SPEF nets against 79,646
-in the DEF.
+``spare_0_1_low`` to ``spare_0_3_low``, kept no pin but their tie cell.
+Release 1.3's stage removed them, because the views' check then compared
+the count of SPEF nets with the count of DEF nets, and an extracted view
+carries no net without a load. Release 1.3.1 keeps them, with their wire
+removed and nothing to route, as the change's first layout did; the views'
+check now compares nets by name (section Release 1.3.1).
 
 Stage and guard
 ---------------
@@ -295,23 +296,28 @@ global routing and the detailed router. Neither fill nor legalization
 runs. It then compares every cell's master, place, orientation and
 placement state with the database it read, and fails on an added, removed,
 moved or resized cell, on a net of two pins or more without wire, and on
-a router violation::
+a router violation. From release 1.3.1 it also compares the names of all
+nets with the database it read, and fails on a removed net. The release
+1.3.1 stage (9b26910) reports::
 
-    net spare_0_1_low: removed, its tie cell has no load left
-    net spare_0_2_low: removed, its tie cell has no load left
-    net spare_0_3_low: removed, its tie cell has no load left
-    nets touched: 82, made: 47, removed: 3
-    cells added: 0, removed or moved: 0, resized: 0, nets without wire: 0, router violations: 0
+    net spare_0_1_low: kept with its tie cell alone, no load left
+    net spare_0_2_low: kept with its tie cell alone, no load left
+    net spare_0_3_low: kept with its tie cell alone, no load left
+    nets touched: 82, made: 47, tie nets left without load: 3, removed: 0
+    cells added: 0, removed or moved: 0, resized: 0, nets removed: 0, nets without wire: 0, router violations: 0
 
 ``make eco1-guard`` runs the stage with a fault planted after routing, and
-fails unless the guard catches each: one logic cell moved by one site, and
-the wire of ``eco1_status_read`` destroyed. Both were caught, and neither
-run wrote a database::
+fails unless the guard catches each: one logic cell moved by one site, the
+wire of ``eco1_status_read`` destroyed, and from release 1.3.1 the kept tie
+net ``spare_0_1_low`` destroyed. Each was caught, and no run wrote a
+database (working build, 9b26910)::
 
     moved: _096495_ 30720 294840 MX PLACED -> 31200 294840 MX PLACED
-    moved_cell: ... 0 cells added, 1 removed or moved, 0 resized, 0 nets unrouted, 0 router violations
+    moved_cell: ... 0 cells added, 1 removed or moved, 0 resized, 0 nets removed, 0 nets unrouted, 0 router violations
     unrouted: eco1_status_read
-    unrouted_net: ... 0 cells added, 0 removed or moved, 0 resized, 1 nets unrouted, 0 router violations
+    unrouted_net: ... 0 cells added, 0 removed or moved, 0 resized, 0 nets removed, 1 nets unrouted, 0 router violations
+    removed net: spare_0_1_low
+    removed_net: ... 0 cells added, 0 removed or moved, 0 resized, 1 nets removed, 0 nets unrouted, 0 router violations
 
 The trial stage of release 1.2 (``make eco-trial``, run record Metal-only
 change with a spare cell, a trial) is kept as it is; its guard was not seen
@@ -322,10 +328,11 @@ Rerouted nets
 
 ``make eco1-rerouted`` compares every net of the changed DEF with release
 1.2's, connections and wiring, and fails if a net whose pins changed is not
-named in the map or a net other than an emptied tie net is gone. 89 nets
-differ: the 47 new nets, the 3 removed tie nets, 32 existing nets whose pins
-changed (the 18 nets of the map that gained or lost loads and 14 tie nets
-of the clusters in use), and 7 nets whose pins are unchanged and whose
+named in the map or a net other than an emptied tie net is gone. On the
+release 1.3.1 layout 89 nets differ: the 47 new nets, 35 existing nets
+whose pins changed (the 18 nets of the map that gained or lost loads and
+the 17 tie nets of the clusters in use, three of them left with their tie
+cell alone), and 7 nets whose pins are unchanged and whose
 wires the detailed router moved while it routed the new wires beside them:
 ``_023008_``, ``clknet_leaf_9__000679_``, ``net23794``,
 ``sg13g2_tiehi_shared_49_net``, ``u_config_sync.active_cfg[94]`` and
@@ -448,6 +455,63 @@ instances. Release 1.3 is therefore not signed off, and the item stands in
 signoff/pending (run record Sign-off, section Closing runs of release
 1.3).
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 signs the change off with the three tie nets kept. The fault
+was in the views' check, not in the layout: flow/check_views.tcl compared
+the number of nets in each SPEF file with the number in the DEF, and the
+extraction writes no net that has a driver and no load.
+
+Stage. The stage keeps a tie net whose tie cell has no load left, with its
+wire removed, since there is no pin to reach, and removes no net; its guard
+now fails on a removed net as on a removed cell (section Stage and guard).
+Its routed DEF and netlist are the same on the working build and on the
+clean build of 63f95dd, and sign-off's export of the layout (its
+layout/final.def and final.v) is byte for byte that of the record run at
+73cfcd4, so release 1.3.1 is the change's first layout. The GDS written by
+the merge differs from run to run in its header alone.
+
+Views' check. scripts/check_view_names.py now reads the DEF's nets with
+their connections and the pin directions of the cell and SRAM abstracts,
+lists every net with a driver and no load, and accepts those missing from a
+SPEF file. Every other DEF net must be in each SPEF file, and every SPEF net
+in the DEF, by name. On the release 1.3.1 views::
+
+    names def: 79646 nets, 6 with a driver and no load: haddr[0], haddr[1], htrans[0], spare_0_1_low, spare_0_2_low, spare_0_3_low
+    names mutare_dfe_slow.spef: 79643 nets; DEF nets missing: 0, unloaded DEF nets missing: 3, nets not in the DEF: 0
+    names mutare_dfe_fast.spef: 79643 nets; DEF nets missing: 0, unloaded DEF nets missing: 3, nets not in the DEF: 0
+    names pass
+
+The three unread AHB inputs have a driver (their port) and no load, and
+the extraction keeps them; on release 1.2's views the same check lists
+only those three and passes with 79,599 nets in the DEF and in both SPEF
+files. ``make views-check-faults`` runs the check on two copies of the slow
+SPEF file, one without its first net and one with a copy of that net under a
+name that the DEF does not have, and fails unless each run fails with its
+own message. Both failed as they should (working build, 8f748db)::
+
+    spef fault: .../faults/drop.spef lacks the net *1 (38 lines)
+    names: 1 loaded nets of the DEF are not in drop.spef: _000001_
+    spef fault: .../faults/add.spef holds a copy of *1 named views_fault_net
+    names: 1 nets of add.spef are not in the DEF: views_fault_net
+
+``make eco1-views`` runs it after the views' checks. The views of the
+final layout were rebuilt and committed in eco/views (9b26910); the LEF is
+byte for byte release 1.3's, which has every pin shape and antenna figure of
+release 1.2's, and the two models differ from release 1.3's by the router's
+result near the kept nets, within the views' check.
+
+Closing runs. In one clean ``make signoff`` of 63f95dd, ``mutare_dfe``
+and ``mutare_dfe_eco1`` both ended in SIGNOFF PASS, the change with its
+goals 9 of 9 (cells added, removed, moved and resized 0) and its record 19
+of 19, and the project's own checks, the views' checks, the faulty SPEF
+copies and the directed tests passed on both (run record Sign-off,
+section Closing runs of release 1.3.1, which also holds the release runs
+and the DRC run with the kit's extra rules). The frozen check counts a
+placed cell that is left with no connection as removed, as release 1.3
+saw, so a later change that empties a tie net must keep that net.
+
 Not checked
 -----------
 
@@ -458,19 +522,9 @@ Not checked
   no effect, because LOSS is 0 throughout the reset.
 * The nets were chosen by random evaluation in a script that was not
   kept; the proofs of the equivalence and rtl checks stand for it.
-* The record rows of ``mutare_dfe_eco1`` come from the first layout and were
-  not renewed on the final one; the clean run compared the final layout's
-  figures with them (19 of 19 within the record's bounds).
-* No layout that keeps a load on every tie cell and passes every check was
-  found, so the goal of no removed cell and the views' net count have not
-  been met together. In a cluster of column 0 the flop, the multiplexer and
-  the first inverter are all in use, so its low tie keeps a load only if its
-  buffer stays unused. A trial map on the working build (not committed)
-  took the write and alive buffers from clusters 1_0 and 1_1 and drove all
-  eight flops from one leaf (``spare_1_2_buf``) and one reset buffer
-  (``spare_1_3_buf``). Its stage removed no net, and the frozen check gave
-  0 cells added, removed, moved and resized, with setup +0.434 ns and hold
-  +0.085 ns, but the clocks check failed: 305 ps of clock slew at
-  ``spare_0_3_flop/CLK`` against 150 ps at the typical corner, on all
-  eight flops. Two leaves, with a buffer of column 2 for one of the shared
-  nets, are the next attempt.
+* Release 1.3's layouts that keep a load on every tie cell were not taken
+  further once release 1.3.1 kept the unloaded tie nets. A trial map on the
+  working build (not committed) took the write and alive buffers from
+  clusters 1_0 and 1_1 and drove all eight flops from one leaf
+  (``spare_1_2_buf``); it failed the clocks check with 305 ps of clock slew
+  at the new flops against 150 ps at the typical corner.

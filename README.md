@@ -6,7 +6,7 @@ MUTARE-DFE is the adaptive QAM equalizer of a four-channel DVB-C cable receiver,
 
 ## Targets and results
 
-The RTL was frozen at 757012b with the sizing parameter at 12 feedforward taps, changed at 8b504db for a design review finding (a disabled channel now restarts from the reset record, R13), and changed for release 1.2 to recover power: the record chain shifts in eight segments, and the groups that were clocked without writes have clock gates (merged at 503f553). The outline, the pins, the SRAMs and every result on the workload are unchanged. The layout of release 1.2 is that of flow b18f667 on that RTL. Release 1.3 is a metal-only change of that layout, which adds sticky loss-of-lock flags in `STATUS[15:12]` on 47 of its spare cells (eco/, below). Every figure below comes from the whole sign-off run of release 1.2 with `--record` on its layout, committed at 737a4a3, unless the row names another source; the release 1.3 figures come from the whole run of `mutare_dfe_eco1` with `--record` committed at 73cfcd4. The runs behind every figure are recorded in runs/.
+The RTL was frozen at 757012b with the sizing parameter at 12 feedforward taps, changed at 8b504db for a design review finding (a disabled channel now restarts from the reset record, R13), and changed for release 1.2 to recover power: the record chain shifts in eight segments, and the groups that were clocked without writes have clock gates (merged at 503f553). The outline, the pins, the SRAMs and every result on the workload are unchanged. The layout of release 1.2 is that of flow b18f667 on that RTL. Release 1.3 is a metal-only change of that layout, which adds sticky loss-of-lock flags in `STATUS[15:12]` on 47 of its spare cells (eco/, below), and release 1.3.1 signs that change off. Every figure below comes from the whole sign-off run of release 1.2 with `--record` on its layout, committed at 737a4a3, unless the row names another source; the release 1.3.1 figures come from the whole run of `mutare_dfe_eco1` with `--record` committed at 73cfcd4, whose layout release 1.3.1 builds again byte for byte, and from the clean `make signoff` of 63f95dd. The runs behind every figure are recorded in runs/.
 
 | target | limit | measured |
 |---|---|---|
@@ -36,18 +36,20 @@ The goals of release 1.2, against release 1.1 measured by the same scripts on th
 | spare cells, every point of the cell rows within 250 um | none | met: 52 clusters of nine cells, every row point within 244.0 um |
 | die area, outline, pins, SRAMs, locked bench, throughput, decisions on the workload | | unchanged: pins in their release 1.1 places in the LEF, 12 of 12 bench runs, 31.667 Msym/s |
 
-The targets of release 1.3, the change's own against release 1.2 (runs/release_1_3.rst):
+The targets of release 1.3, the change's own against release 1.2, as release 1.3.1 meets them (runs/release_1_3.rst):
 
-| target | 1.2 | 1.3 |
+| target | 1.2 | 1.3.1 |
 |---|---|---|
-| SIGNOFF PASS of `mutare_dfe_eco1` and `mutare_dfe` in one clean `make signoff`, and `--release` PASS on both | `mutare_dfe` PASS | missed: in one clean `make signoff` of d4a3b93, `mutare_dfe` SIGNOFF PASS (31 checks, record 19 of 19) and `mutare_dfe_eco1` SIGNOFF FAIL, 31 checks passed and the goal of no removed cell failed (3: the three tie cells whose nets the stage removes, counted as removed though in place); `--release`: `mutare_dfe` PASS, `mutare_dfe_eco1` FAIL on the same goal; the item stands in signoff/pending (Open) |
-| frozen: cells added, removed, moved and resized 0; base layers, pins, pin order, outline and the layers outside Metal1 to Metal5 and Via1 to Via4 unchanged; every rerouted net named with its cause | | missed on cells removed: 0 added, 3 removed (the unconnected tie cells above), 0 moved, 0 resized in the frozen check, with base layers, pins, pin order, outline, contacts and the TopMetal layers unchanged; the first layout of the change gave 0 removed; 89 nets differ from release 1.2's, the 47 new ones, 3 tie nets left without a load and removed, 32 whose pins changed and 7 that the router moved beside the new wires, each named in the run record |
+| SIGNOFF PASS of `mutare_dfe_eco1` and `mutare_dfe` in one clean `make signoff`, and `--release` PASS on both; nothing pending | `mutare_dfe` PASS | met: in one clean `make signoff` of 63f95dd, `mutare_dfe` SIGNOFF PASS (31 checks, record 19 of 19) and `mutare_dfe_eco1` SIGNOFF PASS (32 checks, goals 9 of 9, record 19 of 19); `--release` PASS on both; signoff/pending removed |
+| frozen: cells added, removed, moved and resized 0; no net of release 1.2 removed; base layers, pins, pin order, outline and the layers outside Metal1 to Metal5 and Via1 to Via4 unchanged; every rerouted net named with its cause | | met: 0 added, 0 removed, 0 moved, 0 resized; base layers, pins, pin order, outline, contacts and the TopMetal layers unchanged; the stage removes no net; 89 nets differ from release 1.2's, the 47 new ones, 35 whose pins changed (18 of the map, 17 tie nets, three of them left with their tie cell alone) and 7 that the router moved beside the new wires, each named in the run record |
 | setup and hold at least 0 at both corners in both modes, `eq_clk` setup at least +0.384 ns, `haddr` to `hrdata` within the 10 ns input budget | +0.434 ns, +0.085 ns | met: +0.434 ns and +0.085 ns; `haddr` into `hrdata[15]` +2.861 ns inside its budget (release 1.2: +4.608 ns) |
 | locked bench 12 of 12 and the directed test of the flags, on the patched RTL and the wired routed netlist; decisions and 31.667 Msym/s unchanged | 12 of 12 | met: 12 of 12 on the patched RTL and, in the sign-off command's gate-level runs, on the wired netlist; the `loss` test and the four earlier directed tests on both; 31.667 Msym/s |
 | power on the workload in sign-off's reading at most 48.33 mW, with the edge-counted figure beside it | 48.13 mW (50.80 mW) | met: 48.18 mW in sign-off's reading, 50.84 mW with the SRAM clock edges counted one by one; the 47 spare cells in use take 0.037 mW |
 | six chains unchanged in length and order, the new flops listed as unscanned | | met: six chains of 1,824 or 1,825 flops as stitched for release 1.2; the eight spare flops listed in the scan and capture checks |
-| LEF pin shapes equal to release 1.2's, changed antenna figures listed, models within the views' check | | met: all 360 pins equal, no antenna figure changed; models rebuilt and within the check (views' checks on the working build; the clean run's in runs/signoff.rst) |
+| LEF pin shapes equal to release 1.2's, changed antenna figures listed, models within the views' check | | met: all 360 pins equal, no antenna figure changed; models rebuilt and within the check; SPEF nets equal to the DEF's by name but for the three tie nets without a load |
 | spares used named with each new wire's length, the remaining ones with the farthest row point from a complete cluster | | 47 cells of 9 clusters (doc/integration.rst, Spare cells); 43 complete clusters, the farthest row point 887.0 um from one |
+
+The locked limits also hold signoff/mutare_dfe_150.limits.toml, the limits of a 150 MHz grade for a later release; no configuration includes it yet.
 
 ## Releases
 
@@ -60,6 +62,7 @@ A release is named by commits. The design commit holds the RTL, flow, constraint
 | 1.1 | 0d0d9f7 (RTL 8b504db, flow 0d0d9f7), views at 21d3b3c, record at e002fdd | e002fdd | make signoff: SIGNOFF PASS, 31 checks (lock included), record compared, own and views checks passed; --release: SIGNOFF PASS, 31 checks |
 | 1.2 | b18f667 (RTL 503f553, flow b18f667), views at 0f5f81d, record at 737a4a3 | 737a4a3 | make signoff: SIGNOFF PASS, 31 checks (lock included), record compared, own and views checks passed; --release: SIGNOFF PASS, 31 checks |
 | 1.3 | d4a3b93 (release 1.2's design with eco/ applied by make: the RTL patch, the wiring map and its stage), views at d4a3b93, record at 73cfcd4 (first layout of the change) | d4a3b93 | not signed off: make signoff: `mutare_dfe` SIGNOFF PASS, 31 checks, own and views checks passed; `mutare_dfe_eco1` SIGNOFF FAIL on one goal (cells removed 3), own, views and directed checks passed; --release: `mutare_dfe` PASS (clean build of 73cfcd4), `mutare_dfe_eco1` FAIL on the same goal |
+| 1.3.1 | 63f95dd (release 1.2's design with eco/ applied by make; the stage keeps the tie nets and the views' check compares nets by name), views at 9b26910, record at 73cfcd4 (the same layout) | 63f95dd | make signoff: `mutare_dfe` SIGNOFF PASS, 31 checks, and `mutare_dfe_eco1` SIGNOFF PASS, 32 checks, own, views and directed checks passed on both; --release: SIGNOFF PASS on both |
 
 Release 1.2 recovers power and area at their causes, with the outline, the pins, the SRAMs and the results kept. The record chain shifts in eight segments, each only in its own window of the chain's cycles, so the staging is clocked in 6.9 of the 556 cycles of a turn against 47.7. The SRAM port clocks, the memory-test read-back, the active configuration, the status copies on `hclk`, the decision FIFO ring, the sample pointers and the AHB configuration registers are clocked only in cycles in which they can load (specification, Clock gating). The clock tree has `sg13g2_buf_2` leaves and its gates among their registers, tie cells are shared by place, hold repair reads the estimate's rules scaled to the fast corner and the clock crossings lost their extra hold uncertainty, and 52 clusters of spare cells stand ready for a metal-only change (doc/integration.rst, Spare cells). The top-level owner receives the GDS, LEF, Liberty models at the slow and fast corners, routed netlists (Verilog for timing, CDL for LVS), SPEF and constraints of `make views`, and the integration notes in doc/integration.rst. The LEF and the two models are also committed in views/.
 
@@ -67,22 +70,23 @@ Release 1.3 adds a sticky loss-of-lock flag per channel, `LOSS` in `STATUS[15:12
 
 ## Sign-off
 
-Sign-off is the installed `signoff` command, configured in signoff/, which the project needs but does not contain. Only a run that ends in SIGNOFF PASS counts as signed off. A miss stands in signoff/pending with its figure until it is fixed; it holds one row, the release 1.3 goal of no removed cell (Open).
+Sign-off is the installed `signoff` command, configured in signoff/, which the project needs but does not contain. Only a run that ends in SIGNOFF PASS counts as signed off. A miss stands in signoff/pending with its figure until it is fixed; from release 1.3.1 there is none, and the file is removed.
 
 `make signoff` in a clean checkout of 737a4a3 beside the lock ran the command on a build that the same checkout had made from synthesis to GDS and the hand-off views at 0f5f81d, which differs from 737a4a3 only in runs/signoff.csv. The command passed every check that applies, with the record compared against runs/signoff.csv (renewed by a whole run with --record on the same layout) and the committed views against the rebuilt ones, and the project's own checks (scan shift and capture, four-state after reset, the fixed rules, and the views' checks) passed in the same run, in 66 minutes. `signoff run signoff/mutare_dfe.toml --release` on that build then ended in SIGNOFF PASS in 62 minutes. The routed DEF, netlist and views of that build are byte for byte those of the working build. On 2026-12-21, on a replaced machine (Debian 13.6, the same tool versions), a clean `make signoff` of 7c3249f, whose design, views and record are those of 737a4a3, ended in SIGNOFF PASS with 31 checks and the record compared 19 of 19 in 53 minutes, `--release` on that build ended in SIGNOFF PASS in 52 minutes with every figure equal to the record's, and CI's run in a fresh clone exited 0 in 17 minutes. runs/signoff.rst keeps these runs and the earlier ones.
 
 Release 1.3 has two configurations, signoff/mutare_dfe.toml for release 1.2, unchanged, and signoff/mutare_dfe_eco1.toml for the change, which includes its own locked limits (equal to release 1.2's), freezes release 1.2's routed DEF of the same build, and holds the change's goals. `make signoff` in a fresh clone of d4a3b93 with an empty build folder built release 1.2 and ran the command on it (SIGNOFF PASS, 31 checks, record 19 of 19, 51 minutes) with the project's own checks, the views' checks and the directed tests passing, then built the change and ran the command on it: 31 checks passed, the record compared 19 of 19, and the goal of no removed cell failed (SIGNOFF FAIL, about an hour), while the change's own checks (scan shift and capture with the eight new flops listed, four-state, fixed rules, error loop), the views' checks with the LEF pins against release 1.2's, the spare and rerouted-net reports and the five directed tests on the wired netlist passed. `--release` gave SIGNOFF PASS for `mutare_dfe` (31 checks, 65 minutes, on the clean build of 73cfcd4, whose release 1.2 layout is byte for byte the same) and SIGNOFF FAIL for `mutare_dfe_eco1` on the same goal (69 minutes). CI's run in a fresh clone of 58623c8, whose code equals d4a3b93's, exited 0 in 31 minutes.
 
+Release 1.3.1 keeps the three tie nets that the change leaves with their tie cell alone, so no net or cell of release 1.2 is removed, and the views' check compares the nets of the SPEF files with the DEF's by name, accepting the nets that have a driver and no load. `make signoff` in a fresh clone of 63f95dd with an empty build folder ended with exit 0 in 160 minutes: `mutare_dfe` SIGNOFF PASS (31 checks, record 19 of 19) and `mutare_dfe_eco1` SIGNOFF PASS (32 checks, goals 9 of 9 with no cell added, removed, moved or resized, record 19 of 19), with the project's own checks, the views' checks (the faulty SPEF copies failing as they should) and the directed tests passing on both. `--release` on that build ended in SIGNOFF PASS for `mutare_dfe_eco1` (92 minutes) and for `mutare_dfe` (87 minutes, in a second start after the kernel had killed the first for memory), every figure equal to the record's. runs/signoff.rst has the excerpts.
+
 ## Open
 
-- Release 1.3 is not signed off, after three layouts of the change (below). Its stage removes the three tie nets that the change leaves with their tie cell alone, because the extracted views carry no net without a load and the views' check failed on the first layout, which kept them. The frozen check then counts the three unconnected tie cells as removed (3 against the change's goal of 0), though both netlists hold all 202,067 instances and the base layers are unchanged, so `mutare_dfe_eco1` ended in SIGNOFF FAIL in the clean `make signoff` and in `--release`, every other check passing. The item stands in signoff/pending, with the stage's guard standing in; the runs were made before the row was written. A layout that leaves a low-tied cell unused in each cluster it takes keeps a load on every tie cell: a trial map that took every buffer from column 1 and clocked all eight flops from one new leaf gave 0 removed cells, but failed the clock slew limit at those flops (305 ps against 150 ps at the typical corner), so the next attempt needs two leaves and a buffer of column 2 (runs/release_1_3.rst). The record of `mutare_dfe_eco1` was renewed on the first layout, not on the final one.
 - The cells added in layout rose from 15,205 to 16,340 against a goal of at most 12,164. Tie sharing (2,166 to 2,007 ties), dropping the buffers that timing-driven placement keeps (repair then added more slew, load and fanout buffers, 80,296 cells against 78,763) and hold repair at the fast corner's estimate (hold cells 1,363 to 895) were each built and measured. The count is held up by the electrical repair that about 11,000 flops and their wires need at a fanout limit of eight (the scan enable tree, 1,315 reset ties and 2,205 tree leaves take about 4,500 cells) and by 9,256 setup repair buffers, and the tree's `sg13g2_buf_2` leaves add about 900 cells for 2.1 mW (runs/release_1_2.rst).
 - Sign-off's power analysis weighs every SRAM clock edge by the probability of the macro's MEN condition. Since the SRAM port clocks are gated by MEN, that counts MEN twice and reads the SRAMs at 0.35 mW where counting the edges one by one gives 3.01 mW, so the block takes 50.80 mW on the workload rather than 48.13 mW. `make power-budget` gives both readings, which agree on release 1.1 (3.64 mW). The power check has no bar, so the item is not in signoff/pending; the project's count stands in for the power goal.
 - The flow's setup estimate reads the segmented chain's shift select (from `u_context_store.step` into the staging multiplexers) up to 0.29 ns better than sign-off, beyond the 0.17 ns setup margin. Sign-off meets there with +0.548 ns; on the first layout of this release the same select read 0.35 ns optimistic and was the worst setup path, at +0.253 ns.
 - The routed wire grew from 5,319 mm to 6,019 mm, almost all of it on nets driven by cells added in layout; it was not traced further.
 - The requirements estimate about 32,000 cells, and the RTL has 62,529 logic cells at the smallest accepted sizing value, mostly in the lanes (31,664), the centre units (17,098) and the context store with its staging (9,423). The specification plans that size, and reducing it would change the architecture (design review R7).
 - Five of the six risky net groups have less setup slack on release 1.2 than on release 1.1, and all six less than on release 1.0.1: decision +0.718, FB error +1.178, FF error +0.899, hold +1.151, FF output +0.562 and sample +2.014 ns in `make risky-nets`, each at least 0.39 ns above the 0.17 ns setup margin (runs/release_1_2.rst, Risky net groups, measured on 2026-12-21 on the clean build of 7c3249f). Only the FF output path was read in full (its launch clock 0.20 ns after its capture clock, behind a 6.05 ns carry chain); the other losses were not traced.
-- The sign-off runs check DRC with the kit's release rule set, which the command uses above 10,000 cells. The extra rules passed in a DRC-only run on the release 1.2 layout (108 minutes on 2026-12-21, each of the six parts with 0 errors), as they did on release 1.1's, but are not part of the release run. They were not run on the release 1.3 layout. The density rules were not run, since the block carries no metal fill, and the SRAMs are the kit's black boxes in DRC and LVS.
+- The sign-off runs check DRC with the kit's release rule set, which the command uses above 10,000 cells. The extra rules passed in a DRC-only run on the release 1.2 layout (108 minutes on 2026-12-21, each of the six parts with 0 errors), as they did on release 1.1's, but are not part of the release run. On the release 1.3.1 layout five of their six parts passed with 0 errors in a DRC-only run whose first part the kernel killed for memory after two hours, beside the closing runs; a run started again had not ended when this was written, so that part is unchecked there (runs/signoff.rst). The density rules were not run, since the block carries no metal fill, and the SRAMs are the kit's black boxes in DRC and LVS.
 - The hand-off models agree with a flat timing of the routed netlist on every setup, hold and clock-to-output arc of every port bit within 3.6 ps at the slow corner and 2.7 ps at the fast one (views of release 1.2, in the clean `make signoff` runs of 737a4a3 and of 7c3249f). The flat timing reads the views' own extraction, so an error shared by both would not show. The CDL netlist was not run in an LVS, since the kit's SRAM CDL stops the LVS reader (runs/views.rst).
 - Seven mutants survive in the record run of release 1.2: 15 (a clock gate's test pin stuck at 0, which the scan shift simulation catches), 16 (an SRAM port gate's enable stuck at 1, which the directed SRAM clock check catches), 103 (the chain's shift stuck at 1 in a window, which the directed chain bench catches), 25, 94 and 99 (no port sequence shows them) and 91 (caught by an error unit assertion, which the mutation check runs without). The control draw caught 16 of 20 against 17 at release 1.1. The record run of release 1.3 (patched RTL) drew the same mutants and kept six of them, 15, 16, 25, 91, 99 and 103; 94 did not survive, and the control draw caught 17 of 20.
 - The scan capture check masks the 448 flops behind the SRAMs' read data in every pattern, so capture paths through the SRAMs are unchecked, and a swap of two flops shows only where the patterns tell them apart (runs/scan_chains.rst).
@@ -90,12 +94,11 @@ Release 1.3 has two configurations, signoff/mutare_dfe.toml for release 1.2, unc
 - Release 1.3 uses 47 spare cells of the nine western clusters, so the AHB registers now lie 540 to 670 um from the nearest complete cluster (column 2), and the farthest row point is 887.0 um from one (`make eco1-spares`). A later change at the west end takes column 2 or the inverters and buffers left in columns 0 and 1. The dense tiles south of sample buffer RAM 1 were not tried.
 - The directed test of the flags drives every set cause through the ports, but its 23-cycle dips force the lock bits of the status snapshot, since no port sequence holds lock low for an exact number of cycles; a refused clearing write during equalizer reset cannot be seen to have no effect, because the flags are 0 throughout that reset (runs/release_1_3.rst). The unpatched `make directed` expects release 1.2's `STATUS` after a memory test, so it fails `memory` on a release 1.3 netlist; `make eco1-directed` runs the patched copy.
 - The flags' logic cost the AHB inputs setup margin: `haddr` into `hrdata[15]` keeps +2.861 ns of the 10 ns input budget against +4.608 ns in release 1.2, `hwdata[15]` into channel 3's clear keeps +6.566 ns, and the models' AHB setup arcs grew by up to 2.22 ns (doc/integration.rst, Changes in release 1.3). The two new `hclk` leaves make the block's earliest `hclk` clock path 0.33 ns shorter at the slow corner, which a chip timed with release 1.2's models has to take into its hold analysis.
-- `make power-budget` takes the release's synthesis netlist as a prerequisite: given another `SYNTH_NETLIST`, it rebuilds the release layout from that netlist. The release 1.3 figure was taken with the script called directly. The `signoff` target's `$(PLACED_DEF)` prerequisite is empty, because the variable is set further down, and `check-scan` takes the newest of the placed and routed netlists by default; neither was changed.
 - The power of modes other than the workload was not simulated.
 
 ## Hand-off views
 
-`make views` writes what the top level reads into build/flow/views: the GDS of the last layout and its netlist with every instance, as Verilog without supplies for timing and as CDL with supplies for LVS; the functional and shift constraints in plain SDC, each port budget tied to a register clock pin of the block; the LEF abstract with antenna figures on every signal pin (VDD and VSS on TopMetal1, Metal1 to TopMetal1 blocked over the block); and a Liberty model and a SPEF file for each of the slow (1.08 V, 125 C, maximum wire capacitance) and fast (1.32 V, -40 C, minimum) corners, extracted as sign-off extracts them and each written in a session with only its corner loaded. Its checks need sign-off's timing of the same layout (`SIGNOFF_REPORTS`, by default the command's own output folder): every net and instance of both SPEF files must be in the netlist, whose instances must be the DEF's components; the constraints must read without the sign-off procedures and time the same worst port paths; and every setup, hold and clock-to-output arc of each model must match a flat timing of the routed netlist within 20 ps and 3%. runs/views.rst has the figures, and doc/integration.rst what the top-level owner needs to know.
+`make views` writes what the top level reads into build/flow/views: the GDS of the last layout and its netlist with every instance, as Verilog without supplies for timing and as CDL with supplies for LVS; the functional and shift constraints in plain SDC, each port budget tied to a register clock pin of the block; the LEF abstract with antenna figures on every signal pin (VDD and VSS on TopMetal1, Metal1 to TopMetal1 blocked over the block); and a Liberty model and a SPEF file for each of the slow (1.08 V, 125 C, maximum wire capacitance) and fast (1.32 V, -40 C, minimum) corners, extracted as sign-off extracts them and each written in a session with only its corner loaded. Its checks need sign-off's timing of the same layout (`SIGNOFF_REPORTS`, by default the command's own output folder): every net and instance of both SPEF files must be in the netlist, whose instances must be the DEF's components, and the nets of each SPEF file must be the DEF's by name, but for DEF nets with a driver and no load, which carry no parasitics and are listed (`make views-check-faults` shows the check failing on a SPEF copy without a loaded net and on one with a net the DEF lacks); the constraints must read without the sign-off procedures and time the same worst port paths; and every setup, hold and clock-to-output arc of each model must match a flat timing of the routed netlist within 20 ps and 3%. runs/views.rst has the figures, and doc/integration.rst what the top-level owner needs to know.
 
 ## Build and test
 
@@ -103,8 +106,8 @@ Release 1.3 has two configurations, signoff/mutare_dfe.toml for release 1.2, unc
 make test
 ```
 
-runs the reference model's tests, the unit benches and the self-checking testbench on the RTL against the model's vectors. `make ci` is what CI runs: the tests, the directed tests on the RTL and on the placed netlist, the sign-off checks of the design, bench, coverage and mutants, the flow through placement, the equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, the floorplan and scan target check, and the project's own checks (scan shift through every chain, a scan capture of eight patterns against an expected unload from the chain definition and the synthesis netlist, the four-state check after reset, the fixed rules of the architecture and the spare cells in the placed DEF). `make signoff` rebuilds the block from a clean checkout to GDS and the views, and runs the sign-off command, those checks, the views' checks and the directed tests on the routed netlist. `make picture` draws doc/layout.png and doc/placement.png (the cells coloured by unit), `make risky-nets` reports the nets that the architecture calls risky, `make power-groups` gives power by unit and kind and the risky groups' switched capacitance from a sign-off run, `make pin-table` prints the pins by interface, `make count-units` counts cells by unit, `make estimates` gives the flow's own slack estimate of a stage at both corners, and `make supply-capacitance` the decap and net capacitance between the supplies. `make check-spares` checks the spare cells of the metal-only changes in the routed DEF (their clusters, ties, open outputs, absence from the scan chains and reach over the rows), and `make spare-table` prints their places for the integration notes. `make directed` runs the directed tests beside the locked testbench (each reset alone, memory test of all six SRAMs, a long FEC stall with overflow clears, and the segmented chain against a reference), on the RTL or with `DIRECTED_NETLIST` on a netlist, each with a check that every SRAM port is clocked in exactly the cycles with an access. From a sign-off run given as `SIGNOFF_RUN`, `make power-budget` lists every register with the cycles in which it is clocked and changes, the SRAM ports, the clock tree above and below the gates and the cells added in layout by cause, and `make clock-tree-power` gives the tree by level. `make estimate-check` compares the flow's fast hold estimate with sign-off's at the clock crossings and the worst ends. `make eco-trial` wires a spare buffer into one net of the routed layout by metal alone in a copy of the layout stages, and `make eco-trial-signoff` runs the sign-off command on the changed layout, its frozen check against the routed DEF included. The trial stage is kept as it was; release 1.3's stage replaces it for real changes.
+runs the reference model's tests, the unit benches and the self-checking testbench on the RTL against the model's vectors. `make ci` is what CI runs: the tests, the directed tests on the RTL and on the placed netlist, the sign-off checks of the design, bench, coverage and mutants, the flow through placement, the equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, the floorplan and scan target check, and the project's own checks (scan shift through every chain, a scan capture of eight patterns against an expected unload from the chain definition and the synthesis netlist, the four-state check after reset, the fixed rules of the architecture and the spare cells in the placed DEF). `make signoff` rebuilds the block from a clean checkout to GDS and the views, and runs the sign-off command, those checks, the views' checks and the directed tests on the routed netlist. `make picture` draws doc/layout.png and doc/placement.png (the cells coloured by unit), `make risky-nets` reports the nets that the architecture calls risky, `make power-groups` gives power by unit and kind and the risky groups' switched capacitance from a sign-off run, `make pin-table` prints the pins by interface, `make count-units` counts cells by unit, `make estimates` gives the flow's own slack estimate of a stage at both corners, and `make supply-capacitance` the decap and net capacitance between the supplies. `make check-scan` runs the scan checks on the netlist of `SCAN_STAGE` (placed in `make ci`, routed in `make signoff`). `make check-spares` checks the spare cells of the metal-only changes in the routed DEF (their clusters, ties, open outputs, absence from the scan chains and reach over the rows), and `make spare-table` prints their places for the integration notes. `make directed` runs the directed tests beside the locked testbench (each reset alone, memory test of all six SRAMs, a long FEC stall with overflow clears, and the segmented chain against a reference), on the RTL or with `DIRECTED_NETLIST` on a netlist, each with a check that every SRAM port is clocked in exactly the cycles with an access. From a sign-off run given as `SIGNOFF_RUN`, `make power-budget` reads the layout and synthesis netlists it is given (`FINAL_DIR`, `SYNTH_NETLIST`) without making them, and lists every register with the cycles in which it is clocked and changes, the SRAM ports, the clock tree above and below the gates and the cells added in layout by cause, and `make clock-tree-power` gives the tree by level. `make estimate-check` compares the flow's fast hold estimate with sign-off's at the clock crossings and the worst ends. `make eco-trial` wires a spare buffer into one net of the routed layout by metal alone in a copy of the layout stages, and `make eco-trial-signoff` runs the sign-off command on the changed layout, its frozen check against the routed DEF included. The trial stage is kept as it was; release 1.3's stage replaces it for real changes.
 
-Release 1.3 has targets of its own, all built from release 1.2's database. `make eco1-rtl` applies eco/rtl.patch to a copy of the RTL with a design description that names it, and `make eco1-synth` synthesizes that copy. `make eco1-layout` wires eco/loss_flags.map on release 1.2's routed and filled database in a copy of the layout stages and makes the final database and GDS, and `make eco1-guard` plants a moved cell and an unrouted net after routing and fails unless the stage's guard catches each. `make eco1-view-files` and `make eco1-views` build and check the changed layout's views, and compare its LEF pins with release 1.2's; `make eco1-views-commit` copies them into eco/views. `make eco1-checks` runs the project's own checks on the change (scan shift and capture with the eight new flops listed as unscanned, four-state, the fixed rules and the error loop), `make eco1-directed` the directed tests with the `loss` test on the patched RTL or with `DIRECTED_NETLIST` on a netlist, `make eco1-directed-mutants` the `loss` test on 15 mutants of the change, `make eco1-spares` the spare cells in use and the others, `make eco1-rerouted` every net that differs from release 1.2's, `make eco1-models` the models' arcs against release 1.2's, and `make eco1-picture` the pictures. `make signoff` ends with `make eco1-signoff`, which runs the sign-off command on signoff/mutare_dfe_eco1.toml and these checks. `make ci` adds the command's lock, design and bench checks of `mutare_dfe_eco1` and the directed tests of the change on its RTL; the change's synthesis, layout, equivalence, timing and physical checks are left to `make signoff`.
+Release 1.3 has targets of its own, all built from release 1.2's database. `make eco1-rtl` applies eco/rtl.patch to a copy of the RTL with a design description that names it, and `make eco1-synth` synthesizes that copy. `make eco1-layout` wires eco/loss_flags.map on release 1.2's routed and filled database in a copy of the layout stages and makes the final database and GDS, and `make eco1-guard` plants a moved cell, an unrouted net and a removed net after routing and fails unless the stage's guard catches each. `make eco1-view-files` and `make eco1-views` build and check the changed layout's views, run `make views-check-faults` on them and compare its LEF pins with release 1.2's; `make eco1-views-commit` copies them into eco/views. `make eco1-checks` runs the project's own checks on the change (scan shift and capture with the eight new flops listed as unscanned, four-state, the fixed rules and the error loop), `make eco1-directed` the directed tests with the `loss` test on the patched RTL or with `DIRECTED_NETLIST` on a netlist, `make eco1-directed-mutants` the `loss` test on 15 mutants of the change, `make eco1-spares` the spare cells in use and the others, `make eco1-rerouted` every net that differs from release 1.2's, `make eco1-models` the models' arcs against release 1.2's, and `make eco1-picture` the pictures. `make signoff` ends with `make eco1-signoff`, which runs the sign-off command on signoff/mutare_dfe_eco1.toml and these checks. `make ci` adds the command's lock, design and bench checks of `mutare_dfe_eco1` and the directed tests of the change on its RTL; the change's synthesis, layout, equivalence, timing and physical checks are left to `make signoff`.
 
 The specification, the interface, the design review and the integration notes are in doc/, and the run records in runs/. The tools used for each step, their versions and everything specific to them are in tools/.
