@@ -597,8 +597,9 @@ grade, was read against the requirements and the project as built
 recomputed and found right (34.54 Msym/s at 6.666 ns against the goal of
 34.5, 34.47 with one more gap cycle, 103.1 samples in a rotation). Each
 finding below has a failing case, and the plan was corrected for each.
-Release 1.4 is not built yet, so no run of the last column has been made,
-and its results belong in the release's run records.
+Release 1.4 is not released yet. The last column says what has been run
+on the work so far and what is left, and the results belong in the
+release's run records.
 
 .. list-table::
    :header-rows: 1
@@ -627,8 +628,10 @@ and its results belong in the release's run records.
        count.
      - The floorplan check in CI (``make check-floorplan``) on every
        landing, and the synthesized cell area in the run record against
-       release 1.2's 1,047,572 um2 and the bar of 1,053,900 um2. Not run
-       yet, since release 1.4 is not built.
+       release 1.2's 1,047,572 um2 and the bar of 1,053,900 um2. On the
+       work so far: 1,046,231 um2 with the loss-of-lock flags and the
+       registered chain selects, the floorplan check passing at 53.25%
+       (run record First placement at 150 MHz, and CI at 8529b6b).
    * - F2
      - major
      - The status copy is refreshed every 4 to 6 ``eq_clk`` and 4 to 6
@@ -644,7 +647,13 @@ and its results belong in the release's run records.
        clock period.
      - The flags' sweep at every phase of the status handshake, with dips
        of 23 cycles at 7.27 ns and of 25 cycles at 6.666 ns, on the RTL and
-       on the routed netlist. Not run yet, since release 1.4 is not built.
+       on the routed netlist. Run on the RTL and on the placed netlist at
+       both periods (``make directed``), passing; not yet on a routed
+       netlist. At 6.666 ns the testbench's handshake is phase-locked to
+       ``hclk`` (three ``eq_clk`` cycles last 19.998 ns) and takes a
+       snapshot every 120 ns, so the sweep passes with dips down to 18
+       cycles and does not show that 25 is the shortest safe length
+       (tests/directed/README.rst).
    * - F3
      - minor
      - Sign-off's power analysis reads the SRAMs at 0.35 mW where counting
@@ -655,7 +664,7 @@ and its results belong in the release's run records.
        above 55.42 mW), with sign-off's reading bounded beside it at
        54.6 mW (48.13 mW scaled to 52.51 mW, plus 4%).
      - ``make power-budget`` on the release 1.4 sign-off run at 150 MHz.
-       Not run yet, since release 1.4 is not built.
+       Not run yet.
 
 Two points of the same reading needed no fix of the plan and were added to
 it. A register that splits the FF output path delays the centre by one

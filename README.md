@@ -6,7 +6,7 @@ MUTARE-DFE is the adaptive QAM equalizer of a four-channel DVB-C cable receiver,
 
 ## Targets and results
 
-The RTL was frozen at 757012b with the sizing parameter at 12 feedforward taps, changed at 8b504db for a design review finding (a disabled channel now restarts from the reset record, R13), and changed for release 1.2 to recover power: the record chain shifts in eight segments, and the groups that were clocked without writes have clock gates (merged at 503f553). The outline, the pins, the SRAMs and every result on the workload are unchanged. The layout of release 1.2 is that of flow b18f667 on that RTL. Release 1.3 is a metal-only change of that layout, which adds sticky loss-of-lock flags in `STATUS[15:12]` on 47 of its spare cells (eco/, below), and release 1.3.1 signs that change off. Every figure below comes from the whole sign-off run of release 1.2 with `--record` on its layout, committed at 737a4a3, unless the row names another source; the release 1.3.1 figures come from the whole run of `mutare_dfe_eco1` with `--record` committed at 73cfcd4, whose layout release 1.3.1 builds again byte for byte, and from the clean `make signoff` of 63f95dd. The runs behind every figure are recorded in runs/.
+The RTL was frozen at 757012b with the sizing parameter at 12 feedforward taps, changed at 8b504db for a design review finding (a disabled channel now restarts from the reset record, R13), and changed for release 1.2 to recover power: the record chain shifts in eight segments, and the groups that were clocked without writes have clock gates (merged at 503f553). The outline, the pins, the SRAMs and every result on the workload are unchanged. The layout of release 1.2 is that of flow b18f667 on that RTL. Release 1.3 is a metal-only change of that layout, which adds sticky loss-of-lock flags in `STATUS[15:12]` on 47 of its spare cells, and release 1.3.1 signs that change off; both build from their own commits (Releases). Main holds the work toward release 1.4, a 150 MHz grade with the flags in its RTL, which is not released (section Release 1.4, in progress). Every figure below comes from the whole sign-off run of release 1.2 with `--record` on its layout, committed at 737a4a3, unless the row names another source; the release 1.3.1 figures come from the whole run of `mutare_dfe_eco1` with `--record` committed at 73cfcd4, whose layout release 1.3.1 builds again byte for byte, and from the clean `make signoff` of 63f95dd. The runs behind every figure are recorded in runs/.
 
 | target | limit | measured |
 |---|---|---|
@@ -49,7 +49,7 @@ The targets of release 1.3, the change's own against release 1.2, as release 1.3
 | LEF pin shapes equal to release 1.2's, changed antenna figures listed, models within the views' check | | met: all 360 pins equal, no antenna figure changed; models rebuilt and within the check; SPEF nets equal to the DEF's by name but for the three tie nets without a load |
 | spares used named with each new wire's length, the remaining ones with the farthest row point from a complete cluster | | 47 cells of 9 clusters (doc/integration.rst, Spare cells); 43 complete clusters, the farthest row point 887.0 um from one |
 
-The locked limits also hold signoff/mutare_dfe_150.limits.toml, the limits of a 150 MHz grade for a later release; no configuration includes it yet.
+The locked limits also hold signoff/mutare_dfe_150.limits.toml, the limits of the 150 MHz grade, which signoff/mutare_dfe_150.toml includes from release 1.4 on.
 
 ## Releases
 
@@ -66,7 +66,17 @@ A release is named by commits. The design commit holds the RTL, flow, constraint
 
 Release 1.2 recovers power and area at their causes, with the outline, the pins, the SRAMs and the results kept. The record chain shifts in eight segments, each only in its own window of the chain's cycles, so the staging is clocked in 6.9 of the 556 cycles of a turn against 47.7. The SRAM port clocks, the memory-test read-back, the active configuration, the status copies on `hclk`, the decision FIFO ring, the sample pointers and the AHB configuration registers are clocked only in cycles in which they can load (specification, Clock gating). The clock tree has `sg13g2_buf_2` leaves and its gates among their registers, tie cells are shared by place, hold repair reads the estimate's rules scaled to the fast corner and the clock crossings lost their extra hold uncertainty, and 52 clusters of spare cells stand ready for a metal-only change (doc/integration.rst, Spare cells). The top-level owner receives the GDS, LEF, Liberty models at the slow and fast corners, routed netlists (Verilog for timing, CDL for LVS), SPEF and constraints of `make views`, and the integration notes in doc/integration.rst. The LEF and the two models are also committed in views/.
 
-Release 1.3 adds a sticky loss-of-lock flag per channel, `LOSS` in `STATUS[15:12]` (doc/interface.rst, Loss of lock), as a metal-only change of release 1.2, which stays the frozen design: `make` still builds release 1.2's routed database from its unchanged RTL, constraints, flow and sign-off configuration, and `make signoff` signs it off before it applies the change. The change is eco/rtl.patch on a copy of the RTL, eco/loss_flags.map, which wires 47 spare cells (8 flops, 25 two-input cells, 8 inverters and 6 buffers of columns 0 and 1 and one NOR of column 2), and the stage eco/wire_spares.tcl, which applies it to release 1.2's routed and filled database with incremental routing and fails on any added, removed, moved or resized cell, unrouted net or router violation. signoff/mutare_dfe_eco1.toml signs the result off against release 1.2's routed DEF of the same build. The hand-off views of the changed layout are committed in eco/views; their LEF equals release 1.2's on every pin.
+Release 1.3 adds a sticky loss-of-lock flag per channel, `LOSS` in `STATUS[15:12]` (doc/interface.rst, Loss of lock), as a metal-only change of release 1.2, which stays the frozen design: at the commits of releases 1.3 and 1.3.1, `make` builds release 1.2's routed database from its unchanged RTL, constraints, flow and sign-off configuration, and `make signoff` signs it off before it applies the change. The change is eco/rtl.patch on a copy of the RTL, eco/loss_flags.map, which wires 47 spare cells (8 flops, 25 two-input cells, 8 inverters and 6 buffers of columns 0 and 1 and one NOR of column 2), and the stage eco/wire_spares.tcl, which applies it to release 1.2's routed and filled database with incremental routing and fails on any added, removed, moved or resized cell, unrouted net or router violation. signoff/mutare_dfe_eco1.toml signs the result off against release 1.2's routed DEF of the same build. The hand-off views of the changed layout are committed in eco/views; their LEF equals release 1.2's on every pin.
+
+## Release 1.4, in progress
+
+Release 1.4 is a 150 MHz grade of the block (`eq_clk` at 6.666 ns at the slow corner, every other limit unchanged): one new layout, to be signed off at 150 MHz by signoff/mutare_dfe_150.toml (its locked limits in signoff/mutare_dfe_150.limits.toml) and at 137.5 MHz by signoff/mutare_dfe.toml, with the outline, pins, SRAM sites and function of release 1.3.1. It is not released: main after release 1.3.1 holds its work so far, and release 1.3.1 builds from its own commit (63f95dd). On main:
+
+- The documents of the grade come first: rates at both grades, sizes and margins at 6.666 ns, the shortest loss that is sure to be recorded at each grade, and design review rows F1 to F3 (doc/).
+- The loss-of-lock flags are in rtl/ahb_regs.sv, as release 1.3's change had them, and the `loss` test is one of the directed tests, which run at 7.27 ns and at 6.666 ns (`make directed`); its 15 mutants are each found at both periods (`make directed-mutants`). The locked bench passes 12 of 12 at both grades, 31.667 and 34.536 Msym/s.
+- The spare clusters' flops are scan flops in the six chains, clocked by a gate of their own that `test_mode` and `bist_en` open.
+- The first placement at 6.666 ns of that RTL read one failing class, the record chain's shift select (-0.099 ns, runs/first_placement_150.rst). Its selects are now registers loaded a cycle ahead (11 flops, checked cycle by cycle against the decode they replace), and the class reads +0.728 ns at placement.
+- The first routed layout at 150 MHz passes sign-off's parasitics, slack, clocks and electrical checks at both grades: setup +0.254 ns at 6.666 ns and +0.858 ns at 7.27 ns, hold +0.075 ns, synthesized cell area 1,046,231 um2 against at most 1,053,900, 1,348,286 um2 once routed against at most 1,461,000 (runs/layout_150.rst). The whole command, the views of the grade, the power on the workload at 150 MHz and a clean `make signoff` have not been run; the remaining work is listed under Open.
 
 ## Sign-off
 
@@ -80,6 +90,14 @@ Release 1.3.1 keeps the three tie nets that the change leaves with their tie cel
 
 ## Open
 
+- Release 1.4 is not released (section Release 1.4, in progress). The whole sign-off command, the views of the new layout with the SDC of each grade, the power on the workload at 150 MHz (goals 57.6 mW counted edge by edge, 54.6 mW in sign-off's reading), the directed tests on its routed netlist and a clean `make signoff` at both grades have not been run on it. WHOLE_150
+- The flow's setup estimate reads more than 0.10 ns optimistic on two of the 200 worst ends at every stage of the first 150 MHz layout, against the plan's bar: up to +0.129 ns after routing, on reads of context SRAM 0, about half of it the SRAM's clock latency and half the 0.2 pF wire into its pin register; outside the 200, chain staging ends read up to +0.494 ns optimistic, a far-end delay on long resistive nets (runs/layout_150.rst). `make estimate-check-setup` fails on it. The estimate's rules were not changed yet.
+- The SRAMs' early clocks (named skew groups) are not built; the SRAM read is the worst class of the first 150 MHz layout at +0.254 ns, and the SRAM inputs take 336 of its 949 hold cells.
+- The flow's constraints leave `scan_en` free and time it at 6.666 ns, so the setup repairs after the tree and after global routing stopped on `scan_en` into scan enable pins (-0.125 and -0.149 ns in the flow), paths that sign-off times only at the shift clock; remapped gates rose from 481 to 2,419 and cells added in layout from 16,340 to 17,991, hold cells from 895 to 949.
+- At 6.666 ns three `eq_clk` cycles last 19.998 ns against one 20 ns `hclk` cycle, so the directed testbench's status handshake is phase-locked and captures a snapshot every 120 ns; the flags' sweep at that period passes with dips down to 18 cycles and cannot show that 25 is the shortest safe length. At 7.27 ns 22-cycle dips pass, so 23 is not shown tight either (tests/directed/README.rst).
+- The spare flops' clock gate is enabled by `bist_en`, because the timer takes a gate with a constant enable for a stopped clock, so they are also clocked in memory test; they carry no dont_touch, and only the spare check guards their cell type.
+- The record chain's eleven select registers were placed together at the centre, next to the write port's multiplexer, not beside their segments, and `bist_hold` still acts on the staging in its own cycle (+0.304 ns after the tree). The select check is an assertion, which sign-off's bench build leaves out.
+
 - The cells added in layout rose from 15,205 to 16,340 against a goal of at most 12,164. Tie sharing (2,166 to 2,007 ties), dropping the buffers that timing-driven placement keeps (repair then added more slew, load and fanout buffers, 80,296 cells against 78,763) and hold repair at the fast corner's estimate (hold cells 1,363 to 895) were each built and measured. The count is held up by the electrical repair that about 11,000 flops and their wires need at a fanout limit of eight (the scan enable tree, 1,315 reset ties and 2,205 tree leaves take about 4,500 cells) and by 9,256 setup repair buffers, and the tree's `sg13g2_buf_2` leaves add about 900 cells for 2.1 mW (runs/release_1_2.rst).
 - Sign-off's power analysis weighs every SRAM clock edge by the probability of the macro's MEN condition. Since the SRAM port clocks are gated by MEN, that counts MEN twice and reads the SRAMs at 0.35 mW where counting the edges one by one gives 3.01 mW, so the block takes 50.80 mW on the workload rather than 48.13 mW. `make power-budget` gives both readings, which agree on release 1.1 (3.64 mW). The power check has no bar, so the item is not in signoff/pending; the project's count stands in for the power goal.
 - The flow's setup estimate reads the segmented chain's shift select (from `u_context_store.step` into the staging multiplexers) up to 0.29 ns better than sign-off, beyond the 0.17 ns setup margin. Sign-off meets there with +0.548 ns; on the first layout of this release the same select read 0.35 ns optimistic and was the worst setup path, at +0.253 ns.
@@ -91,8 +109,8 @@ Release 1.3.1 keeps the three tie nets that the change leaves with their tie cel
 - Seven mutants survive in the record run of release 1.2: 15 (a clock gate's test pin stuck at 0, which the scan shift simulation catches), 16 (an SRAM port gate's enable stuck at 1, which the directed SRAM clock check catches), 103 (the chain's shift stuck at 1 in a window, which the directed chain bench catches), 25, 94 and 99 (no port sequence shows them) and 91 (caught by an error unit assertion, which the mutation check runs without). The control draw caught 16 of 20 against 17 at release 1.1. The record run of release 1.3 (patched RTL) drew the same mutants and kept six of them, 15, 16, 25, 91, 99 and 103; 94 did not survive, and the control draw caught 17 of 20.
 - The scan capture check masks the 448 flops behind the SRAMs' read data in every pattern, so capture paths through the SRAMs are unchecked, and a swap of two flops shows only where the patterns tell them apart (runs/scan_chains.rst).
 - The flow's estimate reads some long data nets up to 0.77 ns pessimistic, because it cannot know a net's neighbours (runs/crossing_trace.rst). No change to the rules was made for them.
-- Release 1.3 uses 47 spare cells of the nine western clusters, so the AHB registers now lie 540 to 670 um from the nearest complete cluster (column 2), and the farthest row point is 887.0 um from one (`make eco1-spares`). A later change at the west end takes column 2 or the inverters and buffers left in columns 0 and 1. The dense tiles south of sample buffer RAM 1 were not tried.
-- The directed test of the flags drives every set cause through the ports, but its 23-cycle dips force the lock bits of the status snapshot, since no port sequence holds lock low for an exact number of cycles; a refused clearing write during equalizer reset cannot be seen to have no effect, because the flags are 0 throughout that reset (runs/release_1_3.rst). The unpatched `make directed` expects release 1.2's `STATUS` after a memory test, so it fails `memory` on a release 1.3 netlist; `make eco1-directed` runs the patched copy.
+- Release 1.3.1 uses 47 spare cells of the nine western clusters, so in that layout the AHB registers lie 540 to 670 um from the nearest complete cluster (column 2), and the farthest row point is 887.0 um from one. A later change of release 1.3.1 at the west end takes column 2 or the inverters and buffers left in columns 0 and 1. The layout of release 1.4 has all 52 clusters complete again.
+- The directed test of the flags drives every set cause through the ports, but its 23-cycle dips force the lock bits of the status snapshot, since no port sequence holds lock low for an exact number of cycles; a refused clearing write during equalizer reset cannot be seen to have no effect, because the flags are 0 throughout that reset (runs/release_1_3.rst). The directed tests of main expect the flags, so their `memory` test fails on a release 1.2 netlist; release 1.3.1's own commit runs the matching copy.
 - The flags' logic cost the AHB inputs setup margin: `haddr` into `hrdata[15]` keeps +2.861 ns of the 10 ns input budget against +4.608 ns in release 1.2, `hwdata[15]` into channel 3's clear keeps +6.566 ns, and the models' AHB setup arcs grew by up to 2.22 ns (doc/integration.rst, Changes in release 1.3). The two new `hclk` leaves make the block's earliest `hclk` clock path 0.33 ns shorter at the slow corner, which a chip timed with release 1.2's models has to take into its hold analysis.
 - The power of modes other than the workload was not simulated.
 
@@ -106,8 +124,8 @@ Release 1.3.1 keeps the three tie nets that the change leaves with their tie cel
 make test
 ```
 
-runs the reference model's tests, the unit benches and the self-checking testbench on the RTL against the model's vectors. `make ci` is what CI runs: the tests, the directed tests on the RTL and on the placed netlist, the sign-off checks of the design, bench, coverage and mutants, the flow through placement, the equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, the floorplan and scan target check, and the project's own checks (scan shift through every chain, a scan capture of eight patterns against an expected unload from the chain definition and the synthesis netlist, the four-state check after reset, the fixed rules of the architecture and the spare cells in the placed DEF). `make signoff` rebuilds the block from a clean checkout to GDS and the views, and runs the sign-off command, those checks, the views' checks and the directed tests on the routed netlist. `make picture` draws doc/layout.png and doc/placement.png (the cells coloured by unit), `make risky-nets` reports the nets that the architecture calls risky, `make power-groups` gives power by unit and kind and the risky groups' switched capacitance from a sign-off run, `make pin-table` prints the pins by interface, `make count-units` counts cells by unit, `make estimates` gives the flow's own slack estimate of a stage at both corners, and `make supply-capacitance` the decap and net capacitance between the supplies. `make check-scan` runs the scan checks on the netlist of `SCAN_STAGE` (placed in `make ci`, routed in `make signoff`). `make check-spares` checks the spare cells of the metal-only changes in the routed DEF (their clusters, ties, open outputs, absence from the scan chains and reach over the rows), and `make spare-table` prints their places for the integration notes. `make directed` runs the directed tests beside the locked testbench (each reset alone, memory test of all six SRAMs, a long FEC stall with overflow clears, and the segmented chain against a reference), on the RTL or with `DIRECTED_NETLIST` on a netlist, each with a check that every SRAM port is clocked in exactly the cycles with an access. From a sign-off run given as `SIGNOFF_RUN`, `make power-budget` reads the layout and synthesis netlists it is given (`FINAL_DIR`, `SYNTH_NETLIST`) without making them, and lists every register with the cycles in which it is clocked and changes, the SRAM ports, the clock tree above and below the gates and the cells added in layout by cause, and `make clock-tree-power` gives the tree by level. `make estimate-check` compares the flow's fast hold estimate with sign-off's at the clock crossings and the worst ends. `make eco-trial` wires a spare buffer into one net of the routed layout by metal alone in a copy of the layout stages, and `make eco-trial-signoff` runs the sign-off command on the changed layout, its frozen check against the routed DEF included. The trial stage is kept as it was; release 1.3's stage replaces it for real changes.
+runs the reference model's tests, the unit benches and the self-checking testbench on the RTL against the model's vectors. `make ci` is what CI runs: the tests, the directed tests on the RTL and on the placed netlist at both `eq_clk` periods, the sign-off checks of the design, bench, coverage and mutants at 137.5 MHz and of the design and bench at 150 MHz, the flow through placement, the equivalence of the placed netlist with the RTL, the early sign-off of the placed layout at both grades, the floorplan and scan target check, and the project's own checks (scan shift through every chain, a scan capture of eight patterns against an expected unload from the chain definition and the synthesis netlist, the four-state check after reset, the fixed rules of the architecture and the spare cells in the placed DEF). `make signoff` rebuilds the block from a clean checkout to GDS and the views, and runs the sign-off command at both grades, those checks, the views' checks (with `make views-check-faults`) and the directed tests on the routed netlist. CI leaves to `make signoff` the layout after placement, its equivalence, timing, physical checks, power, gate-level simulation and views, and the coverage and mutants of the 150 MHz configuration, which reads the same RTL. `make picture` draws doc/layout.png and doc/placement.png (the cells coloured by unit), `make risky-nets` reports the nets that the architecture calls risky, `make power-groups` gives power by unit and kind and the risky groups' switched capacitance from a sign-off run, `make pin-table` prints the pins by interface, `make count-units` counts cells by unit, `make estimates` gives the flow's own slack estimate of a stage at both corners, and `make supply-capacitance` the decap and net capacitance between the supplies. `make check-scan` runs the scan checks on the netlist of `SCAN_STAGE` (placed in `make ci`, routed in `make signoff`). `make check-spares` checks the spare cells of the metal-only changes in the routed DEF (their clusters, ties, open outputs, the flops in the scan chains on their own clock gate, and reach over the rows), and `make spare-table` prints their places for the integration notes. `make directed` runs the directed tests beside the locked testbench (each reset alone, memory test of all six SRAMs, a long FEC stall with overflow clears, the loss-of-lock flags with dips of the shortest recorded length at every handshake phase, and the segmented chain against a reference), at each period of `DIRECTED_PERIODS` (7.27 and 6.666 ns), on the RTL or with `DIRECTED_NETLIST` on a netlist, each with a check that every SRAM port is clocked in exactly the cycles with an access; `make directed-mutants` runs the flags' test on each mutant in tests/directed/mutants. `make design-150` writes the 150 MHz grade's design description, `make signoff-ci-150` and `make early-150` run that grade's front checks and early run, `make slack-classes` sorts a stage's slack into the classes at risk at 150 MHz, `make estimate-check-setup` compares the flow's setup estimate with sign-off's on the 200 worst ends, `make layout-cells` counts the cells added in layout and the hold cells by cause, and `make compare-models` compares the built models' arcs with the committed ones. From a sign-off run given as `SIGNOFF_RUN`, `make power-budget` reads the layout and synthesis netlists it is given (`FINAL_DIR`, `SYNTH_NETLIST`) without making them, and lists every register with the cycles in which it is clocked and changes, the SRAM ports, the clock tree above and below the gates and the cells added in layout by cause, and `make clock-tree-power` gives the tree by level. `make estimate-check` compares the flow's fast hold estimate with sign-off's at the clock crossings and the worst ends. `make eco-trial` wires a spare buffer into one net of the routed layout by metal alone in a copy of the layout stages, and `make eco-trial-signoff` runs the sign-off command on the changed layout, its frozen check against the routed DEF included. The trial stage is kept as it was; release 1.3's stage replaces it for real changes.
 
-Release 1.3 has targets of its own, all built from release 1.2's database. `make eco1-rtl` applies eco/rtl.patch to a copy of the RTL with a design description that names it, and `make eco1-synth` synthesizes that copy. `make eco1-layout` wires eco/loss_flags.map on release 1.2's routed and filled database in a copy of the layout stages and makes the final database and GDS, and `make eco1-guard` plants a moved cell, an unrouted net and a removed net after routing and fails unless the stage's guard catches each. `make eco1-view-files` and `make eco1-views` build and check the changed layout's views, run `make views-check-faults` on them and compare its LEF pins with release 1.2's; `make eco1-views-commit` copies them into eco/views. `make eco1-checks` runs the project's own checks on the change (scan shift and capture with the eight new flops listed as unscanned, four-state, the fixed rules and the error loop), `make eco1-directed` the directed tests with the `loss` test on the patched RTL or with `DIRECTED_NETLIST` on a netlist, `make eco1-directed-mutants` the `loss` test on 15 mutants of the change, `make eco1-spares` the spare cells in use and the others, `make eco1-rerouted` every net that differs from release 1.2's, `make eco1-models` the models' arcs against release 1.2's, and `make eco1-picture` the pictures. `make signoff` ends with `make eco1-signoff`, which runs the sign-off command on signoff/mutare_dfe_eco1.toml and these checks. `make ci` adds the command's lock, design and bench checks of `mutare_dfe_eco1` and the directed tests of the change on its RTL; the change's synthesis, layout, equivalence, timing and physical checks are left to `make signoff`.
+Release 1.3.1 builds from its own commit, 63f95dd, whose `make signoff` builds release 1.2 and then applies the change (eco/ and the `eco1-*` targets there). From release 1.4 the change's function is in the RTL, so eco/, signoff/mutare_dfe_eco1.toml and those targets are gone from main; the locked limits file signoff/mutare_dfe_eco1.limits.toml stays, and no configuration includes it any longer.
 
 The specification, the interface, the design review and the integration notes are in doc/, and the run records in runs/. The tools used for each step, their versions and everything specific to them are in tools/.
