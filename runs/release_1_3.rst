@@ -470,7 +470,9 @@ Its routed DEF and netlist are the same on the working build and on the
 clean build of 63f95dd, and sign-off's export of the layout (its
 layout/final.def and final.v) is byte for byte that of the record run at
 73cfcd4, so release 1.3.1 is the change's first layout. The GDS written by
-the merge differs from run to run in its header alone.
+the merge differs from run to run only in the time stamps of its cell
+records (1,036 bytes between the working and the clean build), and
+KLayout's layout comparison finds the same geometry in both.
 
 Views' check. scripts/check_view_names.py now reads the DEF's nets with
 their connections and the pin directions of the cell and SRAM abstracts,
