@@ -261,3 +261,37 @@ either grade and its other checks (DRC, LVS, power, the gate-level benches,
 equivalence, views), ``make check-spares``, ``make check-scan`` and ``make
 equiv-placed`` on this layout, the directed tests on the routed netlist and
 the views of the 150 MHz grade. Power was not measured.
+
+Whole sign-off run at 150 MHz
+-----------------------------
+
+The whole command ran once on this layout with signoff/mutare_dfe_150.toml
+(4 jobs, its own output folder, 91 minutes, beside the closing runs of
+release 1.3.1). It is not a release run: the build has no views and
+runs/signoff.csv no row for ``mutare_dfe_150``, and those are its only
+failures::
+
+    ERROR rebuilt      0 of 1 items passed, 0 s
+            error run: rebuilt.built: there is no file build/flow/views/mutare_dfe.lef
+    PASS  bench        16 of 16 items passed, 715 s
+    PASS  slack        42 of 42 items passed, 891 s
+    PASS  power        4 of 4 items passed, 1208 s
+    PASS  lvs          10 of 10 items passed, 2410 s
+    PASS  rtl          7 of 7 items passed, 2646 s
+    PASS  drc          3 of 3 items passed, 3296 s
+    PASS  routing      6 of 6 items passed, 4937 s
+    PASS  gatesim      24 of 24 items passed, 5034 s
+    PASS  mutants      2 of 2 items passed, 5443 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for mutare_dfe_150: run once with --record, and commit it
+    SIGNOFF FAIL mutare_dfe_150 (not signed off): 29 passed; failed: rebuilt, record; not applicable: frozen, levels, faults
+
+Every other check passed: lock, design, size, structure, placement,
+antenna, crossings, grid, macros, equiv, coverage, parasitics, electrical,
+corners, exceptions, clocks, sdc, constrained, ir and goals. Its figures:
+setup +0.254 ns and hold +0.075 ns, 34.536 Msym/s from the locked bench at
+6.666 ns, power 49.19 mW at the typical corner in sign-off's reading on the
+workload at 150 MHz (goal at most 54.6 mW; the edge-counted figure of
+``make power-budget`` was not taken), 1,348,286 um2 of cells, 5,965,803 um
+of wire, coverage 99.82% of lines and 98.90% of branches, mutants 27 of 30
+and 17 of 20. The whole command was not run at 137.5 MHz on this layout.

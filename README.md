@@ -76,7 +76,7 @@ Release 1.4 is a 150 MHz grade of the block (`eq_clk` at 6.666 ns at the slow co
 - The loss-of-lock flags are in rtl/ahb_regs.sv, as release 1.3's change had them, and the `loss` test is one of the directed tests, which run at 7.27 ns and at 6.666 ns (`make directed`); its 15 mutants are each found at both periods (`make directed-mutants`). The locked bench passes 12 of 12 at both grades, 31.667 and 34.536 Msym/s.
 - The spare clusters' flops are scan flops in the six chains, clocked by a gate of their own that `test_mode` and `bist_en` open.
 - The first placement at 6.666 ns of that RTL read one failing class, the record chain's shift select (-0.099 ns, runs/first_placement_150.rst). Its selects are now registers loaded a cycle ahead (11 flops, checked cycle by cycle against the decode they replace), and the class reads +0.728 ns at placement.
-- The first routed layout at 150 MHz passes sign-off's parasitics, slack, clocks and electrical checks at both grades: setup +0.254 ns at 6.666 ns and +0.858 ns at 7.27 ns, hold +0.075 ns, synthesized cell area 1,046,231 um2 against at most 1,053,900, 1,348,286 um2 once routed against at most 1,461,000 (runs/layout_150.rst). The whole command, the views of the grade, the power on the workload at 150 MHz and a clean `make signoff` have not been run; the remaining work is listed under Open.
+- The first routed layout at 150 MHz passes sign-off's parasitics, slack, clocks and electrical checks at both grades: setup +0.254 ns at 6.666 ns and +0.858 ns at 7.27 ns, hold +0.075 ns, synthesized cell area 1,046,231 um2 against at most 1,053,900, 1,348,286 um2 once routed against at most 1,461,000 (runs/layout_150.rst). The whole command at 150 MHz on that working build passed every check but the two that need what a release adds, the rebuilt views and the record row (29 passed; power 49.19 mW in sign-off's reading at 150 MHz). The views of the grade, the edge-counted power, the whole command at 137.5 MHz and a clean `make signoff` have not been run; the remaining work is listed under Open.
 
 ## Sign-off
 
@@ -90,7 +90,7 @@ Release 1.3.1 keeps the three tie nets that the change leaves with their tie cel
 
 ## Open
 
-- Release 1.4 is not released (section Release 1.4, in progress). The whole sign-off command, the views of the new layout with the SDC of each grade, the power on the workload at 150 MHz (goals 57.6 mW counted edge by edge, 54.6 mW in sign-off's reading), the directed tests on its routed netlist and a clean `make signoff` at both grades have not been run on it. WHOLE_150
+- Release 1.4 is not released (section Release 1.4, in progress). The whole sign-off command at 137.5 MHz, the views of the new layout with the SDC of each grade, the power on the workload at 150 MHz counted edge by edge (goal 57.6 mW; sign-off's reading is 49.19 mW against 54.6), the directed tests on its routed netlist and a clean `make signoff` at both grades have not been run on it. The whole command at 150 MHz ran once on the working build of the first routed layout and failed only the rebuilt views (none built) and the record (no row for `mutare_dfe_150`), 29 checks passing (runs/layout_150.rst).
 - The flow's setup estimate reads more than 0.10 ns optimistic on two of the 200 worst ends at every stage of the first 150 MHz layout, against the plan's bar: up to +0.129 ns after routing, on reads of context SRAM 0, about half of it the SRAM's clock latency and half the 0.2 pF wire into its pin register; outside the 200, chain staging ends read up to +0.494 ns optimistic, a far-end delay on long resistive nets (runs/layout_150.rst). `make estimate-check-setup` fails on it. The estimate's rules were not changed yet.
 - The SRAMs' early clocks (named skew groups) are not built; the SRAM read is the worst class of the first 150 MHz layout at +0.254 ns, and the SRAM inputs take 336 of its 949 hold cells.
 - The flow's constraints leave `scan_en` free and time it at 6.666 ns, so the setup repairs after the tree and after global routing stopped on `scan_en` into scan enable pins (-0.125 and -0.149 ns in the flow), paths that sign-off times only at the shift clock; remapped gates rose from 481 to 2,419 and cells added in layout from 16,340 to 17,991, hold cells from 895 to 949.
