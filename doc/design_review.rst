@@ -664,7 +664,9 @@ release's run records.
        above 55.42 mW), with sign-off's reading bounded beside it at
        54.6 mW (48.13 mW scaled to 52.51 mW, plus 4%).
      - ``make power-budget`` on the release 1.4 sign-off run at 150 MHz.
-       Not run yet.
+       Not run yet. A whole sign-off run at 150 MHz on the first routed
+       layout read 49.19 mW in sign-off's reading (run record First layout
+       at 150 MHz).
 
 Two points of the same reading needed no fix of the plan and were added to
 it. A register that splits the FF output path delays the centre by one
