@@ -62,7 +62,7 @@ A release is named by commits. The design commit holds the RTL, flow, constraint
 | 1.1 | 0d0d9f7 (RTL 8b504db, flow 0d0d9f7), views at 21d3b3c, record at e002fdd | e002fdd | make signoff: SIGNOFF PASS, 31 checks (lock included), record compared, own and views checks passed; --release: SIGNOFF PASS, 31 checks |
 | 1.2 | b18f667 (RTL 503f553, flow b18f667), views at 0f5f81d, record at 737a4a3 | 737a4a3 | make signoff: SIGNOFF PASS, 31 checks (lock included), record compared, own and views checks passed; --release: SIGNOFF PASS, 31 checks |
 | 1.3 | d4a3b93 (release 1.2's design with eco/ applied by make: the RTL patch, the wiring map and its stage), views at d4a3b93, record at 73cfcd4 (first layout of the change) | d4a3b93 | not signed off: make signoff: `mutare_dfe` SIGNOFF PASS, 31 checks, own and views checks passed; `mutare_dfe_eco1` SIGNOFF FAIL on one goal (cells removed 3), own, views and directed checks passed; --release: `mutare_dfe` PASS (clean build of 73cfcd4), `mutare_dfe_eco1` FAIL on the same goal |
-| 1.3.1 | 63f95dd (release 1.2's design with eco/ applied by make; the stage keeps the tie nets and the views' check compares nets by name), views at 9b26910, record at 73cfcd4 (the same layout) | 63f95dd | make signoff: `mutare_dfe` SIGNOFF PASS, 31 checks, and `mutare_dfe_eco1` SIGNOFF PASS, 32 checks, own, views and directed checks passed on both; --release: SIGNOFF PASS on both |
+| 1.3.1 | 63f95dd (release 1.2's design with eco/ applied by make; the stage keeps the tie nets and the views' check compares nets by name), views at 9b26910, record at 73cfcd4 (the same layout) | 63f95dd, documents 3aed9fc and a644245 | make signoff: `mutare_dfe` SIGNOFF PASS, 31 checks, and `mutare_dfe_eco1` SIGNOFF PASS, 32 checks, own, views and directed checks passed on both; --release: SIGNOFF PASS on both |
 
 Release 1.2 recovers power and area at their causes, with the outline, the pins, the SRAMs and the results kept. The record chain shifts in eight segments, each only in its own window of the chain's cycles, so the staging is clocked in 6.9 of the 556 cycles of a turn against 47.7. The SRAM port clocks, the memory-test read-back, the active configuration, the status copies on `hclk`, the decision FIFO ring, the sample pointers and the AHB configuration registers are clocked only in cycles in which they can load (specification, Clock gating). The clock tree has `sg13g2_buf_2` leaves and its gates among their registers, tie cells are shared by place, hold repair reads the estimate's rules scaled to the fast corner and the clock crossings lost their extra hold uncertainty, and 52 clusters of spare cells stand ready for a metal-only change (doc/integration.rst, Spare cells). The top-level owner receives the GDS, LEF, Liberty models at the slow and fast corners, routed netlists (Verilog for timing, CDL for LVS), SPEF and constraints of `make views`, and the integration notes in doc/integration.rst. The LEF and the two models are also committed in views/.
 
