@@ -545,6 +545,7 @@ module tb_mutare_dfe;
   logic [31:0] ahb_request_data;
   logic [2:0] ahb_request_size;
   bit ahb_request_error;
+  bit ahb_request_either;
   bit ahb_request_aligned;
   logic [1:0] ahb_request_trans;
   bit ahb_request_follow;
@@ -592,7 +593,7 @@ module tb_mutare_dfe;
         fail($sformatf("%0s %h: response hreadyout %b hresp %b, neither OKAY nor ERROR", ahb_request_write ? "write" : "read",
                        ahb_request_addr, hreadyout, hresp));
       end
-      if (error != ahb_request_error)
+      if (!ahb_request_either && error != ahb_request_error)
         fail($sformatf("%0s %h: %0s response, expected %0s", ahb_request_write ? "write" : "read", ahb_request_addr,
                        error ? "ERROR" : "OKAY", ahb_request_error ? "ERROR" : "OKAY"));
       if (ahb_request_follow) begin
@@ -613,7 +614,8 @@ module tb_mutare_dfe;
   // the caller may already stand at the falling edge before the address phase
   task automatic ahb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input logic [2:0] size,
                               input bit expect_error, output logic [31:0] rdata, input bit aligned = 1'b0,
-                              input logic [1:0] trans = 2'b10, input bit follow = 1'b0);
+                              input logic [1:0] trans = 2'b10, input bit follow = 1'b0, input bit either = 1'b0);
+    ahb_request_either = either;
     ahb_request_trans = trans;
     ahb_request_follow = follow;
     ahb_request_write = write;
@@ -1784,12 +1786,14 @@ module tb_mutare_dfe;
         ahb_write(ADDR_THRESH, shadow_thresh);
       $display("eq_rst_n alone after %0d configuration writes", n);
       summary(4'hF);
-      // a status read sampled at the first hclk edge after eq_rst_n falls
+      // a status read sampled at the first hclk edge after eq_rst_n falls, before the fall has
+      // crossed to hclk, may get either response; the next status access, sampled at the fourth
+      // or a later edge, gets ERROR
       @(negedge hclk);
       fork
         assert_eq_reset();
       join_none
-      ahb_transfer(1'b0, ADDR_STATUS, 32'h0, 3'd2, 1'b1, data, 1'b1);
+      ahb_transfer(1'b0, ADDR_STATUS, 32'h0, 3'd2, 1'b1, data, 1'b1, 2'b10, 1'b0, 1'b1);
       ahb_read(mse_addr(1), data, 1'b1);
       ahb_write(ADDR_STATUS, 32'h0, 1'b1);
       ahb_expect(ADDR_THRESH, shadow_thresh, "configuration read in eq reset");
