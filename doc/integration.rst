@@ -697,9 +697,10 @@ the port, and cycle x the first with it low again.
 =========  ================================================================
 cycle      at the port
 =========  ================================================================
-e          samples presented from here on are dropped without overflow
-e+3        first cycle in which a test request may be presented, and it
-           reaches the SRAMs in e+4
+e          samples presented from here on are dropped without overflow,
+           and test requests are ignored until e+3
+e+3        first cycle in which a test request is taken, and it reaches
+           the SRAMs in e+4
 x-1        last cycle in which a test request is taken, and it reaches the
            SRAMs in x
 x          requests are ignored from here on

@@ -159,7 +159,7 @@ specification.
      - in
      - 32
      - eq_clk
-     - port A bit mask
+     - port A bit mask, 1 writes the bit
    * - ``bist_a_men``, ``bist_a_wen``, ``bist_a_ren``
      - in
      - 1 each
@@ -256,14 +256,19 @@ rising edge of ``eq_clk``. While ``dec_valid`` is high and ``dec_ready`` low,
 every ``dec_*`` output is stable. Decisions leave in the order in which their
 symbols were issued, so the decisions of one channel leave in symbol order.
 ``dec_i`` and ``dec_q`` are the indices ``(q + L) / 2`` of the specification's
-slicer, and ``dec_lock`` is the lock flag of that symbol.
+slicer, and ``dec_lock`` is the lock flag of that symbol. A decision enters
+the output FIFO ten cycles after its symbol is issued and, with the FIFO
+empty, shows on the port in the next cycle, so a sample presented in cycle t
+gives its decision from cycle t+15 at the earliest.
 
 The output FIFO holds 8 decisions. A symbol is issued only while the FIFO can
 take the decisions of every symbol in flight and its own, so ``dec_ready`` may
 stay low for any time and no decision is dropped. While the FIFO cannot take
 another symbol, the equalizer holds and samples collect in the buffers. When
 a channel's buffer runs empty, the symbols already issued still give their
-decisions without waiting for the next sample.
+decisions without waiting for the next sample. After a long stall at least
+seven decisions wait back to back. Whether the eighth waits in the FIFO or
+follows a few cycles later is free.
 
 Registers
 ---------
@@ -490,8 +495,10 @@ handshake, in the holding register beside the configuration. The equalizer
 clears the bit when the handshake arrives, not at a turn boundary. Clear
 requests made while a handshake is in flight collect and go with the next
 one. A write to ``STATUS`` also resends the configuration, which changes
-nothing. The ``LOSS`` bits are kept on the ``hclk`` side, and a write of 1
-clears them there without waiting for a handshake (see Loss of lock).
+nothing unless ``hresetn`` alone has reset the register file since the last
+send (see Resets). The ``LOSS`` bits are kept on the ``hclk`` side, and a
+write of 1 clears them there without waiting for a handshake (see Loss of
+lock).
 
 Status transfer
 ---------------
@@ -505,8 +512,11 @@ clock, two crossings into each domain, so a snapshot is captured every 4 to
 6 ``eq_clk`` cycles plus 4 to 6 ``hclk`` cycles (see Loss of lock for the
 times at each grade). Every status value read over AHB was current in the
 equalizer domain at some time within the 32 ``hclk`` cycles before the read's
-address phase. A channel's MSE, lock and DD
-mode change only during its own turns, so they can be older than that
+address phase. A symbol's MSE, lock and DD bits are current in the
+equalizer domain from the fourth ``eq_clk`` cycle after its decision enters
+the output FIFO. A channel's MSE, lock and DD mode change only during its own
+turns, and to the reset values at a take that finds the channel disabled, at
+``eq_rst_n`` and at a memory test's exit, so they can be older than that
 relative to the channel's input, but never relative to its last symbol.
 
 After a write of 1 clears an overflow bit, the bit reads 0 from the next
@@ -650,8 +660,9 @@ alike. Read data of the SRAM chosen by ``bist_sel`` returns through the pin
 register at the SRAM and one output register, so a read presented in cycle t
 shows on ``bist_a_dout`` or ``bist_b_dout`` in cycle t+4. ``bist_sel`` must be
 stable from the read's cycle until its data shows, and values 6 and 7 return
-0. ``bist_en`` must stay high for at least 4 cycles and then low for at least
-4 cycles.
+0. Port A and port B must not address one word in the same cycle when either
+writes, because the SRAM has no conflict handling. ``bist_en`` must stay high
+for at least 4 cycles and then low for at least 4 cycles.
 
 The SRAM macro allows no access in the cycle before or after its BIST_EN
 changes, and timing does not check this, so the block sequences the hand-over
@@ -665,7 +676,8 @@ first with it low again.
    * - cycle
      - at the port and at the SRAMs
    * - e
-     - samples presented from here on are dropped without setting overflow
+     - samples presented from here on are dropped without setting overflow,
+       and the test's requests are ignored until e+3
    * - e+2
      - no new symbol issues and every functional MEN is low
    * - e+3
@@ -685,9 +697,11 @@ first with it low again.
    * - x+3
      - functional accesses resume
 
-Decisions that enter the output FIFO up to cycle e+3 still leave. The other
-symbols in flight at entry are discarded and give no decision, and a swap
-under way is abandoned.
+Decisions that enter the output FIFO up to cycle e+3 still leave. A symbol
+whose decision enters the output FIFO in cycles e to e+3 leaves the status
+unchanged, so until exit the status can show the symbol before the last
+decision that leaves. The other symbols in flight at entry are discarded and
+give no decision, and a swap under way is abandoned.
 After exit the first turn goes to the lowest-numbered enabled channel, and
 every channel starts from the reset record, so every channel acquires again
 (CMA, then DD) and shows the reset status values until its first symbol.
@@ -803,9 +817,13 @@ Where requests meet
    * - ``hresetn`` and traffic
      - The equalizer runs on unchanged, AHB transfers are not sampled, a
        handshake in flight is captured whole or abandoned. See Resets.
+   * - memory-test ports A and B on one word
+     - Not allowed when either writes (see Memory test).
    * - ``eq_rst_n`` and memory test
-     - The test is abandoned, BIST_EN falls with the reset. With ``bist_en``
-       high at release, entry starts as if it had risen in the first cycle
-       after.
+     - The test is abandoned, BIST_EN falls with the reset. ``bist_en`` is
+       read from the first cycle after the release, and if it is high there,
+       that cycle is e. Requests presented in the three cycles up to the one
+       in which ``eq_rst_n`` falls may be lost, and the words they write are
+       then unknown.
    * - ``eq_rst_n`` and a status read in its data phase
      - The response decided in the address phase stands.
