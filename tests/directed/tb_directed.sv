@@ -469,13 +469,14 @@ module tb_directed #(
   // resets
   longint release_h_cycle = 0;
 
-  task automatic start_both();
+  task automatic start_both(input bit configure = 1'b1);
     eq_rst_n = 1'b0;
     hresetn = 1'b0;
     h_clocks(4);
     @(negedge hclk);
     hresetn = 1'b1;
-    write_case_config();
+    if (configure)
+      write_case_config();
     @(negedge eq_clk);
     eq_rst_n = 1'b1;
     monitor_on = 1'b1;
@@ -1283,6 +1284,63 @@ module tb_directed #(
     stop_streams();
   endtask
 
+  // lock bits after a change of lock_threshold while no channel issues
+  localparam logic [31:0] THRESH_ZERO = 32'h0000_015E;
+
+  task automatic run_lock_threshold();
+    logic [31:0] status;
+    logic [31:0] mse [4];
+    logic [31:0] data;
+    int decided [4];
+    int fewest;
+    load_case("workload");
+    // the register file's reset values are the workload's
+    start_both(1'b0);
+
+    // acquisition, then the samples stop and every decision leaves
+    start_streams(case_length[0]);
+    poll_status(32'h0000_000F, 32'hF, int'(case_length[0] * SAMPLE_CYCLES * EQ_PERIOD / HCLK_PERIOD), "acquisition",
+                status);
+    @(negedge eq_clk);
+    fewest = feed_next[0];
+    for (int c = 0; c < 4; c++) begin
+      feed_stop[c] = feed_next[c];
+      fewest = feed_next[c] < fewest ? feed_next[c] : fewest;
+    end
+    wait_drained();
+    check_bit_exact(fewest, "acquisition");
+    for (int c = 0; c < 4; c++) begin
+      ahb_read(mse_addr(c), mse[c]);
+      decided[c] = received[c];
+    end
+    $display("  locked after %0d %0d %0d %0d samples, CHc_MSE %h %h %h %h", feed_next[0], feed_next[1],
+             feed_next[2], feed_next[3], mse[0][15:0], mse[1][15:0], mse[2][15:0], mse[3][15:0]);
+
+    // no mse[19:4] is below 0
+    clear_every_loss();
+    expect_status(LOCKED, "after acquisition and a clear");
+    ahb_write(ADDR_THRESH, THRESH_ZERO);
+    eq_clocks(4 * ROTATION);
+    expect_status(32'h0000_FF00, "lock_threshold 0, four rotations after the write");
+    eq_clocks(ROTATION);
+    expect_status(32'h0000_FF00, "lock_threshold 0, a rotation later");
+
+    // and back to the reset value, with the loss bits kept
+    ahb_write(ADDR_THRESH, THRESH_CASE);
+    eq_clocks(4 * ROTATION);
+    expect_status(32'h0000_FF0F, "lock_threshold restored, four rotations after the write");
+    clear_loss(32'h0000_F000, LOCKED, "clear after lock_threshold restored");
+
+    for (int c = 0; c < 4; c++) begin
+      ahb_read(mse_addr(c), data);
+      if (data !== mse[c])
+        fail($sformatf("CH%0d_MSE %h after the threshold changes, %h before", c, data, mse[c]));
+      if (received[c] != decided[c])
+        fail($sformatf("channel %0d: %0d decisions after the samples stopped", c, received[c] - decided[c]));
+    end
+    $display("  STATUS read four rotations after lock_threshold 0 and after its restore");
+  endtask
+
   initial begin
     eq_rst_n = 1'b1;
     hresetn = 1'b1;
@@ -1308,6 +1366,7 @@ module tb_directed #(
       "memory": run_memory();
       "stall_overflow": run_stall_overflow();
       "loss": run_loss();
+      "lock_threshold": run_lock_threshold();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%s: %0d eq_clk cycles, %0d mismatches, %0d failures", test_name, eq_cycle, mismatches, error_count);
