@@ -1338,7 +1338,25 @@ module tb_directed #(
       if (received[c] != decided[c])
         fail($sformatf("channel %0d: %0d decisions after the samples stopped", c, received[c] - decided[c]));
     end
-    $display("  STATUS read four rotations after lock_threshold 0 and after its restore");
+    $display("  four channels: STATUS read four rotations after lock_threshold 0 and after its restore");
+
+    // channel 0 alone, whose turns follow each other without a swap
+    for (int c = 1; c < 4; c++)
+      ahb_write(ctrl_addr(c), 32'h0);
+    eq_clocks(4 * ROTATION);
+    clear_every_loss();
+    expect_status(32'h0000_0101, "channel 0 alone");
+    ahb_write(ADDR_THRESH, THRESH_ZERO);
+    eq_clocks(4 * ROTATION);
+    expect_status(32'h0000_1100, "channel 0 alone, lock_threshold 0");
+    ahb_write(ADDR_THRESH, THRESH_CASE);
+    eq_clocks(4 * ROTATION);
+    expect_status(32'h0000_1101, "channel 0 alone, lock_threshold restored");
+    ahb_read(mse_addr(0), data);
+    if (data !== mse[0] || received[0] != decided[0])
+      fail($sformatf("channel 0 alone: CH0_MSE %h, %h before, %0d decisions after the samples stopped", data, mse[0],
+                     received[0] - decided[0]));
+    $display("  channel 0 alone: STATUS read four rotations after lock_threshold 0 and after its restore");
   endtask
 
   initial begin
