@@ -55,6 +55,8 @@ module mse_monitor (
   logic               decided_dd;
   logic [19:0]        mse;
   logic [20:0]        mse_sum;
+  logic [3:0]         below_thr;
+  logic               lock_stale;
 
   function automatic logic signed [7:0] scale(input logic signed [17:0] value, input logic [2:0] select);
     logic signed [10:0] shifted;
@@ -114,7 +116,7 @@ module mse_monitor (
 
   clock_gate u_gate_status (
     .clk     (clk),
-    .en      (restart | (advance & valid_11) | (|chan_idle) | ~rst_n),
+    .en      (restart | (advance & valid_11) | (|chan_idle) | lock_stale | ~rst_n),
     .test_en (test_en),
     .gclk    (clk_status)
   );
@@ -192,6 +194,24 @@ module mse_monitor (
   assign mode_dd = (symbol_mode == 2'd2) | ((symbol_mode != 2'd1) & (last_dd | (mse[19:4] < symbol_dd_thr)));
   assign lock = mse[19:4] < symbol_lock_thr;
 
+  // status MSE against the running turn's threshold, a comparator per channel to keep cur_chan off the path
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      below_thr[c] = status_mse[c * 16 +: 16] < lock_thr;
+    end
+  end
+
+  // A take that changes lock_threshold leaves the lock bit of a channel that issues nothing behind. The running
+  // channel's mismatch is registered to keep the comparison off the clock gate's enable, and the bit is then
+  // rewritten from the comparison of that cycle, so a write that comes late or twice still stores the right value.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lock_stale <= 1'b0;
+    end else begin
+      lock_stale <= |((status_lock ^ below_thr) & (4'd1 << cur_chan));
+    end
+  end
+
   // status per channel
   always_ff @(posedge clk_status or negedge rst_n) begin
     if (!rst_n) begin
@@ -214,6 +234,8 @@ module mse_monitor (
           status_mse[c * 16 +: 16] <= mse[19:4];
           status_lock[c] <= mse[19:4] < lock_thr;
           status_dd[c] <= last_dd;
+        end else if (lock_stale && cur_chan == c) begin
+          status_lock[c] <= below_thr[c];
         end
       end
     end
