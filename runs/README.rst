@@ -292,3 +292,8 @@ Records
   against release 1.2, sign-off's timing at both grades with the slack of
   every class, and the flow's setup estimate against sign-off on the worst
   200 ends at placement, after the tree and after routing.
+* `Lock bit after a change of lock_threshold <lock_threshold.rst>`_: the
+  lock bit that a take of a new threshold left behind on a channel that
+  issues nothing, the per-channel comparison that mends it, the directed
+  test before and after at both periods and at 12 and 20 taps, and the area
+  and slack of the change in synthesis.
