@@ -391,8 +391,8 @@ holds ``mse_n[19:4]``, the DD bit is 1 when symbol n was decision-directed,
 and the lock bit is 1 when ``mse_n[19:4]`` is below ``lock_threshold``, which
 is the lock flag that the channel's next symbol will carry. After a take that
 changes ``lock_threshold``, a channel's lock bit follows the new value from
-the channel's first own turn with the new set, whether or not the channel
-issues a symbol in it. A channel that has not issued a symbol since reset,
+the swap into the channel's first own turn with the new set, whether or not
+the channel issues a symbol in that turn. A channel that has not issued a symbol since reset,
 memory test or its last restart shows the reset values, and so does a channel
 that is disabled in the active configuration.
 
