@@ -1154,9 +1154,16 @@ module tb_directed #(
     dip_at_phase(1, 13);
     dip_at_phase(2, 17, loss_bit(1));
     expect_status(LOCKED | loss_bit(1) | loss_bit(2), "before eq_rst_n");
+    // the fall reaches hclk through a synchronizer, so edges 1 to 3 may still answer and edge 4 on refuses
     @(negedge hclk);
+    edge_count = h_cycle;
     eq_rst_n = 1'b0;
-    expect_refused(1'b0, 32'h0, "STATUS read at the first edge after the eq_rst_n fall");
+    window_access(1'b0, 1'b1, 1'b1, LOCKED | loss_bit(1) | loss_bit(2),
+                  "STATUS read at the first edge after the eq_rst_n fall", error);
+    @(negedge hclk);
+    if (h_cycle != edge_count + 3)
+      fail($sformatf("eq_rst_n fall: at edge %0d, not before the fourth", h_cycle - edge_count));
+    expect_refused(1'b0, 32'h0, "STATUS read at the fourth edge after the eq_rst_n fall");
     for (int k = 0; k < 3; k++) begin
       @(negedge hclk);
       expect_refused(1'b1, 32'h0000_F000, "clearing write during eq_rst_n");
@@ -1283,6 +1290,170 @@ module tb_directed #(
     stop_streams();
   endtask
 
+  // status accesses around eq_rst_n alone
+  localparam int WINDOW_EDGES = 8;
+  localparam logic [31:0] CLEAR_ALL = 32'h0000_F0F0;
+  // the fall lands 2.5 ns after a falling hclk edge, well inside the low phase
+  localparam real FALL_OFFSET = 2.5;
+
+  // lock and overflow fields of the snapshot, held by the bench so that LOSS and the overflow bits can be set
+  // without traffic
+  logic [3:0] held_lock = 4'h0;
+  logic [3:0] held_overflow = 4'h0;
+
+  task automatic hold_snapshot_fields();
+`ifdef NETLIST
+    force dut.\u_config_sync.snapshot[64]  = held_lock[0];
+    force dut.\u_config_sync.snapshot[65]  = held_lock[1];
+    force dut.\u_config_sync.snapshot[66]  = held_lock[2];
+    force dut.\u_config_sync.snapshot[67]  = held_lock[3];
+    force dut.\u_config_sync.snapshot[72]  = held_overflow[0];
+    force dut.\u_config_sync.snapshot[73]  = held_overflow[1];
+    force dut.\u_config_sync.snapshot[74]  = held_overflow[2];
+    force dut.\u_config_sync.snapshot[75]  = held_overflow[3];
+`else
+    force dut.u_config_sync.snapshot_lock = held_lock;
+    force dut.u_config_sync.snapshot_overflow = held_overflow;
+`endif
+  endtask
+
+  function automatic logic [3:0] loss_register();
+`ifdef NETLIST
+    return {dut.\u_ahb_regs.loss[3] , dut.\u_ahb_regs.loss[2] , dut.\u_ahb_regs.loss[1] , dut.\u_ahb_regs.loss[0] };
+`else
+    return dut.u_ahb_regs.loss;
+`endif
+  endfunction
+
+  function automatic logic [3:0] overflow_copy();
+`ifdef NETLIST
+    return {dut.\u_config_sync.status_overflow_h[3] , dut.\u_config_sync.status_overflow_h[2] ,
+            dut.\u_config_sync.status_overflow_h[1] , dut.\u_config_sync.status_overflow_h[0] };
+`else
+    return dut.u_config_sync.status_overflow_h;
+`endif
+  endfunction
+
+  // the data-phase register of a write, through which every effect of it passes
+  function automatic logic write_taken();
+`ifdef NETLIST
+    return dut.\u_ahb_regs.write_active ;
+`else
+    return dut.u_ahb_regs.write_active;
+`endif
+  endfunction
+
+  // A STATUS read, or a write of CLEAR_ALL, from the falling edge before its address phase. The response must be
+  // an OKAY or a two-cycle ERROR as allowed, hrdata 0 but in the data phase of an OKAY read, and the write taken
+  // exactly when it gets OKAY, its clears then acting at the end of the data phase. Ends at the falling edge after
+  // the second response cycle.
+  task automatic window_access(input bit write, input bit allow_okay, input bit allow_error, input logic [31:0] expected,
+                               input string what, output bit error);
+    logic taken;
+    hsel = 1'b1;
+    haddr = ADDR_STATUS;
+    htrans = 2'b10;
+    hwrite = write;
+    hsize = 3'd2;
+    @(negedge hclk);
+    ahb_idle();
+    hwdata = write ? CLEAR_ALL : 32'h0;
+    taken = write_taken();
+    error = hreadyout === 1'b0 && hresp === 1'b1;
+    if (!error && (hreadyout !== 1'b1 || hresp !== 1'b0))
+      fail($sformatf("%s: hreadyout %b hresp %b, neither OKAY nor the first ERROR cycle", what, hreadyout, hresp));
+    else if (error && !allow_error)
+      fail($sformatf("%s: ERROR, expected OKAY", what));
+    else if (!error && !allow_okay)
+      fail($sformatf("%s: OKAY, expected ERROR", what));
+    if (hrdata !== (error || write ? 32'h0 : expected))
+      fail($sformatf("%s: hrdata %h in the first response cycle of %0s, expected %h", what, hrdata,
+                     error ? "an ERROR" : "an OKAY", error || write ? 32'h0 : expected));
+    if (taken !== (write && !error))
+      fail($sformatf("%s: the write's data-phase register is %b with %0s", what, taken, error ? "ERROR" : "OKAY"));
+    @(negedge hclk);
+    hwdata = 32'h0;
+    if (error && (hreadyout !== 1'b1 || hresp !== 1'b1 || hrdata !== 32'h0))
+      fail($sformatf("%s: hreadyout %b hresp %b hrdata %h, expected the second ERROR cycle with hrdata 0", what,
+                     hreadyout, hresp, hrdata));
+    if (!error && (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'h0))
+      fail($sformatf("%s: hreadyout %b hresp %b hrdata %h in the IDLE cycle after an OKAY", what, hreadyout, hresp,
+                     hrdata));
+    if (!error && write && (loss_register() !== 4'h0 || overflow_copy() !== 4'h0))
+      fail($sformatf("%s: LOSS %b and overflow %b after the data phase of an accepted clearing write", what,
+                     loss_register(), overflow_copy()));
+    if (write_taken() !== 1'b0)
+      fail($sformatf("%s: a write taken in the cycle after the response", what));
+  endtask
+
+  // LOSS and the overflow bits of every channel set, from a rise and a fall of the held lock
+  task automatic set_every_flag(output logic [31:0] status);
+    held_lock = 4'hF;
+    held_overflow = 4'hF;
+    h_clocks(40);
+    held_lock = 4'h0;
+    h_clocks(40);
+    ahb_read(ADDR_STATUS, status);
+    if (status[15:12] !== 4'hF || status[7:4] !== 4'hF)
+      fail($sformatf("STATUS %h before eq_rst_n, expected every LOSS and overflow bit set", status));
+  endtask
+
+  // A read and a write of STATUS with the address phase at each of the first eight hclk edges after eq_rst_n falls
+  // and after it rises. After the fall edges 1 to 3 may get either response and edge 4 on gets ERROR. After the
+  // rise edges 1 to 3 get ERROR and edge 4 on gets OKAY.
+  task automatic run_reset_window();
+    logic [31:0] flags;
+    longint base;
+    bit error;
+    string seen [2][2];
+    load_case("mod16");
+    start_both();
+    hold_snapshot_fields();
+    for (int phase = 0; phase < 2; phase++)
+      for (int write = 0; write < 2; write++)
+        seen[phase][write] = "";
+    for (int n = 1; n <= WINDOW_EDGES; n++) begin
+      for (int write = 0; write < 2; write++) begin
+        string access;
+        access = write ? "STATUS write" : "STATUS read";
+
+        // fall
+        set_every_flag(flags);
+        @(negedge hclk);
+        base = h_cycle;
+        fork
+          begin
+            #FALL_OFFSET;
+            eq_rst_n = 1'b0;
+          end
+        join_none
+        repeat (n - 1) @(negedge hclk);
+        if (h_cycle != base + n - 1)
+          fail($sformatf("fall: not at the edge before edge %0d", n));
+        window_access(write, n <= 3, 1'b1, flags, $sformatf("%s at edge %0d after the eq_rst_n fall", access, n),
+                      error);
+        seen[0][write] = {seen[0][write], error ? "E" : "O"};
+        held_overflow = 4'h0;
+        h_clocks(8);
+
+        // rise, in the high phase of hclk
+        @(posedge hclk);
+        @(negedge eq_clk);
+        eq_rst_n = 1'b1;
+        base = h_cycle;
+        repeat (n) @(negedge hclk);
+        if (h_cycle != base + n - 1)
+          fail($sformatf("rise: not at the edge before edge %0d", n));
+        window_access(write, n >= 4, n <= 3, 32'h0, $sformatf("%s at edge %0d after the eq_rst_n rise", access, n),
+                      error);
+        seen[1][write] = {seen[1][write], error ? "E" : "O"};
+        h_clocks(20);
+      end
+    end
+    $display("  after the fall, edges 1 to %0d: read %s, write %s", WINDOW_EDGES, seen[0][0], seen[0][1]);
+    $display("  after the rise, edges 1 to %0d: read %s, write %s", WINDOW_EDGES, seen[1][0], seen[1][1]);
+  endtask
+
   initial begin
     eq_rst_n = 1'b1;
     hresetn = 1'b1;
@@ -1308,6 +1479,7 @@ module tb_directed #(
       "memory": run_memory();
       "stall_overflow": run_stall_overflow();
       "loss": run_loss();
+      "reset_window": run_reset_window();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%s: %0d eq_clk cycles, %0d mismatches, %0d failures", test_name, eq_cycle, mismatches, error_count);

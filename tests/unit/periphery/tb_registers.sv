@@ -683,7 +683,8 @@ module tb_registers;
       if (actual_active() != CFG_RESET) begin
         fail("active configuration not at reset values during eq_rst_n");
       end
-      idle(1);
+      // the fall reaches hclk through a synchronizer, so status accesses are refused from the fourth edge on
+      idle(3);
       transfer(1'b0, ADDR_STATUS, 32'd0);
       if (!last_error) fail("STATUS read accepted during eq_rst_n");
       transfer(1'b1, ADDR_STATUS, 32'h0);
