@@ -60,25 +60,29 @@ module config_sync (
                        cfg_radius, cfg_mode, cfg_modulation, cfg_enable};
 
   // reset state of each domain, seen from the other
-  logic eq_alive_sync;
+  logic eq_running;
   logic eq_alive;
   logic h_alive;
 
-  sync_2ff u_eq_state_sync (
-    .clk(hclk),
-    .rst_n(eq_rst_n),
-    .d(1'b1),
-    .q(eq_alive_sync)
-  );
-
-  // third stage so that the fourth hclk edge after release is the first to see the domain running
+  // eq_rst_n clears this one hclk flop and no other, so that its assertion reaches the hclk logic only through
+  // the synchronizer behind it
   always_ff @(posedge hclk or negedge eq_rst_n) begin
     if (!eq_rst_n) begin
-      eq_alive <= 1'b0;
+      eq_running <= 1'b0;
     end else begin
-      eq_alive <= eq_alive_sync;
+      eq_running <= 1'b1;
     end
   end
+
+  // hresetn sets the synchronizer, so that after a reset of hclk alone the equalizer is seen running at once
+  sync_2ff #(
+    .RESET_VALUE(1'b1)
+  ) u_eq_state_sync (
+    .clk(hclk),
+    .rst_n(hresetn),
+    .d(eq_running),
+    .q(eq_alive)
+  );
 
   assign eq_in_reset = ~eq_alive;
 
