@@ -496,7 +496,8 @@ signoff: $(FINAL_FILES) $(PLACED_DEF) $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.l
 	status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) || status=1; \
 	signoff run signoff/$(DESIGN_NAME)_150.toml -j $(THREADS) || status=1; \
-	$(MAKE) -k check-xprop check-rules check-scan views views-check-faults SCAN_STAGE=routed || status=1; \
+	$(MAKE) -k check-xprop check-rules check-reset-crossing check-scan views views-check-faults SCAN_STAGE=routed \
+	    || status=1; \
 	$(MAKE) directed DIRECTED_NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v || status=1; \
 	exit $$status
 
@@ -621,7 +622,8 @@ early-150: $(PLACED_DEF) $(GRADE150_DESIGN)
 	signoff run signoff/$(DESIGN_NAME)_150.toml -j $(THREADS) --early $(PLACED_DEF) --out build/signoff/$(DESIGN_NAME)_150.early
 
 ci: SCAN_STAGE = placed
-ci: test directed signoff-ci signoff-ci-150 place equiv-placed early early-150 check-floorplan check-scan check-xprop check-rules
+ci: test directed signoff-ci signoff-ci-150 place equiv-placed early early-150 check-floorplan check-scan check-xprop check-rules \
+    check-reset-crossing
 	$(MAKE) check-spares SPARES_DEF=$(PLACED_DEF)
 	$(MAKE) directed DIRECTED_NETLIST=$(PLACED_NETLIST)
 
@@ -642,12 +644,17 @@ SCAN_NETLIST_routed = $(RESULTS)/6_final.v
 SCAN_NETLIST ?= $(SCAN_NETLIST_$(SCAN_STAGE))
 SCAN_UNSCANNED ?=
 CAPTURE_UNSCANNED ?=
-.PHONY: check-xprop check-rules check-scan
+.PHONY: check-xprop check-rules check-scan check-reset-crossing
 check-xprop check-rules check-scan: private THREADS = $(CHECK_THREADS)
 
 check-xprop: $(CHECK_SYNTH_NETLIST)
 	$(PYTHON) scripts/check_xprop.py --simulator "$(SIMULATE)" --models $(BENCH_MODELS) --netlist $(CHECK_SYNTH_NETLIST) \
 	    --rtl-root $(CHECK_RTL_ROOT) --log-dir $(CHECKS_DIR)/xprop
+
+# every hclk register that the assertion of eq_rst_n reaches is the first of two hclk flops, or the one
+# flop that it clears ahead of them
+check-reset-crossing: $(CHECK_SYNTH_NETLIST) scripts/check_reset_crossing.py
+	$(PYTHON) scripts/check_reset_crossing.py --netlist $(CHECK_SYNTH_NETLIST) --liberty $(CHECK_LIBERTY)
 
 check-rules: $(CHECK_SYNTH_NETLIST)
 	$(PYTHON) scripts/check_rules.py --netlist $(CHECK_SYNTH_NETLIST) --liberty $(CHECK_LIBERTY)
