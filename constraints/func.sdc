@@ -63,7 +63,8 @@ set_input_delay {*}$ahb_side -min 0.0 $ahb_inputs
 set_output_delay {*}$ahb_side -max 10.0 [get_ports {hreadyout hresp hrdata[*]}]
 set_output_delay {*}$ahb_side -min 0.0 [get_ports {hreadyout hresp hrdata[*]}]
 
-# resets, released synchronously by the chip
+# resets, released synchronously by the chip; eq_rst_n also clears u_config_sync.eq_running on hclk,
+# whose recovery is a crossing under the bound and hold exception above
 set_input_delay {*}$eq_side -max 2.9 [get_ports eq_rst_n]
 set_input_delay {*}$eq_side -min 0.0 [get_ports eq_rst_n]
 set_input_delay {*}$ahb_side -max 10.0 [get_ports hresetn]

@@ -66,7 +66,7 @@ reason = "the status snapshot is held on the eq_clk side from the request until 
 [[crossing]]
 scheme = "reset"
 from = ["eq_rst_n"]
-to = ["u_config_sync.u_eq_state_sync.stage1", "u_config_sync.u_eq_state_sync.stage2", "u_config_sync.eq_alive"]
+to = ["u_config_sync.eq_running"]
 stages = 3
 modes = ["func", "shift"]
-reason = "the equalizer reset clears the hclk copy of its domain's reset state, which is released through three flops, in functional operation and in the capture cycles of the shift mode"
+reason = "the equalizer reset clears one hclk flop, eq_running, and no other hclk register; two hclk flops that hresetn alone resets (u_eq_state_sync) pass both its assertion and its release on to eq_alive, in functional operation and in the capture cycles of the shift mode"
