@@ -429,10 +429,15 @@ A write updates the register file at the end of its data phase. A read in the
 address phase that follows a write to the same register returns the written
 value, because the write data is forwarded to the read.
 
-The equalizer domain counts as in reset for an address phase sampled at any
-``hclk`` edge after ``eq_rst_n`` falls, up to and including the third
-``hclk`` edge after ``eq_rst_n`` rises. From the fourth edge on, status accesses get OKAY.
-The release crosses a synchronizer, which accounts for the three edges.
+The reset state of the equalizer domain reaches ``hclk`` through a
+synchronizer, both when ``eq_rst_n`` falls and when it rises. The domain
+counts as in reset for an address phase sampled from the fourth ``hclk``
+edge after ``eq_rst_n`` falls at the latest, up to and including the third
+``hclk`` edge after ``eq_rst_n`` rises. A status access sampled at the first
+three edges after the fall gets either legal response, and from the fourth
+edge after the rise status accesses get OKAY. While ``hresetn`` is asserted
+the ``hclk`` side takes the equalizer domain as running, so a release of
+``hresetn`` while ``eq_rst_n`` is low counts as a fall of ``eq_rst_n``.
 
 Configuration transfer
 ----------------------
@@ -526,16 +531,18 @@ to 0 of the channel's lock bit in ``STATUS``, which happens after a symbol
 whose ``mse_n[19:4]`` is not below ``lock_threshold``, after
 ``lock_threshold`` is lowered, and when the channel is disabled, restarts or
 goes through memory test. The bit is set at the ``hclk`` edge after the one
-at which the lock bit falls, provided the equalizer domain is out of reset,
-so the first read that returns the lock bit at 0 returns the ``LOSS`` bit at
-1. It then stays 1 until it is cleared or reset.
+at which the lock bit falls, provided the equalizer domain does not count as
+in reset, so the first read that returns the lock bit at 0 returns the
+``LOSS`` bit at 1. It then stays 1 until it is cleared or reset.
 
 A write to ``STATUS`` with bit 12 + c set clears ``LOSS`` bit c at the end of
 its data phase, and a read of ``STATUS`` in the next address phase already
 returns it cleared. Bits 15:12 written as 0 leave their ``LOSS`` bits
 unchanged. As with the overflow bits, such a write gets ERROR and has no
-effect while the equalizer domain is in reset. When a fall of lock and a
-clear meet at one ``hclk`` edge, the bit stays 1.
+effect while the equalizer domain counts as in reset. One sampled at the
+first three ``hclk`` edges after ``eq_rst_n`` falls either gets OKAY and
+clears, or gets ERROR and has no effect (see AHB-Lite transfers). When a
+fall of lock and a clear meet at one ``hclk`` edge, the bit stays 1.
 
 The lock bits seen on ``hclk`` change only with a snapshot, so a fall is seen
 only if a snapshot is captured while the lock bit is low in the equalizer

@@ -773,9 +773,15 @@ staging before its first issue.
 
 Each domain's reset state crosses to the other through a ``sync_2ff`` and
 clears that domain's half of both handshakes while the other is in reset, so
-a reset of one domain leaves no handshake half done. The ``hclk`` side sees
-the equalizer domain's release through a third flop, which sets the three
-``hclk`` edges in which status accesses are still refused. The ``eq_clk``
+a reset of one domain leaves no handshake half done. On the ``hclk`` side
+``eq_rst_n`` clears one flop (``eq_running``) and no other register, and a
+``sync_2ff`` that ``hresetn`` sets carries it to ``eq_alive``, so the fall of
+``eq_rst_n`` reaches the ``hclk`` logic only through two flops, as its rise
+does. Status accesses get ERROR from the fourth ``hclk`` edge after the fall
+at the latest, those at the first three edges get either legal response, and
+the rise is seen at the third edge, so accesses from the fourth get OKAY.
+Because ``hresetn`` sets the synchronizer, status accesses are served from
+the first edge after a reset of ``hclk`` alone. The ``eq_clk``
 side keeps a flag that ``eq_rst_n`` sets and the first captured set clears,
 and the ``hclk`` side sends the whole register set while the flag is up. So
 after ``eq_rst_n`` alone every buffer, the output FIFO and the pipeline are
@@ -861,9 +867,11 @@ phase::
 A fall of the copy's lock bit is therefore recorded one ``hclk`` edge after
 it, a set outweighs a clear at the same edge, and the equalizer reset
 returns the flag to 0 without setting it. The equalizer domain counts as in
-reset (``eq_in_reset``) from the fall of ``eq_rst_n`` to the third ``hclk``
-edge after its rise (see Clocks and resets). Every input of
-the logic is an ``hclk`` register or an AHB input, none of them an
+reset (``eq_in_reset``, the inverse of ``eq_alive``) from the second or third
+``hclk`` edge after the fall of ``eq_rst_n`` to the third edge after its
+rise (see Clocks and resets), so a clearing write sampled at the first three
+edges after the fall either clears or gets ERROR and clears nothing. Every
+input of the logic is an ``hclk`` register or an AHB input, none of them an
 ``eq_clk`` register, so the flags add no clock-domain crossing.
 
 A ``STATUS`` read returns ``loss_next`` in bits 15:12 of the read word,
