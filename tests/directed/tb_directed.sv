@@ -1158,12 +1158,12 @@ module tb_directed #(
     @(negedge hclk);
     edge_count = h_cycle;
     eq_rst_n = 1'b0;
-    window_access(1'b0, 1'b1, 1'b1, LOCKED | loss_bit(1) | loss_bit(2),
-                  "STATUS read at the first edge after the eq_rst_n fall", error);
-    @(negedge hclk);
-    if (h_cycle != edge_count + 3)
-      fail($sformatf("eq_rst_n fall: at edge %0d, not before the fourth", h_cycle - edge_count));
-    expect_refused(1'b0, 32'h0, "STATUS read at the fourth edge after the eq_rst_n fall");
+    for (int k = 1; k <= 3; k += 2)
+      window_access(1'b0, 1'b1, 1'b1, LOCKED | loss_bit(1) | loss_bit(2),
+                    $sformatf("STATUS read at edge %0d after the eq_rst_n fall", k), error);
+    if (h_cycle != edge_count + 4)
+      fail($sformatf("eq_rst_n fall: at edge %0d, not at the fourth", h_cycle - edge_count));
+    expect_refused(1'b0, 32'h0, "STATUS read at the fifth edge after the eq_rst_n fall");
     for (int k = 0; k < 3; k++) begin
       @(negedge hclk);
       expect_refused(1'b1, 32'h0000_F000, "clearing write during eq_rst_n");
