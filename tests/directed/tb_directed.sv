@@ -1452,6 +1452,27 @@ module tb_directed #(
     end
     $display("  after the fall, edges 1 to %0d: read %s, write %s", WINDOW_EDGES, seen[0][0], seen[0][1]);
     $display("  after the rise, edges 1 to %0d: read %s, write %s", WINDOW_EDGES, seen[1][0], seen[1][1]);
+
+    // a release of hresetn while eq_rst_n is low counts as a fall
+    seen[0][0] = "";
+    for (int n = 1; n <= WINDOW_EDGES; n++) begin
+      @(negedge hclk);
+      #2.291;
+      eq_rst_n = 1'b0;
+      hresetn = 1'b0;
+      h_clocks(4);
+      @(negedge hclk);
+      hresetn = 1'b1;
+      base = h_cycle;
+      repeat (n - 1) @(negedge hclk);
+      window_access(1'b0, n <= 3, 1'b1, 32'h0, $sformatf("STATUS read at edge %0d after the hresetn release", n), error);
+      seen[0][0] = {seen[0][0], error ? "E" : "O"};
+      @(posedge hclk);
+      @(negedge eq_clk);
+      eq_rst_n = 1'b1;
+      h_clocks(20);
+    end
+    $display("  after hresetn released during eq_rst_n, edges 1 to %0d: read %s", WINDOW_EDGES, seen[0][0]);
   endtask
 
   initial begin
