@@ -292,3 +292,8 @@ Records
   against release 1.2, sign-off's timing at both grades with the slack of
   every class, and the flow's setup estimate against sign-off on the worst
   200 ends at placement, after the tree and after routing.
+* `Equalizer reset crossing into hclk <eq_reset_crossing.rst>`_: the fall
+  of ``eq_rst_n`` passed to ``hclk`` through a synchronizer, the netlist
+  check of the crossing before and after, sign-off's crossings check, and
+  the status accesses at each of the first eight edges after the fall and
+  the rise at both periods.
