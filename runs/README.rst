@@ -297,3 +297,8 @@ Records
   issues nothing, the per-channel comparison that mends it, the directed
   test before and after at both periods and at 12 and 20 taps, and the area
   and slack of the change in synthesis.
+* `Equalizer reset crossing into hclk <eq_reset_crossing.rst>`_: the fall
+  of ``eq_rst_n`` passed to ``hclk`` through a synchronizer, the netlist
+  check of the crossing before and after, sign-off's crossings check, and
+  the status accesses at each of the first eight edges after the fall and
+  the rise at both periods.
