@@ -8,6 +8,7 @@ module tb_directed #(
   localparam int TURN_PERIOD = 556;
   localparam int ROTATION = 4 * TURN_PERIOD;
   localparam int ERROR_LIMIT = 20;
+  localparam int TURN_SYMBOLS = 128;
   localparam real HCLK_PERIOD = 20.0;
   localparam real RATE = 6.952;
   localparam int SAMPLE_CYCLES = int'($ceil(1000.0 / (RATE * EQ_PERIOD)));
@@ -15,6 +16,10 @@ module tb_directed #(
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h00C;
   localparam logic [31:0] RESET_MSE = 32'h0000_FFFF;
+
+  // a backlogged channel is sent a sample while it has fewer than this many samples undecided, so its buffer never
+  // fills
+  localparam int BACKLOG = 250;
 
   // the overflow bit reads 1 again at most this many hclk cycles after its clear
   localparam int REFILL_LIMIT = 32;
@@ -185,6 +190,7 @@ module tb_directed #(
   bit feed_on [4];
   bit flooding [4];
   bit noisy [4];
+  bit backlogged [4];
   int unsigned feed_step [4];
   int unsigned feed_phase [4];
   int feed_next [4];
@@ -210,6 +216,7 @@ module tb_directed #(
     feed_on[c] = 1'b0;
     flooding[c] = 1'b0;
     noisy[c] = 1'b0;
+    backlogged[c] = 1'b0;
     feed_next[c] = 0;
     feed_phase[c] = 32'(c) << 30;
     compared[c] = 1'b1;
@@ -239,6 +246,11 @@ module tb_directed #(
           chosen = c;
         continue;
       end
+      if (backlogged[c]) begin
+        if (chosen < 0 && accepted[c] - received[c] < BACKLOG)
+          chosen = c;
+        continue;
+      end
       sum = {1'b0, feed_phase[c]} + {1'b0, feed_step[c]};
       feed_phase[c] = sum[31:0];
       if (sum[32] && chosen < 0)
@@ -260,6 +272,41 @@ module tb_directed #(
     end
   endfunction
 
+  // turns at the decision port: with every buffer backlogged each turn gives 128 decisions and the next turn's first
+  // decision follows 556 cycles after this turn's
+  bit check_turns = 1'b0;
+  string epoch_name = "";
+  int first_chan = 0;
+  int turn_chan = -1;
+  int turn_decisions = 0;
+  int turns_seen = 0;
+  int turns_checked = 0;
+  longint turn_start = 0;
+  longint restart_end = 0;
+  longint first_decision = 0;
+
+  function automatic void watch_turn(int c);
+    if (turn_chan >= 0 && c == turn_chan) begin
+      turn_decisions++;
+      return;
+    end
+    if (turn_chan < 0 && first_chan >= 0 && c != first_chan)
+      fail($sformatf("%s: first turn on channel %0d, expected channel %0d", epoch_name, c, first_chan));
+    if (turn_chan < 0)
+      first_decision = eq_cycle - restart_end;
+    // a first turn of any channel may have started before the samples did
+    if (turn_chan >= 0 && (turns_seen > 1 || first_chan >= 0)) begin
+      if (turn_decisions != TURN_SYMBOLS || eq_cycle - turn_start != TURN_PERIOD || c != (turn_chan + 1) % 4)
+        fail($sformatf("%s: turn %0d on channel %0d gave %0d decisions, then channel %0d after %0d cycles", epoch_name,
+                       turns_seen - 1, turn_chan, turn_decisions, c, eq_cycle - turn_start));
+      turns_checked++;
+    end
+    turn_chan = c;
+    turn_decisions = 1;
+    turn_start = eq_cycle;
+    turns_seen++;
+  endfunction
+
   function automatic void take_decision(int c, logic [8:0] word);
     if (compared[c]) begin
       if (received[c] >= accepted[c])
@@ -275,6 +322,8 @@ module tb_directed #(
     end
     if (c != last_chan)
       turn_changes++;
+    if (check_turns)
+      watch_turn(c);
     last_chan = c;
     received[c]++;
     last_word[c] = word;
@@ -1283,6 +1332,112 @@ module tb_directed #(
     stop_streams();
   endtask
 
+  // eq_rst_n or a memory test late in a turn or in its swap, with every buffer backlogged
+  function automatic void start_backlog(input string name, input int first);
+    epoch_name = name;
+    first_chan = first;
+    turn_chan = -1;
+    turns_seen = 0;
+    for (int c = 0; c < 4; c++) begin
+      fresh_channel(c);
+      compared[c] = 1'b0;
+      backlogged[c] = 1'b1;
+      feed_stop[c] = 32'h7FFF_FFFF;
+      feed_on[c] = 1'b1;
+    end
+  endfunction
+
+  // stand at a falling edge after the first decision of the epoch's given turn
+  task automatic wait_epoch_turn(input int turn);
+    int waited;
+    waited = 0;
+    while (turns_seen <= turn && waited < (turn + 2) * TURN_PERIOD) begin
+      @(negedge eq_clk);
+      waited++;
+    end
+    if (turns_seen <= turn)
+      fail($sformatf("%s: %0d turns after %0d cycles, waited for %0d", epoch_name, turns_seen, waited, turn + 1));
+  endtask
+
+  // the restart begins offset cycles after the first decision of the given turn, and the backlog of the next epoch
+  // starts when it is over
+  task automatic restart_in_turn(input bit memory_test, input int turn, input int offset, input int length,
+                                 input bit resume);
+    longint target;
+    string name;
+    name = $sformatf("%0s of %0d cycles at %0d into turn %0d", memory_test ? "memory test" : "eq_rst_n", length, offset,
+                     turn);
+    wait_epoch_turn(turn);
+    target = turn_start + offset;
+    while (eq_cycle < target)
+      @(negedge eq_clk);
+    if (eq_cycle != target)
+      fail($sformatf("%s: cycle %0d already passed", name, target));
+    for (int c = 0; c < 4; c++)
+      feed_on[c] = 1'b0;
+    if (memory_test) begin
+      bist_en = 1'b1;
+      repeat (length) @(negedge eq_clk);
+      bist_en = 1'b0;
+      restart_end = eq_cycle;
+      // the restart is in cycle x+2, and the decisions that entered the FIFO before entry have left by x+10
+      repeat (10) @(negedge eq_clk);
+    end else begin
+      #1.713;
+      eq_rst_n = 1'b0;
+      eq_clocks(length);
+      @(negedge eq_clk);
+      eq_rst_n = 1'b1;
+      restart_end = eq_cycle;
+    end
+    if (resume)
+      start_backlog($sformatf("after %0s", name), 0);
+  endtask
+
+  // every offset of the window with each kind of restart, the length and the interrupted turn cycling; each pass
+  // ends with a restart whose channels then run the case against the model
+  task automatic run_turn_restart();
+    localparam int FIRST_OFFSET = 497;
+    localparam int LAST_OFFSET = 545;
+    int restarts;
+    int checked_before;
+    int latency_min;
+    int latency_max;
+    load_case("mod16");
+    start_both();
+    check_turns = 1'b1;
+    for (int pass = 0; pass < 2; pass++) begin
+      start_backlog(pass == 0 ? "after start" : "after the model run", -1);
+      checked_before = turns_checked;
+      latency_min = TURN_PERIOD;
+      latency_max = 0;
+      restarts = 0;
+      for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
+        int k;
+        k = offset - FIRST_OFFSET;
+        if (restarts > 0) begin
+          wait_epoch_turn(0);
+          latency_min = int'(first_decision) < latency_min ? int'(first_decision) : latency_min;
+          latency_max = int'(first_decision) > latency_max ? int'(first_decision) : latency_max;
+        end
+        restart_in_turn(pass == 1, 1 + k % 4, offset, pass == 1 ? 4 + k % 7 : 3 + k % 6, offset != LAST_OFFSET);
+        restarts++;
+      end
+      $display("  %0s at %0d to %0d cycles into a turn: %0d restarts, first decision %0d to %0d cycles after %0s, %0d turns checked",
+               pass == 1 ? "memory test" : "eq_rst_n", FIRST_OFFSET, LAST_OFFSET, restarts, latency_min, latency_max,
+               pass == 1 ? "cycle x" : "the release", turns_checked - checked_before);
+      // the feed stayed off after the last restart, so every channel still holds its reset record when its samples
+      // start from sample 0
+      check_turns = 1'b0;
+      h_clocks(20);
+      eq_clocks(TURN_PERIOD + 16);
+      start_streams(600);
+      wait_drained();
+      check_bit_exact(600, $sformatf("after the last %0s", pass == 1 ? "memory test" : "eq_rst_n"));
+      check_turns = 1'b1;
+    end
+  endtask
+
   initial begin
     eq_rst_n = 1'b1;
     hresetn = 1'b1;
@@ -1308,6 +1463,7 @@ module tb_directed #(
       "memory": run_memory();
       "stall_overflow": run_stall_overflow();
       "loss": run_loss();
+      "turn_restart": run_turn_restart();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%s: %0d eq_clk cycles, %0d mismatches, %0d failures", test_name, eq_cycle, mismatches, error_count);
