@@ -394,8 +394,11 @@ module turn_control (
   end
 
   hold_register : assert property (@(posedge clk) disable iff (!rst_n) hold == $past(hold_next));
-  swap_length : assert property (@(posedge clk) disable iff (!rst_n || bist_hold || bist_restart) $fell(swap_run) |-> $past(swap_run, FIRST_DECISION + 1) && !$past(swap_run, FIRST_DECISION + 2));
-  gap_after_full_turn : assert property (@(posedge clk) disable iff (!rst_n || bist_hold || bist_restart) $past(rd_req && issues == 8'(TURN_SYMBOLS - 1), SWAP_CYCLES + 4) |-> opportunity || $past(opportunity, SWAP_CYCLES));
+  // A read sampled before a reset or memory test is not followed into the restarted control's IDLE, BOOT and boot
+  // gap. disable iff acts on the values after the edge, so the cycles with bist_hold or bist_restart sampled high
+  // are left out explicitly, as is the fall of swap_run that bist_hold forces.
+  swap_length : assert property (@(posedge clk) disable iff (!rst_n || bist_hold || bist_restart) $fell(swap_run) && !$past(bist_hold) |-> $past(swap_run, FIRST_DECISION + 1) && !$past(swap_run, FIRST_DECISION + 2));
+  gap_after_full_turn : assert property (@(posedge clk) disable iff (!rst_n || bist_hold || bist_restart) $past(rd_req && issues == 8'(TURN_SYMBOLS - 1), SWAP_CYCLES + 4) && (state == TURN || state == GAP && !boot_gap) && !bist_hold && !bist_restart |-> opportunity || $past(opportunity, SWAP_CYCLES));
   drained_before_exchange : assert property (@(posedge clk) disable iff (!rst_n) xchg |-> in_flight == '0 && $past(in_flight, 6) == '0);
   exchanged_before_issue : assert property (@(posedge clk) disable iff (!rst_n) rd_req |-> !($past(xchg, 1) || $past(xchg, 2) || $past(xchg, 3) || $past(xchg, 4) || $past(xchg, 5) || $past(xchg, 6)));
   issue_with_sample : assert property (@(posedge clk) disable iff (!rst_n) rd_req |-> not_empty[rd_chan]);
