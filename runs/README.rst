@@ -292,3 +292,8 @@ Records
   against release 1.2, sign-off's timing at both grades with the slack of
   every class, and the flow's setup estimate against sign-off on the worst
   200 ends at placement, after the tree and after routing.
+* `Turn control assertions across a reset or memory test
+  <turn_assertions.rst>`_: why ``gap_after_full_turn`` failed after a reset
+  or memory test late in a turn, the properties examined and the two mended,
+  the directed test before and after at both periods, and the mutated copies
+  that each mended property failed on.
