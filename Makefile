@@ -31,9 +31,9 @@ bench:
 	$(PYTHON) scripts/run_bench.py --design design.json --simulator "$(SIMULATE)" --library $(BENCH_MODELS) \
 	    --log-dir $(PROJECT_DIR)/build/bench
 
-# directed tests of the resets, the memory test, overflow and the loss-of-lock flags, on the RTL or on DIRECTED_NETLIST
-# with the cell models, each with the SRAM clock check bound into the SRAM wrapper (RTL) or the kit's SRAM model
-# (netlist). They run at the eq_clk period of each grade, 137.5 and 150 MHz, with a log folder for each.
+# directed tests of the resets, the memory test, overflow, the loss-of-lock flags and restarts late in a turn, on the RTL
+# or on DIRECTED_NETLIST with the cell models, each with the SRAM clock check bound into the SRAM wrapper (RTL) or the
+# kit's SRAM model (netlist). They run at the eq_clk period of each grade, 137.5 and 150 MHz, with a log folder for each.
 DIRECTED_PERIODS ?= 7.27 6.666
 DIRECTED_LOG = $(PROJECT_DIR)/build/directed$(if $(DIRECTED_NETLIST),_$(notdir $(patsubst %/,%,$(dir $(DIRECTED_NETLIST)))))
 directed:
