@@ -33,7 +33,9 @@ control is in a turn or in a swap gap that is not a boot gap, and while
 fall of ``swap_run`` that follows a cycle with ``bist_hold`` high. In normal
 operation turn control never leaves its turns and swap gaps and
 ``bist_hold`` stays low, so both check what they checked before. The design's
-logic is unchanged and no signal was added.
+logic is unchanged and no signal was added. Synthesis of the RTL before and
+after the fix (``make synth``, 12 s) wrote byte-identical netlists of 65,469
+cells.
 
 A forward form (an attempt started at the last read and aborted by the
 disable) passed the directed test in the simulator, but Verilator 5.046
@@ -103,6 +105,10 @@ locked bench                6.666 ns   --                               12 of 12
 unit array benches          --         --                               20 of 20 in 49 s (both
                                                                         simulators, 12, 16 and 20
                                                                         taps)
+``turn_restart`` on the     7.27 ns    --                               PASS in 18 s
+synthesized netlist
+``turn_restart`` on the     6.666 ns   --                               PASS in 17 s
+synthesized netlist
 ==========================  =========  ===============================  ============================
 
 Before the fix the ports behaved as specified in every round: the first turn
@@ -154,4 +160,5 @@ tests above fired ``gap_after_full_turn`` 41 times and ``swap_length`` 21
 times before the fix and nothing after it. Neither run is in the
 repository. The claims for the unchanged properties rest on the RTL's cycle
 counts and on these runs, not on a proof. ``make directed-mutants``, the
-directed tests on a netlist and the sign-off checks were not run.
+directed tests on the placed or routed netlist and the sign-off checks were
+not run.
