@@ -1423,7 +1423,7 @@ module tb_directed #(
         restart_in_turn(pass == 1, 1 + k % 4, offset, pass == 1 ? 4 + k % 7 : 3 + k % 6, offset != LAST_OFFSET);
         restarts++;
       end
-      $display("  %0s at %0d to %0d cycles into a turn: %0d restarts, first decision %0d to %0d cycles after %0s, %0d turns checked",
+      $display("  %0s at %0d to %0d into a turn: %0d restarts, first decision %0d to %0d cycles after %0s, %0d turns checked",
                pass == 1 ? "memory test" : "eq_rst_n", FIRST_OFFSET, LAST_OFFSET, restarts, latency_min, latency_max,
                pass == 1 ? "cycle x" : "the release", turns_checked - checked_before);
       // the feed stayed off after the last restart, so every channel still holds its reset record when its samples
