@@ -302,3 +302,8 @@ Records
   check of the crossing before and after, sign-off's crossings check, and
   the status accesses at each of the first eight edges after the fall and
   the rise at both periods.
+* `Turn control assertions across a reset or memory test
+  <turn_assertions.rst>`_: why ``gap_after_full_turn`` failed after a reset
+  or memory test late in a turn, the properties examined and the two mended,
+  the directed test before and after at both periods, and the mutated copies
+  that each mended property failed on.
