@@ -73,7 +73,7 @@ Release 1.3 adds a sticky loss-of-lock flag per channel, `LOSS` in `STATUS[15:12
 Release 1.4 is a 150 MHz grade of the block (`eq_clk` at 6.666 ns at the slow corner, every other limit unchanged): one new layout, to be signed off at 150 MHz by signoff/mutare_dfe_150.toml (its locked limits in signoff/mutare_dfe_150.limits.toml) and at 137.5 MHz by signoff/mutare_dfe.toml, with the outline, pins, SRAM sites and function of release 1.3.1. It is not released: main after release 1.3.1 holds its work so far, and release 1.3.1 builds from its own commit (63f95dd). On main:
 
 - The documents of the grade come first: rates at both grades, sizes and margins at 6.666 ns, the shortest loss that is sure to be recorded at each grade, and design review rows F1 to F3 (doc/).
-- The loss-of-lock flags are in rtl/ahb_regs.sv, as release 1.3's change had them, and the `loss` test is one of the directed tests, which run at 7.27 ns and at 6.666 ns (`make directed`); its 15 mutants are each found at both periods (`make directed-mutants`). The locked bench passes 12 of 12 at both grades, 31.667 and 34.536 Msym/s.
+- The loss-of-lock flags are in rtl/ahb_regs.sv, as release 1.3's change had them, and the `loss` test is one of the directed tests, which run at 7.27 ns and at 6.666 ns (`make directed`); its 16 mutants are each found at both periods (`make directed-mutants`). The locked bench passes 12 of 12 at both grades, 31.667 and 34.536 Msym/s.
 - The spare clusters' flops are scan flops in the six chains, clocked by a gate of their own that `test_mode` and `bist_en` open.
 - The first placement at 6.666 ns of that RTL read one failing class, the record chain's shift select (-0.099 ns, runs/first_placement_150.rst). Its selects are now registers loaded a cycle ahead (11 flops, checked cycle by cycle against the decode they replace), and the class reads +0.728 ns at placement.
 - The first routed layout at 150 MHz passes sign-off's parasitics, slack, clocks and electrical checks at both grades: setup +0.254 ns at 6.666 ns and +0.858 ns at 7.27 ns, hold +0.075 ns, synthesized cell area 1,046,231 um2 against at most 1,053,900, 1,348,286 um2 once routed against at most 1,461,000 (runs/layout_150.rst). The whole command at 150 MHz on that working build passed every check but the two that need what a release adds, the rebuilt views and the record row (29 passed; power 49.19 mW in sign-off's reading at 150 MHz). The views of the grade, the edge-counted power, the whole command at 137.5 MHz and a clean `make signoff` have not been run; the remaining work is listed under Open.
@@ -110,7 +110,7 @@ Release 1.3.1 keeps the three tie nets that the change leaves with their tie cel
 - The scan capture check masks the 448 flops behind the SRAMs' read data in every pattern, so capture paths through the SRAMs are unchecked, and a swap of two flops shows only where the patterns tell them apart (runs/scan_chains.rst).
 - The flow's estimate reads some long data nets up to 0.77 ns pessimistic, because it cannot know a net's neighbours (runs/crossing_trace.rst). No change to the rules was made for them.
 - Release 1.3.1 uses 47 spare cells of the nine western clusters, so in that layout the AHB registers lie 540 to 670 um from the nearest complete cluster (column 2), and the farthest row point is 887.0 um from one. A later change of release 1.3.1 at the west end takes column 2 or the inverters and buffers left in columns 0 and 1. The layout of release 1.4 has all 52 clusters complete again.
-- The directed test of the flags drives every set cause through the ports, but its 23-cycle dips force the lock bits of the status snapshot, since no port sequence holds lock low for an exact number of cycles; a refused clearing write during equalizer reset cannot be seen to have no effect, because the flags are 0 throughout that reset (runs/release_1_3.rst). The directed tests of main expect the flags, so their `memory` test fails on a release 1.2 netlist; release 1.3.1's own commit runs the matching copy.
+- The directed test of the flags drives every set cause through the ports, but its 23-cycle dips force the lock bits of the status snapshot, since no port sequence holds lock low for an exact number of cycles; a refused clearing write is judged by the write's data-phase register (`reset_window`), because the equalizer reset clears the same flags at the same edge (runs/release_1_3.rst, runs/eq_reset_crossing.rst). The directed tests of main expect the flags, so their `memory` test fails on a release 1.2 netlist; release 1.3.1's own commit runs the matching copy.
 - The flags' logic cost the AHB inputs setup margin: `haddr` into `hrdata[15]` keeps +2.861 ns of the 10 ns input budget against +4.608 ns in release 1.2, `hwdata[15]` into channel 3's clear keeps +6.566 ns, and the models' AHB setup arcs grew by up to 2.22 ns (doc/integration.rst, Changes in release 1.3). The two new `hclk` leaves make the block's earliest `hclk` clock path 0.33 ns shorter at the slow corner, which a chip timed with release 1.2's models has to take into its hold analysis.
 - The power of modes other than the workload was not simulated.
 
@@ -126,6 +126,6 @@ make test
 
 runs the reference model's tests, the unit benches and the self-checking testbench on the RTL against the model's vectors. `make ci` is what CI runs: the tests, the directed tests on the RTL and on the placed netlist at both `eq_clk` periods, the sign-off checks of the design, bench, coverage and mutants at 137.5 MHz and of the design and bench at 150 MHz, the flow through placement, the equivalence of the placed netlist with the RTL, the early sign-off of the placed layout at both grades, the floorplan and scan target check, and the project's own checks (scan shift through every chain, a scan capture of eight patterns against an expected unload from the chain definition and the synthesis netlist, the four-state check after reset, the fixed rules of the architecture and the spare cells in the placed DEF). `make signoff` rebuilds the block from a clean checkout to GDS and the views, and runs the sign-off command at both grades, those checks, the views' checks (with `make views-check-faults`) and the directed tests on the routed netlist. CI leaves to `make signoff` the layout after placement, its equivalence, timing, physical checks, power, gate-level simulation and views, and the coverage and mutants of the 150 MHz configuration, which reads the same RTL. `make picture` draws doc/layout.png and doc/placement.png (the cells coloured by unit), `make risky-nets` reports the nets that the architecture calls risky, `make power-groups` gives power by unit and kind and the risky groups' switched capacitance from a sign-off run, `make pin-table` prints the pins by interface, `make count-units` counts cells by unit, `make estimates` gives the flow's own slack estimate of a stage at both corners, and `make supply-capacitance` the decap and net capacitance between the supplies. `make check-scan` runs the scan checks on the netlist of `SCAN_STAGE` (placed in `make ci`, routed in `make signoff`). `make check-spares` checks the spare cells of the metal-only changes in the routed DEF (their clusters, ties, open outputs, the flops in the scan chains on their own clock gate, and reach over the rows), and `make spare-table` prints their places for the integration notes. `make directed` runs the directed tests beside the locked testbench (each reset alone, memory test of all six SRAMs, a long FEC stall with overflow clears, the loss-of-lock flags with dips of the shortest recorded length at every handshake phase, the lock bits after a change of the lock threshold while no channel issues, resets and memory tests late in a turn or in its swap with the design's assertions on, and the segmented chain against a reference), at each period of `DIRECTED_PERIODS` (7.27 and 6.666 ns), on the RTL or with `DIRECTED_NETLIST` on a netlist, each with a check that every SRAM port is clocked in exactly the cycles with an access; `make directed-mutants` runs the flags' test on each mutant in tests/directed/mutants. `make design-150` writes the 150 MHz grade's design description, `make signoff-ci-150` and `make early-150` run that grade's front checks and early run, `make slack-classes` sorts a stage's slack into the classes at risk at 150 MHz, `make estimate-check-setup` compares the flow's setup estimate with sign-off's on the 200 worst ends, `make layout-cells` counts the cells added in layout and the hold cells by cause, and `make compare-models` compares the built models' arcs with the committed ones. From a sign-off run given as `SIGNOFF_RUN`, `make power-budget` reads the layout and synthesis netlists it is given (`FINAL_DIR`, `SYNTH_NETLIST`) without making them, and lists every register with the cycles in which it is clocked and changes, the SRAM ports, the clock tree above and below the gates and the cells added in layout by cause, and `make clock-tree-power` gives the tree by level. `make estimate-check` compares the flow's fast hold estimate with sign-off's at the clock crossings and the worst ends. `make eco-trial` wires a spare buffer into one net of the routed layout by metal alone in a copy of the layout stages, and `make eco-trial-signoff` runs the sign-off command on the changed layout, its frozen check against the routed DEF included. The trial stage is kept as it was; release 1.3's stage replaces it for real changes.
 
-Release 1.3.1 builds from its own commit, 63f95dd, whose `make signoff` builds release 1.2 and then applies the change (eco/ and the `eco1-*` targets there). From release 1.4 the change's function is in the RTL, so eco/, signoff/mutare_dfe_eco1.toml and those targets are gone from main; the locked limits file signoff/mutare_dfe_eco1.limits.toml stays, and no configuration includes it any longer.
+Release 1.3.1 builds from its own commit, 63f95dd, whose `make signoff` builds release 1.2 and then applies the change (eco/ and the `eco1-*` targets there). From release 1.4 the change's function is in the RTL, so main's layout needs no metal-only change. eco/ stays in the tree as it was at 63f95dd (the RTL patch, the wiring map and stage, the directed test's patch with its mutants, and the change's views), outside main's build and CI, and runs at that commit; signoff/mutare_dfe_eco1.toml and the `eco1-*` targets are there only. The locked limits file signoff/mutare_dfe_eco1.limits.toml stays, and no configuration on main includes it. The trial stage of release 1.2 (flow/eco_spare_trial.tcl, `make eco-trial`) also stays as it was.
 
 The specification, the interface, the design review and the integration notes are in doc/, and the run records in runs/. The tools used for each step, their versions and everything specific to them are in tools/.
