@@ -470,26 +470,40 @@ def mse_config(rng, chan):
 
 
 def status_expectations(bench, plan, outcomes):
-    """Status words as seen in every cycle: one update per symbol, cleared by the restart."""
-    updates = []
+    """Status words as seen in every clock cycle, held cycles included.
+
+    Each symbol updates its channel in the advancing cycle of its I + 11, and the restart clears all. A lock
+    bit of the running channel that differs from its kept MSE against the running lock_thr is flagged on the
+    next clock edge and rewritten on the one after, unless a symbol's update or the restart comes first.
+    """
+    updates = {}
     for symbol in plan.symbols:
         if plan.alive(symbol, symbol.I + 11):
-            updates.append((symbol.I + 12, symbol.chan, outcomes(symbol)))
-    updates.sort(key=lambda item: item[0])
+            updates[symbol.I + 11] = (symbol.chan, outcomes(symbol))
     mse = [0xFFFF] * 4
     lock = [0] * 4
     dd = [0] * 4
-    position = 0
-    for cycle in range(plan.length):
-        if plan.restart_after is not None and cycle == plan.restart_after + 1:
+    stale = False
+    for position, (contract, advance, restart, reset) in enumerate(plan.real_cycles()):
+        bench.set_expect_real(position, "status_mse", sum(mse[c] << (16 * c) for c in range(4)))
+        bench.set_expect_real(position, "status_lock", sum(lock[c] << c for c in range(4)))
+        bench.set_expect_real(position, "status_dd", sum(dd[c] << c for c in range(4)))
+
+        # the next edge
+        owner = plan.cfg_owner[contract]
+        below = int(mse[owner] < plan.cfg[contract].lock_thr)
+        mismatch = lock[owner] != below
+        if reset or restart:
             mse, lock, dd = [0xFFFF] * 4, [0] * 4, [0] * 4
-        while position < len(updates) and updates[position][0] == cycle:
-            _, chan, (value, locked, directed) = updates[position]
+            mismatch = mismatch and not reset
+        elif advance and contract in updates:
+            chan, (value, locked, directed) = updates[contract]
             mse[chan], lock[chan], dd[chan] = value, int(locked), int(directed)
-            position += 1
-        bench.set_expect(cycle, "status_mse", sum(mse[c] << (16 * c) for c in range(4)))
-        bench.set_expect(cycle, "status_lock", sum(lock[c] << c for c in range(4)))
-        bench.set_expect(cycle, "status_dd", sum(dd[c] << c for c in range(4)))
+            if stale and chan != owner:
+                lock[owner] = below
+        elif stale:
+            lock[owner] = below
+        stale = mismatch
 
 
 def build_mse_monitor(folder, seed):

@@ -157,6 +157,8 @@ class Bench:
         self.expect = [dict() for _ in range(plan.length)]
         self.expect_first = [dict() for _ in range(plan.length)]
         self.every_cycle = {}
+        # expectations of single clock cycles, by position in real_cycles(), over those of their contract cycle
+        self.expect_real = {}
 
     def set_input(self, cycle, name, value):
         if 0 <= cycle < self.plan.length:
@@ -165,6 +167,9 @@ class Bench:
     def set_expect(self, cycle, name, value):
         if 0 <= cycle < self.plan.length:
             self.expect[cycle][name] = value
+
+    def set_expect_real(self, position, name, value):
+        self.expect_real.setdefault(position, {})[name] = value
 
     def symbol_input(self, symbol, offsets, name, value):
         for offset in offsets:
@@ -215,6 +220,7 @@ class Bench:
                 checks.update(self.expect[contract])
                 if first:
                     checks.update(self.expect_first[contract])
+                checks.update(self.expect_real.get(position, {}))
             mask = {name: (1 << width) - 1 for name, width in self.outputs if name in checks}
             expect_lines.append(format(self.pack(self.outputs, checks), "x"))
             mask_lines.append(format(self.pack(self.outputs, mask), "x"))
