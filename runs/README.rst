@@ -193,6 +193,14 @@ at 150 MHz (--only)        1f7ee9e                                              
                                                                                                 fails
 the same, sign-off timing  5abbd8b,          sign-off   +0.858   0.00     0.075  --        --   1,348,286 cells
 at 137.5 MHz (--only)      1f7ee9e
+layout with the three RTL  5abbd8b,          route      +0.366   0.00     0.093  0         0    1,931,080 (63%)
+mends, estimate            e7221f9
+the same, whole sign-off   5abbd8b,          sign-off   +0.143   0.00     0.070  --        0    1,353,483 cells;
+at 150 MHz with --record:  e7221f9                                                              49.60 mW
+SIGNOFF PASS
+the same, whole sign-off   5abbd8b,          sign-off   +0.747   0.00     0.070  --        0    1,353,483 cells;
+at 137.5 MHz, --record:    e7221f9                                                              48.83 mW
+SIGNOFF PASS
 =========================  ================  =========  =======  =======  =====  ========  ===  =================
 
 Records
@@ -287,6 +295,11 @@ Records
   chains and their clock gate, the slack of the path classes at risk and the
   worst path of each, and the record chain's select registered one step
   ahead, with its area and the classes before and after.
+* `Layout with the reset crossing, lock bit and assertion mends
+  <layout_150_mends.rst>`_: the layout of the three RTL mends with the flow
+  unchanged, its figures against the first 150 MHz layout, the recovery of
+  the new reset flop as the worst figure at 6.666 ns, the whole sign-off runs
+  with --record at both grades and the mutant survivors.
 * `First layout at 150 MHz <layout_150.rst>`_: the routed layout of release
   1.4's branch, its overflow, cells added in layout and hold cells by cause
   against release 1.2, sign-off's timing at both grades with the slack of

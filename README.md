@@ -6,7 +6,7 @@ MUTARE-DFE is the adaptive QAM equalizer of a four-channel DVB-C cable receiver,
 
 ## Targets and results
 
-The RTL was frozen at 757012b with the sizing parameter at 12 feedforward taps, changed at 8b504db for a design review finding (a disabled channel now restarts from the reset record, R13), and changed for release 1.2 to recover power: the record chain shifts in eight segments, and the groups that were clocked without writes have clock gates (merged at 503f553). The outline, the pins, the SRAMs and every result on the workload are unchanged. The layout of release 1.2 is that of flow b18f667 on that RTL. Release 1.3 is a metal-only change of that layout, which adds sticky loss-of-lock flags in `STATUS[15:12]` on 47 of its spare cells, and release 1.3.1 signs that change off; both build from their own commits (Releases). Main holds the work toward release 1.4, a 150 MHz grade with the flags in its RTL, which is not released (section Release 1.4, in progress). Every figure below comes from the whole sign-off run of release 1.2 with `--record` on its layout, committed at 737a4a3, unless the row names another source; the release 1.3.1 figures come from the whole run of `mutare_dfe_eco1` with `--record` committed at 73cfcd4, whose layout release 1.3.1 builds again byte for byte, and from the clean `make signoff` of 63f95dd. The runs behind every figure are recorded in runs/.
+The RTL was frozen at 757012b with the sizing parameter at 12 feedforward taps, changed at 8b504db for a design review finding (a disabled channel now restarts from the reset record, R13), and changed for release 1.2 to recover power: the record chain shifts in eight segments, and the groups that were clocked without writes have clock gates (merged at 503f553). The outline, the pins, the SRAMs and every result on the workload are unchanged. The layout of release 1.2 is that of flow b18f667 on that RTL. Release 1.3 is a metal-only change of that layout, which adds sticky loss-of-lock flags in `STATUS[15:12]` on 47 of its spare cells, and release 1.3.1 signs that change off; both build from their own commits (Releases). Main holds the work toward release 1.4, a 150 MHz grade with the flags in its RTL, which is not released; its layout, which also carries three RTL mends of the equalizer reset's crossing into the AHB side, the STATUS lock bit and two assertions, passes the whole sign-off command at both grades (section Release 1.4, in progress). Every figure below comes from the whole sign-off run of release 1.2 with `--record` on its layout, committed at 737a4a3, unless the row names another source; the release 1.3.1 figures come from the whole run of `mutare_dfe_eco1` with `--record` committed at 73cfcd4, whose layout release 1.3.1 builds again byte for byte, and from the clean `make signoff` of 63f95dd. The runs behind every figure are recorded in runs/.
 
 | target | limit | measured |
 |---|---|---|
@@ -76,7 +76,9 @@ Release 1.4 is a 150 MHz grade of the block (`eq_clk` at 6.666 ns at the slow co
 - The loss-of-lock flags are in rtl/ahb_regs.sv, as release 1.3's change had them, and the `loss` test is one of the directed tests, which run at 7.27 ns and at 6.666 ns (`make directed`); its 16 mutants are each found at both periods (`make directed-mutants`). The locked bench passes 12 of 12 at both grades, 31.667 and 34.536 Msym/s.
 - The spare clusters' flops are scan flops in the six chains, clocked by a gate of their own that `test_mode` and `bist_en` open.
 - The first placement at 6.666 ns of that RTL read one failing class, the record chain's shift select (-0.099 ns, runs/first_placement_150.rst). Its selects are now registers loaded a cycle ahead (11 flops, checked cycle by cycle against the decode they replace), and the class reads +0.728 ns at placement.
-- The first routed layout at 150 MHz passes sign-off's parasitics, slack, clocks and electrical checks at both grades: setup +0.254 ns at 6.666 ns and +0.858 ns at 7.27 ns, hold +0.075 ns, synthesized cell area 1,046,231 um2 against at most 1,053,900, 1,348,286 um2 once routed against at most 1,461,000 (runs/layout_150.rst). The whole command at 150 MHz on that working build passed every check but the two that need what a release adds, the rebuilt views and the record row (29 passed; power 49.19 mW in sign-off's reading at 150 MHz). The views of the grade, the edge-counted power, the whole command at 137.5 MHz and a clean `make signoff` have not been run; the remaining work is listed under Open.
+- The first routed layout at 150 MHz passed sign-off's timing at both grades (setup +0.254 ns at 6.666 ns, +0.858 ns at 7.27 ns, hold +0.075 ns) and every check of the whole command at 150 MHz but the rebuilt views and the record (runs/layout_150.rst).
+- Three RTL defects were then mended, each with a directed test that failed before the mend where a simulation can show it: the fall of `eq_rst_n` now reaches every `hclk` register only through a two-flop synchronizer, so status accesses get ERROR from the fourth `hclk` edge after the fall at the latest and one address phase gets one legal response (`reset_window`, and `make check-reset-crossing` on the synthesized netlist, runs/eq_reset_crossing.rst); a channel's lock bit follows a changed `lock_threshold` from the swap into its own turn whether or not it issues (`lock_threshold`, runs/lock_threshold.rst); and turn control's `swap_length` and `gap_after_full_turn` hold across a reset or memory test late in a turn (`turn_restart`, runs/turn_assertions.rst). The flow was not changed.
+- The layout of that RTL (runs/layout_150_mends.rst) passes the whole sign-off command at both grades: SIGNOFF PASS for `mutare_dfe_150` and `mutare_dfe`, 30 checks each, in runs with `--record` whose figures are committed at efa4423, on the views committed at 0137dbe. Setup +0.143 ns at 6.666 ns (the recovery of the new reset flop, the worst register path +0.346 ns) and +0.747 ns at 7.27 ns, hold +0.070 ns, synthesized cell area 1,044,575 um2, 1,353,483 um2 once routed, 34.536 and 31.667 Msym/s, 49.60 and 48.83 mW in sign-off's reading at 150 and 137.5 MHz, coverage 99.82% of lines and 98.91% of branches, mutants 26 of 30 and 17 of 20. The directed tests pass on its routed netlist at both periods, and so do the project's own checks and the views' checks.
 
 ## Sign-off
 
@@ -90,10 +92,13 @@ Release 1.3.1 keeps the three tie nets that the change leaves with their tie cel
 
 ## Open
 
-- Release 1.4 is not released (section Release 1.4, in progress). The whole sign-off command at 137.5 MHz, the views of the new layout with the SDC of each grade, the power on the workload at 150 MHz counted edge by edge (goal 57.6 mW; sign-off's reading is 49.19 mW against 54.6), the directed tests on its routed netlist and a clean `make signoff` at both grades have not been run on it. The whole command at 150 MHz ran once on the working build of the first routed layout and failed only the rebuilt views (none built) and the record (no row for `mutare_dfe_150`), 29 checks passing (runs/layout_150.rst).
-- The flow's setup estimate reads more than 0.10 ns optimistic on two of the 200 worst ends at every stage of the first 150 MHz layout, against the plan's bar: up to +0.129 ns after routing, on reads of context SRAM 0, about half of it the SRAM's clock latency and half the 0.2 pF wire into its pin register; outside the 200, chain staging ends read up to +0.494 ns optimistic, a far-end delay on long resistive nets (runs/layout_150.rst). `make estimate-check-setup` fails on it. The estimate's rules were not changed yet.
-- The SRAMs' early clocks (named skew groups) are not built; the SRAM read is the worst class of the first 150 MHz layout at +0.254 ns, and the SRAM inputs take 336 of its 949 hold cells.
-- The flow's constraints leave `scan_en` free and time it at 6.666 ns, so the setup repairs after the tree and after global routing stopped on `scan_en` into scan enable pins (-0.125 and -0.149 ns in the flow), paths that sign-off times only at the shift clock; remapped gates rose from 481 to 2,419 and cells added in layout from 16,340 to 17,991, hold cells from 895 to 949.
+- Release 1.4 is not released (section Release 1.4, in progress). On the layout with the three mends, the views carry the functional constraints of 7.27 ns only, with no SDC of the 150 MHz grade, the power on the workload at 150 MHz was not counted edge by edge (goal 57.6 mW; sign-off's reading is 49.60 mW against 54.6), and `--release` was not run.
+- The worst figure at 6.666 ns is the recovery of `u_config_sync.eq_running`, the one `hclk` flop that `eq_rst_n` clears, under the one-period bound between the clocks (+0.143 ns): its reset arrives through twelve buffers of the equalizer reset tree. A release of `hresetn` while `eq_rst_n` is low counts as a fall of `eq_rst_n`, so status accesses at the first two `hclk` edges after it get OKAY with the reset values. The synchronizer's metastability itself cannot be shown by a simulation without delays; `reset_window` checks the stated window, and the netlist check allows inverters into and between the synchronizer stages. The loss test reads at the first and third edges after the fall, so its refused accesses start at the fifth.
+- The sign-off mutant check leaves 23 (caught by the directed `loss` test), 25, 91, 99 and 110 besides 15 and 16; 110 (`write_pending` set in every swap cycle but the load cycle) was not found by any directed test, and by reading the RTL no port sequence shows it (runs/layout_150_mends.rst).
+- `turn_restart` hits each offset of 497 to 545 cycles once for each kind of restart, not every offset with every length, makes no memory-test access and puts no reset inside a memory test; the six assertions with history that were left unchanged rest on reading the RTL and on these runs (runs/turn_assertions.rst). The loss test raises `bist_en` for one cycle, below the interface's 4-cycle minimum.
+- The flow's setup estimate reads more than 0.10 ns optimistic on two of the 200 worst ends at every stage of the first 150 MHz layout, against the plan's bar: up to +0.129 ns after routing, on reads of context SRAM 0, about half of it the SRAM's clock latency and half the 0.2 pF wire into its pin register; outside the 200, chain staging ends read up to +0.494 ns optimistic, a far-end delay on long resistive nets (runs/layout_150.rst). `make estimate-check-setup` fails on it. The estimate's rules were not changed yet, and the check was not run on the layout with the mends.
+- The SRAMs' early clocks (named skew groups) are not built; the SRAM read is the worst register class of the layout with the mends at +0.346 ns (+0.254 ns on the first 150 MHz layout), and the SRAM inputs take 406 of its 910 hold and delay cells.
+- The flow's constraints leave `scan_en` free and time it at 6.666 ns, so the setup repairs after the tree and after global routing stopped on `scan_en` into scan enable pins (-0.125 and -0.149 ns in the flow), paths that sign-off times only at the shift clock; remapped gates rose from 481 at release 1.2 to 2,419 on the first 150 MHz layout and 3,101 on the layout with the mends, and cells added in layout from 16,340 to 17,991 and 18,573.
 - At 6.666 ns three `eq_clk` cycles last 19.998 ns against one 20 ns `hclk` cycle, so the directed testbench's status handshake is phase-locked and captures a snapshot every 120 ns; the flags' sweep at that period passes with dips down to 18 cycles and cannot show that 25 is the shortest safe length. At 7.27 ns 22-cycle dips pass, so 23 is not shown tight either (tests/directed/README.rst).
 - The spare flops' clock gate is enabled by `bist_en`, because the timer takes a gate with a constant enable for a stopped clock, so they are also clocked in memory test; they carry no dont_touch, and only the spare check guards their cell type.
 - The record chain's eleven select registers were placed together at the centre, next to the write port's multiplexer, not beside their segments, and `bist_hold` still acts on the staging in its own cycle (+0.304 ns after the tree). The select check is an assertion, which sign-off's bench build leaves out.
