@@ -115,3 +115,16 @@ check-rules`` passed on the new synthesis netlist.
 Not run: layout, the equivalence check, sign-off, the directed tests on a
 netlist, the scan and four-state checks, and ``make model-test``, which
 stopped because pytest is not installed on this machine.
+
+Unit benches
+------------
+
+The unit vectors of ``mse_monitor`` and of the centre expected the status
+words once per contract cycle, from the symbols' updates alone, and failed on
+the mended RTL with 450 and 340 mismatches in CI's ``make test``. Their
+generator now expects the status clock by clock, held cycles included, with
+the rewrite flagged on one edge and written on the next unless a symbol's
+update or the restart comes first. A first version that counted contract
+cycles only still failed ``mse_monitor`` in one held cycle (cycle 4,765),
+where the rewrite lands inside a hold. Both benches pass with the clock-level
+expectation, and ``make model-test`` passes 56 of 56.
