@@ -112,9 +112,10 @@ area differs by 948 um2 between the two syntheses at 7.27 ns and by
 1,242 um2 at 6.666 ns, where the datapath's sizing also moved. ``make
 check-rules`` passed on the new synthesis netlist.
 
-Not run: layout, the equivalence check, sign-off, the directed tests on a
-netlist, the scan and four-state checks, and ``make model-test``, which
-stopped because pytest is not installed on this machine.
+These runs were made before the layout. The layout, sign-off, the directed
+tests on its netlist and the project's own checks that followed are in
+runs/layout_150_mends.rst. ``make model-test`` was not run with the mend at
+first, and failed in CI's run (below).
 
 Unit benches
 ------------
