@@ -2,7 +2,7 @@
 
 MUTARE-DFE is the adaptive QAM equalizer of a four-channel DVB-C cable receiver, hardened in IHP SG13G2 at 137.5 MHz as one flat block with six two-port SRAMs. A single transpose-form decision-feedback equalizer (12 feedforward and 24 feedback complex taps per channel) serves the four channels in turns of 128 symbols, with constant-modulus acquisition, a carrier derotator and a 16- to 256-QAM slicer. It is configured through an AHB-Lite slave and hands its decisions to the FEC on a valid/ready stream.
 
-![Routed layout of mutare_dfe: signal wire density over the band, the four sample SRAMs on the north edge, the two context SRAMs on the south edge, pins by interface on each edge, and the south-west corner enlarged](doc/layout.png)
+![Routed layout of mutare_dfe on main (the 150 MHz layout with the three RTL mends, flow 5abbd8b, RTL e7221f9): signal wire density over the band, the four sample SRAMs on the north edge, the two context SRAMs on the south edge, pins by interface on each edge, and the south-west corner enlarged](doc/layout.png)
 
 ## Targets and results
 
