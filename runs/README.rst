@@ -201,6 +201,9 @@ SIGNOFF PASS
 the same, whole sign-off   5abbd8b,          sign-off   +0.747   0.00     0.070  --        0    1,353,483 cells;
 at 137.5 MHz, --record:    e7221f9                                                              48.83 mW
 SIGNOFF PASS
+make signoff, clean, both  5abbd8b,          sign-off   +0.143   0.00     0.070  --        0    1,353,483 cells;
+grades: SIGNOFF PASS;      e7221f9 (clone               +0.747                                  record 19 of 19
+--release PASS on both     of a99a205)
 =========================  ================  =========  =======  =======  =====  ========  ===  =================
 
 Records

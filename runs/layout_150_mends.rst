@@ -123,3 +123,33 @@ the reset crossing on the synthesized netlist (5 ``hclk`` registers reached,
 4 of them first synchronizer stages), four-state, fixed rules, error loop,
 scan shift and capture on the routed netlist, ``make views-check-faults``,
 and the 8 directed tests on the routed netlist at both periods (6 min 41 s).
+
+Clean build
+-----------
+
+``make signoff`` in a fresh clone of a99a205 beside the lock, with an empty
+build folder and 8 threads, rebuilt the block from synthesis to GDS and the
+views and ended with exit 0 in 50 min 43 s::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mutare_dfe: 31 passed; not applicable: frozen, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mutare_dfe_150: 31 passed; not applicable: frozen, levels, faults
+    PASS reset crossing: 0 violations, 0 unread
+    PASS lef pins: 360 pins of .../views/mutare_dfe.lef against views/mutare_dfe.lef,
+         0 with other shapes, 0 antenna figures changed
+    8 passed, 0 failed    (directed tests on the routed netlist, 7.27 ns)
+    8 passed, 0 failed    (the same at 6.666 ns)
+
+The four-state, fixed-rule, error-loop, scan shift and capture checks and the
+views' checks passed in the same run. The routed DEF, the routed netlist and
+the LEF and both models are byte for byte those of the working build.
+``signoff run ... --release`` of both configurations on that build, side by
+side at 7 threads each, ended in SIGNOFF PASS, 31 checks each, in about half
+an hour. The kit's extra DRC rules and the density rules were not run on
+this layout.
+
+CI's run (``.ci/run`` in a fresh clone, empty home, ``CI=true``) on a99a205
+failed in ``make test``: the unit vectors of ``mse_monitor`` and the centre
+did not know the lock bit's rewrite (runs/lock_threshold.rst). With their
+generator mended it exited 0 in 15 min 53 s on 08cf9f7.

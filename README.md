@@ -78,7 +78,7 @@ Release 1.4 is a 150 MHz grade of the block (`eq_clk` at 6.666 ns at the slow co
 - The first placement at 6.666 ns of that RTL read one failing class, the record chain's shift select (-0.099 ns, runs/first_placement_150.rst). Its selects are now registers loaded a cycle ahead (11 flops, checked cycle by cycle against the decode they replace), and the class reads +0.728 ns at placement.
 - The first routed layout at 150 MHz passed sign-off's timing at both grades (setup +0.254 ns at 6.666 ns, +0.858 ns at 7.27 ns, hold +0.075 ns) and every check of the whole command at 150 MHz but the rebuilt views and the record (runs/layout_150.rst).
 - Three RTL defects were then mended, each with a directed test that failed before the mend where a simulation can show it: the fall of `eq_rst_n` now reaches every `hclk` register only through a two-flop synchronizer, so status accesses get ERROR from the fourth `hclk` edge after the fall at the latest and one address phase gets one legal response (`reset_window`, and `make check-reset-crossing` on the synthesized netlist, runs/eq_reset_crossing.rst); a channel's lock bit follows a changed `lock_threshold` from the swap into its own turn whether or not it issues (`lock_threshold`, runs/lock_threshold.rst); and turn control's `swap_length` and `gap_after_full_turn` hold across a reset or memory test late in a turn (`turn_restart`, runs/turn_assertions.rst). The flow was not changed.
-- The layout of that RTL (runs/layout_150_mends.rst) passes the whole sign-off command at both grades: SIGNOFF PASS for `mutare_dfe_150` and `mutare_dfe`, 30 checks each, in runs with `--record` whose figures are committed at efa4423, on the views committed at 0137dbe. Setup +0.143 ns at 6.666 ns (the recovery of the new reset flop, the worst register path +0.346 ns) and +0.747 ns at 7.27 ns, hold +0.070 ns, synthesized cell area 1,044,575 um2, 1,353,483 um2 once routed, 34.536 and 31.667 Msym/s, 49.60 and 48.83 mW in sign-off's reading at 150 and 137.5 MHz, coverage 99.82% of lines and 98.91% of branches, mutants 26 of 30 and 17 of 20. The directed tests pass on its routed netlist at both periods, and so do the project's own checks and the views' checks.
+- The layout of that RTL (runs/layout_150_mends.rst) passes the whole sign-off command at both grades: SIGNOFF PASS for `mutare_dfe_150` and `mutare_dfe`, 30 checks each, in runs with `--record` whose figures are committed at efa4423, on the views committed at 0137dbe. Setup +0.143 ns at 6.666 ns (the recovery of the new reset flop, the worst register path +0.346 ns) and +0.747 ns at 7.27 ns, hold +0.070 ns, synthesized cell area 1,044,575 um2, 1,353,483 um2 once routed, 34.536 and 31.667 Msym/s, 49.60 and 48.83 mW in sign-off's reading at 150 and 137.5 MHz, coverage 99.82% of lines and 98.91% of branches, mutants 26 of 30 and 17 of 20. `make signoff` in a fresh clone of a99a205 beside the lock, with an empty build folder, ended with exit 0 in 51 minutes: SIGNOFF PASS for `mutare_dfe` and `mutare_dfe_150`, 31 checks each with the record compared 19 of 19, and the project's own checks, the views' checks and the eight directed tests on the routed netlist at both periods passed; its routed DEF, netlist and views are byte for byte those of the working build. `--release` on that build ended in SIGNOFF PASS for both configurations. CI's run in a fresh clone of 08cf9f7 exited 0 in 16 minutes; the later commits change documents and pictures only.
 
 ## Sign-off
 
@@ -92,7 +92,7 @@ Release 1.3.1 keeps the three tie nets that the change leaves with their tie cel
 
 ## Open
 
-- Release 1.4 is not released (section Release 1.4, in progress). On the layout with the three mends, the views carry the functional constraints of 7.27 ns only, with no SDC of the 150 MHz grade, the power on the workload at 150 MHz was not counted edge by edge (goal 57.6 mW; sign-off's reading is 49.60 mW against 54.6), and `--release` was not run.
+- Release 1.4 is not released (section Release 1.4, in progress). The layout with the three mends passes `make signoff` and `--release` at both grades, but the views carry the functional constraints of 7.27 ns only, with no SDC of the 150 MHz grade, and the power on the workload at 150 MHz was not counted edge by edge (goal 57.6 mW; sign-off's reading is 49.60 mW against 54.6).
 - The worst figure at 6.666 ns is the recovery of `u_config_sync.eq_running`, the one `hclk` flop that `eq_rst_n` clears, under the one-period bound between the clocks (+0.143 ns): its reset arrives through twelve buffers of the equalizer reset tree. A release of `hresetn` while `eq_rst_n` is low counts as a fall of `eq_rst_n`, so status accesses at the first two `hclk` edges after it get OKAY with the reset values. The synchronizer's metastability itself cannot be shown by a simulation without delays; `reset_window` checks the stated window, and the netlist check allows inverters into and between the synchronizer stages. The loss test reads at the first and third edges after the fall, so its refused accesses start at the fifth.
 - The sign-off mutant check leaves 23 (caught by the directed `loss` test), 25, 91, 99 and 110 besides 15 and 16; 110 (`write_pending` set in every swap cycle but the load cycle) was not found by any directed test, and by reading the RTL no port sequence shows it (runs/layout_150_mends.rst).
 - `turn_restart` hits each offset of 497 to 545 cycles once for each kind of restart, not every offset with every length, makes no memory-test access and puts no reset inside a memory test; the six assertions with history that were left unchanged rest on reading the RTL and on these runs (runs/turn_assertions.rst). The loss test raises `bist_en` for one cycle, below the interface's 4-cycle minimum.
