@@ -108,9 +108,13 @@ directed ``loss`` test finds it at both periods as mutant
 ``symbol_lock_bit``), 25 (``restart`` of turn control never reset), 91
 (caught by an error unit assertion, which the mutation check runs without),
 99 and 110 (``write_pending`` set in every swap cycle but the load cycle;
-turn control reads it only in turn cycles, after the load, so by reading the
-RTL no port sequence shows it, and no directed test failed on a copy with
-it). The draw differs from the first layout's because ``mse_monitor``
+no directed test failed on a copy with it). By reading the RTL, 110 changes
+no output: ``boot_gap`` is constant in a swap gap up to its last cycle, so
+the mutant's ``write_pending`` equals ``~boot_gap`` from gap cycle 1 on and
+the original's from the load cycle (13) on, the two are equal outside gap
+cycles 1 to 13, a held or restarted gap treats both alike, and turn control
+reads ``write_pending`` only in turn cycles and in ``follows``, which is
+read only in a turn. This argument was not checked by a proof. The draw differs from the first layout's because ``mse_monitor``
 changed.
 
 The views pass their checks (LEF pins of the same shapes as release 1.2's on
