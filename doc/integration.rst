@@ -1042,10 +1042,10 @@ is signed off both with ``eq_clk`` at 137.5 MHz and at 150 MHz. A chip can
 take it at 137.5 MHz in place of release 1.3, or at 150 MHz. The outline
 and die area, the pins in their places, the SRAM sites, the supply pins,
 the scan ports and the function of release 1.3, ``LOSS`` included, stay as
-they are. This section is written before the release's RTL and layout
-exist. Every measured figure of the release (timing, clocks, models, power,
-IR drop, cell counts and chain lengths) will be given here from its own
-sign-off runs and views, and none has been measured yet.
+they are. The release is not yet made. Its measured figures (timing,
+clocks, models, power, IR drop, cell counts and chain lengths) will be given
+here from its own sign-off runs and views; those of the layout on main so far
+are in its run records.
 
 Grades
 ~~~~~~
@@ -1108,6 +1108,15 @@ that wiring (see Changes in release 1.3) will therefore be given again from
 the release's models. The eight flops are scan flops in chain 0, so a
 capture no longer loads unknown values into ``hrdata[15:12]``, and they are
 clocked and reset as in release 1.3.
+
+Equalizer reset on the AHB side. ``eq_rst_n`` clears one ``hclk`` flop
+(``u_config_sync.eq_running``), and the reset state reaches the AHB logic
+only through two ``hclk`` flops behind it, on its assertion as on its
+release. Status accesses sampled at the first three ``hclk`` edges after
+``eq_rst_n`` falls may get either legal response, and get ERROR from the
+fourth at the latest (*MUTARE-DFE interface*, section AHB-Lite transfers).
+The recovery of that flop from ``eq_rst_n`` is timed against the one-period
+bound between the clocks, as a crossing.
 
 Spare cells. The 52 clusters are placed by the same grid on the same
 floorplan, and each is complete again, because the function that release
