@@ -150,8 +150,19 @@ views' checks passed in the same run. The routed DEF, the routed netlist and
 the LEF and both models are byte for byte those of the working build.
 ``signoff run ... --release`` of both configurations on that build, side by
 side at 7 threads each, ended in SIGNOFF PASS, 31 checks each, in about half
-an hour. The kit's extra DRC rules and the density rules were not run on
-this layout.
+an hour.
+
+The kit's extra DRC rules ran in a DRC-only run (``--only drc``) on the same
+clean build, from a copy of the 137.5 MHz configuration with ``extra_rules``
+set and ``patience = 4``, which was not committed. It passed in 45 min 45 s,
+each of the six extra-rule parts and the front-end, back-end and well decks
+with 0 errors::
+
+    PASS  drc          3 of 3 items passed, 2742 s
+            note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The density rules were not run, since the block carries no metal fill.
 
 CI's run (``.ci/run`` in a fresh clone, empty home, ``CI=true``) on a99a205
 failed in ``make test``: the unit vectors of ``mse_monitor`` and the centre

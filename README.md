@@ -109,7 +109,7 @@ Release 1.3.1 keeps the three tie nets that the change leaves with their tie cel
 - The routed wire grew from 5,319 mm to 6,019 mm, almost all of it on nets driven by cells added in layout; it was not traced further.
 - The requirements estimate about 32,000 cells, and the RTL has 62,529 logic cells at the smallest accepted sizing value, mostly in the lanes (31,664), the centre units (17,098) and the context store with its staging (9,423). The specification plans that size, and reducing it would change the architecture (design review R7).
 - Five of the six risky net groups have less setup slack on release 1.2 than on release 1.1, and all six less than on release 1.0.1: decision +0.718, FB error +1.178, FF error +0.899, hold +1.151, FF output +0.562 and sample +2.014 ns in `make risky-nets`, each at least 0.39 ns above the 0.17 ns setup margin (runs/release_1_2.rst, Risky net groups, measured on 2026-12-21 on the clean build of 7c3249f). Only the FF output path was read in full (its launch clock 0.20 ns after its capture clock, behind a 6.05 ns carry chain); the other losses were not traced.
-- The sign-off runs check DRC with the kit's release rule set, which the command uses above 10,000 cells. The extra rules passed in a DRC-only run on the release 1.2 layout (108 minutes on 2026-12-21, each of the six parts with 0 errors), as they did on release 1.1's, but are not part of the release run. On the release 1.3.1 layout five of their six parts passed with 0 errors in a DRC-only run whose first part the kernel killed for memory after two hours, beside the closing runs; a run started again had not ended when this was written, so that part is unchecked there (runs/signoff.rst). The density rules were not run, since the block carries no metal fill, and the SRAMs are the kit's black boxes in DRC and LVS.
+- The sign-off runs check DRC with the kit's release rule set, which the command uses above 10,000 cells. The extra rules passed in a DRC-only run on the release 1.2 layout (108 minutes on 2026-12-21, each of the six parts with 0 errors), as they did on release 1.1's, but are not part of the release run. On the release 1.3.1 layout five of their six parts passed with 0 errors in a DRC-only run whose first part the kernel killed for memory after two hours, beside the closing runs; a run started again had not ended when this was written, so that part is unchecked there (runs/signoff.rst). On main's layout with the three RTL mends all six parts and the front-end, back-end and well decks ended with 0 errors in a DRC-only run on the clean build of a99a205 (46 minutes, runs/layout_150_mends.rst). The density rules were not run, since the block carries no metal fill, and the SRAMs are the kit's black boxes in DRC and LVS.
 - The hand-off models agree with a flat timing of the routed netlist on every setup, hold and clock-to-output arc of every port bit within 3.6 ps at the slow corner and 2.7 ps at the fast one (views of release 1.2, in the clean `make signoff` runs of 737a4a3 and of 7c3249f). The flat timing reads the views' own extraction, so an error shared by both would not show. The CDL netlist was not run in an LVS, since the kit's SRAM CDL stops the LVS reader (runs/views.rst).
 - Seven mutants survive in the record run of release 1.2: 15 (a clock gate's test pin stuck at 0, which the scan shift simulation catches), 16 (an SRAM port gate's enable stuck at 1, which the directed SRAM clock check catches), 103 (the chain's shift stuck at 1 in a window, which the directed chain bench catches), 25, 94 and 99 (no port sequence shows them) and 91 (caught by an error unit assertion, which the mutation check runs without). The control draw caught 16 of 20 against 17 at release 1.1. The record run of release 1.3 (patched RTL) drew the same mutants and kept six of them, 15, 16, 25, 91, 99 and 103; 94 did not survive, and the control draw caught 17 of 20.
 - The scan capture check masks the 448 flops behind the SRAMs' read data in every pattern, so capture paths through the SRAMs are unchecked, and a swap of two flops shows only where the patterns tell them apart (runs/scan_chains.rst).
