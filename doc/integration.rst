@@ -554,7 +554,10 @@ chip's reset controller, ``eq_rst_n`` to ``eq_clk`` and ``hresetn`` to
 input with the budgets above. Recovery keeps +0.656 ns at the slow corner
 and removal +0.419 ns at the fast corner in ``func`` and +0.190 ns in
 ``shift`` (sign-off run of 737a4a3, against +0.644 and +0.104 ns in release
-1.1). A transfer in the first cycle after a release is accepted.
+1.1). A transfer in the first cycle after a release is accepted. ``hclk``
+runs while ``hresetn`` is asserted, as the synchronous release needs: two
+``hclk`` flops without reset carry the equalizer domain's reset state across
+it (*MUTARE-DFE interface*, section AHB-Lite transfers).
 
 A reset of one domain alone is allowed. The full table, with every bound, is
 in *MUTARE-DFE interface*, section Resets.

@@ -442,9 +442,25 @@ counts as in reset for an address phase sampled from the fourth ``hclk``
 edge after ``eq_rst_n`` falls at the latest, up to and including the third
 ``hclk`` edge after ``eq_rst_n`` rises. A status access sampled at the first
 three edges after the fall gets either legal response, and from the fourth
-edge after the rise status accesses get OKAY. While ``hresetn`` is asserted
-the ``hclk`` side takes the equalizer domain as running, so a release of
-``hresetn`` while ``eq_rst_n`` is low counts as a fall of ``eq_rst_n``.
+edge after the rise status accesses get OKAY.
+
+``hresetn`` leaves the synchronizer alone: its two flops go on sampling the
+equalizer domain's state while ``hresetn`` is asserted, since ``hclk`` runs
+then, and these rules apply after a release of ``hresetn`` as they stand,
+counted from the edges of ``eq_rst_n``. A status access sampled at the first
+``hclk`` edge after ``hresetn`` rises, or later, gets:
+
+* with ``eq_rst_n`` high throughout, OKAY;
+* with ``eq_rst_n`` low at the release, ERROR until the fourth ``hclk`` edge
+  after ``eq_rst_n`` rises. When ``eq_rst_n`` fell fewer than three ``hclk``
+  edges before the release, the accesses up to the third edge after its fall
+  get either legal response, as after any fall; when both resets are
+  asserted together for at least three ``hclk`` edges, at power-up or later,
+  every status access gets ERROR from the first edge after the release;
+* with ``eq_rst_n`` released within three ``hclk`` edges before the release
+  of ``hresetn``, ERROR up to and including the third ``hclk`` edge after
+  ``eq_rst_n`` rose and OKAY from the fourth, so OKAY from the first edge
+  after the release when three edges lie between the two releases.
 
 Configuration transfer
 ----------------------

@@ -775,13 +775,15 @@ Each domain's reset state crosses to the other through a ``sync_2ff`` and
 clears that domain's half of both handshakes while the other is in reset, so
 a reset of one domain leaves no handshake half done. On the ``hclk`` side
 ``eq_rst_n`` clears one flop (``eq_running``) and no other register, and a
-``sync_2ff`` that ``hresetn`` sets carries it to ``eq_alive``, so the fall of
+``sync_2ff`` without reset carries it to ``eq_alive``, so the fall of
 ``eq_rst_n`` reaches the ``hclk`` logic only through two flops, as its rise
 does. Status accesses get ERROR from the fourth ``hclk`` edge after the fall
 at the latest, those at the first three edges get either legal response, and
 the rise is seen at the third edge, so accesses from the fourth get OKAY.
-Because ``hresetn`` sets the synchronizer, status accesses are served from
-the first edge after a reset of ``hclk`` alone. The ``eq_clk``
+``hresetn`` does not reach the two flops, which sample ``eq_running`` at every
+``hclk`` edge while it is asserted, so after its release the ``hclk`` side
+takes the equalizer domain as it is (*MUTARE-DFE interface*, section AHB-Lite
+transfers). The ``eq_clk``
 side keeps a flag that ``eq_rst_n`` sets and the first captured set clears,
 and the ``hclk`` side sends the whole register set while the flag is up. So
 after ``eq_rst_n`` alone every buffer, the output FIFO and the pipeline are

@@ -74,12 +74,12 @@ module config_sync (
     end
   end
 
-  // hresetn sets the synchronizer, so that after a reset of hclk alone the equalizer is seen running at once
-  sync_2ff #(
-    .RESET_VALUE(1'b1)
-  ) u_eq_state_sync (
+  // The synchronizer has no reset: its two flops sample eq_running at every hclk edge, also while hresetn is
+  // asserted, so at the release of hresetn they already show the equalizer domain's state (the clocks run while
+  // the resets are asserted).
+  sync_2ff u_eq_state_sync (
     .clk(hclk),
-    .rst_n(hresetn),
+    .rst_n(1'b1),
     .d(eq_running),
     .q(eq_alive)
   );

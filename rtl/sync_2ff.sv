@@ -1,6 +1,4 @@
-module sync_2ff #(
-  parameter logic RESET_VALUE = 1'b0
-) (
+module sync_2ff (
   input  logic clk,
   input  logic rst_n,
   input  logic d,
@@ -12,8 +10,8 @@ module sync_2ff #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1 <= RESET_VALUE;
-      stage2 <= RESET_VALUE;
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
     end else begin
       stage1 <= d;
       stage2 <= stage1;

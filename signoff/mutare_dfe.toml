@@ -69,4 +69,4 @@ from = ["eq_rst_n"]
 to = ["u_config_sync.eq_running"]
 stages = 3
 modes = ["func", "shift"]
-reason = "the equalizer reset clears one hclk flop, eq_running, and no other hclk register; two hclk flops that hresetn alone resets (u_eq_state_sync) pass both its assertion and its release on to eq_alive, in functional operation and in the capture cycles of the shift mode"
+reason = "the equalizer reset clears one hclk flop, eq_running, and no other hclk register; two hclk flops without reset (u_eq_state_sync), which go on sampling it while hresetn is asserted, pass both its assertion and its release on to eq_alive, in functional operation and in the capture cycles of the shift mode"

@@ -1577,27 +1577,270 @@ module tb_directed #(
     end
     $display("  after the fall, edges 1 to %0d: read %s, write %s", WINDOW_EDGES, seen[0][0], seen[0][1]);
     $display("  after the rise, edges 1 to %0d: read %s, write %s", WINDOW_EDGES, seen[1][0], seen[1][1]);
+  endtask
 
-    // a release of hresetn while eq_rst_n is low counts as a fall
-    seen[0][0] = "";
-    for (int n = 1; n <= WINDOW_EDGES; n++) begin
+  // status accesses after a release of hresetn, in three cases: eq_rst_n high throughout (hresetn alone), eq_rst_n
+  // low at the release (asserted with hresetn, released 20 hclk cycles after it), and eq_rst_n released d hclk
+  // edges before hresetn. No samples are sent, so every status register reads its reset value when it is served.
+  localparam int CASE_ALONE = 0;
+  localparam int CASE_LOW = 1;
+  localparam int CASE_RISEN = 2;
+  localparam int LOW_AFTER_RELEASE = 20;
+
+  longint release_base;
+
+  function automatic string case_name(int scenario, int held, int d);
+    case (scenario)
+      CASE_ALONE: return $sformatf("hresetn alone, %0d edges", held);
+      CASE_LOW: return $sformatf("both resets, %0d edges, eq_rst_n low at the release", held);
+      default: return $sformatf("both resets, eq_rst_n risen %0d edges before the release", d);
+    endcase
+  endfunction
+
+  // The responses allowed to a status access sampled at hclk edge e after the release. With eq_rst_n low it fell
+  // held edges before the release, so e is edge held + e after the fall: either response up to the third, ERROR
+  // from the fourth. With eq_rst_n risen d edges before the release, e is edge d + e after the rise: ERROR up to
+  // the third, OKAY from the fourth.
+  task automatic release_rule(input int scenario, input int held, input int d, input int e, output bit allow_okay,
+                              output bit allow_error);
+    case (scenario)
+      CASE_ALONE: begin
+        allow_okay = 1'b1;
+        allow_error = 1'b0;
+      end
+      CASE_LOW: begin
+        allow_okay = held + e <= 3;
+        allow_error = 1'b1;
+      end
+      default: begin
+        allow_okay = d + e >= 4;
+        allow_error = d + e <= 3;
+      end
+    endcase
+  endtask
+
+  // Both resets, or hresetn alone, asserted in the low phase of hclk for held rising edges; eq_rst_n rises in the
+  // high phase d edges before hresetn's release (CASE_RISEN), and hresetn is released at a falling edge. Ends at
+  // that falling edge, with release_base the count of the last rising edge before it.
+  task automatic release_h(input int scenario, input int held, input int d, input bit at_power_up);
+    if (at_power_up) begin
+      #1;
+    end else begin
       @(negedge hclk);
       #2.291;
+    end
+    hresetn = 1'b0;
+    if (scenario != CASE_ALONE)
       eq_rst_n = 1'b0;
-      hresetn = 1'b0;
-      h_clocks(4);
-      @(negedge hclk);
-      hresetn = 1'b1;
-      base = h_cycle;
-      repeat (n - 1) @(negedge hclk);
-      window_access(1'b0, n <= 3, 1'b1, 32'h0, $sformatf("STATUS read at edge %0d after the hresetn release", n), error);
-      seen[0][0] = {seen[0][0], error ? "E" : "O"};
-      @(posedge hclk);
+    if (scenario == CASE_RISEN) begin
+      repeat (held - d) @(posedge hclk);
       @(negedge eq_clk);
       eq_rst_n = 1'b1;
-      h_clocks(20);
+      repeat (d) @(posedge hclk);
+    end else begin
+      repeat (held) @(posedge hclk);
     end
-    $display("  after hresetn released during eq_rst_n, edges 1 to %0d: read %s", WINDOW_EDGES, seen[0][0]);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    release_base = h_cycle;
+  endtask
+
+  // after the accesses of a round: eq_rst_n released 20 hclk cycles after hresetn in CASE_LOW, then the
+  // equalizer domain's state settles on hclk
+  task automatic end_release_round(input int scenario);
+    if (scenario == CASE_LOW) begin
+      while (h_cycle < release_base + LOW_AFTER_RELEASE)
+        @(posedge hclk);
+      @(negedge eq_clk);
+      eq_rst_n = 1'b1;
+    end
+    h_clocks(20);
+  endtask
+
+  function automatic logic [11:0] release_addr(int kind, int c);
+    return kind == 2 ? mse_addr(c) : ADDR_STATUS;
+  endfunction
+
+  function automatic string release_access_name(int kind, int c);
+    case (kind)
+      0: return "STATUS read";
+      1: return "STATUS write";
+      default: return $sformatf("CH%0d_MSE read", c);
+    endcase
+  endfunction
+
+  // One status access, from the falling edge before its address phase: a STATUS read, a STATUS write of
+  // CLEAR_ALL or a CHc_MSE read. The response must be one that the rule allows, a legal OKAY or two-cycle ERROR,
+  // with hrdata 0 but in the data phase of an OKAY read, which returns the register's reset value, and the write
+  // taken exactly when it gets OKAY. Ends at the falling edge after the second response cycle.
+  task automatic release_access(input int scenario, input int held, input int d, input int kind, input int c,
+                                output bit error);
+    logic taken;
+    bit allow_okay;
+    bit allow_error;
+    int e;
+    string what;
+    e = int'(h_cycle + 1 - release_base);
+    release_rule(scenario, held, d, e, allow_okay, allow_error);
+    what = $sformatf("%s at edge %0d after the hresetn release (%s)", release_access_name(kind, c), e,
+                     case_name(scenario, held, d));
+    hsel = 1'b1;
+    haddr = release_addr(kind, c);
+    htrans = 2'b10;
+    hwrite = kind == 1;
+    hsize = 3'd2;
+    @(negedge hclk);
+    ahb_idle();
+    hwdata = kind == 1 ? CLEAR_ALL : 32'h0;
+    taken = write_taken();
+    error = hreadyout === 1'b0 && hresp === 1'b1;
+    if (!error && (hreadyout !== 1'b1 || hresp !== 1'b0))
+      fail($sformatf("%s: hreadyout %b hresp %b, neither OKAY nor the first ERROR cycle", what, hreadyout, hresp));
+    else if (error && !allow_error)
+      fail($sformatf("%s: ERROR, expected OKAY", what));
+    else if (!error && !allow_okay)
+      fail($sformatf("%s: OKAY, expected ERROR", what));
+    if (hrdata !== (error || kind == 1 ? 32'h0 : register_reset(kind == 2 ? c + 1 : 0)))
+      fail($sformatf("%s: hrdata %h in the first response cycle of %0s", what, hrdata, error ? "an ERROR" : "an OKAY"));
+    if (taken !== (kind == 1 && !error))
+      fail($sformatf("%s: the write's data-phase register is %b with %0s", what, taken, error ? "ERROR" : "OKAY"));
+    @(negedge hclk);
+    hwdata = 32'h0;
+    if (error && (hreadyout !== 1'b1 || hresp !== 1'b1 || hrdata !== 32'h0))
+      fail($sformatf("%s: hreadyout %b hresp %b hrdata %h, expected the second ERROR cycle with hrdata 0", what,
+                     hreadyout, hresp, hrdata));
+    if (!error && (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'h0))
+      fail($sformatf("%s: hreadyout %b hresp %b hrdata %h in the IDLE cycle after an OKAY", what, hreadyout, hresp,
+                     hrdata));
+    if (write_taken() !== 1'b0)
+      fail($sformatf("%s: a write taken in the cycle after the response", what));
+  endtask
+
+  // A STATUS read, a STATUS write of CLEAR_ALL and a CH0_MSE read back to back from the first edge after the
+  // release: each next address is driven from the cycle after the previous one is sampled and held until hready
+  // samples it, so after an OKAY it is sampled at the next edge and after an ERROR at the end of its second cycle.
+  // Returns the responses as a string, O or E for each.
+  task automatic release_back_to_back(input int scenario, input int held, input int d, output string seen);
+    int next;
+    int current;
+    bit first_cycle;
+    bit ready_before;
+    bit allow_okay;
+    bit allow_error;
+    int e;
+    string what;
+    seen = "";
+    next = 0;
+    current = -1;
+    first_cycle = 1'b0;
+    hsel = 1'b1;
+    haddr = release_addr(0, 0);
+    htrans = 2'b10;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    ready_before = hreadyout;
+    while (next < 3 || current >= 0) begin
+      @(negedge hclk);
+      e = int'(h_cycle - release_base);
+      if (ready_before === 1'b1) begin
+        // the edge ended the previous transfer's data phase and sampled the driven address
+        current = next < 3 ? next : -1;
+        first_cycle = 1'b1;
+        if (next < 3) begin
+          release_rule(scenario, held, d, e, allow_okay, allow_error);
+          what = $sformatf("back to back, %s at edge %0d after the hresetn release (%s)",
+                           release_access_name(next, 0), e, case_name(scenario, held, d));
+          next++;
+        end
+        if (next < 3 && current >= 0) begin
+          haddr = release_addr(next, 0);
+          hwrite = next == 1;
+        end else begin
+          ahb_idle();
+        end
+        hwdata = current == 1 ? CLEAR_ALL : 32'h0;
+      end else begin
+        first_cycle = 1'b0;
+      end
+      if (current >= 0 && first_cycle) begin
+        bit error;
+        error = hreadyout === 1'b0 && hresp === 1'b1;
+        seen = {seen, error ? "E" : "O"};
+        if (!error && (hreadyout !== 1'b1 || hresp !== 1'b0))
+          fail($sformatf("%s: hreadyout %b hresp %b, neither OKAY nor the first ERROR cycle", what, hreadyout, hresp));
+        else if (error && !allow_error)
+          fail($sformatf("%s: ERROR, expected OKAY", what));
+        else if (!error && !allow_okay)
+          fail($sformatf("%s: OKAY, expected ERROR", what));
+        if (hrdata !== (error || current == 1 ? 32'h0 : register_reset(current == 2 ? 1 : 0)))
+          fail($sformatf("%s: hrdata %h in the first response cycle", what, hrdata));
+        if (write_taken() !== (current == 1 && !error))
+          fail($sformatf("%s: the write's data-phase register is %b", what, write_taken()));
+        // an OKAY ends at the next edge
+        if (!error && next == 3 && current == 2)
+          current = -1;
+      end else if (current >= 0) begin
+        if (hreadyout !== 1'b1 || hresp !== 1'b1 || hrdata !== 32'h0)
+          fail($sformatf("%s: hreadyout %b hresp %b hrdata %h, expected the second ERROR cycle with hrdata 0", what,
+                         hreadyout, hresp, hrdata));
+        if (next == 3 && current == 2)
+          current = -1;
+      end
+      ready_before = hreadyout;
+    end
+    ahb_idle();
+    @(negedge hclk);
+  endtask
+
+  task automatic run_h_release();
+    string seen;
+    string line;
+    int held;
+    // power-up: both resets asserted from the start, hresetn released after four hclk edges with eq_rst_n low
+    release_h(CASE_LOW, 4, 0, 1'b1);
+    release_back_to_back(CASE_LOW, 4, 0, seen);
+    $display("  power-up, eq_rst_n low at the hresetn release, back to back from edge 1: %s", seen);
+    end_release_round(CASE_LOW);
+    // with no samples sent, the live status equals the reset values
+    for (int k = 0; k < 5; k++) begin
+      logic [31:0] data;
+      ahb_read(register_addr(k), data);
+      if (data !== register_reset(k))
+        fail($sformatf("%s %h after start, expected the reset value %h", register_name(k), data, register_reset(k)));
+    end
+    // each access alone at each of the first eight edges
+    for (int scenario = CASE_ALONE; scenario <= CASE_RISEN; scenario++) begin
+      int variants;
+      variants = scenario == CASE_ALONE ? 2 : 4;
+      for (int v = 0; v < variants; v++) begin
+        int d;
+        d = scenario == CASE_RISEN ? v : 0;
+        held = scenario == CASE_ALONE ? (v == 0 ? 1 : 4) : scenario == CASE_LOW ? (v < 3 ? v + 1 : 6) : 6;
+        for (int kind = 0; kind < 3; kind++) begin
+          line = "";
+          for (int n = 1; n <= WINDOW_EDGES; n++) begin
+            bit error;
+            release_h(scenario, held, d, 1'b0);
+            repeat (n - 1) @(negedge hclk);
+            release_access(scenario, held, d, kind, (n - 1) % 4, error);
+            line = {line, error ? "E" : "O"};
+            end_release_round(scenario);
+          end
+          $display("  %s: %s at edges 1 to %0d: %s", case_name(scenario, held, d),
+                   kind == 2 ? "CHc_MSE read, c from 0 to 3 in turn," : release_access_name(kind, 0), WINDOW_EDGES, line);
+        end
+      end
+      // the three accesses back to back from the first edge
+      for (int v = 0; v < variants; v++) begin
+        int d;
+        d = scenario == CASE_RISEN ? v : 0;
+        held = scenario == CASE_ALONE ? (v == 0 ? 1 : 4) : scenario == CASE_LOW ? (v < 3 ? v + 1 : 6) : 6;
+        release_h(scenario, held, d, 1'b0);
+        release_back_to_back(scenario, held, d, seen);
+        $display("  %s: back to back from edge 1: %s", case_name(scenario, held, d), seen);
+        end_release_round(scenario);
+      end
+    end
   endtask
 
   // eq_rst_n or a memory test late in a turn or in its swap, with every buffer backlogged
@@ -1733,6 +1976,7 @@ module tb_directed #(
       "loss": run_loss();
       "lock_threshold": run_lock_threshold();
       "reset_window": run_reset_window();
+      "h_release": run_h_release();
       "turn_restart": run_turn_restart();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
