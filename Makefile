@@ -12,7 +12,7 @@ PYTHON ?= python3
 design = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
 RTL_FILES ?= $(call design,d["files"])
 
-.PHONY: all test bench directed directed-mutants model-test synth counts count-units floorplan place-gp place cts grt route final layout picture placed-def \
+.PHONY: all test bench directed directed-mutants model-test synth counts count-units floorplan place-gp place cts grt route final layout eco-reset-fault picture placed-def \
         estimates supply-capacitance \
         equiv-placed early check-floorplan triage signoff-ci signoff ci clean-flow versions views risky-nets power-groups eco-trial \
         power-budget clock-tree-power estimate-check
@@ -170,8 +170,7 @@ grt: $(FLOW_INPUTS)
 route: $(FLOW_INPUTS)
 	$(ORFS) $(RESULTS)/5_route.odb
 
-final: $(FLOW_INPUTS)
-	$(ORFS) finish
+final: $(RESULTS)/6_final.odb
 
 clean-flow:
 	rm -rf $(ORFS_WORK)
@@ -186,8 +185,31 @@ GRADE150_DESIGN = build/grade150/design.json
 GRADE150_PERIOD = 6.666
 layout: $(FINAL_FILES)
 
-$(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb &: $(FLOW_INPUTS)
+# The routed and filled database gets a metal-only repair of the equalizer reset tree's wiring
+# (flow/eco_reset_tree.tcl with flow/eco_reset_tree.map) before the final stages, which read it as
+# the routed database.
+ECO_RESET_DIR = $(FLOW_BUILD)/eco_reset
+ECO_RESET_MAP = flow/eco_reset_tree.map
+ECO_RESET_ENV = LAYOUT_DB=$(RESULTS)/5_3_fillcell.odb ECO_MAP=$(ECO_RESET_MAP) FASTROUTE_TCL=$(PROJECT_DIR)/flow/fastroute.tcl \
+    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
+$(RESULTS)/5_4_reset_eco.odb: $(FLOW_INPUTS) flow/eco_reset_tree.tcl $(ECO_RESET_MAP) flow/fastroute.tcl
+	$(ORFS) $(RESULTS)/5_3_fillcell.odb
+	mkdir -p $(ECO_RESET_DIR)
+	$(ECO_RESET_ENV) ECO_DB=$@.new ECO_REPORT=$(ECO_RESET_DIR)/report.txt ECO_DRC=$(ECO_RESET_DIR)/route_drc.rpt \
+	    $(PLACE_ROUTE_RUN) flow/eco_reset_tree.tcl > $(ECO_RESET_DIR)/eco.log 2>&1 || (tail -20 $(ECO_RESET_DIR)/eco.log; exit 1)
+	mv $@.new $@
+	cat $(ECO_RESET_DIR)/report.txt
+
+$(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb &: $(RESULTS)/5_4_reset_eco.odb
+	cp $< $(RESULTS)/5_route.odb
 	$(ORFS) finish
+
+# the stage's guard on a bad move: a pin put on a net that does not carry the reset must stop it
+eco-reset-fault: $(RESULTS)/5_4_reset_eco.odb
+	$(ECO_RESET_ENV) ECO_FAULT=foreign_net ECO_DB=$(ECO_RESET_DIR)/fault.odb ECO_REPORT=$(ECO_RESET_DIR)/fault.txt \
+	    ECO_DRC=$(ECO_RESET_DIR)/fault_drc.rpt $(PLACE_ROUTE_RUN) flow/eco_reset_tree.tcl > $(ECO_RESET_DIR)/fault.log 2>&1; \
+	status=$$?; grep -h "reset tree eco:" $(ECO_RESET_DIR)/fault.log; \
+	if [ $$status -eq 0 ] || [ -e $(ECO_RESET_DIR)/fault.odb ]; then echo "eco-reset-fault: the stage took a pin onto a net without the reset"; exit 1; fi
 
 $(FINAL_DIR)/$(DESIGN_NAME).%: $(RESULTS)/6_final.%
 	mkdir -p $(@D)
