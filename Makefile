@@ -518,7 +518,7 @@ signoff: $(FINAL_FILES) $(PLACED_DEF) $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.l
 	status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) || status=1; \
 	signoff run signoff/$(DESIGN_NAME)_150.toml -j $(THREADS) || status=1; \
-	$(MAKE) -k check-xprop check-rules check-reset-crossing check-scan views views-check-faults SCAN_STAGE=routed \
+	$(MAKE) -k check-xprop check-rules check-reset-crossing check-scan views views-check-faults eco-reset-fault SCAN_STAGE=routed \
 	    || status=1; \
 	$(MAKE) directed DIRECTED_NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v || status=1; \
 	exit $$status

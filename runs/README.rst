@@ -204,6 +204,20 @@ SIGNOFF PASS
 make signoff, clean, both  5abbd8b,          sign-off   +0.143   0.00     0.070  --        0    1,353,483 cells;
 grades: SIGNOFF PASS;      e7221f9 (clone               +0.747                                  record 19 of 19
 --release PASS on both     of a99a205)
+hresetn mend, sign-off     5abbd8b,          sign-off   -0.206   -0.21    0.081  --        --   1,355,195 cells;
+timing at 150 MHz          42ab6c8                                                              recovery -0.034
+(--only)
+the same, at 137.5 MHz     5abbd8b,          sign-off   +0.398   0.00     0.081  --        --   1,355,195 cells
+(--only)                   42ab6c8
+reset tree stage, sign-    d04494b,          sign-off   +0.140   0.00     0.081  --        --   1,355,195 cells;
+off timing at 150 MHz      42ab6c8                                                              recovery +0.307
+(--only)
+the same, whole sign-off   d04494b,          sign-off   +0.140   0.00     0.081  --        0    1,355,195 cells;
+at 150 MHz with --record:  42ab6c8                                                              49.47 mW
+SIGNOFF PASS
+the same, whole sign-off   d04494b,          sign-off   +0.744   0.00     0.081  --        0    1,355,195 cells;
+at 137.5 MHz, --record:    42ab6c8                                                              48.67 mW
+SIGNOFF PASS
 =========================  ================  =========  =======  =======  =====  ========  ===  =================
 
 Records
@@ -303,6 +317,11 @@ Records
   unchanged, its figures against the first 150 MHz layout, the recovery of
   the new reset flop as the worst figure at 6.666 ns, the whole sign-off runs
   with --record at both grades and the mutant survivors.
+* `Status accesses after a release of hresetn, and the reset tree repair
+  <hresetn_release.rst>`_: the synchronizer that ``hresetn`` set to
+  "running", its mend, the directed test before and after, the layout that
+  missed at 6.666 ns on a detour of the equalizer reset tree, the metal-only
+  stage that takes it off, and the sign-off runs of the result.
 * `First layout at 150 MHz <layout_150.rst>`_: the routed layout of release
   1.4's branch, its overflow, cells added in layout and hold cells by cause
   against release 1.2, sign-off's timing at both grades with the slack of
