@@ -2,11 +2,11 @@
 
 MUTARE-DFE is the adaptive QAM equalizer of a four-channel DVB-C cable receiver, hardened in IHP SG13G2 at 137.5 MHz as one flat block with six two-port SRAMs. A single transpose-form decision-feedback equalizer (12 feedforward and 24 feedback complex taps per channel) serves the four channels in turns of 128 symbols, with constant-modulus acquisition, a carrier derotator and a 16- to 256-QAM slicer. It is configured through an AHB-Lite slave and hands its decisions to the FEC on a valid/ready stream.
 
-![Routed layout of mutare_dfe on main (the 150 MHz layout with the three RTL mends, flow 5abbd8b, RTL e7221f9): signal wire density over the band, the four sample SRAMs on the north edge, the two context SRAMs on the south edge, pins by interface on each edge, and the south-west corner enlarged](doc/layout.png)
+![Routed layout of mutare_dfe on main (the 150 MHz layout with four RTL mends and the metal-only repair of its reset tree, flow d04494b, RTL 42ab6c8): signal wire density over the band, the four sample SRAMs on the north edge, the two context SRAMs on the south edge, pins by interface on each edge, and the south-west corner enlarged](doc/layout.png)
 
 ## Targets and results
 
-The RTL was frozen at 757012b with the sizing parameter at 12 feedforward taps, changed at 8b504db for a design review finding (a disabled channel now restarts from the reset record, R13), and changed for release 1.2 to recover power: the record chain shifts in eight segments, and the groups that were clocked without writes have clock gates (merged at 503f553). The outline, the pins, the SRAMs and every result on the workload are unchanged. The layout of release 1.2 is that of flow b18f667 on that RTL. Release 1.3 is a metal-only change of that layout, which adds sticky loss-of-lock flags in `STATUS[15:12]` on 47 of its spare cells, and release 1.3.1 signs that change off; both build from their own commits (Releases). Main holds the work toward release 1.4, a 150 MHz grade with the flags in its RTL, which is not released; its layout, which also carries three RTL mends of the equalizer reset's crossing into the AHB side, the STATUS lock bit and two assertions, passes the whole sign-off command at both grades (section Release 1.4, in progress). Every figure below comes from the whole sign-off run of release 1.2 with `--record` on its layout, committed at 737a4a3, unless the row names another source; the release 1.3.1 figures come from the whole run of `mutare_dfe_eco1` with `--record` committed at 73cfcd4, whose layout release 1.3.1 builds again byte for byte, and from the clean `make signoff` of 63f95dd. The runs behind every figure are recorded in runs/.
+The RTL was frozen at 757012b with the sizing parameter at 12 feedforward taps, changed at 8b504db for a design review finding (a disabled channel now restarts from the reset record, R13), and changed for release 1.2 to recover power: the record chain shifts in eight segments, and the groups that were clocked without writes have clock gates (merged at 503f553). The outline, the pins, the SRAMs and every result on the workload are unchanged. The layout of release 1.2 is that of flow b18f667 on that RTL. Release 1.3 is a metal-only change of that layout, which adds sticky loss-of-lock flags in `STATUS[15:12]` on 47 of its spare cells, and release 1.3.1 signs that change off; both build from their own commits (Releases). Main holds the work toward release 1.4, a 150 MHz grade with the flags in its RTL, which is not released; its layout, which also carries four RTL mends (the equalizer reset's crossing into the AHB side, the STATUS lock bit, two assertions and the status accesses after a release of `hresetn`) and a metal-only repair of its reset tree, passes the whole sign-off command at both grades (section Release 1.4, in progress). Every figure below comes from the whole sign-off run of release 1.2 with `--record` on its layout, committed at 737a4a3, unless the row names another source; the release 1.3.1 figures come from the whole run of `mutare_dfe_eco1` with `--record` committed at 73cfcd4, whose layout release 1.3.1 builds again byte for byte, and from the clean `make signoff` of 63f95dd. The runs behind every figure are recorded in runs/.
 
 | target | limit | measured |
 |---|---|---|
@@ -78,7 +78,9 @@ Release 1.4 is a 150 MHz grade of the block (`eq_clk` at 6.666 ns at the slow co
 - The first placement at 6.666 ns of that RTL read one failing class, the record chain's shift select (-0.099 ns, runs/first_placement_150.rst). Its selects are now registers loaded a cycle ahead (11 flops, checked cycle by cycle against the decode they replace), and the class reads +0.728 ns at placement.
 - The first routed layout at 150 MHz passed sign-off's timing at both grades (setup +0.254 ns at 6.666 ns, +0.858 ns at 7.27 ns, hold +0.075 ns) and every check of the whole command at 150 MHz but the rebuilt views and the record (runs/layout_150.rst).
 - Three RTL defects were then mended, each with a directed test that failed before the mend where a simulation can show it: the fall of `eq_rst_n` now reaches every `hclk` register only through a two-flop synchronizer, so status accesses get ERROR from the fourth `hclk` edge after the fall at the latest and one address phase gets one legal response (`reset_window`, and `make check-reset-crossing` on the synthesized netlist, runs/eq_reset_crossing.rst); a channel's lock bit follows a changed `lock_threshold` from the swap into its own turn whether or not it issues (`lock_threshold`, runs/lock_threshold.rst); and turn control's `swap_length` and `gap_after_full_turn` hold across a reset or memory test late in a turn (`turn_restart`, runs/turn_assertions.rst). The flow was not changed.
-- The layout of that RTL (runs/layout_150_mends.rst) passes the whole sign-off command at both grades: SIGNOFF PASS for `mutare_dfe_150` and `mutare_dfe`, 30 checks each, in runs with `--record` whose figures are committed at efa4423, on the views committed at 0137dbe. Setup +0.143 ns at 6.666 ns (the recovery of the new reset flop, the worst register path +0.346 ns) and +0.747 ns at 7.27 ns, hold +0.070 ns, synthesized cell area 1,044,575 um2, 1,353,483 um2 once routed, 34.536 and 31.667 Msym/s, 49.60 and 48.83 mW in sign-off's reading at 150 and 137.5 MHz, coverage 99.82% of lines and 98.91% of branches, mutants 26 of 30 and 17 of 20. `make signoff` in a fresh clone of a99a205 beside the lock, with an empty build folder, ended with exit 0 in 51 minutes: SIGNOFF PASS for `mutare_dfe` and `mutare_dfe_150`, 31 checks each with the record compared 19 of 19, and the project's own checks, the views' checks and the eight directed tests on the routed netlist at both periods passed; its routed DEF, netlist and views are byte for byte those of the working build. `--release` on that build ended in SIGNOFF PASS for both configurations. CI's run in a fresh clone of 08cf9f7 exited 0 in 16 minutes; the later commits change documents and pictures only.
+- The layout of that RTL (runs/layout_150_mends.rst) passed `make signoff` in a fresh clone of a99a205 and `--release`, SIGNOFF PASS at both grades, with the project's own checks, the views' checks and the directed tests on the routed netlist.
+- A fourth defect was then mended: `hresetn` set the synchronizer that carries the equalizer domain's reset state to `hclk` to "running", so status accesses at the first two `hclk` edges after a release of `hresetn` got OKAY while `eq_rst_n` was low. The synchronizer's two flops now have no reset and go on sampling that state while `hresetn` is asserted, so the interface's rules for the fall and rise of `eq_rst_n` hold after a release of `hresetn` as well (`h_release`, which failed before the mend; runs/hresetn_release.rst).
+- The layout of that RTL, with the flow unchanged, missed at 6.666 ns on the equalizer reset tree (setup -0.206 ns into a clock gate's enable, recovery -0.034 ns), whose branch to those ends made a detour of about 600 um. A scripted metal-only stage on the routed database (flow/eco_reset_tree.tcl with the moves of flow/eco_reset_tree.map, run by `make layout` before the final stages) moves three pins of the tree onto other nets of the same tree and routes them again, with no cell added, removed, moved or resized and no router violation. The result passes the whole sign-off command at both grades: SIGNOFF PASS for `mutare_dfe_150` and `mutare_dfe`, 30 checks each, in runs with `--record` whose figures are committed at 26390e3, on the views committed at 6a4e31a. Setup +0.140 ns at 6.666 ns (an SRAM read into sample buffer 3's pin register; the reset's worst recovery +0.307 ns) and +0.744 ns at 7.27 ns, hold +0.081 ns, synthesized cell area 1,048,562 um2, 1,355,195 um2 once routed, 34.536 and 31.667 Msym/s, 49.47 and 48.67 mW in sign-off's reading at 150 and 137.5 MHz, static IR drop 0.061% of VDD, coverage 99.82% of lines and 98.91% of branches, mutants 26 of 30 and 17 of 20, the nine directed tests passing on the RTL and on the routed netlist at both periods. `make signoff` in a fresh clone and `--release` had not been run on this layout when this was written.
 
 ## Sign-off
 
@@ -92,13 +94,13 @@ Release 1.3.1 keeps the three tie nets that the change leaves with their tie cel
 
 ## Open
 
-- Release 1.4 is not released (section Release 1.4, in progress). The layout with the three mends passes `make signoff` and `--release` at both grades, but the views carry the functional constraints of 7.27 ns only, with no SDC of the 150 MHz grade, and the power on the workload at 150 MHz was not counted edge by edge (goal 57.6 mW; sign-off's reading is 49.60 mW against 54.6).
-- The worst figure at 6.666 ns is the recovery of `u_config_sync.eq_running`, the one `hclk` flop that `eq_rst_n` clears, under the one-period bound between the clocks (+0.143 ns): its reset arrives through twelve buffers of the equalizer reset tree. The two flops of the synchronizer behind it have no reset, so that `hresetn` leaves them showing the equalizer domain's state; at power-up they hold unknown values until `hclk` has run two edges, and a simulation of a shorter power-up reset gives a status access at the first edge after it an unknown response (in silicon one of the two legal ones, as the interface allows within three edges of the fall of `eq_rst_n`). `h_release` starts from a power-up reset of four edges. The synchronizer's metastability itself cannot be shown by a simulation without delays; `reset_window` checks the stated window, and the netlist check allows inverters into and between the synchronizer stages. The loss test reads at the first and third edges after the fall, so its refused accesses start at the fifth.
+- Release 1.4 is not released (section Release 1.4, in progress). Main's layout passes the whole sign-off command at both grades, but the views carry the functional constraints of 7.27 ns only, with no SDC of the 150 MHz grade, and the power on the workload at 150 MHz was not counted edge by edge (goal 57.6 mW; sign-off's reading is 49.47 mW against 54.6).
+- The worst figure at 6.666 ns is an SRAM read into its pin register (+0.140 ns). The equalizer reset's tree made a detour in this layout that the flow's repair after global routing left standing (its result was taken back as worse in full timing), and the metal-only stage takes off the misses that it caused; its map names instances of this layout, so a change of RTL, flow or thread count stops the stage on a missing instance and needs the tree read again, and the flow's cause is not mended. The recovery of `u_config_sync.eq_running`, the one `hclk` flop that `eq_rst_n` clears, under the one-period bound between the clocks keeps +1.28 ns. The two flops of the synchronizer behind it have no reset, so that `hresetn` leaves them showing the equalizer domain's state; at power-up they hold unknown values until `hclk` has run two edges, and a simulation of a shorter power-up reset gives a status access at the first edge after it an unknown response (in silicon one of the two legal ones, as the interface allows within three edges of the fall of `eq_rst_n`). `h_release` starts from a power-up reset of four edges. The synchronizer's metastability itself cannot be shown by a simulation without delays; `reset_window` checks the stated window, and the netlist check allows inverters into and between the synchronizer stages. The loss test reads at the first and third edges after the fall, so its refused accesses start at the fifth.
 - The sign-off mutant check leaves 23 (caught by the directed `loss` test), 25, 91, 99 and 110 besides 15 and 16; 110 (`write_pending` set in every swap cycle but the load cycle) was not found by any directed test, and by reading the RTL no port sequence shows it (runs/layout_150_mends.rst).
 - `turn_restart` hits each offset of 497 to 545 cycles once for each kind of restart, not every offset with every length, makes no memory-test access and puts no reset inside a memory test; the six assertions with history that were left unchanged rest on reading the RTL and on these runs (runs/turn_assertions.rst). The loss test raises `bist_en` for one cycle, below the interface's 4-cycle minimum.
-- The flow's setup estimate reads more than 0.10 ns optimistic on two of the 200 worst ends at every stage of the first 150 MHz layout, against the plan's bar: up to +0.129 ns after routing, on reads of context SRAM 0, about half of it the SRAM's clock latency and half the 0.2 pF wire into its pin register; outside the 200, chain staging ends read up to +0.494 ns optimistic, a far-end delay on long resistive nets (runs/layout_150.rst). `make estimate-check-setup` fails on it. The estimate's rules were not changed yet, and the check was not run on the layout with the mends.
-- The SRAMs' early clocks (named skew groups) are not built; the SRAM read is the worst register class of the layout with the mends at +0.346 ns (+0.254 ns on the first 150 MHz layout), and the SRAM inputs take 406 of its 910 hold and delay cells.
-- The flow's constraints leave `scan_en` free and time it at 6.666 ns, so the setup repairs after the tree and after global routing stopped on `scan_en` into scan enable pins (-0.125 and -0.149 ns in the flow), paths that sign-off times only at the shift clock; remapped gates rose from 481 at release 1.2 to 2,419 on the first 150 MHz layout and 3,101 on the layout with the mends, and cells added in layout from 16,340 to 17,991 and 18,573.
+- The flow's setup estimate reads more than 0.10 ns optimistic on two of the 200 worst ends at every stage of the first 150 MHz layout, against the plan's bar: up to +0.129 ns after routing, on reads of context SRAM 0, about half of it the SRAM's clock latency and half the 0.2 pF wire into its pin register; outside the 200, chain staging ends read up to +0.494 ns optimistic, a far-end delay on long resistive nets (runs/layout_150.rst). `make estimate-check-setup` fails on it. The estimate's rules were not changed yet, and the check was not run on the later layouts.
+- The SRAMs' early clocks (named skew groups) are not built; the SRAM read is the worst register class of main's layout at +0.140 ns (+0.346 ns on the layout of the three earlier mends, +0.254 ns on the first 150 MHz layout), and the SRAM inputs take 611 of its 1,163 hold and delay cells.
+- The flow's constraints leave `scan_en` free and time it at 6.666 ns, so the setup repairs after the tree and after global routing stopped on `scan_en` into scan enable pins (-0.125 and -0.149 ns in the flow), paths that sign-off times only at the shift clock; remapped gates rose from 481 at release 1.2 to 2,419 on the first 150 MHz layout, 3,101 on the layout of the three earlier mends and 1,962 on main's, and cells added in layout from 16,340 to 17,991, 18,573 and 18,569.
 - At 6.666 ns three `eq_clk` cycles last 19.998 ns against one 20 ns `hclk` cycle, so the directed testbench's status handshake is phase-locked and captures a snapshot every 120 ns; the flags' sweep at that period passes with dips down to 18 cycles and cannot show that 25 is the shortest safe length. At 7.27 ns 22-cycle dips pass, so 23 is not shown tight either (tests/directed/README.rst).
 - The spare flops' clock gate is enabled by `bist_en`, because the timer takes a gate with a constant enable for a stopped clock, so they are also clocked in memory test; they carry no dont_touch, and only the spare check guards their cell type.
 - The record chain's eleven select registers were placed together at the centre, next to the write port's multiplexer, not beside their segments, and `bist_hold` still acts on the staging in its own cycle (+0.304 ns after the tree). The select check is an assertion, which sign-off's bench build leaves out.
@@ -109,7 +111,7 @@ Release 1.3.1 keeps the three tie nets that the change leaves with their tie cel
 - The routed wire grew from 5,319 mm to 6,019 mm, almost all of it on nets driven by cells added in layout; it was not traced further.
 - The requirements estimate about 32,000 cells, and the RTL has 62,529 logic cells at the smallest accepted sizing value, mostly in the lanes (31,664), the centre units (17,098) and the context store with its staging (9,423). The specification plans that size, and reducing it would change the architecture (design review R7).
 - Five of the six risky net groups have less setup slack on release 1.2 than on release 1.1, and all six less than on release 1.0.1: decision +0.718, FB error +1.178, FF error +0.899, hold +1.151, FF output +0.562 and sample +2.014 ns in `make risky-nets`, each at least 0.39 ns above the 0.17 ns setup margin (runs/release_1_2.rst, Risky net groups, measured on 2026-12-21 on the clean build of 7c3249f). Only the FF output path was read in full (its launch clock 0.20 ns after its capture clock, behind a 6.05 ns carry chain); the other losses were not traced.
-- The sign-off runs check DRC with the kit's release rule set, which the command uses above 10,000 cells. The extra rules passed in a DRC-only run on the release 1.2 layout (108 minutes on 2026-12-21, each of the six parts with 0 errors), as they did on release 1.1's, but are not part of the release run. On the release 1.3.1 layout five of their six parts passed with 0 errors in a DRC-only run whose first part the kernel killed for memory after two hours, beside the closing runs; a run started again had not ended when this was written, so that part is unchecked there (runs/signoff.rst). On main's layout with the three RTL mends all six parts and the front-end, back-end and well decks ended with 0 errors in a DRC-only run on the clean build of a99a205 (46 minutes, runs/layout_150_mends.rst). The density rules were not run, since the block carries no metal fill, and the SRAMs are the kit's black boxes in DRC and LVS.
+- The sign-off runs check DRC with the kit's release rule set, which the command uses above 10,000 cells. The extra rules passed in a DRC-only run on the release 1.2 layout (108 minutes on 2026-12-21, each of the six parts with 0 errors), as they did on release 1.1's, but are not part of the release run. On the release 1.3.1 layout five of their six parts passed with 0 errors in a DRC-only run whose first part the kernel killed for memory after two hours, beside the closing runs; a run started again had not ended when this was written, so that part is unchecked there (runs/signoff.rst). On the layout of the three earlier RTL mends all six parts and the front-end, back-end and well decks ended with 0 errors in a DRC-only run on the clean build of a99a205 (46 minutes, runs/layout_150_mends.rst). The extra rules were not run on main's current layout. The density rules were not run, since the block carries no metal fill, and the SRAMs are the kit's black boxes in DRC and LVS.
 - The hand-off models agree with a flat timing of the routed netlist on every setup, hold and clock-to-output arc of every port bit within 3.6 ps at the slow corner and 2.7 ps at the fast one (views of release 1.2, in the clean `make signoff` runs of 737a4a3 and of 7c3249f). The flat timing reads the views' own extraction, so an error shared by both would not show. The CDL netlist was not run in an LVS, since the kit's SRAM CDL stops the LVS reader (runs/views.rst).
 - Seven mutants survive in the record run of release 1.2: 15 (a clock gate's test pin stuck at 0, which the scan shift simulation catches), 16 (an SRAM port gate's enable stuck at 1, which the directed SRAM clock check catches), 103 (the chain's shift stuck at 1 in a window, which the directed chain bench catches), 25, 94 and 99 (no port sequence shows them) and 91 (caught by an error unit assertion, which the mutation check runs without). The control draw caught 16 of 20 against 17 at release 1.1. The record run of release 1.3 (patched RTL) drew the same mutants and kept six of them, 15, 16, 25, 91, 99 and 103; 94 did not survive, and the control draw caught 17 of 20.
 - The scan capture check masks the 448 flops behind the SRAMs' read data in every pattern, so capture paths through the SRAMs are unchecked, and a swap of two flops shows only where the patterns tell them apart (runs/scan_chains.rst).
@@ -129,7 +131,7 @@ Release 1.3.1 keeps the three tie nets that the change leaves with their tie cel
 make test
 ```
 
-runs the reference model's tests, the unit benches and the self-checking testbench on the RTL against the model's vectors. `make ci` is what CI runs: the tests, the directed tests on the RTL and on the placed netlist at both `eq_clk` periods, the sign-off checks of the design, bench, coverage and mutants at 137.5 MHz and of the design and bench at 150 MHz, the flow through placement, the equivalence of the placed netlist with the RTL, the early sign-off of the placed layout at both grades, the floorplan and scan target check, and the project's own checks (scan shift through every chain, a scan capture of eight patterns against an expected unload from the chain definition and the synthesis netlist, the four-state check after reset, the fixed rules of the architecture, the equalizer reset's crossing into `hclk` in the synthesized netlist and the spare cells in the placed DEF). `make signoff` rebuilds the block from a clean checkout to GDS and the views, and runs the sign-off command at both grades, those checks, the views' checks (with `make views-check-faults`) and the directed tests on the routed netlist. CI leaves to `make signoff` the layout after placement, its equivalence, timing, physical checks, power, gate-level simulation and views, and the coverage and mutants of the 150 MHz configuration, which reads the same RTL. `make picture` draws doc/layout.png and doc/placement.png (the cells coloured by unit), `make risky-nets` reports the nets that the architecture calls risky, `make power-groups` gives power by unit and kind and the risky groups' switched capacitance from a sign-off run, `make pin-table` prints the pins by interface, `make count-units` counts cells by unit, `make estimates` gives the flow's own slack estimate of a stage at both corners, and `make supply-capacitance` the decap and net capacitance between the supplies. `make check-scan` runs the scan checks on the netlist of `SCAN_STAGE` (placed in `make ci`, routed in `make signoff`). `make check-spares` checks the spare cells of the metal-only changes in the routed DEF (their clusters, ties, open outputs, the flops in the scan chains on their own clock gate, and reach over the rows), and `make spare-table` prints their places for the integration notes. `make directed` runs the directed tests beside the locked testbench (each reset alone, memory test of all six SRAMs, a long FEC stall with overflow clears, the loss-of-lock flags with dips of the shortest recorded length at every handshake phase, the lock bits after a change of the lock threshold while no channel issues, status accesses at each of the first eight `hclk` edges after `eq_rst_n` falls and rises, and after `hresetn` is released with `eq_rst_n` high, low, or released up to three edges before, resets and memory tests late in a turn or in its swap with the design's assertions on, and the segmented chain against a reference), at each period of `DIRECTED_PERIODS` (7.27 and 6.666 ns), on the RTL or with `DIRECTED_NETLIST` on a netlist, each with a check that every SRAM port is clocked in exactly the cycles with an access; `make directed-mutants` runs the flags' test on each mutant in tests/directed/mutants. `make design-150` writes the 150 MHz grade's design description, `make signoff-ci-150` and `make early-150` run that grade's front checks and early run, `make slack-classes` sorts a stage's slack into the classes at risk at 150 MHz, `make estimate-check-setup` compares the flow's setup estimate with sign-off's on the 200 worst ends, `make layout-cells` counts the cells added in layout and the hold cells by cause, and `make compare-models` compares the built models' arcs with the committed ones. From a sign-off run given as `SIGNOFF_RUN`, `make power-budget` reads the layout and synthesis netlists it is given (`FINAL_DIR`, `SYNTH_NETLIST`) without making them, and lists every register with the cycles in which it is clocked and changes, the SRAM ports, the clock tree above and below the gates and the cells added in layout by cause, and `make clock-tree-power` gives the tree by level. `make estimate-check` compares the flow's fast hold estimate with sign-off's at the clock crossings and the worst ends. `make eco-trial` wires a spare buffer into one net of the routed layout by metal alone in a copy of the layout stages, and `make eco-trial-signoff` runs the sign-off command on the changed layout, its frozen check against the routed DEF included. The trial stage is kept as it was; release 1.3's stage replaces it for real changes.
+runs the reference model's tests, the unit benches and the self-checking testbench on the RTL against the model's vectors. `make ci` is what CI runs: the tests, the directed tests on the RTL and on the placed netlist at both `eq_clk` periods, the sign-off checks of the design, bench, coverage and mutants at 137.5 MHz and of the design and bench at 150 MHz, the flow through placement, the equivalence of the placed netlist with the RTL, the early sign-off of the placed layout at both grades, the floorplan and scan target check, and the project's own checks (scan shift through every chain, a scan capture of eight patterns against an expected unload from the chain definition and the synthesis netlist, the four-state check after reset, the fixed rules of the architecture, the equalizer reset's crossing into `hclk` in the synthesized netlist and the spare cells in the placed DEF). `make signoff` rebuilds the block from a clean checkout to GDS and the views, and runs the sign-off command at both grades, those checks, the views' checks (with `make views-check-faults`), the reset tree stage's guard (`make eco-reset-fault`) and the directed tests on the routed netlist. `make layout` runs, between the detailed router and the final stages, a metal-only stage on the routed database that moves the pins of the equalizer reset tree listed in flow/eco_reset_tree.map onto other nets of the same tree and routes them again (runs/hresetn_release.rst); `make eco-reset-fault` shows that the stage stops on a move onto a net without the reset. CI leaves to `make signoff` the layout after placement, its equivalence, timing, physical checks, power, gate-level simulation and views, and the coverage and mutants of the 150 MHz configuration, which reads the same RTL. `make picture` draws doc/layout.png and doc/placement.png (the cells coloured by unit), `make risky-nets` reports the nets that the architecture calls risky, `make power-groups` gives power by unit and kind and the risky groups' switched capacitance from a sign-off run, `make pin-table` prints the pins by interface, `make count-units` counts cells by unit, `make estimates` gives the flow's own slack estimate of a stage at both corners, and `make supply-capacitance` the decap and net capacitance between the supplies. `make check-scan` runs the scan checks on the netlist of `SCAN_STAGE` (placed in `make ci`, routed in `make signoff`). `make check-spares` checks the spare cells of the metal-only changes in the routed DEF (their clusters, ties, open outputs, the flops in the scan chains on their own clock gate, and reach over the rows), and `make spare-table` prints their places for the integration notes. `make directed` runs the directed tests beside the locked testbench (each reset alone, memory test of all six SRAMs, a long FEC stall with overflow clears, the loss-of-lock flags with dips of the shortest recorded length at every handshake phase, the lock bits after a change of the lock threshold while no channel issues, status accesses at each of the first eight `hclk` edges after `eq_rst_n` falls and rises, and after `hresetn` is released with `eq_rst_n` high, low, or released up to three edges before, resets and memory tests late in a turn or in its swap with the design's assertions on, and the segmented chain against a reference), at each period of `DIRECTED_PERIODS` (7.27 and 6.666 ns), on the RTL or with `DIRECTED_NETLIST` on a netlist, each with a check that every SRAM port is clocked in exactly the cycles with an access; `make directed-mutants` runs the flags' test on each mutant in tests/directed/mutants. `make design-150` writes the 150 MHz grade's design description, `make signoff-ci-150` and `make early-150` run that grade's front checks and early run, `make slack-classes` sorts a stage's slack into the classes at risk at 150 MHz, `make estimate-check-setup` compares the flow's setup estimate with sign-off's on the 200 worst ends, `make layout-cells` counts the cells added in layout and the hold cells by cause, and `make compare-models` compares the built models' arcs with the committed ones. From a sign-off run given as `SIGNOFF_RUN`, `make power-budget` reads the layout and synthesis netlists it is given (`FINAL_DIR`, `SYNTH_NETLIST`) without making them, and lists every register with the cycles in which it is clocked and changes, the SRAM ports, the clock tree above and below the gates and the cells added in layout by cause, and `make clock-tree-power` gives the tree by level. `make estimate-check` compares the flow's fast hold estimate with sign-off's at the clock crossings and the worst ends. `make eco-trial` wires a spare buffer into one net of the routed layout by metal alone in a copy of the layout stages, and `make eco-trial-signoff` runs the sign-off command on the changed layout, its frozen check against the routed DEF included. The trial stage is kept as it was; release 1.3's stage replaces it for real changes.
 
 Release 1.3.1 builds from its own commit, 63f95dd, whose `make signoff` builds release 1.2 and then applies the change (eco/ and the `eco1-*` targets there). From release 1.4 the change's function is in the RTL, so main's layout needs no metal-only change. eco/ stays in the tree as it was at 63f95dd (the RTL patch, the wiring map and stage, the directed test's patch with its mutants, and the change's views), outside main's build and CI, and runs at that commit; signoff/mutare_dfe_eco1.toml and the `eco1-*` targets are there only. The locked limits file signoff/mutare_dfe_eco1.limits.toml stays, and no configuration on main includes it. The trial stage of release 1.2 (flow/eco_spare_trial.tcl, `make eco-trial`) also stays as it was.
 
