@@ -1098,9 +1098,11 @@ paths of ``eq_clk`` and ``hclk``, will be given from the release's views
 with their change against release 1.3. The clock tree reaches the SRAMs'
 clock pins about 0.3 ns ahead of the other registers, and the reset nets
 become planned trees, so the earliest ``eq_clk`` clock path and the
-``eq_rst_n`` arcs are the ones expected to move most. The mean insertion
-delays that place the port budgets (see Clocks) will be given for the new
-layout.
+``eq_rst_n`` arcs are the ones expected to move most. In the layout on main
+so far, ``hresetn``'s release reaches its farthest flop through 40 buffers,
+and its setup arc at the slow corner reads 5.93 ns, inside its 10 ns budget
+(runs/hresetn_release.rst). The mean insertion delays that place the port
+budgets (see Clocks) will be given for the new layout.
 
 Loss of lock. ``LOSS`` is part of the RTL from release 1.4, with the
 registers and read data of release 1.3, and the port behaviour is that of

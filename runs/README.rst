@@ -218,6 +218,11 @@ SIGNOFF PASS
 the same, whole sign-off   d04494b,          sign-off   +0.744   0.00     0.081  --        0    1,355,195 cells;
 at 137.5 MHz, --record:    42ab6c8                                                              48.67 mW
 SIGNOFF PASS
+make signoff, clean, both  d04494b,          sign-off   +0.140   0.00     0.081  --        0    1,355,195 cells;
+grades: SIGNOFF PASS;      42ab6c8 (clone               +0.744                                  record 19 of 19
+--release PASS on both     of f4700f3)
+drc with the extra rules   d04494b,          sign-off   --       --       --     --        0    all parts 0 errors
+(--only drc)               42ab6c8
 =========================  ================  =========  =======  =======  =====  ========  ===  =================
 
 Records

@@ -38,6 +38,11 @@ synchronizers that ``eq_clk`` registers cleared by ``eq_rst_n`` feed
 ``hclk`` reset by ``hresetn``, and the netlist check below confirms that
 nothing else cleared by ``eq_rst_n`` reaches ``hclk``.
 
+The reset of ``u_eq_state_sync`` by ``hresetn`` was itself a defect, since it
+let status accesses through at the first two edges after a release of
+``hresetn`` while ``eq_rst_n`` was low; its flops have no reset from 42ab6c8
+on (runs/hresetn_release.rst).
+
 The sign-off reset entry of both grades names ``eq_running`` with three
 stages, and the functional constraints note that its recovery is a crossing
 under the existing bound between the clocks. No exception changed.

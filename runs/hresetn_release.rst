@@ -185,3 +185,57 @@ and 0.030% of VSS at 137.5 MHz, 0.061% and 0.032% at 150 MHz. Synthesis:
 against 2,872. ``make directed-mutants`` found all 16 mutants at both
 periods, and the nine directed tests passed on the routed netlist at both
 periods.
+
+Clean build
+-----------
+
+``make signoff`` in a fresh clone of f4700f3 beside the lock, with an empty
+build folder and 8 threads, rebuilt the block from synthesis to GDS (the
+reset tree stage included) and the views, and ended with exit 0 in 52
+minutes::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mutare_dfe: 31 passed; not applicable: frozen, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mutare_dfe_150: 31 passed; not applicable: frozen, levels, faults
+    PASS reset crossing: 0 violations, 0 unread
+    PASS capture on .../6_final.v: 84560 of 88144 bits compared, 3584 masked, 8 patterns of seed 1
+    PASS lef pins: 360 pins of .../views/mutare_dfe.lef against views/mutare_dfe.lef,
+         0 with other shapes, 0 antenna figures changed
+    Error: eco_reset_tree.tcl, 176 reset tree eco: rebuffer40524/A would move from a net of
+         'eq_rst_n' to a net of '', both must carry eq_rst_n through buffers   (make eco-reset-fault)
+    9 passed, 0 failed    (directed tests on the routed netlist, 7.27 ns)
+    9 passed, 0 failed    (the same at 6.666 ns)
+
+``signoff run ... --release`` of both configurations on that build, side by
+side at 6 threads each, ended in SIGNOFF PASS with 31 checks and the record
+compared 19 of 19, in 28 min 37 s and 28 min 7 s::
+
+    SIGNOFF PASS mutare_dfe: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS mutare_dfe_150: 31 passed; not applicable: frozen, levels, faults
+
+The four-state, fixed-rule, error-loop and scan shift checks and the views'
+checks (``make views-check-faults`` with its two faulty SPEF copies) passed
+in the same run. The routed DEF, the routed netlist, the synthesized
+netlist, the LEF and both models are byte for byte those of the working
+build; the GDS differs only in the time stamps of its library and structure
+records (1,040 bytes at the same offsets, the same size).
+
+CI's run (``.ci/run`` in a fresh clone, empty home, ``CI=true``) on f4700f3
+with the system's ``PATH`` alone stopped before its first test: the system's
+``python3`` refuses a package-index install of pytest (externally managed).
+``.ci/run`` now installs pytest from the system's packages and falls back to
+the package index only for a ``python3`` that does not see them; with the
+``PATH`` of this machine's shell (a version manager's ``python3`` first), CI
+exited 0 on f0a92a4 in 14 min 52 s.
+
+The kit's extra DRC rules ran in a DRC-only run (``--only drc``) on the
+working build, whose routed DEF and netlist are those of the clean build,
+from an uncommitted copy of the 137.5 MHz configuration with
+``extra_rules`` set and ``patience = 4``, at 4 threads beside the clean
+build's release runs. It passed in 48 min 21 s, each of the six extra-rule
+parts and the front-end, back-end and well decks with 0 errors::
+
+    PASS  drc          3 of 3 items passed, 2898 s
+            note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked

@@ -80,7 +80,7 @@ Release 1.4 is a 150 MHz grade of the block (`eq_clk` at 6.666 ns at the slow co
 - Three RTL defects were then mended, each with a directed test that failed before the mend where a simulation can show it: the fall of `eq_rst_n` now reaches every `hclk` register only through a two-flop synchronizer, so status accesses get ERROR from the fourth `hclk` edge after the fall at the latest and one address phase gets one legal response (`reset_window`, and `make check-reset-crossing` on the synthesized netlist, runs/eq_reset_crossing.rst); a channel's lock bit follows a changed `lock_threshold` from the swap into its own turn whether or not it issues (`lock_threshold`, runs/lock_threshold.rst); and turn control's `swap_length` and `gap_after_full_turn` hold across a reset or memory test late in a turn (`turn_restart`, runs/turn_assertions.rst). The flow was not changed.
 - The layout of that RTL (runs/layout_150_mends.rst) passed `make signoff` in a fresh clone of a99a205 and `--release`, SIGNOFF PASS at both grades, with the project's own checks, the views' checks and the directed tests on the routed netlist.
 - A fourth defect was then mended: `hresetn` set the synchronizer that carries the equalizer domain's reset state to `hclk` to "running", so status accesses at the first two `hclk` edges after a release of `hresetn` got OKAY while `eq_rst_n` was low. The synchronizer's two flops now have no reset and go on sampling that state while `hresetn` is asserted, so the interface's rules for the fall and rise of `eq_rst_n` hold after a release of `hresetn` as well (`h_release`, which failed before the mend; runs/hresetn_release.rst).
-- The layout of that RTL, with the flow unchanged, missed at 6.666 ns on the equalizer reset tree (setup -0.206 ns into a clock gate's enable, recovery -0.034 ns), whose branch to those ends made a detour of about 600 um. A scripted metal-only stage on the routed database (flow/eco_reset_tree.tcl with the moves of flow/eco_reset_tree.map, run by `make layout` before the final stages) moves three pins of the tree onto other nets of the same tree and routes them again, with no cell added, removed, moved or resized and no router violation. The result passes the whole sign-off command at both grades: SIGNOFF PASS for `mutare_dfe_150` and `mutare_dfe`, 30 checks each, in runs with `--record` whose figures are committed at 26390e3, on the views committed at 6a4e31a. Setup +0.140 ns at 6.666 ns (an SRAM read into sample buffer 3's pin register; the reset's worst recovery +0.307 ns) and +0.744 ns at 7.27 ns, hold +0.081 ns, synthesized cell area 1,048,562 um2, 1,355,195 um2 once routed, 34.536 and 31.667 Msym/s, 49.47 and 48.67 mW in sign-off's reading at 150 and 137.5 MHz, static IR drop 0.061% of VDD, coverage 99.82% of lines and 98.91% of branches, mutants 26 of 30 and 17 of 20, the nine directed tests passing on the RTL and on the routed netlist at both periods. `make signoff` in a fresh clone and `--release` had not been run on this layout when this was written.
+- The layout of that RTL, with the flow unchanged, missed at 6.666 ns on the equalizer reset tree (setup -0.206 ns into a clock gate's enable, recovery -0.034 ns), whose branch to those ends made a detour of about 600 um. A scripted metal-only stage on the routed database (flow/eco_reset_tree.tcl with the moves of flow/eco_reset_tree.map, run by `make layout` before the final stages) moves three pins of the tree onto other nets of the same tree and routes them again, with no cell added, removed, moved or resized and no router violation. The result passes the whole sign-off command at both grades: SIGNOFF PASS for `mutare_dfe_150` and `mutare_dfe`, 30 checks each, in runs with `--record` whose figures are committed at 26390e3, on the views committed at 6a4e31a. Setup +0.140 ns at 6.666 ns (an SRAM read into sample buffer 3's pin register; the reset's worst recovery +0.307 ns) and +0.744 ns at 7.27 ns, hold +0.081 ns, synthesized cell area 1,048,562 um2, 1,355,195 um2 once routed, 34.536 and 31.667 Msym/s, 49.47 and 48.67 mW in sign-off's reading at 150 and 137.5 MHz, static IR drop 0.061% of VDD, coverage 99.82% of lines and 98.91% of branches, mutants 26 of 30 and 17 of 20, the nine directed tests passing on the RTL and on the routed netlist at both periods. `make signoff` in a fresh clone of f4700f3 beside the lock, with an empty build folder, ended with exit 0 in 52 minutes: SIGNOFF PASS for `mutare_dfe` and `mutare_dfe_150`, 31 checks each with the record compared 19 of 19, and the project's own checks, the views' checks, the reset tree stage's guard and the nine directed tests on the routed netlist at both periods passed; its routed DEF, netlists and views are byte for byte those of the working build, and its GDS differs only in the time stamps of its records. `--release` on that build ended in SIGNOFF PASS for both configurations (31 checks each). CI's run in a fresh clone of f0a92a4 exited 0 in 15 minutes; the later commits change documents only.
 
 ## Sign-off
 
@@ -94,7 +94,7 @@ Release 1.3.1 keeps the three tie nets that the change leaves with their tie cel
 
 ## Open
 
-- Release 1.4 is not released (section Release 1.4, in progress). Main's layout passes the whole sign-off command at both grades, but the views carry the functional constraints of 7.27 ns only, with no SDC of the 150 MHz grade, and the power on the workload at 150 MHz was not counted edge by edge (goal 57.6 mW; sign-off's reading is 49.47 mW against 54.6).
+- Release 1.4 is not released (section Release 1.4, in progress). Main's layout passes `make signoff` and `--release` at both grades, but the views carry the functional constraints of 7.27 ns only, with no SDC of the 150 MHz grade, and the power on the workload at 150 MHz was not counted edge by edge (goal 57.6 mW; sign-off's reading is 49.47 mW against 54.6).
 - The worst figure at 6.666 ns is an SRAM read into its pin register (+0.140 ns). The equalizer reset's tree made a detour in this layout that the flow's repair after global routing left standing (its result was taken back as worse in full timing), and the metal-only stage takes off the misses that it caused; its map names instances of this layout, so a change of RTL, flow or thread count stops the stage on a missing instance and needs the tree read again, and the flow's cause is not mended. The recovery of `u_config_sync.eq_running`, the one `hclk` flop that `eq_rst_n` clears, under the one-period bound between the clocks keeps +1.28 ns. The two flops of the synchronizer behind it have no reset, so that `hresetn` leaves them showing the equalizer domain's state; at power-up they hold unknown values until `hclk` has run two edges, and a simulation of a shorter power-up reset gives a status access at the first edge after it an unknown response (in silicon one of the two legal ones, as the interface allows within three edges of the fall of `eq_rst_n`). `h_release` starts from a power-up reset of four edges. The synchronizer's metastability itself cannot be shown by a simulation without delays; `reset_window` checks the stated window, and the netlist check allows inverters into and between the synchronizer stages. The loss test reads at the first and third edges after the fall, so its refused accesses start at the fifth.
 - The sign-off mutant check leaves 23 (caught by the directed `loss` test), 25, 91, 99 and 110 besides 15 and 16; 110 (`write_pending` set in every swap cycle but the load cycle) was not found by any directed test, and by reading the RTL no port sequence shows it (runs/layout_150_mends.rst).
 - `turn_restart` hits each offset of 497 to 545 cycles once for each kind of restart, not every offset with every length, makes no memory-test access and puts no reset inside a memory test; the six assertions with history that were left unchanged rest on reading the RTL and on these runs (runs/turn_assertions.rst). The loss test raises `bist_en` for one cycle, below the interface's 4-cycle minimum.
@@ -111,7 +111,7 @@ Release 1.3.1 keeps the three tie nets that the change leaves with their tie cel
 - The routed wire grew from 5,319 mm to 6,019 mm, almost all of it on nets driven by cells added in layout; it was not traced further.
 - The requirements estimate about 32,000 cells, and the RTL has 62,529 logic cells at the smallest accepted sizing value, mostly in the lanes (31,664), the centre units (17,098) and the context store with its staging (9,423). The specification plans that size, and reducing it would change the architecture (design review R7).
 - Five of the six risky net groups have less setup slack on release 1.2 than on release 1.1, and all six less than on release 1.0.1: decision +0.718, FB error +1.178, FF error +0.899, hold +1.151, FF output +0.562 and sample +2.014 ns in `make risky-nets`, each at least 0.39 ns above the 0.17 ns setup margin (runs/release_1_2.rst, Risky net groups, measured on 2026-12-21 on the clean build of 7c3249f). Only the FF output path was read in full (its launch clock 0.20 ns after its capture clock, behind a 6.05 ns carry chain); the other losses were not traced.
-- The sign-off runs check DRC with the kit's release rule set, which the command uses above 10,000 cells. The extra rules passed in a DRC-only run on the release 1.2 layout (108 minutes on 2026-12-21, each of the six parts with 0 errors), as they did on release 1.1's, but are not part of the release run. On the release 1.3.1 layout five of their six parts passed with 0 errors in a DRC-only run whose first part the kernel killed for memory after two hours, beside the closing runs; a run started again had not ended when this was written, so that part is unchecked there (runs/signoff.rst). On the layout of the three earlier RTL mends all six parts and the front-end, back-end and well decks ended with 0 errors in a DRC-only run on the clean build of a99a205 (46 minutes, runs/layout_150_mends.rst). The extra rules were not run on main's current layout. The density rules were not run, since the block carries no metal fill, and the SRAMs are the kit's black boxes in DRC and LVS.
+- The sign-off runs check DRC with the kit's release rule set, which the command uses above 10,000 cells. The extra rules passed in a DRC-only run on the release 1.2 layout (108 minutes on 2026-12-21, each of the six parts with 0 errors), as they did on release 1.1's, but are not part of the release run. On the release 1.3.1 layout five of their six parts passed with 0 errors in a DRC-only run whose first part the kernel killed for memory after two hours, beside the closing runs; a run started again had not ended when this was written, so that part is unchecked there (runs/signoff.rst). On the layout of the three earlier RTL mends all six parts and the front-end, back-end and well decks ended with 0 errors in a DRC-only run on the clean build of a99a205 (46 minutes, runs/layout_150_mends.rst). On main's layout all six parts and the three decks ended with 0 errors in a DRC-only run on the working build, whose routed DEF equals that of the clean build of f4700f3 (48 minutes, runs/hresetn_release.rst). The density rules were not run, since the block carries no metal fill, and the SRAMs are the kit's black boxes in DRC and LVS.
 - The hand-off models agree with a flat timing of the routed netlist on every setup, hold and clock-to-output arc of every port bit within 3.6 ps at the slow corner and 2.7 ps at the fast one (views of release 1.2, in the clean `make signoff` runs of 737a4a3 and of 7c3249f). The flat timing reads the views' own extraction, so an error shared by both would not show. The CDL netlist was not run in an LVS, since the kit's SRAM CDL stops the LVS reader (runs/views.rst).
 - Seven mutants survive in the record run of release 1.2: 15 (a clock gate's test pin stuck at 0, which the scan shift simulation catches), 16 (an SRAM port gate's enable stuck at 1, which the directed SRAM clock check catches), 103 (the chain's shift stuck at 1 in a window, which the directed chain bench catches), 25, 94 and 99 (no port sequence shows them) and 91 (caught by an error unit assertion, which the mutation check runs without). The control draw caught 16 of 20 against 17 at release 1.1. The record run of release 1.3 (patched RTL) drew the same mutants and kept six of them, 15, 16, 25, 91, 99 and 103; 94 did not survive, and the control draw caught 17 of 20.
 - The scan capture check masks the 448 flops behind the SRAMs' read data in every pattern, so capture paths through the SRAMs are unchecked, and a swap of two flops shows only where the patterns tell them apart (runs/scan_chains.rst).
