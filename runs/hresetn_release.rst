@@ -227,7 +227,10 @@ with the system's ``PATH`` alone stopped before its first test: the system's
 ``.ci/run`` now installs pytest from the system's packages and falls back to
 the package index only for a ``python3`` that does not see them; with the
 ``PATH`` of this machine's shell (a version manager's ``python3`` first), CI
-exited 0 on f0a92a4 in 14 min 52 s.
+exited 0 on f0a92a4 in 14 min 52 s. On 7e51fbd, whose code is that of f0a92a4,
+CI exited 0 in 14 min 12 s with the system's ``PATH`` alone and in 13 min
+34 s with the shell's ``PATH`` (a first start of the latter beside the former
+stopped at the package manager's lock, which the other run held).
 
 The kit's extra DRC rules ran in a DRC-only run (``--only drc``) on the
 working build, whose routed DEF and netlist are those of the clean build,

@@ -80,7 +80,7 @@ Release 1.4 is a 150 MHz grade of the block (`eq_clk` at 6.666 ns at the slow co
 - Three RTL defects were then mended, each with a directed test that failed before the mend where a simulation can show it: the fall of `eq_rst_n` now reaches every `hclk` register only through a two-flop synchronizer, so status accesses get ERROR from the fourth `hclk` edge after the fall at the latest and one address phase gets one legal response (`reset_window`, and `make check-reset-crossing` on the synthesized netlist, runs/eq_reset_crossing.rst); a channel's lock bit follows a changed `lock_threshold` from the swap into its own turn whether or not it issues (`lock_threshold`, runs/lock_threshold.rst); and turn control's `swap_length` and `gap_after_full_turn` hold across a reset or memory test late in a turn (`turn_restart`, runs/turn_assertions.rst). The flow was not changed.
 - The layout of that RTL (runs/layout_150_mends.rst) passed `make signoff` in a fresh clone of a99a205 and `--release`, SIGNOFF PASS at both grades, with the project's own checks, the views' checks and the directed tests on the routed netlist.
 - A fourth defect was then mended: `hresetn` set the synchronizer that carries the equalizer domain's reset state to `hclk` to "running", so status accesses at the first two `hclk` edges after a release of `hresetn` got OKAY while `eq_rst_n` was low. The synchronizer's two flops now have no reset and go on sampling that state while `hresetn` is asserted, so the interface's rules for the fall and rise of `eq_rst_n` hold after a release of `hresetn` as well (`h_release`, which failed before the mend; runs/hresetn_release.rst).
-- The layout of that RTL, with the flow unchanged, missed at 6.666 ns on the equalizer reset tree (setup -0.206 ns into a clock gate's enable, recovery -0.034 ns), whose branch to those ends made a detour of about 600 um. A scripted metal-only stage on the routed database (flow/eco_reset_tree.tcl with the moves of flow/eco_reset_tree.map, run by `make layout` before the final stages) moves three pins of the tree onto other nets of the same tree and routes them again, with no cell added, removed, moved or resized and no router violation. The result passes the whole sign-off command at both grades: SIGNOFF PASS for `mutare_dfe_150` and `mutare_dfe`, 30 checks each, in runs with `--record` whose figures are committed at 26390e3, on the views committed at 6a4e31a. Setup +0.140 ns at 6.666 ns (an SRAM read into sample buffer 3's pin register; the reset's worst recovery +0.307 ns) and +0.744 ns at 7.27 ns, hold +0.081 ns, synthesized cell area 1,048,562 um2, 1,355,195 um2 once routed, 34.536 and 31.667 Msym/s, 49.47 and 48.67 mW in sign-off's reading at 150 and 137.5 MHz, static IR drop 0.061% of VDD, coverage 99.82% of lines and 98.91% of branches, mutants 26 of 30 and 17 of 20, the nine directed tests passing on the RTL and on the routed netlist at both periods. `make signoff` in a fresh clone of f4700f3 beside the lock, with an empty build folder, ended with exit 0 in 52 minutes: SIGNOFF PASS for `mutare_dfe` and `mutare_dfe_150`, 31 checks each with the record compared 19 of 19, and the project's own checks, the views' checks, the reset tree stage's guard and the nine directed tests on the routed netlist at both periods passed; its routed DEF, netlists and views are byte for byte those of the working build, and its GDS differs only in the time stamps of its records. `--release` on that build ended in SIGNOFF PASS for both configurations (31 checks each). CI's run in a fresh clone of f0a92a4 exited 0 in 15 minutes; the later commits change documents only.
+- The layout of that RTL, with the flow unchanged, missed at 6.666 ns on the equalizer reset tree (setup -0.206 ns into a clock gate's enable, recovery -0.034 ns), whose branch to those ends made a detour of about 600 um. A scripted metal-only stage on the routed database (flow/eco_reset_tree.tcl with the moves of flow/eco_reset_tree.map, run by `make layout` before the final stages) moves three pins of the tree onto other nets of the same tree and routes them again, with no cell added, removed, moved or resized and no router violation. The result passes the whole sign-off command at both grades: SIGNOFF PASS for `mutare_dfe_150` and `mutare_dfe`, 30 checks each, in runs with `--record` whose figures are committed at 26390e3, on the views committed at 6a4e31a. Setup +0.140 ns at 6.666 ns (an SRAM read into sample buffer 3's pin register; the reset's worst recovery +0.307 ns) and +0.744 ns at 7.27 ns, hold +0.081 ns, synthesized cell area 1,048,562 um2, 1,355,195 um2 once routed, 34.536 and 31.667 Msym/s, 49.47 and 48.67 mW in sign-off's reading at 150 and 137.5 MHz, static IR drop 0.061% of VDD, coverage 99.82% of lines and 98.91% of branches, mutants 26 of 30 and 17 of 20, the nine directed tests passing on the RTL and on the routed netlist at both periods. `make signoff` in a fresh clone of f4700f3 beside the lock, with an empty build folder, ended with exit 0 in 52 minutes: SIGNOFF PASS for `mutare_dfe` and `mutare_dfe_150`, 31 checks each with the record compared 19 of 19, and the project's own checks, the views' checks, the reset tree stage's guard and the nine directed tests on the routed netlist at both periods passed; its routed DEF, netlists and views are byte for byte those of the working build, and its GDS differs only in the time stamps of its records. `--release` on that build ended in SIGNOFF PASS for both configurations (31 checks each). CI's run in a fresh clone of 7e51fbd exited 0 in 14 minutes, both with the system's `PATH` alone and with this machine's shell `PATH`; the later commits change documents only.
 
 ## Sign-off
 
