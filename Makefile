@@ -31,9 +31,9 @@ bench:
 	$(PYTHON) scripts/run_bench.py --design design.json --simulator "$(SIMULATE)" --library $(BENCH_MODELS) \
 	    --log-dir $(PROJECT_DIR)/build/bench
 
-# directed tests of the resets, the memory test, overflow, the loss-of-lock flags and restarts late in a turn, on the RTL
-# or on DIRECTED_NETLIST with the cell models, each with the SRAM clock check bound into the SRAM wrapper (RTL) or the
-# kit's SRAM model (netlist). They run at the eq_clk period of each grade, 137.5 and 150 MHz, with a log folder for each.
+# directed tests of the resets, the memory test, overflow, the loss-of-lock flags, the address map and restarts late in
+# a turn, on the RTL or on DIRECTED_NETLIST with the cell models, each with the SRAM clock check bound into the SRAM
+# wrapper (RTL) or the kit's SRAM model (netlist). They run at the eq_clk period of each grade, 137.5 and 150 MHz, with a log folder for each.
 DIRECTED_PERIODS ?= 7.27 6.666
 DIRECTED_LOG = $(PROJECT_DIR)/build/directed$(if $(DIRECTED_NETLIST),_$(notdir $(patsubst %/,%,$(dir $(DIRECTED_NETLIST)))))
 directed:
@@ -45,24 +45,28 @@ directed:
 	done; \
 	exit $$status
 
-# The loss test on each deliberately broken copy of the flags in tests/directed/mutants, on the RTL at each period,
-# after the unbroken RTL has passed it. A mutant counts as found only when one of the test's checks failed, so a run
+# Each deliberately broken copy of the design in tests/directed/mutants, on the RTL at each period, run with the
+# directed test that its patch names on a line "Test: name" (the loss test where it names none), after the unbroken
+# RTL has passed each of those tests. A mutant counts as found only when one of the test's checks failed, so a run
 # that did not compile finds nothing.
 DIRECTED_MUTANTS = $(basename $(notdir $(wildcard tests/directed/mutants/*.patch)))
 DIRECTED_MUTANT_BUILD = build/directed_mutants
-DIRECTED_LOSS_RUN = $(PYTHON) tests/directed/run_directed.py --simulator "$(SIMULATE)" --models $(BENCH_MODELS) \
-    --tests loss --no-clock-check
+DIRECTED_MUTANT_TEST = $$(sed -n 's/^Test: *//p' tests/directed/mutants/$$mutant.patch | grep . || echo loss)
+DIRECTED_MUTANT_RUN = $(PYTHON) tests/directed/run_directed.py --simulator "$(SIMULATE)" --models $(BENCH_MODELS) \
+    --no-clock-check
 directed-mutants:
 	@status=0; \
 	rm -rf $(DIRECTED_MUTANT_BUILD); \
 	mkdir -p $(DIRECTED_MUTANT_BUILD); \
+	tests=$$(for mutant in $(DIRECTED_MUTANTS); do echo $(DIRECTED_MUTANT_TEST); done | sort -u); \
 	for period in $(DIRECTED_PERIODS); do \
-	    $(DIRECTED_LOSS_RUN) --eq-period $$period --log-dir $(DIRECTED_MUTANT_BUILD)/unbroken/$$period \
+	    $(DIRECTED_MUTANT_RUN) --tests $$tests --eq-period $$period --log-dir $(DIRECTED_MUTANT_BUILD)/unbroken/$$period \
 	        > $(DIRECTED_MUTANT_BUILD)/unbroken_$$period.txt 2>&1 \
-	        || { echo "the loss test fails at $$period ns without a mutant ($(DIRECTED_MUTANT_BUILD)/unbroken_$$period.txt)"; \
+	        || { echo "the tests $$tests fail at $$period ns without a mutant ($(DIRECTED_MUTANT_BUILD)/unbroken_$$period.txt)"; \
 	             exit 1; }; \
 	done; \
 	for mutant in $(DIRECTED_MUTANTS); do \
+	    test=$(DIRECTED_MUTANT_TEST); \
 	    source=$(DIRECTED_MUTANT_BUILD)/$$mutant; \
 	    mkdir -p $$source; \
 	    cp --parents $(RTL_FILES) $$source; \
@@ -70,12 +74,12 @@ directed-mutants:
 	    $(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; print(json.dumps(d, indent=2))' \
 	        $$source > $$source/design.json; \
 	    for period in $(DIRECTED_PERIODS); do \
-	        $(DIRECTED_LOSS_RUN) --design $$source/design.json --eq-period $$period --log-dir $$source/$$period \
+	        $(DIRECTED_MUTANT_RUN) --tests $$test --design $$source/design.json --eq-period $$period --log-dir $$source/$$period \
 	            > $$source/$$period.txt 2>&1; \
-	        if grep -q '^DIRECTED FAIL \[loss\] [0-9.]* ns: ' $$source/$$period/loss.log; then \
-	            echo "found $$mutant at $$period ns: $$(grep -m1 '^DIRECTED FAIL' $$source/$$period/loss.log | cut -d: -f2-)"; \
+	        if grep -q "^DIRECTED FAIL \[$$test\] [0-9.]* ns: " $$source/$$period/$$test.log; then \
+	            echo "found $$mutant by $$test at $$period ns: $$(grep -m1 '^DIRECTED FAIL' $$source/$$period/$$test.log | cut -d: -f2-)"; \
 	        else \
-	            echo "NOT FOUND $$mutant at $$period ns ($$source/$$period.txt)"; status=1; \
+	            echo "NOT FOUND $$mutant by $$test at $$period ns ($$source/$$period.txt)"; status=1; \
 	        fi; \
 	    done; \
 	done; \

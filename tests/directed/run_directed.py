@@ -14,7 +14,7 @@ BENCH = Path(__file__).resolve().parent / "tb_directed.sv"
 CLOCK_CHECK = Path(__file__).resolve().parent / "sram_clock_check.sv"
 MACRO_CLOCK_CHECK = Path(__file__).resolve().parent / "sram_macro_clock_check.sv"
 TESTS = ["eq_reset", "h_reset", "memory", "stall_overflow", "loss", "lock_threshold", "reset_window",
-         "h_release", "turn_restart"]
+         "h_release", "address_map", "turn_restart"]
 # the clock check reports once for each SRAM, and a run without six reports did not check
 SRAMS = 6
 CLOCK_REPORT = re.compile(r"SRAM clock check \S+: port A clocked in \d+, port B in \d+ of (\d+) cycles")

@@ -1843,6 +1843,160 @@ module tb_directed #(
     end
   endtask
 
+  // Address map: every word address 0x000 to 0xFFC read and written through the ports, against the register table of
+  // the interface description. The RW registers hold map_value; ID reads its value; STATUS and CHc_MSE read their
+  // reset values, since no sample is sent; every other word reads 0 and ignores writes, with OKAY.
+  localparam int MAP_WORDS = 1024;
+  logic [31:0] map_value [MAP_WORDS];
+  int map_reads = 0;
+  int map_writes = 0;
+  int map_errors = 0;
+
+  // the word's register: 0 unused, 1 ID, 2 RW, 3 STATUS, 4 CHc_MSE
+  function automatic int map_kind(int word);
+    if (word == 0)
+      return 1;
+    if (word == 1 || word == 2)
+      return 2;
+    if (word == 3)
+      return 3;
+    if (word >= 4 && word < 20)
+      case (word % 4)
+        0, 1: return 2;
+        2: return 4;
+        default: return 0;
+      endcase
+    return 0;
+  endfunction
+
+  function automatic string map_name(int word);
+    string names [4] = '{"CTRL", "RADIUS", "MSE", ""};
+    case (map_kind(word))
+      1: return "ID";
+      3: return "STATUS";
+      2, 4: return word < 4 ? (word == 1 ? "STEP" : "THRESH") : $sformatf("CH%0d_%s", word / 4 - 1, names[word % 4]);
+      default: return "unused";
+    endcase
+  endfunction
+
+  // the fields that a RW register keeps
+  function automatic logic [31:0] map_mask(int word);
+    if (word == 1)
+      return 32'h003F_FFFF;
+    if (word == 2)
+      return 32'hFFFF_FFFF;
+    return word % 4 == 0 ? 32'h0000_003F : 32'h003F_FFFF;
+  endfunction
+
+  function automatic logic [31:0] map_read_value(int word);
+    case (map_kind(word))
+      1: return 32'h4D44_0100;
+      2: return map_value[word];
+      3: return 32'h0;
+      4: return RESET_MSE;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  // a status access, which gets ERROR while the equalizer domain is in reset
+  function automatic bit map_status_access(int word, bit write);
+    return map_kind(word) == 3 || (!write && map_kind(word) == 4);
+  endfunction
+
+  task automatic map_reset_values();
+    for (int word = 0; word < MAP_WORDS; word++)
+      map_value[word] = 32'h0;
+    map_value[1] = 32'h001A_4A65;
+    map_value[2] = 32'h0050_015E;
+    for (int c = 0; c < 4; c++) begin
+      map_value[4 * c + 4] = 32'h0000_0009;
+      map_value[4 * c + 5] = 32'h0003_B4CD;
+    end
+  endtask
+
+  // one access at word's address with byte offset, checked against the table
+  task automatic map_access(input bit write, input int word, input int offset, input logic [31:0] wdata,
+                            input bit eq_in_reset, input string what);
+    logic [31:0] rdata;
+    bit error;
+    longint address_edge;
+    logic [11:0] addr;
+    bit expect_error;
+    logic [31:0] expected;
+    addr = 12'(4 * word + offset);
+    expect_error = eq_in_reset && map_status_access(word, write);
+    expected = write || expect_error ? 32'h0 : map_read_value(word);
+    @(negedge hclk);
+    ahb_at_edge(write, addr, wdata, rdata, error, address_edge);
+    if (error != expect_error || rdata !== expected)
+      fail($sformatf("%s: %0s %h (%s): %0s hrdata %h, expected %0s hrdata %h", what, write ? "write" : "read", addr,
+                     map_name(word), error ? "ERROR" : "OKAY", rdata, expect_error ? "ERROR" : "OKAY", expected));
+    if (write && !error && map_kind(word) == 2)
+      map_value[word] = wdata & map_mask(word);
+    if (write)
+      map_writes++;
+    else
+      map_reads++;
+    map_errors += error;
+  endtask
+
+  task automatic map_read_all(input bit eq_in_reset, input string what);
+    for (int word = 0; word < MAP_WORDS; word++)
+      map_access(1'b0, word, 0, 32'h0, eq_in_reset, what);
+  endtask
+
+  // a write of data to every word but the RW registers
+  task automatic map_write_others(input logic [31:0] data, input bit eq_in_reset, input string what);
+    for (int word = 0; word < MAP_WORDS; word++)
+      if (map_kind(word) != 2)
+        map_access(1'b1, word, 0, data, eq_in_reset, what);
+  endtask
+
+  // a value of its own to each RW register, at byte offset offset; the values differ from each other, from the reset
+  // values and from every value written elsewhere
+  task automatic map_write_registers(input int set, input int offset, input bit eq_in_reset, input string what);
+    for (int word = 1; word < 20; word++)
+      if (map_kind(word) == 2)
+        map_access(1'b1, word, offset, (set == 0 ? 32'h1357_9BDF : 32'hECA8_6420) ^ {4{8'(17 * word)}}, eq_in_reset,
+                   what);
+  endtask
+
+  // every register but the unused words at byte offsets 1 to 3, where haddr[1:0] is ignored
+  task automatic map_read_offsets(input bit eq_in_reset, input string what);
+    for (int word = 0; word < 20; word++)
+      if (map_kind(word) != 0)
+        for (int offset = 1; offset < 4; offset++)
+          map_access(1'b0, word, offset, 32'h0, eq_in_reset, what);
+  endtask
+
+  task automatic run_address_map();
+    // both resets from the start, hresetn released after four hclk edges with eq_rst_n low
+    eq_rst_n = 1'b0;
+    hresetn = 1'b0;
+    h_clocks(4);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    map_reset_values();
+    map_read_all(1'b1, "reset values, equalizer in reset");
+    map_write_others(32'hFFFF_FFFF, 1'b1, "0xFFFF_FFFF to every other word, equalizer in reset");
+    map_read_all(1'b1, "after the writes of 0xFFFF_FFFF");
+    map_write_registers(0, 0, 1'b1, "first values of the RW registers");
+    map_read_all(1'b1, "after the first values");
+    map_read_offsets(1'b1, "haddr[1:0] 1 to 3, equalizer in reset");
+    // the equalizer domain leaves reset; no sample is sent
+    @(negedge eq_clk);
+    eq_rst_n = 1'b1;
+    h_clocks(20);
+    map_read_all(1'b0, "equalizer running");
+    map_write_others(32'h0, 1'b0, "0 to every other word, equalizer running");
+    map_read_all(1'b0, "after the writes of 0");
+    map_write_registers(1, 3, 1'b0, "second values of the RW registers at haddr[1:0] 3");
+    map_read_all(1'b0, "after the second values");
+    map_read_offsets(1'b0, "haddr[1:0] 1 to 3, equalizer running");
+    $display("  %0d reads and %0d writes over the %0d word addresses, %0d of them with ERROR", map_reads, map_writes,
+             MAP_WORDS, map_errors);
+  endtask
+
   // eq_rst_n or a memory test late in a turn or in its swap, with every buffer backlogged
   function automatic void start_backlog(input string name, input int first);
     epoch_name = name;
@@ -1977,6 +2131,7 @@ module tb_directed #(
       "lock_threshold": run_lock_threshold();
       "reset_window": run_reset_window();
       "h_release": run_h_release();
+      "address_map": run_address_map();
       "turn_restart": run_turn_restart();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
