@@ -322,6 +322,9 @@ Records
   unchanged, its figures against the first 150 MHz layout, the recovery of
   the new reset flop as the worst figure at 6.666 ns, the whole sign-off runs
   with --record at both grades and the mutant survivors.
+* `Address map test <address_map.rst>`_: a register decode without
+  ``haddr[11]`` that passed every test of CI, the directed test that reads
+  and writes every word address against the register table, and its runs.
 * `Status accesses after a release of hresetn, and the reset tree repair
   <hresetn_release.rst>`_: the synchronizer that ``hresetn`` set to
   "running", its mend, the directed test before and after, the layout that

@@ -81,6 +81,7 @@ Release 1.4 is a 150 MHz grade of the block (`eq_clk` at 6.666 ns at the slow co
 - The layout of that RTL (runs/layout_150_mends.rst) passed `make signoff` in a fresh clone of a99a205 and `--release`, SIGNOFF PASS at both grades, with the project's own checks, the views' checks and the directed tests on the routed netlist.
 - A fourth defect was then mended: `hresetn` set the synchronizer that carries the equalizer domain's reset state to `hclk` to "running", so status accesses at the first two `hclk` edges after a release of `hresetn` got OKAY while `eq_rst_n` was low. The synchronizer's two flops now have no reset and go on sampling that state while `hresetn` is asserted, so the interface's rules for the fall and rise of `eq_rst_n` hold after a release of `hresetn` as well (`h_release`, which failed before the mend; runs/hresetn_release.rst).
 - The layout of that RTL, with the flow unchanged, missed at 6.666 ns on the equalizer reset tree (setup -0.206 ns into a clock gate's enable, recovery -0.034 ns), whose branch to those ends made a detour of about 600 um. A scripted metal-only stage on the routed database (flow/eco_reset_tree.tcl with the moves of flow/eco_reset_tree.map, run by `make layout` before the final stages) moves three pins of the tree onto other nets of the same tree and routes them again, with no cell added, removed, moved or resized and no router violation. The result passes the whole sign-off command at both grades: SIGNOFF PASS for `mutare_dfe_150` and `mutare_dfe`, 30 checks each, in runs with `--record` whose figures are committed at 26390e3, on the views committed at 6a4e31a. Setup +0.140 ns at 6.666 ns (an SRAM read into sample buffer 3's pin register; the reset's worst recovery +0.307 ns) and +0.744 ns at 7.27 ns, hold +0.081 ns, synthesized cell area 1,048,562 um2, 1,355,195 um2 once routed, 34.536 and 31.667 Msym/s, 49.47 and 48.67 mW in sign-off's reading at 150 and 137.5 MHz, static IR drop 0.061% of VDD, coverage 99.82% of lines and 98.91% of branches, mutants 26 of 30 and 17 of 20, the nine directed tests passing on the RTL and on the routed netlist at both periods. `make signoff` in a fresh clone of f4700f3 beside the lock, with an empty build folder, ended with exit 0 in 52 minutes: SIGNOFF PASS for `mutare_dfe` and `mutare_dfe_150`, 31 checks each with the record compared 19 of 19, and the project's own checks, the views' checks, the reset tree stage's guard and the nine directed tests on the routed netlist at both periods passed; its routed DEF, netlists and views are byte for byte those of the working build, and its GDS differs only in the time stamps of its records. `--release` on that build ended in SIGNOFF PASS for both configurations (31 checks each). CI's run in a fresh clone of 7e51fbd exited 0 in 14 minutes, both with the system's `PATH` alone and with this machine's shell `PATH`; the later commits change documents only.
+- A register decode that takes `haddr[10:2]` for `haddr[11:2]`, so that each word from 0x800 up answers as the word 0x800 below it, passed every test of CI at 150e5f5. The directed test `address_map` reads every word address from 0x000 to 0xFFC six times and writes each twice, in and out of the equalizer reset, each register also at `haddr[1:0]` 1 to 3, against the register table (6,240 reads and 2,048 writes, 31 of them ERROR). It fails on that decode at both periods and is kept with it as a mutant, which `make directed-mutants` finds with the other 16 at both periods; the RTL, flow and layout are unchanged (runs/address_map.rst). CI's run in a fresh clone of 2fd67e7 exited 0 in 16 minutes, and `make signoff` in a fresh clone of 2fd67e7 beside the lock, with an empty build folder, ended with exit 0: SIGNOFF PASS for `mutare_dfe` and `mutare_dfe_150`, 31 checks each with the record compared 19 of 19 (the figures above), and the project's own checks, the views' checks and the ten directed tests on the routed netlist at both periods passed.
 
 ## Sign-off
 
@@ -97,6 +98,7 @@ Release 1.3.1 keeps the three tie nets that the change leaves with their tie cel
 - Release 1.4 is not released (section Release 1.4, in progress). Main's layout passes `make signoff` and `--release` at both grades, but the views carry the functional constraints of 7.27 ns only, with no SDC of the 150 MHz grade, and the power on the workload at 150 MHz was not counted edge by edge (goal 57.6 mW; sign-off's reading is 49.47 mW against 54.6).
 - The worst figure at 6.666 ns is an SRAM read into its pin register (+0.140 ns). The equalizer reset's tree made a detour in this layout that the flow's repair after global routing left standing (its result was taken back as worse in full timing), and the metal-only stage takes off the misses that it caused; its map names instances of this layout, so a change of RTL, flow or thread count stops the stage on a missing instance and needs the tree read again, and the flow's cause is not mended. The recovery of `u_config_sync.eq_running`, the one `hclk` flop that `eq_rst_n` clears, under the one-period bound between the clocks keeps +1.28 ns. The two flops of the synchronizer behind it have no reset, so that `hresetn` leaves them showing the equalizer domain's state; at power-up they hold unknown values until `hclk` has run two edges, and a simulation of a shorter power-up reset gives a status access at the first edge after it an unknown response (in silicon one of the two legal ones, as the interface allows within three edges of the fall of `eq_rst_n`). `h_release` starts from a power-up reset of four edges. The synchronizer's metastability itself cannot be shown by a simulation without delays; `reset_window` checks the stated window, and the netlist check allows inverters into and between the synchronizer stages. The loss test reads at the first and third edges after the fall, so its refused accesses start at the fifth.
 - The sign-off mutant check leaves 23 (caught by the directed `loss` test), 25, 91, 99 and 110 besides 15 and 16; 110 (`write_pending` set in every swap cycle but the load cycle) was not found by any directed test, and by reading the RTL no port sequence shows it (runs/layout_150_mends.rst).
+- `address_map` was run on one decode mutant, the one without `haddr[11]`; that a decode without any other bit of `haddr[11:2]` fails it rests on the register table, not on a run. It reads `hrdata` in the data phase only and sends word transfers only (runs/address_map.rst).
 - `turn_restart` hits each offset of 497 to 545 cycles once for each kind of restart, not every offset with every length, makes no memory-test access and puts no reset inside a memory test; the six assertions with history that were left unchanged rest on reading the RTL and on these runs (runs/turn_assertions.rst). The loss test raises `bist_en` for one cycle, below the interface's 4-cycle minimum.
 - The flow's setup estimate reads more than 0.10 ns optimistic on two of the 200 worst ends at every stage of the first 150 MHz layout, against the plan's bar: up to +0.129 ns after routing, on reads of context SRAM 0, about half of it the SRAM's clock latency and half the 0.2 pF wire into its pin register; outside the 200, chain staging ends read up to +0.494 ns optimistic, a far-end delay on long resistive nets (runs/layout_150.rst). `make estimate-check-setup` fails on it. The estimate's rules were not changed yet, and the check was not run on the later layouts.
 - The SRAMs' early clocks (named skew groups) are not built; the SRAM read is the worst register class of main's layout at +0.140 ns (+0.346 ns on the layout of the three earlier mends, +0.254 ns on the first 150 MHz layout), and the SRAM inputs take 611 of its 1,163 hold and delay cells.
@@ -131,7 +133,7 @@ Release 1.3.1 keeps the three tie nets that the change leaves with their tie cel
 make test
 ```
 
-runs the reference model's tests, the unit benches and the self-checking testbench on the RTL against the model's vectors. `make ci` is what CI runs: the tests, the directed tests on the RTL and on the placed netlist at both `eq_clk` periods, the sign-off checks of the design, bench, coverage and mutants at 137.5 MHz and of the design and bench at 150 MHz, the flow through placement, the equivalence of the placed netlist with the RTL, the early sign-off of the placed layout at both grades, the floorplan and scan target check, and the project's own checks (scan shift through every chain, a scan capture of eight patterns against an expected unload from the chain definition and the synthesis netlist, the four-state check after reset, the fixed rules of the architecture, the equalizer reset's crossing into `hclk` in the synthesized netlist and the spare cells in the placed DEF). `make signoff` rebuilds the block from a clean checkout to GDS and the views, and runs the sign-off command at both grades, those checks, the views' checks (with `make views-check-faults`), the reset tree stage's guard (`make eco-reset-fault`) and the directed tests on the routed netlist. `make layout` runs, between the detailed router and the final stages, a metal-only stage on the routed database that moves the pins of the equalizer reset tree listed in flow/eco_reset_tree.map onto other nets of the same tree and routes them again (runs/hresetn_release.rst); `make eco-reset-fault` shows that the stage stops on a move onto a net without the reset. CI leaves to `make signoff` the layout after placement, its equivalence, timing, physical checks, power, gate-level simulation and views, and the coverage and mutants of the 150 MHz configuration, which reads the same RTL. `make picture` draws doc/layout.png and doc/placement.png (the cells coloured by unit), `make risky-nets` reports the nets that the architecture calls risky, `make power-groups` gives power by unit and kind and the risky groups' switched capacitance from a sign-off run, `make pin-table` prints the pins by interface, `make count-units` counts cells by unit, `make estimates` gives the flow's own slack estimate of a stage at both corners, and `make supply-capacitance` the decap and net capacitance between the supplies. `make check-scan` runs the scan checks on the netlist of `SCAN_STAGE` (placed in `make ci`, routed in `make signoff`). `make check-spares` checks the spare cells of the metal-only changes in the routed DEF (their clusters, ties, open outputs, the flops in the scan chains on their own clock gate, and reach over the rows), and `make spare-table` prints their places for the integration notes. `make directed` runs the directed tests beside the locked testbench (each reset alone, memory test of all six SRAMs, a long FEC stall with overflow clears, the loss-of-lock flags with dips of the shortest recorded length at every handshake phase, the lock bits after a change of the lock threshold while no channel issues, status accesses at each of the first eight `hclk` edges after `eq_rst_n` falls and rises, and after `hresetn` is released with `eq_rst_n` high, low, or released up to three edges before, resets and memory tests late in a turn or in its swap with the design's assertions on, and the segmented chain against a reference), at each period of `DIRECTED_PERIODS` (7.27 and 6.666 ns), on the RTL or with `DIRECTED_NETLIST` on a netlist, each with a check that every SRAM port is clocked in exactly the cycles with an access; `make directed-mutants` runs the flags' test on each mutant in tests/directed/mutants. `make design-150` writes the 150 MHz grade's design description, `make signoff-ci-150` and `make early-150` run that grade's front checks and early run, `make slack-classes` sorts a stage's slack into the classes at risk at 150 MHz, `make estimate-check-setup` compares the flow's setup estimate with sign-off's on the 200 worst ends, `make layout-cells` counts the cells added in layout and the hold cells by cause, and `make compare-models` compares the built models' arcs with the committed ones. From a sign-off run given as `SIGNOFF_RUN`, `make power-budget` reads the layout and synthesis netlists it is given (`FINAL_DIR`, `SYNTH_NETLIST`) without making them, and lists every register with the cycles in which it is clocked and changes, the SRAM ports, the clock tree above and below the gates and the cells added in layout by cause, and `make clock-tree-power` gives the tree by level. `make estimate-check` compares the flow's fast hold estimate with sign-off's at the clock crossings and the worst ends. `make eco-trial` wires a spare buffer into one net of the routed layout by metal alone in a copy of the layout stages, and `make eco-trial-signoff` runs the sign-off command on the changed layout, its frozen check against the routed DEF included. The trial stage is kept as it was; release 1.3's stage replaces it for real changes.
+runs the reference model's tests, the unit benches and the self-checking testbench on the RTL against the model's vectors. `make ci` is what CI runs: the tests, the directed tests on the RTL and on the placed netlist at both `eq_clk` periods, the sign-off checks of the design, bench, coverage and mutants at 137.5 MHz and of the design and bench at 150 MHz, the flow through placement, the equivalence of the placed netlist with the RTL, the early sign-off of the placed layout at both grades, the floorplan and scan target check, and the project's own checks (scan shift through every chain, a scan capture of eight patterns against an expected unload from the chain definition and the synthesis netlist, the four-state check after reset, the fixed rules of the architecture, the equalizer reset's crossing into `hclk` in the synthesized netlist and the spare cells in the placed DEF). `make signoff` rebuilds the block from a clean checkout to GDS and the views, and runs the sign-off command at both grades, those checks, the views' checks (with `make views-check-faults`), the reset tree stage's guard (`make eco-reset-fault`) and the directed tests on the routed netlist. `make layout` runs, between the detailed router and the final stages, a metal-only stage on the routed database that moves the pins of the equalizer reset tree listed in flow/eco_reset_tree.map onto other nets of the same tree and routes them again (runs/hresetn_release.rst); `make eco-reset-fault` shows that the stage stops on a move onto a net without the reset. CI leaves to `make signoff` the layout after placement, its equivalence, timing, physical checks, power, gate-level simulation and views, and the coverage and mutants of the 150 MHz configuration, which reads the same RTL. `make picture` draws doc/layout.png and doc/placement.png (the cells coloured by unit), `make risky-nets` reports the nets that the architecture calls risky, `make power-groups` gives power by unit and kind and the risky groups' switched capacitance from a sign-off run, `make pin-table` prints the pins by interface, `make count-units` counts cells by unit, `make estimates` gives the flow's own slack estimate of a stage at both corners, and `make supply-capacitance` the decap and net capacitance between the supplies. `make check-scan` runs the scan checks on the netlist of `SCAN_STAGE` (placed in `make ci`, routed in `make signoff`). `make check-spares` checks the spare cells of the metal-only changes in the routed DEF (their clusters, ties, open outputs, the flops in the scan chains on their own clock gate, and reach over the rows), and `make spare-table` prints their places for the integration notes. `make directed` runs the directed tests beside the locked testbench (each reset alone, memory test of all six SRAMs, a long FEC stall with overflow clears, the loss-of-lock flags with dips of the shortest recorded length at every handshake phase, the lock bits after a change of the lock threshold while no channel issues, status accesses at each of the first eight `hclk` edges after `eq_rst_n` falls and rises, and after `hresetn` is released with `eq_rst_n` high, low, or released up to three edges before, every word address from 0x000 to 0xFFC read and written against the register table in and out of the equalizer reset, resets and memory tests late in a turn or in its swap with the design's assertions on, and the segmented chain against a reference), at each period of `DIRECTED_PERIODS` (7.27 and 6.666 ns), on the RTL or with `DIRECTED_NETLIST` on a netlist, each with a check that every SRAM port is clocked in exactly the cycles with an access; `make directed-mutants` runs each mutant in tests/directed/mutants with the directed test that its patch names (the flags' test where it names none). `make design-150` writes the 150 MHz grade's design description, `make signoff-ci-150` and `make early-150` run that grade's front checks and early run, `make slack-classes` sorts a stage's slack into the classes at risk at 150 MHz, `make estimate-check-setup` compares the flow's setup estimate with sign-off's on the 200 worst ends, `make layout-cells` counts the cells added in layout and the hold cells by cause, and `make compare-models` compares the built models' arcs with the committed ones. From a sign-off run given as `SIGNOFF_RUN`, `make power-budget` reads the layout and synthesis netlists it is given (`FINAL_DIR`, `SYNTH_NETLIST`) without making them, and lists every register with the cycles in which it is clocked and changes, the SRAM ports, the clock tree above and below the gates and the cells added in layout by cause, and `make clock-tree-power` gives the tree by level. `make estimate-check` compares the flow's fast hold estimate with sign-off's at the clock crossings and the worst ends. `make eco-trial` wires a spare buffer into one net of the routed layout by metal alone in a copy of the layout stages, and `make eco-trial-signoff` runs the sign-off command on the changed layout, its frozen check against the routed DEF included. The trial stage is kept as it was; release 1.3's stage replaces it for real changes.
 
 Release 1.3.1 builds from its own commit, 63f95dd, whose `make signoff` builds release 1.2 and then applies the change (eco/ and the `eco1-*` targets there). From release 1.4 the change's function is in the RTL, so main's layout needs no metal-only change. eco/ stays in the tree as it was at 63f95dd (the RTL patch, the wiring map and stage, the directed test's patch with its mutants, and the change's views), outside main's build and CI, and runs at that commit; signoff/mutare_dfe_eco1.toml and the `eco1-*` targets are there only. The locked limits file signoff/mutare_dfe_eco1.limits.toml stays, and no configuration on main includes it. The trial stage of release 1.2 (flow/eco_spare_trial.tcl, `make eco-trial`) also stays as it was.
 
